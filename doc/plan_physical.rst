@@ -123,7 +123,12 @@ Constraints
 Each level has one common file of clocks, drivers, loads, port budgets, resets and crossings. The
 functional mode adds ``scan_en`` and ``test_mode`` held at 0, the shift mode is a file of its own
 with ``scan_clk`` on every clock port and both held at 1, and the flow reads the common file with
-both left free (design review, R10). All times are in ps and capacitances in fF.
+both left free (design review, R10). In the partition's shift mode the one shift clock is defined
+on each clock port apart, with the time at which the top's trees bring it there (section Clock
+trees). In the functional mode the scan ports carry nothing and keep 50 ps outside. A top chain
+that starts on the Ethernet side takes its ``scan_in`` against eth_clk, since against core_clk
+that input is a crossing whose bound leaves no room for the hold buffers of mode ``shift``. All
+times are in ps and capacitances in fF.
 
 =========================================== ========================= ==================================
 exception                                   bound                     reason
@@ -228,11 +233,15 @@ placement the flip-flops are stitched into eight chains at each level, the parti
   core_clk, apb_clk at the top, so a chain passes only between clocks whose crossings the
   constraints already bound.
 * A DLLx1 lockup latch, clocked by the launching tree, stands wherever a chain passes to another
-  tree.
+  tree. The latch is open while that clock is low, so the bit waits half a shift period at the
+  passage, and the passage holds whichever tree is the later one by up to 5 ns. Flat timing
+  checks the passages in every instance of the partition.
 * No chain ends inside a synchronizer, since its stage would then also drive a port, and no
   chain passes to another tree right after a synchronizer's inner stage, whose lockup latch
   would be a second load on that stage. Such a stage trades places with the nearest earlier
   flip-flop of its tree.
+* Every chain starts on the core side. The partition's last chain ends on the modulator side, and
+  in mode ``shift`` its ``scan_out`` is timed against the modulator's clock.
 
 SDFH has only QN, so every chain inverts at each flip-flop.
 
@@ -244,24 +253,60 @@ buffers only, and with the root clock gates left where the RTL puts them. Trunks
 above. The top takes each partition's clock pin as a sink with the tree delay of the partition's
 timing view, so core_clk is balanced over both levels at once.
 
+The insertion targets are shared between the levels as below, at SS. The partition's own trees
+are those of its layout with a sharp edge at its pins, and the top brings each clock to the
+partition's pin within what is left. Where the top's last buffer drives a longer way to the pin,
+the slower edge lengthens the partition's tree and the pin is reached that much earlier, so the
+registers stay within their targets.
+
+=========== ====================== ==================== ==================================
+clock       target at registers    partition's tree     top, port to the partition's pin
+=========== ====================== ==================== ==================================
+core_clk    595 ps                 270 ps               at most 325 ps
+mod_clkK    315 to 350 ps          145 ps               170 to 205 ps
+=========== ====================== ==================== ==================================
+
+* At the top every sink cluster is driven by a BUFx6f. Left to choose, the tree builder drove
+  each partition's clock pin through a BUFx2 of its own, and core_clk reached 613 ps.
 * Each SRAM's clock pin leaves its net while the tree is built, since the tree builder would
   otherwise give the macros a branch of their own. It then hangs on the net two buffers above the
   leaf that clocks most of its ``fbuf_port`` registers, through a BUFx6f at the pin. The macro is
-  clocked ahead of the registers that feed it, which helps its 50 ps hold requirement. The two
-  macros and the two ports of a group sit behind the group's clock gate, and the gate's tree over
-  their 104 registers is deep enough that the tap lies on it, below the gate. The tap climbs only
-  through buffers, so a gate that drove the leaves directly would stop the stage.
+  clocked ahead of the registers that feed it, which helps its 50 ps hold requirement. The driver
+  of that net also drives the wire to the macro and is made a BUFx12f at least. A BUFx2 there
+  once gave that wire 190 ps of slew and put the 18 registers below it 70 ps behind the rest.
+* The two macros and the two ports of a group sit behind the group's clock gate. Where the gate's
+  tree over their 106 registers has only two levels, the climb stops on the net below the gate.
+  Hung on the gate's own output, the two macros' wires loaded its ICGx1 with 15 fF, and its
+  240 ps of slew put that group's ports up to 130 ps behind the rest of core_clk.
+* Each modulator clock reaches only its partition, from its port on the south edge, and the
+  420 um to partition 0 at the top of its column bind its target. The trunk's wires are held to
+  M6 and M7 at twice the layers' width, since the router had put a third of that way on M5. The
+  tree builder puts a buffer in front of the lone partition pin at the end of each trunk, where
+  it only adds its own delay. It goes where the buffer before it is a BUFx12 or stronger, which
+  then drives the rest of the way. A chain of BUFx2 at the port brings the insertion, with the
+  partition's own tree as its view gives it, up to 322 ps at SS, within half a buffer. Flat
+  timing read up to 18 ps more than the view there, and the partitions landed between 320 and
+  341 ps. Partitions 0 and 4 need no chain.
 * In mode ``shift`` one clock reaches every clock port. The Ethernet and APB trees are much
   shorter than core_clk's, so their roots get a chain of BUFx2 up to the mean arrival of core_clk
-  at SS, and the crossings between them hold there too. mod_clk keeps its own, lower insertion,
-  and the few paths between the two trees of a partition get hold buffers in mode ``shift``.
+  at SS, and the crossings between them hold there too.
+* The root chains are set on the placement estimates and set again on the extracted routes, since
+  the estimates put the long core_clk tree some 40 ps later than extraction does while the chains
+  are mostly cell delay.
 * The port budgets are taken again from the mean arrival of the built tree before any repair.
+
+In mode ``shift`` a partition sees the one shift clock arrive at its two clock ports at different
+times: by the budgets above, core_clk comes up to 155 ps after mod_clk at SS. The partition's
+shift constraints define the clock on each port with these arrivals as source latencies (325 and
+170 ps), so that its own hold repair pads the few paths from the modulator side into the core
+side (the output FIFO's read pointer and the modulator's status into their synchronizers) for the
+whole difference, in every instance alike. The trees are faster at TT and FF, where the same
+figures only add hold delay. In the functional mode these paths are crossings under their
+888.888 ps bound, and the padding leaves them well inside it.
 
 Setup and hold are repaired at SS and FF in the flow's constraints and in mode ``shift``
 together, with a hold margin of 15 ps in the partition and 10 ps at the top, after the tree, on
-the global routes and once more on the extracted routes. The placement estimates put the long
-core_clk tree of the top some 40 ps later than extraction does, against the short delayed roots
-of the other trees, so the last hold misses show only on the extracted routes.
+the global routes and once more on the extracted routes.
 
 Routing and hand-off
 ~~~~~~~~~~~~~~~~~~~~

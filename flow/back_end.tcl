@@ -86,13 +86,40 @@ proc trunk_nets {clock} {
     return $nets
 }
 
-proc keep_trunks_on_layers {} {
-    global trunk_layers
+# The tree builder puts a buffer in front of every sink cluster, also in front of a lone
+# partition pin at the end of a long trunk, where it adds 43 ps on the way to u_cg0. That buffer
+# goes where the one before it is at least as strong as the settings' trunk buffer, and that one
+# drives the rest of the way. Behind a weaker one the partition's pin got up to 110 ps of slew,
+# and a BUFx24 put in its place loaded the long wire before it and gained nothing.
+proc shorten_trunks {} {
+    global trunk_layers trunk_buffer
     if {$trunk_layers eq ""} return
+    regexp {x(\d+)} $trunk_buffer -> least
+    foreach clock [all_clocks] {
+        set nets [trunk_nets [get_name $clock]]
+        if {[llength $nets] < 3} continue
+        set before [[[lindex $nets end-1] getFirstOutput] getInst]
+        regexp {x(\d+)} [[$before getMaster] getName] -> strength
+        if {$strength >= $least} {
+            remove_buffers [list [[[lindex $nets end] getFirstOutput] getInst] getName]]
+        }
+    }
+}
+
+# Trunk wires keep to the settings' layers, wider there than the layers' own, and twice spaced.
+proc keep_trunks_on_layers {} {
+    global trunk_layers trunk_width
+    if {$trunk_layers eq ""} return
+    if {[[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
+        create_ndr -name clock_trunk -width [list [string map {- :} $trunk_layers] *$trunk_width] -spacing *2
+    }
     foreach clock [all_clocks] {
         set nets [trunk_nets [get_name $clock]]
         if {[llength $nets]} {
             keep_on_layers [lmap net $nets {get_nets [$net getName]}] $trunk_layers
+            foreach net $nets {
+                assign_ndr -ndr clock_trunk -net [$net getName]
+            }
         }
     }
 }

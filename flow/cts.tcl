@@ -48,13 +48,18 @@ foreach inst $macros {
     if {$leaf eq ""} {
         error "[$inst getName]: no port registers match $pattern"
     }
+    # The climb stops below a clock gate. Hung on a gate's output, two macros and the gated tree
+    # gave the gate's ICGx1 a long load, and its slew put the bank ports 130 ps late.
     set tap [$block findNet $leaf]
     for {set step 0} {$step < $macro_clock_levels} {incr step} {
         set driver [$tap getFirstOutput]
         if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
             error "[$inst getName]: [$tap getName] has no buffer of the tree above it"
         }
-        set tap [[[$driver getInst] findITerm A] getNet]
+        set above [[[$driver getInst] findITerm A] getNet]
+        set gate [$above getFirstOutput]
+        if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} break
+        set tap $above
     }
     set pin [$inst findITerm $clock_pin]
     $pin connect $tap
@@ -69,12 +74,13 @@ foreach inst $macros {
     if {$strength < $least} {
         replace_cell [get_cells [$driver getName]] $macro_tap_driver
     }
-    puts "[$inst getName]/$clock_pin on [$tap getName], $macro_clock_levels above $leaf with $count of\
+    puts "[$inst getName]/$clock_pin on [$tap getName], $step above $leaf with $count of\
         [tcl::mathop::+ {*}[dict values $leaves]] port registers"
 }
 
 # CLOCK TRUNKS AND ROOTS
 set ::clock_tree_built 1
+shorten_trunks
 keep_trunks_on_layers
 estimate_parasitics -placement
 tune_roots 0

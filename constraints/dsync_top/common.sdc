@@ -69,9 +69,22 @@ set_false_path -hold -from $resets
 
 # SCAN PORTS
 # In functional mode the scan ports carry nothing, so they keep only 50 ps outside, and the rest
-# of the core_clk period is left to the route between the north edge and the partitions.
-set_input_delay {*}[at_mean_arrival core_clk] -max 50 [get_ports scan_in*]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
+# of the period is left to the route between the north edge and the partitions. A chain that
+# starts on the Ethernet side is timed against eth_clk, the clock of its first flip-flop, found
+# among the end points of the port's fan-out. Against core_clk that input would be a crossing,
+# bounded to one core_clk period from the mean arrival of core_clk, and the hold buffers that
+# mode shift needs there would not fit.
+set ingress_side [lmap cell [all_registers -clock eth_clk -cells] {get_full_name $cell}]
+foreach port [get_ports scan_in*] {
+    set clock core_clk
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if {[get_full_name [get_cells -of_objects $pin]] in $ingress_side} {
+            set clock eth_clk
+        }
+    }
+    set_input_delay {*}[at_mean_arrival $clock] -max 50 $port
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 $port
+}
 set_output_delay {*}[at_mean_arrival core_clk] -max 50 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_out*]
 

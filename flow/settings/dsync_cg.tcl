@@ -36,6 +36,8 @@ set macro_clock_pins {}
 set delayed_clocks {}                    ;# mod_clk keeps its own insertion target
 set clock_insertion_targets {}
 set trunk_layers {}
+set trunk_width 1
+set trunk_buffer {}
 
 # ROUTING
 set min_layer M2

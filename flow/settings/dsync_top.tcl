@@ -57,9 +57,10 @@ set hold_margin 10
 set clock_sink_buffer BUFx6f_ASAP7_75t_R
 
 # The macros' clock pins leave the net while the tree is built. Each then hangs on the register
-# tree two buffers above the leaf of its own bank port registers (u_ramG_B beside u_portG_B),
-# through a buffer at its pin, so that the macro is clocked ahead of the registers that feed it.
-# The driver of the net that it hangs on is made a BUFx12f at least.
+# tree two buffers above the leaf of its own bank port registers (u_ramG_B beside u_portG_B), or
+# just below the group's port gate where the gated tree is shallower, through a buffer at its
+# pin, so that the macro is clocked ahead of the registers that feed it. The driver of the net
+# that it hangs on is made a BUFx12f at least.
 set macro_clock_pins {fakeram7_2048x39 clk}
 set macro_port_registers {{^u_ram(\d+)_(\d)\.} {^u_port\1_\2\.}}
 set macro_clock_levels 2
@@ -72,14 +73,18 @@ set delayed_clocks {eth_clk apb_clk}
 set delay_reference core_clk
 set clock_delay_buffer BUFx2_ASAP7_75t_R
 
-# The modulator clocks get delay at their roots up to 332 ps of insertion at SS, with the
-# partition's own tree as its view gives it. Each lands within half a root buffer of it, between
-# 315 and 350 ps, and the partition's shift constraints count on the lower bound.
-set clock_insertion_targets {mod_clk* 332}
+# The modulator clocks get delay at their roots up to 322 ps of insertion at SS, with the
+# partition's own tree as its view gives it. Flat timing read up to 18 ps more than the view
+# there, and the partitions landed between 320 and 341 ps. The partition's shift constraints
+# count on 315 ps at least.
+set clock_insertion_targets {mod_clk* 322}
 
 # The modulator clocks reach only the partitions, from the south edge up to the top of the
-# columns, and their wires are held to M6 and M7. On M5 the way to u_cg0 took 40 ps more.
+# columns. Their wires are held to M6 and M7 at twice the width there, since the router had put a
+# third of the way to u_cg0 on M5.
 set trunk_layers M6-M7
+set trunk_width 2
+set trunk_buffer BUFx12f_ASAP7_75t_R     ;# the least that may drive the last stretch to a partition
 
 # ROUTING
 set min_layer M2
