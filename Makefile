@@ -168,6 +168,22 @@ handoff: cg-final cg-views top-final top-views
 	done
 	@ls -l $(HANDOFF)/*
 
+# SIGN-OFF
+# Both levels to GDS and their views, the whole sign-off command on each level, then the project's
+# own checks on the final layouts, the scan shift and reset checks on the final netlists. Every
+# step runs, and the target fails if one did. The top's run needs about 20 GB.
+.PHONY: signoff
+SIGNOFF_THREADS ?= 6
+
+signoff: handoff
+	@status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k flat-timing check-targets scan-sim xcheck \
+	    CG_NETLIST=$(BUILD)/dsync_cg/10_final.v TOP_NETLIST=$(BUILD)/dsync_top/10_final.v || status=1; \
+	exit $$status
+
 # CI
 # Synthesis through global placement and stitching of the partition. Each stage stops on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro or a supply pin
