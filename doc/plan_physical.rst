@@ -275,7 +275,7 @@ mod_clkK    315 to 350 ps          145 ps               170 to 205 ps
   of that net also drives the wire to the macro and is made a BUFx12f at least. A BUFx2 there
   once gave that wire 190 ps of slew and put the 18 registers below it 70 ps behind the rest.
 * The two macros and the two ports of a group sit behind the group's clock gate. Where the gate's
-  tree over their 106 registers has only two levels, the climb stops on the net below the gate.
+  tree over their registers has only two levels, the climb stops on the net below the gate.
   Hung on the gate's own output, the two macros' wires loaded its ICGx1 with 15 fF, and its
   240 ps of slew put that group's ports up to 130 ps behind the rest of core_clk.
 * Each modulator clock reaches only its partition, from its port on the south edge, and the
