@@ -103,21 +103,21 @@ Timing at hand-off
 ------------------
 
 Hold-buffer area is read from each final layout (``make check-hold-buffers``). The partition's
-hold slack is the sign-off command's, over both modes (run record cg_signoff_final). The rows for
-both levels give the worst of every register of the top and its partitions, timed flat with the partition's netlist and
-parasitics in all eight instances (``make flat-timing``), on the layouts rebuilt at commit
-93b0345.
+hold slack is the sign-off command's, over both modes (run record cg_signoff_final), and the top's
+is the sign-off command's with the partition's views (run record Top: second whole sign-off run).
+The last two rows give the worst of every register of the top and its partitions, timed flat
+with the partition's netlist and parasitics in all eight instances (``make flat-timing``), on the
+partition's layout of commit 93b0345 and the top's of commit ba96d56.
 
 =========== ======================== ========= ========= =========
 level       hold buffers             SS        TT        FF
 =========== ======================== ========= ========= =========
 dsync_cg    1,177, 2.2% of cell area +40.4 ps  +25.9 ps  +16.0 ps
-dsync_top   4,193, 4.9% of cell area
-both, func                           +37.9 ps  +22.6 ps  +13.2 ps
-both, shift                          -20.4 ps  +6.1 ps   +13.2 ps
+dsync_top   7,929, 8.6% of cell area +37.5 ps  +22.7 ps  +13.0 ps
+both, func                           +37.8 ps  +22.9 ps  +13.2 ps
+both, shift                          +15.7 ps  +22.0 ps  +13.2 ps
 =========== ======================== ========= ========= =========
 
-The shift-mode miss at SS lies on a scan input of the top's ingress FIFO. The sign-off command's
-figures for each level, at its slow and fast corners, are in the run records of the partition's
-and the top's last whole runs in ``runs/``. The design is not signed off: the README lists what is
-open.
+The sign-off command's figures for each level, at its slow and fast corners, are in the run
+records of the partition's and the top's last whole runs in ``runs/``. The design is not signed
+off: the README lists what is open.

@@ -1039,39 +1039,39 @@ of their own. The standard-cell power is the total less the macros and pads.
 Status
 ~~~~~~
 
-On the routed layouts of both levels (``final``) rebuilt at commit 93b0345, with parasitics
-extracted and clocks propagated, the scripts gave the figures below.
+On the routed layouts of both levels (``final``), the partition's as built at commit 93b0345 and
+the top's rebuilt at commit ba96d56, with parasitics extracted and clocks propagated, the scripts
+gave the figures below (run record Bank port gates and the modulator trunks).
 
 =========================== ============================================== ========== ==========
 check                       figure                                         limit      result
 =========================== ============================================== ========== ==========
-flat timing, ``func``       worst setup +6.9 ps (SS), worst hold +13.2 ps  0          pass
-                            (FF)
-flat timing, ``shift``      worst hold -20.4 ps (SS), +6.1 ps (TT), +13.2  0          fail
-                            ps (FF), at ``u_eth_cdc.storage[7][11]`` (SI)
-core_clk insertion, skew    697.6 ps, 160.6 ps (SS); skew 100.7 ps (TT),   595, 100   fail
-                            72.8 ps (FF)
-partition skew              core 16.2 ps, modulator 5.7 ps (SS)            80         pass
-mod_clk insertion           375.4 ps in ``u_cg0`` and 352.3 ps in          350        fail
-                            ``u_cg4`` at SS, 322 to 338 ps in the others
-clock-path slew             top 254.2 ps, partition 64.1 ps (SS)           none set   figures
+flat timing, ``func``       worst setup +6.9 ps (SS), worst hold +37.8,    0          pass
+                            +22.9 and +13.2 ps (SS, TT, FF)
+flat timing, ``shift``      worst hold +15.7, +22.0 and +13.2 ps (SS, TT,  0          pass
+                            FF)
+core_clk insertion, skew    596.2 ps, 60.6 ps (SS); skew 47.4 ps (TT),     595, 100   fail
+                            42.5 ps (FF)
+partition skew              core 16.2 ps, modulator 16.1 ps (SS)           80         pass
+mod_clk insertion           351.5 ps in ``u_cg0`` and 351.9 ps in          350        fail
+                            ``u_cg4`` at SS, 327 to 339 ps in the others
+clock-path slew             top 157.2 ps, partition 134.1 ps (SS)          none set   figures
 hold buffers, partition     1,177 cells, 97.8 of 4,516.8 um2 (2.2%)        8%         pass
-hold buffers, top           4,193 cells, 363.5 of 7,422.9 um2 (4.9%)       10%        pass
-SLVT share                  partition 8.6% of 29,861 cells, top 14.1% of   35%        pass
-                            58,869
+hold buffers, top           7,929 cells, 669.2 of 7,752.6 um2 (8.6%)       10%        pass
+SLVT share                  partition 8.6% of 29,861 cells, top 14.5% of   35%        pass
+                            62,113
 idle power, partition       idle 0.385 mW, workload 7.90 mW (4.9%)         15%        pass
-idle power, top             idle 5.38 mW, workload 73.6 mW (7.3%)          15%        pass
+idle power, top             idle 5.15 mW, workload 73.4 mW (7.0%)          15%        pass
 =========================== ============================================== ========== ==========
 
-The shift-mode crossings from the modulator side of each partition into its core side, which
-missed hold by up to 118 ps before, now pass. The partition's shift constraints give its clock
-ports the arrivals that the top's trees bring (core_clk 155 ps after mod_clk), so its own repair
-pads those paths. The remaining shift miss is a scan path of the top between the eth_clk and
-core_clk trees.
+The scan shift through all 72 chains of the top (52,647 flip-flops) and the four-state reset
+check pass on the final netlists of both levels as well.
 
-The latest core_clk registers are the bank ports' (``u_portG_B``), 550 to 698 ps at SS, behind
-the per-group gates that also clock the macros. The tree builder does not balance those gated
-subtrees against the rest of core_clk, whose registers lie between 531 and about 600 ps.
+The bank ports behind the per-group gates, 550 to 698 ps at SS on the layout of commit 93b0345,
+now lie between 554 and 580 ps, since each macro's clock hangs below its group's gate. The
+latest core_clk registers are those behind the flow gate of group 7 in ``u_fbuf_wr`` (596.2 ps)
+and in partition 6 (594.5 ps). mod_clk0 and mod_clk4 serve the partitions at the top of their
+columns, which have no root chain to take out.
 
 The register bank gates moved the partition's idle power from 3.25 mW (2.13 mW in flip-flops and
 1.01 mW in the clock trees, with 1,545 flip-flops on the ungated branch) to 0.385 mW, and the top's

@@ -27,3 +27,15 @@ top_base_grid,dsync_top,10_final,0.2,0.0,-9.7,0,not run,7601,layout before the b
 top_bump_grid,dsync_top,10_final,-28.0,-78.2,-18.0,0,0,7603,M8 and M9 straps aligned to the bump array; sign-off static drop 0.97% VDD and 0.83% VSS against 2%; grid routing DRC and LVS pass; flow: scan-port max-delay paths -28.0 ps and shift hold -18.0 ps at SS; hold buffers 8.51%
 cg_signoff_final,dsync_cg,10_final,25.2,0.0,16.0,0,0,4517,whole sign-off PASS after the shift constraints took the top's clock arrivals; idle power 4.9%
 top_signoff_final,dsync_top,10_final,8.5,0.0,11.1,0,0,7423,first whole sign-off run of the top: SIGNOFF FAIL with 27 checks passed; crossings (fixed in 002f1a0) and clocks port skew fail
+cg_shift_budgets,dsync_cg,10_final,17.1,0.0,16.2,0,0,4541,shift clock on each port with the top's arrival as source latency (core_clk 325 ps and mod_clk 170 ps); flow shift hold +40.3/+25.4/+16.2 ps at SS/TT/FF; hold buffers 2.34%
+top_sink_buffers,dsync_top,10_final,,,,0,0,7977,BUFx6f sink clusters and macro tap drivers; modulator clocks built to 332 ps; core_clk 552.4 ps; mod_clk 318.4 to 345.8 ps; flat shift hold passes; flat func setup -5.1 ps at SS on a scan input into u_eth_cdc
+top_macro_buffer_at_tap,dsync_top,9_route,,,,,not run,7833,macro clock buffers beside their tap drivers; macros up to 200 ps behind their port registers and 9.63% hold buffers; taken back
+cg_mod_pin_west,dsync_cg,10_final,,,,,not run,,mod_clk pin at the west end of the south edge; partition's modulator tree about 35 ps longer in its view; taken back
+top_trunk_leaf_removed,dsync_top,10_final,,,12.5,0,0,7691,buffer in front of each lone partition pin taken out; mod_clk6 357.8 and mod_clk1 351.5 ps; up to 110 ps of slew at a partition pin
+top_trunk_bufx24,dsync_top,10_final,,,,0,0,,last trunk buffer made a BUFx24; mod_clk0 350.1 and mod_clk1 354.1 ps at SS; taken back
+top_clock_budgets,dsync_top,10_final,11.5,0.0,12.5,0,0,7700,modulator trunks on wide M6 and M7 built to 322 ps by the view; flat timing passes both modes at SS TT FF (hold +30.9/+20.6/+12.5 ps); core_clk 578.5 ps; mod_clk 319.8 to 340.6 ps; hold buffers 7.92%
+top_trunk_width3,dsync_top,10_final,,,,0,0,7675,modulator trunks at three times the width on M6 and M7; flow's mod_clk0 and mod_clk4 insertion by the partition's view 341.9 and 340.4 ps against 342.2 and 342.0 ps at twice the width; taken back
+top_groute_roots,dsync_top,10_final,,,,0,0,7660,delayed roots moved once on the global routes before their hold repair; hold buffers 6895 cells and 7.64% against 7929 and 8.63%; mod_clk roots moved twice; not taken yet
+top_skew25,dsync_top,10_final,-0.3,,,0,0,7745,tree skew limit 25 ps in place of 40 ps; flat core_clk 573.8 to 665.8 ps and mod_clk0 358.7 ps at SS; hold buffers 8.26%; flat setup -0.3 ps at SS into u_eth_cdc; taken back
+port_gate_taps,dsync_top,10_final,50.5,0.0,13.2,0,0,7753,macro clocks hung below each group's port gate; modulator trunks on wide M6 and M7; Ethernet-side scan inputs timed against eth_clk; flat timing passes both modes; core_clk 596.2 ps and skew 60.6 ps at SS; mod_clk0 351.5 and mod_clk4 351.9 ps; hold buffers 8.63%; idle 7.0%
+top_signoff_second,dsync_top,10_final,2.3,0.0,13.0,0,0,7753,whole sign-off run at ba96d56: 28 checks pass with crossings and clocks (port skew 26.5 ps at SS); levels fails with no partition run beside it; power 97.2 mW without the partitions' own

@@ -20,16 +20,16 @@ dsync_top,bench_ingress_gbps,25
 dsync_top,bench_pcr_ac_ns,34.4
 dsync_top,bench_workload_from_ns,18396.7
 dsync_top,bench_workload_to_ns,100621
-dsync_top,cell_area_um2,7422.9
+dsync_top,cell_area_um2,7752.64
 dsync_top,core_area_um2,258481
 dsync_top,die_area_um2,262892
-dsync_top,excepted_endpoints,3086
+dsync_top,excepted_endpoints,3082
 dsync_top,exceptions,19
-dsync_top,hold_slack_ns,0.011097
+dsync_top,hold_slack_ns,0.013048
 dsync_top,max_delays_ns,10.8889
 dsync_top,period_ns,0.888888
-dsync_top,power_mw,160.224
-dsync_top,setup_slack_ns,0.008458
+dsync_top,power_mw,97.2216
+dsync_top,setup_slack_ns,0.002258
 dsync_top,synth_cells,28323
 dsync_top,timed_endpoints,36960
-dsync_top,wire_length_um,845061
+dsync_top,wire_length_um,848127
