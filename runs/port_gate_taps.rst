@@ -88,5 +88,8 @@ in by the repair on the global routes. Those routes put core_clk's registers bet
 paths for a skew that extraction takes back. Paths sampled through the buffers meet hold by 28 to
 76 ps at FF. A trial that moved the delayed roots once on the global routes, ahead of that repair
 (run top_groute_roots), took the top to 7.64%. It also moves the modulator roots twice and was
-not taken into this layout. Repairing hold only on parasitics close to extraction is the next
-step.
+not taken into this layout. A second trial left out the hold repair on the global routes at both
+levels and kept those after the tree and on the extracted routes (run top_no_groute_hold). The
+top then took 3,280 hold buffers (3.58%) and still met hold by +13.4 ps at FF in the flow's
+report, with no router violation, and the partition 2.04%. It changes the partition's layout too,
+so it waits for a rebuild of both levels and their sign-off runs.

@@ -40,3 +40,4 @@ top_skew25,dsync_top,10_final,-0.3,,,0,0,7745,tree skew limit 25 ps in place of 
 port_gate_taps,dsync_top,10_final,50.5,0.0,13.2,0,0,7753,macro clocks hung below each group's port gate; modulator trunks on wide M6 and M7; Ethernet-side scan inputs timed against eth_clk; flat timing passes both modes; core_clk 596.2 ps and skew 60.6 ps at SS; mod_clk0 351.5 and mod_clk4 351.9 ps; hold buffers 8.63%; idle 7.0%
 top_signoff_second,dsync_top,10_final,2.3,0.0,13.0,0,0,7753,whole sign-off run at ba96d56: 28 checks pass with crossings and clocks (port skew 26.5 ps at SS); levels fails with no partition run beside it; power 97.2 mW without the partitions' own
 cg_signoff_unchanged,dsync_cg,10_final,25.2,0.0,16.0,0,0,4517,whole sign-off PASS again on the unchanged layout at 3858479 so that the top's levels check finds the partition's run
+top_no_groute_hold,dsync_top,10_final,36.6,,13.4,0,0,7537,no hold repair on the global routes at either level (repair after the tree and on extracted routes only); top hold buffers 3280 cells and 3.58% against 7929 and 8.63%; flow hold +13.4 ps at FF; router 0 violations; partition 2.04%; not taken into the signed layouts yet
