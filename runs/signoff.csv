@@ -28,7 +28,7 @@ dsync_top,exceptions,19
 dsync_top,hold_slack_ns,0.013048
 dsync_top,max_delays_ns,10.8889
 dsync_top,period_ns,0.888888
-dsync_top,power_mw,97.2216
+dsync_top,power_mw,160.006
 dsync_top,setup_slack_ns,0.002258
 dsync_top,synth_cells,28323
 dsync_top,timed_endpoints,36960
