@@ -33,9 +33,9 @@ The flow's SDC with ``set_false_path -from [get_ports nothere]`` added stops eve
 Equivalence
 -----------
 
-The stitched netlist with one NAND2 turned into a NOR2 did not pass: eqcheck ended with status 2
-(no relation between the registers), which the make target takes as a failure. The unchanged
-netlist passes with status 0.
+The stitched netlist with one NAND2 turned into a NOR2 did not pass: the equivalence check ended
+with status 2 (no relation between the registers), which the make target takes as a failure. The
+unchanged netlist passes with status 0.
 
 Unconstrained endpoints, macros and supplies
 --------------------------------------------
