@@ -235,6 +235,17 @@ cg-early: $(BUILD)/dsync_cg/7_place.odb
 top-early: $(BUILD)/dsync_top/7_place.odb cg-views
 	signoff run signoff/dsync_top.toml -j $(THREADS) --early $(BUILD)/dsync_top/7_place.def --out $(BUILD)/signoff/dsync_top.early
 
+# CI checks the top's constraints on its synthesized netlist, in a build folder of its own where the
+# partition is a black box with the ports of its RTL. This needs no partition back end. Paths into
+# and out of the partitions are then left to the whole sign-off run.
+.PHONY: ci-top-early
+CI_TOP_BUILD := $(BUILD)/ci_top
+
+ci-top-early:
+	$(MAKE) --no-print-directory BUILD=$(CI_TOP_BUILD) TOP_VIEWS="$(filter $(PLATFORM_DIR)/%,$(TOP_VIEWS))" top-synth
+	signoff run signoff/dsync_top.toml -j $(THREADS) -D build=$(CI_TOP_BUILD) --early $(CI_TOP_BUILD)/dsync_top/1_synth.v \
+	    --out $(BUILD)/signoff/dsync_top.early
+
 # RESET AND SCAN CHECKS
 # The reset check runs the RTL and the placed netlist of each level in four states. The scan check
 # shifts a pattern through every chain of the stitched netlists. Netlists run with the kit's cell
