@@ -92,9 +92,11 @@ top-stitch:    $(BUILD)/dsync_top/6_stitch.odb
 top-place:     $(BUILD)/dsync_top/7_place.odb
 
 # BACK END
-# Clock tree, routing and the final database of each level, each stage from the one before. They
-# also repair and report the shift mode, and the top reads the partition's fast and typical views.
-BACK_STAGE_LIST := 8_cts:cts.tcl:7_place.odb 9_route:route.tcl:8_cts.odb 10_final:finish.tcl:9_route.odb
+# Clock tree, routing, the ECO on the extracted routes and the final database of each level, each
+# stage from the one before. They also repair and report the shift mode, and the top reads the
+# partition's fast and typical views.
+BACK_STAGE_LIST := 8_cts:cts.tcl:7_place.odb 9_route:route.tcl:8_cts.odb 9_eco:eco.tcl:9_route.odb \
+                   10_final:finish.tcl:9_eco.odb
 back_inputs_of   = flow/back_end.tcl constraints/$(1)/shift.sdc $(call views_of,$(1)) \
                    $(if $(filter dsync_top,$(1)),$(BUILD)/dsync_cg/dsync_cg_ff.lib $(BUILD)/dsync_cg/dsync_cg_tt.lib)
 
@@ -143,11 +145,13 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 # BACK END TARGETS
 cg-cts:     $(BUILD)/dsync_cg/8_cts.odb
 cg-route:   $(BUILD)/dsync_cg/9_route.odb
+cg-eco:     $(BUILD)/dsync_cg/9_eco.odb
 cg-final:   $(BUILD)/dsync_cg/final.gds
 cg-views:   $(BUILD)/dsync_cg/dsync_cg.lef $(BUILD)/dsync_cg/dsync_cg_ss.lib $(BUILD)/dsync_cg/dsync_cg_tt.lib \
             $(BUILD)/dsync_cg/dsync_cg_ff.lib
 top-cts:    $(BUILD)/dsync_top/8_cts.odb
 top-route:  $(BUILD)/dsync_top/9_route.odb
+top-eco:    $(BUILD)/dsync_top/9_eco.odb
 top-final:  $(BUILD)/dsync_top/final.gds
 top-views:  $(BUILD)/dsync_top/dsync_top.lef $(BUILD)/dsync_top/dsync_top_ss.lib $(BUILD)/dsync_top/dsync_top_tt.lib \
             $(BUILD)/dsync_top/dsync_top_ff.lib
@@ -203,9 +207,9 @@ top-floorplan-check: $(BUILD)/dsync_top/7_place.odb
 # PICTURES
 # The placed layout of each level, small enough to keep in runs/
 runs/dsync_cg_place.png: $(BUILD)/dsync_cg/7_place.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/dsync_cg/7_place.def PICTURE_LEFS= PICTURE_WIDTH=360 PICTURE_DENSITY=0 PICTURE_PNG=$@ \
+	PICTURE_DEF=$(BUILD)/dsync_cg/7_place.def PICTURE_LEFS= PICTURE_WIDTH=1080 PICTURE_DENSITY=0 PICTURE_PNG=$@ \
 	    QT_QPA_PLATFORM=offscreen $(PICTURE) -gui flow/picture.tcl > $(BUILD)/dsync_cg/logs/picture.log 2>&1
-	convert $@ -colors 16 $@
+	convert $@ -resize 360x -colors 16 $@
 runs/dsync_top_place.png: $(BUILD)/dsync_top/7_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/dsync_top/7_place.def PICTURE_LEFS="$(filter %.lef,$(TOP_VIEWS))" PICTURE_WIDTH=700 \
 	    PICTURE_DENSITY=1 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(PICTURE) -gui flow/picture.tcl \
@@ -337,12 +341,12 @@ apb-counters: FORCE
 # Each level is checked on the latest layout that the flow has written, or on the stage that
 # CHECK_STAGE names. The netlist and parasitics of each layout are written once, with a note of
 # their source, and serve every check below.
-.PHONY: flat-timing check-targets check-clocks check-clock-slew check-hold-buffers check-slvt \
+.PHONY: flat-timing check-targets check-clocks check-clock-slew check-outline check-hold-buffers check-slvt \
         check-idle-power check-idle-power-cg check-idle-power-top
 
 CHECKS        := $(BUILD)/checks
 CHECK_STAGE   ?=
-LAYOUT_STAGES := final 10_final 9_route 8_cts 7_place
+LAYOUT_STAGES := final 10_final 9_eco 9_route 8_cts 7_place
 check_stage    = $(or $(CHECK_STAGE),$(firstword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).def),$(stage))) 7_place))
 parasitics   = $(CHECKS)/parasitics/$(1)/$(call check_stage,$(1))
 
@@ -378,10 +382,16 @@ flat-timing: $(call parasitics,dsync_top).spef $(call parasitics,dsync_cg).spef 
 	exit $$status
 
 # Targets that sign-off does not judge. Clock insertion, skew and clock-path slew are read from
-# the flat timing's arrivals and slews, hold buffers and SLVT share from each layout. Every check
-# runs, and the target fails if one does.
+# the flat timing's arrivals and slews, the outline, utilization, channels, pins and chains, hold
+# buffers and SLVT share from each layout. Every check runs, and the target fails if one does.
 check-targets:
-	@$(MAKE) --no-print-directory -k check-clocks check-clock-slew check-hold-buffers check-slvt check-idle-power
+	@$(MAKE) --no-print-directory -k check-clocks check-clock-slew check-outline check-hold-buffers check-slvt \
+	    check-idle-power
+
+check-outline:
+	@status=0; \
+	$(foreach level,$(LEVELS),python3 scripts/check_floorplan.py $(level) $(BUILD)/$(level)/$(call check_stage,$(level)).def --final || status=1;) \
+	exit $$status
 
 check-clocks:
 	@python3 scripts/check_targets.py clocks $(FLAT_DIR)

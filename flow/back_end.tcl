@@ -106,6 +106,32 @@ proc shorten_trunks {} {
     }
 }
 
+# On the extracted routes a hardened block's clock pin whose edge is slower than the settings
+# allow gets a trunk buffer of its own beside it. The placement estimates take the trunks' wide
+# M6 and M7 wires as M5 and put these pins at 140 to 240 ps, so the test waits for extraction.
+proc buffer_slow_block_clocks {} {
+    global trunk_buffer trunk_pin_slew
+    if {$trunk_buffer eq ""} return
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {![llength $pin] || ![sta::is_clock $pin]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew <= $trunk_pin_slew} continue
+            set box [$iterm getBBox]
+            set name [string map {/ _} [get_full_name $pin]]_buffer
+            insert_buffer -buffer_cell $trunk_buffer -load_pins $pin \
+                -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+                -buffer_name $name -net_name $name
+            puts [format "%s: %.1f ps on the extracted routes, a %s put in front" [get_full_name $pin] $slew $trunk_buffer]
+        }
+    }
+}
+
 # Trunk wires keep to the settings' layers, wider there than the layers' own, and twice spaced.
 proc keep_trunks_on_layers {} {
     global trunk_layers trunk_width
@@ -142,27 +168,38 @@ proc clock_insertion {clock} {
     error "$clock has no latency at SS"
 }
 
-# The buffers at a clock's port that the procs below put in
+# The buffers at a clock's port that the procs below put in, the chain's driver of the tree last
 proc root_buffers {clock} {
-    set names {}
+    set delays {}
+    set drivers {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match ${clock}_delay* [$inst getName]]} {
-            lappend names [$inst getName]
+            lappend delays [$inst getName]
+        } elseif {[string match ${clock}_drive* [$inst getName]]} {
+            lappend drivers [$inst getName]
         }
     }
-    return [lsort $names]
+    return [concat [lsort $delays] $drivers]
 }
 
+# The first buffer of a chain drives the wire from the port to the tree, and is a strong one: the
+# last BUFx2 of a chain gave that wire 157 ps of slew. The rest stand in front of it at the port.
 proc add_root_buffers {clock count} {
-    global clock_delay_buffer
+    global clock_delay_buffer clock_drive_buffer
     set block [ord::get_db_block]
     set box [[$block findBTerm $clock] getBBox]
     set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     set names {}
     for {set i 0} {$i < $count} {incr i} {
-        set buffer [insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets -of_objects [get_ports $clock]] \
-            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-            -buffer_name ${clock}_delay -net_name ${clock}_delay]
+        set cell $clock_delay_buffer
+        set name ${clock}_delay
+        if {![llength [root_buffers $clock]]} {
+            set cell $clock_drive_buffer
+            set name ${clock}_drive
+        }
+        set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $clock]] \
+            -location $location -buffer_name $name -net_name $name]
         lappend names [get_name $buffer]
     }
     return $names
@@ -266,5 +303,24 @@ proc tune_roots {routed} {
         } else {
             delay_root $clock $target
         }
+    }
+}
+
+# ROUTE CHECKS
+# Violations of the router's rules and antennas stop the stage, with the lists in the reports.
+proc route_checks {stage} {
+    global build
+    set faults {}
+    set file [open $build/reports/${stage}_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    if {$violations} {
+        lappend faults "$violations routing violations"
+    }
+    if {[set antennas [check_antennas -report_file $build/reports/${stage}_antennas.rpt]]} {
+        lappend faults "$antennas antenna violations"
+    }
+    if {[llength $faults]} {
+        error "route checks failed: [join $faults {; }]"
     }
 }

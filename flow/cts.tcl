@@ -28,7 +28,7 @@ set tree_options {}
 if {$clock_sink_buffer ne ""} {
     lappend tree_options -sink_clustering_buffer $clock_sink_buffer
 }
-clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones -no_inverters {*}$tree_options
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_sink_slew -no_gate_clones -no_inverters {*}$tree_options
 
 # Each macro hangs on the net some buffers above the leaf that clocks most of its port
 # registers, which stands near the macro, and a buffer at its pin drives the pin's load. The

@@ -3,7 +3,7 @@ source flow/back_end.tcl
 
 set corners {ss tt ff}
 set ::clock_tree_built 1
-open_stage 9_route $corners
+open_stage 9_eco $corners
 add_shift_mode $corners
 
 # FINAL DATABASE

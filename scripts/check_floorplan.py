@@ -7,8 +7,9 @@ import sys
 import tempfile
 import tomllib
 
-USAGE = "usage: check_floorplan.py LEVEL PLACED.def"
+USAGE = "usage: check_floorplan.py LEVEL PLACED.def [--final]"
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+FILL = re.compile(r"^(FILLER|DECAP)")
 FLIP_FLOPS = re.compile(r"^(SDFH|DFFHQN|DFFASRHQN|DFFHQ|DFFLQ)")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -227,13 +228,16 @@ def check_layers(design, settings, limits, faults):
                 faults.append(f"layers: supply pin {name} on {pin['layer']}, not {supply_layer}")
 
 
-def check_area(design, settings, macros, faults, report):
+def check_area(design, settings, macros, faults, report, final):
+    """Outline and utilization. A placed layout may stand at most at the target, which leaves room
+    for the tree and repair; a final one stands within a point of it. Fill is no cell area."""
     core = design["core"]
     die = design["die"]
+    outline = die[2] - die[0], die[3] - die[1]
+    aspect = setting(settings, "die_aspect", float)
+    if abs(outline[1] / outline[0] - aspect) > 0.001 * aspect:
+        faults.append(f"outline: die {outline[0]:.2f} x {outline[1]:.2f} um is {outline[1] / outline[0]:.4f} of its width high, not {aspect:.4f}")
     width, height = core[2] - core[0], core[3] - core[1]
-    aspect = setting(settings, "core_aspect", float)
-    if abs(height / width - aspect) > 0.01 * aspect:
-        faults.append(f"outline: core {width:.2f} x {height:.2f} um is not {aspect}:1 upright")
     margin = setting(settings, "core_margin", float)
     if min(core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]) < margin - 0.001:
         faults.append(f"keep-out: core closer than {margin} um to the die edge")
@@ -245,16 +249,32 @@ def check_area(design, settings, macros, faults, report):
         macro = macros.get(component["master"])
         if not macro:
             raise Unreadable(f"no LEF for {component['master']}")
-        w, h = macro["size"]
-        area += w * h
         box = box_of(component, macros)
         if box[0] < core[0] - 0.001 or box[1] < core[1] - 0.001 or box[2] > core[2] + 0.001 or box[3] > core[3] + 0.001:
             faults.append(f"keep-out: {name} lies outside the core")
+        if FILL.match(component["master"]):
+            continue
+        w, h = macro["size"]
+        area += w * h
     utilization = area / (width * height)
     target = setting(settings, "core_utilization", float)
-    report.append(f"core {width:.2f} x {height:.2f} um, utilization {100 * utilization:.1f}% (at most {100 * target:.0f}%)")
-    if utilization > target:
-        faults.append(f"utilization: {100 * utilization:.1f}% over {100 * target:.0f}%")
+    if final:
+        report.append(f"core {width:.2f} x {height:.2f} um, utilization {100 * utilization:.1f}% without fill "
+                      f"(within a point of {100 * target:.0f}%)")
+        if abs(utilization - target) > 0.01:
+            faults.append(f"utilization: {100 * utilization:.1f}%, not within a point of {100 * target:.0f}%")
+    else:
+        report.append(f"core {width:.2f} x {height:.2f} um, utilization {100 * utilization:.1f}% (at most {100 * target:.0f}%)")
+        if utilization > target:
+            faults.append(f"utilization: {100 * utilization:.1f}% over {100 * target:.0f}%")
+
+
+def check_square(design, faults, report):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.append(f"die {width:.2f} x {height:.2f} um")
+    if abs(width - height) > 0.001:
+        faults.append(f"outline: die {width:.2f} x {height:.2f} um is not square")
 
 
 def check_blocks(design, settings, macros, faults, report):
@@ -414,10 +434,11 @@ def check_chains(design, settings, faults, report):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] != "--final"):
         print(USAGE)
         return 2
     level, def_path = sys.argv[1], sys.argv[2]
+    final = len(sys.argv) == 4
     try:
         settings = read_settings(level)
         with open(f"signoff/{level}.limits.toml", "rb") as file:
@@ -431,8 +452,10 @@ def main():
         design = read_def(def_path)
 
         faults, report = [], []
-        if "core_aspect" in settings:
-            check_area(design, settings, macros, faults, report)
+        if "die_aspect" in settings:
+            check_area(design, settings, macros, faults, report, final)
+        if "block_masters" in settings:
+            check_square(design, faults, report)
         check_blocks(design, settings, macros, faults, report)
         check_pins(design, settings, faults)
         check_layers(design, settings, limits, faults)

@@ -36,3 +36,7 @@ max = 500.0
 [[goal]]
 figure = "bench_pcr_fo_ppm"        # FIGURE pcr_fo_ppm: largest restamped PCR frequency offset
 max = 30.0
+
+[[goal]]
+figure = "die_area_um2"            # 3:2 outline at 58% utilization: 4,517 um2 of cells, 1.08 um margin
+max = 8300.0

@@ -26,27 +26,42 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Budgets from the top floorplan (specification, section Sizes and margins)
+# Budgets from the top floorplan (specification, section Port budgets of the partition)
 [[timing.port]]
-name = ["desc_*", "ts_now*", "cfg_*", "cred_*", "buf_phase"]
+name = ["desc_*", "ts_now*", "cfg_*"]
 modes = ["func"]
 input_ns = [0.0, 0.46]
 output_ns = [0.0, 0.46]
 
 [[timing.port]]
-name = ["buf_rd_data*"]
+name = ["cred_*", "cfg_ack"]
 modes = ["func"]
-input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.56]
 
 [[timing.port]]
-name = ["buf_rd_en", "buf_rd_row*"]
+name = ["buf_phase"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["buf_rd_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["buf_rd_en"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["buf_rd_row*"]
 modes = ["func"]
 output_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = ["m_*"]
 modes = ["func"]
-output_ns = [0.0, 2.80]
+output_ns = [0.0, 2.70]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -112,85 +127,86 @@ model = ["tb/models/fakeram7_2048x39.v"]
 # POWER
 # In the chip the partition is fed through its M6 pins where the top's M7 straps cross them, every
 # 10.8 um on each rail. The eight copies see four patterns of crossings. These are the ones of
-# u_cg5 and u_cg7, whose west edge lies furthest from a crossing and which gave the highest drop,
-# as scripts/crossing_sources.py gives them from the top's final DEF and the partition's LEF with
-# --block dsync_cg --strap-layer M7 --pin-layer M6 --instance u_cg5.
+# u_cg0 and u_cg2, whose pins lie furthest from a crossing on both rails (9.62 and 10.71 um), as
+# scripts/crossing_sources.py gives them from the top's DEF after its power grid and the
+# partition's LEF with --block dsync_cg --strap-layer M7 --pin-layer M6.
 [power]
 sources.VDD = [
-    ["M6", 8.928, 1.977], ["M6", 8.928, 7.377], ["M6", 8.928, 12.777], ["M6", 8.928, 18.177],
-    ["M6", 8.928, 23.577], ["M6", 8.928, 28.977], ["M6", 8.928, 34.377], ["M6", 8.928, 39.777],
-    ["M6", 8.928, 45.177], ["M6", 8.928, 50.577], ["M6", 8.928, 55.977], ["M6", 8.928, 61.377],
-    ["M6", 8.928, 66.777], ["M6", 8.928, 72.177], ["M6", 8.928, 77.577], ["M6", 8.928, 82.977],
-    ["M6", 8.928, 88.377], ["M6", 8.928, 93.777], ["M6", 8.928, 99.177], ["M6", 8.928, 104.577],
-    ["M6", 8.928, 109.977], ["M6", 19.728, 1.977], ["M6", 19.728, 7.377], ["M6", 19.728, 12.777],
-    ["M6", 19.728, 18.177], ["M6", 19.728, 23.577], ["M6", 19.728, 28.977], ["M6", 19.728, 34.377],
-    ["M6", 19.728, 39.777], ["M6", 19.728, 45.177], ["M6", 19.728, 50.577], ["M6", 19.728, 55.977],
-    ["M6", 19.728, 61.377], ["M6", 19.728, 66.777], ["M6", 19.728, 72.177], ["M6", 19.728, 77.577],
-    ["M6", 19.728, 82.977], ["M6", 19.728, 88.377], ["M6", 19.728, 93.777], ["M6", 19.728, 99.177],
-    ["M6", 19.728, 104.577], ["M6", 19.728, 109.977], ["M6", 30.528, 1.977], ["M6", 30.528, 7.377],
-    ["M6", 30.528, 12.777], ["M6", 30.528, 18.177], ["M6", 30.528, 23.577], ["M6", 30.528, 28.977],
-    ["M6", 30.528, 34.377], ["M6", 30.528, 39.777], ["M6", 30.528, 45.177], ["M6", 30.528, 50.577],
-    ["M6", 30.528, 55.977], ["M6", 30.528, 61.377], ["M6", 30.528, 66.777], ["M6", 30.528, 72.177],
-    ["M6", 30.528, 77.577], ["M6", 30.528, 82.977], ["M6", 30.528, 88.377], ["M6", 30.528, 93.777],
-    ["M6", 30.528, 99.177], ["M6", 30.528, 104.577], ["M6", 30.528, 109.977], ["M6", 41.328, 1.977],
-    ["M6", 41.328, 7.377], ["M6", 41.328, 12.777], ["M6", 41.328, 18.177], ["M6", 41.328, 23.577],
-    ["M6", 41.328, 28.977], ["M6", 41.328, 34.377], ["M6", 41.328, 39.777], ["M6", 41.328, 45.177],
-    ["M6", 41.328, 50.577], ["M6", 41.328, 55.977], ["M6", 41.328, 61.377], ["M6", 41.328, 66.777],
-    ["M6", 41.328, 72.177], ["M6", 41.328, 77.577], ["M6", 41.328, 82.977], ["M6", 41.328, 88.377],
-    ["M6", 41.328, 93.777], ["M6", 41.328, 99.177], ["M6", 41.328, 104.577], ["M6", 41.328, 109.977],
-    ["M6", 52.128, 1.977], ["M6", 52.128, 7.377], ["M6", 52.128, 12.777], ["M6", 52.128, 18.177],
-    ["M6", 52.128, 23.577], ["M6", 52.128, 28.977], ["M6", 52.128, 34.377], ["M6", 52.128, 39.777],
-    ["M6", 52.128, 45.177], ["M6", 52.128, 50.577], ["M6", 52.128, 55.977], ["M6", 52.128, 61.377],
-    ["M6", 52.128, 66.777], ["M6", 52.128, 72.177], ["M6", 52.128, 77.577], ["M6", 52.128, 82.977],
-    ["M6", 52.128, 88.377], ["M6", 52.128, 93.777], ["M6", 52.128, 99.177], ["M6", 52.128, 104.577],
-    ["M6", 52.128, 109.977], ["M6", 62.928, 1.977], ["M6", 62.928, 7.377], ["M6", 62.928, 12.777],
-    ["M6", 62.928, 18.177], ["M6", 62.928, 23.577], ["M6", 62.928, 28.977], ["M6", 62.928, 34.377],
-    ["M6", 62.928, 39.777], ["M6", 62.928, 45.177], ["M6", 62.928, 50.577], ["M6", 62.928, 55.977],
-    ["M6", 62.928, 61.377], ["M6", 62.928, 66.777], ["M6", 62.928, 72.177], ["M6", 62.928, 77.577],
-    ["M6", 62.928, 82.977], ["M6", 62.928, 88.377], ["M6", 62.928, 93.777], ["M6", 62.928, 99.177],
-    ["M6", 62.928, 104.577], ["M6", 62.928, 109.977], ["M6", 73.728, 1.977], ["M6", 73.728, 7.377],
-    ["M6", 73.728, 12.777], ["M6", 73.728, 18.177], ["M6", 73.728, 23.577], ["M6", 73.728, 28.977],
-    ["M6", 73.728, 34.377], ["M6", 73.728, 39.777], ["M6", 73.728, 45.177], ["M6", 73.728, 50.577],
-    ["M6", 73.728, 55.977], ["M6", 73.728, 61.377], ["M6", 73.728, 66.777], ["M6", 73.728, 72.177],
-    ["M6", 73.728, 77.577], ["M6", 73.728, 82.977], ["M6", 73.728, 88.377], ["M6", 73.728, 93.777],
-    ["M6", 73.728, 99.177], ["M6", 73.728, 104.577], ["M6", 73.728, 109.977],
+    ["M6", 4.584, 1.977], ["M6", 4.584, 7.377], ["M6", 4.584, 12.777], ["M6", 4.584, 18.177],
+    ["M6", 4.584, 23.577], ["M6", 4.584, 28.977], ["M6", 4.584, 34.377], ["M6", 4.584, 39.777],
+    ["M6", 4.584, 45.177], ["M6", 4.584, 50.577], ["M6", 4.584, 55.977], ["M6", 4.584, 61.377],
+    ["M6", 4.584, 66.777], ["M6", 4.584, 72.177], ["M6", 15.384, 1.977], ["M6", 15.384, 7.377],
+    ["M6", 15.384, 12.777], ["M6", 15.384, 18.177], ["M6", 15.384, 23.577], ["M6", 15.384, 28.977],
+    ["M6", 15.384, 34.377], ["M6", 15.384, 39.777], ["M6", 15.384, 45.177], ["M6", 15.384, 50.577],
+    ["M6", 15.384, 55.977], ["M6", 15.384, 61.377], ["M6", 15.384, 66.777], ["M6", 15.384, 72.177],
+    ["M6", 26.184, 1.977], ["M6", 26.184, 7.377], ["M6", 26.184, 12.777], ["M6", 26.184, 18.177],
+    ["M6", 26.184, 23.577], ["M6", 26.184, 28.977], ["M6", 26.184, 34.377], ["M6", 26.184, 39.777],
+    ["M6", 26.184, 45.177], ["M6", 26.184, 50.577], ["M6", 26.184, 55.977], ["M6", 26.184, 61.377],
+    ["M6", 26.184, 66.777], ["M6", 26.184, 72.177], ["M6", 36.984, 1.977], ["M6", 36.984, 7.377],
+    ["M6", 36.984, 12.777], ["M6", 36.984, 18.177], ["M6", 36.984, 23.577], ["M6", 36.984, 28.977],
+    ["M6", 36.984, 34.377], ["M6", 36.984, 39.777], ["M6", 36.984, 45.177], ["M6", 36.984, 50.577],
+    ["M6", 36.984, 55.977], ["M6", 36.984, 61.377], ["M6", 36.984, 66.777], ["M6", 36.984, 72.177],
+    ["M6", 47.784, 1.977], ["M6", 47.784, 7.377], ["M6", 47.784, 12.777], ["M6", 47.784, 18.177],
+    ["M6", 47.784, 23.577], ["M6", 47.784, 28.977], ["M6", 47.784, 34.377], ["M6", 47.784, 39.777],
+    ["M6", 47.784, 45.177], ["M6", 47.784, 50.577], ["M6", 47.784, 55.977], ["M6", 47.784, 61.377],
+    ["M6", 47.784, 66.777], ["M6", 47.784, 72.177], ["M6", 58.584, 1.977], ["M6", 58.584, 7.377],
+    ["M6", 58.584, 12.777], ["M6", 58.584, 18.177], ["M6", 58.584, 23.577], ["M6", 58.584, 28.977],
+    ["M6", 58.584, 34.377], ["M6", 58.584, 39.777], ["M6", 58.584, 45.177], ["M6", 58.584, 50.577],
+    ["M6", 58.584, 55.977], ["M6", 58.584, 61.377], ["M6", 58.584, 66.777], ["M6", 58.584, 72.177],
+    ["M6", 69.384, 1.977], ["M6", 69.384, 7.377], ["M6", 69.384, 12.777], ["M6", 69.384, 18.177],
+    ["M6", 69.384, 23.577], ["M6", 69.384, 28.977], ["M6", 69.384, 34.377], ["M6", 69.384, 39.777],
+    ["M6", 69.384, 45.177], ["M6", 69.384, 50.577], ["M6", 69.384, 55.977], ["M6", 69.384, 61.377],
+    ["M6", 69.384, 66.777], ["M6", 69.384, 72.177], ["M6", 80.184, 1.977], ["M6", 80.184, 7.377],
+    ["M6", 80.184, 12.777], ["M6", 80.184, 18.177], ["M6", 80.184, 23.577], ["M6", 80.184, 28.977],
+    ["M6", 80.184, 34.377], ["M6", 80.184, 39.777], ["M6", 80.184, 45.177], ["M6", 80.184, 50.577],
+    ["M6", 80.184, 55.977], ["M6", 80.184, 61.377], ["M6", 80.184, 66.777], ["M6", 80.184, 72.177],
+    ["M6", 90.984, 1.977], ["M6", 90.984, 7.377], ["M6", 90.984, 12.777], ["M6", 90.984, 18.177],
+    ["M6", 90.984, 23.577], ["M6", 90.984, 28.977], ["M6", 90.984, 34.377], ["M6", 90.984, 39.777],
+    ["M6", 90.984, 45.177], ["M6", 90.984, 50.577], ["M6", 90.984, 55.977], ["M6", 90.984, 61.377],
+    ["M6", 90.984, 66.777], ["M6", 90.984, 72.177], ["M6", 101.784, 1.977], ["M6", 101.784, 7.377],
+    ["M6", 101.784, 12.777], ["M6", 101.784, 18.177], ["M6", 101.784, 23.577], ["M6", 101.784, 28.977],
+    ["M6", 101.784, 34.377], ["M6", 101.784, 39.777], ["M6", 101.784, 45.177], ["M6", 101.784, 50.577],
+    ["M6", 101.784, 55.977], ["M6", 101.784, 61.377], ["M6", 101.784, 66.777], ["M6", 101.784, 72.177],
 ]
+# VSS: u_cg5 u_cg7 see 140 crossings, no pin further than 10.47 um from one
+# VSS: u_cg4 u_cg6 see 140 crossings, no pin further than 10.50 um from one
+# VSS: u_cg1 u_cg3 see 140 crossings, no pin further than 10.69 um from one
+# VSS: u_cg0 u_cg2 see 140 crossings, no pin further than 10.71 um from one
+# u_cg0 u_cg2
 sources.VSS = [
-    ["M6", 10.016, 1.593], ["M6", 10.016, 6.993], ["M6", 10.016, 12.393], ["M6", 10.016, 17.793],
-    ["M6", 10.016, 23.193], ["M6", 10.016, 28.593], ["M6", 10.016, 33.993], ["M6", 10.016, 39.393],
-    ["M6", 10.016, 44.793], ["M6", 10.016, 50.193], ["M6", 10.016, 55.593], ["M6", 10.016, 60.993],
-    ["M6", 10.016, 66.393], ["M6", 10.016, 71.793], ["M6", 10.016, 77.193], ["M6", 10.016, 82.593],
-    ["M6", 10.016, 87.993], ["M6", 10.016, 93.393], ["M6", 10.016, 98.793], ["M6", 10.016, 104.193],
-    ["M6", 10.016, 109.593], ["M6", 20.816, 1.593], ["M6", 20.816, 6.993], ["M6", 20.816, 12.393],
-    ["M6", 20.816, 17.793], ["M6", 20.816, 23.193], ["M6", 20.816, 28.593], ["M6", 20.816, 33.993],
-    ["M6", 20.816, 39.393], ["M6", 20.816, 44.793], ["M6", 20.816, 50.193], ["M6", 20.816, 55.593],
-    ["M6", 20.816, 60.993], ["M6", 20.816, 66.393], ["M6", 20.816, 71.793], ["M6", 20.816, 77.193],
-    ["M6", 20.816, 82.593], ["M6", 20.816, 87.993], ["M6", 20.816, 93.393], ["M6", 20.816, 98.793],
-    ["M6", 20.816, 104.193], ["M6", 20.816, 109.593], ["M6", 31.616, 1.593], ["M6", 31.616, 6.993],
-    ["M6", 31.616, 12.393], ["M6", 31.616, 17.793], ["M6", 31.616, 23.193], ["M6", 31.616, 28.593],
-    ["M6", 31.616, 33.993], ["M6", 31.616, 39.393], ["M6", 31.616, 44.793], ["M6", 31.616, 50.193],
-    ["M6", 31.616, 55.593], ["M6", 31.616, 60.993], ["M6", 31.616, 66.393], ["M6", 31.616, 71.793],
-    ["M6", 31.616, 77.193], ["M6", 31.616, 82.593], ["M6", 31.616, 87.993], ["M6", 31.616, 93.393],
-    ["M6", 31.616, 98.793], ["M6", 31.616, 104.193], ["M6", 31.616, 109.593], ["M6", 42.416, 1.593],
-    ["M6", 42.416, 6.993], ["M6", 42.416, 12.393], ["M6", 42.416, 17.793], ["M6", 42.416, 23.193],
-    ["M6", 42.416, 28.593], ["M6", 42.416, 33.993], ["M6", 42.416, 39.393], ["M6", 42.416, 44.793],
-    ["M6", 42.416, 50.193], ["M6", 42.416, 55.593], ["M6", 42.416, 60.993], ["M6", 42.416, 66.393],
-    ["M6", 42.416, 71.793], ["M6", 42.416, 77.193], ["M6", 42.416, 82.593], ["M6", 42.416, 87.993],
-    ["M6", 42.416, 93.393], ["M6", 42.416, 98.793], ["M6", 42.416, 104.193], ["M6", 42.416, 109.593],
-    ["M6", 53.216, 1.593], ["M6", 53.216, 6.993], ["M6", 53.216, 12.393], ["M6", 53.216, 17.793],
-    ["M6", 53.216, 23.193], ["M6", 53.216, 28.593], ["M6", 53.216, 33.993], ["M6", 53.216, 39.393],
-    ["M6", 53.216, 44.793], ["M6", 53.216, 50.193], ["M6", 53.216, 55.593], ["M6", 53.216, 60.993],
-    ["M6", 53.216, 66.393], ["M6", 53.216, 71.793], ["M6", 53.216, 77.193], ["M6", 53.216, 82.593],
-    ["M6", 53.216, 87.993], ["M6", 53.216, 93.393], ["M6", 53.216, 98.793], ["M6", 53.216, 104.193],
-    ["M6", 53.216, 109.593], ["M6", 64.016, 1.593], ["M6", 64.016, 6.993], ["M6", 64.016, 12.393],
-    ["M6", 64.016, 17.793], ["M6", 64.016, 23.193], ["M6", 64.016, 28.593], ["M6", 64.016, 33.993],
-    ["M6", 64.016, 39.393], ["M6", 64.016, 44.793], ["M6", 64.016, 50.193], ["M6", 64.016, 55.593],
-    ["M6", 64.016, 60.993], ["M6", 64.016, 66.393], ["M6", 64.016, 71.793], ["M6", 64.016, 77.193],
-    ["M6", 64.016, 82.593], ["M6", 64.016, 87.993], ["M6", 64.016, 93.393], ["M6", 64.016, 98.793],
-    ["M6", 64.016, 104.193], ["M6", 64.016, 109.593], ["M6", 74.816, 1.593], ["M6", 74.816, 6.993],
-    ["M6", 74.816, 12.393], ["M6", 74.816, 17.793], ["M6", 74.816, 23.193], ["M6", 74.816, 28.593],
-    ["M6", 74.816, 33.993], ["M6", 74.816, 39.393], ["M6", 74.816, 44.793], ["M6", 74.816, 50.193],
-    ["M6", 74.816, 55.593], ["M6", 74.816, 60.993], ["M6", 74.816, 66.393], ["M6", 74.816, 71.793],
-    ["M6", 74.816, 77.193], ["M6", 74.816, 82.593], ["M6", 74.816, 87.993], ["M6", 74.816, 93.393],
-    ["M6", 74.816, 98.793], ["M6", 74.816, 104.193], ["M6", 74.816, 109.593],
+    ["M6", 3.496, 1.593], ["M6", 3.496, 6.993], ["M6", 3.496, 12.393], ["M6", 3.496, 17.793],
+    ["M6", 3.496, 23.193], ["M6", 3.496, 28.593], ["M6", 3.496, 33.993], ["M6", 3.496, 39.393],
+    ["M6", 3.496, 44.793], ["M6", 3.496, 50.193], ["M6", 3.496, 55.593], ["M6", 3.496, 60.993],
+    ["M6", 3.496, 66.393], ["M6", 3.496, 71.793], ["M6", 14.296, 1.593], ["M6", 14.296, 6.993],
+    ["M6", 14.296, 12.393], ["M6", 14.296, 17.793], ["M6", 14.296, 23.193], ["M6", 14.296, 28.593],
+    ["M6", 14.296, 33.993], ["M6", 14.296, 39.393], ["M6", 14.296, 44.793], ["M6", 14.296, 50.193],
+    ["M6", 14.296, 55.593], ["M6", 14.296, 60.993], ["M6", 14.296, 66.393], ["M6", 14.296, 71.793],
+    ["M6", 25.096, 1.593], ["M6", 25.096, 6.993], ["M6", 25.096, 12.393], ["M6", 25.096, 17.793],
+    ["M6", 25.096, 23.193], ["M6", 25.096, 28.593], ["M6", 25.096, 33.993], ["M6", 25.096, 39.393],
+    ["M6", 25.096, 44.793], ["M6", 25.096, 50.193], ["M6", 25.096, 55.593], ["M6", 25.096, 60.993],
+    ["M6", 25.096, 66.393], ["M6", 25.096, 71.793], ["M6", 35.896, 1.593], ["M6", 35.896, 6.993],
+    ["M6", 35.896, 12.393], ["M6", 35.896, 17.793], ["M6", 35.896, 23.193], ["M6", 35.896, 28.593],
+    ["M6", 35.896, 33.993], ["M6", 35.896, 39.393], ["M6", 35.896, 44.793], ["M6", 35.896, 50.193],
+    ["M6", 35.896, 55.593], ["M6", 35.896, 60.993], ["M6", 35.896, 66.393], ["M6", 35.896, 71.793],
+    ["M6", 46.696, 1.593], ["M6", 46.696, 6.993], ["M6", 46.696, 12.393], ["M6", 46.696, 17.793],
+    ["M6", 46.696, 23.193], ["M6", 46.696, 28.593], ["M6", 46.696, 33.993], ["M6", 46.696, 39.393],
+    ["M6", 46.696, 44.793], ["M6", 46.696, 50.193], ["M6", 46.696, 55.593], ["M6", 46.696, 60.993],
+    ["M6", 46.696, 66.393], ["M6", 46.696, 71.793], ["M6", 57.496, 1.593], ["M6", 57.496, 6.993],
+    ["M6", 57.496, 12.393], ["M6", 57.496, 17.793], ["M6", 57.496, 23.193], ["M6", 57.496, 28.593],
+    ["M6", 57.496, 33.993], ["M6", 57.496, 39.393], ["M6", 57.496, 44.793], ["M6", 57.496, 50.193],
+    ["M6", 57.496, 55.593], ["M6", 57.496, 60.993], ["M6", 57.496, 66.393], ["M6", 57.496, 71.793],
+    ["M6", 68.296, 1.593], ["M6", 68.296, 6.993], ["M6", 68.296, 12.393], ["M6", 68.296, 17.793],
+    ["M6", 68.296, 23.193], ["M6", 68.296, 28.593], ["M6", 68.296, 33.993], ["M6", 68.296, 39.393],
+    ["M6", 68.296, 44.793], ["M6", 68.296, 50.193], ["M6", 68.296, 55.593], ["M6", 68.296, 60.993],
+    ["M6", 68.296, 66.393], ["M6", 68.296, 71.793], ["M6", 79.096, 1.593], ["M6", 79.096, 6.993],
+    ["M6", 79.096, 12.393], ["M6", 79.096, 17.793], ["M6", 79.096, 23.193], ["M6", 79.096, 28.593],
+    ["M6", 79.096, 33.993], ["M6", 79.096, 39.393], ["M6", 79.096, 44.793], ["M6", 79.096, 50.193],
+    ["M6", 79.096, 55.593], ["M6", 79.096, 60.993], ["M6", 79.096, 66.393], ["M6", 79.096, 71.793],
+    ["M6", 89.896, 1.593], ["M6", 89.896, 6.993], ["M6", 89.896, 12.393], ["M6", 89.896, 17.793],
+    ["M6", 89.896, 23.193], ["M6", 89.896, 28.593], ["M6", 89.896, 33.993], ["M6", 89.896, 39.393],
+    ["M6", 89.896, 44.793], ["M6", 89.896, 50.193], ["M6", 89.896, 55.593], ["M6", 89.896, 60.993],
+    ["M6", 89.896, 66.393], ["M6", 89.896, 71.793], ["M6", 100.696, 1.593], ["M6", 100.696, 6.993],
+    ["M6", 100.696, 12.393], ["M6", 100.696, 17.793], ["M6", 100.696, 23.193], ["M6", 100.696, 28.593],
+    ["M6", 100.696, 33.993], ["M6", 100.696, 39.393], ["M6", 100.696, 44.793], ["M6", 100.696, 50.193],
+    ["M6", 100.696, 55.593], ["M6", 100.696, 60.993], ["M6", 100.696, 66.393], ["M6", 100.696, 71.793],
 ]

@@ -68,3 +68,7 @@ macro_mw.fakeram7_2048x39 = 5.0
 [[goal]]
 figure = "bench_ingress_gbps"      # FIGURE ingress_gbps: line rate taken without loss in the workload run
 min = 25.0
+
+[[goal]]
+figure = "die_area_um2"            # square outline: eight partitions at their goal, sixteen macros, the top's cells, channels up to 12 um
+max = 200000.0

@@ -10,6 +10,9 @@ create_clock -name scan_clk_mod -period 10000 [get_ports mod_clk]
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Edges on every pin of the clock trees, from the physical plan
+set_max_transition -clock_path 100 [all_clocks]
+
 # The top builds core_clk to 595 ps at every register of both levels and each mod_clkK to at
 # least 315 ps at SS, so its trees bring the shift clock to core_clk up to 155 ps after mod_clk.
 # The source latencies are those budgets less this partition's own trees, so that the hold repair

@@ -14,6 +14,9 @@ set_clock_uncertainty -setup 300 [get_clocks apb_clk]
 set_clock_uncertainty -setup 146.5 [get_clocks mod_clk*]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Edges on every pin of the clock trees, from the physical plan
+set_max_transition -clock_path 100 [all_clocks]
+
 # 5% on-chip variation on cells and wires
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05

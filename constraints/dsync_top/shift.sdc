@@ -7,6 +7,9 @@ create_clock -name scan_clk -period 10000 [get_ports {core_clk eth_clk apb_clk m
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# Edges on every pin of the clock trees, from the physical plan
+set_max_transition -clock_path 100 [all_clocks]
+
 # 5% on-chip variation on cells and wires
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05

@@ -25,14 +25,21 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + [$master getWidth] * [$master getHeight] * 1e-6}]
 }
 
+# The outline, core and margins together, is 3:2 within a site. Its height is the root of
+#   (height / aspect - 2 margin) (height - 2 margin) = core area
+# rounded up to a whole row, and its width the nearest site to the height over the aspect.
 set site_width 0.054
 set row_height 0.27
 set core_area [expr {$scan_area * $growth / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "scan-inserted cell area %.1f um2, core %.3f x %.3f um" $scan_area $core_width $core_height]
+set a [expr {1.0 / $die_aspect}]
+set b [expr {-2 * $core_margin * (1 + 1.0 / $die_aspect)}]
+set c [expr {4 * $core_margin * $core_margin - $core_area}]
+set die_height [expr {ceil((-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a) / $row_height) * $row_height}]
+set die_width [expr {round($die_height / $die_aspect / $site_width) * $site_width}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "scan-inserted cell area %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
+    $scan_area $die_width $die_height $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

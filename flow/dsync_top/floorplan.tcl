@@ -41,9 +41,8 @@ set row_height 0.27
 # TILES
 # One half is [pair][column][pair], the pairs of its two groups in each row. The column holds the
 # four partitions of the half with equal gaps, as close as the tiles allow, centred on the seam
-# between the two macro rows. Partitions over 84 um tall make the column taller than the rows:
-# it then reaches into the logic band, and the die is squared by margins at its west and east
-# edges, which keeps every gap between the blocks under the band within the limit.
+# between the two macro rows. A column taller than the rows reaches into the logic band, and a
+# die taller than the two halves are wide would be squared by margins at its west and east edges.
 set half_width [snap [expr {4 * $macro_width + 4 * $pin_channel + $partition_width}] $site_width]
 set rows_height [expr {2 * $macro_height + $tile_gap}]
 set stack_gap [expr {($rows_height - 4 * $partition_height) / 3}]
@@ -53,8 +52,9 @@ set column_height [expr {4 * $partition_height + 3 * $stack_gap}]
 set below [expr {max(0.0, ($column_height - $rows_height) / 2)}]
 set blocks_height [expr {max($rows_height, $column_height)}]
 
-# The core is square, with the logic band over the tiles. Width to spare first widens the gap
-# between the halves, up to the limit, and then goes to both edges of the core.
+# The core is square, with the logic band over the tiles. With flat partitions the two halves set
+# the side, and the band takes the height that the tiles leave. Width to spare would first widen
+# the gap between the halves, up to the limit, and then go to both edges of the core.
 set side [snap [expr {max(2 * $half_width + $tile_gap, $blocks_height + $band_height)}] $row_height]
 set middle_gap [expr {min($max_channel, $side - 2 * $half_width)}]
 set middle_gap [expr {floor($middle_gap / $site_width) * $site_width}]

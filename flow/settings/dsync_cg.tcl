@@ -3,11 +3,12 @@ set extra_lefs {}
 set extra_libs {ss {} ff {} tt {}}
 
 # FLOORPLAN
-# The core is 3:2 upright. Its area is the scan-inserted cell area plus 15% for the clock tree and
-# repair, at 58% utilization.
-set core_aspect 1.5
+# The partition is 3:2 lying flat, two to a macro row at the top. Its core is sized from the
+# scan-inserted cell area so that the final layout stands at 58% utilization: the tree, repair
+# and taps added 7.5% to that area in the layout of the upright outline.
+set die_aspect [expr {2.0 / 3.0}]        ;# height over width
 set core_utilization 0.58
-set growth 1.15
+set growth 1.075
 set core_margin 1.08                     ;# die edge to core, four rows
 
 # Pin sides follow the top floorplan: the logic band lies north, the bank pair west when the
@@ -28,6 +29,9 @@ set strap_pitch 5.4
 set clock_min_layer M4
 set clock_wire_layer M5
 set clock_max_skew 40
+# Leaves aim at the libraries' own edge. Left to the clock-path limit of the constraints (100 ps),
+# the tree builder aims at 75 ps, and the partition's core_clk tree came out 35 ps later.
+set clock_sink_slew 37.5
 # Extraction takes about 5 ps of hold from the repaired estimate, and flat timing another 4 to 6
 # inside the block.
 set hold_margin 15

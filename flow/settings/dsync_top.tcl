@@ -9,11 +9,13 @@ foreach corner {ss ff tt} {
 
 # FLOORPLAN
 # Four double tiles under the logic band. In each half the bank pairs stand in two rows, and the
-# four partitions of the half stand in one column between them, centred on the seam of the rows.
+# four partitions of the half lie flat in one column between them, two beside each macro row.
 set block_masters {fakeram7_2048x39 dsync_cg}
 set partition_pattern {^u_cg(\d+)$}
 set macro_pattern {^u_ram(\d+)_(\d)\.}
-set pin_channel 10.8                     ;# between the macros of a pair and beside the column
+# Between the macros of a pair and beside the column. Two halves of four macros, four channels
+# and one partition each make the die 436 um square; channels of 10.8 um would make it 475 um.
+set pin_channel 5.4
 set tile_gap 5.4                         ;# between the halves and between the macro rows
 # The descriptor and register pins of a partition face the modulator pins of the one above it,
 # and the top reaches both only through the gap between them.
@@ -50,6 +52,9 @@ set strap_pitch 5.4
 set clock_min_layer M4
 set clock_wire_layer M5
 set clock_max_skew 40
+# Leaves aim at the libraries' own edge. Left to the clock-path limit of the constraints (100 ps),
+# the tree builder aims at 75 ps, and the partition's core_clk tree came out 35 ps later.
+set clock_sink_slew 37.5
 set hold_margin 10
 
 # Each sink cluster gets a BUFx6f. The tree builder otherwise drives each partition's clock pin
@@ -72,6 +77,7 @@ set macro_tap_driver BUFx12f_ASAP7_75t_R
 set delayed_clocks {eth_clk apb_clk}
 set delay_reference core_clk
 set clock_delay_buffer BUFx2_ASAP7_75t_R
+set clock_drive_buffer BUFx12f_ASAP7_75t_R     ;# the chain's buffer that drives the wire to the tree
 
 # The modulator clocks get delay at their roots up to 322 ps of insertion at SS, with the
 # partition's own tree as its view gives it. Flat timing read up to 18 ps more than the view
@@ -85,6 +91,7 @@ set clock_insertion_targets {mod_clk* 322}
 set trunk_layers M6-M7
 set trunk_width 2
 set trunk_buffer BUFx12f_ASAP7_75t_R     ;# the least that may drive the last stretch to a partition
+set trunk_pin_slew 90                    ;# ps at a partition's clock pin on the extracted routes, against 100
 
 # ROUTING
 set min_layer M2
