@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed three times against the requirements by readers who had no part in writing it.
+The plan was reviewed four times against the requirements by readers who had no part in writing it.
 Each row gives the failing case found, its severity, what the design now does about it, and the
 run that shows the fix. Run names are those of the partition testbench (``cg:``) and the top
 testbench (``top:``). The model long runs are those of the specification's section Clock
@@ -194,4 +194,153 @@ gate.
        is ungated, while the top chapter and the RTL gate some that load only with their valid.
      - minor
      - The plan now says that such outputs are ungated or load only with their valid and hold.
+     - no run; a wording fault
+
+Review of the final outline
+---------------------------
+
+At RTL freeze the outline joined the limits: the partition at most 8,300 um2 and the top at most
+200,000 um2, square. The first layouts had stood the partitions upright, so the top was 511.65 um
+square with empty margins, and the partition stood at 54%. The floorplan of both levels was made
+again (specification, section Physical plan), and the changed plan was reviewed as before by a
+reader who had only the requirements and the plan. The first table gives what a reading of the
+landed layouts found, the second what the review of the new plan found. Runs are those of
+``runs/runs.csv`` and the record Closure at the final outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Four upright partitions in one column of 473 um set the top's height, and the die was
+       squared with empty margins at 511.65 um (262,892 um2 against the goal of 200,000).
+     - serious
+     - The partitions lie flat, two beside each macro row, and the two halves set the side:
+       438.48 um with 5.4 um pin channels.
+     - floorplan check, ``outline_top``; sign-off figure die_area_um2
+   * - O2
+     - The partition's core was sized from the scan-inserted netlist plus 15% at 58%, so the final
+       layout stood at 54%, and its die area of 8,737 um2 was over the goal of 8,300.
+     - serious
+     - The core grows by the 7.5% that the last layout added, and the outline is 3:2 lying flat.
+       The port budgets were derived again from the new distances, the gate enables among them.
+     - final utilization in ``make check-targets``, ``outline_cg``
+   * - O3
+     - The floorplan change is an architecture change and had no review.
+     - serious
+     - The review below.
+     - this section
+   * - O4
+     - core_clk reached 596.2 ps against 595 ps flat, and mod_clk0 and mod_clk4 351.5 and 351.9 ps
+       against 350 ps.
+     - minor
+     - The shorter trunks of the new floorplan, with the same tree rules.
+     - own clock check, ``outline_flat``
+   * - O5
+     - The constraints set no slew limit on clock paths, and a modulator root chain gave 157 ps.
+     - minor
+     - ``set_max_transition -clock_path 100`` in both levels and modes, a strong first buffer in
+       each root chain, the last trunk buffer kept where the pin's edge would be slow. Flat timing
+       reads every clock pin, and ``make signoff`` fails where one is over.
+     - own clock-slew check, ``outline_flat``
+   * - O6
+     - Hold repair on the global routes padded the top's core_clk paths for a skew that
+       extraction does not show, 8.6% hold buffers.
+     - minor
+     - Hold is repaired after the tree and in the ECO stage on the extracted routes only.
+     - own hold-buffer check, ``outline_top``
+   * - O7
+     - Two documents named the synthesis and equivalence tools.
+     - minor
+     - They speak of synthesis and the equivalence check.
+     - no run; a wording fault
+   * - O8
+     - CI ran 27 to 32 minutes against the 20-minute aim.
+     - minor
+     - Independent steps run side by side at pinned thread counts.
+     - CI time in the README
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The plan set the 100 ps clock-path limit but kept the two constructions that had broken it
+       on the upright outline: a root chain whose last BUFx2 drives the trunk (157 ps) and a trunk
+       whose last buffer is taken out before a partition pin (134 ps at partition 6).
+     - serious
+     - The first buffer of each root chain, which drives the wire to the tree, is a BUFx12f. The
+       last trunk buffer goes back in where the pin's slew on the estimates would exceed 80 ps.
+       The tree builder aims at 37.5 ps at the leaves.
+     - own clock-slew check, ``outline_flat``
+   * - F2
+     - The specification bounded each crossing to the receiving clock's period, the physical plan
+       and the constraints to 888.888 ps. Under the first rule the output FIFO's write pointer
+       would get 4,883 ps, five core cycles, and could change five times in flight.
+     - serious
+     - The specification now gives the shorter period of the two clocks, as the constraints have.
+     - sign-off crossings and constraints checks
+   * - F3
+     - The budgets of the three gate-enable outputs left out the top's 80 ps skew that every other
+       budget counts: 493 ps against 460 for ``cred_*`` and ``cfg_ack``, 348 against 300 for
+       ``buf_rd_en``. ``buf_rd_data`` had the same gap unless the macro's clock led by 56 ps.
+     - minor
+     - 560, 350 and 360 ps, with the skew counted.
+     - sign-off port budgets, flat timing
+   * - F4
+     - The modulator output budget seemed to leave out the mod_clk insertion.
+     - none
+     - No fault: both levels count their budgets from the mean clock arrival at the registers, so
+       the insertion is on both sides. The plan now says so.
+     - flat timing, ``outline_flat``
+   * - F5
+     - The route from the band counted from its south edge, but the band is 96 um deep: a register
+       in its upper part gives 465 um, and the inputs would need 419 ps against 400.
+     - minor
+     - The route counts the band's depth (466 um, 280 ps), and the north-edge budgets are 460 ps.
+     - flat timing, ``outline_flat``
+   * - F6
+     - The static drop figures and the partition's feed points were those of the upright outline.
+     - minor
+     - Both are taken again from the new top's layout.
+     - sign-off ir at both levels
+   * - F7
+     - The stack gap formula gave 13.5 um without the clamp to 12 um that the script applies, and
+       the middle gap did not match the table.
+     - minor
+     - The formula names the clamp, and the table comes from the script's own figures.
+     - floorplan check
+   * - F8
+     - The placement check in CI cannot hold the partition to 58%, since it stands near 54% before
+       the tree and repair.
+     - minor
+     - CI holds the placed partition to at most 58%, and the final layout is held to within a
+       point of 58% by ``make check-targets``.
+     - ``make check-outline``
+   * - F9
+     - The core was 3:2 but the partition's outline, which the top places, was 1.480.
+     - minor
+     - The outline is 3:2 within a site (111.40 x 74.25 um).
+     - floorplan check
+   * - F10
+     - The plan placed each group's modulator ports under its column, which is false for the
+       outer two groups of each half.
+     - minor
+     - The plan now says that those pins sit at the end of their eighth nearest the column.
+     - no run; a wording fault
+   * - F11
+     - The alternative arrangement was given as 446 um with the partitions abutted, though their
+       facing ``buf_`` edges need a channel.
+     - minor
+     - At least 456 um, which does not change the choice.
      - no run; a wording fault

@@ -115,7 +115,8 @@ resets                      reset synchronizer    ``rst_sync`` in every domain t
 =========================== ===================== ========================================================
 
 Each crossing path is bounded in the constraints with ``set_max_delay -ignore_clock_latency`` to
-the receiving clock's period and has no hold check.
+the shorter period of its two clocks, which is core_clk's 888.888 ps for every pair here, and has
+no hold check. A Gray pointer then changes at most once while a bit of it is in flight.
 
 Resets
 ------

@@ -17,49 +17,61 @@ and an east half, each holding four channel groups:
 * Two rows of bank pairs, north and south, the pairs of groups 0 and 2 (4 and 6) on the west side
   of the half and those of groups 1 and 3 (5 and 7) on the east side.
 * One column of four partitions between the pairs, groups 0 to 3 (4 to 7) from north to south,
-  centred on the seam between the macro rows so that each partition stands beside its own pair.
+  each lying flat (3:2, wider than tall), two beside each macro row, so that each partition
+  stands beside its own pair.
 
 Every macro stands upright with its pin edge towards its partition. The west pairs are turned
-(R180), so that their pins face east and their read data pins lie at the top, nearest the
-partitions of the upper rows. The east pairs stand as drawn (R0). The partitions of groups 0, 2,
-4 and 6 stand as drawn with their ``buf_`` pins west, and those of groups 1, 3, 5 and 7 are
-mirrored (MY) so that their ``buf_`` pins face east. The bank port registers (``fbuf_port``) are
-placed in the pin channel beside each macro. The outer macro of a pair reaches its partition over
-the inner one, on M5 and above.
+(R180), so that their pins face east and their read data pins lie at the top, nearest the upper
+partition of the row. The east pairs stand as drawn (R0), with their read data at the bottom,
+nearest the lower one. The partitions of groups 0, 2, 4 and 6 stand as drawn with their ``buf_``
+pins west, and those of groups 1, 3, 5 and 7 are mirrored (MY) so that their ``buf_`` pins face
+east. The bank port registers (``fbuf_port``) are placed in the pin channel beside each macro. The
+outer macro of a pair reaches its partition over the inner one, on M5 and above.
 
 The modulator ports of group K, with ``mod_clkK`` and ``mod_rst_nK``, take the K-th eighth of the
-south edge, group 0 at the west end. The outputs of the upper partitions run south over the lower
-ones on M7.
+south edge, group 0 at the west end. The middle two eighths of each half lie under its column,
+and the outer two mostly under the macros beside it, where the pins are placed at the end nearest
+the column. The outputs of the upper partitions run south over the lower ones on M7.
 
-The architecture's first floorplan stacked two partitions beside each bank pair, which holds for
-partitions of about 5,000 um2. The partition came out at 8,940 um2, 115 um tall, so the four
-partitions of a half stand 463 um tall against 339 um of macro rows. The column then reaches into
-the logic band, which is all that lies north of the macro rows, and keeps at least 20 um of band
-over it at the north edge. The die is squared by margins at its west and east edges, which are no
-gaps between hard blocks. Below the band every gap between hard blocks stays within 12 um, and
-each partition still stands beside its own pair.
+The two halves side by side set the die's side. The column of flat partitions (333 um) fits
+within the two macro rows (339 um), so the band takes the rest of the height, 96 um. That is more
+than the top's own cells need (about 7,300 um2 of standard cells, the bank ports among them in
+the pin channels), but it is not a margin added to square the die: it is what a square of the
+halves' width leaves above the tiles. The other arrangement that follows the data flow, sixteen
+macros in one row under the band with two rows of flat partitions south of it, is set by four
+partitions side by side with a pin channel between each pair of facing ``buf_`` edges, at least
+456 um square, with a band of over 100 um.
+
+The first layouts stood the partitions upright (76.7 x 113.9 um). Four of them made a column of
+473 um against 339 um of macro rows, which set the die at 511.65 um square with empty margins at
+its west and east edges.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-The partition core is 3:2 upright. Its area is the cell area of the netlist as it will stand after
-the scan swap (every DFFHQN counted as its SDFH twin, every asynchronous flip-flop with its scan
-multiplexer), plus 15% for the clock tree and repair, at 58% utilization:
+The partition is 3:2 lying flat, its outline (core and margins) within a site. Its core area is the
+cell area of the netlist as it will stand after the scan swap (every DFFHQN counted as its SDFH
+twin, every asynchronous flip-flop with its scan multiplexer), grown by what the clock tree,
+repair and taps added in the last layout, at 58% utilization. The upright layout of 306c0a1 went
+from 4,200 um2 after the scan swap to 4,517 um2 of final cells, 7.5% more, and at 1.15 it had
+stood at 54%.
 
 .. code-block:: text
 
-   core area   = scan-inserted cell area x 1.15 / 0.58
-   core width  = sqrt(core area / 1.5), on the 0.054 um site
-   core height = 1.5 x core width, on the 0.27 um row
-   die         = core + 1.08 um on every side
+   core area   = scan-inserted cell area x 1.075 / 0.58
+   die height  = h with (1.5 h - 2.16 um) (h - 2.16 um) = core area,
+                 rounded up to the 0.27 um row
+   die width   = 1.5 x die height, to the nearest 0.054 um site
+   core        = die less 1.08 um on every side
 
 The top is sized from the partition's outline and the macro (20.33 x 166.6 um):
 
 .. code-block:: text
 
-   half width   = 4 x 20.33 + 4 x 10.8 (pin channels) + partition width
+   half width   = 4 x 20.33 + 4 x 5.4 (pin channels) + partition width
    rows height  = 2 x 166.6 + 5.4 (gap between the rows)
-   stack gap    = (rows height - 4 x partition height) / 3, within 10.8 to 12 um, on the row
+   stack gap    = (rows height - 4 x partition height) / 3, held to 10.8 to 12 um, rounded down
+                  to the row
    column       = 4 x partition height + 3 x stack gap, centred on the seam of the rows
    blocks height = max(rows height, column)
    core side    = max(2 x half width + 5.4, blocks height + 20 um band)
@@ -68,54 +80,73 @@ The top is sized from the partition's outline and the macro (20.33 x 166.6 um):
 
 The stack gap is at least 10.8 um because the north-edge pins of each partition face the
 south-edge pins of the one above it, and the top reaches both only through that gap. With 0.54 um
-the top's global route overflowed there.
+the top's global route overflowed there. The pin channels are 5.4 um, which leaves 3.2 um of rows
+between the halos for the port registers of a macro. At 10.8 um the die would be 475 um.
 
-The placements with the whole partition RTL gave:
+The column is then 6.0 um shorter than the two rows and stands 3.0 um inside each end. The
+placement check in CI holds the placed partition to at most 58%, since the tree and repair are
+still to come (it stands near 54% there), and ``make check-targets`` holds the final layout to
+within a point of 58%. With the netlist of 306c0a1 under these budgets this gives:
 
 =============================== ================== ==================
 figure                          dsync_cg           dsync_top
 =============================== ================== ==================
-cells after synthesis           27,745             28,983
-flip-flops                      5,703              7,481
-scan-inserted cell area         4,298 um2
-core                            75.38 x 113.13 um  507.33 um square
-utilization after placement     52.4%              51% (with blocks)
-widest gap between hard blocks                     11.99 um
+scan-inserted cell area         4,216 um2
+die                             111.40 x 74.25 um  438.48 um square
+core                            109.24 x 72.09 um  434.16 um square
+die area (goal)                 8,272 um2 (8,300)  192,265 um2 (200,000)
+stack gap, middle gap                              11.88 um, 5.51 um
+band over the macro rows                           95.6 um
 =============================== ================== ==================
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's budgets come from the top floorplan above. We take a repeated route on M4 and M5
-at 0.6 ps/um at SS, which the top's placement showed on its reset route. The farthest partition
-lies about 520 um of route from the band. Every budget counts from the mean clock arrival at the
-partition's registers, so the top's own skew (at most 80 ps) is part of it.
+The partition's budgets come from the top floorplan above. We take a repeated route on M4 to M7
+at 0.6 ps/um at SS, which the top's placement showed on its reset route. The lowest partition's
+north edge lies 261 um under the band, the band is 96 um deep, and a register of the band above
+its half may stand up to 110 um to the side, so the longest route from the band is about 466 um
+(280 ps). Every budget counts from the mean clock arrival at the registers at both ends, so the
+top's own skew (at most 80 ps) is part of it, and the clock insertion is not. Three outputs also
+open clock gates at the top: ``cred_valid`` the writer's flow gate of its group, ``cfg_ack`` the
+register port's access gate, and ``buf_rd_en`` the group's port gate in the pin channel. A gate's
+clock pin stands ahead of the registers' mean by the gate and the gated tree below it, which we
+take as 150 ps at SS, and its enable has an ICG setup of about 40 ps.
 
 ====================================== ===== ======= ==================================================
 ports                                  clock max ps  derivation
 ====================================== ===== ======= ==================================================
 ``desc_*``, ``ts_now``, ``cfg_*``      core  460     top register 60 ps, band to the lowest partition
-inputs, ``buf_phase``                                up to 520 um (315 ps), skew 80 ps
-``desc_en``, ``cred_*``, ``cfg_*``     core  460     the same route back to the band, with the top
-outputs                                              register's setup
-``buf_rd_en``, ``buf_rd_row``          core  250     to the bank port registers in the pin channel,
-                                                     at most one macro height (100 ps), setup 30 ps,
+inputs                                               up to 466 um (280 ps), skew 80 ps
+``desc_en``, ``cfg_rdata``,            core  460     the same route back to the band (280 ps), the top
+``cfg_irq``                                          register's setup 30 ps, skew 80 ps
+``cred_*``, ``cfg_ack``                core  560     the same route (280 ps), gate setup 40 ps, gate
+                                                     clock 150 ps ahead, skew 80 ps
+``buf_rd_en``                          core  350     to the port gate beside the macro, at most 130 um
+                                                     (78 ps), gate setup 40 ps, gate clock 150 ps
+                                                     ahead, skew 80 ps
+``buf_rd_row``                         core  250     to the bank port registers in the pin channel, at
+                                                     most 130 um (78 ps), setup 30 ps, skew 80 ps
+``buf_phase``                          core  250     from a bank port register, 60 ps, 130 um (78 ps),
                                                      skew 80 ps
-``buf_rd_data``                        core  300     macro clock-to-output 218 ps (typical view, 240
-                                                     with its 10% derate) and the channel and inner
-                                                     macro, at most 60 um (36 ps)
-``m_*``                                mod   2,800   the top's budget of 2,440 ps at the south edge,
-                                                     plus up to 580 um (350 ps) to it
+``buf_rd_data``                        core  360     macro clock-to-output 218 ps (typical view, 240
+                                                     with its 10% derate), over the inner macro and a
+                                                     channel, at most 60 um (36 ps), skew 80 ps; the
+                                                     macro's clock lead on its port registers only
+                                                     adds to this
+``m_*``                                mod   2,700   the top's budget of 2,440 ps at the south edge,
+                                                     plus up to 373 um (224 ps) to it from the upper
+                                                     partition's south edge
 ``scan_in``, ``scan_out`` (func)       core  460     as the north-edge ports; at the top they carry
                                                      nothing and keep 50 ps outside
 every port (shift)                     scan  4,000   40% of the shift period
 ====================================== ===== ======= ==================================================
 
 Every minimum is 0, so hold into and out of the partition is met with the other side's register
-at the same clock arrival. The macro's clock pin is tapped ahead of its port registers, which
-only helps the read data's setup. The partition leaves 402 ps of the core_clk period to a
-north-edge input, whose first register stands right behind the pin, and as much to an output,
-which comes straight from a register.
+at the same clock arrival. The partition leaves 402 ps of the core_clk period to a north-edge
+input, whose first register stands right behind the pin, and as much to an output, which comes
+straight from a register. The top's modulator budget counts from the mean arrival of mod_clkK at
+the partition's registers as well, so the modulator trees' insertion does not enter it.
 
 Constraints
 ~~~~~~~~~~~
@@ -250,7 +281,7 @@ Clock trees
 
 The trees are built on the placed database of each level, under a skew limit of 40 ps, with
 buffers only, and with the root clock gates left where the RTL puts them. Trunks run on M4 and
-above. The top takes each partition's clock pin as a sink with the tree delay of the partition's
+above. The leaves aim at 37.5 ps at the registers, the libraries' own edge. The top takes each partition's clock pin as a sink with the tree delay of the partition's
 timing view, so core_clk is balanced over both levels at once.
 
 The insertion targets are shared between the levels as below, at SS. The partition's own trees
@@ -262,8 +293,8 @@ registers stay within their targets.
 =========== ====================== ==================== ==================================
 clock       target at registers    partition's tree     top, port to the partition's pin
 =========== ====================== ==================== ==================================
-core_clk    595 ps                 270 ps               at most 325 ps
-mod_clkK    315 to 350 ps          145 ps               170 to 205 ps
+core_clk    595 ps                 285 ps               at most 310 ps
+mod_clkK    315 to 350 ps          150 ps               165 to 200 ps
 =========== ====================== ==================== ==================================
 
 * At the top every sink cluster is driven by a BUFx6f. Left to choose, the tree builder drove
@@ -279,14 +310,14 @@ mod_clkK    315 to 350 ps          145 ps               170 to 205 ps
   Hung on the gate's own output, the two macros' wires loaded its ICGx1 with 15 fF, and its
   240 ps of slew put that group's ports up to 130 ps behind the rest of core_clk.
 * Each modulator clock reaches only its partition, from its port on the south edge, and the
-  420 um to partition 0 at the top of its column bind its target. The trunk's wires are held to
-  M6 and M7 at twice the layers' width, since the router had put a third of that way on M5. The
-  tree builder puts a buffer in front of the lone partition pin at the end of each trunk, where
-  it only adds its own delay. It goes where the buffer before it is a BUFx12 or stronger, which
-  then drives the rest of the way. A chain of BUFx2 at the port brings the insertion, with the
-  partition's own tree as its view gives it, up to 322 ps at SS, within half a buffer. Flat
-  timing read up to 18 ps more than the view there, and the partitions landed between 320 and
-  341 ps. Partitions 0 and 4 need no chain.
+  about 330 um to the upper partition of its column bind its target. The trunk's wires are held
+  to M6 and M7 at twice the layers' width, since the router had put a third of that way on M5.
+  The tree builder puts a buffer in front of the lone partition pin at the end of each trunk,
+  where it only adds its own delay. It goes where the buffer before it is a BUFx12 or stronger,
+  which then drives the rest of the way. A chain of BUFx2 at the port brings the insertion, with
+  the partition's own tree as its view gives it, up to 322 ps at SS, within half a buffer. On the
+  upright outline flat timing read up to 18 ps more than the view there, and the partitions
+  landed between 320 and 341 ps.
 * In mode ``shift`` one clock reaches every clock port. The Ethernet and APB trees are much
   shorter than core_clk's, so their roots get a chain of BUFx2 up to the mean arrival of core_clk
   at SS, and the crossings between them hold there too.
@@ -296,24 +327,48 @@ mod_clkK    315 to 350 ps          145 ps               170 to 205 ps
 * The port budgets are taken again from the mean arrival of the built tree before any repair.
 
 In mode ``shift`` a partition sees the one shift clock arrive at its two clock ports at different
-times: by the budgets above, core_clk comes up to 155 ps after mod_clk at SS. The partition's
-shift constraints define the clock on each port with these arrivals as source latencies (325 and
-170 ps), so that its own hold repair pads the few paths from the modulator side into the core
-side (the output FIFO's read pointer and the modulator's status into their synchronizers) for the
-whole difference, in every instance alike. The trees are faster at TT and FF, where the same
-figures only add hold delay. In the functional mode these paths are crossings under their
+times: by the budgets above, core_clk comes up to 145 ps after mod_clk at SS. The partition's
+shift constraints define the clock on each port with such arrivals as source latencies (325 and
+170 ps, taken with the upright outline's trees of 270 and 145 ps), so that its own hold repair
+pads the few paths from the modulator side into the core side (the output FIFO's read pointer and
+the modulator's status into their synchronizers) for the whole difference, in every instance
+alike. They assume 10 ps more difference than the flat outline's trees leave, and the trees are
+faster at TT and FF, where the same figures only add hold delay. In the functional mode these paths are crossings under their
 888.888 ps bound, and the padding leaves them well inside it.
 
+Clock slew
+~~~~~~~~~~
+
+Every pin of every clock tree (buffers, gates, muxes, and the clock pins of registers, latches
+and macros) is held to 100 ps at every corner and in both modes, by ``set_max_transition
+-clock_path`` in each level's constraints. The limit is about a quarter of core_clk's high phase
+(444 ps), so that the clock gates and lockup latches, which act on both edges, always see a full
+pulse, and it keeps the on-chip variation of a stage, which grows with its input edge, small
+against the 80 ps skew budget. The leaves are built far sharper (37.5 ps). The limit binds where
+one cell drives a long wire: the trunks to the partitions and the root chains. On the upright
+outline the modulator root chain of group 2 drove its trunk with a BUFx2 to 157 ps, and the
+trunk into partition 6 reached its pin with 134 ps. Flat timing writes the slew of every clock
+pin of both levels at SS, TT and FF in both modes, and ``make signoff`` fails where one is over.
+
+Repair
+~~~~~~
+
 Setup and hold are repaired at SS and FF in the flow's constraints and in mode ``shift``
-together, with a hold margin of 15 ps in the partition and 10 ps at the top, after the tree, on
-the global routes and once more on the extracted routes.
+together, with a hold margin of 15 ps in the partition and 10 ps at the top. Setup is repaired
+after the tree and on the global routes. Hold is repaired after the tree and then only on the
+extracted routes, in the ECO stage on the routed database. On the global routes the hold repair
+padded core_clk paths at the top for a skew that extraction does not show: the top's hold
+buffers came to 8.6% of its standard cells with it and 3.6% without it, with hold still met at
+FF (trial top_no_groute_hold).
 
 Routing and hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
 The partition routes signals on M2 to M6 and the top on M2 to M7. A global route that ends with
 overflow stops the stage, as does any marker of the router or antenna violation after detailed
-routing. The rows are then filled with FILLER cells of each threshold implant.
+routing. The ECO stage then extracts the routed database, moves the root chains once more,
+repairs setup and hold, routes the changes and fills the rows with FILLER cells of each threshold
+implant, under the same route checks.
 
 The final stage writes the database and DEF ahead of the extraction, which drops the router's
 patches, then the netlist without fillers and one SPEF, since the kit's extraction rules hold a
