@@ -4,14 +4,15 @@ set -u
 cd "$(dirname "$0")/.."
 
 # CORES
-# Every tool runs at a fixed thread count out of CI_CORES. The top's mutants take most of the
-# processor time, so they start first with all but two cores, and the partition's mutants take
-# those two. The other steps run in two lanes of one thread each beside them, mostly in compiles
-# and simulations that use one core, so the machine sees CI_CORES + 2 threads while they last.
-CI_CORES=${CI_CORES:-6}
+# Every tool runs at a fixed thread count out of CI_CORES, all the machine's cores unless set.
+# The mutants take most of the processor time, so they start first, a third of the cores for the
+# partition's and the rest for the top's. The other steps run in two lanes of one thread each
+# beside them, mostly in compiles and simulations that use one core, so the machine sees
+# CI_CORES + 2 threads while they last.
+CI_CORES=${CI_CORES:-$(nproc)}
 THREADS=${THREADS:-1}
-MUTANT_CORES_TOP=$((CI_CORES > 4 ? CI_CORES - 2 : 2))
-MUTANT_CORES_CG=2
+MUTANT_CORES_CG=$((CI_CORES >= 6 ? CI_CORES / 3 : 2))
+MUTANT_CORES_TOP=$((CI_CORES - MUTANT_CORES_CG > 2 ? CI_CORES - MUTANT_CORES_CG : 2))
 
 OUT=build/ci
 rm -rf "$OUT"
