@@ -25,25 +25,17 @@ tune_roots 1
 set_mode shift
 
 # REPAIR
-# Slews and loads first, since coupling on the extracted routes over the partitions put some
-# inputs past the libraries' 320 ps, then setup, then hold with the margin of the settings.
-repair_design
+# Setup first, then hold with the margin of the settings. Slews are repaired on the global routes
+# only: the buffers that a repair of slews put in here gathered where the pin channels cross the
+# gaps between the macro rows and between the partitions, and the router left 31 to 45 markers
+# there, however those cells were placed.
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
 detailed_placement
 check_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/9_eco_drc.rpt -verbose 1
-
-# The new cells crowd where the pin channels cross the gaps between the macro rows and between
-# the partitions, and one call left 45 markers there at the top. A second call goes on from its
-# wires.
-set file [open $build/reports/9_eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $file]]
-close $file
-if {$markers} {
-    detailed_route -output_drc $build/reports/9_eco_drc.rpt -verbose 1
-}
 
 # FILL
 filler_placement $fill_cells
