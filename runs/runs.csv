@@ -41,3 +41,9 @@ port_gate_taps,dsync_top,10_final,50.5,0.0,13.2,0,0,7753,macro clocks hung below
 top_signoff_second,dsync_top,10_final,2.3,0.0,13.0,0,0,7753,whole sign-off run at ba96d56: 28 checks pass with crossings and clocks (port skew 26.5 ps at SS); levels fails with no partition run beside it; power 97.2 mW without the partitions' own
 cg_signoff_unchanged,dsync_cg,10_final,25.2,0.0,16.0,0,0,4517,whole sign-off PASS again on the unchanged layout at 3858479 so that the top's levels check finds the partition's run
 top_no_groute_hold,dsync_top,10_final,36.6,,13.4,0,0,7537,no hold repair on the global routes at either level (repair after the tree and on extracted routes only); top hold buffers 3280 cells and 3.58% against 7929 and 8.63%; flow hold +13.4 ps at FF; router 0 violations; partition 2.04%; not taken into the signed layouts yet
+outline_cg_first,dsync_cg,10_final,19.6,0.0,15.8,0,0,4543,first flat partition (110.32 x 74.52 um with 1.15 growth replaced by 1.075; 58.5% with taps) at the first derived budgets; taken back after the review (outline 1.480 and not 3:2; gate-enable and band-depth budgets)
+outline_top_trial,dsync_top,10_final,3.5,0.0,14.3,0,0,7337,top on that partition: 436.32 um square; hold buffers 3897 cells 4.32%; four data inputs at 357 to 451 ps slew on the extracted routes and u_cg4/mod_clk at 102.2 ps; led to the ECO's pin buffers
+outline_cg,dsync_cg,10_final,15.8,0.0,16.3,0,0,4549,flat partition at the reviewed budgets: 111.40 x 74.25 um (8271.6 um2); 58.2% without fill; hold buffers 1306 cells 2.20%
+outline_cg_signoff_first,dsync_cg,10_final,25.0,0.0,16.2,0,0,4549,whole sign-off FAIL on ir (a VSS feed point left from the upright outline by a faulty splice of the new list) and record (figures of the upright outline)
+outline_top_eco_slews,dsync_top,9_eco,-25.5,-38.5,,0,45,,ECO with a slew repair on the extracted routes: 74 slew buffers and 812 hold buffers at the crossings of the pin channels with the row and stack gaps; router left 45 markers there (also on a second call; 31 with a free site beside each new cell and 37 with two); flow setup on scan-input paths that only the flow's free scan_en times
+outline_cg_signoff,dsync_cg,10_final,25.0,0.0,16.2,0,0,4549,whole sign-off PASS at the final outline (28 checks; die 8271.6 um2 against 8300; drop 0.26%; power 7.82 mW; wire 162640 um)
