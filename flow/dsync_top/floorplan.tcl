@@ -102,7 +102,7 @@ for {set half 0} {$half < 2} {incr half} {
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $block_halo -halo_width_y $block_halo
+    -halo_width_x $block_halo -halo_width_y $block_halo_y
 
 # PINS
 # Each modulator group takes an eighth of the south edge, group 0 at the west end.

@@ -25,6 +25,11 @@ set band_height 20.0                     ;# least height of the logic band over 
 set band_above fakeram7_2048x39          ;# the band is all that lies north of the macro rows
 set core_margin 2.16
 set block_halo 1.08                      ;# rows stop this far from a hard block
+# Rows stop 6 um above and below a hard block, so that the gaps between stacked partitions and
+# between the macro rows hold no cells. They carry the wires to the partitions' north and south
+# pins and across the halves, and repair buffers there made the router detour: a net of ts_now to
+# partition 6 ran 41.6 fF between two buffers 28 um apart and reached 500 ps of slew.
+set block_halo_y 6.0
 
 # Pin edges, and the modulator ports in group order from west to east
 set pin_regions {
