@@ -83,6 +83,14 @@ south-edge pins of the one above it, and the top reaches both only through that 
 the top's global route overflowed there. The pin channels are 5.4 um, which leaves 3.2 um of rows
 between the halos for the port registers of a macro. At 10.8 um the die would be 475 um.
 
+Rows stop 1.08 um beside a hard block and 6 um above and below one, so the stack gaps and the
+gap between the macro rows hold no cells and keep their tracks for the wires to the partitions'
+north and south pins and across the halves. With rows there, repair buffers gathered where a pin
+channel crosses those gaps, and the router detoured a net of ``ts_now`` into partition 6 to
+41.6 fF between two buffers 28 um apart, 500 ps of slew and 121 ps of negative setup slack. The
+partitions' own trees and their drivers then stand in the pin channels and the band, which
+makes the top's core_clk tree later (section Clock trees).
+
 The column is then 6.0 um shorter than the two rows and stands 3.0 um inside each end. The
 placement check in CI holds the placed partition to at most 58%, since the tree and repair are
 still to come (it stands near 54% there), and ``make check-targets`` holds the final layout to
@@ -217,36 +225,23 @@ Sign-off feeds each level where its current enters in the chip, not along every 
   (``scripts/crossing_sources.py``), which the script holds to the vias that the top has there.
 
 The eight copies of the partition sit at different offsets against the M7 pattern, and four of
-them are mirrored, so they see four patterns:
+them are mirrored, so they see four patterns (top of commit 671feb8, after its power grid):
 
 ================ ========================== ==========================
 copies           VDD crossings, furthest    VSS crossings, furthest
                  point of a pin from one    point of a pin from one
 ================ ========================== ==========================
-u_cg0, u_cg2     168, 5.40 um               147, 10.07 um (west edge)
-u_cg1, u_cg3     168, 5.40 um               147, 10.04 um (east edge)
-u_cg4, u_cg6     147, 8.94 um (east edge)   147, 10.03 um (east edge)
-u_cg5, u_cg7     147, 8.93 um (west edge)   147, 10.02 um (west edge)
+u_cg0, u_cg2     140, 9.62 um               140, 10.71 um
+u_cg1, u_cg3     140, 9.60 um               140, 10.69 um
+u_cg4, u_cg6     154, 5.40 um               140, 10.50 um
+u_cg5, u_cg7     154, 5.40 um               140, 10.47 um
 ================ ========================== ==========================
 
-The copies whose west edge lies furthest from a crossing give the highest drop, since the busier
-side of the partition lies there (the worst VDD drop is at a core_clk leaf buffer 4.4 um from the
-west edge). Sign-off takes the crossings of u_cg5 and u_cg7 on both rails:
-
-================ ===================== =====================
-crossings of     VDD                   VSS
-================ ===================== =====================
-u_cg0, u_cg2     0.305% (2.14 mV)      0.320% (2.24 mV)
-u_cg4, u_cg6     0.304% (2.13 mV)      0.308% (2.16 mV)
-u_cg5, u_cg7     0.334% (2.34 mV)      0.320% (2.24 mV)
-================ ===================== =====================
-
-These are at the partition's own sign-off power of 10.70 mW. The top draws 232 mW, of which the
-sixteen macros take 131 mW (their Liberty power and the 5 mW that sign-off adds to each) and the
-eight partitions 85.6 mW. Fed at its bumps, the top drops 0.97% on VDD and 0.83% on VSS, both at
-core_clk buffers of the trunk in the gap between the halves, and at most 0.31% at a partition's
-pins. With the partition's own drop that makes at most 0.65% at a partition's cells, against 3%.
-The top's M7 straps alone, with one point a bump on the nearest strap, dropped 3.33% and 3.71%.
+Sign-off takes the crossings of u_cg0 and u_cg2, whose pins lie furthest from a crossing on
+both rails. The partition then drops 0.26% (1.85 mV) at its own sign-off power of 7.82 mW (run
+record Partition: whole sign-off run at the final outline). On the upright outline it dropped at
+most 0.33%, and the top 0.97% on VDD and 0.83% on VSS fed at its bumps, so a partition's cells
+saw at most 0.65% against 3%. The top's figure on the new die is that of its own whole run.
 
 Scan chains
 ~~~~~~~~~~~

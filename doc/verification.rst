@@ -938,9 +938,9 @@ Own sign-off scripts
 
 The sign-off command judges each level alone. Our own scripts time the two levels together and
 measure the targets of the requirements that the command does not judge: clock insertion delay and
-skew, slew on the clock paths, hold-buffer area, SLVT share and idle power. They run outside CI,
-on the latest layout that the flow has written for each level (``final``, ``10_final``,
-``9_route``, ``8_cts``, then ``7_place``), or on the stage that ``CHECK_STAGE`` names, and keep
+skew, slew on the clock paths, outline, utilization and channels, hold-buffer area, SLVT share and
+idle power. They run outside CI, on the latest layout that the flow has written for each level
+(``final``, ``10_final``, ``9_eco``, ``9_route``, ``8_cts``, then ``7_place``), or on the stage that ``CHECK_STAGE`` names, and keep
 their files in ``build/checks/``.
 
 ``scripts/layout_parasitics.tcl`` writes the netlist and parasitics of each layout once, under
@@ -961,6 +961,9 @@ target                 measures                                                 
 ``check-clock-slew``   slew at every pin of the clock network (buffers, gates,      ``set_max_transition -clock_path``
                        muxes, macro and register clock pins, ports), in each mode   of the level's constraints
                        and at each corner
+``check-outline``      the partition's outline against 3:2 and its utilization      3:2, within a point of 58%;
+                       without fill, the top's die against a square, the gaps       square; 12 um
+                       between hard blocks, pins, layers and chains
 ``check-hold-buffers`` area and count of the hold buffers against the               8% in the partition, 10% at
                        standard-cell area of the level                              the top
 ``check-slvt``         SLVT cells among the cells of the level                      35%

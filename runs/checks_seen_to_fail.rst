@@ -45,3 +45,30 @@ inputs (``There are 3030 unconstrained endpoints``), and the full supply check b
 legalization stopped on cells that did not yet stand on a rail (``Check connectivity failed on
 VDD``). The stage checks therefore run after stitching, with the grid alone checked until the
 cells are legal.
+
+Final outline
+-------------
+
+``check_floorplan.py --final`` on the final DEF of the upright partition (commit 306c0a1), whose
+outline is no longer that of the settings, failed as it should:
+
+.. code-block:: text
+
+   FAULT outline: core 74.52 x 111.78 um is not 1.500 of its width high, but 0.667
+   FAULT utilization: 54.7%, not within a point of 58%
+   FLOORPLAN CHECK FAIL: dsync_cg, 2 faults
+
+The message of the outline fault then named the core. The check now judges the die, the outline
+that the top places.
+
+Clock-path slew
+---------------
+
+With the 100 ps limit in the constraints, the clock-path slew check read the flat timing of the
+upright layouts (layout of commit ba96d56) and failed on the modulator trunks:
+
+.. code-block:: text
+
+   FAULT shift tt: u_cg6/clkbuf_0_mod_clk/A (BUFx12_ASAP7_75t_R) slew 125.7 ps, over 100
+   FAULT shift ff: u_cg6/u_gate_mod.u_icg/CLK (ICGx1_ASAP7_75t_R) slew 123.7 ps, over 100
+   CLOCK SLEW FAIL: 20 faults

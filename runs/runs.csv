@@ -47,3 +47,6 @@ outline_cg,dsync_cg,10_final,15.8,0.0,16.3,0,0,4549,flat partition at the review
 outline_cg_signoff_first,dsync_cg,10_final,25.0,0.0,16.2,0,0,4549,whole sign-off FAIL on ir (a VSS feed point left from the upright outline by a faulty splice of the new list) and record (figures of the upright outline)
 outline_top_eco_slews,dsync_top,9_eco,-25.5,-38.5,,0,45,,ECO with a slew repair on the extracted routes: 74 slew buffers and 812 hold buffers at the crossings of the pin channels with the row and stack gaps; router left 45 markers there (also on a second call; 31 with a free site beside each new cell and 37 with two); flow setup on scan-input paths that only the flow's free scan_en times
 outline_cg_signoff,dsync_cg,10_final,25.0,0.0,16.2,0,0,4549,whole sign-off PASS at the final outline (28 checks; die 8271.6 um2 against 8300; drop 0.26%; power 7.82 mW; wire 162640 um)
+outline_top_noslew,dsync_top,10_final,-121.0,-542.4,12.9,0,0,7535,ECO without slew repair routed clean but the top missed setup on a ts_now net into u_cg6 detoured at the crossing of a pin channel with a stack gap (41.6 fF and 500 ps of slew); hold buffers 3.66%
+outline_top,dsync_top,10_final,20.2,0.0,10.5,0,0,7337,rows stop 6 um above and below hard blocks so the stack gaps and the row gap hold no cells: 438.48 um square (192265 um2); flow setup +20.2 ps SS and hold +10.5 ps FF; hold buffers 6697 cells 7.55%; one clock pin at 101.4 ps
+outline_flat,dsync_top,10_final,15.8,0.0,10.5,,,,flat timing passes func and shift at SS TT and FF; core_clk insertion 625.1 ps and skew 44.5 ps at SS; mod_clk 314.4 to 350.4 ps; partition domain skew at most 14.1 ps; worst clock-path slew 101.4 ps
