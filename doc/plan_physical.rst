@@ -320,6 +320,11 @@ mod_clkK    315 to 350 ps          150 ps               165 to 200 ps
   the estimates put the long core_clk tree some 40 ps later than extraction does while the chains
   are mostly cell delay.
 * The port budgets are taken again from the mean arrival of the built tree before any repair.
+* At the final outline the top's share misses its budget: core_clk reaches the partitions' pins
+  at 344 to 366 ps at SS and the latest register at 625 ps flat, since no row stands in
+  the gaps between stacked blocks and the tree's buffers for the partitions' north-edge pins and
+  the south row's port gates stand in the pin channels. The partition's own tree is 250 ps in
+  place, within its share.
 
 In mode ``shift`` a partition sees the one shift clock arrive at its two clock ports at different
 times: by the budgets above, core_clk comes up to 145 ps after mod_clk at SS. The partition's
