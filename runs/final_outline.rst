@@ -122,9 +122,27 @@ wire length, partition                    157,954 um               162,640 um
 power, partition (sign-off)               7.85 mW                  7.82 mW
 ========================================= ======================== ========================
 
-The top's drop, wire length and power at the final outline are those of its whole sign-off run
-(run record Top: whole sign-off run at the final outline), which had not finished when this
-record was written. On the upright outline they were 0.77%, 848,127 um and 160.0 mW.
+Both levels then passed the whole sign-off command on these layouts, the partition in 61 minutes
+and the top after it in 120 minutes at eight threads (run records Partition: whole sign-off run
+at the final outline and Top: whole sign-off run at the final outline):
+
+.. code-block:: text
+
+   SIGNOFF PASS dsync_cg: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dsync_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+========================================= ======================== ========================
+sign-off figure, top                      upright outline          final outline
+========================================= ======================== ========================
+setup / hold                              +2.3 / +13.0 ps          +20.3 / +9.6 ps
+static drop                               0.77%                    0.53%
+wire length                               848,127 um               832,912 um
+power, partitions' own included           160.0 mW                 159.8 mW
+========================================= ======================== ========================
+
+Idle power stands at 5.3% of full load in the partition (0.421 against 7.880 mW) and 7.4% at the
+top with its partitions (5.39 against 73.30 mW). The scan shift through all 72 chains (52,647
+flip-flops) and the four-state reset check pass on the final netlists of both levels.
 
 Open
 ----

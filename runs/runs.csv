@@ -50,3 +50,4 @@ outline_cg_signoff,dsync_cg,10_final,25.0,0.0,16.2,0,0,4549,whole sign-off PASS 
 outline_top_noslew,dsync_top,10_final,-121.0,-542.4,12.9,0,0,7535,ECO without slew repair routed clean but the top missed setup on a ts_now net into u_cg6 detoured at the crossing of a pin channel with a stack gap (41.6 fF and 500 ps of slew); hold buffers 3.66%
 outline_top,dsync_top,10_final,20.2,0.0,10.5,0,0,7337,rows stop 6 um above and below hard blocks so the stack gaps and the row gap hold no cells: 438.48 um square (192265 um2); flow setup +20.2 ps SS and hold +10.5 ps FF; hold buffers 6697 cells 7.55%; one clock pin at 101.4 ps
 outline_flat,dsync_top,10_final,15.8,0.0,10.5,,,,flat timing passes func and shift at SS TT and FF; core_clk insertion 625.1 ps and skew 44.5 ps at SS; mod_clk 314.4 to 350.4 ps; partition domain skew at most 14.1 ps; worst clock-path slew 101.4 ps
+outline_top_signoff,dsync_top,10_final,20.3,0.0,9.6,0,0,7337,whole sign-off PASS at the final outline (30 checks; die 192265 um2 against 200000; drop 0.53%; 159.8 mW; 832912 um of wire) after the partition's PASS
