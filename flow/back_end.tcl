@@ -106,8 +106,87 @@ proc shorten_trunks {} {
     }
 }
 
+# A trunk that ends on one partition pin runs up the pin channel beside the partition's column,
+# the one of its two channels that gives the shorter way from the port to the pin, with its
+# buffers spaced evenly from the channel's foot and none more than the settings' stretch from the
+# next. The tree builder had put the first buffer in the channel nearest the port and the next in
+# the partition's other channel: 110 um more wire to u_cg1 and u_cg5, and a last stretch of 140 um
+# to u_cg4. The buffers keep their order; a trunk buffer is added where they would stand too far
+# apart. The partition's pins stand on its south and north edges, so the last stretch leaves the
+# channel at the pin's height.
+proc place_trunks {} {
+    global trunk_layers trunk_buffer trunk_stretch pin_channel
+    if {$trunk_layers eq ""} return
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach clock [all_clocks] {
+        set nets [trunk_nets [get_name $clock]]
+        if {[llength $nets] < 2} continue
+        set sinks [lmap iterm [[lindex $nets end] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set iterm
+        }]
+        if {[llength $sinks] != 1} continue
+        set sink [lindex $sinks 0]
+        set partition [$sink getInst]
+        set buffers [lmap net [lrange $nets 1 end] {[$net getFirstOutput] getInst}]
+
+        lassign [box_center [$sink getBBox] $dbu] pin_x pin_y
+        lassign [box_center [[$block findBTerm [get_name $clock]] getBBox] $dbu] port_x port_y
+        set outline [$partition getBBox]
+        set channel_x {}
+        set way {}
+        foreach x [list [expr {double([$outline xMin]) / $dbu - $pin_channel / 2}] \
+                        [expr {double([$outline xMax]) / $dbu + $pin_channel / 2}]] {
+            set length [expr {abs($port_x - $x) + abs($x - $pin_x)}]
+            if {$way eq "" || $length < $way} {
+                set way $length
+                set channel_x $x
+            }
+        }
+        # The channel's foot is its lowest row.
+        set foot {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] <= $channel_x * $dbu && [$box xMax] >= $channel_x * $dbu} {
+                set y [expr {double([$box yMin]) / $dbu}]
+                if {$foot eq "" || $y < $foot} {
+                    set foot $y
+                }
+            }
+        }
+        if {$foot eq "" || $foot >= $pin_y} {
+            error "[get_name $clock]: no rows in the pin channel at x $channel_x below [$partition getName]"
+        }
+        set length [expr {$pin_y - $foot + abs($channel_x - $pin_x)}]
+        set count [expr {max([llength $buffers], int(ceil($length / $trunk_stretch)))}]
+        for {set k [llength $buffers]} {$k < $count} {incr k} {
+            set name [get_name $clock]_trunk
+            set added [insert_buffer -buffer_cell $trunk_buffer \
+                -load_pins [get_pins [$partition getName]/[[$sink getMTerm] getName]] \
+                -location [list $channel_x $pin_y] -buffer_name $name -net_name $name]
+            lappend buffers [$block findInst [get_name $added]]
+        }
+        set k 0
+        foreach inst $buffers {
+            set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+            set y [expr {min($foot + $k * $length / $count, $pin_y)}]
+            $inst setLocation [expr {round(($channel_x - $width / 2) * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+            incr k
+        }
+        puts [format "%s: %d trunk buffers in the channel at x %.2f um, %.0f um from its foot to %s, %.0f um apart" \
+            [get_name $clock] $count $channel_x $length [$partition getName] [expr {$length / $count}]]
+    }
+}
+
+proc box_center {box dbu} {
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
 # On the extracted routes a hardened block's clock pin whose edge is slower than the settings
-# allow gets a trunk buffer of its own beside it. The placement estimates take the trunks' wide
+# allow gets a trunk buffer of its own, midway between the pin and its driver: put at the pin, one
+# still saw the whole last stretch at its input (101.4 ps before u_cg4). The placement estimates take the trunks' wide
 # M6 and M7 wires as M5 and put these pins at 140 to 240 ps, so the test waits for extraction.
 proc buffer_slow_block_clocks {} {
     global trunk_buffer trunk_pin_slew
@@ -122,10 +201,11 @@ proc buffer_slow_block_clocks {} {
             if {![llength $pin] || ![sta::is_clock $pin]} continue
             set slew [get_property $pin slew_max]
             if {$slew <= $trunk_pin_slew} continue
-            set box [$iterm getBBox]
+            lassign [box_center [$iterm getBBox] $dbu] pin_x pin_y
+            lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
             set name [string map {/ _} [get_full_name $pin]]_buffer
             insert_buffer -buffer_cell $trunk_buffer -load_pins $pin \
-                -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+                -location [list [expr {($pin_x + double($driver_x) / $dbu) / 2}] [expr {($pin_y + double($driver_y) / $dbu) / 2}]] \
                 -buffer_name $name -net_name $name
             puts [format "%s: %.1f ps on the extracted routes, a %s put in front" [get_full_name $pin] $slew $trunk_buffer]
         }
@@ -190,6 +270,13 @@ proc add_root_buffers {clock count} {
     set box [[$block findBTerm $clock] getBBox]
     set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    # A trunk's chain stands beside its first buffer, in the channel that the trunk takes: the
+    # rows nearest a port under a partition may lie in the partition's other channel.
+    set nets [trunk_nets $clock]
+    if {[llength $nets] > 1} {
+        lassign [[[[lindex $nets 1] getFirstOutput] getInst] getLocation] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
     set names {}
     for {set i 0} {$i < $count} {incr i} {
         set cell $clock_delay_buffer

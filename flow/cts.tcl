@@ -81,6 +81,7 @@ foreach inst $macros {
 # CLOCK TRUNKS AND ROOTS
 set ::clock_tree_built 1
 shorten_trunks
+place_trunks
 keep_trunks_on_layers
 estimate_parasitics -placement
 tune_roots 0

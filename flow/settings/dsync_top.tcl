@@ -96,6 +96,7 @@ set clock_insertion_targets {mod_clk* 322}
 set trunk_layers M6-M7
 set trunk_width 2
 set trunk_buffer BUFx12f_ASAP7_75t_R     ;# the least that may drive the last stretch to a partition
+set trunk_stretch 100                    ;# um at most between trunk buffers, on the way up a pin channel
 set trunk_pin_slew 90                    ;# ps at a partition's clock pin on the extracted routes, against 100
 
 # ROUTING
