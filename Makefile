@@ -157,18 +157,33 @@ top-views:  $(BUILD)/dsync_top/dsync_top.lef $(BUILD)/dsync_top/dsync_top_ss.lib
             $(BUILD)/dsync_top/dsync_top_ff.lib
 
 # HAND-OFF
-# GDS, abstract, Liberty at each corner, netlist, parasitics and the sign-off constraints of both
-# levels, under the level's name
-HANDOFF := $(BUILD)/handoff
-handoff: cg-final cg-views top-final top-views
+# GDS, abstract, Liberty at each corner, netlist, parasitics and the constraints of each sign-off
+# mode of both levels, under the level's name. The kit's extraction rules hold one corner, so one
+# SPEF serves SS, TT and FF. The constraints are those of sign-off, read on the extracted final
+# layout and written out with every port budget's reference pin resolved, one mode a session.
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+
+define handoff_sdc_rules
+$(BUILD)/$(1)/$(1)_$(2).sdc: flow/handoff_sdc.tcl $(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/10_final.spef $(FLOW_COMMON) \
+                             flow/settings/$(1).tcl constraints/$(1)/$(2).sdc constraints/$(1)/common.sdc
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) HANDOFF_MODE=$(2) \
+	    $$(call LAYOUT_RUN,$(BUILD)/$(1)/logs/handoff_$(2).log) flow/handoff_sdc.tcl > /dev/null \
+	    || (tail -20 $(BUILD)/$(1)/logs/handoff_$(2).log; exit 1)
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/$(1)_$(mode).sdc)
+
+handoff: cg-final cg-views top-final top-views $(call handoff_sdcs,dsync_cg) $(call handoff_sdcs,dsync_top)
 	@for level in $(LEVELS); do \
-	    rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level/constraints && \
+	    rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level && \
 	    cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
-	    cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	    cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_ss.lib $(BUILD)/$$level/$${level}_tt.lib \
+	        $(BUILD)/$$level/$${level}_ff.lib $(HANDOFF)/$$level/ && \
 	    cp $(BUILD)/$$level/10_final.v $(HANDOFF)/$$level/$$level.v && \
 	    cp $(BUILD)/$$level/10_final.spef $(HANDOFF)/$$level/$$level.spef && \
-	    cp constraints/$$level/common.sdc constraints/$$level/func.sdc constraints/$$level/shift.sdc \
-	        $(HANDOFF)/$$level/constraints/ || exit 1; \
+	    for mode in $(HANDOFF_MODES); do cp $(BUILD)/$$level/$${level}_$$mode.sdc $(HANDOFF)/$$level/ || exit 1; done \
+	    || exit 1; \
 	done
 	@ls -l $(HANDOFF)/*
 
