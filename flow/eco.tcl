@@ -25,12 +25,12 @@ tune_roots 1
 set_mode shift
 
 # REPAIR
-# Setup first, then hold with the margin of the settings. Slews are repaired on the global routes
+# Setup first, then hold, with the margins of the settings. Slews are repaired on the global routes
 # only: the buffers that a repair of slews put in here gathered where the pin channels cross the
 # gaps between the macro rows and between the partitions, and the router left 31 to 45 markers
 # there, however those cells were placed.
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
 detailed_placement
 check_placement

@@ -35,6 +35,7 @@ set clock_sink_slew 37.5
 # Extraction takes about 5 ps of hold from the repaired estimate, and flat timing another 4 to 6
 # inside the block.
 set hold_margin 15
+set eco_setup_margin 0
 set clock_sink_buffer {}
 set macro_clock_pins {}
 set delayed_clocks {}                    ;# mod_clk keeps its own insertion target

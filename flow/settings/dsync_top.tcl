@@ -61,6 +61,10 @@ set clock_max_skew 40
 # the tree builder aims at 75 ps, and the partition's core_clk tree came out 35 ps later.
 set clock_sink_slew 37.5
 set hold_margin 10
+# The ECO's repairs keep setup this far inside the constraints. Sign-off's extraction read a
+# crossing from u_cg6's last scan chain to scan_out[55] 10.7 ps later than the flow's, and hold
+# repair for mode shift had padded it to 0.1 ps of its bound.
+set eco_setup_margin 15
 
 # Each sink cluster gets a BUFx6f. The tree builder otherwise drives each partition's clock pin
 # through a BUFx2 of its own, and core_clk came out about 70 ps later at every register.
