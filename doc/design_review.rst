@@ -74,7 +74,8 @@ First review
        beside a 166.6 um bank pair, so the top is not square.
      - serious
      - The output FIFO has 16 words. The partition is sized from its scan-inserted netlist plus
-       15%, and the tiles are rearranged if it is larger than about 5,000 um2.
+       15%, and the tiles are rearranged if it is larger than about 5,000 um2. The growth was
+       later taken from the last layout, 7.5% (O2).
      - floorplan check in CI, sizes in the specification's section Sizes and margins
    * - R9
      - A double error in a PCR word is counted but not marked, so a corrupted PCR is restamped.
@@ -200,7 +201,7 @@ Review of the final outline
 ---------------------------
 
 At RTL freeze the outline joined the limits: the partition at most 8,300 um2 and the top at most
-200,000 um2, square. The first layouts had stood the partitions upright, so the top was 511.65 um
+200,000 um2, square. The first layouts had stood the partitions upright, so the top was 512.73 um
 square with empty margins, and the partition stood at 54%. The floorplan of both levels was made
 again (specification, section Physical plan), and the changed plan was reviewed as before by a
 reader who had only the requirements and the plan. The first table gives what a reading of the
@@ -218,7 +219,7 @@ landed layouts found, the second what the review of the new plan found. Runs are
      - covered by
    * - O1
      - Four upright partitions in one column of 473 um set the top's height, and the die was
-       squared with empty margins at 511.65 um (262,892 um2 against the goal of 200,000).
+       squared with empty margins at 512.73 um (262,892 um2 against the goal of 200,000).
      - serious
      - The partitions lie flat, two beside each macro row, and the two halves set the side:
        438.48 um with 5.4 um pin channels.
@@ -239,15 +240,20 @@ landed layouts found, the second what the review of the new plan found. Runs are
      - core_clk reached 596.2 ps against 595 ps flat, and mod_clk0 and mod_clk4 351.5 and 351.9 ps
        against 350 ps.
      - minor
-     - The shorter trunks of the new floorplan, with the same tree rules.
-     - own clock check, ``outline_flat``
+     - Open for core_clk. The shorter trunks of the new floorplan with the same tree rules left
+       core_clk at 625.1 ps and mod_clk1 at 350.4 ps (``outline_flat``), since no row stands in
+       the gaps between stacked blocks. Three tree variants came out later still. The trunks'
+       buffers were then placed up the pin channel nearer the pin, which brought every modulator
+       clock within its target (``trunk_flat``). core_clk stays in ``signoff/pending``.
+     - own clock check, ``outline_flat``, ``trunk_flat``
    * - O5
      - The constraints set no slew limit on clock paths, and a modulator root chain gave 157 ps.
      - minor
      - ``set_max_transition -clock_path 100`` in both levels and modes, a strong first buffer in
-       each root chain, the last trunk buffer kept where the pin's edge would be slow. Flat timing
-       reads every clock pin, and ``make signoff`` fails where one is over.
-     - own clock-slew check, ``outline_flat``
+       each root chain, the trunk's buffers at most 100 um apart up the pin channel. Flat timing
+       reads every clock pin, and ``make signoff`` fails where one is over. One pin stayed at
+       101.4 ps (``outline_flat``) until the trunk placement (``trunk_flat``).
+     - own clock-slew check, ``outline_flat``, ``trunk_flat``
    * - O6
      - Hold repair on the global routes padded the top's core_clk paths for a skew that
        extraction does not show, 8.6% hold buffers.
@@ -262,8 +268,9 @@ landed layouts found, the second what the review of the new plan found. Runs are
    * - O8
      - CI ran 27 to 32 minutes against the 20-minute aim.
      - minor
-     - Independent steps run side by side at pinned thread counts.
-     - CI time in the README
+     - Independent steps run side by side at pinned thread counts. CI of commit 9425aaf passed on
+       every core of the machine in 20 minutes.
+     - CI of 9425aaf, README
 
 .. list-table::
    :header-rows: 1
@@ -280,23 +287,24 @@ landed layouts found, the second what the review of the new plan found. Runs are
        whose last buffer is taken out before a partition pin (134 ps at partition 6).
      - serious
      - The first buffer of each root chain, which drives the wire to the tree, is a BUFx12f. The
-       last trunk buffer goes back in where the pin's slew on the estimates would exceed 80 ps.
-       The tree builder aims at 37.5 ps at the leaves.
-     - own clock-slew check, ``outline_flat``
+       trunk's buffers stand at most 100 um apart up the pin channel, and on the extracted routes
+       the ECO stage puts a buffer midway before any partition clock pin over 90 ps. The tree
+       builder aims at 37.5 ps at the leaves.
+     - own clock-slew check, ``outline_flat``, ``trunk_flat``
    * - F2
      - The specification bounded each crossing to the receiving clock's period, the physical plan
        and the constraints to 888.888 ps. Under the first rule the output FIFO's write pointer
        would get 4,883 ps, five core cycles, and could change five times in flight.
      - serious
      - The specification now gives the shorter period of the two clocks, as the constraints have.
-     - sign-off crossings and constraints checks
+     - sign-off checks crossings, exceptions and sdc
    * - F3
      - The budgets of the three gate-enable outputs left out the top's 80 ps skew that every other
        budget counts: 493 ps against 460 for ``cred_*`` and ``cfg_ack``, 348 against 300 for
        ``buf_rd_en``. ``buf_rd_data`` had the same gap unless the macro's clock led by 56 ps.
      - minor
      - 560, 350 and 360 ps, with the skew counted.
-     - sign-off port budgets, flat timing
+     - sign-off timing of the partition with these budgets, flat timing ``outline_flat``
    * - F4
      - The modulator output budget seemed to leave out the mod_clk insertion.
      - none
@@ -324,9 +332,10 @@ landed layouts found, the second what the review of the new plan found. Runs are
      - The placement check in CI cannot hold the partition to 58%, since it stands near 54% before
        the tree and repair.
      - minor
-     - CI holds the placed partition to at most 58%, and the final layout is held to within a
-       point of 58% by ``make check-targets``.
-     - ``make check-outline``
+     - CI holds the placed partition to at most 58% (``make floorplan-check``), and the final
+       layout is held to within a point of 58% by ``make check-outline``, part of ``make
+       check-targets``.
+     - ``make floorplan-check``, ``make check-outline``
    * - F9
      - The core was 3:2 but the partition's outline, which the top places, was 1.480.
      - minor

@@ -43,7 +43,7 @@ partitions side by side with a pin channel between each pair of facing ``buf_`` 
 456 um square, with a band of over 100 um.
 
 The first layouts stood the partitions upright (76.7 x 113.9 um). Four of them made a column of
-473 um against 339 um of macro rows, which set the die at 511.65 um square with empty margins at
+473 um against 339 um of macro rows, which set the die at 512.73 um square with empty margins at
 its west and east edges.
 
 Sizes and margins
@@ -81,7 +81,7 @@ The top is sized from the partition's outline and the macro (20.33 x 166.6 um):
 The stack gap is at least 10.8 um because the north-edge pins of each partition face the
 south-edge pins of the one above it, and the top reaches both only through that gap. With 0.54 um
 the top's global route overflowed there. The pin channels are 5.4 um, which leaves 3.2 um of rows
-between the halos for the port registers of a macro. At 10.8 um the die would be 475 um.
+between the halos for the port registers of a macro.
 
 Rows stop 1.08 um beside a hard block and 6 um above and below one, so the stack gaps and the
 gap between the macro rows hold no cells and keep their tracks for the wires to the partitions'
@@ -240,8 +240,8 @@ u_cg5, u_cg7     154, 5.40 um               140, 10.47 um
 Sign-off takes the crossings of u_cg0 and u_cg2, whose pins lie furthest from a crossing on
 both rails. The partition then drops 0.26% (1.85 mV) at its own sign-off power of 7.82 mW (run
 record Partition: whole sign-off run at the final outline). On the upright outline it dropped at
-most 0.33%, and the top 0.97% on VDD and 0.83% on VSS fed at its bumps, so a partition's cells
-saw at most 0.65% against 3%. The top's figure on the new die is that of its own whole run.
+most 0.33%, and the top 0.77% (run record Top: whole sign-off run at the final outline). The
+top's figure on the final die is that of its own whole run, in the README.
 
 Scan chains
 ~~~~~~~~~~~
@@ -309,10 +309,16 @@ mod_clkK    315 to 350 ps          150 ps               165 to 200 ps
   to M6 and M7 at twice the layers' width, since the router had put a third of that way on M5.
   The tree builder puts a buffer in front of the lone partition pin at the end of each trunk,
   where it only adds its own delay. It goes where the buffer before it is a BUFx12 or stronger,
-  which then drives the rest of the way. A chain of BUFx2 at the port brings the insertion, with
-  the partition's own tree as its view gives it, up to 322 ps at SS, within half a buffer. On the
-  upright outline flat timing read up to 18 ps more than the view there, and the partitions
-  landed between 320 and 341 ps.
+  which then drives the rest of the way. The trunk's buffers are then placed up the pin channel
+  beside the partition's column that gives the shorter way from the port to the pin, evenly from
+  the channel's foot and at most 100 um apart, and a BUFx12f is added where the tree builder's
+  would stand further apart. The root chain stands beside the trunk's first buffer. Where the
+  tree builder and the legalizer had put them, the first buffer stood in the channel nearest the
+  port and the next in the partition's other channel, which cost the trunks to u_cg1 and u_cg5
+  about 110 um of wire each, and the last stretch to u_cg4 was 140 um long. A chain of BUFx2 at
+  the trunk's foot brings the insertion, with the partition's own tree as its view gives it, up
+  to 322 ps at SS, within half a buffer. Flat timing reads up to 23 ps more than the view, and
+  the partitions land between 317.1 and 344.6 ps (run ``trunk_flat``).
 * In mode ``shift`` one clock reaches every clock port. The Ethernet and APB trees are much
   shorter than core_clk's, so their roots get a chain of BUFx2 up to the mean arrival of core_clk
   at SS, and the crossings between them hold there too.
@@ -320,11 +326,11 @@ mod_clkK    315 to 350 ps          150 ps               165 to 200 ps
   the estimates put the long core_clk tree some 40 ps later than extraction does while the chains
   are mostly cell delay.
 * The port budgets are taken again from the mean arrival of the built tree before any repair.
-* At the final outline the top's share misses its budget: core_clk reaches the partitions' pins
-  at 344 to 366 ps at SS and the latest register at 625 ps flat, since no row stands in
-  the gaps between stacked blocks and the tree's buffers for the partitions' north-edge pins and
-  the south row's port gates stand in the pin channels. The partition's own tree is 250 ps in
-  place, within its share.
+* At the final outline the top's share misses its budget. core_clk reaches its registers at a
+  mean of 627.7 ps flat at SS, of which the partitions' own trees take 247 to 251 ps in place
+  (run ``trunk_flat``), since no row stands in the gaps between stacked blocks and the tree's
+  buffers for the partitions' north-edge pins and the south row's port gates stand in the pin
+  channels.
 
 In mode ``shift`` a partition sees the one shift clock arrive at its two clock ports at different
 times: by the budgets above, core_clk comes up to 145 ps after mod_clk at SS. The partition's

@@ -332,8 +332,9 @@ lists all of these but ``scan_in`` as unread inputs.
 Size and timing after synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A first synthesis of the top with the partitions as black boxes gave about 28,900 cells, 7,480 of
-them registers, against the plan's 17,000 and within the specification's limit of 34,000. Most
+Synthesis of the top with the partitions as black boxes gives 28,478 cells with 7,503 flip-flops
+(sign-off figure synth_cells of run ``outline_top_signoff``), against the plan's 17,000 and within
+the specification's limit of 34,000. Most
 registers hold state that the interface asks for. Counted from the RTL, in round figures:
 
 ================================== ==========
