@@ -298,7 +298,8 @@ Most flip-flops of the register block hold values that change only on a write, a
 reset. These banks sit behind gates of their own on the ungated core branch, each a ``clk_gate``
 with its test enable from ``scan_en``. A bank gate's enable is not registered. It is formed in the
 cycle in which the bank loads, from the ``cfg_`` port registers, the event pulses and the
-synchronized reset, and none of these sits behind the gate that it opens.
+synchronized reset, and none of these sits behind the gate that it opens. The flip-flop counts
+below are those of the synthesized partition of run ``outline_cg``.
 
 ============================== ============ ==================================================
 gate                           flip-flops   open while
@@ -329,7 +330,8 @@ change, when their gate may already be closed. The flow states, their DRAIN coun
 ``desc_en`` stay there too, since they form the root gates' enables and follow ``desc_busy`` in
 every cycle, as do the ``cfg_`` port registers and the acknowledge pipeline. Together with the
 reset synchronizers, ``phase_q``, the root gate enables and the CG_STATUS synchronizer, 91
-flip-flops of the partition are clocked in every core_clk cycle and 11 in every mod_clk cycle.
+flip-flops of the partition are clocked in every core_clk cycle and 11 in every mod_clk cycle (run
+``outline_cg``).
 
 Resets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~

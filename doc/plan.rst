@@ -37,7 +37,10 @@ fills the memory. N above 4 leaves fewer than 21 slots a flow, and N below 4 ser
 flows, so 4 is the only value that meets the requirements. The RTL stays parametric in N.
 
 The first synthesis at N = 4 came out above the planned sizes, so the planned sizes are corrected
-here. Nothing was added or removed to move them.
+here. Nothing was added or removed to move them. The partition's figures are those of its first
+synthesis with the recovery loop in (run ``cg_recovery_rtl``, 27,054 cells and 5,619 flip-flops).
+The top's first synthesis and the split of the flip-flops by block were not kept as runs, and
+their figures are rounded.
 
 ============ ================ ======================== ================================================
 level        first estimate   first synthesis          where the cells are
@@ -51,10 +54,12 @@ dsync_top    17,000 cells     28,000 cells,            7,500 flip-flops: ingress
                                                        writer and sequence state, drop counters
 ============ ================ ======================== ================================================
 
-The planned sizes are therefore 27,000 cells for a partition and 28,000 for the top, about
-250,000 placed cells for the chip. The partition is flip-flop heavy, so its area is about
-0.16 um2 a cell rather than the 0.085 um2 of the first estimate, and it is about 4,200 um2 after
-scan insertion. The floorplan is sized from that figure (section Physical plan).
+The planned sizes are therefore 27,000 cells for a partition and 28,000 for the top, which gave
+an estimate of about 250,000 placed cells for the chip. The layouts signed at the final outline
+hold 242,572 cells in both levels (run record Top: whole sign-off run at the final outline). The
+partition is flip-flop heavy, so we estimated its area at about 0.16 um2 a cell rather than the
+0.085 um2 of the first estimate. The signed partition has 4,216 um2 of cells after scan insertion
+(run ``outline_cg``), and the floorplan is sized from that figure (section Physical plan).
 
 Throughput
 ----------
@@ -163,9 +168,10 @@ low before a gate closes. A bank gate of a partition and every gate of the top i
 domain is in reset and in every cycle in which a register behind it can change, so the function is
 the same as on ungated clocks. With every flow disabled, the idle standard-cell power is that of
 the trees above the gates, of the ungated branches and of leakage, which must stay under 15% of
-full load. The ungated branches hold 91 core_clk and 11 mod_clk flip-flops in each partition and
-350 of the top's 7,503 flip-flops, mostly the node-time registers, the writer's valid flags and the
-bank ports' phase flip-flops.
+full load. The ungated branches hold 91 core_clk and 11 mod_clk flip-flops in each partition (run
+``outline_cg``) and 350 of the top's 7,503 flip-flops (run ``top_clock_gating``, the same in run
+``outline_top``), mostly the node-time registers, the writer's valid flags and the bank ports'
+phase flip-flops.
 
 Test
 ----

@@ -34,13 +34,13 @@ and the outer two mostly under the macros beside it, where the pins are placed a
 the column. The outputs of the upper partitions run south over the lower ones on M7.
 
 The two halves side by side set the die's side. The column of flat partitions (333 um) fits
-within the two macro rows (339 um), so the band takes the rest of the height, 96 um. That is more
-than the top's own cells need (about 7,300 um2 of standard cells, the bank ports among them in
-the pin channels), but it is not a margin added to square the die: it is what a square of the
-halves' width leaves above the tiles. The other arrangement that follows the data flow, sixteen
-macros in one row under the band with two rows of flat partitions south of it, is set by four
-partitions side by side with a pin channel between each pair of facing ``buf_`` edges, at least
-456 um square, with a band of over 100 um.
+within the two macro rows (339 um), so the band takes the rest of the height, 95.6 um. That is
+more than the top's own cells need (about 7,300 um2 of standard cells in run ``outline_top``, the
+bank ports among them in the pin channels), but it is not a margin added to square the die: it
+is what a square of the halves' width leaves above the tiles. The other arrangement that follows
+the data flow, sixteen macros in one row under the band with two rows of flat partitions south of
+it, is set by four partitions side by side with a pin channel between each pair of facing
+``buf_`` edges, at least 456 um square, with a band of over 100 um.
 
 The first layouts stood the partitions upright (76.7 x 113.9 um). Four of them made a column of
 473 um against 339 um of macro rows, which set the die at 512.73 um square with empty margins at
@@ -53,8 +53,8 @@ The partition is 3:2 lying flat, its outline (core and margins) within a site. I
 cell area of the netlist as it will stand after the scan swap (every DFFHQN counted as its SDFH
 twin, every asynchronous flip-flop with its scan multiplexer), grown by what the clock tree,
 repair and taps added in the last layout, at 58% utilization. The upright layout of 306c0a1 went
-from 4,200 um2 after the scan swap to 4,517 um2 of final cells, 7.5% more, and at 1.15 it had
-stood at 54%.
+from 4,200 um2 after the scan swap to 4,517 um2 of final cells (run ``cg_signoff_final``), 7.5%
+more, and at 1.15 it had stood at 54% (run record Closure at the final outline).
 
 .. code-block:: text
 
@@ -80,21 +80,22 @@ The top is sized from the partition's outline and the macro (20.33 x 166.6 um):
 
 The stack gap is at least 10.8 um because the north-edge pins of each partition face the
 south-edge pins of the one above it, and the top reaches both only through that gap. With 0.54 um
-the top's global route overflowed there. The pin channels are 5.4 um, which leaves 3.2 um of rows
-between the halos for the port registers of a macro.
+the top's global route overflowed there (run ``top_stack_gap_054``). The pin channels are 5.4 um,
+which leaves 3.2 um of rows between the halos for the port registers of a macro.
 
 Rows stop 1.08 um beside a hard block and 6 um above and below one, so the stack gaps and the
 gap between the macro rows hold no cells and keep their tracks for the wires to the partitions'
 north and south pins and across the halves. With rows there, repair buffers gathered where a pin
 channel crosses those gaps, and the router detoured a net of ``ts_now`` into partition 6 to
-41.6 fF between two buffers 28 um apart, 500 ps of slew and 121 ps of negative setup slack. The
-partitions' own trees and their drivers then stand in the pin channels and the band, which
-makes the top's core_clk tree later (section Clock trees).
+41.6 fF between two buffers 28 um apart, 500 ps of slew and 121 ps of negative setup slack (run
+``outline_top_noslew``). The partitions' own trees and their drivers then stand in the pin
+channels and the band, which makes the top's core_clk tree later (section Clock trees).
 
 The column is then 6.0 um shorter than the two rows and stands 3.0 um inside each end. The
 placement check in CI holds the placed partition to at most 58%, since the tree and repair are
-still to come (it stands near 54% there), and ``make check-targets`` holds the final layout to
-within a point of 58%. With the netlist of 306c0a1 under these budgets this gives:
+still to come, and ``make check-targets`` holds the final layout to within a point of 58%. With
+the partition synthesized again for the port budgets below (run ``outline_cg``) and the top built
+on it (run ``outline_top``), these rules give:
 
 =============================== ================== ==================
 figure                          dsync_cg           dsync_top
@@ -111,15 +112,16 @@ Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's budgets come from the top floorplan above. We take a repeated route on M4 to M7
-at 0.6 ps/um at SS, which the top's placement showed on its reset route. The lowest partition's
-north edge lies 261 um under the band, the band is 96 um deep, and a register of the band above
-its half may stand up to 110 um to the side, so the longest route from the band is about 466 um
-(280 ps). Every budget counts from the mean clock arrival at the registers at both ends, so the
-top's own skew (at most 80 ps) is part of it, and the clock insertion is not. Three outputs also
-open clock gates at the top: ``cred_valid`` the writer's flow gate of its group, ``cfg_ack`` the
-register port's access gate, and ``buf_rd_en`` the group's port gate in the pin channel. A gate's
-clock pin stands ahead of the registers' mean by the gate and the gated tree below it, which we
-take as 150 ps at SS, and its enable has an ICG setup of about 40 ps.
+at 0.6 ps/um at SS, an estimate from the reset route of the top's first placement (run
+``top_first_place``). The lowest partition's north edge lies 261 um under the band, the band is
+95.6 um deep, and a register of the band above its half may stand up to 110 um to the side, so
+the longest route from the band is about 466 um (280 ps). Every budget counts from the mean clock
+arrival at the registers at both ends, so the top's own skew (at most 80 ps) is part of it, and
+the clock insertion is not. Three outputs also open clock gates at the top: ``cred_valid`` the
+writer's flow gate of its group, ``cfg_ack`` the register port's access gate, and ``buf_rd_en``
+the group's port gate in the pin channel. A gate's clock pin stands ahead of the registers' mean
+by the gate and the gated tree below it, which we take as 150 ps at SS, and its enable has an ICG
+setup of about 40 ps.
 
 ====================================== ===== ======= ==================================================
 ports                                  clock max ps  derivation
@@ -195,8 +197,9 @@ Power grid
 The partition has rails on M1 and M2 in every row, M5 straps (0.12 um) and M6 straps (0.288 um)
 at a 5.4 um pitch, and its M6 straps are its supply pins. The top repeats that grid in the band
 and the channels and adds M7 straps (0.544 um) at a 10.8 um pitch over the whole die. These feed
-the partitions through their M6 pins and leave about 88% of the M7 tracks to signals. The macros'
-supply pins run along M4 and take the M5 straps that pass over them.
+the partitions through their M6 pins and leave about 88% of the M7 tracks to signals, an estimate
+from the straps' width and pitch. The macros' supply pins run along M4 and take the M5 straps that
+pass over them.
 
 Above M7 the top carries the current of the chip's bumps on M8 and M9, which hold no signal. The
 bumps stand on a 50 um array on each rail, VDD at (25 + 50i, 25 + 50j) um from the die origin and
@@ -225,7 +228,8 @@ Sign-off feeds each level where its current enters in the chip, not along every 
   (``scripts/crossing_sources.py``), which the script holds to the vias that the top has there.
 
 The eight copies of the partition sit at different offsets against the M7 pattern, and four of
-them are mirrored, so they see four patterns (top of commit 671feb8, after its power grid):
+them are mirrored, so they see four patterns (top of commit 671feb8, after its power grid; later
+commits changed where the rows stop, not the straps or the blocks):
 
 ================ ========================== ==========================
 copies           VDD crossings, furthest    VSS crossings, furthest
@@ -240,8 +244,8 @@ u_cg5, u_cg7     154, 5.40 um               140, 10.47 um
 Sign-off takes the crossings of u_cg0 and u_cg2, whose pins lie furthest from a crossing on
 both rails. The partition then drops 0.26% (1.85 mV) at its own sign-off power of 7.82 mW (run
 record Partition: whole sign-off run at the final outline). On the upright outline it dropped at
-most 0.33%, and the top 0.77% (run record Top: whole sign-off run at the final outline). The
-top's figure on the final die is that of its own whole run, in the README.
+most 0.33%. The top dropped 0.77% on the upright die and 0.53% on the final one (run record Top:
+whole sign-off run at the final outline).
 
 Scan chains
 ~~~~~~~~~~~
@@ -276,8 +280,9 @@ Clock trees
 
 The trees are built on the placed database of each level, under a skew limit of 40 ps, with
 buffers only, and with the root clock gates left where the RTL puts them. Trunks run on M4 and
-above. The leaves aim at 37.5 ps at the registers, the libraries' own edge. The top takes each partition's clock pin as a sink with the tree delay of the partition's
-timing view, so core_clk is balanced over both levels at once.
+above. The leaves aim at 37.5 ps at the registers, the libraries' own edge. The top takes each
+partition's clock pin as a sink with the tree delay of the partition's timing view, so core_clk is
+balanced over both levels at once.
 
 The insertion targets are shared between the levels as below, at SS. The partition's own trees
 are those of its layout with a sharp edge at its pins, and the top brings each clock to the
@@ -293,17 +298,20 @@ mod_clkK    315 to 350 ps          150 ps               165 to 200 ps
 =========== ====================== ==================== ==================================
 
 * At the top every sink cluster is driven by a BUFx6f. Left to choose, the tree builder drove
-  each partition's clock pin through a BUFx2 of its own, and core_clk reached 613 ps.
+  each partition's clock pin through a BUFx2 of its own, and core_clk reached 613 ps (run record
+  Clock insertion budgets and shift hold across the hierarchy).
 * Each SRAM's clock pin leaves its net while the tree is built, since the tree builder would
   otherwise give the macros a branch of their own. It then hangs on the net two buffers above the
   leaf that clocks most of its ``fbuf_port`` registers, through a BUFx6f at the pin. The macro is
   clocked ahead of the registers that feed it, which helps its 50 ps hold requirement. The driver
   of that net also drives the wire to the macro and is made a BUFx12f at least. A BUFx2 there
-  once gave that wire 190 ps of slew and put the 18 registers below it 70 ps behind the rest.
+  once gave that wire 190 ps of slew and put the 18 registers below it 70 ps behind the rest
+  (same record).
 * The two macros and the two ports of a group sit behind the group's clock gate. Where the gate's
   tree over their registers has only two levels, the climb stops on the net below the gate.
   Hung on the gate's own output, the two macros' wires loaded its ICGx1 with 15 fF, and its
-  240 ps of slew put that group's ports up to 130 ps behind the rest of core_clk.
+  240 ps of slew put that group's ports up to 130 ps behind the rest of core_clk (run record Bank
+  port gates and the modulator trunks).
 * Each modulator clock reaches only its partition, from its port on the south edge, and the
   about 330 um to the upper partition of its column bind its target. The trunk's wires are held
   to M6 and M7 at twice the layers' width, since the router had put a third of that way on M5.
@@ -317,14 +325,17 @@ mod_clkK    315 to 350 ps          150 ps               165 to 200 ps
   port and the next in the partition's other channel, which cost the trunks to u_cg1 and u_cg5
   about 110 um of wire each, and the last stretch to u_cg4 was 140 um long. A chain of BUFx2 at
   the trunk's foot brings the insertion, with the partition's own tree as its view gives it, up
-  to 322 ps at SS, within half a buffer. Flat timing reads up to 23 ps more than the view, and
-  the partitions land between 317.1 and 344.6 ps (run ``trunk_flat``).
+  to the 322 ps at SS that the top's settings aim at, within half a buffer. Flat timing reads up
+  to 23 ps more than the view, and the partitions land between 317.1 and 344.6 ps (run
+  ``trunk_flat``).
 * In mode ``shift`` one clock reaches every clock port. The Ethernet and APB trees are much
   shorter than core_clk's, so their roots get a chain of BUFx2 up to the mean arrival of core_clk
   at SS, and the crossings between them hold there too.
 * The root chains are set on the placement estimates and set again on the extracted routes, since
-  the estimates put the long core_clk tree some 40 ps later than extraction does while the chains
-  are mostly cell delay.
+  the estimates put the long core_clk tree later than extraction does while the chains are mostly
+  cell delay. On an upright layout the mean arrival was 656 ps at SS on the estimates against
+  589 ps after extraction (run record Clock insertion budgets and shift hold across the
+  hierarchy).
 * The port budgets are taken again from the mean arrival of the built tree before any repair.
 * At the final outline the top's share misses its budget. core_clk reaches its registers at a
   mean of 627.7 ps flat at SS, of which the partitions' own trees take 247 to 251 ps in place
@@ -335,12 +346,13 @@ mod_clkK    315 to 350 ps          150 ps               165 to 200 ps
 In mode ``shift`` a partition sees the one shift clock arrive at its two clock ports at different
 times: by the budgets above, core_clk comes up to 145 ps after mod_clk at SS. The partition's
 shift constraints define the clock on each port with such arrivals as source latencies (325 and
-170 ps, taken with the upright outline's trees of 270 and 145 ps), so that its own hold repair
-pads the few paths from the modulator side into the core side (the output FIFO's read pointer and
-the modulator's status into their synchronizers) for the whole difference, in every instance
-alike. They assume 10 ps more difference than the flat outline's trees leave, and the trees are
-faster at TT and FF, where the same figures only add hold delay. In the functional mode these paths are crossings under their
-888.888 ps bound, and the padding leaves them well inside it.
+170 ps, taken with the upright outline's trees of 270 and 145 ps in run record Clock insertion
+budgets and shift hold across the hierarchy), so that its own hold repair pads the few paths from
+the modulator side into the core side (the output FIFO's read pointer and the modulator's status
+into their synchronizers) for the whole difference, in every instance alike. They assume 155 ps
+of difference, 10 ps more than the budgets above leave, and the trees are faster at TT and FF,
+where the same figures only add hold delay. In the functional mode these paths are crossings
+under their 888.888 ps bound, and the padding leaves them well inside it.
 
 Clock slew
 ~~~~~~~~~~
@@ -352,9 +364,11 @@ and macros) is held to 100 ps at every corner and in both modes, by ``set_max_tr
 pulse, and it keeps the on-chip variation of a stage, which grows with its input edge, small
 against the 80 ps skew budget. The leaves are built far sharper (37.5 ps). The limit binds where
 one cell drives a long wire: the trunks to the partitions and the root chains. On the upright
-outline the modulator root chain of group 2 drove its trunk with a BUFx2 to 157 ps, and the
-trunk into partition 6 reached its pin with 134 ps. Flat timing writes the slew of every clock
-pin of both levels at SS, TT and FF in both modes, and ``make signoff`` fails where one is over.
+outline, with no limit set, the worst clock-path slew was 157 ps at SS, where the modulator root
+chain of group 2 drove its trunk with a BUFx2 (run record Closure at the final outline). On the
+layout with the trunks up the pin channels it is 89.9 ps, at an SRAM's clock buffer (run
+``trunk_flat``). Flat timing writes the slew of every clock pin of both levels at SS, TT and FF in
+both modes, and ``make signoff`` fails where one is over.
 
 Repair
 ~~~~~~
@@ -362,10 +376,17 @@ Repair
 Setup and hold are repaired at SS and FF in the flow's constraints and in mode ``shift``
 together, with a hold margin of 15 ps in the partition and 10 ps at the top. Setup is repaired
 after the tree and on the global routes. Hold is repaired after the tree and then only on the
-extracted routes, in the ECO stage on the routed database. On the global routes the hold repair
-padded core_clk paths at the top for a skew that extraction does not show: the top's hold
-buffers came to 8.6% of its standard cells with it and 3.6% without it, with hold still met at
-FF (trial top_no_groute_hold).
+extracted routes, in the ECO stage on the routed database. On the upright outline the hold
+repair on the global routes padded core_clk paths at the top for a skew that extraction does not
+show: the top's hold buffers came to 8.6% of its standard cells with it and 3.6% without it, with
+hold still met at FF (run ``top_no_groute_hold``). At the final outline, with repair on the
+extracted routes only, they are 7.55% (run ``outline_top``) and 7.25% with the trunk placement
+(run ``trunk_top``).
+
+At the top the ECO stage repairs setup and hold with a setup margin of 15 ps. Sign-off's
+extraction read a crossing from a partition's last scan chain to its ``scan_out`` port 10.7 ps
+later than the flow's, where the hold repair for mode ``shift`` had padded it close to its bound
+(run ``trunk_top_first``). The partition keeps no margin.
 
 Routing and hand-off
 ~~~~~~~~~~~~~~~~~~~~

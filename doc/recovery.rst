@@ -515,10 +515,12 @@ one shared adder and clamp for the integrator and again for the rate. Every step
 add, compare or shift of at most 39 bits, the multiplications are sums of shifted terms, and the
 division runs one restoring step a cycle.
 
-Synthesis of ``cg_recovery`` alone (N = 4, core_clk at 888.9 ps, 100 ps at every port) gives
-15,367 cells, 2,677 of them registers, 2,089 um², with the clock met on its layout estimate (1 ps to
-spare, where synthesis usually stops). The latest path runs from the queued event's flow number
-through the clock multiplexer and the base subtraction to the clamped base difference at S0.
+A synthesis of ``cg_recovery`` alone (N = 4, core_clk at 888.9 ps, 100 ps at every port), on the
+RTL of commit 7260748 before the release arbiter fix, gave 15,367 cells, 2,677 of them registers,
+2,089 um², with the clock met on its layout estimate (1 ps to spare, where synthesis usually
+stops). It was not kept as a run and was not repeated on the final RTL, so these figures are
+estimates. The latest path ran from the queued event's flow number through the clock multiplexer
+and the base subtraction to the clamped base difference at S0.
 
 Measurements
 ~~~~~~~~~~~~

@@ -287,7 +287,9 @@ Each group's port gate stands beside its bank pair, near the partition that driv
 the tree. The layout hangs each macro's clock pin two buffers above the leaf of its port registers,
 which lies on the tree below the group's gate (section Clock trees of the physical plan).
 
-350 of the top's 7,503 flip-flops stay on the ungated core_clk:
+The flip-flop counts of the gates above are those of the synthesized top of run ``outline_top``.
+350 of the top's 7,503 flip-flops stay on the ungated core_clk (run ``top_clock_gating``, the
+same in run ``outline_top``):
 
 ========== ================================================================================
 flip-flops registers
@@ -349,7 +351,9 @@ parser, realign and stamp          650
 counters and register port         500
 ================================== ==========
 
-The synthesis estimate of the layout missed core_clk by 13 to 35 ps across small changes of the
-RTL, within the 3% by which layout departs from the estimate. The latest paths were the counter
-halves, the per-flow state updates and the session compare, each within a few gates of the
-limit. These figures rest on typical-only SRAM views and on no layout, so they are estimates.
+The first syntheses of the top's RTL, which were not kept as runs, missed core_clk on their layout
+estimate by 13 to 35 ps across small changes of the RTL, within the 3% by which layout departs
+from the estimate. The latest paths were the counter halves, the per-flow state updates and the
+session compare, each within a few gates of the limit. These figures rest on typical-only SRAM
+views and on no layout, so they are estimates. The top's whole sign-off run at the final outline
+met setup by +20.3 ps in its worst mode (run ``outline_top_signoff``).
