@@ -3,7 +3,7 @@ Closure at the final outline
 
 At RTL freeze the outline joined the specification's limits: the partition at most 8,300 um2,
 the top at most 200,000 um2 and square. The signed layouts of 306c0a1 were 8,737 um2 and 262,892
-um2 (511.65 um square). Four upright partitions stood in one column of 473 um in each half against
+um2 (512.73 um square). Four upright partitions stood in one column of 473 um in each half against
 339 um of macro rows, and the die was squared with empty margins. The partition had been sized
 from its scan-inserted netlist plus 15% at 58%, and stood at 54% when finished.
 

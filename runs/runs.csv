@@ -51,3 +51,7 @@ outline_top_noslew,dsync_top,10_final,-121.0,-542.4,12.9,0,0,7535,ECO without sl
 outline_top,dsync_top,10_final,20.2,0.0,10.5,0,0,7337,rows stop 6 um above and below hard blocks so the stack gaps and the row gap hold no cells: 438.48 um square (192265 um2); flow setup +20.2 ps SS and hold +10.5 ps FF; hold buffers 6697 cells 7.55%; one clock pin at 101.4 ps
 outline_flat,dsync_top,10_final,15.8,0.0,10.5,,,,flat timing passes func and shift at SS TT and FF; core_clk insertion 625.1 ps and skew 44.5 ps at SS; mod_clk 314.4 to 350.4 ps; partition domain skew at most 14.1 ps; worst clock-path slew 101.4 ps
 outline_top_signoff,dsync_top,10_final,20.3,0.0,9.6,0,0,7337,whole sign-off PASS at the final outline (30 checks; die 192265 um2 against 200000; drop 0.53%; 159.8 mW; 832912 um of wire) after the partition's PASS
+trunk_top_first,dsync_top,10_final,10.7,0.0,13.6,0,0,7131,trunk buffers up the pin channel: every modulator clock 317.1 to 344.6 ps and every clock pin within 89.9 ps flat; hold buffers 6213 cells 7.25%; a partial sign-off run then failed output_setup/func/SS by 0.05 ps from u_cg6/scan_out[7] to scan_out[55] (a crossing padded by shift-mode hold repair that the flow read at +10.7 ps)
+trunk_top,dsync_top,10_final,16.9,0.0,13.6,0,0,7131,ECO setup margin of 15 ps at the top: one cell downsized on the scan_out[55] crossing (flow +10.7 -> +16.9 ps); hold repair unchanged (1526 buffers); hold buffers 6213 cells 7.25%; SLVT 12.3%; routed clean
+trunk_flat,dsync_top,10_final,15.8,0.0,13.6,,,,flat timing passes func and shift at SS TT and FF (hold +35.4 / +23.7 / +13.6 ps); core_clk insertion 627.7 ps and skew 44.5 ps at SS; mod_clk 317.1 to 344.6 ps; partition domain skew at most 14.1 ps with 247 to 251 ps of core_clk inside each partition; worst clock-path slew 89.9 ps; idle power 5.3% partition and 7.3% top (5.340 against 73.200 mW)
+trunk_top_signoff,dsync_top,10_final,12.7,0.0,13.5,0,0,7131,whole sign-off PASS with the trunk placement (29 checks; record written with --record and not compared; die 192265 um2 against 200000; drop 0.57%; 159.7 mW; 823972 um of wire; 2 h 8 min at eight threads)

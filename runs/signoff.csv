@@ -20,16 +20,16 @@ dsync_top,bench_ingress_gbps,25
 dsync_top,bench_pcr_ac_ns,34.4
 dsync_top,bench_workload_from_ns,18396.7
 dsync_top,bench_workload_to_ns,100621
-dsync_top,cell_area_um2,7336.61
+dsync_top,cell_area_um2,7130.82
 dsync_top,core_area_um2,188495
 dsync_top,die_area_um2,192265
 dsync_top,excepted_endpoints,3082
 dsync_top,exceptions,19
-dsync_top,hold_slack_ns,0.009598
+dsync_top,hold_slack_ns,0.013465
 dsync_top,max_delays_ns,10.8889
 dsync_top,period_ns,0.888888
-dsync_top,power_mw,159.826
-dsync_top,setup_slack_ns,0.020319
+dsync_top,power_mw,159.729
+dsync_top,setup_slack_ns,0.012691
 dsync_top,synth_cells,28478
 dsync_top,timed_endpoints,36960
-dsync_top,wire_length_um,832912
+dsync_top,wire_length_um,823972
