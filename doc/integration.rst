@@ -1,123 +1,219 @@
 Ripollet-DSYNC integration notes
 ================================
 
-``dsync_top`` is delivered as a hard macro with its eight ``dsync_cg`` partitions and sixteen
-flow buffer SRAMs inside. These notes give what chip integration needs to place it, feed it,
-clock it and time it. The ports and registers are specified in the Ripollet-DSYNC interface, and
-the structure behind them in the Ripollet-DSYNC specification.
+``dsync_top`` is delivered as a hard macro, 438.48 um square, with its eight ``dsync_cg``
+partitions and sixteen flow buffer SRAMs inside. These notes give what chip integration needs to
+place it, feed it, clock it and time it. The ports and registers are specified in the
+Ripollet-DSYNC interface, and the structure behind them in the Ripollet-DSYNC specification
+(chapter Physical plan for the sizes and budgets derived here).
 
 Views
 -----
 
-``make handoff`` builds both levels from a clean checkout and collects their views under
-``build/handoff/LEVEL/``. The partition's views are what the top was built and timed against, and
-are only needed to repeat the top's implementation or to time it flat.
+``make handoff`` builds both levels from committed files and collects their views under
+``build/handoff/LEVEL/``. Nothing there is committed. The partition's views are what the top was
+built and timed against, and are needed only to repeat the top's implementation or to time it
+flat.
 
-================================ ================================================================
-file                             content
-================================ ================================================================
-``LEVEL.gds``                    the layout, cells and macros merged in
-``LEVEL.lef``                    abstract: outline, pins, and every routing layer of the level
-                                 closed over its outline
-``LEVEL_ss.lib`` ..              timing model at SS, TT and FF, each written in a session with one
-                                 corner loaded, from constraints without port drivers
-``LEVEL.v``                      final netlist
-``LEVEL.spef``                   parasitics extracted from the final layout
-``constraints/``                 ``common.sdc`` with ``func.sdc`` and ``shift.sdc``, the two
-                                 sign-off modes
-================================ ================================================================
+======================= ================================================ ==========================
+file                    content                                          from
+======================= ================================================ ==========================
+``LEVEL.gds``           layout with the cells' layouts merged in, and    final DEF
+                        at the top the partition's GDS
+``LEVEL.lef``           abstract: outline, signal and supply pins, and   final database, extracted
+                        every layer of the level closed over its outline
+``LEVEL_ss.lib``        timing model at SS, TT and FF, each written in   final database, extracted,
+``LEVEL_tt.lib``        a session with one corner loaded, from the       mode func
+``LEVEL_ff.lib``        functional constraints without port drivers
+``LEVEL.v``             final netlist, fill cells left out               final database
+``LEVEL.spef``          parasitics of the final routing                  final database
+``LEVEL_func.sdc``      constraints of the functional mode               sign-off constraints read
+``LEVEL_shift.sdc``     constraints of the shift mode                    on the extracted final
+                                                                         layout
+======================= ================================================ ==========================
 
-The SRAMs are ``fakeram7_2048x39`` of the ASAP7 kit, which ship with a typical view only. Every
-timing figure that involves them rests on that view and a 10% derate, and is an estimate.
+The kit's extraction rules hold one process corner, so one SPEF serves SS, TT and FF. The SDC
+files are the sign-off constraints of each mode as the layout tool reads them on the extracted
+final layout and writes them back, with every port budget's reference pin (the register clock pin
+nearest the mean arrival of its clock) and every figure resolved. They need no procedure of the
+project and name only ports, clocks, library cells and leaf pins of the netlist. Read back on the
+final layouts at SS, each gives the same worst setup and hold slack as the source constraints of
+its mode (for the top in mode func +16.91 and +35.45 ps, in mode shift +4,241.00 and +35.45 ps,
+with the flow's extraction).
+
+The SRAMs are ``fakeram7_2048x39`` of the ASAP7 kit, which ship with a typical view only. The
+constraints derate them by 10% early and late at every corner. Every figure below that involves
+them (the bank read paths, their hold at the macros' pins, and the top's power) rests on that
+view and is an estimate.
 
 Placement
 ---------
 
-The macro is square and must be placed as drawn or mirrored, never turned. Ethernet, timestamp,
-APB, the core clock and reset and the test ports sit on the north edge. The eight modulator
-ports leave on the south edge, group 0 at the west end, each with its own clock and reset. All
-pins are on M5. The macro uses every routing layer up to M7 over its
-whole outline. Its M8 and M9 supply straps leave the tracks between them to the chip's routing.
+The macro must be placed as drawn or mirrored, never turned. Its signal pins lie on M5 on the
+north and south edges. The abstract closes M1 to M9 over the whole outline, so the chip
+routes to the pins at the edges and connects supplies to the M9 straps only.
+
+=================== ============ ===================================================================
+edge                layers       ports
+=================== ============ ===================================================================
+north               M5           ``eth_*``, ``ts_count``, ``apb_*``, ``core_clk``, ``core_rst_n``,
+                                 ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+south               M5           ``modK_t*``, ``mod_clkK``, ``mod_rst_nK``, group K in the K-th
+                                 eighth of the edge from the west
+east, west                       none
+=================== ============ ===================================================================
+
+Inside, the die is split into a west half (groups 0 to 3) and an east half (groups 4 to 7) under a
+95.6 um band of the top's own logic along the north edge. Each half holds one column of four
+partitions, lying flat, between two rows of SRAM pairs. Positions are the lower left corners of
+the placed blocks in um (final DEF).
+
+============== ================ =========== ======================================================
+block          position         orientation note
+============== ================ =========== ======================================================
+``u_cg0``      53.664, 263.808  R0          west column, north; ``buf_`` pins face west
+``u_cg1``      53.646, 177.696  MY          ``buf_`` pins face east
+``u_cg2``      53.664, 91.536   R0
+``u_cg3``      53.646, 5.424    MY          west column, south
+``u_cg4``      273.456, 263.808 R0          east column, north
+``u_cg5``      273.486, 177.696 MY
+``u_cg6``      273.456, 91.536  R0
+``u_cg7``      273.486, 5.424   MY          east column, south
+``u_ramK_J``   2.160 to 415.986 R180 or R0  two rows of eight macros (20.33 x 166.6 um), pins
+                                            facing the partition of group K; west pairs R180,
+                                            east pairs R0
+============== ================ =========== ======================================================
+
+Every gap between two hard blocks is at most 12 um (11.91 um at the widest). The rows of standard
+cells stop 1.08 um beside a block and 6 um above and below one, so the gaps between stacked blocks
+carry only wires.
 
 Supplies
 --------
 
-The top's supply pins are its M9 straps (VDD and VSS). M8 and M9 straps, 1.6 um wide, run at a
-ninth of the bump pitch over the whole die, and M7 straps below them feed the partitions through
-their M6 pins. The chip's bumps are expected on a 50 um array on each rail, each on a 16 um pad,
-VDD bumps 25 um from the die's origin in both directions and VSS bumps half a pitch further, so that
-every pad covers nine crossings of its own net's M8 and M9 straps. Sign-off computes the static
-drop from those crossings. The drop budget is 3% per rail, of which 2% is spent in the top and 1% in
-each partition, and each SRAM is counted at 5 mW.
+The top's supply pins are its M9 straps, VDD and VSS, 1.6 um wide, nine pairs to a bump pitch
+(5.556 um) across the whole die, with M8 straps of the same pattern under them. M7 straps
+(0.544 um at a 10.8 um pitch) feed the partitions through their M6 straps, which are the
+partition's supply pins, and M5 straps feed the SRAMs' M4 pins. The top expects the chip's bumps
+on a 50 um array on each rail, each on a 16 um pad over M9: VDD at (25 + 50i, 25 + 50j) um from
+the die's origin and VSS half a pitch further in both directions. Every pad then covers nine
+crossings of its own net's M8 and M9 straps.
 
-Clocks and resets
------------------
+The static drop budget is 3% of the supply, shared as 2% in the top and 1% in each partition,
+since the drops add. Sign-off feeds the top at the bump crossings and the partition at the
+crossings of the top's M7 straps over its M6 pins.
 
-Every clock enters at a pin of its own. Their trees are inside the macro, built to the insertion
-delays below, and the chip's clock source must treat each pin as a sink with that latency.
+========== ================ ========= =========================================================
+level      budget           drop      run
+========== ================ ========= =========================================================
+dsync_top  2%               0.57%     Top: whole sign-off run after the trunk placement
+dsync_cg   1%               0.26%     Partition: whole sign-off run at the final outline
+========== ================ ========= =========================================================
 
-============ ============ ============ ================================================================
-clock        period       insertion    note
-============ ============ ============ ================================================================
-core_clk     888.9 ps     595 ps       to every register of the top and the partitions, 100 ps skew
-eth_clk      2,560 ps                  asynchronous to every other clock
-apb_clk      10 ns                     asynchronous
-mod_clkK     4,882.8 ps   350 ps       one for each group K, asynchronous, 80 ps skew in the group
-============ ============ ============ ================================================================
+Each SRAM counts at 5 mW in the top's power and drop, as the specification's limits set it.
 
-Every reset is asserted asynchronously and released through a synchronizer in each domain that it
-reaches. Each must be held for at least 40 ns, and each may be pulsed alone, in which case the
-specification (section Resets) gives what the other domains see.
+Clocks
+------
 
-Port timing
+Every clock enters at a pin of its own, and its tree is inside the macro. The chip's clock source
+must treat each pin as a sink with the insertion below, which is counted at SS from the pin to
+the mean arrival at the registers of both levels, the partitions' own trees included.
+
+============ ============ ============ ====================== =====================================
+clock        period       target       final layout (SS)      reaches
+============ ============ ============ ====================== =====================================
+core_clk     888.9 ps     595 ps       627.7 ps, skew 44.5    every register of the top and the
+                                                              partitions, skew at most 100 ps
+eth_clk      2,560 ps                  609.9 ps               the ingress side, asynchronous
+apb_clk      10 ns                     605.2 ps               the register port, asynchronous
+mod_clkK     4,882.8 ps   315 to 350   317.1 to 344.6 ps      partition K only, asynchronous, skew
+                          ps                                  at most 80 ps in the partition
+============ ============ ============ ====================== =====================================
+
+The partition's own share at SS is 247 to 251 ps of core_clk and 125 to 131 ps of mod_clk (run
+``trunk_flat``), the latter depending on the edge that the top brings to the pin. The partition's
+Liberty views carry that latency. Every pin of every tree is held to 100 ps of slew at every
+corner in both modes.
+
+In mode ``shift`` one 100 MHz clock (``scan_clk``) must drive every clock port. The Ethernet and
+APB trees get delay at their roots up to the mean arrival of core_clk, so that chains may pass
+between the trees, and a partition may see its two clock ports reached at different times (the
+partition's shift constraints allow for mod_clk leading core_clk by up to 155 ps at SS).
+
+Resets
+------
+
+All resets are active low, assert asynchronously and are released through a synchronizer in
+every domain that they clear. Each must be held for at least 40 ns, four cycles of apb_clk, and
+each may be pulsed alone (interface, section Resets). With ``test_mode`` at 1 every synchronizer
+is bypassed, and the raw resets must then stay released while the chains shift.
+
+Port budgets
+------------
+
+The budgets outside the macro are the specification's and are held in each mode's constraints.
+Each is counted from the mean arrival of its clock at the registers behind the port, so the chip
+must launch and capture them against the clock pin plus the insertion delay above. Every minimum
+is 0.
+
+======================================= ===================== ============= ====================
+ports                                   outside the macro     clock (func)  mode shift
+======================================= ===================== ============= ====================
+``eth_*``                               1,150 ps input        eth_clk       1,150 ps
+``ts_count``                            310 ps input          core_clk      310 ps
+``apb_*``                               4.0 ns each way       apb_clk       4.0 ns
+``modK_t*``                             2,440 ps output       mod_clkK      2,440 ps
+``scan_in``, ``scan_out``               50 ps                 core_clk      4.0 ns
+======================================= ===================== ============= ====================
+
+In mode ``shift`` every budget counts against ``scan_clk``. In the functional mode the scan ports
+carry nothing and keep 50 ps outside. Inputs are driven by a BUFx4 and outputs load 8 fF. The
+partition's own budgets, from the top's floorplan, are derived in the specification (section Port
+budgets of the partition): 460 ps for the north-edge ports, 560 ps for the outputs that open clock
+gates at the top, 250 to 360 ps for the bank ports and 2,700 ps for the modulator outputs.
+
+Scan chains
 -----------
 
-The budgets outside the macro are part of the specification and are held in ``common.sdc``. Each
-is counted from the mean arrival of its clock at the registers behind the port, so the chip
-must launch and capture them against the clock pin plus the insertion delay above.
+There are 72 chains, ``scan_in[n]`` to ``scan_out[n]``. Partition ``u_cgK`` holds chains 8K to
+8K + 7, and the top's own flip-flops chains 64 to 71.
 
-======================================= ======================== ==================================
-ports                                   outside the macro        clock
-======================================= ======================== ==================================
-``eth_*``                               1,150 ps input           eth_clk
-``ts_count``                            310 ps input             core_clk
-``apb_*``                               4.0 ns each way          apb_clk
-``modK_t*``                             2,440 ps output          mod_clkK
-``scan_in``, ``scan_out``               50 ps in functional mode core_clk
-======================================= ======================== ==================================
+============ ======== ========================= ================ =====================================
+level        chains   flip-flops a chain        lockup latches   clock order along the chains
+============ ======== ========================= ================ =====================================
+dsync_cg     8        706 (701 in the last)     9                core_clk, then mod_clk
+dsync_top    8        938 (937 in the last)     24               eth_clk, core_clk, apb_clk
+============ ======== ========================= ================ =====================================
 
-Inputs are modelled as driven by a BUFx4 and outputs as loaded with 8 fF.
-
-Test
-----
-
-``test_mode`` at 1 bypasses every reset synchronizer, and ``scan_en`` at 1 opens every clock gate
-and makes every flip-flop shift. In shift, one 100 MHz clock must reach every clock pin. There are
-72 chains, ``scan_in[n]`` to ``scan_out[n]``: 64 through the partitions (eight in each) and eight
-through the top's own flip-flops. Each chain holds at most 1,000 flip-flops. The scan flip-flops
-have an inverting output only, so a chain inverts at every flip-flop, and its output is the input
-delayed by the chain's length and inverted when that length is odd. A lockup latch stands wherever
-a chain passes between clock trees.
+A chain holds at most 1,000 flip-flops, 52,647 in all. The scan flip-flops (SDFH) have an
+inverting output only, so a chain's output is its input delayed by the chain's length and
+inverted when that length is odd. A DLLx1 lockup latch, clocked by the launching tree, stands
+wherever a chain passes to another tree. Every chain starts on the core side, and the partition's
+last chain ends on the modulator side, so its ``scan_out`` is timed against mod_clk in mode
+``shift``. ``test_mode`` at 1 bypasses every reset synchronizer and ``scan_en`` at 1 opens every
+clock gate and makes every flip-flop shift.
 
 Timing at hand-off
 ------------------
 
-Hold-buffer area is read from each final layout (``make check-hold-buffers``). The partition's
-hold slack is the sign-off command's, over both modes (run record cg_signoff_final), and the top's
-is the sign-off command's with the partition's views (run record Top: second whole sign-off run).
-The last two rows give the worst of every register of the top and its partitions, timed flat
-with the partition's netlist and parasitics in all eight instances (``make flat-timing``), on the
-partition's layout of commit 93b0345 and the top's of commit ba96d56.
+Hold-buffer area is read from each final layout (``make check-hold-buffers``), against the cell
+area without taps and fill. Each level's hold slack is the sign-off command's, over the three
+corners of each mode, the top's with the partition's views. The last two rows are flat timing of
+both levels with the partition's netlist and parasitics in all eight instances (``make
+flat-timing``).
 
-=========== ======================== ========= ========= =========
-level       hold buffers             SS        TT        FF
-=========== ======================== ========= ========= =========
-dsync_cg    1,177, 2.2% of cell area +40.4 ps  +25.9 ps  +16.0 ps
-dsync_top   7,929, 8.6% of cell area +37.5 ps  +22.7 ps  +13.0 ps
-both, func                           +37.8 ps  +22.9 ps  +13.2 ps
-both, shift                          +15.7 ps  +22.0 ps  +13.2 ps
-=========== ======================== ========= ========= =========
+=============== ========================== ============= ========= ========= =========
+level           hold buffers               mode          SS        TT        FF
+=============== ========================== ============= ========= ========= =========
+dsync_cg        1,306 cells, 2.2%          func          +41.9 ps  +26.4 ps  +16.2 ps
+                                           shift         +41.9 ps  +26.4 ps  +16.2 ps
+dsync_top       6,213 cells, 7.3%          func          +34.6 ps  +23.4 ps  +13.5 ps
+                                           shift         +34.6 ps  +23.4 ps  +13.5 ps
+both, flat                                 func          +35.4 ps  +23.7 ps  +13.6 ps
+                                           shift         +35.4 ps  +23.7 ps  +13.6 ps
+=============== ========================== ============= ========= ========= =========
 
-The sign-off command's figures for each level, at its slow and fast corners, are in the run
-records of the partition's and the top's last whole runs in ``runs/``. The design is not signed
-off: the README lists what is open.
+The partition's figures are from the run record Partition: whole sign-off run at the final
+outline, the top's from the run record Top: whole sign-off run after the trunk placement, and the
+flat rows from run ``trunk_flat``. The design is not
+signed off: the README lists what is open.

@@ -306,21 +306,20 @@ flip-flops registers
 12         ``beat_trail`` and ``port_busy``
 ========== ================================================================================
 
-The own idle power check on the final layout, at the typical corner with the activity of the top
-testbench's idle and workload runs, gives these figures:
+The own idle power check (``make check-idle-power``) runs the testbenches' idle and workload
+tests on the final netlists, with the partition's netlist in every instance at the top, and
+reads the activity onto the extracted layouts at the typical corner (run ``trunk_flat``):
 
-==================== ========== ========== ========
-standard cells       idle       workload   ratio
-==================== ========== ========== ========
-top's own            2.39 mW    10.53 mW   22.7%
-eight partitions     25.35 mW   85.47 mW   29.7%
-whole chip           27.74 mW   96.00 mW   28.9%
-==================== ========== ========== ========
+========================== ========== ========== ========
+standard cells             idle       workload   ratio
+========================== ========== ========== ========
+one partition, alone       0.421 mW   7.880 mW   5.3%
+top with its partitions    5.340 mW   73.200 mW  7.3%
+========================== ========== ========== ========
 
-Of the top's 2.39 mW in idle, 1.26 mW is the core_clk tree above the gates with its branches to
-the partitions' clock pins. ``buf_phase``, which toggles every cycle, takes about 0.32 mW in its
-sixteen flip-flops and the buffers that carry it to the ports and the partitions, the node-time
-registers and the ``ts_now`` bus 0.19 mW, and the other ungated flip-flops 0.33 mW.
+The check gives totals only, so the top's own share of the idle power is not split out. Before
+the bank gates and the top's clock gates the whole top stood at 39.0% (run record Clock gating of
+the top's core_clk registers).
 
 Unread inputs
 ~~~~~~~~~~~~~

@@ -98,9 +98,10 @@ here.
 Status
 ~~~~~~
 
-At the RTL of this commit, ``basic``, ``drops``, ``sequence`` and ``burst`` pass. ``flush`` fails
-because the clock-recovery unit of the partition is still a port list. It reports the flow idle at
-once and returns no credit, so the writer then drops the flow's frames for lack of slots.
+At the frozen RTL (commit 306c0a1) all five sets pass (``5 passed, 0 failed``, 52 s on one
+thread), ``flush`` among them. Before the clock-recovery unit was written, ``flush`` failed: the
+unit's port list reported the flow idle at once and returned no credit, so the writer dropped the
+flow's frames for lack of slots.
 
 The ``burst`` set first failed on a frame of one beat that followed a taken frame directly. The
 taken frame was counted and its slots committed, but its descriptor was never sent and its
@@ -884,16 +885,16 @@ out of ``scan_out[n]`` exactly the chain's length later, inverted where the chai
 every chain is compared over more bits than it holds. An unknown counts as a mismatch.
 
 We use the simulator rather than Verilator because the kit's models describe their flip-flops
-and latches with UDP tables, which Verilator does not take. On one thread the shift through the
-partition (11,000 cells) takes 0.3 s, and that through the top with its eight partitions
-(147,000 cells) 1.3 s.
+and latches with UDP tables, which Verilator does not take.
 
 Status
 ~~~~~~
 
-When this section was written, every target passed on the RTL and the placed netlists. The
-partition has 8 chains of 347 to 354 flip-flops (2,825 in all) with 3 lockup latches. The top's own 8 chains hold 929 to 936
-flip-flops, and its 72 chains 30,081 in all.
+On the final netlists of both levels (the partition's of commit 671feb8 and the top's of commit
+a71903e), both checks pass. The partition has 8 chains of 701 to 706 flip-flops (5,643 in all)
+with 9 lockup latches. The top's own 8 chains hold 937 and 938 flip-flops with 24 lockup latches,
+and its 72 chains 52,647 flip-flops in all. The whole run of both targets on both levels takes
+under a minute on three threads.
 
 Each check was seen to fail on a copy under ``build/h8/``:
 
@@ -909,9 +910,8 @@ Limits
 
 * Netlists run without delays and without timing checks, so neither check says anything about
   setup, hold or the lockup latches' timing. These are timed by sign-off in mode ``shift``.
-* Only the placed netlists (``7_place.v``) have run. The later netlists with clock trees will run
-  through the same targets once the flow writes them, by setting ``CG_NETLIST`` and
-  ``TOP_NETLIST``.
+* ``make signoff`` runs both targets on the final netlists (``10_final.v``). Without
+  ``CG_NETLIST`` and ``TOP_NETLIST`` they run on the placed netlists.
 * Outputs are not checked while a reset is held, only from its release.
 * The reset check sends no frame and no descriptor, so no stream is active and the data buses
   are never checked with their valid at 1.
@@ -1042,43 +1042,40 @@ of their own. The standard-cell power is the total less the macros and pads.
 Status
 ~~~~~~
 
-On the routed layouts of both levels (``final``), the partition's as built at commit 93b0345 and
-the top's rebuilt at commit ba96d56, with parasitics extracted and clocks propagated, the scripts
-gave the figures below (run record Bank port gates and the modulator trunks).
+On the final layouts of both levels, the partition's of commit 671feb8 (rebuilt unchanged at
+a71903e) and the top's of commit a71903e, with parasitics extracted and clocks propagated, the
+scripts gave the figures below (run ``trunk_flat``, record Modulator trunks up the pin channel).
 
 =========================== ============================================== ========== ==========
 check                       figure                                         limit      result
 =========================== ============================================== ========== ==========
-flat timing, ``func``       worst setup +6.9 ps (SS), worst hold +37.8,    0          pass
-                            +22.9 and +13.2 ps (SS, TT, FF)
-flat timing, ``shift``      worst hold +15.7, +22.0 and +13.2 ps (SS, TT,  0          pass
+flat timing, ``func``       worst setup +15.8 ps (SS), worst hold +35.4,   0          pass
+                            +23.7 and +13.6 ps (SS, TT, FF)
+flat timing, ``shift``      worst hold +35.4, +23.7 and +13.6 ps (SS, TT,  0          pass
                             FF)
-core_clk insertion, skew    596.2 ps, 60.6 ps (SS); skew 47.4 ps (TT),     595, 100   fail
-                            42.5 ps (FF)
-partition skew              core 16.2 ps, modulator 16.1 ps (SS)           80         pass
-mod_clk insertion           351.5 ps in ``u_cg0`` and 351.9 ps in          350        fail
-                            ``u_cg4`` at SS, 327 to 339 ps in the others
-clock-path slew             top 157.2 ps, partition 134.1 ps (SS)          none set   figures
-hold buffers, partition     1,177 cells, 97.8 of 4,516.8 um2 (2.2%)        8%         pass
-hold buffers, top           7,929 cells, 669.2 of 7,752.6 um2 (8.6%)       10%        pass
-SLVT share                  partition 8.6% of 29,861 cells, top 14.5% of   35%        pass
-                            62,113
-idle power, partition       idle 0.385 mW, workload 7.90 mW (4.9%)         15%        pass
-idle power, top             idle 5.15 mW, workload 73.4 mW (7.0%)          15%        pass
+core_clk insertion, skew    627.7 ps, 44.5 ps (SS); skew 32.0 ps (TT),     595, 100   fail
+                            33.3 ps (FF)
+partition skew              14.1 ps at most, in each domain (SS)           80         pass
+mod_clk insertion           317.1 to 344.6 ps at SS                        350        pass
+clock-path slew             top 89.9 ps, partition 62.4 ps (SS)            100        pass
+hold buffers, partition     1,306 cells, 2.2% of the standard-cell area    8%         pass
+hold buffers, top           6,213 cells, 517.3 of 7,130.9 um2 (7.3%)       10%        pass
+SLVT share                  partition 8.9% of 30,511 cells, top 12.3% of   35%        pass
+                            53,384
+idle power, partition       idle 0.421 mW, workload 7.880 mW (5.3%)        15%        pass
+idle power, top             idle 5.340 mW, workload 73.200 mW (7.3%)       15%        pass
+outline                     partition 3:2 at 58.2%, top square, widest     58%, 12 um pass
+                            channel 11.91 um
 =========================== ============================================== ========== ==========
 
 The scan shift through all 72 chains of the top (52,647 flip-flops) and the four-state reset
-check pass on the final netlists of both levels as well.
+check pass on the final netlists of both levels as well (``make scan-sim xcheck`` with
+``CG_NETLIST`` and ``TOP_NETLIST`` set to them).
 
-The bank ports behind the per-group gates, 550 to 698 ps at SS on the layout of commit 93b0345,
-now lie between 554 and 580 ps, since each macro's clock hangs below its group's gate. The
-latest core_clk registers are those behind the flow gate of group 7 in ``u_fbuf_wr`` (596.2 ps)
-and in partition 6 (594.5 ps). mod_clk0 and mod_clk4 serve the partitions at the top of their
-columns, which have no root chain to take out.
-
-The register bank gates moved the partition's idle power from 3.25 mW (2.13 mW in flip-flops and
-1.01 mW in the clock trees, with 1,545 flip-flops on the ungated branch) to 0.385 mW, and the top's
-clock gates moved the whole top from 39.5 mW to 5.38 mW idle.
+core_clk's latest registers are those behind the north-edge clock pins of the partitions and the
+port gates of the south macro row, which the tree reaches from the pin channels, since the gaps
+between stacked blocks hold no rows. Before the trunk placement mod_clk1 reached 350.4 ps and the
+input of a buffer before ``u_cg4/mod_clk`` 101.4 ps (run ``outline_flat``).
 
 Each check was seen to fail on a bad input, which is not kept:
 
@@ -1108,8 +1105,8 @@ Limits
   set it.
 * The partition is measured in place, in each of its instances, not alone with the drivers and
   loads of its own constraints.
-* No constraint of either level sets ``set_max_transition -clock_path`` yet, so the slew check
-  reports figures only. Sign-off judges the slew at clock pins at the typical corner.
+* Sign-off judges the slew at clock pins at the typical corner only, so the own check reads every
+  clock pin at SS, TT and FF against the constraints' ``set_max_transition -clock_path``.
 * Simulation is without delays, so glitches are not counted. Verilator counts the time that a net
   spends at 0 and 1 from time 0 even when the dump starts later, so the duty cycles are those of
   the whole run, scaled to the window. Switching counts only from the window's start.
