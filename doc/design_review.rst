@@ -124,7 +124,7 @@ Second review
      - serious
      - Every PCR is restamped. After a sequence gap whose packet count differs from the assumed
        one, a PCR on another PID can be off by up to six packet times until the next PCR of the
-       flow's PCR PID. This is listed as open in the README.
+       flow's PCR PID. This is listed as open on the repository's front page.
      - no run; the size is derived in the specification's section Clock recovery
    * - S4
      - One arrival stamp shared by the seven packets of a frame adds up to 232 us of false PCR
@@ -269,8 +269,9 @@ landed layouts found, the second what the review of the new plan found. Runs are
      - CI ran 27 to 32 minutes against the 20-minute aim.
      - minor
      - Independent steps run side by side at pinned thread counts. CI of commit 9425aaf passed on
-       every core of the machine in 20 minutes.
-     - CI of 9425aaf, README
+       every core of the machine in 20 minutes, and a fresh clone of c2a1950 in 24 minutes, so the
+       aim is still missed by a few minutes. The top's mutants are the longest step.
+     - ``make ci`` in fresh clones of 9425aaf and c2a1950
 
 .. list-table::
    :header-rows: 1

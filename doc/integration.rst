@@ -37,9 +37,12 @@ files are the sign-off constraints of each mode as the layout tool reads them on
 final layout and writes them back, with every port budget's reference pin (the register clock pin
 nearest the mean arrival of its clock) and every figure resolved. They need no procedure of the
 project and name only ports, clocks, library cells and leaf pins of the netlist. Read back on the
-final layouts at SS, each gives the same worst setup and hold slack as the source constraints of
-its mode (for the top in mode func +16.91 and +35.45 ps, in mode shift +4,241.00 and +35.45 ps,
-with the flow's extraction).
+final layouts at SS, they give every endpoint the same slack as the sign-off constraints. At TT
+and FF the port budgets differ, because sign-off picks each budget's reference pin again at each
+corner and the hand-off file keeps the one of SS: a port's slack moves by up to 21 ps in the
+partition and 77 ps at the top, and every endpoint still meets timing (worst hold +10.98 ps, top,
+mode shift, FF). Run record Hand-off constraints against the sign-off constraints has the
+comparison.
 
 The SRAMs are ``fakeram7_2048x39`` of the ASAP7 kit, which ship with a typical view only. The
 constraints derate them by 10% early and late at every corner. Every figure below that involves
@@ -216,4 +219,4 @@ both, flat                                 func          +35.4 ps  +23.7 ps  +13
 The partition's figures are from the run record Partition: whole sign-off run at the final
 outline, the top's from the run record Top: whole sign-off run after the trunk placement, and the
 flat rows from run ``trunk_flat``. The design is not
-signed off: the README lists what is open.
+signed off: the open items are listed in section Open of the repository's front page.

@@ -152,7 +152,7 @@ Each partition has a root clock gate on its core tree and one on its modulator t
 one on the Ethernet side of its ingress FIFO and gates its core_clk registers in groups, each by
 what loads it: the ingress pipeline, the session table, the writer's frame data, the flow state of
 each group, the bank ports of each group with their macros, the register port's access registers
-and the counters (section Clock gating of the top level). Inside a partition's register block the
+and the counters (chapter Top level, section Clock gating). Inside a partition's register block the
 configuration, counter, interrupt and read data banks have gates of their own, which a write, an
 event or a read opens (section Register bank gates). The logic that opens a gate never sits
 behind it. The register block's ``cfg_`` handshake and flow states, the reset synchronizers, the

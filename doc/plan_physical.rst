@@ -35,7 +35,7 @@ the column. The outputs of the upper partitions run south over the lower ones on
 
 The two halves side by side set the die's side. The column of flat partitions (333 um) fits
 within the two macro rows (339 um), so the band takes the rest of the height, 95.6 um. That is
-more than the top's own cells need (about 7,300 um2 of standard cells in run ``outline_top``, the
+more than the top's own cells need (7,131 um2 of standard cells in run ``trunk_top``, the
 bank ports among them in the pin channels), but it is not a margin added to square the die: it
 is what a square of the halves' width leaves above the tiles. The other arrangement that follows
 the data flow, sixteen macros in one row under the band with two rows of flat partitions south of
@@ -244,8 +244,9 @@ u_cg5, u_cg7     154, 5.40 um               140, 10.47 um
 Sign-off takes the crossings of u_cg0 and u_cg2, whose pins lie furthest from a crossing on
 both rails. The partition then drops 0.26% (1.85 mV) at its own sign-off power of 7.82 mW (run
 record Partition: whole sign-off run at the final outline). On the upright outline it dropped at
-most 0.33%. The top dropped 0.77% on the upright die and 0.53% on the final one (run record Top:
-whole sign-off run at the final outline).
+most 0.33%. The top dropped 0.77% on the upright die, 0.53% on the final outline before the
+trunk placement (run record Top: whole sign-off run at the final outline) and 0.57% on its final
+layout (run record Top: whole sign-off run after the trunk placement).
 
 Scan chains
 ~~~~~~~~~~~

@@ -354,5 +354,5 @@ The first syntheses of the top's RTL, which were not kept as runs, missed core_c
 estimate by 13 to 35 ps across small changes of the RTL, within the 3% by which layout departs
 from the estimate. The latest paths were the counter halves, the per-flow state updates and the
 session compare, each within a few gates of the limit. These figures rest on typical-only SRAM
-views and on no layout, so they are estimates. The top's whole sign-off run at the final outline
-met setup by +20.3 ps in its worst mode (run ``outline_top_signoff``).
+views and on no layout, so they are estimates. The top's whole sign-off run on its final layout
+met setup by +12.7 ps in its worst mode (run ``trunk_top_signoff``).
