@@ -55,11 +55,16 @@ dsync_top    17,000 cells     28,000 cells,            7,500 flip-flops: ingress
 ============ ================ ======================== ================================================
 
 The planned sizes are therefore 27,000 cells for a partition and 28,000 for the top, which gave
-an estimate of about 250,000 placed cells for the chip. The layouts signed at the final outline
-hold 242,572 cells in both levels (run record Top: whole sign-off run at the final outline). The
-partition is flip-flop heavy, so we estimated its area at about 0.16 um2 a cell rather than the
-0.085 um2 of the first estimate. The signed partition has 4,216 um2 of cells after scan insertion
-(run ``outline_cg``), and the floorplan is sized from that figure (section Physical plan).
+an estimate of about 250,000 placed cells for the chip. The synthesized netlists of the final
+layouts hold 242,572 logic cells in both levels (26,763 a partition and 28,468 at the top), and
+the final layouts 297,472 placed cells (30,511 a partition and 53,384 at the top, with the clock
+trees and the repair and hold buffers, without tap and fill cells), as the sign-off command counts
+them (run record Top: whole sign-off run after the trunk placement). That is 19% over the
+estimate, mostly at the top, whose layout adds 24,906 cells to its netlist, 6,213 of them hold
+buffers. The partition is flip-flop heavy, so we
+estimated its area at about 0.16 um2 a cell rather than the 0.085 um2 of the first estimate. The
+signed partition has 4,216.4 um2 of cells after scan insertion (floorplan stage of run
+``outline_cg``), and the floorplan is sized from that figure (section Physical plan).
 
 Throughput
 ----------

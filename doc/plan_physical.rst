@@ -95,12 +95,13 @@ The column is then 6.0 um shorter than the two rows and stands 3.0 um inside eac
 placement check in CI holds the placed partition to at most 58%, since the tree and repair are
 still to come, and ``make check-targets`` holds the final layout to within a point of 58%. With
 the partition synthesized again for the port budgets below (run ``outline_cg``) and the top built
-on it (run ``outline_top``), these rules give:
+on it (run ``outline_top``), these rules give the figures below. The scan-inserted area is the one
+that the partition's floorplan stage reports in that run.
 
 =============================== ================== ==================
 figure                          dsync_cg           dsync_top
 =============================== ================== ==================
-scan-inserted cell area         4,216 um2
+scan-inserted cell area         4,216.4 um2
 die                             111.40 x 74.25 um  438.48 um square
 core                            109.24 x 72.09 um  434.16 um square
 die area (goal)                 8,272 um2 (8,300)  192,265 um2 (200,000)

@@ -38,9 +38,13 @@ hold, SS / TT / FF                +34.1 / +22.9 / +9.6    +34.6 / +23.4 / +13.5 
 static drop, worst rail           0.53%                   0.57%
 wire length                       832,912 um              823,972 um
 power, partitions' own included   159.8 mW                159.7 mW
-cells of both levels              242,572                 242,572
+logic cells of both levels        242,572                 242,572
 coverage, lines and branches      98.7 / 97.0%            98.7 / 97.0%
 ================================= ======================= =======================
+
+The logic cells are those of the synthesized netlists, which the trunk placement did not change:
+28,468 at the top and 26,763 in each partition. The final layout of the top holds 53,384 placed
+cells as the command counts them, and the partition's own run counted 30,511.
 
 The worst setup path is the crossing from u_cg6's last scan chain to ``scan_out[55]`` in mode
 func at SS, which the flow reads at +16.9 ps. The sign-off command's clock latency and skew count
