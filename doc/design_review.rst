@@ -146,12 +146,15 @@ Second review
      - serious
      - Every reset synchronizer has two retiming flip-flops after its two asynchronous stages, so
        the synchronous reset is an ordinary timed path.
-     - sign-off crossings check (reset scheme) and setup timing of the reset nets
+     - sign-off crossings check (reset scheme) and slack check, which times the synchronous
+       resets as ordinary paths
 
 Review of the clock gating
 --------------------------
 
-Idle power measured 30% of full load in the partition and 39% at the top against 15%, so the
+Idle power measured 39.0% of full load for the top with its partitions against 15% (run record
+Clock gating of the top's core_clk registers), and the partition alone had read about 30% in an
+earlier run that was not kept, so the
 register banks of each partition and most core_clk registers of the top were put behind clock
 gates of their own (specification, section Clock gating and idle power). The changed plan was
 reviewed as before. No case was found in which a gate is closed while a register behind it must
@@ -186,8 +189,8 @@ gate.
        clock pins arrive earlier than the registers' mean, while their port budgets were derived to
        registers. A partition that used its whole budget would miss the gate.
      - minor
-     - Not changed. Both outputs come straight from a register, about 215 ps after the clock, and
-       the gating checks of the top's timing judge the real paths. The budget table was not
+     - Not changed. Both outputs come straight from a register, and the gating checks of the top's
+       timing judge the real paths. The budget table was not
        derived again.
      - sign-off slack (clock gating checks) at the top
    * - G4
@@ -223,14 +226,14 @@ landed layouts found, the second what the review of the new plan found. Runs are
      - serious
      - The partitions lie flat, two beside each macro row, and the two halves set the side:
        438.48 um with 5.4 um pin channels.
-     - floorplan check, ``outline_top``; sign-off figure die_area_um2
+     - floorplan check, ``outline_top``; sign-off figure die_area_um2, ``release_top``
    * - O2
      - The partition's core was sized from the scan-inserted netlist plus 15% at 58%, so the final
        layout stood at 54%, and its die area of 8,737 um2 was over the goal of 8,300.
      - serious
      - The core grows by the 7.5% that the last layout added, and the outline is 3:2 lying flat.
        The port budgets were derived again from the new distances, the gate enables among them.
-     - final utilization in ``make check-targets``, ``outline_cg``
+     - final utilization in ``make check-targets``, ``outline_cg``, ``release_flat``
    * - O3
      - The floorplan change is an architecture change and had no review.
      - serious
@@ -245,7 +248,7 @@ landed layouts found, the second what the review of the new plan found. Runs are
        the gaps between stacked blocks. Three tree variants came out later still. The trunks'
        buffers were then placed up the pin channel nearer the pin, which brought every modulator
        clock within its target (``trunk_flat``). core_clk stays in ``signoff/pending``.
-     - own clock check, ``outline_flat``, ``trunk_flat``
+     - own clock check, ``outline_flat``, ``trunk_flat``, ``release_flat``
    * - O5
      - The constraints set no slew limit on clock paths, and a modulator root chain gave 157 ps.
      - minor
@@ -253,13 +256,13 @@ landed layouts found, the second what the review of the new plan found. Runs are
        each root chain, the trunk's buffers at most 100 um apart up the pin channel. Flat timing
        reads every clock pin, and ``make signoff`` fails where one is over. One pin stayed at
        101.4 ps (``outline_flat``) until the trunk placement (``trunk_flat``).
-     - own clock-slew check, ``outline_flat``, ``trunk_flat``
+     - own clock-slew check, ``outline_flat``, ``trunk_flat``, ``release_flat``
    * - O6
      - Hold repair on the global routes padded the top's core_clk paths for a skew that
        extraction does not show, 8.6% hold buffers.
      - minor
      - Hold is repaired after the tree and in the ECO stage on the extracted routes only.
-     - own hold-buffer check, ``outline_top``
+     - own hold-buffer check, ``outline_top`` (7.55%), ``release_flat`` (7.3%)
    * - O7
      - Two documents named the synthesis and equivalence tools.
      - minor
@@ -291,7 +294,7 @@ landed layouts found, the second what the review of the new plan found. Runs are
        trunk's buffers stand at most 100 um apart up the pin channel, and on the extracted routes
        the ECO stage puts a buffer midway before any partition clock pin over 90 ps. The tree
        builder aims at 37.5 ps at the leaves.
-     - own clock-slew check, ``outline_flat``, ``trunk_flat``
+     - own clock-slew check, ``outline_flat``, ``trunk_flat``, ``release_flat``
    * - F2
      - The specification bounded each crossing to the receiving clock's period, the physical plan
        and the constraints to 888.888 ps. Under the first rule the output FIFO's write pointer
@@ -305,19 +308,20 @@ landed layouts found, the second what the review of the new plan found. Runs are
        ``buf_rd_en``. ``buf_rd_data`` had the same gap unless the macro's clock led by 56 ps.
      - minor
      - 560, 350 and 360 ps, with the skew counted.
-     - sign-off timing of the partition with these budgets, flat timing ``outline_flat``
+     - sign-off timing of the partition with these budgets, flat timing ``outline_flat``,
+       ``release_flat``
    * - F4
      - The modulator output budget seemed to leave out the mod_clk insertion.
      - none
      - No fault: both levels count their budgets from the mean clock arrival at the registers, so
        the insertion is on both sides. The plan now says so.
-     - flat timing, ``outline_flat``
+     - flat timing, ``outline_flat``, ``release_flat``
    * - F5
      - The route from the band counted from its south edge, but the band is 96 um deep: a register
        in its upper part gives 465 um, and the inputs would need 419 ps against 400.
      - minor
      - The route counts the band's depth (466 um, 280 ps), and the north-edge budgets are 460 ps.
-     - flat timing, ``outline_flat``
+     - flat timing, ``outline_flat``, ``release_flat``
    * - F6
      - The static drop figures and the partition's feed points were those of the upright outline.
      - minor

@@ -120,7 +120,9 @@ Clocks
 
 Every clock enters at a pin of its own, and its tree is inside the macro. The chip's clock source
 must treat each pin as a sink with the insertion below, which is counted at SS from the pin to
-the mean arrival at the registers of both levels, the partitions' own trees included.
+the mean arrival at the registers of both levels, the partitions' own trees included. The figures
+of this section come from the own clock check of the release run (run ``release_flat``, run
+record Release 1.0).
 
 ============ ============ ============ ====================== =====================================
 clock        period       target       final layout (SS)      reaches
@@ -133,8 +135,8 @@ mod_clkK     4,882.8 ps   315 to 350   317.1 to 344.6 ps      partition K only, 
                           ps                                  at most 80 ps in the partition
 ============ ============ ============ ====================== =====================================
 
-The partition's own share at SS is 247 to 251 ps of core_clk and 125 to 131 ps of mod_clk (run
-``trunk_flat``), the latter depending on the edge that the top brings to the pin. The partition's
+The partition's own share at SS is 247.0 to 251.4 ps of core_clk and 124.9 to 131.2 ps of mod_clk,
+the latter depending on the edge that the top brings to the pin. The partition's
 Liberty views carry that latency. Every pin of every tree is held to 100 ps of slew at every
 corner in both modes.
 
@@ -179,7 +181,9 @@ Scan chains
 -----------
 
 There are 72 chains, ``scan_in[n]`` to ``scan_out[n]``. Partition ``u_cgK`` holds chains 8K to
-8K + 7, and the top's own flip-flops chains 64 to 71.
+8K + 7, and the top's own flip-flops chains 64 to 71. The chain lengths are those that the
+outline check reads from the final layouts, and the lockup latches those that sign-off lists, both
+in the release run (run record Release 1.0).
 
 ============ ======== ========================= ================ =====================================
 level        chains   flip-flops a chain        lockup latches   clock order along the chains
@@ -216,7 +220,7 @@ both, flat                                 func          +35.4 ps  +23.7 ps  +13
                                            shift         +35.4 ps  +23.7 ps  +13.6 ps
 =============== ========================== ============= ========= ========= =========
 
-The partition's figures are from the run record Partition: whole sign-off run at the final
-outline, the top's from the run record Top: whole sign-off run after the trunk placement, and the
-flat rows from run ``trunk_flat``. The design is not
-signed off: the open items are listed in section Open of the repository's front page.
+Every figure of the table comes from the release run (runs ``release_cg``, ``release_top`` and
+``release_flat``, run record Release 1.0), whose sign-off reports give each level's hold slack by
+mode and corner. The design is not signed off: the open items are listed in section Open of the
+repository's front page.

@@ -265,7 +265,7 @@ KP, KI, KF and LIMIT stay at their reset values. PCRs come every 1 to 6 packets 
 Runs
 ~~~~
 
-Times are for the RTL of this commit, built with the sign-off command's options and run one at a
+Times are for the frozen RTL (commit 306c0a1), built with the sign-off command's options and run one at a
 time on one core with ``+verilator+seed+1`` ahead of the plusargs, as it runs them. The machine
 was shared, so each time is the least of four to eight passes.
 
@@ -365,7 +365,7 @@ the two new survivors were in ``pace_acc``: the saturation at 255 when flow 2's 
 is added to its third entry, and a probe offered to flow 3 while it holds an anchor. The losses
 queued together at the end of ``loss`` answer the first, and also the older survivor in flow 1's
 second lost count. The second needs a state that the partition never reaches (below). The runs
-now catch 28 of 30 and 18 of 20.
+now catch 28 of 30 and 18 of 20, as in the release run (run record Release 1.0).
 
 =================================================== ================= ===================================
 check                                               run               covers
@@ -448,13 +448,14 @@ Limits
 * ``scan_in`` and ``scan_en`` stay at 0, and ``test_mode`` is 1 only around two modulator resets.
   Scan is covered by the scan shift check.
 * On the synthesized netlist with the kit's cell models, ``idle`` passed from a random start
-  and from all ones, but the simulation ran at about 1.8 s per simulated microsecond, so the other
-  runs were not completed there.
+  and from all ones, but the simulation ran at about 1.8 s per simulated microsecond in that run,
+  which was not kept, so the other runs were not completed there.
 
 Status
 ~~~~~~
 
-At the RTL of this commit all eleven runs pass. The run from a random start first failed at
+At the frozen RTL all eleven runs pass, also in the release run (run record Release 1.0), whose
+sign-off figures for ``workload`` are those in the table below. The run from a random start first failed at
 time 0: the assertion in ``out_cdc`` that no write meets a full FIFO was enabled by the
 synchronized write-side reset, whose retiming flip-flops start at random, so it fired on random
 pointers before any reset had acted. The assertion now also waits for the raw reset.
@@ -616,7 +617,10 @@ Runs
 ~~~~
 
 Times are the processor time that Verilator reports for each run in ``signoff run
-signoff/dsync_top.toml --only design,bench -j 2``, at the RTL of this commit.
+signoff/dsync_top.toml --only design,bench -j 2``, at the frozen RTL (commit 306c0a1). The
+release run's sign-off bench check read 42.2 s for all of them together, over the 40 s that the
+sign-off command asks for, since gate simulation and mutants repeat every run (run record
+Release 1.0). The last whole run before it read 39.1 s.
 
 ================ ================================================================ ======== ========= =====
 run              checks                                                           covers   simulated CPU
@@ -773,13 +777,20 @@ Limits
 Status
 ~~~~~~
 
-At the RTL of this commit all eleven runs pass. ``FIGURE ingress_gbps`` is 25.000 and ``FIGURE
-pcr_ac_ns`` 34.4 ns. The mutant check runs every run from a start of all ones
+At the frozen RTL all eleven runs pass, also in the release run (run record Release 1.0), where
+``FIGURE ingress_gbps`` is 25.000 and ``FIGURE pcr_ac_ns`` 34.4 ns. The mutant check runs every run from a start of all ones
 (``+verilator+rand+reset+1``), and with no mutant on each passes.
 
-The mutant check catches 28 of the 30 mutants of the full draw (26 needed) and 18 of the 20 of the
-control draw (14 needed). Three of the four survivors cannot be seen at the top's ports, and the
-fourth only by a read in a few particular cycles:
+In the release run the mutant check caught 27 of the 30 mutants of the full draw (26 needed) and
+18 of the 20 of the control draw (14 needed), with one more mutant of the full draw proved
+equivalent and replaced (run record Release 1.0). Earlier whole runs caught 28 of 30: the fifth
+survivor below is one whose proof of equivalence did not finish within the command's time on the
+whole top. Four of the five survivors cannot be seen at the top's ports, and the fifth only by a
+read in a few particular cycles:
+
+* ``|ev_sent`` stuck at 1 in the event bank gate of partition 1's register block. It only keeps
+  the gate open, and while no event or write comes the counters add zero and the interrupt bits
+  hold, so no output changes.
 
 * IRQ_STATUS bit 16 of partition 7 cleared in every cycle. The bit needs an uncorrectable word,
   which a correct macro never returns, and the bench may not reach the macros.
@@ -798,7 +809,7 @@ Reset and scan checks
 Two checks of our own cover what the sign-off command leaves out: a four-state simulation in
 which no control output may be unknown after reset, and a shift through every scan chain of the
 stitched netlists. Both run in the simulator that the Tools note names, and leave their file
-lists and logs in ``build/h8/``. Netlists run with the kit's cell models from the platform's
+lists and logs in ``build/checks/sim/``. Netlists run with the kit's cell models from the platform's
 ``verilog/stdcell`` folder. Those models hold RVT cells only, so ``scripts/sim_files.py`` writes a
 wrapper that maps each LVT and SLVT cell of the netlist onto its RVT twin, which has the same
 function. The SRAM macros run as ``tb/models/fakeram7_2048x39.v``.
@@ -891,12 +902,12 @@ Status
 ~~~~~~
 
 On the final netlists of both levels (the partition's of commit 671feb8 and the top's of commit
-a71903e), both checks pass. The partition has 8 chains of 701 to 706 flip-flops (5,643 in all)
+a71903e), both checks pass in the release run (run record Release 1.0). The partition has 8 chains of 701 to 706 flip-flops (5,643 in all)
 with 9 lockup latches. The top's own 8 chains hold 937 and 938 flip-flops with 24 lockup latches,
 and its 72 chains 52,647 flip-flops in all. The whole run of both targets on both levels takes
 under a minute on three threads.
 
-Each check was seen to fail on a copy under ``build/h8/``:
+Each check was seen to fail on a bad copy, which is not kept:
 
 * RTL in which ``axis_out`` no longer resets ``m_tdest``: ``m_tdest is xx after reset`` from
   3.9 ns after the release, and ``XCHECK FAIL``.
@@ -993,8 +1004,8 @@ cell (taps and fill aside), a warning while the parasitics are read, a constrain
 nothing, or a driver with loads but no parasitics (ideal clock nets and ties aside).
 ``make flat-timing`` writes ``build/checks/flat/report.txt`` with the layouts that were read, a
 table of the worst slack and its endpoint per mode, corner, check and clock, and the faults. With
-the trees built the six sessions take 16 to 21 minutes on one thread, most of it in the
-constraints' search for the mean clock arrival.
+the trees built the six sessions and the extraction before them took 29 minutes at eight threads
+in the release run, most of it in the constraints' search for the mean clock arrival.
 
 Clock trees, slew and cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1042,9 +1053,10 @@ of their own. The standard-cell power is the total less the macros and pads.
 Status
 ~~~~~~
 
-On the final layouts of both levels, the partition's of commit 671feb8 (rebuilt unchanged at
-a71903e) and the top's of commit a71903e, with parasitics extracted and clocks propagated, the
-scripts gave the figures below (run ``trunk_flat``, record Modulator trunks up the pin channel).
+In the release run (run ``release_flat``, run record Release 1.0) the scripts gave the figures
+below on the final layouts of both levels, with parasitics extracted and clocks propagated. The
+layouts are byte for byte those of the partition of commit 671feb8 and the top of a71903e, so the
+figures equal those of run ``trunk_flat``.
 
 =========================== ============================================== ========== ==========
 check                       figure                                         limit      result
@@ -1053,13 +1065,14 @@ flat timing, ``func``       worst setup +15.8 ps (SS), worst hold +35.4,   0    
                             +23.7 and +13.6 ps (SS, TT, FF)
 flat timing, ``shift``      worst hold +35.4, +23.7 and +13.6 ps (SS, TT,  0          pass
                             FF)
-core_clk insertion, skew    627.7 ps, 44.5 ps (SS); skew 32.0 ps (TT),     595, 100   fail
-                            33.3 ps (FF)
+core_clk insertion, skew    627.7 ps, 44.5 ps (SS); 451.1 ps, 32.0 ps      595, 100   fail
+                            (TT); 352.3 ps, 33.3 ps (FF)
 partition skew              14.1 ps at most, in each domain (SS)           80         pass
 mod_clk insertion           317.1 to 344.6 ps at SS                        350        pass
-clock-path slew             top 89.9 ps, partition 62.4 ps (SS)            100        pass
-hold buffers, partition     1,306 cells, 2.2% of the standard-cell area    8%         pass
-hold buffers, top           6,213 cells, 517.3 of 7,130.9 um2 (7.3%)       10%        pass
+clock-path slew             top 89.9 / 76.9 / 72.7 ps, partition 62.4 /    100        pass
+                            45.7 / 38.4 ps (SS / TT / FF, both modes)
+hold buffers, partition     1,306 cells, 100.1 of 4,548.7 um2 (2.2%)       8%         pass
+hold buffers, top           6,213 cells, 517.3 of 7,130.8 um2 (7.3%)       10%        pass
 SLVT share                  partition 8.9% of 30,511 cells, top 12.3% of   35%        pass
                             53,384
 idle power, partition       idle 0.421 mW, workload 7.880 mW (5.3%)        15%        pass
@@ -1069,8 +1082,8 @@ outline                     partition 3:2 at 58.2%, top square, widest     58%, 
 =========================== ============================================== ========== ==========
 
 The scan shift through all 72 chains of the top (52,647 flip-flops) and the four-state reset
-check pass on the final netlists of both levels as well (``make scan-sim xcheck`` with
-``CG_NETLIST`` and ``TOP_NETLIST`` set to them).
+check pass on the final netlists of both levels as well, in the same run (``make scan-sim
+xcheck`` with ``CG_NETLIST`` and ``TOP_NETLIST`` set to them).
 
 core_clk's latest registers are those behind the north-edge clock pins of the partitions and the
 port gates of the south macro row, which the tree reaches from the pin channels, since the gaps

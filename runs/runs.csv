@@ -55,3 +55,6 @@ trunk_top_first,dsync_top,10_final,10.7,0.0,13.6,0,0,7131,trunk buffers up the p
 trunk_top,dsync_top,10_final,16.9,0.0,13.6,0,0,7131,ECO setup margin of 15 ps at the top: one cell downsized on the scan_out[55] crossing (flow +10.7 -> +16.9 ps); hold repair unchanged (1526 buffers); hold buffers 6213 cells 7.25%; SLVT 12.3%; routed clean
 trunk_flat,dsync_top,10_final,15.8,0.0,13.6,,,,flat timing passes func and shift at SS TT and FF (hold +35.4 / +23.7 / +13.6 ps); core_clk insertion 627.7 ps and skew 44.5 ps at SS; mod_clk 317.1 to 344.6 ps; partition domain skew at most 14.1 ps with 247 to 251 ps of core_clk inside each partition; worst clock-path slew 89.9 ps; idle power 5.3% partition and 7.3% top (5.340 against 73.200 mW)
 trunk_top_signoff,dsync_top,10_final,12.7,0.0,13.5,0,0,7131,whole sign-off PASS with the trunk placement (29 checks; record written with --record and not compared; die 192265 um2 against 200000; drop 0.57%; 159.7 mW; 823972 um of wire; 2 h 8 min at eight threads)
+release_cg,dsync_cg,10_final,25.0,0.0,16.2,0,0,4549,release 1.0 run from a fresh clone of 9fe4daf: whole sign-off PASS (28 checks; record passed); layout byte for byte that of 671feb8; 57 min at eight threads
+release_top,dsync_top,10_final,12.7,0.0,13.5,0,0,7131,release 1.0 run: whole sign-off PASS (30 checks; record passed against the figures of trunk_top_signoff); layout byte for byte that of a71903e; 2 h 18 min at eight threads
+release_flat,dsync_top,10_final,15.8,0.0,13.6,,,,own checks of the release 1.0 run: flat timing passes func and shift at SS TT and FF; core_clk insertion 627.7 ps against 595 (the one failure; skew 44.5 ps); mod_clk 317.1 to 344.6 ps; clock-path slew 89.9 ps; hold buffers 2.2% and 7.3%; SLVT 8.9% and 12.3%; idle power 5.3% and 7.3%; outline; scan shift and reset checks pass; 1 h 26 min
