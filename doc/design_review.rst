@@ -272,9 +272,10 @@ landed layouts found, the second what the review of the new plan found. Runs are
      - CI ran 27 to 32 minutes against the 20-minute aim.
      - minor
      - Independent steps run side by side at pinned thread counts. CI of commit 9425aaf passed on
-       every core of the machine in 20 minutes, and a fresh clone of c2a1950 in 24 minutes, so the
-       aim is still missed by a few minutes. The top's mutants are the longest step.
-     - ``make ci`` in fresh clones of 9425aaf and c2a1950
+       every core of the machine in 20 minutes, and fresh clones of c2a1950 and 9fccb9c in 24
+       minutes, so the aim is still missed by a few minutes. The top's mutants are the longest
+       step.
+     - ``make ci`` in fresh clones of 9425aaf, c2a1950 and 9fccb9c
 
 .. list-table::
    :header-rows: 1
