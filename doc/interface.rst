@@ -145,18 +145,22 @@ first reason that applies, in the order of the drop counters below.
    each of its packets.
 8. ``eth_tuser`` is 0 on the last beat.
 
-A frame that ends before its MPT header is complete is counted by where it ends: inside the IPv4
-options or the session ID under DROP_SESSION, anywhere else under DROP_FORMAT.
+A frame that ends before its MPT header is complete is counted by the first byte that it lacks:
+one in the IPv4 options or the session ID under DROP_SESSION, any other under DROP_FORMAT.
+
+Frames may follow each other with no idle cycle, but a frame of fewer than three beats must be
+followed by at least one idle cycle, as Ethernet's minimum frame and inter-frame gap always give.
 
 The payload always starts 2 bytes past a multiple of 4 from the frame's start. The first beat's
 node time, as it leaves the ingress FIFO, is the frame's arrival stamp.
 
 Sequence numbers are kept per flow. A frame whose sequence number is ``expected + g`` with
 ``0 < g < 32768`` reports ``g`` lost frames, counted as ``g`` times the packet count of the flow's
-previous taken frame. A smaller or repeated number reports no loss. The first frame after a flow is
-enabled sets the expected number. Frames of the flow that this side drops (reasons 6 to 8, and FIFO
-drops that can be told apart by flow) add their packet counts too. The sum goes to the next
-descriptor of the flow as ``desc_lost``, saturating at 255, and is then cleared.
+previous taken frame. A smaller or repeated number reports no loss, and the next expected number
+is that number plus one. The first frame after a flow is enabled sets the expected number. Frames
+of the flow that this side drops (reasons 6 to 8, and FIFO drops that can be told apart by flow)
+add their packet counts too. The sum goes to the next descriptor of the flow as ``desc_lost``,
+saturating at 255, and is then cleared.
 
 Flow buffer
 -----------
@@ -267,7 +271,8 @@ reset             effect alone
 ``core_rst_n``    Clears the whole core domain of the top and of every partition: session table,
                   counters, flow state, slot pointers and all enables. Both sides of every crossing
                   that touches the core domain are held in reset with it. An open output packet on
-                  a ``modK_`` port is completed to 47 beats with zero bytes (see below).
+                  a ``modK_`` port is completed to 47 beats with zero bytes (see below). Frames that
+                  meet the reset may or may not be counted in DROP_FIFO after it.
 ``apb_preset_n``  Clears the APB port and its crossing into the core domain. An access in progress ends;
                   core registers keep their values.
 ``mod_rst_nK``    Clears the output side of partition K and the core side of its output FIFO. Packets
@@ -286,6 +291,13 @@ APB map
 
 Accesses are 32 bits wide. A write with ``pstrb`` other than 0xF, or to an unmapped address, or
 while the core domain is in reset, completes with PSLVERR and changes nothing. ``pprot`` is ignored.
+Words of 0x0000 to 0x0FFF that hold no register read 0 and ignore writes, without PSLVERR.
+
+In the register tables below, bits outside the listed fields read 0 and ignore writes, except
+LOOP_GAIN[31:27], which is stored. A register resets to 0 unless its reset value is listed, here or
+for LOOP_GAIN and WINDOW in the specification's section Clock recovery. ID, STATUS and CG_STATUS
+are excepted, since they show a constant or the state they name. RATE and ENVELOPE read 0 until the
+flow's first restart.
 
 ================= ================================================================================
 address           contents
@@ -344,7 +356,7 @@ offset name           access  fields
 12     CNT_UNDERFLOW  RO      carries that found the flow empty
 13     CNT_REJECT     RO      PCRs rejected as outliers
 14     CNT_RESTART    RO      filter restarts
-15     CNT_SENT       RO      packets sent
+15     CNT_SENT       RO      packets read and credited, including those lost in a modulator reset
 ====== ============== ======= ==========================================================================
 
 Partition-wide registers:

@@ -63,10 +63,11 @@ events; they are restamped like every PCR but never steer the loop.
 
 Events enter a one-entry queue at the end of their descriptor's cycle. An event that finds the
 queue full is skipped. A skipped event with ``desc_disc`` set marks the flow, and the flow's next
-event is then taken as a restart. The queue empties when the sequencer takes its event, at most
-33 cycles after it filled, so an event is skipped only when three events of the group come within
-33 cycles. Frames of one group arrive about 90 cycles apart at the least, so this needs three PCRs
-of the PCR PID in one frame. A skipped PCR is neither filtered nor anchored; its packet leaves on
+event is then taken as a restart. The queue empties at the end of S0 (below), which follows the
+push by one cycle when the sequencer is idle. An event is skipped when it comes in the cycle after
+another event, or while an event waits for the sequencer, so two PCRs of the PCR PID in adjacent
+packets of a frame are enough. Frames of one group arrive about 90 cycles apart at the least, so
+only events of one frame meet. A skipped PCR is neither filtered nor anchored; its packet leaves on
 the carry schedule and its PCR is restamped against it.
 
 The sequencer takes the oldest event when it is idle. It samples the flow's state in the event's
@@ -210,7 +211,7 @@ deviation in half packets.
 
 If the gear is 0 the flow becomes ``locked``. Otherwise the block counts toward the gear, and
 after ``2^GEAR_LEN`` blocks the gear goes down by one. An alignment block of the first start
-also sets ``locked`` when the gear is 0. Each gear above 0 doubles the proportional gain,
+also sets ``locked`` when the gear is 0, and does not count toward the gear. Each gear above 0 doubles the proportional gain,
 quadruples the integral gain and doubles the rate limit, which keeps the damping and doubles the
 loop's natural frequency. A flow thus starts wide to acquire a source up to ±25 ppm off, narrows
 in steps, and locks with the narrow tracking gains that keep the delay variation out of the rate.
@@ -321,7 +322,7 @@ or by a flush. Three entries cover three separate losses within one buffer (abou
 * when the carries owed to the lost packets come before the packet with the count has arrived,
   they find the queue empty and become debt. The next descriptor of the flow settles the debt: if
   its lost count is at least the debt, the debt is taken from its lost count; if not, the flow
-  underflows.
+  underflows and the descriptor's lost count is dropped.
 
 Start and underflow
 ~~~~~~~~~~~~~~~~~~~

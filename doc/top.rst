@@ -146,8 +146,11 @@ Ingress FIFO
 is out of reset (its reset level synchronized into eth_clk) and the FIFO is not full, else it is
 dropped whole. Each drop toggles a request to the core side once the previous one has been
 acknowledged, with up to three drops pending, and the core side turns each toggle into one count
-of DROP_FIFO. An accepted frame never meets a full FIFO, because the core side drains it faster
-than the line fills it; an assertion checks this.
+of DROP_FIFO. The writer spends one phase-0 slot (1.78 ns) on each beat, each extra row and each
+frame's end, against one eth cycle (2.56 ns) for each beat or idle cycle on the line. A frame of
+three beats or more therefore drains faster than it arrives, and so does a shorter one that is
+followed by an idle cycle. Within the interface's limit on short frames (section Ingress frames)
+an accepted frame never meets a full FIFO; an assertion checks this.
 
 The input data flip-flops and the 16 x 75 storage run on a gated branch of eth_clk whose enable is
 ``eth_tvalid`` or the registered valid. Both come from the port or the ungated branch. Each entry
@@ -179,7 +182,8 @@ the write pointer jumps to 0.
 * ``eth_rst_n`` alone. Both sides of the FIFO are cleared. If a frame was open at the read side,
   ``eth_cdc`` sends an abort beat down the pipeline, and the writer counts the frame in
   DROP_FIFO, releases its slots and, when the frame had passed its header checks on an enabled
-  flow, adds its packets to the flow's losses. After the reset the eth side takes the next beat
+  flow, adds its packets to the flow's losses. Its sequence number then counts as seen, so the
+  next frame of the flow reports no gap for it. After the reset the eth side takes the next beat
   as the start of a frame. Until the core side is seen out of reset such frames are dropped and
   counted, so the rest of a frame cut by the reset is normally counted in DROP_FIFO. If the source
   pauses past that point, the rest is parsed as a frame and fails the header checks.
@@ -201,11 +205,16 @@ cycles and one for the registered ``cfg_ack``.
 ================================================ =======================================
 case                                             response
 ================================================ =======================================
-write with ``pstrb`` other than 0xF              PSLVERR in the next cycle, no change
-address 0x9000 or above, read or write           PSLVERR in the next cycle, no change
-core side not out of reset when the access comes PSLVERR in the next cycle
+write with ``pstrb`` other than 0xF              PSLVERR, no change
+address 0x9000 or above, read or write           PSLVERR, no change
+core side not out of reset when the access comes PSLVERR
 core domain goes into reset during the access    PSLVERR as soon as the APB side sees it
 ================================================ =======================================
+
+In the first three cases PREADY comes with PSLVERR after one wait state. A write with a bad
+``pstrb`` or an access at 0x9000 or above that follows an accepted access with no idle cycle
+between them gets it after two, because the port first waits for the ``ack`` of the accepted
+access to fall.
 
 The drop counters add into a 16-bit low half and carry into the high half one cycle later. A read
 of the global registers waits while a carry is pending and in any cycle with a count event, since
