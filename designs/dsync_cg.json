@@ -10,6 +10,7 @@
     "rtl/cg/rec_loop.sv",
     "rtl/cg/pace_acc.sv",
     "rtl/cg/cg_recovery.sv",
+    "rtl/cg/pcr_offset.sv",
     "rtl/cg/fbuf_rd.sv",
     "rtl/cg/out_cdc.sv",
     "rtl/cg/pcr_restamp.sv",
@@ -48,7 +49,8 @@
       "+test=programs",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=ecc"
+      "+test=ecc",
+      "+test=recovery_cases"
     ]
   },
 

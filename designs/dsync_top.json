@@ -11,6 +11,7 @@
     "rtl/cg/rec_loop.sv",
     "rtl/cg/pace_acc.sv",
     "rtl/cg/cg_recovery.sv",
+    "rtl/cg/pcr_offset.sv",
     "rtl/cg/fbuf_rd.sv",
     "rtl/cg/out_cdc.sv",
     "rtl/cg/pcr_restamp.sv",

@@ -43,11 +43,15 @@ module cg_recovery #(
   input  logic                 rel_take,
   input  logic                 rel_start,
   output logic [25:0]          late,
+  output logic [N-1:0][41:0]   rc_int,
+  output logic [N-1:0]         rc_tick,
 
   // STATUS AND EVENTS
   output logic [N-1:0][31:0]   st_rate,
   output logic [N-1:0][31:0]   st_envelope,
   output logic [N-1:0]         st_locked,
+  output logic [N-1:0][25:0]   st_ref,
+  output logic [N-1:0]         st_aligned,
   output logic [N-1:0]         st_running,
   output logic [N-1:0]         ev_underflow,
   output logic [N-1:0]         ev_reject,
@@ -75,13 +79,12 @@ module cg_recovery #(
   end
 
   // UNITS
-  logic [N-1:0][41:0] rc_int;
   logic [N-1:0][9:0]  rc_frac;
-  logic [N-1:0]       rc_tick;
   logic [N-1:0]       started;
   logic [N-1:0][4:0]  fill;
   logic [N-1:0]       pr_valid;
   logic [N-1:0][25:0] pr_ref;
+  logic [N-1:0]       an_taken;
   logic               rs_valid;
   logic [FW-1:0]      rs_flow;
   logic [41:0]        rs_int;
@@ -129,6 +132,7 @@ module cg_recovery #(
     .fill             (fill),
     .pr_valid         (pr_valid),
     .pr_ref           (pr_ref),
+    .an_taken         (an_taken),
     .rs_valid         (rs_valid),
     .rs_flow          (rs_flow),
     .rs_int           (rs_int),
@@ -148,6 +152,8 @@ module cg_recovery #(
     .an_rem           (an_rem),
     .st_envelope      (st_envelope),
     .st_locked        (st_locked),
+    .st_ref           (st_ref),
+    .st_aligned       (st_aligned),
     .ev_reject        (ev_reject),
     .ev_restart       (ev_restart),
     .busy             (filter_busy)
@@ -199,6 +205,7 @@ module cg_recovery #(
     .fill           (fill),
     .pr_valid       (pr_valid),
     .pr_ref         (pr_ref),
+    .an_taken       (an_taken),
     .rel_valid      (rel_valid),
     .rel_flow       (rel_flow),
     .rel_slot       (rel_slot),

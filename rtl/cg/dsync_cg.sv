@@ -279,6 +279,10 @@ module dsync_cg #(
   logic                rel_take;
   logic                rel_start;
   logic [25:0]         late;
+  logic [N-1:0][41:0]  rc_int;
+  logic [N-1:0]        rc_tick;
+  logic [N-1:0][25:0]  st_ref;
+  logic [N-1:0]        st_aligned;
 
   cg_recovery #(
     .N  (N),
@@ -315,9 +319,13 @@ module dsync_cg #(
     .rel_take         (rel_take),
     .rel_start        (rel_start),
     .late             (late),
+    .rc_int           (rc_int),
+    .rc_tick          (rc_tick),
     .st_rate          (st_rate),
     .st_envelope      (st_envelope),
     .st_locked        (st_locked),
+    .st_ref           (st_ref),
+    .st_aligned       (st_aligned),
     .st_running       (st_running),
     .ev_underflow     (ev_underflow),
     .ev_reject        (ev_reject),
@@ -333,7 +341,41 @@ module dsync_cg #(
   logic                fifo_last;
   logic [FW-1:0]       fifo_flow;
   logic                fifo_error;
-  logic [25:0]         fifo_late;
+  logic [27:0]         fifo_late;
+  logic                hdr_row0;
+  logic                hdr_row1;
+  logic [31:0]         hdr_even;
+  logic [31:0]         hdr_odd;
+  logic                hdr_double;
+  logic signed [27:0]  tag;
+
+  pcr_offset #(
+    .N  (N),
+    .FW (FW)
+  ) u_offset (
+    .clk              (core_gclk),
+    .rst_n            (core_rst_sync_n),
+    .take             (rel_take && !rel_drop),
+    .take_flow        (rel_flow),
+    .hdr_row0         (hdr_row0),
+    .hdr_row1         (hdr_row1),
+    .hdr_even         (hdr_even),
+    .hdr_odd          (hdr_odd),
+    .hdr_double       (hdr_double),
+    .start            (rel_start),
+    .start_error      (fifo_error),
+    .late             (late),
+    .rc_int           (rc_int),
+    .rc_tick          (rc_tick),
+    .st_ref           (st_ref),
+    .st_aligned       (st_aligned),
+    .cfg_pcr_pid      (cfg_pcr_pid),
+    .cfg_target_delay (cfg_target_delay),
+    .flow_active      (flow_active),
+    .flush            (flush),
+    .ev_restart       (ev_restart),
+    .tag              (tag)
+  );
 
   fbuf_rd #(
     .N  (N),
@@ -347,7 +389,7 @@ module dsync_cg #(
     .rel_drop         (rel_drop),
     .rel_take         (rel_take),
     .rel_start        (rel_start),
-    .late             (late),
+    .late             (tag),
     .phase            (phase_q),
     .buf_rd_en        (buf_rd_en),
     .buf_rd_row       (buf_rd_row),
@@ -360,6 +402,11 @@ module dsync_cg #(
     .fifo_flow        (fifo_flow),
     .fifo_error       (fifo_error),
     .fifo_late        (fifo_late),
+    .hdr_row0         (hdr_row0),
+    .hdr_row1         (hdr_row1),
+    .hdr_even         (hdr_even),
+    .hdr_odd          (hdr_odd),
+    .hdr_double       (hdr_double),
     .cred_valid       (cred_valid),
     .cred_flow        (cred_flow),
     .ev_sent          (ev_sent),
@@ -379,7 +426,7 @@ module dsync_cg #(
   logic                rd_first_seen;
   logic [FW-1:0]       rd_flow;
   logic                rd_error;
-  logic [25:0]         rd_late;
+  logic [27:0]         rd_late;
 
   out_cdc #(
     .FW (FW)

@@ -35,6 +35,7 @@ module dv_filter #(
   input  logic [N-1:0][4:0]          fill,
   input  logic [N-1:0]               pr_valid,
   input  logic [N-1:0][25:0]         pr_ref,
+  input  logic [N-1:0]               an_taken,
 
   // WRITE-BACK
   output logic                       rs_valid,
@@ -57,6 +58,8 @@ module dv_filter #(
 
   output logic [N-1:0][31:0]         st_envelope,
   output logic [N-1:0]               st_locked,
+  output logic [N-1:0][25:0]         st_ref,
+  output logic [N-1:0]               st_aligned,
   output logic [N-1:0]               ev_reject,
   output logic [N-1:0]               ev_restart,
   output logic                       busy
@@ -72,6 +75,7 @@ module dv_filter #(
   logic [N-1:0][2:0]  gear;
   logic [N-1:0][2:0]  gear_cnt;
   logic [N-1:0]       locked;
+  logic [N-1:0]       lock_wait;
   logic [N-1:0]       initial_start;
   logic [N-1:0][1:0]  gcnt;
   logic [N-1:0]       marked;
@@ -213,7 +217,7 @@ module dv_filter #(
   logic signed [30:0] x1;
   logic               restart;
   logic               align_end;
-  logic signed [21:0] shift;
+  logic signed [22:0] shift;
 
   assign gain = cfg_loop_gain[s_flow];
   assign blk = gain[2:0];
@@ -298,7 +302,7 @@ module dv_filter #(
 
   always_ff @(posedge clk) begin
     if (seq_busy && ph == 5'd6) begin
-      shift <= 22'(b512 >>> 10);
+      shift <= 23'(b512 >>> 10);
       e_al <= $signed({1'b0, b512[9:0]}) - 11'sd512;
     end
   end
@@ -356,6 +360,8 @@ module dv_filter #(
     assign wb_f = wb_ok && s_flow == FW'(f);
     assign st_envelope[f] = env[f];
     assign st_locked[f] = locked[f];
+    assign st_ref[f] = ref_ofs[f];
+    assign st_aligned[f] = aligned[f];
 
     always_ff @(posedge clk) begin
       if (!rst_n || !flow_active[f]) begin
@@ -366,6 +372,7 @@ module dv_filter #(
         gear[f] <= '0;
         gear_cnt[f] <= '0;
         locked[f] <= 1'b0;
+        lock_wait[f] <= 1'b0;
         initial_start[f] <= 1'b0;
         gcnt[f] <= '0;
         marked[f] <= 1'b0;
@@ -401,6 +408,7 @@ module dv_filter #(
           bmin[f] <= '0;
           bcnt[f] <= '0;
           locked[f] <= 1'b0;
+          lock_wait[f] <= 1'b0;
           gear_cnt[f] <= '0;
           initial_start[f] <= !s_started;
           if (!s_started) begin
@@ -418,12 +426,18 @@ module dv_filter #(
           bmin[f] <= b_new;
           bcnt[f] <= bend ? 8'd0 : cnt_new;
         end
+        // At gear 0 the first start locks only when its first anchor leaves, since packets
+        // ahead of it were tagged before the flow aligned.
         if (wb_f && align_end) begin
           env[f] <= 32'(e_al);
           initial_start[f] <= 1'b0;
           if (gear[f] == 3'd0) begin
-            locked[f] <= 1'b1;
+            lock_wait[f] <= 1'b1;
           end
+        end
+        if (lock_wait[f] && an_taken[f] && !(wb_f && restart)) begin
+          locked[f] <= 1'b1;
+          lock_wait[f] <= 1'b0;
         end
         if (wb_f && loop_end) begin
           env[f] <= b_new;

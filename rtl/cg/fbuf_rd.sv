@@ -13,7 +13,7 @@ module fbuf_rd #(
   input  logic                rel_drop,
   output logic                rel_take,
   output logic                rel_start,
-  input  logic [25:0]         late,
+  input  logic [27:0]         late,
 
   // BANK PAIR
   input  logic                phase,          // buf_phase of the previous cycle
@@ -29,7 +29,14 @@ module fbuf_rd #(
   output logic                fifo_last,
   output logic [FW-1:0]       fifo_flow,
   output logic                fifo_error,
-  output logic [25:0]         fifo_late,
+  output logic [27:0]         fifo_late,
+
+  // HEADER ROWS IN THE CHECK PASS
+  output logic                hdr_row0,
+  output logic                hdr_row1,
+  output logic [31:0]         hdr_even,
+  output logic [31:0]         hdr_odd,
+  output logic                hdr_double,
 
   // CREDITS, EVENTS AND STATUS
   output logic                cred_valid,
@@ -59,6 +66,7 @@ module fbuf_rd #(
   logic        issue;
   logic        issue_stream;
   logic        issue_first;
+  logic        issue_second;
   logic        issue_last;
   logic        room;
   logic [4:0]  inflight;
@@ -138,6 +146,7 @@ module fbuf_rd #(
   logic [5:1] tag_valid;
   logic [5:1] tag_stream;
   logic [5:1] tag_first_row;
+  logic [5:1] tag_second_row;
   logic [5:1] tag_last_row;
 
   always_ff @(posedge clk) begin
@@ -152,10 +161,12 @@ module fbuf_rd #(
     if (issue) begin
       issue_stream <= state == STREAM;
       issue_first <= row == 5'd0;
+      issue_second <= row == 5'd1;
       issue_last <= row == 5'(LAST_ROW);
     end
     tag_stream <= {tag_stream[4:1], issue_stream};
     tag_first_row <= {tag_first_row[4:1], issue_first};
+    tag_second_row <= {tag_second_row[4:1], issue_second};
     tag_last_row <= {tag_last_row[4:1], issue_last};
   end
 
@@ -205,6 +216,11 @@ module fbuf_rd #(
   assign check_done = tag_valid[5] && !tag_stream[5];
   assign odd_counts = !tag_last_row[5];
   assign ev_double = check_done && (even_double || odd_double);
+  assign hdr_row0 = check_done && tag_first_row[5];
+  assign hdr_row1 = check_done && tag_second_row[5];
+  assign hdr_even = even_data;
+  assign hdr_odd = odd_data;
+  assign hdr_double = even_double || odd_double;
 
   // The counters add a row's outcome one cycle later, so the 32-bit sum starts from a register.
   logic [1:0] corr_words;

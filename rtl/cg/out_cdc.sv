@@ -12,7 +12,7 @@ module out_cdc #(
   input  logic          wr_last,
   input  logic [FW-1:0] wr_flow,
   input  logic          wr_error,
-  input  logic [25:0]   wr_late,
+  input  logic [27:0]   wr_late,
   output logic [4:0]    wr_level,
   output logic          wr_pending,
 
@@ -27,7 +27,7 @@ module out_cdc #(
   output logic          rd_first_seen,
   output logic [FW-1:0] rd_flow,
   output logic          rd_error,
-  output logic [25:0]   rd_late
+  output logic [27:0]   rd_late
 );
 
   localparam int DEPTH = 16;
@@ -55,7 +55,7 @@ module out_cdc #(
   // is stable from the write of word 0 until its read.
   logic [FW-1:0]          tag_flow;
   logic                   tag_error;
-  logic [25:0]            tag_late;
+  logic [27:0]            tag_late;
 
   // POINTERS
   logic [4:0] rd_bin;

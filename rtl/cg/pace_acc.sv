@@ -28,6 +28,7 @@ module pace_acc #(
   output logic [N-1:0][4:0]          fill,
   output logic [N-1:0]               pr_valid,
   output logic [N-1:0][25:0]         pr_ref,
+  output logic [N-1:0]               an_taken,
 
   // RELEASE
   output logic                       rel_valid,
@@ -159,6 +160,7 @@ module pace_acc #(
     assign pr_valid[f] = tk_align && !flush[f] && !(an_restart && wb_f);
     assign pr_ref[f] = (a0r_d == REM_MIN) ? 26'sd33554431 : -a0r_d;
     assign take_late[f] = hlate_t;
+    assign an_taken[f] = pop && !probe;
 
     // anchors and probe: countdown, align, flush, take, restart
     always_comb begin

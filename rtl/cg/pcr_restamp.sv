@@ -14,7 +14,7 @@ module pcr_restamp #(
   input  logic          rd_first_seen,
   input  logic [FW-1:0] rd_flow,
   input  logic          rd_error,
-  input  logic [25:0]   rd_late,
+  input  logic [27:0]   rd_late,
   output logic          rd_pop,
 
   // WORDS TO THE OUTPUT REGISTER
@@ -98,7 +98,7 @@ module pcr_restamp #(
   logic [2:0]           stage_word2;
   logic [2:0][FW-1:0]   stage_flow;
   logic [2:0]           stage_error;
-  logic [25:0]          start_late;
+  logic signed [27:0]   start_late;
   logic [WAIT_BITS-1:0] start_wait;
 
   always_ff @(posedge clk) begin
@@ -125,28 +125,32 @@ module pcr_restamp #(
   end
 
   // CORRECTION
-  // The rounded correction is split into PCR base and extension by a multiply with the
-  // reciprocal of 300, exact for every value below 2^18.
-  logic [26:0] corr_q10;
-  logic [16:0] corr;
-  logic [34:0] corr_scaled;
-  logic [7:0]  corr_quotient;
-  logic [7:0]  corr_base;
-  logic [8:0]  corr_ext;
+  // The tag is signed, so the rounded correction is raised by 219 * 300 ticks to a value below
+  // 2^18, split into PCR base and extension by a multiply with the reciprocal of 300 (exact for
+  // every value below 2^18), and the 219 taken off the base again.
+  localparam int BIAS_BASE = 219;
+  logic signed [28:0] corr_q10;
+  logic signed [18:0] corr;
+  logic [17:0]        corr_biased;
+  logic [35:0]        corr_scaled;
+  logic [9:0]         corr_quotient;
+  logic signed [9:0]  corr_base;
+  logic [8:0]         corr_ext;
 
   always_ff @(posedge clk) begin
     if (stage_valid[0] && stage_first[0]) begin
-      corr_q10 <= 27'(start_late) + 27'(start_wait) * 27'd135 + 27'(FIXED * 135);
+      corr_q10 <= 29'(start_late) + $signed({21'd0, start_wait}) * 29'sd135 + 29'(FIXED * 135);
     end
   end
 
-  assign corr = 17'((corr_q10 + 27'd512) >> 10);
-  assign corr_scaled = 35'(corr) * 35'(INV_300);
-  assign corr_quotient = 8'(corr_scaled >> 26);
+  assign corr = 19'((corr_q10 + 29'sd512) >>> 10);
+  assign corr_biased = 18'(corr + 19'(BIAS_BASE * 300));
+  assign corr_scaled = 36'(corr_biased) * 36'(INV_300);
+  assign corr_quotient = 10'(corr_scaled >> 26);
 
   always_ff @(posedge clk) begin
-    corr_base <= corr_quotient;
-    corr_ext <= 9'(corr - 17'(corr_quotient) * 17'd300);
+    corr_base <= 10'($signed({1'b0, corr_quotient}) - 11'(BIAS_BASE));
+    corr_ext <= 9'(corr_biased - 18'(corr_quotient) * 18'd300);
   end
 
   // RESTAMP REGISTER

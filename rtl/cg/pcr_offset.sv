@@ -1,0 +1,233 @@
+// PCR offsets of the group's PIDs from the recovered clocks, which turn a packet's lateness into its restamp tag.
+module pcr_offset #(
+  parameter int N = 4,
+  parameter int FW = (N > 1) ? $clog2(N) : 1,
+  parameter int ENTRIES = 8
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // PACKET IN SERVICE
+  input  logic                take,
+  input  logic [FW-1:0]       take_flow,
+  input  logic                hdr_row0,
+  input  logic                hdr_row1,
+  input  logic [31:0]         hdr_even,
+  input  logic [31:0]         hdr_odd,
+  input  logic                hdr_double,
+  input  logic                start,
+  input  logic                start_error,
+
+  // RECOVERY STATE
+  input  logic [25:0]         late,
+  input  logic [N-1:0][41:0]  rc_int,
+  input  logic [N-1:0]        rc_tick,
+  input  logic [N-1:0][25:0]  st_ref,
+  input  logic [N-1:0]        st_aligned,
+  input  logic [N-1:0][12:0]  cfg_pcr_pid,
+  input  logic [N-1:0][23:0]  cfg_target_delay,
+  input  logic [N-1:0]        flow_active,
+  input  logic [N-1:0]        flush,
+  input  logic [N-1:0]        ev_restart,
+
+  output logic signed [27:0]  tag
+);
+
+  localparam int IW = (ENTRIES > 1) ? $clog2(ENTRIES) : 1;
+
+  logic [ENTRIES-1:0]         ent_valid;
+  logic [ENTRIES-1:0][FW-1:0] ent_flow;
+  logic [ENTRIES-1:0][12:0]   ent_pid;
+  logic [ENTRIES-1:0][19:0]   ent_off;
+  logic [IW-1:0]              next_victim;
+
+  // HEADER FIELDS
+  // Offsets are kept modulo 2^20 ticks, which divides the PCR period of 300 * 2^33 ticks, so the
+  // low 20 bits of a PCR base are enough.
+  logic [FW-1:0] flow;
+  logic [12:0]   pid;
+  logic          present;
+  logic          disc;
+  logic [2:0]    base_high;
+  logic          corrupt;
+  logic          tick_prev;
+  logic          pending_drop;
+
+  assign pending_drop = ev_restart[flow] || flush[flow] || !flow_active[flow];
+
+  always_ff @(posedge clk) begin
+    tick_prev <= rc_tick[flow];
+    if (take) begin
+      flow <= take_flow;
+    end
+    if (hdr_row0) begin
+      pid <= {hdr_even[12:8], hdr_even[23:16]};
+      present <= hdr_even[29] && (hdr_odd[7:0] != 8'd0) && hdr_odd[12];
+      disc <= hdr_odd[15];
+      base_high <= hdr_odd[26:24];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || take) begin
+      corrupt <= 1'b0;
+    end else if ((hdr_row0 || hdr_row1) && hdr_double) begin
+      corrupt <= 1'b1;
+    end
+  end
+
+  // CLOCK AGAINST PCR
+  // late shows the rc ticks up to two cycles ago, so the ticks of this cycle and the last are
+  // taken off the clock sampled now. The result is invariant while the packet waits, since the
+  // clock and the lateness advance together.
+  logic [19:0]        pcr_base;
+  logic [8:0]         pcr_ext;
+  logic [1:0]         recent;
+  logic [19:0]        base_diff;
+  logic signed [17:0] ext_late;
+  logic               valid_pcr;
+  logic               hit;
+  logic [IW-1:0]      hit_index;
+  logic               step1;
+
+  assign pcr_base = {base_high, hdr_even[7:0], hdr_even[15:8], hdr_even[23]};
+  assign pcr_ext = {hdr_even[16], hdr_even[31:24]};
+  assign recent = 2'(rc_tick[flow]) + 2'(tick_prev);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step1 <= 1'b0;
+    end else begin
+      step1 <= hdr_row1;
+    end
+    if (hdr_row1) begin
+      base_diff <= rc_int[flow][28:9] - pcr_base;
+      ext_late <= $signed({9'd0, rc_int[flow][8:0]}) - $signed({9'd0, pcr_ext})
+                  - $signed({2'd0, late[25:10]}) - $signed({16'd0, recent});
+      valid_pcr <= present && (pcr_ext < 9'd300) && !corrupt && !hdr_double;
+      hit <= 1'b0;
+      hit_index <= '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (ent_valid[e] && (ent_flow[e] == flow) && (ent_pid[e] == pid) && !pending_drop) begin
+          hit <= 1'b1;
+          hit_index <= IW'(e);
+        end
+      end
+    end
+  end
+
+  logic [19:0] distance;
+  logic        step2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step2 <= 1'b0;
+    end else begin
+      step2 <= step1;
+    end
+    if (step1) begin
+      distance <= (base_diff << 8) + (base_diff << 5) + (base_diff << 3) + (base_diff << 2)
+                  + 20'(ext_late);
+    end
+  end
+
+  // CORRECTION
+  // The flow's own PCR PID follows the anchors' line once the flow is aligned, and other PIDs
+  // the offset that their first PCR left. A correction of 2^16 ticks or more, a discontinuity or
+  // an unknown PID leaves the lateness as it is and learns the PID again, but only while the flow
+  // is aligned, so that every offset is taken on the anchors' schedule. The alignment and ref are
+  // read together here, while the clock was sampled with the header; a change of ref moves the
+  // line, not the clock, so the two still agree.
+  logic               aligned;
+  logic               loop_pid;
+  logic               own_pid;
+  logic [19:0]        own_off;
+  logic [19:0]        sum;
+  logic               in_range;
+  logic               use_sum;
+  logic signed [16:0] correction;
+  logic               learn;
+  logic               drop_seen;
+
+  assign aligned = st_aligned[flow];
+  assign loop_pid = pid == cfg_pcr_pid[flow];
+  assign own_pid = aligned && loop_pid;
+
+  assign own_off = 20'd0 - 20'(st_ref[flow]) - 20'(cfg_target_delay[flow]);
+  assign sum = distance + (own_pid ? own_off : ent_off[hit_index]);
+  assign in_range = (sum[19:16] == 4'h0) || (sum[19:16] == 4'hF);
+  assign use_sum = valid_pcr && !disc && in_range && (own_pid || hit);
+
+  // A restart, flush or stop of the flow from the header sample on drops the learning, since the
+  // clock it was measured on is gone.
+  always_ff @(posedge clk) begin
+    if (hdr_row1) begin
+      drop_seen <= pending_drop;
+    end else if (pending_drop) begin
+      drop_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || take) begin
+      correction <= '0;
+      learn <= 1'b0;
+    end else if (step2) begin
+      correction <= use_sum ? $signed(sum[16:0]) : 17'sd0;
+      learn <= valid_pcr && aligned && !loop_pid && !use_sum && !drop_seen && !pending_drop;
+    end else if (pending_drop) begin
+      learn <= 1'b0;
+    end
+  end
+
+  assign tag = $signed({2'b00, late}) + $signed({correction, 10'd0});
+
+  // LEARNING
+  // The entry is written when the packet's first word goes out without an error mark.
+  logic [IW-1:0] free_index;
+  logic          free_found;
+  logic [IW-1:0] write_index;
+  logic          write;
+
+  always_comb begin
+    free_found = 1'b0;
+    free_index = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!ent_valid[e]) begin
+        free_found = 1'b1;
+        free_index = IW'(e);
+      end
+    end
+  end
+
+  assign write_index = hit ? hit_index : free_found ? free_index : next_victim;
+  assign write = start && learn && !start_error && !pending_drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ent_valid <= '0;
+      next_victim <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (ev_restart[ent_flow[e]] || flush[ent_flow[e]] || !flow_active[ent_flow[e]]) begin
+          ent_valid[e] <= 1'b0;
+        end
+      end
+      if (write) begin
+        ent_valid[write_index] <= 1'b1;
+        if (!hit && !free_found) begin
+          next_victim <= (next_victim == IW'(ENTRIES - 1)) ? '0 : next_victim + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      ent_flow[write_index] <= flow;
+      ent_pid[write_index] <= pid;
+      ent_off[write_index] <= 20'd0 - distance;
+    end
+  end
+
+endmodule
