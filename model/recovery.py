@@ -21,6 +21,12 @@ REM_MAX = (1 << 25) - 1
 LATE_MAX = 0xFFFF
 S32_MIN = -(1 << 31)
 S32_MAX = (1 << 31) - 1
+OFFSET_MOD = 1 << 20
+OFFSET_RANGE = 1 << 16
+OFFSET_ENTRIES = 8
+COUNTED = ("loop", "gear_step", "lock", "lock_at_take", "align_first", "align_wait", "wait_dropped", "wait_loop_lock",
+           "align_probe",
+           "anchor", "probe", "anchor_take", "lost_carry")
 
 
 # LOOP_GAIN
@@ -72,12 +78,126 @@ def sat(value, low, high):
     return low if value < low else high if value > high else value
 
 
-def restamp(pcr, late, wait, fixed):
-    """pcr_restamp: new 42-bit PCR field, or the old one when its extension is over 299."""
+def restamp(pcr, tag, wait, fixed):
+    """pcr_restamp: new 42-bit PCR field from the signed Q.10 tag, or the old one when its extension is over 299."""
     if (pcr & 0x1FF) > 299:
         return pcr
-    corr = (late + (wait + fixed) * 135 + 512) >> 10
+    corr = (tag + (wait + fixed) * 135 + 512) >> 10
     return pcr_add(pcr, corr)
+
+
+# PCR OFFSETS
+def pcr_distance(rc_int, pcr, lateness, recent):
+    """D of pcr_offset, rc - PCR - lateness in ticks modulo 2**20, with recent the rc ticks that late does not
+    show yet."""
+    return (pcr_value(rc_int) - pcr_value(pcr) - lateness - recent) % OFFSET_MOD
+
+
+def offset_signed(value):
+    value %= OFFSET_MOD
+    return value - OFFSET_MOD if value >= OFFSET_MOD >> 1 else value
+
+
+class PcrOffset:
+    """pcr_offset: offsets of the group's PIDs against their flows' recovered clocks, and the tag of the packet
+    in service. The methods follow the unit's steps: take, the second header row of the check pass, two cycles
+    later the correction, and the packet's first FIFO write."""
+
+    def __init__(self, entries=OFFSET_ENTRIES):
+        self.valid = [False] * entries
+        self.flow = [0] * entries
+        self.pid = [0] * entries
+        self.off = [0] * entries
+        self.victim = 0
+        self.take(0)
+        self.learned = 0
+        self.corrected = 0
+
+    def clear(self, flow):
+        for e in range(len(self.valid)):
+            if self.flow[e] == flow:
+                self.valid[e] = False
+
+    def drop(self, flow):
+        """Restart pulse, flush or inactive cycle of a flow after the check cycle. It clears the flow's entries, and
+        the packet in service learns nothing once its distance was measured, since the clock it was measured on is
+        gone."""
+        self.clear(flow)
+        if self.service == flow and self.checked is not None:
+            self.blocked = True
+            self.learn = False
+
+    def take(self, flow):
+        self.service = flow
+        self.correction = 0
+        self.learn = False
+        self.blocked = False
+        self.checked = None
+
+    def check(self, pid, pcr, disc, rc_int, late, recent, corrupt=False, dropping=()):
+        """Distance and table lookup at the second header row. pcr is None for a packet without a PCR. dropping
+        holds the flows with a restart pulse, flush or inactive cycle in this cycle: their entries go after the
+        lookup, and for the flow in service the lookup misses and nothing is learned."""
+        hit = None
+        if self.service in dropping:
+            self.blocked = True
+        else:
+            for e in range(len(self.valid)):
+                if self.valid[e] and self.flow[e] == self.service and self.pid[e] == pid:
+                    hit = e
+        for flow in dropping:
+            self.clear(flow)
+        if pcr is None:
+            return
+        self.checked = {
+            "distance": pcr_distance(rc_int, pcr, late >> 10, recent),
+            "valid": (pcr & 0x1FF) < 300 and not corrupt,
+            "disc": disc,
+            "pid": pid,
+            "hit": hit,
+        }
+
+    def correct(self, ref, target_delay, aligned, pcr_pid):
+        """Correction two cycles after the check, with the alignment, ref and TARGET_DELAY of that cycle."""
+        ck = self.checked
+        if ck is None:
+            return
+        ck["own"] = aligned and ck["pid"] == pcr_pid
+        if ck["own"]:
+            off = -(ref + target_delay)
+        else:
+            off = self.off[ck["hit"] if ck["hit"] is not None else 0]
+        k = offset_signed(ck["distance"] + off)
+        use = (ck["valid"] and not ck["disc"] and -OFFSET_RANGE <= k < OFFSET_RANGE
+               and (ck["own"] or ck["hit"] is not None))
+        self.correction = k if use else 0
+        self.unknown = ck["valid"] and not ck["own"] and not use
+        self.learn = self.unknown and aligned and ck["pid"] != pcr_pid and not self.blocked
+        self.corrected += use
+
+    def start(self, late, error=False, dropping=()):
+        """First FIFO write: returns the tag and learns the PID. dropping holds the flows with a restart pulse,
+        flush or inactive cycle in this cycle."""
+        ck = self.checked
+        write = self.learn and not error and self.service not in dropping
+        if write:
+            free = [e for e in range(len(self.valid)) if not self.valid[e]]
+            if ck["hit"] is not None:
+                index = ck["hit"]
+            elif free:
+                index = free[0]
+            else:
+                index = self.victim
+                self.victim = (self.victim + 1) % len(self.valid)
+        for flow in dropping:
+            self.clear(flow)
+        if write:
+            self.valid[index] = True
+            self.flow[index] = self.service
+            self.pid[index] = ck["pid"]
+            self.off[index] = -ck["distance"] % OFFSET_MOD
+            self.learned += 1
+        return late + (self.correction << 10)
 
 
 class FlowConfig:
@@ -134,7 +254,8 @@ class Flow:
         # rec_loop
         "started", "rc", "frac", "rate", "integ", "rct",
         # dv_filter
-        "env", "bmin", "bcnt", "rej", "gear", "gear_cnt", "locked", "gcnt", "rpend", "ref", "aligned", "initial",
+        "env", "bmin", "bcnt", "rej", "gear", "gear_cnt", "locked", "lock_wait", "gcnt", "rpend", "ref", "aligned",
+        "initial",
         # pace_acc
         "head", "cnt", "lost", "running", "pacc", "anchors", "due", "hlate", "frq", "debt", "probe",
     )
@@ -161,6 +282,7 @@ class Flow:
         self.gear = 0
         self.gear_cnt = 0
         self.locked = False
+        self.lock_wait = False
         self.gcnt = 0
         self.rpend = False
         self.ref = 0
@@ -222,6 +344,7 @@ class Recovery:
         self.count_underflow = [0] * n
         self.count_reject = [0] * n
         self.count_restart = [0] * n
+        self.counts = dict.fromkeys(COUNTED, 0)
 
     # STATUS OUTPUTS
     def status(self):
@@ -229,6 +352,8 @@ class Recovery:
             "rate": [fl.rate for fl in self.flows],
             "envelope": [fl.env & MASK32 for fl in self.flows],
             "locked": [fl.locked for fl in self.flows],
+            "ref": [fl.ref for fl in self.flows],
+            "aligned": [fl.aligned for fl in self.flows],
             "running": [fl.running for fl in self.flows],
         }
 
@@ -293,10 +418,10 @@ class Recovery:
             wb.update(env=bmin - (shift << 10), bcnt=0, align=shift,
                       rem=sat(cf.target_delay - d - k + shift, REM_MIN, REM_MAX))
             if fl.gear == 0:
-                wb["locked"] = True
+                wb["lock_wait"] = True
             return wb
         _, integ, rate = loop_update(bmin, fill, fl.integ, fl.gear, fields, cf.rate_nom)
-        wb.update(env=bmin, bcnt=0, integ=integ, rate=rate)
+        wb.update(env=bmin, bcnt=0, integ=integ, rate=rate, loop=True)
         if fl.gear == 0:
             wb["locked"] = True
         elif fl.gear_cnt + 1 >= (1 << fields["gear_len"]):
@@ -363,7 +488,9 @@ class Recovery:
         ev_underflow = [False] * n
         ev_reject = [False] * n
         ev_restart = [False] * n
+        an_taken = [False] * n
         take_late = 0
+        counts = self.counts
 
         # pace_acc
         for f in range(n):
@@ -434,13 +561,15 @@ class Recovery:
                 debt = 0
                 probe = False
                 align = None
+            restart_f = wb is not None and wb["flow"] == f and wb["kind"] == "restart"
             if take_flow == f:
                 if anchors and anchors[0][0] == head:
+                    an_taken[f] = not fl.probe and not restart_f
                     anchors = anchors[1:]
                     probe = False
                 due = False
                 take_late = hlate
-            if wb is not None and wb["flow"] == f and wb["kind"] == "restart":
+            if restart_f:
                 anchors = []
                 probe = False
                 align = None
@@ -451,10 +580,17 @@ class Recovery:
                     if queued and not anchors:
                         anchors = [(wb["slot"], wb["rem"])]
                         probe = True
+                        counts["probe"] += 1
                 elif queued and len(anchors) < 2 and not probe:
                     anchors = anchors + [(wb["slot"], wb["rem"])]
+                    counts["anchor"] += 1
+            if align is not None:
+                counts["align_probe"] += 1
             if wb is not None and wb["flow"] == f and wb["align"] is not None:
                 align = wb["align"]
+                counts["align_first"] += 1
+            if an_taken[f]:
+                counts["anchor_take"] += 1
             if align is not None:
                 fl.ref = align
                 fl.aligned = True
@@ -464,6 +600,7 @@ class Recovery:
             fl.probe = probe
             lost = fl.lost
             if lost_dec:
+                counts["lost_carry"] += 1
                 lost = [(lost[0][0], lost[0][1] - 1)] + lost[1:]
                 if lost[0][1] == 0:
                     lost = lost[1:]
@@ -494,6 +631,8 @@ class Recovery:
         for f in range(n):
             fl = flows[f]
             if not active[f]:
+                if fl.lock_wait:
+                    counts["wait_dropped"] += 1
                 fl.clear_recovery()
                 continue
             rct = 0
@@ -504,6 +643,9 @@ class Recovery:
                 if rct:
                     fl.rc = pcr_add(fl.rc, 1)
             gclear = False
+            waiting = fl.lock_wait
+            was_locked = fl.locked
+            restart_f = False
             if wb is not None and wb["flow"] == f:
                 kind = wb["kind"]
                 fl.rej = wb["rej"]
@@ -516,18 +658,40 @@ class Recovery:
                     fl.bcnt = wb["bcnt"]
                     fl.rate = wb["rate"]
                     fl.integ = wb["integ"]
+                    if wb["gear"] < fl.gear:
+                        counts["gear_step"] += 1
                     fl.gear = wb["gear"]
                     fl.gear_cnt = wb["gear_cnt"]
                     fl.locked = wb["locked"]
+                    if "loop" in wb:
+                        counts["loop"] += 1
                     if wb["align"] is not None:
                         fl.initial = False
+                    if "lock_wait" in wb:
+                        fl.lock_wait = True
+                        counts["align_wait"] += 1
                     if kind == "restart":
+                        restart_f = True
+                        if waiting:
+                            counts["wait_dropped"] += 1
                         fl.initial = wb["initial"]
+                        fl.lock_wait = False
                         ev_restart[f] = True
                         fl.started = True
                         fl.rc = wb["rc"]
                         fl.frac = wb["frac"]
                         rct = 0
+
+            # gear-0 first start locks at its first anchor take
+            if waiting and an_taken[f] and not restart_f:
+                fl.locked = True
+                fl.lock_wait = False
+                if not was_locked:
+                    counts["lock_at_take"] += 1
+            if fl.locked and not was_locked:
+                counts["lock"] += 1
+                if fl.lock_wait:
+                    counts["wait_loop_lock"] += 1
             fl.rct = rct
             if gclear:
                 fl.gcnt = 0
@@ -684,6 +848,62 @@ def _known_answers():
     check("restamp rounding", restamp((100 << 9) | 10, 1535, 0, 0), (100 << 9) | 11)
     check("restamp with wait", restamp((100 << 9) | 299, 0, 15, 1), (101 << 9) | 1)
     check("restamp leaves bad ext", restamp((100 << 9) | 300, 5000, 3, 7), (100 << 9) | 300)
+    check("restamp negative tag", restamp((100 << 9) | 10, -20 * 1024, 0, 0), (99 << 9) | 290)
+    check("restamp negative tag across the base wrap", restamp(10, -11 * 1024 - 600, 0, 0), top | 298)
+
+    # offsets modulo 2^20, which divides the PCR period
+    check("distance", pcr_distance((1000 << 9) | 5, (990 << 9) | 10, 7, 1), 2987)
+    check("distance across the base wrap", pcr_distance((3 << 9) | 0, top | 299, 0, 0), 901)
+    check("distance wraps at 2^20", pcr_distance((3500 << 9) | 0, 0, 0, 0), 3500 * 300 - (1 << 20))
+    unit = PcrOffset()
+    unit.take(1)
+    unit.check(0x200, (5000 << 9) | 100, False, (5010 << 9) | 0, 30 << 10, 1)
+    unit.correct(0, 0, True, 0x100)
+    check("unknown PID keeps the lateness", unit.start((30 << 10) | 77), (30 << 10) | 77)
+    check("unknown PID learns -D", (unit.valid[0], unit.flow[0], unit.pid[0], unit.off[0]),
+          (True, 1, 0x200, (1 << 20) - 2869))
+    unit.take(1)
+    unit.check(0x200, (5020 << 9) | 100, False, (5030 << 9) | 50, 12 << 10, 0)
+    unit.correct(0, 0, True, 0x100)
+    check("learned PID", unit.start(12 << 10), (12 + 69) << 10)
+    unit.take(1)
+    unit.check(0x100, (7000 << 9) | 0, False, (7000 << 9) | 120, 3 << 10, 2)
+    unit.correct(-40, 100, True, 0x100)
+    check("own PID of an aligned flow", unit.start(3 << 10), (3 + 115 - 60) << 10)
+    check("own PID learns nothing", sum(unit.valid), 1)
+    unit.take(1)
+    unit.check(0x200, (5020 << 9) | 100, False, (5030 << 9) | 50, 12 << 10, 0)
+    unit.correct(0, 0, True, 0x100)
+    unit.drop(1)
+    check("restart after the correction", (unit.start(12 << 10), sum(unit.valid)), ((12 + 69) << 10, 0))
+    unit.take(2)
+    unit.check(0x300, 0, False, (300 << 9) | 0, 0, 0)
+    unit.drop(2)
+    unit.correct(0, 0, True, 0x100)
+    check("restart after the check", (unit.start(0), sum(unit.valid)), (0, 0))
+    unit.take(2)
+    unit.check(0x300, 0, False, (300 << 9) | 0, 0, 0, dropping=[2])
+    unit.correct(0, 0, True, 0x100)
+    unit.start(0)
+    check("restart in the check cycle", sum(unit.valid), 0)
+    unit.take(2)
+    unit.check(0x300, 0, False, (300 << 9) | 0, 0, 0)
+    unit.correct(0, 0, True, 0x100)
+    unit.start(0)
+    unit.take(2)
+    unit.check(0x300, 0, False, pcr_form(90000 + (1 << 16)), 0, 0)
+    unit.correct(0, 0, True, 0x100)
+    check("correction out of range", unit.start(0), 0)
+    unit.take(2)
+    unit.check(0x300, 0, True, (300 << 9) | 10, 0, 0)
+    unit.correct(0, 0, True, 0x100)
+    check("discontinuity relearns", (unit.start(0), unit.off[0]), (0, (1 << 20) - 90010))
+    for pid in range(8):
+        unit.take(3)
+        unit.check(pid, 0, False, pid << 9, 0, 0)
+        unit.correct(0, 0, True, 0x1FFF)
+        unit.start(0)
+    check("round-robin replacement", (unit.pid, unit.flow, unit.victim), ([7, 0, 1, 2, 3, 4, 5, 6], [3] * 8, 1))
     o, d, q, age = offset((1000 << 9) | 5, 512, (1000 << 9) | 0, 2000, 1900, 2, 40, 0)
     check("offset age", age, 180)
     check("offset o", o, 5 * 1024 + 512 - 180 * 135)
@@ -700,7 +920,7 @@ def _known_answers():
     return fails
 
 
-def _compressed(jump):
+def _compressed(jump, gears=1):
     from model import stream
     sc = stream.Scenario(
         seconds=0.0007, ppm=20.0, seed=3, loop_pcr_packets=9, other_pcr_packets=13,
@@ -708,7 +928,7 @@ def _compressed(jump):
         disc_jump=999_983, lost_at=[0.0003, 0.00055], base_delay_us=2.0,
         pdv={"kind": "uniform", "max_us": 1.5},
         cfg={"pkt_step": (1 << 32) // 20, "pkt_ticks": 152, "target_delay": 240, "start_fill": 4, "window": 400,
-             "loop_gain": loop_gain_word(block=1, kp=4, ki=7, gears=1, gear_len=0, kf=6, limit=20)})
+             "loop_gain": loop_gain_word(block=1, kp=4, ki=7, gears=gears, gear_len=0, kf=6, limit=20)})
     return stream.run(sc, jump=jump)
 
 
@@ -716,16 +936,29 @@ def selftest():
     fails = _known_answers()
     fast = _compressed(True)
     slow = _compressed(False)
-    for key in ("outputs", "log", "underflows", "restarts", "rejects", "rate"):
+    fast0 = _compressed(True, gears=0)
+    slow0 = _compressed(False, gears=0)
+    for key in ("outputs", "outputs_old", "log", "underflows", "restarts", "rejects", "rate", "lock_ns",
+                "align_lock_ns", "offsets_learned", "offsets_used"):
         if fast[key] != slow[key]:
             fails.append("jumped and stepped runs differ in %s" % key)
+        if fast0[key] != slow0[key]:
+            fails.append("jumped and stepped runs at gear 0 differ in %s" % key)
+    if not fast0["align_lock_ns"] < fast0["lock_ns"]:
+        fails.append("compressed run at gear 0: lock at %s ns, alignment at %s ns"
+                     % (fast0["lock_ns"], fast0["align_lock_ns"]))
     if fast["restarts"] != 2 or len(fast["outputs"]) < 100 or fast["underflows"]:
         fails.append("compressed run: %d restarts, %d PCRs out, %d underflows"
                      % (fast["restarts"], len(fast["outputs"]), fast["underflows"]))
+    if fast["offsets_learned"] < 2 or fast["offsets_used"] < 50:
+        fails.append("compressed run: %d offsets learned, %d PCRs corrected"
+                     % (fast["offsets_learned"], fast["offsets_used"]))
     for line in fails:
         print("FAIL", line)
-    print("selftest: %d PCRs restamped, %d filter events, %s" % (len(fast["outputs"]), len(fast["log"]),
-                                                                 "FAIL" if fails else "PASS"))
+    print("selftest: %d PCRs restamped (%d with an offset, %d offsets learned), %d filter events; at gear 0 "
+          "aligned at %.1f us, locked at %.1f us; %s"
+          % (len(fast["outputs"]), fast["offsets_used"], fast["offsets_learned"], len(fast["log"]),
+             fast0["align_lock_ns"] * 1e-3, fast0["lock_ns"] * 1e-3, "FAIL" if fails else "PASS"))
     return 1 if fails else 0
 
 

@@ -1,9 +1,12 @@
 """Stream simulator around the recovery model: a source TS flow, DEPI framing, delay variation and the output side."""
 
+import argparse
 import heapq
 import json
 import math
+import multiprocessing
 import random
+import sys
 
 import numpy as np
 
@@ -13,6 +16,9 @@ NODE_HZ = 204.8e6
 NODE_UNIT = 9765625                 # node period in half femtoseconds
 MOD_PERIOD_NS = 1e9 / NODE_HZ
 PCR_MOD = rec.PCR_MOD
+TAKE_TO_START = 52                   # core cycles from rel_take to rel_start
+TAKE_TO_ROW1 = 9                     # core cycles from rel_take to the check pass's second header row
+ROW1_TO_CORRECTION = 2
 
 
 class Clock:
@@ -76,12 +82,15 @@ class Scenario:
         self.loop_pid = 0x100
         self.other_pid = 0x200
         self.loop_pcr_packets = 774          # about 30 ms
+        self.loop_pcr_frames = None          # instead, a PCR opens every this many frames
         self.other_pcr_packets = 903         # about 35 ms
         self.pcr_start = (1 << 33) * 300 - 27_000_000 * 24   # base wraps 24 s into the run
         self.other_start = 123_456_789_012
+        self.others = None                   # (pid, every, phase, start) of each other PID
         self.disc_at = 22.0
         self.disc_jump = 27_000_000 * 7 + 12345
         self.lost_at = [19.0, 26.0]
+        self.short_loss_every = None         # seconds between losses of a 7-packet frame after a 1-packet frame
         self.base_delay_us = 100.0
         self.pdv = {"kind": "none"}
         self.cfg = {}
@@ -108,33 +117,47 @@ def run(sc, jump=True):
     # SOURCE AND FRAMES
     frames = []
     i = 0
-    disc_pkt = int(sc.disc_at * src_hz / pkt_ticks)
+    disc_pkt = int(sc.disc_at * src_hz / pkt_ticks) if sc.disc_at is not None else None
     lost_frames = set()
     last_arrival = 0.0
     lost_marks = sorted(sc.lost_at)
+    short_mark = sc.short_loss_every
     prev_size = None
+    others = sc.others if sc.others is not None else [(sc.other_pid, sc.other_pcr_packets, 5, sc.other_start)]
+    first_after = {}                                       # first PCR of each PID after the splice
     while True:
         g = rng.randint(sc.frame_min, sc.frame_max)
-        if lost_marks and prev_size is not None and (i * pkt_ticks / src_hz) >= lost_marks[0]:
+        t_src = i * pkt_ticks / src_hz
+        if lost_marks and prev_size is not None and t_src >= lost_marks[0]:
             g = prev_size                                  # a lost frame of the same size keeps desc_lost exact
             lost_frames.add(len(frames))
             lost_marks.pop(0)
+        elif short_mark is not None and prev_size == 1 and t_src >= short_mark and len(frames) - 1 not in lost_frames:
+            g = 7                                          # the writer counts it as 1 packet
+            lost_frames.add(len(frames))
+            short_mark += sc.short_loss_every
         pkts = []
         for j in range(i, i + g):
             e = j * pkt_ticks
             pid = 0
             pcr = None
-            disc = False
-            if j % sc.loop_pcr_packets == 0:
+            spliced = disc_pkt is not None and j >= disc_pkt
+            if sc.loop_pcr_frames is not None:
+                on_loop = j == i and len(frames) % sc.loop_pcr_frames == 0
+            else:
+                on_loop = j % sc.loop_pcr_packets == 0
+            if on_loop:
                 pid = sc.loop_pid
-                v = sc.pcr_start + math.floor(e) + (sc.disc_jump if j >= disc_pkt else 0)
-                pcr = rec.pcr_form(v)
-                disc = j >= disc_pkt and (j - sc.loop_pcr_packets) < disc_pkt
-            elif j % sc.other_pcr_packets == 5:
-                pid = sc.other_pid
-                v = sc.other_start + math.floor(e) + (sc.disc_jump * 3 if j >= disc_pkt else 0)
-                pcr = rec.pcr_form(v)
-                disc = j >= disc_pkt and (j - sc.other_pcr_packets) < disc_pkt
+                pcr = rec.pcr_form(sc.pcr_start + math.floor(e) + (sc.disc_jump if spliced else 0))
+            else:
+                for k, (opid, every, phase, start) in enumerate(others):
+                    if j % every == phase:
+                        pid = opid
+                        pcr = rec.pcr_form(start + math.floor(e) + (sc.disc_jump * (3 + k) if spliced else 0))
+                        break
+            disc = pcr is not None and spliced and pid not in first_after
+            if disc:
+                first_after[pid] = j
             pkts.append((j, pid, pcr, disc))
         t_dep = (i + g - 1) * pkt_ticks / src_hz + 5e-6
         arr = t_dep + sc.base_delay_us * 1e-6 + delay.sample(t_dep)
@@ -163,8 +186,29 @@ def run(sc, jump=True):
     reader_free = 0
     mod_free = -1e18
     outputs = []
+    outputs_old = []
     lock_ns = None
+    align_ns = None
     overflow_drops = 0
+    taken_size = 0
+    offsets = rec.PcrOffset()
+    seen_restarts = 0
+    prev_at = None
+    row_at = None
+    corr_at = None
+    tick_prev = 0
+
+    # The restart counter includes the ev_restart pulse of the cycle about to be stepped.
+    def new_restarts():
+        nonlocal seen_restarts
+        seen = model.count_restart[0] != seen_restarts
+        seen_restarts = model.count_restart[0]
+        return [0] if seen else []
+
+    def sync_restarts():
+        for flow in new_restarts():
+            offsets.drop(flow)
+
     c = 0
     while c < c_end:
         while frame_idx < len(frames) and clock.cycle_at_ns(frames[frame_idx][0]) <= c:
@@ -172,13 +216,14 @@ def run(sc, jump=True):
             fi = frame_idx
             frame_idx += 1
             if fi in lost_frames:
-                lost_acc += len(pkts)
+                lost_acc += taken_size
                 continue
             if free_slots < len(pkts):
                 overflow_drops += 1
                 lost_acc += len(pkts)
                 continue
             free_slots -= len(pkts)
+            taken_size = len(pkts)
             stamp = clock.ts(clock.cycle_at_ns(t_arr)) & rec.MASK32
             dc = max(clock.cycle_at_ns(t_arr + (len(pkts) * 188 + 60) * 8 / 25.0 + 300.0), last_desc_cycle + 1)
             for k, (j, pid, pcr, disc) in enumerate(pkts):
@@ -198,8 +243,9 @@ def run(sc, jump=True):
             nxt = min(nxt, pending[0][0])
         if take_at is not None:
             nxt = min(nxt, take_at)
-        if start_at is not None:
-            nxt = min(nxt, start_at)
+        for at in (start_at, prev_at, row_at, corr_at):
+            if at is not None:
+                nxt = min(nxt, at)
         if nxt > c:
             c = model.advance(c, nxt, clock, active, flush)
             if c >= c_end:
@@ -216,6 +262,22 @@ def run(sc, jump=True):
             slot_info[desc[1]] = info
         take = take_at == c
         start = start_at == c
+        fl = model.flows[0]
+
+        # check pass of the packet in service
+        if prev_at == c:
+            sync_restarts()
+            tick_prev = fl.rct
+            prev_at = None
+        if row_at == c:
+            j, pid, pcr, disc = start_info
+            offsets.check(pid, pcr, disc, fl.rc, model.late, fl.rct + tick_prev, dropping=new_restarts())
+            row_at = None
+        if corr_at == c:
+            sync_restarts()
+            offsets.correct(fl.ref, cfg.target_delay, fl.aligned, cfg.pcr_pid)
+            corr_at = None
+
         if take:
             drop = model.req_drop
             slot = model.req_slot
@@ -224,12 +286,18 @@ def run(sc, jump=True):
             if drop:
                 reader_free = c + 1
             else:
-                start_at = c + 52
+                start_at = c + TAKE_TO_START
                 start_info = slot_info[slot]
+                offsets.take(0)
+                if start_info[2] is not None:
+                    row_at = c + TAKE_TO_ROW1
+                    prev_at = row_at - 1
+                    corr_at = row_at + ROW1_TO_CORRECTION
                 extra = 258 * rng.choice((0, 0, 0, 1, 2, 3))
                 reader_free = start_at + 258 + extra
         if start:
             late = model.late
+            tag = offsets.start(late, dropping=new_restarts())
             start_at = None
             j, pid, pcr, disc = start_info
             if pcr is not None:
@@ -238,21 +306,28 @@ def run(sc, jump=True):
                 t_pop = max(t_vis, mod_free)
                 wait = round((t_pop - t_vis) / MOD_PERIOD_NS)
                 t_word2 = t_pop + (sc.fixed - 2) * MOD_PERIOD_NS
-                new = rec.restamp(pcr, late, wait, sc.fixed)
+                new = rec.restamp(pcr, tag, wait, sc.fixed)
                 outputs.append((pid, t_word2, rec.pcr_value(new), disc, j))
+                old = rec.restamp(pcr, late, wait, sc.fixed)
+                outputs_old.append((pid, t_word2, rec.pcr_value(old), disc, j))
             t_x = clock.ns(c)
             t_vis = mod_phase + math.ceil((t_x + 2 * MOD_PERIOD_NS - mod_phase) / MOD_PERIOD_NS) * MOD_PERIOD_NS
             mod_free = max(t_vis, mod_free) + 47 * MOD_PERIOD_NS
         model.step(rec.Inputs(clock.ts(c) & rec.MASK32, desc, active, flush, take, start))
         c += 1
-        fl = model.flows[0]
         if lock_ns is None and fl.locked:
             lock_ns = clock.ns(c)
+        if align_ns is None and (fl.locked or fl.lock_wait):
+            align_ns = clock.ns(c)
         if model.req_valid and take_at is None:
             take_at = max(c + 1, reader_free)
     return {
         "outputs": outputs,
+        "outputs_old": outputs_old,
         "lock_ns": lock_ns,
+        "align_lock_ns": align_ns,
+        "offsets_learned": offsets.learned,
+        "offsets_used": offsets.corrected,
         "underflows": model.count_underflow[0],
         "restarts": model.count_restart[0],
         "rejects": model.count_reject[0],
@@ -263,11 +338,13 @@ def run(sc, jump=True):
 
 
 def measure(outputs, after_ns, window_s=1.0):
-    """Largest PCR_AC (ns) and PCR_FO (ppm) per PID, from straight-line fits over a sliding window."""
+    """Largest PCR_AC (ns) and PCR_FO (ppm) per PID, from straight-line fits over a sliding window of the PCRs
+    output from after_ns on."""
     result = {}
     by_pid = {}
     for pid, t, v, disc, _ in outputs:
-        by_pid.setdefault(pid, []).append((t, v, disc))
+        if t >= after_ns:
+            by_pid.setdefault(pid, []).append((t, v, disc))
     half = window_s * 0.5e9
     for pid, pts in by_pid.items():
         segs = [[]]
@@ -291,8 +368,6 @@ def measure(outputs, after_ns, window_s=1.0):
                 un.append(un[-1] + d)
             x = np.array(un, dtype=float) * (1000.0 / 27.0) - (t - t[0])
             for i in range(len(t)):
-                if t[i] < after_ns:
-                    continue
                 lo = np.searchsorted(t, t[i] - half)
                 hi = np.searchsorted(t, t[i] + half, side="right")
                 if hi - lo < 8:
@@ -309,3 +384,62 @@ def measure(outputs, after_ns, window_s=1.0):
 def load_profile(path):
     with open(path) as f:
         return json.load(f)
+
+
+# CASES OF THE RESTAMP AND THE FIRST LOCK
+# Sources at the nominal rate with the loop gains that lock within milliseconds (GEARS 0), as on the bench.
+CASES = {
+    "a": dict(seconds=2.0, ppm=0.0, loop_pcr_frames=8,
+              others=[(0x200, 6, 1, 123_456_789_012), (0x300, 6, 4, 98_765_432_101)],
+              disc_at=None, lost_at=[], short_loss_every=0.25,
+              cfg={"loop_gain": rec.loop_gain_word(block=0, gears=0)}),
+    "b": dict(seconds=2.0, ppm=0.0, frame_max=3, loop_pcr_frames=1, disc_at=None, lost_at=[], short_loss_every=0.25,
+              cfg={"loop_gain": rec.loop_gain_word(block=1, gears=0), "target_delay": 14648}),
+    # GEARS 0 with BLOCK 1 under 100 us of delay variation lets the rate wander to its limit within a second,
+    # which bends the line of every PID whatever the restamp, so this case stops 50 ms into the run.
+    "c": dict(seconds=0.05, ppm=0.0, frame_min=7, loop_pcr_packets=7, disc_at=None, lost_at=[],
+              pdv={"kind": "uniform", "min_us": 0, "max_us": 100},
+              cfg={"loop_gain": rec.loop_gain_word(block=1, gears=0)}),
+}
+
+
+def run_case(job):
+    name, span = job
+    sc = Scenario(**CASES[name])
+    r = run(sc)
+    rows = []
+    for label, outputs, lock in (("new", r["outputs"], r["lock_ns"]), ("old", r["outputs_old"], r["align_lock_ns"])):
+        start = lock if lock is not None else float("inf")
+        if span is not None:
+            outputs = [o for o in outputs if o[1] < start + span * 1e9]
+        rows.append((label, lock, measure(outputs, start)))
+    return name, r, rows
+
+
+def main():
+    ap = argparse.ArgumentParser(description="Runs the restamp cases with the tag of pcr_offset (new) and with the "
+                                             "lateness alone and lock at alignment (old).")
+    ap.add_argument("--cases", nargs="*", default=sorted(CASES))
+    ap.add_argument("--span", type=float, help="measure only this many seconds after lock")
+    ap.add_argument("--jobs", type=int, default=2)
+    a = ap.parse_args()
+    with multiprocessing.Pool(a.jobs) as pool:
+        results = pool.map(run_case, [(name, a.span) for name in a.cases])
+    print("| case | restamp | lock (ms) | PID | PCRs | PCR_AC (ns) | PCR_FO (ppm) | underflows, drops |")
+    print("|---|---|---|---|---|---|---|---|")
+    worst = 0.0
+    for name, r, rows in results:
+        for label, lock, m in rows:
+            for pid in sorted(m):
+                print("| %s | %s | %.2f | 0x%03X | %d | %.0f | %.2f | %d, %d |"
+                      % (name, label, (lock or float("nan")) * 1e-6, pid, m[pid]["count"], m[pid]["ac_ns"],
+                         m[pid]["fo_ppm"], r["underflows"], r["overflow_drops"]))
+                if label == "new":
+                    worst = max(worst, m[pid]["ac_ns"])
+    ok = worst <= 500.0
+    print("worst PCR_AC with the new restamp %.0f ns: %s" % (worst, "PASS" if ok else "FAIL"))
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -310,11 +310,14 @@ int main(int argc, char** argv) {
         add("es", top->ev_restart);
         add("run", top->st_running);
         add("lck", top->st_locked);
+        add("al", top->st_aligned);
+        add("rt", top->rc_tick);
         for (int g = 0; g < N; g++) {
             std::string s = std::to_string(g);
             add(("rate" + s).c_str(), get(top->st_rate.data(), 32 * g, 32));
             add(("env" + s).c_str(), get(top->st_envelope.data(), 32 * g, 32));
-            add(("rc" + s).c_str(), get(r->cg_recovery__DOT__u_loop__DOT__rc_int.data(), 42 * g, 42));
+            add(("ref" + s).c_str(), get(top->st_ref.data(), 26 * g, 26));
+            add(("rc" + s).c_str(), get(top->rc_int.data(), 42 * g, 42));
         }
 #define ANCHORS(G)                                                                        \
     add("a0v" #G, r->cg_recovery__DOT__u_pace__DOT__g_flow__BRA__##G##__KET____DOT__a0v); \

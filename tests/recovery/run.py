@@ -14,10 +14,11 @@ RTL = ["rtl/cg/cg_recovery.sv", "rtl/cg/dv_filter.sv", "rtl/cg/rec_loop.sv", "rt
 N = 4
 
 
-def build(out):
+def build(out, top="cg_recovery", source="harness.cpp", rtl=RTL):
     cmd = ["verilator", "--cc", "--exe", "--build", "-j", "2", "-O2", "--public-flat-rw", "-Wno-fatal",
-           "-Wno-lint", "--top-module", "cg_recovery", "-Mdir", out, "-o", "harness",
-           os.path.join(ROOT, "tests/recovery/harness.cpp")] + [os.path.join(ROOT, f) for f in RTL]
+           "-Wno-lint", "--top-module", top, "-Mdir", out, "-o", "harness",
+           os.path.join(ROOT, "tests/recovery", source)] + [os.path.join(ROOT, f) for f in rtl]
+    os.makedirs(out, exist_ok=True)
     subprocess.run(cmd, check=True, stdout=subprocess.DEVNULL)
     return os.path.join(out, "harness")
 
@@ -31,12 +32,15 @@ def expected(model):
         "es": sum(int(v) << f for f, v in enumerate(model.ev_restart)),
         "run": sum(int(fl.running) << f for f, fl in enumerate(model.flows)),
         "lck": sum(int(fl.locked) << f for f, fl in enumerate(model.flows)),
+        "al": sum(int(fl.aligned) << f for f, fl in enumerate(model.flows)),
+        "rt": sum(int(fl.rct) << f for f, fl in enumerate(model.flows)),
     }
     if model.req_valid:
         e.update(rf=model.req_flow, rs=model.req_slot, rd=int(model.req_drop))
     for f, fl in enumerate(model.flows):
         e["rate%d" % f] = fl.rate
         e["env%d" % f] = fl.env & rec.MASK32
+        e["ref%d" % f] = fl.ref & ((1 << 26) - 1)
         e["rc%d" % f] = fl.rc
         e["pb%d" % f] = int(fl.probe)
         e["a0v%d" % f] = int(len(fl.anchors) > 0)
@@ -83,7 +87,24 @@ def compare(trace, limit=10):
             cycles += 1
             if bad > limit:
                 break
-    return bad, cycles
+    return bad, cycles, model
+
+
+def events(model):
+    c = dict(model.counts)
+    c["restart"] = sum(model.count_restart)
+    c["reject"] = sum(model.count_reject)
+    c["underflow"] = sum(model.count_underflow)
+    return c
+
+
+def describe(c):
+    return ("%(restart)d restarts, %(reject)d rejects, %(underflow)d underflows, %(loop)d loop updates, "
+            "%(gear_step)d gear steps, %(lock)d locks, %(align_first)d first-start alignments "
+            "(%(align_wait)d at gear 0: %(lock_at_take)d locked at an anchor take, "
+            "%(wait_loop_lock)d at a loop end before it, %(wait_dropped)d cleared before it), "
+            "%(align_probe)d probe alignments, "
+            "%(anchor)d anchors (%(anchor_take)d taken), %(lost_carry)d lost carries" % c)
 
 
 def main():
@@ -94,14 +115,28 @@ def main():
     a = ap.parse_args()
     exe = build(a.build)
     failed = 0
+    total = {}
     for seed in a.seeds:
         trace = os.path.join(a.build, "trace_%d.txt" % seed)
         run = subprocess.run([exe, str(seed), str(a.cycles), trace], check=True, capture_output=True, text=True)
         print(run.stdout.strip())
-        bad, cycles = compare(trace)
+        bad, cycles, model = compare(trace)
         print("seed %d: %d cycles compared, %s" % (seed, cycles, "PASS" if bad == 0 else "FAIL"))
+        if model is not None:
+            counts = events(model)
+            print("seed %d: %s" % (seed, describe(counts)))
+            for k, v in counts.items():
+                total[k] = total.get(k, 0) + v
         failed += bad != 0
     print("%d of %d seeds passed" % (len(a.seeds) - failed, len(a.seeds)))
+    if total:
+        print("all seeds: %s" % describe(total))
+
+    # The gear-0 first start must lock at an anchor take at least once, or the rule went unchecked.
+    if total.get("lock_at_take", 0) == 0:
+        print("FAIL no first start at gear 0 locked at an anchor take")
+        failed += 1
+
     return 1 if failed else 0
 
 

@@ -1,0 +1,168 @@
+"""Builds the pcr_offset and pcr_restamp harnesses, runs them, and checks their logs against the tag and restamp
+arithmetic of model/recovery.py."""
+
+import argparse
+import os
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+sys.path.insert(0, ROOT)
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from model import recovery as rec  # noqa: E402
+from run import build  # noqa: E402
+
+N = 4
+
+
+def signed(value, bits):
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def compare_offset(trace, limit=10):
+    pcr_pid = [0] * N
+    target_delay = [0] * N
+    unit = rec.PcrOffset()
+    cur = {}
+    bad = 0
+    cycles = 0
+    counts = {"tags": 0, "not learned": 0, "late restarts": []}
+    corrupt = False
+    row1_at = None
+    tick_prev = 0
+    late_drop = False
+
+    def mismatch(c, key, rtl, model):
+        nonlocal bad
+        bad += 1
+        if bad <= limit:
+            print("offset cycle %d: %s rtl %s model %s" % (c, key, hex(rtl), hex(model)))
+
+    with open(trace) as fh:
+        for line in fh:
+            parts = line.split()
+            if parts[0] == "cfg":
+                f = int(parts[1])
+                pcr_pid[f], target_delay[f] = (int(x, 16) for x in parts[2:4])
+                continue
+            c = int(parts[0])
+            for kv in parts[1:]:
+                k, v = kv.split("=")
+                cur[k] = int(v, 16)
+
+            # table as registered at the start of the cycle
+            valid = sum(int(v) << e for e, v in enumerate(unit.valid))
+            if cur["ev"] != valid:
+                mismatch(c, "valid", cur["ev"], valid)
+            if cur["vic"] != unit.victim:
+                mismatch(c, "victim", cur["vic"], unit.victim)
+            for e in range(len(unit.valid)):
+                if not unit.valid[e]:
+                    continue
+                for key, want in (("ef", unit.flow[e]), ("ep", unit.pid[e]), ("eo", unit.off[e])):
+                    if cur["%s%d" % (key, e)] != want:
+                        mismatch(c, "%s%d" % (key, e), cur["%s%d" % (key, e)], want)
+
+            # events of the cycle, in the order the unit sees them
+            flow = unit.service
+            if cur["tk"]:
+                unit.take(cur["tf"])
+                corrupt = False
+                late_drop = False
+                flow = cur["tf"]
+            tick = (cur["rt"] >> flow) & 1
+            dropping = [f for f in range(N)
+                        if (cur["rs"] >> f) & 1 or (cur["fl"] >> f) & 1 or not (cur["act"] >> f) & 1]
+            if cur["r1"]:
+                unit.check(cur["pid"], cur["pcr"] if cur["pr"] else None, bool(cur["dc"]), cur["rc%d" % flow],
+                           cur["late"], tick + tick_prev, corrupt or bool(cur["dbl"]), dropping)
+                row1_at = c
+            elif cur["st"]:
+                learned = unit.learned
+                tag = unit.start(cur["late"], bool(cur["se"]), dropping) & ((1 << 28) - 1)
+                counts["tags"] += 1
+                if cur["tag"] != tag:
+                    mismatch(c, "tag", cur["tag"], tag)
+                counts["not learned"] += unit.learn and unit.learned == learned
+            else:
+                for f in dropping:
+                    unit.drop(f)
+            if cur["r0"] or cur["r1"]:
+                corrupt = corrupt or bool(cur["dbl"])
+            if row1_at is not None and c - row1_at in (1, 2) and unit.service in dropping:
+                late_drop = True
+            if row1_at is not None and c == row1_at + 2:
+                unit.correct(signed(cur["ref%d" % flow], 26), target_delay[flow], bool((cur["al"] >> flow) & 1),
+                             pcr_pid[flow])
+                if late_drop and unit.unknown:
+                    counts["late restarts"].append(c)
+            tick_prev = tick
+            cycles += 1
+            if bad > limit:
+                break
+    counts["corrected"] = unit.corrected
+    counts["learned"] = unit.learned
+    return bad, cycles, counts
+
+
+def compare_restamp(trace, fixed=7, limit=10):
+    bad = 0
+    counts = {"packets": 0, "restamped": 0, "negative": 0}
+    with open(trace) as fh:
+        for line in fh:
+            index, pcr, present, error, tag, wait, out = line.split()
+            pcr, tag, out = int(pcr, 16), signed(int(tag, 16), 28), int(out, 16)
+            want = pcr
+            if int(present) and not int(error):
+                want = rec.restamp(pcr, tag, int(wait), fixed)
+                counts["restamped"] += want != pcr
+                counts["negative"] += tag + (int(wait) + fixed) * 135 < -512
+            counts["packets"] += 1
+            if out != want:
+                bad += 1
+                if bad <= limit:
+                    print("restamp packet %s: tag %d wait %s PCR %x, rtl %x model %x" % (index, tag, wait, pcr, out,
+                                                                                           want))
+    return bad, counts
+
+
+def main():
+    ap = argparse.ArgumentParser(description=__doc__)
+    ap.add_argument("--seeds", type=int, nargs="*", default=[1, 2, 3])
+    ap.add_argument("--cycles", type=int, default=200000)
+    ap.add_argument("--packets", type=int, default=3000)
+    ap.add_argument("--build", default=os.path.join(ROOT, "build", "h1", "recovery"))
+    a = ap.parse_args()
+
+    # PCR OFFSETS
+    exe = build(os.path.join(a.build, "offset"), "pcr_offset", "offset.cpp", ["rtl/cg/pcr_offset.sv"])
+    failed = 0
+    for seed in a.seeds:
+        trace = os.path.join(a.build, "offset_%d.txt" % seed)
+        run = subprocess.run([exe, str(seed), str(a.cycles), trace], check=True, capture_output=True, text=True)
+        print(run.stdout.strip())
+        bad, cycles, counts = compare_offset(trace)
+        print("offset seed %d: %d cycles compared, %d tags (%d corrected, %d offsets learned, %d learns "
+              "dropped at word 0), %d PCRs of unknown PIDs with a restart in the two cycles after the check, %s"
+              % (seed, cycles, counts["tags"], counts["corrected"], counts["learned"], counts["not learned"],
+                 len(counts["late restarts"]), "PASS" if bad == 0 else "FAIL"))
+        failed += bad != 0
+
+    # SIGNED CORRECTION
+    exe = build(os.path.join(a.build, "restamp"), "pcr_restamp", "restamp.cpp", ["rtl/cg/pcr_restamp.sv"])
+    for seed in a.seeds:
+        trace = os.path.join(a.build, "restamp_%d.txt" % seed)
+        run = subprocess.run([exe, str(seed), str(a.packets), trace], capture_output=True, text=True)
+        print(run.stdout.strip())
+        bad, counts = compare_restamp(trace)
+        ok = bad == 0 and run.returncode == 0 and counts["packets"] == a.packets
+        print("restamp seed %d: %d packets compared, %d restamped, %d with a negative correction, %s"
+              % (seed, counts["packets"], counts["restamped"], counts["negative"], "PASS" if ok else "FAIL"))
+        failed += not ok
+    print("%d of %d checks passed" % (3 * len(a.seeds) - failed, 3 * len(a.seeds)))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
