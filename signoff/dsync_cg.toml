@@ -93,8 +93,13 @@ reason = "Gray pointers of the output FIFO, each into a two-stage cdc_sync of th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["mod_keep", "mod_gate_en", "u_rst_mod.retime[1]"]
-reason = "levels of the modulator side (work pending, gate enable, reset done), each into a two-stage cdc_sync on core_clk"
+from = ["mod_keep"]
+reason = "core_clk level (flows or output FIFO with work pending) into u_sync_mod_keep, a two-stage cdc_sync on mod_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mod_gate_en", "u_rst_mod.retime[1]"]
+reason = "mod_clk levels (gate enable, reset done) into the two-bit u_sync_mod_status on core_clk; the bits are used apart (CG_STATUS[2] and CG_STATUS[0]), never as one word"
 
 [[crossing]]
 scheme = "qualified"

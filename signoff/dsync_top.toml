@@ -80,7 +80,7 @@ reason = "Gray pointers of the ingress FIFO, each into a two-stage cdc_sync of t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_eth_cdc.drop_req", "u_eth_cdc.drop_ack"]
-reason = "four-phase handshake that reports ingress drops to the core side"
+reason = "two-phase handshake of ingress drops: the eth side toggles drop_req once per dropped frame and toggles again only when drop_ack matches, the core side counts each toggle and answers by copying the level, each through a two-stage cdc_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -98,10 +98,15 @@ from = ["u_apb_regs.req_addr", "u_apb_regs.req_data", "u_apb_regs.req_write", "u
 reason = "register request and read data, held stable while the request or acknowledge that qualifies them crosses"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_core_xing.retime[1]", "u_rst_ingress.retime[1]"]
+reason = "ready levels of the core side, on the data input of a two-stage cdc_sync in the far domain (u_up_sync in apb_regs, u_ready_sync in eth_cdc); they clear nothing there"
+
+[[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "eth_rst_n", "apb_preset_n", "u_rst_core_xing.retime[1]", "u_rst_ingress.retime[1]"]
+from = ["core_rst_n", "eth_rst_n", "apb_preset_n"]
 modes = ["func"]
-reason = "raw resets, and the synchronized ones that hold the far side of a crossing, each synchronized by rst_sync in every domain that they clear"
+reason = "raw resets, each synchronized by rst_sync in every domain that it clears"
 
 # SCAN
 [[inserted]]
