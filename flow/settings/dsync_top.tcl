@@ -18,8 +18,9 @@ set macro_pattern {^u_ram(\d+)_(\d)\.}
 set pin_channel 5.4
 set tile_gap 5.4                         ;# between the halves and between the macro rows
 # The descriptor and register pins of a partition face the modulator pins of the one above it,
-# and the top reaches both only through the gap between them.
-set min_stack_gap 10.8
+# and the top reaches both only through the gap between them. At 10.8 um the router left shorts
+# where a pin channel enters such a gap, so the gap takes the widest row multiple under 12 um.
+set min_stack_gap 11.88
 set max_channel 12.0
 set band_height 20.0                     ;# least height of the logic band over every block
 set band_above fakeram7_2048x39          ;# the band is all that lies north of the macro rows
