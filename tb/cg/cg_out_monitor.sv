@@ -13,8 +13,22 @@ module cg_out_monitor
   input  logic [FLOW_BITS-1:0] m_tdest
 );
 
+  // RESTAMP CORRECTION LIMITS
+  // corr = round((late + K * 1024 + (wait + FIXED) * 135) / 1024), with late in Q.10 ticks below
+  // 2^26, K from -2^16 to 2^16 - 1, wait from 1 to 255 and FIXED 7. K is whole ticks and passes
+  // the rounding as it is, and the wait term alone rounds to at least one tick.
+  localparam longint LATE_MAX = (64'd1 << 26) - 1;
+  localparam longint K_MIN = -(64'd1 << 16);
+  localparam longint K_MAX = (64'd1 << 16) - 1;
+  localparam longint WAIT_MIN = 1;
+  localparam longint WAIT_MAX = 255;
+  localparam longint FIXED = 7;
+  localparam longint CORRECTION_MIN = K_MIN + (((WAIT_MIN + FIXED) * 135 + 512) >>> 10);
+  localparam longint CORRECTION_MAX = K_MAX + ((LATE_MAX + (WAIT_MAX + FIXED) * 135 + 512) >>> 10);
+
   // LIMITS SET BY THE TESTS
-  longint max_correction = 64'd27000;  // largest restamp correction, 27 MHz ticks
+  longint min_correction[N];           // restamp correction allowed per flow, 27 MHz ticks
+  longint max_correction[N];
   real core_cut_ns = -1.0e9;           // last core reset: the open packet may end in zeros
   real core_cut_span_ns = 100.0;       // packets may still start this long after it
   real mod_drop_until_ns = -1.0;       // packets of every flow may be lost until then
@@ -26,6 +40,9 @@ module cg_out_monitor
   int zero_completed = 0;
   int marked[N];
   int restamped[N];
+  int corrections = 0;
+  longint least_correction = 0;
+  longint most_correction = 0;
   real last_packet_ns[N];
   real largest_gap_ns[N];              // between packet starts of a flow, since cleared
   tb_packet stale[N][$];               // queued at the last core reset
@@ -46,6 +63,8 @@ module cg_out_monitor
       restamped[f] = 0;
       last_packet_ns[f] = -1.0;
       largest_gap_ns[f] = 0.0;
+      min_correction[f] = CORRECTION_MIN;
+      max_correction[f] = CORRECTION_MAX;
     end
     for (int w = 0; w < 48; w++) words[w] = '0;
   end
@@ -98,10 +117,13 @@ module cg_out_monitor
       return;
     end
     correction = pcr_diff(pcr_to_ticks(pcr_out), pcr_to_ticks(packet.pcr));
-    if (correction < 0 || correction > max_correction) begin
-      fail($sformatf("flow %0d packet %0d: restamp correction %0d ticks outside 0 to %0d", flow, packet.index,
-                     correction, max_correction));
+    if (correction < min_correction[flow] || correction > max_correction[flow]) begin
+      fail($sformatf("flow %0d packet %0d: restamp correction %0d ticks outside %0d to %0d", flow, packet.index,
+                     correction, min_correction[flow], max_correction[flow]));
     end
+    if (corrections == 0 || correction < least_correction) least_correction = correction;
+    if (corrections == 0 || correction > most_correction) most_correction = correction;
+    corrections++;
     restamped[flow]++;
     sample.flow = flow;
     sample.pid = packet.pid;

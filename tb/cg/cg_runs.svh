@@ -201,6 +201,7 @@
   task automatic run_provision();
     logic [31:0] value;
     real lock_ns;
+    int delay_packets;
 
     probe_release();
     cfg_read(FLOW_CTRL, value);
@@ -227,9 +228,12 @@
     end
 
     // Flow 3 has one-packet frames, so none of its PCR events is skipped, and blocks of 128
-    // PCRs with no gears: the end of its first block aligns and locks it, at its 129th PCR.
-    // Its first frames are held back 10 us, so the restart takes a late PCR, the block minimum
-    // lies near -10 us and the alignment moves it into ref, leaving ENVELOPE within half a tick.
+    // PCRs with no gears: the end of its first block aligns it at its 129th PCR, which is its
+    // first anchor. At gear 0 the flow locks when that packet is taken, TARGET_DELAY (10.5
+    // packet times) after it came, so 10 more PCRs have come by then and a few more while the
+    // lock is polled. Its first frames are held back 10 us, so the restart takes a late PCR, the
+    // block minimum lies near -10 us and the alignment moves it into ref, leaving ENVELOPE
+    // within half a tick.
     fast_flow(3, 1.0);
     frame_min[3] = 1;
     frame_max[3] = 1;
@@ -239,7 +243,11 @@
     start_flows(4'b0011, 2.0);
     for (int f = 0; f < N; f++) wait_packets(f, 10, 200000.0);
     wait_locked(4'b1000, 300000.0, lock_ns);
-    if (pcrs_at_lock[3] > lock_pcrs(3) + 5) fail($sformatf("flow 3 locked only after %0d PCRs", pcrs_at_lock[3]));
+    delay_packets = int'($floor(real'(target_delay[3]) / src_period[3]));
+    if (pcrs_at_lock[3] < lock_pcrs(3) + delay_packets - 1) begin
+      fail($sformatf("flow 3 locked after %0d PCRs, before its first anchor was due", pcrs_at_lock[3]));
+    end
+    if (pcrs_at_lock[3] > lock_pcrs(3) + delay_packets + 6) fail($sformatf("flow 3 locked only after %0d PCRs", pcrs_at_lock[3]));
     cfg_read(flow_reg(3, ENVELOPE), value);
     if ($signed(value) < -512 || $signed(value) > 511) fail($sformatf("flow 3 ENVELOPE %08h after its alignment", value));
     check_irq_status(4'hF);
@@ -865,4 +873,464 @@
     check_counters(4'hF, 1, 0);
     drain_and_check(0);
     check_sent(4'hF);
+  endtask
+
+  // RECOVERY CASES
+  // Four flows, each set up for one case of the clock recovery: losses of frames whose size
+  // differs from the frame before them, with PCRs on other PIDs (flow 0) and with more PCRs of
+  // the PCR PID within a target delay than there are anchors (flow 1); a first start with GEARS
+  // at 0 at the nominal rate (flow 2); and a first-start alignment on a saturated offset
+  // (flow 3). Every PCR output after lock must stay within the specification's 500 ns of its
+  // line, on every PID and whether its packet was anchored or not.
+  localparam real SPEC_NS = 500.0;
+
+  task automatic start_source(int flow);
+    src_on[flow] = 1;
+    if (!src_running[flow]) begin
+      src_running[flow] = 1;
+      fork
+        automatic int source = flow;
+        begin
+          run_source(source);
+        end
+      join_none
+    end
+  endtask
+
+  // Polls one flow's FLOW_STATUS until locked, and checks the PCR count as wait_locked does.
+  task automatic wait_flow_locked(int flow, real limit_ns, output real lock_ns);
+    logic [31:0] status;
+    real until_ns;
+    until_ns = $realtime + limit_ns;
+    lock_ns = -1.0;
+    while ($realtime < until_ns) begin
+      cfg_read(flow_reg(flow, FLOW_STATUS), status);
+      if (status[1] === 1'b1) begin
+        lock_ns = $realtime;
+        break;
+      end
+      #250;
+    end
+    if (lock_ns < 0) begin
+      fail($sformatf("flow %0d not locked within %.0f us", flow, limit_ns / 1000.0));
+      lock_ns = $realtime;
+      return;
+    end
+    if (loop_pcrs[flow] < lock_pcrs(flow)) begin
+      fail($sformatf("flow %0d locked after %0d PCRs of its PCR PID, LOOP_GAIN %08h needs %0d", flow, loop_pcrs[flow],
+                     loop_gain[flow], lock_pcrs(flow)));
+    end
+    $display("flow %0d locked at %.1f us, %0d PCRs of its PCR PID sent", flow, lock_ns / 1000.0, loop_pcrs[flow]);
+  endtask
+
+  // Finds the PCRs of one PID output from from_ns on that lie further than limit_ns from the
+  // line through the others, and adds their output times and distances to the lists. That line
+  // is the one through two of the PCRs that the most PCRs lie within limit_ns of, fitted again
+  // through those, so that a few PCRs far off do not tilt it.
+  function automatic void find_off_line(int flow, logic [12:0] pid, real from_ns, real limit_ns,
+                                        ref real off_ns[$], ref real off_by[$]);
+    real t[$], x[$];
+    real slope, intercept, n, st, sx, stt, stx;
+    longint pcr0;
+    int best, first, second;
+    foreach (pcr_samples[i]) begin
+      if (pcr_samples[i].flow != flow || pcr_samples[i].pid != pid || pcr_samples[i].outlier) continue;
+      if (pcr_samples[i].out_ns < from_ns) continue;
+      if (t.size() == 0) pcr0 = pcr_samples[i].pcr_out;
+      t.push_back((pcr_samples[i].out_ns - from_ns) * 1.0e-3);
+      x.push_back(pcr_diff(pcr_samples[i].pcr_out, pcr0) * (1000.0 / 27.0) - (pcr_samples[i].out_ns - from_ns));
+    end
+    if (t.size() < 3) return;
+
+    // line through two PCRs with the most PCRs near it
+    best = 0;
+    for (int i = 0; i < t.size(); i++) begin
+      for (int j = i + 1; j < t.size(); j++) begin
+        int near;
+        if (t[j] == t[i]) continue;
+        slope = (x[j] - x[i]) / (t[j] - t[i]);
+        near = 0;
+        foreach (t[k]) begin
+          real residual;
+          residual = x[k] - x[i] - slope * (t[k] - t[i]);
+          if (residual <= limit_ns && residual >= -limit_ns) near++;
+        end
+        if (near > best) begin
+          best = near;
+          first = i;
+          second = j;
+        end
+      end
+    end
+
+    // least squares through the PCRs near it
+    slope = (x[second] - x[first]) / (t[second] - t[first]);
+    n = 0; st = 0; sx = 0; stt = 0; stx = 0;
+    foreach (t[k]) begin
+      real residual;
+      residual = x[k] - x[first] - slope * (t[k] - t[first]);
+      if (residual > limit_ns || residual < -limit_ns) continue;
+      n += 1;
+      st += t[k];
+      sx += x[k];
+      stt += t[k] * t[k];
+      stx += t[k] * x[k];
+    end
+    slope = (n * stx - st * sx) / (n * stt - st * st);
+    intercept = (sx - slope * st) / n;
+    foreach (t[k]) begin
+      real residual;
+      residual = x[k] - intercept - slope * t[k];
+      if (residual <= limit_ns && residual >= -limit_ns) continue;
+      off_ns.push_back(from_ns + t[k] * 1.0e3);
+      off_by.push_back(residual);
+    end
+  endfunction
+
+  // Prints how many of the PCRs found off the line were output in a window, and the largest
+  // distance among them.
+  function automatic int count_off_line(string name, real off_ns[$], real off_by[$], real from_ns, real to_ns,
+                                        string window);
+    int count;
+    real worst;
+    count = 0;
+    worst = 0.0;
+    foreach (off_ns[i]) begin
+      if (off_ns[i] < from_ns || off_ns[i] >= to_ns) continue;
+      count++;
+      if (off_by[i] > worst || -off_by[i] > worst) worst = off_by[i] < 0 ? -off_by[i] : off_by[i];
+    end
+    $display("%s: %0d PCRs off the line %s, the farthest %.1f ns", name, count, window, worst);
+    return count;
+  endfunction
+
+  function automatic void show_off_line(int flow, real off_ns[$], real off_by[$]);
+    foreach (off_ns[i]) begin
+      if (i == 12) break;
+      $display("flow %0d: PCR out at %.3f us is %.1f ns off the line through the others", flow, off_ns[i] / 1000.0, off_by[i]);
+    end
+  endfunction
+
+  function automatic int pcrs_out_since(int flow, logic [12:0] pid, real from_ns);
+    int count = 0;
+    foreach (pcr_samples[i]) begin
+      if (pcr_samples[i].flow == flow && pcr_samples[i].pid == pid && pcr_samples[i].out_ns >= from_ns) count++;
+    end
+    return count;
+  endfunction
+
+  // A frame of one packet, then a frame of seven lost in the network, which the writer counts as
+  // one packet (the size of the frame before it), then a frame of the given size. The carries
+  // run six packets ahead of the stream until the next anchor.
+  task automatic lose_short_counted(int flow, int next_size);
+    size_plan[flow].push_back(1);
+    size_plan[flow].push_back(-7);
+    size_plan[flow].push_back(next_size);
+  endtask
+
+  task automatic wait_queue_empty(int flow, real limit_ns);
+    real until_ns;
+    until_ns = $realtime + limit_ns;
+    while ((src_running[flow] || expected[flow].size() != 0) && $realtime < until_ns) #1000;
+  endtask
+
+  // Flow 0: frames of 1 to 7 packets, a PCR of the PCR PID opening one frame in eight, so that
+  // one anchor waits at a time, and PCRs of two other programs in a third of the packets. Three
+  // frames of seven packets are lost, each after a frame of one, and each in the middle of the
+  // eight frames between two PCRs of the PCR PID, so that three frames follow it before the next
+  // anchor. The measurement starts once the packets queued before the first anchor have left,
+  // which the first_lock case covers.
+  task automatic lost_other_pids_case(int flow);
+    real lock_ns, from_ns, ac_ns;
+    real loss_ns[3];
+    real off_ns[$], off_by[$];
+    logic [12:0] pids[3];
+    int measured;
+    fast_flow(flow, 2.2);
+    frame_min[flow] = 1;
+    frame_max[flow] = 7;
+    pcr_every[flow] = 0;
+    pcr_frame_every[flow] = 8;
+    second_every[flow] = 6;
+    second_phase[flow] = 1;
+    second_offset[flow] = {$urandom, $urandom} % PCR_MOD;
+    third_every[flow] = 6;
+    third_phase[flow] = 4;
+    third_offset[flow] = {$urandom, $urandom} % PCR_MOD;
+    loop_gain[flow] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
+    pids = '{pcr_pid[flow], second_pid[flow], third_pid[flow]};
+    program_flow(flow);
+    enable_flow(flow, 1);
+    start_source(flow);
+    wait_flow_locked(flow, 400000.0, lock_ns);
+    #60000;
+    from_ns = $realtime;
+
+    #100000;
+    for (int k = 0; k < 3; k++) begin
+      while (frame_number[flow] % 8 != 3) #100;
+      lose_short_counted(flow, 2 + k);
+      loss_ns[k] = $realtime;
+      #150000;
+    end
+    src_on[flow] = 0;
+    wait_queue_empty(flow, 100000.0);
+
+    foreach (pids[p]) find_off_line(flow, pids[p], from_ns, SPEC_NS, off_ns, off_by);
+    void'(count_off_line("lost_other_pids", off_ns, off_by, from_ns, loss_ns[0], "before the first loss"));
+    for (int k = 0; k < 3; k++) begin
+      void'(count_off_line("lost_other_pids", off_ns, off_by, loss_ns[k], loss_ns[k] + 150000.0, $sformatf("after loss %0d", k)));
+    end
+    show_off_line(flow, off_ns, off_by);
+    foreach (pids[p]) begin
+      measure_pcr(from_ns, from_ns, $realtime, 1 << flow, int'(pids[p]));
+      ac_ns = pcr_ac_ns;
+      measured = pcr_measured;
+      if (ac_ns > SPEC_NS) begin
+        fail($sformatf("lost_other_pids: flow %0d PID 0x%03h PCR_AC %.1f ns across losses counted short", flow, pids[p], ac_ns));
+      end
+      if (measured < (p == 0 ? 5 : 20)) begin
+        fail($sformatf("lost_other_pids: flow %0d PID 0x%03h only %0d PCRs measured", flow, pids[p], measured));
+      end
+    end
+  endtask
+
+  // Anchors of a flow as the specification assigns them, replayed from its logged PCR events
+  // since the one that aligned it: an event takes an anchor at its write-back when fewer than
+  // two wait, and the anchor waits until its packet is taken, when due. An anchored packet
+  // already out was taken about 0.1 us before its word 2. One still queued is taken at its
+  // PCR's place on the line through the last anchored packet out, since packets that are not
+  // anchored can leave off that line. Returns the take times of the anchors that wait after
+  // the last logged event.
+  function automatic void model_anchors(int flow, int first_event, ref real take[$]);
+    real line_ns;
+    longint line_pcr;
+    bit found;
+    int event_of[$];
+    take.delete();
+    found = 0;
+    for (int i = pcr_samples.size() - 1; i >= 0 && !found; i--) begin
+      if (pcr_samples[i].flow == flow && pcr_samples[i].pid == pcr_pid[flow]) begin
+        line_ns = pcr_samples[i].out_ns;
+        line_pcr = pcr_samples[i].pcr_in;
+        found = 1;
+      end
+    end
+    if (!found) return;
+    for (int k = first_event; k < event_ns_log[flow].size(); k++) begin
+      real taken_ns;
+      for (int a = take.size() - 1; a >= 0; a--) begin
+        if (take[a] >= 0 && take[a] <= event_ns_log[flow][k] + 40.0) begin
+          take.delete(a);
+          event_of.delete(a);
+        end
+      end
+      if (take.size() >= 2) continue;
+      taken_ns = -1.0;
+      for (int i = pcr_samples.size() - 1; i >= 0; i--) begin
+        if (pcr_samples[i].flow == flow && pcr_samples[i].pcr_in == event_pcr_log[flow][k]) begin
+          taken_ns = pcr_samples[i].out_ns - 100.0;
+          line_ns = pcr_samples[i].out_ns;
+          line_pcr = pcr_samples[i].pcr_in;
+          break;
+        end
+      end
+      take.push_back(taken_ns);
+      event_of.push_back(k);
+    end
+    foreach (take[a]) begin
+      if (take[a] < 0) take[a] = line_ns + pcr_diff(event_pcr_log[flow][event_of[a]], line_pcr) * (1000.0 / 27.0) - 100.0;
+    end
+  endfunction
+
+  // Waits for a PCR event after which a loss of the shape above finds both anchors waiting from
+  // the PCR before it to the PCR after it: no anchor may be freed between the arrival of the
+  // frame of one and that of the frame after the lost seven, 16 us later. Each waiting anchor
+  // must be freed 1 us before the first or after the second. Frames created before then take
+  // any anchor freed earlier, and they stay due until after the second.
+  task automatic wait_anchor_gap(int flow, int first_event, real limit_ns, output bit found);
+    real take[$];
+    real until_ns, first_ns, second_ns;
+    int seen;
+    longint index;
+    found = 0;
+    until_ns = $realtime + limit_ns;
+    seen = loop_pcrs[flow];
+    while (!found && $realtime < until_ns) begin
+      while (loop_pcrs[flow] == seen && $realtime < until_ns) #100;
+      seen = loop_pcrs[flow];
+      #100;
+      model_anchors(flow, first_event, take);
+      index = src_index[flow];
+      first_ns = src_time_ns(flow, index) + net_delay_ns;
+      second_ns = src_time_ns(flow, index + 8) + net_delay_ns;
+      found = 1;
+      foreach (take[a]) begin
+        if (take[a] > first_ns - 1000.0 && take[a] < second_ns + 1000.0) found = 0;
+      end
+    end
+  endtask
+
+  // Flow 1: a PCR of the PCR PID in every frame of 1 to 3 packets and a target delay of 14
+  // packet times, so that about seven such PCRs wait within one target delay and at most two
+  // of them are anchored. Six frames of seven packets are lost, each after a frame of one and
+  // each when both anchors stay taken until the frame after it has come.
+  task automatic anchor_queue_case(int flow);
+    real lock_ns, from_ns, ac_ns;
+    real loss_ns[6];
+    real off_ns[$], off_by[$];
+    int measured, moved;
+    bit found;
+    fast_flow(flow, 2.0);
+    frame_min[flow] = 1;
+    frame_max[flow] = 3;
+    pcr_every[flow] = 0;
+    pcr_frame_every[flow] = 1;
+    target_delay[flow] = 24'(longint'(14.0 * src_period[flow] + 0.5));
+    loop_gain[flow] = loop_gain_word(1, 10, 15, 0, 2, 12, 14);
+    keep_events[flow] = 1;
+    program_flow(flow);
+    enable_flow(flow, 1);
+    start_source(flow);
+    wait_flow_locked(flow, 400000.0, lock_ns);
+    #60000;
+    from_ns = $realtime;
+
+    #40000;
+    for (int k = 0; k < 6; k++) begin
+      wait_anchor_gap(flow, lock_pcrs(flow) - 1, 200000.0, found);
+      if (!found) $display("anchor_queue: flow %0d no gap between anchors found for loss %0d", flow, k);
+      lose_short_counted(flow, 1);
+      loss_ns[k] = $realtime;
+      #45000;
+    end
+    src_on[flow] = 0;
+    wait_queue_empty(flow, 100000.0);
+
+    find_off_line(flow, pcr_pid[flow], from_ns, SPEC_NS, off_ns, off_by);
+    void'(count_off_line("anchor_queue", off_ns, off_by, from_ns, loss_ns[0], "before the first loss"));
+    moved = 0;
+    for (int k = 0; k < 6; k++) begin
+      if (count_off_line("anchor_queue", off_ns, off_by, loss_ns[k], loss_ns[k] + 45000.0, $sformatf("after loss %0d", k)) > 0) moved++;
+    end
+    $display("anchor_queue: PCRs off the line after %0d of 6 losses", moved);
+    show_off_line(flow, off_ns, off_by);
+    measure_pcr(from_ns, from_ns, $realtime, 1 << flow, int'(pcr_pid[flow]));
+    ac_ns = pcr_ac_ns;
+    measured = pcr_measured;
+    if (ac_ns > SPEC_NS) begin
+      fail($sformatf("anchor_queue: flow %0d PCR_AC %.1f ns with more PCRs than anchors in a target delay", flow, ac_ns));
+    end
+    if (measured < 50) fail($sformatf("anchor_queue: flow %0d only %0d PCRs measured", flow, measured));
+  endtask
+
+  // Flow 2: the reset configuration at 38.81 Mb/s with GEARS 0 and BLOCK 1, frames of seven
+  // packets opening with a PCR of the PCR PID, and 0 to 100 us of delay variation. Every PCR
+  // output after FLOW_STATUS.locked rose is measured, the packets queued on the START_FILL
+  // schedule ahead of the first anchor among them if they leave after it. The encoder has sent
+  // six packets when the flow starts, so that the first frame comes at once, and the run ends
+  // at the fourth PCR after lock, which with a PCR every 271 us keeps it under 2 ms.
+  task automatic first_lock_case(int flow);
+    real lock_ns, until_ns, ac_ns;
+    real off_ns[$], off_by[$];
+    int measured;
+    loop_gain[flow] = loop_gain_word(1, 10, 15, 0, 2, 12, 14);
+    frame_min[flow] = 7;
+    frame_max[flow] = 7;
+    pcr_every[flow] = 7;
+    pdv_ns[flow] = 100000.0;
+    src_lead_ns[flow] = 6.0 * src_period[flow] / 0.027;
+    program_flow(flow);
+    enable_flow(flow, 1);
+    start_source(flow);
+    wait_flow_locked(flow, 2500000.0, lock_ns);
+    until_ns = $realtime + 2000000.0;
+    while (pcrs_out_since(flow, pcr_pid[flow], lock_ns) < 4 && $realtime < until_ns) #10000;
+    src_on[flow] = 0;
+
+    measure_pcr(lock_ns, lock_ns, $realtime, 1 << flow, int'(pcr_pid[flow]));
+    ac_ns = pcr_ac_ns;
+    measured = pcr_measured;
+    find_off_line(flow, pcr_pid[flow], lock_ns, 100.0, off_ns, off_by);
+    show_off_line(flow, off_ns, off_by);
+    if (ac_ns > SPEC_NS) fail($sformatf("first_lock: flow %0d PCR_AC %.1f ns after a first lock at gear 0", flow, ac_ns));
+    if (measured < 4) fail($sformatf("first_lock: flow %0d only %0d PCRs measured after lock", flow, measured));
+  endtask
+
+  // Flow 3: BLOCK 0 and GEARS 0 with a window above 2^21 ticks. The first PCR event restarts the
+  // flow, and the second carries a PCR 2^22 ticks behind the recovered clock. Its offset
+  // saturates at 2^31 - 1, and its block of one aligns the flow with ref = 2^21 and ENVELOPE -1.
+  // The third PCR is back on the timeline, so its offset is o - 2^31, where o is its offset
+  // against the restart, and it ends the next block: ENVELOPE takes that offset and the rate
+  // error saturates upward, so RATE goes to the top of its limit. The third PCR is held back
+  // about 4 us, so that o is positive and ENVELOPE is not saturated.
+  //
+  // With the rate at RATE_NOM (135/1024 exactly) the clock from the restart on counts exactly
+  // 135 in Q.10 a node tick. It misses the ticks from S0 to WB of the restart, which the reload
+  // drops (5 or 6), and a tick in the S0 cycle of the third event, which its sample does not
+  // hold yet. So o = 1024 (P1 - P3) + 135 (A3 - A1 - k), with P and A the PCRs and effective
+  // arrival stamps of the first and third events and k from 5 to 7; the check takes 4 to 8.
+  task automatic align_saturate_case(int flow);
+    logic [31:0] value;
+    longint base, offset_low, offset_high, low, high;
+    logic [31:0] rate_high;
+    int limit;
+    fast_flow(flow, 2.0);
+    frame_min[flow] = 1;
+    frame_max[flow] = 1;
+    pcr_every[flow] = 4;
+    loop_gain[flow] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
+    window[flow] = 24'h300000;
+    shift_pcr_number[flow] = 2;
+    shift_pcr_ticks[flow] = -(64'd1 << 22);
+    program_flow(flow);
+    enable_flow(flow, 1);
+    start_source(flow);
+
+    while (loop_pcrs[flow] < 2) #100;
+    hold_until_ns[flow] = $realtime + 12000.0;
+    #300;
+    cfg_read(flow_reg(flow, ENVELOPE), value);
+    $display("align_saturate: flow %0d ENVELOPE %08h after the alignment", flow, value);
+    if (value !== 32'hFFFFFFFF) fail($sformatf("align_saturate: flow %0d ENVELOPE %08h after a saturated alignment, expected -1", flow, value));
+
+    while (loop_pcrs[flow] < 3) #100;
+    #300;
+    if (loop_pcrs[flow] != 3) fail("align_saturate: bench read the registers after the fourth PCR event");
+    base = pcr_diff(event_pcr[flow][0], event_pcr[flow][2]) * 1024
+           + longint'($signed(event_stamp[flow][2] - event_stamp[flow][0])) * 135;
+    offset_low = base - 135 * 8;
+    offset_high = base - 135 * 4;
+    low = offset_low - (64'd1 << 31);
+    high = offset_high - (64'd1 << 31);
+    if (low < -(64'd1 << 31)) low = -(64'd1 << 31);
+    if (high < -(64'd1 << 31)) high = -(64'd1 << 31);
+    cfg_read(flow_reg(flow, ENVELOPE), value);
+    $display("align_saturate: flow %0d third PCR %0d to %0d Q.10 ticks off the restart; ENVELOPE %08h (%0d), expected %0d to %0d",
+             flow, offset_low, offset_high, value, $signed(value), low, high);
+    if (longint'($signed(value)) < low || longint'($signed(value)) > high) begin
+      fail($sformatf("align_saturate: flow %0d ENVELOPE %08h after the block that follows the alignment, expected %0d to %0d",
+                     flow, value, low, high));
+    end
+
+    limit = int'(loop_gain[flow][26:22]);
+    rate_high = 32'(rate_nom[flow] + (longint'(1) << limit));
+    cfg_read(flow_reg(flow, RATE), value);
+    $display("align_saturate: flow %0d RATE %08h, RATE_NOM %08h", flow, value, rate_nom[flow]);
+    if (value !== rate_high) begin
+      fail($sformatf("align_saturate: flow %0d RATE %08h after an error saturated upward, expected %08h (RATE_NOM + 2^%0d)",
+                     flow, value, rate_high, limit));
+    end
+    src_on[flow] = 0;
+  endtask
+
+  task automatic run_recovery_case(int flow_mask);
+    fork
+      if (flow_mask[0]) lost_other_pids_case(0);
+      if (flow_mask[1]) anchor_queue_case(1);
+      if (flow_mask[2]) first_lock_case(2);
+      if (flow_mask[3]) align_saturate_case(3);
+    join
+    drain_and_check(0);
+    check_sent(flow_mask);
   endtask

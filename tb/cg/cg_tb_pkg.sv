@@ -203,6 +203,7 @@ package cg_tb_pkg;
     int flow;
     tb_packet packets[$];
     bit bad;                     // eth_tuser on the last beat
+    bit lost;                    // lost in the network
     logic [31:0] arrival;
   endclass
 

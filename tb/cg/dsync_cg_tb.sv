@@ -311,11 +311,32 @@ module dsync_cg_tb;
   // with the flow's first restart.
   int loop_pcrs[N];
 
+  // PCR and effective arrival stamp of each flow's first PCR events, and the time and PCR of
+  // every event of the flows that keep them
+  localparam int LOGGED_EVENTS = 8;
+  longint event_pcr[N][LOGGED_EVENTS];
+  logic [31:0] event_stamp[N][LOGGED_EVENTS];
+  bit keep_events[N];
+  real event_ns_log[N][$];
+  longint event_pcr_log[N][$];
+
   always @(posedge core_clk) begin
     for (int f = 0; f < N; f++) begin
-      if (desc_en[f] !== 1'b1) loop_pcrs[f] = 0;
+      if (desc_en[f] !== 1'b1) begin
+        loop_pcrs[f] = 0;
+        event_ns_log[f].delete();
+        event_pcr_log[f].delete();
+      end
     end
     if (desc_valid && desc_pcr_valid && desc_pid == pcr_pid[desc_flow] && desc_pcr[8:0] <= 9'd299) begin
+      if (loop_pcrs[desc_flow] < LOGGED_EVENTS) begin
+        event_pcr[desc_flow][loop_pcrs[desc_flow]] = pcr_to_ticks(desc_pcr);
+        event_stamp[desc_flow][loop_pcrs[desc_flow]] = desc_arrival - 32'(desc_after) * 32'(pkt_ticks[desc_flow]);
+      end
+      if (keep_events[desc_flow]) begin
+        event_ns_log[desc_flow].push_back($realtime);
+        event_pcr_log[desc_flow].push_back(pcr_to_ticks(desc_pcr));
+      end
       loop_pcrs[desc_flow]++;
     end
   end
@@ -358,18 +379,27 @@ module dsync_cg_tb;
   int          frame_min[N];
   int          frame_max[N];
   int          pcr_every[N];           // packets between PCRs of the loop PID
+  int          pcr_frame_every[N];     // instead, a loop PCR opens every this many frames
   logic [12:0] second_pid[N];
   int          second_every[N];        // 0: no second program
   int          second_phase[N];
   longint      second_offset[N];       // second program's PCR base against the first
+  logic [12:0] third_pid[N];
+  int          third_every[N];         // 0: no third program
+  int          third_phase[N];
+  longint      third_offset[N];
   real         pdv_ns[N];
   real         net_delay_ns = 2000.0;
   longint      pcr_base[N];
   longint      src_index[N];           // next packet at the source
   longint      waiting_index[N];       // first packet of the frame on its way to the node
   real         src_start_ns[N];
+  real         src_lead_ns[N];         // the encoder was already sending this long when its source starts
   real         last_arrival_ns[N];
   logic [3:0]  continuity[N];
+  longint      frame_number[N];
+  int          loop_pcr_number[N];     // loop PCRs made so far
+  int          taken_size[N];          // packets of the last frame the writer took
 
   // one-off events, taken by the next frame of the flow
   int          lose_frames[N];         // frames lost in the network before the next one
@@ -379,6 +409,9 @@ module dsync_cg_tb;
   longint      outlier_offset[N];      // next frame opens with a loop PCR this far off, 0 for none
   real         hold_until_ns[N];       // frames due before then arrive together then
   logic [38:0] flip_plan[N][48];       // bits inverted in the next frame's first packet
+  int          size_plan[N][$];        // sizes of the next frames, negative for a frame lost in the network
+  int          shift_pcr_number[N];    // this loop PCR (from 1) is moved off its timeline, 0 for none
+  longint      shift_pcr_ticks[N];
 
   function automatic void default_flow(int flow);
     pcr_pid[flow] = 13'h100 + 13'(flow);
@@ -391,21 +424,31 @@ module dsync_cg_tb;
     pkt_ticks[flow] = 20'd7936;
     src_on[flow] = 0;
     src_running[flow] = 0;
+    keep_events[flow] = 0;
     src_ppm[flow] = 0.0;
     src_period[flow] = 4294967296.0 / 32'h003EA2A1;
     frame_min[flow] = 7;
     frame_max[flow] = 7;
     pcr_every[flow] = 1;
+    pcr_frame_every[flow] = 0;
     second_pid[flow] = 13'h200 + 13'(flow);
     second_every[flow] = 0;
     second_phase[flow] = 1;
     second_offset[flow] = 0;
+    third_pid[flow] = 13'h300 + 13'(flow);
+    third_every[flow] = 0;
+    third_phase[flow] = 1;
+    third_offset[flow] = 0;
     pdv_ns[flow] = 0.0;
     pcr_base[flow] = {$urandom, $urandom} % PCR_MOD;
     src_index[flow] = 0;
     src_start_ns[flow] = 0.0;
+    src_lead_ns[flow] = 0.0;
     last_arrival_ns[flow] = 0.0;
     continuity[flow] = 0;
+    frame_number[flow] = 0;
+    loop_pcr_number[flow] = 0;
+    taken_size[flow] = 0;
     lose_frames[flow] = 0;
     bad_frame[flow] = 0;
     disc_jump[flow] = 0;
@@ -413,6 +456,9 @@ module dsync_cg_tb;
     outlier_offset[flow] = 0;
     hold_until_ns[flow] = 0.0;
     for (int w = 0; w < 48; w++) flip_plan[flow][w] = '0;
+    size_plan[flow].delete();
+    shift_pcr_number[flow] = 0;
+    shift_pcr_ticks[flow] = 0;
   endfunction
 
   function automatic logic [31:0] loop_gain_word(int block, int kp, int ki, int gears, int gear_len, int kf, int limit);
@@ -449,23 +495,35 @@ module dsync_cg_tb;
     frame = new();
     frame.flow = flow;
     count = frame_min[flow] + ($urandom % (frame_max[flow] - frame_min[flow] + 1));
+    if (size_plan[flow].size() != 0) begin
+      count = size_plan[flow].pop_front();
+      if (count < 0) begin
+        count = -count;
+        frame.lost = 1;
+      end
+    end
     for (int i = 0; i < count; i++) begin
       tb_packet packet;
       longint index;
       longint source_ticks;
-      bit on_loop, on_second, disc, outlier;
+      longint shift;
+      bit on_loop, on_second, on_third, disc, outlier;
       index = src_index[flow] + i;
       source_ticks = longint'($floor(index * src_period[flow]));
-      on_loop = pcr_every[flow] > 0 && index % pcr_every[flow] == 0;
+      if (pcr_frame_every[flow] > 0) on_loop = i == 0 && frame_number[flow] % pcr_frame_every[flow] == 0;
+      else on_loop = pcr_every[flow] > 0 && index % pcr_every[flow] == 0;
       on_second = !on_loop && second_every[flow] > 0 && index % second_every[flow] == second_phase[flow];
+      on_third = !on_loop && !on_second && third_every[flow] > 0 && index % third_every[flow] == third_phase[flow];
       disc = 0;
       outlier = 0;
+      shift = 0;
 
       // events of the frame's first packet
       if (i == 0 && disc_jump[flow] != 0) begin
         disc = 1;
         on_loop = !disc_on_second[flow];
         on_second = disc_on_second[flow];
+        on_third = 0;
         if (on_second) second_offset[flow] += disc_jump[flow];
         else pcr_base[flow] = (pcr_base[flow] + disc_jump[flow]) % PCR_MOD;
         disc_jump[flow] = 0;
@@ -473,14 +531,25 @@ module dsync_cg_tb;
         outlier = 1;
         on_loop = 1;
         on_second = 0;
+        on_third = 0;
+        shift = outlier_offset[flow];
+      end
+      if (on_loop && !on_second && !on_third) begin
+        loop_pcr_number[flow]++;
+        if (loop_pcr_number[flow] == shift_pcr_number[flow]) begin
+          outlier = 1;
+          shift = shift_pcr_ticks[flow];
+        end
       end
 
       if (on_second) begin
         packet = make_packet(second_pid[flow], 1, ticks_to_pcr(pcr_base[flow] + second_offset[flow] + source_ticks),
                              disc, continuity[flow]);
+      end else if (on_third) begin
+        packet = make_packet(third_pid[flow], 1, ticks_to_pcr(pcr_base[flow] + third_offset[flow] + source_ticks),
+                             0, continuity[flow]);
       end else if (on_loop) begin
-        packet = make_packet(pcr_pid[flow], 1,
-                             ticks_to_pcr(pcr_base[flow] + source_ticks + (outlier ? outlier_offset[flow] : 0)),
+        packet = make_packet(pcr_pid[flow], 1, ticks_to_pcr(pcr_base[flow] + source_ticks + shift),
                              disc, continuity[flow]);
       end else begin
         packet = make_packet(13'h0400 + 13'(flow), 0, '0, 0, continuity[flow]);
@@ -496,13 +565,15 @@ module dsync_cg_tb;
       frame.packets.push_back(packet);
     end
     outlier_offset[flow] = 0;
+    frame_number[flow]++;
     return frame;
   endfunction
 
   task automatic run_source(int flow);
     src_running[flow] = 1;
-    src_start_ns[flow] = $realtime;
+    src_start_ns[flow] = $realtime - src_lead_ns[flow];
     src_index[flow] = 0;
+    taken_size[flow] = 0;
     last_arrival_ns[flow] = $realtime;
     while (src_on[flow]) begin
       tb_frame frame;
@@ -518,16 +589,17 @@ module dsync_cg_tb;
       @(posedge core_clk);
       if (!src_on[flow]) break;
 
-      // network loss, then the frame's header at the writer
-      if (lose_frames[flow] > 0) begin
-        lose_frames[flow]--;
-        top.lost_pending[flow] += frame.packets.size();
+      // Network loss, then the frame's header at the writer. A sequence gap counts each lost
+      // frame as the size of the last frame taken, whatever its own size was.
+      if (lose_frames[flow] > 0 || frame.lost) begin
+        if (!frame.lost) lose_frames[flow]--;
+        top.lost_pending[flow] += taken_size[flow];
         continue;
       end
       frame.bad = bad_frame[flow];
       bad_frame[flow] = 0;
       frame.arrival = 32'(node_ticks($realtime));
-      void'(top.submit(frame));
+      if (top.submit(frame) && !frame.bad) taken_size[flow] = frame.packets.size();
     end
     src_running[flow] = 0;
   endtask
@@ -759,6 +831,12 @@ module dsync_cg_tb;
 
   task automatic finish_run();
     $display("simulated time %.1f us", $realtime / 1000.0);
+    if (monitor.corrections > 0) begin
+      $display("restamp corrections %0d to %0d ticks over %0d PCRs", monitor.least_correction,
+               monitor.most_correction, monitor.corrections);
+    end else begin
+      $display("restamp corrections: no PCR restamped");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -796,6 +874,11 @@ module dsync_cg_tb;
       "wrap": run_wrap();
       "clock_offset": run_clock_offset();
       "programs": run_programs();
+      "lost_other_pids": run_recovery_case(4'b0001);
+      "anchor_queue": run_recovery_case(4'b0010);
+      "first_lock": run_recovery_case(4'b0100);
+      "align_saturate": run_recovery_case(4'b1000);
+      "recovery_cases": run_recovery_case(4'b1111);
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -113,6 +113,14 @@ package dsync_tb_pkg;
       return {data[6], data[7], data[8], data[9], data[10][7], data[10][0], data[11]};
     endfunction
 
+    function int pid();
+      return {data[1][4:0], data[2]};
+    endfunction
+
+    function bit discontinuity();
+      return has_pcr() && data[5][7];
+    endfunction
+
     function logic [31:0] word(int w);
       return {data[4 * w + 3], data[4 * w + 2], data[4 * w + 1], data[4 * w]};
     endfunction

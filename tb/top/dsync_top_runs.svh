@@ -425,9 +425,13 @@
   // are paced at, a quarter frame apart, with a bad last beat, five frames at once that the
   // buffer refuses in part, and a sequence gap. Flow 17 also loses frames to ingress resets,
   // cut around the MPT header and in the payload. Carries owed to the lost packets must pass
-  // unused, so the packets after each event keep their place: every restamped PCR of a flow,
-  // on either PID, stays on one line against the time it leaves.
+  // unused, so the packets after each event keep their place: every PCR of a flow, on any PID,
+  // stays on one line against the time it leaves, both as sent and as restamped. PCR_AC and
+  // PCR_FO are measured per PID as well, with a new group at each discontinuity_indicator.
+  // Note that a restamped PCR reads the recovered clock wherever its packet leaves, except
+  // where its PID learns its offset, so only the PCRs as sent show a misplaced carry.
   localparam int LOSS_FRAMES = 31;
+  localparam real LOSS_PLACE_NS = 150.0;   // above a carry's rounding (37 ns), under half a packet time (593 ns)
   localparam int LOSS_FLOWS [4] = '{17, 23, 2, 8};
 
   task automatic run_loss();
@@ -438,8 +442,11 @@
     real accuracy;
     real worst;
     real slope;
+    real drift;
+    real worst_drift;
     logic [31:0] data;
     int flow;
+    int count;
     int ahead [4];
     power_up(60.0);
     wait_ready();
@@ -486,19 +493,35 @@
     eth_wait_idle();
     wait_drained(40000.0, "loss");
     worst = 0;
+    worst_drift = 0;
     foreach (LOSS_FLOWS[i]) begin
+      int pids [int];
       flow = LOSS_FLOWS[i];
       apb_check(flow_addr(flow, CNT_UNDERFLOW), 0, 32'hFFFF_FFFF, $sformatf("loss: flow %0d underflows", flow));
       accuracy = pcr_accuracy(flow, slope);
-      $display("loss: flow %0d, %0d PCRs timed, %0.1f ns off the line at most, slope %0.3f ppm", flow,
+      $display("loss: flow %0d, %0d PCRs timed, %0.1f ns off the flow's line at most, slope %0.3f ppm", flow,
                pcr_times[flow].size(), accuracy, slope);
       if (pcr_times[flow].size() < 30) fail($sformatf("loss: only %0d PCRs of flow %0d were timed", pcr_times[flow].size(), flow));
-      if (accuracy > 500.0) fail($sformatf("loss: a restamped PCR of flow %0d is %0.1f ns off the line", flow, accuracy));
-      if (accuracy > worst) worst = accuracy;
+      if (accuracy > 500.0) fail($sformatf("loss: a restamped PCR of flow %0d is %0.1f ns off the flow's line", flow, accuracy));
+      accuracy = pcr_accuracy(flow, slope, 1);
+      $display("loss: flow %0d, packets with a PCR leave %0.1f ns off the line of the PCRs sent at most, slope %0.3f ppm",
+               flow, accuracy, slope);
+      if (accuracy > LOSS_PLACE_NS) fail($sformatf("loss: a packet of flow %0d with a PCR leaves %0.1f ns off its place", flow, accuracy));
+
+      foreach (pcr_groups[flow][j]) pids[pcr_group_pid[pcr_groups[flow][j]]] = 1;
+      foreach (pids[pid]) begin
+        pcr_measure(flow, pid, count, accuracy, drift);
+        $display("loss: flow %0d PID %03h, %0d PCRs in %0d groups, PCR_AC %0.1f ns, PCR_FO %0.1f ppm", flow, pid,
+                 count, pcr_group_total(flow, pid), accuracy, drift);
+        if (accuracy > 500.0) fail($sformatf("loss: flow %0d PID %03h has PCR_AC %0.1f ns", flow, pid, accuracy));
+        if (accuracy > worst) worst = accuracy;
+        if (drift > worst_drift) worst_drift = drift;
+      end
     end
     check_all_counters("loss");
     apb_read(counter_addr(OUT_SLOTS), data);
     if (data < 4) fail($sformatf("loss: only %0d frames were refused for want of slots", data));
+    $display("loss: PCR_FO %0.1f ppm at most", worst_drift);
     $display("FIGURE pcr_ac_ns %0.1f", worst);
     foreach (LOSS_FLOWS[i]) timed[LOSS_FLOWS[i]] = 0;
     lock_all_flows();
@@ -609,7 +632,9 @@
           sched_from[flow] = p.id;
           sched_frame[flow] = frame.id;
           sched_delay[flow] = REC_DELAY;
+          sched_pid[flow] = run_loop_pid;
         end
+        if (first == REC_SPLICE) sched_realign[flow] = frame.packets[0].id;
         plan.push_back(frame);
         plan_at.push_back(p.emitted);
         next_first[flow] = n + 1;
@@ -632,11 +657,12 @@
   task automatic rec_control(realtime start_at [FLOWS]);
     logic [31:0] data;
 
-    // Aligned on the second PCR, locked at gear 0, the envelope re-based to within half a
-    // tick, and the rate as RATE_NOM loaded it at the first restart.
+    // Aligned on the second PCR, the envelope re-based to within half a tick, and the rate as
+    // RATE_NOM loaded it at the first restart. The flow locks only when its first anchored
+    // packet is taken, about four packet times after the aligning PCR, so it is not locked yet.
     wait_until(start_at[FLOWS - 1] + 2.2 * REC_PACKET_NS);
     for (int f = 0; f < FLOWS; f++) begin
-      apb_check(flow_addr(f, FLOW_STATUS), 32'h7, 32'hF, $sformatf("flow %0d aligned", f));
+      apb_check(flow_addr(f, FLOW_STATUS), 32'h5, 32'hF, $sformatf("flow %0d aligned", f));
       apb_read(flow_addr(f, ENVELOPE), data);
       if ($signed(data) < -512 || $signed(data) > 511) fail($sformatf("flow %0d: ENVELOPE %0d after the alignment", f, $signed(data)));
       apb_check(flow_addr(f, RATE), rec_rate_nom(f), 32'hFFFF_FFFF, $sformatf("flow %0d RATE at the first restart", f));
@@ -644,10 +670,13 @@
     if (REC_PACKET_NS * 5.0 + start_at[0] < $realtime) fail("lock: the status reads ran into the loop PCRs");
 
     // A lower target delay ahead of the splice: the probe aligns with ref above 0 and the
-    // envelope moves by the step, so the window stays wide until it has.
+    // envelope moves by the step, so the window stays wide until it has. PCRs on the PCR PID
+    // that leave after the write read the step at once. The nearest packets leave about 2 us
+    // either side of the write.
     for (int f = 0; f < FLOWS; f++) begin
       wait_until(start_at[f] + 9.5 * REC_PACKET_NS);
       flow_write(f, TARGET_DELAY, REC_DELAY - REC_STEP);
+      sched_step[f] = REC_STEP;
     end
     for (int f = 0; f < FLOWS; f++) begin
       wait_until(start_at[f] + 18.0 * REC_PACKET_NS);
@@ -676,6 +705,7 @@
     disable_flows(0, FLOWS - 1);
     for (int f = 0; f < FLOWS; f++) begin
       sched_from[f] = -1;
+      sched_step[f] = 0;
       apb_check(flow_addr(f, CNT_RESTART), restarts_before[f] + 2, 32'hFFFF_FFFF, $sformatf("flow %0d restarts", f));
       apb_check(flow_addr(f, CNT_REJECT), 0, 32'hFFFF_FFFF, $sformatf("flow %0d rejects", f));
       apb_check(flow_addr(f, CNT_UNDERFLOW), 0, 32'hFFFF_FFFF, $sformatf("flow %0d underflows", f));

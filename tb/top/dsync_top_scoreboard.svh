@@ -16,21 +16,31 @@
   int        slot_margin;                  // slots that may be credited before their packet leaves
   int        next_packet_id;
   int        next_frame_id;
-  longint    pcr_delta_max;                // largest restamp correction, 27 MHz ticks
   bit        eth_drop_window;              // frames that start now are dropped by the ingress FIFO
   bit        eth_maybe_window;             // frames that start now may be
   bit        core_maybe_window;            // frames that start now may be lost to a core reset
   longint    packets_delivered;
   longint    pcr_restamped;
+  longint    pcr_moved_least;              // smallest and largest correction seen, ticks
+  longint    pcr_moved_most;
   bit        trace;                        // +trace prints every frame and packet
   bit        timed [FLOWS];                // flows whose PCRs are timed against a line
   real       pcr_times [FLOWS][$];         // word 2 on the port, ns from the flow's first
   real       pcr_offsets [FLOWS][$];       // PCR minus that time, ns from the flow's first
+  real       pcr_sent_offsets [FLOWS][$];  // the same for the PCR as sent
+  int        pcr_groups [FLOWS][$];        // measurement group of each timed PCR
+  int        pcr_group_pid [int];
+  int        pcr_open_group [int];         // by flow * 8192 + PID
+  int        pcr_group_count;
   longint    pcr_first [FLOWS];
+  longint    pcr_sent_first [FLOWS];
   realtime   pcr_first_at [FLOWS];
   int        sched_from [FLOWS];           // first packet of an aligned flow's schedule, -1 for none
   int        sched_frame [FLOWS];          // the frame whose PCR aligned the flow
   real       sched_delay [FLOWS];          // TARGET_DELAY when it aligned, ticks
+  int        sched_pid [FLOWS];            // the flow's PCR PID
+  real       sched_step [FLOWS];           // TARGET_DELAY lowered since the alignment, ticks
+  int        sched_realign [FLOWS];        // first packet after the restart that takes up the step
   real       sched_error;                  // largest PCR error against the schedule, ticks
   int        sched_checked;
 
@@ -58,19 +68,26 @@
     slot_margin = 3;
     next_packet_id = 1;
     next_frame_id = 1;
-    pcr_delta_max = 64'd65_572;
     eth_drop_window = 0;
     eth_maybe_window = 0;
     core_maybe_window = 0;
     packets_delivered = 0;
     pcr_restamped = 0;
+    pcr_moved_least = 0;
+    pcr_moved_most = 0;
     trace = $test$plusargs("trace");
     for (int f = 0; f < FLOWS; f++) begin
       timed[f] = 0;
       pcr_times[f].delete();
       pcr_offsets[f].delete();
+      pcr_sent_offsets[f].delete();
+      pcr_groups[f].delete();
       sched_from[f] = -1;
+      sched_step[f] = 0;
     end
+    pcr_group_pid.delete();
+    pcr_open_group.delete();
+    pcr_group_count = 0;
     sched_error = 0;
     sched_checked = 0;
   endfunction
@@ -254,6 +271,18 @@
     return 1;
   endfunction
 
+  // Restamp correction limits, from corr = round((late + K * 1024 + (wait + FIXED) * 135) / 1024)
+  // with late in Q.10 ticks below 2^26, K from -2^16 to 2^16 - 1, wait from 1 to 255 and FIXED 7.
+  // K is a whole number of ticks, so it passes the rounding unchanged.
+  localparam longint PCR_LATE_MAX = (64'd1 << 26) - 1;
+  localparam longint PCR_K_MIN = -(64'd1 << 16);
+  localparam longint PCR_K_MAX = (64'd1 << 16) - 1;
+  localparam longint PCR_WAIT_MIN = 1;
+  localparam longint PCR_WAIT_MAX = 255;
+  localparam longint PCR_FIXED = 7;
+  localparam longint PCR_CORR_MIN = PCR_K_MIN + (((PCR_WAIT_MIN + PCR_FIXED) * 135 + 512) >>> 10);
+  localparam longint PCR_CORR_MAX = PCR_K_MAX + ((PCR_LATE_MAX + (PCR_WAIT_MAX + PCR_FIXED) * 135 + 512) >>> 10);
+
   function automatic void check_fields(ts_packet e, const ref logic [31:0] words [TS_WORDS], input realtime word2_at);
     logic [41:0] pcr;
     longint delta;
@@ -268,26 +297,41 @@
       fail($sformatf("flow %0d packet %0d: restamped PCR extension %0d is not below 300", e.flow, e.id, pcr[8:0]));
     end
     delta = (pcr_ticks(pcr) - pcr_ticks(e.pcr()) + PCR_MODULUS) % PCR_MODULUS;
-    if (delta > pcr_delta_max) begin
-      fail($sformatf("flow %0d packet %0d: PCR moved by %0d ticks (%0h to %0h)", e.flow, e.id,
-                     (delta > PCR_MODULUS / 2) ? delta - PCR_MODULUS : delta, e.pcr(), pcr));
+    if (delta > PCR_MODULUS / 2) delta -= PCR_MODULUS;
+    if (delta < PCR_CORR_MIN || delta > PCR_CORR_MAX) begin
+      fail($sformatf("flow %0d packet %0d: PCR moved by %0d ticks (%0h to %0h)", e.flow, e.id, delta, e.pcr(), pcr));
     end
+    if (pcr_restamped == 0 || delta < pcr_moved_least) pcr_moved_least = delta;
+    if (pcr_restamped == 0 || delta > pcr_moved_most) pcr_moved_most = delta;
     pcr_restamped++;
-    if (timed[e.flow]) time_pcr(e.flow, pcr, word2_at);
+    if (timed[e.flow]) time_pcr(e, pcr, word2_at);
     if (sched_from[e.flow] >= 0 && e.id >= sched_from[e.flow]) check_schedule(e, delta, word2_at);
   endfunction
 
   // PCR timing: the restamped PCR against the time at which word 2 of its packet is on the port.
-  function automatic void time_pcr(int flow, logic [41:0] pcr, realtime at);
+  // PCRs are grouped by PID, and discontinuity_indicator starts a new group.
+  function automatic void time_pcr(ts_packet e, logic [41:0] pcr, realtime at);
+    int flow = e.flow;
+    int key = flow * 8192 + e.pid();
     longint delta;
+    if (e.discontinuity() || !pcr_open_group.exists(key)) begin
+      pcr_open_group[key] = pcr_group_count;
+      pcr_group_pid[pcr_group_count] = e.pid();
+      pcr_group_count++;
+    end
+    pcr_groups[flow].push_back(pcr_open_group[key]);
     if (pcr_times[flow].size() == 0) begin
       pcr_first[flow] = pcr_ticks(pcr);
+      pcr_sent_first[flow] = pcr_ticks(e.pcr());
       pcr_first_at[flow] = at;
     end
     delta = (pcr_ticks(pcr) - pcr_first[flow] + PCR_MODULUS) % PCR_MODULUS;
     if (delta > PCR_MODULUS / 2) delta -= PCR_MODULUS;
     pcr_times[flow].push_back(at - pcr_first_at[flow]);
     pcr_offsets[flow].push_back(real'(delta) * 1000.0 / 27.0 - (at - pcr_first_at[flow]));
+    delta = (pcr_ticks(e.pcr()) - pcr_sent_first[flow] + PCR_MODULUS) % PCR_MODULUS;
+    if (delta > PCR_MODULUS / 2) delta -= PCR_MODULUS;
+    pcr_sent_offsets[flow].push_back(real'(delta) * 1000.0 / 27.0 - (at - pcr_first_at[flow]));
   endfunction
 
   // An aligned flow's packets fall due TARGET_DELAY after their effective arrival, and each
@@ -295,6 +339,9 @@
   // time from the packet's emission to word 2, less the target delay and less the lead of the
   // aligning frame's arrival stamp over its emission. The schedule outlives restarts, and
   // packets between anchors follow it on the carries.
+  // A PCR on the PCR PID is restamped to rc - ref - TARGET_DELAY with the TARGET_DELAY of the
+  // moment it leaves, so lowering the register moves these PCRs up at once, while the schedule
+  // moves only when the probe after the next restart takes the step into ref.
   localparam real ARRIVAL_NS = 2.0;        // first beat on the port to its arrival stamp
   localparam real SCHEDULE_TICKS = 3.0;    // rounding of ref and of the correction, FIXED, a lost rc tick
 
@@ -302,7 +349,9 @@
     frame_desc aligning = frame_by_id[sched_frame[e.flow]];
     real lead = aligning.sent_at - aligning.packets[0].emitted + ARRIVAL_NS;
     real expected = (word2_at - e.emitted - lead) * 0.027 - sched_delay[e.flow];
-    real error = real'(correction) - expected;
+    real error;
+    if (e.pid() == sched_pid[e.flow] && e.id < sched_realign[e.flow]) expected += sched_step[e.flow];
+    error = real'(correction) - expected;
     sched_checked++;
     if (error < 0) error = -error;
     if (error > sched_error) sched_error = error;
@@ -312,25 +361,71 @@
     end
   endfunction
 
-  // Largest distance of a flow's timed PCRs from the least-squares line through all of them
-  // (PCR_AC over one group shorter than a second), in ns.
-  function automatic real pcr_accuracy(int flow, output real slope_ppm);
+  // PCR_AC and PCR_FO of a flow's timed PCRs on one PID, as Clock recovery measures them: each
+  // PCR against the least-squares line through the PCRs of its group within half a second of it.
+  // Times are taken from the PCR judged, which keeps the sums exact over long groups.
+  localparam real PCR_WINDOW_NS = 0.5e9;
+
+  function automatic void pcr_measure(int flow, int pid, output int count, output real accuracy,
+                                      output real slope_ppm);
+    count = 0;
+    accuracy = 0;
+    slope_ppm = 0;
+    foreach (pcr_groups[flow][i]) begin
+      real n, st, sx, stt, stx, slope, offset, distance, drift;
+      int group = pcr_groups[flow][i];
+      if (pcr_group_pid[group] != pid) continue;
+      count++;
+      n = 0; st = 0; sx = 0; stt = 0; stx = 0;
+      foreach (pcr_groups[flow][j]) begin
+        real dt = pcr_times[flow][j] - pcr_times[flow][i];
+        real dx = pcr_offsets[flow][j] - pcr_offsets[flow][i];
+        if (pcr_groups[flow][j] != group || dt > PCR_WINDOW_NS || dt < -PCR_WINDOW_NS) continue;
+        n += 1;
+        st += dt;
+        sx += dx;
+        stt += dt * dt;
+        stx += dt * dx;
+      end
+      if (n < 2) continue;
+      slope = (n * stx - st * sx) / (n * stt - st * st);
+      offset = (sx - slope * st) / n;
+      distance = (offset < 0) ? -offset : offset;
+      drift = (slope < 0) ? -slope * 1.0e6 : slope * 1.0e6;
+      if (distance > accuracy) accuracy = distance;
+      if (drift > slope_ppm) slope_ppm = drift;
+    end
+  endfunction
+
+  // Groups of a flow's timed PCRs on one PID.
+  function automatic int pcr_group_total(int flow, int pid);
+    int seen [int];
+    foreach (pcr_groups[flow][i]) if (pcr_group_pid[pcr_groups[flow][i]] == pid) seen[pcr_groups[flow][i]] = 1;
+    return seen.num();
+  endfunction
+
+  // Largest distance of a flow's timed PCRs, every PID together, from the least-squares line
+  // through all of them, in ns. The run's sources keep every PID on the stream's time. With
+  // sent set, the PCRs as sent are taken instead: their line holds the packets' departures.
+  function automatic real pcr_accuracy(int flow, output real slope_ppm, input bit sent = 0);
     real n, st, sx, stt, stx, slope, offset, worst;
+    real x [$];
+    x = sent ? pcr_sent_offsets[flow] : pcr_offsets[flow];
     n = pcr_times[flow].size();
     slope_ppm = 0;
     if (n < 2) return 0;
     st = 0; sx = 0; stt = 0; stx = 0;
     foreach (pcr_times[flow][i]) begin
       st += pcr_times[flow][i];
-      sx += pcr_offsets[flow][i];
+      sx += x[i];
       stt += pcr_times[flow][i] * pcr_times[flow][i];
-      stx += pcr_times[flow][i] * pcr_offsets[flow][i];
+      stx += pcr_times[flow][i] * x[i];
     end
     slope = (n * stx - st * sx) / (n * stt - st * st);
     offset = (sx - slope * st) / n;
     worst = 0;
     foreach (pcr_times[flow][i]) begin
-      real distance = pcr_offsets[flow][i] - (offset + slope * pcr_times[flow][i]);
+      real distance = x[i] - (offset + slope * pcr_times[flow][i]);
       if (distance < 0) distance = -distance;
       if (distance > worst) worst = distance;
     end
@@ -465,9 +560,9 @@
     int completed_total = 0;
     foreach (flushed[f]) flushed_total += flushed[f];
     foreach (completions[g]) completed_total += completions[g];
-    $display("summary: %0d frames sent since the last core reset (%0d taken, %0d dropped, %0d in doubt), %0d packets delivered, %0d flushed or lost to resets, %0d completed with zeros, %0d PCRs restamped",
+    $display("summary: %0d frames sent since the last core reset (%0d taken, %0d dropped, %0d in doubt), %0d packets delivered, %0d flushed or lost to resets, %0d completed with zeros, %0d PCRs restamped by %0d to %0d ticks",
              frames.size(), count_allowed(1 << OUT_TAKEN), count_dropped(), frames.size() - count_allowed(1 << OUT_TAKEN) - count_dropped(),
-             packets_delivered, flushed_total, completed_total, pcr_restamped);
+             packets_delivered, flushed_total, completed_total, pcr_restamped, pcr_moved_least, pcr_moved_most);
   endfunction
 
   function automatic int count_allowed(bit [OUTCOMES-1:0] mask);
