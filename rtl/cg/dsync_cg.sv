@@ -355,6 +355,7 @@ module dsync_cg #(
   ) u_offset (
     .clk              (core_gclk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .take             (rel_take && !rel_drop),
     .take_flow        (rel_flow),
     .hdr_row0         (hdr_row0),

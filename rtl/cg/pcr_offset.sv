@@ -6,6 +6,7 @@ module pcr_offset #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // PACKET IN SERVICE
   input  logic                take,
@@ -86,6 +87,9 @@ module pcr_offset #(
   logic [19:0]        base_diff;
   logic signed [17:0] ext_late;
   logic               valid_pcr;
+  logic               aligned;
+  logic               loop_pid;
+  logic [19:0]        own_off;
   logic               hit;
   logic [IW-1:0]      hit_index;
   logic               step1;
@@ -105,6 +109,9 @@ module pcr_offset #(
       ext_late <= $signed({9'd0, rc_int[flow][8:0]}) - $signed({9'd0, pcr_ext})
                   - $signed({2'd0, late[25:10]}) - $signed({16'd0, recent});
       valid_pcr <= present && (pcr_ext < 9'd300) && !corrupt && !hdr_double;
+      aligned <= st_aligned[flow];
+      loop_pid <= pid == cfg_pcr_pid[flow];
+      own_off <= 20'd0 - 20'(st_ref[flow]) - 20'(cfg_target_delay[flow]);
       hit <= 1'b0;
       hit_index <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
@@ -135,13 +142,9 @@ module pcr_offset #(
   // The flow's own PCR PID follows the anchors' line once the flow is aligned, and other PIDs
   // the offset that their first PCR left. A correction of 2^16 ticks or more, a discontinuity or
   // an unknown PID leaves the lateness as it is and learns the PID again, but only while the flow
-  // is aligned, so that every offset is taken on the anchors' schedule. The alignment and ref are
-  // read together here, while the clock was sampled with the header; a change of ref moves the
-  // line, not the clock, so the two still agree.
-  logic               aligned;
-  logic               loop_pid;
+  // is aligned, so that every offset is taken on the anchors' schedule. The alignment, ref and
+  // TARGET_DELAY are sampled with the clock.
   logic               own_pid;
-  logic [19:0]        own_off;
   logic [19:0]        sum;
   logic               in_range;
   logic               use_sum;
@@ -149,11 +152,7 @@ module pcr_offset #(
   logic               learn;
   logic               drop_seen;
 
-  assign aligned = st_aligned[flow];
-  assign loop_pid = pid == cfg_pcr_pid[flow];
   assign own_pid = aligned && loop_pid;
-
-  assign own_off = 20'd0 - 20'(st_ref[flow]) - 20'(cfg_target_delay[flow]);
   assign sum = distance + (own_pid ? own_off : ent_off[hit_index]);
   assign in_range = (sum[19:16] == 4'h0) || (sum[19:16] == 4'hF);
   assign use_sum = valid_pcr && !disc && in_range && (own_pid || hit);
@@ -222,11 +221,21 @@ module pcr_offset #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      ent_flow[write_index] <= flow;
-      ent_pid[write_index] <= pid;
-      ent_off[write_index] <= 20'd0 - distance;
+  // Each entry's fields sit on a clock gate of their own, opened by its write.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_clk;
+
+    clk_gate u_gate (
+      .clk     (clk),
+      .en      (write && (write_index == IW'(e))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      ent_flow[e] <= flow;
+      ent_pid[e] <= pid;
+      ent_off[e] <= 20'd0 - distance;
     end
   end
 
