@@ -134,10 +134,12 @@ class PcrOffset:
         self.blocked = False
         self.checked = None
 
-    def check(self, pid, pcr, disc, rc_int, late, recent, corrupt=False, dropping=()):
-        """Distance and table lookup at the second header row. pcr is None for a packet without a PCR. dropping
-        holds the flows with a restart pulse, flush or inactive cycle in this cycle: their entries go after the
-        lookup, and for the flow in service the lookup misses and nothing is learned."""
+    def check(self, pid, pcr, disc, rc_int, late, recent, aligned, pcr_pid, ref, target_delay, corrupt=False,
+              dropping=()):
+        """Distance, table lookup and the flow's own line at the second header row, with the alignment, ref and
+        TARGET_DELAY of that cycle. pcr is None for a packet without a PCR. dropping holds the flows with a
+        restart pulse, flush or inactive cycle in this cycle: their entries go after the lookup, and for the flow
+        in service the lookup misses and nothing is learned."""
         hit = None
         if self.service in dropping:
             self.blocked = True
@@ -155,16 +157,19 @@ class PcrOffset:
             "disc": disc,
             "pid": pid,
             "hit": hit,
+            "aligned": aligned,
+            "own": aligned and pid == pcr_pid,
+            "loop": pid == pcr_pid,
+            "own_off": -(ref + target_delay),
         }
 
-    def correct(self, ref, target_delay, aligned, pcr_pid):
-        """Correction two cycles after the check, with the alignment, ref and TARGET_DELAY of that cycle."""
+    def correct(self):
+        """Correction two cycles after the check."""
         ck = self.checked
         if ck is None:
             return
-        ck["own"] = aligned and ck["pid"] == pcr_pid
         if ck["own"]:
-            off = -(ref + target_delay)
+            off = ck["own_off"]
         else:
             off = self.off[ck["hit"] if ck["hit"] is not None else 0]
         k = offset_signed(ck["distance"] + off)
@@ -172,7 +177,7 @@ class PcrOffset:
                and (ck["own"] or ck["hit"] is not None))
         self.correction = k if use else 0
         self.unknown = ck["valid"] and not ck["own"] and not use
-        self.learn = self.unknown and aligned and ck["pid"] != pcr_pid and not self.blocked
+        self.learn = self.unknown and ck["aligned"] and not ck["loop"] and not self.blocked
         self.corrected += use
 
     def start(self, late, error=False, dropping=()):
@@ -857,51 +862,51 @@ def _known_answers():
     check("distance wraps at 2^20", pcr_distance((3500 << 9) | 0, 0, 0, 0), 3500 * 300 - (1 << 20))
     unit = PcrOffset()
     unit.take(1)
-    unit.check(0x200, (5000 << 9) | 100, False, (5010 << 9) | 0, 30 << 10, 1)
-    unit.correct(0, 0, True, 0x100)
+    unit.check(0x200, (5000 << 9) | 100, False, (5010 << 9) | 0, 30 << 10, 1, True, 0x100, 0, 0)
+    unit.correct()
     check("unknown PID keeps the lateness", unit.start((30 << 10) | 77), (30 << 10) | 77)
     check("unknown PID learns -D", (unit.valid[0], unit.flow[0], unit.pid[0], unit.off[0]),
           (True, 1, 0x200, (1 << 20) - 2869))
     unit.take(1)
-    unit.check(0x200, (5020 << 9) | 100, False, (5030 << 9) | 50, 12 << 10, 0)
-    unit.correct(0, 0, True, 0x100)
+    unit.check(0x200, (5020 << 9) | 100, False, (5030 << 9) | 50, 12 << 10, 0, True, 0x100, 0, 0)
+    unit.correct()
     check("learned PID", unit.start(12 << 10), (12 + 69) << 10)
     unit.take(1)
-    unit.check(0x100, (7000 << 9) | 0, False, (7000 << 9) | 120, 3 << 10, 2)
-    unit.correct(-40, 100, True, 0x100)
+    unit.check(0x100, (7000 << 9) | 0, False, (7000 << 9) | 120, 3 << 10, 2, True, 0x100, -40, 100)
+    unit.correct()
     check("own PID of an aligned flow", unit.start(3 << 10), (3 + 115 - 60) << 10)
     check("own PID learns nothing", sum(unit.valid), 1)
     unit.take(1)
-    unit.check(0x200, (5020 << 9) | 100, False, (5030 << 9) | 50, 12 << 10, 0)
-    unit.correct(0, 0, True, 0x100)
+    unit.check(0x200, (5020 << 9) | 100, False, (5030 << 9) | 50, 12 << 10, 0, True, 0x100, 0, 0)
+    unit.correct()
     unit.drop(1)
     check("restart after the correction", (unit.start(12 << 10), sum(unit.valid)), ((12 + 69) << 10, 0))
     unit.take(2)
-    unit.check(0x300, 0, False, (300 << 9) | 0, 0, 0)
+    unit.check(0x300, 0, False, (300 << 9) | 0, 0, 0, True, 0x100, 0, 0)
     unit.drop(2)
-    unit.correct(0, 0, True, 0x100)
+    unit.correct()
     check("restart after the check", (unit.start(0), sum(unit.valid)), (0, 0))
     unit.take(2)
-    unit.check(0x300, 0, False, (300 << 9) | 0, 0, 0, dropping=[2])
-    unit.correct(0, 0, True, 0x100)
+    unit.check(0x300, 0, False, (300 << 9) | 0, 0, 0, True, 0x100, 0, 0, dropping=[2])
+    unit.correct()
     unit.start(0)
     check("restart in the check cycle", sum(unit.valid), 0)
     unit.take(2)
-    unit.check(0x300, 0, False, (300 << 9) | 0, 0, 0)
-    unit.correct(0, 0, True, 0x100)
+    unit.check(0x300, 0, False, (300 << 9) | 0, 0, 0, True, 0x100, 0, 0)
+    unit.correct()
     unit.start(0)
     unit.take(2)
-    unit.check(0x300, 0, False, pcr_form(90000 + (1 << 16)), 0, 0)
-    unit.correct(0, 0, True, 0x100)
+    unit.check(0x300, 0, False, pcr_form(90000 + (1 << 16)), 0, 0, True, 0x100, 0, 0)
+    unit.correct()
     check("correction out of range", unit.start(0), 0)
     unit.take(2)
-    unit.check(0x300, 0, True, (300 << 9) | 10, 0, 0)
-    unit.correct(0, 0, True, 0x100)
+    unit.check(0x300, 0, True, (300 << 9) | 10, 0, 0, True, 0x100, 0, 0)
+    unit.correct()
     check("discontinuity relearns", (unit.start(0), unit.off[0]), (0, (1 << 20) - 90010))
     for pid in range(8):
         unit.take(3)
-        unit.check(pid, 0, False, pid << 9, 0, 0)
-        unit.correct(0, 0, True, 0x1FFF)
+        unit.check(pid, 0, False, pid << 9, 0, 0, True, 0x1FFF, 0, 0)
+        unit.correct()
         unit.start(0)
     check("round-robin replacement", (unit.pid, unit.flow, unit.victim), ([7, 0, 1, 2, 3, 4, 5, 6], [3] * 8, 1))
     o, d, q, age = offset((1000 << 9) | 5, 512, (1000 << 9) | 0, 2000, 1900, 2, 40, 0)

@@ -271,11 +271,12 @@ def run(sc, jump=True):
             prev_at = None
         if row_at == c:
             j, pid, pcr, disc = start_info
-            offsets.check(pid, pcr, disc, fl.rc, model.late, fl.rct + tick_prev, dropping=new_restarts())
+            offsets.check(pid, pcr, disc, fl.rc, model.late, fl.rct + tick_prev, fl.aligned, cfg.pcr_pid, fl.ref,
+                          cfg.target_delay, dropping=new_restarts())
             row_at = None
         if corr_at == c:
             sync_restarts()
-            offsets.correct(fl.ref, cfg.target_delay, fl.aligned, cfg.pcr_pid)
+            offsets.correct()
             corr_at = None
 
         if take:

@@ -76,7 +76,9 @@ def compare_offset(trace, limit=10):
                         if (cur["rs"] >> f) & 1 or (cur["fl"] >> f) & 1 or not (cur["act"] >> f) & 1]
             if cur["r1"]:
                 unit.check(cur["pid"], cur["pcr"] if cur["pr"] else None, bool(cur["dc"]), cur["rc%d" % flow],
-                           cur["late"], tick + tick_prev, corrupt or bool(cur["dbl"]), dropping)
+                           cur["late"], tick + tick_prev, bool((cur["al"] >> flow) & 1), pcr_pid[flow],
+                           signed(cur["ref%d" % flow], 26), target_delay[flow], corrupt or bool(cur["dbl"]),
+                           dropping)
                 row1_at = c
             elif cur["st"]:
                 learned = unit.learned
@@ -93,8 +95,7 @@ def compare_offset(trace, limit=10):
             if row1_at is not None and c - row1_at in (1, 2) and unit.service in dropping:
                 late_drop = True
             if row1_at is not None and c == row1_at + 2:
-                unit.correct(signed(cur["ref%d" % flow], 26), target_delay[flow], bool((cur["al"] >> flow) & 1),
-                             pcr_pid[flow])
+                unit.correct()
                 if late_drop and unit.unknown:
                     counts["late restarts"].append(c)
             tick_prev = tick
@@ -136,7 +137,8 @@ def main():
     a = ap.parse_args()
 
     # PCR OFFSETS
-    exe = build(os.path.join(a.build, "offset"), "pcr_offset", "offset.cpp", ["rtl/cg/pcr_offset.sv"])
+    exe = build(os.path.join(a.build, "offset"), "pcr_offset", "offset.cpp",
+                ["rtl/cg/pcr_offset.sv", "rtl/lib/clk_gate.sv", "tests/ingress/icg_cell.sv"])
     failed = 0
     for seed in a.seeds:
         trace = os.path.join(a.build, "offset_%d.txt" % seed)
