@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed four times against the requirements by readers who had no part in writing it.
+The plan was reviewed five times against the requirements by readers who had no part in writing it.
 Each row gives the failing case found, its severity, what the design now does about it, and the
 run that shows the fix. Run names are those of the partition testbench (``cg:``) and the top
 testbench (``top:``). The model long runs are those of the specification's section Clock
@@ -122,10 +122,10 @@ Second review
      - PCRs on a PID other than the flow's PCR PID depend on the carry schedule, which assumes a
        packet count for every frame lost upstream.
      - serious
-     - Every PCR is restamped. After a sequence gap whose packet count differs from the assumed
-       one, a PCR on another PID can be off by up to six packet times until the next PCR of the
-       flow's PCR PID. This is listed as open on the repository's front page.
-     - no run; the size is derived in the specification's section Clock recovery
+     - Every PCR is restamped from the recovered clock at its departure, plus an offset kept for
+       its PID (``pcr_offset``), so no PCR depends on the carry schedule once its PID is known
+       (review of the restamp, below).
+     - ``cg:recovery_cases``, ``python3 -m model.stream``
    * - S4
      - One arrival stamp shared by the seven packets of a frame adds up to 232 us of false PCR
        phase, which the envelope can follow.
@@ -359,3 +359,69 @@ landed layouts found, the second what the review of the new plan found. Runs are
      - minor
      - At least 456 um, which does not change the choice.
      - no run; a wording fault
+
+Review of the restamp from the recovered clock
+----------------------------------------------
+
+Release 1.0 restamped a PCR by its packet's lateness, which is right only where the carry
+schedule places the packet where it was in the stream. After a lost frame whose packet count the
+writer assumed, with more than two PCRs of the PCR_PID within a target delay, and at the first
+lock with GEARS 0, PCRs came out up to 165 us off their line. The restamp now takes every PCR
+from the flow's recovered clock at its departure, plus an offset for its PID, and the first lock
+with GEARS 0 waits for the first anchor to leave (specification, section Clock recovery,
+Restamp). The changed plan was reviewed by a reader who had only the requirements, the plan and
+the RTL. Its cases of more PIDs than entries, a restart and another program's clock were worked
+on the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - With more than eight PIDs carrying PCRs in a group, entries are taken in turn and every
+       lookup can miss, so PCRs fall back to the carry schedule: 16 other PIDs with assumed
+       losses gave 232 us of PCR_AC on the model. The PCR_PID learned before alignment also held
+       entries it never used.
+     - serious
+     - The flow's PCR_PID is never learned. The interface allows at most eight PIDs with PCRs in a
+       group besides the PCR_PIDs, since a larger table would not fit the outline.
+     - no run beyond eight PIDs
+   * - P2
+     - A restart that is not the other PID's own discontinuity cleared its entry, and it learned
+       again on a schedule that the first anchor had moved since its first PCR: a 97 us step on
+       the model.
+     - serious
+     - Offsets are learned only while the flow is aligned, on the anchors' schedule. A restart
+       still clears the entries, and the step at the next PCR is the schedule's error then,
+       within one rc tick unless a frame's count was assumed since the last anchor.
+     - ``python3 tests/recovery/run_tag.py``, model long runs
+   * - P3
+     - A program on a clock of its own runs at the PCR_PID's rate, and every 2^16 ticks of drift
+       (40 s at 60 ppm) its PCRs step by 2.4 ms.
+     - serious
+     - None in the design. The interface requires the PCRs of all PIDs of a flow to come from one
+       clock, and the specification lists the step (section Limits of the restamp).
+     - no run
+   * - P4
+     - A write of PCR_PID to a running flow puts the new PID on the old PID's line, off by up to
+       2.4 ms, until the filter restarts on it.
+     - serious
+     - None in the design. The interface and the specification state the outcome.
+     - no run
+   * - P5
+     - A write of TARGET_DELAY to a running flow steps its PCR_PID's PCRs by the change at once.
+     - minor
+     - None in the design. The interface states it, and the top testbench writes it to every
+       running flow before a splice.
+     - ``top:loss``
+   * - P6
+     - A lost packet that carried another PID's ``discontinuity_indicator`` leaves its next PCR in
+       range of the old entry one time in eight, with up to 2.4 ms of jump kept.
+     - minor
+     - None in the design. The specification lists it (section Limits of the restamp).
+     - no run

@@ -3,7 +3,8 @@ Channel-group partition
 
 The partition (``dsync_cg``) serves the N flows of one channel group. On core_clk it holds the
 register block, the clock recovery (``cg_recovery``, see section Clock recovery), the reader of the
-bank pair (``fbuf_rd``) and the write side of the output FIFO (``out_cdc``). On mod_clk it holds the
+bank pair (``fbuf_rd``) with the PCR offsets (``pcr_offset``) and the write side of the output FIFO
+(``out_cdc``). On mod_clk it holds the
 read side of that FIFO, the PCR restamp (``pcr_restamp``) and the output register (``axis_out``).
 Every port is registered inside the partition, and every register takes a synchronous reset from
 a reset synchronizer.
@@ -16,6 +17,7 @@ unit              clock branch         reset                    contents
                                                                 banks on gates of their own
 ``cg_recovery``   core_clk, gated      core                     filter, loop, pacing
 ``fbuf_rd``       core_clk, gated      core                     bank reads, SEC-DED, credits
+``pcr_offset``    core_clk, gated      core                     PID offsets, restamp tag
 ``out_cdc``       both, gated          FIFO, one per side       16 words, Gray pointers
 ``pcr_restamp``   mod_clk, gated       FIFO, modulator side     pop rule, wait counter, restamp
 ``axis_out``      mod_clk, gated       modulator                ``m_`` port registers
@@ -39,6 +41,10 @@ request reads its slot twice:
   46. Word 47 (the arrival stamp) is counted but never marks the packet.
 * The stream pass reads the same rows again, corrects single errors, and writes words 0 to 46 into
   the output FIFO, one word a cycle. Word 47 is read but not written.
+
+The check pass also hands the decoded rows 0 and 1 (the TS header, the adaptation field's flags
+and the PCR) to ``pcr_offset``, which forms the packet's restamp tag from them before the stream
+pass (section Clock recovery, Restamp).
 
 The stream pass starts right after the last check read, so the mark is final two cycles before
 word 0 is written. The counters and the mark come from the check pass only. A word that decodes
@@ -110,7 +116,7 @@ first          1         entry           word 0 of a packet
 last           1         entry           word 46 of a packet
 flow           FLOW_BITS tag register    flow within the group
 error          1         tag register    an uncorrectable word in words 0 to 46
-late           26        tag register    lateness at word 0, ``{int[15:0], frac[9:0]}``
+tag            28        tag register    restamp tag at word 0, signed Q.10 ticks
 ============== ========= =============== =====================================================
 
 The tag register is stable from the write of word 0 until the modulator side reads it with word
@@ -176,18 +182,20 @@ formed beside them from the tags taken with word 0.
 ============ ================================================================================
 edge         step
 ============ ================================================================================
-P            word 0 popped into stage 0; ``late`` and ``wait`` taken from the FIFO side
-P + 1        ``corr_q10 = late + (wait + FIXED) * 135``
-P + 2        ``corr = (corr_q10 + 512) >> 10`` split into ``q = corr / 300`` and
-             ``r = corr - 300 q``; words 2, 1 and 0 in stages 0, 1 and 2
+P            word 0 popped into stage 0; ``tag`` and ``wait`` taken from the FIFO side
+P + 1        ``corr_q10 = tag + (wait + FIXED) * 135``
+P + 2        ``corr = (corr_q10 + 512) >>> 10`` raised by ``219 * 300`` and split into
+             ``q = corr / 300 - 219`` and ``r = corr mod 300``; words 2, 1 and 0 in stages 0,
+             1 and 2
 P + 3        restamp register: ``ext + r`` with carry at 300, ``base + q + carry`` modulo 2^33,
              and the restamp decision; word 0 on ``m_tdata``
 P + 4        word 1 on ``m_tdata``, bytes 6 and 7 from the restamp register
 P + 5        word 2 on ``m_tdata``, bytes 8 to 11 from the restamp register
 ============ ================================================================================
 
-The quotient is taken as ``(corr * 223697) >> 26``, which equals ``corr / 300`` for every value
-below 2^18; ``corr`` stays below 65,572. After the restamp register the pipeline never stalls,
+The quotient is taken as ``(x * 223697) >> 26`` of the raised value ``x``, which equals ``x / 300``
+for every value below 2^18. ``corr`` lies between -2^16 and 2^17 + 35 ticks, so ``x`` stays between
+164 and 196,807. After the restamp register the pipeline never stalls,
 and word 2 reaches ``m_tdata`` two cycles after it.
 
 A PCR is restamped when word 0 has ``adaptation_field_control`` 2 or 3, word 1 has a non-zero
@@ -199,7 +207,8 @@ FIXED
 ~~~~~
 
 FIXED is the delay in modulator cycles, apart from ``wait``, from the core edge that writes word 0
-(and with it the sample of ``late``) to the edge that puts word 2 on ``m_tdata``. It is made of:
+(and with it the sample of ``late`` in the tag) to the edge that puts word 2 on ``m_tdata``. It is
+made of:
 
 * ``u + 1`` cycles to visibility, where ``u`` in (0, 1] is the time to the first modulator edge
   that samples the new Gray pointer, and one more edge for the second synchronizer stage;
@@ -324,6 +333,11 @@ keep their own enables, so every bank changes as it would on the ungated clock:
   index and both hit flags) and ``cfg_rdata``. The first stage loads only on a read. ``cfg_rdata``
   takes its word in the cycle after the read and returns to 0 in the next, in which ``cfg_ack`` is
   high, and at any other edge it is already 0.
+
+The entries of the PCR offset table in ``pcr_offset`` have a gate each (``u_offset.g_entry[e].u_gate``)
+under the core root gate. It is opened only by the write of its entry, since an entry's flow, PID
+and offset change on nothing else and have no reset. Each entry's valid bit stays on the gated core
+branch, where restarts, flushes and resets clear it.
 
 ``cfg_irq`` stays on the ungated clock, because it follows the IRQ_STATUS bits one cycle after they
 change, when their gate may already be closed. The flow states, their DRAIN counts and

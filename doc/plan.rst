@@ -159,7 +159,8 @@ what loads it: the ingress pipeline, the session table, the writer's frame data,
 each group, the bank ports of each group with their macros, the register port's access registers
 and the counters (chapter Top level, section Clock gating). Inside a partition's register block the
 configuration, counter, interrupt and read data banks have gates of their own, which a write, an
-event or a read opens (section Register bank gates). The logic that opens a gate never sits
+event or a read opens, and each entry of the PCR offset table has a gate that its write opens
+(section Register bank gates). The logic that opens a gate never sits
 behind it. The register block's ``cfg_`` handshake and flow states, the reset synchronizers, the
 enable synchronizer into mod_clk and the gate enables are on the ungated branch. At the top so are
 the valid flags, and every output that a partition, a bank port or the register port reads is
@@ -171,7 +172,8 @@ not idle, and while anything is in flight (a queued or due packet, a PCR being f
 is disabled at a packet boundary, after its queue is flushed and credited, and every valid output is
 low before a gate closes. A bank gate of a partition and every gate of the top is open while its
 domain is in reset and in every cycle in which a register behind it can change, so the function is
-the same as on ungated clocks. With every flow disabled, the idle standard-cell power is that of
+the same as on ungated clocks. The offset table's entry gates open only for their writes, since
+their registers have no reset. With every flow disabled, the idle standard-cell power is that of
 the trees above the gates, of the ungated branches and of leakage, which must stay under 15% of
 full load. The ungated branches hold 91 core_clk and 11 mod_clk flip-flops in each partition (run
 ``outline_cg``) and 350 of the top's 7,503 flip-flops (run ``top_clock_gating``, the same in run

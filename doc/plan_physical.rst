@@ -33,8 +33,8 @@ south edge, group 0 at the west end. The middle two eighths of each half lie und
 and the outer two mostly under the macros beside it, where the pins are placed at the end nearest
 the column. The outputs of the upper partitions run south over the lower ones on M7.
 
-The two halves side by side set the die's side. The column of flat partitions (333 um) fits
-within the two macro rows (339 um), so the band takes the rest of the height, 95.6 um. That is
+The two halves side by side set the die's side. The column of flat partitions (342 um) is about
+as tall as the two macro rows (339 um), so the band takes the rest of the height, 99.1 um. That is
 more than the top's own cells need (7,131 um2 of standard cells in run ``trunk_top``, the
 bank ports among them in the pin channels), but it is not a margin added to square the die: it
 is what a square of the halves' width leaves above the tiles. The other arrangement that follows
@@ -70,7 +70,7 @@ The top is sized from the partition's outline and the macro (20.33 x 166.6 um):
 
    half width   = 4 x 20.33 + 4 x 5.4 (pin channels) + partition width
    rows height  = 2 x 166.6 + 5.4 (gap between the rows)
-   stack gap    = (rows height - 4 x partition height) / 3, held to 10.8 to 12 um, rounded down
+   stack gap    = (rows height - 4 x partition height) / 3, held to 11.88 to 12 um, rounded down
                   to the row
    column       = 4 x partition height + 3 x stack gap, centred on the seam of the rows
    blocks height = max(rows height, column)
@@ -78,9 +78,11 @@ The top is sized from the partition's outline and the macro (20.33 x 166.6 um):
    middle gap   = core side - 2 x half width, at most 12 um
    side margins = (core side - 2 x half width - middle gap) / 2
 
-The stack gap is at least 10.8 um because the north-edge pins of each partition face the
-south-edge pins of the one above it, and the top reaches both only through that gap. With 0.54 um
-the top's global route overflowed there (run ``top_stack_gap_054``). The pin channels are 5.4 um,
+The stack gap is at least 11.88 um, the widest row multiple under 12 um, because the north-edge
+pins of each partition face the south-edge pins of the one above it, and the top reaches both
+only through that gap. With 0.54 um the top's global route overflowed there (run
+``top_stack_gap_054``), and with 10.8 um the router left 82 shorts where a pin channel enters such
+a gap (run record PCR restamp from the recovered clock). The pin channels are 5.4 um,
 which leaves 3.2 um of rows between the halos for the port registers of a macro.
 
 Rows stop 1.08 um beside a hard block and 6 um above and below one, so the stack gaps and the
@@ -91,22 +93,23 @@ channel crosses those gaps, and the router detoured a net of ``ts_now`` into par
 ``outline_top_noslew``). The partitions' own trees and their drivers then stand in the pin
 channels and the band, which makes the top's core_clk tree later (section Clock trees).
 
-The column is then 6.0 um shorter than the two rows and stands 3.0 um inside each end. The
+The column is then 3.7 um taller than the two rows and reaches 1.85 um past each end. The
 placement check in CI holds the placed partition to at most 58%, since the tree and repair are
 still to come, and ``make check-targets`` holds the final layout to within a point of 58%. With
-the partition synthesized again for the port budgets below (run ``outline_cg``) and the top built
-on it (run ``outline_top``), these rules give the figures below. The scan-inserted area is the one
-that the partition's floorplan stage reports in that run.
+the partition of the restamp from the recovered clock and the top built on it (run record PCR
+restamp from the recovered clock), these rules give the figures below. The scan-inserted area is
+the one that the partition's floorplan stage reports. The partition is over its die-area goal,
+which rested on the plan's estimate of its cells, and that goal stays open.
 
 =============================== ================== ==================
 figure                          dsync_cg           dsync_top
 =============================== ================== ==================
-scan-inserted cell area         4,216.4 um2
-die                             111.40 x 74.25 um  438.48 um square
-core                            109.24 x 72.09 um  434.16 um square
-die area (goal)                 8,272 um2 (8,300)  192,265 um2 (200,000)
-stack gap, middle gap                              11.88 um, 5.51 um
-band over the macro rows                           95.6 um
+scan-inserted cell area         4,528.9 um2
+die                             115.02 x 76.68 um  445.77 um square
+core                            112.86 x 74.52 um  441.45 um square
+die area (goal)                 8,820 um2 (8,300)  198,711 um2 (200,000)
+stack gap, middle gap                              11.88 um, 5.56 um
+band over the macro rows                           99.1 um
 =============================== ================== ==================
 
 Port budgets of the partition
@@ -114,9 +117,11 @@ Port budgets of the partition
 
 The partition's budgets come from the top floorplan above. We take a repeated route on M4 to M7
 at 0.6 ps/um at SS, an estimate from the reset route of the top's first placement (run
-``top_first_place``). The lowest partition's north edge lies 261 um under the band, the band is
-95.6 um deep, and a register of the band above its half may stand up to 110 um to the side, so
-the longest route from the band is about 466 um (280 ps). Every budget counts from the mean clock
+``top_first_place``). At the outline of run ``outline_cg`` the lowest partition's north edge lay
+261 um under the band, the band was 95.6 um deep, and a register of the band above its half may
+stand up to 110 um to the side, so the longest route from the band was about 466 um (280 ps). At
+the present outline it is about 475 um (285 ps); the budgets were kept, and the sign-off runs'
+budget and slack checks on the final layouts judge them. Every budget counts from the mean clock
 arrival at the registers at both ends, so the top's own skew (at most 80 ps) is part of it, and
 the clock insertion is not. Three outputs also open clock gates at the top: ``cred_valid`` the
 writer's flow gate of its group, ``cfg_ack`` the register port's access gate, and ``buf_rd_en``

@@ -13,9 +13,11 @@ flow's packets out of the buffer on that clock. It holds three units on the gate
 * ``pace_acc`` keeps a queue, a packet accumulator and anchors for each flow, decides when each
   packet is due, and hands due packets to ``fbuf_rd`` one at a time with their lateness.
 
-The restamp on the modulator side (``pcr_restamp``, section Channel-group partition) adds that
-lateness and the time spent after it to every PCR of the packet. Everything here is in node time:
-``ts_now`` is the only time base, and the core clock only samples it.
+Every PCR of a packet that leaves is restamped from its flow's recovered clock at its departure,
+plus an offset kept for its PID (section Restamp). ``pcr_offset`` turns the lateness into the
+restamp's tag on the core side, and ``pcr_restamp`` applies it on the modulator side (section
+Channel-group partition). Everything here is in node time: ``ts_now`` is the only time base, and
+the core clock only samples it.
 
 ``model/recovery.py`` is the bit-exact model of these units and of the restamp arithmetic. Where
 this chapter and the model differ, the model is wrong and is fixed.
@@ -211,7 +213,9 @@ deviation in half packets.
 
 If the gear is 0 the flow becomes ``locked``. Otherwise the block counts toward the gear, and
 after ``2^GEAR_LEN`` blocks the gear goes down by one. An alignment block of the first start
-also sets ``locked`` when the gear is 0, and does not count toward the gear. Each gear above 0 doubles the proportional gain,
+does not count toward the gear. When the gear is 0 it also locks the flow, but only when the first
+anchored packet of the flow after it is taken, because the packets ahead of that one may have been
+tagged for the restamp before the flow aligned. Each gear above 0 doubles the proportional gain,
 quadruples the integral gain and doubles the rate limit, which keeps the damping and doubles the
 loop's natural frequency. A flow thus starts wide to acquire a source up to ±25 ppm off, narrows
 in steps, and locks with the narrow tracking gains that keep the delay variation out of the rate.
@@ -359,34 +363,76 @@ Restamp
 
 ::
 
-  corr_q10 = late + (wait + FIXED) * 135
-  corr     = (corr_q10 + 512) >> 10
+  corr_q10 = tag + (wait + FIXED) * 135
+  corr     = (corr_q10 + 512) >>> 10
   PCR'     = PCR + corr          ext modulo 300 with carry into base, base modulo 2^33
 
 with ``wait`` and FIXED as in section Channel-group partition. A PCR with ``ext`` above 299, and any
 PCR of a packet with an uncorrectable error, is left as it is.
 
-For an anchored packet, ``PCR + late`` is ``rc - ref - TARGET_DELAY`` at the moment ``late`` was
-taken, so the restamped PCR reads the recovered clock, less a constant, at the time word 2 leaves.
-For an un-anchored packet, ``late`` is measured from its carry, so its restamped PCR is right when
-the carry schedule matches the packet's place in the stream.
+The tag is signed, ``tag = late + K * 1024`` in Q.10 ticks. ``pcr_offset`` forms ``K`` for each
+packet with a PCR ``P`` while ``fbuf_rd`` checks the packet, from the flow's ``rc`` and the
+lateness (the integer part of ``late``) of one moment:
 
-Known limitation: PCRs on other PIDs after an assumed loss
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+::
 
-Only PCRs of the PCR_PID anchor. Packets between two anchors, including every PCR on another PID,
-are placed by the carry schedule, and their restamp is only as good as that schedule. After a DEPI
-sequence gap, the writer counts each lost frame as the size of the flow's previous frame. When the
-lost frames held a different number of packets, the schedule is off by the difference, 38.75 us a
-packet and up to 232.5 us for each lost frame (7 packets counted as 1, or 1 as 7). PCRs on other
-PIDs restamped until the next anchored PCR of the PCR_PID (at most one PCR interval, 100 ms by
-MPEG's rule) carry that error. With too many lost carries the packets leave late and the next
-anchor releases the ones it finds overdue at once; with too few they leave early and the anchored
-packet waits. PCRs of the PCR_PID are never affected, and neither is any PCR when the writer's count
-is right, as it is for losses of frames that the writer dropped itself.
+  L(x) = (x.base * 300 + x.ext) mod 2^20               ticks
+  D    = L(rc) - L(P) - lateness                        mod 2^20
+  K    = D + off                                        mod 2^20, read as signed
 
-The schedule between anchors also rounds each carry to an rc tick, which adds at most one tick
-(37 ns) to a PCR on another PID.
+2^20 divides the PCR period of ``300 * 2^33`` ticks, so ``L`` is exact across the base wrap.
+``D`` does not change while the packet waits, since ``rc`` and the lateness advance together at
+each rc tick, so ``K`` is formed during the check pass and added to the ``late`` sampled with
+word 0. ``off`` depends on the PCR's PID:
+
+* the flow's PCR_PID while the flow is aligned: ``off = -(ref + TARGET_DELAY)``. ``PCR + tag`` is
+  then ``rc - ref - TARGET_DELAY`` with its fraction, the line of the anchors, for every PCR of that
+  PID, anchored or not.
+* any other PID: the offset of the PID's entry in the offset table.
+
+``K`` is 0 when the PID has no entry, when the PCR has ``discontinuity_indicator`` set, when ``K``
+lies outside [-2^16, 2^16) and for the PCR_PID of a flow that is not aligned. The PCR is then
+restamped by its lateness, as the packet's place on the carry schedule gives it. If the flow is
+aligned and the PID is not its PCR_PID, the PID's entry then takes ``off = -D`` once word 0 has
+gone out without an error mark, and the PID's later PCRs follow the recovered clock from that one,
+wherever the carry schedule places their packets. Offsets are learned only while the flow is
+aligned, so that they are taken on the anchors' schedule and not on the one that START_FILL began.
+
+The offset table holds eight entries ``{flow, PID, off}`` shared by the flows of the group. A PID
+without an entry takes a free one, or else the next entry in turn. A flow's entries are cleared by
+its restarts, since each reloads its clock, and while it is flushed or inactive, and an entry that
+is learned is dropped when one of these comes before word 0 of its packet goes out.
+
+For an anchored packet, ``PCR + late`` is ``rc - ref - TARGET_DELAY`` already, so ``K`` is 0 and its
+restamp is the anchor's lateness. A packet of the PCR_PID that left on a carry, ahead of its line or
+behind it, gets the same line, and so does every PCR of another PID once its PID is known.
+
+Limits of the restamp
+~~~~~~~~~~~~~~~~~~~~~
+
+* Every PID follows the flow's recovered clock, which is the PCR_PID's source clock, so the PCRs of
+  all PIDs of a flow must come from one clock (interface specification, section Output stream).
+  A program on another clock leaves at the PCR_PID's rate and its ``K`` drifts by the difference
+  of the two clocks. When ``K`` leaves [-2^16, 2^16) the PID learns again, and its PCRs step by
+  about 2.4 ms without ``discontinuity_indicator``; at 60 ppm apart that is every 40 s.
+* A PID's PCRs lie on the line of the PCR it learned from, so they share the error that the carry
+  schedule had at that packet. After a lost frame whose packet count the writer had to assume,
+  the schedule is off by up to 232.5 us for each lost frame (7 packets counted as 1, or 1 as 7)
+  until the next anchor. A PID that learns in that time keeps that offset from its packets'
+  departure, and its restamped PCRs stay on one line.
+* A restart of the flow clears its entries, since it reloads the clock. Each other PID learns
+  again at its next PCR, and its line steps by the schedule's error at that packet, which is
+  within one rc tick unless a lost frame's count was assumed since the last anchor.
+* The table holds eight PIDs of the group besides the flows' own PCR_PIDs. With more, entries are
+  taken in turn, and a PID that finds no entry is restamped by its lateness alone, as the carry
+  schedule places its packet.
+* ``K`` is taken modulo 2^20 ticks (38.8 ms). A PCR that jumps without ``discontinuity_indicator``
+  (for instance when the packet that carried it was lost) lands in range with a chance of one in
+  eight, and its PID's PCRs then keep a jump of up to 2.4 ms that their source did not have.
+* A write of TARGET_DELAY to a running flow moves the line of its PCR_PID at once by the change,
+  while the packets still leave on the old schedule until the next anchors. A write of PCR_PID
+  puts the new PID on the old PID's line until the filter restarts on it, which can put its PCRs
+  off by up to 2.4 ms until then.
 
 Timing inside cg_recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,6 +476,7 @@ value             width      reason
                              (814 us) can hold
 ``err``           32 signed  ``term - E`` saturated; ``term`` stays below 2^20
 ``ref``           26 signed  takes ``-rem`` of a probe
+alignment shift   23 signed  ``(b + 512) >> 10`` is +2^21 for ``b`` from 2^31 - 512 up
 ``rem``           26 signed  ±1.24 s, beyond TARGET_DELAY's 24 bits (621 ms) plus any
                              accepted offset
 lateness          16         2.4 ms of lateness; any packet later than that is already
@@ -437,6 +484,9 @@ lateness          16         2.4 ms of lateness; any packet later than that is a
 lost entries      3 x 13     slot and count of three packets with lost carries
 debt              8          256 carries (10 ms) before a silent flow underflows
 block count       8          2^BLOCK up to 128
+``off``, ``D``,   20         modulo 2^20, which divides the PCR period; ``K`` up to ±2^16
+``K``                        (2.4 ms) is told apart from a jump of the PCR
+tag               28 signed  ``late`` (26 bits) plus ``K * 1024``
 ================= ========== ==============================================================
 
 Choice of the gains
@@ -544,8 +594,9 @@ Model
 ``model/recovery.py`` is the per-cycle model of ``cg_recovery``: ``Recovery.step`` takes the port
 values of one cycle and updates every register as the RTL does. For long runs it jumps over
 cycles in which only node ticks happen, with the same integer arithmetic in closed form, and stops
-a cycle before any rc tick that makes ``pace_acc`` do more than count. The restamp is the function
-``restamp``.
+a cycle before any rc tick that makes ``pace_acc`` do more than count. ``PcrOffset`` is the model
+of ``pcr_offset``, stepped at the reader's take, the second header row, the correction two cycles
+later and word 0, and the function ``restamp`` is that of ``pcr_restamp``.
 
 ``model/stream.py`` runs one flow through the model with:
 
@@ -555,8 +606,9 @@ a cycle before any rc tick that makes ``pace_acc`` do more than count. The resta
 * frames of 1 to 7 packets, sent when their last packet is emitted, 100 us of fixed delay and the
   profile's delay variation, kept in order;
 * the PCR base wrapping 24 s into the run, a splice at 22 s (both PIDs jump, with
-  ``discontinuity_indicator`` on the first PCR after it), frames lost at 19 s and 26 s (reported
-  as the writer does), and ``ts_now`` wrapping at 20 s;
+  ``discontinuity_indicator`` on the first PCR after it), frames lost at 19 s and 26 s (each of
+  the size of the frame before it, so the writer's count is right), and ``ts_now`` wrapping at
+  20 s;
 * core_clk 20 ppm fast against node time, a writer that refuses frames without free slots, a
   reader with the partition's take and start delays and a random wait behind other flows' packets,
   and the modulator side with the synchronizer's spread, ``wait`` and FIXED = 7.
@@ -576,30 +628,59 @@ Results
 ~~~~~~~
 
 ``python3 model/run_profiles.py --all`` runs every profile for 30 s at +25 and -25 ppm (seed 1,
-two processes, about 4 minutes). The measured window starts at lock and holds both lost frames,
-the splice and the PCR wrap.
+two processes, about 8.5 minutes). Only PCRs output after lock are measured, as in section
+Measurements, and the window holds both lost frames, the splice and the PCR wrap. The figures
+below and those of the cases after them come from the runs in run record PCR restamp from the
+recovered clock.
 
 ========= ====== ======== ============== =============== ======== ===========
 profile   ppm    lock (s) PCR_AC PCR_PID PCR_AC other    PCR_FO   underflows,
                           (ns)           PID (ns)        (ppm)    drops
 ========= ====== ======== ============== =============== ======== ===========
-none      +25    17.3     11             35              24.79    0, 0
-none      -25    17.3     48             63              25.60    0, 0
-uniform   +25    17.3     59             62              24.92    0, 0
-uniform   -25    17.3     58             66              25.47    0, 0
-bursty    +25    17.3     36             51              24.89    0, 0
-bursty    -25    17.3     36             49              25.40    0, 0
-wander    +25    17.3     30             41              24.00    0, 0
-wander    -25    17.3     13             42              26.24    0, 0
+none      +25    17.3     11             42              24.79    0, 0
+none      -25    17.3     10             10              25.61    0, 0
+uniform   +25    17.3     59             60              24.92    0, 0
+uniform   -25    17.3     58             60              25.45    0, 0
+bursty    +25    17.3     36             34              24.88    0, 0
+bursty    -25    17.3     12             29              25.40    0, 0
+wander    +25    17.3     12             22              23.99    0, 0
+wander    -25    17.3     13             50              26.24    0, 0
 ========= ====== ======== ============== =============== ======== ===========
 
 Every run had two restarts (the first PCR and the splice) and no rejects. The worst PCR_AC is
-66 ns against ±500 ns, and the worst PCR_FO 26.2 ppm against 30 ppm.
+60 ns against ±500 ns, and the worst PCR_FO 26.2 ppm against 30 ppm. On the other PID the restart
+at the splice clears the PID's offset a few ms after the PID's own discontinuity, so the PID learns
+again from the carry schedule at its next PCR, up to 57 ns off its first line. After that its
+PCRs hold within 2 ns of the recovered clock.
 
-``python3 -m model.recovery --selftest`` (5 s) checks the arithmetic against hand-worked values
-and runs a compressed stream (packets every 20 ticks, PCRs every 9 packets, a splice, two lost
-frames, both wraps) once with the jumps and once cycle by cycle, and requires the two runs to
-agree on every restamped PCR and every filter decision.
+``python3 -m model.stream`` runs the three cases that a restamp by lateness alone fails, each with
+GEARS 0, and requires every PCR output after lock within 500 ns of its line:
+
+* lost frames of other PIDs: frames of 1 to 7 packets, a PCR of the PCR_PID in one frame of eight,
+  PCRs on two other PIDs in about a third of the packets, and now and then a 7-packet frame lost
+  after a 1-packet frame (the writer counts 1), for 2 s;
+* queued PCRs of the PCR_PID: a PCR in every frame of 1 to 3 packets, TARGET_DELAY of 14 packet
+  times, and the same losses, for 2 s;
+* first lock: the reset configuration with BLOCK 1, frames of 7 packets with a PCR of the PCR_PID
+  in each and 0 to 100 us of delay variation, for 50 ms.
+
+================================ ============== ================ =====================
+case                             PID            PCR_AC (ns)      by lateness alone (ns)
+================================ ============== ================ =====================
+lost frames of other PIDs        0x100          55               55
+                                 0x200, 0x300   55, 56           232,498, 232,553
+queued PCRs of the PCR_PID       0x100          16               154,372
+first lock                       0x100          45               132,022
+================================ ============== ================ =====================
+
+The first-lock case is cut at 50 ms, because with BLOCK 1 and 100 us of delay variation the rate
+then drifts to its limit, whatever the restamp.
+
+``python3 -m model.recovery --selftest`` (10 s) checks the arithmetic against hand-worked values,
+among them the offsets and a negative tag, and runs a compressed stream (packets every 20 ticks,
+PCRs every 9 packets, a splice, two lost frames, both wraps) once with the jumps and once cycle by
+cycle, at the reset gains and with GEARS 0, and requires the two runs to agree on every restamped
+PCR and every filter decision.
 
 Unit check of the RTL
 ~~~~~~~~~~~~~~~~~~~~~
@@ -613,7 +694,20 @@ frames, flows disabled and flushed, node ticks at random and in runs of one a cy
 ``ts_now`` by 2^26, and a reader that takes requests after 0 to 3 cycles and starts packets 5 to
 60 cycles later. It logs every cycle's inputs and outputs, the recovered clocks and the anchors.
 The script replays the inputs into ``model/recovery.py`` and requires every output, ``rc``,
-``rate``, ``E``, anchor and probe to agree in every cycle. All three seeds pass. Together they hold
-52 restarts, 71 rejects, 10 underflows, 187 loop updates, 28 gear steps, 14 locks, 22 first-start
-and 13 probe alignments, 302 anchors and 1,913 lost carries. With one comparison changed (an
-anchor's ``pacc`` reset one tick early) the check fails at cycle 9,505 of seed 1 on ``late``.
+``rate``, ``E``, ``ref``, the aligned flag, anchor and probe to agree in every cycle. All three
+seeds pass. Together they hold 52 restarts, 71 rejects, 10 underflows, 187 loop updates, 23 gear
+steps, 14 locks, 22 first-start alignments (3 at gear 0, each locked when its anchor was taken),
+13 probe alignments, 284 anchors and 1,906 lost carries. With one comparison changed (an anchor's
+``pacc`` reset one tick early) the check fails at cycle 9,505 of seed 1 on ``late``, and with the
+model's lock set at the alignment's write-back again it fails at cycle 37,707 of seed 2 on
+``locked``. The seeds never reach the saturated alignment, which the partition testbench covers
+(section Partition testbench of the verification notes).
+
+``python3 tests/recovery/run_tag.py`` does the same for ``pcr_offset`` and ``pcr_restamp`` in
+Verilator. For ``pcr_offset`` it drives four flows' clocks, lateness, PIDs, PCRs with and without
+``discontinuity_indicator``, alignment, ref, restarts, flushes and stops near each check, and
+compares every tag and table entry with ``PcrOffset`` for 200,000 cycles of seeds 1 to 3 (about
+350 corrected PCRs and 210 learned offsets each). For ``pcr_restamp`` it compares 3,000 packets of
+each seed with ``restamp``, about 2,440 of them restamped and 760 with a negative correction. All
+six pass. With the model learning from packets with an error mark, the offsets check fails at
+cycle 21,161 of seed 1.

@@ -210,8 +210,9 @@ Every packet is matched with the oldest packet queued for its flow. Each word mu
 the writer stored as the decoder gives it (single errors corrected, double errors as stored),
 except the PCR base and extension. The reserved bits must be unchanged. A packet with an
 uncorrectable word leaves with ``transport_error_indicator`` set and its PCR as stored. A
-restamped PCR must have its extension below 300 and be 0 to 27,000 ticks later than the stored
-one. A queued packet may be skipped only while its flow is being disabled, until 3 us after a
+restamped PCR must have its extension below 300, and its correction (the new PCR less the stored
+one) must lie between -65,535 and 131,106 ticks, the range that the restamp's tag and the wait
+allow (specification, section Restamp). A queued packet may be skipped only while its flow is being disabled, until 3 us after a
 modulator reset, or at a core reset. A packet open at a core reset may end in zero words, and
 must match a packet queued before the reset up to there.
 
@@ -225,9 +226,9 @@ PCR_AC and PCR_FO are measured as the Clock recovery chapter defines them (secti
 Measurements): ``x = PCR' / 27 MHz - t``, with ``t`` the edge that puts word 2 on ``m_tdata``,
 grouped by flow and PID, a discontinuity starting a new group, and only PCRs output after
 FLOW_STATUS.locked rose. The bench reads the lock by polling every 2 us. Our runs are shorter
-than the chapter's ±0.5 s window, so each group has one line. Packets queued before a flow aligns
-leave on carries and can be several microseconds off, so the runs choose gears that make the flow
-lock after those packets have left.
+than the chapter's ±0.5 s window, so each group has one line. PCRs that leave once the flow is
+aligned follow its recovered clock, on the PCR PID at once and on another PID from the PCR that
+its offset was learned from.
 
 PCR values are whole 27 MHz ticks, so a line through 26 PCRs a flow over 1 ms has about 8 ppm of
 slope noise. The workload's PCR_FO is dominated by it, and the run prints the RATE register of
@@ -236,8 +237,9 @@ bound, and the long model runs of the Clock recovery chapter remain the figure t
 frequency.
 
 In the compressed runs the recovered clock is straight to a few ns, so PCR_AC is the restamp's
-own error: the rounding of a carry to an rc tick, the source's rounding of its PCR and the
-rounding of the correction, three ticks (111 ns) peak to peak at most. These runs hold PCR_AC to
+own error: the source's rounding of its PCR, the rounding of the correction and, on another PID,
+the rounding of a carry to an rc tick in the PCR that its offset was learned from, three ticks
+(111 ns) peak to peak at most. These runs hold PCR_AC to
 150 ns, so that a lost carry or a miscounted lateness shows, while the workload holds it to the
 specification's 500 ns.
 
@@ -283,8 +285,9 @@ run                checks                                                       
                    reset values, every read-write field and read-only register,
                    unmapped addresses, every register again once all are
                    written, gates closed; flow 2 alone with no loop gain
-                   (RATE against RATE_NOM), then all, flow 3 locking on one
-                   block of 128 PCRs, IRQ_STATUS and the restart interrupt;
+                   (RATE against RATE_NOM), then all, flow 3 aligning on one
+                   block of 128 PCRs and locking when its first anchor leaves,
+                   IRQ_STATUS and the restart interrupt;
                    then a core reset with every flow off and the same again
 ``disable``        the last flow disabled in each of the 47 beats of a packet   R2, S2   0.60 ms   1.3 s
                    with credits pending, a frame open in the writer in every
@@ -323,9 +326,21 @@ random start       (``+verilator+rand+reset+2``)
                    stamp words, double errors in PCR, header, payload and check
                    bits: output words, marks, ECC_CORR, ECC_DOUBLE, the
                    interrupt and its clearing
+``recovery_cases`` one case a flow, GEARS 0: on flow 0, PCRs on two other PIDs  S3, P2   1.55 ms   5.2 s
+                   across lost 7-packet frames that the writer counts as one
+                   packet; on flow 1, a PCR of the PCR PID in every frame of 1
+                   to 3 packets with TARGET_DELAY of 14 packet times and the
+                   same losses; on flow 2, the first lock at the reset
+                   configuration with BLOCK 1 and 0 to 100 us of delay
+                   variation; PCR_AC of each PID within 500 ns; on flow 3, a
+                   saturated alignment, ENVELOPE -1 and then as the
+                   specification's arithmetic gives it, RATE at its limit
 ================== ============================================================ ======== ========= =====
 
-The eleven runs take 16.8 s together.
+The first eleven runs took 16.8 s together on the frozen RTL of release 1.0; ``recovery_cases``
+took 5.2 s on the RTL of the restamp from the recovered clock, the least of three passes on a
+loaded machine. Each of its cases also runs alone (``+test=lost_other_pids``, ``anchor_queue``,
+``first_lock`` and ``align_saturate``).
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -335,20 +350,26 @@ came (register values, acks, packets out of order or unqueued, credits, reads in
 completion, gates), with a limit of the bench broken on purpose (idle outputs in reset, PCR_FO,
 the wait for an idle flow), and against a copy of the RTL with one fault switched in at a time:
 
-========================================== ================ ========================================
-fault                                      run              failure
-========================================== ================ ========================================
-mark not set on a double error             ``ecc``          packet differs at word 0
-``desc_lost`` ignored                      ``loss``         PCR_AC 5.5 us across the sequence gap
-an extra credit at each take               ``programs``     read of a slot that is not held
-read one slot off                          ``ecc``          read outside every slot, packets skipped
-read request held into a writer cycle      ``programs``     ``buf_rd_en`` in a writer cycle
-``m_tlast`` one beat early                 ``programs``     ``m_tlast`` at beat 45
-``m_tdata`` not 0 between packets          ``programs``     ``m_tdata`` outside a valid beat
-``cfg_ack`` a cycle late                   ``provision``    ack not 3 cycles after its request
-restamped extension not wrapped at 300     ``programs``     extension of 300 or more
-``wait`` left out of the correction        every run        not caught, see below
-========================================== ================ ========================================
+========================================== ================== ========================================
+fault                                      run                failure
+========================================== ================== ========================================
+mark not set on a double error             ``ecc``            packet differs at word 0
+``desc_lost`` ignored                      ``loss``           PCR_AC 5.5 us across the sequence gap
+an extra credit at each take               ``programs``       read of a slot that is not held
+read one slot off                          ``ecc``            read outside every slot, packets skipped
+read request held into a writer cycle      ``programs``       ``buf_rd_en`` in a writer cycle
+``m_tlast`` one beat early                 ``programs``       ``m_tlast`` at beat 45
+``m_tdata`` not 0 between packets          ``programs``       ``m_tdata`` outside a valid beat
+``cfg_ack`` a cycle late                   ``provision``      ack not 3 cycles after its request
+restamped extension not wrapped at 300     ``programs``       extension of 300 or more
+``wait`` left out of the correction        every run          not caught, see below
+restamp by lateness alone (release 1.0)    ``recovery_cases`` PCR_AC 12.2 us on flow 0, 11.2 us on
+                                                              flow 1, 73.9 us on flow 2
+22-bit alignment shift (release 1.0)       ``recovery_cases`` ENVELOPE 0x7FFFFFFF on flow 3
+lock at the alignment's write-back         ``provision``      flow 3 locked after 130 PCRs, before its
+                                                              first anchor was due
+correction forced 1 tick past either bound ``ecc``            correction outside -65,535 to 131,106
+========================================== ================== ========================================
 
 Checks of unknown values cannot fail in two-state runs; the four-state reset check covers those
 outputs.
@@ -558,16 +579,18 @@ may be skipped only in three cases: a packet of a frame whose outcome was open (
 then counts as dropped, and a frame seen in part fails), packets queued when their flow is
 disabled, and up to three packets of each flow of a group whose modulator is reset. A packet that
 ends in zero words is accepted only around a core reset. A restamped PCR must keep its reserved
-bits, have its extension below 300, and be 0 to 65,572 ticks later than the PCR sent (the largest
-correction that the restamp can add). Once a run's traffic has drained, no packet may still be
+bits, have its extension below 300, and its correction must lie between -65,535 and 131,106
+ticks, the range that the restamp's tag and the wait allow. Once a run's traffic has drained, no packet may still be
 owed.
 
 The ``loss`` run also times the PCRs: ``x = PCR' / 27 MHz - t`` for every restamped PCR of its
-four flows, with ``t`` the edge that puts word 2 on the port. The rate is RATE_NOM and node time
-is exact, so ``x`` lies on one line unless a lost packet moves the carries. ``FIGURE pcr_ac_ns`` is
-the largest distance of any flow's PCR from its least-squares line, as the Clock recovery chapter
-defines PCR_AC for a group shorter than a second, and must stay within the specification's 500 ns. One packet time off
-is 593 ns. Flow 17 also loses five frames to ingress resets, one in its payload and four at points
+four flows, with ``t`` the edge that puts word 2 on the port. ``FIGURE pcr_ac_ns`` is the largest
+distance of a PCR from the least-squares line of its flow and PID, as the Clock recovery chapter
+defines PCR_AC for a group shorter than a second, and must stay within the specification's 500 ns.
+The rate is RATE_NOM and node time is exact, so all PCRs of a flow also lie on one line, which is
+checked too. Since a restamped PCR follows the recovered clock wherever its packet leaves, the run
+also times the departures against the PCRs as sent, within 150 ns, so that a lost packet that
+moves the carries still shows; one packet time off is 593 ns. Flow 17 also loses five frames to ingress resets, one in its payload and four at points
 a quarter of an eth_clk cycle apart while its MPT header arrives. Either way the next frame must
 report the lost packets, so the line holds.
 
@@ -586,13 +609,16 @@ on the next.
 =========================================== ==========================================================
 when                                        checks
 =========================================== ==========================================================
-after the alignment, in a spell without     FLOW_STATUS reads active, locked and running, ENVELOPE
-loop PCRs                                   lies within half a tick, RATE equals RATE_NOM
+after the alignment, in a spell without     FLOW_STATUS reads active and running but not yet locked,
+loop PCRs                                   since the first anchor leaves later; ENVELOPE lies
+                                            within half a tick, RATE equals RATE_NOM
 every restamped PCR from the aligning one   the correction equals the time from the packet's emission
 on, on any PID                              to word 2, less the target delay and the aligning frame's
                                             lead of its arrival stamp, within 3 ticks
-a splice after TARGET_DELAY was lowered by  the same schedule; WINDOW then goes from 8 ticks to 1, so
-4 ticks                                     that an offset error of a tick is rejected
+a splice after TARGET_DELAY was lowered by  the same schedule, with the PCR PID's line 4 ticks higher
+4 ticks                                     from the write until the splice; WINDOW then goes from
+                                            8 ticks to 1, so that an offset error of a tick is
+                                            rejected
 end of the traffic                          RATE within 64 of RATE_NOM, ENVELOPE within 2 ticks of -4
                                             ticks, two restarts, no reject and no underflow
 every flow disabled with packets queued     no flushed packet leaves once the flows are idle; each
