@@ -128,6 +128,8 @@ module cg_out_monitor
     sample.flow = flow;
     sample.pid = packet.pid;
     sample.out_ns = word2_ns;
+    sample.emitted_ns = packet.emitted_ns;
+    sample.lead_ns = packet.lead_ns;
     sample.pcr_in = pcr_to_ticks(packet.pcr);
     sample.pcr_out = pcr_to_ticks(pcr_out);
     sample.disc = packet.disc;

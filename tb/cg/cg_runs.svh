@@ -799,6 +799,7 @@
       if (pcr_ac_ns > TIGHT_NS) fail($sformatf("flow %0d: PCR accuracy %.1f ns", f, pcr_ac_ns));
       if (monitor.largest_gap_ns[f] > 20000.0) fail($sformatf("flow %0d stalled for %.1f us", f, monitor.largest_gap_ns[f] / 1000.0));
     end
+    check_schedule(4'hF, lock_ns, "wrap");
     check_counters(4'b0001, 1, 0);
     check_counters(4'b1010, 2, 0);
     check_counters(4'b0100, 2, 1);
@@ -834,43 +835,121 @@
     $display("pcr_ac_ns %.1f, pcr_fo_ppm %.2f with core_clk 20 ppm slow", pcr_ac_ns, pcr_fo_ppm);
     if (pcr_ac_ns > TIGHT_NS) fail($sformatf("PCR accuracy %.1f ns", pcr_ac_ns));
     if (pcr_fo_ppm > 30.0) fail($sformatf("PCR frequency offset %.2f ppm", pcr_fo_ppm));
+    check_schedule(4'hF, lock_ns, "clock_offset");
     check_counters(4'hF, 1, 0);
     drain_and_check(0);
     check_sent(4'hF);
   endtask
 
-  // Two programs with unrelated PCR bases on two PIDs of each flow, and a discontinuity on the
-  // other program's PID, which must not restart the flow's filter.
+  // Two programs besides the PCR PID on every flow, on PIDs that flows 0 and 1 share and flows 2
+  // and 3 share, so that eight PIDs fill the offset table. They start once every flow is locked,
+  // with their first PCRs 2 us apart in a set order, so the table fills the same way each time.
+  // Their bases lie whole multiples of 2^20 ticks apart plus 4,000 ticks a program. An offset
+  // read from the wrong entry then lands in the K range and moves the PCR by thousands of ticks
+  // instead of making the PID learn again.
+  //
+  // Then a discontinuity on the second program of flows 0 and 2, which must not restart the flow,
+  // and one on flow 2's PCR PID alone while its programs go on. Its restart clears the flow's
+  // entries, and the jump is also a multiple of 2^20 ticks plus 20,000, so that an offset kept
+  // from the old clock would land in range. Last, every TARGET_DELAY is lowered by 1 us, and one
+  // PCR on a new PID of flow 3 makes the full table turn over.
+  localparam longint PROGRAM_SPACING = 4000;
+  localparam logic [23:0] DELAY_STEP = 24'd27;
+  localparam longint RESTART_JUMP = (64'd51 << 20) + 64'd20000;
+  localparam int PROGRAM_EVERY = 4;
+
+  function automatic real leave_ns(int flow, longint index);
+    return src_time_ns(flow, index) + net_delay_ns + real'(target_delay[flow]) / 0.027;
+  endfunction
+
+  // Starts each flow's second (2) or third (3) program so that their first PCRs leave at least
+  // 2 us apart in the order given.
+  task automatic start_programs_in_order(int flows[8], int programs[8]);
+    real previous_ns;
+    previous_ns = $realtime;
+    foreach (flows[k]) begin
+      int f, phase;
+      longint index;
+      f = flows[k];
+      phase = programs[k] == 2 ? second_phase[f] : third_phase[f];
+      index = src_index[f];
+      while (index % PROGRAM_EVERY != phase || leave_ns(f, index) < previous_ns + 2000.0) index++;
+      previous_ns = leave_ns(f, index);
+      if (programs[k] == 2) begin
+        second_from[f] = index;
+        second_every[f] = PROGRAM_EVERY;
+      end else begin
+        third_from[f] = index;
+        third_every[f] = PROGRAM_EVERY;
+      end
+    end
+  endtask
+
   task automatic run_programs();
-    real lock_ns;
+    real lock_ns, restart_ns, write_ns, until_ns;
+    logic [12:0] pids[3];
     for (int f = 0; f < N; f++) begin
       fast_flow(f, 2.0 + 0.13 * f);
-      pcr_every[f] = 4;
-      second_every[f] = 4;
+      pcr_every[f] = PROGRAM_EVERY;
+      second_pid[f] = 13'h200 + 13'(f & 2);
       second_phase[f] = 2;
-      second_offset[f] = 64'd800000000000 + {$urandom, $urandom} % (PCR_MOD / 2);
+      second_offset[f] = (({$urandom, $urandom} % (PCR_MOD >> 20)) << 20) + PROGRAM_SPACING * (2 * f);
+      third_pid[f] = 13'h300 + 13'(f & 2);
+      third_phase[f] = 3;
+      third_offset[f] = (({$urandom, $urandom} % (PCR_MOD >> 20)) << 20) + PROGRAM_SPACING * (2 * f + 1);
       src_on[f] = 1;
       program_flow(f);
       enable_flow(f, 1);
     end
     start_sources();
     wait_locked(4'hF, 400000.0, lock_ns);
-    #50000;
-    disc_jump[0] = 64'd27000000 * 3;
+    start_programs_in_order('{3, 3, 2, 0, 0, 1, 2, 1}, '{2, 3, 2, 2, 3, 2, 3, 3});
+
+    // discontinuities
+    #60000;
+    disc_jump[0] = (64'd77 << 20) + 64'd2000;
     disc_on_second[0] = 1;
-    disc_jump[2] = -64'd27000000;
+    disc_jump[2] = -(64'd26 << 20) - 64'd2000;
     disc_on_second[2] = 1;
-    #300000;
+    #10000;
+    while (disc_jump[2] != 0) #100;
+    disc_on_second[2] = 0;
+    disc_alone[2] = 1;
+    disc_jump[2] = RESTART_JUMP;
+    restart_ns = $realtime;
+
+    // a lower target delay, then the table in turn
+    #60000;
+    write_ns = $realtime;
+    for (int f = 0; f < N; f++) write_target_delay(f, target_delay[f] - DELAY_STEP);
+    #60000;
+    single_pid[3] = 13'h1FF;
+    single_offset[3] = PROGRAM_SPACING * 8;
+    until_ns = $realtime + 100000.0;
+    while (pcrs_out_since(3, 13'h1FF, write_ns) == 0 && $realtime < until_ns) #500;
+    if (pcrs_out_since(3, 13'h1FF, write_ns) == 0) fail("no PCR of PID 0x1FF out on flow 3");
+    foreach (pcr_samples[i]) if (pcr_samples[i].pid == 13'h1FF) table_turn_ns = pcr_samples[i].out_ns;
+    #(TABLE_TURN_NS + 40000.0);
+
     for (int f = 0; f < N; f++) begin
-      measure_pcr(lock_ns, lock_ns, $realtime, 1 << f, int'(pcr_pid[f]));
-      $display("flow %0d: pcr_ac_ns %.1f on the loop PID", f, pcr_ac_ns);
-      if (pcr_ac_ns > TIGHT_NS) fail($sformatf("flow %0d: PCR accuracy %.1f ns on the loop PID", f, pcr_ac_ns));
-      measure_pcr(lock_ns, lock_ns, $realtime, 1 << f, int'(second_pid[f]));
-      $display("flow %0d: pcr_ac_ns %.1f on the other PID", f, pcr_ac_ns);
-      if (pcr_ac_ns > TIGHT_NS) fail($sformatf("flow %0d: PCR accuracy %.1f ns on the other PID", f, pcr_ac_ns));
-      if (pcr_measured < 20) fail($sformatf("flow %0d: only %0d PCRs of the other PID measured", f, pcr_measured));
+      pids = '{pcr_pid[f], second_pid[f], third_pid[f]};
+      foreach (pids[p]) begin
+        measure_pcr(lock_ns, lock_ns, write_ns, 1 << f, int'(pids[p]), 1, write_ns);
+        $display("flow %0d PID 0x%03h: PCR_AC %.1f ns over %0d PCRs before the TARGET_DELAY write", f, pids[p], pcr_ac_ns,
+                 pcr_measured);
+        if (pcr_ac_ns > TIGHT_NS) fail($sformatf("flow %0d: PCR accuracy %.1f ns on PID 0x%03h", f, pcr_ac_ns, pids[p]));
+        if (pcr_measured < 5) fail($sformatf("flow %0d: only %0d PCRs of PID 0x%03h measured", f, pcr_measured, pids[p]));
+      end
     end
-    check_counters(4'hF, 1, 0);
+    pids = '{pcr_pid[2], second_pid[2], third_pid[2]};
+    foreach (pids[p]) begin
+      if (pcrs_out_since(2, pids[p], restart_ns + 20000.0) - pcrs_out_since(2, pids[p], write_ns) < 3) begin
+        fail($sformatf("flow 2: fewer than 3 PCRs of PID 0x%03h out between its restart and the write", pids[p]));
+      end
+    end
+    check_schedule(4'hF, lock_ns, "programs");
+    check_counters(4'b1011, 1, 0);
+    check_counters(4'b0100, 2, 0);
     drain_and_check(0);
     check_sent(4'hF);
   endtask

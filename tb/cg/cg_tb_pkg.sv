@@ -149,6 +149,8 @@ package cg_tb_pkg;
     bit uncorrectable;
     int single_errors;
     real arrival_ns;
+    real emitted_ns;             // at the source
+    real lead_ns;                // effective arrival stamp less emission
     real out_ns;                 // first beat on m_, -1 until then
 
     function new();
@@ -166,6 +168,8 @@ package cg_tb_pkg;
       uncorrectable = 0;
       single_errors = 0;
       arrival_ns = 0.0;
+      emitted_ns = 0.0;
+      lead_ns = 0.0;
       out_ns = -1.0;
       slot = 0;
       index = 0;
@@ -256,6 +260,8 @@ package cg_tb_pkg;
     int flow;
     logic [12:0] pid;
     real out_ns;                 // capture edge of word 2
+    real emitted_ns;
+    real lead_ns;
     longint pcr_in;
     longint pcr_out;
     bit disc;

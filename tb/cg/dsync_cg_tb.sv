@@ -384,10 +384,14 @@ module dsync_cg_tb;
   int          second_every[N];        // 0: no second program
   int          second_phase[N];
   longint      second_offset[N];       // second program's PCR base against the first
+  longint      second_from[N];         // first packet that may carry its PCR
   logic [12:0] third_pid[N];
   int          third_every[N];         // 0: no third program
   int          third_phase[N];
   longint      third_offset[N];
+  longint      third_from[N];
+  logic [12:0] single_pid[N];          // one PCR on this PID in the next packet without a PCR, 0 for none
+  longint      single_offset[N];
   real         pdv_ns[N];
   real         net_delay_ns = 2000.0;
   longint      pcr_base[N];
@@ -406,12 +410,15 @@ module dsync_cg_tb;
   bit          bad_frame[N];
   longint      disc_jump[N];           // PCR jump of the next frame, 0 for none
   bit          disc_on_second[N];
+  bit          disc_alone[N];          // a jump of the PCR PID leaves the other programs where they are
   longint      outlier_offset[N];      // next frame opens with a loop PCR this far off, 0 for none
   real         hold_until_ns[N];       // frames due before then arrive together then
   logic [38:0] flip_plan[N][48];       // bits inverted in the next frame's first packet
   int          size_plan[N][$];        // sizes of the next frames, negative for a frame lost in the network
   int          shift_pcr_number[N];    // this loop PCR (from 1) is moved off its timeline, 0 for none
   longint      shift_pcr_ticks[N];
+  real         delay_write_ns[N];      // last TARGET_DELAY write of the run, -1 for none
+  logic [23:0] delay_before[N];        // TARGET_DELAY before it
 
   function automatic void default_flow(int flow);
     pcr_pid[flow] = 13'h100 + 13'(flow);
@@ -435,10 +442,14 @@ module dsync_cg_tb;
     second_every[flow] = 0;
     second_phase[flow] = 1;
     second_offset[flow] = 0;
+    second_from[flow] = 0;
     third_pid[flow] = 13'h300 + 13'(flow);
     third_every[flow] = 0;
     third_phase[flow] = 1;
     third_offset[flow] = 0;
+    third_from[flow] = 0;
+    single_pid[flow] = 0;
+    single_offset[flow] = 0;
     pdv_ns[flow] = 0.0;
     pcr_base[flow] = {$urandom, $urandom} % PCR_MOD;
     src_index[flow] = 0;
@@ -453,12 +464,14 @@ module dsync_cg_tb;
     bad_frame[flow] = 0;
     disc_jump[flow] = 0;
     disc_on_second[flow] = 0;
+    disc_alone[flow] = 0;
     outlier_offset[flow] = 0;
     hold_until_ns[flow] = 0.0;
     for (int w = 0; w < 48; w++) flip_plan[flow][w] = '0;
     size_plan[flow].delete();
     shift_pcr_number[flow] = 0;
     shift_pcr_ticks[flow] = 0;
+    delay_write_ns[flow] = -1.0;
   endfunction
 
   function automatic logic [31:0] loop_gain_word(int block, int kp, int ki, int gears, int gear_len, int kf, int limit);
@@ -512,8 +525,10 @@ module dsync_cg_tb;
       source_ticks = longint'($floor(index * src_period[flow]));
       if (pcr_frame_every[flow] > 0) on_loop = i == 0 && frame_number[flow] % pcr_frame_every[flow] == 0;
       else on_loop = pcr_every[flow] > 0 && index % pcr_every[flow] == 0;
-      on_second = !on_loop && second_every[flow] > 0 && index % second_every[flow] == second_phase[flow];
-      on_third = !on_loop && !on_second && third_every[flow] > 0 && index % third_every[flow] == third_phase[flow];
+      on_second = !on_loop && second_every[flow] > 0 && index >= second_from[flow]
+                  && index % second_every[flow] == second_phase[flow];
+      on_third = !on_loop && !on_second && third_every[flow] > 0 && index >= third_from[flow]
+                 && index % third_every[flow] == third_phase[flow];
       disc = 0;
       outlier = 0;
       shift = 0;
@@ -524,8 +539,15 @@ module dsync_cg_tb;
         on_loop = !disc_on_second[flow];
         on_second = disc_on_second[flow];
         on_third = 0;
-        if (on_second) second_offset[flow] += disc_jump[flow];
-        else pcr_base[flow] = (pcr_base[flow] + disc_jump[flow]) % PCR_MOD;
+        if (on_second) begin
+          second_offset[flow] += disc_jump[flow];
+        end else begin
+          pcr_base[flow] = (pcr_base[flow] + disc_jump[flow]) % PCR_MOD;
+          if (disc_alone[flow]) begin
+            second_offset[flow] -= disc_jump[flow];
+            third_offset[flow] -= disc_jump[flow];
+          end
+        end
         disc_jump[flow] = 0;
       end else if (i == 0 && outlier_offset[flow] != 0) begin
         outlier = 1;
@@ -551,10 +573,15 @@ module dsync_cg_tb;
       end else if (on_loop) begin
         packet = make_packet(pcr_pid[flow], 1, ticks_to_pcr(pcr_base[flow] + source_ticks + shift),
                              disc, continuity[flow]);
+      end else if (single_pid[flow] != 0) begin
+        packet = make_packet(single_pid[flow], 1, ticks_to_pcr(pcr_base[flow] + single_offset[flow] + source_ticks),
+                             0, continuity[flow]);
+        single_pid[flow] = 0;
       end else begin
         packet = make_packet(13'h0400 + 13'(flow), 0, '0, 0, continuity[flow]);
       end
       packet.outlier = outlier;
+      packet.emitted_ns = src_time_ns(flow, index);
       continuity[flow]++;
       if (i == 0) begin
         for (int w = 0; w < 48; w++) begin
@@ -599,6 +626,11 @@ module dsync_cg_tb;
       frame.bad = bad_frame[flow];
       bad_frame[flow] = 0;
       frame.arrival = 32'(node_ticks($realtime));
+      foreach (frame.packets[i]) begin
+        longint effective;
+        effective = node_ticks($realtime) - longint'(frame.packets.size() - 1 - i) * longint'(pkt_ticks[flow]);
+        frame.packets[i].lead_ns = real'(effective - node_offset) * NODE_TICK_NS - frame.packets[i].emitted_ns;
+      end
       if (top.submit(frame) && !frame.bad) taken_size[flow] = frame.packets.size();
     end
     src_running[flow] = 0;
@@ -626,9 +658,9 @@ module dsync_cg_tb;
   // PCR ACCURACY
   // As the clock-recovery chapter measures it: x = PCR' / 27 MHz - t, with t the edge that puts
   // word 2 on m_tdata, grouped by flow and PID, a discontinuity starting a new group. Only PCRs
-  // output after lock_ns take part. PCR_AC of a PCR is its distance from the least-squares line
-  // through its group within 0.5 s of it, and PCR_FO that line's slope. The largest of each is
-  // kept over the PCRs output from report_from_ns to report_to_ns.
+  // output from lock_ns to until_ns take part. PCR_AC of a PCR is its distance from the
+  // least-squares line through its group within 0.5 s of it, and PCR_FO that line's slope. The
+  // largest of each is kept over the PCRs output from report_from_ns to report_to_ns.
   real pcr_ac_ns;
   real pcr_fo_ppm;
   int pcr_measured;
@@ -672,7 +704,7 @@ module dsync_cg_tb;
   endfunction
 
   function automatic void measure_pcr(real lock_ns, real report_from_ns, real report_to_ns, int flow_mask,
-                                      int pid_only = -1, bit quiet = 0);
+                                      int pid_only = -1, bit quiet = 0, real until_ns = 1.0e15);
     pcr_ac_ns = 0.0;
     pcr_fo_ppm = 0.0;
     pcr_measured = 0;
@@ -697,7 +729,7 @@ module dsync_cg_tb;
         ac = 0; fo = 0; count = 0;
         foreach (pcr_samples[i]) begin
           if (pcr_samples[i].flow != f || pcr_samples[i].pid != pids[j] || pcr_samples[i].outlier) continue;
-          if (pcr_samples[i].out_ns < lock_ns) continue;
+          if (pcr_samples[i].out_ns < lock_ns || pcr_samples[i].out_ns > until_ns) continue;
           if (pcr_samples[i].disc && t.size() != 0) begin
             fit_group(t, x, report_from_ns, report_to_ns, ac, fo, count);
             t.delete();
@@ -753,6 +785,94 @@ module dsync_cg_tb;
         slope = (n * stx - st * sx) / (n * stt - st * st);
         intercept = (sx - slope * st) / n;
         distance.push_back(x - intercept - slope * u);
+      end
+    end
+  endfunction
+
+  // PCR SCHEDULE
+  // The first alignment ties rc - ref to the least delayed PCR of its block, and a restamped PCR
+  // reads rc - ref - TARGET_DELAY as word 2 leaves. Its correction is therefore the time from the
+  // packet's emission to word 2, less the block's lead (effective arrival over emission) and
+  // TARGET_DELAY. That holds for the PCR PID at once and for another PID from the PCR it learned
+  // from, across restarts, unless a lost frame was counted short. The runs that use this have no
+  // delay variation, so the flow's least lead stands for the block's. The bound covers the
+  // rounding of ref, of the source's PCR, of a carry to an rc tick and of the correction.
+  //
+  // A TARGET_DELAY write moves the PCR PID at once, so its PCRs out within 2 us of the write are
+  // skipped. Other PIDs keep the line they learned on until they learn again. One PCR on a new PID
+  // with the table full makes every PID learn again in turn, since each PID that loses its entry
+  // takes the next one at its own next PCR, so other PIDs are skipped for TABLE_TURN_NS from
+  // table_turn_ns, the output of that PCR, and then follow the TARGET_DELAY in force.
+  localparam real SCHEDULE_TICKS = 3.0;
+  localparam real TABLE_TURN_NS = 100000.0;
+  real table_turn_ns = -1.0;
+
+  task automatic write_target_delay(int flow, logic [23:0] value);
+    delay_before[flow] = target_delay[flow];
+    delay_write_ns[flow] = $realtime;
+    target_delay[flow] = value;
+    cfg_write(flow_reg(flow, TARGET_DELAY), 32'(value));
+  endtask
+
+  function automatic void check_schedule(int flow_mask, real from_ns, string name);
+    for (int f = 0; f < N; f++) begin
+      logic [12:0] pids[$];
+      real lead_ns;
+      bit found;
+      if (!flow_mask[f]) continue;
+      found = 0;
+      lead_ns = 0.0;
+      foreach (pcr_samples[i]) begin
+        if (pcr_samples[i].flow != f) continue;
+        if (pcr_samples[i].pid == pcr_pid[f] && (!found || pcr_samples[i].lead_ns < lead_ns)) begin
+          lead_ns = pcr_samples[i].lead_ns;
+          found = 1;
+        end
+        begin
+          bit seen = 0;
+          foreach (pids[j]) if (pids[j] == pcr_samples[i].pid) seen = 1;
+          if (!seen) pids.push_back(pcr_samples[i].pid);
+        end
+      end
+      if (!found) begin
+        fail($sformatf("%s: flow %0d has no PCR of its PCR PID to take the lead from", name, f));
+        continue;
+      end
+      foreach (pids[j]) begin
+        int count;
+        real worst, worst_ns;
+        count = 0;
+        worst = 0.0;
+        worst_ns = 0.0;
+        foreach (pcr_samples[i]) begin
+          real expected, error;
+          logic [23:0] delay;
+          if (pcr_samples[i].flow != f || pcr_samples[i].pid != pids[j] || pcr_samples[i].outlier) continue;
+          if (pcr_samples[i].out_ns < from_ns) continue;
+          delay = target_delay[f];
+          if (pids[j] != pcr_pid[f] && table_turn_ns >= 0.0 && pcr_samples[i].out_ns >= table_turn_ns) begin
+            if (pcr_samples[i].out_ns < table_turn_ns + TABLE_TURN_NS) continue;
+          end else if (delay_write_ns[f] >= 0.0) begin
+            if (pids[j] != pcr_pid[f] || pcr_samples[i].out_ns < delay_write_ns[f] - 2000.0) begin
+              delay = delay_before[f];
+            end else if (pcr_samples[i].out_ns < delay_write_ns[f] + 2000.0) begin
+              continue;
+            end
+          end
+          expected = (pcr_samples[i].out_ns - pcr_samples[i].emitted_ns - lead_ns) * 0.027 - real'(delay);
+          error = real'(pcr_diff(pcr_samples[i].pcr_out, pcr_samples[i].pcr_in)) - expected;
+          count++;
+          if (error > worst || -error > worst) begin
+            worst = error < 0 ? -error : error;
+            worst_ns = pcr_samples[i].out_ns;
+          end
+        end
+        $display("%s: flow %0d PID 0x%03h: %0d PCRs against the schedule, largest error %.2f ticks", name, f, pids[j],
+                 count, worst);
+        if (worst > SCHEDULE_TICKS) begin
+          fail($sformatf("%s: flow %0d PID 0x%03h PCR out at %.3f us is %.1f ticks off its schedule", name, f, pids[j],
+                         worst_ns / 1000.0, worst));
+        end
       end
     end
   endfunction
