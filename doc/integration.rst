@@ -1,7 +1,7 @@
 Ripollet-DSYNC integration notes
 ================================
 
-``dsync_top`` is delivered as a hard macro, 438.48 um square, with its eight ``dsync_cg``
+``dsync_top`` is delivered as a hard macro, 445.77 um square, with its eight ``dsync_cg``
 partitions and sixteen flow buffer SRAMs inside. These notes give what chip integration needs to
 place it, feed it, clock it and time it. The ports and registers are specified in the
 Ripollet-DSYNC interface, and the structure behind them in the Ripollet-DSYNC specification
@@ -42,7 +42,7 @@ and FF the port budgets differ, because sign-off picks each budget's reference p
 corner and the hand-off file keeps the one of SS: a port's slack moves by up to 21 ps in the
 partition and 77 ps at the top, and every endpoint still meets timing (worst hold +10.98 ps, top,
 mode shift, FF). Run record Hand-off constraints against the sign-off constraints has the
-comparison.
+comparison, made on the layouts of release 1.0 and not repeated since.
 
 The SRAMs are ``fakeram7_2048x39`` of the ASAP7 kit, which ship with a typical view only. The
 constraints derate them by 10% early and late at every corner. Every figure below that involves
@@ -67,27 +67,27 @@ east, west                       none
 =================== ============ ===================================================================
 
 Inside, the die is split into a west half (groups 0 to 3) and an east half (groups 4 to 7) under a
-95.6 um band of the top's own logic along the north edge. Each half holds one column of four
+99.1 um band of the top's own logic along the north edge. Each half holds one column of four
 partitions, lying flat, between two rows of SRAM pairs. Positions are the lower left corners of
 the placed blocks in um (final DEF).
 
 ============== ================ =========== ======================================================
 block          position         orientation note
 ============== ================ =========== ======================================================
-``u_cg0``      53.664, 263.808  R0          west column, north; ``buf_`` pins face west
-``u_cg1``      53.646, 177.696  MY          ``buf_`` pins face east
-``u_cg2``      53.664, 91.536   R0
-``u_cg3``      53.646, 5.424    MY          west column, south
-``u_cg4``      273.456, 263.808 R0          east column, north
-``u_cg5``      273.486, 177.696 MY
-``u_cg6``      273.456, 91.536  R0
-``u_cg7``      273.486, 5.424   MY          east column, south
-``u_ramK_J``   2.160 to 415.986 R180 or R0  two rows of eight macros (20.33 x 166.6 um), pins
+``u_cg0``      53.664, 267.840  R0          west column, north; ``buf_`` pins face west
+``u_cg1``      53.628, 179.280  MY          ``buf_`` pins face east
+``u_cg2``      53.664, 90.720   R0
+``u_cg3``      53.628, 2.160    MY          west column, south
+``u_cg4``      277.152, 267.840 R0          east column, north
+``u_cg5``      277.164, 179.280 MY
+``u_cg6``      277.152, 90.720  R0
+``u_cg7``      277.164, 2.160   MY          east column, south
+``u_ramK_J``   2.160 to 423.276 R180 or R0  two rows of eight macros (20.33 x 166.6 um), pins
                                             facing the partition of group K; west pairs R180,
                                             east pairs R0
 ============== ================ =========== ======================================================
 
-Every gap between two hard blocks is at most 12 um (11.91 um at the widest). The rows of standard
+Every gap between two hard blocks is at most 12 um (11.88 um at the widest). The rows of standard
 cells stop 1.08 um beside a block and 6 um above and below one, so the gaps between stacked blocks
 carry only wires.
 
@@ -121,21 +121,21 @@ Clocks
 Every clock enters at a pin of its own, and its tree is inside the macro. The chip's clock source
 must treat each pin as a sink with the insertion below, which is counted at SS from the pin to
 the mean arrival at the registers of both levels, the partitions' own trees included. The figures
-of this section come from the own clock check of the release run (run ``release_flat``, run
-record Release 1.0).
+of this section come from the own clock check on the layouts of commit 778c705 (run
+``restamp_flat``, run record PCR restamp from the recovered clock).
 
 ============ ============ ============ ====================== =====================================
 clock        period       target       final layout (SS)      reaches
 ============ ============ ============ ====================== =====================================
-core_clk     888.9 ps     595 ps       627.7 ps, skew 44.5    every register of the top and the
+core_clk     888.9 ps     595 ps       642.3 ps, skew 70.7    every register of the top and the
                                                               partitions, skew at most 100 ps
-eth_clk      2,560 ps                  609.9 ps               the ingress side, asynchronous
-apb_clk      10 ns                     605.2 ps               the register port, asynchronous
-mod_clkK     4,882.8 ps   315 to 350   317.1 to 344.6 ps      partition K only, asynchronous, skew
+eth_clk      2,560 ps                  586.4 ps               the ingress side, asynchronous
+apb_clk      10 ns                     589.0 ps               the register port, asynchronous
+mod_clkK     4,882.8 ps   315 to 350   313.5 to 350.8 ps      partition K only, asynchronous, skew
                           ps                                  at most 80 ps in the partition
 ============ ============ ============ ====================== =====================================
 
-The partition's own share at SS is 247.0 to 251.4 ps of core_clk and 124.9 to 131.2 ps of mod_clk,
+The partition's own share at SS is 244.8 to 252.6 ps of core_clk and 142.0 to 155.6 ps of mod_clk,
 the latter depending on the edge that the top brings to the pin. The partition's
 Liberty views carry that latency. Every pin of every tree is held to 100 ps of slew at every
 corner in both modes.
@@ -182,17 +182,17 @@ Scan chains
 
 There are 72 chains, ``scan_in[n]`` to ``scan_out[n]``. Partition ``u_cgK`` holds chains 8K to
 8K + 7, and the top's own flip-flops chains 64 to 71. The chain lengths are those that the
-outline check reads from the final layouts, and the lockup latches those that sign-off lists, both
-in the release run (run record Release 1.0).
+outline check reads from the final layouts, and the lockup latches those of the final netlists,
+both on the layouts of commit 778c705 (run record PCR restamp from the recovered clock).
 
 ============ ======== ========================= ================ =====================================
 level        chains   flip-flops a chain        lockup latches   clock order along the chains
 ============ ======== ========================= ================ =====================================
-dsync_cg     8        706 (701 in the last)     9                core_clk, then mod_clk
+dsync_cg     8        760 (756 in the last)     17               core_clk, then mod_clk
 dsync_top    8        938 (937 in the last)     24               eth_clk, core_clk, apb_clk
 ============ ======== ========================= ================ =====================================
 
-A chain holds at most 1,000 flip-flops, 52,647 in all. The scan flip-flops (SDFH) have an
+A chain holds at most 1,000 flip-flops, 56,111 in all. The scan flip-flops (SDFH) have an
 inverting output only, so a chain's output is its input delayed by the chain's length and
 inverted when that length is odd. A DLLx1 lockup latch, clocked by the launching tree, stands
 wherever a chain passes to another tree. Every chain starts on the core side, and the partition's
@@ -212,15 +212,15 @@ flat-timing``).
 =============== ========================== ============= ========= ========= =========
 level           hold buffers               mode          SS        TT        FF
 =============== ========================== ============= ========= ========= =========
-dsync_cg        1,306 cells, 2.2%          func          +41.9 ps  +26.4 ps  +16.2 ps
-                                           shift         +41.9 ps  +26.4 ps  +16.2 ps
+dsync_cg        1,314 cells, 2.2%          func          +30.5 ps  +21.7 ps  +15.8 ps
+                                           shift         +30.5 ps  +21.7 ps  +15.8 ps
 dsync_top       6,213 cells, 7.3%          func          +34.6 ps  +23.4 ps  +13.5 ps
                                            shift         +34.6 ps  +23.4 ps  +13.5 ps
-both, flat                                 func          +35.4 ps  +23.7 ps  +13.6 ps
-                                           shift         +35.4 ps  +23.7 ps  +13.6 ps
+both, flat                                 func          +37.5 ps  +23.2 ps  +11.1 ps
+                                           shift         +37.5 ps  +23.2 ps  +11.1 ps
 =============== ========================== ============= ========= ========= =========
 
-Every figure of the table comes from the release run (runs ``release_cg``, ``release_top`` and
-``release_flat``, run record Release 1.0), whose sign-off reports give each level's hold slack by
-mode and corner. The design is not signed off: the open items are listed in section Open of the
+Every figure of the table comes from the layouts of commit 778c705 and their sign-off runs (runs
+``restamp_cg``, ``restamp_top`` and ``restamp_flat``, run record PCR restamp from the recovered
+clock), whose reports give each level's hold slack by mode and corner. The design is not signed off: the open items are listed in section Open of the
 repository's front page.

@@ -243,6 +243,13 @@ the rounding of a carry to an rc tick in the PCR that its offset was learned fro
 150 ns, so that a lost carry or a miscounted lateness shows, while the workload holds it to the
 specification's 500 ns.
 
+Once a flow is aligned, ``wrap``, ``clock_offset`` and ``programs`` also check every restamped PCR
+against the anchors' line: its correction must equal the time from the packet's emission to word
+2, less the aligning PCR's lead of its effective arrival and less TARGET_DELAY, within 3 ticks. On
+another PID this holds from the PCR that its offset was learned from. After a TARGET_DELAY write
+the PCR PID takes the new delay at once (PCRs within 2 us of the write are skipped), and other
+PIDs keep the old one until they learn again.
+
 Compressed time
 ~~~~~~~~~~~~~~~
 
@@ -310,9 +317,13 @@ run                checks                                                       
                    us, restarts and rejects counted, every flow locked again
 ``clock_offset``   core_clk 20 ppm slow against node time: accuracy, PCR_FO,    R5       0.64 ms   1.5 s
                    slots held steady, no frame refused
-``programs``       two programs with unrelated bases on two PIDs of each flow,  R6       0.55 ms   1.3 s
-                   a discontinuity on the other PID of two flows: accuracy on
-                   both PIDs, no extra restart
+``programs``       two programs with unrelated bases on two PIDs of each flow,  R6, P1,  0.56 ms   2.4 s
+                   eight in all filling the offset table, two PIDs shared by    P2
+                   two flows each; a discontinuity on the other PID of two
+                   flows; flow 2 restarted on its PCR PID alone while its
+                   programs go on; TARGET_DELAY lowered by 27 ticks; a ninth
+                   PID that turns the table over: accuracy on every PID, the
+                   schedule check, one restart a flow besides flow 2's
 ``resets``         mid-traffic: a modulator reset at each of beats 0 to 19 of a R7, S5   0.70 ms   1.7 s
                    packet and while each flow's enable crosses after a disable,
                    a core reset at six core-cycle offsets in beat 1 and two in
@@ -338,8 +349,8 @@ random start       (``+verilator+rand+reset+2``)
 ================== ============================================================ ======== ========= =====
 
 The first eleven runs took 16.8 s together on the frozen RTL of release 1.0; ``recovery_cases``
-took 5.2 s on the RTL of the restamp from the recovered clock, the least of three passes on a
-loaded machine. Each of its cases also runs alone (``+test=lost_other_pids``, ``anchor_queue``,
+took 5.2 s and ``programs`` 2.4 s on the RTL of the restamp from the recovered clock, the least of
+three passes on a loaded machine, where the sign-off command counted 48 s for all twelve. Each of its cases also runs alone (``+test=lost_other_pids``, ``anchor_queue``,
 ``first_lock`` and ``align_saturate``).
 
 Checks seen to fail
@@ -386,7 +397,14 @@ the two new survivors were in ``pace_acc``: the saturation at 255 when flow 2's 
 is added to its third entry, and a probe offered to flow 3 while it holds an anchor. The losses
 queued together at the end of ``loss`` answer the first, and also the older survivor in flow 1's
 second lost count. The second needs a state that the partition never reaches (below). The runs
-now catch 28 of 30 and 18 of 20, as in the release run (run record Release 1.0).
+caught 28 of 30 and 18 of 20 in the release run (run record Release 1.0).
+
+The restamp from the recovered clock moved the draw again. Its first whole sign-off run caught 22
+of 30 and 19 of 20, and six of the eight survivors of the full draw were in ``pcr_offset``: the
+replacement order, the flow match of a lookup, flow 2's clear at a restart, the free-entry search,
+bit 2 of the hit index and bit 4 of the sampled PID. The schedule check and the new ``programs``
+run (section Runs) answer the first five, and the runs now catch 27 of 30 and 19 of 20 (run
+record PCR restamp from the recovered clock).
 
 =================================================== ================= ===================================
 check                                               run               covers
@@ -427,8 +445,15 @@ The anchored PCRs after the delay spike catch a lateness that loses 128 ticks on
 this spike, the second one's lateness has bit 7 set while it waits. With the queued losses, the
 mutant of flow 1's second lost count let its packet out 3 carries after the one ahead instead of
 131, and the mutant of flow 2's saturation let the third out after 44.5 instead of 256. Four
-survivors remain:
+survivors of the release's draw remained. The new draw has the first three of them again, the
+third in its control draw, and one of its own, listed first:
 
+* Bit 4 of the PID that ``pcr_offset`` samples with the header, inverted at the register's output.
+  The register holds between its two reads, and its inverted output feeds its own hold path, so
+  bit 4 flips in every held cycle. Both reads come an even number of cycles after the load,
+  because the reader issues bank reads only in cycles with ``buf_phase`` at 1, and see the right
+  PID. Under this mutant the ``wrap`` run gave the same restamp on all 770 PCRs. The equivalence
+  proof fails because it does not assume the ``buf_phase`` rule.
 * Bit 3 of ``LIMIT + gear`` inverted in its comparison with 31 in ``rec_loop``. Whether a 6-bit
   value exceeds 31 depends on bit 5 alone, so the mutant is equivalent, though the proof did not
   finish in its minute.
@@ -829,6 +854,16 @@ read in a few particular cycles:
   close a few cycles early while the filter finishes an event of a flow that has just gone idle.
   Such an event writes nothing, and CG_STATUS would have to be read in those cycles.
 
+With the restamp from the recovered clock the top's draw changed. Its whole sign-off run caught 26
+of 30 and 16 of 20 (run record PCR restamp from the recovered clock). The survivors of the full
+draw are the first three above and bit 0 of ``ref`` stuck at 1 where partition 0's ``pcr_offset``
+forms its own line. That moves the PCR PID's restamp by one tick when ``ref`` is even, a constant
+that no line fit sees and that lies within the 3 ticks of the loss run's schedule check. Those of
+the control draw are the last two above and the flow match of a lookup in partition 2's table,
+stuck at 1 and inverted, which no top run tells apart, since none makes a lookup meet another
+flow's entry with an offset of its own. The partition's ``programs`` run catches the inverted flow
+match.
+
 Reset and scan checks
 ---------------------
 
@@ -927,10 +962,10 @@ and latches with UDP tables, which Verilator does not take.
 Status
 ~~~~~~
 
-On the final netlists of both levels (the partition's of commit 671feb8 and the top's of commit
-a71903e), both checks pass in the release run (run record Release 1.0). The partition has 8 chains of 701 to 706 flip-flops (5,643 in all)
-with 9 lockup latches. The top's own 8 chains hold 937 and 938 flip-flops with 24 lockup latches,
-and its 72 chains 52,647 flip-flops in all. The whole run of both targets on both levels takes
+On the final netlists of both levels of commit 778c705, both checks pass (run ``restamp_flat``,
+run record PCR restamp from the recovered clock). The partition has 8 chains of 756 to 760
+flip-flops (6,076 in all) with 17 lockup latches. The top's own 8 chains hold 937 and 938
+flip-flops with 24 lockup latches, and its 72 chains 56,111 flip-flops in all. The whole run of both targets on both levels takes
 under a minute on three threads.
 
 Each check was seen to fail on a bad copy, which is not kept:
@@ -1079,35 +1114,34 @@ of their own. The standard-cell power is the total less the macros and pads.
 Status
 ~~~~~~
 
-In the release run (run ``release_flat``, run record Release 1.0) the scripts gave the figures
-below on the final layouts of both levels, with parasitics extracted and clocks propagated. The
-layouts are byte for byte those of the partition of commit 671feb8 and the top of a71903e, so the
-figures equal those of run ``trunk_flat``.
+On the layouts of commit 778c705 (run ``restamp_flat``, run record PCR restamp from the recovered
+clock) the scripts gave the figures below, with parasitics extracted and clocks propagated. The
+clock check fails on two insertions, and ``make signoff`` therefore ends with an error.
 
 =========================== ============================================== ========== ==========
 check                       figure                                         limit      result
 =========================== ============================================== ========== ==========
-flat timing, ``func``       worst setup +15.8 ps (SS), worst hold +35.4,   0          pass
-                            +23.7 and +13.6 ps (SS, TT, FF)
-flat timing, ``shift``      worst hold +35.4, +23.7 and +13.6 ps (SS, TT,  0          pass
+flat timing, ``func``       worst setup +6.8 ps (SS), worst hold +37.5,    0          pass
+                            +23.2 and +11.1 ps (SS, TT, FF)
+flat timing, ``shift``      worst hold +37.5, +23.2 and +11.1 ps (SS, TT,  0          pass
                             FF)
-core_clk insertion, skew    627.7 ps, 44.5 ps (SS); 451.1 ps, 32.0 ps      595, 100   fail
-                            (TT); 352.3 ps, 33.3 ps (FF)
-partition skew              14.1 ps at most, in each domain (SS)           80         pass
-mod_clk insertion           317.1 to 344.6 ps at SS                        350        pass
-clock-path slew             top 89.9 / 76.9 / 72.7 ps, partition 62.4 /    100        pass
-                            45.7 / 38.4 ps (SS / TT / FF, both modes)
-hold buffers, partition     1,306 cells, 100.1 of 4,548.7 um2 (2.2%)       8%         pass
-hold buffers, top           6,213 cells, 517.3 of 7,130.8 um2 (7.3%)       10%        pass
-SLVT share                  partition 8.9% of 30,511 cells, top 12.3% of   35%        pass
-                            53,384
-idle power, partition       idle 0.421 mW, workload 7.880 mW (5.3%)        15%        pass
-idle power, top             idle 5.340 mW, workload 73.200 mW (7.3%)       15%        pass
-outline                     partition 3:2 at 58.2%, top square, widest     58%, 12 um pass
-                            channel 11.91 um
+core_clk insertion, skew    642.3 ps, 70.7 ps (SS); 457.8 ps, 52.4 ps      595, 100   fail
+                            (TT); 357.9 ps, 46.8 ps (FF)
+partition skew              16.3 ps at most, in each domain (SS)           80         pass
+mod_clk insertion           313.5 to 350.8 ps at SS (mod_clk1 over)        350        fail
+clock-path slew             top 80.8 / 65.9 / 60.0 ps, partition 71.9 /    100        pass
+                            64.6 / 61.9 ps (SS / TT / FF, both modes)
+hold buffers, partition     1,314 cells, 106.1 of 4,857.6 um2 (2.2%)       8%         pass
+hold buffers, top           4,796 cells, 398.2 of 7,125.4 um2 (5.6%)       10%        pass
+SLVT share                  partition 7.2% of 31,616 cells, top 14.0% of   35%        pass
+                            53,647
+idle power, partition       idle 0.370 mW, workload 8.160 mW (4.5%)        15%        pass
+idle power, top             idle 5.410 mW, workload 76.500 mW (7.1%)       15%        pass
+outline                     partition 3:2 at 58.1%, top square, widest     58%, 12 um pass
+                            channel 11.88 um
 =========================== ============================================== ========== ==========
 
-The scan shift through all 72 chains of the top (52,647 flip-flops) and the four-state reset
+The scan shift through all 72 chains of the top (56,111 flip-flops) and the four-state reset
 check pass on the final netlists of both levels as well, in the same run (``make scan-sim
 xcheck`` with ``CG_NETLIST`` and ``TOP_NETLIST`` set to them).
 
