@@ -56,15 +56,15 @@ dsync_top    17,000 cells     28,000 cells,            7,500 flip-flops: ingress
 
 The planned sizes are therefore 27,000 cells for a partition and 28,000 for the top, which gave
 an estimate of about 250,000 placed cells for the chip. The synthesized netlists of the final
-layouts hold 242,572 logic cells in both levels (26,763 a partition and 28,468 at the top), and
-the final layouts 297,472 placed cells (30,511 a partition and 53,384 at the top, with the clock
+layouts hold 254,516 logic cells in both levels (28,280 a partition and 28,276 at the top), and
+the final layouts 306,575 placed cells (31,616 a partition and 53,647 at the top, with the clock
 trees and the repair and hold buffers, without tap and fill cells), as the sign-off command counts
-them (run record Top: whole sign-off run after the trunk placement). That is 19% over the
-estimate, mostly at the top, whose layout adds 24,906 cells to its netlist, 6,213 of them hold
-buffers. The partition is flip-flop heavy, so we
-estimated its area at about 0.16 um2 a cell rather than the 0.085 um2 of the first estimate. The
-signed partition has 4,216.4 um2 of cells after scan insertion (floorplan stage of run
-``outline_cg``), and the floorplan is sized from that figure (section Physical plan).
+them (run record PCR restamp from the recovered clock). That is 23% over the estimate, mostly at
+the top, whose layout adds 25,371 cells to its netlist, 4,796 of them hold buffers. The partition
+is flip-flop heavy, so we estimated its area at about 0.16 um2 a cell rather than the 0.085 um2 of
+the first estimate. The partition of the restamp from the recovered clock has 4,528.9 um2 of
+cells after scan insertion (its floorplan stage), and the floorplan is sized from that figure
+(section Physical plan).
 
 Throughput
 ----------
