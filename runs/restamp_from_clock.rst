@@ -95,7 +95,16 @@ alone on that bench, with the RTL unchanged, then caught 27 of 30 and 19 of 20 a
            note: survivor 15 (all): rtl/cg/pcr_offset.sv:59: u_offset.pid[4] inverted
            note: survivor 16 (all): rtl/cg/rec_loop.sv:133: u_recovery.u_loop.lim_add[3] inverted
 
-The whole run was not repeated on the strengthened bench.
+The whole run was then repeated on the strengthened bench, at twelve threads alone on the
+machine, in 45 min. Every check passes but the die-area goal, which is pending, and the
+record check compares the figures with those the first run wrote:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   OPEN  goals        2 of 3 items passed
+   PASS  record
+   SIGNOFF OPEN dsync_cg (not signed off): the die-area goal is pending
 
 =============================== ==================== ====================
 partition                       release 1.0          restamp
@@ -129,8 +138,14 @@ Top
    PASS  goals        2 of 2 items passed, 0 s
    SIGNOFF FAIL dsync_top (not signed off): 28 passed; failed: levels
 
-Every check of the top's own passed; levels fails on the partition's report of its run before
-the bench was strengthened.
+Every check of the top's own passed; levels failed on the partition's report of its first run.
+Run again alone (``--only levels``) on the partition's second report, it stays open, since that
+report says OPEN for the pending die-area goal:
+
+.. code-block:: text
+
+   OPEN  levels       0 of 1 items passed, 60 s
+           fail dsync_cg: build/signoff/dsync_cg/report.json says OPEN
 
 =============================== ==================== ====================
 top                             release 1.0          restamp

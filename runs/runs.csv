@@ -62,3 +62,4 @@ restamp_top_stack108,dsync_top,9_route,,,,9,82,,"first top route on the partitio
 restamp_cg,dsync_cg,10_final,20.9,0.0,15.8,0,0,4858,"restamp from the recovered clock (commit 778c705): 115.02 x 76.68 um at 58.1%, 28290 cells; whole sign-off FAIL on mutants alone (22 of 30 caught, six survivors in pcr_offset) with the die-area goal open (8819.7 against 8300 um2); hold +30.5 / +21.7 / +15.8 ps SS/TT/FF; drop 0.35%; 8.12 mW; record written with --record; 78 min at eight threads beside the top's layout"
 restamp_flat,dsync_top,10_final,6.8,0.0,11.1,,,,"own checks on the layouts of 778c705: flat timing passes func and shift at SS TT and FF (hold +37.5 / +23.2 / +11.1 ps); core_clk insertion 642.3 ps against 595 and mod_clk1 350.8 ps against 350 (the clock check's two faults); skew 70.7 ps; partition domain skew at most 16.3 ps; clock-path slew 80.8 / 65.9 / 61.9 ps; hold buffers 2.2% and 5.6%; SLVT 7.2% and 14.0%; channels 11.88 um"
 restamp_top,dsync_top,10_final,10.2,0.0,9.5,0,0,7125,"top on the partition of the restamp from the recovered clock (commit 778c705): 445.77 um square (198711 um2) with 11.88 um stack gaps; routed clean; whole sign-off FAIL on levels alone (the partition's report of its run before the bench was strengthened); hold +37.1 / +23.0 / +9.5 ps SS/TT/FF both modes; hold buffers 4796 cells 5.6%; drop 0.55%; 163.0 mW; 869486 um of wire; mutants 26 of 30 and 16 of 20; record written with --record; 2 h 54 min at eight threads"
+restamp_cg_second,dsync_cg,10_final,20.9,0.0,15.8,0,0,4858,"second whole sign-off run of the partition of 778c705 on the strengthened bench: SIGNOFF OPEN with every check passing but the pending die-area goal; mutants 27 of 30 and 19 of 20; record passed against restamp_cg; 45 min at twelve threads alone; the top's levels check run again on it stays open"
