@@ -38,5 +38,12 @@ figure = "bench_pcr_fo_ppm"        # FIGURE pcr_fo_ppm: largest restamped PCR fr
 max = 30.0
 
 [[goal]]
-figure = "die_area_um2"            # 3:2 outline at 58% utilization: 4,517 um2 of cells, 1.08 um margin
-max = 8300.0
+figure = "utilisation_pct"         # "Partitions: 3:2 rectangles at 58% utilization", within a point
+min = 57.0
+max = 59.0
+
+[[goal]]
+figure = "die_aspect"              # 3:2 lying flat: width over height
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51

@@ -70,5 +70,5 @@ figure = "bench_ingress_gbps"      # FIGURE ingress_gbps: line rate taken withou
 min = 25.0
 
 [[goal]]
-figure = "die_area_um2"            # square outline: eight partitions at their goal, sixteen macros, the top's cells, channels up to 12 um
+figure = "die_area_um2"            # square outline: eight partitions at 3:2 and 58%, sixteen macros, the top's cells, channels up to 12 um
 max = 200000.0
