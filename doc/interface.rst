@@ -291,8 +291,9 @@ drops words until the next first word.
 APB map
 -------
 
-Accesses are 32 bits wide. A write with ``pstrb`` other than 0xF, or to an unmapped address, or
-while the core domain is in reset, completes with PSLVERR and changes nothing. ``pprot`` is ignored.
+Accesses are 32 bits wide. A write with ``pstrb`` other than 0xF, and any access to an unmapped
+address or while the core domain is in reset, completes with PSLVERR, reads 0 and changes nothing.
+``pprot`` is ignored.
 Words of 0x0000 to 0x0FFF that hold no register read 0 and ignore writes, without PSLVERR.
 
 In the register tables below, bits outside the listed fields read 0 and ignore writes, except

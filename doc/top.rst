@@ -40,8 +40,8 @@ the payload, then falls on a word boundary, so each check compares a word index 
 that is known a beat ahead (IPv4 at word 3, or 4 behind a VLAN tag, the session ID at
 ``ip + IHL``, the MPT header one word later). The lookup request, with the sequence number and the
 packet count, leaves when the MPT word passes. A frame that ends before its MPT word carries a cut
-flag on its last beat instead: a frame cut inside the IPv4 options or the session ID counts under
-DROP_SESSION, any other cut under DROP_FORMAT, as the reference model has it.
+flag on its last beat instead, and is counted by the first byte that it lacks, as the interface
+specification gives it in section Ingress frames.
 
 ``realign`` repeats the 16-bit carry and places each word in its packet (word 0 to 46, packet 0
 to 6). Rows pair words 2r and 2r+1, and word 46 pairs with the frame's arrival stamp. A packet that

@@ -15,7 +15,8 @@ code that the writer encodes and the partition decodes.
 
 The model covers:
 
-* the header rules and the drop reasons, tried in the order of the drop counters
+* the header rules and the drop reasons, tried in the order of the drop counters, and frames
+  that end inside a header
 * the session table, where ID 0 never matches and the lower of two equal entries wins
 * the sequence rule per flow, with loss from gaps and from frames dropped for reasons 6 to 8,
   saturation at 255, and the reset of that state while the flow is disabled
@@ -23,11 +24,6 @@ The model covers:
   the release of every slot when a flow is disabled
 * the buffer map, the word layout of a slot, the stamp word and the SEC-DED encoding
 * every descriptor field (``desc_pcr`` only where ``desc_pcr_valid`` is 1)
-
-The interface does not say which reason a frame takes when it ends inside a header. We count a
-frame that ends before its IPv4 fixed header is complete, or inside its MPT header, as a format
-drop, and a frame that ends inside the IPv4 options or the session ID as a session drop. The RTL
-does the same.
 
 Frame sets
 ~~~~~~~~~~
