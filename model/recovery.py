@@ -19,6 +19,14 @@ AGE_MAX = (1 << 24) - 1
 REM_MIN = -(1 << 25)
 REM_MAX = (1 << 25) - 1
 LATE_MAX = 0xFFFF
+BACKLOG_MIN = -64
+BACKLOG_MAX = 63
+PLACE_MAX = 31
+LINE_PKT_TICKS = 1 << 16
+PLACE_LIMIT = 1 << 25
+SEARCH_COUNT = 7
+SEARCH_TOLERANCE = 16 * 1024
+TAG_BITS = 28
 S32_MIN = -(1 << 31)
 S32_MAX = (1 << 31) - 1
 OFFSET_MOD = 1 << 20
@@ -26,7 +34,10 @@ OFFSET_RANGE = 1 << 16
 OFFSET_ENTRIES = 8
 COUNTED = ("loop", "gear_step", "lock", "lock_at_take", "align_first", "align_wait", "wait_dropped", "wait_loop_lock",
            "align_probe",
-           "anchor", "probe", "anchor_take", "lost_carry")
+           "anchor", "probe", "anchor_take", "lost_carry",
+           "due_exact", "due_no_line", "due_ref_queued", "due_unclean", "due_gap", "due_far", "due_anchor",
+           "due_anchor_gap", "place_own", "place_behind", "place_ahead", "take_exact", "take_schedule", "gap_many",
+           "line_ref", "line_saturated")
 
 
 # LOOP_GAIN
@@ -78,6 +89,12 @@ def sat(value, low, high):
     return low if value < low else high if value > high else value
 
 
+def wrap(value, bits):
+    """Two's complement value of the low bits of value."""
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
 def restamp(pcr, tag, wait, fixed):
     """pcr_restamp: new 42-bit PCR field from the signed Q.10 tag, or the old one when its extension is over 299."""
     if (pcr & 0x1FF) > 299:
@@ -112,6 +129,10 @@ class PcrOffset:
         self.take(0)
         self.learned = 0
         self.corrected = 0
+        self.placed = 0
+        self.place_far = 0
+        self.searched = 0
+        self.found = [0] * (SEARCH_COUNT + 1)
 
     def clear(self, flow):
         for e in range(len(self.valid)):
@@ -130,16 +151,18 @@ class PcrOffset:
     def take(self, flow):
         self.service = flow
         self.correction = 0
+        self.settle = 0
         self.learn = False
         self.blocked = False
         self.checked = None
 
-    def check(self, pid, pcr, disc, rc_int, late, recent, aligned, pcr_pid, ref, target_delay, corrupt=False,
-              dropping=()):
-        """Distance, table lookup and the flow's own line at the second header row, with the alignment, ref and
-        TARGET_DELAY of that cycle. pcr is None for a packet without a PCR. dropping holds the flows with a
-        restart pulse, flush or inactive cycle in this cycle: their entries go after the lookup, and for the flow
-        in service the lookup misses and nothing is learned."""
+    def check(self, pid, pcr, disc, rc_int, late, recent, aligned, pcr_pid, ref, target_delay, line_exact=False,
+              line_count=0, pkt_ticks=PKT_TICKS_RESET, corrupt=False, dropping=()):
+        """Distance, table lookup and the flow's own line at the second header row, with the lateness, the place
+        of the packet on the line (line_exact, and line_count as its 6-bit field), the alignment, ref,
+        TARGET_DELAY and PKT_TICKS of that cycle. pcr is None for a packet without a PCR. dropping holds the flows
+        with a restart pulse, flush or inactive cycle in this cycle: their entries go after the lookup, and for the
+        flow in service the lookup misses and nothing is learned."""
         hit = None
         if self.service in dropping:
             self.blocked = True
@@ -149,22 +172,24 @@ class PcrOffset:
                     hit = e
         for flow in dropping:
             self.clear(flow)
-        if pcr is None:
-            return
+
         self.checked = {
-            "distance": pcr_distance(rc_int, pcr, late >> 10, recent),
-            "valid": (pcr & 0x1FF) < 300 and not corrupt,
+            "distance": pcr_distance(rc_int, pcr, late >> 10, recent) if pcr is not None else 0,
+            "valid": pcr is not None and (pcr & 0x1FF) < 300 and not corrupt,
             "disc": disc,
             "pid": pid,
             "hit": hit,
-            "aligned": aligned,
+            "exact": line_exact and pkt_ticks < LINE_PKT_TICKS,
+            "count": wrap(line_count, 6),
+            "period": (pkt_ticks & (LINE_PKT_TICKS - 1)) * 135,
             "own": aligned and pid == pcr_pid,
             "loop": pid == pcr_pid,
             "own_off": -(ref + target_delay),
         }
 
     def correct(self):
-        """Correction two cycles after the check."""
+        """Correction two cycles after the check, then the search or the placing, one packet time a cycle. settle is
+        the number of cycles after this one from which the correction shows in the tag and a learn may be written."""
         ck = self.checked
         if ck is None:
             return
@@ -173,18 +198,51 @@ class PcrOffset:
         else:
             off = self.off[ck["hit"] if ck["hit"] is not None else 0]
         k = offset_signed(ck["distance"] + off)
-        use = (ck["valid"] and not ck["disc"] and -OFFSET_RANGE <= k < OFFSET_RANGE
-               and (ck["own"] or ck["hit"] is not None))
-        self.correction = k if use else 0
-        self.unknown = ck["valid"] and not ck["own"] and not use
-        self.learn = self.unknown and ck["aligned"] and not ck["loop"] and not self.blocked
-        self.corrected += use
+        usable = ck["valid"] and not ck["disc"] and -OFFSET_RANGE <= k < OFFSET_RANGE
+        self.correction = k if usable and ck["own"] else 0
+        self.settle = 1
+        self.learn = ck["valid"] and ck["exact"] and not ck["loop"] and not self.blocked
+        self.corrected += usable and ck["own"]
+        period = ck["period"]
 
-    def start(self, late, error=False, dropping=()):
+        # search over m packet times from the PID's offset
+        if usable and not ck["own"] and not ck["exact"] and ck["hit"] is not None:
+            self.searched += 1
+            stride = k << 10
+            for m in range(SEARCH_COUNT + 1):
+                if -SEARCH_TOLERANCE <= stride < SEARCH_TOLERANCE:
+                    self.correction = wrap(k - (stride >> 10) - ((stride >> 9) & 1), 17)
+                    self.settle = m + 2
+                    self.found[m] += 1
+                    self.corrected += 1
+                    break
+                stride = wrap(stride - period if k >= 0 else stride + period, 27)
+
+        # place on the line, n packet times from the head's carry
+        if ck["exact"] and not ck["own"]:
+            self.placed += ck["valid"]
+            count = ck["count"]
+            stride = 0
+            for j in range(abs(count) + 1):
+                if not -PLACE_LIMIT <= stride <= PLACE_LIMIT:
+                    self.learn = False
+                    self.settle = j + 2
+                    self.place_far += 1
+                    break
+                if j == abs(count):
+                    self.correction = wrap((stride >> 10) + ((stride >> 9) & 1), 17)
+                    self.settle = j + 2
+                    break
+                stride = wrap(stride - period if count < 0 else stride + period, 27)
+
+    def start(self, late, error=False, dropping=(), waited=None):
         """First FIFO write: returns the tag and learns the PID. dropping holds the flows with a restart pulse,
-        flush or inactive cycle in this cycle."""
+        flush or inactive cycle in this cycle. waited is the number of cycles since the correction, for a packet
+        that may start before its search or placing has ended."""
         ck = self.checked
-        write = self.learn and not error and self.service not in dropping
+        settled = waited is None or waited >= self.settle
+        correction = self.correction if settled else 0
+        write = self.learn and settled and not error and self.service not in dropping
         if write:
             free = [e for e in range(len(self.valid)) if not self.valid[e]]
             if ck["hit"] is not None:
@@ -200,9 +258,9 @@ class PcrOffset:
             self.valid[index] = True
             self.flow[index] = self.service
             self.pid[index] = ck["pid"]
-            self.off[index] = -ck["distance"] % OFFSET_MOD
+            self.off[index] = (correction - ck["distance"]) % OFFSET_MOD
             self.learned += 1
-        return late + (self.correction << 10)
+        return wrap(late + (correction << 10), TAG_BITS)
 
 
 class FlowConfig:
@@ -263,6 +321,9 @@ class Flow:
         "initial",
         # pace_acc
         "head", "cnt", "lost", "running", "pacc", "anchors", "due", "hlate", "frq", "debt", "probe",
+        # line of the packets
+        "gap_valid", "gap_slot", "gap_many", "ref_queued", "ref_slot", "line_valid", "line_clean", "backlog",
+        "due_line", "due_count",
     )
 
     def __init__(self):
@@ -271,6 +332,7 @@ class Flow:
         self.cnt = 0
         self.lost = []
         self.clear_pacing()
+        self.clear_line()
         self.frq = 0
 
     def clear_recovery(self):
@@ -302,6 +364,18 @@ class Flow:
         self.anchors = []
         self.due = False
         self.hlate = 0
+
+    def clear_line(self):
+        self.gap_valid = False
+        self.gap_slot = 0
+        self.gap_many = False
+        self.ref_queued = False
+        self.ref_slot = 0
+        self.line_valid = False
+        self.line_clean = False
+        self.backlog = 0
+        self.due_line = False
+        self.due_count = 0
 
 
 class Inputs:
@@ -339,6 +413,8 @@ class Recovery:
         self.srv_flow = 0
         self.srv_late = 0
         self.late = 0
+        self.line_exact = False
+        self.line_count = 0
         self.ev_underflow = [False] * n
         self.ev_reject = [False] * n
         self.ev_restart = [False] * n
@@ -429,11 +505,82 @@ class Recovery:
         wb.update(env=bmin, bcnt=0, integ=integ, rate=rate, loop=True)
         if fl.gear == 0:
             wb["locked"] = True
+            wb["loop_lock"] = True
         elif fl.gear_cnt + 1 >= (1 << fields["gear_len"]):
             wb.update(gear=fl.gear - 1, gear_cnt=0)
         else:
             wb["gear_cnt"] = fl.gear_cnt + 1
         return wb
+
+    # LINE OF THE PACKETS
+    def _line(self, fl, flush, take, az, pc, fell_due, desc):
+        """Line registers of one flow at the end of a cycle, with this cycle's packet carry pc. fl is as
+        registered."""
+        if flush:
+            fl.clear_line()
+            return
+        backlog = min(fl.backlog + pc, BACKLOG_MAX)
+        head_gap = fl.gap_many or (fl.gap_valid and fl.gap_slot == fl.head)
+        take_ref = take and fl.ref_queued and fl.ref_slot == fl.head
+        after_ref = take and not fl.ref_queued
+        counts = self.counts
+
+        # place of a head that falls due, on its carry or ahead of an overdue anchor
+        if fell_due == "anchor":
+            to_anchor = (fl.anchors[0][0] - fl.head) % SLOTS
+            to_gap = (fl.gap_slot - fl.head) % SLOTS
+            fl.due_line = not fl.gap_many and (not fl.gap_valid or to_gap == 0 or to_gap > to_anchor)
+            fl.due_count = to_anchor
+            counts["due_anchor" if fl.due_line else "due_anchor_gap"] += 1
+        elif fell_due == "carry":
+            place = backlog - 1
+            if not fl.line_valid:
+                reason = "due_no_line"
+            elif fl.ref_queued:
+                reason = "due_ref_queued"
+            elif not fl.line_clean:
+                reason = "due_unclean"
+            elif head_gap:
+                reason = "due_gap"
+            elif not -PLACE_MAX <= place <= PLACE_MAX:
+                reason = "due_far"
+            else:
+                reason = "due_exact"
+            counts[reason] += 1
+            if reason == "due_exact":
+                counts["place_behind" if place > 0 else "place_ahead" if place < 0 else "place_own"] += 1
+            fl.due_line = reason == "due_exact"
+            fl.due_count = place & 63
+
+        # newest packet after a loss
+        if desc is not None and desc[8]:
+            fl.gap_many = fl.gap_valid and not (take and fl.gap_slot == fl.head)
+            fl.gap_valid = True
+            fl.gap_slot = desc[1]
+            counts["gap_many"] += fl.gap_many
+        elif take and fl.gap_valid and fl.gap_slot == fl.head:
+            fl.gap_valid = False
+            fl.gap_many = False
+
+        if take_ref:
+            fl.line_valid = True
+            fl.line_clean = True
+            counts["line_ref"] += 1
+        elif after_ref and (head_gap or backlog == BACKLOG_MIN):
+            fl.line_clean = False
+        elif fl.backlog + pc > BACKLOG_MAX:
+            counts["line_saturated"] += fl.line_clean
+            fl.line_clean = False
+        if az:
+            fl.ref_queued = True
+            fl.ref_slot = fl.anchors[0][0]
+            backlog = 0
+        else:
+            if take_ref:
+                fl.ref_queued = False
+            if after_ref and backlog != BACKLOG_MIN:
+                backlog -= 1
+        fl.backlog = backlog
 
     # ONE CORE CYCLE
     def step(self, inp):
@@ -483,6 +630,9 @@ class Recovery:
                     break
         take = inp.take and self.req_valid
         take_flow = self.req_flow if take else -1
+        line_next = None
+        if take and not self.req_drop:
+            line_next = (flows[take_flow].due_line, flows[take_flow].due_count)
         late_next = (self.srv_late << 10) | flows[self.srv_flow].frq
         srv_count = flows[self.srv_flow].rct
         flush_done_next = [bool(flush[f]) and flows[f].cnt == 0
@@ -513,6 +663,9 @@ class Recovery:
             debt = fl.debt
             probe = fl.probe
             align = None
+            az = False
+            pc = 0
+            fell_due = None
             if rt:
                 anchors = [(s, max(r - 1, REM_MIN)) for s, r in anchors]
                 ps = pacc + cf.pkt_step
@@ -520,6 +673,7 @@ class Recovery:
                 pacc = ps & MASK32
                 anchored = fl.anchors and not probe
                 if anchored and fl.anchors[0][1] == 1:
+                    az = True
                     pacc = 0
                     pc = 0
                 run = running or cnt >= max(cf.start_fill, 1)
@@ -535,18 +689,22 @@ class Recovery:
                 elif run:
                     if anchored and anchors[0][1] <= 0:
                         due = True
+                        fell_due = "anchor"
                         hlate = min(-anchors[0][1], LATE_MAX)
                     elif pc and not (anchored and fl.anchors[0][0] == head):
                         if fl.lost and fl.lost[0][0] == head:
                             lost_dec = True
                         else:
                             due = True
+                            fell_due = "carry"
                             hlate = 0
                             if probe and fl.anchors[0][0] == head:
                                 align = min(-anchors[0][1], REM_MAX)
                                 anchors = []
                                 probe = False
                 running = run
+            self._line(fl, flush[f], take_flow == f, az, pc, fell_due,
+                       desc if desc is not None and desc[0] == f else None)
             lost_new = None
             if desc is not None and desc[0] == f:
                 lost_new = desc[8]
@@ -668,6 +826,8 @@ class Recovery:
                     fl.gear = wb["gear"]
                     fl.gear_cnt = wb["gear_cnt"]
                     fl.locked = wb["locked"]
+                    if wb.get("loop_lock") and waiting:
+                        fl.locked = was_locked
                     if "loop" in wb:
                         counts["loop"] += 1
                     if wb["align"] is not None:
@@ -708,7 +868,7 @@ class Recovery:
                 fl.rpend = True
 
         # sequencer registers
-        if wb is not None:
+        if self.phase == PROC_CYCLES - 1:
             self.phase = -1
         elif self.phase >= 0:
             self.phase += 1
@@ -736,6 +896,9 @@ class Recovery:
                 self.srv_act = False
             if srv_count:
                 self.srv_late = min(self.srv_late + 1, LATE_MAX)
+        if line_next is not None:
+            self.line_exact, self.line_count = line_next
+            counts["take_exact" if self.line_exact else "take_schedule"] += 1
         if req_next is not None:
             self.req_valid = True
             self.req_flow, self.req_slot, self.req_drop = req_next
@@ -807,6 +970,13 @@ class Recovery:
             fl.frac = total1 & MASK32
             fl.rc = pcr_add(fl.rc, m1)
             fl.rct = m1 - m2 if tick_last else 0
+
+            # carries of a flow that neither runs nor holds packets only move its line
+            carries = (fl.pacc + m2 * cf.pkt_step) >> 32
+            if fl.backlog + carries > BACKLOG_MAX:
+                self.counts["line_saturated"] += fl.line_clean
+                fl.line_clean = False
+            fl.backlog = min(fl.backlog + carries, BACKLOG_MAX)
             fl.pacc = (fl.pacc + m2 * cf.pkt_step) & MASK32
             if fl.anchors:
                 fl.anchors = [(s, max(r - m2, REM_MIN)) for s, r in fl.anchors]
@@ -861,53 +1031,60 @@ def _known_answers():
     check("distance across the base wrap", pcr_distance((3 << 9) | 0, top | 299, 0, 0), 901)
     check("distance wraps at 2^20", pcr_distance((3500 << 9) | 0, 0, 0, 0), 3500 * 300 - (1 << 20))
     unit = PcrOffset()
-    unit.take(1)
-    unit.check(0x200, (5000 << 9) | 100, False, (5010 << 9) | 0, 30 << 10, 1, True, 0x100, 0, 0)
-    unit.correct()
-    check("unknown PID keeps the lateness", unit.start((30 << 10) | 77), (30 << 10) | 77)
-    check("unknown PID learns -D", (unit.valid[0], unit.flow[0], unit.pid[0], unit.off[0]),
-          (True, 1, 0x200, (1 << 20) - 2869))
-    unit.take(1)
-    unit.check(0x200, (5020 << 9) | 100, False, (5030 << 9) | 50, 12 << 10, 0, True, 0x100, 0, 0)
-    unit.correct()
-    check("learned PID", unit.start(12 << 10), (12 + 69) << 10)
-    unit.take(1)
-    unit.check(0x100, (7000 << 9) | 0, False, (7000 << 9) | 120, 3 << 10, 2, True, 0x100, -40, 100)
-    unit.correct()
-    check("own PID of an aligned flow", unit.start(3 << 10), (3 + 115 - 60) << 10)
-    check("own PID learns nothing", sum(unit.valid), 1)
-    unit.take(1)
-    unit.check(0x200, (5020 << 9) | 100, False, (5030 << 9) | 50, 12 << 10, 0, True, 0x100, 0, 0)
-    unit.correct()
-    unit.drop(1)
-    check("restart after the correction", (unit.start(12 << 10), sum(unit.valid)), ((12 + 69) << 10, 0))
-    unit.take(2)
-    unit.check(0x300, 0, False, (300 << 9) | 0, 0, 0, True, 0x100, 0, 0)
-    unit.drop(2)
-    unit.correct()
-    check("restart after the check", (unit.start(0), sum(unit.valid)), (0, 0))
-    unit.take(2)
-    unit.check(0x300, 0, False, (300 << 9) | 0, 0, 0, True, 0x100, 0, 0, dropping=[2])
-    unit.correct()
-    unit.start(0)
-    check("restart in the check cycle", sum(unit.valid), 0)
-    unit.take(2)
-    unit.check(0x300, 0, False, (300 << 9) | 0, 0, 0, True, 0x100, 0, 0)
-    unit.correct()
-    unit.start(0)
-    unit.take(2)
-    unit.check(0x300, 0, False, pcr_form(90000 + (1 << 16)), 0, 0, True, 0x100, 0, 0)
-    unit.correct()
-    check("correction out of range", unit.start(0), 0)
-    unit.take(2)
-    unit.check(0x300, 0, True, (300 << 9) | 10, 0, 0, True, 0x100, 0, 0)
-    unit.correct()
-    check("discontinuity relearns", (unit.start(0), unit.off[0]), (0, (1 << 20) - 90010))
-    for pid in range(8):
-        unit.take(3)
-        unit.check(pid, 0, False, pid << 9, 0, 0, True, 0x1FFF, 0, 0)
+
+    def packet(flow, pid, pcr, rc_int, late, recent=0, exact=False, count=0, pkt_ticks=PKT_TICKS_RESET, aligned=True,
+               ref=0, target_delay=0, disc=False, dropping=(), drop=False, waited=None):
+        unit.take(flow)
+        unit.check(pid, pcr, disc, rc_int, late, recent, aligned, 0x100, ref, target_delay, exact, count & 63,
+                   pkt_ticks, dropping=dropping)
+        if drop:
+            unit.drop(flow)
         unit.correct()
-        unit.start(0)
+        return unit.start(late, waited=waited)
+
+    # D = 3000 - 100 - 30 - 1 = 2869 ticks, learned as off = C - D
+    check("exact place keeps the lateness", packet(1, 0x200, (5000 << 9) | 100, (5010 << 9) | 0, 30 << 10, 1,
+                                                   exact=True), 30 << 10)
+    check("exact place learns C - D", (unit.valid[0], unit.flow[0], unit.pid[0], unit.off[0]),
+          (True, 1, 0x200, (1 << 20) - 2869))
+    check("schedule alone learns nothing", (packet(1, 0x201, (5000 << 9) | 100, (5010 << 9) | 0, 30 << 10),
+                                            sum(unit.valid)), (30 << 10, 1))
+
+    # K = D + off: 69 ticks lies near no multiple of 1046.25, 1,049 within 3 of one packet time
+    check("search misses", packet(1, 0x200, (5020 << 9) | 100, (5030 << 9) | 50, 12 << 10), 12 << 10)
+    check("search finds one packet time", packet(1, 0x200, (5017 << 9) | 20, (5030 << 9) | 50, 12 << 10),
+          (12 + 1046) << 10)
+    check("search within 16 ticks", packet(1, 0x200, (5017 << 9) | 8, (5030 << 9) | 50, 12 << 10),
+          (12 + 1046) << 10)
+    check("search not at 17 ticks", packet(1, 0x200, (5017 << 9) | 6, (5030 << 9) | 50, 12 << 10), 12 << 10)
+    check("search found", (unit.searched, unit.found[1]), (4, 2))
+    check("own PID of an aligned flow", packet(1, 0x100, (7000 << 9) | 0, (7000 << 9) | 120, 3 << 10, 2,
+                                               ref=-40, target_delay=100), (3 + 115 - 60) << 10)
+    check("own PID learns nothing", sum(unit.valid), 1)
+    check("restart after the correction", (packet(1, 0x200, (5017 << 9) | 20, (5030 << 9) | 50, 12 << 10,
+                                                  drop=True), sum(unit.valid)), ((12 + 1046) << 10, 0))
+
+    # places of 3 and -2 packet times of 1,071,360 Q.10 ticks, rounded half up
+    check("place behind", packet(2, 0x300, 0, (300 << 9) | 0, 5 << 10, exact=True, count=3), (5 + 3139) << 10)
+    check("place behind learns", unit.off[0], (3139 - 90000 + 5) % (1 << 20))
+    check("place ahead", packet(2, 0x301, 0, (300 << 9) | 0, 5 << 10, exact=True, count=-2), (5 - 2092) << 10)
+    check("place not ready", packet(2, 0x302, 0, (300 << 9) | 0, 5 << 10, exact=True, count=3, waited=4), 5 << 10)
+    check("place ready", packet(2, 0x302, 0, (300 << 9) | 0, 5 << 10, exact=True, count=3, waited=5),
+          (5 + 3139) << 10)
+    check("place beyond 2^25", packet(2, 0x303, 0, (300 << 9) | 0, 0, exact=True, count=31, pkt_ticks=65535), 0)
+    check("no place from 2^16 node ticks a packet", packet(2, 0x303, 0, (300 << 9) | 0, 0, exact=True, count=1,
+                                                           pkt_ticks=1 << 16), 0)
+    check("learned places", sum(unit.valid), 3)
+    packet(2, 0x300, 0, (300 << 9) | 0, 0, exact=True, dropping=[2])
+    check("restart in the check cycle", sum(unit.valid), 0)
+    packet(2, 0x300, 0, (300 << 9) | 0, 0, exact=True, drop=True)
+    check("restart after the check", sum(unit.valid), 0)
+    packet(2, 0x300, 0, (300 << 9) | 0, 0, exact=True)
+    check("correction out of range", packet(2, 0x300, 0, pcr_form(90000 + (1 << 16)), 0), 0)
+    check("discontinuity learns", (packet(2, 0x300, 0, (300 << 9) | 10, 0, disc=True, exact=True), unit.off[0]),
+          (0, (1 << 20) - 90010))
+    for pid in range(8):
+        packet(3, pid, 0, pid << 9, 0, exact=True)
     check("round-robin replacement", (unit.pid, unit.flow, unit.victim), ([7, 0, 1, 2, 3, 4, 5, 6], [3] * 8, 1))
     o, d, q, age = offset((1000 << 9) | 5, 512, (1000 << 9) | 0, 2000, 1900, 2, 40, 0)
     check("offset age", age, 180)
@@ -937,14 +1114,39 @@ def _compressed(jump, gears=1):
     return stream.run(sc, jump=jump)
 
 
+def _jump_against_steps():
+    """Carries of an idle flow, jumped over and stepped through, from both ends of the backlog."""
+    from model import stream
+    fails = []
+    for backlog, pacc in ((-60, 0), (50, MASK32 - 10)):
+        states = []
+        for jump in (True, False):
+            model = Recovery(1, [FlowConfig(pkt_step=(1 << 32) // 20)])
+            model.allow_jump = jump
+            fl = model.flows[0]
+            fl.started = True
+            fl.rate = RATE_NOM_RESET
+            fl.backlog = backlog
+            fl.pacc = pacc
+            fl.line_valid = True
+            fl.line_clean = True
+            clock = stream.Clock(20.0, 1000, 12345)
+            model.ts0 = clock.ts(-1) & 1
+            model.advance(0, 20000, clock, [True], [False])
+            states.append((fl.backlog, fl.line_clean, fl.pacc, fl.frac, fl.rc, fl.rct, model.late))
+        if states[0] != states[1]:
+            fails.append("idle carries from backlog %d: jumped %r, stepped %r" % (backlog, states[0], states[1]))
+    return fails
+
+
 def selftest():
-    fails = _known_answers()
+    fails = _known_answers() + _jump_against_steps()
     fast = _compressed(True)
     slow = _compressed(False)
     fast0 = _compressed(True, gears=0)
     slow0 = _compressed(False, gears=0)
     for key in ("outputs", "outputs_old", "log", "underflows", "restarts", "rejects", "rate", "lock_ns",
-                "align_lock_ns", "offsets_learned", "offsets_used"):
+                "align_lock_ns", "offsets_learned", "offsets_used", "offsets_placed"):
         if fast[key] != slow[key]:
             fails.append("jumped and stepped runs differ in %s" % key)
         if fast0[key] != slow0[key]:
@@ -955,14 +1157,15 @@ def selftest():
     if fast["restarts"] != 2 or len(fast["outputs"]) < 100 or fast["underflows"]:
         fails.append("compressed run: %d restarts, %d PCRs out, %d underflows"
                      % (fast["restarts"], len(fast["outputs"]), fast["underflows"]))
-    if fast["offsets_learned"] < 2 or fast["offsets_used"] < 50:
-        fails.append("compressed run: %d offsets learned, %d PCRs corrected"
-                     % (fast["offsets_learned"], fast["offsets_used"]))
+    if fast["offsets_learned"] < 2 or fast["offsets_used"] < 50 or fast["offsets_placed"] < 20:
+        fails.append("compressed run: %d offsets learned, %d PCRs corrected, %d placed"
+                     % (fast["offsets_learned"], fast["offsets_used"], fast["offsets_placed"]))
     for line in fails:
         print("FAIL", line)
-    print("selftest: %d PCRs restamped (%d with an offset, %d offsets learned), %d filter events; at gear 0 "
-          "aligned at %.1f us, locked at %.1f us; %s"
-          % (len(fast["outputs"]), fast["offsets_used"], fast["offsets_learned"], len(fast["log"]),
+    print("selftest: %d PCRs restamped (%d corrected by their line or offset, %d placed on the line, %d offsets "
+          "learned), %d filter events; at gear 0 aligned at %.1f us, locked at %.1f us; %s"
+          % (len(fast["outputs"]), fast["offsets_used"], fast["offsets_placed"], fast["offsets_learned"],
+             len(fast["log"]),
              fast0["align_lock_ns"] * 1e-3, fast0["lock_ns"] * 1e-3, "FAIL" if fails else "PASS"))
     return 1 if fails else 0
 

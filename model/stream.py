@@ -272,7 +272,7 @@ def run(sc, jump=True):
         if row_at == c:
             j, pid, pcr, disc = start_info
             offsets.check(pid, pcr, disc, fl.rc, model.late, fl.rct + tick_prev, fl.aligned, cfg.pcr_pid, fl.ref,
-                          cfg.target_delay, dropping=new_restarts())
+                          cfg.target_delay, model.line_exact, model.line_count, cfg.pkt_ticks, dropping=new_restarts())
             row_at = None
         if corr_at == c:
             sync_restarts()
@@ -329,6 +329,7 @@ def run(sc, jump=True):
         "align_lock_ns": align_ns,
         "offsets_learned": offsets.learned,
         "offsets_used": offsets.corrected,
+        "offsets_placed": offsets.placed,
         "underflows": model.count_underflow[0],
         "restarts": model.count_restart[0],
         "rejects": model.count_reject[0],

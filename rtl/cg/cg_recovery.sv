@@ -43,6 +43,8 @@ module cg_recovery #(
   input  logic                 rel_take,
   input  logic                 rel_start,
   output logic [25:0]          late,
+  output logic                 line_exact,
+  output logic [5:0]           line_count,
   output logic [N-1:0][41:0]   rc_int,
   output logic [N-1:0]         rc_tick,
 
@@ -213,6 +215,8 @@ module cg_recovery #(
     .rel_take       (rel_take),
     .rel_start      (rel_start),
     .late           (late),
+    .line_exact     (line_exact),
+    .line_count     (line_count),
     .ev_underflow   (ev_underflow),
     .st_running     (st_running),
     .flush_done     (flush_done),

@@ -279,6 +279,8 @@ module dsync_cg #(
   logic                rel_take;
   logic                rel_start;
   logic [25:0]         late;
+  logic                line_exact;
+  logic [5:0]          line_count;
   logic [N-1:0][41:0]  rc_int;
   logic [N-1:0]        rc_tick;
   logic [N-1:0][25:0]  st_ref;
@@ -319,6 +321,8 @@ module dsync_cg #(
     .rel_take         (rel_take),
     .rel_start        (rel_start),
     .late             (late),
+    .line_exact       (line_exact),
+    .line_count       (line_count),
     .rc_int           (rc_int),
     .rc_tick          (rc_tick),
     .st_rate          (st_rate),
@@ -366,12 +370,15 @@ module dsync_cg #(
     .start            (rel_start),
     .start_error      (fifo_error),
     .late             (late),
+    .line_exact       (line_exact),
+    .line_count       (line_count),
     .rc_int           (rc_int),
     .rc_tick          (rc_tick),
     .st_ref           (st_ref),
     .st_aligned       (st_aligned),
     .cfg_pcr_pid      (cfg_pcr_pid),
     .cfg_target_delay (cfg_target_delay),
+    .cfg_pkt_ticks    (cfg_pkt_ticks),
     .flow_active      (flow_active),
     .flush            (flush),
     .ev_restart       (ev_restart),

@@ -439,10 +439,13 @@ module dv_filter #(
           locked[f] <= 1'b1;
           lock_wait[f] <= 1'b0;
         end
+        // A loop end at gear 0 leaves a first start that still waits for its first anchor unlocked.
         if (wb_f && loop_end) begin
           env[f] <= b_new;
           if (gear[f] == 3'd0) begin
-            locked[f] <= 1'b1;
+            if (!lock_wait[f]) begin
+              locked[f] <= 1'b1;
+            end
           end else if ({1'b0, gear_cnt[f]} + 4'd1 >= (4'd1 << gain[17:16])) begin
             gear[f] <= gear[f] - 3'd1;
             gear_cnt[f] <= '0;

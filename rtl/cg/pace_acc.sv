@@ -38,6 +38,8 @@ module pace_acc #(
   input  logic                       rel_take,
   input  logic                       rel_start,
   output logic [25:0]                late,
+  output logic                       line_exact,
+  output logic [5:0]                 line_count,
 
   output logic [N-1:0]               ev_underflow,
   output logic [N-1:0]               st_running,
@@ -53,6 +55,18 @@ module pace_acc #(
   logic [N-1:0][15:0] hlate;
   logic [N-1:0][9:0]  frq;
   logic [N-1:0][15:0] take_late;
+
+  // line of each flow's packets, for the restamp
+  logic [N-1:0]       gap_valid;
+  logic [N-1:0][4:0]  gap_slot;
+  logic [N-1:0]       gap_many;
+  logic [N-1:0]       ref_queued;
+  logic [N-1:0][4:0]  ref_slot;
+  logic [N-1:0]       line_valid;
+  logic [N-1:0]       line_clean;
+  logic [N-1:0][6:0]  backlog;
+  logic [N-1:0]       due_line;
+  logic [N-1:0][5:0]  due_count;
 
   logic [N-1:0] cnt_nz;
   logic         take;
@@ -161,6 +175,86 @@ module pace_acc #(
     assign pr_ref[f] = (a0r_d == REM_MIN) ? 26'sd33554431 : -a0r_d;
     assign take_late[f] = hlate_t;
     assign an_taken[f] = pop && !probe;
+
+    // LINE OF THE PACKETS
+    // The carries that pacc makes after an anchor falls due are the due times of the packets
+    // after it, whether or not the packets leave on them. backlog counts the carries made for
+    // the indices after the last packet taken, so a head that falls due on a carry lies
+    // backlog - 1 carries behind its own. A packet that follows a loss breaks the count, since
+    // the loss's size may have been assumed, until the next anchor that falls due is taken. The
+    // head's place is kept from the moment it falls due. A head that an overdue anchor releases
+    // lies as many packets ahead of that anchor's due time as it stands ahead of it in the queue.
+    // Only the newest packet after a loss is known by its slot, so while two are queued every
+    // packet counts as following one.
+    logic              take_ref;
+    logic              head_gap;
+    logic [4:0]        to_anchor;
+    logic [4:0]        to_gap;
+    logic              anchor_clear;
+    logic signed [7:0] backlog_sum;
+    logic [6:0]        backlog_t;
+    logic signed [7:0] backlog_less;
+
+    assign take_ref = take_f && ref_queued[f] && ref_slot[f] == head[f];
+    assign head_gap = gap_many[f] || (gap_valid[f] && gap_slot[f] == head[f]);
+    assign to_anchor = (a0s >= head[f]) ? a0s - head[f] : a0s + 5'd21 - head[f];
+    assign to_gap = (gap_slot[f] >= head[f]) ? gap_slot[f] - head[f] : gap_slot[f] + 5'd21 - head[f];
+    assign anchor_clear = !gap_many[f] && (!gap_valid[f] || to_gap == 5'd0 || to_gap > to_anchor);
+    assign backlog_sum = $signed({backlog[f][6], backlog[f]}) + ((rt && pc) ? 8'sd1 : 8'sd0);
+    assign backlog_t = (backlog_sum == 8'sd64) ? 7'sd63 : backlog_sum[6:0];
+    assign backlog_less = $signed({backlog_t[6], backlog_t}) - 8'sd1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush[f]) begin
+        gap_valid[f] <= 1'b0;
+        gap_slot[f] <= '0;
+        gap_many[f] <= 1'b0;
+        ref_queued[f] <= 1'b0;
+        ref_slot[f] <= '0;
+        line_valid[f] <= 1'b0;
+        line_clean[f] <= 1'b0;
+        backlog[f] <= '0;
+        due_line[f] <= 1'b0;
+        due_count[f] <= '0;
+      end else begin
+        if (enq && desc_lost != 8'd0) begin
+          gap_valid[f] <= 1'b1;
+          gap_slot[f] <= desc_slot;
+          gap_many[f] <= gap_valid[f] && !(take_f && gap_slot[f] == head[f]);
+        end else if (take_f && gap_valid[f] && gap_slot[f] == head[f]) begin
+          gap_valid[f] <= 1'b0;
+          gap_many[f] <= 1'b0;
+        end
+        if (rt && az) begin
+          ref_queued[f] <= 1'b1;
+          ref_slot[f] <= a0s;
+          backlog[f] <= '0;
+        end else begin
+          if (take_ref) begin
+            ref_queued[f] <= 1'b0;
+          end
+          if (take_f && !ref_queued[f] && backlog_t != 7'h40) begin
+            backlog[f] <= backlog_less[6:0];
+          end else begin
+            backlog[f] <= backlog_t;
+          end
+        end
+        if (take_ref) begin
+          line_valid[f] <= 1'b1;
+          line_clean[f] <= 1'b1;
+        end else if ((take_f && !ref_queued[f] && (head_gap || backlog_t == 7'h40)) || (rt && pc && backlog_sum == 8'sd64)) begin
+          line_clean[f] <= 1'b0;
+        end
+        if (tk_due && ovd) begin
+          due_line[f] <= anchor_clear;
+          due_count[f] <= {1'b0, to_anchor};
+        end else if (tk_due) begin
+          due_line[f] <= line_valid[f] && !ref_queued[f] && line_clean[f] && !head_gap
+                         && backlog_less >= -8'sd31 && backlog_less <= 8'sd31;
+          due_count[f] <= backlog_less[5:0];
+        end
+      end
+    end
 
     // anchors and probe: countdown, align, flush, take, restart
     always_comb begin
@@ -368,6 +462,17 @@ module pace_acc #(
         rel_drop <= flush[grant];
         rr <= grant;
       end
+    end
+  end
+
+  // LINE OF THE PACKET TAKEN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_exact <= 1'b0;
+      line_count <= '0;
+    end else if (take && !rel_drop) begin
+      line_exact <= due_line[rel_flow];
+      line_count <= due_count[rel_flow];
     end
   end
 

@@ -1,4 +1,4 @@
-// PCR offsets of the group's PIDs from the recovered clocks, which turn a packet's lateness into its restamp tag.
+// Restamp tag of a packet's PCR, from its place on the flow's line or from its PID's offset against the recovered clock.
 module pcr_offset #(
   parameter int N = 4,
   parameter int FW = (N > 1) ? $clog2(N) : 1,
@@ -21,12 +21,15 @@ module pcr_offset #(
 
   // RECOVERY STATE
   input  logic [25:0]         late,
+  input  logic                line_exact,
+  input  logic [5:0]          line_count,
   input  logic [N-1:0][41:0]  rc_int,
   input  logic [N-1:0]        rc_tick,
   input  logic [N-1:0][25:0]  st_ref,
   input  logic [N-1:0]        st_aligned,
   input  logic [N-1:0][12:0]  cfg_pcr_pid,
   input  logic [N-1:0][23:0]  cfg_target_delay,
+  input  logic [N-1:0][19:0]  cfg_pkt_ticks,
   input  logic [N-1:0]        flow_active,
   input  logic [N-1:0]        flush,
   input  logic [N-1:0]        ev_restart,
@@ -87,6 +90,10 @@ module pcr_offset #(
   logic [19:0]        base_diff;
   logic signed [17:0] ext_late;
   logic               valid_pcr;
+  logic               exact;
+  logic [23:0]        period;
+
+  assign period = 24'(cfg_pkt_ticks[flow][15:0]) * 24'd135;
   logic               aligned;
   logic               loop_pid;
   logic [19:0]        own_off;
@@ -109,6 +116,7 @@ module pcr_offset #(
       ext_late <= $signed({9'd0, rc_int[flow][8:0]}) - $signed({9'd0, pcr_ext})
                   - $signed({2'd0, late[25:10]}) - $signed({16'd0, recent});
       valid_pcr <= present && (pcr_ext < 9'd300) && !corrupt && !hdr_double;
+      exact <= line_exact && cfg_pkt_ticks[flow][19:16] == 4'd0;
       aligned <= st_aligned[flow];
       loop_pid <= pid == cfg_pcr_pid[flow];
       own_off <= 20'd0 - 20'(st_ref[flow]) - 20'(cfg_target_delay[flow]);
@@ -139,23 +147,36 @@ module pcr_offset #(
   end
 
   // CORRECTION
-  // The flow's own PCR PID follows the anchors' line once the flow is aligned, and other PIDs
-  // the offset that their first PCR left. A correction of 2^16 ticks or more, a discontinuity or
-  // an unknown PID leaves the lateness as it is and learns the PID again, but only while the flow
-  // is aligned, so that every offset is taken on the anchors' schedule. The alignment, ref and
-  // TARGET_DELAY are sampled with the clock.
+  // The flow's own PCR PID follows the anchors' line once the flow is aligned. Any other packet
+  // with an exact place on the line takes it, as whole packet times added to its lateness one a
+  // cycle and rounded to a tick, and a PCR's PID learns its offset again from it. Off the line, a
+  // PID with an offset that differs from the schedule by up to seven packet times, within 16
+  // ticks, takes those whole packet times: that is what a loss of an assumed size leaves, and
+  // the drift of a clock of its own stays out. line_exact and line_count hold from the take to
+  // the next one.
+  localparam logic [26:0] CORRECTION_MAX = 27'h2000000;
+
   logic               own_pid;
   logic [19:0]        sum;
   logic               in_range;
   logic               use_sum;
+  logic               candidate;
   logic signed [16:0] correction;
   logic               learn;
   logic               drop_seen;
+  logic               search;
+  logic               place;
+  logic [5:0]         steps;
+  logic signed [26:0] stride;
+  logic               toward;
+  logic               near;
 
   assign own_pid = aligned && loop_pid;
   assign sum = distance + (own_pid ? own_off : ent_off[hit_index]);
   assign in_range = (sum[19:16] == 4'h0) || (sum[19:16] == 4'hF);
-  assign use_sum = valid_pcr && !disc && in_range && (own_pid || hit);
+  assign use_sum = valid_pcr && !disc && in_range && own_pid;
+  assign candidate = valid_pcr && !disc && in_range && hit && !own_pid && !exact;
+  assign near = stride[26:14] == 13'h0000 || stride[26:14] == 13'h1FFF;
 
   // A restart, flush or stop of the flow from the header sample on drops the learning, since the
   // clock it was measured on is gone.
@@ -171,11 +192,45 @@ module pcr_offset #(
     if (!rst_n || take) begin
       correction <= '0;
       learn <= 1'b0;
+      search <= 1'b0;
+      place <= 1'b0;
+      steps <= '0;
+      stride <= '0;
+      toward <= 1'b0;
     end else if (step2) begin
       correction <= use_sum ? $signed(sum[16:0]) : 17'sd0;
-      learn <= valid_pcr && aligned && !loop_pid && !use_sum && !drop_seen && !pending_drop;
-    end else if (pending_drop) begin
-      learn <= 1'b0;
+      learn <= valid_pcr && exact && !loop_pid && !drop_seen && !pending_drop;
+      search <= candidate;
+      place <= exact && !own_pid;
+      steps <= !exact ? 6'd7 : line_count[5] ? 6'd0 - line_count : line_count;
+      stride <= exact ? 27'sd0 : $signed({sum[16:0], 10'd0});
+      toward <= exact ? line_count[5] : !sum[16];
+    end else begin
+      if (pending_drop) begin
+        learn <= 1'b0;
+      end
+      if (search) begin
+        if (near) begin
+          correction <= $signed(sum[16:0]) - $signed(stride[26:10] + 17'(stride[9]));
+          search <= 1'b0;
+        end else if (steps == 6'd0) begin
+          search <= 1'b0;
+        end
+        stride <= toward ? stride - $signed({3'd0, period}) : stride + $signed({3'd0, period});
+        steps <= steps - 6'd1;
+      end
+      if (place) begin
+        if (stride > $signed(CORRECTION_MAX) || stride < -$signed(CORRECTION_MAX)) begin
+          place <= 1'b0;
+          learn <= 1'b0;
+        end else if (steps == 6'd0) begin
+          correction <= stride[26:10] + 17'(stride[9]);
+          place <= 1'b0;
+        end else begin
+          stride <= toward ? stride - $signed({3'd0, period}) : stride + $signed({3'd0, period});
+          steps <= steps - 6'd1;
+        end
+      end
     end
   end
 
@@ -200,7 +255,7 @@ module pcr_offset #(
   end
 
   assign write_index = hit ? hit_index : free_found ? free_index : next_victim;
-  assign write = start && learn && !start_error && !pending_drop;
+  assign write = start && learn && !place && !start_error && !pending_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -235,7 +290,7 @@ module pcr_offset #(
     always_ff @(posedge entry_clk) begin
       ent_flow[e] <= flow;
       ent_pid[e] <= pid;
-      ent_off[e] <= 20'd0 - distance;
+      ent_off[e] <= 20'(correction) - distance;
     end
   end
 

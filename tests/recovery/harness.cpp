@@ -137,10 +137,16 @@ int main(int argc, char** argv) {
     int reader = 0;              // 0 idle, 1 waiting for start, 2 streaming
     uint64_t start_at = 0, free_at = 0, take_at = 0;
     bool take_armed = false;
+    uint64_t hold_until = 0;     // reader held for a restart of hold_flow
+    int hold_flow = -1;
+    uint8_t ref_seen = 0;
+    uint64_t stall_until = 0;    // reader slower than a packet time
+    int pauses = 0, holds = 0, stalls = 0;
     int burst = 0;
     std::vector<std::string> prev_fields;
     int rejects = 0, restarts = 0, underflows = 0, takes = 0, drops = 0;
 
+#define PACE(NAME) r->cg_recovery__DOT__u_pace__DOT__##NAME
     for (uint64_t c = 0; c < cycles; c++) {
         // node time
         if (burst > 0) {
@@ -172,6 +178,12 @@ int main(int argc, char** argv) {
             }
             if (x.state == 0) active |= 1 << f;
             if (x.state == 2) flush |= 1 << f;
+
+            // A pause of the source leaves the flow's line more than 32 packet times ahead of its packets.
+            if (chance(1.0 / 120000.0)) {
+                x.next_emit += irand(35, 70) * x.interval;
+                pauses++;
+            }
             while (x.next_emit <= now) {
                 int g = irand(1, 4);
                 double last = x.next_emit + (g - 1) * x.interval;
@@ -198,6 +210,9 @@ int main(int argc, char** argv) {
                         d.pcr_valid = true;
                         if (chance(0.02)) x.base += irand(1, 3) * 100000ULL, d.disc = true;
                         uint64_t v = x.base + ticks + (chance(0.03) ? irand(2000, 9000) : 0);
+                        // A PCR a few packet times early makes an anchor that is overdue when it is written, and
+                        // the packets ahead of it leave before their carries.
+                        if (chance(0.03)) v -= irand(40, 140);
                         d.pcr = pcr_form(v);
                         if (chance(0.01)) d.pcr = (d.pcr & ~0x1FFULL) | (300 + irand(0, 211));
                     } else if (idx % x.other_every == 1) {
@@ -222,6 +237,27 @@ int main(int argc, char** argv) {
             }
         }
 
+        // Restart aimed at an anchor that fell due behind the head: a discontinuity on the flow's next PCR, and the
+        // reader held until its write-back, so that the packets ahead of the anchor fall due on carries.
+        uint8_t ref_now = PACE(ref_queued);
+        for (int f = 0; f < N; f++) {
+            bool rose = ((ref_now >> f) & 1) && !((ref_seen >> f) & 1);
+            bool behind = ((PACE(head) >> (5 * f)) & 31) != ((PACE(ref_slot) >> (5 * f)) & 31);
+            if (!rose || !behind || hold_flow >= 0 || !chance(0.3)) continue;
+            for (Desc& d : descs) {
+                if (d.flow == f && d.pcr_valid && d.pid == (int)fl[f].pcr_pid && (d.pcr & 0x1FF) < 300 &&
+                    d.cycle < c + 3000) {
+                    d.disc = true;
+                    hold_flow = f;
+                    hold_until = c + 4000;
+                    holds++;
+                    break;
+                }
+            }
+        }
+        ref_seen = ref_now;
+        if (hold_flow >= 0 && (c >= hold_until || ((top->ev_restart >> hold_flow) & 1))) hold_flow = -1;
+
         // descriptor of this cycle
         top->desc_valid = 0;
         std::stable_sort(descs.begin(), descs.end(), [](const Desc& a, const Desc& b) { return a.cycle < b.cycle; });
@@ -244,12 +280,15 @@ int main(int argc, char** argv) {
         // reader
         top->rel_take = 0;
         top->rel_start = 0;
-        if (reader == 0 && c >= free_at && top->rel_valid) {
-            if (!take_armed) {
+        if (reader == 0 && c >= free_at && c >= stall_until && top->rel_valid && hold_flow < 0) {
+            if (!take_armed && chance(1.0 / 120.0)) {
+                stall_until = c + irand(1500, 6000);
+                stalls++;
+            } else if (!take_armed) {
                 take_armed = true;
                 take_at = c + irand(0, 3);
             }
-            if (c >= take_at) {
+            if (take_armed && c >= take_at) {
                 top->rel_take = 1;
                 take_armed = false;
                 takes++;
@@ -303,6 +342,8 @@ int main(int argc, char** argv) {
         add("rs", top->rel_slot);
         add("rd", top->rel_drop);
         add("late", top->late);
+        add("lx", top->line_exact);
+        add("lcn", top->line_count);
         add("busy", top->busy);
         add("fd", top->flush_done);
         add("eu", top->ev_underflow);
@@ -331,6 +372,19 @@ int main(int argc, char** argv) {
         ANCHORS(1)
         ANCHORS(2)
         ANCHORS(3)
+        for (int g = 0; g < N; g++) {
+            std::string s = std::to_string(g);
+            add(("gv" + s).c_str(), (PACE(gap_valid) >> g) & 1);
+            add(("gs" + s).c_str(), (PACE(gap_slot) >> (5 * g)) & 31);
+            add(("gm" + s).c_str(), (PACE(gap_many) >> g) & 1);
+            add(("rq" + s).c_str(), (PACE(ref_queued) >> g) & 1);
+            add(("rsl" + s).c_str(), (PACE(ref_slot) >> (5 * g)) & 31);
+            add(("lv" + s).c_str(), (PACE(line_valid) >> g) & 1);
+            add(("lc" + s).c_str(), (PACE(line_clean) >> g) & 1);
+            add(("bl" + s).c_str(), (PACE(backlog) >> (7 * g)) & 127);
+            add(("dl" + s).c_str(), (PACE(due_line) >> g) & 1);
+            add(("dc" + s).c_str(), (PACE(due_count) >> (6 * g)) & 63);
+        }
         std::string line;
         for (size_t i = 0; i < f.size(); i++) {
             if (i >= prev_fields.size() || f[i] != prev_fields[i]) {
@@ -348,8 +402,10 @@ int main(int argc, char** argv) {
         top->eval();
     }
     fclose(out);
-    printf("seed %llu: %llu cycles, %d takes (%d drops), %d restarts, %d rejects, %d underflows\n",
-           (unsigned long long)seed, (unsigned long long)cycles, takes, drops, restarts, rejects, underflows);
+    printf("seed %llu: %llu cycles, %d takes (%d drops), %d restarts, %d rejects, %d underflows, %d source pauses, "
+           "%d reader stalls, %d reader holds for a restart\n",
+           (unsigned long long)seed, (unsigned long long)cycles, takes, drops, restarts, rejects, underflows, pauses,
+           stalls, holds);
     top->final();
     delete top;
     return 0;

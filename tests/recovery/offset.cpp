@@ -41,8 +41,14 @@ static uint64_t pcr_form(uint64_t ticks) {
 
 static uint64_t pcr_ticks(uint64_t pcr) { return (pcr >> 9) * 300 + (pcr & 0x1FF); }
 
+// Place of n packet times in ticks, rounded as the unit rounds it
+static int64_t place_ticks(int n, uint32_t pkt_ticks) {
+    int64_t stride = (int64_t)n * (int64_t)((pkt_ticks & 0xFFFF) * 135);
+    return (stride >> 10) + ((stride >> 9) & 1);
+}
+
 struct Packet {
-    int flow, pid;
+    int flow, index, pid;
     bool present, disc, af, pcr_flag;
     int af_length;
     uint64_t pcr;
@@ -88,8 +94,9 @@ int main(int argc, char** argv) {
     uint64_t rc[N];
     int64_t ref[N];
     bool aligned[N];
-    uint32_t pcr_pid[N], target_delay[N];
-    int64_t pid_off[N][8];
+    uint32_t pcr_pid[N], target_delay[N], pkt_ticks[N];
+    int64_t pid_off[N][8], shift[N][8];
+    bool known[N][8];
     int pids[N][8];
     for (int f = 0; f < N; f++) {
         rc[f] = ((uint64_t)rng()) % PCR_MOD;
@@ -98,13 +105,20 @@ int main(int argc, char** argv) {
         aligned[f] = chance(0.5);
         pcr_pid[f] = irand(0x20, 0x1FFE);
         target_delay[f] = irand(100, 20000);
+        // Packet times of the cg_recovery harness, of the partition, the longest with a place on the line, and
+        // too long for one
+        pkt_ticks[f] = f == 0 ? irand(140, 165) : f == 1 ? irand(7800, 8100) : f == 2 ? irand(60000, 65535)
+                                                                                      : irand(65536, 1048575);
         for (int k = 0; k < 8; k++) {
             pids[f][k] = (k == 0) ? (int)pcr_pid[f] : (k < 4) ? 0x200 + 0x10 * f + k : irand(0, 0x1FFF);
             pid_off[f][k] = irand(-400000, 400000);
+            shift[f][k] = 0;
+            known[f][k] = false;
         }
         put(top->cfg_target_delay.data(), 24 * f, 24, target_delay[f]);
+        put(top->cfg_pkt_ticks.data(), 20 * f, 20, pkt_ticks[f]);
         top->cfg_pcr_pid = (top->cfg_pcr_pid & ~(0x1FFFULL << (13 * f))) | ((uint64_t)pcr_pid[f] << (13 * f));
-        fprintf(out, "cfg %d %x %x\n", f, pcr_pid[f], target_delay[f]);
+        fprintf(out, "cfg %d %x %x %x\n", f, pcr_pid[f], target_delay[f], pkt_ticks[f]);
     }
 
     // RESET
@@ -122,6 +136,8 @@ int main(int argc, char** argv) {
     uint64_t take_at = 10, row0_at = 0, start_at = 0, restart_at = 0;
     Packet pk{};
     uint32_t late = 0;
+    bool line_exact = false;
+    int line_count = 0;
     uint8_t active = 0xF, flush = 0, restart = 0, tick = 0;
     int inactive_left[N] = {0, 0, 0, 0}, flush_left[N] = {0, 0, 0, 0};
     int packets = 0, with_pcr = 0, drops = 0;
@@ -158,7 +174,10 @@ int main(int argc, char** argv) {
             if (inactive_left[f] == 0) active |= 1 << f;
             if (flush_left[f] > 0) flush |= 1 << f;
         }
-        if (chance(0.05)) late = chance(0.1) ? (uint32_t)(rng() & 0x3FFFFFF) : ((irand(0, 400) << 10) | irand(0, 1023));
+        // The lateness holds from the take to the second header row, as the clock's ticks would move it.
+        bool late_moves = reader == 0 || c > row0_at + 2;
+        if (late_moves && chance(0.05))
+            late = chance(0.1) ? (uint32_t)(rng() & 0x3FFFFFF) : ((irand(0, 400) << 10) | irand(0, 1023));
 
         // packet in service
         top->take = 0;
@@ -174,32 +193,49 @@ int main(int argc, char** argv) {
             int k = chance(0.9) ? irand(0, 2) : irand(3, 7);
             pk = Packet{};
             pk.flow = f;
+            pk.index = k;
             pk.pid = pids[f][k];
             pk.af = !chance(0.05);
             pk.af_length = chance(0.05) ? 0 : irand(7, 183);
             pk.pcr_flag = !chance(0.2);
             pk.disc = chance(0.03);
-            int64_t target;
-            if (k == 0 && aligned[f]) target = (int64_t)pcr_ticks(rc[f]) - ref[f] - target_delay[f];
-            else target = (int64_t)pcr_ticks(rc[f]) + pid_off[f][k];
-            target -= (late >> 10) + irand(0, 200);
-            if (chance(0.03)) target += irand(-200000, 200000);
-            pk.pcr = pcr_form((uint64_t)((target % (int64_t)PCR_MOD + (int64_t)PCR_MOD) % (int64_t)PCR_MOD));
-            if (chance(0.02)) pk.pcr = (pk.pcr & ~0x1FFULL) | irand(300, 511);
             pk.present = pk.af && pk.af_length != 0 && pk.pcr_flag;
-            encode(pk, rng);
+            line_exact = chance(0.5);
+            line_count = chance(0.8) ? irand(-3, 4) : chance(0.5) ? irand(-32, 31) : irand(-64, 63);
             top->take = 1;
             top->take_flow = f;
             reader = 1;
             row0_at = c + irand(7, 8);
-            start_at = c + irand(55, 70);
+            // Now and then the packet starts before its place on the line is complete.
+            start_at = chance(0.1) ? row0_at + irand(5, 25) : c + irand(55, 70);
             // Some restarts come in the two cycles after the second header row, where the unit has measured the
             // packet's distance but not yet decided to learn it.
             restart_at = !chance(0.05) ? 0 : chance(0.5) ? row0_at + irand(3, 4) : c + irand(1, start_at - c);
             packets++;
             with_pcr += pk.present;
         } else if (reader == 1) {
+            // PCR from the clock at the first header row: on the flow's own line, on the place that the line gives,
+            // or whole packet times beside the PID's offset, for the search
             if (c == row0_at) {
+                int f = pk.flow, k = pk.index;
+                int64_t target = (int64_t)pcr_ticks(rc[f]) - (late >> 10);
+                if (k == 0 && aligned[f]) {
+                    target -= ref[f] + target_delay[f] + irand(0, 200);
+                } else if (line_exact && pkt_ticks[f] < (1u << 16)) {
+                    int x = irand(0, 200);
+                    target += pid_off[f][k] - x;
+                    shift[f][k] = place_ticks(line_count, pkt_ticks[f]) - x;
+                    known[f][k] = true;
+                } else if (known[f][k] && chance(0.7)) {
+                    int64_t near = place_ticks(irand(0, 7), pkt_ticks[f]) * (chance(0.5) ? 1 : -1) + irand(-22, 22);
+                    target += pid_off[f][k] - (near - shift[f][k]);
+                } else {
+                    target += pid_off[f][k] - irand(0, 200);
+                }
+                if (chance(0.03)) target += irand(-200000, 200000);
+                pk.pcr = pcr_form((uint64_t)((target % (int64_t)PCR_MOD + (int64_t)PCR_MOD) % (int64_t)PCR_MOD));
+                if (chance(0.02)) pk.pcr = (pk.pcr & ~0x1FFULL) | irand(300, 511);
+                encode(pk, rng);
                 top->hdr_row0 = 1;
                 top->hdr_even = pk.words[0];
                 top->hdr_odd = pk.words[1];
@@ -224,6 +260,8 @@ int main(int argc, char** argv) {
         for (int f = 0; f < N; f++) top->st_aligned |= aligned[f] << f;
         top->rc_tick = tick;
         top->late = late;
+        top->line_exact = line_exact;
+        top->line_count = line_count & 63;
         top->flow_active = active;
         top->flush = flush;
         top->ev_restart = restart;
@@ -249,6 +287,8 @@ int main(int argc, char** argv) {
         add("dc", pk.disc);
         add("pcr", pk.pcr);
         add("late", late);
+        add("lx", line_exact);
+        add("lcn", line_count & 63);
         add("act", active);
         add("fl", flush);
         add("rs", restart);

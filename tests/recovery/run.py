@@ -26,6 +26,7 @@ def build(out, top="cg_recovery", source="harness.cpp", rtl=RTL):
 def expected(model):
     e = {
         "rv": int(model.req_valid), "late": model.late, "busy": int(model.busy),
+        "lx": int(model.line_exact), "lcn": model.line_count,
         "fd": sum(int(v) << f for f, v in enumerate(model.flush_done)),
         "eu": sum(int(v) << f for f, v in enumerate(model.ev_underflow)),
         "ej": sum(int(v) << f for f, v in enumerate(model.ev_reject)),
@@ -43,6 +44,16 @@ def expected(model):
         e["ref%d" % f] = fl.ref & ((1 << 26) - 1)
         e["rc%d" % f] = fl.rc
         e["pb%d" % f] = int(fl.probe)
+        e["gv%d" % f] = int(fl.gap_valid)
+        e["gs%d" % f] = fl.gap_slot
+        e["gm%d" % f] = int(fl.gap_many)
+        e["rq%d" % f] = int(fl.ref_queued)
+        e["rsl%d" % f] = fl.ref_slot
+        e["lv%d" % f] = int(fl.line_valid)
+        e["lc%d" % f] = int(fl.line_clean)
+        e["bl%d" % f] = fl.backlog & 127
+        e["dl%d" % f] = int(fl.due_line)
+        e["dc%d" % f] = fl.due_count
         e["a0v%d" % f] = int(len(fl.anchors) > 0)
         e["a1v%d" % f] = int(len(fl.anchors) > 1)
         for i, (slot, rem) in enumerate(fl.anchors):
@@ -104,7 +115,14 @@ def describe(c):
             "(%(align_wait)d at gear 0: %(lock_at_take)d locked at an anchor take, "
             "%(wait_loop_lock)d at a loop end before it, %(wait_dropped)d cleared before it), "
             "%(align_probe)d probe alignments, "
-            "%(anchor)d anchors (%(anchor_take)d taken), %(lost_carry)d lost carries" % c)
+            "%(anchor)d anchors (%(anchor_take)d taken), %(lost_carry)d lost carries; heads due on a carry "
+            "%(due_exact)d on the line, %(due_no_line)d before the first line, "
+            "%(due_ref_queued)d before the anchor's take, %(due_unclean)d after a loss, %(due_gap)d following a "
+            "loss, %(due_far)d too far from their carry; places %(place_own)d on the carry, %(place_behind)d "
+            "behind, %(place_ahead)d ahead; heads due ahead of an overdue anchor %(due_anchor)d on the line, "
+            "%(due_anchor_gap)d with a loss between; %(take_exact)d takes with an exact place, "
+            "%(take_schedule)d without; %(line_ref)d anchors taken as the line's start, %(gap_many)d second losses "
+            "queued, %(line_saturated)d lines lost at the backlog's limit" % c)
 
 
 def main():
@@ -132,10 +150,13 @@ def main():
     if total:
         print("all seeds: %s" % describe(total))
 
-    # The gear-0 first start must lock at an anchor take at least once, or the rule went unchecked.
-    if total.get("lock_at_take", 0) == 0:
-        print("FAIL no first start at gear 0 locked at an anchor take")
-        failed += 1
+    # The gear-0 first start must lock at an anchor take at least once, and every way of placing a head on the line
+    # must occur, or the rule went unchecked.
+    for key in ("lock_at_take", "due_exact", "due_no_line", "due_ref_queued", "due_unclean", "due_gap", "due_far",
+                "due_anchor", "due_anchor_gap", "place_behind", "place_ahead", "gap_many", "line_saturated"):
+        if total.get(key, 0) == 0:
+            print("FAIL never reached: %s" % key)
+            failed += 1
 
     return 1 if failed else 0
 

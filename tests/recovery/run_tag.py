@@ -23,11 +23,12 @@ def signed(value, bits):
 def compare_offset(trace, limit=10):
     pcr_pid = [0] * N
     target_delay = [0] * N
+    pkt_ticks = [0] * N
     unit = rec.PcrOffset()
     cur = {}
     bad = 0
     cycles = 0
-    counts = {"tags": 0, "not learned": 0, "late restarts": []}
+    counts = {"tags": 0, "not learned": 0, "late restarts": [], "early starts": 0}
     corrupt = False
     row1_at = None
     tick_prev = 0
@@ -44,7 +45,7 @@ def compare_offset(trace, limit=10):
             parts = line.split()
             if parts[0] == "cfg":
                 f = int(parts[1])
-                pcr_pid[f], target_delay[f] = (int(x, 16) for x in parts[2:4])
+                pcr_pid[f], target_delay[f], pkt_ticks[f] = (int(x, 16) for x in parts[2:5])
                 continue
             c = int(parts[0])
             for kv in parts[1:]:
@@ -77,13 +78,15 @@ def compare_offset(trace, limit=10):
             if cur["r1"]:
                 unit.check(cur["pid"], cur["pcr"] if cur["pr"] else None, bool(cur["dc"]), cur["rc%d" % flow],
                            cur["late"], tick + tick_prev, bool((cur["al"] >> flow) & 1), pcr_pid[flow],
-                           signed(cur["ref%d" % flow], 26), target_delay[flow], corrupt or bool(cur["dbl"]),
-                           dropping)
+                           signed(cur["ref%d" % flow], 26), target_delay[flow], bool(cur["lx"]), cur["lcn"],
+                           pkt_ticks[flow], corrupt or bool(cur["dbl"]), dropping)
                 row1_at = c
             elif cur["st"]:
                 learned = unit.learned
-                tag = unit.start(cur["late"], bool(cur["se"]), dropping) & ((1 << 28) - 1)
+                waited = c - row1_at - 2
+                tag = unit.start(cur["late"], bool(cur["se"]), dropping, waited) & ((1 << 28) - 1)
                 counts["tags"] += 1
+                counts["early starts"] += waited < unit.settle
                 if cur["tag"] != tag:
                     mismatch(c, "tag", cur["tag"], tag)
                 counts["not learned"] += unit.learn and unit.learned == learned
@@ -95,15 +98,15 @@ def compare_offset(trace, limit=10):
             if row1_at is not None and c - row1_at in (1, 2) and unit.service in dropping:
                 late_drop = True
             if row1_at is not None and c == row1_at + 2:
+                learnable = unit.checked is not None and unit.checked["valid"] and unit.checked["exact"]
                 unit.correct()
-                if late_drop and unit.unknown:
+                if late_drop and learnable and not unit.checked["loop"]:
                     counts["late restarts"].append(c)
             tick_prev = tick
             cycles += 1
             if bad > limit:
                 break
-    counts["corrected"] = unit.corrected
-    counts["learned"] = unit.learned
+    counts["unit"] = unit
     return bad, cycles, counts
 
 
@@ -145,10 +148,20 @@ def main():
         run = subprocess.run([exe, str(seed), str(a.cycles), trace], check=True, capture_output=True, text=True)
         print(run.stdout.strip())
         bad, cycles, counts = compare_offset(trace)
-        print("offset seed %d: %d cycles compared, %d tags (%d corrected, %d offsets learned, %d learns "
-              "dropped at word 0), %d PCRs of unknown PIDs with a restart in the two cycles after the check, %s"
-              % (seed, cycles, counts["tags"], counts["corrected"], counts["learned"], counts["not learned"],
-                 len(counts["late restarts"]), "PASS" if bad == 0 else "FAIL"))
+        unit = counts["unit"]
+        for key, value in (("placed", unit.placed), ("placed beyond the limit", unit.place_far),
+                           ("found", sum(unit.found)), ("not found", unit.searched - sum(unit.found)),
+                           ("learned", unit.learned), ("started early", counts["early starts"])):
+            if value == 0:
+                print("offset seed %d: FAIL never reached: %s" % (seed, key))
+                bad += 1
+        print("offset seed %d: %d cycles compared, %d tags (%d started before their correction settled), "
+              "%d PCRs placed on the line (%d beyond the limit), %d searched (found at m = %s, %d not found), "
+              "%d corrected in all, %d offsets learned, %d learns dropped at word 0, %d learns dropped by a restart "
+              "in the two cycles after the check, %s"
+              % (seed, cycles, counts["tags"], counts["early starts"], unit.placed, unit.place_far, unit.searched,
+                 ", ".join(str(v) for v in unit.found), unit.searched - sum(unit.found), unit.corrected,
+                 unit.learned, counts["not learned"], len(counts["late restarts"]), "PASS" if bad == 0 else "FAIL"))
         failed += bad != 0
 
     # SIGNED CORRECTION
