@@ -40,7 +40,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
       "+test=provision",
       "+test=disable",
       "+test=loss",
@@ -50,7 +49,8 @@
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ecc",
-      "+test=recovery_cases"
+      "+test=recovery_cases",
+      "+test=restamp_cases"
     ]
   },
 

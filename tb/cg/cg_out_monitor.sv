@@ -134,6 +134,7 @@ module cg_out_monitor
     sample.pcr_out = pcr_to_ticks(pcr_out);
     sample.disc = packet.disc;
     sample.outlier = packet.outlier;
+    sample.splice = packet.splice;
     pcr_samples.push_back(sample);
   endfunction
 

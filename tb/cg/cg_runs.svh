@@ -185,7 +185,8 @@
     check_sent(4'hF);
   endtask
 
-  // Every flow disabled with the clocks running, for idle power.
+  // Every flow disabled with the clocks running, for idle power. The provision run takes it after
+  // its register checks.
   task automatic run_idle();
     repeat (8) @(posedge core_clk);
     for (int f = 0; f < N; f++) program_flow(f);
@@ -193,11 +194,12 @@
     expect_gates(0, "with every flow off");
     #100000;
     if (monitor.beats != 0) fail("output beats with every flow off");
-    expect_gates(0, "at the end");
+    expect_gates(0, "after 100 us with every flow off");
   endtask
 
   // A group provisioned from power-up with every flow off, with an access in the first cycle
-  // after each reset; then one flow, all flows, and again after a core reset.
+  // after each reset, and left idle for 100 us; then one flow, all flows, and again after a core
+  // reset.
   task automatic run_provision();
     logic [31:0] value;
     real lock_ns;
@@ -208,8 +210,7 @@
     if (value !== 32'h0) fail($sformatf("first access after power-up read FLOW_CTRL %08h", value));
     check_reset_values();
     check_register_fields();
-    #2000;
-    expect_gates(0, "with every flow off");
+    run_idle();
 
     // One flow, then all. Flow 2 has a source 7 ppm fast, RATE_NOM to match and its loop at
     // the largest shifts (KP and KI 31), where err >>> 31 is 0 or -1. The first restart loads
@@ -690,9 +691,9 @@
       frame_min[f] = 3;
       frame_max[f] = 3;
       pcr_every[f] = 6;
-      second_every[f] = 3;
-      second_phase[f] = 1;
-      second_offset[f] = {$urandom, $urandom} % PCR_MOD;
+      program_every[f][0] = 3;
+      program_phase[f][0] = 1;
+      program_offset[f][0] = {$urandom, $urandom} % PCR_MOD;
       src_on[f] = 1;
       program_flow(f);
       enable_flow(f, 1);
@@ -862,8 +863,8 @@
     return src_time_ns(flow, index) + net_delay_ns + real'(target_delay[flow]) / 0.027;
   endfunction
 
-  // Starts each flow's second (2) or third (3) program so that their first PCRs leave at least
-  // 2 us apart in the order given.
+  // Starts the given program of each flow so that their first PCRs leave at least 2 us apart in
+  // the order given.
   task automatic start_programs_in_order(int flows[8], int programs[8]);
     real previous_ns;
     previous_ns = $realtime;
@@ -871,17 +872,12 @@
       int f, phase;
       longint index;
       f = flows[k];
-      phase = programs[k] == 2 ? second_phase[f] : third_phase[f];
+      phase = program_phase[f][programs[k]];
       index = src_index[f];
       while (index % PROGRAM_EVERY != phase || leave_ns(f, index) < previous_ns + 2000.0) index++;
       previous_ns = leave_ns(f, index);
-      if (programs[k] == 2) begin
-        second_from[f] = index;
-        second_every[f] = PROGRAM_EVERY;
-      end else begin
-        third_from[f] = index;
-        third_every[f] = PROGRAM_EVERY;
-      end
+      program_from[f][programs[k]] = index;
+      program_every[f][programs[k]] = PROGRAM_EVERY;
     end
   endtask
 
@@ -891,29 +887,29 @@
     for (int f = 0; f < N; f++) begin
       fast_flow(f, 2.0 + 0.13 * f);
       pcr_every[f] = PROGRAM_EVERY;
-      second_pid[f] = 13'h200 + 13'(f & 2);
-      second_phase[f] = 2;
-      second_offset[f] = (({$urandom, $urandom} % (PCR_MOD >> 20)) << 20) + PROGRAM_SPACING * (2 * f);
-      third_pid[f] = 13'h300 + 13'(f & 2);
-      third_phase[f] = 3;
-      third_offset[f] = (({$urandom, $urandom} % (PCR_MOD >> 20)) << 20) + PROGRAM_SPACING * (2 * f + 1);
+      program_pid[f][0] = 13'h200 + 13'(f & 2);
+      program_phase[f][0] = 2;
+      program_offset[f][0] = (({$urandom, $urandom} % (PCR_MOD >> 20)) << 20) + PROGRAM_SPACING * (2 * f);
+      program_pid[f][1] = 13'h300 + 13'(f & 2);
+      program_phase[f][1] = 3;
+      program_offset[f][1] = (({$urandom, $urandom} % (PCR_MOD >> 20)) << 20) + PROGRAM_SPACING * (2 * f + 1);
       src_on[f] = 1;
       program_flow(f);
       enable_flow(f, 1);
     end
     start_sources();
     wait_locked(4'hF, 400000.0, lock_ns);
-    start_programs_in_order('{3, 3, 2, 0, 0, 1, 2, 1}, '{2, 3, 2, 2, 3, 2, 3, 3});
+    start_programs_in_order('{3, 3, 2, 0, 0, 1, 2, 1}, '{0, 1, 0, 0, 1, 0, 1, 1});
 
     // discontinuities
     #60000;
     disc_jump[0] = (64'd77 << 20) + 64'd2000;
-    disc_on_second[0] = 1;
+    disc_program[0] = 0;
     disc_jump[2] = -(64'd26 << 20) - 64'd2000;
-    disc_on_second[2] = 1;
+    disc_program[2] = 0;
     #10000;
     while (disc_jump[2] != 0) #100;
-    disc_on_second[2] = 0;
+    disc_program[2] = -1;
     disc_alone[2] = 1;
     disc_jump[2] = RESTART_JUMP;
     restart_ns = $realtime;
@@ -932,7 +928,7 @@
     #(TABLE_TURN_NS + 40000.0);
 
     for (int f = 0; f < N; f++) begin
-      pids = '{pcr_pid[f], second_pid[f], third_pid[f]};
+      pids = '{pcr_pid[f], program_pid[f][0], program_pid[f][1]};
       foreach (pids[p]) begin
         measure_pcr(lock_ns, lock_ns, write_ns, 1 << f, int'(pids[p]), 1, write_ns);
         $display("flow %0d PID 0x%03h: PCR_AC %.1f ns over %0d PCRs before the TARGET_DELAY write", f, pids[p], pcr_ac_ns,
@@ -941,7 +937,7 @@
         if (pcr_measured < 5) fail($sformatf("flow %0d: only %0d PCRs of PID 0x%03h measured", f, pcr_measured, pids[p]));
       end
     end
-    pids = '{pcr_pid[2], second_pid[2], third_pid[2]};
+    pids = '{pcr_pid[2], program_pid[2][0], program_pid[2][1]};
     foreach (pids[p]) begin
       if (pcrs_out_since(2, pids[p], restart_ns + 20000.0) - pcrs_out_since(2, pids[p], write_ns) < 3) begin
         fail($sformatf("flow 2: fewer than 3 PCRs of PID 0x%03h out between its restart and the write", pids[p]));
@@ -1107,6 +1103,15 @@
     size_plan[flow].push_back(next_size);
   endtask
 
+  // A frame of seven packets, then a frame of one lost in the network, which the writer counts as
+  // seven, then a frame of the given size. The carries run six packets behind the stream until
+  // the next anchor.
+  task automatic lose_long_counted(int flow, int next_size);
+    size_plan[flow].push_back(7);
+    size_plan[flow].push_back(-1);
+    size_plan[flow].push_back(next_size);
+  endtask
+
   task automatic wait_queue_empty(int flow, real limit_ns);
     real until_ns;
     until_ns = $realtime + limit_ns;
@@ -1130,14 +1135,14 @@
     frame_max[flow] = 7;
     pcr_every[flow] = 0;
     pcr_frame_every[flow] = 8;
-    second_every[flow] = 6;
-    second_phase[flow] = 1;
-    second_offset[flow] = {$urandom, $urandom} % PCR_MOD;
-    third_every[flow] = 6;
-    third_phase[flow] = 4;
-    third_offset[flow] = {$urandom, $urandom} % PCR_MOD;
+    program_every[flow][0] = 6;
+    program_phase[flow][0] = 1;
+    program_offset[flow][0] = {$urandom, $urandom} % PCR_MOD;
+    program_every[flow][1] = 6;
+    program_phase[flow][1] = 4;
+    program_offset[flow][1] = {$urandom, $urandom} % PCR_MOD;
     loop_gain[flow] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
-    pids = '{pcr_pid[flow], second_pid[flow], third_pid[flow]};
+    pids = '{pcr_pid[flow], program_pid[flow][0], program_pid[flow][1]};
     program_flow(flow);
     enable_flow(flow, 1);
     start_source(flow);
@@ -1412,4 +1417,426 @@
     join
     drain_and_check(0);
     check_sent(flow_mask);
+  endtask
+
+  // RESTAMP CASES
+  // A restamped PCR implies the delay d = t - (P' - P) / 27 MHz - e, with t the edge that puts its
+  // word 2 on m_tdata, P and P' the PCR in and out, and e the emission of its packet at the
+  // source. The node delays every packet of a flow alike, so every PCR of the flow, whatever its
+  // PID, must imply the delay of the PCR PID's PCRs output around it. A jump of a program's time
+  // base moves P and P' alike and leaves d as it is. An offset error can hold for long stretches,
+  // which a line fitted through one PID's PCRs does not show, so d is compared PCR by PCR.
+  localparam int DELAY_PCRS = 8;
+  localparam real OWN_CLOCK_NS = 3.0e6;
+  localparam real DRIFT_PPM = 5.0;
+  localparam real SLOW_PPM = -24.0;
+  localparam real FAST_PPM = 24.0;
+
+  function automatic real implied_delay_ns(pcr_sample_t sample);
+    return sample.out_ns - real'(pcr_diff(sample.pcr_out, sample.pcr_in)) * (1000.0 / 27.0) - sample.emitted_ns;
+  endfunction
+
+  function automatic void flow_pids(int flow, real from_ns, real to_ns, ref logic [12:0] pids[$]);
+    pids.delete();
+    foreach (pcr_samples[i]) begin
+      bit seen;
+      if (pcr_samples[i].flow != flow || pcr_samples[i].out_ns < from_ns || pcr_samples[i].out_ns > to_ns) continue;
+      seen = 0;
+      foreach (pids[j]) if (pids[j] == pcr_samples[i].pid) seen = 1;
+      if (!seen) pids.push_back(pcr_samples[i].pid);
+    end
+  endfunction
+
+  // Compares d of every PCR of the flow output from from_ns to to_ns with the range of d of the
+  // PCR PID's PCRs output just before and just after it, and fails on the PCR farthest outside it
+  // if that is more than the specification's 500 ns, or on PIDs of the flow's source with fewer
+  // than least PCRs. A PCR
+  // of the PCR PID with discontinuity_indicator is restamped by its lateness, so it is judged but
+  // never taken as a reference. Where drift_limit_ppm is given, the slope of each PID's d less the
+  // PCR PID's (interpolated between the two) is printed, and it fails above that limit. With
+  // judged at 0 the figures are only printed.
+  function automatic void check_implied_delay(string name, int flow, real from_ns, real to_ns, int least,
+                                              bit judged = 1, real drift_limit_ppm = -1.0);
+    real ref_ns[$], ref_delay[$];
+    real lowest, highest, flow_worst, flow_worst_ns, flow_worst_delay, flow_drift;
+    logic [12:0] pids[$];
+    logic [12:0] flow_worst_pid, flow_drift_pid;
+    string short_pids;
+    foreach (pcr_samples[i]) begin
+      if (pcr_samples[i].flow != flow || pcr_samples[i].pid != pcr_pid[flow] || pcr_samples[i].disc) continue;
+      if (pcr_samples[i].out_ns < from_ns || pcr_samples[i].out_ns > to_ns || pcr_samples[i].outlier) continue;
+      ref_ns.push_back(pcr_samples[i].out_ns);
+      ref_delay.push_back(implied_delay_ns(pcr_samples[i]));
+    end
+    if (ref_ns.size() < 2) begin
+      if (judged) fail($sformatf("%s: flow %0d has %0d PCRs of its PCR PID to compare with", name, flow, ref_ns.size()));
+      return;
+    end
+    lowest = ref_delay[0];
+    highest = ref_delay[0];
+    foreach (ref_delay[k]) begin
+      if (ref_delay[k] < lowest) lowest = ref_delay[k];
+      if (ref_delay[k] > highest) highest = ref_delay[k];
+    end
+    $display("%s: flow %0d PCR PID 0x%03h implies %.3f to %.3f us of delay", name, flow, pcr_pid[flow],
+             lowest / 1000.0, highest / 1000.0);
+
+    flow_worst = 0.0;
+    flow_worst_ns = 0.0;
+    flow_worst_delay = 0.0;
+    flow_worst_pid = pcr_pid[flow];
+    flow_drift = 0.0;
+    flow_drift_pid = pcr_pid[flow];
+    short_pids = "";
+    flow_pids(flow, from_ns, to_ns, pids);
+    for (int p = -1; p < PROGRAMS; p++) begin
+      logic [12:0] pid;
+      bit seen;
+      if (p >= 0 && program_every[flow][p] == 0) continue;
+      pid = p < 0 ? pcr_pid[flow] : program_pid[flow][p];
+      seen = 0;
+      foreach (pids[j]) if (pids[j] == pid) seen = 1;
+      if (!seen) pids.push_back(pid);
+    end
+    foreach (pids[j]) begin
+      int count, following;
+      real worst, sum, drift, n, sum_t, sum_d, sum_tt, sum_td;
+      count = 0;
+      following = 0;
+      worst = 0.0;
+      sum = 0.0;
+      n = 0;
+      sum_t = 0;
+      sum_d = 0;
+      sum_tt = 0;
+      sum_td = 0;
+      foreach (pcr_samples[i]) begin
+        real t, u, delay, low, high, error, difference;
+        int prior;
+        if (pcr_samples[i].flow != flow || pcr_samples[i].pid != pids[j] || pcr_samples[i].outlier) continue;
+        t = pcr_samples[i].out_ns;
+        if (t < from_ns || t > to_ns) continue;
+        while (following < ref_ns.size() && ref_ns[following] <= t) following++;
+        prior = following - 1;
+        if (prior >= 0 && ref_ns[prior] == t) prior--;
+        delay = implied_delay_ns(pcr_samples[i]);
+        if (prior < 0) begin
+          low = ref_delay[following];
+          high = low;
+          difference = delay - low;
+        end else if (following >= ref_ns.size()) begin
+          low = ref_delay[prior];
+          high = low;
+          difference = delay - low;
+        end else begin
+          low = ref_delay[prior] < ref_delay[following] ? ref_delay[prior] : ref_delay[following];
+          high = ref_delay[prior] < ref_delay[following] ? ref_delay[following] : ref_delay[prior];
+          difference = delay - ref_delay[prior] - (ref_delay[following] - ref_delay[prior]) * (t - ref_ns[prior])
+                       / (ref_ns[following] - ref_ns[prior]);
+        end
+        error = delay < low ? delay - low : delay > high ? delay - high : 0.0;
+        count++;
+        sum += error;
+        u = (t - from_ns) * 1.0e-6;
+        n += 1;
+        sum_t += u;
+        sum_d += difference;
+        sum_tt += u * u;
+        sum_td += u * difference;
+        if (error < 0) error = -error;
+        if (error > worst) worst = error;
+        if (error > flow_worst) begin
+          flow_worst = error;
+          flow_worst_ns = t;
+          flow_worst_delay = delay;
+          flow_worst_pid = pids[j];
+        end
+      end
+      drift = n > 2 ? (n * sum_td - sum_t * sum_d) / (n * sum_tt - sum_t * sum_t) : 0.0;
+      if (pids[j] != pcr_pid[flow] && (drift > flow_drift || -drift > flow_drift)) begin
+        flow_drift = drift < 0 ? -drift : drift;
+        flow_drift_pid = pids[j];
+      end
+      $display("%s: flow %0d PID 0x%03h: %0d PCRs, largest |d - d_PCR_PID| %.1f ns, mean d - d_PCR_PID %.1f ns%s", name,
+               flow, pids[j], count, worst, count > 0 ? sum / count : 0.0,
+               drift_limit_ppm >= 0.0 ? $sformatf(", drift %.2f ppm", drift) : "");
+      if (count < least) short_pids = {short_pids, $sformatf(" 0x%03h (%0d)", pids[j], count)};
+    end
+    if (!judged) return;
+    if (flow_worst > SPEC_NS) begin
+      fail($sformatf("%s: flow %0d PID 0x%03h PCR out at %.3f us implies a delay of %.3f us, %.2f us off its PCR PID's",
+                     name, flow, flow_worst_pid, flow_worst_ns / 1000.0, flow_worst_delay / 1000.0, flow_worst / 1000.0));
+    end
+    if (drift_limit_ppm >= 0.0 && flow_drift > drift_limit_ppm) begin
+      fail($sformatf("%s: flow %0d PID 0x%03h implies a delay that drifts by %.2f ppm from its PCR PID's", name, flow,
+                     flow_drift_pid, flow_drift));
+    end
+    if (short_pids != "") fail($sformatf("%s: flow %0d has fewer than %0d PCRs measured on PIDs%s", name, flow, least, short_pids));
+  endfunction
+
+  // PCR_AC of every PID of the flow over the PCRs output from from_ns to to_ns.
+  function automatic void check_accuracy(string name, int flow, real from_ns, real to_ns);
+    logic [12:0] pids[$];
+    logic [12:0] worst_pid;
+    real worst;
+    worst = 0.0;
+    worst_pid = pcr_pid[flow];
+    flow_pids(flow, from_ns, to_ns, pids);
+    foreach (pids[j]) begin
+      measure_pcr(from_ns, from_ns, to_ns, 1 << flow, int'(pids[j]), 0, to_ns);
+      if (pcr_ac_ns > worst) begin
+        worst = pcr_ac_ns;
+        worst_pid = pids[j];
+      end
+    end
+    if (worst > SPEC_NS) fail($sformatf("%s: flow %0d PID 0x%03h PCR_AC %.1f ns", name, flow, worst_pid, worst));
+  endfunction
+
+  // Frames of seven packets (four in five) or of one to six, each opening with a PCR of the PCR
+  // PID, and two other programs in half of the other packets. The first two frames hold seven
+  // packets, so pacing starts with the second frame and runs 2.5 packet times plus its delay
+  // variation behind the anchors' line until the first anchor leaves.
+  task automatic set_early_offsets_source(int flow);
+    frame_min[flow] = 1;
+    frame_max[flow] = 7;
+    long_percent[flow] = 80;
+    size_plan[flow] = '{7, 7};
+    pcr_every[flow] = 0;
+    pcr_frame_every[flow] = 1;
+    for (int p = 0; p < 2; p++) begin
+      program_every[flow][p] = 4;
+      program_phase[flow][p] = 1 + 2 * p;
+      program_offset[flow][p] = {$urandom, $urandom} % PCR_MOD;
+    end
+    src_lead_ns[flow] = 6.0 * src_period[flow] / 0.027;
+  endtask
+
+  // Flow 0: the reset configuration at 38.81 Mb/s with GEARS 0 and BLOCK 1 and 0 to 100 us of delay
+  // variation. The flow aligns while its packets still leave on the START_FILL schedule, and the
+  // other PIDs take their offsets from some of those packets. The case ends once each PID has 8
+  // PCRs out after lock.
+  task automatic early_offsets_case(int flow);
+    real lock_ns, until_ns;
+    loop_gain[flow] = loop_gain_word(1, 10, 15, 0, 2, 12, 14);
+    pdv_ns[flow] = 100000.0;
+    set_early_offsets_source(flow);
+    program_flow(flow);
+    enable_flow(flow, 1);
+    start_source(flow);
+    wait_flow_locked(flow, 2500000.0, lock_ns);
+    until_ns = $realtime + 2500000.0;
+    while ((pcrs_out_since(flow, pcr_pid[flow], lock_ns) < DELAY_PCRS
+            || pcrs_out_since(flow, program_pid[flow][0], lock_ns) < DELAY_PCRS
+            || pcrs_out_since(flow, program_pid[flow][1], lock_ns) < DELAY_PCRS) && $realtime < until_ns) #10000;
+    src_on[flow] = 0;
+    check_implied_delay("early_offsets", flow, lock_ns, $realtime, DELAY_PCRS);
+    check_accuracy("early_offsets", flow, lock_ns, $realtime);
+  endtask
+
+  // Flow 1: the same at one packet every 2.4 us with START_FILL 8, GEARS 0, BLOCK 0 and up to 5 us
+  // of delay variation. Three frames are lost in the network, each counted at the size of the
+  // frame taken before it, and then the PCR PID alone jumps, so that the flow restarts and every
+  // other PID learns again.
+  task automatic early_offsets_fast_case(int flow);
+    real lock_ns, restart_ns;
+    fast_flow(flow, 2.4);
+    start_fill[flow] = 5'd8;
+    loop_gain[flow] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
+    pdv_ns[flow] = 5000.0;
+    set_early_offsets_source(flow);
+    program_flow(flow);
+    enable_flow(flow, 1);
+    start_source(flow);
+    wait_flow_locked(flow, 400000.0, lock_ns);
+    for (int k = 0; k < 3; k++) begin
+      #40000;
+      lose_frames[flow] = 1;
+    end
+    #60000;
+    disc_alone[flow] = 1;
+    disc_jump[flow] = RESTART_JUMP;
+    #100000;
+    src_on[flow] = 0;
+
+    restart_ns = $realtime;
+    foreach (pcr_samples[i]) begin
+      if (pcr_samples[i].flow == flow && pcr_samples[i].disc && pcr_samples[i].out_ns < restart_ns) restart_ns = pcr_samples[i].out_ns;
+    end
+    check_implied_delay("early_offsets before the restart", flow, lock_ns, restart_ns - 1.0, 0, 0);
+    check_implied_delay("early_offsets after the restart", flow, restart_ns, $realtime, 0, 0);
+    check_implied_delay("early_offsets", flow, lock_ns, $realtime, DELAY_PCRS);
+    check_accuracy("early_offsets", flow, lock_ns, $realtime);
+  endtask
+
+  // The PCR PID's program on a clock 24 ppm slow and two other programs, each with a PCR in one
+  // packet of four, frames of 1 to 7 packets every 2.8 us and no loss. RATE_NOM is the slow
+  // clock's, so the recovered clock follows the PCR PID from the start. The other programs begin
+  // 20 us after lock, when every packet leaves on the anchors' schedule.
+  task automatic set_slow_source(int flow);
+    fast_flow(flow, 2.8);
+    frame_max[flow] = 7;
+    src_ppm[flow] = SLOW_PPM;
+    rate_nom[flow] = 32'(longint'(real'(32'h21C00000) * (1.0 + SLOW_PPM * 1.0e-6) + 0.5));
+    loop_gain[flow] = loop_gain_word(1, 10, 15, 0, 2, 12, 14);
+    pcr_every[flow] = 4;
+    for (int p = 0; p < 2; p++) begin
+      program_every[flow][p] = 4;
+      program_phase[flow][p] = 1 + p;
+      program_offset[flow][p] = {$urandom, $urandom} % PCR_MOD;
+      program_from[flow][p] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+  endtask
+
+  task automatic start_slow_programs(int flow, real lock_ns);
+    #(lock_ns + 20000.0 - $realtime);
+    for (int p = 0; p < 2; p++) program_from[flow][p] = src_index[flow];
+  endtask
+
+  // Flow 2: the second program on a clock 24 ppm fast, the third on the PCR PID's. The second
+  // program's d stays put only if its PCRs keep their own clock. 48 ppm apart it leaves the 500 ns
+  // only after about 10 ms, which is more than a gate-level run of the bench can take, so the case
+  // runs 3 ms from that program's first PCR out (+own_clock_ns sets another length) and also
+  // bounds the drift of d at 5 ppm, well above the fitted slope's noise of about 1 ppm.
+  task automatic own_clock_case(int flow);
+    real lock_ns, first_ns, length_ns;
+    length_ns = OWN_CLOCK_NS;
+    void'($value$plusargs("own_clock_ns=%f", length_ns));
+    set_slow_source(flow);
+    program_ppm[flow][0] = ((1.0 + FAST_PPM * 1.0e-6) / (1.0 + SLOW_PPM * 1.0e-6) - 1.0) * 1.0e6;
+    program_flow(flow);
+    enable_flow(flow, 1);
+    start_source(flow);
+    wait_flow_locked(flow, 400000.0, lock_ns);
+    start_slow_programs(flow, lock_ns);
+    first_ns = $realtime + 200000.0;
+    while (pcrs_out_since(flow, program_pid[flow][0], lock_ns) == 0 && $realtime < first_ns) #1000;
+    foreach (pcr_samples[i]) begin
+      if (pcr_samples[i].flow == flow && pcr_samples[i].pid == program_pid[flow][0] && pcr_samples[i].out_ns >= lock_ns) begin
+        first_ns = pcr_samples[i].out_ns;
+        break;
+      end
+    end
+    #(first_ns + length_ns - $realtime);
+    src_on[flow] = 0;
+    check_implied_delay("own_clock", flow, lock_ns, $realtime, DELAY_PCRS, 1, DRIFT_PPM);
+    check_accuracy("own_clock", flow, lock_ns, $realtime);
+  endtask
+
+  // All four flows: frames of 1 to 7 packets, a PCR of the PCR PID opening one frame in eight, and
+  // four other programs a flow, each in one packet of twelve, on PIDs of their own: 16 PIDs with
+  // PCRs in the group, twice what the offset table holds. Each flow loses four frames whose size
+  // the writer gets wrong, a frame of seven after a frame of one and a frame of one after a frame
+  // of seven in turn, each in the middle of the eight frames between two PCRs of the PCR PID. The
+  // PCR PID has about 9 PCRs out by the end, so 6 are asked of every PID.
+  task automatic table_overflow_flow(int flow);
+    real lock_ns;
+    wait_flow_locked(flow, 400000.0, lock_ns);
+    #40000;
+    for (int k = 0; k < 4; k++) begin
+      while (frame_number[flow] % 8 != 3) #100;
+      if (k % 2 == 0) lose_short_counted(flow, 2 + k);
+      else lose_long_counted(flow, 2 + k);
+      #120000;
+    end
+    src_on[flow] = 0;
+    check_implied_delay("table_overflow", flow, lock_ns, $realtime, DELAY_PCRS - 2);
+    check_accuracy("table_overflow", flow, lock_ns, $realtime);
+  endtask
+
+  task automatic table_overflow_case();
+    for (int f = 0; f < N; f++) begin
+      fast_flow(f, 1.9 + 0.3 * f);
+      frame_max[f] = 7;
+      loop_gain[f] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
+      pcr_every[f] = 0;
+      pcr_frame_every[f] = 8;
+      for (int p = 0; p < PROGRAMS; p++) begin
+        program_every[f][p] = 12;
+        program_phase[f][p] = 1 + 3 * p;
+        program_offset[f][p] = {$urandom, $urandom} % PCR_MOD;
+      end
+      src_on[f] = 1;
+      program_flow(f);
+      enable_flow(f, 1);
+    end
+    start_sources();
+    fork
+      table_overflow_flow(0);
+      table_overflow_flow(1);
+      table_overflow_flow(2);
+      table_overflow_flow(3);
+    join
+  endtask
+
+  // Flow 3: as flow 2 with every program on the slow clock. About 330 us after the flow starts,
+  // the second program splices: its time base jumps by a whole number of 2^20 ticks plus 2,000 to
+  // 30,000 ticks either way, and the frame with its first PCR after the jump, the one with
+  // discontinuity_indicator, is lost in the network. That frame has the size of the frame before
+  // it, so the writer counts the loss right, and the program's later PCRs come jumped and
+  // unflagged.
+  task automatic lost_splice_case(int flow);
+    real start_ns, lock_ns, splice_ns;
+    longint jump;
+    start_ns = $realtime;
+    set_slow_source(flow);
+    program_flow(flow);
+    enable_flow(flow, 1);
+    start_source(flow);
+    wait_flow_locked(flow, 300000.0, lock_ns);
+    start_slow_programs(flow, lock_ns);
+    while ($realtime < start_ns + 330000.0) #1000;
+
+    jump = (longint'(1 + $urandom % 64) << 20) + 2000 + $urandom % 28001;
+    if ($urandom % 2) jump = -jump;
+    disc_program[flow] = 0;
+    disc_lost[flow] = 1;
+    disc_jump[flow] = jump;
+    while (disc_jump[flow] != 0) #100;
+    $display("lost_splice: flow %0d PID 0x%03h jumps by %0d ticks in a lost frame of %0d packets", flow,
+             program_pid[flow][0], jump, taken_size[flow]);
+    #250000;
+    src_on[flow] = 0;
+    check_implied_delay("lost_splice", flow, lock_ns, $realtime, DELAY_PCRS);
+    check_accuracy("lost_splice", flow, lock_ns, $realtime);
+
+    splice_ns = -1.0;
+    foreach (pcr_samples[i]) if (pcr_samples[i].flow == flow && pcr_samples[i].splice) splice_ns = pcr_samples[i].out_ns;
+    if (splice_ns < 0) begin
+      fail($sformatf("lost_splice: flow %0d no PCR of PID 0x%03h out after the splice", flow, program_pid[flow][0]));
+    end else begin
+      $display("lost_splice: flow %0d PID 0x%03h: %0d PCRs out from the splice on", flow, program_pid[flow][0],
+               pcrs_out_since(flow, program_pid[flow][0], splice_ns));
+      if (pcrs_out_since(flow, program_pid[flow][0], splice_ns) < DELAY_PCRS) begin
+        fail($sformatf("lost_splice: flow %0d fewer than %0d PCRs of PID 0x%03h out after the splice", flow, DELAY_PCRS,
+                       program_pid[flow][0]));
+      end
+    end
+  endtask
+
+  // Stops the group's traffic and brings every flow back to its defaults, disabled, with every
+  // slot credited.
+  task automatic reset_group();
+    drain_and_check(0);
+    for (int f = 0; f < N; f++) begin
+      while (src_running[f]) #100;
+      drop_allowed[f] = 0;
+      default_flow(f);
+    end
+    pcr_samples.delete();
+  endtask
+
+  // The table case takes the whole group first; the others then run side by side, a flow each.
+  task automatic run_restamp_cases(int case_mask);
+    if (case_mask[2]) begin
+      table_overflow_case();
+      reset_group();
+    end
+    fork
+      if (case_mask[0]) early_offsets_case(0);
+      if (case_mask[0]) early_offsets_fast_case(1);
+      if (case_mask[1]) own_clock_case(2);
+      if (case_mask[3]) lost_splice_case(3);
+    join
+    drain_and_check(0);
+    check_sent(4'hF);
   endtask

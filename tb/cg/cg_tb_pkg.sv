@@ -144,6 +144,7 @@ package cg_tb_pkg;
     logic [12:0] pid;
     bit disc;
     bit outlier;                 // PCR off its program's timeline on purpose
+    bit splice;                  // first PCR after a jump whose flagged PCR was lost
     int lost;
     int after;
     bit uncorrectable;
@@ -163,6 +164,7 @@ package cg_tb_pkg;
       pid = '0;
       disc = 0;
       outlier = 0;
+      splice = 0;
       lost = 0;
       after = 0;
       uncorrectable = 0;
@@ -266,6 +268,7 @@ package cg_tb_pkg;
     longint pcr_out;
     bit disc;
     bit outlier;
+    bit splice;
   } pcr_sample_t;
 
   pcr_sample_t pcr_samples[$];

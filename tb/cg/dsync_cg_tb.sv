@@ -371,25 +371,25 @@ module dsync_cg_tb;
   // SOURCES
   // Each flow has an encoder whose 27 MHz clock runs src_ppm off node time. It sends packets
   // at a constant rate in its own clock, in frames of frame_min to frame_max packets, which
-  // reach the node after a fixed delay plus up to pdv_ns of delay variation, in order.
+  // reach the node after a fixed delay plus up to pdv_ns of delay variation, in order. Besides
+  // the PCR PID's program, up to PROGRAMS others put PCRs on PIDs of their own. A packet that two
+  // programs claim goes to the first.
+  localparam int PROGRAMS = 4;
   bit          src_on[N];
   bit          src_running[N];
   real         src_ppm[N];
   real         src_period[N];          // 27 MHz ticks between packets
   int          frame_min[N];
   int          frame_max[N];
+  int          long_percent[N];        // share of frames of frame_max packets, 0 for all sizes alike
   int          pcr_every[N];           // packets between PCRs of the loop PID
   int          pcr_frame_every[N];     // instead, a loop PCR opens every this many frames
-  logic [12:0] second_pid[N];
-  int          second_every[N];        // 0: no second program
-  int          second_phase[N];
-  longint      second_offset[N];       // second program's PCR base against the first
-  longint      second_from[N];         // first packet that may carry its PCR
-  logic [12:0] third_pid[N];
-  int          third_every[N];         // 0: no third program
-  int          third_phase[N];
-  longint      third_offset[N];
-  longint      third_from[N];
+  logic [12:0] program_pid[N][PROGRAMS];
+  int          program_every[N][PROGRAMS];   // 0: program off
+  int          program_phase[N][PROGRAMS];
+  longint      program_offset[N][PROGRAMS];  // PCR base against the loop PID's
+  longint      program_from[N][PROGRAMS];    // first packet that may carry its PCR
+  real         program_ppm[N][PROGRAMS];     // its clock against the encoder's
   logic [12:0] single_pid[N];          // one PCR on this PID in the next packet without a PCR, 0 for none
   longint      single_offset[N];
   real         pdv_ns[N];
@@ -409,8 +409,11 @@ module dsync_cg_tb;
   int          lose_frames[N];         // frames lost in the network before the next one
   bit          bad_frame[N];
   longint      disc_jump[N];           // PCR jump of the next frame, 0 for none
-  bit          disc_on_second[N];
+  int          disc_program[N];        // program that jumps, -1 for the loop PID's
   bit          disc_alone[N];          // a jump of the PCR PID leaves the other programs where they are
+  bit          disc_lost[N];           // the frame of the jump is lost, at the size of the last frame taken
+  bit          splice_pending[N];      // the next PCR of splice_program follows a lost jump
+  int          splice_program[N];
   longint      outlier_offset[N];      // next frame opens with a loop PCR this far off, 0 for none
   real         hold_until_ns[N];       // frames due before then arrive together then
   logic [38:0] flip_plan[N][48];       // bits inverted in the next frame's first packet
@@ -436,18 +439,17 @@ module dsync_cg_tb;
     src_period[flow] = 4294967296.0 / 32'h003EA2A1;
     frame_min[flow] = 7;
     frame_max[flow] = 7;
+    long_percent[flow] = 0;
     pcr_every[flow] = 1;
     pcr_frame_every[flow] = 0;
-    second_pid[flow] = 13'h200 + 13'(flow);
-    second_every[flow] = 0;
-    second_phase[flow] = 1;
-    second_offset[flow] = 0;
-    second_from[flow] = 0;
-    third_pid[flow] = 13'h300 + 13'(flow);
-    third_every[flow] = 0;
-    third_phase[flow] = 1;
-    third_offset[flow] = 0;
-    third_from[flow] = 0;
+    for (int p = 0; p < PROGRAMS; p++) begin
+      program_pid[flow][p] = 13'h200 + 13'h100 * 13'(p < 2 ? p : p + 1) + 13'(flow);
+      program_every[flow][p] = 0;
+      program_phase[flow][p] = 1;
+      program_offset[flow][p] = 0;
+      program_from[flow][p] = 0;
+      program_ppm[flow][p] = 0.0;
+    end
     single_pid[flow] = 0;
     single_offset[flow] = 0;
     pdv_ns[flow] = 0.0;
@@ -463,8 +465,11 @@ module dsync_cg_tb;
     lose_frames[flow] = 0;
     bad_frame[flow] = 0;
     disc_jump[flow] = 0;
-    disc_on_second[flow] = 0;
+    disc_program[flow] = -1;
     disc_alone[flow] = 0;
+    disc_lost[flow] = 0;
+    splice_pending[flow] = 0;
+    splice_program[flow] = -1;
     outlier_offset[flow] = 0;
     hold_until_ns[flow] = 0.0;
     for (int w = 0; w < 48; w++) flip_plan[flow][w] = '0;
@@ -498,6 +503,12 @@ module dsync_cg_tb;
     return 32'(longint'(4294967296.0 / period + 0.5));
   endfunction
 
+  // A program's 27 MHz ticks at the emission of a packet; on the encoder's clock these are the
+  // loop PID's.
+  function automatic longint program_ticks(int flow, int p, longint index);
+    return longint'($floor(index * src_period[flow] * (1.0 + program_ppm[flow][p] * 1.0e-6)));
+  endfunction
+
   function automatic real src_time_ns(int flow, longint index);
     return src_start_ns[flow] + index * src_period[flow] / (0.027 * (1.0 + src_ppm[flow] * 1.0e-6));
   endfunction
@@ -507,7 +518,12 @@ module dsync_cg_tb;
     int count;
     frame = new();
     frame.flow = flow;
-    count = frame_min[flow] + ($urandom % (frame_max[flow] - frame_min[flow] + 1));
+    if (long_percent[flow] > 0) begin
+      count = $urandom % 100 < long_percent[flow] ? frame_max[flow]
+                                                  : frame_min[flow] + ($urandom % (frame_max[flow] - frame_min[flow]));
+    end else begin
+      count = frame_min[flow] + ($urandom % (frame_max[flow] - frame_min[flow] + 1));
+    end
     if (size_plan[flow].size() != 0) begin
       count = size_plan[flow].pop_front();
       if (count < 0) begin
@@ -515,20 +531,29 @@ module dsync_cg_tb;
         frame.lost = 1;
       end
     end
+    if (disc_jump[flow] != 0 && disc_lost[flow]) begin
+      if (taken_size[flow] > 0) count = taken_size[flow];
+      frame.lost = 1;
+      disc_lost[flow] = 0;
+      splice_pending[flow] = 1;
+      splice_program[flow] = disc_program[flow];
+    end
     for (int i = 0; i < count; i++) begin
       tb_packet packet;
       longint index;
       longint source_ticks;
       longint shift;
-      bit on_loop, on_second, on_third, disc, outlier;
+      int on_program;
+      bit on_loop, disc, outlier;
       index = src_index[flow] + i;
       source_ticks = longint'($floor(index * src_period[flow]));
       if (pcr_frame_every[flow] > 0) on_loop = i == 0 && frame_number[flow] % pcr_frame_every[flow] == 0;
       else on_loop = pcr_every[flow] > 0 && index % pcr_every[flow] == 0;
-      on_second = !on_loop && second_every[flow] > 0 && index >= second_from[flow]
-                  && index % second_every[flow] == second_phase[flow];
-      on_third = !on_loop && !on_second && third_every[flow] > 0 && index >= third_from[flow]
-                 && index % third_every[flow] == third_phase[flow];
+      on_program = -1;
+      for (int p = 0; p < PROGRAMS && !on_loop && on_program < 0; p++) begin
+        if (program_every[flow][p] > 0 && index >= program_from[flow][p]
+            && index % program_every[flow][p] == program_phase[flow][p]) on_program = p;
+      end
       disc = 0;
       outlier = 0;
       shift = 0;
@@ -536,27 +561,24 @@ module dsync_cg_tb;
       // events of the frame's first packet
       if (i == 0 && disc_jump[flow] != 0) begin
         disc = 1;
-        on_loop = !disc_on_second[flow];
-        on_second = disc_on_second[flow];
-        on_third = 0;
-        if (on_second) begin
-          second_offset[flow] += disc_jump[flow];
+        on_program = disc_program[flow];
+        on_loop = on_program < 0;
+        if (on_program >= 0) begin
+          program_offset[flow][on_program] += disc_jump[flow];
         end else begin
           pcr_base[flow] = (pcr_base[flow] + disc_jump[flow]) % PCR_MOD;
           if (disc_alone[flow]) begin
-            second_offset[flow] -= disc_jump[flow];
-            third_offset[flow] -= disc_jump[flow];
+            for (int p = 0; p < PROGRAMS; p++) program_offset[flow][p] -= disc_jump[flow];
           end
         end
         disc_jump[flow] = 0;
       end else if (i == 0 && outlier_offset[flow] != 0) begin
         outlier = 1;
         on_loop = 1;
-        on_second = 0;
-        on_third = 0;
+        on_program = -1;
         shift = outlier_offset[flow];
       end
-      if (on_loop && !on_second && !on_third) begin
+      if (on_loop && on_program < 0) begin
         loop_pcr_number[flow]++;
         if (loop_pcr_number[flow] == shift_pcr_number[flow]) begin
           outlier = 1;
@@ -564,12 +586,11 @@ module dsync_cg_tb;
         end
       end
 
-      if (on_second) begin
-        packet = make_packet(second_pid[flow], 1, ticks_to_pcr(pcr_base[flow] + second_offset[flow] + source_ticks),
+      if (on_program >= 0) begin
+        packet = make_packet(program_pid[flow][on_program], 1,
+                             ticks_to_pcr(pcr_base[flow] + program_offset[flow][on_program]
+                                          + program_ticks(flow, on_program, index)),
                              disc, continuity[flow]);
-      end else if (on_third) begin
-        packet = make_packet(third_pid[flow], 1, ticks_to_pcr(pcr_base[flow] + third_offset[flow] + source_ticks),
-                             0, continuity[flow]);
       end else if (on_loop) begin
         packet = make_packet(pcr_pid[flow], 1, ticks_to_pcr(pcr_base[flow] + source_ticks + shift),
                              disc, continuity[flow]);
@@ -581,6 +602,11 @@ module dsync_cg_tb;
         packet = make_packet(13'h0400 + 13'(flow), 0, '0, 0, continuity[flow]);
       end
       packet.outlier = outlier;
+      if (splice_pending[flow] && !frame.lost && (on_program >= 0 ? on_program == splice_program[flow]
+                                                             : on_loop && splice_program[flow] < 0)) begin
+        packet.splice = 1;
+        splice_pending[flow] = 0;
+      end
       packet.emitted_ns = src_time_ns(flow, index);
       continuity[flow]++;
       if (i == 0) begin
@@ -657,7 +683,8 @@ module dsync_cg_tb;
 
   // PCR ACCURACY
   // As the clock-recovery chapter measures it: x = PCR' / 27 MHz - t, with t the edge that puts
-  // word 2 on m_tdata, grouped by flow and PID, a discontinuity starting a new group. Only PCRs
+  // word 2 on m_tdata, grouped by flow and PID, a discontinuity starting a new group. The first
+  // PCR after a jump whose flagged PCR was lost also starts one, since the jump stays. Only PCRs
   // output from lock_ns to until_ns take part. PCR_AC of a PCR is its distance from the
   // least-squares line through its group within 0.5 s of it, and PCR_FO that line's slope. The
   // largest of each is kept over the PCRs output from report_from_ns to report_to_ns.
@@ -730,7 +757,7 @@ module dsync_cg_tb;
         foreach (pcr_samples[i]) begin
           if (pcr_samples[i].flow != f || pcr_samples[i].pid != pids[j] || pcr_samples[i].outlier) continue;
           if (pcr_samples[i].out_ns < lock_ns || pcr_samples[i].out_ns > until_ns) continue;
-          if (pcr_samples[i].disc && t.size() != 0) begin
+          if ((pcr_samples[i].disc || pcr_samples[i].splice) && t.size() != 0) begin
             fit_group(t, x, report_from_ns, report_to_ns, ac, fo, count);
             t.delete();
             x.delete();
@@ -799,11 +826,12 @@ module dsync_cg_tb;
   // rounding of ref, of the source's PCR, of a carry to an rc tick and of the correction.
   //
   // A TARGET_DELAY write moves the PCR PID at once, so its PCRs out within 2 us of the write are
-  // skipped. Other PIDs keep the line they learned on until they learn again. One PCR on a new PID
-  // with the table full makes every PID learn again in turn, since each PID that loses its entry
-  // takes the next one at its own next PCR, so other PIDs are skipped for TABLE_TURN_NS from
-  // table_turn_ns, the output of that PCR, and then follow the TARGET_DELAY in force.
+  // skipped. Other PIDs follow the new line once the first anchor written after the write has been
+  // taken, and their PCRs within LINE_SWITCH_NS of the write are skipped. One PCR on a new PID with
+  // the table full makes the PIDs take entries in turn, so other PIDs are skipped for TABLE_TURN_NS
+  // from table_turn_ns, the output of that PCR.
   localparam real SCHEDULE_TICKS = 3.0;
+  localparam real LINE_SWITCH_NS = 40000.0;
   localparam real TABLE_TURN_NS = 100000.0;
   real table_turn_ns = -1.0;
 
@@ -853,9 +881,9 @@ module dsync_cg_tb;
           if (pids[j] != pcr_pid[f] && table_turn_ns >= 0.0 && pcr_samples[i].out_ns >= table_turn_ns) begin
             if (pcr_samples[i].out_ns < table_turn_ns + TABLE_TURN_NS) continue;
           end else if (delay_write_ns[f] >= 0.0) begin
-            if (pids[j] != pcr_pid[f] || pcr_samples[i].out_ns < delay_write_ns[f] - 2000.0) begin
+            if (pcr_samples[i].out_ns < delay_write_ns[f] - 2000.0) begin
               delay = delay_before[f];
-            end else if (pcr_samples[i].out_ns < delay_write_ns[f] + 2000.0) begin
+            end else if (pcr_samples[i].out_ns < delay_write_ns[f] + (pids[j] == pcr_pid[f] ? 2000.0 : LINE_SWITCH_NS)) begin
               continue;
             end
           end
@@ -999,6 +1027,11 @@ module dsync_cg_tb;
       "first_lock": run_recovery_case(4'b0100);
       "align_saturate": run_recovery_case(4'b1000);
       "recovery_cases": run_recovery_case(4'b1111);
+      "early_offsets": run_restamp_cases(4'b0001);
+      "own_clock": run_restamp_cases(4'b0010);
+      "table_overflow": run_restamp_cases(4'b0100);
+      "lost_splice": run_restamp_cases(4'b1000);
+      "restamp_cases": run_restamp_cases(4'b1111);
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
