@@ -36,6 +36,17 @@ set b [expr {-2 * $core_margin * (1 + 1.0 / $die_aspect)}]
 set c [expr {4 * $core_margin * $core_margin - $core_area}]
 set die_height [expr {ceil((-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a) / $row_height) * $row_height}]
 set die_width [expr {round($die_height / $die_aspect / $site_width) * $site_width}]
+if {$die_width > $die_width_max} {
+    set die_width $die_width_max
+    set height_max [expr {floor($die_width / $aspect_min / $row_height) * $row_height}]
+    set die_height [expr {ceil(($core_area / ($die_width - 2 * $core_margin) + 2 * $core_margin) / $row_height - 1e-9) * $row_height}]
+    set die_height [expr {min($die_height, $height_max)}]
+    set expected [expr {$scan_area * $growth / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin))}]
+    if {$expected > $utilization_max} {
+        error [format "%.1f um2 of cells would stand at %.1f%% in the widest outline, %.3f x %.3f um" \
+            $scan_area [expr {100 * $expected}] $die_width $die_height]
+    }
+}
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 puts [format "scan-inserted cell area %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \

@@ -9,7 +9,15 @@ set extra_libs {ss {} ff {} tt {}}
 set die_aspect [expr {2.0 / 3.0}]        ;# height over width
 set core_utilization 0.58
 set growth 1.075
-set core_margin 1.08                     ;# die edge to core, four rows
+# Two rows between the die edge and the core: the outline is held by the top's width, and the
+# margin holds no ring, only the pin stubs.
+set core_margin 0.54
+# The top's square stays within 200,000 um2 up to this width (two halves of four macros, four
+# pin channels and one partition, with the gap between them). A larger core takes height instead,
+# down to an aspect of 1.49, and then the utilization rises, up to a point above 58%.
+set die_width_max 115.776
+set aspect_min 1.49
+set utilization_max 0.59
 
 # Pin sides follow the top floorplan: the logic band lies north, the bank pair west when the
 # partition is placed unmirrored, and the modulator ports south.
