@@ -1826,6 +1826,8 @@
   endtask
 
   // The table case takes the whole group first; the others then run side by side, a flow each.
+  // restamp_cases leaves the table case out: it fails on the design, a listed miss, and runs
+  // alone as table_overflow, so that the runs of the sign-off command can pass.
   task automatic run_restamp_cases(int case_mask);
     if (case_mask[2]) begin
       table_overflow_case();

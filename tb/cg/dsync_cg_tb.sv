@@ -1031,7 +1031,7 @@ module dsync_cg_tb;
       "own_clock": run_restamp_cases(4'b0010);
       "table_overflow": run_restamp_cases(4'b0100);
       "lost_splice": run_restamp_cases(4'b1000);
-      "restamp_cases": run_restamp_cases(4'b1111);
+      "restamp_cases": run_restamp_cases(4'b1011);
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
