@@ -122,10 +122,13 @@ Second review
      - PCRs on a PID other than the flow's PCR PID depend on the carry schedule, which assumes a
        packet count for every frame lost upstream.
      - serious
-     - Every PCR is restamped from the recovered clock at its departure, plus an offset kept for
-       its PID (``pcr_offset``), so no PCR depends on the carry schedule once its PID is known
-       (review of the restamp, below).
-     - ``cg:recovery_cases``, ``python3 -m model.stream``
+     - Every PCR is restamped for its packet's place on the flow's line, counted in whole packet
+       times from the last anchor taken or from the overdue anchor that released it, whatever
+       the carry schedule did with the packet. Between a loss of an assumed size and the next
+       anchor taken, a PID's offset, learned at such places, shows a wrong count as whole packet
+       times. A PID without an offset then keeps the writer's count (specification, section
+       Limits of the restamp).
+     - ``cg:restamp_cases``, ``cg:recovery_cases``, ``python3 -m model.stream``
    * - S4
      - One arrival stamp shared by the seven packets of a frame adds up to 232 us of false PCR
        phase, which the envelope can follow.
@@ -360,18 +363,19 @@ landed layouts found, the second what the review of the new plan found. Runs are
      - At least 456 um, which does not change the choice.
      - no run; a wording fault
 
-Review of the restamp from the recovered clock
-----------------------------------------------
+Review of the restamp
+---------------------
 
 Release 1.0 restamped a PCR by its packet's lateness, which is right only where the carry
-schedule places the packet where it was in the stream. After a lost frame whose packet count the
-writer assumed, with more than two PCRs of the PCR_PID within a target delay, and at the first
-lock with GEARS 0, PCRs came out up to 165 us off their line. The restamp now takes every PCR
-from the flow's recovered clock at its departure, plus an offset for its PID, and the first lock
-with GEARS 0 waits for the first anchor to leave (specification, section Clock recovery,
-Restamp). The changed plan was reviewed by a reader who had only the requirements, the plan and
-the RTL. Its cases of more PIDs than entries, a restart and another program's clock were worked
-on the model.
+schedule places the packet where it was in the stream. Its successor took every PCR from the
+flow's recovered clock plus an offset for its PID, learned at the PID's first PCR, and that
+offset kept whatever error the schedule had at that packet. The restamp now brings every packet's
+lateness to its place on the flow's line, counted in whole packet times from the last anchor
+taken or from the overdue anchor that released it. Offsets are learned only at such places and
+serve only where no place is known (specification, section Clock recovery, Restamp). Rows P1 to
+P6 are the findings on the offset design and what holds of them now. Rows R1 to R7 come from a
+review of the line, made from the requirements, the plan, the specification and the RTL alone,
+before any layout.
 
 .. list-table::
    :header-rows: 1
@@ -384,29 +388,28 @@ on the model.
      - covered by
    * - P1
      - With more than eight PIDs carrying PCRs in a group, entries are taken in turn and every
-       lookup can miss, so PCRs fall back to the carry schedule: 16 other PIDs with assumed
-       losses gave 232 us of PCR_AC on the model. The PCR_PID learned before alignment also held
-       entries it never used.
+       lookup can miss, so PCRs fall back to the carry schedule.
      - serious
-     - The flow's PCR_PID is never learned. The interface allows at most eight PIDs with PCRs in a
-       group besides the PCR_PIDs, since a larger table would not fit the outline.
-     - no run beyond eight PIDs
+     - Every PCR with a place on the line takes it, whatever its PID, and the interface no longer
+       limits the number of PIDs. Entries serve only between a loss of an assumed size and the
+       next anchor taken, where a PID without one keeps the writer's count (specification,
+       Limits of the restamp).
+     - ``cg:restamp_cases`` (16 PIDs in a group)
    * - P2
-     - A restart that is not the other PID's own discontinuity cleared its entry, and it learned
-       again on a schedule that the first anchor had moved since its first PCR: a 97 us step on
-       the model.
+     - A restart cleared the other PIDs' entries, and they learned again wherever the schedule
+       stood, so their lines stepped.
      - serious
-     - Offsets are learned only while the flow is aligned, on the anchors' schedule. A restart
-       still clears the entries, and the step at the next PCR is the schedule's error then,
-       within one rc tick unless a frame's count was assumed since the last anchor.
-     - ``python3 tests/recovery/run_tag.py``, model long runs
+     - Entries learn only at exact places, so a restart moves no other PID's line. A restart
+       while the schedule is off the line (after an underflow or a wrong count, until the next
+       anchor taken) moves the line of every PID, which the specification lists.
+     - ``cg:restamp_cases`` (restart with losses)
    * - P3
-     - A program on a clock of its own runs at the PCR_PID's rate, and every 2^16 ticks of drift
-       (40 s at 60 ppm) its PCRs step by 2.4 ms.
+     - A program on a clock of its own runs at the PCR_PID's rate, and its offset drifts.
      - serious
-     - None in the design. The interface requires the PCRs of all PIDs of a flow to come from one
-       clock, and the specification lists the step (section Limits of the restamp).
-     - no run
+     - A place on the line does not depend on the PID's clock, and an entry learns again at
+       every exact place. After a loss only an entry's whole packet times are taken, not its
+       drift.
+     - ``cg:restamp_cases`` (programs 40 to 56 ppm apart)
    * - P4
      - A write of PCR_PID to a running flow puts the new PID on the old PID's line, off by up to
        2.4 ms, until the filter restarts on it.
@@ -420,8 +423,52 @@ on the model.
        running flow before a splice.
      - ``top:loss``
    * - P6
-     - A lost packet that carried another PID's ``discontinuity_indicator`` leaves its next PCR in
-       range of the old entry one time in eight, with up to 2.4 ms of jump kept.
+     - A lost packet that carried another PID's ``discontinuity_indicator`` left the PID's later
+       PCRs on its old line one time in eight.
+     - serious
+     - A place on the line follows any jump. Between a loss of an assumed size and the next
+       anchor taken, an entry is taken for a jump only where the jump lies within 16 ticks of a
+       whole number of packet times, about once in 2,000.
+     - ``cg:restamp_cases`` (lost splice)
+   * - R1
+     - After a wrong count, a program more than a few ppm off the PCR_PID's missed the 8-tick
+       match of its entry and kept the wrong count.
+     - serious
+     - The match takes the whole packet times it finds, not the entry's offset, within 16
+       ticks. Drift beyond that (about 10 ms at 60 ppm) is a listed limit.
+     - ``python3 tests/recovery/run_tag.py``
+   * - R2
+     - Two or more frames lost together can leave a count error over seven packets, beyond the
+       match's range.
+     - serious
+     - None in the design: a wider range would take more jumps for losses. Listed in the
+       specification.
+     - no run
+   * - R3
+     - Packets that an overdue anchor released had no place, although their distance from that
+       anchor gives it.
+     - serious
+     - Such a head takes its distance from the anchor in packet times when no loss lies between
+       them.
+     - ``cg:restamp_cases`` (first start), ``python3 tests/recovery/run.py``
+   * - R4
+     - A place 32 packets ahead of the head's carry overran the correction's range and was lost.
      - minor
-     - None in the design. The specification lists it (section Limits of the restamp).
+     - Places are kept within 31 packets either way.
+     - ``python3 tests/recovery/run.py``
+   * - R5
+     - The packet time in Q.10 ticks wrapped for PKT_TICKS from 124,276 up.
+     - minor
+     - Flows with PKT_TICKS of 2^16 or more (flows under 4.7 Mb/s) have no exact place.
+     - no run
+   * - R6
+     - A PCR_PID that jumps without its flagged PCR lands in range of the old line one time in
+       eight.
+     - minor
+     - None in the design. Listed in the specification.
+     - no run
+   * - R7
+     - ``backlog`` saturating at 63 would leave a wrong count marked exact.
+     - minor
+     - A carry that takes it past 63 breaks the count until the next anchor taken.
      - no run

@@ -248,11 +248,11 @@ Output stream
 
 Each packet leaves as 47 consecutive beats with ``m_tvalid`` at 1, ``m_tlast`` on the last, and
 ``m_tdest`` the flow within the group. Packets may follow each other with no idle beat. Every PCR
-in the packet, on any PID, is restamped as the specification's section Clock recovery gives, unless
-the packet was read with an uncorrectable error. The PCRs of all PIDs of a flow must come from one
-clock, as in a multiplex from one source, and at most eight PIDs of a group besides the flows' PCR
-PIDs carry PCRs (section Clock recovery, Limits of the restamp). Such a packet leaves with
-``transport_error_indicator`` (bit 7 of byte 1) set and its bytes as read.
+in the packet, on any PID and on any program's clock, is restamped as the specification's section
+Clock recovery gives, unless the packet was read with an uncorrectable error. Such a packet leaves
+with ``transport_error_indicator`` (bit 7 of byte 1) set and its bytes as read. The cases in which
+a restamped PCR can miss its place are listed in the specification (section Clock recovery,
+Limits of the restamp).
 
 A restamped PCR reaches ``m_tdata`` a fixed number of mod_clk cycles after its restamp register,
 at most four.

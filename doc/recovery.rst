@@ -13,9 +13,8 @@ flow's packets out of the buffer on that clock. It holds three units on the gate
 * ``pace_acc`` keeps a queue, a packet accumulator and anchors for each flow, decides when each
   packet is due, and hands due packets to ``fbuf_rd`` one at a time with their lateness.
 
-Every PCR of a packet that leaves is restamped from its flow's recovered clock at its departure,
-plus an offset kept for its PID (section Restamp). ``pcr_offset`` turns the lateness into the
-restamp's tag on the core side, and ``pcr_restamp`` applies it on the modulator side (section
+Every PCR of a packet that leaves is restamped for its place on the flow's line, which the anchors
+give (section Restamp). ``pcr_offset`` turns the lateness into the restamp's tag on the core side, and ``pcr_restamp`` applies it on the modulator side (section
 Channel-group partition). Everything here is in node time: ``ts_now`` is the only time base, and
 the core clock only samples it.
 
@@ -214,8 +213,9 @@ deviation in half packets.
 If the gear is 0 the flow becomes ``locked``. Otherwise the block counts toward the gear, and
 after ``2^GEAR_LEN`` blocks the gear goes down by one. An alignment block of the first start
 does not count toward the gear. When the gear is 0 it also locks the flow, but only when the first
-anchored packet of the flow after it is taken, because the packets ahead of that one may have been
-tagged for the restamp before the flow aligned. Each gear above 0 doubles the proportional gain,
+anchored packet of the flow after it is taken, because the packets ahead of that one may have left
+before the flow had a line. A loop end at gear 0 in that time does not lock the flow either. Each
+gear above 0 doubles the proportional gain,
 quadruples the integral gain and doubles the rate limit, which keeps the damping and doubles the
 loop's natural frequency. A flow thus starts wide to acquire a source up to ±25 ppm off, narrows
 in steps, and locks with the narrow tracking gains that keep the delay variation out of the rate.
@@ -370,9 +370,46 @@ Restamp
 with ``wait`` and FIXED as in section Channel-group partition. A PCR with ``ext`` above 299, and any
 PCR of a packet with an uncorrectable error, is left as it is.
 
-The tag is signed, ``tag = late + K * 1024`` in Q.10 ticks. ``pcr_offset`` forms ``K`` for each
-packet with a PCR ``P`` while ``fbuf_rd`` checks the packet, from the flow's ``rc`` and the
-lateness (the integer part of ``late``) of one moment:
+The tag is signed, ``tag = late + C * 1024`` in Q.10 ticks, where ``late`` is the packet's lateness
+on the carry schedule and ``C`` a correction in ticks that ``pcr_offset`` forms while ``fbuf_rd``
+checks the packet. A PCR must read its program's clock at the time its own byte leaves. The node
+delays every packet of a flow by the same amount, so the correction has to bring the lateness to
+the packet's place on the flow's line: the due times that the anchors give, one packet time apart,
+whatever the schedule did with the packet.
+
+Line of the packets
+^^^^^^^^^^^^^^^^^^^
+
+The carries that ``pacc`` makes after an anchor falls due are the due times of the packets after
+it on the line, whether or not the packets leave on them, because ``pacc`` starts from 0 at that
+anchor and never stops. ``pace_acc`` keeps, per flow:
+
+* ``backlog``, the carries made since the last anchor fell due for the packets after the last one
+  taken. An anchor falling due sets it to 0, a packet carry adds one, and taking a packet after
+  that anchor's own takes one off. It is 7 bits, saturating at 63 and -64;
+* the slot of that anchor while its packet is queued, and whether the line is valid (an anchor
+  that fell due has been taken since the last flush) and clean (no packet taken after it
+  followed a loss);
+* the newest queued packet that followed a loss (a descriptor with ``desc_lost`` above 0, for a
+  frame lost upstream or refused by the writer), by its slot. While two such packets are queued,
+  every packet counts as following a loss.
+
+A head that falls due on a carry lies ``n = backlog - 1`` carries behind its own, counted after
+this carry. Its place is exact when the line is valid and clean, the anchor that last fell due has
+been taken, the head follows no loss and ``n`` lies in [-31, 31]. A head that an overdue anchor
+releases lies ``n`` packet times ahead of that anchor's due time, ``n`` being its distance from
+the anchor in the queue, and its place is exact when no packet between them, the anchor included,
+follows a loss. ``pace_acc`` keeps ``n`` and the flag from the moment the head falls due and hands
+both to ``pcr_offset`` at its take, where they hold until the next take. A loss breaks the count
+because the writer may have assumed its size, and the count is right again from the next anchor
+that falls due and is taken. A carry that takes ``backlog`` past 63, or a take that finds it
+at -64, breaks it too.
+
+Correction
+^^^^^^^^^^
+
+``pcr_offset`` takes the PCR value ``P`` and the flow's clock ``rc`` at the check pass, with the
+lateness of the same moment:
 
 ::
 
@@ -382,53 +419,64 @@ lateness (the integer part of ``late``) of one moment:
 
 2^20 divides the PCR period of ``300 * 2^33`` ticks, so ``L`` is exact across the base wrap.
 ``D`` does not change while the packet waits, since ``rc`` and the lateness advance together at
-each rc tick, so ``K`` is formed during the check pass and added to the ``late`` sampled with
-word 0. ``off`` depends on the PCR's PID:
+each rc tick. ``C`` is then, in this order:
 
-* the flow's PCR_PID while the flow is aligned: ``off = -(ref + TARGET_DELAY)``. ``PCR + tag`` is
-  then ``rc - ref - TARGET_DELAY`` with its fraction, the line of the anchors, for every PCR of that
-  PID, anchored or not.
-* any other PID: the offset of the PID's entry in the offset table.
-
-``K`` is 0 when the PID has no entry, when the PCR has ``discontinuity_indicator`` set, when ``K``
-lies outside [-2^16, 2^16) and for the PCR_PID of a flow that is not aligned. The PCR is then
-restamped by its lateness, as the packet's place on the carry schedule gives it. If the flow is
-aligned and the PID is not its PCR_PID, the PID's entry then takes ``off = -D`` once word 0 has
-gone out without an error mark, and the PID's later PCRs follow the recovered clock from that one,
-wherever the carry schedule places their packets. Offsets are learned only while the flow is
-aligned, so that they are taken on the anchors' schedule and not on the one that START_FILL began.
+* the flow's PCR_PID while the flow is aligned: ``C = K`` with ``off = -(ref + TARGET_DELAY)``,
+  so that ``PCR + tag`` is ``rc - ref - TARGET_DELAY`` with its fraction, the anchors' line, for
+  every PCR of that PID. A PCR with ``discontinuity_indicator`` set, or with ``K`` outside
+  [-2^16, 2^16), keeps ``C = 0``;
+* any packet with an exact place: ``C = round(n * PKT_TICKS * 135 / 1024)``, formed by adding
+  ``PKT_TICKS * 135`` (the packet time in Q.10 ticks at the nominal rate) once a cycle, ``|n|``
+  times. A flow with ``PKT_TICKS`` of 2^16 or more (packets over 320 us apart) has no exact place,
+  and a place more than 2^15 ticks (1.2 ms) from the schedule's is not taken. For a PCR of
+  another PID the PID's entry in the offset table then takes ``off = C - D``, so that ``K`` would
+  give this same correction;
+* a PCR of another PID with an entry, no ``discontinuity_indicator`` and ``K`` in range, where the
+  place is not exact: if ``K * 1024`` lies within 16 ticks of ``m * PKT_TICKS * 135`` for some
+  ``m`` from 0 to 7 (tried one a cycle, from 0 up, with the sign of ``K``), ``C`` is that whole
+  number of packet times, rounded to a tick. A loss whose size the writer assumed leaves the
+  schedule whole packet times off the line, which the PID's offset shows, and the drift of a
+  program on a clock of its own since the offset was learned stays out of ``C``. A jump of the
+  PID's own time base leaves ``K`` elsewhere, and the schedule's lateness stands;
+* otherwise ``C = 0``, the schedule's lateness.
 
 The offset table holds eight entries ``{flow, PID, off}`` shared by the flows of the group. A PID
-without an entry takes a free one, or else the next entry in turn. A flow's entries are cleared by
-its restarts, since each reloads its clock, and while it is flushed or inactive, and an entry that
-is learned is dropped when one of these comes before word 0 of its packet goes out.
-
-For an anchored packet, ``PCR + late`` is ``rc - ref - TARGET_DELAY`` already, so ``K`` is 0 and its
-restamp is the anchor's lateness. A packet of the PCR_PID that left on a carry, ahead of its line or
-behind it, gets the same line, and so does every PCR of another PID once its PID is known.
+takes its entry, a free one, or else the next entry in turn, once word 0 of a packet with an exact
+place has gone out without an error mark, and it learns again at every such packet, so an entry
+follows a program on a clock of its own. A flow's entries are cleared by its restarts, since each
+reloads the clock, and while it is flushed or inactive, and a PID that learns is dropped when one
+of these comes between its header's check and word 0 of its packet.
 
 Limits of the restamp
 ~~~~~~~~~~~~~~~~~~~~~
 
-* Every PID follows the flow's recovered clock, which is the PCR_PID's source clock, so the PCRs of
-  all PIDs of a flow must come from one clock (interface specification, section Output stream).
-  A program on another clock leaves at the PCR_PID's rate and its ``K`` drifts by the difference
-  of the two clocks. When ``K`` leaves [-2^16, 2^16) the PID learns again, and its PCRs step by
-  about 2.4 ms without ``discontinuity_indicator``; at 60 ppm apart that is every 40 s.
-* A PID's PCRs lie on the line of the PCR it learned from, so they share the error that the carry
-  schedule had at that packet. After a lost frame whose packet count the writer had to assume,
-  the schedule is off by up to 232.5 us for each lost frame (7 packets counted as 1, or 1 as 7)
-  until the next anchor. A PID that learns in that time keeps that offset from its packets'
-  departure, and its restamped PCRs stay on one line.
-* A restart of the flow clears its entries, since it reloads the clock. Each other PID learns
-  again at its next PCR, and its line steps by the schedule's error at that packet, which is
-  within one rc tick unless a lost frame's count was assumed since the last anchor.
-* The table holds eight PIDs of the group besides the flows' own PCR_PIDs. With more, entries are
-  taken in turn, and a PID that finds no entry is restamped by its lateness alone, as the carry
-  schedule places its packet.
-* ``K`` is taken modulo 2^20 ticks (38.8 ms). A PCR that jumps without ``discontinuity_indicator``
-  (for instance when the packet that carried it was lost) lands in range with a chance of one in
-  eight, and its PID's PCRs then keep a jump of up to 2.4 ms that their source did not have.
+* After a lost frame whose packet count the writer had to assume, a packet has no exact place
+  until the next anchor that falls due is taken, unless that anchor is already queued behind it
+  when an overdue anchor releases it. A PCR of another PID in that time is restamped by its
+  entry's whole packet times, or else keeps the schedule's lateness. If the assumed count was
+  wrong, a PCR without an entry is off by the count's error in packet times (up to 232.5 us for
+  each lost frame at 38.75 us a packet), and so is one whose entry was learned more than 16
+  ticks of drift ago (about 10 ms at 60 ppm) or whose count's error exceeds seven packets (two
+  or more frames lost together). With more than eight PIDs carrying PCRs in a group, or on a PID
+  that has had no PCR with an exact place since the flow's last restart, this can happen to any
+  PID. No restamp can place such a PCR without a record of its PID, since nothing in the stream
+  gives the lost frame's size before the next PCR of the PCR_PID.
+* In the same time, an entry whose ``K`` happens to lie within 16 ticks of a whole number of
+  packet times is taken although the difference comes from a jump of the PID's time base. At
+  38.75 us a packet that is about one jump in 2,000 of a random size, and one in 150 of jumps of
+  2,000 to 30,000 ticks beyond a multiple of 2^20. A jump that lies more than seven packet times
+  from every multiple of 2^20 is never taken for a loss.
+* After a first start, packets that leave before the first anchor falls due have no place, and
+  their PCRs keep the schedule's lateness. At GEARS 0 they leave before the flow locks.
+* ``C`` is formed from ``PKT_TICKS``, rounded to a node tick, so a place ``n`` packets from the
+  head's carry or anchor adds up to ``|n|`` times half a node tick (2.4 ns) of error.
+* A restart aligns the new timeline on the carry that makes the probe's packet due. If the
+  schedule is then off the line (after an underflow or a loss of a wrongly assumed size, until
+  the next anchor is taken), the new line is off by as much, and the PCRs of every PID follow it
+  from the next anchor taken.
+* A PCR of the PCR_PID that jumps without ``discontinuity_indicator`` (for instance when the
+  packet that carried it was lost) lands in range of the anchors' line one time in eight, and
+  keeps the old line, up to 2.4 ms off, until the filter restarts on the new one.
 * A write of TARGET_DELAY to a running flow moves the line of its PCR_PID at once by the change,
   while the packets still leave on the old schedule until the next anchors. A write of PCR_PID
   puts the new PID on the old PID's line until the filter restarts on it, which can put its PCRs
@@ -452,7 +500,8 @@ WB                               filter, loop, ``rc`` reload, anchors and probe 
                                  end of c; ``ev_reject`` and ``ev_restart`` high in c + 1
 head due (rc tick acting in c)   request on ``rel_valid`` from c + 2 at the earliest
 ``rel_take``                     head leaves the queue at the end of c; next request from
-                                 c + 2
+                                 c + 2; ``line_exact`` and ``line_count`` of the head
+                                 registered at the end of c, unless it is a drop
 ``rel_start``                    service closed at the end of c
 ================================ ==========================================================
 
@@ -486,7 +535,8 @@ debt              8          256 carries (10 ms) before a silent flow underflows
 block count       8          2^BLOCK up to 128
 ``off``, ``D``,   20         modulo 2^20, which divides the PCR period; ``K`` up to ±2^16
 ``K``                        (2.4 ms) is told apart from a jump of the PCR
-tag               28 signed  ``late`` (26 bits) plus ``K * 1024``
+tag               28 signed  ``late`` (26 bits) plus ``C * 1024``
+``backlog``       7 signed   carries ahead of the head's own, ±32 kept exact
 ================= ========== ==============================================================
 
 Choice of the gains
@@ -596,7 +646,8 @@ values of one cycle and updates every register as the RTL does. For long runs it
 cycles in which only node ticks happen, with the same integer arithmetic in closed form, and stops
 a cycle before any rc tick that makes ``pace_acc`` do more than count. ``PcrOffset`` is the model
 of ``pcr_offset``, stepped at the reader's take, the second header row, the correction two cycles
-later and word 0, and the function ``restamp`` is that of ``pcr_restamp``.
+later with its search or placement (one packet time a cycle) and word 0, and the function
+``restamp`` is that of ``pcr_restamp``.
 
 ``model/stream.py`` runs one flow through the model with:
 
@@ -630,28 +681,26 @@ Results
 ``python3 model/run_profiles.py --all`` runs every profile for 30 s at +25 and -25 ppm (seed 1,
 two processes, about 8.5 minutes). Only PCRs output after lock are measured, as in section
 Measurements, and the window holds both lost frames, the splice and the PCR wrap. The figures
-below and those of the cases after them come from the runs in run record PCR restamp from the
-recovered clock.
+below and those of the cases after them come from the runs in run record Restamp on the line.
 
 ========= ====== ======== ============== =============== ======== ===========
 profile   ppm    lock (s) PCR_AC PCR_PID PCR_AC other    PCR_FO   underflows,
                           (ns)           PID (ns)        (ppm)    drops
 ========= ====== ======== ============== =============== ======== ===========
-none      +25    17.3     11             42              24.79    0, 0
-none      -25    17.3     10             10              25.61    0, 0
-uniform   +25    17.3     59             60              24.92    0, 0
-uniform   -25    17.3     58             60              25.45    0, 0
-bursty    +25    17.3     36             34              24.88    0, 0
-bursty    -25    17.3     12             29              25.40    0, 0
-wander    +25    17.3     12             22              23.99    0, 0
-wander    -25    17.3     13             50              26.24    0, 0
+none      +25    17.3     11             35              24.79    0, 0
+none      -25    17.3     10             31              25.61    0, 0
+uniform   +25    17.3     59             62              24.92    0, 0
+uniform   -25    17.3     58             66              25.47    0, 0
+bursty    +25    17.3     36             51              24.89    0, 0
+bursty    -25    17.3     12             33              25.40    0, 0
+wander    +25    17.3     12             29              24.03    0, 0
+wander    -25    17.3     13             42              26.24    0, 0
 ========= ====== ======== ============== =============== ======== ===========
 
 Every run had two restarts (the first PCR and the splice) and no rejects. The worst PCR_AC is
-60 ns against ±500 ns, and the worst PCR_FO 26.2 ppm against 30 ppm. On the other PID the restart
-at the splice clears the PID's offset a few ms after the PID's own discontinuity, so the PID learns
-again from the carry schedule at its next PCR, up to 57 ns off its first line. After that its
-PCRs hold within 2 ns of the recovered clock.
+66 ns against ±500 ns, and the worst PCR_FO 26.2 ppm against 30 ppm. The other PID's PCRs take
+their place on the line, so they keep one line across the splice and the two lost frames, whose
+sizes the writer counts right.
 
 ``python3 -m model.stream`` runs the three cases that a restamp by lateness alone fails, each with
 GEARS 0, and requires every PCR output after lock within 500 ns of its line:
@@ -668,7 +717,7 @@ GEARS 0, and requires every PCR output after lock within 500 ns of its line:
 case                             PID            PCR_AC (ns)      by lateness alone (ns)
 ================================ ============== ================ =====================
 lost frames of other PIDs        0x100          55               55
-                                 0x200, 0x300   55, 56           232,498, 232,553
+                                 0x200, 0x300   74, 74           232,498, 232,553
 queued PCRs of the PCR_PID       0x100          16               154,372
 first lock                       0x100          45               132,022
 ================================ ============== ================ =====================
@@ -690,24 +739,33 @@ Verilator and runs it for seeds 1 to 3, 300,000 cycles each. The harness drives 
 random configurations (PCR PIDs, gains, windows, START_FILL, target delays), sources 60 ppm apart
 on compressed packet times (a packet every 20 ticks), frames of 1 to 4 packets, late frames,
 outliers, discontinuities, PCRs on other PIDs and with an extension over 299, lost and refused
-frames, flows disabled and flushed, node ticks at random and in runs of one a cycle, jumps of
-``ts_now`` by 2^26, and a reader that takes requests after 0 to 3 cycles and starts packets 5 to
-60 cycles later. It logs every cycle's inputs and outputs, the recovered clocks and the anchors.
-The script replays the inputs into ``model/recovery.py`` and requires every output, ``rc``,
-``rate``, ``E``, ``ref``, the aligned flag, anchor and probe to agree in every cycle. All three
-seeds pass. Together they hold 52 restarts, 71 rejects, 10 underflows, 187 loop updates, 23 gear
-steps, 14 locks, 22 first-start alignments (3 at gear 0, each locked when its anchor was taken),
-13 probe alignments, 284 anchors and 1,906 lost carries. With one comparison changed (an anchor's
-``pacc`` reset one tick early) the check fails at cycle 9,505 of seed 1 on ``late``, and with the
-model's lock set at the alignment's write-back again it fails at cycle 37,707 of seed 2 on
-``locked``. The seeds never reach the saturated alignment, which the partition testbench covers
-(section Partition testbench of the verification notes).
+frames, source pauses of 35 to 70 packet times, PCRs 40 to 140 ticks early (anchors overdue when
+written), flows disabled and flushed, node ticks at random and in runs of one a cycle, jumps of
+``ts_now`` by 2^26, and a reader that takes requests after 0 to 3 cycles, starts packets 5 to 60
+cycles later and now and then stalls for 1,500 to 6,000 cycles. It logs every cycle's inputs and
+outputs, the recovered clocks, the anchors and the line registers. The script replays the inputs
+into ``model/recovery.py`` and requires every output, ``rc``, ``rate``, ``E``, ``ref``, the aligned
+flag, anchor, probe and line register to agree in every cycle, and fails if a kind of place is
+never reached. All three seeds pass. Together they hold 50 restarts, 41 rejects, 25 underflows,
+196 loop updates, 13 locks, 23 first-start alignments, 16 probe alignments and 255 anchors; 962
+heads due on a carry with an exact place and 707 without (494 before the first line, 175 after a
+loss), 399 released by an overdue anchor with an exact place and 31 with a loss between, 26
+second losses queued and 3 lines broken at the backlog's limit. With one change in the model at a
+time the check fails: the count as ``backlog`` and not ``backlog - 1`` at cycle 827 of seed 1, a
+loss at the head counted as lying between head and anchor at cycle 52,387 of seed 1, ``gap_many``
+kept after the newest lost packet leaves at cycle 44,608 of seed 3, the line kept clean at
+saturation at cycle 77,603 of seed 2, and no ``backlog`` step after the anchor's take at cycle 829
+of seed 1.
 
 ``python3 tests/recovery/run_tag.py`` does the same for ``pcr_offset`` and ``pcr_restamp`` in
-Verilator. For ``pcr_offset`` it drives four flows' clocks, lateness, PIDs, PCRs with and without
-``discontinuity_indicator``, alignment, ref, restarts, flushes and stops near each check, and
-compares every tag and table entry with ``PcrOffset`` for 200,000 cycles of seeds 1 to 3 (about
-350 corrected PCRs and 210 learned offsets each). For ``pcr_restamp`` it compares 3,000 packets of
-each seed with ``restamp``, about 2,440 of them restamped and 760 with a negative correction. All
-six pass. With the model learning from packets with an error mark, the offsets check fails at
-cycle 21,161 of seed 1.
+Verilator. For ``pcr_offset`` it drives four flows' clocks, lateness, places (exact or not, -31 to
+31 packet times), PIDs, PCRs with and without ``discontinuity_indicator``, PKT_TICKS of about 152,
+7,936, 60,000 to 65,535 and 2^16 or more, PCRs on or 22 ticks beside whole packet times from a
+learned offset, alignment, ref, restarts, flushes and stops near each check, and packets that
+start before their placement ends, and compares every tag and table entry with ``PcrOffset`` for
+200,000 cycles of seeds 1 to 3 (about 210 placed PCRs, 80 searched and 160 learned offsets each).
+For ``pcr_restamp`` it compares 3,000 packets of each seed with ``restamp``, about 2,440 of them
+restamped and 770 with a negative correction. All nine checks pass. With a search tolerance of 17 ticks,
+a search that takes the offset and not the whole packet times, a placement rounded down, an offset
+learned as ``-D`` or exact places up to PKT_TICKS of 2^17, the check fails, at cycles 33,825,
+9,969, 2,114, 3,023 and 5,155 of seed 1.

@@ -188,10 +188,11 @@ Sources
 Each flow has an encoder whose 27 MHz clock runs a set number of ppm off node time. It sends
 packets at a constant rate in its own clock, in frames of a set range of sizes, which reach the
 node after 2 us plus a uniform delay variation, in order. PCRs of the flow's PCR PID come every
-k packets, and a second program on another PID can have its own PCRs from an unrelated base.
-Runs add events to the next frame: frames lost in the network, a bad last beat, a
-discontinuity on either program, a PCR far off its timeline, bit errors, and a hold that makes
-frames arrive late together. Packets are 188 bytes with random payload. A packet with a PCR has
+k packets, and up to four more programs on other PIDs can have their own PCRs from unrelated
+bases, each on the encoder's clock or on a clock of its own. Runs add events to the next frame:
+frames lost in the network, a bad last beat, a discontinuity on any program (also with its frame
+lost, at the size of the frame before), a PCR far off its timeline, bit errors, and a hold that
+makes frames arrive late together. Packets are 188 bytes with random payload. A packet with a PCR has
 an adaptation field of length 7 with its reserved bits at 1.
 
 Output monitor
@@ -222,9 +223,15 @@ PCR_AC and PCR_FO are measured as the Clock recovery chapter defines them (secti
 Measurements): ``x = PCR' / 27 MHz - t``, with ``t`` the edge that puts word 2 on ``m_tdata``,
 grouped by flow and PID, a discontinuity starting a new group, and only PCRs output after
 FLOW_STATUS.locked rose. The bench reads the lock by polling every 2 us. Our runs are shorter
-than the chapter's ±0.5 s window, so each group has one line. PCRs that leave once the flow is
-aligned follow its recovered clock, on the PCR PID at once and on another PID from the PCR that
-its offset was learned from.
+than the chapter's ±0.5 s window, so each group has one line, and a PCR that follows a lost
+flagged one starts a new group too.
+
+``restamp_cases`` also measures the delay that each restamped PCR implies,
+``d = t - (PCR' - PCR) / 27 MHz - e``, with ``e`` the time at which the encoder sent the packet.
+The node delays every packet of a flow alike, so every PCR of the flow, on any PID, must have
+its ``d`` within 500 ns of the range of ``d`` of the PCR PID's PCRs just before and after it in
+output time, and each PID's ``d`` may drift against the PCR PID's by 5 ppm at most. A line fitted
+to one PID's PCRs does not show an offset that stays wrong over a long stretch; this check does.
 
 PCR values are whole 27 MHz ticks, so a line through 26 PCRs a flow over 1 ms has about 8 ppm of
 slope noise. The workload's PCR_FO is dominated by it, and the run prints the RATE register of
@@ -234,17 +241,17 @@ frequency.
 
 In the compressed runs the recovered clock is straight to a few ns, so PCR_AC is the restamp's
 own error: the source's rounding of its PCR, the rounding of the correction and, on another PID,
-the rounding of a carry to an rc tick in the PCR that its offset was learned from, three ticks
-(111 ns) peak to peak at most. These runs hold PCR_AC to
+the rounding of a carry to an rc tick and of PKT_TICKS, three ticks (111 ns) peak to peak at
+most. These runs hold PCR_AC to
 150 ns, so that a lost carry or a miscounted lateness shows, while the workload holds it to the
 specification's 500 ns.
 
 Once a flow is aligned, ``wrap``, ``clock_offset`` and ``programs`` also check every restamped PCR
 against the anchors' line: its correction must equal the time from the packet's emission to word
-2, less the aligning PCR's lead of its effective arrival and less TARGET_DELAY, within 3 ticks. On
-another PID this holds from the PCR that its offset was learned from. After a TARGET_DELAY write
-the PCR PID takes the new delay at once (PCRs within 2 us of the write are skipped), and other
-PIDs keep the old one until they learn again.
+2, less the aligning PCR's lead of its effective arrival and less TARGET_DELAY, within 3 ticks.
+After a TARGET_DELAY write the PCR PID takes the new delay at once (PCRs within 2 us of the write
+are skipped), and other PIDs once the first anchor written after the write has been taken (PCRs
+within 40 us of the write are skipped).
 
 Compressed time
 ~~~~~~~~~~~~~~~
@@ -282,9 +289,10 @@ run                checks                                                       
                    pcr_ac_ns`` and ``FIGURE pcr_fo_ppm`` after lock, output
                    rate, no underflow or reject, one restart a flow; the
                    activity for power
-``idle``           every flow disabled, clocks running, registers set: no       power    0.10 ms   0.1 s
-                   output, both gates closed
-``provision``      from power-up with every flow off: access after the release, R1       0.22 ms   0.5 s
+``provision``      every flow disabled, clocks running, registers set: no       R1,      0.33 ms   0.6 s
+                   output, both gates closed (the idle run, which the idle       power
+                   power figure runs alone as ``+test=idle``); then
+                   from power-up with every flow off: access after the release,
                    reset values, every read-write field and read-only register,
                    unmapped addresses, every register again once all are
                    written, gates closed; flow 2 alone with no loop gain
@@ -342,12 +350,33 @@ random start       (``+verilator+rand+reset+2``)
                    variation; PCR_AC of each PID within 500 ns; on flow 3, a
                    saturated alignment, ENVELOPE -1 and then as the
                    specification's arithmetic gives it, RATE at its limit
+``restamp_cases``  the implied delay of every PCR: on flow 0 the reset          S3, P2,  3.1 ms    16 s
+                   configuration at 38.81 Mb/s with GEARS 0 and BLOCK 1,        P3, P6,
+                   frames of seven packets or one to six with a PCR of the PCR  R3
+                   PID in each, PCRs on two other PIDs in half of the rest, 0
+                   to 100 us of delay variation; on flow 1 the same at 2.2 us a
+                   packet, START_FILL 8 and BLOCK 0, three losses counted
+                   right and a restart of the PCR PID; on flow 2 a PCR PID at
+                   -24 ppm and another program at +24 ppm for 3 ms; on flow 3
+                   a program whose time base jumps in a lost frame
 ================== ============================================================ ======== ========= =====
 
 The first eleven runs took 16.8 s together on the frozen RTL of release 1.0; ``recovery_cases``
 took 5.2 s and ``programs`` 2.4 s on the RTL of the restamp from the recovered clock, the least of
-three passes on a loaded machine, where the sign-off command counted 48 s for all twelve. Each of its cases also runs alone (``+test=lost_other_pids``, ``anchor_queue``,
-``first_lock`` and ``align_saturate``).
+three passes on a loaded machine, where the sign-off command counted 48 s for all twelve.
+``restamp_cases`` took 16.2 s on an idle machine on the design of commit c5579b3. Each case of
+both runs also runs alone (``+test=lost_other_pids``, ``anchor_queue``, ``first_lock``,
+``align_saturate``, ``early_offsets``, ``own_clock``, ``lost_splice`` and ``table_overflow``).
+The sign-off command takes twelve runs at most, so the idle run is part of ``provision``.
+
+A fourth case, ``+test=table_overflow``, runs four programs besides the PCR PID's on each of the
+four flows (16 PIDs with PCRs in the group) across losses counted wrong, and requires every PCR's
+implied delay within 500 ns as above. It fails on the design, by 11 to 17 us on seeds 1 to 4: after
+a loss whose size the writer assumed wrongly, PCRs of PIDs without an entry in the offset table
+keep the writer's count until the next anchor is taken (specification, section Limits of the
+restamp). It is a listed miss. It runs alone and not among the sign-off command's runs, since a
+run that fails there would also stop its gate-level and mutant checks, which need every run to
+pass.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -376,6 +405,10 @@ restamp by lateness alone (release 1.0)    ``recovery_cases`` PCR_AC 12.2 us on 
 lock at the alignment's write-back         ``provision``      flow 3 locked after 130 PCRs, before its
                                                               first anchor was due
 correction forced 1 tick past either bound ``ecc``            correction outside -65,535 to 131,106
+offsets learned at the first PCR of a PID  ``restamp_cases``, on seeds 1 to 6: 106 to 178 us on flow 0,
+(commit c5579b3)                           ``table_overflow`` 6.9 to 8.5 us on flow 1, a drift of 47.5
+                                                              to 48.3 ppm on flow 2, 80 us to 1.08 ms
+                                                              on flow 3, 11.4 to 16.9 us with 16 PIDs
 ========================================== ================== ========================================
 
 Checks of unknown values cannot fail in two-state runs; the four-state reset check covers those
