@@ -235,7 +235,19 @@ def check_area(design, settings, macros, faults, report, final):
     die = design["die"]
     outline = die[2] - die[0], die[3] - die[1]
     aspect = setting(settings, "die_aspect", float)
-    if abs(outline[1] / outline[0] - aspect) > 0.001 * aspect:
+    if "die_width_max" in settings:
+        # A capped outline is as wide as the cap allows and takes the rest in height, down to the
+        # least width over height, which the nominal aspect mirrors for the greatest.
+        width_max = setting(settings, "die_width_max", float)
+        aspect_min = setting(settings, "aspect_min", float)
+        aspect_max = 2 / aspect - aspect_min
+        ratio = outline[0] / outline[1]
+        if outline[0] > width_max + 0.001:
+            faults.append(f"outline: die {outline[0]:.3f} um wide, over {width_max:.3f}")
+        if not aspect_min - 1e-6 <= ratio <= aspect_max + 1e-6:
+            faults.append(f"outline: die {outline[0]:.2f} x {outline[1]:.2f} um is {ratio:.4f} wide for its height, "
+                          f"not within {aspect_min:.2f} to {aspect_max:.2f}")
+    elif abs(outline[1] / outline[0] - aspect) > 0.001 * aspect:
         faults.append(f"outline: die {outline[0]:.2f} x {outline[1]:.2f} um is {outline[1] / outline[0]:.4f} of its width high, not {aspect:.4f}")
     width, height = core[2] - core[0], core[3] - core[1]
     margin = setting(settings, "core_margin", float)
