@@ -52,7 +52,7 @@ endef
 
 # $(1) level, $(2) stage number and name, $(3) script, $(4) input, $(5) views besides the cells
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2): $(3) $(4) $(FLOW_COMMON) flow/settings/$(1).tcl $$(call flow_sdc,$(1)) $(5) FORCE
+$(BUILD)/$(1)/stamps/$(2): $(3) $(wildcard flow/$(notdir $(3))) $(4) $(FLOW_COMMON) flow/settings/$(1).tcl $$(call flow_sdc,$(1)) $(5) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
 	@mkdir -p $(BUILD)/$(1)/logs
