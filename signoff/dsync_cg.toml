@@ -132,86 +132,103 @@ model = ["tb/models/fakeram7_2048x39.v"]
 # POWER
 # In the chip the partition is fed through its M6 pins where the top's M7 straps cross them, every
 # 10.8 um on each rail. The eight copies see four patterns of crossings. These are the ones of
-# u_cg0 and u_cg2, whose pins lie furthest from a crossing on both rails (9.62 and 10.71 um), as
+# u_cg4 and u_cg6, whose pins lie furthest from a crossing on both rails (7.32 and 6.23 um), as
 # scripts/crossing_sources.py gives them from the top's DEF after its power grid and the
-# partition's LEF with --block dsync_cg --strap-layer M7 --pin-layer M6.
+# partition's LEF with --block dsync_cg --strap-layer M7 --pin-layer M6 (generated).
 [power]
+# VDD: u_cg0 u_cg2 see 154 crossings, no pin further than 5.40 um from one
+# VDD: u_cg1 u_cg3 see 154 crossings, no pin further than 5.40 um from one
+# VDD: u_cg5 u_cg7 see 154 crossings, no pin further than 7.30 um from one
+# VDD: u_cg4 u_cg6 see 154 crossings, no pin further than 7.32 um from one
+# u_cg4 u_cg6
 sources.VDD = [
-    ["M6", 4.584, 1.977], ["M6", 4.584, 7.377], ["M6", 4.584, 12.777], ["M6", 4.584, 18.177],
-    ["M6", 4.584, 23.577], ["M6", 4.584, 28.977], ["M6", 4.584, 34.377], ["M6", 4.584, 39.777],
-    ["M6", 4.584, 45.177], ["M6", 4.584, 50.577], ["M6", 4.584, 55.977], ["M6", 4.584, 61.377],
-    ["M6", 4.584, 66.777], ["M6", 4.584, 72.177], ["M6", 15.384, 1.977], ["M6", 15.384, 7.377],
-    ["M6", 15.384, 12.777], ["M6", 15.384, 18.177], ["M6", 15.384, 23.577], ["M6", 15.384, 28.977],
-    ["M6", 15.384, 34.377], ["M6", 15.384, 39.777], ["M6", 15.384, 45.177], ["M6", 15.384, 50.577],
-    ["M6", 15.384, 55.977], ["M6", 15.384, 61.377], ["M6", 15.384, 66.777], ["M6", 15.384, 72.177],
-    ["M6", 26.184, 1.977], ["M6", 26.184, 7.377], ["M6", 26.184, 12.777], ["M6", 26.184, 18.177],
-    ["M6", 26.184, 23.577], ["M6", 26.184, 28.977], ["M6", 26.184, 34.377], ["M6", 26.184, 39.777],
-    ["M6", 26.184, 45.177], ["M6", 26.184, 50.577], ["M6", 26.184, 55.977], ["M6", 26.184, 61.377],
-    ["M6", 26.184, 66.777], ["M6", 26.184, 72.177], ["M6", 36.984, 1.977], ["M6", 36.984, 7.377],
-    ["M6", 36.984, 12.777], ["M6", 36.984, 18.177], ["M6", 36.984, 23.577], ["M6", 36.984, 28.977],
-    ["M6", 36.984, 34.377], ["M6", 36.984, 39.777], ["M6", 36.984, 45.177], ["M6", 36.984, 50.577],
-    ["M6", 36.984, 55.977], ["M6", 36.984, 61.377], ["M6", 36.984, 66.777], ["M6", 36.984, 72.177],
-    ["M6", 47.784, 1.977], ["M6", 47.784, 7.377], ["M6", 47.784, 12.777], ["M6", 47.784, 18.177],
-    ["M6", 47.784, 23.577], ["M6", 47.784, 28.977], ["M6", 47.784, 34.377], ["M6", 47.784, 39.777],
-    ["M6", 47.784, 45.177], ["M6", 47.784, 50.577], ["M6", 47.784, 55.977], ["M6", 47.784, 61.377],
-    ["M6", 47.784, 66.777], ["M6", 47.784, 72.177], ["M6", 58.584, 1.977], ["M6", 58.584, 7.377],
-    ["M6", 58.584, 12.777], ["M6", 58.584, 18.177], ["M6", 58.584, 23.577], ["M6", 58.584, 28.977],
-    ["M6", 58.584, 34.377], ["M6", 58.584, 39.777], ["M6", 58.584, 45.177], ["M6", 58.584, 50.577],
-    ["M6", 58.584, 55.977], ["M6", 58.584, 61.377], ["M6", 58.584, 66.777], ["M6", 58.584, 72.177],
-    ["M6", 69.384, 1.977], ["M6", 69.384, 7.377], ["M6", 69.384, 12.777], ["M6", 69.384, 18.177],
-    ["M6", 69.384, 23.577], ["M6", 69.384, 28.977], ["M6", 69.384, 34.377], ["M6", 69.384, 39.777],
-    ["M6", 69.384, 45.177], ["M6", 69.384, 50.577], ["M6", 69.384, 55.977], ["M6", 69.384, 61.377],
-    ["M6", 69.384, 66.777], ["M6", 69.384, 72.177], ["M6", 80.184, 1.977], ["M6", 80.184, 7.377],
-    ["M6", 80.184, 12.777], ["M6", 80.184, 18.177], ["M6", 80.184, 23.577], ["M6", 80.184, 28.977],
-    ["M6", 80.184, 34.377], ["M6", 80.184, 39.777], ["M6", 80.184, 45.177], ["M6", 80.184, 50.577],
-    ["M6", 80.184, 55.977], ["M6", 80.184, 61.377], ["M6", 80.184, 66.777], ["M6", 80.184, 72.177],
-    ["M6", 90.984, 1.977], ["M6", 90.984, 7.377], ["M6", 90.984, 12.777], ["M6", 90.984, 18.177],
-    ["M6", 90.984, 23.577], ["M6", 90.984, 28.977], ["M6", 90.984, 34.377], ["M6", 90.984, 39.777],
-    ["M6", 90.984, 45.177], ["M6", 90.984, 50.577], ["M6", 90.984, 55.977], ["M6", 90.984, 61.377],
-    ["M6", 90.984, 66.777], ["M6", 90.984, 72.177], ["M6", 101.784, 1.977], ["M6", 101.784, 7.377],
-    ["M6", 101.784, 12.777], ["M6", 101.784, 18.177], ["M6", 101.784, 23.577], ["M6", 101.784, 28.977],
-    ["M6", 101.784, 34.377], ["M6", 101.784, 39.777], ["M6", 101.784, 45.177], ["M6", 101.784, 50.577],
-    ["M6", 101.784, 55.977], ["M6", 101.784, 61.377], ["M6", 101.784, 66.777], ["M6", 101.784, 72.177],
+    ["M6", 7.320, 1.437], ["M6", 7.320, 6.837], ["M6", 7.320, 12.237], ["M6", 7.320, 17.637],
+    ["M6", 7.320, 23.037], ["M6", 7.320, 28.437], ["M6", 7.320, 33.837], ["M6", 7.320, 39.237],
+    ["M6", 7.320, 44.637], ["M6", 7.320, 50.037], ["M6", 7.320, 55.437], ["M6", 7.320, 60.837],
+    ["M6", 7.320, 66.237], ["M6", 7.320, 71.637], ["M6", 18.120, 1.437], ["M6", 18.120, 6.837],
+    ["M6", 18.120, 12.237], ["M6", 18.120, 17.637], ["M6", 18.120, 23.037], ["M6", 18.120, 28.437],
+    ["M6", 18.120, 33.837], ["M6", 18.120, 39.237], ["M6", 18.120, 44.637], ["M6", 18.120, 50.037],
+    ["M6", 18.120, 55.437], ["M6", 18.120, 60.837], ["M6", 18.120, 66.237], ["M6", 18.120, 71.637],
+    ["M6", 28.920, 1.437], ["M6", 28.920, 6.837], ["M6", 28.920, 12.237], ["M6", 28.920, 17.637],
+    ["M6", 28.920, 23.037], ["M6", 28.920, 28.437], ["M6", 28.920, 33.837], ["M6", 28.920, 39.237],
+    ["M6", 28.920, 44.637], ["M6", 28.920, 50.037], ["M6", 28.920, 55.437], ["M6", 28.920, 60.837],
+    ["M6", 28.920, 66.237], ["M6", 28.920, 71.637], ["M6", 39.720, 1.437], ["M6", 39.720, 6.837],
+    ["M6", 39.720, 12.237], ["M6", 39.720, 17.637], ["M6", 39.720, 23.037], ["M6", 39.720, 28.437],
+    ["M6", 39.720, 33.837], ["M6", 39.720, 39.237], ["M6", 39.720, 44.637], ["M6", 39.720, 50.037],
+    ["M6", 39.720, 55.437], ["M6", 39.720, 60.837], ["M6", 39.720, 66.237], ["M6", 39.720, 71.637],
+    ["M6", 50.520, 1.437], ["M6", 50.520, 6.837], ["M6", 50.520, 12.237], ["M6", 50.520, 17.637],
+    ["M6", 50.520, 23.037], ["M6", 50.520, 28.437], ["M6", 50.520, 33.837], ["M6", 50.520, 39.237],
+    ["M6", 50.520, 44.637], ["M6", 50.520, 50.037], ["M6", 50.520, 55.437], ["M6", 50.520, 60.837],
+    ["M6", 50.520, 66.237], ["M6", 50.520, 71.637], ["M6", 61.320, 1.437], ["M6", 61.320, 6.837],
+    ["M6", 61.320, 12.237], ["M6", 61.320, 17.637], ["M6", 61.320, 23.037], ["M6", 61.320, 28.437],
+    ["M6", 61.320, 33.837], ["M6", 61.320, 39.237], ["M6", 61.320, 44.637], ["M6", 61.320, 50.037],
+    ["M6", 61.320, 55.437], ["M6", 61.320, 60.837], ["M6", 61.320, 66.237], ["M6", 61.320, 71.637],
+    ["M6", 72.120, 1.437], ["M6", 72.120, 6.837], ["M6", 72.120, 12.237], ["M6", 72.120, 17.637],
+    ["M6", 72.120, 23.037], ["M6", 72.120, 28.437], ["M6", 72.120, 33.837], ["M6", 72.120, 39.237],
+    ["M6", 72.120, 44.637], ["M6", 72.120, 50.037], ["M6", 72.120, 55.437], ["M6", 72.120, 60.837],
+    ["M6", 72.120, 66.237], ["M6", 72.120, 71.637], ["M6", 82.920, 1.437], ["M6", 82.920, 6.837],
+    ["M6", 82.920, 12.237], ["M6", 82.920, 17.637], ["M6", 82.920, 23.037], ["M6", 82.920, 28.437],
+    ["M6", 82.920, 33.837], ["M6", 82.920, 39.237], ["M6", 82.920, 44.637], ["M6", 82.920, 50.037],
+    ["M6", 82.920, 55.437], ["M6", 82.920, 60.837], ["M6", 82.920, 66.237], ["M6", 82.920, 71.637],
+    ["M6", 93.720, 1.437], ["M6", 93.720, 6.837], ["M6", 93.720, 12.237], ["M6", 93.720, 17.637],
+    ["M6", 93.720, 23.037], ["M6", 93.720, 28.437], ["M6", 93.720, 33.837], ["M6", 93.720, 39.237],
+    ["M6", 93.720, 44.637], ["M6", 93.720, 50.037], ["M6", 93.720, 55.437], ["M6", 93.720, 60.837],
+    ["M6", 93.720, 66.237], ["M6", 93.720, 71.637], ["M6", 104.520, 1.437], ["M6", 104.520, 6.837],
+    ["M6", 104.520, 12.237], ["M6", 104.520, 17.637], ["M6", 104.520, 23.037], ["M6", 104.520, 28.437],
+    ["M6", 104.520, 33.837], ["M6", 104.520, 39.237], ["M6", 104.520, 44.637], ["M6", 104.520, 50.037],
+    ["M6", 104.520, 55.437], ["M6", 104.520, 60.837], ["M6", 104.520, 66.237], ["M6", 104.520, 71.637],
+    ["M6", 115.320, 1.437], ["M6", 115.320, 6.837], ["M6", 115.320, 12.237], ["M6", 115.320, 17.637],
+    ["M6", 115.320, 23.037], ["M6", 115.320, 28.437], ["M6", 115.320, 33.837], ["M6", 115.320, 39.237],
+    ["M6", 115.320, 44.637], ["M6", 115.320, 50.037], ["M6", 115.320, 55.437], ["M6", 115.320, 60.837],
+    ["M6", 115.320, 66.237], ["M6", 115.320, 71.637],
 ]
-# VSS: u_cg5 u_cg7 see 140 crossings, no pin further than 10.47 um from one
-# VSS: u_cg4 u_cg6 see 140 crossings, no pin further than 10.50 um from one
-# VSS: u_cg1 u_cg3 see 140 crossings, no pin further than 10.69 um from one
-# VSS: u_cg0 u_cg2 see 140 crossings, no pin further than 10.71 um from one
-# u_cg0 u_cg2
+# VSS: u_cg0 u_cg2 see 165 crossings, no pin further than 5.40 um from one
+# VSS: u_cg1 u_cg3 see 165 crossings, no pin further than 5.40 um from one
+# VSS: u_cg5 u_cg7 see 165 crossings, no pin further than 6.21 um from one
+# VSS: u_cg4 u_cg6 see 165 crossings, no pin further than 6.23 um from one
+# u_cg4 u_cg6
 sources.VSS = [
-    ["M6", 3.496, 1.593], ["M6", 3.496, 6.993], ["M6", 3.496, 12.393], ["M6", 3.496, 17.793],
-    ["M6", 3.496, 23.193], ["M6", 3.496, 28.593], ["M6", 3.496, 33.993], ["M6", 3.496, 39.393],
-    ["M6", 3.496, 44.793], ["M6", 3.496, 50.193], ["M6", 3.496, 55.593], ["M6", 3.496, 60.993],
-    ["M6", 3.496, 66.393], ["M6", 3.496, 71.793], ["M6", 14.296, 1.593], ["M6", 14.296, 6.993],
-    ["M6", 14.296, 12.393], ["M6", 14.296, 17.793], ["M6", 14.296, 23.193], ["M6", 14.296, 28.593],
-    ["M6", 14.296, 33.993], ["M6", 14.296, 39.393], ["M6", 14.296, 44.793], ["M6", 14.296, 50.193],
-    ["M6", 14.296, 55.593], ["M6", 14.296, 60.993], ["M6", 14.296, 66.393], ["M6", 14.296, 71.793],
-    ["M6", 25.096, 1.593], ["M6", 25.096, 6.993], ["M6", 25.096, 12.393], ["M6", 25.096, 17.793],
-    ["M6", 25.096, 23.193], ["M6", 25.096, 28.593], ["M6", 25.096, 33.993], ["M6", 25.096, 39.393],
-    ["M6", 25.096, 44.793], ["M6", 25.096, 50.193], ["M6", 25.096, 55.593], ["M6", 25.096, 60.993],
-    ["M6", 25.096, 66.393], ["M6", 25.096, 71.793], ["M6", 35.896, 1.593], ["M6", 35.896, 6.993],
-    ["M6", 35.896, 12.393], ["M6", 35.896, 17.793], ["M6", 35.896, 23.193], ["M6", 35.896, 28.593],
-    ["M6", 35.896, 33.993], ["M6", 35.896, 39.393], ["M6", 35.896, 44.793], ["M6", 35.896, 50.193],
-    ["M6", 35.896, 55.593], ["M6", 35.896, 60.993], ["M6", 35.896, 66.393], ["M6", 35.896, 71.793],
-    ["M6", 46.696, 1.593], ["M6", 46.696, 6.993], ["M6", 46.696, 12.393], ["M6", 46.696, 17.793],
-    ["M6", 46.696, 23.193], ["M6", 46.696, 28.593], ["M6", 46.696, 33.993], ["M6", 46.696, 39.393],
-    ["M6", 46.696, 44.793], ["M6", 46.696, 50.193], ["M6", 46.696, 55.593], ["M6", 46.696, 60.993],
-    ["M6", 46.696, 66.393], ["M6", 46.696, 71.793], ["M6", 57.496, 1.593], ["M6", 57.496, 6.993],
-    ["M6", 57.496, 12.393], ["M6", 57.496, 17.793], ["M6", 57.496, 23.193], ["M6", 57.496, 28.593],
-    ["M6", 57.496, 33.993], ["M6", 57.496, 39.393], ["M6", 57.496, 44.793], ["M6", 57.496, 50.193],
-    ["M6", 57.496, 55.593], ["M6", 57.496, 60.993], ["M6", 57.496, 66.393], ["M6", 57.496, 71.793],
-    ["M6", 68.296, 1.593], ["M6", 68.296, 6.993], ["M6", 68.296, 12.393], ["M6", 68.296, 17.793],
-    ["M6", 68.296, 23.193], ["M6", 68.296, 28.593], ["M6", 68.296, 33.993], ["M6", 68.296, 39.393],
-    ["M6", 68.296, 44.793], ["M6", 68.296, 50.193], ["M6", 68.296, 55.593], ["M6", 68.296, 60.993],
-    ["M6", 68.296, 66.393], ["M6", 68.296, 71.793], ["M6", 79.096, 1.593], ["M6", 79.096, 6.993],
-    ["M6", 79.096, 12.393], ["M6", 79.096, 17.793], ["M6", 79.096, 23.193], ["M6", 79.096, 28.593],
-    ["M6", 79.096, 33.993], ["M6", 79.096, 39.393], ["M6", 79.096, 44.793], ["M6", 79.096, 50.193],
-    ["M6", 79.096, 55.593], ["M6", 79.096, 60.993], ["M6", 79.096, 66.393], ["M6", 79.096, 71.793],
-    ["M6", 89.896, 1.593], ["M6", 89.896, 6.993], ["M6", 89.896, 12.393], ["M6", 89.896, 17.793],
-    ["M6", 89.896, 23.193], ["M6", 89.896, 28.593], ["M6", 89.896, 33.993], ["M6", 89.896, 39.393],
-    ["M6", 89.896, 44.793], ["M6", 89.896, 50.193], ["M6", 89.896, 55.593], ["M6", 89.896, 60.993],
-    ["M6", 89.896, 66.393], ["M6", 89.896, 71.793], ["M6", 100.696, 1.593], ["M6", 100.696, 6.993],
-    ["M6", 100.696, 12.393], ["M6", 100.696, 17.793], ["M6", 100.696, 23.193], ["M6", 100.696, 28.593],
-    ["M6", 100.696, 33.993], ["M6", 100.696, 39.393], ["M6", 100.696, 44.793], ["M6", 100.696, 50.193],
-    ["M6", 100.696, 55.593], ["M6", 100.696, 60.993], ["M6", 100.696, 66.393], ["M6", 100.696, 71.793],
+    ["M6", 6.232, 1.053], ["M6", 6.232, 6.453], ["M6", 6.232, 11.853], ["M6", 6.232, 17.253],
+    ["M6", 6.232, 22.653], ["M6", 6.232, 28.053], ["M6", 6.232, 33.453], ["M6", 6.232, 38.853],
+    ["M6", 6.232, 44.253], ["M6", 6.232, 49.653], ["M6", 6.232, 55.053], ["M6", 6.232, 60.453],
+    ["M6", 6.232, 65.853], ["M6", 6.232, 71.253], ["M6", 6.232, 76.653], ["M6", 17.032, 1.053],
+    ["M6", 17.032, 6.453], ["M6", 17.032, 11.853], ["M6", 17.032, 17.253], ["M6", 17.032, 22.653],
+    ["M6", 17.032, 28.053], ["M6", 17.032, 33.453], ["M6", 17.032, 38.853], ["M6", 17.032, 44.253],
+    ["M6", 17.032, 49.653], ["M6", 17.032, 55.053], ["M6", 17.032, 60.453], ["M6", 17.032, 65.853],
+    ["M6", 17.032, 71.253], ["M6", 17.032, 76.653], ["M6", 27.832, 1.053], ["M6", 27.832, 6.453],
+    ["M6", 27.832, 11.853], ["M6", 27.832, 17.253], ["M6", 27.832, 22.653], ["M6", 27.832, 28.053],
+    ["M6", 27.832, 33.453], ["M6", 27.832, 38.853], ["M6", 27.832, 44.253], ["M6", 27.832, 49.653],
+    ["M6", 27.832, 55.053], ["M6", 27.832, 60.453], ["M6", 27.832, 65.853], ["M6", 27.832, 71.253],
+    ["M6", 27.832, 76.653], ["M6", 38.632, 1.053], ["M6", 38.632, 6.453], ["M6", 38.632, 11.853],
+    ["M6", 38.632, 17.253], ["M6", 38.632, 22.653], ["M6", 38.632, 28.053], ["M6", 38.632, 33.453],
+    ["M6", 38.632, 38.853], ["M6", 38.632, 44.253], ["M6", 38.632, 49.653], ["M6", 38.632, 55.053],
+    ["M6", 38.632, 60.453], ["M6", 38.632, 65.853], ["M6", 38.632, 71.253], ["M6", 38.632, 76.653],
+    ["M6", 49.432, 1.053], ["M6", 49.432, 6.453], ["M6", 49.432, 11.853], ["M6", 49.432, 17.253],
+    ["M6", 49.432, 22.653], ["M6", 49.432, 28.053], ["M6", 49.432, 33.453], ["M6", 49.432, 38.853],
+    ["M6", 49.432, 44.253], ["M6", 49.432, 49.653], ["M6", 49.432, 55.053], ["M6", 49.432, 60.453],
+    ["M6", 49.432, 65.853], ["M6", 49.432, 71.253], ["M6", 49.432, 76.653], ["M6", 60.232, 1.053],
+    ["M6", 60.232, 6.453], ["M6", 60.232, 11.853], ["M6", 60.232, 17.253], ["M6", 60.232, 22.653],
+    ["M6", 60.232, 28.053], ["M6", 60.232, 33.453], ["M6", 60.232, 38.853], ["M6", 60.232, 44.253],
+    ["M6", 60.232, 49.653], ["M6", 60.232, 55.053], ["M6", 60.232, 60.453], ["M6", 60.232, 65.853],
+    ["M6", 60.232, 71.253], ["M6", 60.232, 76.653], ["M6", 71.032, 1.053], ["M6", 71.032, 6.453],
+    ["M6", 71.032, 11.853], ["M6", 71.032, 17.253], ["M6", 71.032, 22.653], ["M6", 71.032, 28.053],
+    ["M6", 71.032, 33.453], ["M6", 71.032, 38.853], ["M6", 71.032, 44.253], ["M6", 71.032, 49.653],
+    ["M6", 71.032, 55.053], ["M6", 71.032, 60.453], ["M6", 71.032, 65.853], ["M6", 71.032, 71.253],
+    ["M6", 71.032, 76.653], ["M6", 81.832, 1.053], ["M6", 81.832, 6.453], ["M6", 81.832, 11.853],
+    ["M6", 81.832, 17.253], ["M6", 81.832, 22.653], ["M6", 81.832, 28.053], ["M6", 81.832, 33.453],
+    ["M6", 81.832, 38.853], ["M6", 81.832, 44.253], ["M6", 81.832, 49.653], ["M6", 81.832, 55.053],
+    ["M6", 81.832, 60.453], ["M6", 81.832, 65.853], ["M6", 81.832, 71.253], ["M6", 81.832, 76.653],
+    ["M6", 92.632, 1.053], ["M6", 92.632, 6.453], ["M6", 92.632, 11.853], ["M6", 92.632, 17.253],
+    ["M6", 92.632, 22.653], ["M6", 92.632, 28.053], ["M6", 92.632, 33.453], ["M6", 92.632, 38.853],
+    ["M6", 92.632, 44.253], ["M6", 92.632, 49.653], ["M6", 92.632, 55.053], ["M6", 92.632, 60.453],
+    ["M6", 92.632, 65.853], ["M6", 92.632, 71.253], ["M6", 92.632, 76.653], ["M6", 103.432, 1.053],
+    ["M6", 103.432, 6.453], ["M6", 103.432, 11.853], ["M6", 103.432, 17.253], ["M6", 103.432, 22.653],
+    ["M6", 103.432, 28.053], ["M6", 103.432, 33.453], ["M6", 103.432, 38.853], ["M6", 103.432, 44.253],
+    ["M6", 103.432, 49.653], ["M6", 103.432, 55.053], ["M6", 103.432, 60.453], ["M6", 103.432, 65.853],
+    ["M6", 103.432, 71.253], ["M6", 103.432, 76.653], ["M6", 114.232, 1.053], ["M6", 114.232, 6.453],
+    ["M6", 114.232, 11.853], ["M6", 114.232, 17.253], ["M6", 114.232, 22.653], ["M6", 114.232, 28.053],
+    ["M6", 114.232, 33.453], ["M6", 114.232, 38.853], ["M6", 114.232, 44.253], ["M6", 114.232, 49.653],
+    ["M6", 114.232, 55.053], ["M6", 114.232, 60.453], ["M6", 114.232, 65.853], ["M6", 114.232, 71.253],
+    ["M6", 114.232, 76.653],
 ]
+
