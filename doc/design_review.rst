@@ -394,7 +394,7 @@ before any layout.
        limits the number of PIDs. Entries serve only between a loss of an assumed size and the
        next anchor taken, where a PID without one keeps the writer's count (specification,
        Limits of the restamp).
-     - ``cg:restamp_cases`` (16 PIDs in a group)
+     - ``cg:table_overflow`` (16 PIDs in a group), which fails: a listed miss
    * - P2
      - A restart cleared the other PIDs' entries, and they learned again wherever the schedule
        stood, so their lines stepped.
