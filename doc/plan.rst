@@ -26,7 +26,7 @@ node time (``ts_count``) and writes its packets into the flow's slots in the ban
 flow's channel group. Descriptors of the packets go to the group's partition once the frame is
 known to be good. The partition filters the PCR arrival offsets, runs a second-order loop that
 recovers the flow's 27 MHz clock in node time, paces the packets out against that clock, reads and
-corrects them, and restamps every PCR for the time the packet waited.
+corrects them, and restamps every PCR for its packet's place on the flow's line.
 
 Sizing parameter
 ----------------
@@ -55,16 +55,16 @@ dsync_top    17,000 cells     28,000 cells,            7,500 flip-flops: ingress
 ============ ================ ======================== ================================================
 
 The planned sizes are therefore 27,000 cells for a partition and 28,000 for the top, which gave
-an estimate of about 250,000 placed cells for the chip. The synthesized netlists of the final
-layouts hold 254,516 logic cells in both levels (28,280 a partition and 28,276 at the top), and
-the final layouts 306,575 placed cells (31,616 a partition and 53,647 at the top, with the clock
+an estimate of about 250,000 placed cells for the chip. The restamp on the line brings the
+partition's synthesized netlist to 29,881 cells and 4,279.5 um2 (run record Restamp on the line),
+11% over its planned size, and the top's to 28,913, so the chip holds 267,961 logic cells. The
+final layouts hold 320,970 placed cells (33,375 a partition and 53,970 at the top, with the clock
 trees and the repair and hold buffers, without tap and fill cells), as the sign-off command counts
-them (run record PCR restamp from the recovered clock). That is 23% over the estimate, mostly at
-the top, whose layout adds 25,371 cells to its netlist, 4,796 of them hold buffers. The partition
-is flip-flop heavy, so we estimated its area at about 0.16 um2 a cell rather than the 0.085 um2 of
-the first estimate. The partition of the restamp from the recovered clock has 4,528.9 um2 of
-cells after scan insertion (its floorplan stage), and the floorplan is sized from that figure
-(section Physical plan).
+them. We therefore take 30,000 cells as the partition's planned size from here on; the top's stays
+at 28,000. The partition is flip-flop heavy, so we estimated its area at about 0.16 um2 a cell
+rather than the 0.085 um2 of the first estimate. Its floorplan is sized from the cell area after
+scan insertion, 4,734.6 um2, within a width that the top's square allows (section Physical
+plan).
 
 Throughput
 ----------

@@ -52,17 +52,23 @@ Sizes and margins
 The partition is 3:2 lying flat, its outline (core and margins) within a site. Its core area is the
 cell area of the netlist as it will stand after the scan swap (every DFFHQN counted as its SDFH
 twin, every asynchronous flip-flop with its scan multiplexer), grown by what the clock tree,
-repair and taps added in the last layout, at 58% utilization. The upright layout of 306c0a1 went
-from 4,200 um2 after the scan swap to 4,517 um2 of final cells (run ``cg_signoff_final``), 7.5%
-more, and at 1.15 it had stood at 54% (run record Closure at the final outline).
+repair and taps added in an earlier layout, at 58% utilization. The top's square must stay within
+200,000 um2, and its width is two halves of four macros, four pin channels and one partition, so
+the partition is at most 115.776 um wide. A core that needs more takes height instead, down to a
+width over height of 1.49, and then stands above 58%, up to 59%.
 
 .. code-block:: text
 
    core area   = scan-inserted cell area x 1.075 / 0.58
-   die height  = h with (1.5 h - 2.16 um) (h - 2.16 um) = core area,
+   die height  = h with (1.5 h - 1.08 um) (h - 1.08 um) = core area,
                  rounded up to the 0.27 um row
    die width   = 1.5 x die height, to the nearest 0.054 um site
-   core        = die less 1.08 um on every side
+   if wider than 115.776 um: width 115.776 um, height for the core area, at most
+                 115.776 / 1.49 rounded down to the row (77.49 um)
+   core        = die less 0.54 um on every side
+
+The restamp on the line has 4,734.6 um2 of cells after the scan swap, so the partition is
+115.776 x 77.49 um and stands at 58.3% when finished (run record Restamp on the line).
 
 The top is sized from the partition's outline and the macro (20.33 x 166.6 um):
 

@@ -63,3 +63,6 @@ restamp_cg,dsync_cg,10_final,20.9,0.0,15.8,0,0,4858,"restamp from the recovered 
 restamp_flat,dsync_top,10_final,6.8,0.0,11.1,,,,"own checks on the layouts of 778c705: flat timing passes func and shift at SS TT and FF (hold +37.5 / +23.2 / +11.1 ps); core_clk insertion 642.3 ps against 595 and mod_clk1 350.8 ps against 350 (the clock check's two faults); skew 70.7 ps; partition domain skew at most 16.3 ps; clock-path slew 80.8 / 65.9 / 61.9 ps; hold buffers 2.2% and 5.6%; SLVT 7.2% and 14.0%; channels 11.88 um"
 restamp_top,dsync_top,10_final,10.2,0.0,9.5,0,0,7125,"top on the partition of the restamp from the recovered clock (commit 778c705): 445.77 um square (198711 um2) with 11.88 um stack gaps; routed clean; whole sign-off FAIL on levels alone (the partition's report of its run before the bench was strengthened); hold +37.1 / +23.0 / +9.5 ps SS/TT/FF both modes; hold buffers 4796 cells 5.6%; drop 0.55%; 163.0 mW; 869486 um of wire; mutants 26 of 30 and 16 of 20; record written with --record; 2 h 54 min at eight threads"
 restamp_cg_second,dsync_cg,10_final,20.9,0.0,15.8,0,0,4858,"second whole sign-off run of the partition of 778c705 on the strengthened bench: SIGNOFF OPEN with every check passing but the pending die-area goal; mutants 27 of 30 and 19 of 20; record passed against restamp_cg; 45 min at twelve threads alone; the top's levels check run again on it stays open"
+restamp_line_cg,dsync_cg,10_final,23.5,0.0,15.5,0,0,5077,"restamp on the line: 115.776 x 77.49 um (width capped by the top, aspect 1.494), core margin 0.54 um, 58.3% by the sign-off count, 29881 cells; whole sign-off FAIL on mutants (22 of 30 caught, control passed) and ir (power sources on the old straps, since regenerated); hold +41.1 / +26.2 / +15.5 ps SS/TT/FF; 8.42 mW; record written with --record; 98 min at eight threads beside the top's layout"
+restamp_line_top_lockup,dsync_top,10_final,-32.0,,,,,,"first top layout on the partition of the restamp on the line: 447.12 um square (199916 um2); setup -32.0 ps at SS on u_port4_1.ram_wd[15]/SI, driven by scan_lockup_20 430 um away in half a cycle; with all 24 lockup latches moved beside their sinks on the launching trees the trees reached across the die and hold repair took 12807 buffers (13.8%)"
+restamp_line_top,dsync_top,10_final,0.0,0.0,0.0,,,7167,"top on the partition of the restamp on the line with the 22 lockup latches more than 50 um from their sinks moved beside them on the capturing tree: flow final report at SS with no setup or hold fault; hold buffers 5604 cells 6.45%; 53970 placed cells; whole sign-off not run"

@@ -1,19 +1,20 @@
 name,figure,value
 dsync_cg,bench_pcr_ac_ns,5.1
 dsync_cg,bench_pcr_fo_ppm,4.46
-dsync_cg,cell_area_um2,4857.6
-dsync_cg,core_area_um2,8410.33
-dsync_cg,die_area_um2,8819.73
+dsync_cg,cell_area_um2,5077.11
+dsync_cg,core_area_um2,8763.92
+dsync_cg,die_area_um2,8971.48
+dsync_cg,die_aspect,1.49408
 dsync_cg,excepted_endpoints,256
 dsync_cg,exceptions,11
-dsync_cg,hold_slack_ns,0.015836
+dsync_cg,hold_slack_ns,0.015532
 dsync_cg,max_delays_ns,10.8889
 dsync_cg,period_ns,0.888888
-dsync_cg,power_mw,8.11541
-dsync_cg,setup_slack_ns,0.020911
-dsync_cg,synth_cells,28290
-dsync_cg,timed_endpoints,24555
-dsync_cg,wire_length_um,164687
+dsync_cg,power_mw,8.42149
+dsync_cg,setup_slack_ns,0.023546
+dsync_cg,synth_cells,29881
+dsync_cg,timed_endpoints,25195
+dsync_cg,wire_length_um,183539
 dsync_top,bench_idle_from_ns,736.7
 dsync_top,bench_idle_to_ns,20736.7
 dsync_top,bench_ingress_gbps,25
