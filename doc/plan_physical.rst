@@ -34,7 +34,7 @@ and the outer two mostly under the macros beside it, where the pins are placed a
 the column. The outputs of the upper partitions run south over the lower ones on M7.
 
 The two halves side by side set the die's side. The column of flat partitions (342 um) is about
-as tall as the two macro rows (339 um), so the band takes the rest of the height, 99.1 um. That is
+as tall as the two macro rows (339 um), so the band takes the rest of the height, 97.2 um. That is
 more than the top's own cells need (7,131 um2 of standard cells in run ``trunk_top``, the
 bank ports among them in the pin channels), but it is not a margin added to square the die: it
 is what a square of the halves' width leaves above the tiles. The other arrangement that follows
@@ -102,20 +102,19 @@ channels and the band, which makes the top's core_clk tree later (section Clock 
 The column is then 3.7 um taller than the two rows and reaches 1.85 um past each end. The
 placement check in CI holds the placed partition to at most 58%, since the tree and repair are
 still to come, and ``make check-targets`` holds the final layout to within a point of 58%. With
-the partition of the restamp from the recovered clock and the top built on it (run record PCR
-restamp from the recovered clock), these rules give the figures below. The scan-inserted area is
-the one that the partition's floorplan stage reports. The partition is over its die-area goal,
-which rested on the plan's estimate of its cells, and that goal stays open.
+the partition of the restamp on the line and the top built on it (run record Restamp on the
+line), these rules give the figures below. The scan-inserted area is the one that the
+partition's floorplan stage reports.
 
 =============================== ================== ==================
 figure                          dsync_cg           dsync_top
 =============================== ================== ==================
-scan-inserted cell area         4,528.9 um2
-die                             115.02 x 76.68 um  445.77 um square
-core                            112.86 x 74.52 um  441.45 um square
-die area (goal)                 8,820 um2 (8,300)  198,711 um2 (200,000)
-stack gap, middle gap                              11.88 um, 5.56 um
-band over the macro rows                           99.1 um
+scan-inserted cell area         4,734.6 um2
+die                             115.776 x 77.49 um 447.12 um square
+core                            114.696 x 76.41 um 442.80 um square
+die area (goal)                 8,971.5 um2        199,916 um2 (200,000)
+stack gap, middle gap                              11.88 um, 5.40 um
+band over the macro rows                           97.2 um
 =============================== ================== ==================
 
 Port budgets of the partition
