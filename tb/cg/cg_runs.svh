@@ -1431,6 +1431,7 @@
   localparam real DRIFT_PPM = 5.0;
   localparam real SLOW_PPM = -24.0;
   localparam real FAST_PPM = 24.0;
+  localparam int OVERFLOW_PROGRAMS = 4;
 
   function automatic real implied_delay_ns(pcr_sample_t sample);
     return sample.out_ns - real'(pcr_diff(sample.pcr_out, sample.pcr_in)) * (1000.0 / 27.0) - sample.emitted_ns;
@@ -1750,7 +1751,7 @@
       loop_gain[f] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
       pcr_every[f] = 0;
       pcr_frame_every[f] = 8;
-      for (int p = 0; p < PROGRAMS; p++) begin
+      for (int p = 0; p < OVERFLOW_PROGRAMS; p++) begin
         program_every[f][p] = 12;
         program_phase[f][p] = 1 + 3 * p;
         program_offset[f][p] = {$urandom, $urandom} % PCR_MOD;
@@ -1766,6 +1767,122 @@
       table_overflow_flow(2);
       table_overflow_flow(3);
     join
+  endtask
+
+  // OFFSET TABLE
+  // Flow 2 with eight programs besides the PCR PID's, each with a PCR in one packet of eight, in
+  // frames of 1 to 7 packets with a PCR of the PCR PID opening one frame in eight. The table
+  // learns a PID into its lowest free entry, with none free into the entry next in turn, and a
+  // restart of the flow frees the flow's entries (specification, Restamp). The programs start
+  // and change PIDs one at a time, each once the source has made the last one's first PCR, so
+  // that the PIDs reach the table in a known order:
+  //   - programs 0 to 7 start and fill entries 0 to 7;
+  //   - programs 0 to 2 take new PIDs, which replace entries 0 to 2: the turn stands at entry 3;
+  //   - the programs stop and the PCR PID alone jumps, so that the flow restarts and frees every
+  //     entry;
+  //   - programs 7 down to 0 start again on new PIDs and fill entries 0 to 7 in that order, the
+  //     turn still at entry 3;
+  //   - program 4, in entry 3, takes a new PID, and the frame after its first PCR is lost at a
+  //     size that the writer gets wrong;
+  //   - programs 3, 2, 1 and 0, which hold entries 4 to 7, take new PIDs in that order, which
+  //     replace those entries.
+  // The PIDs that carry PCRs then hold the table, if each of those rules holds. After the lost
+  // frame and four more like it, as in the table_overflow case, the PCRs lie off the schedule
+  // until the next anchor, and only a PID with its entry is restamped right. Nothing is learned
+  // there, so a PID that a wrong turn put out of the table stays out. Every PCR of the flow, on any PID, must imply the PCR PID's delay within
+  // 500 ns.
+  localparam int TABLE_PROGRAMS = 8;
+
+  // Called as the source has just made a frame: the next frame is lost in the network, with a
+  // size other than that one's, at which the writer counts it.
+  task automatic lose_next_miscounted(int flow);
+    int made;
+    made = int'(src_index[flow] - waiting_index[flow]);
+    size_plan[flow].push_back(made == 7 ? -1 : -7);
+    size_plan[flow].push_back(3);
+  endtask
+
+  // Program p starts or takes a new PID at the next frame that the source makes, and the task
+  // returns once the source has made the program's first PCR there.
+  task automatic table_program(int flow, int p, logic [12:0] pid);
+    int sent;
+    sent = program_sent[flow][p];
+    program_pid[flow][p] = pid;
+    program_from[flow][p] = src_index[flow];
+    while (program_sent[flow][p] == sent) #100;
+  endtask
+
+  task automatic offset_table_case(int flow);
+    real lock_ns, loss_ns;
+    fast_flow(flow, 1.9);
+    frame_max[flow] = 7;
+    loop_gain[flow] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
+    pcr_every[flow] = 0;
+    pcr_frame_every[flow] = 8;
+    for (int p = 0; p < TABLE_PROGRAMS; p++) begin
+      program_every[flow][p] = TABLE_PROGRAMS;
+      program_phase[flow][p] = p;
+      program_offset[flow][p] = {$urandom, $urandom} % PCR_MOD;
+      program_from[flow][p] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+    program_flow(flow);
+    enable_flow(flow, 1);
+    start_source(flow);
+    wait_flow_locked(flow, 400000.0, lock_ns);
+    #40000;
+
+    for (int p = 0; p < TABLE_PROGRAMS; p++) table_program(flow, p, 13'h0A00 + 13'(p));
+    #40000;
+    for (int p = 0; p < 3; p++) table_program(flow, p, 13'h0B00 + 13'(p));
+    #40000;
+
+    for (int p = 0; p < TABLE_PROGRAMS; p++) program_from[flow][p] = 64'h7FFF_FFFF_FFFF_FFFF;
+    #60000;
+    disc_alone[flow] = 1;
+    disc_jump[flow] = RESTART_JUMP;
+    while (disc_jump[flow] != 0) #100;
+    #60000;
+    wait_flow_locked(flow, 400000.0, loss_ns);
+    #40000;
+    for (int p = TABLE_PROGRAMS - 1; p >= 0; p--) table_program(flow, p, 13'h0D00 + 13'(p));
+    #40000;
+    loss_ns = $realtime;
+    while (frame_number[flow] % 8 != 1) #100;
+    table_program(flow, 4, 13'h0C04);
+    lose_next_miscounted(flow);
+    #100000;
+    for (int p = 3; p >= 0; p--) table_program(flow, p, 13'h0C00 + 13'(p));
+    #40000;
+
+    for (int k = 0; k < 4; k++) begin
+      while (frame_number[flow] % 8 != 3) #100;
+      if (k % 2 == 0) lose_short_counted(flow, 2 + k);
+      else lose_long_counted(flow, 2 + k);
+      #100000;
+    end
+    if ($test$plusargs("table_restart_loss")) begin
+      real restart_ns;
+      while (frame_number[flow] % 8 != 5) #100;
+      disc_alone[flow] = 1;
+      disc_jump[flow] = (64'd51 << 20) + longint'(3.0 * real'(pkt_ticks[flow]) * 135.0 / 1024.0 + 0.5);
+      size_plan[flow].push_back(3);
+      size_plan[flow].push_back(-3);
+      size_plan[flow].push_back(3);
+      while (disc_jump[flow] != 0) #100;
+      restart_ns = $realtime;
+      #100000;
+      check_implied_delay("offset_table after the restart", flow, restart_ns, $realtime, 0);
+    end
+    src_on[flow] = 0;
+    check_implied_delay("offset_table", flow, lock_ns, $realtime, 0);
+    check_implied_delay("offset_table across the losses", flow, loss_ns, $realtime, 0);
+    for (int p = 0; p < TABLE_PROGRAMS; p++) begin
+      if (pcrs_out_since(flow, program_pid[flow][p], loss_ns) < DELAY_PCRS) begin
+        fail($sformatf("offset_table: flow %0d PID 0x%03h has %0d PCRs out across the losses, fewer than %0d", flow,
+                       program_pid[flow][p], pcrs_out_since(flow, program_pid[flow][p], loss_ns), DELAY_PCRS));
+      end
+    end
+    check_accuracy("offset_table", flow, lock_ns, $realtime);
   endtask
 
   // Flow 3: as flow 2 with every program on the slow clock. About 330 us after the flow starts,
@@ -1833,6 +1950,7 @@
       table_overflow_case();
       reset_group();
     end
+    if (case_mask[4]) offset_table_case(2);
     fork
       if (case_mask[0]) early_offsets_case(0);
       if (case_mask[0]) early_offsets_fast_case(1);

@@ -374,7 +374,7 @@ module dsync_cg_tb;
   // reach the node after a fixed delay plus up to pdv_ns of delay variation, in order. Besides
   // the PCR PID's program, up to PROGRAMS others put PCRs on PIDs of their own. A packet that two
   // programs claim goes to the first.
-  localparam int PROGRAMS = 4;
+  localparam int PROGRAMS = 8;
   bit          src_on[N];
   bit          src_running[N];
   real         src_ppm[N];
@@ -390,6 +390,7 @@ module dsync_cg_tb;
   longint      program_offset[N][PROGRAMS];  // PCR base against the loop PID's
   longint      program_from[N][PROGRAMS];    // first packet that may carry its PCR
   real         program_ppm[N][PROGRAMS];     // its clock against the encoder's
+  int          program_sent[N][PROGRAMS];    // PCRs made so far, lost frames' too
   logic [12:0] single_pid[N];          // one PCR on this PID in the next packet without a PCR, 0 for none
   longint      single_offset[N];
   real         pdv_ns[N];
@@ -449,6 +450,7 @@ module dsync_cg_tb;
       program_offset[flow][p] = 0;
       program_from[flow][p] = 0;
       program_ppm[flow][p] = 0.0;
+      program_sent[flow][p] = 0;
     end
     single_pid[flow] = 0;
     single_offset[flow] = 0;
@@ -587,6 +589,7 @@ module dsync_cg_tb;
       end
 
       if (on_program >= 0) begin
+        program_sent[flow][on_program]++;
         packet = make_packet(program_pid[flow][on_program], 1,
                              ticks_to_pcr(pcr_base[flow] + program_offset[flow][on_program]
                                           + program_ticks(flow, on_program, index)),
@@ -1027,11 +1030,12 @@ module dsync_cg_tb;
       "first_lock": run_recovery_case(4'b0100);
       "align_saturate": run_recovery_case(4'b1000);
       "recovery_cases": run_recovery_case(4'b1111);
-      "early_offsets": run_restamp_cases(4'b0001);
-      "own_clock": run_restamp_cases(4'b0010);
-      "table_overflow": run_restamp_cases(4'b0100);
-      "lost_splice": run_restamp_cases(4'b1000);
-      "restamp_cases": run_restamp_cases(4'b1011);
+      "early_offsets": run_restamp_cases(5'b00001);
+      "own_clock": run_restamp_cases(5'b00010);
+      "table_overflow": run_restamp_cases(5'b00100);
+      "lost_splice": run_restamp_cases(5'b01000);
+      "restamp_cases": run_restamp_cases(5'b01011);
+      "offset_table": run_restamp_cases(5'b10000);
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
