@@ -67,6 +67,13 @@ reason = "scan_en holds every chain in functional mode, so nothing crosses to th
 
 [[crossing]]
 scheme = "other"
+from = ["*"]
+to = ["scan_lockup_*"]
+modes = ["func"]
+reason = "a lockup latch sits beside the flip-flop that it feeds, on that flip-flop's clock, and drives only its scan input, which scan_en holds unselected in functional mode"
+
+[[crossing]]
+scheme = "other"
 from = ["core_rst_n", "mod_rst_n*"]
 to = ["u_cg*.core_rst_n", "u_cg*.mod_rst_n"]
 modes = ["func"]
