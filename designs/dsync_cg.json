@@ -50,8 +50,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ecc",
       "+test=recovery_cases",
-      "+test=restamp_cases",
-      "+test=offset_table"
+      "+test=restamp_cases"
     ]
   },
 

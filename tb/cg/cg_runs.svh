@@ -1785,7 +1785,10 @@
   //   - program 4, in entry 3, takes a new PID, and the frame after its first PCR is lost at a
   //     size that the writer gets wrong;
   //   - programs 3, 2, 1 and 0, which hold entries 4 to 7, take new PIDs in that order, which
-  //     replace those entries.
+  //     replace those entries. Program 0's new PID differs from the PCR PID in bit 4 alone, and
+  //     its time base lies 5,000 to 55,000 ticks from the PCR PID's, within the range of a
+  //     correction, so that a PID compared wrongly with the PCR PID is restamped onto the PCR
+  //     PID's time base, about a millisecond off.
   // The PIDs that carry PCRs then hold the table, if each of those rules holds. After the lost
   // frame and four more like it, as in the table_overflow case, the PCRs lie off the schedule
   // until the next anchor, and only a PID with its entry is restamped right. Nothing is learned
@@ -1851,7 +1854,10 @@
     table_program(flow, 4, 13'h0C04);
     lose_next_miscounted(flow);
     #100000;
-    for (int p = 3; p >= 0; p--) table_program(flow, p, 13'h0C00 + 13'(p));
+    for (int p = 3; p >= 1; p--) table_program(flow, p, 13'h0C00 + 13'(p));
+    program_offset[flow][0] = longint'(5000 + $urandom % 50001);
+    if ($urandom % 2) program_offset[flow][0] = PCR_MOD - program_offset[flow][0];
+    table_program(flow, 0, pcr_pid[flow] ^ 13'h0010);
     #40000;
 
     for (int k = 0; k < 4; k++) begin
@@ -1942,15 +1948,18 @@
     pcr_samples.delete();
   endtask
 
-  // The table case takes the whole group first; the others then run side by side, a flow each.
-  // restamp_cases leaves the table case out: it fails on the design, a listed miss, and runs
-  // alone as table_overflow, so that the runs of the sign-off command can pass.
+  // The table cases take the whole group or flow 2 first; the others then run side by side, a
+  // flow each. restamp_cases leaves the table_overflow case out: it fails on the design, a listed
+  // miss, and runs alone as table_overflow, so that the runs of the sign-off command can pass.
   task automatic run_restamp_cases(int case_mask);
     if (case_mask[2]) begin
       table_overflow_case();
       reset_group();
     end
-    if (case_mask[4]) offset_table_case(2);
+    if (case_mask[4]) begin
+      offset_table_case(2);
+      reset_group();
+    end
     fork
       if (case_mask[0]) early_offsets_case(0);
       if (case_mask[0]) early_offsets_fast_case(1);

@@ -1034,7 +1034,7 @@ module dsync_cg_tb;
       "own_clock": run_restamp_cases(5'b00010);
       "table_overflow": run_restamp_cases(5'b00100);
       "lost_splice": run_restamp_cases(5'b01000);
-      "restamp_cases": run_restamp_cases(5'b01011);
+      "restamp_cases": run_restamp_cases(5'b11011);
       "offset_table": run_restamp_cases(5'b10000);
       default: fail($sformatf("unknown test %s", test));
     endcase
