@@ -394,7 +394,9 @@ before any layout.
        limits the number of PIDs. Entries serve only between a loss of an assumed size and the
        next anchor taken, where a PID without one keeps the writer's count (specification,
        Limits of the restamp).
-     - ``cg:table_overflow`` (16 PIDs in a group), which fails: a listed miss
+     - ``cg:restamp_cases`` (eight PIDs taking the table's entries in a known order, across a
+       restart and losses counted wrong), ``cg:table_overflow`` (16 PIDs in a group), which
+       fails: a listed miss
    * - P2
      - A restart cleared the other PIDs' entries, and they learned again wherever the schedule
        stood, so their lines stepped.
@@ -450,7 +452,8 @@ before any layout.
      - serious
      - Such a head takes its distance from the anchor in packet times when no loss lies between
        them.
-     - ``cg:restamp_cases`` (first start), ``python3 tests/recovery/run.py``
+     - ``cg:restamp_cases`` (first start), ``cg:recovery_cases`` (two losses queued around
+       an overdue anchor), ``python3 tests/recovery/run.py``
    * - R4
      - A place 32 packets ahead of the head's carry overran the correction's range and was lost.
      - minor

@@ -341,18 +341,29 @@ random start       (``+verilator+rand+reset+2``)
                    stamp words, double errors in PCR, header, payload and check
                    bits: output words, marks, ECC_CORR, ECC_DOUBLE, the
                    interrupt and its clearing
-``recovery_cases`` one case a flow, GEARS 0: on flow 0, PCRs on two other PIDs  S3, P2   1.55 ms   5.2 s
-                   across lost 7-packet frames that the writer counts as one
+``recovery_cases`` one case a flow, GEARS 0: on flow 0, PCRs on two other PIDs  S3, P2,  2.5 ms    ~30 s
+                   across lost 7-packet frames that the writer counts as one    R3
                    packet; on flow 1, a PCR of the PCR PID in every frame of 1
                    to 3 packets with TARGET_DELAY of 14 packet times and the
                    same losses; on flow 2, the first lock at the reset
                    configuration with BLOCK 1 and 0 to 100 us of delay
                    variation; PCR_AC of each PID within 500 ns; on flow 3, a
                    saturated alignment, ENVELOPE -1 and then as the
-                   specification's arithmetic gives it, RATE at its limit
-``restamp_cases``  the implied delay of every PCR: on flow 0 the reset          S3, P2,  3.1 ms    16 s
-                   configuration at 38.81 Mb/s with GEARS 0 and BLOCK 1,        P3, P6,
-                   frames of seven packets or one to six with a PCR of the PCR  R3
+                   specification's arithmetic gives it, RATE at its limit;
+                   then flow 0 again at 1.9 us a packet, four times a loss
+                   counted six packets long and two more losses queued
+                   around the next anchor, which falls due with packets
+                   still queued ahead of the older loss: every PCR's implied
+                   delay, on any PID, within 500 ns of the PCR PID's
+``restamp_cases``  the implied delay of every PCR: first on flow 2 alone, eight S3, P1,  4.5 ms    ~50 s
+                   programs at 1.9 us a packet that start and change PIDs in    P2, P3,
+                   an order that puts each PID into a known entry of the        P6, R3
+                   offset table, across a restart that frees the flow's
+                   entries and five losses counted wrong, the last PID one bit
+                   away from the PCR PID on a time base near the PCR PID's;
+                   then side by side: on flow 0 the reset
+                   configuration at 38.81 Mb/s with GEARS 0 and BLOCK 1,
+                   frames of seven packets or one to six with a PCR of the PCR
                    PID in each, PCRs on two other PIDs in half of the rest, 0
                    to 100 us of delay variation; on flow 1 the same at 2.2 us a
                    packet, START_FILL 8 and BLOCK 0, three losses counted
@@ -364,10 +375,12 @@ random start       (``+verilator+rand+reset+2``)
 The first eleven runs took 16.8 s together on the frozen RTL of release 1.0; ``recovery_cases``
 took 5.2 s and ``programs`` 2.4 s on the RTL of the restamp from the recovered clock, the least of
 three passes on a loaded machine, where the sign-off command counted 48 s for all twelve.
-``restamp_cases`` took 16.2 s on an idle machine on the design of commit c5579b3. Each case of
-both runs also runs alone (``+test=lost_other_pids``, ``anchor_queue``, ``first_lock``,
-``align_saturate``, ``early_offsets``, ``own_clock``, ``lost_splice`` and ``table_overflow``).
-The sign-off command takes twelve runs at most, so the idle run is part of ``provision``.
+``restamp_cases`` took 16.2 s on an idle machine on the design of commit c5579b3, before its
+offset-table case was added; with it, the simulator took 2 min 46 s on seed 1 on a loaded machine.
+Each case of both runs also runs alone (``+test=lost_other_pids``, ``anchor_queue``,
+``first_lock``, ``align_saturate``, ``gap_release``, ``offset_table``, ``early_offsets``, ``own_clock``,
+``lost_splice`` and ``table_overflow``). The sign-off command takes twelve runs at most, so the
+idle run is part of ``provision`` and the offset-table case part of ``restamp_cases``.
 
 A fourth case, ``+test=table_overflow``, runs four programs besides the PCR PID's on each of the
 four flows (16 PIDs with PCRs in the group) across losses counted wrong, and requires every PCR's
@@ -409,6 +422,16 @@ offsets learned at the first PCR of a PID  ``restamp_cases``, on seeds 1 to 6: 1
 (commit c5579b3)                           ``table_overflow`` 6.9 to 8.5 us on flow 1, a drift of 47.5
                                                               to 48.3 ppm on flow 2, 80 us to 1.08 ms
                                                               on flow 3, 11.4 to 16.9 us with 16 PIDs
+table turn wrapping after entry 3          ``offset_table``   PID 0xC00 11.42 us off the PCR PID's
+                                                              delay
+flow match of a lookup inverted            ``offset_table``   PID 0xC00 11.42 us off
+restart of flow 2 freeing none of its      ``offset_table``   PIDs 0xD04 and 0xD03 with 2 and 7 PCRs
+entries                                                       out across the losses, 8 needed
+lowest free entry found as entry 1         ``offset_table``   PID 0xC00 11.42 us off
+bit 4 of the sampled PID inverted for      ``offset_table``   seed 1: PID 0xC01 11.40 us off; with its
+every read                                                    last PID one bit from the PCR PID's,
+                                                              seeds 1 and 2: PID 0x112 1.33 and 1.75 ms
+                                                              off
 ========================================== ================== ========================================
 
 Checks of unknown values cannot fail in two-state runs; the four-state reset check covers those

@@ -1416,7 +1416,13 @@
       if (flow_mask[3]) align_saturate_case(3);
     join
     drain_and_check(0);
-    check_sent(flow_mask);
+    check_sent(flow_mask & 'hF);
+    if (flow_mask[4]) begin
+      reset_group();
+      gap_release_case(0);
+      drain_and_check(0);
+      check_sent(1);
+    end
   endtask
 
   // RESTAMP CASES
@@ -1889,6 +1895,52 @@
       end
     end
     check_accuracy("offset_table", flow, lock_ns, $realtime);
+  endtask
+
+  // GAP RELEASE
+  // Flow 0 at one packet every 1.9 us, in frames of 1 to 7 packets with a PCR of the PCR PID
+  // opening one frame in eight, and two other programs that take every second packet. Once their
+  // PIDs have learned, four times from the third frame after a PCR of the PCR PID: a frame of
+  // seven, a frame of one lost (counted as seven), a frame of one, a frame of two to four packets,
+  // a frame lost just ahead of the next PCR of the PCR PID, that PCR's frame of three, a frame of
+  // three lost and a frame of two. The carries then run six packets behind, so the anchor falls
+  // due with the frame of two to four still queued and releases it at once, and by then the frame
+  // of two has put a second loss in the queue. The released packets lie the first lost frame's
+  // packets further ahead of the anchor than the queue shows, so their place is not exact, and
+  // their PCRs must take whole packet times from their PIDs' entries.
+  task automatic gap_release_case(int flow);
+    real lock_ns;
+    int size;
+    fast_flow(flow, 1.9);
+    frame_max[flow] = 7;
+    loop_gain[flow] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
+    pcr_every[flow] = 0;
+    pcr_frame_every[flow] = 8;
+    for (int p = 0; p < 2; p++) begin
+      program_every[flow][p] = 4;
+      program_phase[flow][p] = 1 + 2 * p;
+      program_offset[flow][p] = {$urandom, $urandom} % PCR_MOD;
+    end
+    program_flow(flow);
+    enable_flow(flow, 1);
+    start_source(flow);
+    wait_flow_locked(flow, 400000.0, lock_ns);
+    #60000;
+
+    for (int k = 0; k < 4; k++) begin
+      size = 2 + $urandom % 3;
+      while (frame_number[flow] % 8 != 3) #100;
+      lose_long_counted(flow, 1);
+      size_plan[flow].push_back(size);
+      size_plan[flow].push_back(size - 5);
+      size_plan[flow].push_back(3);
+      size_plan[flow].push_back(-3);
+      size_plan[flow].push_back(2);
+      #100000;
+    end
+    src_on[flow] = 0;
+    check_implied_delay("gap_release", flow, lock_ns, $realtime, DELAY_PCRS - 2);
+    check_accuracy("gap_release", flow, lock_ns, $realtime);
   endtask
 
   // Flow 3: as flow 2 with every program on the slow clock. About 330 us after the flow starts,
