@@ -458,6 +458,15 @@ bit 2 of the hit index and bit 4 of the sampled PID. The schedule check and the 
 run (section Runs) answer the first five, and the runs now catch 27 of 30 and 19 of 20 (run
 record PCR restamp from the recovered clock).
 
+The restamp on the line moved the draw again. Its first whole sign-off run caught 22 of 30 and
+passed its control draw. Five survivors of the full draw lay in the offset table (the turn's
+wrap, the flow match of a lookup, flow 2's clear at a restart, the free-entry search and bit 4 of
+the sampled PID), one in the line's loss tracking (``gap_many`` in flow 0's ``anchor_clear``),
+and two are older. The offset-table case of ``restamp_cases`` answers the first four and the gap
+case of ``recovery_cases`` the sixth, each seen to fail on a copy of the RTL with the mutant's
+change (section Checks seen to fail). The runs now catch 27 of 30 and 17 of 20 (run record
+Sign-off of the restamp on the line).
+
 =================================================== ================= ===================================
 check                                               run               covers
 =================================================== ================= ===================================
@@ -497,8 +506,9 @@ The anchored PCRs after the delay spike catch a lateness that loses 128 ticks on
 this spike, the second one's lateness has bit 7 set while it waits. With the queued losses, the
 mutant of flow 1's second lost count let its packet out 3 carries after the one ahead instead of
 131, and the mutant of flow 2's saturation let the third out after 44.5 instead of 256. Four
-survivors of the release's draw remained. The new draw has the first three of them again, the
-third in its control draw, and one of its own, listed first:
+survivors of the release's draw remained. The survivors of the current draw are the first four
+below, the fourth in its control draw, and the last two, both in its control draw. The fifth is a
+survivor of the release's draw:
 
 * Bit 4 of the PID that ``pcr_offset`` samples with the header, inverted at the register's output.
   The register holds between its two reads, and its inverted output feeds its own hold path, so
@@ -528,6 +538,14 @@ third in its control draw, and one of its own, listed first:
   never meets an anchor, and the specification has no outcome for it. With the same change in
   all four flows, the unit check of the RTL (Clock recovery chapter) still agreed with the model
   in every cycle of seeds 1 to 9, which hold 153 restarts.
+* In ``pace_acc``, flow 3's ``gap_many`` cleared at the take of its gap slot without
+  ``gap_valid``. ``gap_many`` is set only together with ``gap_valid`` and cleared with it, so it
+  is 0 whenever ``gap_valid`` is, and the mutant is equivalent.
+* In ``pace_acc``, flow 2's place on the line written in every cycle instead of when its head
+  falls due. The reader samples the place at the take, which follows the head's fall within a
+  few cycles, so the mutant differs only if a carry, a take or a descriptor of flow 2 changes the
+  line's state in between. No run makes that happen on purpose. This is a weakness of the bench,
+  not shown equivalent.
 
 Limits
 ~~~~~~
@@ -552,8 +570,18 @@ Limits
 Status
 ~~~~~~
 
-At the frozen RTL all eleven runs pass, also in the release run (run record Release 1.0), whose
-sign-off figures for ``workload`` are those in the table below. The run from a random start first failed at
+All twelve runs pass at seed 1 on the RTL of commit 6e22126 with the testbench of commit
+e969d23, where they took 87 s together in the partition's whole sign-off run (run record Sign-off
+of the restamp on the line). Its gate simulation, which repeats each run at seeds 1 to 3 and
+from all ones, passes every run but ``restamp_cases``, which fails from seed 3 on both netlists
+and on the RTL at that seed. On flow 1 of ``early_offsets`` (2.4 us a packet, START_FILL 8, three
+frames lost in the network and counted at the size of the frame before, then a restart of the
+PCR PID), PCRs of PIDs 0x201 and 0x301 leave up to 21.6 us, nine packet times, off the PCR PID's
+implied delay before the restart, and within 37 ns after it. The case passed on seeds 1 to 5
+before the offset-table case was put ahead of it in the run, which changed the random draws that
+it meets. The cause has not been found. It is a listed miss, and a fault of the design until
+shown otherwise. The figures in the table below are those of the release run (run record
+Release 1.0). The run from a random start first failed at
 time 0: the assertion in ``out_cdc`` that no write meets a full FIFO was enabled by the
 synchronized write-side reset, whose retiming flip-flops start at random, so it fired on random
 pointers before any reset had acted. The assertion now also waits for the raw reset.

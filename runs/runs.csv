@@ -66,3 +66,5 @@ restamp_cg_second,dsync_cg,10_final,20.9,0.0,15.8,0,0,4858,"second whole sign-of
 restamp_line_cg,dsync_cg,10_final,23.5,0.0,15.5,0,0,5077,"restamp on the line: 115.776 x 77.49 um (width capped by the top, aspect 1.494), core margin 0.54 um, 58.3% by the sign-off count, 29881 cells; whole sign-off FAIL on mutants (22 of 30 caught, control passed) and ir (power sources on the old straps, since regenerated); hold +41.1 / +26.2 / +15.5 ps SS/TT/FF; 8.42 mW; record written with --record; 98 min at eight threads beside the top's layout"
 restamp_line_top_lockup,dsync_top,10_final,-32.0,,,,,,"first top layout on the partition of the restamp on the line: 447.12 um square (199916 um2); setup -32.0 ps at SS on u_port4_1.ram_wd[15]/SI, driven by scan_lockup_20 430 um away in half a cycle; with all 24 lockup latches moved beside their sinks on the launching trees the trees reached across the die and hold repair took 12807 buffers (13.8%)"
 restamp_line_top,dsync_top,10_final,0.0,0.0,0.0,,,7167,"top on the partition of the restamp on the line with the 22 lockup latches more than 50 um from their sinks moved beside them on the capturing tree: flow final report at SS with no setup or hold fault; hold buffers 5604 cells 6.45%; 53970 placed cells; whole sign-off not run"
+restamp_line_cg_signoff,dsync_cg,10_final,23.5,0.0,15.5,0,0,5077,"whole sign-off of the partition of the restamp on the line with the bench of e969d23 (offset-table case in restamp_cases, gap case in recovery_cases, twelve runs): SIGNOFF FAIL on gatesim alone, restamp_cases failing from seed 3 on both netlists and on the RTL (flow 1, PIDs 0x201 and 0x301 nine packet times off before a restart); mutants 27 of 30 and 17 of 20; drop 0.24%; bench runs 87 s; record written with --record, figures unchanged; 3 h 59 min at eight threads, three hours of it beside the top's remaining checks at four"
+restamp_line_top_signoff,dsync_top,10_final,10.4,0.0,14.3,0,0,7167,"top on the partition of the restamp on the line, in two sign-off runs on the same layouts: a whole run at 5de0366 stopped after its grid check (crossings failed on two lockup latches, listed in 556e4a0; every other check reached passed) and the remaining checks alone at e969d23 (all 10 pass: crossings, routing, power 98.3 mW, drop 0.64%, clocks, constraints, exceptions, sdc, macros, mutants 26 of 30 and 16 of 20); hold +33.0 / +21.8 / +14.3 ps SS/TT/FF both modes; levels not run; idle power 7.2%"
