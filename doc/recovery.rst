@@ -384,26 +384,33 @@ The carries that ``pacc`` makes after an anchor falls due are the due times of t
 it on the line, whether or not the packets leave on them, because ``pacc`` starts from 0 at that
 anchor and never stops. ``pace_acc`` keeps, per flow:
 
-* ``backlog``, the carries made since the last anchor fell due for the packets after the last one
-  taken. An anchor falling due sets it to 0, a packet carry adds one, and taking a packet after
-  that anchor's own takes one off. It is 7 bits, saturating at 63 and -64;
-* the slot of that anchor while its packet is queued, and whether the line is valid (an anchor
-  that fell due has been taken since the last flush) and clean (no packet taken after it
-  followed a loss);
-* the newest queued packet that followed a loss (a descriptor with ``desc_lost`` above 0, for a
-  frame lost upstream or refused by the writer), by its slot. While two such packets are queued,
-  every packet counts as following a loss.
+* ``backlog``, the carries made on the line of the last anchor taken for the packets after the
+  last one taken. A packet carry adds one and every take takes one off. An anchor that falls due
+  does so on the due time of its own packet, so it adds one too, unless ``pacc`` made that
+  packet's carry less than half a packet time before (``pacc`` below 2^31). Taking that anchor
+  sets ``backlog`` to ``fresh``. It is 7 bits, saturating at 63 and -64;
+* the slot of the anchor that last fell due while its packet is queued, and ``fresh``, the
+  carries made since it fell due (6 bits, saturating at 63);
+* whether the line is valid (an anchor that fell due has been taken since the last flush) and
+  clean (no packet taken after it followed a loss, and ``fresh`` had not saturated when it was
+  taken);
+* the queued packets that followed a loss (a descriptor with ``desc_lost`` above 0, for a frame
+  lost upstream or refused by the writer): the oldest and the newest by slot, and how many, up to
+  three. From three on, every packet up to the newest counts as following a loss.
 
 A head that falls due on a carry lies ``n = backlog - 1`` carries behind its own, counted after
-this carry. Its place is exact when the line is valid and clean, the anchor that last fell due has
-been taken, the head follows no loss and ``n`` lies in [-31, 31]. A head that an overdue anchor
+this carry. Its place is exact when the line is valid and clean, no anchor that fell due is still
+queued, the head follows no loss and ``n`` lies in [-31, 31]. A head that an overdue anchor
 releases lies ``n`` packet times ahead of that anchor's due time, ``n`` being its distance from
-the anchor in the queue, and its place is exact when no packet between them, the anchor included,
-follows a loss. ``pace_acc`` keeps ``n`` and the flag from the moment the head falls due and hands
-both to ``pcr_offset`` at its take, where they hold until the next take. A loss breaks the count
-because the writer may have assumed its size, and the count is right again from the next anchor
-that falls due and is taken. A carry that takes ``backlog`` past 63, or a take that finds it
-at -64, breaks it too.
+the anchor in the queue, and its place is exact when no packet after the head, up to and with the
+anchor, follows a loss. Otherwise, if that anchor fell due while the head was queued, the head
+keeps its place on the line of the anchor taken before: ``n = backlog - 1 - fresh`` packet times
+ahead of the later anchor's due time, exact when that line is valid and clean, the head follows no
+loss and ``n`` lies in [-31, 31]. ``pace_acc`` keeps ``n`` and the flag from the moment the head
+falls due and hands both to ``pcr_offset`` at its take, where they hold until the next take. A
+loss breaks the count because the writer may have assumed its size, and the count is right again
+from the next anchor that falls due and is taken. A carry that takes ``backlog`` past 63, or a
+take that finds it at -64, breaks it too.
 
 Correction
 ^^^^^^^^^^
@@ -452,7 +459,8 @@ Limits of the restamp
 
 * After a lost frame whose packet count the writer had to assume, a packet has no exact place
   until the next anchor that falls due is taken, unless that anchor is already queued behind it
-  when an overdue anchor releases it. A PCR of another PID in that time is restamped by its
+  with no loss between them when an overdue anchor releases it. While three or more packets that
+  followed losses are queued, every packet up to the newest of them counts as following a loss. A PCR of another PID in that time is restamped by its
   entry's whole packet times, or else keeps the schedule's lateness. If the assumed count was
   wrong, a PCR without an entry is off by the count's error in packet times (up to 232.5 us for
   each lost frame at 38.75 us a packet), and so is one whose entry was learned more than 16
@@ -537,6 +545,7 @@ block count       8          2^BLOCK up to 128
 ``K``                        (2.4 ms) is told apart from a jump of the PCR
 tag               28 signed  ``late`` (26 bits) plus ``C * 1024``
 ``backlog``       7 signed   carries ahead of the head's own, ±32 kept exact
+``fresh``         6          carries while an anchor that fell due waits, 63 kept exact
 ================= ========== ==============================================================
 
 Choice of the gains
@@ -747,15 +756,19 @@ outputs, the recovered clocks, the anchors and the line registers. The script re
 into ``model/recovery.py`` and requires every output, ``rc``, ``rate``, ``E``, ``ref``, the aligned
 flag, anchor, probe and line register to agree in every cycle, and fails if a kind of place is
 never reached. All three seeds pass. Together they hold 50 restarts, 41 rejects, 25 underflows,
-196 loop updates, 13 locks, 23 first-start alignments, 16 probe alignments and 255 anchors; 962
-heads due on a carry with an exact place and 707 without (494 before the first line, 175 after a
-loss), 399 released by an overdue anchor with an exact place and 31 with a loss between, 26
-second losses queued and 3 lines broken at the backlog's limit. With one change in the model at a
-time the check fails: the count as ``backlog`` and not ``backlog - 1`` at cycle 827 of seed 1, a
-loss at the head counted as lying between head and anchor at cycle 52,387 of seed 1, ``gap_many``
-kept after the newest lost packet leaves at cycle 44,608 of seed 3, the line kept clean at
-saturation at cycle 77,603 of seed 2, and no ``backlog`` step after the anchor's take at cycle 829
-of seed 1.
+196 loop updates, 13 locks, 23 first-start alignments, 16 probe alignments and 255 anchors; 1,009
+heads due on a carry with an exact place and 653 without (494 before the first line, 142 after
+or following a loss); 405 released by an overdue anchor with an exact place by that anchor, 9
+with a loss between and an exact place on the line before it, and 16 with neither; 26 second
+losses queued and 4 lines broken at the backlog's limit. With one change in the model at a time
+the check fails: the place ahead of a later anchor counted without taking off ``fresh`` at cycle
+74,464 of seed 2, and an anchor falling due always counted as a carry at cycle 8,747 of seed 1.
+A first packet after the head taken as the newest one that followed a loss, whatever the oldest,
+passes all three seeds: the harness does not reach two such packets queued with the older one
+after the head and before an overdue anchor, and this is a weakness of the check. The changes
+tried on the line logic that this replaced (the count as ``backlog`` and not ``backlog - 1``, a
+loss at the head counted as lying between head and anchor, the line kept clean at saturation, no
+``backlog`` step after the anchor's take) were not tried again on it.
 
 ``python3 tests/recovery/run_tag.py`` does the same for ``pcr_offset`` and ``pcr_restamp`` in
 Verilator. For ``pcr_offset`` it drives four flows' clocks, lateness, places (exact or not, -31 to

@@ -22,6 +22,7 @@ LATE_MAX = 0xFFFF
 BACKLOG_MIN = -64
 BACKLOG_MAX = 63
 PLACE_MAX = 31
+FRESH_MAX = 63
 LINE_PKT_TICKS = 1 << 16
 PLACE_LIMIT = 1 << 25
 SEARCH_COUNT = 7
@@ -36,8 +37,8 @@ COUNTED = ("loop", "gear_step", "lock", "lock_at_take", "align_first", "align_wa
            "align_probe",
            "anchor", "probe", "anchor_take", "lost_carry",
            "due_exact", "due_no_line", "due_ref_queued", "due_unclean", "due_gap", "due_far", "due_anchor",
-           "due_anchor_gap", "place_own", "place_behind", "place_ahead", "take_exact", "take_schedule", "gap_many",
-           "line_ref", "line_saturated")
+           "due_anchor_gap", "due_anchor_line", "place_own", "place_behind", "place_ahead", "take_exact",
+           "take_schedule", "gap_many", "line_ref", "line_saturated")
 
 
 # LOOP_GAIN
@@ -322,7 +323,7 @@ class Flow:
         # pace_acc
         "head", "cnt", "lost", "running", "pacc", "anchors", "due", "hlate", "frq", "debt", "probe",
         # line of the packets
-        "gap_valid", "gap_slot", "gap_many", "ref_queued", "ref_slot", "line_valid", "line_clean", "backlog",
+        "gap_n", "gap_old", "gap_new", "ref_queued", "ref_slot", "fresh", "line_valid", "line_clean", "backlog",
         "due_line", "due_count",
     )
 
@@ -366,14 +367,15 @@ class Flow:
         self.hlate = 0
 
     def clear_line(self):
-        self.gap_valid = False
-        self.gap_slot = 0
-        self.gap_many = False
+        self.gap_n = 0
+        self.gap_old = 0
+        self.gap_new = 0
         self.ref_queued = False
         self.ref_slot = 0
         self.line_valid = False
         self.line_clean = False
         self.backlog = 0
+        self.fresh = 0
         self.due_line = False
         self.due_count = 0
 
@@ -515,23 +517,40 @@ class Recovery:
     # LINE OF THE PACKETS
     def _line(self, fl, flush, take, az, pc, fell_due, desc):
         """Line registers of one flow at the end of a cycle, with this cycle's packet carry pc. fl is as
-        registered."""
+        registered. An anchor that falls due stands for its own packet's carry on the line that the
+        last anchor taken began, unless pacc made that carry less than half a packet time before."""
         if flush:
             fl.clear_line()
             return
-        backlog = min(fl.backlog + pc, BACKLOG_MAX)
-        head_gap = fl.gap_many or (fl.gap_valid and fl.gap_slot == fl.head)
+        step = pc + (1 if az and fl.pacc >> 31 else 0)
+        backlog = min(fl.backlog + step, BACKLOG_MAX)
+        old_head = fl.gap_old == fl.head
+        head_gap = fl.gap_n == 3 or (fl.gap_n > 0 and (old_head or fl.gap_new == fl.head))
         take_ref = take and fl.ref_queued and fl.ref_slot == fl.head
-        after_ref = take and not fl.ref_queued
+        fresh = min(fl.fresh + pc, FRESH_MAX) if fl.ref_queued else fl.fresh
         counts = self.counts
 
         # place of a head that falls due, on its carry or ahead of an overdue anchor
         if fell_due == "anchor":
-            to_anchor = (fl.anchors[0][0] - fl.head) % SLOTS
-            to_gap = (fl.gap_slot - fl.head) % SLOTS
-            fl.due_line = not fl.gap_many and (not fl.gap_valid or to_gap == 0 or to_gap > to_anchor)
-            fl.due_count = to_anchor
-            counts["due_anchor" if fl.due_line else "due_anchor_gap"] += 1
+            a0 = fl.anchors[0][0]
+            to_anchor = (a0 - fl.head) % SLOTS
+            # the first packet after the head that follows a loss; from three on, the newest stands for all
+            first = fl.gap_new if fl.gap_n == 3 or old_head else fl.gap_old
+            first_valid = fl.gap_n > 0 and not (fl.gap_n == 1 and old_head) and first != fl.head
+            if fl.gap_n == 3:
+                clear = not first_valid or to_anchor == 0
+            else:
+                clear = not first_valid or (first - fl.head) % SLOTS > to_anchor
+            if clear:
+                fl.due_line = True
+                fl.due_count = to_anchor
+                counts["due_anchor"] += 1
+            else:
+                place = backlog - 1 - (0 if az else fresh)
+                fl.due_line = ((az or (fl.ref_queued and fl.ref_slot == a0)) and fl.line_valid and fl.line_clean
+                               and not head_gap and -PLACE_MAX <= place <= PLACE_MAX)
+                fl.due_count = place & 63
+                counts["due_anchor_line" if fl.due_line else "due_anchor_gap"] += 1
         elif fell_due == "carry":
             place = backlog - 1
             if not fl.line_valid:
@@ -552,34 +571,38 @@ class Recovery:
             fl.due_line = reason == "due_exact"
             fl.due_count = place & 63
 
-        # newest packet after a loss
+        # packets that follow a loss while queued: the oldest and newest by slot, and how many up to three
+        gap_n, gap_old = fl.gap_n, fl.gap_old
+        if take and gap_n > 0 and (fl.gap_new if gap_n == 3 else fl.gap_old) == fl.head:
+            gap_n, gap_old = (1 if gap_n == 2 else 0), fl.gap_new
         if desc is not None and desc[8]:
-            fl.gap_many = fl.gap_valid and not (take and fl.gap_slot == fl.head)
-            fl.gap_valid = True
-            fl.gap_slot = desc[1]
-            counts["gap_many"] += fl.gap_many
-        elif take and fl.gap_valid and fl.gap_slot == fl.head:
-            fl.gap_valid = False
-            fl.gap_many = False
-
+            counts["gap_many"] += gap_n > 0
+            fl.gap_old = desc[1] if gap_n == 0 else gap_old
+            fl.gap_n = min(gap_n + 1, 3)
+            fl.gap_new = desc[1]
+        else:
+            fl.gap_n, fl.gap_old = gap_n, gap_old
         if take_ref:
             fl.line_valid = True
-            fl.line_clean = True
+            fl.line_clean = fresh != FRESH_MAX
             counts["line_ref"] += 1
-        elif after_ref and (head_gap or backlog == BACKLOG_MIN):
+        elif take and (head_gap or backlog == BACKLOG_MIN):
             fl.line_clean = False
-        elif fl.backlog + pc > BACKLOG_MAX:
+        elif fl.backlog + step > BACKLOG_MAX:
             counts["line_saturated"] += fl.line_clean
             fl.line_clean = False
         if az:
             fl.ref_queued = True
             fl.ref_slot = fl.anchors[0][0]
-            backlog = 0
+            fl.fresh = 0
         else:
             if take_ref:
                 fl.ref_queued = False
-            if after_ref and backlog != BACKLOG_MIN:
-                backlog -= 1
+            fl.fresh = fresh
+        if take_ref:
+            backlog = fresh
+        elif take and backlog != BACKLOG_MIN:
+            backlog -= 1
         fl.backlog = backlog
 
     # ONE CORE CYCLE
@@ -977,6 +1000,8 @@ class Recovery:
                 self.counts["line_saturated"] += fl.line_clean
                 fl.line_clean = False
             fl.backlog = min(fl.backlog + carries, BACKLOG_MAX)
+            if fl.ref_queued:
+                fl.fresh = min(fl.fresh + carries, FRESH_MAX)
             fl.pacc = (fl.pacc + m2 * cf.pkt_step) & MASK32
             if fl.anchors:
                 fl.anchors = [(s, max(r - m2, REM_MIN)) for s, r in fl.anchors]

@@ -57,14 +57,15 @@ module pace_acc #(
   logic [N-1:0][15:0] take_late;
 
   // line of each flow's packets, for the restamp
-  logic [N-1:0]       gap_valid;
-  logic [N-1:0][4:0]  gap_slot;
-  logic [N-1:0]       gap_many;
+  logic [N-1:0][1:0]  gap_n;
+  logic [N-1:0][4:0]  gap_old;
+  logic [N-1:0][4:0]  gap_new;
   logic [N-1:0]       ref_queued;
   logic [N-1:0][4:0]  ref_slot;
   logic [N-1:0]       line_valid;
   logic [N-1:0]       line_clean;
   logic [N-1:0][6:0]  backlog;
+  logic [N-1:0][5:0]  fresh;
   logic [N-1:0]       due_line;
   logic [N-1:0][5:0]  due_count;
 
@@ -178,78 +179,130 @@ module pace_acc #(
 
     // LINE OF THE PACKETS
     // The carries that pacc makes after an anchor falls due are the due times of the packets
-    // after it, whether or not the packets leave on them. backlog counts the carries made for
+    // after it, whether or not the packets leave on them. The next anchor falls due on the due
+    // time of its own packet, so it stands for that packet's carry, unless pacc made that carry
+    // less than half a packet time before (pacc below 2^31). backlog counts the carries made for
     // the indices after the last packet taken, so a head that falls due on a carry lies
-    // backlog - 1 carries behind its own. A packet that follows a loss breaks the count, since
-    // the loss's size may have been assumed, until the next anchor that falls due is taken. The
-    // head's place is kept from the moment it falls due. A head that an overdue anchor releases
-    // lies as many packets ahead of that anchor's due time as it stands ahead of it in the queue.
-    // Only the newest packet after a loss is known by its slot, so while two are queued every
-    // packet counts as following one.
+    // backlog - 1 carries behind its own. The count holds while a newer anchor that fell due is
+    // still queued behind the head; fresh counts the carries made since that anchor fell due,
+    // only while it is queued, and becomes the backlog when it is taken. A packet that follows a
+    // loss breaks the count, since the loss's size may have been assumed, until the next anchor
+    // that falls due is taken. A head that an overdue anchor releases lies as many packets ahead
+    // of that anchor's due time as it stands ahead of it in the queue, unless a packet after the
+    // head, up to the anchor, follows a loss; it then keeps its place on the line of the anchor
+    // taken before, if that anchor fell due while the head was queued. The head's place is kept
+    // from the moment it falls due.
     logic              take_ref;
     logic              head_gap;
     logic [4:0]        to_anchor;
-    logic [4:0]        to_gap;
     logic              anchor_clear;
+    logic              old_head;
+    logic [4:0]        first_gap;
+    logic              first_valid;
+    logic [4:0]        to_first;
+    logic              take_old;
+    logic [1:0]        gap_n_k;
+    logic [4:0]        gap_old_k;
+    logic              step;
     logic signed [7:0] backlog_sum;
     logic [6:0]        backlog_t;
     logic signed [7:0] backlog_less;
+    logic [5:0]        fresh_t;
+    logic              ref_due;
+    logic [5:0]        fresh_due;
+    logic signed [7:0] old_count;
+    logic              old_line;
 
     assign take_ref = take_f && ref_queued[f] && ref_slot[f] == head[f];
-    assign head_gap = gap_many[f] || (gap_valid[f] && gap_slot[f] == head[f]);
+    assign old_head = gap_old[f] == head[f];
+    assign head_gap = gap_n[f] == 2'd3 || (gap_n[f] != 2'd0 && (old_head || gap_new[f] == head[f]));
     assign to_anchor = (a0s >= head[f]) ? a0s - head[f] : a0s + 5'd21 - head[f];
-    assign to_gap = (gap_slot[f] >= head[f]) ? gap_slot[f] - head[f] : gap_slot[f] + 5'd21 - head[f];
-    assign anchor_clear = !gap_many[f] && (!gap_valid[f] || to_gap == 5'd0 || to_gap > to_anchor);
-    assign backlog_sum = $signed({backlog[f][6], backlog[f]}) + ((rt && pc) ? 8'sd1 : 8'sd0);
+    // the first packet after the head that follows a loss; from three on, the newest stands for
+    // all of them
+    assign first_gap = (gap_n[f] == 2'd3 || old_head) ? gap_new[f] : gap_old[f];
+    assign first_valid = gap_n[f] != 2'd0 && !(gap_n[f] == 2'd1 && old_head) && first_gap != head[f];
+    assign to_first = (first_gap >= head[f]) ? first_gap - head[f] : first_gap + 5'd21 - head[f];
+    assign anchor_clear = !first_valid || (gap_n[f] == 2'd3 ? to_anchor == 5'd0 : to_first > to_anchor);
+    assign step = rt && (pc || (az && pacc[31]));
+    assign backlog_sum = $signed({backlog[f][6], backlog[f]}) + (step ? 8'sd1 : 8'sd0);
     assign backlog_t = (backlog_sum == 8'sd64) ? 7'sd63 : backlog_sum[6:0];
     assign backlog_less = $signed({backlog_t[6], backlog_t}) - 8'sd1;
+    assign fresh_t = (rt && pc && ref_queued[f] && fresh[f] != 6'd63) ? fresh[f] + 6'd1 : fresh[f];
+    assign ref_due = (rt && az) || (ref_queued[f] && ref_slot[f] == a0s);
+    assign fresh_due = (rt && az) ? 6'd0 : fresh_t;
+    assign old_count = backlog_less - $signed({2'b00, fresh_due});
+    assign old_line = line_valid[f] && line_clean[f] && !head_gap && old_count >= -8'sd31 && old_count <= 8'sd31;
+
+    // Packets that follow a loss, while queued: the oldest and the newest by slot, and how many,
+    // up to three. From three on, every packet up to the newest counts as following a loss.
+    assign take_old = take_f && gap_n[f] != 2'd0 && (gap_n[f] == 2'd3 ? gap_new[f] : gap_old[f]) == head[f];
+
+    always_comb begin
+      gap_n_k = gap_n[f];
+      gap_old_k = gap_old[f];
+      if (take_old) begin
+        gap_n_k = (gap_n[f] == 2'd2) ? 2'd1 : 2'd0;
+        gap_old_k = gap_new[f];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n || flush[f]) begin
-        gap_valid[f] <= 1'b0;
-        gap_slot[f] <= '0;
-        gap_many[f] <= 1'b0;
+        gap_n[f] <= '0;
+        gap_old[f] <= '0;
+        gap_new[f] <= '0;
+      end else if (enq && desc_lost != 8'd0) begin
+        gap_n[f] <= (gap_n_k == 2'd3) ? 2'd3 : gap_n_k + 2'd1;
+        gap_old[f] <= (gap_n_k == 2'd0) ? desc_slot : gap_old_k;
+        gap_new[f] <= desc_slot;
+      end else begin
+        gap_n[f] <= gap_n_k;
+        gap_old[f] <= gap_old_k;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush[f]) begin
         ref_queued[f] <= 1'b0;
         ref_slot[f] <= '0;
         line_valid[f] <= 1'b0;
         line_clean[f] <= 1'b0;
         backlog[f] <= '0;
+        fresh[f] <= '0;
         due_line[f] <= 1'b0;
         due_count[f] <= '0;
       end else begin
-        if (enq && desc_lost != 8'd0) begin
-          gap_valid[f] <= 1'b1;
-          gap_slot[f] <= desc_slot;
-          gap_many[f] <= gap_valid[f] && !(take_f && gap_slot[f] == head[f]);
-        end else if (take_f && gap_valid[f] && gap_slot[f] == head[f]) begin
-          gap_valid[f] <= 1'b0;
-          gap_many[f] <= 1'b0;
-        end
         if (rt && az) begin
           ref_queued[f] <= 1'b1;
           ref_slot[f] <= a0s;
-          backlog[f] <= '0;
+          fresh[f] <= '0;
         end else begin
           if (take_ref) begin
             ref_queued[f] <= 1'b0;
           end
-          if (take_f && !ref_queued[f] && backlog_t != 7'h40) begin
-            backlog[f] <= backlog_less[6:0];
-          end else begin
-            backlog[f] <= backlog_t;
-          end
+          fresh[f] <= fresh_t;
+        end
+        if (take_ref) begin
+          backlog[f] <= {1'b0, fresh_t};
+        end else if (take_f && backlog_t != 7'h40) begin
+          backlog[f] <= backlog_less[6:0];
+        end else begin
+          backlog[f] <= backlog_t;
         end
         if (take_ref) begin
           line_valid[f] <= 1'b1;
-          line_clean[f] <= 1'b1;
-        end else if ((take_f && !ref_queued[f] && (head_gap || backlog_t == 7'h40)) || (rt && pc && backlog_sum == 8'sd64)) begin
+          line_clean[f] <= fresh_t != 6'd63;
+        end else if ((take_f && (head_gap || backlog_t == 7'h40)) || (step && backlog_sum == 8'sd64)) begin
           line_clean[f] <= 1'b0;
         end
-        if (tk_due && ovd) begin
-          due_line[f] <= anchor_clear;
+        if (tk_due && ovd && anchor_clear) begin
+          due_line[f] <= 1'b1;
           due_count[f] <= {1'b0, to_anchor};
+        end else if (tk_due && ovd) begin
+          due_line[f] <= ref_due && old_line;
+          due_count[f] <= old_count[5:0];
         end else if (tk_due) begin
-          due_line[f] <= line_valid[f] && !ref_queued[f] && line_clean[f] && !head_gap
+          due_line[f] <= !ref_queued[f] && line_valid[f] && line_clean[f] && !head_gap
                          && backlog_less >= -8'sd31 && backlog_less <= 8'sd31;
           due_count[f] <= backlog_less[5:0];
         end

@@ -374,9 +374,10 @@ int main(int argc, char** argv) {
         ANCHORS(3)
         for (int g = 0; g < N; g++) {
             std::string s = std::to_string(g);
-            add(("gv" + s).c_str(), (PACE(gap_valid) >> g) & 1);
-            add(("gs" + s).c_str(), (PACE(gap_slot) >> (5 * g)) & 31);
-            add(("gm" + s).c_str(), (PACE(gap_many) >> g) & 1);
+            add(("gn" + s).c_str(), (PACE(gap_n) >> (2 * g)) & 3);
+            add(("go" + s).c_str(), (PACE(gap_old) >> (5 * g)) & 31);
+            add(("gw" + s).c_str(), (PACE(gap_new) >> (5 * g)) & 31);
+            add(("fr" + s).c_str(), (PACE(fresh) >> (6 * g)) & 63);
             add(("rq" + s).c_str(), (PACE(ref_queued) >> g) & 1);
             add(("rsl" + s).c_str(), (PACE(ref_slot) >> (5 * g)) & 31);
             add(("lv" + s).c_str(), (PACE(line_valid) >> g) & 1);

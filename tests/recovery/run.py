@@ -44,9 +44,10 @@ def expected(model):
         e["ref%d" % f] = fl.ref & ((1 << 26) - 1)
         e["rc%d" % f] = fl.rc
         e["pb%d" % f] = int(fl.probe)
-        e["gv%d" % f] = int(fl.gap_valid)
-        e["gs%d" % f] = fl.gap_slot
-        e["gm%d" % f] = int(fl.gap_many)
+        e["gn%d" % f] = fl.gap_n
+        e["go%d" % f] = fl.gap_old
+        e["gw%d" % f] = fl.gap_new
+        e["fr%d" % f] = fl.fresh
         e["rq%d" % f] = int(fl.ref_queued)
         e["rsl%d" % f] = fl.ref_slot
         e["lv%d" % f] = int(fl.line_valid)
@@ -120,7 +121,7 @@ def describe(c):
             "%(due_ref_queued)d before the anchor's take, %(due_unclean)d after a loss, %(due_gap)d following a "
             "loss, %(due_far)d too far from their carry; places %(place_own)d on the carry, %(place_behind)d "
             "behind, %(place_ahead)d ahead; heads due ahead of an overdue anchor %(due_anchor)d on the line, "
-            "%(due_anchor_gap)d with a loss between; %(take_exact)d takes with an exact place, "
+            "%(due_anchor_line)d with a loss between and on the last line, %(due_anchor_gap)d with neither; %(take_exact)d takes with an exact place, "
             "%(take_schedule)d without; %(line_ref)d anchors taken as the line's start, %(gap_many)d second losses "
             "queued, %(line_saturated)d lines lost at the backlog's limit" % c)
 
@@ -153,7 +154,7 @@ def main():
     # The gear-0 first start must lock at an anchor take at least once, and every way of placing a head on the line
     # must occur, or the rule went unchecked.
     for key in ("lock_at_take", "due_exact", "due_no_line", "due_ref_queued", "due_unclean", "due_gap", "due_far",
-                "due_anchor", "due_anchor_gap", "place_behind", "place_ahead", "gap_many", "line_saturated"):
+                "due_anchor", "due_anchor_line", "due_anchor_gap", "place_behind", "place_ahead", "gap_many", "line_saturated"):
         if total.get(key, 0) == 0:
             print("FAIL never reached: %s" % key)
             failed += 1
