@@ -570,8 +570,9 @@ Limits
 Status
 ~~~~~~
 
-All twelve runs pass at seed 1 on the RTL of commit 6e22126 with the testbench of commit
-e969d23, where they took 87 s together in the partition's whole sign-off run (run record Sign-off
+All twelve runs pass at seeds 1 to 3 on the RTL of commit bfa38cb with the testbench of commit
+e969d23, and ``restamp_cases`` and ``recovery_cases`` at seeds 1 to 6, in the simulator that the
+sign-off command uses (not yet in a sign-off run). On the RTL of commit 6e22126 they pass at seed 1, where they took 87 s together in the partition's whole sign-off run (run record Sign-off
 of the restamp on the line). Its gate simulation, which repeats each run at seeds 1 to 3 and
 from all ones, passes every run but ``restamp_cases``, which fails from seed 3 on both netlists
 and on the RTL at that seed. On flow 1 of ``early_offsets`` (2.4 us a packet, START_FILL 8, three
@@ -579,8 +580,10 @@ frames lost in the network and counted at the size of the frame before, then a r
 PCR PID), PCRs of PIDs 0x201 and 0x301 leave up to 21.6 us, nine packet times, off the PCR PID's
 implied delay before the restart, and within 37 ns after it. The case passed on seeds 1 to 5
 before the offset-table case was put ahead of it in the run, which changed the random draws that
-it meets. The cause has not been found. It is a listed miss, and a fault of the design until
-shown otherwise. The figures in the table below are those of the release run (run record
+it meets. It was a fault of the design, mended in commit bfa38cb (specification, section Line of
+the packets): the flow had underflowed after a loss counted as one packet of seven, so the
+anchor that fell due next was taken late, and the packets after it had no exact place while a
+second packet after a loss was queued, nor the packets ahead of the next anchor once it fell due. The figures in the table below are those of the release run (run record
 Release 1.0). The run from a random start first failed at
 time 0: the assertion in ``out_cdc`` that no write meets a full FIFO was enabled by the
 synchronized write-side reset, whose retiming flip-flops start at random, so it fired on random

@@ -68,3 +68,4 @@ restamp_line_top_lockup,dsync_top,10_final,-32.0,,,,,,"first top layout on the p
 restamp_line_top,dsync_top,10_final,0.0,0.0,0.0,,,7167,"top on the partition of the restamp on the line with the 22 lockup latches more than 50 um from their sinks moved beside them on the capturing tree: flow final report at SS with no setup or hold fault; hold buffers 5604 cells 6.45%; 53970 placed cells; whole sign-off not run"
 restamp_line_cg_signoff,dsync_cg,10_final,23.5,0.0,15.5,0,0,5077,"whole sign-off of the partition of the restamp on the line with the bench of e969d23 (offset-table case in restamp_cases, gap case in recovery_cases, twelve runs): SIGNOFF FAIL on gatesim alone, restamp_cases failing from seed 3 on both netlists and on the RTL (flow 1, PIDs 0x201 and 0x301 nine packet times off before a restart); mutants 27 of 30 and 17 of 20; drop 0.24%; bench runs 87 s; record written with --record, figures unchanged; 3 h 59 min at eight threads, three hours of it beside the top's remaining checks at four"
 restamp_line_top_signoff,dsync_top,10_final,10.4,0.0,14.3,0,0,7167,"top on the partition of the restamp on the line, in two sign-off runs on the same layouts: a whole run at 5de0366 stopped after its grid check (crossings failed on two lockup latches, listed in 556e4a0; every other check reached passed) and the remaining checks alone at e969d23 (all 10 pass: crossings, routing, power 98.3 mW, drop 0.64%, clocks, constraints, exceptions, sdc, macros, mutants 26 of 30 and 16 of 20); hold +33.0 / +21.8 / +14.3 ps SS/TT/FF both modes; levels not run; idle power 7.2%"
+line_fix_cg,dsync_cg,10_final,22.0,0.0,15.2,,0,5159,"partition on the RTL of bfa38cb (line of the packets kept across a later anchor and across a loss at that anchor): flow final report, 58.9% utilization (5159 of 8763.9 um2), setup +22.0 ps at SS, hold +40.5 / +25.9 / +15.2 ps SS/TT/FF, 30276 synthesized cells, 4333.2 um2 synthesized; router DRC report empty; about 7 min at eight threads; no sign-off run"
