@@ -6,13 +6,13 @@ cd "$(dirname "$0")/.."
 # CORES
 # Every tool runs at a fixed thread count out of CI_CORES, all the machine's cores unless set.
 # The mutants take most of the processor time, so they start first, a third of the cores for the
-# partition's and the rest for the top's. The other steps run in two lanes of one thread each
-# beside them, mostly in compiles and simulations that use one core, so the machine sees
+# partition's and the rest but one for the top's. The other steps run in three lanes of one thread
+# each beside them, mostly in compiles and simulations that use one core, so the machine sees
 # CI_CORES + 2 threads while they last.
 CI_CORES=${CI_CORES:-$(nproc)}
 THREADS=${THREADS:-1}
 MUTANT_CORES_CG=$((CI_CORES >= 6 ? CI_CORES / 3 : 2))
-MUTANT_CORES_TOP=$((CI_CORES - MUTANT_CORES_CG > 2 ? CI_CORES - MUTANT_CORES_CG : 2))
+MUTANT_CORES_TOP=$((CI_CORES - MUTANT_CORES_CG > 3 ? CI_CORES - MUTANT_CORES_CG - 1 : 2))
 
 OUT=build/ci
 rm -rf "$OUT"
@@ -44,13 +44,16 @@ step signoff_top_mutants signoff run signoff/dsync_top.toml -j "$MUTANT_CORES_TO
 step signoff_cg_mutants signoff run signoff/dsync_cg.toml -j "$MUTANT_CORES_CG" --only mutants \
     --out build/signoff/ci_cg_mutants &
 
-# PARTITION BENCH AND COVERAGE, REGISTER PORT AND INGRESS
+# PARTITION BENCH, REGISTER PORT AND INGRESS
 (
     step signoff_cg_bench signoff run signoff/dsync_cg.toml -j 1 --only lock,design,bench --out build/signoff/ci_cg_bench
-    step signoff_cg_coverage signoff run signoff/dsync_cg.toml -j 1 --only coverage --out build/signoff/ci_cg_coverage
     step apb_counters make apb-counters
     step ingress_model python3 tests/ingress/run.py
 ) &
+
+# PARTITION COVERAGE
+# Its builds are the longest compiles of CI, so they start at once in a lane of their own.
+step signoff_cg_coverage signoff run signoff/dsync_cg.toml -j 1 --only coverage --out build/signoff/ci_cg_coverage &
 
 # MODELS, TOP BENCH AND COVERAGE, THEN THE FLOW
 # The flow runs through global placement of the partition, with its equivalence and floorplan

@@ -1,6 +1,10 @@
 include = "signoff/dsync_cg.limits.toml"
 design = "designs/dsync_cg.json"
 
+# A coverage build of the bench can pass the hour that a tool is given on a machine that runs the
+# mutants beside it.
+patience = 3
+
 [vars]
 build = "build"                    # -D build=DIR judges the layouts of another build folder
 layout = "final"                   # -D layout=7_place judges the placed database

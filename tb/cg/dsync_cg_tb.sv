@@ -1009,36 +1009,51 @@ module dsync_cg_tb;
   end
 
   // MAIN
+  // The recovery and restamp runs are called from one place each, with the cases that a test
+  // selects, so that the simulator expands each of these long tasks once.
   initial begin
     string test;
+    int recovery_mask;
+    int restamp_mask;
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    recovery_mask = 0;
+    restamp_mask = 0;
+    case (test)
+      "lost_other_pids": recovery_mask = 5'b00001;
+      "anchor_queue": recovery_mask = 5'b00010;
+      "first_lock": recovery_mask = 5'b00100;
+      "align_saturate": recovery_mask = 5'b01000;
+      "recovery_cases": recovery_mask = 5'b11111;
+      "gap_release": recovery_mask = 5'b10000;
+      "early_offsets": restamp_mask = 5'b00001;
+      "own_clock": restamp_mask = 5'b00010;
+      "table_overflow": restamp_mask = 5'b00100;
+      "lost_splice": restamp_mask = 5'b01000;
+      "restamp_cases": restamp_mask = 5'b11011;
+      "offset_table": restamp_mask = 5'b10000;
+      default: ;
+    endcase
     power_up();
     if (test != "provision") repeat (8) @(posedge core_clk);
-    case (test)
-      "workload": run_workload();
-      "idle": run_idle();
-      "provision": run_provision();
-      "disable": run_disable();
-      "resets": run_resets();
-      "ecc": run_ecc();
-      "loss": run_loss();
-      "wrap": run_wrap();
-      "clock_offset": run_clock_offset();
-      "programs": run_programs();
-      "lost_other_pids": run_recovery_case(4'b0001);
-      "anchor_queue": run_recovery_case(4'b0010);
-      "first_lock": run_recovery_case(4'b0100);
-      "align_saturate": run_recovery_case(4'b1000);
-      "recovery_cases": run_recovery_case(5'b11111);
-      "gap_release": run_recovery_case(5'b10000);
-      "early_offsets": run_restamp_cases(5'b00001);
-      "own_clock": run_restamp_cases(5'b00010);
-      "table_overflow": run_restamp_cases(5'b00100);
-      "lost_splice": run_restamp_cases(5'b01000);
-      "restamp_cases": run_restamp_cases(5'b11011);
-      "offset_table": run_restamp_cases(5'b10000);
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    if (recovery_mask != 0) begin
+      run_recovery_case(recovery_mask);
+    end else if (restamp_mask != 0) begin
+      run_restamp_cases(restamp_mask);
+    end else begin
+      case (test)
+        "workload": run_workload();
+        "idle": run_idle();
+        "provision": run_provision();
+        "disable": run_disable();
+        "resets": run_resets();
+        "ecc": run_ecc();
+        "loss": run_loss();
+        "wrap": run_wrap();
+        "clock_offset": run_clock_offset();
+        "programs": run_programs();
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+    end
     finish_run();
   end
 
