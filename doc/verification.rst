@@ -130,6 +130,14 @@ simulated time, ``+watchdog_ns``), and no parameter override, DPI, file or acces
 A run ends with ``BENCH PASS`` only if no check failed. Each failure prints ``BENCH FAIL`` with
 its time, and the run stops after 20.
 
+The simulator expands a task at every place that calls it, so the main process calls the recovery
+and restamp runs from one place each and passes the cases that a test selects as a mask. With six
+calls of each, the main process became one function of 200,599 lines of C++, and the bench took
+72 minutes to build on one core at -Os (the commit before c29c0c7). With one call of each the
+function has 104,437 lines and the bench builds in 18 minutes. The two builds print the same lines
+in 46 runs, twelve tests at seeds 1 to 3 and ten more at seed 1, apart from the file name and the
+wall time.
+
 Clocks and node time
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -464,8 +472,9 @@ wrap, the flow match of a lookup, flow 2's clear at a restart, the free-entry se
 the sampled PID), one in the line's loss tracking (``gap_many`` in flow 0's ``anchor_clear``),
 and two are older. The offset-table case of ``restamp_cases`` answers the first four and the gap
 case of ``recovery_cases`` the sixth, each seen to fail on a copy of the RTL with the mutant's
-change (section Checks seen to fail). The runs now catch 27 of 30 and 17 of 20 (run record
-Sign-off of the restamp on the line).
+change (section Checks seen to fail). The runs then caught 27 of 30 and 17 of 20 (run record
+Sign-off of the restamp on the line). The mended line of commit bfa38cb moved the draw once more,
+and the runs catch 27 of 30 and 18 of 20 (run record Sign-off of the mended line).
 
 =================================================== ================= ===================================
 check                                               run               covers
@@ -507,8 +516,8 @@ this spike, the second one's lateness has bit 7 set while it waits. With the que
 mutant of flow 1's second lost count let its packet out 3 carries after the one ahead instead of
 131, and the mutant of flow 2's saturation let the third out after 44.5 instead of 256. Four
 survivors of the release's draw remained. The survivors of the current draw are the first four
-below, the fourth in its control draw, and the last two, both in its control draw. The fifth is a
-survivor of the release's draw:
+below and the last, the fourth and the last in its control draw. The fifth is a survivor of the
+release's draw, and the sixth of the draw of the restamp on the line:
 
 * Bit 4 of the PID that ``pcr_offset`` samples with the header, inverted at the register's output.
   The register holds between its two reads, and its inverted output feeds its own hold path, so
@@ -538,14 +547,16 @@ survivor of the release's draw:
   never meets an anchor, and the specification has no outcome for it. With the same change in
   all four flows, the unit check of the RTL (Clock recovery chapter) still agreed with the model
   in every cycle of seeds 1 to 9, which hold 153 restarts.
-* In ``pace_acc``, flow 3's ``gap_many`` cleared at the take of its gap slot without
-  ``gap_valid``. ``gap_many`` is set only together with ``gap_valid`` and cleared with it, so it
-  is 0 whenever ``gap_valid`` is, and the mutant is equivalent.
 * In ``pace_acc``, flow 2's place on the line written in every cycle instead of when its head
   falls due. The reader samples the place at the take, which follows the head's fall within a
   few cycles, so the mutant differs only if a carry, a take or a descriptor of flow 2 changes the
   line's state in between. No run makes that happen on purpose. This is a weakness of the bench,
   not shown equivalent.
+* In ``pace_acc``, bit 4 of flow 1's ``fresh`` set whenever the count steps, so a head released
+  from the earlier line after an overdue anchor takes a place 16 carries or more off. No
+  PCR of the bench's runs moved. The clock-recovery unit check catches it at cycle 36,814 of seed
+  1, in a copy of the RTL with that change, but the mutant check runs only the bench. This is a
+  weakness of the bench.
 
 Limits
 ~~~~~~
@@ -570,20 +581,13 @@ Limits
 Status
 ~~~~~~
 
-All twelve runs pass at seeds 1 to 3 on the RTL of commit bfa38cb with the testbench of commit
-e969d23, and ``restamp_cases`` and ``recovery_cases`` at seeds 1 to 6, in the simulator that the
-sign-off command uses (not yet in a sign-off run). On the RTL of commit 6e22126 they pass at seed 1, where they took 87 s together in the partition's whole sign-off run (run record Sign-off
-of the restamp on the line). Its gate simulation, which repeats each run at seeds 1 to 3 and
-from all ones, passes every run but ``restamp_cases``, which fails from seed 3 on both netlists
-and on the RTL at that seed. On flow 1 of ``early_offsets`` (2.4 us a packet, START_FILL 8, three
-frames lost in the network and counted at the size of the frame before, then a restart of the
-PCR PID), PCRs of PIDs 0x201 and 0x301 leave up to 21.6 us, nine packet times, off the PCR PID's
-implied delay before the restart, and within 37 ns after it. The case passed on seeds 1 to 5
-before the offset-table case was put ahead of it in the run, which changed the random draws that
-it meets. It was a fault of the design, mended in commit bfa38cb (specification, section Line of
-the packets): the flow had underflowed after a loss counted as one packet of seven, so the
-anchor that fell due next was taken late, and the packets after it had no exact place while a
-second packet after a loss was queued, nor the packets ahead of the next anchor once it fell due. The figures in the table below are those of the release run (run record
+All twelve runs pass on the RTL of commit bfa38cb with the testbench of commit c29c0c7 in the
+partition's whole sign-off run, where they took 71 s together, and its gate simulation passes
+each of them at seeds 1 to 3 and from all ones on both netlists (run record Sign-off of the
+mended line). In the simulator that the sign-off command uses, ``restamp_cases`` and
+``recovery_cases`` also pass at seeds 4 to 6, and ``gap_release`` at seeds 1 to 3. ``restamp_cases``
+had failed from seed 3 on the RTL of commit 6e22126, with PCRs of two PIDs on flow 1 up to 21.6 us
+off the PCR PID's implied delay (specification, section Line of the packets). The figures in the table below are those of the release run (run record
 Release 1.0). The run from a random start first failed at
 time 0: the assertion in ``out_cdc`` that no write meets a full FIFO was enabled by the
 synchronized write-side reset, whose retiming flip-flops start at random, so it fired on random

@@ -69,3 +69,7 @@ restamp_line_top,dsync_top,10_final,0.0,0.0,0.0,,,7167,"top on the partition of 
 restamp_line_cg_signoff,dsync_cg,10_final,23.5,0.0,15.5,0,0,5077,"whole sign-off of the partition of the restamp on the line with the bench of e969d23 (offset-table case in restamp_cases, gap case in recovery_cases, twelve runs): SIGNOFF FAIL on gatesim alone, restamp_cases failing from seed 3 on both netlists and on the RTL (flow 1, PIDs 0x201 and 0x301 nine packet times off before a restart); mutants 27 of 30 and 17 of 20; drop 0.24%; bench runs 87 s; record written with --record, figures unchanged; 3 h 59 min at eight threads, three hours of it beside the top's remaining checks at four"
 restamp_line_top_signoff,dsync_top,10_final,10.4,0.0,14.3,0,0,7167,"top on the partition of the restamp on the line, in two sign-off runs on the same layouts: a whole run at 5de0366 stopped after its grid check (crossings failed on two lockup latches, listed in 556e4a0; every other check reached passed) and the remaining checks alone at e969d23 (all 10 pass: crossings, routing, power 98.3 mW, drop 0.64%, clocks, constraints, exceptions, sdc, macros, mutants 26 of 30 and 16 of 20); hold +33.0 / +21.8 / +14.3 ps SS/TT/FF both modes; levels not run; idle power 7.2%"
 line_fix_cg,dsync_cg,10_final,22.0,0.0,15.2,,0,5159,"partition on the RTL of bfa38cb (line of the packets kept across a later anchor and across a loss at that anchor): flow final report, 58.9% utilization (5159 of 8763.9 um2), setup +22.0 ps at SS, hold +40.5 / +25.9 / +15.2 ps SS/TT/FF, 30276 synthesized cells, 4333.2 um2 synthesized; router DRC report empty; about 7 min at eight threads; no sign-off run"
+line_fix_top,dsync_top,10_final,0.0,0.0,13.0,9,0,7025,"top on the partition of line_fix_cg (RTL of bfa38cb), layout flow of c527040 at four threads in 55 min: flow final report setup 0.0 ps at SS (core_clk into latch scan_lockup_20), hold +31.9 / +19.4 / +13.0 ps SS/TT/FF; hold buffers 4311 cells, 367.3 um2, 5.2% of 7024.8 um2; nine congested gcells in the global route's report, router DRC report empty"
+line_fix_flat,both,10_final,0.0,0.0,13.0,,,,"own checks on line_fix_cg and line_fix_top: flat timing passes in func and shift at SS/TT/FF (hold +31.9 / +19.4 / +13.0 ps); core_clk insertion 611.6 ps at SS against 595 (missed, 251 to 258 ps of it inside the partition), every mod_clkK within 350 ps (338.8 ps at most), skews within; clock-path slew 84.6 ps at most; outline, hold buffers (2.0% and 5.2%), SLVT (9.9% and 12.5%) and idle power (partition 4.7%, top 6.8%) pass"
+line_fix_cg_signoff,dsync_cg,10_final,28.0,0.0,15.8,0,0,5126,"whole sign-off of line_fix_cg at c29c0c7 (bench with one call of each case task), --record at eight threads, 1 h 57 min: SIGNOFF PASS, 27 checks; hold +40.0 / +25.4 / +15.8 ps SS/TT/FF both modes; 58.5% of the core, aspect 1.494; mutants 27 of 30 and 18 of 20 (new control survivor: bit 4 of flow 1's fresh count); coverage 99.3% lines 97.5% branches; drop 0.28%; 8.54 mW; bench runs 71 s"
+line_fix_top_signoff,dsync_top,10_final,0.0,0.0,12.8,0,0,7025,"whole sign-off of line_fix_top at c29c0c7, --record at ten threads, 2 h 14 min: SIGNOFF PASS, 29 checks, levels reading line_fix_cg_signoff; setup 0.0 ps at SS into scan_lockup_20 (+72.3 ps TT); hold +31.4 / +19.1 / +12.8 ps SS/TT/FF both modes; drop 0.52% VDD 0.68% VSS; 166.36 mW; mutants 26 of 30 and 16 of 20; bench runs 65 s"
