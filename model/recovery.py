@@ -25,8 +25,9 @@ PLACE_MAX = 31
 FRESH_MAX = 63
 LINE_PKT_TICKS = 1 << 16
 PLACE_LIMIT = 1 << 25
-SEARCH_COUNT = 7
+SEARCH_COUNT = 31
 SEARCH_TOLERANCE = 16 * 1024
+LINE_REM_LIMIT = 1 << 15
 TAG_BITS = 28
 S32_MIN = -(1 << 31)
 S32_MAX = (1 << 31) - 1
@@ -38,7 +39,7 @@ COUNTED = ("loop", "gear_step", "lock", "lock_at_take", "align_first", "align_wa
            "anchor", "probe", "anchor_take", "lost_carry",
            "due_exact", "due_no_line", "due_ref_queued", "due_unclean", "due_gap", "due_far", "due_anchor",
            "due_anchor_gap", "due_anchor_line", "place_own", "place_behind", "place_ahead", "take_exact",
-           "take_schedule", "gap_many", "line_ref", "line_saturated")
+           "take_schedule", "take_behind", "gap_many", "line_ref", "line_saturated")
 
 
 # LOOP_GAIN
@@ -158,7 +159,7 @@ class PcrOffset:
         self.checked = None
 
     def check(self, pid, pcr, disc, rc_int, late, recent, aligned, pcr_pid, ref, target_delay, line_exact=False,
-              line_count=0, pkt_ticks=PKT_TICKS_RESET, corrupt=False, dropping=()):
+              line_count=0, pkt_ticks=PKT_TICKS_RESET, corrupt=False, dropping=(), line_rem=0):
         """Distance, table lookup and the flow's own line at the second header row, with the lateness, the place
         of the packet on the line (line_exact, and line_count as its 6-bit field), the alignment, ref,
         TARGET_DELAY and PKT_TICKS of that cycle. pcr is None for a packet without a PCR. dropping holds the flows
@@ -186,6 +187,7 @@ class PcrOffset:
             "own": aligned and pid == pcr_pid,
             "loop": pid == pcr_pid,
             "own_off": -(ref + target_delay),
+            "rem": line_rem,
         }
 
     def correct(self):
@@ -200,14 +202,13 @@ class PcrOffset:
             off = self.off[ck["hit"] if ck["hit"] is not None else 0]
         k = offset_signed(ck["distance"] + off)
         usable = ck["valid"] and not ck["disc"] and -OFFSET_RANGE <= k < OFFSET_RANGE
-        self.correction = k if usable and ck["own"] else 0
+        self.correction = 0
         self.settle = 1
         self.learn = ck["valid"] and ck["exact"] and not ck["loop"] and not self.blocked
-        self.corrected += usable and ck["own"]
         period = ck["period"]
 
-        # search over m packet times from the PID's offset
-        if usable and not ck["own"] and not ck["exact"] and ck["hit"] is not None:
+        # search over m packet times from the PID's offset, or from the anchors' line for the PCR PID
+        if usable and not ck["exact"] and (ck["own"] or ck["hit"] is not None):
             self.searched += 1
             stride = k << 10
             for m in range(SEARCH_COUNT + 1):
@@ -219,8 +220,8 @@ class PcrOffset:
                     break
                 stride = wrap(stride - period if k >= 0 else stride + period, 27)
 
-        # place on the line, n packet times from the head's carry
-        if ck["exact"] and not ck["own"]:
+        # place on the line, n packet times from the head's carry, less the time to the anchor that gave it
+        if ck["exact"]:
             self.placed += ck["valid"]
             count = ck["count"]
             stride = 0
@@ -231,7 +232,7 @@ class PcrOffset:
                     self.place_far += 1
                     break
                 if j == abs(count):
-                    self.correction = wrap((stride >> 10) + ((stride >> 9) & 1), 17)
+                    self.correction = wrap((stride >> 10) + ((stride >> 9) & 1) - ck["rem"], 17)
                     self.settle = j + 2
                     break
                 stride = wrap(stride - period if count < 0 else stride + period, 27)
@@ -318,7 +319,7 @@ class Flow:
         # rec_loop
         "started", "rc", "frac", "rate", "integ", "rct",
         # dv_filter
-        "env", "bmin", "bcnt", "rej", "gear", "gear_cnt", "locked", "lock_wait", "gcnt", "rpend", "ref", "aligned",
+        "env", "bmin", "bcnt", "rej", "gear", "gear_cnt", "locked", "lock_wait", "lock_due", "gcnt", "rpend", "ref", "aligned",
         "initial",
         # pace_acc
         "head", "cnt", "lost", "running", "pacc", "anchors", "due", "hlate", "frq", "debt", "probe",
@@ -351,6 +352,7 @@ class Flow:
         self.gear_cnt = 0
         self.locked = False
         self.lock_wait = False
+        self.lock_due = False
         self.gcnt = 0
         self.rpend = False
         self.ref = 0
@@ -417,6 +419,7 @@ class Recovery:
         self.late = 0
         self.line_exact = False
         self.line_count = 0
+        self.line_rem = 0
         self.ev_underflow = [False] * n
         self.ev_reject = [False] * n
         self.ev_restart = [False] * n
@@ -500,8 +503,8 @@ class Recovery:
             shift = (bmin + 512) >> 10
             wb.update(env=bmin - (shift << 10), bcnt=0, align=shift,
                       rem=sat(cf.target_delay - d - k + shift, REM_MIN, REM_MAX))
-            if fl.gear == 0:
-                wb["lock_wait"] = True
+            wb["lock_wait"] = True
+            wb["lock_due"] = fl.gear == 0
             return wb
         _, integ, rate = loop_update(bmin, fill, fl.integ, fl.gear, fields, cf.rate_nom)
         wb.update(env=bmin, bcnt=0, integ=integ, rate=rate, loop=True)
@@ -515,6 +518,21 @@ class Recovery:
         return wb
 
     # LINE OF THE PACKETS
+    @staticmethod
+    def _anchor_clear(fl):
+        """Distance from the head to the oldest anchor, and whether no packet after the head up to it follows a
+        loss, from the registered state."""
+        old_head = fl.gap_old == fl.head
+        to_anchor = (fl.anchors[0][0] - fl.head) % SLOTS
+        # the first packet after the head that follows a loss; from three on, the newest stands for all
+        first = fl.gap_new if fl.gap_n == 3 or old_head else fl.gap_old
+        first_valid = fl.gap_n > 0 and not (fl.gap_n == 1 and old_head) and first != fl.head
+        if fl.gap_n == 3:
+            clear = not first_valid or to_anchor == 0
+        else:
+            clear = not first_valid or (first - fl.head) % SLOTS > to_anchor
+        return to_anchor, clear
+
     def _line(self, fl, flush, take, az, pc, fell_due, desc):
         """Line registers of one flow at the end of a cycle, with this cycle's packet carry pc. fl is as
         registered. An anchor that falls due stands for its own packet's carry on the line that the
@@ -532,22 +550,14 @@ class Recovery:
 
         # place of a head that falls due, on its carry or ahead of an overdue anchor
         if fell_due == "anchor":
-            a0 = fl.anchors[0][0]
-            to_anchor = (a0 - fl.head) % SLOTS
-            # the first packet after the head that follows a loss; from three on, the newest stands for all
-            first = fl.gap_new if fl.gap_n == 3 or old_head else fl.gap_old
-            first_valid = fl.gap_n > 0 and not (fl.gap_n == 1 and old_head) and first != fl.head
-            if fl.gap_n == 3:
-                clear = not first_valid or to_anchor == 0
-            else:
-                clear = not first_valid or (first - fl.head) % SLOTS > to_anchor
+            to_anchor, clear = self._anchor_clear(fl)
             if clear:
                 fl.due_line = True
                 fl.due_count = to_anchor
                 counts["due_anchor"] += 1
             else:
                 place = backlog - 1 - (0 if az else fresh)
-                fl.due_line = ((az or (fl.ref_queued and fl.ref_slot == a0)) and fl.line_valid and fl.line_clean
+                fl.due_line = ((az or (fl.ref_queued and fl.ref_slot == fl.anchors[0][0])) and fl.line_valid and fl.line_clean
                                and not head_gap and -PLACE_MAX <= place <= PLACE_MAX)
                 fl.due_count = place & 63
                 counts["due_anchor_line" if fl.due_line else "due_anchor_gap"] += 1
@@ -654,8 +664,6 @@ class Recovery:
         take = inp.take and self.req_valid
         take_flow = self.req_flow if take else -1
         line_next = None
-        if take and not self.req_drop:
-            line_next = (flows[take_flow].due_line, flows[take_flow].due_count)
         late_next = (self.srv_late << 10) | flows[self.srv_flow].frq
         srv_count = flows[self.srv_flow].rct
         flush_done_next = [bool(flush[f]) and flows[f].cnt == 0
@@ -726,6 +734,15 @@ class Recovery:
                                 anchors = []
                                 probe = False
                 running = run
+            # a head without a place of its own is placed ahead of the oldest anchor queued behind it
+            if take_flow == f and not self.req_drop:
+                line_next = (fl.due_line, fl.due_count, 0)
+                if not fl.due_line and fl.anchors and not fl.probe:
+                    to_anchor, clear = self._anchor_clear(fl)
+                    ahead = anchors[0][1] + hlate
+                    if to_anchor != 0 and clear and 0 <= anchors[0][1] < LINE_REM_LIMIT and ahead < LINE_REM_LIMIT:
+                        line_next = (True, to_anchor, ahead)
+                        counts["take_behind"] += 1
             self._line(fl, flush[f], take_flow == f, az, pc, fell_due,
                        desc if desc is not None and desc[0] == f else None)
             lost_new = None
@@ -851,12 +868,14 @@ class Recovery:
                     fl.locked = wb["locked"]
                     if wb.get("loop_lock") and waiting:
                         fl.locked = was_locked
+                        fl.lock_due = True
                     if "loop" in wb:
                         counts["loop"] += 1
                     if wb["align"] is not None:
                         fl.initial = False
                     if "lock_wait" in wb:
                         fl.lock_wait = True
+                        fl.lock_due = wb["lock_due"]
                         counts["align_wait"] += 1
                     if kind == "restart":
                         restart_f = True
@@ -864,17 +883,19 @@ class Recovery:
                             counts["wait_dropped"] += 1
                         fl.initial = wb["initial"]
                         fl.lock_wait = False
+                        fl.lock_due = False
                         ev_restart[f] = True
                         fl.started = True
                         fl.rc = wb["rc"]
                         fl.frac = wb["frac"]
                         rct = 0
 
-            # gear-0 first start locks at its first anchor take
+            # a first start locks at its first anchor take, if a loop end at gear 0 came first
             if waiting and an_taken[f] and not restart_f:
-                fl.locked = True
+                fl.locked = fl.lock_due
                 fl.lock_wait = False
-                if not was_locked:
+                fl.lock_due = False
+                if fl.locked and not was_locked:
                     counts["lock_at_take"] += 1
             if fl.locked and not was_locked:
                 counts["lock"] += 1
@@ -920,7 +941,7 @@ class Recovery:
             if srv_count:
                 self.srv_late = min(self.srv_late + 1, LATE_MAX)
         if line_next is not None:
-            self.line_exact, self.line_count = line_next
+            self.line_exact, self.line_count, self.line_rem = line_next
             counts["take_exact" if self.line_exact else "take_schedule"] += 1
         if req_next is not None:
             self.req_valid = True
@@ -1083,8 +1104,10 @@ def _known_answers():
           (12 + 1046) << 10)
     check("search not at 17 ticks", packet(1, 0x200, (5017 << 9) | 6, (5030 << 9) | 50, 12 << 10), 12 << 10)
     check("search found", (unit.searched, unit.found[1]), (4, 2))
-    check("own PID of an aligned flow", packet(1, 0x100, (7000 << 9) | 0, (7000 << 9) | 120, 3 << 10, 2,
-                                               ref=-40, target_delay=100), (3 + 115 - 60) << 10)
+    check("own PID off whole packet times", packet(1, 0x100, (7000 << 9) | 0, (7000 << 9) | 120, 3 << 10, 2,
+                                                   ref=-40, target_delay=100), 3 << 10)
+    check("own PID one packet time off", packet(1, 0x100, (7000 << 9) | 0, (7003 << 9) | 211, 3 << 10, 2,
+                                                 ref=-40, target_delay=100), (3 + 1046) << 10)
     check("own PID learns nothing", sum(unit.valid), 1)
     check("restart after the correction", (packet(1, 0x200, (5017 << 9) | 20, (5030 << 9) | 50, 12 << 10,
                                                   drop=True), sum(unit.valid)), ((12 + 1046) << 10, 0))
@@ -1182,7 +1205,7 @@ def selftest():
     if fast["restarts"] != 2 or len(fast["outputs"]) < 100 or fast["underflows"]:
         fails.append("compressed run: %d restarts, %d PCRs out, %d underflows"
                      % (fast["restarts"], len(fast["outputs"]), fast["underflows"]))
-    if fast["offsets_learned"] < 2 or fast["offsets_used"] < 50 or fast["offsets_placed"] < 20:
+    if fast["offsets_learned"] < 2 or fast["offsets_placed"] < 100:
         fails.append("compressed run: %d offsets learned, %d PCRs corrected, %d placed"
                      % (fast["offsets_learned"], fast["offsets_used"], fast["offsets_placed"]))
     for line in fails:

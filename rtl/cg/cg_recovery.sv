@@ -45,6 +45,7 @@ module cg_recovery #(
   output logic [25:0]          late,
   output logic                 line_exact,
   output logic [5:0]           line_count,
+  output logic [14:0]          line_rem,
   output logic [N-1:0][41:0]   rc_int,
   output logic [N-1:0]         rc_tick,
 
@@ -217,6 +218,7 @@ module cg_recovery #(
     .late           (late),
     .line_exact     (line_exact),
     .line_count     (line_count),
+    .line_rem       (line_rem),
     .ev_underflow   (ev_underflow),
     .st_running     (st_running),
     .flush_done     (flush_done),

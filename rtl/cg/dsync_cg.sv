@@ -281,6 +281,7 @@ module dsync_cg #(
   logic [25:0]         late;
   logic                line_exact;
   logic [5:0]          line_count;
+  logic [14:0]         line_rem;
   logic [N-1:0][41:0]  rc_int;
   logic [N-1:0]        rc_tick;
   logic [N-1:0][25:0]  st_ref;
@@ -323,6 +324,7 @@ module dsync_cg #(
     .late             (late),
     .line_exact       (line_exact),
     .line_count       (line_count),
+    .line_rem         (line_rem),
     .rc_int           (rc_int),
     .rc_tick          (rc_tick),
     .st_rate          (st_rate),
@@ -372,6 +374,7 @@ module dsync_cg #(
     .late             (late),
     .line_exact       (line_exact),
     .line_count       (line_count),
+    .line_rem         (line_rem),
     .rc_int           (rc_int),
     .rc_tick          (rc_tick),
     .st_ref           (st_ref),

@@ -76,6 +76,7 @@ module dv_filter #(
   logic [N-1:0][2:0]  gear_cnt;
   logic [N-1:0]       locked;
   logic [N-1:0]       lock_wait;
+  logic [N-1:0]       lock_due;    // a loop end at gear 0 came while waiting
   logic [N-1:0]       initial_start;
   logic [N-1:0][1:0]  gcnt;
   logic [N-1:0]       marked;
@@ -373,6 +374,7 @@ module dv_filter #(
         gear_cnt[f] <= '0;
         locked[f] <= 1'b0;
         lock_wait[f] <= 1'b0;
+        lock_due[f] <= 1'b0;
         initial_start[f] <= 1'b0;
         gcnt[f] <= '0;
         marked[f] <= 1'b0;
@@ -409,6 +411,7 @@ module dv_filter #(
           bcnt[f] <= '0;
           locked[f] <= 1'b0;
           lock_wait[f] <= 1'b0;
+          lock_due[f] <= 1'b0;
           gear_cnt[f] <= '0;
           initial_start[f] <= !s_started;
           if (!s_started) begin
@@ -426,24 +429,21 @@ module dv_filter #(
           bmin[f] <= b_new;
           bcnt[f] <= bend ? 8'd0 : cnt_new;
         end
-        // At gear 0 the first start locks only when its first anchor leaves, since packets
-        // ahead of it were tagged before the flow aligned.
+        // A first start locks only once its first anchor leaves, at any gear, since packets ahead
+        // of it were tagged before the flow aligned. A loop end at gear 0 in that time is kept
+        // for the take.
         if (wb_f && align_end) begin
           env[f] <= 32'(e_al);
           initial_start[f] <= 1'b0;
-          if (gear[f] == 3'd0) begin
-            lock_wait[f] <= 1'b1;
-          end
+          lock_wait[f] <= 1'b1;
+          lock_due[f] <= gear[f] == 3'd0;
         end
-        if (lock_wait[f] && an_taken[f] && !(wb_f && restart)) begin
-          locked[f] <= 1'b1;
-          lock_wait[f] <= 1'b0;
-        end
-        // A loop end at gear 0 leaves a first start that still waits for its first anchor unlocked.
         if (wb_f && loop_end) begin
           env[f] <= b_new;
           if (gear[f] == 3'd0) begin
-            if (!lock_wait[f]) begin
+            if (lock_wait[f]) begin
+              lock_due[f] <= 1'b1;
+            end else begin
               locked[f] <= 1'b1;
             end
           end else if ({1'b0, gear_cnt[f]} + 4'd1 >= (4'd1 << gain[17:16])) begin
@@ -452,6 +452,11 @@ module dv_filter #(
           end else begin
             gear_cnt[f] <= gear_cnt[f] + 3'd1;
           end
+        end
+        if (lock_wait[f] && an_taken[f] && !(wb_f && restart)) begin
+          locked[f] <= lock_due[f] || (wb_f && loop_end && gear[f] == 3'd0);
+          lock_wait[f] <= 1'b0;
+          lock_due[f] <= 1'b0;
         end
       end
     end

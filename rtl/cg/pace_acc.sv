@@ -40,6 +40,7 @@ module pace_acc #(
   output logic [25:0]                late,
   output logic                       line_exact,
   output logic [5:0]                 line_count,
+  output logic [14:0]                line_rem,
 
   output logic [N-1:0]               ev_underflow,
   output logic [N-1:0]               st_running,
@@ -68,6 +69,9 @@ module pace_acc #(
   logic [N-1:0][5:0]  fresh;
   logic [N-1:0]       due_line;
   logic [N-1:0][5:0]  due_count;
+  logic [N-1:0]       behind;
+  logic [N-1:0][4:0]  behind_count;
+  logic [N-1:0][14:0] behind_rem;
 
   logic [N-1:0] cnt_nz;
   logic         take;
@@ -232,6 +236,14 @@ module pace_acc #(
     assign fresh_due = (rt && az) ? 6'd0 : fresh_t;
     assign old_count = backlog_less - $signed({2'b00, fresh_due});
     assign old_line = line_valid[f] && line_clean[f] && !head_gap && old_count >= -8'sd31 && old_count <= 8'sd31;
+
+    // A head without a place of its own lies as many packets ahead of the oldest anchor's due time
+    // as it stands ahead of it in the queue, when no packet after it up to the anchor follows a
+    // loss. The anchor need not have fallen due, so the place is known from the moment a PCR of
+    // the line is queued behind the head.
+    assign behind[f] = anchored && to_anchor != 5'd0 && anchor_clear && a0r_d[25:15] == 11'd0;
+    assign behind_count[f] = to_anchor;
+    assign behind_rem[f] = a0r_d[14:0];
 
     // Packets that follow a loss, while queued: the oldest and the newest by slot, and how many,
     // up to three. From three on, every packet up to the newest counts as following a loss.
@@ -519,13 +531,33 @@ module pace_acc #(
   end
 
   // LINE OF THE PACKET TAKEN
+  // line_rem is the time from the head's due time to the anchor's, counted at the take as the
+  // anchor's countdown plus the head's lateness.
+  logic [16:0] ahead;
+  logic        ahead_near;
+
+  assign ahead = {2'b00, behind_rem[rel_flow]} + {1'b0, take_late[rel_flow]};
+  assign ahead_near = ahead[16:15] == 2'b00;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_exact <= 1'b0;
       line_count <= '0;
+      line_rem <= '0;
     end else if (take && !rel_drop) begin
-      line_exact <= due_line[rel_flow];
-      line_count <= due_count[rel_flow];
+      if (due_line[rel_flow]) begin
+        line_exact <= 1'b1;
+        line_count <= due_count[rel_flow];
+        line_rem <= '0;
+      end else if (behind[rel_flow] && ahead_near) begin
+        line_exact <= 1'b1;
+        line_count <= {1'b0, behind_count[rel_flow]};
+        line_rem <= ahead[14:0];
+      end else begin
+        line_exact <= 1'b0;
+        line_count <= due_count[rel_flow];
+        line_rem <= '0;
+      end
     end
   end
 

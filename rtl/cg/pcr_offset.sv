@@ -23,6 +23,7 @@ module pcr_offset #(
   input  logic [25:0]         late,
   input  logic                line_exact,
   input  logic [5:0]          line_count,
+  input  logic [14:0]         line_rem,
   input  logic [N-1:0][41:0]  rc_int,
   input  logic [N-1:0]        rc_tick,
   input  logic [N-1:0][25:0]  st_ref,
@@ -147,19 +148,19 @@ module pcr_offset #(
   end
 
   // CORRECTION
-  // The flow's own PCR PID follows the anchors' line once the flow is aligned. Any other packet
-  // with an exact place on the line takes it, as whole packet times added to its lateness one a
-  // cycle and rounded to a tick, and a PCR's PID learns its offset again from it. Off the line, a
-  // PID with an offset that differs from the schedule by up to seven packet times, within 16
-  // ticks, takes those whole packet times: that is what a loss of an assumed size leaves, and
-  // the drift of a clock of its own stays out. line_exact and line_count hold from the take to
-  // the next one.
+  // A packet with an exact place on the line takes it, as whole packet times added to its
+  // lateness one a cycle and rounded to a tick, less the time to the anchor that gave the place,
+  // and a PCR's PID learns its offset again from it. Off the line, a PCR whose offset differs
+  // from the schedule by up to 31 packet times, within 16 ticks, takes those whole packet times:
+  // that is what a loss of an assumed size leaves, and the drift of a clock of its own and a jump
+  // of the time base stay out. The flow's own PCR PID has the anchors' line as its offset once the
+  // flow is aligned, and other PIDs the offset they learned. line_exact, line_count and line_rem
+  // hold from the take to the next one.
   localparam logic [26:0] CORRECTION_MAX = 27'h2000000;
 
   logic               own_pid;
   logic [19:0]        sum;
   logic               in_range;
-  logic               use_sum;
   logic               candidate;
   logic signed [16:0] correction;
   logic               learn;
@@ -174,8 +175,7 @@ module pcr_offset #(
   assign own_pid = aligned && loop_pid;
   assign sum = distance + (own_pid ? own_off : ent_off[hit_index]);
   assign in_range = (sum[19:16] == 4'h0) || (sum[19:16] == 4'hF);
-  assign use_sum = valid_pcr && !disc && in_range && own_pid;
-  assign candidate = valid_pcr && !disc && in_range && hit && !own_pid && !exact;
+  assign candidate = valid_pcr && !disc && in_range && (hit || own_pid) && !exact;
   assign near = stride[26:14] == 13'h0000 || stride[26:14] == 13'h1FFF;
 
   // A restart, flush or stop of the flow from the header sample on drops the learning, since the
@@ -198,11 +198,11 @@ module pcr_offset #(
       stride <= '0;
       toward <= 1'b0;
     end else if (step2) begin
-      correction <= use_sum ? $signed(sum[16:0]) : 17'sd0;
+      correction <= '0;
       learn <= valid_pcr && exact && !loop_pid && !drop_seen && !pending_drop;
       search <= candidate;
-      place <= exact && !own_pid;
-      steps <= !exact ? 6'd7 : line_count[5] ? 6'd0 - line_count : line_count;
+      place <= exact;
+      steps <= !exact ? 6'd31 : line_count[5] ? 6'd0 - line_count : line_count;
       stride <= exact ? 27'sd0 : $signed({sum[16:0], 10'd0});
       toward <= exact ? line_count[5] : !sum[16];
     end else begin
@@ -224,7 +224,7 @@ module pcr_offset #(
           place <= 1'b0;
           learn <= 1'b0;
         end else if (steps == 6'd0) begin
-          correction <= stride[26:10] + 17'(stride[9]);
+          correction <= stride[26:10] + 17'(stride[9]) - $signed({2'b00, line_rem});
           place <= 1'b0;
         end else begin
           stride <= toward ? stride - $signed({3'd0, period}) : stride + $signed({3'd0, period});

@@ -344,6 +344,7 @@ int main(int argc, char** argv) {
         add("late", top->late);
         add("lx", top->line_exact);
         add("lcn", top->line_count);
+        add("lrm", top->line_rem);
         add("busy", top->busy);
         add("fd", top->flush_done);
         add("eu", top->ev_underflow);

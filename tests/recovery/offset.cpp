@@ -138,6 +138,7 @@ int main(int argc, char** argv) {
     uint32_t late = 0;
     bool line_exact = false;
     int line_count = 0;
+    int line_rem = 0;
     uint8_t active = 0xF, flush = 0, restart = 0, tick = 0;
     int inactive_left[N] = {0, 0, 0, 0}, flush_left[N] = {0, 0, 0, 0};
     int packets = 0, with_pcr = 0, drops = 0;
@@ -202,6 +203,7 @@ int main(int argc, char** argv) {
             pk.present = pk.af && pk.af_length != 0 && pk.pcr_flag;
             line_exact = chance(0.5);
             line_count = chance(0.8) ? irand(-3, 4) : chance(0.5) ? irand(-32, 31) : irand(-64, 63);
+            line_rem = chance(0.6) ? 0 : chance(0.5) ? irand(0, 3000) : irand(0, 32767);
             top->take = 1;
             top->take_flow = f;
             reader = 1;
@@ -220,14 +222,17 @@ int main(int argc, char** argv) {
                 int f = pk.flow, k = pk.index;
                 int64_t target = (int64_t)pcr_ticks(rc[f]) - (late >> 10);
                 if (k == 0 && aligned[f]) {
-                    target -= ref[f] + target_delay[f] + irand(0, 200);
+                    target -= ref[f] + target_delay[f];
+                    target -= chance(0.5) ? irand(0, 200)
+                                          : place_ticks(irand(-33, 33), pkt_ticks[f]) + irand(-20, 20);
+                    if (chance(0.1)) target += irand(-30000, 30000);
                 } else if (line_exact && pkt_ticks[f] < (1u << 16)) {
                     int x = irand(0, 200);
                     target += pid_off[f][k] - x;
-                    shift[f][k] = place_ticks(line_count, pkt_ticks[f]) - x;
+                    shift[f][k] = place_ticks(line_count, pkt_ticks[f]) - line_rem - x;
                     known[f][k] = true;
                 } else if (known[f][k] && chance(0.7)) {
-                    int64_t near = place_ticks(irand(0, 7), pkt_ticks[f]) * (chance(0.5) ? 1 : -1) + irand(-22, 22);
+                    int64_t near = place_ticks(chance(0.7) ? irand(0, 7) : irand(8, 33), pkt_ticks[f]) * (chance(0.5) ? 1 : -1) + irand(-22, 22);
                     target += pid_off[f][k] - (near - shift[f][k]);
                 } else {
                     target += pid_off[f][k] - irand(0, 200);
@@ -262,6 +267,7 @@ int main(int argc, char** argv) {
         top->late = late;
         top->line_exact = line_exact;
         top->line_count = line_count & 63;
+        top->line_rem = line_rem;
         top->flow_active = active;
         top->flush = flush;
         top->ev_restart = restart;
@@ -289,6 +295,7 @@ int main(int argc, char** argv) {
         add("late", late);
         add("lx", line_exact);
         add("lcn", line_count & 63);
+        add("lrm", line_rem);
         add("act", active);
         add("fl", flush);
         add("rs", restart);

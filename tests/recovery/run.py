@@ -26,7 +26,7 @@ def build(out, top="cg_recovery", source="harness.cpp", rtl=RTL):
 def expected(model):
     e = {
         "rv": int(model.req_valid), "late": model.late, "busy": int(model.busy),
-        "lx": int(model.line_exact), "lcn": model.line_count,
+        "lx": int(model.line_exact), "lcn": model.line_count, "lrm": model.line_rem,
         "fd": sum(int(v) << f for f, v in enumerate(model.flush_done)),
         "eu": sum(int(v) << f for f, v in enumerate(model.ev_underflow)),
         "ej": sum(int(v) << f for f, v in enumerate(model.ev_reject)),

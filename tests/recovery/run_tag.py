@@ -79,7 +79,7 @@ def compare_offset(trace, limit=10):
                 unit.check(cur["pid"], cur["pcr"] if cur["pr"] else None, bool(cur["dc"]), cur["rc%d" % flow],
                            cur["late"], tick + tick_prev, bool((cur["al"] >> flow) & 1), pcr_pid[flow],
                            signed(cur["ref%d" % flow], 26), target_delay[flow], bool(cur["lx"]), cur["lcn"],
-                           pkt_ticks[flow], corrupt or bool(cur["dbl"]), dropping)
+                           pkt_ticks[flow], corrupt or bool(cur["dbl"]), dropping, cur["lrm"])
                 row1_at = c
             elif cur["st"]:
                 learned = unit.learned
