@@ -828,9 +828,9 @@ module dsync_cg_tb;
   // delay variation, so the flow's least lead stands for the block's. The bound covers the
   // rounding of ref, of the source's PCR, of a carry to an rc tick and of the correction.
   //
-  // A TARGET_DELAY write moves the PCR PID at once, so its PCRs out within 2 us of the write are
-  // skipped. Other PIDs follow the new line once the first anchor written after the write has been
-  // taken, and their PCRs within LINE_SWITCH_NS of the write are skipped. One PCR on a new PID with
+  // After a TARGET_DELAY write every PID, the PCR PID too, follows the new line once the first
+  // anchor written after the write has been taken, so PCRs within LINE_SWITCH_NS of the write are
+  // skipped. One PCR on a new PID with
   // the table full makes the PIDs take entries in turn, so other PIDs are skipped for TABLE_TURN_NS
   // from table_turn_ns, the output of that PCR.
   localparam real SCHEDULE_TICKS = 3.0;
@@ -886,7 +886,7 @@ module dsync_cg_tb;
           end else if (delay_write_ns[f] >= 0.0) begin
             if (pcr_samples[i].out_ns < delay_write_ns[f] - 2000.0) begin
               delay = delay_before[f];
-            end else if (pcr_samples[i].out_ns < delay_write_ns[f] + (pids[j] == pcr_pid[f] ? 2000.0 : LINE_SWITCH_NS)) begin
+            end else if (pcr_samples[i].out_ns < delay_write_ns[f] + LINE_SWITCH_NS) begin
               continue;
             end
           end
