@@ -9,9 +9,9 @@ set extra_libs {ss {} ff {} tt {}}
 set die_aspect [expr {2.0 / 3.0}]        ;# height over width
 set core_utilization 0.58
 set growth 1.075
-# Two rows between the die edge and the core: the outline is held by the top's width, and the
+# One row between the die edge and the core: the outline is held by the top's width, and the
 # margin holds no ring, only the pin stubs.
-set core_margin 0.54
+set core_margin 0.27
 # The top's square stays within 200,000 um2 up to this width (two halves of four macros, four
 # pin channels and one partition, with the gap between them). A larger core takes height instead,
 # down to an aspect of 1.49, and then the utilization rises, up to a point above 58%.
