@@ -123,12 +123,13 @@ Second review
        packet count for every frame lost upstream.
      - serious
      - Every PCR is restamped for its packet's place on the flow's line, counted in whole packet
-       times from the last anchor taken or from the overdue anchor that released it, whatever
-       the carry schedule did with the packet. Between a loss of an assumed size and the next
-       anchor taken, a PID's offset, learned at such places, shows a wrong count as whole packet
-       times. A PID without an offset then keeps the writer's count (specification, section
-       Limits of the restamp).
-     - ``cg:restamp_cases``, ``cg:recovery_cases``, ``python3 -m model.stream``
+       times from the last anchor taken or from an anchor queued behind the packet, whatever the
+       carry schedule did with it. Between a loss of an assumed size and the next anchor, a
+       PID's offset, learned at such places, shows a wrong count as whole packet times. A PID
+       without an offset then keeps the writer's count (specification, section Limits of the
+       restamp).
+     - ``cg:restamp_cases``, ``cg:recovery_cases``, ``cg:loss_total``, ``python3 -m
+       model.stream``
    * - S4
      - One arrival stamp shared by the seven packets of a frame adds up to 232 us of false PCR
        phase, which the envelope can follow.
@@ -376,7 +377,7 @@ taken or from the overdue anchor that released it. Offsets are learned only at s
 serve only where no place is known (specification, section Clock recovery, Restamp). Rows P1 to
 P6 are the findings on the offset design and what holds of them now. Rows R1 to R7 come from a
 review of the line, made from the requirements, the plan, the specification and the RTL alone,
-before any layout.
+before any layout, and row R8 from a run of a first start at GEARS 1.
 
 .. list-table::
    :header-rows: 1
@@ -417,22 +418,26 @@ before any layout.
      - A write of PCR_PID to a running flow puts the new PID on the old PID's line, off by up to
        2.4 ms, until the filter restarts on it.
      - serious
-     - None in the design. The interface and the specification state the outcome.
+     - The PCR_PID takes its place on the line like any other PID, and only whole packet times
+       from the line's value where it has no place. A PCR of the new PID whose value happens to
+       lie that near the old line is moved by them, which the specification lists.
      - no run
    * - P5
      - A write of TARGET_DELAY to a running flow steps its PCR_PID's PCRs by the change at once.
      - minor
-     - None in the design. The interface states it, and the top testbench writes it to every
-       running flow before a splice.
-     - ``top:loss``
+     - The PCR_PID follows the new delay from the first anchor taken after the write, as every
+       other PID and the packets do. The top testbench writes it to every running flow before a
+       splice.
+     - ``cg:programs``, ``top:loss``
    * - P6
      - A lost packet that carried another PID's ``discontinuity_indicator`` left the PID's later
        PCRs on its old line one time in eight.
      - serious
-     - A place on the line follows any jump. Between a loss of an assumed size and the next
-       anchor taken, an entry is taken for a jump only where the jump lies within 16 ticks of a
-       whole number of packet times, about once in 2,000.
-     - ``cg:restamp_cases`` (lost splice)
+     - A place on the line follows any jump, and a packet has its place as soon as an anchor is
+       queued behind it. Where no anchor is, between a loss of an assumed size and the next
+       anchor taken, an entry is taken for a jump where the jump lies within 16 ticks of a whole
+       number of packet times up to 31, about once in 500.
+     - ``cg:restamp_cases`` (lost splice), ``cg:near_packet_jump``
    * - R1
      - After a wrong count, a program more than a few ppm off the PCR_PID's missed the 8-tick
        match of its entry and kept the wrong count.
@@ -444,15 +449,17 @@ before any layout.
      - Two or more frames lost together can leave a count error over seven packets, beyond the
        match's range.
      - serious
-     - None in the design: a wider range would take more jumps for losses. Listed in the
-       specification.
-     - no run
+     - The match tries up to 31 packet times, the range of a place, and a packet with an anchor
+       queued behind it takes its place from that anchor. A wider range takes more jumps for
+       losses (row P6), and an error beyond 31 packets is listed in the specification.
+     - ``cg:loss_total`` (errors of eight and ten packets)
    * - R3
      - Packets that an overdue anchor released had no place, although their distance from that
        anchor gives it.
      - serious
      - Such a head takes its distance from the anchor in packet times when no loss lies between
-       them.
+       them, and so does a head that falls due on a carry with the anchor not yet due, less the
+       time to that anchor's due time.
      - ``cg:restamp_cases`` (first start), ``cg:recovery_cases`` (two losses queued around
        an overdue anchor), ``python3 tests/recovery/run.py``
    * - R4
@@ -468,11 +475,20 @@ before any layout.
    * - R6
      - A PCR_PID that jumps without its flagged PCR lands in range of the old line one time in
        eight.
-     - minor
-     - None in the design. Listed in the specification.
-     - no run
+     - serious
+     - The PCR_PID keeps the anchors' line only within 2^14 ticks of it. A PCR further off is
+       placed as any other packet until the filter restarts on the new time base. A jump within
+       the filter's window moves the line, which the specification lists.
+     - ``cg:pcr_pid_splice``
    * - R7
      - ``backlog`` saturating at 63 would leave a wrong count marked exact.
      - minor
      - A carry that takes it past 63 breaks the count until the next anchor taken.
      - no run
+   * - R8
+     - A first start at GEARS above 0 could lock once its gear reached 0, before its first
+       anchored packet was taken, while packets without a place still left.
+     - serious
+     - A first start waits for its first anchored take at any gear. A loop end at gear 0 in that
+       time locks the flow at the take.
+     - ``cg:gear_lock``, ``python3 tests/recovery/run.py``

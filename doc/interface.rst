@@ -362,8 +362,9 @@ offset name           access  fields
 15     CNT_SENT       RO      packets read and credited, including those lost in a modulator reset
 ====== ============== ======= ==========================================================================
 
-A write of PCR_PID or TARGET_DELAY to a running flow takes effect at once, and the restamped PCRs of
-the flow's PCR PID step with it (section Clock recovery, Limits of the restamp).
+A write of PCR_PID or TARGET_DELAY to a running flow takes effect at the filter's next event, and
+the packets and their restamped PCRs follow it from the first anchor taken after it (section Clock
+recovery, Limits of the restamp).
 
 Partition-wide registers:
 

@@ -212,9 +212,10 @@ deviation in half packets.
 
 If the gear is 0 the flow becomes ``locked``. Otherwise the block counts toward the gear, and
 after ``2^GEAR_LEN`` blocks the gear goes down by one. An alignment block of the first start
-does not count toward the gear. When the gear is 0 it also locks the flow, but only when the first
-anchored packet of the flow after it is taken, because the packets ahead of that one may have left
-before the flow had a line. A loop end at gear 0 in that time does not lock the flow either. Each
+does not count toward the gear. At any gear, a first start locks only once the first anchored
+packet after its alignment block is taken, because the packets ahead of that one may have left
+before the flow had a line. If the gear was 0 at the alignment, or a loop end at gear 0 came in
+that time, the flow locks at that take; otherwise the next loop end at gear 0 locks it. Each
 gear above 0 doubles the proportional gain,
 quadruples the integral gain and doubles the rate limit, which keeps the damping and doubles the
 loop's natural frequency. A flow thus starts wide to acquire a source up to ±25 ppm off, narrows
@@ -412,6 +413,15 @@ loss breaks the count because the writer may have assumed its size, and the coun
 from the next anchor that falls due and is taken. A carry that takes ``backlog`` past 63, or a
 take that finds it at -64, breaks it too.
 
+A head that has no exact place by these rules at its take, but has the oldest anchor queued
+behind it with no packet after the head, up to and with the anchor, following a loss, lies ``n``
+packet times ahead of that anchor's due time, ``n`` being its distance from the anchor in the
+queue. The anchor need not have fallen due, so a head after a loss of assumed size, or ahead of a
+first start's first anchor, has its place as soon as a PCR of the line is anchored behind it.
+``pace_acc`` then hands ``pcr_offset`` the time from the head's due time to the anchor's, the
+anchor's countdown plus the head's lateness at the take, as ``line_rem`` (0 to 2^15 - 1 ticks; a
+longer time gives no place). ``line_rem`` is 0 for the other exact places.
+
 Correction
 ^^^^^^^^^^
 
@@ -428,23 +438,21 @@ lateness of the same moment:
 ``D`` does not change while the packet waits, since ``rc`` and the lateness advance together at
 each rc tick. ``C`` is then, in this order:
 
-* the flow's PCR_PID while the flow is aligned: ``C = K`` with ``off = -(ref + TARGET_DELAY)``,
-  so that ``PCR + tag`` is ``rc - ref - TARGET_DELAY`` with its fraction, the anchors' line, for
-  every PCR of that PID. A PCR with ``discontinuity_indicator`` set, or with ``K`` outside
-  [-2^16, 2^16), keeps ``C = 0``;
-* any packet with an exact place: ``C = round(n * PKT_TICKS * 135 / 1024)``, formed by adding
-  ``PKT_TICKS * 135`` (the packet time in Q.10 ticks at the nominal rate) once a cycle, ``|n|``
-  times. A flow with ``PKT_TICKS`` of 2^16 or more (packets over 320 us apart) has no exact place,
-  and a place more than 2^15 ticks (1.2 ms) from the schedule's is not taken. For a PCR of
-  another PID the PID's entry in the offset table then takes ``off = C - D``, so that ``K`` would
-  give this same correction;
-* a PCR of another PID with an entry, no ``discontinuity_indicator`` and ``K`` in range, where the
-  place is not exact: if ``K * 1024`` lies within 16 ticks of ``m * PKT_TICKS * 135`` for some
-  ``m`` from 0 to 7 (tried one a cycle, from 0 up, with the sign of ``K``), ``C`` is that whole
-  number of packet times, rounded to a tick. A loss whose size the writer assumed leaves the
-  schedule whole packet times off the line, which the PID's offset shows, and the drift of a
-  program on a clock of its own since the offset was learned stays out of ``C``. A jump of the
-  PID's own time base leaves ``K`` elsewhere, and the schedule's lateness stands;
+* any packet with an exact place: ``C = round(n * PKT_TICKS * 135 / 1024) - line_rem``, the first
+  term formed by adding ``PKT_TICKS * 135`` (the packet time in Q.10 ticks at the nominal rate)
+  once a cycle, ``|n|`` times. A flow with ``PKT_TICKS`` of 2^16 or more (packets over 320 us
+  apart) has no exact place, and a place more than 2^15 ticks (1.2 ms) from the schedule's is not
+  taken. For a PCR of a PID other than the PCR_PID, the PID's entry in the offset table then
+  takes ``off = C - D``, so that ``K`` would give this same correction;
+* a PCR without ``discontinuity_indicator``, with ``K`` in [-2^16, 2^16), where the place is not
+  exact, of the flow's PCR_PID while the flow is aligned (``off = -(ref + TARGET_DELAY)``, the
+  anchors' line) or of another PID with an entry: if ``K * 1024`` lies within 16 ticks of
+  ``m * PKT_TICKS * 135`` for some ``m`` from 0 to 31 (tried one a cycle, from 0 up, with the
+  sign of ``K``), ``C`` is that whole number of packet times, rounded to a tick. A loss whose
+  size the writer assumed leaves the schedule whole packet times off the line, which the PCR's
+  offset shows, and the drift of a program on a clock of its own since the offset was learned
+  stays out of ``C``. A jump of the PID's own time base leaves ``K`` elsewhere, and the
+  schedule's lateness stands;
 * otherwise ``C = 0``, the schedule's lateness.
 
 The offset table holds eight entries ``{flow, PID, off}`` shared by the flows of the group. A PID
@@ -458,24 +466,25 @@ Limits of the restamp
 ~~~~~~~~~~~~~~~~~~~~~
 
 * After a lost frame whose packet count the writer had to assume, a packet has no exact place
-  until the next anchor that falls due is taken, unless that anchor is already queued behind it
-  with no loss between them when an overdue anchor releases it. While three or more packets that
-  followed losses are queued, every packet up to the newest of them counts as following a loss. A PCR of another PID in that time is restamped by its
-  entry's whole packet times, or else keeps the schedule's lateness. If the assumed count was
-  wrong, a PCR without an entry is off by the count's error in packet times (up to 232.5 us for
-  each lost frame at 38.75 us a packet), and so is one whose entry was learned more than 16
-  ticks of drift ago (about 10 ms at 60 ppm) or whose count's error exceeds seven packets (two
-  or more frames lost together). With more than eight PIDs carrying PCRs in a group, or on a PID
-  that has had no PCR with an exact place since the flow's last restart, this can happen to any
-  PID. No restamp can place such a PCR without a record of its PID, since nothing in the stream
-  gives the lost frame's size before the next PCR of the PCR_PID.
+  until the next anchor that falls due is taken, unless an anchor is queued behind it with no
+  loss between them when it is taken. While three or more packets that followed losses are
+  queued, every packet up to the newest of them counts as following a loss. A PCR of another PID
+  in that time is restamped by its entry's whole packet times, or else keeps the schedule's
+  lateness. If the assumed count was wrong, a PCR without an entry is off by the count's error
+  in packet times (up to 232.5 us for each lost frame at 38.75 us a packet), and so is one whose
+  entry was learned more than 16 ticks of drift ago (about 10 ms at 60 ppm) or whose count's
+  error exceeds 31 packets. With more than eight PIDs carrying PCRs in a group, or on a PID that
+  has had no PCR with an exact place since the flow's last restart, this can happen to any PID.
+  No restamp can place such a PCR without a record of its PID, since nothing in the stream gives
+  the lost frame's size before the next PCR of the PCR_PID.
 * In the same time, an entry whose ``K`` happens to lie within 16 ticks of a whole number of
-  packet times is taken although the difference comes from a jump of the PID's time base. At
-  38.75 us a packet that is about one jump in 2,000 of a random size, and one in 150 of jumps of
-  2,000 to 30,000 ticks beyond a multiple of 2^20. A jump that lies more than seven packet times
+  packet times is taken although the difference comes from a jump of the PID's time base, and so
+  is the PCR_PID's own ``K`` against the anchors' line. At
+  38.75 us a packet that is about one jump in 500 of a random size, and one in 30 of jumps of
+  2,000 to 30,000 ticks beyond a multiple of 2^20. A jump that lies more than 31 packet times
   from every multiple of 2^20 is never taken for a loss.
-* After a first start, packets that leave before the first anchor falls due have no place, and
-  their PCRs keep the schedule's lateness. At GEARS 0 they leave before the flow locks.
+* After a first start, packets that leave before the first anchor is queued behind them have no
+  place, and their PCRs keep the schedule's lateness. They leave before the flow locks.
 * ``C`` is formed from ``PKT_TICKS``, rounded to a node tick, so a place ``n`` packets from the
   head's carry or anchor adds up to ``|n|`` times half a node tick (2.4 ns) of error.
 * A restart aligns the new timeline on the carry that makes the probe's packet due. If the
@@ -483,12 +492,15 @@ Limits of the restamp
   the next anchor is taken), the new line is off by as much, and the PCRs of every PID follow it
   from the next anchor taken.
 * A PCR of the PCR_PID that jumps without ``discontinuity_indicator`` (for instance when the
-  packet that carried it was lost) lands in range of the anchors' line one time in eight, and
-  keeps the old line, up to 2.4 ms off, until the filter restarts on the new one.
-* A write of TARGET_DELAY to a running flow moves the line of its PCR_PID at once by the change,
-  while the packets still leave on the old schedule until the next anchors. A write of PCR_PID
-  puts the new PID on the old PID's line until the filter restarts on it, which can put its PCRs
-  off by up to 2.4 ms until then.
+  packet that carried it was lost) by less than WINDOW, modulo 2^20, is accepted by the filter,
+  and its anchor moves the line by the jump; the packets of the flow then leave that much later
+  or earlier. A PCR of the PCR_PID is taken for a loss, as an entry above, when its jump lies
+  within 16 ticks of a whole number of packet times up to 31.
+* A write of TARGET_DELAY to a running flow moves the packets, and the PCRs of every PID with
+  them, from the first anchor written after it that is taken. A write of PCR_PID leaves the new
+  PID's PCRs on their places like any other PID's, but until the filter restarts on it, a PCR
+  of the new PID without a place whose value lies within 16 ticks of whole packet times of the
+  old PID's line is moved by them.
 
 Timing inside cg_recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~

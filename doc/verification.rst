@@ -257,9 +257,8 @@ specification's 500 ns.
 Once a flow is aligned, ``wrap``, ``clock_offset`` and ``programs`` also check every restamped PCR
 against the anchors' line: its correction must equal the time from the packet's emission to word
 2, less the aligning PCR's lead of its effective arrival and less TARGET_DELAY, within 3 ticks.
-After a TARGET_DELAY write the PCR PID takes the new delay at once (PCRs within 2 us of the write
-are skipped), and other PIDs once the first anchor written after the write has been taken (PCRs
-within 40 us of the write are skipped).
+After a TARGET_DELAY write every PID, the PCR PID too, takes the new delay once the first anchor
+written after the write has been taken (PCRs within 40 us of the write are skipped).
 
 Compressed time
 ~~~~~~~~~~~~~~~
@@ -398,6 +397,36 @@ keep the writer's count until the next anchor is taken (specification, section L
 restamp). It is a listed miss. It runs alone and not among the sign-off command's runs, since a
 run that fails there would also stop its gate-level and mutant checks, which need every run to
 pass.
+
+Four more runs cover cases of the restamp on the line, each alone under its own name and outside
+the sign-off command's runs:
+
+==================== ========================================================== =========
+run                  input                                                      time
+==================== ========================================================== =========
+``gear_lock``        flow 2 at 2.7 us a packet, START_FILL 8, BLOCK 0, GEARS    3.5 s
+                     1, GEAR_LEN 0, frames of one to three packets with a PCR
+                     of the PCR PID in each; FLOW_STATUS.locked must not rise
+                     before word 2 of the first anchored packet leaves
+``pcr_pid_splice``   flows 0 and 1 at 2.9 us a packet; at 330 us the PCR PID's  4.7 s
+                     time base jumps by n x 2^20 + 29,201 ticks (flow 0) or a
+                     drawn 2,000 to 30,000 ticks (flow 1) in a lost frame that
+                     the writer counts right; a second program that does not
+                     jump gives the reference line
+``near_packet_jump`` flow 0 at 2.0 us a packet; a second program's time base    3.6 s
+                     jumps by n x 2^20 + 316 ticks (six packet times less 8)
+                     in a lost frame of four after a frame of four
+``loss_total``       losses of assumed size whose count errors add up to eight  1.9 s
+                     packets (flow 0, 2.1 us a packet) and ten (flow 1, 2.4
+                     us) before the next anchor, with PCRs of the PCR PID in
+                     one frame of eight
+==================== ========================================================== =========
+
+The times are the simulator's wall time at seed 1 on the RTL of commit bfa38cb. Each case
+requires every PCR's implied delay within 500 ns of the PCR PID's, as above, and
+``pcr_pid_splice`` also holds the PCR PID's PCRs to the second program's. ``gear_lock`` sees the
+lock by polling FLOW_STATUS, so a lock less than about 1 us before the anchor's word 2 would pass.
+``near_packet_jump`` and ``loss_total`` run fixed frame sequences and check those alone.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -581,7 +610,10 @@ Limits
 Status
 ~~~~~~
 
-All twelve runs pass on the RTL of commit bfa38cb with the testbench of commit c29c0c7 in the
+On the RTL of commit d301468 the twelve runs and the four runs above pass at seeds 1 to 3 in the
+simulator that the sign-off command uses, and ``table_overflow`` still fails (run record Restamp
+on the line: four more cases); the partition's sign-off run on it is recorded in that run record
+once made. All twelve runs pass on the RTL of commit bfa38cb with the testbench of commit c29c0c7 in the
 partition's whole sign-off run, where they took 71 s together, and its gate simulation passes
 each of them at seeds 1 to 3 and from all ones on both netlists (run record Sign-off of the
 mended line). In the simulator that the sign-off command uses, ``restamp_cases`` and

@@ -154,4 +154,6 @@ Every modulator clock is now within 350 ps (358.0 ps at worst on the layouts of 
 and core_clk is 611.6 ps against 697.7 ps there. The latest sinks are the partitions' register
 port flip-flops (``u_regs.wdata_q``) and the south macro row's clock pins (603.5 ps).
 Clock-path slew (84.6 ps at worst), outline, hold buffers (2.0% and 5.2%), SLVT (9.9% and 12.5%)
-and idle power (4.7% and 6.8% of the workload's) pass.
+and idle power (4.7% and 6.8% of the workload's) pass. The scan shift passes through the
+partition's 8 chains (6,280 flip-flops) and the top's 72 (57,743), and the four-state reset check
+passes at seeds 1 and 2 on the RTL and on both netlists.

@@ -70,6 +70,8 @@ restamp_line_cg_signoff,dsync_cg,10_final,23.5,0.0,15.5,0,0,5077,"whole sign-off
 restamp_line_top_signoff,dsync_top,10_final,10.4,0.0,14.3,0,0,7167,"top on the partition of the restamp on the line, in two sign-off runs on the same layouts: a whole run at 5de0366 stopped after its grid check (crossings failed on two lockup latches, listed in 556e4a0; every other check reached passed) and the remaining checks alone at e969d23 (all 10 pass: crossings, routing, power 98.3 mW, drop 0.64%, clocks, constraints, exceptions, sdc, macros, mutants 26 of 30 and 16 of 20); hold +33.0 / +21.8 / +14.3 ps SS/TT/FF both modes; levels not run; idle power 7.2%"
 line_fix_cg,dsync_cg,10_final,22.0,0.0,15.2,,0,5159,"partition on the RTL of bfa38cb (line of the packets kept across a later anchor and across a loss at that anchor): flow final report, 58.9% utilization (5159 of 8763.9 um2), setup +22.0 ps at SS, hold +40.5 / +25.9 / +15.2 ps SS/TT/FF, 30276 synthesized cells, 4333.2 um2 synthesized; router DRC report empty; about 7 min at eight threads; no sign-off run"
 line_fix_top,dsync_top,10_final,0.0,0.0,13.0,9,0,7025,"top on the partition of line_fix_cg (RTL of bfa38cb), layout flow of c527040 at four threads in 55 min: flow final report setup 0.0 ps at SS (core_clk into latch scan_lockup_20), hold +31.9 / +19.4 / +13.0 ps SS/TT/FF; hold buffers 4311 cells, 367.3 um2, 5.2% of 7024.8 um2; nine congested gcells in the global route's report, router DRC report empty"
-line_fix_flat,both,10_final,0.0,0.0,13.0,,,,"own checks on line_fix_cg and line_fix_top: flat timing passes in func and shift at SS/TT/FF (hold +31.9 / +19.4 / +13.0 ps); core_clk insertion 611.6 ps at SS against 595 (missed, 251 to 258 ps of it inside the partition), every mod_clkK within 350 ps (338.8 ps at most), skews within; clock-path slew 84.6 ps at most; outline, hold buffers (2.0% and 5.2%), SLVT (9.9% and 12.5%) and idle power (partition 4.7%, top 6.8%) pass"
+line_fix_flat,both,10_final,0.0,0.0,13.0,,,,"own checks on line_fix_cg and line_fix_top: flat timing passes in func and shift at SS/TT/FF (hold +31.9 / +19.4 / +13.0 ps); core_clk insertion 611.6 ps at SS against 595 (missed, 251 to 258 ps of it inside the partition), every mod_clkK within 350 ps (338.8 ps at most), skews within; clock-path slew 84.6 ps at most; outline, hold buffers (2.0% and 5.2%), SLVT (9.9% and 12.5%) and idle power (partition 4.7%, top 6.8%) pass; scan shift (8 chains, 6,280 flip-flops; 72 chains, 57,743) and the four-state reset check at seeds 1 and 2 on RTL and netlists pass"
 line_fix_cg_signoff,dsync_cg,10_final,28.0,0.0,15.8,0,0,5126,"whole sign-off of line_fix_cg at c29c0c7 (bench with one call of each case task), --record at eight threads, 1 h 57 min: SIGNOFF PASS, 27 checks; hold +40.0 / +25.4 / +15.8 ps SS/TT/FF both modes; 58.5% of the core, aspect 1.494; mutants 27 of 30 and 18 of 20 (new control survivor: bit 4 of flow 1's fresh count); coverage 99.3% lines 97.5% branches; drop 0.28%; 8.54 mW; bench runs 71 s"
 line_fix_top_signoff,dsync_top,10_final,0.0,0.0,12.8,0,0,7025,"whole sign-off of line_fix_top at c29c0c7, --record at ten threads, 2 h 14 min: SIGNOFF PASS, 29 checks, levels reading line_fix_cg_signoff; setup 0.0 ps at SS into scan_lockup_20 (+72.3 ps TT); hold +31.4 / +19.1 / +12.8 ps SS/TT/FF both modes; drop 0.52% VDD 0.68% VSS; 166.36 mW; mutants 26 of 30 and 16 of 20; bench runs 65 s"
+line_cases_cg,dsync_cg,10_final,19.6,0.0,16.4,,0,5161,"partition on the RTL of d301468 (lock after the first anchored take at any GEARS, PCR PID placed like any other packet, places from an anchor queued behind, match up to 31 packets) with the core margin of d64496b (one row): flow final report setup +19.6 ps at SS, hold +35.3 / +25.6 / +16.4 ps SS/TT/FF; 5160.8 um2 of 8867.4 (58.2%); 30804 synthesized cells, 4369.4 um2 synthesized; hold buffers 1203 cells 1.97%; router DRC report empty; 14 min at eight threads"
+line_cases_top,dsync_top,10_final,0.0,0.0,13.4,,0,7098,"top on the partition of line_cases_cg (RTL of d301468), layout flow of d64496b at eight threads in 70 min: flow final report setup 0.0 ps at SS (core_clk into a lockup latch), hold +35.1 / +20.8 / +13.4 ps SS/TT/FF; hold buffers 4516 cells, 375.5 um2, 5.29% of 7098.2 um2; 28333 synthesized cells; router DRC report empty; no sign-off run"
