@@ -89,5 +89,20 @@ The partition's core is one row wider and taller inside the same outline, so its
 58.2%. Its core_clk tree reaches up to 305 ps inside the partition, against 258 ps before, which
 will add to the flat core_clk insertion that already misses its target.
 
-The partition's whole sign-off run on these layouts, the top's, and the project's own checks had
-not finished when this record was written.
+The project's own checks on these layouts (run ``line_cases_flat``): flat timing passes in func
+and shift at SS, TT and FF, and the outline checks pass (58.6% by the flow's count, widest
+channel 11.89 um). Three clock limits fail:
+
+.. code-block:: text
+
+   FAULT ss core_clk insertion is 640.7, over 595
+   FAULT ss mod_clk1 in u_cg1 insertion is 351.0, over 350
+   FAULT func ss: u_ram2_1_u_macro_clock14559/A (BUFx6f_ASAP7_75t_R) slew 100.1 ps, over 100
+
+The first two are the open clock insertion item, now later by the partition's longer tree; the
+slew is new, on the top's macro clock tree. Hold-buffer, SLVT and idle-power checks were not run.
+
+The partition's whole sign-off run on these layouts erred on ``ir``: its power sources were those
+of the two-row core, 0.27 um off the straps of the one-row core. The sources were regenerated
+with ``scripts/crossing_sources.py`` from the new top's DEF. The top's sign-off run has not been
+made.

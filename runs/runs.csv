@@ -75,3 +75,4 @@ line_fix_cg_signoff,dsync_cg,10_final,28.0,0.0,15.8,0,0,5126,"whole sign-off of 
 line_fix_top_signoff,dsync_top,10_final,0.0,0.0,12.8,0,0,7025,"whole sign-off of line_fix_top at c29c0c7, --record at ten threads, 2 h 14 min: SIGNOFF PASS, 29 checks, levels reading line_fix_cg_signoff; setup 0.0 ps at SS into scan_lockup_20 (+72.3 ps TT); hold +31.4 / +19.1 / +12.8 ps SS/TT/FF both modes; drop 0.52% VDD 0.68% VSS; 166.36 mW; mutants 26 of 30 and 16 of 20; bench runs 65 s"
 line_cases_cg,dsync_cg,10_final,19.6,0.0,16.4,,0,5161,"partition on the RTL of d301468 (lock after the first anchored take at any GEARS, PCR PID placed like any other packet, places from an anchor queued behind, match up to 31 packets) with the core margin of d64496b (one row): flow final report setup +19.6 ps at SS, hold +35.3 / +25.6 / +16.4 ps SS/TT/FF; 5160.8 um2 of 8867.4 (58.2%); 30804 synthesized cells, 4369.4 um2 synthesized; hold buffers 1203 cells 1.97%; router DRC report empty; 14 min at eight threads"
 line_cases_top,dsync_top,10_final,0.0,0.0,13.4,,0,7098,"top on the partition of line_cases_cg (RTL of d301468), layout flow of d64496b at eight threads in 70 min: flow final report setup 0.0 ps at SS (core_clk into a lockup latch), hold +35.1 / +20.8 / +13.4 ps SS/TT/FF; hold buffers 4516 cells, 375.5 um2, 5.29% of 7098.2 um2; 28333 synthesized cells; router DRC report empty; no sign-off run"
+line_cases_flat,both,10_final,0.0,0.0,13.4,,,,"own checks on line_cases_cg and line_cases_top: flat timing passes in func and shift at SS/TT/FF; core_clk insertion 640.7 ps at SS against 595 and mod_clk1 351.0 ps against 350 (other mod_clkK 311.9 to 349.6 ps), skews within; clock-path slew 100.1 ps at u_ram2_1_u_macro_clock14559/A against 100 (fail); outline passes (58.6%, channel 11.89 um); hold buffers, SLVT, idle power, scan and reset checks not run"

@@ -140,51 +140,54 @@ model = ["tb/models/fakeram7_2048x39.v"]
 # scripts/crossing_sources.py gives them from the top's DEF after its power grid and the
 # partition's LEF with --block dsync_cg --strap-layer M7 --pin-layer M6 (generated).
 [power]
-# VDD: u_cg0 u_cg2 see 154 crossings, no pin further than 5.40 um from one
-# VDD: u_cg1 u_cg3 see 154 crossings, no pin further than 5.40 um from one
-# VDD: u_cg5 u_cg7 see 154 crossings, no pin further than 7.30 um from one
-# VDD: u_cg4 u_cg6 see 154 crossings, no pin further than 7.32 um from one
+# VDD: u_cg0 u_cg2 see 165 crossings, no pin further than 5.40 um from one
+# VDD: u_cg1 u_cg3 see 165 crossings, no pin further than 5.40 um from one
+# VDD: u_cg5 u_cg7 see 165 crossings, no pin further than 7.30 um from one
+# VDD: u_cg4 u_cg6 see 165 crossings, no pin further than 7.32 um from one
 # u_cg4 u_cg6
 sources.VDD = [
-    ["M6", 7.320, 1.437], ["M6", 7.320, 6.837], ["M6", 7.320, 12.237], ["M6", 7.320, 17.637],
-    ["M6", 7.320, 23.037], ["M6", 7.320, 28.437], ["M6", 7.320, 33.837], ["M6", 7.320, 39.237],
-    ["M6", 7.320, 44.637], ["M6", 7.320, 50.037], ["M6", 7.320, 55.437], ["M6", 7.320, 60.837],
-    ["M6", 7.320, 66.237], ["M6", 7.320, 71.637], ["M6", 18.120, 1.437], ["M6", 18.120, 6.837],
-    ["M6", 18.120, 12.237], ["M6", 18.120, 17.637], ["M6", 18.120, 23.037], ["M6", 18.120, 28.437],
-    ["M6", 18.120, 33.837], ["M6", 18.120, 39.237], ["M6", 18.120, 44.637], ["M6", 18.120, 50.037],
-    ["M6", 18.120, 55.437], ["M6", 18.120, 60.837], ["M6", 18.120, 66.237], ["M6", 18.120, 71.637],
-    ["M6", 28.920, 1.437], ["M6", 28.920, 6.837], ["M6", 28.920, 12.237], ["M6", 28.920, 17.637],
-    ["M6", 28.920, 23.037], ["M6", 28.920, 28.437], ["M6", 28.920, 33.837], ["M6", 28.920, 39.237],
-    ["M6", 28.920, 44.637], ["M6", 28.920, 50.037], ["M6", 28.920, 55.437], ["M6", 28.920, 60.837],
-    ["M6", 28.920, 66.237], ["M6", 28.920, 71.637], ["M6", 39.720, 1.437], ["M6", 39.720, 6.837],
-    ["M6", 39.720, 12.237], ["M6", 39.720, 17.637], ["M6", 39.720, 23.037], ["M6", 39.720, 28.437],
-    ["M6", 39.720, 33.837], ["M6", 39.720, 39.237], ["M6", 39.720, 44.637], ["M6", 39.720, 50.037],
-    ["M6", 39.720, 55.437], ["M6", 39.720, 60.837], ["M6", 39.720, 66.237], ["M6", 39.720, 71.637],
-    ["M6", 50.520, 1.437], ["M6", 50.520, 6.837], ["M6", 50.520, 12.237], ["M6", 50.520, 17.637],
-    ["M6", 50.520, 23.037], ["M6", 50.520, 28.437], ["M6", 50.520, 33.837], ["M6", 50.520, 39.237],
-    ["M6", 50.520, 44.637], ["M6", 50.520, 50.037], ["M6", 50.520, 55.437], ["M6", 50.520, 60.837],
-    ["M6", 50.520, 66.237], ["M6", 50.520, 71.637], ["M6", 61.320, 1.437], ["M6", 61.320, 6.837],
-    ["M6", 61.320, 12.237], ["M6", 61.320, 17.637], ["M6", 61.320, 23.037], ["M6", 61.320, 28.437],
-    ["M6", 61.320, 33.837], ["M6", 61.320, 39.237], ["M6", 61.320, 44.637], ["M6", 61.320, 50.037],
-    ["M6", 61.320, 55.437], ["M6", 61.320, 60.837], ["M6", 61.320, 66.237], ["M6", 61.320, 71.637],
-    ["M6", 72.120, 1.437], ["M6", 72.120, 6.837], ["M6", 72.120, 12.237], ["M6", 72.120, 17.637],
-    ["M6", 72.120, 23.037], ["M6", 72.120, 28.437], ["M6", 72.120, 33.837], ["M6", 72.120, 39.237],
-    ["M6", 72.120, 44.637], ["M6", 72.120, 50.037], ["M6", 72.120, 55.437], ["M6", 72.120, 60.837],
-    ["M6", 72.120, 66.237], ["M6", 72.120, 71.637], ["M6", 82.920, 1.437], ["M6", 82.920, 6.837],
-    ["M6", 82.920, 12.237], ["M6", 82.920, 17.637], ["M6", 82.920, 23.037], ["M6", 82.920, 28.437],
-    ["M6", 82.920, 33.837], ["M6", 82.920, 39.237], ["M6", 82.920, 44.637], ["M6", 82.920, 50.037],
-    ["M6", 82.920, 55.437], ["M6", 82.920, 60.837], ["M6", 82.920, 66.237], ["M6", 82.920, 71.637],
-    ["M6", 93.720, 1.437], ["M6", 93.720, 6.837], ["M6", 93.720, 12.237], ["M6", 93.720, 17.637],
-    ["M6", 93.720, 23.037], ["M6", 93.720, 28.437], ["M6", 93.720, 33.837], ["M6", 93.720, 39.237],
-    ["M6", 93.720, 44.637], ["M6", 93.720, 50.037], ["M6", 93.720, 55.437], ["M6", 93.720, 60.837],
-    ["M6", 93.720, 66.237], ["M6", 93.720, 71.637], ["M6", 104.520, 1.437], ["M6", 104.520, 6.837],
-    ["M6", 104.520, 12.237], ["M6", 104.520, 17.637], ["M6", 104.520, 23.037], ["M6", 104.520, 28.437],
-    ["M6", 104.520, 33.837], ["M6", 104.520, 39.237], ["M6", 104.520, 44.637], ["M6", 104.520, 50.037],
-    ["M6", 104.520, 55.437], ["M6", 104.520, 60.837], ["M6", 104.520, 66.237], ["M6", 104.520, 71.637],
-    ["M6", 115.320, 1.437], ["M6", 115.320, 6.837], ["M6", 115.320, 12.237], ["M6", 115.320, 17.637],
-    ["M6", 115.320, 23.037], ["M6", 115.320, 28.437], ["M6", 115.320, 33.837], ["M6", 115.320, 39.237],
-    ["M6", 115.320, 44.637], ["M6", 115.320, 50.037], ["M6", 115.320, 55.437], ["M6", 115.320, 60.837],
-    ["M6", 115.320, 66.237], ["M6", 115.320, 71.637],
+    ["M6", 7.320, 1.167], ["M6", 7.320, 6.567], ["M6", 7.320, 11.967], ["M6", 7.320, 17.367],
+    ["M6", 7.320, 22.767], ["M6", 7.320, 28.167], ["M6", 7.320, 33.567], ["M6", 7.320, 38.967],
+    ["M6", 7.320, 44.367], ["M6", 7.320, 49.767], ["M6", 7.320, 55.167], ["M6", 7.320, 60.567],
+    ["M6", 7.320, 65.967], ["M6", 7.320, 71.367], ["M6", 7.320, 76.767], ["M6", 18.120, 1.167],
+    ["M6", 18.120, 6.567], ["M6", 18.120, 11.967], ["M6", 18.120, 17.367], ["M6", 18.120, 22.767],
+    ["M6", 18.120, 28.167], ["M6", 18.120, 33.567], ["M6", 18.120, 38.967], ["M6", 18.120, 44.367],
+    ["M6", 18.120, 49.767], ["M6", 18.120, 55.167], ["M6", 18.120, 60.567], ["M6", 18.120, 65.967],
+    ["M6", 18.120, 71.367], ["M6", 18.120, 76.767], ["M6", 28.920, 1.167], ["M6", 28.920, 6.567],
+    ["M6", 28.920, 11.967], ["M6", 28.920, 17.367], ["M6", 28.920, 22.767], ["M6", 28.920, 28.167],
+    ["M6", 28.920, 33.567], ["M6", 28.920, 38.967], ["M6", 28.920, 44.367], ["M6", 28.920, 49.767],
+    ["M6", 28.920, 55.167], ["M6", 28.920, 60.567], ["M6", 28.920, 65.967], ["M6", 28.920, 71.367],
+    ["M6", 28.920, 76.767], ["M6", 39.720, 1.167], ["M6", 39.720, 6.567], ["M6", 39.720, 11.967],
+    ["M6", 39.720, 17.367], ["M6", 39.720, 22.767], ["M6", 39.720, 28.167], ["M6", 39.720, 33.567],
+    ["M6", 39.720, 38.967], ["M6", 39.720, 44.367], ["M6", 39.720, 49.767], ["M6", 39.720, 55.167],
+    ["M6", 39.720, 60.567], ["M6", 39.720, 65.967], ["M6", 39.720, 71.367], ["M6", 39.720, 76.767],
+    ["M6", 50.520, 1.167], ["M6", 50.520, 6.567], ["M6", 50.520, 11.967], ["M6", 50.520, 17.367],
+    ["M6", 50.520, 22.767], ["M6", 50.520, 28.167], ["M6", 50.520, 33.567], ["M6", 50.520, 38.967],
+    ["M6", 50.520, 44.367], ["M6", 50.520, 49.767], ["M6", 50.520, 55.167], ["M6", 50.520, 60.567],
+    ["M6", 50.520, 65.967], ["M6", 50.520, 71.367], ["M6", 50.520, 76.767], ["M6", 61.320, 1.167],
+    ["M6", 61.320, 6.567], ["M6", 61.320, 11.967], ["M6", 61.320, 17.367], ["M6", 61.320, 22.767],
+    ["M6", 61.320, 28.167], ["M6", 61.320, 33.567], ["M6", 61.320, 38.967], ["M6", 61.320, 44.367],
+    ["M6", 61.320, 49.767], ["M6", 61.320, 55.167], ["M6", 61.320, 60.567], ["M6", 61.320, 65.967],
+    ["M6", 61.320, 71.367], ["M6", 61.320, 76.767], ["M6", 72.120, 1.167], ["M6", 72.120, 6.567],
+    ["M6", 72.120, 11.967], ["M6", 72.120, 17.367], ["M6", 72.120, 22.767], ["M6", 72.120, 28.167],
+    ["M6", 72.120, 33.567], ["M6", 72.120, 38.967], ["M6", 72.120, 44.367], ["M6", 72.120, 49.767],
+    ["M6", 72.120, 55.167], ["M6", 72.120, 60.567], ["M6", 72.120, 65.967], ["M6", 72.120, 71.367],
+    ["M6", 72.120, 76.767], ["M6", 82.920, 1.167], ["M6", 82.920, 6.567], ["M6", 82.920, 11.967],
+    ["M6", 82.920, 17.367], ["M6", 82.920, 22.767], ["M6", 82.920, 28.167], ["M6", 82.920, 33.567],
+    ["M6", 82.920, 38.967], ["M6", 82.920, 44.367], ["M6", 82.920, 49.767], ["M6", 82.920, 55.167],
+    ["M6", 82.920, 60.567], ["M6", 82.920, 65.967], ["M6", 82.920, 71.367], ["M6", 82.920, 76.767],
+    ["M6", 93.720, 1.167], ["M6", 93.720, 6.567], ["M6", 93.720, 11.967], ["M6", 93.720, 17.367],
+    ["M6", 93.720, 22.767], ["M6", 93.720, 28.167], ["M6", 93.720, 33.567], ["M6", 93.720, 38.967],
+    ["M6", 93.720, 44.367], ["M6", 93.720, 49.767], ["M6", 93.720, 55.167], ["M6", 93.720, 60.567],
+    ["M6", 93.720, 65.967], ["M6", 93.720, 71.367], ["M6", 93.720, 76.767], ["M6", 104.520, 1.167],
+    ["M6", 104.520, 6.567], ["M6", 104.520, 11.967], ["M6", 104.520, 17.367], ["M6", 104.520, 22.767],
+    ["M6", 104.520, 28.167], ["M6", 104.520, 33.567], ["M6", 104.520, 38.967], ["M6", 104.520, 44.367],
+    ["M6", 104.520, 49.767], ["M6", 104.520, 55.167], ["M6", 104.520, 60.567], ["M6", 104.520, 65.967],
+    ["M6", 104.520, 71.367], ["M6", 104.520, 76.767], ["M6", 115.320, 1.167], ["M6", 115.320, 6.567],
+    ["M6", 115.320, 11.967], ["M6", 115.320, 17.367], ["M6", 115.320, 22.767], ["M6", 115.320, 28.167],
+    ["M6", 115.320, 33.567], ["M6", 115.320, 38.967], ["M6", 115.320, 44.367], ["M6", 115.320, 49.767],
+    ["M6", 115.320, 55.167], ["M6", 115.320, 60.567], ["M6", 115.320, 65.967], ["M6", 115.320, 71.367],
+    ["M6", 115.320, 76.767],
 ]
 # VSS: u_cg0 u_cg2 see 165 crossings, no pin further than 5.40 um from one
 # VSS: u_cg1 u_cg3 see 165 crossings, no pin further than 5.40 um from one
@@ -192,47 +195,48 @@ sources.VDD = [
 # VSS: u_cg4 u_cg6 see 165 crossings, no pin further than 6.23 um from one
 # u_cg4 u_cg6
 sources.VSS = [
-    ["M6", 6.232, 1.053], ["M6", 6.232, 6.453], ["M6", 6.232, 11.853], ["M6", 6.232, 17.253],
-    ["M6", 6.232, 22.653], ["M6", 6.232, 28.053], ["M6", 6.232, 33.453], ["M6", 6.232, 38.853],
-    ["M6", 6.232, 44.253], ["M6", 6.232, 49.653], ["M6", 6.232, 55.053], ["M6", 6.232, 60.453],
-    ["M6", 6.232, 65.853], ["M6", 6.232, 71.253], ["M6", 6.232, 76.653], ["M6", 17.032, 1.053],
-    ["M6", 17.032, 6.453], ["M6", 17.032, 11.853], ["M6", 17.032, 17.253], ["M6", 17.032, 22.653],
-    ["M6", 17.032, 28.053], ["M6", 17.032, 33.453], ["M6", 17.032, 38.853], ["M6", 17.032, 44.253],
-    ["M6", 17.032, 49.653], ["M6", 17.032, 55.053], ["M6", 17.032, 60.453], ["M6", 17.032, 65.853],
-    ["M6", 17.032, 71.253], ["M6", 17.032, 76.653], ["M6", 27.832, 1.053], ["M6", 27.832, 6.453],
-    ["M6", 27.832, 11.853], ["M6", 27.832, 17.253], ["M6", 27.832, 22.653], ["M6", 27.832, 28.053],
-    ["M6", 27.832, 33.453], ["M6", 27.832, 38.853], ["M6", 27.832, 44.253], ["M6", 27.832, 49.653],
-    ["M6", 27.832, 55.053], ["M6", 27.832, 60.453], ["M6", 27.832, 65.853], ["M6", 27.832, 71.253],
-    ["M6", 27.832, 76.653], ["M6", 38.632, 1.053], ["M6", 38.632, 6.453], ["M6", 38.632, 11.853],
-    ["M6", 38.632, 17.253], ["M6", 38.632, 22.653], ["M6", 38.632, 28.053], ["M6", 38.632, 33.453],
-    ["M6", 38.632, 38.853], ["M6", 38.632, 44.253], ["M6", 38.632, 49.653], ["M6", 38.632, 55.053],
-    ["M6", 38.632, 60.453], ["M6", 38.632, 65.853], ["M6", 38.632, 71.253], ["M6", 38.632, 76.653],
-    ["M6", 49.432, 1.053], ["M6", 49.432, 6.453], ["M6", 49.432, 11.853], ["M6", 49.432, 17.253],
-    ["M6", 49.432, 22.653], ["M6", 49.432, 28.053], ["M6", 49.432, 33.453], ["M6", 49.432, 38.853],
-    ["M6", 49.432, 44.253], ["M6", 49.432, 49.653], ["M6", 49.432, 55.053], ["M6", 49.432, 60.453],
-    ["M6", 49.432, 65.853], ["M6", 49.432, 71.253], ["M6", 49.432, 76.653], ["M6", 60.232, 1.053],
-    ["M6", 60.232, 6.453], ["M6", 60.232, 11.853], ["M6", 60.232, 17.253], ["M6", 60.232, 22.653],
-    ["M6", 60.232, 28.053], ["M6", 60.232, 33.453], ["M6", 60.232, 38.853], ["M6", 60.232, 44.253],
-    ["M6", 60.232, 49.653], ["M6", 60.232, 55.053], ["M6", 60.232, 60.453], ["M6", 60.232, 65.853],
-    ["M6", 60.232, 71.253], ["M6", 60.232, 76.653], ["M6", 71.032, 1.053], ["M6", 71.032, 6.453],
-    ["M6", 71.032, 11.853], ["M6", 71.032, 17.253], ["M6", 71.032, 22.653], ["M6", 71.032, 28.053],
-    ["M6", 71.032, 33.453], ["M6", 71.032, 38.853], ["M6", 71.032, 44.253], ["M6", 71.032, 49.653],
-    ["M6", 71.032, 55.053], ["M6", 71.032, 60.453], ["M6", 71.032, 65.853], ["M6", 71.032, 71.253],
-    ["M6", 71.032, 76.653], ["M6", 81.832, 1.053], ["M6", 81.832, 6.453], ["M6", 81.832, 11.853],
-    ["M6", 81.832, 17.253], ["M6", 81.832, 22.653], ["M6", 81.832, 28.053], ["M6", 81.832, 33.453],
-    ["M6", 81.832, 38.853], ["M6", 81.832, 44.253], ["M6", 81.832, 49.653], ["M6", 81.832, 55.053],
-    ["M6", 81.832, 60.453], ["M6", 81.832, 65.853], ["M6", 81.832, 71.253], ["M6", 81.832, 76.653],
-    ["M6", 92.632, 1.053], ["M6", 92.632, 6.453], ["M6", 92.632, 11.853], ["M6", 92.632, 17.253],
-    ["M6", 92.632, 22.653], ["M6", 92.632, 28.053], ["M6", 92.632, 33.453], ["M6", 92.632, 38.853],
-    ["M6", 92.632, 44.253], ["M6", 92.632, 49.653], ["M6", 92.632, 55.053], ["M6", 92.632, 60.453],
-    ["M6", 92.632, 65.853], ["M6", 92.632, 71.253], ["M6", 92.632, 76.653], ["M6", 103.432, 1.053],
-    ["M6", 103.432, 6.453], ["M6", 103.432, 11.853], ["M6", 103.432, 17.253], ["M6", 103.432, 22.653],
-    ["M6", 103.432, 28.053], ["M6", 103.432, 33.453], ["M6", 103.432, 38.853], ["M6", 103.432, 44.253],
-    ["M6", 103.432, 49.653], ["M6", 103.432, 55.053], ["M6", 103.432, 60.453], ["M6", 103.432, 65.853],
-    ["M6", 103.432, 71.253], ["M6", 103.432, 76.653], ["M6", 114.232, 1.053], ["M6", 114.232, 6.453],
-    ["M6", 114.232, 11.853], ["M6", 114.232, 17.253], ["M6", 114.232, 22.653], ["M6", 114.232, 28.053],
-    ["M6", 114.232, 33.453], ["M6", 114.232, 38.853], ["M6", 114.232, 44.253], ["M6", 114.232, 49.653],
-    ["M6", 114.232, 55.053], ["M6", 114.232, 60.453], ["M6", 114.232, 65.853], ["M6", 114.232, 71.253],
-    ["M6", 114.232, 76.653],
+    ["M6", 6.232, 0.783], ["M6", 6.232, 6.183], ["M6", 6.232, 11.583], ["M6", 6.232, 16.983],
+    ["M6", 6.232, 22.383], ["M6", 6.232, 27.783], ["M6", 6.232, 33.183], ["M6", 6.232, 38.583],
+    ["M6", 6.232, 43.983], ["M6", 6.232, 49.383], ["M6", 6.232, 54.783], ["M6", 6.232, 60.183],
+    ["M6", 6.232, 65.583], ["M6", 6.232, 70.983], ["M6", 6.232, 76.383], ["M6", 17.032, 0.783],
+    ["M6", 17.032, 6.183], ["M6", 17.032, 11.583], ["M6", 17.032, 16.983], ["M6", 17.032, 22.383],
+    ["M6", 17.032, 27.783], ["M6", 17.032, 33.183], ["M6", 17.032, 38.583], ["M6", 17.032, 43.983],
+    ["M6", 17.032, 49.383], ["M6", 17.032, 54.783], ["M6", 17.032, 60.183], ["M6", 17.032, 65.583],
+    ["M6", 17.032, 70.983], ["M6", 17.032, 76.383], ["M6", 27.832, 0.783], ["M6", 27.832, 6.183],
+    ["M6", 27.832, 11.583], ["M6", 27.832, 16.983], ["M6", 27.832, 22.383], ["M6", 27.832, 27.783],
+    ["M6", 27.832, 33.183], ["M6", 27.832, 38.583], ["M6", 27.832, 43.983], ["M6", 27.832, 49.383],
+    ["M6", 27.832, 54.783], ["M6", 27.832, 60.183], ["M6", 27.832, 65.583], ["M6", 27.832, 70.983],
+    ["M6", 27.832, 76.383], ["M6", 38.632, 0.783], ["M6", 38.632, 6.183], ["M6", 38.632, 11.583],
+    ["M6", 38.632, 16.983], ["M6", 38.632, 22.383], ["M6", 38.632, 27.783], ["M6", 38.632, 33.183],
+    ["M6", 38.632, 38.583], ["M6", 38.632, 43.983], ["M6", 38.632, 49.383], ["M6", 38.632, 54.783],
+    ["M6", 38.632, 60.183], ["M6", 38.632, 65.583], ["M6", 38.632, 70.983], ["M6", 38.632, 76.383],
+    ["M6", 49.432, 0.783], ["M6", 49.432, 6.183], ["M6", 49.432, 11.583], ["M6", 49.432, 16.983],
+    ["M6", 49.432, 22.383], ["M6", 49.432, 27.783], ["M6", 49.432, 33.183], ["M6", 49.432, 38.583],
+    ["M6", 49.432, 43.983], ["M6", 49.432, 49.383], ["M6", 49.432, 54.783], ["M6", 49.432, 60.183],
+    ["M6", 49.432, 65.583], ["M6", 49.432, 70.983], ["M6", 49.432, 76.383], ["M6", 60.232, 0.783],
+    ["M6", 60.232, 6.183], ["M6", 60.232, 11.583], ["M6", 60.232, 16.983], ["M6", 60.232, 22.383],
+    ["M6", 60.232, 27.783], ["M6", 60.232, 33.183], ["M6", 60.232, 38.583], ["M6", 60.232, 43.983],
+    ["M6", 60.232, 49.383], ["M6", 60.232, 54.783], ["M6", 60.232, 60.183], ["M6", 60.232, 65.583],
+    ["M6", 60.232, 70.983], ["M6", 60.232, 76.383], ["M6", 71.032, 0.783], ["M6", 71.032, 6.183],
+    ["M6", 71.032, 11.583], ["M6", 71.032, 16.983], ["M6", 71.032, 22.383], ["M6", 71.032, 27.783],
+    ["M6", 71.032, 33.183], ["M6", 71.032, 38.583], ["M6", 71.032, 43.983], ["M6", 71.032, 49.383],
+    ["M6", 71.032, 54.783], ["M6", 71.032, 60.183], ["M6", 71.032, 65.583], ["M6", 71.032, 70.983],
+    ["M6", 71.032, 76.383], ["M6", 81.832, 0.783], ["M6", 81.832, 6.183], ["M6", 81.832, 11.583],
+    ["M6", 81.832, 16.983], ["M6", 81.832, 22.383], ["M6", 81.832, 27.783], ["M6", 81.832, 33.183],
+    ["M6", 81.832, 38.583], ["M6", 81.832, 43.983], ["M6", 81.832, 49.383], ["M6", 81.832, 54.783],
+    ["M6", 81.832, 60.183], ["M6", 81.832, 65.583], ["M6", 81.832, 70.983], ["M6", 81.832, 76.383],
+    ["M6", 92.632, 0.783], ["M6", 92.632, 6.183], ["M6", 92.632, 11.583], ["M6", 92.632, 16.983],
+    ["M6", 92.632, 22.383], ["M6", 92.632, 27.783], ["M6", 92.632, 33.183], ["M6", 92.632, 38.583],
+    ["M6", 92.632, 43.983], ["M6", 92.632, 49.383], ["M6", 92.632, 54.783], ["M6", 92.632, 60.183],
+    ["M6", 92.632, 65.583], ["M6", 92.632, 70.983], ["M6", 92.632, 76.383], ["M6", 103.432, 0.783],
+    ["M6", 103.432, 6.183], ["M6", 103.432, 11.583], ["M6", 103.432, 16.983], ["M6", 103.432, 22.383],
+    ["M6", 103.432, 27.783], ["M6", 103.432, 33.183], ["M6", 103.432, 38.583], ["M6", 103.432, 43.983],
+    ["M6", 103.432, 49.383], ["M6", 103.432, 54.783], ["M6", 103.432, 60.183], ["M6", 103.432, 65.583],
+    ["M6", 103.432, 70.983], ["M6", 103.432, 76.383], ["M6", 114.232, 0.783], ["M6", 114.232, 6.183],
+    ["M6", 114.232, 11.583], ["M6", 114.232, 16.983], ["M6", 114.232, 22.383], ["M6", 114.232, 27.783],
+    ["M6", 114.232, 33.183], ["M6", 114.232, 38.583], ["M6", 114.232, 43.983], ["M6", 114.232, 49.383],
+    ["M6", 114.232, 54.783], ["M6", 114.232, 60.183], ["M6", 114.232, 65.583], ["M6", 114.232, 70.983],
+    ["M6", 114.232, 76.383],
 ]
+
 
