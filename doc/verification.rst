@@ -759,10 +759,11 @@ loop PCRs                                   since the first anchor leaves later;
 every restamped PCR from the aligning one   the correction equals the time from the packet's emission
 on, on any PID                              to word 2, less the target delay and the aligning frame's
                                             lead of its arrival stamp, within 3 ticks
-a splice after TARGET_DELAY was lowered by  the same schedule, with the PCR PID's line 4 ticks higher
-4 ticks                                     from the write until the splice; WINDOW then goes from
-                                            8 ticks to 1, so that an offset error of a tick is
-                                            rejected
+a splice after TARGET_DELAY was lowered by  the same schedule for every PID, the PCR PID too, since
+4 ticks                                     no anchor is written between the write and the splice and
+                                            the splice's probe takes the step into ``ref``; WINDOW
+                                            then goes from 8 ticks to 1, so that an offset error of a
+                                            tick is rejected
 end of the traffic                          RATE within 64 of RATE_NOM, ENVELOPE within 2 ticks of -4
                                             ticks, two restarts, no reject and no underflow
 every flow disabled with packets queued     no flushed packet leaves once the flows are idle; each

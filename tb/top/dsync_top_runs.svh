@@ -632,9 +632,7 @@
           sched_from[flow] = p.id;
           sched_frame[flow] = frame.id;
           sched_delay[flow] = REC_DELAY;
-          sched_pid[flow] = run_loop_pid;
         end
-        if (first == REC_SPLICE) sched_realign[flow] = frame.packets[0].id;
         plan.push_back(frame);
         plan_at.push_back(p.emitted);
         next_first[flow] = n + 1;
@@ -670,13 +668,12 @@
     if (REC_PACKET_NS * 5.0 + start_at[0] < $realtime) fail("lock: the status reads ran into the loop PCRs");
 
     // A lower target delay ahead of the splice: the probe aligns with ref above 0 and the
-    // envelope moves by the step, so the window stays wide until it has. PCRs on the PCR PID
-    // that leave after the write read the step at once. The nearest packets leave about 2 us
-    // either side of the write.
+    // envelope moves by the step, so the window stays wide until it has. No loop PCR comes
+    // between the write and the splice, so no anchor moves the line and the PCRs of every PID
+    // stay on the schedule.
     for (int f = 0; f < FLOWS; f++) begin
       wait_until(start_at[f] + 9.5 * REC_PACKET_NS);
       flow_write(f, TARGET_DELAY, REC_DELAY - REC_STEP);
-      sched_step[f] = REC_STEP;
     end
     for (int f = 0; f < FLOWS; f++) begin
       wait_until(start_at[f] + 18.0 * REC_PACKET_NS);
@@ -705,7 +702,6 @@
     disable_flows(0, FLOWS - 1);
     for (int f = 0; f < FLOWS; f++) begin
       sched_from[f] = -1;
-      sched_step[f] = 0;
       apb_check(flow_addr(f, CNT_RESTART), restarts_before[f] + 2, 32'hFFFF_FFFF, $sformatf("flow %0d restarts", f));
       apb_check(flow_addr(f, CNT_REJECT), 0, 32'hFFFF_FFFF, $sformatf("flow %0d rejects", f));
       apb_check(flow_addr(f, CNT_UNDERFLOW), 0, 32'hFFFF_FFFF, $sformatf("flow %0d underflows", f));

@@ -38,9 +38,6 @@
   int        sched_from [FLOWS];           // first packet of an aligned flow's schedule, -1 for none
   int        sched_frame [FLOWS];          // the frame whose PCR aligned the flow
   real       sched_delay [FLOWS];          // TARGET_DELAY when it aligned, ticks
-  int        sched_pid [FLOWS];            // the flow's PCR PID
-  real       sched_step [FLOWS];           // TARGET_DELAY lowered since the alignment, ticks
-  int        sched_realign [FLOWS];        // first packet after the restart that takes up the step
   real       sched_error;                  // largest PCR error against the schedule, ticks
   int        sched_checked;
 
@@ -83,7 +80,6 @@
       pcr_sent_offsets[f].delete();
       pcr_groups[f].delete();
       sched_from[f] = -1;
-      sched_step[f] = 0;
     end
     pcr_group_pid.delete();
     pcr_open_group.delete();
@@ -339,9 +335,11 @@
   // time from the packet's emission to word 2, less the target delay and less the lead of the
   // aligning frame's arrival stamp over its emission. The schedule outlives restarts, and
   // packets between anchors follow it on the carries.
-  // A PCR on the PCR PID is restamped to rc - ref - TARGET_DELAY with the TARGET_DELAY of the
-  // moment it leaves, so lowering the register moves these PCRs up at once, while the schedule
-  // moves only when the probe after the next restart takes the step into ref.
+  // A PCR on the PCR PID is restamped for its packet's place on this line like a PCR on any
+  // other PID. The run lowers TARGET_DELAY with no anchor written between the write and the
+  // splice, and the splice's probe aligns on the running schedule and takes the step into ref.
+  // Every PID therefore keeps the target delay of the alignment, and the step shows only in
+  // ENVELOPE.
   localparam real ARRIVAL_NS = 2.0;        // first beat on the port to its arrival stamp
   localparam real SCHEDULE_TICKS = 3.0;    // rounding of ref and of the correction, FIXED, a lost rc tick
 
@@ -350,7 +348,6 @@
     real lead = aligning.sent_at - aligning.packets[0].emitted + ARRIVAL_NS;
     real expected = (word2_at - e.emitted - lead) * 0.027 - sched_delay[e.flow];
     real error;
-    if (e.pid() == sched_pid[e.flow] && e.id < sched_realign[e.flow]) expected += sched_step[e.flow];
     error = real'(correction) - expected;
     sched_checked++;
     if (error < 0) error = -error;
