@@ -773,7 +773,8 @@ enabled again, one frame each               CNT_SENT equals the packets delivere
                                             ECC_DOUBLE are 0
 =========================================== ==========================================================
 
-The largest error against the schedule is 1.1 ticks over 496 PCRs. Its budget is half a tick for
+The largest error against the schedule is 0.75 ticks over 410 PCRs, in the ``loss`` run of the
+top's bench at commit 8e92b5c. Its budget is half a tick for
 the rounding of ``ref``, half a tick for that of the correction, FIXED's spread and an rc tick
 that a restart may drop.
 
