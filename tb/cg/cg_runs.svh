@@ -1408,7 +1408,7 @@
     src_on[flow] = 0;
   endtask
 
-  // recovery_cases leaves out gear_lock, which fails on the present design and runs alone.
+  // The gap and gear cases share the group after the first four, on flows 0 and 2.
   task automatic run_recovery_case(int flow_mask);
     fork
       if (flow_mask[0]) lost_other_pids_case(0);
@@ -1418,17 +1418,14 @@
     join
     drain_and_check(0);
     check_sent(flow_mask & 'hF);
-    if (flow_mask[4]) begin
+    if (flow_mask[4] || flow_mask[5]) begin
       reset_group();
-      gap_release_case(0);
+      fork
+        if (flow_mask[4]) gap_release_case(0);
+        if (flow_mask[5]) gear_lock_case(2);
+      join
       drain_and_check(0);
-      check_sent(1);
-    end
-    if (flow_mask[5]) begin
-      reset_group();
-      gear_lock_case(2);
-      drain_and_check(0);
-      check_sent(4);
+      check_sent({flow_mask[5], 1'b0, flow_mask[4]});
     end
   endtask
 
@@ -2236,12 +2233,10 @@
     pcr_samples.delete();
   endtask
 
-  // The table cases take the whole group or flow 2 first. The cases of a jump in a lost frame and
-  // of losses in total follow, on flows 0 and 1, and the others then run side by side, a flow
-  // each. restamp_cases leaves out the table_overflow case, which fails on the design as a listed
-  // miss, and the pcr_pid_splice, near_packet_jump and loss_total cases, which fail on the
-  // present design. They run alone under their own names, so that the runs of the sign-off
-  // command can pass.
+  // The table cases take the whole group or flow 2 first. The jumps of the PCR PID and the losses
+  // in total then share the group, the near packet jump follows alone on flow 0, and the others
+  // run side by side, a flow each. restamp_cases leaves out the table_overflow case, which fails
+  // on the design as a listed miss.
   task automatic run_restamp_cases(int case_mask);
     if (case_mask[2]) begin
       table_overflow_case();
@@ -2251,22 +2246,17 @@
       offset_table_case(2);
       reset_group();
     end
-    if (case_mask[5]) begin
+    if (case_mask[5] || case_mask[7]) begin
       fork
-        pcr_pid_splice_case(0, 0);
-        pcr_pid_splice_case(1, 1);
+        if (case_mask[5]) pcr_pid_splice_case(0, 0);
+        if (case_mask[5]) pcr_pid_splice_case(1, 1);
+        if (case_mask[7]) loss_total_case(2, 2.1, '{7, -1, 1, -5, 7, -1, 7, 7, 4});
+        if (case_mask[7]) loss_total_case(3, 2.4, '{6, -1, 6, -1, 7, 7, 7, 7, 4});
       join
       reset_group();
     end
     if (case_mask[6]) begin
       near_packet_jump_case(0);
-      reset_group();
-    end
-    if (case_mask[7]) begin
-      fork
-        loss_total_case(0, 2.1, '{7, -1, 1, -5, 7, -1, 7, 7, 4});
-        loss_total_case(1, 2.4, '{6, -1, 6, -1, 7, 7, 7, 7, 4});
-      join
       reset_group();
     end
     fork
