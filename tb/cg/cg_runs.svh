@@ -373,6 +373,8 @@
   task automatic run_disable();
     int flow;
     bit found, idle;
+    real lock_ns;
+    logic [31:0] rejects, restarts, status;
     flow = N - 1;
     start_flows(1 << flow, 1.0);
     for (int beat = 0; beat < WORDS; beat++) begin
@@ -406,6 +408,33 @@
       enable_flow(flow, 1);
     end
     wait_packets(flow, 20, 100000.0);
+
+    // REJECT AT A DISABLE
+    // An outlier PCR of the locked flow is rejected only at its write-back, 33 cycles after it
+    // enters the sequencer. The flow is disabled in the cycles after its descriptor, so the
+    // event writes nothing: CNT_REJECT keeps its count, and the flow starts afresh once enabled.
+    wait_locked(1 << flow, 200000.0, lock_ns);
+    cfg_read(flow_reg(flow, CNT_REJECT), rejects);
+    cfg_read(flow_reg(flow, CNT_RESTART), restarts);
+    outlier_offset[flow] = 64'd135000;
+    while (outlier_offset[flow] != 0) #100;
+    do @(negedge core_clk);
+    while (!(desc_valid === 1'b1 && desc_flow == FLOW_BITS'(flow) && desc_pcr_valid === 1'b1 && desc_pid == pcr_pid[flow]));
+    drop_allowed[flow] = 1;
+    enable_flow(flow, 0);
+    wait_flow_idle(flow, 100000.0, idle);
+    if (!idle) fail("flow not idle 100 us after its disable with a rejected PCR in flight");
+    repeat (100) @(posedge core_clk);
+    expect_reg(flow_reg(flow, CNT_REJECT), rejects, "CNT_REJECT after a disable with a rejected PCR in flight");
+    dropped_count[flow] += expected[flow].size();
+    expected[flow].delete();
+    drop_allowed[flow] = 0;
+    enable_flow(flow, 1);
+    cfg_read(flow_reg(flow, FLOW_STATUS), status);
+    if (status[1] !== 1'b0) fail($sformatf("FLOW_STATUS %08h: locked as the flow is enabled again", status));
+    wait_packets(flow, 20, 100000.0);
+    expect_reg(flow_reg(flow, CNT_REJECT), rejects, "CNT_REJECT once the flow runs again");
+    expect_reg(flow_reg(flow, CNT_RESTART), restarts + 1, "CNT_RESTART once the flow runs again");
     drain_and_check(0);
   endtask
 
@@ -959,6 +988,10 @@
   // line, on every PID and whether its packet was anchored or not.
   localparam real SPEC_NS = 500.0;
 
+  // A PCR on its place errs by the three ticks behind TIGHT_NS, half a tick more for its packet
+  // times rounded to a tick, and half a node tick for each of up to 31 packet times of PKT_TICKS.
+  localparam real PLACE_NS = 3.5 * 1000.0 / 27.0 + 31.0 * NODE_TICK_NS / 2.0;
+
   task automatic start_source(int flow);
     src_on[flow] = 1;
     if (!src_running[flow]) begin
@@ -1460,8 +1493,9 @@
 
   // Compares d of every PCR of the flow output from from_ns to to_ns with the range of d of the
   // PCR PID's PCRs output just before and just after it, and fails on the PCR farthest outside it
-  // if that is more than the specification's 500 ns, or on PIDs of the flow's source with fewer
-  // than least PCRs. A PCR
+  // if that is more than limit_ns, or on PIDs of the flow's source with fewer than least PCRs.
+  // Every case but table_overflow gives each PCR after lock its place or whole packet times,
+  // so the limit is PLACE_NS there and the specification's 500 ns in that case. A PCR
   // of the PCR PID with discontinuity_indicator is restamped by its lateness, so it is judged but
   // never taken as a reference. Where drift_limit_ppm is given, the slope of each PID's d less the
   // PCR PID's (interpolated between the two) is printed, and it fails above that limit. With
@@ -1469,7 +1503,8 @@
   // as the reference in place of the PCR PID's, for runs in which the PCR PID's own PCRs are in
   // question.
   function automatic void check_implied_delay(string name, int flow, real from_ns, real to_ns, int least,
-                                              bit judged = 1, real drift_limit_ppm = -1.0, int reference_pid = -1);
+                                              bit judged = 1, real drift_limit_ppm = -1.0, int reference_pid = -1,
+                                              real limit_ns = PLACE_NS);
     real ref_ns[$], ref_delay[$];
     real lowest, highest, flow_worst, flow_worst_ns, flow_worst_delay, flow_drift;
     logic [12:0] pids[$];
@@ -1582,8 +1617,8 @@
       if (count < least) short_pids = {short_pids, $sformatf(" 0x%03h (%0d)", pids[j], count)};
     end
     if (!judged) return;
-    if (flow_worst > SPEC_NS) begin
-      fail($sformatf("%s: flow %0d PID 0x%03h PCR out at %.3f us implies a delay of %.3f us, %.2f us off %s",
+    if (flow_worst > limit_ns) begin
+      fail($sformatf("%s: flow %0d PID 0x%03h PCR out at %.3f us implies a delay of %.3f us, %.3f us off %s",
                      name, flow, flow_worst_pid, flow_worst_ns / 1000.0, flow_worst_delay / 1000.0, flow_worst / 1000.0,
                      reference_name));
     end
@@ -1713,8 +1748,8 @@
   endtask
 
   // Flow 2: the second program on a clock 24 ppm fast, the third on the PCR PID's. The second
-  // program's d stays put only if its PCRs keep their own clock. 48 ppm apart it leaves the 500 ns
-  // only after about 10 ms, which is more than a gate-level run of the bench can take, so the case
+  // program's d stays put only if its PCRs keep their own clock. 48 ppm apart it leaves PLACE_NS
+  // only after about 4 ms, which is more than a gate-level run of the bench can take, so the case
   // runs 3 ms from that program's first PCR out (+own_clock_ns sets another length) and also
   // bounds the drift of d at 5 ppm, well above the fitted slope's noise of about 1 ppm.
   task automatic own_clock_case(int flow);
@@ -1759,7 +1794,7 @@
       #120000;
     end
     src_on[flow] = 0;
-    check_implied_delay("table_overflow", flow, lock_ns, $realtime, DELAY_PCRS - 2);
+    check_implied_delay("table_overflow", flow, lock_ns, $realtime, DELAY_PCRS - 2, 1, -1.0, -1, SPEC_NS);
     check_accuracy("table_overflow", flow, lock_ns, $realtime);
   endtask
 
@@ -1811,8 +1846,8 @@
   // The PIDs that carry PCRs then hold the table, if each of those rules holds. After the lost
   // frame and four more like it, as in the table_overflow case, the PCRs lie off the schedule
   // until the next anchor, and only a PID with its entry is restamped right. Nothing is learned
-  // there, so a PID that a wrong turn put out of the table stays out. Every PCR of the flow, on any PID, must imply the PCR PID's delay within
-  // 500 ns.
+  // there, so a PID that a wrong turn put out of the table stays out. Every PCR of the flow, on
+  // any PID, must imply the PCR PID's delay within PLACE_NS.
   localparam int TABLE_PROGRAMS = 8;
 
   // Called as the source has just made a frame: the next frame is lost in the network, with a
@@ -2010,7 +2045,7 @@
   // due. A first start locks only once its first anchored packet is taken, at any GEARS, since
   // the packets ahead of that one leave on the START_FILL schedule, off the line. Locked must not
   // be seen before word 2 of that packet less TAKE_NS, the most that its take can lead its word 2,
-  // and every PCR output after lock must imply the PCR PID's delay within 500 ns.
+  // and every PCR output after lock must imply the PCR PID's delay within PLACE_NS.
   localparam real TAKE_NS = 1000.0;
 
   task automatic gear_lock_case(int flow);
@@ -2061,14 +2096,14 @@
   endtask
 
   // PCR PID SPLICE
-  // Flows 0 and 1 at one packet every 2.9 us, in frames of 1 to 7 packets that each open with a
+  // Flows 2 and 3 at one packet every 2.9 us, in frames of 1 to 7 packets that each open with a
   // PCR of the PCR PID, and a second program on the same clock in one packet of three. About
   // 330 us after the start the PCR PID's time base alone jumps, and the frame with its first PCR
   // after the jump, the one with discontinuity_indicator, is lost at the size of the frame before
   // it, so the writer counts it right. The PCR PID's next PCRs come jumped and unflagged until
   // the filter restarts at the fourth of them. The three frames after the lost one hold seven
   // packets each, so that the first of those PCRs leave before that restart, while the flow is
-  // still aligned. Flow 0 jumps by a whole number of 2^20 ticks plus SPLICE_TICKS, flow 1 by
+  // still aligned. Flow 2 jumps by a whole number of 2^20 ticks plus SPLICE_TICKS, flow 3 by
   // 2,000 to 30,000 ticks either way beyond one. Every PCR must read its program's new time
   // base at its packet's place, so each must imply the delay of the second program's PCRs around
   // it, which do not jump, as well as that of the PCR PID's.
@@ -2122,7 +2157,7 @@
   // carries its first PCR after the jump, with discontinuity_indicator, is lost after a frame of
   // four, so the writer counts it right. The program's next PCRs come jumped and unflagged, 8
   // ticks from six packet times off its entry's offset, although no packet has moved, and they
-  // must imply the PCR PID's delay within 500 ns.
+  // must imply the PCR PID's delay within PLACE_NS.
   //
   // Those PCRs only lack an exact place when they leave on carries after the loss and before an
   // anchor behind it is taken, which takes both anchors waiting when the frame after the loss
@@ -2179,10 +2214,17 @@
   // 8 and 10 packet times late, before the next anchor falls due. A count over the loss makes the
   // schedule late, so the overs come first and the sum stays at 10 or less, to keep the queue
   // within the 21 slots. Every PCR of the flow, on any PID, must imply the PCR PID's delay.
+  //
+  // The PIDs of flow 0's first program and its PCR PID differ in bit 4 alone, and so do those of
+  // flow 1's two programs, on unrelated time bases. Across the losses their PCRs have no place and
+  // take whole packet times from their own entries, which only an exact PID match finds.
+  localparam real EARLY_PACKETS = 3.0;
+
   task automatic loss_total_case(int flow, real period_us, int plan[9]);
-    real lock_ns;
+    real lock_ns, early_ns;
     int taken, total;
     string counts;
+    logic [12:0] fresh_pid;
     fast_flow(flow, period_us);
     frame_max[flow] = 7;
     loop_gain[flow] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
@@ -2193,6 +2235,8 @@
       program_phase[flow][p] = 1 + 3 * p;
       program_offset[flow][p] = {$urandom, $urandom} % PCR_MOD;
     end
+    if (flow % 2 == 0) program_pid[flow][0] = pcr_pid[flow] ^ 13'h0010;
+    else program_pid[flow][1] = program_pid[flow][0] ^ 13'h0010;
     program_flow(flow);
     enable_flow(flow, 1);
     start_source(flow);
@@ -2215,10 +2259,39 @@
     $display("loss_total: flow %0d losses counted%s packets over, %0d in all", flow, counts, total);
     while (size_plan[flow].size() != 0) #100;
     #100000;
+
+    // EARLY ANCHOR
+    // The programs stop, and the three frames before the next PCR of the PCR PID hold three
+    // packets, one packet with the first PCR of a new PID, and one packet lost, which the writer
+    // counts right. That PCR of the PCR PID comes EARLY_PACKETS packet times early, well inside
+    // WINDOW, so its anchor falls due while the new PID's packet still waits for its carry, with
+    // the loss between them. The packet keeps its place on the line of the anchor taken before,
+    // and its PCR, which has no entry to search, must imply the PCR PID's delay of that line. The
+    // early anchor moves the line until the next anchor is taken, and no other PCR leaves then.
+    // The shift is a whole number of packet times, since a place that the earlier line gives is
+    // counted in whole packet times from the early anchor's due time.
+    early_ns = $realtime;
+    for (int p = 0; p < 2; p++) program_from[flow][p] = 64'h7FFF_FFFF_FFFF_FFFF;
+    while (frame_number[flow] % 8 != 5) #100;
+    size_plan[flow] = '{3, 1, -1};
+    shift_pcr_number[flow] = loop_pcr_number[flow] + 1;
+    shift_pcr_ticks[flow] = -longint'(EARLY_PACKETS * src_period[flow] + 0.5);
+    while (frame_number[flow] % 8 != 6) #100;
+    fresh_pid = 13'h0600 + 13'(flow);
+    single_pid[flow] = fresh_pid;
+    single_offset[flow] = {$urandom, $urandom} % PCR_MOD;
+    while (loop_pcr_number[flow] < shift_pcr_number[flow] + 2) #100;
+    #40000;
     src_on[flow] = 0;
     wait_queue_empty(flow, 100000.0);
-    check_implied_delay("loss_total", flow, lock_ns, $realtime, 3);
-    check_accuracy("loss_total", flow, lock_ns, $realtime);
+
+    check_implied_delay("loss_total", flow, lock_ns, early_ns, 3);
+    check_accuracy("loss_total", flow, lock_ns, early_ns);
+    check_implied_delay("loss_total early anchor", flow, early_ns, $realtime, 0);
+    if (pcrs_out_since(flow, fresh_pid, early_ns) != 1) begin
+      fail($sformatf("loss_total: flow %0d %0d PCRs of PID 0x%03h out, 1 sent ahead of the early anchor", flow,
+                     pcrs_out_since(flow, fresh_pid, early_ns), fresh_pid));
+    end
   endtask
 
   // Stops the group's traffic and brings every flow back to its defaults, disabled, with every
@@ -2248,10 +2321,10 @@
     end
     if (case_mask[5] || case_mask[7]) begin
       fork
-        if (case_mask[5]) pcr_pid_splice_case(0, 0);
-        if (case_mask[5]) pcr_pid_splice_case(1, 1);
-        if (case_mask[7]) loss_total_case(2, 2.1, '{7, -1, 1, -5, 7, -1, 7, 7, 4});
-        if (case_mask[7]) loss_total_case(3, 2.4, '{6, -1, 6, -1, 7, 7, 7, 7, 4});
+        if (case_mask[5]) pcr_pid_splice_case(2, 0);
+        if (case_mask[5]) pcr_pid_splice_case(3, 1);
+        if (case_mask[7]) loss_total_case(0, 2.1, '{7, -1, 1, -5, 7, -1, 7, 7, 4});
+        if (case_mask[7]) loss_total_case(1, 2.4, '{6, -1, 6, -1, 7, 7, 7, 7, 4});
       join
       reset_group();
     end
