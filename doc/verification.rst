@@ -237,9 +237,10 @@ flagged one starts a new group too.
 ``restamp_cases`` also measures the delay that each restamped PCR implies,
 ``d = t - (PCR' - PCR) / 27 MHz - e``, with ``e`` the time at which the encoder sent the packet.
 The node delays every packet of a flow alike, so every PCR of the flow, on any PID, must have
-its ``d`` within 500 ns of the range of ``d`` of the PCR PID's PCRs just before and after it in
-output time, and each PID's ``d`` may drift against the PCR PID's by 5 ppm at most. A line fitted
-to one PID's PCRs does not show an offset that stays wrong over a long stretch; this check does.
+its ``d`` within 205 ns of the range of ``d`` of the PCR PID's PCRs just before and after it in
+output time (below), and each PID's ``d`` may drift against the PCR PID's by 5 ppm at most. A
+line fitted to one PID's PCRs does not show an offset that stays wrong over a long stretch; this
+check does.
 
 PCR values are whole 27 MHz ticks, so a line through 26 PCRs a flow over 1 ms has about 8 ppm of
 slope noise. The workload's PCR_FO is dominated by it, and the run prints the RATE register of
@@ -250,9 +251,17 @@ frequency.
 In the compressed runs the recovered clock is straight to a few ns, so PCR_AC is the restamp's
 own error: the source's rounding of its PCR, the rounding of the correction and, on another PID,
 the rounding of a carry to an rc tick and of PKT_TICKS, three ticks (111 ns) peak to peak at
-most. These runs hold PCR_AC to
-150 ns, so that a lost carry or a miscounted lateness shows, while the workload holds it to the
-specification's 500 ns.
+most. These runs hold PCR_AC to 150 ns, so that a lost carry or a miscounted lateness shows,
+while the workload holds it to the specification's 500 ns.
+
+A PCR that takes its place on the line adds half a tick for its packet times rounded to a tick,
+and half a node tick (2.4 ns) for each of up to 31 packet times, since ``C`` is formed from
+PKT_TICKS rounded to a node tick (specification, section Limits of the restamp). The implied delay
+is therefore held to 3.5 ticks plus 75.7 ns, 205 ns. Every case of the recovery and restamp runs
+gives each PCR output after lock a place or whole packet times, so this bound applies to all of
+them but ``table_overflow``, which keeps the specification's 500 ns. A correction that is 8 ticks
+(296 ns) short shows against it, and not against 500 ns. In these cases at seeds 1 to 3 no PCR
+lay further than 91 ns from its range.
 
 Once a flow is aligned, ``wrap``, ``clock_offset`` and ``programs`` also check every restamped PCR
 against the anchors' line: its correction must equal the time from the packet's emission to word
@@ -310,7 +319,10 @@ run                checks                                                       
 ``disable``        the last flow disabled in each of the 47 beats of a packet   R2, S2   0.60 ms   1.3 s
                    with credits pending, a frame open in the writer in every
                    second case: the packet completes, every slot is credited,
-                   both gates close; then it runs again
+                   both gates close; then it runs again, and is disabled once
+                   more while a rejected outlier PCR is in the sequencer:
+                   CNT_REJECT unchanged, FLOW_STATUS.locked clear on the
+                   enable, one restart
 ``loss``           on flows 0 to 2, a sequence gap, a bad last beat, a refused  R3       1.18 ms   2.9 s
                    frame and a 54 us outage, each followed by a carry-paced
                    PCR: ``pcr_ac_ns`` across each, no underflow; flow 3
@@ -348,7 +360,7 @@ random start       (``+verilator+rand+reset+2``)
                    stamp words, double errors in PCR, header, payload and check
                    bits: output words, marks, ECC_CORR, ECC_DOUBLE, the
                    interrupt and its clearing
-``recovery_cases`` one case a flow, GEARS 0: on flow 0, PCRs on two other PIDs  S3, P2,  2.5 ms    ~30 s
+``recovery_cases`` one case a flow, GEARS 0: on flow 0, PCRs on two other PIDs  S3, P2,  2.3 ms    11 s
                    across lost 7-packet frames that the writer counts as one    R3
                    packet; on flow 1, a PCR of the PCR PID in every frame of 1
                    to 3 packets with TARGET_DELAY of 14 packet times and the
@@ -356,27 +368,30 @@ random start       (``+verilator+rand+reset+2``)
                    configuration with BLOCK 1 and 0 to 100 us of delay
                    variation; PCR_AC of each PID within 500 ns; on flow 3, a
                    saturated alignment, ENVELOPE -1 and then as the
-                   specification's arithmetic gives it, RATE at its limit;
-                   then flow 0 again at 1.9 us a packet, four times a loss
-                   counted six packets long and two more losses queued
-                   around the next anchor, which falls due with packets
-                   still queued ahead of the older loss: every PCR's implied
-                   delay, on any PID, within 500 ns of the PCR PID's
-``restamp_cases``  the implied delay of every PCR: first on flow 2 alone, eight S3, P1,  4.5 ms    ~50 s
-                   programs at 1.9 us a packet that start and change PIDs in    P2, P3,
-                   an order that puts each PID into a known entry of the        P6, R3
-                   offset table, across a restart that frees the flow's
-                   entries and five losses counted wrong, the last PID one bit
-                   away from the PCR PID on a time base near the PCR PID's;
-                   then side by side: on flow 0 the reset
-                   configuration at 38.81 Mb/s with GEARS 0 and BLOCK 1,
-                   frames of seven packets or one to six with a PCR of the PCR
-                   PID in each, PCRs on two other PIDs in half of the rest, 0
-                   to 100 us of delay variation; on flow 1 the same at 2.2 us a
-                   packet, START_FILL 8 and BLOCK 0, three losses counted
-                   right and a restart of the PCR PID; on flow 2 a PCR PID at
-                   -24 ppm and another program at +24 ppm for 3 ms; on flow 3
-                   a program whose time base jumps in a lost frame
+                   specification's arithmetic gives it, RATE at its limit; then
+                   side by side gap_release on flow 0 (four times a loss
+                   counted six packets long and two more losses queued around
+                   the next anchor, which falls due with packets still queued
+                   ahead of the older loss) and gear_lock on flow 2: every
+                   PCR's implied delay, on any PID, within 205 ns of the PCR
+                   PID's
+``restamp_cases``  the implied delay of every PCR: first on flow 2 alone, eight S3, P1,  5.6 ms    27 s
+                   programs at 1.9 us a packet that start and change PIDs in an P2, P3,
+                   order that puts each PID into a known entry of the offset    P6, R3
+                   table, across a restart that frees the flow's entries and
+                   five losses counted wrong, the last PID one bit away from
+                   the PCR PID on a time base near the PCR PID's; then
+                   pcr_pid_splice on flows 0 and 1 beside loss_total on flows 2
+                   and 3, then near_packet_jump on flow 0; then side by side:
+                   on flow 0 the reset configuration at 38.81 Mb/s with GEARS 0
+                   and BLOCK 1, frames of seven packets or one to six with a
+                   PCR of the PCR PID in each, PCRs on two other PIDs in half
+                   of the rest, 0 to 100 us of delay variation; on flow 1 the
+                   same at 2.2 us a packet, START_FILL 8 and BLOCK 0, three
+                   losses counted right and a restart of the PCR PID; on flow 2
+                   a PCR PID at -24 ppm and another program at +24 ppm for 3
+                   ms; on flow 3 a program whose time base jumps in a lost
+                   frame
 ================== ============================================================ ======== ========= =====
 
 The first eleven runs took 16.8 s together on the frozen RTL of release 1.0; ``recovery_cases``
@@ -385,9 +400,12 @@ three passes on a loaded machine, where the sign-off command counted 48 s for al
 ``restamp_cases`` took 16.2 s on an idle machine on the design of commit c5579b3, before its
 offset-table case was added; with it, the simulator took 2 min 46 s on seed 1 on a loaded machine.
 Each case of both runs also runs alone (``+test=lost_other_pids``, ``anchor_queue``,
-``first_lock``, ``align_saturate``, ``gap_release``, ``offset_table``, ``early_offsets``, ``own_clock``,
+``first_lock``, ``align_saturate``, ``gap_release``, ``gear_lock``, ``offset_table``,
+``pcr_pid_splice``, ``near_packet_jump``, ``loss_total``, ``early_offsets``, ``own_clock``,
 ``lost_splice`` and ``table_overflow``). The sign-off command takes twelve runs at most, so the
-idle run is part of ``provision`` and the offset-table case part of ``restamp_cases``.
+idle run is part of ``provision`` and the cases of the restamp on the line are part of
+``recovery_cases`` and ``restamp_cases``. Cases that fit beside each other in the offset table
+share the group, which keeps the two runs at 2.3 and 5.6 ms simulated on seeds 1 and 2.
 
 A fourth case, ``+test=table_overflow``, runs four programs besides the PCR PID's on each of the
 four flows (16 PIDs with PCRs in the group) across losses counted wrong, and requires every PCR's
@@ -398,8 +416,8 @@ restamp). It is a listed miss. It runs alone and not among the sign-off command'
 run that fails there would also stop its gate-level and mutant checks, which need every run to
 pass.
 
-Four more runs cover cases of the restamp on the line, each alone under its own name and outside
-the sign-off command's runs:
+Four cases cover the restamp on the line. ``gear_lock`` runs in ``recovery_cases`` and the others
+in ``restamp_cases``:
 
 ==================== ========================================================== =========
 run                  input                                                      time
@@ -408,9 +426,9 @@ run                  input                                                      
                      1, GEAR_LEN 0, frames of one to three packets with a PCR
                      of the PCR PID in each; FLOW_STATUS.locked must not rise
                      before word 2 of the first anchored packet leaves
-``pcr_pid_splice``   flows 0 and 1 at 2.9 us a packet; at 330 us the PCR PID's  4.7 s
-                     time base jumps by n x 2^20 + 29,201 ticks (flow 0) or a
-                     drawn 2,000 to 30,000 ticks (flow 1) in a lost frame that
+``pcr_pid_splice``   flows 2 and 3 at 2.9 us a packet; at 330 us the PCR PID's  4.7 s
+                     time base jumps by n x 2^20 + 29,201 ticks (flow 2) or a
+                     drawn 2,000 to 30,000 ticks (flow 3) in a lost frame that
                      the writer counts right; a second program that does not
                      jump gives the reference line
 ``near_packet_jump`` flow 0 at 2.0 us a packet; a second program's time base    3.6 s
@@ -419,14 +437,31 @@ run                  input                                                      
 ``loss_total``       losses of assumed size whose count errors add up to eight  1.9 s
                      packets (flow 0, 2.1 us a packet) and ten (flow 1, 2.4
                      us) before the next anchor, with PCRs of the PCR PID in
-                     one frame of eight
+                     one frame of eight, then an early anchor with a loss
+                     ahead of it
 ==================== ========================================================== =========
 
-The times are the simulator's wall time at seed 1 on the RTL of commit bfa38cb. Each case
-requires every PCR's implied delay within 500 ns of the PCR PID's, as above, and
+The times are the simulator's wall time at seed 1 on the RTL of commit bfa38cb, each case
+alone. Each case requires every PCR's implied delay within 205 ns of the PCR PID's, as above, and
 ``pcr_pid_splice`` also holds the PCR PID's PCRs to the second program's. ``gear_lock`` sees the
 lock by polling FLOW_STATUS, so a lock less than about 1 us before the anchor's word 2 would pass.
 ``near_packet_jump`` and ``loss_total`` run fixed frame sequences and check those alone.
+
+``loss_total`` also covers two rules that its losses would otherwise leave unseen:
+
+* The PID of flow 0's first program differs from its PCR PID in bit 4 alone, and the PIDs of
+  flow 1's two programs differ from each other in bit 4 alone. Across the losses their PCRs have
+  no place and must take whole packet times from their own entries in the offset table.
+* Once the losses are over, the programs stop and the frames before the next PCR of the PCR PID
+  are three packets, one packet with the only PCR of a new PID (0x600 plus the flow) and one
+  packet lost, which the writer counts right. That PCR of the PCR PID comes three packet times
+  early, within WINDOW, so its anchor falls due while the new PID's packet still waits for its
+  carry, with the loss between them. The packet keeps its place on the line of the anchor taken
+  before (specification, section Line of the packets), and the new PID has no entry to fall back
+  on, so its PCR must imply the PCR PID's delay from before the early one. The early anchor moves
+  the line until the next one is taken, and no other PCR leaves in that time. The shift is a whole
+  number of packet times because the earlier line gives the place in whole packet times from the
+  early anchor's due time.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -469,6 +504,13 @@ bit 4 of the sampled PID inverted for      ``offset_table``   seed 1: PID 0xC01 
 every read                                                    last PID one bit from the PCR PID's,
                                                               seeds 1 and 2: PID 0x112 1.33 and 1.75 ms
                                                               off
+bit 3 of a placed correction held at 0     ``restamp_cases``  seed 1: PID 0xD02 of flow 2 0.344 us off
+                                                              the PCR PID's delay in ``offset_table``,
+                                                              and more in ``pcr_pid_splice`` and
+                                                              ``loss_total``
+no place on the earlier line for a head    ``restamp_cases``  seed 1: PID 0x600 of flow 0 2.133 us off
+that an overdue anchor releases past a                        the PCR PID's delay in ``loss_total``
+loss, flow 0
 ========================================== ================== ========================================
 
 Checks of unknown values cannot fail in two-state runs; the four-state reset check covers those
@@ -504,6 +546,16 @@ case of ``recovery_cases`` the sixth, each seen to fail on a copy of the RTL wit
 change (section Checks seen to fail). The runs then caught 27 of 30 and 17 of 20 (run record
 Sign-off of the restamp on the line). The mended line of commit bfa38cb moved the draw once more,
 and the runs catch 27 of 30 and 18 of 20 (run record Sign-off of the mended line).
+
+The restamp change of commit d301468 moved the draw again, and the runs caught 25 of 30. Two
+survivors lay in the new logic, which only the four cases of the restamp on the line reached,
+and those cases then ran outside the sign-off command's runs. One holds bit 3 of a placed
+correction at 0, which moves the PCR by 8 ticks (296 ns), inside the 500 ns that the implied
+delay was held to. The other drops the place on the earlier line of a head that an overdue anchor
+releases past a loss. We folded the four cases into ``recovery_cases`` and ``restamp_cases``, held
+the implied delay to the 205 ns of a placed PCR and added the early anchor to ``loss_total``, and
+``restamp_cases`` now fails on both (section Checks seen to fail). The other three survivors are
+the first three below.
 
 =================================================== ================= ===================================
 check                                               run               covers
@@ -544,16 +596,17 @@ The anchored PCRs after the delay spike catch a lateness that loses 128 ticks on
 this spike, the second one's lateness has bit 7 set while it waits. With the queued losses, the
 mutant of flow 1's second lost count let its packet out 3 carries after the one ahead instead of
 131, and the mutant of flow 2's saturation let the third out after 44.5 instead of 256. Four
-survivors of the release's draw remained. The survivors of the current draw are the first four
-below and the last, the fourth and the last in its control draw. The fifth is a survivor of the
-release's draw, and the sixth of the draw of the restamp on the line:
+survivors of the release's draw remained. Of the current draw's survivors, the first three below
+are in its full draw, and the fourth and the last in its control draw. The fifth is a survivor of
+the release's draw, and the sixth of the draw of the restamp on the line:
 
 * Bit 4 of the PID that ``pcr_offset`` samples with the header, inverted at the register's output.
   The register holds between its two reads, and its inverted output feeds its own hold path, so
   bit 4 flips in every held cycle. Both reads come an even number of cycles after the load,
   because the reader issues bank reads only in cycles with ``buf_phase`` at 1, and see the right
   PID. Under this mutant the ``wrap`` run gave the same restamp on all 770 PCRs. The equivalence
-  proof fails because it does not assume the ``buf_phase`` rule.
+  proof fails because it does not assume the ``buf_phase`` rule. ``loss_total`` holds PIDs that
+  differ in bit 4 alone to their own entries across losses, and passes under this mutant too.
 * Bit 3 of ``LIMIT + gear`` inverted in its comparison with 31 in ``rec_loop``. Whether a 6-bit
   value exceeds 31 depends on bit 5 alone, so the mutant is equivalent, though the proof did not
   finish in its minute.
@@ -561,7 +614,9 @@ release's draw, and the sixth of the draw of the restamp on the line:
   only by the write-back of an active flow's event, which the reset stops at the same edge, and
   the counters stay in reset for every cycle that a synchronized reset lasts. Only a reset of a
   single core cycle with ``test_mode`` at 1 would count the pulse, and that is shorter than the
-  interface's 40 ns.
+  interface's 40 ns. A flow that leaves ACTIVE also drops the write-back itself, so ``disable``,
+  which now disables the flow while a rejected PCR is in the sequencer and requires CNT_REJECT to
+  keep its count, passes under this mutant as well.
 * ``filling`` of ``axis_out`` held at 0. It matters only when a word arrives during a zero
   completion, and a completion follows only a core reset. By our count of the pipelines, the
   fastest restart within the interface (four register writes, one slot written, the first
@@ -613,7 +668,11 @@ Status
 On the RTL of commit d301468 the twelve runs and the four runs above pass at seeds 1 to 3 in the
 simulator that the sign-off command uses, and ``table_overflow`` still fails (run record Restamp
 on the line: four more cases); the partition's sign-off run on it is recorded in that run record
-once made. All twelve runs pass on the RTL of commit bfa38cb with the testbench of commit c29c0c7 in the
+once made. With the four cases folded in and the implied delay held to 205 ns, ``restamp_cases``
+and ``recovery_cases`` pass at seeds 1 and 2 and ``disable`` at seed 1, and the sign-off command's
+bench check passes all twelve runs (``PASS bench 16 of 16 items passed``). The runs took 75 s in
+all, of which ``restamp_cases`` took 27 s and ``recovery_cases`` 11 s, so the bench stays above
+the command's 40 s. All twelve runs pass on the RTL of commit bfa38cb with the testbench of commit c29c0c7 in the
 partition's whole sign-off run, where they took 71 s together, and its gate simulation passes
 each of them at seeds 1 to 3 and from all ones on both netlists (run record Sign-off of the
 mended line). In the simulator that the sign-off command uses, ``restamp_cases`` and
