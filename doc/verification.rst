@@ -381,8 +381,8 @@ random start       (``+verilator+rand+reset+2``)
                    table, across a restart that frees the flow's entries and
                    five losses counted wrong, the last PID one bit away from
                    the PCR PID on a time base near the PCR PID's; then
-                   pcr_pid_splice on flows 0 and 1 beside loss_total on flows 2
-                   and 3, then near_packet_jump on flow 0; then side by side:
+                   pcr_pid_splice on flows 2 and 3 beside loss_total on flows 0
+                   and 1, then near_packet_jump on flow 0; then side by side:
                    on flow 0 the reset configuration at 38.81 Mb/s with GEARS 0
                    and BLOCK 1, frames of seven packets or one to six with a
                    PCR of the PCR PID in each, PCRs on two other PIDs in half
