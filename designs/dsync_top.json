@@ -66,7 +66,8 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=idle", "+test=drops", "+test=provision", "+test=disable",
                  "+test=loss", "+test=resets", "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
-                 "+test=reset_sweep", "+test=reset_edges", "+test=apb_errors"]
+                 "+test=reset_sweep", "+test=reset_edges", "+test=apb_errors",
+                 "+test=restamp"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ingress.py",

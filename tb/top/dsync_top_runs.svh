@@ -632,6 +632,8 @@
           sched_from[flow] = p.id;
           sched_frame[flow] = frame.id;
           sched_delay[flow] = REC_DELAY;
+          sched_packet[flow] = real'(ticks_per_packet());
+          sched_pid[flow] = run_loop_pid;
         end
         plan.push_back(frame);
         plan_at.push_back(p.emitted);
@@ -761,6 +763,93 @@
       apb_check(group_addr(g, ECC_CORR), 0, 32'hFFFF_FFFF, $sformatf("%s: group %0d ECC_CORR", when, g));
       apb_check(group_addr(g, ECC_DOUBLE), 0, 32'hFFFF_FFFF, $sformatf("%s: group %0d ECC_DOUBLE", when, g));
     end
+  endtask
+
+  // RESTAMP AFTER LOSSES
+  // One flow of each group is fed in real time as in the lock section, with packets 32 ticks
+  // apart and a target delay of ten packet times, so that two anchors already wait ahead of
+  // every packet that arrives and most packets leave on the carries. A frame of one packet is
+  // lost after a frame of two, and later a frame of two after a frame of one. The writer
+  // counts the first loss as two packets and the second as one, so the packets after each
+  // leave a packet time late or early until an anchor is taken. Their PCRs must still read
+  // the recovered clock as word 2 leaves, which takes the correction from the anchors' line.
+  localparam int PLACE_PACKETS = 40;
+  localparam int PLACE_LATE = 14;                      // the lost frame of one packet
+  localparam int PLACE_EARLY = 27;                     // the lost frame of two packets
+  localparam int PLACE_DELAY = 320;                    // TARGET_DELAY, ticks
+  localparam int PLACE_PKT_TICKS = 243;                // node ticks in 32 ticks
+  localparam real PLACE_PACKET_NS = 32.0 * 1000.0 / 27.0;
+
+  function automatic int place_frame_size(int first);
+    return (first == PLACE_LATE - 2 || first == PLACE_EARLY) ? 2 : 1;
+  endfunction
+
+  task automatic run_restamp();
+    int        flows [$];
+    frame_desc plan [$];
+    realtime   plan_at [$];
+    realtime   start_at [FLOWS];
+    frame_desc frame;
+    int        flow;
+    int        size;
+    realtime   t0;
+    power_up(60.0);
+    wait_ready();
+    run_pkt_step = 32'h0800_0000;
+    run_loop_gain = REC_GAIN;
+    for (int g = 0; g < GROUPS; g++) flows.push_back(FLOWS_PER_CG * g + g % FLOWS_PER_CG);
+    foreach (flows[i]) begin
+      flow_write(flows[i], RATE_NOM, rec_rate_nom(flows[i]));
+      flow_write(flows[i], TARGET_DELAY, PLACE_DELAY);
+      flow_write(flows[i], WINDOW, 8);
+      flow_write(flows[i], PKT_TICKS, PLACE_PKT_TICKS);
+    end
+    provision_list(flows);
+
+    // Frames in the order they leave the sources. The aligning PCR opens packet 1.
+    t0 = $realtime + 1000.0;
+    foreach (flows[i]) start_at[flows[i]] = t0 + real'(i) * PLACE_PACKET_NS / real'(flows.size());
+    for (int first = 0; first < PLACE_PACKETS; first += size) begin
+      size = place_frame_size(first);
+      foreach (flows[i]) begin
+        flow = flows[i];
+        frame = flow_frame(flow, size);
+        foreach (frame.packets[j]) frame.packets[j].emitted = start_at[flow] + real'(first + j) * PLACE_PACKET_NS;
+        if (first == 1) begin
+          sched_from[flow] = frame.packets[0].id;
+          sched_frame[flow] = frame.id;
+          sched_delay[flow] = PLACE_DELAY;
+          sched_packet[flow] = real'(ticks_per_packet());
+          sched_pid[flow] = run_loop_pid;
+        end
+        if (first == PLACE_LATE || first == PLACE_EARLY) continue;
+        plan.push_back(frame);
+        plan_at.push_back(frame.packets[size - 1].emitted);
+      end
+    end
+    foreach (plan[i]) begin
+      wait_until(plan_at[i]);
+      eth_send(plan[i], 0);
+    end
+    eth_wait_idle();
+    wait_drained(30000.0, "restamp");
+
+    foreach (flows[i]) begin
+      flow = flows[i];
+      $display("restamp: flow %0d, %0d PCRs of the PCR PID left whole packet times late and %0d early", flow,
+               sched_late[flow], sched_early[flow]);
+      if (sched_late[flow] == 0 || sched_early[flow] == 0) begin
+        fail($sformatf("restamp: the lost frames of flow %0d moved no PCR of its PCR PID both ways off its place", flow));
+      end
+      apb_check(flow_addr(flow, FLOW_STATUS), 32'h7, 32'hF, $sformatf("restamp: flow %0d locked", flow));
+      apb_check(flow_addr(flow, CNT_RESTART), 1, 32'hFFFF_FFFF, $sformatf("restamp: flow %0d restarts", flow));
+      apb_check(flow_addr(flow, CNT_REJECT), 0, 32'hFFFF_FFFF, $sformatf("restamp: flow %0d rejects", flow));
+      apb_check(flow_addr(flow, CNT_UNDERFLOW), 0, 32'hFFFF_FFFF, $sformatf("restamp: flow %0d underflows", flow));
+      apb_check(flow_addr(flow, CNT_SENT), delivered[flow], 32'hFFFF_FFFF, $sformatf("restamp: flow %0d packets sent", flow));
+    end
+    check_ecc_counters("restamp");
+    check_all_counters("restamp");
+    $display("restamp: %0d PCRs against their schedule, largest error %0.2f ticks", sched_checked, sched_error);
   endtask
 
   // RESETS

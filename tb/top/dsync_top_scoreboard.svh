@@ -38,6 +38,10 @@
   int        sched_from [FLOWS];           // first packet of an aligned flow's schedule, -1 for none
   int        sched_frame [FLOWS];          // the frame whose PCR aligned the flow
   real       sched_delay [FLOWS];          // TARGET_DELAY when it aligned, ticks
+  real       sched_packet [FLOWS];         // packet time of the line, ticks
+  int        sched_pid [FLOWS];            // PCR_PID of the flow
+  int        sched_late [FLOWS];           // PCRs of the PCR PID that left packet times late
+  int        sched_early [FLOWS];          // or early
   real       sched_error;                  // largest PCR error against the schedule, ticks
   int        sched_checked;
 
@@ -80,6 +84,8 @@
       pcr_sent_offsets[f].delete();
       pcr_groups[f].delete();
       sched_from[f] = -1;
+      sched_late[f] = 0;
+      sched_early[f] = 0;
     end
     pcr_group_pid.delete();
     pcr_open_group.delete();
@@ -340,6 +346,10 @@
   // splice, and the splice's probe aligns on the running schedule and takes the step into ref.
   // Every PID therefore keeps the target delay of the alignment, and the step shows only in
   // ENVELOPE.
+  // A frame lost upstream whose size the writer assumed wrongly leaves the packets after it
+  // whole packet times off their places until an anchor is taken. Their PCRs must still read
+  // the clock as word 2 leaves, so the correction adds back what the lateness on the carries
+  // misses. The check is the same, and such PCRs of the PCR PID are counted by direction.
   localparam real ARRIVAL_NS = 2.0;        // first beat on the port to its arrival stamp
   localparam real SCHEDULE_TICKS = 3.0;    // rounding of ref and of the correction, FIXED, a lost rc tick
 
@@ -347,9 +357,12 @@
     frame_desc aligning = frame_by_id[sched_frame[e.flow]];
     real lead = aligning.sent_at - aligning.packets[0].emitted + ARRIVAL_NS;
     real expected = (word2_at - e.emitted - lead) * 0.027 - sched_delay[e.flow];
+    int  displaced = $rtoi(expected / sched_packet[e.flow] + ((expected < 0) ? -0.5 : 0.5));
     real error;
     error = real'(correction) - expected;
     sched_checked++;
+    if (e.pid() == sched_pid[e.flow] && displaced > 0) sched_late[e.flow]++;
+    if (e.pid() == sched_pid[e.flow] && displaced < 0) sched_early[e.flow]++;
     if (error < 0) error = -error;
     if (error > sched_error) sched_error = error;
     if (error > SCHEDULE_TICKS) begin

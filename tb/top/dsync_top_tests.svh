@@ -305,6 +305,7 @@
   `DSYNC_RUN("reset_sweep", run_reset_sweep)
   `DSYNC_RUN("reset_edges", run_reset_edges)
   `DSYNC_RUN("apb_errors", run_apb_errors)
+  `DSYNC_RUN("restamp", run_restamp)
 
   initial begin : main
     errors = 0;
@@ -330,7 +331,7 @@
     if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
     $display("run %s", run_name);
     if (!(run_name inside {"workload", "idle", "drops", "provision", "disable", "loss", "resets",
-                           "reset_sweep", "reset_edges", "apb_errors"})) begin
+                           "reset_sweep", "reset_edges", "apb_errors", "restamp"})) begin
       fail($sformatf("no run named %s", run_name));
       finish_run();
     end
