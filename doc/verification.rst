@@ -785,6 +785,31 @@ patterns that write each bit both ways. ``reset_sweep`` resets each modulator at
 and 37 of a packet that another follows at once, in every group, so the FIFO's core side leaves
 reset in the middle of the next packet and the modulator side must drop its words.
 
+Restamp after losses
+~~~~~~~~~~~~~~~~~~~~
+
+In the locked part of ``loss`` every packet leaves on its place, where the correction is close
+to 0, so a correction that the partition fails to form does not show there. The ``restamp`` run
+therefore moves packets off their places. It feeds one flow of each group (flows 0, 5, 10, 15,
+16, 21, 26 and 31) in real time, one packet a frame with a PCR on the PCR PID, 32 ticks apart
+(PKT_TICKS 243). TARGET_DELAY is 320 ticks, ten packet times, so two anchors already wait ahead
+of every packet that arrives and most packets leave on the carries. LOOP_GAIN, RATE_NOM and
+WINDOW are those of the locked flows, and each flow aligns on its second PCR.
+
+Packet 14 is then lost upstream after a frame of two packets, and packets 27 and 28 after a frame
+of one. The writer counts the first loss as two packets and the second as one (interface
+specification, section Ingress frames), so the packets after each leave a packet time late or
+early until an anchor is taken. Their PCRs must still read the recovered clock as word 2 leaves,
+so every PCR from the aligning one on gets the schedule check of the locked flows. A packet a
+packet time off its place then needs a correction of 32 ticks, which the lateness on the carries
+does not hold. The run also requires for each flow:
+
+* PCRs of the PCR PID that left whole packet times late and others that left early, so that both
+  losses took effect (six and three a flow at commit 3f07642)
+* FLOW_STATUS locked, one restart, no reject and no underflow at the end
+* CNT_SENT equal to the packets delivered, both ECC counters at 0 and the drop counters as
+  predicted
+
 Runs
 ~~~~
 
@@ -856,9 +881,19 @@ a random start   (``+verilator+rand+reset+2``)
                  accesses at 0x9000 and above and while the core domain is in
                  reset, none with an effect; a partition address without a
                  register reads 0 and ignores writes; ``pprot`` has no effect
+``restamp``      one flow of each group locked with ten packet times queued, a    R3       75 us     7.2 s
+                 frame of one packet lost after one of two and a frame of two
+                 after one of one: every PCR against its schedule, PCRs of the
+                 PCR PID left late and early, locked, no reject or underflow
+                 (section Restamp after losses)
 ================ ================================================================ ======== ========= =====
 
-The eleven runs take 26.8 s together (``rtl_simulation_s``), and up to 31 s on a busy machine.
+The first eleven runs take 26.8 s together (``rtl_simulation_s``), and up to 31 s on a busy
+machine. The time of ``restamp`` was taken later, on a machine with a load average of about 12 on
+15 cores, where ``idle`` took 1.6 s alone. In the sign-off bench check of that state the twelve
+runs took 79 s together, ``loss`` 23.7 s and ``restamp`` 7.7 s of it, so the command noted them
+as over its 40 s. Scaled by ``loss`` and ``idle``, ``restamp`` should take 2 to 4 s on an idle
+machine and all twelve about 30 s, an estimate that a run on an idle machine has yet to confirm.
 ``FIGURE ingress_gbps`` is the line rate of the two bursts, counting only frames whose every packet
 left: 64 bits in each eth_clk cycle between the first and the last beat of a burst, 25.000 Gb/s
 when every frame of both bursts is taken.
@@ -923,15 +958,26 @@ partition's restamp never drops a word outside a packet: for each of the eight p
 its port sends nothing after the first such reset, and the run fails with ``mod6: no packet
 reached beat 34`` (for partition 6) and owed packets.
 
+The ``restamp`` run was seen to fail on the mutated design of the sign-off mutant check, rebuilt
+with this testbench and run by hand with one mutant on. With the reader's header tag for row 1
+inverted in partition 5, the tag also marks rows 0 and 2 to 23 of the check pass, so
+``pcr_offset`` starts its correction again every second cycle and has not finished it when the
+packet's first word is written. Each of the nine PCRs of flow 21 that left off its place failed,
+the first with ``flow 21 packet 126: PCR corrected by 3 ticks, 34.8 expected from its schedule``.
+With no mutant on, the same build passes the run.
+
 Limits
 ~~~~~~
 
-* Flows align only at the end of ``loss``, with blocks of one PCR and no gears, and they meet no
-  outlier. Gear steps, longer blocks, rejects, stale flows and PCR_FO are left to the partition
-  testbench and the model runs.
+* Flows align only at the end of ``loss`` and in ``restamp``, with blocks of one PCR and no
+  gears, and they meet no outlier. Gear steps, longer blocks, rejects, stale flows and PCR_FO
+  are left to the partition testbench and the model runs.
 * Restamped PCRs are checked for their range in every run, for their line in the first part of
-  ``loss`` and against their schedule in the locked part. In the other runs an error that is the
-  same for every packet of a flow does not show.
+  ``loss`` and against their schedule in the locked part and in ``restamp``. In the other runs an
+  error that is the same for every packet of a flow does not show.
+* The packets that ``restamp`` moves off their places carry PCRs of the PCR PID only, and each
+  of them takes its place from an anchor. The match of a PCR's offset against whole packet times
+  and the offset entries of other PIDs are therefore not reached at the top.
 * No bit error reaches the buffer, since the bench may not reach the macros. The ECC counters
   must read 0, and the uncorrectable path (ECC_DOUBLE, IRQ_STATUS bit 16 and the
   ``transport_error_indicator``, R9) is left to the partition testbench.
@@ -951,7 +997,9 @@ Status
 
 At the frozen RTL all eleven runs pass, also in the release run (run record Release 1.0), where
 ``FIGURE ingress_gbps`` is 25.000 and ``FIGURE pcr_ac_ns`` 34.4 ns. The mutant check runs every run from a start of all ones
-(``+verilator+rand+reset+1``), and with no mutant on each passes.
+(``+verilator+rand+reset+1``), and with no mutant on each passes. On the RTL of commit 3f07642
+all twelve runs pass in the sign-off bench check, ``restamp`` among them, and ``restamp`` also
+passes from a start of all ones on the design of the mutant check with no mutant on.
 
 In the release run the mutant check caught 27 of the 30 mutants of the full draw (26 needed) and
 18 of the 20 of the control draw (14 needed), with one more mutant of the full draw proved
@@ -984,6 +1032,24 @@ the control draw are the last two above and the flow match of a lookup in partit
 stuck at 1 and inverted, which no top run tells apart, since none makes a lookup meet another
 flow's entry with an offset of its own. The partition's ``programs`` run catches the inverted flow
 match.
+
+On the RTL of the restamp on the line (commit 3f07642) the top's mutant check caught 25 of 30, one
+short of the 26 needed, and passed its control draw. Besides the first three survivors above, two
+mutants of the full draw survived:
+
+* Bit 0 of ``ref`` stuck at 1 where partition 0's ``pcr_offset`` forms the offset of its own line.
+  That offset now serves only in the match of a PCR against whole packet times, and the correction
+  is then the whole number of packet times that was found. The stuck bit therefore changes a
+  restamp only where the offset lies within a tick of the 16-tick edge of a match, finer than a
+  top run can place it, since the offset also holds the clock's rounding and the lateness.
+* The header tag for row 1 of partition 5's reader inverted. The ``restamp`` run catches it
+  (section Checks seen to fail), so the check should now catch 26 of 30.
+
+Of the control draw, the flow match of a lookup in partition 2 (stuck and inverted), the rate load
+of partition 0's loop and ``busy`` of partition 7's filter survived as before, and so did the
+uncorrectable flag of a header row inverted where partition 6's ``pcr_offset`` takes it. With no
+error in the buffer that flag blocks only the match against whole packet times and the learning
+of offset entries, which no top run reaches (section Limits). ``restamp`` passes with it.
 
 Reset and scan checks
 ---------------------
