@@ -106,3 +106,105 @@ The partition's whole sign-off run on these layouts erred on ``ir``: its power s
 of the two-row core, 0.27 um off the straps of the one-row core. The sources were regenerated
 with ``scripts/crossing_sources.py`` from the new top's DEF. The top's sign-off run has not been
 made.
+
+Benches for the sign-off
+------------------------
+
+The CI run of commit 7ce7da1 failed on the top bench's ``loss`` run, which also stopped the top's
+coverage and mutant checks:
+
+.. code-block:: text
+
+   BENCH FAIL flow 0 packet 673: PCR corrected by 3 ticks, 6.7 expected from its schedule
+
+The top bench still expected the PCR PID to take a lowered TARGET_DELAY at once, as the RTL before
+d301468 did. The PCR PID is now placed like any other packet, and the write of the lock section
+comes with no anchor before the next restart, so every PID keeps the schedule of the alignment
+(commit 8e92b5c). The largest error against the schedule is then 0.75 ticks over 410 PCRs.
+
+The partition's whole run on these layouts caught 25 of 30 mutants of its full draw, one short of
+the 26 it needs. Two survivors lay in the new logic, which only the four new runs reached, and
+those ran outside the sign-off command's twelve runs. ``recovery_cases`` and ``restamp_cases``
+now hold the four cases, the implied delay of a placed PCR is held to 205 ns, and ``loss_total``
+ends with an early anchor past a loss (commits 6aed427 and 673055d). On the mutated design
+``restamp_cases`` fails on both survivors. The top's mutant check on the new RTL caught 25 of 30
+as well (``--only mutants``, 89 min at three threads). A twelfth top run, ``restamp``, loses two
+frames of one flow in each group with their size assumed wrongly, and fails on the survivor that
+inverts a reader's header tag for row 1 (commit a01ed16). The other survivors of both draws and
+why no run sees them are in the verification notes.
+
+Clock tree trial
+----------------
+
+The top was laid out once more, in a build of its own, with two changes aimed at the clock
+misses:
+
+* The driver of a net that a macro's clock buffer hangs on was made a BUFx16f at least. The net
+  of u_ram2_1's buffer had a BUFx12f driving two macro buffers and four tree buffers.
+* Trunk buffers weaker than the settings' trunk buffer were made BUFx12f. The trunks of
+  mod_clk1 and mod_clk5 each had a BUFx4 between two BUFx24s, driving 69 um of trunk, and were
+  the two latest modulator clocks.
+
+The partition's back end ran again with the changed scripts and gave the same files byte for byte.
+At the top, mod_clk1 and mod_clk5 came out at 329.2 and 329.5 ps in the clock tree stage's
+estimate (361.1 and 361.4 ps before), and the final report showed no slew over the limit. The ECO
+stage, though, left one output of the modulator bus short of hold in shift mode at FF:
+
+.. code-block:: text
+
+   Startpoint: u_cg2 (rising edge-triggered flip-flop clocked by scan_clk)
+   Endpoint: mod2_tdata[25] (output port clocked by scan_clk)
+                             367.9   data arrival time
+                             372.3   data required time
+                              -4.4   slack (VIOLATED)
+
+On the layout in use the ECO had put five hold buffers on that path (+69.8 ps). The trial was not
+taken on, since the top's sign-off must run on a layout that meets hold, and the scripts stay as
+they were. The two changes and a hold repair that holds through the final routes remain the next
+step for the two clock misses.
+
+Partition sign-off
+------------------
+
+The partition's whole run at commit 8200240, on the layout of run ``line_cases_cg`` with the
+power sources of commit 7ce7da1, ran with ``--record`` at ten threads in 1 h 42 min and passed:
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed, 259 s
+   PASS  bench        16 of 16 items passed, 2437 s
+           note: the runs took 88 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 2690 s
+   PASS  equiv        5 of 5 items passed, 2941 s
+   PASS  drc          3 of 3 items passed, 2990 s
+   PASS  ir           2 of 2 items passed, 4614 s
+   PASS  gatesim      24 of 24 items passed, 5664 s
+   PASS  mutants      2 of 2 items passed, 6092 s
+           note: survivor 5 (all): rtl/cg/dv_filter.sv:368: ... ev_reject
+           note: survivor 15 (all): rtl/cg/pcr_offset.sv:63: u_offset.pid[4] inverted ...
+           note: survivor 16 (all): rtl/cg/rec_loop.sv:133: ... lim_add[3] inverted ...
+           note: survivor 91 (control): rtl/cg/pace_acc.sv:222: ... head_gap
+           note: survivor 97 (control): rtl/cg/axis_out.sv:35: u_output.filling stuck at 0
+           note: survivor 102 (control): rtl/cg/dv_filter.sv:444: ... gear_cnt
+   SIGNOFF PASS dsync_cg: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+     faults, record
+
+================================ ================================= =================================
+figure                           RTL of bfa38cb (c29c0c7)          RTL of d301468 (8200240)
+================================ ================================= =================================
+setup at SS                      +28.0 ps                          +26.1 ps
+hold, SS / TT / FF, both modes   +40.0 / +25.4 / +15.8 ps          +35.1 / +25.4 / +16.4 ps
+cells, of the core               5,125.8 um2 of 8,763.9 (58.5%)    5,160.8 um2 of 8,867.4 (58.2%)
+synthesized cells                30,276                            30,804
+static drop                      0.28%                             0.28%
+power, workload                  8.54 mW                           8.54 mW
+coverage, lines / branches       99.3% / 97.5%                     99.5% / 98.1%
+mutants, full / control          27 of 30 / 18 of 20               27 of 30 / 17 of 20
+bench PCR_AC / PCR_FO            5.1 ns / 4.5 ppm                  35.2 ns / 22.1 ppm
+================================ ================================= =================================
+
+The bench's PCR_AC and PCR_FO are now those of the cases folded into ``restamp_cases``, whose
+PCRs on other PIDs are judged against a 1 ms fit. The own checks on the partition's layout pass:
+the four-state reset check on RTL and netlist at seeds 1 and 2, the scan shift through its 8
+chains (6,299 flip-flops), hold buffers (2.0%), SLVT (10.3%) and idle power (4.8% of the
+workload's 8.60 mW).

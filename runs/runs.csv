@@ -76,3 +76,5 @@ line_fix_top_signoff,dsync_top,10_final,0.0,0.0,12.8,0,0,7025,"whole sign-off of
 line_cases_cg,dsync_cg,10_final,19.6,0.0,16.4,,0,5161,"partition on the RTL of d301468 (lock after the first anchored take at any GEARS, PCR PID placed like any other packet, places from an anchor queued behind, match up to 31 packets) with the core margin of d64496b (one row): flow final report setup +19.6 ps at SS, hold +35.3 / +25.6 / +16.4 ps SS/TT/FF; 5160.8 um2 of 8867.4 (58.2%); 30804 synthesized cells, 4369.4 um2 synthesized; hold buffers 1203 cells 1.97%; router DRC report empty; 14 min at eight threads"
 line_cases_top,dsync_top,10_final,0.0,0.0,13.4,,0,7098,"top on the partition of line_cases_cg (RTL of d301468), layout flow of d64496b at eight threads in 70 min: flow final report setup 0.0 ps at SS (core_clk into a lockup latch), hold +35.1 / +20.8 / +13.4 ps SS/TT/FF; hold buffers 4516 cells, 375.5 um2, 5.29% of 7098.2 um2; 28333 synthesized cells; router DRC report empty; no sign-off run"
 line_cases_flat,both,10_final,0.0,0.0,13.4,,,,"own checks on line_cases_cg and line_cases_top: flat timing passes in func and shift at SS/TT/FF; core_clk insertion 640.7 ps at SS against 595 and mod_clk1 351.0 ps against 350 (other mod_clkK 311.9 to 349.6 ps), skews within; clock-path slew 100.1 ps at u_ram2_1_u_macro_clock14559/A against 100 (fail); outline passes (58.6%, channel 11.89 um); hold buffers, SLVT, idle power, scan and reset checks not run"
+line_cases_cg_signoff,dsync_cg,10_final,26.1,0.0,16.4,0,0,5161,"whole sign-off of line_cases_cg at 8200240 (bench with the four cases of the restamp on the line folded into recovery_cases and restamp_cases), --record at ten threads, 1 h 42 min: SIGNOFF PASS, 27 checks; hold +35.1 / +25.4 / +16.4 ps SS/TT/FF both modes; 58.2% of the core, aspect 1.494; mutants 27 of 30 and 17 of 20; coverage 99.5% lines 98.1% branches; drop 0.28%; 8.54 mW; bench runs 88 s"
+line_cases_own,both,10_final,,,,,,,"own checks on line_cases_cg and line_cases_top not run in line_cases_flat: hold buffers 2.0% and 5.3% (limits 8% and 10%), SLVT 10.3% and 14.4% (at most 35%), idle power 4.8% of 8.60 mW and 6.9% of 79.5 mW (limit 15%), the scan shift through 8 chains (6,299 flip-flops) and 72 chains (57,895), and the four-state reset check on RTL and placed netlists at seeds 1 and 2 all pass"
