@@ -203,8 +203,11 @@ mutants, full / control          27 of 30 / 18 of 20               27 of 30 / 17
 bench PCR_AC / PCR_FO            5.1 ns / 4.5 ppm                  35.2 ns / 22.1 ppm
 ================================ ================================= =================================
 
-The bench's PCR_AC and PCR_FO are now those of the cases folded into ``restamp_cases``, whose
-PCRs on other PIDs are judged against a 1 ms fit. The own checks on the partition's layout pass:
+The bench's PCR_AC and PCR_FO are the workload run's. The PCR PID is now restamped for its
+packet's place like any other PID, so its PCRs carry the rounding of the carries again, and the
+workload gives the figures of the release run (35.2 ns and 22.1 ppm, verification notes, section
+Status of the partition testbench). PCR_FO there is a 1 ms fit, which that rounding dominates;
+the model's long runs give the frequency figure. The own checks on the partition's layout pass:
 the four-state reset check on RTL and netlist at seeds 1 and 2, the scan shift through its 8
 chains (6,299 flip-flops), hold buffers (2.0%), SLVT (10.3%) and idle power (4.8% of the
 workload's 8.60 mW).
