@@ -667,12 +667,14 @@ Status
 
 On the RTL of commit d301468 the twelve runs and the four runs above pass at seeds 1 to 3 in the
 simulator that the sign-off command uses, and ``table_overflow`` still fails (run record Restamp
-on the line: four more cases); the partition's sign-off run on it is recorded in that run record
-once made. With the four cases folded in and the implied delay held to 205 ns, ``restamp_cases``
+on the line: four more cases). With the four cases folded in and the implied delay held to 205 ns, ``restamp_cases``
 and ``recovery_cases`` pass at seeds 1 and 2 and ``disable`` at seed 1, and the sign-off command's
 bench check passes all twelve runs (``PASS bench 16 of 16 items passed``). The runs took 75 s in
 all, of which ``restamp_cases`` took 27 s and ``recovery_cases`` 11 s, so the bench stays above
-the command's 40 s. All twelve runs pass on the RTL of commit bfa38cb with the testbench of commit c29c0c7 in the
+the command's 40 s. In the partition's whole sign-off run at commit 8200240 the twelve runs
+passed in 88 s together, gate simulation passed each of them at seeds 1 to 3 and from all ones on
+both netlists, and the mutant check caught 27 of 30 and 17 of 20 (same run record, section
+Partition sign-off). All twelve runs pass on the RTL of commit bfa38cb with the testbench of commit c29c0c7 in the
 partition's whole sign-off run, where they took 71 s together, and its gate simulation passes
 each of them at seeds 1 to 3 and from all ones on both netlists (run record Sign-off of the
 mended line). In the simulator that the sign-off command uses, ``restamp_cases`` and
