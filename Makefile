@@ -204,17 +204,19 @@ signoff: handoff
 	exit $$status
 
 # CI
-# Synthesis through global placement and stitching of the partition. Each stage stops on an
-# unconstrained endpoint, a constraint that matches nothing, an illegal macro or a supply pin
-# without a net. The equivalence check then proves the stitched netlist against the RTL.
-ci-flow: cg-stitch floorplan-check
+# Synthesis through placement of the partition. Each stage stops on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or a supply pin without a net. The equivalence
+# check then proves the stitched netlist against the RTL.
+ci-flow: cg-place floorplan-check
 
 ci-equiv: $(BUILD)/dsync_cg/6_stitch.odb
 	tools/equiv.sh dsync_cg $(BUILD)/dsync_cg 6_stitch.v $(THREADS)
 
-# The floorplan and scan targets of the placed partition, and of the top once it is placed
-floorplan-check: $(BUILD)/dsync_cg/6_stitch.odb
-	python3 scripts/check_floorplan.py dsync_cg $(BUILD)/dsync_cg/6_stitch.def
+# The floorplan and scan targets of the placed partition, and of the top once it is placed. Both read
+# the legalized placement: the stitch puts a lockup latch where its flip-flop stands, and beside a
+# flip-flop at the core's edge the wider latch reaches past the edge until legalization.
+floorplan-check: $(BUILD)/dsync_cg/7_place.odb
+	python3 scripts/check_floorplan.py dsync_cg $(BUILD)/dsync_cg/7_place.def
 
 top-floorplan-check: $(BUILD)/dsync_top/7_place.odb
 	python3 scripts/check_floorplan.py dsync_top $(BUILD)/dsync_top/7_place.def
@@ -238,9 +240,9 @@ runs/dsync_top_route.png: $(BUILD)/dsync_top/10_final.odb flow/picture.tcl
 pictures: runs/dsync_cg_place.png runs/dsync_top_place.png runs/dsync_top_route.png
 
 # The floorplan check must fail on a copy of the placed partition with buf_phase on the wrong edge
-floorplan-check-bad: $(BUILD)/dsync_cg/6_stitch.odb
+floorplan-check-bad: $(BUILD)/dsync_cg/7_place.odb
 	@mkdir -p $(BUILD)/ci
-	python3 tests/faults/floorplan_fault.py buf_phase $(BUILD)/dsync_cg/6_stitch.def $(BUILD)/ci/buf_phase_north.def
+	python3 tests/faults/floorplan_fault.py buf_phase $(BUILD)/dsync_cg/7_place.def $(BUILD)/ci/buf_phase_north.def
 	@if python3 scripts/check_floorplan.py dsync_cg $(BUILD)/ci/buf_phase_north.def; then \
 	    echo "the floorplan check passed a pin on the wrong edge"; exit 1; fi
 
