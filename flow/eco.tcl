@@ -24,6 +24,52 @@ buffer_slow_block_clocks
 tune_roots 1
 set_mode shift
 
+# PORT BUFFERS
+# The placement gives every port a buffer, but its setup repair may then move a port's loads back
+# onto the port's own net. An input port whose net reaches any cell that is not a buffer gets a
+# buffer beside its pin, of the strength that the sign-off drives the port with, and that buffer
+# takes all of the port's loads, which the port's driver then no longer sees. The port's net is
+# kept from the repairs below. Clock ports, which the tree builder drives, are left out.
+proc buffer_bare_inputs {master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set core [$block getCoreArea]
+    set added 0
+    foreach port [all_inputs -no_clocks] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set loads [$net getITerms]
+        set bare 0
+        foreach iterm $loads {
+            if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        set buffer [odb::dbInst_create $block $master port_buffer_$added]
+        set out [odb::dbNet_create $block port_buffer_${added}_y]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $out
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $net setDoNotTouch 1
+        puts "port buffer: [$bterm getName] had [llength $loads] loads, now port_buffer_$added"
+        incr added
+    }
+    puts "port buffer: $added inputs buffered"
+}
+buffer_bare_inputs BUFx4_ASAP7_75t_R
+
 # REPAIR
 # Setup first, then hold, with the margins of the settings. Slews are repaired on the global routes
 # only: the buffers that a repair of slews put in here gathered where the pin channels cross the
