@@ -21,6 +21,55 @@ report_to 9_eco_extracted {
 global_route -start_incremental
 set_mode flow
 buffer_slow_block_clocks
+
+# A trunk buffer of the tree weaker than the settings' trunk buffer is replaced by one, and the
+# delay buffers at the root stay as they are. The tree builder had left a BUFx4 between two
+# BUFx24s on the trunks of mod_clk1 and mod_clk5, driving 69 um of wide trunk, and those two
+# clocks came out 24 ps over the insertion target on the extracted routes.
+proc strengthen_trunks {} {
+    global trunk_buffer
+    if {$trunk_buffer eq ""} return
+    regexp {x(\d+)} $trunk_buffer -> least
+    foreach clock [all_clocks] {
+        set own [root_buffers [get_name $clock]]
+        foreach net [lrange [trunk_nets [get_name $clock]] 1 end] {
+            set driver [[$net getFirstOutput] getInst]
+            if {[$driver getName] in $own} continue
+            regexp {x(\d+)} [[$driver getMaster] getName] -> strength
+            if {$strength < $least} {
+                puts "[get_name $clock]: trunk buffer [$driver getName] [[$driver getMaster] getName] made $trunk_buffer"
+                replace_cell [get_cells [$driver getName]] $trunk_buffer
+            }
+        }
+    }
+}
+strengthen_trunks
+
+# A clock buffer with a pin on its output net slower than this at SS on the extracted routes is
+# made one size stronger, so that the constraints' clock-path limit of 100 ps holds after the
+# final routes. A macro's clock buffer on the top's bank clocks had seen 100.1 ps.
+set clock_pin_slew 90
+set clock_buffer_sizes {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUF} $master]} continue
+    set output [get_pins -quiet [$inst getName]/Y]
+    if {![llength $output] || ![sta::is_clock $output]} continue
+    set slowest 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    }
+    if {$slowest <= $clock_pin_slew} continue
+    set index [lsearch $clock_buffer_sizes $master]
+    if {$index == [llength $clock_buffer_sizes] - 1} {
+        puts [format "%s: %s already the strongest, %.1f ps on its net" [$inst getName] $master $slowest]
+        continue
+    }
+    set stronger [lindex $clock_buffer_sizes [expr {$index + 1}]]
+    puts [format "%s: %.1f ps on its net, %s made %s" [$inst getName] $slowest $master $stronger]
+    replace_cell [get_cells [$inst getName]] $stronger
+}
+
 tune_roots 1
 set_mode shift
 
