@@ -251,9 +251,12 @@ landed layouts found, the second what the review of the new plan found. Runs are
        core_clk at 625.1 ps and mod_clk1 at 350.4 ps (``outline_flat``), since no row stands in
        the gaps between stacked blocks. Three tree variants came out later still. The trunks'
        buffers were then placed up the pin channel nearer the pin, which brought every modulator
-       clock within its target (``trunk_flat``). core_clk stays in ``signoff/pending``, at
-       611.6 ps on the layouts of the RTL of commit bfa38cb (``line_fix_flat``).
-     - own clock check, ``outline_flat``, ``trunk_flat``, ``release_flat``
+       clock within its target (``trunk_flat``). On the layouts of the RTL of commit d301468
+       the ECO stage makes weak trunk buffers BUFx12f, which keeps every modulator clock within
+       350 ps (344.9 ps at most, ``line_cases_top_signoff``). core_clk stays in
+       ``signoff/pending``, at 640.7 ps on those layouts.
+     - own clock check, ``outline_flat``, ``trunk_flat``, ``release_flat``,
+       ``line_cases_top_signoff``
    * - O5
      - The constraints set no slew limit on clock paths, and a modulator root chain gave 157 ps.
      - minor

@@ -1,7 +1,7 @@
 Ripollet-DSYNC integration notes
 ================================
 
-``dsync_top`` is delivered as a hard macro, 445.77 um square, with its eight ``dsync_cg``
+``dsync_top`` is delivered as a hard macro, 447.12 um square, with its eight ``dsync_cg``
 partitions and sixteen flow buffer SRAMs inside. These notes give what chip integration needs to
 place it, feed it, clock it and time it. The ports and registers are specified in the
 Ripollet-DSYNC interface, and the structure behind them in the Ripollet-DSYNC specification
@@ -121,21 +121,21 @@ Clocks
 Every clock enters at a pin of its own, and its tree is inside the macro. The chip's clock source
 must treat each pin as a sink with the insertion below, which is counted at SS from the pin to
 the mean arrival at the registers of both levels, the partitions' own trees included. The figures
-of this section come from the own clock check on the layouts of commit 778c705 (run
-``restamp_flat``, run record PCR restamp from the recovered clock).
+of this section come from the own clock check on the layouts of commit 6fcbdf4 (run
+``line_cases_top_signoff``, run record Restamp on the line: four more cases).
 
 ============ ============ ============ ====================== =====================================
 clock        period       target       final layout (SS)      reaches
 ============ ============ ============ ====================== =====================================
-core_clk     888.9 ps     595 ps       642.3 ps, skew 70.7    every register of the top and the
+core_clk     888.9 ps     595 ps       640.7 ps, skew 58.4    every register of the top and the
                                                               partitions, skew at most 100 ps
-eth_clk      2,560 ps                  586.4 ps               the ingress side, asynchronous
-apb_clk      10 ns                     589.0 ps               the register port, asynchronous
-mod_clkK     4,882.8 ps   315 to 350   313.5 to 350.8 ps      partition K only, asynchronous, skew
+eth_clk      2,560 ps                  599.6 ps               the ingress side, asynchronous
+apb_clk      10 ns                     610.8 ps               the register port, asynchronous
+mod_clkK     4,882.8 ps   315 to 350   314.0 to 344.9 ps      partition K only, asynchronous, skew
                           ps                                  at most 80 ps in the partition
 ============ ============ ============ ====================== =====================================
 
-The partition's own share at SS is 244.8 to 252.6 ps of core_clk and 142.0 to 155.6 ps of mod_clk,
+The partition's own share at SS is 248.8 to 255.6 ps of core_clk and 142.3 to 152.6 ps of mod_clk,
 the latter depending on the edge that the top brings to the pin. The partition's
 Liberty views carry that latency. Every pin of every tree is held to 100 ps of slew at every
 corner in both modes.
@@ -183,16 +183,16 @@ Scan chains
 There are 72 chains, ``scan_in[n]`` to ``scan_out[n]``. Partition ``u_cgK`` holds chains 8K to
 8K + 7, and the top's own flip-flops chains 64 to 71. The chain lengths are those that the
 outline check reads from the final layouts, and the lockup latches those of the final netlists,
-both on the layouts of commit 778c705 (run record PCR restamp from the recovered clock).
+both on the layouts of commit 6fcbdf4 (run record Restamp on the line: four more cases).
 
 ============ ======== ========================= ================ =====================================
 level        chains   flip-flops a chain        lockup latches   clock order along the chains
 ============ ======== ========================= ================ =====================================
-dsync_cg     8        760 (756 in the last)     17               core_clk, then mod_clk
+dsync_cg     8        788 (783 in the last)     17               core_clk, then mod_clk
 dsync_top    8        938 (937 in the last)     24               eth_clk, core_clk, apb_clk
 ============ ======== ========================= ================ =====================================
 
-A chain holds at most 1,000 flip-flops, 56,111 in all. The scan flip-flops (SDFH) have an
+A chain holds at most 1,000 flip-flops, 57,895 in all. The scan flip-flops (SDFH) have an
 inverting output only, so a chain's output is its input delayed by the chain's length and
 inverted when that length is odd. A DLLx1 lockup latch, clocked by the launching tree, stands
 wherever a chain passes to another tree. Every chain starts on the core side, and the partition's
@@ -212,15 +212,17 @@ flat-timing``).
 =============== ========================== ============= ========= ========= =========
 level           hold buffers               mode          SS        TT        FF
 =============== ========================== ============= ========= ========= =========
-dsync_cg        1,314 cells, 2.2%          func          +30.5 ps  +21.7 ps  +15.8 ps
-                                           shift         +30.5 ps  +21.7 ps  +15.8 ps
-dsync_top       6,213 cells, 7.3%          func          +34.6 ps  +23.4 ps  +13.5 ps
-                                           shift         +34.6 ps  +23.4 ps  +13.5 ps
-both, flat                                 func          +37.5 ps  +23.2 ps  +11.1 ps
-                                           shift         +37.5 ps  +23.2 ps  +11.1 ps
+dsync_cg        1,203 cells, 2.0%          func          +35.1 ps  +25.4 ps  +16.4 ps
+                                           shift         +35.1 ps  +25.4 ps  +16.4 ps
+dsync_top       4,516 cells, 5.3%          func          +34.8 ps  +20.5 ps  +12.5 ps
+                                           shift         +34.8 ps  +20.5 ps  +12.5 ps
+both, flat                                 func          +35.1 ps  +20.8 ps  +13.4 ps
+                                           shift         +35.1 ps  +20.8 ps  +13.4 ps
 =============== ========================== ============= ========= ========= =========
 
-Every figure of the table comes from the layouts of commit 778c705 and their sign-off runs (runs
-``restamp_cg``, ``restamp_top`` and ``restamp_flat``, run record PCR restamp from the recovered
-clock), whose reports give each level's hold slack by mode and corner. The design is not signed off: the open items are listed in section Open of the
-repository's front page.
+Every figure of the table comes from the layouts of the RTL of commit d301468 with the flow of
+commit 6fcbdf4 and their sign-off runs (runs ``line_cases_cg_signoff2`` and
+``line_cases_top_signoff``, run record Restamp on the line: four more cases), whose reports give
+each level's hold slack by mode and corner. Both levels pass the sign-off command, but the design
+is not signed off as a whole while core_clk insertion misses its target; the open items are
+listed in section Open of the repository's front page.

@@ -1362,41 +1362,44 @@ of their own. The standard-cell power is the total less the macros and pads.
 Status
 ~~~~~~
 
-On the layouts of commit 778c705 (run ``restamp_flat``, run record PCR restamp from the recovered
-clock) the scripts gave the figures below, with parasitics extracted and clocks propagated. The
-clock check fails on two insertions, and ``make signoff`` therefore ends with an error.
+On the layouts of the RTL of commit d301468 with the flow of commit 6fcbdf4 (run
+``line_cases_top_signoff``, run record Restamp on the line: four more cases, section Top
+sign-off) the scripts gave the figures below, with parasitics extracted and clocks propagated.
+The clock check fails on core_clk insertion, and ``make signoff`` therefore ends with an error.
 
 =========================== ============================================== ========== ==========
 check                       figure                                         limit      result
 =========================== ============================================== ========== ==========
-flat timing, ``func``       worst setup +6.8 ps (SS), worst hold +37.5,    0          pass
-                            +23.2 and +11.1 ps (SS, TT, FF)
-flat timing, ``shift``      worst hold +37.5, +23.2 and +11.1 ps (SS, TT,  0          pass
+flat timing, ``func``       worst setup 0.0 ps (SS, into a lockup latch),  0          pass
+                            worst hold +35.1, +20.8 and +13.4 ps (SS, TT,
                             FF)
-core_clk insertion, skew    642.3 ps, 70.7 ps (SS); 457.8 ps, 52.4 ps      595, 100   fail
-                            (TT); 357.9 ps, 46.8 ps (FF)
-partition skew              16.3 ps at most, in each domain (SS)           80         pass
-mod_clk insertion           313.5 to 350.8 ps at SS (mod_clk1 over)        350        fail
-clock-path slew             top 80.8 / 65.9 / 60.0 ps, partition 71.9 /    100        pass
-                            64.6 / 61.9 ps (SS / TT / FF, both modes)
-hold buffers, partition     1,314 cells, 106.1 of 4,857.6 um2 (2.2%)       8%         pass
-hold buffers, top           4,796 cells, 398.2 of 7,125.4 um2 (5.6%)       10%        pass
-SLVT share                  partition 7.2% of 31,616 cells, top 14.0% of   35%        pass
-                            53,647
-idle power, partition       idle 0.370 mW, workload 8.160 mW (4.5%)        15%        pass
-idle power, top             idle 5.410 mW, workload 76.500 mW (7.1%)       15%        pass
-outline                     partition 3:2 at 58.1%, top square, widest     58%, 12 um pass
-                            channel 11.88 um
+flat timing, ``shift``      worst hold +35.1, +20.8 and +13.4 ps (SS, TT,  0          pass
+                            FF)
+core_clk insertion, skew    640.7 ps, 58.4 ps (SS); 460.6 ps, 54.5 ps      595, 100   fail
+                            (TT); 362.3 ps, 56.7 ps (FF)
+partition skew              13.5 ps at most, in each domain (SS)           80         pass
+mod_clk insertion           314.0 to 344.9 ps at SS                        350        pass
+clock-path slew             top 93.5 / 85.4 / 83.0 ps, partition 65.9 /    100        pass
+                            50.1 / 47.5 ps (SS / TT / FF, both modes)
+hold buffers, partition     1,203 cells, 101.9 of 5,160.8 um2 (2.0%)       8%         pass
+hold buffers, top           4,516 cells, 375.5 of 7,098.9 um2 (5.3%)       10%        pass
+SLVT share                  partition 10.3% of 34,164 cells, top 14.4% of  35%        pass
+                            53,653
+idle power, partition       idle 0.411 mW, workload 8.600 mW (4.8%)        15%        pass
+idle power, top             idle 5.510 mW, workload 79.500 mW (6.9%)       15%        pass
+outline                     partition 3:2 at 58.6%, top square, widest     58%, 12 um pass
+                            channel 11.89 um
 =========================== ============================================== ========== ==========
 
-The scan shift through all 72 chains of the top (56,111 flip-flops) and the four-state reset
+The scan shift through all 72 chains of the top (57,895 flip-flops) and the four-state reset
 check pass on the final netlists of both levels as well, in the same run (``make scan-sim
 xcheck`` with ``CG_NETLIST`` and ``TOP_NETLIST`` set to them).
 
 core_clk's latest registers are those behind the north-edge clock pins of the partitions and the
 port gates of the south macro row, which the tree reaches from the pin channels, since the gaps
-between stacked blocks hold no rows. Before the trunk placement mod_clk1 reached 350.4 ps and the
-input of a buffer before ``u_cg4/mod_clk`` 101.4 ps (run ``outline_flat``).
+between stacked blocks hold no rows. Before the ECO stage strengthened its trunk, mod_clk1 reached
+351.0 ps, and before it strengthened one macro clock buffer's driver, that buffer's input saw
+100.1 ps (run ``line_cases_flat``).
 
 Each check was seen to fail on a bad input, which is not kept:
 

@@ -211,3 +211,90 @@ the model's long runs give the frequency figure. The own checks on the partition
 the four-state reset check on RTL and netlist at seeds 1 and 2, the scan shift through its 8
 chains (6,299 flip-flops), hold buffers (2.0%), SLVT (10.3%) and idle power (4.8% of the
 workload's 8.60 mW).
+
+Top sign-off
+------------
+
+The top's first whole run on the layout of run ``line_cases_top``, at commit b93cd65, failed on
+one item. Every other check passed, among them setup (0.0 ps at SS, into a lockup latch), hold
+(+12.5 ps at FF) and power (166.04 mW):
+
+.. code-block:: text
+
+   FAIL  electrical
+           port_buffers: 2 ports meet logic with no buffer or pad between: eth_rst_n, eth_tvalid
+
+The placement buffers every port, but its setup repair had moved the loads of ``eth_rst_n`` (one
+AND2) and ``eth_tvalid`` (14 cells) back onto the port nets. The ECO stage now gives every input
+whose net reaches a cell other than a buffer a BUFx4, the port's driver in sign-off, beside its
+pin; that buffer takes all of the port's loads, and the port's net is kept from the repairs that
+follow (commit 8a886ae). The partition has no such port, and its ECO database came out the same
+byte for byte.
+
+The same ECO stage now also takes the two clock misses of run ``line_cases_flat`` (commit
+6fcbdf4). A trunk buffer weaker than the settings' BUFx12f becomes one, and the root delay
+buffers stay as they are. The tree builder had left a BUFx4 between two BUFx24s on the trunks of
+mod_clk1 and mod_clk5, and the roots of mod_clk3 and mod_clk7 were BUFx10s. A clock buffer whose
+net has a pin over 90 ps at SS on the extracted routes becomes one size stronger, and the one
+such net, that of the macro clock buffer ``u_ram2_1_u_macro_clock14559``, got a BUFx16f for its
+BUFx12f. In the ECO's estimate mod_clk1 fell from 345.9 to 312.5 ps and mod_clk5 from 345.2 to
+313.2 ps. A clock tree trial at the tree stage had made the same two changes and lost hold in
+shift mode (section Clock tree trial); made after the tree, ahead of the ECO's hold repair, they
+left the final report with no setup or hold fault, the same 4,516 hold buffers and an empty
+router DRC report.
+
+A whole run of the top at commit 8a886ae was cut off with the machine after 16 checks, all of
+which had passed. Both levels were then built again from a clean checkout at commit 8a886ae, at
+eight threads, in 33 minutes with the views and hand-off. The flows' final reports gave the figures of runs ``line_cases_cg`` and
+``line_cases_top`` again, with the same 4,516 hold buffers at the top and 877,341 um of wire
+after its ECO. The partition's whole run on that build, at commit 8a886ae with ``--record``, took
+65 minutes at twelve threads and passed 27 checks with the figures of its run at commit 8200240
+(section Partition sign-off); its bench runs took 60 s together. With commit 6fcbdf4 the
+partition's ECO database is again the same byte for byte, so that run stands for it.
+
+The top's whole run at commit 6fcbdf4, on the partition's build above, ran with ``--record`` at
+eleven threads, beside the own checks at four, in 1 h 31 min and passed:
+
+.. code-block:: text
+
+   PASS  bench        25 of 25 items passed, 102 s
+   PASS  mutants      2 of 2 items passed, 3049 s
+           note: survivor 1 (all): rtl/cg/cg_regs.sv:247: '|ev_sent' stuck at 1, ...
+   PASS  electrical   13 of 13 items passed, 3591 s
+   PASS  slack        39 of 39 items passed, 3592 s
+   PASS  ir           2 of 2 items passed, 4406 s
+   PASS  crossings    12 of 12 items passed, 5068 s
+   PASS  routing      5 of 5 items passed, 5446 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS dsync_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ================================= =================================
+figure                           RTL of bfa38cb (c29c0c7)          RTL of d301468 (6fcbdf4)
+================================ ================================= =================================
+setup at SS                      0.0 ps (lockup latch)             0.0 ps (lockup latch)
+hold, SS / TT / FF, both modes   +31.4 / +19.1 / +12.8 ps          +34.8 / +20.5 / +12.5 ps
+hold buffers                     4,311 cells, 5.2%                 4,516 cells, 5.3%
+static drop, VDD / VSS           0.52% / 0.68%                     0.51% / 0.75%
+power, workload                  166.36 mW                         166.04 mW
+wire                             876,107 um                        877,396 um
+mutants, full / control          26 of 30 / 16 of 20               26 of 30 / 15 of 20
+bench runs                       65 s                              34 s
+================================ ================================= =================================
+
+The own checks on the final layouts of both levels (``make -k flat-timing check-targets scan-sim
+xcheck`` at four threads) pass but for core_clk insertion:
+
+.. code-block:: text
+
+   FLAT TIMING PASS: shift ff, 0 faults
+   FAULT ss core_clk insertion is 640.7, over 595
+   ss mod_clk3 in u_cg3 insertion: 344.9 (limit 350, within)
+   func ss dsync_top: worst clock-path slew 93.5 ps at u_ram2_1_u_macro_clock14559/A (limit 100)
+   CLOCK SLEW PASS: 0 faults
+   top, seed 1: SCAN PASS: 72 chains
+
+Flat hold is +35.1 / +20.8 / +13.4 ps at SS / TT / FF in both modes, and flat setup 0.0 ps at SS
+into a lockup latch. mod_clk1 came out at 317.6 ps, against 351.0 ps before the ECO's trunk
+change, and the modulator clocks span 314.0 to 344.9 ps. Hold buffers are 2.0% and 5.3%, SLVT
+10.3% and 14.4%, idle power 4.8% of 8.60 mW and 6.9% of 79.5 mW, and the four-state reset check
+passes on RTL and netlists at seeds 1 and 2. core_clk insertion stays in ``signoff/pending``.

@@ -78,3 +78,6 @@ line_cases_top,dsync_top,10_final,0.0,0.0,13.4,,0,7098,"top on the partition of 
 line_cases_flat,both,10_final,0.0,0.0,13.4,,,,"own checks on line_cases_cg and line_cases_top: flat timing passes in func and shift at SS/TT/FF; core_clk insertion 640.7 ps at SS against 595 and mod_clk1 351.0 ps against 350 (other mod_clkK 311.9 to 349.6 ps), skews within; clock-path slew 100.1 ps at u_ram2_1_u_macro_clock14559/A against 100 (fail); outline passes (58.6%, channel 11.89 um); hold buffers, SLVT, idle power, scan and reset checks not run"
 line_cases_cg_signoff,dsync_cg,10_final,26.1,0.0,16.4,0,0,5161,"whole sign-off of line_cases_cg at 8200240 (bench with the four cases of the restamp on the line folded into recovery_cases and restamp_cases), --record at ten threads, 1 h 42 min: SIGNOFF PASS, 27 checks; hold +35.1 / +25.4 / +16.4 ps SS/TT/FF both modes; 58.2% of the core, aspect 1.494; mutants 27 of 30 and 17 of 20; coverage 99.5% lines 98.1% branches; drop 0.28%; 8.54 mW; bench runs 88 s"
 line_cases_own,both,10_final,,,,,,,"own checks on line_cases_cg and line_cases_top not run in line_cases_flat: hold buffers 2.0% and 5.3% (limits 8% and 10%), SLVT 10.3% and 14.4% (at most 35%), idle power 4.8% of 8.60 mW and 6.9% of 79.5 mW (limit 15%), the scan shift through 8 chains (6,299 flip-flops) and 72 chains (57,895), and the four-state reset check on RTL and placed netlists at seeds 1 and 2 all pass"
+line_cases_top_eco,dsync_top,10_final,0.0,0.0,12.5,,0,7099,"top on the partition of line_cases_cg with the ECO stage of 6fcbdf4 (input ports whose nets reach logic buffered, weak modulator trunk buffers made BUFx12f, one slow macro clock buffer's driver made BUFx16f), built from a clean checkout at eight threads: flow final report with no setup or hold fault, hold buffers 4516 cells 375.5 um2 5.29% of 7098.9 um2, router DRC report empty; partition's ECO database byte-identical"
+line_cases_cg_signoff2,dsync_cg,10_final,26.1,0.0,16.4,0,0,5161,"whole sign-off of line_cases_cg rebuilt from a clean checkout, at 8a886ae with --record at twelve threads, 65 min: SIGNOFF PASS, 27 checks, figures of line_cases_cg_signoff again (hold +35.1 / +25.4 / +16.4 ps, drop 0.28%, 8.54 mW, mutants 27 of 30 and 17 of 20, coverage 99.5% and 98.1%); bench runs 60 s"
+line_cases_top_signoff,dsync_top,10_final,0.0,0.0,12.5,0,0,7099,"whole sign-off of line_cases_top_eco at 6fcbdf4, --record at eleven threads, 1 h 31 min: SIGNOFF PASS, 29 checks, levels reading line_cases_cg_signoff2; hold +34.8 / +20.5 / +12.5 ps SS/TT/FF both modes; drop 0.51% VDD 0.75% VSS; 166.04 mW; mutants 26 of 30 and 15 of 20; bench runs 34 s. Own checks on both final layouts: flat timing passes in func and shift at SS/TT/FF (hold +35.1 / +20.8 / +13.4 ps); core_clk insertion 640.7 ps against 595 (fail, pending), mod_clkK 314.0 to 344.9 ps, clock-path slew 93.5 ps at most; outline, hold buffers 2.0% and 5.3%, SLVT 10.3% and 14.4%, idle power 4.8% and 6.9%, scan shift through 8 and 72 chains and the four-state reset check pass"
