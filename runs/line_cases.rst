@@ -243,7 +243,7 @@ shift mode (section Clock tree trial); made after the tree, ahead of the ECO's h
 left the final report with no setup or hold fault, the same 4,516 hold buffers and an empty
 router DRC report.
 
-A whole run of the top at commit 8a886ae was cut off with the machine after 16 checks, all of
+A whole run of the top at commit 8a886ae was cut off with the machine after 14 checks, all of
 which had passed. Both levels were then built again from a clean checkout at commit 8a886ae, at
 eight threads, in 33 minutes with the views and hand-off. The flows' final reports gave the figures of runs ``line_cases_cg`` and
 ``line_cases_top`` again, with the same 4,516 hold buffers at the top and 877,341 um of wire
