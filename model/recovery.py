@@ -31,9 +31,11 @@ LINE_REM_LIMIT = 1 << 15
 TAG_BITS = 28
 S32_MIN = -(1 << 31)
 S32_MAX = (1 << 31) - 1
-OFFSET_MOD = 1 << 20
+OFFSET_MOD = 1 << 32
 OFFSET_RANGE = 1 << 16
 OFFSET_ENTRIES = 8
+STRETCH_MIN = -128
+STRETCH_MAX = 127
 COUNTED = ("loop", "gear_step", "lock", "lock_at_take", "align_first", "align_wait", "wait_dropped", "wait_loop_lock",
            "align_probe",
            "anchor", "probe", "anchor_take", "lost_carry",
@@ -107,7 +109,7 @@ def restamp(pcr, tag, wait, fixed):
 
 # PCR OFFSETS
 def pcr_distance(rc_int, pcr, lateness, recent):
-    """D of pcr_offset, rc - PCR - lateness in ticks modulo 2**20, with recent the rc ticks that late does not
+    """D of pcr_offset, rc - PCR - lateness in ticks modulo 2**32, with recent the rc ticks that late does not
     show yet."""
     return (pcr_value(rc_int) - pcr_value(pcr) - lateness - recent) % OFFSET_MOD
 
@@ -117,17 +119,37 @@ def offset_signed(value):
     return value - OFFSET_MOD if value >= OFFSET_MOD >> 1 else value
 
 
+def loss_bounds(lost, size):
+    """Packet times by which a loss of lost packets, counted by frames of size packets, may put the place after
+    the schedule's: g = ceil(lost / size) frames of 1 to 7 packets. Beyond +-64 a bound is left open, as it is
+    for an unknown size (0) or a saturated count."""
+    if size == 0 or lost == 255:
+        return STRETCH_MIN, STRETCH_MAX
+    frames = -(-lost // size)
+    low = lost - 7 * frames
+    high = lost - frames
+    return (STRETCH_MIN if low < -64 else low), (STRETCH_MAX if high > 63 else high)
+
+
 class PcrOffset:
     """pcr_offset: offsets of the group's PIDs against their flows' recovered clocks, and the tag of the packet
     in service. The methods follow the unit's steps: take, the second header row of the check pass, two cycles
     later the correction, and the packet's first FIFO write."""
 
-    def __init__(self, entries=OFFSET_ENTRIES):
+    def __init__(self, entries=OFFSET_ENTRIES, n=4):
         self.valid = [False] * entries
         self.flow = [0] * entries
         self.pid = [0] * entries
         self.off = [0] * entries
         self.victim = 0
+        self.stretch = [False] * n
+        self.told = [False] * n
+        self.count = [0] * n
+        self.low = [STRETCH_MIN] * n
+        self.high = [STRETCH_MAX] * n
+        self.tell = None
+        self.told_count = 0
+        self.refused = 0
         self.take(0)
         self.learned = 0
         self.corrected = 0
@@ -137,9 +159,27 @@ class PcrOffset:
         self.found = [0] * (SEARCH_COUNT + 1)
 
     def clear(self, flow):
+        """Entries and stretch of a flow, in a cycle with its restart pulse, flush or stop. A count that the search
+        of the flow's packet has not yet told is dropped with them."""
         for e in range(len(self.valid)):
             if self.flow[e] == flow:
                 self.valid[e] = False
+        self.stretch[flow] = False
+        self.told[flow] = False
+        self.count[flow] = 0
+        self.low[flow] = STRETCH_MIN
+        self.high[flow] = STRETCH_MAX
+        if self.tell is not None and self.tell[0] == flow:
+            self.tell = None
+
+    def _told(self):
+        """A count that a finished search told, applied once nothing can drop it any more."""
+        if self.tell is not None:
+            flow, count = self.tell
+            self.told[flow] = True
+            self.count[flow] = count
+            self.told_count += 1
+            self.tell = None
 
     def drop(self, flow):
         """Restart pulse, flush or inactive cycle of a flow after the check cycle. It clears the flow's entries, and
@@ -151,6 +191,7 @@ class PcrOffset:
             self.learn = False
 
     def take(self, flow):
+        self._told()
         self.service = flow
         self.correction = 0
         self.settle = 0
@@ -159,7 +200,8 @@ class PcrOffset:
         self.checked = None
 
     def check(self, pid, pcr, disc, rc_int, late, recent, aligned, pcr_pid, ref, target_delay, line_exact=False,
-              line_count=0, pkt_ticks=PKT_TICKS_RESET, corrupt=False, dropping=(), line_rem=0):
+              line_count=0, pkt_ticks=PKT_TICKS_RESET, corrupt=False, dropping=(), line_rem=0, line_gap=False,
+              line_lost=0, line_size=0):
         """Distance, table lookup and the flow's own line at the second header row, with the lateness, the place
         of the packet on the line (line_exact, and line_count as its 6-bit field), the alignment, ref,
         TARGET_DELAY and PKT_TICKS of that cycle. pcr is None for a packet without a PCR. dropping holds the flows
@@ -188,6 +230,9 @@ class PcrOffset:
             "loop": pid == pcr_pid,
             "own_off": -(ref + target_delay),
             "rem": line_rem,
+            "gap": line_gap,
+            "lost": line_lost,
+            "size": line_size,
         }
 
     def correct(self):
@@ -196,6 +241,24 @@ class PcrOffset:
         ck = self.checked
         if ck is None:
             return
+        self._told()
+        flow = self.service
+        in_stretch = (ck["gap"] or self.stretch[flow]) and not self.blocked
+        told = in_stretch and not ck["gap"] and self.told[flow]
+        count = self.count[flow]
+        if not self.blocked:
+            if ck["exact"] and ck["rem"] == 0:
+                self.stretch[flow] = False
+                self.told[flow] = True
+                self.count[flow] = wrap(ck["count"], 6)
+            elif ck["gap"]:
+                low, high = loss_bounds(ck["lost"], ck["size"])
+                base_low = count if self.told[flow] else self.low[flow]
+                base_high = count if self.told[flow] else self.high[flow]
+                self.stretch[flow] = True
+                self.told[flow] = False
+                self.low[flow] = max(base_low + low, STRETCH_MIN)
+                self.high[flow] = min(base_high + high, STRETCH_MAX)
         if ck["own"]:
             off = ck["own_off"]
         else:
@@ -207,35 +270,44 @@ class PcrOffset:
         self.learn = ck["valid"] and ck["exact"] and not ck["loop"] and not self.blocked
         period = ck["period"]
 
-        # search over m packet times from the PID's offset, or from the anchors' line for the PCR PID
-        if usable and not ck["exact"] and (ck["own"] or ck["hit"] is not None):
+        # search over m packet times from the PID's offset, or from the anchors' line for the PCR PID. In a
+        # stretch after a loss, only a count that the losses allow is taken, and the first one tells the stretch.
+        if usable and not ck["exact"] and not told and (ck["own"] or ck["hit"] is not None):
             self.searched += 1
             stride = k << 10
             for m in range(SEARCH_COUNT + 1):
                 if -SEARCH_TOLERANCE <= stride < SEARCH_TOLERANCE:
-                    self.correction = wrap(k - (stride >> 10) - ((stride >> 9) & 1), 17)
+                    found = m if k >= 0 else -m
                     self.settle = m + 2
-                    self.found[m] += 1
-                    self.corrected += 1
+                    if not in_stretch or self.low[flow] <= found <= self.high[flow]:
+                        self.correction = wrap(k - (stride >> 10) - ((stride >> 9) & 1), 17)
+                        self.found[m] += 1
+                        self.corrected += 1
+                        if in_stretch:
+                            self.tell = (flow, wrap(found, 6))
+                    else:
+                        self.refused += 1
                     break
                 stride = wrap(stride - period if k >= 0 else stride + period, 27)
 
-        # place on the line, n packet times from the head's carry, less the time to the anchor that gave it
-        if ck["exact"]:
-            self.placed += ck["valid"]
-            count = ck["count"]
+        # place on the line, n packet times from the head's carry, less the time to the anchor that gave it, or
+        # the count that the stretch was told
+        if ck["exact"] or told:
+            self.placed += ck["valid"] and ck["exact"]
+            place = ck["count"] if ck["exact"] else wrap(count, 6)
+            rem = ck["rem"] if ck["exact"] else 0
             stride = 0
-            for j in range(abs(count) + 1):
+            for j in range(abs(place) + 1):
                 if not -PLACE_LIMIT <= stride <= PLACE_LIMIT:
                     self.learn = False
                     self.settle = j + 2
                     self.place_far += 1
                     break
-                if j == abs(count):
-                    self.correction = wrap((stride >> 10) + ((stride >> 9) & 1) - ck["rem"], 17)
+                if j == abs(place):
+                    self.correction = wrap((stride >> 10) + ((stride >> 9) & 1) - rem, 17)
                     self.settle = j + 2
                     break
-                stride = wrap(stride - period if count < 0 else stride + period, 27)
+                stride = wrap(stride - period if place < 0 else stride + period, 27)
 
     def start(self, late, error=False, dropping=(), waited=None):
         """First FIFO write: returns the tag and learns the PID. dropping holds the flows with a restart pulse,
@@ -1072,10 +1144,11 @@ def _known_answers():
     check("restamp negative tag", restamp((100 << 9) | 10, -20 * 1024, 0, 0), (99 << 9) | 290)
     check("restamp negative tag across the base wrap", restamp(10, -11 * 1024 - 600, 0, 0), top | 298)
 
-    # offsets modulo 2^20, which divides the PCR period
+    # offsets modulo 2^32, which divides the PCR period
     check("distance", pcr_distance((1000 << 9) | 5, (990 << 9) | 10, 7, 1), 2987)
     check("distance across the base wrap", pcr_distance((3 << 9) | 0, top | 299, 0, 0), 901)
-    check("distance wraps at 2^20", pcr_distance((3500 << 9) | 0, 0, 0, 0), 3500 * 300 - (1 << 20))
+    check("distance wraps at 2^32", pcr_distance((15000000 << 9) | 0, 0, 0, 0), 15000000 * 300 - (1 << 32))
+    check("distance keeps a jump of 2^20", pcr_distance((3500 << 9) | 0, 0, 0, 0), 3500 * 300)
     unit = PcrOffset()
 
     def packet(flow, pid, pcr, rc_int, late, recent=0, exact=False, count=0, pkt_ticks=PKT_TICKS_RESET, aligned=True,
@@ -1092,7 +1165,7 @@ def _known_answers():
     check("exact place keeps the lateness", packet(1, 0x200, (5000 << 9) | 100, (5010 << 9) | 0, 30 << 10, 1,
                                                    exact=True), 30 << 10)
     check("exact place learns C - D", (unit.valid[0], unit.flow[0], unit.pid[0], unit.off[0]),
-          (True, 1, 0x200, (1 << 20) - 2869))
+          (True, 1, 0x200, (1 << 32) - 2869))
     check("schedule alone learns nothing", (packet(1, 0x201, (5000 << 9) | 100, (5010 << 9) | 0, 30 << 10),
                                             sum(unit.valid)), (30 << 10, 1))
 
@@ -1114,7 +1187,7 @@ def _known_answers():
 
     # places of 3 and -2 packet times of 1,071,360 Q.10 ticks, rounded half up
     check("place behind", packet(2, 0x300, 0, (300 << 9) | 0, 5 << 10, exact=True, count=3), (5 + 3139) << 10)
-    check("place behind learns", unit.off[0], (3139 - 90000 + 5) % (1 << 20))
+    check("place behind learns", unit.off[0], (3139 - 90000 + 5) % (1 << 32))
     check("place ahead", packet(2, 0x301, 0, (300 << 9) | 0, 5 << 10, exact=True, count=-2), (5 - 2092) << 10)
     check("place not ready", packet(2, 0x302, 0, (300 << 9) | 0, 5 << 10, exact=True, count=3, waited=4), 5 << 10)
     check("place ready", packet(2, 0x302, 0, (300 << 9) | 0, 5 << 10, exact=True, count=3, waited=5),
@@ -1130,10 +1203,40 @@ def _known_answers():
     packet(2, 0x300, 0, (300 << 9) | 0, 0, exact=True)
     check("correction out of range", packet(2, 0x300, 0, pcr_form(90000 + (1 << 16)), 0), 0)
     check("discontinuity learns", (packet(2, 0x300, 0, (300 << 9) | 10, 0, disc=True, exact=True), unit.off[0]),
-          (0, (1 << 20) - 90010))
+          (0, (1 << 32) - 90010))
     for pid in range(8):
         packet(3, pid, 0, pid << 9, 0, exact=True)
     check("round-robin replacement", (unit.pid, unit.flow, unit.victim), ([7, 0, 1, 2, 3, 4, 5, 6], [3] * 8, 1))
+    # stretch after a loss: one frame of one packet counted, a place 0 to 6 packet times before the schedule's
+    check("bounds of one frame of one", loss_bounds(1, 1), (-6, 0))
+    check("bounds of one frame of five", loss_bounds(5, 5), (-2, 4))
+    check("bounds of two frames of three", loss_bounds(6, 3), (-8, 4))
+    check("bounds of an unknown size", loss_bounds(4, 0), (STRETCH_MIN, STRETCH_MAX))
+    check("bounds beyond 64 packets", loss_bounds(40, 1), (STRETCH_MIN, 0))
+    unit = PcrOffset()
+
+    def stretch_packet(pid, pcr, rc_int, late, gap=False, lost=0, size=0, exact=False, count=0):
+        unit.take(0)
+        unit.check(pid, pcr, False, rc_int, late, 0, True, 0x100, 0, 0, exact, count & 63, PKT_TICKS_RESET,
+                   line_gap=gap, line_lost=lost, line_size=size)
+        unit.correct()
+        return unit.start(late)
+
+    stretch_packet(0x200, (5000 << 9) | 100, (5010 << 9) | 0, 0, exact=True)
+    check("entry before the loss", unit.off[0], (1 << 32) - 2900)
+    # D = 2900 - 2092, so K lies two packet times (2 * 1046.25 ticks) before the entry's
+    check("an allowed count tells the stretch", stretch_packet(0x200, (5000 << 9) | 100, (5003 << 9) | 8, 0,
+                                                               gap=True, lost=1, size=1), -2093 << 10)
+    check("a PID without an entry takes the told count", stretch_packet(0x333, 77, (5003 << 9) | 8, 0),
+          -2092 << 10)
+    check("a PID whose offset jumped takes the told count", stretch_packet(0x200, (5000 << 9) | 100,
+                                                                           (5010 << 9) | 0, 0), -2092 << 10)
+    check("a count the losses do not allow is refused", stretch_packet(0x200, (5000 << 9) | 100,
+                                                                       (5016 << 9) | 292, 0, gap=True, lost=1,
+                                                                       size=1), 0)
+    check("the refused count tells nothing", stretch_packet(0x333, 77, (5003 << 9) | 8, 0), 0)
+    check("a place on the line ends the stretch", (stretch_packet(0x333, 77, (5003 << 9) | 8, 0, exact=True),
+                                                   unit.stretch[0]), (0, False))
     o, d, q, age = offset((1000 << 9) | 5, 512, (1000 << 9) | 0, 2000, 1900, 2, 40, 0)
     check("offset age", age, 180)
     check("offset o", o, 5 * 1024 + 512 - 180 * 135)
