@@ -282,6 +282,9 @@ module dsync_cg #(
   logic                line_exact;
   logic [5:0]          line_count;
   logic [14:0]         line_rem;
+  logic                line_gap;
+  logic [7:0]          line_lost;
+  logic [2:0]          line_size;
   logic [N-1:0][41:0]  rc_int;
   logic [N-1:0]        rc_tick;
   logic [N-1:0][25:0]  st_ref;
@@ -325,6 +328,9 @@ module dsync_cg #(
     .line_exact       (line_exact),
     .line_count       (line_count),
     .line_rem         (line_rem),
+    .line_gap         (line_gap),
+    .line_lost        (line_lost),
+    .line_size        (line_size),
     .rc_int           (rc_int),
     .rc_tick          (rc_tick),
     .st_rate          (st_rate),
@@ -375,6 +381,9 @@ module dsync_cg #(
     .line_exact       (line_exact),
     .line_count       (line_count),
     .line_rem         (line_rem),
+    .line_gap         (line_gap),
+    .line_lost        (line_lost),
+    .line_size        (line_size),
     .rc_int           (rc_int),
     .rc_tick          (rc_tick),
     .st_ref           (st_ref),

@@ -9,6 +9,7 @@ module pace_acc #(
   input  logic                       desc_valid,
   input  logic [FW-1:0]              desc_flow,
   input  logic [4:0]                 desc_slot,
+  input  logic [2:0]                 desc_after,
   input  logic [7:0]                 desc_lost,
   input  logic [N-1:0]               flush,
   input  logic [N-1:0][31:0]         cfg_pkt_step,
@@ -41,6 +42,9 @@ module pace_acc #(
   output logic                       line_exact,
   output logic [5:0]                 line_count,
   output logic [14:0]                line_rem,
+  output logic                       line_gap,
+  output logic [7:0]                 line_lost,
+  output logic [2:0]                 line_size,
 
   output logic [N-1:0]               ev_underflow,
   output logic [N-1:0]               st_running,
@@ -61,6 +65,13 @@ module pace_acc #(
   logic [N-1:0][1:0]  gap_n;
   logic [N-1:0][4:0]  gap_old;
   logic [N-1:0][4:0]  gap_new;
+  logic [N-1:0][7:0]  gap_old_lost;
+  logic [N-1:0][2:0]  gap_old_size;
+  logic [N-1:0][7:0]  gap_new_lost;
+  logic [N-1:0][2:0]  gap_new_size;
+  logic [N-1:0]       head_gap_f;
+  logic [N-1:0][7:0]  head_lost;
+  logic [N-1:0][2:0]  head_size;
   logic [N-1:0]       ref_queued;
   logic [N-1:0][4:0]  ref_slot;
   logic [N-1:0]       line_valid;
@@ -207,6 +218,11 @@ module pace_acc #(
     logic              take_old;
     logic [1:0]        gap_n_k;
     logic [4:0]        gap_old_k;
+    logic [7:0]        gap_old_lost_k;
+    logic [2:0]        gap_old_size_k;
+    logic              frame_open;
+    logic [2:0]        frame_size;
+    logic [2:0]        size_before;
     logic              step;
     logic signed [7:0] backlog_sum;
     logic [6:0]        backlog_t;
@@ -252,9 +268,31 @@ module pace_acc #(
     always_comb begin
       gap_n_k = gap_n[f];
       gap_old_k = gap_old[f];
+      gap_old_lost_k = gap_old_lost[f];
+      gap_old_size_k = gap_old_size[f];
       if (take_old) begin
         gap_n_k = (gap_n[f] == 2'd2) ? 2'd1 : 2'd0;
         gap_old_k = gap_new[f];
+        gap_old_lost_k = gap_new_lost[f];
+        gap_old_size_k = gap_new_size[f];
+      end
+    end
+
+    // Each loss keeps its count and the size of the frame taken before it, which the writer
+    // counted every lost frame as. A size of 0 stands for unknown: before the first frame, and
+    // for a loss that joins two others already queued, since the middle one is no longer told
+    // apart.
+    assign size_before = frame_open ? 3'd0 : frame_size;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        frame_open <= 1'b0;
+        frame_size <= '0;
+      end else if (enq) begin
+        frame_open <= desc_after != 3'd0;
+        if (!frame_open) begin
+          frame_size <= desc_after + 3'd1;
+        end
       end
     end
 
@@ -263,15 +301,30 @@ module pace_acc #(
         gap_n[f] <= '0;
         gap_old[f] <= '0;
         gap_new[f] <= '0;
+        gap_old_lost[f] <= '0;
+        gap_old_size[f] <= '0;
+        gap_new_lost[f] <= '0;
+        gap_new_size[f] <= '0;
       end else if (enq && desc_lost != 8'd0) begin
         gap_n[f] <= (gap_n_k == 2'd3) ? 2'd3 : gap_n_k + 2'd1;
         gap_old[f] <= (gap_n_k == 2'd0) ? desc_slot : gap_old_k;
+        gap_old_lost[f] <= (gap_n_k == 2'd0) ? desc_lost : gap_old_lost_k;
+        gap_old_size[f] <= (gap_n_k == 2'd0) ? size_before : gap_old_size_k;
         gap_new[f] <= desc_slot;
+        gap_new_lost[f] <= desc_lost;
+        gap_new_size[f] <= (gap_n_k >= 2'd2) ? 3'd0 : size_before;
       end else begin
         gap_n[f] <= gap_n_k;
         gap_old[f] <= gap_old_k;
+        gap_old_lost[f] <= gap_old_lost_k;
+        gap_old_size[f] <= gap_old_size_k;
       end
     end
+
+    // the loss that the head follows, for the restamp
+    assign head_gap_f[f] = head_gap;
+    assign head_lost[f] = (old_head && gap_n[f] != 2'd3) ? gap_old_lost[f] : gap_new_lost[f];
+    assign head_size[f] = (gap_n[f] == 2'd3) ? 3'd0 : old_head ? gap_old_size[f] : gap_new_size[f];
 
     always_ff @(posedge clk) begin
       if (!rst_n || flush[f]) begin
@@ -538,6 +591,18 @@ module pace_acc #(
 
   assign ahead = {2'b00, behind_rem[rel_flow]} + {1'b0, take_late[rel_flow]};
   assign ahead_near = ahead[16:15] == 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_gap <= 1'b0;
+      line_lost <= '0;
+      line_size <= '0;
+    end else if (take && !rel_drop) begin
+      line_gap <= head_gap_f[rel_flow];
+      line_lost <= head_lost[rel_flow];
+      line_size <= head_size[rel_flow];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -24,6 +24,9 @@ module pcr_offset #(
   input  logic                line_exact,
   input  logic [5:0]          line_count,
   input  logic [14:0]         line_rem,
+  input  logic                line_gap,
+  input  logic [7:0]          line_lost,
+  input  logic [2:0]          line_size,
   input  logic [N-1:0][41:0]  rc_int,
   input  logic [N-1:0]        rc_tick,
   input  logic [N-1:0][25:0]  st_ref,
@@ -43,17 +46,18 @@ module pcr_offset #(
   logic [ENTRIES-1:0]         ent_valid;
   logic [ENTRIES-1:0][FW-1:0] ent_flow;
   logic [ENTRIES-1:0][12:0]   ent_pid;
-  logic [ENTRIES-1:0][19:0]   ent_off;
+  logic [ENTRIES-1:0][31:0]   ent_off;
   logic [IW-1:0]              next_victim;
 
   // HEADER FIELDS
-  // Offsets are kept modulo 2^20 ticks, which divides the PCR period of 300 * 2^33 ticks, so the
-  // low 20 bits of a PCR base are enough.
+  // Offsets are kept modulo 2^32 ticks, which divides the PCR period of 300 * 2^33 ticks, so the
+  // low 30 bits of a PCR base are enough. The width keeps a jump of a time base by a multiple of
+  // 2^20 ticks from looking like whole packet times.
   logic [FW-1:0] flow;
   logic [12:0]   pid;
   logic          present;
   logic          disc;
-  logic [2:0]    base_high;
+  logic [12:0]   base_high;
   logic          corrupt;
   logic          tick_prev;
   logic          pending_drop;
@@ -69,7 +73,7 @@ module pcr_offset #(
       pid <= {hdr_even[12:8], hdr_even[23:16]};
       present <= hdr_even[29] && (hdr_odd[7:0] != 8'd0) && hdr_odd[12];
       disc <= hdr_odd[15];
-      base_high <= hdr_odd[26:24];
+      base_high <= {hdr_odd[20:16], hdr_odd[31:24]};
     end
   end
 
@@ -85,10 +89,10 @@ module pcr_offset #(
   // late shows the rc ticks up to two cycles ago, so the ticks of this cycle and the last are
   // taken off the clock sampled now. The result is invariant while the packet waits, since the
   // clock and the lateness advance together.
-  logic [19:0]        pcr_base;
+  logic [29:0]        pcr_base;
   logic [8:0]         pcr_ext;
   logic [1:0]         recent;
-  logic [19:0]        base_diff;
+  logic [29:0]        base_diff;
   logic signed [17:0] ext_late;
   logic               valid_pcr;
   logic               exact;
@@ -97,7 +101,7 @@ module pcr_offset #(
   assign period = 24'(cfg_pkt_ticks[flow][15:0]) * 24'd135;
   logic               aligned;
   logic               loop_pid;
-  logic [19:0]        own_off;
+  logic [31:0]        own_off;
   logic               hit;
   logic [IW-1:0]      hit_index;
   logic               step1;
@@ -113,14 +117,14 @@ module pcr_offset #(
       step1 <= hdr_row1;
     end
     if (hdr_row1) begin
-      base_diff <= rc_int[flow][28:9] - pcr_base;
+      base_diff <= rc_int[flow][38:9] - pcr_base;
       ext_late <= $signed({9'd0, rc_int[flow][8:0]}) - $signed({9'd0, pcr_ext})
                   - $signed({2'd0, late[25:10]}) - $signed({16'd0, recent});
       valid_pcr <= present && (pcr_ext < 9'd300) && !corrupt && !hdr_double;
       exact <= line_exact && cfg_pkt_ticks[flow][19:16] == 4'd0;
       aligned <= st_aligned[flow];
       loop_pid <= pid == cfg_pcr_pid[flow];
-      own_off <= 20'd0 - 20'(st_ref[flow]) - 20'(cfg_target_delay[flow]);
+      own_off <= 32'd0 - 32'($signed(st_ref[flow])) - 32'(cfg_target_delay[flow]);
       hit <= 1'b0;
       hit_index <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
@@ -132,7 +136,7 @@ module pcr_offset #(
     end
   end
 
-  logic [19:0] distance;
+  logic [31:0] distance;
   logic        step2;
 
   always_ff @(posedge clk) begin
@@ -142,8 +146,8 @@ module pcr_offset #(
       step2 <= step1;
     end
     if (step1) begin
-      distance <= (base_diff << 8) + (base_diff << 5) + (base_diff << 3) + (base_diff << 2)
-                  + 20'(ext_late);
+      distance <= (32'(base_diff) << 8) + (32'(base_diff) << 5) + (32'(base_diff) << 3)
+                  + (32'(base_diff) << 2) + 32'(ext_late);
     end
   end
 
@@ -154,12 +158,12 @@ module pcr_offset #(
   // from the schedule by up to 31 packet times, within 16 ticks, takes those whole packet times:
   // that is what a loss of an assumed size leaves, and the drift of a clock of its own and a jump
   // of the time base stay out. The flow's own PCR PID has the anchors' line as its offset once the
-  // flow is aligned, and other PIDs the offset they learned. line_exact, line_count and line_rem
-  // hold from the take to the next one.
+  // flow is aligned, and other PIDs the offset they learned. line_exact, line_count, line_rem and
+  // the loss fields hold from the take to the next one.
   localparam logic [26:0] CORRECTION_MAX = 27'h2000000;
 
   logic               own_pid;
-  logic [19:0]        sum;
+  logic [31:0]        sum;
   logic               in_range;
   logic               candidate;
   logic signed [16:0] correction;
@@ -171,10 +175,11 @@ module pcr_offset #(
   logic signed [26:0] stride;
   logic               toward;
   logic               near;
+  logic [14:0]        rem_used;
 
   assign own_pid = aligned && loop_pid;
   assign sum = distance + (own_pid ? own_off : ent_off[hit_index]);
-  assign in_range = (sum[19:16] == 4'h0) || (sum[19:16] == 4'hF);
+  assign in_range = (sum[31:16] == 16'h0000) || (sum[31:16] == 16'hFFFF);
   assign candidate = valid_pcr && !disc && in_range && (hit || own_pid) && !exact;
   assign near = stride[26:14] == 13'h0000 || stride[26:14] == 13'h1FFF;
 
@@ -188,6 +193,100 @@ module pcr_offset #(
     end
   end
 
+  // STRETCH AFTER A LOSS
+  // From the take of a packet that follows a loss to the next packet placed on the line, the
+  // schedule is off the line by one count of packets for every packet, since the writer counted
+  // each lost frame as the frame before it. The first PCR of the stretch that finds whole packet
+  // times within what the losses allow tells that count, and every later packet of the stretch
+  // takes it, whatever its PID. Until then the bounds hold what the losses allow: a loss of L
+  // packets counted by frames of s is g = ceil(L / s) frames of 1 to 7 packets, so the place lies
+  // L - 7g to L - g packet times after the schedule's. An unknown frame size or a saturated count
+  // leaves the loss unbounded.
+  logic [N-1:0]              stretch;
+  logic [N-1:0]              told;
+  logic [N-1:0][5:0]         count;
+  logic [N-1:0][7:0]         low;
+  logic [N-1:0][7:0]         high;
+  logic                      take_seen;
+  logic [7:0]                frames;
+  logic                      unbounded;
+  logic signed [11:0]        loss_low;
+  logic signed [11:0]        loss_high;
+  logic signed [7:0]         range_low;
+  logic signed [7:0]         range_high;
+  logic signed [7:0]         bound_low;
+  logic signed [7:0]         bound_high;
+  logic signed [8:0]         new_low;
+  logic signed [8:0]         new_high;
+  logic                      in_stretch;
+  logic                      told_now;
+  logic signed [6:0]         found;
+  logic                      allowed;
+  logic                      bounded_search;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_seen <= 1'b0;
+    end else begin
+      take_seen <= take;
+    end
+    if (take_seen) begin
+      unbounded <= line_size == 3'd0 || line_lost == 8'hFF;
+      case (line_size)
+        3'd2:    frames <= 8'((9'(line_lost) + 9'd1) / 9'd2);
+        3'd3:    frames <= 8'((9'(line_lost) + 9'd2) / 9'd3);
+        3'd4:    frames <= 8'((9'(line_lost) + 9'd3) / 9'd4);
+        3'd5:    frames <= 8'((9'(line_lost) + 9'd4) / 9'd5);
+        3'd6:    frames <= 8'((9'(line_lost) + 9'd5) / 9'd6);
+        3'd7:    frames <= 8'((9'(line_lost) + 9'd6) / 9'd7);
+        default: frames <= line_lost;
+      endcase
+    end
+  end
+
+  assign loss_low = $signed({4'd0, line_lost}) - $signed({4'd0, frames}) * 12'sd7;
+  assign loss_high = $signed({4'd0, line_lost}) - $signed({4'd0, frames});
+  assign range_low = (unbounded || loss_low < -12'sd64) ? -8'sd128 : loss_low[7:0];
+  assign range_high = (unbounded || loss_high > 12'sd63) ? 8'sd127 : loss_high[7:0];
+  assign bound_low = told[flow] ? 8'($signed(count[flow])) : low[flow];
+  assign bound_high = told[flow] ? 8'($signed(count[flow])) : high[flow];
+  assign new_low = 9'(bound_low) + 9'(range_low);
+  assign new_high = 9'(bound_high) + 9'(range_high);
+
+  // the state that the packet in service sees, with its own loss. A restart, flush or stop of the
+  // flow since the header sample leaves the packet outside any stretch.
+  assign in_stretch = (line_gap || stretch[flow]) && !drop_seen && !pending_drop;
+  assign told_now = !line_gap && told[flow];
+
+  assign found = toward ? 7'(6'd31 - steps) : -7'(6'd31 - steps);
+  assign allowed = 8'(found) >= $signed(low[flow]) && 8'(found) <= $signed(high[flow]);
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < N; f++) begin
+      if (!rst_n || ev_restart[f] || flush[f] || !flow_active[f]) begin
+        stretch[f] <= 1'b0;
+        told[f] <= 1'b0;
+        count[f] <= '0;
+        low[f] <= -8'sd128;
+        high[f] <= 8'sd127;
+      end else if (step2 && FW'(f) == flow && !drop_seen) begin
+        if (exact && line_rem == 15'd0) begin
+          stretch[f] <= 1'b0;
+          told[f] <= 1'b1;
+          count[f] <= line_count;
+        end else if (line_gap) begin
+          stretch[f] <= 1'b1;
+          told[f] <= 1'b0;
+          low[f] <= (new_low < -9'sd128) ? -8'sd128 : new_low[7:0];
+          high[f] <= (new_high > 9'sd127) ? 8'sd127 : new_high[7:0];
+        end
+      end else if (search && near && bounded_search && allowed && !drop_seen && FW'(f) == flow) begin
+        told[f] <= 1'b1;
+        count[f] <= found[5:0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || take) begin
       correction <= '0;
@@ -197,21 +296,43 @@ module pcr_offset #(
       steps <= '0;
       stride <= '0;
       toward <= 1'b0;
+      rem_used <= '0;
+      bounded_search <= 1'b0;
     end else if (step2) begin
       correction <= '0;
       learn <= valid_pcr && exact && !loop_pid && !drop_seen && !pending_drop;
-      search <= candidate;
-      place <= exact;
-      steps <= !exact ? 6'd31 : line_count[5] ? 6'd0 - line_count : line_count;
-      stride <= exact ? 27'sd0 : $signed({sum[16:0], 10'd0});
-      toward <= exact ? line_count[5] : !sum[16];
+      if (exact) begin
+        search <= 1'b0;
+        place <= 1'b1;
+        steps <= line_count[5] ? 6'd0 - line_count : line_count;
+        stride <= '0;
+        toward <= line_count[5];
+        rem_used <= line_rem;
+      end else if (in_stretch && told_now) begin
+        search <= 1'b0;
+        place <= 1'b1;
+        steps <= count[flow][5] ? 6'd0 - count[flow] : count[flow];
+        stride <= '0;
+        toward <= count[flow][5];
+        rem_used <= '0;
+      end else begin
+        search <= candidate;
+        place <= 1'b0;
+        steps <= 6'd31;
+        stride <= $signed({sum[16:0], 10'd0});
+        toward <= !sum[16];
+        rem_used <= '0;
+      end
+      bounded_search <= in_stretch;
     end else begin
       if (pending_drop) begin
         learn <= 1'b0;
       end
       if (search) begin
         if (near) begin
-          correction <= $signed(sum[16:0]) - $signed(stride[26:10] + 17'(stride[9]));
+          if (!bounded_search || allowed) begin
+            correction <= $signed(sum[16:0]) - $signed(stride[26:10] + 17'(stride[9]));
+          end
           search <= 1'b0;
         end else if (steps == 6'd0) begin
           search <= 1'b0;
@@ -224,7 +345,7 @@ module pcr_offset #(
           place <= 1'b0;
           learn <= 1'b0;
         end else if (steps == 6'd0) begin
-          correction <= stride[26:10] + 17'(stride[9]) - $signed({2'b00, line_rem});
+          correction <= stride[26:10] + 17'(stride[9]) - $signed({2'b00, rem_used});
           place <= 1'b0;
         end else begin
           stride <= toward ? stride - $signed({3'd0, period}) : stride + $signed({3'd0, period});
@@ -290,7 +411,7 @@ module pcr_offset #(
     always_ff @(posedge entry_clk) begin
       ent_flow[e] <= flow;
       ent_pid[e] <= pid;
-      ent_off[e] <= 20'(correction) - distance;
+      ent_off[e] <= 32'(correction) - distance;
     end
   end
 
