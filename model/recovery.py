@@ -148,6 +148,8 @@ class PcrOffset:
         self.low = [STRETCH_MIN] * n
         self.high = [STRETCH_MAX] * n
         self.tell = None
+        self.found_at = None
+        self.now = None
         self.told_count = 0
         self.refused = 0
         self.take(0)
@@ -171,6 +173,11 @@ class PcrOffset:
         self.high[flow] = STRETCH_MAX
         if self.tell is not None and self.tell[0] == flow:
             self.tell = None
+        # a count of the stretch that the search has yet to find is refused
+        if flow == self.service and self.found_at is not None and self.now is not None and self.now <= self.found_at:
+            self.correction = 0
+            self.refused += 1
+            self.found_at = None
 
     def _told(self):
         """A count that a finished search told, applied once nothing can drop it any more."""
@@ -192,6 +199,7 @@ class PcrOffset:
 
     def take(self, flow):
         self._told()
+        self.found_at = None
         self.service = flow
         self.correction = 0
         self.settle = 0
@@ -285,6 +293,7 @@ class PcrOffset:
                         self.corrected += 1
                         if in_stretch:
                             self.tell = (flow, wrap(found, 6))
+                            self.found_at = None if self.now is None else self.now + 1 + m
                     else:
                         self.refused += 1
                     break
@@ -396,7 +405,8 @@ class Flow:
         # pace_acc
         "head", "cnt", "lost", "running", "pacc", "anchors", "due", "hlate", "frq", "debt", "probe",
         # line of the packets
-        "gap_n", "gap_old", "gap_new", "ref_queued", "ref_slot", "fresh", "line_valid", "line_clean", "backlog",
+        "gap_n", "gap_old", "gap_new", "gap_old_lost", "gap_old_size", "gap_new_lost", "gap_new_size",
+        "frame_open", "frame_size", "ref_queued", "ref_slot", "fresh", "line_valid", "line_clean", "backlog",
         "due_line", "due_count",
     )
 
@@ -405,6 +415,8 @@ class Flow:
         self.head = 0
         self.cnt = 0
         self.lost = []
+        self.frame_open = False
+        self.frame_size = 0
         self.clear_pacing()
         self.clear_line()
         self.frq = 0
@@ -444,6 +456,10 @@ class Flow:
         self.gap_n = 0
         self.gap_old = 0
         self.gap_new = 0
+        self.gap_old_lost = 0
+        self.gap_old_size = 0
+        self.gap_new_lost = 0
+        self.gap_new_size = 0
         self.ref_queued = False
         self.ref_slot = 0
         self.line_valid = False
@@ -492,6 +508,9 @@ class Recovery:
         self.line_exact = False
         self.line_count = 0
         self.line_rem = 0
+        self.line_gap = False
+        self.line_lost = 0
+        self.line_size = 0
         self.ev_underflow = [False] * n
         self.ev_reject = [False] * n
         self.ev_restart = [False] * n
@@ -653,17 +672,25 @@ class Recovery:
             fl.due_line = reason == "due_exact"
             fl.due_count = place & 63
 
-        # packets that follow a loss while queued: the oldest and newest by slot, and how many up to three
+        # packets that follow a loss while queued: the oldest and newest by slot, and how many up to three, each
+        # loss with its count and the size of the frame before it (0 when unknown)
         gap_n, gap_old = fl.gap_n, fl.gap_old
+        old_data = (fl.gap_old_lost, fl.gap_old_size)
         if take and gap_n > 0 and (fl.gap_new if gap_n == 3 else fl.gap_old) == fl.head:
             gap_n, gap_old = (1 if gap_n == 2 else 0), fl.gap_new
+            old_data = (fl.gap_new_lost, fl.gap_new_size)
         if desc is not None and desc[8]:
             counts["gap_many"] += gap_n > 0
+            size_before = 0 if fl.frame_open else fl.frame_size
             fl.gap_old = desc[1] if gap_n == 0 else gap_old
+            fl.gap_old_lost, fl.gap_old_size = (desc[8], size_before) if gap_n == 0 else old_data
             fl.gap_n = min(gap_n + 1, 3)
             fl.gap_new = desc[1]
+            fl.gap_new_lost = desc[8]
+            fl.gap_new_size = 0 if gap_n >= 2 else size_before
         else:
             fl.gap_n, fl.gap_old = gap_n, gap_old
+            fl.gap_old_lost, fl.gap_old_size = old_data
         if take_ref:
             fl.line_valid = True
             fl.line_clean = fresh != FRESH_MAX
@@ -736,6 +763,7 @@ class Recovery:
         take = inp.take and self.req_valid
         take_flow = self.req_flow if take else -1
         line_next = None
+        gap_next = None
         late_next = (self.srv_late << 10) | flows[self.srv_flow].frq
         srv_count = flows[self.srv_flow].rct
         flush_done_next = [bool(flush[f]) and flows[f].cnt == 0
@@ -808,6 +836,11 @@ class Recovery:
                 running = run
             # a head without a place of its own is placed ahead of the oldest anchor queued behind it
             if take_flow == f and not self.req_drop:
+                old_head = fl.gap_old == fl.head
+                head_gap = fl.gap_n == 3 or (fl.gap_n > 0 and (old_head or fl.gap_new == fl.head))
+                gap_next = (head_gap,
+                            fl.gap_old_lost if old_head and fl.gap_n != 3 else fl.gap_new_lost,
+                            0 if fl.gap_n == 3 else fl.gap_old_size if old_head else fl.gap_new_size)
                 line_next = (fl.due_line, fl.due_count, 0)
                 if not fl.due_line and fl.anchors and not fl.probe:
                     to_anchor, clear = self._anchor_clear(fl)
@@ -817,6 +850,10 @@ class Recovery:
                         counts["take_behind"] += 1
             self._line(fl, flush[f], take_flow == f, az, pc, fell_due,
                        desc if desc is not None and desc[0] == f else None)
+            if desc is not None and desc[0] == f:
+                if not fl.frame_open:
+                    fl.frame_size = desc[3] + 1
+                fl.frame_open = desc[3] != 0
             lost_new = None
             if desc is not None and desc[0] == f:
                 lost_new = desc[8]
@@ -1012,6 +1049,8 @@ class Recovery:
                 self.srv_act = False
             if srv_count:
                 self.srv_late = min(self.srv_late + 1, LATE_MAX)
+        if gap_next is not None:
+            self.line_gap, self.line_lost, self.line_size = gap_next
         if line_next is not None:
             self.line_exact, self.line_count, self.line_rem = line_next
             counts["take_exact" if self.line_exact else "take_schedule"] += 1

@@ -330,7 +330,9 @@ module pcr_offset #(
       end
       if (search) begin
         if (near) begin
-          if (!bounded_search || allowed) begin
+          // In a stretch, a restart, flush or stop of the flow before the count is found refuses it,
+          // since the bounds it was held to are gone.
+          if (!bounded_search || (allowed && !drop_seen && !pending_drop)) begin
             correction <= $signed(sum[16:0]) - $signed(stride[26:10] + 17'(stride[9]));
           end
           search <= 1'b0;
