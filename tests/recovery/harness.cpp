@@ -345,6 +345,9 @@ int main(int argc, char** argv) {
         add("lx", top->line_exact);
         add("lcn", top->line_count);
         add("lrm", top->line_rem);
+        add("lg", top->line_gap);
+        add("llo", top->line_lost);
+        add("lsz", top->line_size);
         add("busy", top->busy);
         add("fd", top->flush_done);
         add("eu", top->ev_underflow);

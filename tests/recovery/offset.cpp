@@ -139,6 +139,10 @@ int main(int argc, char** argv) {
     bool line_exact = false;
     int line_count = 0;
     int line_rem = 0;
+    bool line_gap = false;
+    int line_lost = 0, line_size = 0;
+    // whole packet times that each flow's stretch after a loss puts between the schedule and the line
+    int stretch_count[N] = {0, 0, 0, 0};
     uint8_t active = 0xF, flush = 0, restart = 0, tick = 0;
     int inactive_left[N] = {0, 0, 0, 0}, flush_left[N] = {0, 0, 0, 0};
     int packets = 0, with_pcr = 0, drops = 0;
@@ -204,6 +208,12 @@ int main(int argc, char** argv) {
             line_exact = chance(0.5);
             line_count = chance(0.8) ? irand(-3, 4) : chance(0.5) ? irand(-32, 31) : irand(-64, 63);
             line_rem = chance(0.6) ? 0 : chance(0.5) ? irand(0, 3000) : irand(0, 32767);
+            // Losses of one frame counted as the frame before, of several, and of unknown size or saturated
+            line_gap = chance(0.15);
+            line_size = chance(0.1) ? 0 : irand(1, 7);
+            line_lost = chance(0.7) ? line_size : chance(0.8) ? line_size * irand(1, 12) : irand(1, 255);
+            if (chance(0.02)) line_lost = 255;
+            if (line_gap) stretch_count[f] = irand(-7, 7);
             top->take = 1;
             top->take_flow = f;
             reader = 1;
@@ -231,9 +241,17 @@ int main(int argc, char** argv) {
                     target += pid_off[f][k] - x;
                     shift[f][k] = place_ticks(line_count, pkt_ticks[f]) - line_rem - x;
                     known[f][k] = true;
-                } else if (known[f][k] && chance(0.7)) {
+                } else if (known[f][k] && chance(0.5)) {
+                    // the flow's stretch count, so that later PCRs of the stretch agree with the first
+                    int64_t near = place_ticks(stretch_count[f], pkt_ticks[f]) + irand(-22, 22);
+                    target += pid_off[f][k] - (near - shift[f][k]);
+                } else if (known[f][k] && chance(0.5)) {
                     int64_t near = place_ticks(chance(0.7) ? irand(0, 7) : irand(8, 33), pkt_ticks[f]) * (chance(0.5) ? 1 : -1) + irand(-22, 22);
                     target += pid_off[f][k] - (near - shift[f][k]);
+                } else if (known[f][k] && chance(0.3)) {
+                    // a time base that jumped by a multiple of 2^20 ticks plus whole packet times
+                    int64_t near = place_ticks(irand(-6, 6), pkt_ticks[f]) + irand(-10, 10);
+                    target += pid_off[f][k] - (near - shift[f][k]) + ((int64_t)irand(1, 4000) << 20);
                 } else {
                     target += pid_off[f][k] - irand(0, 200);
                 }
@@ -268,6 +286,9 @@ int main(int argc, char** argv) {
         top->line_exact = line_exact;
         top->line_count = line_count & 63;
         top->line_rem = line_rem;
+        top->line_gap = line_gap;
+        top->line_lost = line_lost;
+        top->line_size = line_size;
         top->flow_active = active;
         top->flush = flush;
         top->ev_restart = restart;
@@ -296,6 +317,9 @@ int main(int argc, char** argv) {
         add("lx", line_exact);
         add("lcn", line_count & 63);
         add("lrm", line_rem);
+        add("lg", line_gap);
+        add("llo", line_lost);
+        add("lsz", line_size);
         add("act", active);
         add("fl", flush);
         add("rs", restart);
@@ -313,7 +337,7 @@ int main(int argc, char** argv) {
             std::string s = std::to_string(e);
             add(("ef" + s).c_str(), (r->pcr_offset__DOT__ent_flow >> (2 * e)) & 3);
             add(("ep" + s).c_str(), get(r->pcr_offset__DOT__ent_pid.data(), 13 * e, 13));
-            add(("eo" + s).c_str(), get(r->pcr_offset__DOT__ent_off.data(), 20 * e, 20));
+            add(("eo" + s).c_str(), get(r->pcr_offset__DOT__ent_off.data(), 32 * e, 32));
         }
         std::string line;
         for (size_t i = 0; i < fields.size(); i++) {

@@ -48,6 +48,7 @@ def compare_offset(trace, limit=10):
                 pcr_pid[f], target_delay[f], pkt_ticks[f] = (int(x, 16) for x in parts[2:5])
                 continue
             c = int(parts[0])
+            unit.now = c
             for kv in parts[1:]:
                 k, v = kv.split("=")
                 cur[k] = int(v, 16)
@@ -79,7 +80,8 @@ def compare_offset(trace, limit=10):
                 unit.check(cur["pid"], cur["pcr"] if cur["pr"] else None, bool(cur["dc"]), cur["rc%d" % flow],
                            cur["late"], tick + tick_prev, bool((cur["al"] >> flow) & 1), pcr_pid[flow],
                            signed(cur["ref%d" % flow], 26), target_delay[flow], bool(cur["lx"]), cur["lcn"],
-                           pkt_ticks[flow], corrupt or bool(cur["dbl"]), dropping, cur["lrm"])
+                           pkt_ticks[flow], corrupt or bool(cur["dbl"]), dropping, cur["lrm"], bool(cur["lg"]),
+                           cur["llo"], cur["lsz"])
                 row1_at = c
             elif cur["st"]:
                 learned = unit.learned
@@ -151,17 +153,19 @@ def main():
         unit = counts["unit"]
         for key, value in (("placed", unit.placed), ("placed beyond the limit", unit.place_far),
                            ("found", sum(unit.found)), ("not found", unit.searched - sum(unit.found)),
-                           ("learned", unit.learned), ("started early", counts["early starts"])):
+                           ("learned", unit.learned), ("started early", counts["early starts"]),
+                           ("counts told in a stretch", unit.told_count), ("counts refused", unit.refused)):
             if value == 0:
                 print("offset seed %d: FAIL never reached: %s" % (seed, key))
                 bad += 1
         print("offset seed %d: %d cycles compared, %d tags (%d started before their correction settled), "
               "%d PCRs placed on the line (%d beyond the limit), %d searched (found at m = %s, %d not found), "
               "%d corrected in all, %d offsets learned, %d learns dropped at word 0, %d learns dropped by a restart "
-              "in the two cycles after the check, %s"
+              "in the two cycles after the check, %d counts told in a stretch and %d refused, %s"
               % (seed, cycles, counts["tags"], counts["early starts"], unit.placed, unit.place_far, unit.searched,
                  ", ".join(str(v) for v in unit.found), unit.searched - sum(unit.found), unit.corrected,
-                 unit.learned, counts["not learned"], len(counts["late restarts"]), "PASS" if bad == 0 else "FAIL"))
+                 unit.learned, counts["not learned"], len(counts["late restarts"]), unit.told_count, unit.refused,
+                 "PASS" if bad == 0 else "FAIL"))
         failed += bad != 0
 
     # SIGNED CORRECTION
