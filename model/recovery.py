@@ -147,6 +147,7 @@ class PcrOffset:
         self.count = [0] * n
         self.low = [STRETCH_MIN] * n
         self.high = [STRETCH_MAX] * n
+        self.fallback = [0] * n
         self.tell = None
         self.found_at = None
         self.now = None
@@ -171,6 +172,7 @@ class PcrOffset:
         self.count[flow] = 0
         self.low[flow] = STRETCH_MIN
         self.high[flow] = STRETCH_MAX
+        self.fallback[flow] = 0
         if self.tell is not None and self.tell[0] == flow:
             self.tell = None
         # a count of the stretch that the search has yet to find is refused
@@ -209,7 +211,7 @@ class PcrOffset:
 
     def check(self, pid, pcr, disc, rc_int, late, recent, aligned, pcr_pid, ref, target_delay, line_exact=False,
               line_count=0, pkt_ticks=PKT_TICKS_RESET, corrupt=False, dropping=(), line_rem=0, line_gap=False,
-              line_lost=0, line_size=0):
+              line_lost=0, line_size=0, line_anchor=False):
         """Distance, table lookup and the flow's own line at the second header row, with the lateness, the place
         of the packet on the line (line_exact, and line_count as its 6-bit field), the alignment, ref,
         TARGET_DELAY and PKT_TICKS of that cycle. pcr is None for a packet without a PCR. dropping holds the flows
@@ -241,6 +243,8 @@ class PcrOffset:
             "gap": line_gap,
             "lost": line_lost,
             "size": line_size,
+            "anchor": line_anchor,
+            "short": pkt_ticks < LINE_PKT_TICKS,
         }
 
     def correct(self):
@@ -251,20 +255,24 @@ class PcrOffset:
             return
         self._told()
         flow = self.service
-        in_stretch = (ck["gap"] or self.stretch[flow]) and not self.blocked
+        short = ck["short"]
+        in_stretch = (ck["gap"] or self.stretch[flow]) and not ck["anchor"] and short and not self.blocked
         told = in_stretch and not ck["gap"] and self.told[flow]
         count = self.count[flow]
+        fallback = count if ck["gap"] and self.told[flow] else self.fallback[flow]
         if not self.blocked:
             if ck["exact"] and ck["rem"] == 0:
                 self.stretch[flow] = False
                 self.told[flow] = True
                 self.count[flow] = wrap(ck["count"], 6)
-            elif ck["gap"]:
+                self.fallback[flow] = wrap(ck["count"], 6)
+            elif ck["gap"] and not ck["anchor"] and short:
                 low, high = loss_bounds(ck["lost"], ck["size"])
                 base_low = count if self.told[flow] else self.low[flow]
                 base_high = count if self.told[flow] else self.high[flow]
                 self.stretch[flow] = True
                 self.told[flow] = False
+                self.fallback[flow] = fallback
                 self.low[flow] = max(base_low + low, STRETCH_MIN)
                 self.high[flow] = min(base_high + high, STRETCH_MAX)
         if ck["own"]:
@@ -273,50 +281,63 @@ class PcrOffset:
             off = self.off[ck["hit"] if ck["hit"] is not None else 0]
         k = offset_signed(ck["distance"] + off)
         usable = ck["valid"] and not ck["disc"] and -OFFSET_RANGE <= k < OFFSET_RANGE
+        candidate = usable and not ck["exact"] and (ck["own"] or ck["hit"] is not None)
         self.correction = 0
         self.settle = 1
         self.learn = ck["valid"] and ck["exact"] and not ck["loop"] and not self.blocked
         period = ck["period"]
 
-        # search over m packet times from the PID's offset, or from the anchors' line for the PCR PID. In a
-        # stretch after a loss, only a count that the losses allow is taken, and the first one tells the stretch.
-        if usable and not ck["exact"] and not told and (ck["own"] or ck["hit"] is not None):
-            self.searched += 1
-            stride = k << 10
-            for m in range(SEARCH_COUNT + 1):
-                if -SEARCH_TOLERANCE <= stride < SEARCH_TOLERANCE:
-                    found = m if k >= 0 else -m
-                    self.settle = m + 2
-                    if not in_stretch or self.low[flow] <= found <= self.high[flow]:
-                        self.correction = wrap(k - (stride >> 10) - ((stride >> 9) & 1), 17)
-                        self.found[m] += 1
-                        self.corrected += 1
-                        if in_stretch:
-                            self.tell = (flow, wrap(found, 6))
-                            self.found_at = None if self.now is None else self.now + 1 + m
-                    else:
-                        self.refused += 1
-                    break
-                stride = wrap(stride - period if k >= 0 else stride + period, 27)
-
-        # place on the line, n packet times from the head's carry, less the time to the anchor that gave it, or
-        # the count that the stretch was told
-        if ck["exact"] or told:
-            self.placed += ck["valid"] and ck["exact"]
-            place = ck["count"] if ck["exact"] else wrap(count, 6)
-            rem = ck["rem"] if ck["exact"] else 0
+        # place on the line, n packet times from the head's carry, less the time to the anchor that gave it, the
+        # count that the stretch was told, or in a stretch that cannot tell, the count from before its losses
+        def place_by(place, rem, after):
             stride = 0
             for j in range(abs(place) + 1):
                 if not -PLACE_LIMIT <= stride <= PLACE_LIMIT:
                     self.learn = False
-                    self.settle = j + 2
+                    self.settle = after + j + 2
                     self.place_far += 1
-                    break
+                    return
                 if j == abs(place):
                     self.correction = wrap((stride >> 10) + ((stride >> 9) & 1) - rem, 17)
-                    self.settle = j + 2
-                    break
+                    self.settle = after + j + 2
+                    return
                 stride = wrap(stride - period if place < 0 else stride + period, 27)
+
+        if ck["exact"]:
+            self.placed += ck["valid"]
+            place_by(ck["count"], ck["rem"], 0)
+        elif told:
+            place_by(wrap(count, 6), 0, 0)
+        elif in_stretch and not candidate:
+            place_by(fallback, 0, 0)
+        elif candidate:
+            # search over m packet times from the PID's offset, or from the anchors' line for the PCR PID. In a
+            # stretch after a loss, only a count that the losses allow is taken, and the first one tells the
+            # stretch; a search that ends without one places the packet by the count from before the losses.
+            self.searched += 1
+            stride = k << 10
+            end = SEARCH_COUNT + 1
+            taken = False
+            for m in range(SEARCH_COUNT + 1):
+                if -SEARCH_TOLERANCE <= stride < SEARCH_TOLERANCE:
+                    found = m if k >= 0 else -m
+                    self.settle = m + 2
+                    end = m + 1
+                    if not in_stretch or self.low[flow] <= found <= self.high[flow]:
+                        self.correction = wrap(k - (stride >> 10) - ((stride >> 9) & 1), 17)
+                        self.found[m] += 1
+                        self.corrected += 1
+                        taken = True
+                        if in_stretch:
+                            self.tell = (flow, wrap(found, 6))
+                    else:
+                        self.refused += 1
+                    break
+                stride = wrap(stride - period if k >= 0 else stride + period, 27)
+            if in_stretch:
+                self.found_at = None if self.now is None else self.now + end
+                if not taken:
+                    place_by(fallback, 0, end)
 
     def start(self, late, error=False, dropping=(), waited=None):
         """First FIFO write: returns the tag and learns the PID. dropping holds the flows with a restart pulse,
@@ -406,7 +427,7 @@ class Flow:
         "head", "cnt", "lost", "running", "pacc", "anchors", "due", "hlate", "frq", "debt", "probe",
         # line of the packets
         "gap_n", "gap_old", "gap_new", "gap_old_lost", "gap_old_size", "gap_new_lost", "gap_new_size",
-        "frame_open", "frame_size", "ref_queued", "ref_slot", "fresh", "line_valid", "line_clean", "backlog",
+        "frame_open", "frame_size", "head_under", "due_anchor", "ref_queued", "ref_slot", "fresh", "line_valid", "line_clean", "backlog",
         "due_line", "due_count",
     )
 
@@ -417,6 +438,7 @@ class Flow:
         self.lost = []
         self.frame_open = False
         self.frame_size = 0
+        self.head_under = False
         self.clear_pacing()
         self.clear_line()
         self.frq = 0
@@ -468,6 +490,7 @@ class Flow:
         self.fresh = 0
         self.due_line = False
         self.due_count = 0
+        self.due_anchor = False
 
 
 class Inputs:
@@ -511,6 +534,7 @@ class Recovery:
         self.line_gap = False
         self.line_lost = 0
         self.line_size = 0
+        self.line_anchor = False
         self.ev_underflow = [False] * n
         self.ev_reject = [False] * n
         self.ev_restart = [False] * n
@@ -640,6 +664,8 @@ class Recovery:
         counts = self.counts
 
         # place of a head that falls due, on its carry or ahead of an overdue anchor
+        if fell_due is not None:
+            fl.due_anchor = fell_due == "anchor"
         if fell_due == "anchor":
             to_anchor, clear = self._anchor_clear(fl)
             if clear:
@@ -838,9 +864,11 @@ class Recovery:
             if take_flow == f and not self.req_drop:
                 old_head = fl.gap_old == fl.head
                 head_gap = fl.gap_n == 3 or (fl.gap_n > 0 and (old_head or fl.gap_new == fl.head))
-                gap_next = (head_gap,
+                # an underflow leaves the next take on a loss of unknown size
+                gap_next = (head_gap or fl.head_under,
                             fl.gap_old_lost if old_head and fl.gap_n != 3 else fl.gap_new_lost,
-                            0 if fl.gap_n == 3 else fl.gap_old_size if old_head else fl.gap_new_size)
+                            0 if fl.gap_n == 3 or fl.head_under else fl.gap_old_size if old_head else fl.gap_new_size,
+                            fl.due_anchor)
                 line_next = (fl.due_line, fl.due_count, 0)
                 if not fl.due_line and fl.anchors and not fl.probe:
                     to_anchor, clear = self._anchor_clear(fl)
@@ -1050,7 +1078,7 @@ class Recovery:
             if srv_count:
                 self.srv_late = min(self.srv_late + 1, LATE_MAX)
         if gap_next is not None:
-            self.line_gap, self.line_lost, self.line_size = gap_next
+            self.line_gap, self.line_lost, self.line_size, self.line_anchor = gap_next
         if line_next is not None:
             self.line_exact, self.line_count, self.line_rem = line_next
             counts["take_exact" if self.line_exact else "take_schedule"] += 1
@@ -1063,6 +1091,10 @@ class Recovery:
         self.ev_reject = ev_reject
         self.ev_restart = ev_restart
         for f in range(n):
+            if ev_underflow[f]:
+                self.flows[f].head_under = True
+            elif take_flow == f:
+                self.flows[f].head_under = False
             self.count_underflow[f] += ev_underflow[f]
             self.count_reject[f] += ev_reject[f]
             self.count_restart[f] += ev_restart[f]
@@ -1270,10 +1302,11 @@ def _known_answers():
           -2092 << 10)
     check("a PID whose offset jumped takes the told count", stretch_packet(0x200, (5000 << 9) | 100,
                                                                            (5010 << 9) | 0, 0), -2092 << 10)
-    check("a count the losses do not allow is refused", stretch_packet(0x200, (5000 << 9) | 100,
-                                                                       (5016 << 9) | 292, 0, gap=True, lost=1,
-                                                                       size=1), 0)
-    check("the refused count tells nothing", stretch_packet(0x333, 77, (5003 << 9) | 8, 0), 0)
+    check("a count the losses do not allow is refused for the count before them",
+          stretch_packet(0x200, (5000 << 9) | 100, (5016 << 9) | 292, 0, gap=True, lost=1, size=1), -2092 << 10)
+    check("the refused count tells nothing", (unit.told[0], unit.low[0], unit.high[0]), (False, -8, -2))
+    check("a PID without an entry takes the count before the losses", stretch_packet(0x333, 77, (5003 << 9) | 8,
+                                                                                     0), -2092 << 10)
     check("a place on the line ends the stretch", (stretch_packet(0x333, 77, (5003 << 9) | 8, 0, exact=True),
                                                    unit.stretch[0]), (0, False))
     o, d, q, age = offset((1000 << 9) | 5, 512, (1000 << 9) | 0, 2000, 1900, 2, 40, 0)

@@ -272,7 +272,9 @@ def run(sc, jump=True):
         if row_at == c:
             j, pid, pcr, disc = start_info
             offsets.check(pid, pcr, disc, fl.rc, model.late, fl.rct + tick_prev, fl.aligned, cfg.pcr_pid, fl.ref,
-                          cfg.target_delay, model.line_exact, model.line_count, cfg.pkt_ticks, dropping=new_restarts())
+                          cfg.target_delay, model.line_exact, model.line_count, cfg.pkt_ticks, dropping=new_restarts(),
+                          line_rem=model.line_rem, line_gap=model.line_gap, line_lost=model.line_lost,
+                          line_size=model.line_size, line_anchor=model.line_anchor)
             row_at = None
         if corr_at == c:
             sync_restarts()
@@ -290,10 +292,10 @@ def run(sc, jump=True):
                 start_at = c + TAKE_TO_START
                 start_info = slot_info[slot]
                 offsets.take(0)
-                if start_info[2] is not None:
-                    row_at = c + TAKE_TO_ROW1
-                    prev_at = row_at - 1
-                    corr_at = row_at + ROW1_TO_CORRECTION
+                # every packet passes the check, since one without a PCR can open a stretch after a loss
+                row_at = c + TAKE_TO_ROW1
+                prev_at = row_at - 1
+                corr_at = row_at + ROW1_TO_CORRECTION
                 extra = 258 * rng.choice((0, 0, 0, 1, 2, 3))
                 reader_free = start_at + 258 + extra
         if start:

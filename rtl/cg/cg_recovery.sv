@@ -49,6 +49,7 @@ module cg_recovery #(
   output logic                 line_gap,
   output logic [7:0]           line_lost,
   output logic [2:0]           line_size,
+  output logic                 line_anchor,
   output logic [N-1:0][41:0]   rc_int,
   output logic [N-1:0]         rc_tick,
 
@@ -226,6 +227,7 @@ module cg_recovery #(
     .line_gap       (line_gap),
     .line_lost      (line_lost),
     .line_size      (line_size),
+    .line_anchor    (line_anchor),
     .ev_underflow   (ev_underflow),
     .st_running     (st_running),
     .flush_done     (flush_done),

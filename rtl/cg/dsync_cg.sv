@@ -285,6 +285,7 @@ module dsync_cg #(
   logic                line_gap;
   logic [7:0]          line_lost;
   logic [2:0]          line_size;
+  logic                line_anchor;
   logic [N-1:0][41:0]  rc_int;
   logic [N-1:0]        rc_tick;
   logic [N-1:0][25:0]  st_ref;
@@ -331,6 +332,7 @@ module dsync_cg #(
     .line_gap         (line_gap),
     .line_lost        (line_lost),
     .line_size        (line_size),
+    .line_anchor      (line_anchor),
     .rc_int           (rc_int),
     .rc_tick          (rc_tick),
     .st_rate          (st_rate),
@@ -384,6 +386,7 @@ module dsync_cg #(
     .line_gap         (line_gap),
     .line_lost        (line_lost),
     .line_size        (line_size),
+    .line_anchor      (line_anchor),
     .rc_int           (rc_int),
     .rc_tick          (rc_tick),
     .st_ref           (st_ref),

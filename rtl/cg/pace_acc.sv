@@ -45,6 +45,7 @@ module pace_acc #(
   output logic                       line_gap,
   output logic [7:0]                 line_lost,
   output logic [2:0]                 line_size,
+  output logic                       line_anchor,
 
   output logic [N-1:0]               ev_underflow,
   output logic [N-1:0]               st_running,
@@ -72,6 +73,8 @@ module pace_acc #(
   logic [N-1:0]       head_gap_f;
   logic [N-1:0][7:0]  head_lost;
   logic [N-1:0][2:0]  head_size;
+  logic [N-1:0]       head_under;
+  logic [N-1:0]       due_anchor;
   logic [N-1:0]       ref_queued;
   logic [N-1:0][4:0]  ref_slot;
   logic [N-1:0]       line_valid;
@@ -321,6 +324,18 @@ module pace_acc #(
       end
     end
 
+    // An underflow leaves the schedule wherever the next start puts it, so the flow's next take
+    // counts as following a loss of unknown size.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_under[f] <= 1'b0;
+      end else if (tk_under || enq_under) begin
+        head_under[f] <= 1'b1;
+      end else if (take_f) begin
+        head_under[f] <= 1'b0;
+      end
+    end
+
     // the loss that the head follows, for the restamp
     assign head_gap_f[f] = head_gap;
     assign head_lost[f] = (old_head && gap_n[f] != 2'd3) ? gap_old_lost[f] : gap_new_lost[f];
@@ -336,6 +351,7 @@ module pace_acc #(
         fresh[f] <= '0;
         due_line[f] <= 1'b0;
         due_count[f] <= '0;
+        due_anchor[f] <= 1'b0;
       end else begin
         if (rt && az) begin
           ref_queued[f] <= 1'b1;
@@ -359,6 +375,9 @@ module pace_acc #(
           line_clean[f] <= fresh_t != 6'd63;
         end else if ((take_f && (head_gap || backlog_t == 7'h40)) || (step && backlog_sum == 8'sd64)) begin
           line_clean[f] <= 1'b0;
+        end
+        if (tk_due) begin
+          due_anchor[f] <= ovd;
         end
         if (tk_due && ovd && anchor_clear) begin
           due_line[f] <= 1'b1;
@@ -597,10 +616,12 @@ module pace_acc #(
       line_gap <= 1'b0;
       line_lost <= '0;
       line_size <= '0;
+      line_anchor <= 1'b0;
     end else if (take && !rel_drop) begin
-      line_gap <= head_gap_f[rel_flow];
+      line_gap <= head_gap_f[rel_flow] || head_under[rel_flow];
       line_lost <= head_lost[rel_flow];
-      line_size <= head_size[rel_flow];
+      line_size <= head_under[rel_flow] ? 3'd0 : head_size[rel_flow];
+      line_anchor <= due_anchor[rel_flow];
     end
   end
 

@@ -27,6 +27,7 @@ module pcr_offset #(
   input  logic                line_gap,
   input  logic [7:0]          line_lost,
   input  logic [2:0]          line_size,
+  input  logic                line_anchor,
   input  logic [N-1:0][41:0]  rc_int,
   input  logic [N-1:0]        rc_tick,
   input  logic [N-1:0][25:0]  st_ref,
@@ -122,6 +123,7 @@ module pcr_offset #(
                   - $signed({2'd0, late[25:10]}) - $signed({16'd0, recent});
       valid_pcr <= present && (pcr_ext < 9'd300) && !corrupt && !hdr_double;
       exact <= line_exact && cfg_pkt_ticks[flow][19:16] == 4'd0;
+      short_period <= cfg_pkt_ticks[flow][19:16] == 4'd0;
       aligned <= st_aligned[flow];
       loop_pid <= pid == cfg_pcr_pid[flow];
       own_off <= 32'd0 - 32'($signed(st_ref[flow])) - 32'(cfg_target_delay[flow]);
@@ -199,14 +201,19 @@ module pcr_offset #(
   // each lost frame as the frame before it. The first PCR of the stretch that finds whole packet
   // times within what the losses allow tells that count, and every later packet of the stretch
   // takes it, whatever its PID. Until then the bounds hold what the losses allow: a loss of L
-  // packets counted by frames of s is g = ceil(L / s) frames of 1 to 7 packets, so the place lies
-  // L - 7g to L - g packet times after the schedule's. An unknown frame size or a saturated count
-  // leaves the loss unbounded.
+  // packets counted by frames of s is g = ceil(L / s) frames of 1 to 7 packets, so the count lies
+  // from L - 7g to L - g packet times. An unknown frame size or a saturated count leaves the loss
+  // unbounded. A packet that the stretch cannot place takes the count from before its losses,
+  // which the bounds always hold. A head that an overdue anchor released without a place stands
+  // outside the stretch, since it left on that anchor and not on the carries.
   logic [N-1:0]              stretch;
   logic [N-1:0]              told;
   logic [N-1:0][5:0]         count;
   logic [N-1:0][7:0]         low;
   logic [N-1:0][7:0]         high;
+  logic [N-1:0][5:0]         fallback;
+  logic [5:0]                fallback_now;
+  logic                      short_period;
   logic                      take_seen;
   logic [7:0]                frames;
   logic                      unbounded;
@@ -255,7 +262,8 @@ module pcr_offset #(
 
   // the state that the packet in service sees, with its own loss. A restart, flush or stop of the
   // flow since the header sample leaves the packet outside any stretch.
-  assign in_stretch = (line_gap || stretch[flow]) && !drop_seen && !pending_drop;
+  assign in_stretch = (line_gap || stretch[flow]) && !line_anchor && short_period && !drop_seen && !pending_drop;
+  assign fallback_now = (line_gap && told[flow]) ? count[flow] : fallback[flow];
   assign told_now = !line_gap && told[flow];
 
   assign found = toward ? 7'(6'd31 - steps) : -7'(6'd31 - steps);
@@ -269,14 +277,17 @@ module pcr_offset #(
         count[f] <= '0;
         low[f] <= -8'sd128;
         high[f] <= 8'sd127;
+        fallback[f] <= '0;
       end else if (step2 && FW'(f) == flow && !drop_seen) begin
         if (exact && line_rem == 15'd0) begin
           stretch[f] <= 1'b0;
           told[f] <= 1'b1;
           count[f] <= line_count;
-        end else if (line_gap) begin
+          fallback[f] <= line_count;
+        end else if (line_gap && !line_anchor && short_period) begin
           stretch[f] <= 1'b1;
           told[f] <= 1'b0;
+          fallback[f] <= fallback_now;
           low[f] <= (new_low < -9'sd128) ? -8'sd128 : new_low[7:0];
           high[f] <= (new_high > 9'sd127) ? 8'sd127 : new_high[7:0];
         end
@@ -315,6 +326,13 @@ module pcr_offset #(
         stride <= '0;
         toward <= count[flow][5];
         rem_used <= '0;
+      end else if (in_stretch && !candidate) begin
+        search <= 1'b0;
+        place <= 1'b1;
+        steps <= fallback_now[5] ? 6'd0 - fallback_now : fallback_now;
+        stride <= '0;
+        toward <= fallback_now[5];
+        rem_used <= '0;
       end else begin
         search <= candidate;
         place <= 1'b0;
@@ -341,6 +359,14 @@ module pcr_offset #(
         end
         stride <= toward ? stride - $signed({3'd0, period}) : stride + $signed({3'd0, period});
         steps <= steps - 6'd1;
+        // a search of the stretch that ends without an allowed count places the packet by the
+        // count from before its losses
+        if (bounded_search && !drop_seen && !pending_drop && (near ? !allowed : steps == 6'd0)) begin
+          place <= 1'b1;
+          steps <= fallback[flow][5] ? 6'd0 - fallback[flow] : fallback[flow];
+          stride <= '0;
+          toward <= fallback[flow][5];
+        end
       end
       if (place) begin
         if (stride > $signed(CORRECTION_MAX) || stride < -$signed(CORRECTION_MAX)) begin
