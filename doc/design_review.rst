@@ -396,12 +396,10 @@ before any layout, and row R8 from a run of a first start at GEARS 1.
        lookup can miss, so PCRs fall back to the carry schedule.
      - serious
      - Every PCR with a place on the line takes it, whatever its PID, and the interface no longer
-       limits the number of PIDs. Entries serve only between a loss of an assumed size and the
-       next anchor taken, where a PID without one keeps the writer's count (specification,
-       Limits of the restamp).
+       limits the number of PIDs. Between a loss of an assumed size and the next anchor taken, a
+       PID without an entry takes the count that another PCR of the stretch told (row S1).
      - ``cg:restamp_cases`` (eight PIDs taking the table's entries in a known order, across a
-       restart and losses counted wrong), ``cg:table_overflow`` (16 PIDs in a group), which
-       fails: a listed miss
+       restart and losses counted wrong), ``cg:table_overflow`` (16 PIDs in a group)
    * - P2
      - A restart cleared the other PIDs' entries, and they learned again wherever the schedule
        stood, so their lines stepped.
@@ -495,3 +493,119 @@ before any layout, and row R8 from a run of a first start at GEARS 1.
      - A first start waits for its first anchored take at any gear. A loop end at gear 0 in that
        time locks the flow at the take.
      - ``cg:gear_lock``, ``python3 tests/recovery/run.py``
+
+Review of the stretch after a loss
+----------------------------------
+
+After a lost frame whose size the writer assumed, the restamp now keeps one count of packet
+times for the whole stretch up to the next packet placed on the line, told by the first PCR of
+the stretch whose offset is known, and holds every count to what the lost frames allow
+(specification, sections Stretch after a loss and Limits of the restamp). Offsets are kept modulo
+2^32 ticks. Rows S1 and S2 are the faults that the change mends. Rows S3 to S14 come from a review
+of the change made from the requirements and the specification alone, with the reference model,
+after the first layout of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Sixteen PIDs with PCRs in a group, a seven-packet frame lost after a one-packet frame: a
+       PID whose entry was taken in turn keeps the writer's count, six packet times off, even
+       after a PCR of the stretch has shown the count.
+     - serious
+     - The first PCR of the stretch whose search finds an allowed count tells it, and every
+       later packet of the stretch takes it, whatever its PID.
+     - ``cg:table_overflow``, ``python3 tests/recovery/run_tag.py``
+   * - S2
+     - A program's time base jumps by n x 2^20 ticks plus about whole packet times and its
+       flagged PCR is lost; its PCRs are moved by those packet times as for a loss.
+     - serious
+     - Offsets are 32 bits, so such a jump leaves ``K`` far from whole packet times. A told count
+       holds for every PID, and a count outside what the losses allow is refused.
+     - the partition bench's base jump runs (verification notes, section Runs),
+       ``python3 tests/recovery/run_tag.py``
+   * - S3
+     - A teller queued behind a PCR does not place it: a count is told only when its PCR is
+       restamped, although the requirement counts it from its arrival.
+     - serious
+     - None in this change. Placing from a teller at its arrival needs an entry lookup at the
+       descriptor and a countdown per flow, like an anchor's, in a partition that already
+       outgrew its outline (row S12). Listed in the specification.
+     - the partition bench's stretch judgement, a listed miss where it applies
+   * - S4
+     - An underflow inside a told stretch: the next start puts the schedule elsewhere, and the
+       told count leaves PCRs six packet times off (the stream model's case a, 232.4 us).
+     - serious
+     - The first take after an underflow counts as a loss of unknown size.
+     - ``python3 -m model.stream --cases a b`` (74 ns), ``python3 tests/recovery/run.py``
+   * - S5
+     - The fallback of 0 packet times can lie outside the bounds (a count of 2 before a loss
+       counted right).
+     - serious
+     - A packet that the stretch cannot place takes the count from before its losses, which the
+       bounds always hold, also after a search without an allowed count.
+     - ``python3 tests/recovery/run_tag.py``
+   * - S6
+     - Heads that an overdue anchor releases at once left on that anchor, not on the carries, so
+       the told count does not fit them.
+     - serious
+     - ``pace_acc`` flags such heads, and they stand outside any stretch.
+     - ``python3 tests/recovery/run.py``, ``python3 tests/recovery/run_tag.py``
+   * - S7
+     - A restart inside a told stretch clears the count, so other PIDs step back to the schedule
+       and the probe aligns the new line on it.
+     - serious
+     - None in this change: the count would have to survive the restart and move the probe's
+       alignment. Listed in the specification.
+     - no run
+   * - S8
+     - With three losses queued, a packet ahead of all of them opens a stretch of its own with
+       open bounds.
+     - minor
+     - None; the middle loss is not told apart. Listed in the specification.
+     - no run
+   * - S9
+     - ``desc_lost`` mixes exact counts of refused frames with assumed ones, and after an enable
+       the writer's size of the frame before restarts while ``pace_acc`` keeps its own.
+     - minor
+     - None at the interface in this change; the bounds are wider than the losses allow, and a
+       true count refused after an enable falls back to the count before. Listed.
+     - no run
+   * - S10
+     - A rejected PCR of the PCR_PID can tell a count.
+     - minor
+     - None; ``pcr_offset`` does not see the filter's decision. Listed.
+     - no run
+   * - S11
+     - With PKT_TICKS of 2^16 or more no packet is exact, so a stretch would never close.
+     - minor
+     - Such flows take no stretch.
+     - ``python3 tests/recovery/run_tag.py``
+   * - S12
+     - The change adds 382 registers and 287 um2 of synthesized area, so the partition no longer
+       fits 115.776 um at 58%, and the top's square passes 200,000 um2.
+     - serious
+     - The partition keeps 3:2 at 58% (120.69 x 80.46 um), and the top's square grows with it
+       to 457.11 um (208,950 um2). The die-area goal is missed; the area has to be found in the
+       partition or the top floorplan, which needs its own review.
+     - ``signoff/pending``, the top's sign-off run
+   * - S13
+     - The specification put the place, not the count, at ``L - 7g`` to ``L - g``, the stretch's
+       end at any exact place, and a jump limit that left out the count.
+     - minor
+     - Reworded: the count lies there, a stretch closes at an exact place with ``line_rem`` of 0,
+       and a jump is taken where it plus the count lies near whole packet times.
+     - review of the text
+   * - S14
+     - The stream model passed no loss fields and checked only packets with a PCR, so it never
+       opened a stretch.
+     - serious
+     - Every packet passes its check with the loss fields, as in the RTL.
+     - ``python3 -m model.stream``
+

@@ -396,8 +396,9 @@ anchor and never stops. ``pace_acc`` keeps, per flow:
   clean (no packet taken after it followed a loss, and ``fresh`` had not saturated when it was
   taken);
 * the queued packets that followed a loss (a descriptor with ``desc_lost`` above 0, for a frame
-  lost upstream or refused by the writer): the oldest and the newest by slot, and how many, up to
-  three. From three on, every packet up to the newest counts as following a loss.
+  lost upstream or refused by the writer): the oldest and the newest by slot, each with its
+  ``desc_lost`` and the size of the frame before it (section Stretch after a loss), and how
+  many, up to three. From three on, every packet up to the newest counts as following a loss.
 
 A head that falls due on a carry lies ``n = backlog - 1`` carries behind its own, counted after
 this carry. Its place is exact when the line is valid and clean, no anchor that fell due is still
@@ -430,13 +431,14 @@ lateness of the same moment:
 
 ::
 
-  L(x) = (x.base * 300 + x.ext) mod 2^20               ticks
-  D    = L(rc) - L(P) - lateness                        mod 2^20
-  K    = D + off                                        mod 2^20, read as signed
+  L(x) = (x.base * 300 + x.ext) mod 2^32               ticks
+  D    = L(rc) - L(P) - lateness                        mod 2^32
+  K    = D + off                                        mod 2^32, read as signed
 
-2^20 divides the PCR period of ``300 * 2^33`` ticks, so ``L`` is exact across the base wrap.
-``D`` does not change while the packet waits, since ``rc`` and the lateness advance together at
-each rc tick. ``C`` is then, in this order:
+2^32 divides the PCR period of ``300 * 2^33`` ticks, so ``L`` is exact across the base wrap, and
+a time base that jumps by a multiple of 2^20 ticks (38.8 ms) leaves ``K`` far from any whole
+number of packet times. ``D`` does not change while the packet waits, since ``rc`` and the
+lateness advance together at each rc tick. ``C`` is then, in this order:
 
 * any packet with an exact place: ``C = round(n * PKT_TICKS * 135 / 1024) - line_rem``, the first
   term formed by adding ``PKT_TICKS * 135`` (the packet time in Q.10 ticks at the nominal rate)
@@ -444,45 +446,103 @@ each rc tick. ``C`` is then, in this order:
   apart) has no exact place, and a place more than 2^15 ticks (1.2 ms) from the schedule's is not
   taken. For a PCR of a PID other than the PCR_PID, the PID's entry in the offset table then
   takes ``off = C - D``, so that ``K`` would give this same correction;
+* any packet of a stretch after a loss (below) whose count ``c`` has been told:
+  ``C = round(c * PKT_TICKS * 135 / 1024)``, formed in the same way, whatever the PID, with or
+  without ``discontinuity_indicator``. Nothing is learned from it;
+* any other packet of a stretch, without a PCR that searches as below, is placed in the same way
+  by the count from before the stretch's losses;
 * a PCR without ``discontinuity_indicator``, with ``K`` in [-2^16, 2^16), where the place is not
   exact, of the flow's PCR_PID while the flow is aligned (``off = -(ref + TARGET_DELAY)``, the
   anchors' line) or of another PID with an entry: if ``K * 1024`` lies within 16 ticks of
   ``m * PKT_TICKS * 135`` for some ``m`` from 0 to 31 (tried one a cycle, from 0 up, with the
-  sign of ``K``), ``C`` is that whole number of packet times, rounded to a tick. A loss whose
-  size the writer assumed leaves the schedule whole packet times off the line, which the PCR's
-  offset shows, and the drift of a program on a clock of its own since the offset was learned
-  stays out of ``C``. A jump of the PID's own time base leaves ``K`` elsewhere, and the
-  schedule's lateness stands;
+  sign of ``K``), ``C`` is that whole number of packet times, rounded to a tick. In a stretch
+  whose count has not been told, ``m`` (with the sign of ``K``) must also lie within the
+  stretch's bounds, or the packet is placed by the count from before the losses; the first PCR of
+  the stretch that finds such an ``m`` tells the count. A loss whose size the writer assumed leaves the schedule whole packet times off the
+  line, which the PCR's offset shows, and the drift of a program on a clock of its own since the
+  offset was learned stays out of ``C``. A jump of the PID's own time base leaves ``K``
+  elsewhere, and the schedule's lateness stands;
 * otherwise ``C = 0``, the schedule's lateness.
 
-The offset table holds eight entries ``{flow, PID, off}`` shared by the flows of the group. A PID
-takes its entry, a free one, or else the next entry in turn, once word 0 of a packet with an exact
-place has gone out without an error mark, and it learns again at every such packet, so an entry
-follows a program on a clock of its own. A flow's entries are cleared by its restarts, since each
-reloads the clock, and while it is flushed or inactive, and a PID that learns is dropped when one
-of these comes between its header's check and word 0 of its packet.
+Stretch after a loss
+^^^^^^^^^^^^^^^^^^^^
+
+The writer counts a lost frame as the frame of the flow taken before it, and a frame holds one
+to seven packets. From the take of a packet that follows a loss to the next packet placed on the
+line, the schedule is therefore off the line by one count ``c`` of packet times for every packet
+(``C = c`` packet times), and the first PCR of that stretch whose offset is known tells ``c`` for
+all of them. A count of -6 means that the packets' places lie six packet times after their
+carries.
+
+At each take ``pace_acc`` hands ``pcr_offset``, besides the place, whether the packet follows a
+loss (the rule of Line of the packets), that loss's ``desc_lost`` ``L``, the size ``s`` of the
+flow's frame before it, and whether the head fell due on an overdue anchor. ``s`` is the
+``desc_after`` plus one of the first descriptor of that frame. It is 0 (unknown) before the
+flow's first frame after a core reset, and for a loss that arrives while two others are queued,
+since the middle one is no longer told apart. The first take after an underflow also counts as
+following a loss of unknown size, since the next start puts the schedule wherever its fill
+allows. A loss of ``L`` packets counted by frames of ``s`` is ``g = ceil(L / s)`` frames of one
+to seven packets, so it allows counts from ``L - 7g`` to ``L - g``. A bound beyond ±64 is left
+open, as are both for ``s`` of 0 or ``L`` of 255.
+
+``pcr_offset`` keeps per flow whether a stretch is open, whether its count is told, the count and
+the count from before the stretch's losses (6 bits each, signed), and the bounds (8 bits each,
+signed, saturating at -128 and 127, which stand for no bound). In the packet's correction cycle:
+
+* a packet with an exact place and ``line_rem`` of 0 closes the stretch, and its ``n`` becomes
+  the count, told, and the count before any later loss;
+* otherwise a packet that follows a loss opens a new stretch, not told, whose bounds are the
+  told count, or else the bounds before, plus the loss's bounds, and whose count before the
+  losses is the told count, or else the one kept;
+* a search in an open stretch that finds an ``m`` within the bounds tells the count ``m``.
+
+A packet of an open stretch whose count is not told, and that finds no allowed ``m``, is placed
+by the count before the stretch's losses, which the bounds always hold and which is the writer's
+own count. A PCR that searches is placed so after its search, up to 63 cycles after the check,
+and a packet that starts before then keeps the schedule's lateness. A head that fell due on an
+overdue anchor without an exact place, and any packet of a flow with PKT_TICKS of 2^16 or more,
+stands outside any stretch and is corrected as before the loss.
+
+A restart, flush or stop of the flow clears its stretch, counts and bounds. One that comes
+between the packet's header check and its correction cycle leaves the packet outside any stretch,
+and one that comes before its search ends refuses the search's ``m`` and the placing after it.
 
 Limits of the restamp
 ~~~~~~~~~~~~~~~~~~~~~
 
 * After a lost frame whose packet count the writer had to assume, a packet has no exact place
   until the next anchor that falls due is taken, unless an anchor is queued behind it with no
-  loss between them when it is taken. While three or more packets that followed losses are
-  queued, every packet up to the newest of them counts as following a loss. A PCR of another PID
-  in that time is restamped by its entry's whole packet times, or else keeps the schedule's
-  lateness. If the assumed count was wrong, a PCR without an entry is off by the count's error
-  in packet times (up to 232.5 us for each lost frame at 38.75 us a packet), and so is one whose
-  entry was learned more than 16 ticks of drift ago (about 10 ms at 60 ppm) or whose count's
-  error exceeds 31 packets. With more than eight PIDs carrying PCRs in a group, or on a PID that
-  has had no PCR with an exact place since the flow's last restart, this can happen to any PID.
-  No restamp can place such a PCR without a record of its PID, since nothing in the stream gives
-  the lost frame's size before the next PCR of the PCR_PID.
-* In the same time, an entry whose ``K`` happens to lie within 16 ticks of a whole number of
-  packet times is taken although the difference comes from a jump of the PID's time base, and so
-  is the PCR_PID's own ``K`` against the anchors' line. At
-  38.75 us a packet that is about one jump in 500 of a random size, and one in 30 of jumps of
-  2,000 to 30,000 ticks beyond a multiple of 2^20. A jump that lies more than 31 packet times
-  from every multiple of 2^20 is never taken for a loss.
+  loss between them when it is taken. Its PCR takes the stretch's count once a PCR of the stretch
+  has told it. A count is told only when its PCR is restamped, so a PCR that leaves before the
+  first PCR of its stretch that can tell, although that one may already be queued behind it,
+  takes its own search's count within the bounds or the count from before the losses, and may be
+  off by any count that the losses allow: up to six packet times (232.5 us at 38.75 us a packet)
+  for each frame that was counted wrong. Only the PCR_PID's line and PIDs with an entry can tell.
+  A PID that had a place before the loss but whose entry was taken in turn by another (more than
+  eight PIDs with PCRs in a group), or that has had no PCR with an exact place since the flow's
+  last restart, cannot tell, although it is placed by a count that another PID told.
+* A PCR of the PCR_PID that the filter rejects tells like an accepted one, since ``pcr_offset``
+  does not see the filter's decision.
+* A restart inside a stretch clears its count, so the PCRs of other PIDs return to the schedule's
+  lateness until the next exact place, and the probe aligns the new line on the schedule as it
+  stands (below).
+* While three or more packets that followed losses are queued, every packet up to the newest of
+  them counts as following a loss and opens a stretch of its own with open bounds, so each PCR
+  in that time is restamped by its own search or by the count from before, even one that came
+  ahead of those losses.
+* ``desc_lost`` adds the exact counts of frames that this side refused to the assumed ones, and
+  the bounds take every packet of it as assumed, so they are wider than the losses allow. The
+  writer's count of the frame before a loss restarts at a flow's enable, while ``pace_acc`` keeps
+  the size of the last frame it saw, so the bounds of a loss right after an enable can refuse the
+  true count; the packet is then placed by the count from before.
+* A PCR of the first PCR_PID or entry of a stretch whose time base jumped without a flagged PCR
+  tells a wrong count when the jump plus the stretch's count lies within 16 ticks of a whole
+  number of packet times that the bounds allow, up to 31, modulo 2^32 ticks, and every later
+  packet of the stretch takes it. Since offsets are kept modulo 2^32 ticks (159 s), a jump by a
+  multiple of 2^20 ticks is no longer near whole packet times. Once the count is told, a PID
+  whose time base jumped takes the told count.
+* An entry learned more than 16 ticks of drift ago (about 10 ms at 60 ppm) finds no count, and a
+  count above 31 packets is never found.
 * After a first start, packets that leave before the first anchor is queued behind them have no
   place, and their PCRs keep the schedule's lateness. They leave before the flow locks.
 * ``C`` is formed from ``PKT_TICKS``, rounded to a node tick, so a place ``n`` packets from the
@@ -492,10 +552,10 @@ Limits of the restamp
   the next anchor is taken), the new line is off by as much, and the PCRs of every PID follow it
   from the next anchor taken.
 * A PCR of the PCR_PID that jumps without ``discontinuity_indicator`` (for instance when the
-  packet that carried it was lost) by less than WINDOW, modulo 2^20, is accepted by the filter,
-  and its anchor moves the line by the jump; the packets of the flow then leave that much later
-  or earlier. A PCR of the PCR_PID is taken for a loss, as an entry above, when its jump lies
-  within 16 ticks of a whole number of packet times up to 31.
+  packet that carried it was lost) by less than WINDOW, is accepted by the filter, and its anchor
+  moves the line by the jump; the packets of the flow then leave that much later or earlier. A
+  PCR of the PCR_PID is taken for a loss, as an entry above, when its jump lies within 16 ticks
+  of a whole number of packet times up to 31, and in a stretch only one that its bounds allow.
 * A write of TARGET_DELAY to a running flow moves the packets, and the PCRs of every PID with
   them, from the first anchor written after it that is taken. A write of PCR_PID leaves the new
   PID's PCRs on their places like any other PID's, but until the filter restarts on it, a PCR
@@ -553,8 +613,10 @@ lateness          16         2.4 ms of lateness; any packet later than that is a
 lost entries      3 x 13     slot and count of three packets with lost carries
 debt              8          256 carries (10 ms) before a silent flow underflows
 block count       8          2^BLOCK up to 128
-``off``, ``D``,   20         modulo 2^20, which divides the PCR period; ``K`` up to ±2^16
+``off``, ``D``,   32         modulo 2^32, which divides the PCR period; ``K`` up to ±2^16
 ``K``                        (2.4 ms) is told apart from a jump of the PCR
+stretch count     6 signed   whole packet times, as the search finds them
+stretch bounds    2 x 8      sums of the losses' bounds, -128 and 127 for none
 tag               28 signed  ``late`` (26 bits) plus ``C * 1024``
 ``backlog``       7 signed   carries ahead of the head's own, ±32 kept exact
 ``fresh``         6          carries while an anchor that fell due waits, 63 kept exact
@@ -787,10 +849,19 @@ Verilator. For ``pcr_offset`` it drives four flows' clocks, lateness, places (ex
 31 packet times), PIDs, PCRs with and without ``discontinuity_indicator``, PKT_TICKS of about 152,
 7,936, 60,000 to 65,535 and 2^16 or more, PCRs on or 22 ticks beside whole packet times from a
 learned offset, alignment, ref, restarts, flushes and stops near each check, and packets that
-start before their placement ends, and compares every tag and table entry with ``PcrOffset`` for
-200,000 cycles of seeds 1 to 3 (about 210 placed PCRs, 80 searched and 160 learned offsets each).
+start before their placement ends. Each take follows a loss one time in seven (one frame counted
+as the frame before, several, an unknown size, a saturated count) with a drawn count for the
+flow's stretch; PCRs of learned PIDs lie on that count, 7 to 12 packet times beyond it, or on a
+time base that jumped by a multiple of 2^20 ticks near whole packet times, and one head in ten
+fell due on an overdue anchor. It compares every tag and table entry with ``PcrOffset`` for
+200,000 cycles of seeds 1 to 5 (about 280 placed PCRs, 145 searched, 140 learned offsets, 3 to 10
+counts told and 8 to 11 refused each), and fails if no count is ever told or refused.
 For ``pcr_restamp`` it compares 3,000 packets of each seed with ``restamp``, about 2,440 of them
-restamped and 770 with a negative correction. All nine checks pass. With a search tolerance of 17 ticks,
+restamped and 770 with a negative correction. All 15 checks pass on the RTL of commit eabf5e0, and
+``run.py``'s three seeds, which now also compare the loss fields at each take. With the model's
+bounds ignored, its told count ignored, its fallback taken as 0 or its overdue-anchor heads kept
+in the stretch, ``run_tag.py`` fails at cycles 8,621, 71,356, 3,410 and 1,996 of seed 1, and with
+the underflow's mark left out ``run.py`` fails at cycle 54,121 of seed 2. With a search tolerance of 17 ticks,
 a search that takes the offset and not the whole packet times, a placement rounded down, an offset
 learned as ``-D`` or exact places up to PKT_TICKS of 2^17, the check fails, at cycles 33,825,
 9,969, 2,114, 3,023 and 5,155 of seed 1.

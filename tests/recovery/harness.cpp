@@ -348,6 +348,7 @@ int main(int argc, char** argv) {
         add("lg", top->line_gap);
         add("llo", top->line_lost);
         add("lsz", top->line_size);
+        add("lan", top->line_anchor);
         add("busy", top->busy);
         add("fd", top->flush_done);
         add("eu", top->ev_underflow);

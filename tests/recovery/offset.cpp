@@ -140,6 +140,7 @@ int main(int argc, char** argv) {
     int line_count = 0;
     int line_rem = 0;
     bool line_gap = false;
+    bool line_anchor = false;
     int line_lost = 0, line_size = 0;
     // whole packet times that each flow's stretch after a loss puts between the schedule and the line
     int stretch_count[N] = {0, 0, 0, 0};
@@ -214,6 +215,7 @@ int main(int argc, char** argv) {
             line_lost = chance(0.7) ? line_size : chance(0.8) ? line_size * irand(1, 12) : irand(1, 255);
             if (chance(0.02)) line_lost = 255;
             if (line_gap) stretch_count[f] = irand(-7, 7);
+            line_anchor = chance(0.1);
             top->take = 1;
             top->take_flow = f;
             reader = 1;
@@ -243,7 +245,9 @@ int main(int argc, char** argv) {
                     known[f][k] = true;
                 } else if (known[f][k] && chance(0.5)) {
                     // the flow's stretch count, so that later PCRs of the stretch agree with the first
-                    int64_t near = place_ticks(stretch_count[f], pkt_ticks[f]) + irand(-22, 22);
+                    // now and then beyond what the losses allow, which the stretch must refuse
+                    int beyond = chance(0.2) ? irand(7, 12) * (chance(0.5) ? 1 : -1) : 0;
+                    int64_t near = place_ticks(stretch_count[f] + beyond, pkt_ticks[f]) + irand(-22, 22);
                     target += pid_off[f][k] - (near - shift[f][k]);
                 } else if (known[f][k] && chance(0.5)) {
                     int64_t near = place_ticks(chance(0.7) ? irand(0, 7) : irand(8, 33), pkt_ticks[f]) * (chance(0.5) ? 1 : -1) + irand(-22, 22);
@@ -289,6 +293,7 @@ int main(int argc, char** argv) {
         top->line_gap = line_gap;
         top->line_lost = line_lost;
         top->line_size = line_size;
+        top->line_anchor = line_anchor;
         top->flow_active = active;
         top->flush = flush;
         top->ev_restart = restart;
@@ -320,6 +325,7 @@ int main(int argc, char** argv) {
         add("lg", line_gap);
         add("llo", line_lost);
         add("lsz", line_size);
+        add("lan", line_anchor);
         add("act", active);
         add("fl", flush);
         add("rs", restart);

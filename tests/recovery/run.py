@@ -28,6 +28,7 @@ def expected(model):
         "rv": int(model.req_valid), "late": model.late, "busy": int(model.busy),
         "lx": int(model.line_exact), "lcn": model.line_count, "lrm": model.line_rem,
         "lg": int(model.line_gap), "llo": model.line_lost, "lsz": model.line_size,
+        "lan": int(model.line_anchor),
         "fd": sum(int(v) << f for f, v in enumerate(model.flush_done)),
         "eu": sum(int(v) << f for f, v in enumerate(model.ev_underflow)),
         "ej": sum(int(v) << f for f, v in enumerate(model.ev_reject)),

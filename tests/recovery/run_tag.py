@@ -81,7 +81,7 @@ def compare_offset(trace, limit=10):
                            cur["late"], tick + tick_prev, bool((cur["al"] >> flow) & 1), pcr_pid[flow],
                            signed(cur["ref%d" % flow], 26), target_delay[flow], bool(cur["lx"]), cur["lcn"],
                            pkt_ticks[flow], corrupt or bool(cur["dbl"]), dropping, cur["lrm"], bool(cur["lg"]),
-                           cur["llo"], cur["lsz"])
+                           cur["llo"], cur["lsz"], bool(cur["lan"]))
                 row1_at = c
             elif cur["st"]:
                 learned = unit.learned
