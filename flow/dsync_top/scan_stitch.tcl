@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set sink [$iterm getInst]
+        # a chain that enters a partition has no clock pin to take there
+        if {[$sink findITerm CLK] eq "NULL"} continue
         lassign [$inst getLocation] x y
         lassign [$sink getLocation] sink_x sink_y
         if {abs($x - $sink_x) + abs($y - $sink_y) > 50 * $dbu} {
