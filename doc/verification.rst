@@ -171,7 +171,8 @@ sections Flow buffer, Bank port schedule, Descriptors and credits, and Flow enab
   frames with a bad last beat (written, then released, and their slots taken again by the next
   frame), frames refused for want of slots and, in one run, jumps of the sequence number with
   nothing lost. Nothing is counted while the flow is disabled, and the count starts from 0 when
-  ``desc_en`` rises.
+  ``desc_en`` rises. A frame lost in the network is counted once the writer has sent the
+  descriptors of the frames ahead of it, since a sequence gap shows at the next frame's header.
 
 It checks that ``buf_rd_en`` is set only in cycles with ``buf_phase`` at 1, never in core reset,
 and only for a row of a slot that the partition holds (descriptor sent, not yet credited), and
@@ -197,9 +198,11 @@ Each flow has an encoder whose 27 MHz clock runs a set number of ppm off node ti
 packets at a constant rate in its own clock, in frames of a set range of sizes, which reach the
 node after 2 us plus a uniform delay variation, in order. PCRs of the flow's PCR PID come every
 k packets, and up to four more programs on other PIDs can have their own PCRs from unrelated
-bases, each on the encoder's clock or on a clock of its own. Runs add events to the next frame:
-frames lost in the network, a bad last beat, a discontinuity on any program (also with its frame
-lost, at the size of the frame before), a PCR far off its timeline, bit errors, and a hold that
+bases, each on the encoder's clock or on a clock of its own, in every k-th packet or in a drawn
+share of them. Runs add events to the next frame: frames lost in the network, a bad last beat, a
+discontinuity on any program (also with its frame lost, at the size of the frame before, and on
+the PCR PID's program together with another of its PIDs, which flags its own next PCR), a PCR
+far off its timeline, bit errors, and a hold that
 makes frames arrive late together. Packets are 188 bytes with random payload. A packet with a PCR has
 an adaptation field of length 7 with its reserved bits at 1.
 
@@ -258,10 +261,45 @@ A PCR that takes its place on the line adds half a tick for its packet times rou
 and half a node tick (2.4 ns) for each of up to 31 packet times, since ``C`` is formed from
 PKT_TICKS rounded to a node tick (specification, section Limits of the restamp). The implied delay
 is therefore held to 3.5 ticks plus 75.7 ns, 205 ns. Every case of the recovery and restamp runs
-gives each PCR output after lock a place or whole packet times, so this bound applies to all of
-them but ``table_overflow``, which keeps the specification's 500 ns. A correction that is 8 ticks
-(296 ns) short shows against it, and not against 500 ns. In these cases at seeds 1 to 3 no PCR
-lay further than 91 ns from its range.
+but the three below (section Stretches after a loss) gives each PCR output after lock a place or
+whole packet times, so this bound applies to all of them. A correction that is 8 ticks (296 ns)
+short shows against it, and not against 500 ns. In these cases at seeds 1 to 3 no PCR lay
+further than 91 ns from its range.
+
+Stretches after a loss
+~~~~~~~~~~~~~~~~~~~~~~
+
+The writer counts a frame lost in the network at the size of the frame it took before, and a
+frame holds one to seven packets, so from one lost count to the next (a stretch) the count can be
+wrong by the same number of packets for every packet. ``table_overflow``, ``base_jump_lost`` and
+``pcr_pid_jump_lost`` judge every PCR output after lock by what can be known when it leaves
+(``check_stretch_delay`` in ``cg_runs.svh``). The writer model keeps, for each lost count, the
+number of frames lost in the network and how many packets they held.
+
+* A PCR can tell the count of its stretch (a teller) if it is of the PCR PID and the filter
+  accepts it, or if it is of a PID whose offset was shown by a PCR with a known place that left
+  before the teller arrived, with no restart of the flow and no jump of the PID's time base in
+  between. Arrival is the descriptor at the partition.
+* A PCR whose stretch had a teller arrive at least 2 us before the PCR's word 2 has a known place.
+  Its implied delay must lie within 500 ns of the flow's.
+* Any other PCR may take any count that the frames lost since the last stretch with a teller allow,
+  and no other. For g frames of A packets in all, each held one to seven, that is ``k`` packet
+  times off the flow's delay for a whole ``k`` from ``g - A`` to ``7g - A`` (positive for more
+  packets taken as lost than were, which makes the implied delay longer). The implied delay must
+  lie within 500 ns of one of those.
+
+The bench applies the filter's rules to the PCR PID: a PCR off the flow's time base is rejected
+(the bench's jumps lie far outside WINDOW), the fourth in a row restarts the flow, as a PCR with
+``discontinuity_indicator`` does, and after a restart the PCR PID tells again once the restarting
+PCR's packet has left. The 2 us cover the take, which leads word 2 by up to 1 us, and a teller's
+event that waits behind the other flows' events. The flow's delay is taken as in the check above,
+from the reference PID's PCRs with a known place output just before and after: the PCR PID's
+accepted PCRs, or the second program's in ``pcr_pid_jump_lost``. PCR_AC is not measured in these
+cases, since a PCR that leaves before its stretch is told can lie whole packet times off its line.
+``loss_total`` applies the same judgement besides its own.
+
+With ``+stretch_move`` the judgement moves the first PCR judged after a loss, one whose stretch is
+not yet told where there is one, to one packet time past the most that its frames allow.
 
 Once a flow is aligned, ``wrap``, ``clock_offset`` and ``programs`` also check every restamped PCR
 against the anchors' line: its correction must equal the time from the packet's emission to word
@@ -375,14 +413,16 @@ random start       (``+verilator+rand+reset+2``)
                    ahead of the older loss) and gear_lock on flow 2: every
                    PCR's implied delay, on any PID, within 205 ns of the PCR
                    PID's
-``restamp_cases``  the implied delay of every PCR: first on flow 2 alone, eight S3, P1,  5.6 ms    27 s
+``restamp_cases``  the implied delay of every PCR: first on flow 2 alone, eight S3, P1,  6.2 ms    21 s
                    programs at 1.9 us a packet that start and change PIDs in an P2, P3,
                    order that puts each PID into a known entry of the offset    P6, R3
                    table, across a restart that frees the flow's entries and
                    five losses counted wrong, the last PID one bit away from
                    the PCR PID on a time base near the PCR PID's; then
                    pcr_pid_splice on flows 2 and 3 beside loss_total on flows 0
-                   and 1, then near_packet_jump on flow 0; then side by side:
+                   and 1; then
+                   near_packet_jump on flow 0 beside base_jump_lost on flows 1
+                   and 3 and pcr_pid_jump_lost on flow 2; then side by side:
                    on flow 0 the reset configuration at 38.81 Mb/s with GEARS 0
                    and BLOCK 1, frames of seven packets or one to six with a
                    PCR of the PCR PID in each, PCRs on two other PIDs in half
@@ -402,19 +442,58 @@ offset-table case was added; with it, the simulator took 2 min 46 s on seed 1 on
 Each case of both runs also runs alone (``+test=lost_other_pids``, ``anchor_queue``,
 ``first_lock``, ``align_saturate``, ``gap_release``, ``gear_lock``, ``offset_table``,
 ``pcr_pid_splice``, ``near_packet_jump``, ``loss_total``, ``early_offsets``, ``own_clock``,
-``lost_splice`` and ``table_overflow``). The sign-off command takes twelve runs at most, so the
-idle run is part of ``provision`` and the cases of the restamp on the line are part of
-``recovery_cases`` and ``restamp_cases``. Cases that fit beside each other in the offset table
-share the group, which keeps the two runs at 2.3 and 5.6 ms simulated on seeds 1 and 2.
+``lost_splice``, ``table_overflow``, ``base_jump_lost`` and ``pcr_pid_jump_lost``). The sign-off
+command takes twelve runs at most, so the idle run is part of ``provision`` and the cases of the
+restamp on the line and after lost frames are part of ``recovery_cases`` and ``restamp_cases``.
+Cases that fit beside each other in the offset table share the group, which keeps the two runs at
+2.3 to 2.6 and 6.2 to 6.3 ms simulated on seeds 1 to 3.
 
-A fourth case, ``+test=table_overflow``, runs four programs besides the PCR PID's on each of the
-four flows (16 PIDs with PCRs in the group) across losses counted wrong, and requires every PCR's
-implied delay within 500 ns as above. It fails on the design, by 11 to 17 us on seeds 1 to 4: after
-a loss whose size the writer assumed wrongly, PCRs of PIDs without an entry in the offset table
-keep the writer's count until the next anchor is taken (specification, section Limits of the
-restamp). It is a listed miss. It runs alone and not among the sign-off command's runs, since a
-run that fails there would also stop its gate-level and mutant checks, which need every run to
-pass.
+Three cases cover the restamp after a frame lost at a size that the writer had to assume. They
+are judged by stretch (section Stretches after a loss). ``base_jump_lost`` and
+``pcr_pid_jump_lost`` run in ``restamp_cases`` beside ``near_packet_jump``, which leaves the
+offset table seven PIDs with PCRs. ``table_overflow`` takes the whole group and runs alone,
+outside the sign-off command's runs, since it fails on the design (section Status) and a run that
+fails there would also stop its gate-level and mutant checks. Each flow runs at a packet time drawn from
+1.8 to 3.0 us, with PKT_STEP and PKT_TICKS to match, START_FILL 8, LOOP_GAIN with BLOCK 0, KP 10,
+KI 15, GEARS 0, GEAR_LEN 2, KF 12 and LIMIT 14, TARGET_DELAY of six packet times plus a drawn 10
+to 14 us, frames of one to seven packets and 2 to 6 us of network delay.
+
+======================= ======================================================= =========
+run                     input                                                   time
+======================= ======================================================= =========
+``table_overflow``      all four flows, a PCR of the PCR PID in one frame of    1.5 s
+                        eight and four more programs a flow on the same clock,
+                        each on its own PID, with PCRs in a third of the other
+                        packets (16 PIDs with PCRs in the group); three times a
+                        flow, a frame lost in the middle of the eight frames
+                        between two PCRs of the PCR PID, seven packets after a
+                        frame of three or fewer, one after four or more
+``base_jump_lost``      flows 1 and 3, a PCR of the PCR PID in one frame of     1.7 s
+                        eight, a second program on its own PID and time base
+                        with a PCR in every second packet, the PCR PID's other
+                        PID with PCRs in 30% of the other packets; at 330 us
+                        the second program's time base jumps by n x 2^20 ticks
+                        (n from 1 to 64) plus m packet times and 1 to 6 ticks
+                        either way, in a lost frame of s packets after a frame
+                        of s, which the writer counts right; m from -7 to 7,
+                        never 0, drawn inside 1 - s to 7 - s on flow 1 and
+                        outside on flow 3; the frame before the loss follows
+                        the one with a PCR of the PCR PID, and the three after
+                        it hold seven packets
+``pcr_pid_jump_lost``   flow 2 as above with a PCR of the PCR PID in every      1.7 s
+                        frame; the PCR PID's program jumps, its other PID
+                        flagging its own first PCR after the jump, m drawn
+                        inside or outside; the filter rejects the next three
+                        PCRs of the PCR PID and restarts on the fourth, so the
+                        second program gives the flow's delay
+======================= ======================================================= =========
+
+The times are the simulator's wall time alone at seed 1, the least of three passes on a machine
+shared with other runs. With all three, ``restamp_cases`` took 6.17 ms of simulated time against
+5.60 ms at seed 1, and 18.2 to 19.0 s of wall time in the least of six passes side by side with
+the previous bench (median 18.7 and 21.2 s). The lost jumps share the 0.5 ms of
+``near_packet_jump``, so ``table_overflow``, which no longer runs there, accounted for most of
+that. ``recovery_cases`` is unchanged and prints the same lines as before at seed 1.
 
 Four cases cover the restamp on the line. ``gear_lock`` runs in ``recovery_cases`` and the others
 in ``restamp_cases``:
@@ -469,7 +548,8 @@ Checks seen to fail
 We saw the checks fail in three ways: against a stand-in model of the partition before the RTL
 came (register values, acks, packets out of order or unqueued, credits, reads in reset, zero
 completion, gates), with a limit of the bench broken on purpose (idle outputs in reset, PCR_FO,
-the wait for an idle flow), and against a copy of the RTL with one fault switched in at a time:
+the wait for an idle flow, a PCR moved past the counts of its stretch), and against a copy of the
+RTL with one fault switched in at a time:
 
 ========================================== ================== ========================================
 fault                                      run                failure
@@ -511,6 +591,10 @@ bit 3 of a placed correction held at 0     ``restamp_cases``  seed 1: PID 0xD02 
 no place on the earlier line for a head    ``restamp_cases``  seed 1: PID 0x600 of flow 0 2.133 us off
 that an overdue anchor releases past a                        the PCR PID's delay in ``loss_total``
 loss, flow 0
+a PCR moved to one packet time past the    ``loss_total``     seed 1: PID 0x110 of flow 0 (source
+counts that its lost frames allow          with               packet 103) 2.111 us off the flow's
+(``+stretch_move``)                        ``+stretch_move``  delay, 0 to 0 allowed, and PID 0x201 of
+                                                              flow 1 2.420 us off
 ========================================== ================== ========================================
 
 Checks of unknown values cannot fail in two-state runs; the four-state reset check covers those
@@ -654,6 +738,9 @@ Limits
   were up to 14 us off while the flow refilled (the model gives 26 us). The chapter fixes only the
   anchored ones, so the bench checks the first two after the spike and prints the rest without a
   limit.
+* The stretch judgement knows the filter's decisions only for the bench's own jumps, which lie far
+  outside WINDOW. It counts a teller from 2 us before the PCR's word 2, so a restamp that took
+  longer to use a teller would fail it on the PCRs that leave in between.
 * Descriptors come only as the writer model sends them: never two flows' frames interleaved,
   never a frame with a lost count larger than 255, and at most eight losses a flow in a run.
 * ``scan_in`` and ``scan_en`` stay at 0, and ``test_mode`` is 1 only around two modulator resets.
@@ -665,9 +752,60 @@ Limits
 Status
 ~~~~~~
 
-On the RTL of commit d301468 the twelve runs and the four runs above pass at seeds 1 to 3 in the
-simulator that the sign-off command uses, and ``table_overflow`` still fails (run record Restamp
-on the line: four more cases). With the four cases folded in and the implied delay held to 205 ns, ``restamp_cases``
+On the RTL of commit eabf5e0, in the simulator built as the sign-off command builds it,
+``restamp_cases`` (with both lost jumps) and ``recovery_cases`` pass at seeds 1 to 3, and
+``base_jump_lost`` and ``pcr_pid_jump_lost`` pass alone at seeds 1 to 3. The other ten runs pass
+at seed 1. ``table_overflow`` fails at seeds 1 to 3, on 2, 4 and 4 flows:
+
+.. code-block:: text
+
+   table_overflow: flow 3 PID 0x503 PCR of source packet 139 out at 396.055 us is -10.810 us off
+     the flow's delay (-4.00 packet times), 0 to 0 allowed                        (seed 1)
+   table_overflow: flow 0 PID 0x600 PCR of source packet 142 out at 434.729 us is 16.200 us off
+     the flow's delay (6.00 packet times), 0 to 0 allowed                         (seed 2)
+
+Every failing PCR leaves after a teller of its stretch has arrived at the partition. The design
+tells a count only when its PCR is restamped, and a PID whose entry was taken in turn cannot tell
+(specification, Limits of the restamp), and we have not traced each failing PCR to one of the two.
+It is a listed miss.
+
+We ran the stretch cases on the RTL of commit d301468, as it stands at commit e20a415, in the
+simulator built as the sign-off command builds it. Each of the three fails alone at seeds 1 to
+3, on every flow, and ``restamp_cases`` fails at seeds 1 to 3 on these cases only (seven failures
+a seed). Its other cases pass at seeds 1 to 3, and so does ``recovery_cases``. The other ten runs
+pass at seed 1 and print the same lines as with the testbench before these cases. The sign-off
+command's bench check will therefore fail on that RTL. Every PCR below left after a teller of its
+stretch had arrived, so only its own place was allowed. Seed 3 of ``base_jump_lost`` also shows
+eight PCRs of flow 3 that left before their stretch was told, 5.00 packet times off where -3 to 3
+are allowed.
+
+===================== ==== ======================================== ===================================
+run                   seed draw                                     farthest PCR (source packet)
+===================== ==== ======================================== ===================================
+``table_overflow``    1    losses of 7 after 1 to 3 and of 1 after  flow 2, PID 0x202 (133): 11.52 us,
+                           4 to 7, three a flow                     5.01 packet times
+``table_overflow``    2    as above                                 flow 0, PID 0x600 (154): 16.21 us,
+                                                                    6.00 packet times
+``table_overflow``    3    as above                                 flow 0, PID 0x200 (85): 12.02 us,
+                                                                    4.01 packet times
+``base_jump_lost``    1    flow 1: m = 5, s = 2 (-1 to 5);          flow 1 (198): 9.03 us, 5.01; flow
+                           flow 3: m = 1, s = 7 (-6 to 0)           3 (148): 2.85 us, 1.02
+``base_jump_lost``    2    flow 1: m = -2, s = 5 (-4 to 2);         flow 1 (140): -5.40 us, -2.00;
+                           flow 3: m = 7, s = 5 (-4 to 2)           flow 3 (172): 18.27 us, 7.03
+``base_jump_lost``    3    flow 1: m = 5, s = 1 (0 to 6);           flow 1 (150): 15.01 us, 5.00; flow
+                           flow 3: m = 5, s = 4 (-3 to 3)           3 (168): 14.03 us, 5.01
+``pcr_pid_jump_lost`` 1    m = -7, s = 6 (-5 to 1)                  PCR PID (146): -20.32 us, -7.01
+``pcr_pid_jump_lost`` 2    m = 4, s = 4 (-3 to 3)                   PCR PID (123): 12.00 us, 4.00
+``pcr_pid_jump_lost`` 3    m = 1, s = 4 (-3 to 3)                   PCR PID (139): 2.81 us, 1.00
+===================== ==== ======================================== ===================================
+
+The figures are the distance of the PCR's implied delay from the flow's, in us and in packet
+times, and the draw gives in parentheses the counts that the lost frame allows.
+
+With the testbench of commit e20a415, before the stretch cases, on the RTL of commit d301468 the
+twelve runs and the four runs above pass at seeds 1 to 3 in the simulator that the sign-off
+command uses, and the former ``table_overflow``, with one limit of
+500 ns for every PCR, fails (run record Restamp on the line: four more cases). With the four cases folded in and the implied delay held to 205 ns, ``restamp_cases``
 and ``recovery_cases`` pass at seeds 1 and 2 and ``disable`` at seed 1, and the sign-off command's
 bench check passes all twelve runs (``PASS bench 16 of 16 items passed``). The runs took 75 s in
 all, of which ``restamp_cases`` took 27 s and ``recovery_cases`` 11 s, so the bench stays above

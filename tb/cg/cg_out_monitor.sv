@@ -135,6 +135,10 @@ module cg_out_monitor
     sample.disc = packet.disc;
     sample.outlier = packet.outlier;
     sample.splice = packet.splice;
+    sample.arrival_ns = packet.arrival_ns;
+    sample.source_index = packet.source_index;
+    sample.base = packet.base;
+    sample.stretch = packet.stretch;
     pcr_samples.push_back(sample);
   endfunction
 

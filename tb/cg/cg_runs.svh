@@ -1493,9 +1493,8 @@
 
   // Compares d of every PCR of the flow output from from_ns to to_ns with the range of d of the
   // PCR PID's PCRs output just before and just after it, and fails on the PCR farthest outside it
-  // if that is more than limit_ns, or on PIDs of the flow's source with fewer than least PCRs.
-  // Every case but table_overflow gives each PCR after lock its place or whole packet times,
-  // so the limit is PLACE_NS there and the specification's 500 ns in that case. A PCR
+  // if that is more than PLACE_NS, or on PIDs of the flow's source with fewer than least PCRs.
+  // Every case that this judges gives each PCR after lock its place or whole packet times. A PCR
   // of the PCR PID with discontinuity_indicator is restamped by its lateness, so it is judged but
   // never taken as a reference. Where drift_limit_ppm is given, the slope of each PID's d less the
   // PCR PID's (interpolated between the two) is printed, and it fails above that limit. With
@@ -1503,8 +1502,7 @@
   // as the reference in place of the PCR PID's, for runs in which the PCR PID's own PCRs are in
   // question.
   function automatic void check_implied_delay(string name, int flow, real from_ns, real to_ns, int least,
-                                              bit judged = 1, real drift_limit_ppm = -1.0, int reference_pid = -1,
-                                              real limit_ns = PLACE_NS);
+                                              bit judged = 1, real drift_limit_ppm = -1.0, int reference_pid = -1);
     real ref_ns[$], ref_delay[$];
     real lowest, highest, flow_worst, flow_worst_ns, flow_worst_delay, flow_drift;
     logic [12:0] pids[$];
@@ -1617,7 +1615,7 @@
       if (count < least) short_pids = {short_pids, $sformatf(" 0x%03h (%0d)", pids[j], count)};
     end
     if (!judged) return;
-    if (flow_worst > limit_ns) begin
+    if (flow_worst > PLACE_NS) begin
       fail($sformatf("%s: flow %0d PID 0x%03h PCR out at %.3f us implies a delay of %.3f us, %.3f us off %s",
                      name, flow, flow_worst_pid, flow_worst_ns / 1000.0, flow_worst_delay / 1000.0, flow_worst / 1000.0,
                      reference_name));
@@ -1645,6 +1643,235 @@
       end
     end
     if (worst > SPEC_NS) fail($sformatf("%s: flow %0d PID 0x%03h PCR_AC %.1f ns", name, flow, worst_pid, worst));
+  endfunction
+
+  // STRETCH JUDGEMENT
+  // After a lost frame a stretch runs to the next lost count, and the writer's count can be wrong
+  // by the same number of packets for the whole stretch. A PCR can tell that number (a teller) if
+  // it is of the PCR PID and the filter accepts it, or of a PID whose offset a PCR with a known
+  // place showed before it arrived, with no restart of the flow and no jump of the PID's time base
+  // since. A PCR whose stretch had a teller arrive TELL_NS or more before its word 2 has a known
+  // place and must imply the flow's delay within SPEC_NS. Any other PCR may lie off by any whole
+  // number of packet times that the frames lost since the last told stretch allow, and by no
+  // other. A frame counted at the size of the frame taken before it held 1 to 7 packets, so g such
+  // frames of A packets in all leave g - A to 7g - A packet times, positive for a longer delay.
+  //
+  // The filter rejects a PCR of the PCR PID off its time base (the bench's jumps lie far outside
+  // WINDOW), and the fourth in a row restarts the flow, as a flagged one does. After a restart the
+  // PCR PID tells again once the restarting PCR's packet has left, when the flow aligns.
+  //
+  // The flow's delay is taken from the reference PID's PCRs with a known place output just before
+  // and after, as in check_implied_delay: the PCR PID's accepted PCRs, or those of reference_pid.
+  // With +stretch_move the first PCR judged after a loss, one whose stretch is not told yet if
+  // there is one, is moved to one packet time past the most that its frames allow.
+  //
+  // The take of a packet leads its word 2 by up to TAKE_NS, and a teller's event can wait behind
+  // the group's other flows, so TELL_NS allows twice that.
+  localparam real TELL_NS = 2000.0;
+  localparam int MISSES_SHOWN = 12;
+
+  function automatic void check_stretch_delay(string name, int flow, real from_ns, real to_ns, int least,
+                                              int reference_pid = -1);
+    int order[$];
+    int fewest[$], most[$];
+    bit accepted[$];
+    real told[$];
+    int teller_of[$];
+    int placed_base[int];
+    real ref_ns[$], ref_delay[$];
+    logic [12:0] reference;
+    logic [12:0] pids[$];
+    int on_base, rejects, arrived, left, shown, following;
+    real packet_ns, probe_ns;
+    real flow_worst, flow_worst_offset;
+    int flow_worst_index;
+    int moved;
+    string short_pids;
+
+    packet_ns = src_period[flow] / 0.027;
+    reference = reference_pid < 0 ? pcr_pid[flow] : 13'(reference_pid);
+    foreach (pcr_samples[i]) begin
+      if (pcr_samples[i].flow != flow) continue;
+      order.push_back(i);
+      fewest.push_back(0);
+      most.push_back(0);
+      accepted.push_back(0);
+    end
+    told.push_back(-1.0e15);
+    teller_of.push_back(-1);
+    foreach (stretches[flow][k]) begin
+      told.push_back(1.0e15);
+      teller_of.push_back(-1);
+    end
+
+    // arrivals and departures in time order
+    on_base = 0;
+    rejects = 0;
+    probe_ns = -1.0e15;
+    arrived = 0;
+    left = 0;
+    while (left < order.size()) begin
+      if (arrived <= left || (arrived < order.size()
+                             && pcr_samples[order[arrived]].arrival_ns < pcr_samples[order[left]].out_ns)) begin
+        pcr_sample_t x;
+        bit teller;
+        x = pcr_samples[order[arrived]];
+        teller = 0;
+        if (x.pid == pcr_pid[flow]) begin
+          if (x.disc || ((x.outlier || x.base != on_base) && rejects == 3)) begin
+            on_base = x.base;
+            rejects = 0;
+            probe_ns = x.out_ns;
+            placed_base.delete();
+          end else if (x.outlier || x.base != on_base) begin
+            rejects++;
+          end else begin
+            rejects = 0;
+            accepted[arrived] = 1;
+            teller = x.arrival_ns > probe_ns;
+          end
+        end else begin
+          teller = !x.outlier && placed_base.exists(int'(x.pid)) && placed_base[int'(x.pid)] == x.base;
+        end
+        if (teller && told[x.stretch] > x.arrival_ns + TELL_NS) begin
+          told[x.stretch] = x.arrival_ns + TELL_NS;
+          teller_of[x.stretch] = order[arrived];
+        end
+        arrived++;
+      end else begin
+        pcr_sample_t y;
+        int last;
+        y = pcr_samples[order[left]];
+        last = y.stretch;
+        while (last > 0 && told[last] > y.out_ns) last--;
+        for (int m = last + 1; m <= y.stretch; m++) begin
+          fewest[left] += stretches[flow][m - 1].assumed - stretches[flow][m - 1].sent;
+          most[left] += 7 * stretches[flow][m - 1].assumed - stretches[flow][m - 1].sent;
+        end
+        if (fewest[left] == 0 && most[left] == 0 && y.out_ns >= from_ns && !y.outlier) placed_base[int'(y.pid)] = y.base;
+        left++;
+      end
+    end
+
+    // moved PCR, one that leaves before its stretch is told if any does
+    moved = -1;
+    if ($test$plusargs("stretch_move")) begin
+      foreach (order[j]) begin
+        pcr_sample_t y;
+        y = pcr_samples[order[j]];
+        if (y.outlier || y.stretch == 0 || y.out_ns < from_ns || y.out_ns > to_ns) continue;
+        if (moved < 0 || ((fewest[j] != 0 || most[j] != 0) && fewest[moved] == 0 && most[moved] == 0)) moved = j;
+      end
+    end
+
+    // reference
+    foreach (order[j]) begin
+      pcr_sample_t r;
+      r = pcr_samples[order[j]];
+      if (r.pid != reference || r.disc || r.outlier || fewest[j] != 0 || most[j] != 0) continue;
+      if (r.pid == pcr_pid[flow] && !accepted[j]) continue;
+      if (r.out_ns < from_ns || r.out_ns > to_ns) continue;
+      ref_ns.push_back(r.out_ns);
+      ref_delay.push_back(implied_delay_ns(r));
+    end
+    if (ref_ns.size() < 2) begin
+      fail($sformatf("%s: flow %0d has %0d PCRs of PID 0x%03h with a known place to compare with", name, flow,
+                     ref_ns.size(), reference));
+      return;
+    end
+    foreach (stretches[flow][k]) begin
+      string teller;
+      teller = "never told";
+      if (teller_of[k + 1] >= 0) begin
+        teller = $sformatf("told by PID 0x%03h of source packet %0d, which arrived at %.3f us",
+                           pcr_samples[teller_of[k + 1]].pid, pcr_samples[teller_of[k + 1]].source_index,
+                           pcr_samples[teller_of[k + 1]].arrival_ns / 1000.0);
+      end
+      $display("%s: flow %0d stretch %0d from %.3f us, %0d packets counted, %0d frames of %0d packets lost in the network, %s",
+               name, flow, k + 1, stretches[flow][k].from_ns / 1000.0, stretches[flow][k].counted, stretches[flow][k].assumed,
+               stretches[flow][k].sent, teller);
+    end
+
+    // judgement
+    flow_worst = 0.0;
+    flow_worst_offset = 0.0;
+    flow_worst_index = -1;
+    shown = 0;
+    following = 0;
+    short_pids = "";
+    flow_pids(flow, from_ns, to_ns, pids);
+    for (int p = -1; p < PROGRAMS; p++) begin
+      logic [12:0] pid;
+      bit seen;
+      if (p >= 0 && program_every[flow][p] == 0 && program_percent[flow][p] == 0) continue;
+      pid = p < 0 ? pcr_pid[flow] : program_pid[flow][p];
+      seen = 0;
+      foreach (pids[j]) if (pids[j] == pid) seen = 1;
+      if (!seen) pids.push_back(pid);
+    end
+    foreach (pids[q]) begin
+      int count, untold;
+      real worst;
+      count = 0;
+      untold = 0;
+      worst = 0.0;
+      following = 0;
+      foreach (order[j]) begin
+        pcr_sample_t y;
+        real t, delay, low, high, miss, offset;
+        int earlier, later;
+        y = pcr_samples[order[j]];
+        t = y.out_ns;
+        if (y.pid != pids[q] || y.outlier || t < from_ns || t > to_ns) continue;
+        while (following < ref_ns.size() && ref_ns[following] <= t) following++;
+        earlier = following - 1;
+        if (earlier >= 0 && ref_ns[earlier] == t) earlier--;
+        later = following < ref_ns.size() ? following : earlier;
+        if (earlier < 0) earlier = later;
+        low = ref_delay[earlier] < ref_delay[later] ? ref_delay[earlier] : ref_delay[later];
+        high = ref_delay[earlier] < ref_delay[later] ? ref_delay[later] : ref_delay[earlier];
+        delay = implied_delay_ns(y);
+        if (j == moved) begin
+          int nearest;
+          nearest = int'($floor((delay - (low + high) / 2.0) / packet_ns + 0.5));
+          delay += (most[j] + 1 - nearest) * packet_ns;
+          $display("%s: flow %0d PID 0x%03h PCR of source packet %0d moved by the bench to %0d packet times", name, flow,
+                   y.pid, y.source_index, most[j] + 1);
+        end
+        miss = 1.0e15;
+        for (int k = fewest[j]; k <= most[j]; k++) begin
+          real shifted, distance;
+          shifted = delay - k * packet_ns;
+          distance = shifted < low ? low - shifted : shifted > high ? shifted - high : 0.0;
+          if (distance < miss) miss = distance;
+        end
+        offset = delay - (low + high) / 2.0;
+        count++;
+        if (fewest[j] != 0 || most[j] != 0) untold++;
+        if (miss > worst) worst = miss;
+        if (miss > SPEC_NS && shown < MISSES_SHOWN) begin
+          $display("%s: flow %0d PID 0x%03h PCR of source packet %0d (stretch %0d) out at %.3f us: %.3f us off the flow's delay (%.2f packet times), %0d to %0d allowed",
+                   name, flow, y.pid, y.source_index, y.stretch, t / 1000.0, offset / 1000.0, offset / packet_ns, fewest[j], most[j]);
+          shown++;
+        end
+        if (miss > flow_worst) begin
+          flow_worst = miss;
+          flow_worst_offset = offset;
+          flow_worst_index = j;
+        end
+      end
+      $display("%s: flow %0d PID 0x%03h: %0d PCRs, %0d of them before their stretch was told, largest miss %.1f ns", name, flow,
+               pids[q], count, untold, worst);
+      if (count < least) short_pids = {short_pids, $sformatf(" 0x%03h (%0d)", pids[q], count)};
+    end
+    if (flow_worst > SPEC_NS) begin
+      pcr_sample_t y;
+      y = pcr_samples[order[flow_worst_index]];
+      fail($sformatf("%s: flow %0d PID 0x%03h PCR of source packet %0d out at %.3f us is %.3f us off the flow's delay (%.2f packet times), %0d to %0d allowed",
+                     name, flow, y.pid, y.source_index, y.out_ns / 1000.0, flow_worst_offset / 1000.0,
+                     flow_worst_offset / packet_ns, fewest[flow_worst_index], most[flow_worst_index]));
+    end
+    if (short_pids != "") fail($sformatf("%s: flow %0d has fewer than %0d PCRs judged on PIDs%s", name, flow, least, short_pids));
   endfunction
 
   // Frames of seven packets (four in five) or of one to six, each opening with a PCR of the PCR
@@ -1777,32 +2004,48 @@
     check_accuracy("own_clock", flow, lock_ns, $realtime);
   endtask
 
-  // All four flows: frames of 1 to 7 packets, a PCR of the PCR PID opening one frame in eight, and
-  // four other programs a flow, each in one packet of twelve, on PIDs of their own: 16 PIDs with
-  // PCRs in the group, twice what the offset table holds. Each flow loses four frames whose size
-  // the writer gets wrong, a frame of seven after a frame of one and a frame of one after a frame
-  // of seven in turn, each in the middle of the eight frames between two PCRs of the PCR PID. The
-  // PCR PID has about 9 PCRs out by the end, so 6 are asked of every PID.
+  // LOST FRAMES
+  // A flow at a drawn 1.8 to 3.0 us a packet with START_FILL 8, BLOCK 0 and GEARS 0, a target
+  // delay of six packet times plus 10 to 14 us, and 2 to 6 us of network delay, in frames of 1 to
+  // 7 packets.
+  task automatic set_loss_flow(int flow);
+    fast_flow(flow, 1.8 + 0.1 * ($urandom % 13));
+    frame_max[flow] = 7;
+    start_fill[flow] = 5'd8;
+    target_delay[flow] = 24'(longint'(6.0 * src_period[flow] + 27.0 * (10.0 + 4.0 * ($urandom % 1001) / 1000.0) + 0.5));
+    loop_gain[flow] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
+    pdv_ns[flow] = 4000.0;
+  endtask
+
+  // TABLE OVERFLOW
+  // All four flows lose frames as set_loss_flow sets them up, with a PCR of the PCR PID opening
+  // one frame in eight and four other programs a flow on the PCR PID's clock, each in one packet
+  // of twelve on a PID of its own: 16 PIDs with PCRs in the group, twice what the offset table
+  // holds. Each flow loses OVERFLOW_LOSSES frames in the middle of the eight frames between two
+  // PCRs of the PCR PID, each of a size other than the frame before it: seven after a frame of
+  // three or fewer, one after a frame of four or more. Every PCR is judged by its stretch.
+  localparam int OVERFLOW_LOSSES = 3;
+  localparam int OVERFLOW_LEAST = 3;
+
   task automatic table_overflow_flow(int flow);
     real lock_ns;
+    $display("table_overflow: flow %0d at %.1f us a packet, TARGET_DELAY %0d ticks", flow, src_period[flow] / 27.0,
+             target_delay[flow]);
     wait_flow_locked(flow, 400000.0, lock_ns);
     #40000;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < OVERFLOW_LOSSES; k++) begin
       while (frame_number[flow] % 8 != 3) #100;
-      if (k % 2 == 0) lose_short_counted(flow, 2 + k);
-      else lose_long_counted(flow, 2 + k);
-      #120000;
+      size_plan[flow].push_back(src_index[flow] - waiting_index[flow] <= 3 ? -7 : -1);
+      #80000;
     end
     src_on[flow] = 0;
-    check_implied_delay("table_overflow", flow, lock_ns, $realtime, DELAY_PCRS - 2, 1, -1.0, -1, SPEC_NS);
-    check_accuracy("table_overflow", flow, lock_ns, $realtime);
+    wait_queue_empty(flow, 100000.0);
+    check_stretch_delay("table_overflow", flow, lock_ns, $realtime, OVERFLOW_LEAST);
   endtask
 
   task automatic table_overflow_case();
     for (int f = 0; f < N; f++) begin
-      fast_flow(f, 1.9 + 0.3 * f);
-      frame_max[f] = 7;
-      loop_gain[f] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
+      set_loss_flow(f);
       pcr_every[f] = 0;
       pcr_frame_every[f] = 8;
       for (int p = 0; p < OVERFLOW_PROGRAMS; p++) begin
@@ -1821,6 +2064,81 @@
       table_overflow_flow(2);
       table_overflow_flow(3);
     join
+  endtask
+
+  // LOST JUMPS
+  // One flow set up by set_loss_flow, with a second program on a time base of its own and a PCR
+  // in every one of its packets (every second packet), and another PID of the PCR PID's program
+  // with a PCR in 30% of the other packets. About 330 us after the start a program's time base
+  // jumps by n x 2^20 ticks (n from 1) plus m packet times and 1 to 6 ticks. The frame with its
+  // first PCR after the jump, the one with discontinuity_indicator, is lost after a frame of the
+  // same size s, so the writer counts it right. That count allows 1 - s to 7 - s packet times,
+  // and m is drawn from -7 to 7, never 0, inside that range or outside it. The frame before the
+  // loss follows the one with a PCR of the PCR PID, and the three after it hold seven packets, so
+  // that with one such PCR in eight frames a PCR of the other PID is all but sure to arrive before
+  // the next anchor.
+  //   - base_jump_lost: the second program jumps, with a PCR of the PCR PID in one frame of
+  //     eight, once with m inside the range (flow 1) and once outside (flow 3);
+  //   - pcr_pid_jump_lost: the PCR PID's program jumps with a PCR of the PCR PID in every frame,
+  //     and its other PID flags its own first PCR after the jump. The filter rejects the PCR
+  //     PID's next three PCRs and restarts on the fourth, so the second program is the reference.
+  // Every PCR is judged by its stretch.
+  localparam int SECOND_PROGRAM = 0;
+  localparam int OTHER_PID = 1;
+  localparam int JUMP_LEAST = 3;
+
+  task automatic set_jump_source(int flow, int loop_frames);
+    set_loss_flow(flow);
+    pcr_every[flow] = 0;
+    pcr_frame_every[flow] = loop_frames;
+    program_every[flow][SECOND_PROGRAM] = 2;
+    program_phase[flow][SECOND_PROGRAM] = 0;
+    program_offset[flow][SECOND_PROGRAM] = {$urandom, $urandom} % PCR_MOD;
+    program_percent[flow][OTHER_PID] = 30;
+  endtask
+
+  // The next frame holds a drawn number of packets, and the one after it is the lost frame of the
+  // jump.
+  task automatic lose_jump(string name, int flow, int jumping, bit allowed);
+    int size, packets, ticks;
+    longint jump;
+    size = 1 + $urandom % 7;
+    do packets = int'($urandom % 15) - 7;
+    while (packets == 0 || (packets >= 1 - size && packets <= 7 - size) != allowed);
+    ticks = int'(1 + $urandom % 6);
+    if ($urandom % 2) ticks = -ticks;
+    jump = (longint'(1 + $urandom % 64) << 20) + longint'($floor(packets * src_period[flow] + 0.5)) + ticks;
+    size_plan[flow].push_back(size);
+    while (size_plan[flow].size() != 0) #100;
+    if (jumping < 0) begin
+      disc_alone[flow] = 1;
+      disc_with[flow] = OTHER_PID;
+    end
+    disc_program[flow] = jumping;
+    disc_lost[flow] = 1;
+    disc_jump[flow] = jump;
+    size_plan[flow] = '{size, 7, 7, 7};   // the first is the lost frame's, which keeps the size of the one before
+    while (disc_jump[flow] != 0) #100;
+    $display("%s: flow %0d at %.1f us a packet, PID 0x%03h jumps by %0d ticks (%0d packet times %s%0d ticks) in a lost frame of %0d after one of %0d, which allows %0d to %0d",
+             name, flow, src_period[flow] / 27.0, jumping < 0 ? pcr_pid[flow] : program_pid[flow][jumping], jump, packets,
+             ticks < 0 ? "" : "+", ticks, size, taken_size[flow], 1 - size, 7 - size);
+  endtask
+
+  task automatic lost_jump_case(string name, int flow, int jumping, bit allowed);
+    real start_ns, lock_ns;
+    start_ns = $realtime;
+    set_jump_source(flow, jumping < 0 ? 1 : 8);
+    program_flow(flow);
+    enable_flow(flow, 1);
+    start_source(flow);
+    wait_flow_locked(flow, 400000.0, lock_ns);
+    while ($realtime < start_ns + 330000.0) #1000;
+    while (frame_number[flow] % 8 != 1) #100;
+    lose_jump(name, flow, jumping, allowed);
+    #100000;
+    src_on[flow] = 0;
+    wait_queue_empty(flow, 100000.0);
+    check_stretch_delay(name, flow, lock_ns, $realtime, JUMP_LEAST, jumping < 0 ? int'(program_pid[flow][SECOND_PROGRAM]) : -1);
   endtask
 
   // OFFSET TABLE
@@ -2286,6 +2604,7 @@
     wait_queue_empty(flow, 100000.0);
 
     check_implied_delay("loss_total", flow, lock_ns, early_ns, 3);
+    check_stretch_delay("loss_total", flow, lock_ns, early_ns, 3);
     check_accuracy("loss_total", flow, lock_ns, early_ns);
     check_implied_delay("loss_total early anchor", flow, early_ns, $realtime, 0);
     if (pcrs_out_since(flow, fresh_pid, early_ns) != 1) begin
@@ -2304,17 +2623,14 @@
       default_flow(f);
     end
     pcr_samples.delete();
+    clear_stretches();
   endtask
 
-  // The table cases take the whole group or flow 2 first. The jumps of the PCR PID and the losses
-  // in total then share the group, the near packet jump follows alone on flow 0, and the others
-  // run side by side, a flow each. restamp_cases leaves out the table_overflow case, which fails
-  // on the design as a listed miss.
+  // The offset table case runs first, since it counts the table's turn from power-up. The jumps
+  // of the PCR PID and the losses in total then share the group, table_overflow takes it whole,
+  // the near packet jump and the lost jumps follow, and the others run side by side, a flow each.
+  // restamp_cases leaves out table_overflow, which fails on the design as a listed miss.
   task automatic run_restamp_cases(int case_mask);
-    if (case_mask[2]) begin
-      table_overflow_case();
-      reset_group();
-    end
     if (case_mask[4]) begin
       offset_table_case(2);
       reset_group();
@@ -2328,8 +2644,17 @@
       join
       reset_group();
     end
-    if (case_mask[6]) begin
-      near_packet_jump_case(0);
+    if (case_mask[2]) begin
+      table_overflow_case();
+      reset_group();
+    end
+    if (case_mask[6] || case_mask[8] || case_mask[9]) begin
+      fork
+        if (case_mask[6]) near_packet_jump_case(0);
+        if (case_mask[8]) lost_jump_case("base_jump_lost", 1, SECOND_PROGRAM, 1);
+        if (case_mask[8]) lost_jump_case("base_jump_lost", 3, SECOND_PROGRAM, 0);
+        if (case_mask[9]) lost_jump_case("pcr_pid_jump_lost", 2, -1, $urandom % 2);
+      join
       reset_group();
     end
     fork

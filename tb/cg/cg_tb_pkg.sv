@@ -136,6 +136,7 @@ package cg_tb_pkg;
   class tb_packet;
     int flow;
     int index;                   // position in the flow's sent order
+    longint source_index;        // position in the source's order, lost frames' packets too
     int slot;
     logic [31:0] word[48];       // 47 packet words and the arrival stamp
     logic [38:0] flip[48];       // bits inverted when the codeword is written
@@ -145,11 +146,13 @@ package cg_tb_pkg;
     bit disc;
     bit outlier;                 // PCR off its program's timeline on purpose
     bit splice;                  // first PCR after a jump whose flagged PCR was lost
+    int base;                    // jumps of its program's time base so far
+    int stretch;                 // lost counts of the flow up to its descriptor
     int lost;
     int after;
     bit uncorrectable;
     int single_errors;
-    real arrival_ns;
+    real arrival_ns;             // its descriptor at the partition
     real emitted_ns;             // at the source
     real lead_ns;                // effective arrival stamp less emission
     real out_ns;                 // first beat on m_, -1 until then
@@ -165,6 +168,8 @@ package cg_tb_pkg;
       disc = 0;
       outlier = 0;
       splice = 0;
+      base = 0;
+      stretch = 0;
       lost = 0;
       after = 0;
       uncorrectable = 0;
@@ -175,6 +180,7 @@ package cg_tb_pkg;
       out_ns = -1.0;
       slot = 0;
       index = 0;
+      source_index = 0;
       flow = 0;
     endfunction
 
@@ -269,9 +275,36 @@ package cg_tb_pkg;
     bit disc;
     bit outlier;
     bit splice;
+    real arrival_ns;
+    longint source_index;
+    int base;
+    int stretch;
   } pcr_sample_t;
 
   pcr_sample_t pcr_samples[$];
+
+  // STRETCHES
+  // A stretch of a flow runs from one descriptor with a lost count to the next. The writer counts
+  // a frame lost in the network at the size of the last frame it took, so the bench keeps the
+  // number and true size of those frames for each count.
+  typedef struct {
+    real from_ns;                // first descriptor
+    int counted;                 // its lost count
+    int assumed;                 // frames lost in the network among the count
+    int sent;                    // packets of those frames at the source
+  } stretch_t;
+
+  stretch_t stretches[N][$];
+  int net_lost_frames[N];        // since the last lost count
+  int net_lost_packets[N];
+
+  function automatic void clear_stretches();
+    for (int f = 0; f < N; f++) begin
+      stretches[f].delete();
+      net_lost_frames[f] = 0;
+      net_lost_packets[f] = 0;
+    end
+  endfunction
 
   function automatic void clear_scoreboard();
     for (int f = 0; f < N; f++) begin
@@ -283,6 +316,7 @@ package cg_tb_pkg;
       drop_allowed[f] = 0;
     end
     pcr_samples.delete();
+    clear_stretches();
   endfunction
 
 endpackage

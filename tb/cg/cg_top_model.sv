@@ -84,6 +84,8 @@ module cg_top_model
       head_slot[f] = 0;
       next_slot[f] = 0;
       lost_pending[f] = 0;
+      net_lost_frames[f] = 0;
+      net_lost_packets[f] = 0;
       open_frames[f] = 0;
       busy_tail[f] = 0;
     end
@@ -188,6 +190,18 @@ module cg_top_model
           packet = frame.packets[p];
           packet.lost = lost_pending[frame.flow] > 255 ? 255 : lost_pending[frame.flow];
           lost_pending[frame.flow] = 0;
+          if (packet.lost > 0) begin
+            stretch_t stretch;
+            stretch.from_ns = $realtime;
+            stretch.counted = packet.lost;
+            stretch.assumed = net_lost_frames[frame.flow];
+            stretch.sent = net_lost_packets[frame.flow];
+            stretches[frame.flow].push_back(stretch);
+            net_lost_frames[frame.flow] = 0;
+            net_lost_packets[frame.flow] = 0;
+          end
+          packet.stretch = stretches[frame.flow].size();
+          packet.arrival_ns = $realtime;
           packet.index = sent_count[frame.flow];
           desc_valid = 1;
           desc_flow = FLOW_BITS'(frame.flow);
@@ -219,7 +233,11 @@ module cg_top_model
 
     // a flow's loss count starts again from 0 when it is enabled
     for (int f = 0; f < N; f++) begin
-      if (desc_en[f] === 1'b1 && enabled_before[f] !== 1'b1) lost_pending[f] = 0;
+      if (desc_en[f] === 1'b1 && enabled_before[f] !== 1'b1) begin
+        lost_pending[f] = 0;
+        net_lost_frames[f] = 0;
+        net_lost_packets[f] = 0;
+      end
     end
     enabled_before <= desc_en;
 

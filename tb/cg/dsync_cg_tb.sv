@@ -386,11 +386,15 @@ module dsync_cg_tb;
   int          pcr_frame_every[N];     // instead, a loop PCR opens every this many frames
   logic [12:0] program_pid[N][PROGRAMS];
   int          program_every[N][PROGRAMS];   // 0: program off
+  int          program_percent[N][PROGRAMS]; // or a PCR in this share of the packets, drawn
   int          program_phase[N][PROGRAMS];
   longint      program_offset[N][PROGRAMS];  // PCR base against the loop PID's
   longint      program_from[N][PROGRAMS];    // first packet that may carry its PCR
   real         program_ppm[N][PROGRAMS];     // its clock against the encoder's
   int          program_sent[N][PROGRAMS];    // PCRs made so far, lost frames' too
+  int          program_jumps[N][PROGRAMS];   // jumps of its time base so far
+  bit          program_disc[N][PROGRAMS];    // its next PCR in a frame not lost carries discontinuity_indicator
+  int          loop_jumps[N];          // jumps of the PCR PID's time base so far
   logic [12:0] single_pid[N];          // one PCR on this PID in the next packet without a PCR, 0 for none
   longint      single_offset[N];
   real         pdv_ns[N];
@@ -411,6 +415,7 @@ module dsync_cg_tb;
   bit          bad_frame[N];
   longint      disc_jump[N];           // PCR jump of the next frame, 0 for none
   int          disc_program[N];        // program that jumps, -1 for the loop PID's
+  int          disc_with[N];           // program that jumps with the loop PID and flags its own next PCR, -1 for none
   bit          disc_alone[N];          // a jump of the PCR PID leaves the other programs where they are
   bit          disc_lost[N];           // the frame of the jump is lost, at the size of the last frame taken
   bit          splice_pending[N];      // the next PCR of splice_program follows a lost jump
@@ -446,12 +451,16 @@ module dsync_cg_tb;
     for (int p = 0; p < PROGRAMS; p++) begin
       program_pid[flow][p] = 13'h200 + 13'h100 * 13'(p < 2 ? p : p + 1) + 13'(flow);
       program_every[flow][p] = 0;
+      program_percent[flow][p] = 0;
       program_phase[flow][p] = 1;
       program_offset[flow][p] = 0;
       program_from[flow][p] = 0;
       program_ppm[flow][p] = 0.0;
       program_sent[flow][p] = 0;
+      program_jumps[flow][p] = 0;
+      program_disc[flow][p] = 0;
     end
+    loop_jumps[flow] = 0;
     single_pid[flow] = 0;
     single_offset[flow] = 0;
     pdv_ns[flow] = 0.0;
@@ -468,6 +477,7 @@ module dsync_cg_tb;
     bad_frame[flow] = 0;
     disc_jump[flow] = 0;
     disc_program[flow] = -1;
+    disc_with[flow] = -1;
     disc_alone[flow] = 0;
     disc_lost[flow] = 0;
     splice_pending[flow] = 0;
@@ -553,8 +563,11 @@ module dsync_cg_tb;
       else on_loop = pcr_every[flow] > 0 && index % pcr_every[flow] == 0;
       on_program = -1;
       for (int p = 0; p < PROGRAMS && !on_loop && on_program < 0; p++) begin
-        if (program_every[flow][p] > 0 && index >= program_from[flow][p]
-            && index % program_every[flow][p] == program_phase[flow][p]) on_program = p;
+        if (index < program_from[flow][p]) continue;
+        if (program_every[flow][p] > 0 && index % program_every[flow][p] == program_phase[flow][p]) on_program = p;
+        if (program_percent[flow][p] > 0) begin
+          if ($urandom % 100 < program_percent[flow][p]) on_program = p;
+        end
       end
       disc = 0;
       outlier = 0;
@@ -567,10 +580,19 @@ module dsync_cg_tb;
         on_loop = on_program < 0;
         if (on_program >= 0) begin
           program_offset[flow][on_program] += disc_jump[flow];
+          program_jumps[flow][on_program]++;
         end else begin
           pcr_base[flow] = (pcr_base[flow] + disc_jump[flow]) % PCR_MOD;
-          if (disc_alone[flow]) begin
-            for (int p = 0; p < PROGRAMS; p++) program_offset[flow][p] -= disc_jump[flow];
+          loop_jumps[flow]++;
+          for (int p = 0; p < PROGRAMS; p++) begin
+            if (disc_alone[flow]) program_offset[flow][p] -= disc_jump[flow];
+            else program_jumps[flow][p]++;
+          end
+          if (disc_with[flow] >= 0) begin
+            program_offset[flow][disc_with[flow]] += disc_jump[flow];
+            program_jumps[flow][disc_with[flow]]++;
+            program_disc[flow][disc_with[flow]] = 1;
+            disc_with[flow] = -1;
           end
         end
         disc_jump[flow] = 0;
@@ -586,6 +608,11 @@ module dsync_cg_tb;
           outlier = 1;
           shift = shift_pcr_ticks[flow];
         end
+      end
+
+      if (on_program >= 0 && program_disc[flow][on_program] && !frame.lost && !disc) begin
+        disc = 1;
+        program_disc[flow][on_program] = 0;
       end
 
       if (on_program >= 0) begin
@@ -605,6 +632,8 @@ module dsync_cg_tb;
         packet = make_packet(13'h0400 + 13'(flow), 0, '0, 0, continuity[flow]);
       end
       packet.outlier = outlier;
+      packet.source_index = index;
+      packet.base = on_program >= 0 ? program_jumps[flow][on_program] : loop_jumps[flow];
       if (splice_pending[flow] && !frame.lost && (on_program >= 0 ? on_program == splice_program[flow]
                                                              : on_loop && splice_program[flow] < 0)) begin
         packet.splice = 1;
@@ -649,7 +678,13 @@ module dsync_cg_tb;
       // frame as the size of the last frame taken, whatever its own size was.
       if (lose_frames[flow] > 0 || frame.lost) begin
         if (!frame.lost) lose_frames[flow]--;
+
+        // A gap shows at the next frame's header, after the frames ahead of it, so the count is
+        // held back until the writer has sent their descriptors.
+        while (top.open_frames[flow] != 0) @(posedge core_clk);
         top.lost_pending[flow] += taken_size[flow];
+        net_lost_frames[flow]++;
+        net_lost_packets[flow] += frame.packets.size();
         continue;
       end
       frame.bad = bad_frame[flow];
@@ -1026,15 +1061,17 @@ module dsync_cg_tb;
       "recovery_cases": recovery_mask = 6'b111111;
       "gap_release": recovery_mask = 6'b010000;
       "gear_lock": recovery_mask = 6'b100000;
-      "early_offsets": restamp_mask = 8'b00000001;
-      "own_clock": restamp_mask = 8'b00000010;
-      "table_overflow": restamp_mask = 8'b00000100;
-      "lost_splice": restamp_mask = 8'b00001000;
-      "restamp_cases": restamp_mask = 8'b11111011;
-      "offset_table": restamp_mask = 8'b00010000;
-      "pcr_pid_splice": restamp_mask = 8'b00100000;
-      "near_packet_jump": restamp_mask = 8'b01000000;
-      "loss_total": restamp_mask = 8'b10000000;
+      "early_offsets": restamp_mask = 10'b0000000001;
+      "own_clock": restamp_mask = 10'b0000000010;
+      "table_overflow": restamp_mask = 10'b0000000100;
+      "lost_splice": restamp_mask = 10'b0000001000;
+      "restamp_cases": restamp_mask = 10'b1111111011;
+      "offset_table": restamp_mask = 10'b0000010000;
+      "pcr_pid_splice": restamp_mask = 10'b0000100000;
+      "near_packet_jump": restamp_mask = 10'b0001000000;
+      "loss_total": restamp_mask = 10'b0010000000;
+      "base_jump_lost": restamp_mask = 10'b0100000000;
+      "pcr_pid_jump_lost": restamp_mask = 10'b1000000000;
       default: ;
     endcase
     power_up();
