@@ -135,108 +135,108 @@ model = ["tb/models/fakeram7_2048x39.v"]
 
 # POWER
 # In the chip the partition is fed through its M6 pins where the top's M7 straps cross them, every
-# 10.8 um on each rail. The eight copies see four patterns of crossings. These are the ones of
-# u_cg4 and u_cg6, whose pins lie furthest from a crossing on both rails (7.32 and 6.23 um), as
-# scripts/crossing_sources.py gives them from the top's DEF after its power grid and the
-# partition's LEF with --block dsync_cg --strap-layer M7 --pin-layer M6 (generated).
+# 10.8 um on each rail. The eight copies see four patterns of crossings. These are the ones whose
+# pins lie furthest from a crossing, u_cg5 and u_cg7 on VDD (10.46 um) and u_cg0 and u_cg2 on VSS
+# (9.19 um), as scripts/crossing_sources.py gives them from the top's DEF after its power grid and
+# the partition's LEF with --block dsync_cg --strap-layer M7 --pin-layer M6 (generated).
 [power]
-# VDD: u_cg0 u_cg2 see 165 crossings, no pin further than 5.40 um from one
-# VDD: u_cg1 u_cg3 see 165 crossings, no pin further than 5.40 um from one
-# VDD: u_cg5 u_cg7 see 165 crossings, no pin further than 7.30 um from one
-# VDD: u_cg4 u_cg6 see 165 crossings, no pin further than 7.32 um from one
-# u_cg4 u_cg6
+# VDD: u_cg1 u_cg3 see 165 crossings, no pin further than 8.06 um from one
+# VDD: u_cg0 u_cg2 see 165 crossings, no pin further than 8.11 um from one
+# VDD: u_cg4 u_cg6 see 165 crossings, no pin further than 10.46 um from one
+# VDD: u_cg5 u_cg7 see 165 crossings, no pin further than 10.46 um from one
+# u_cg5 u_cg7
 sources.VDD = [
-    ["M6", 7.320, 1.167], ["M6", 7.320, 6.567], ["M6", 7.320, 11.967], ["M6", 7.320, 17.367],
-    ["M6", 7.320, 22.767], ["M6", 7.320, 28.167], ["M6", 7.320, 33.567], ["M6", 7.320, 38.967],
-    ["M6", 7.320, 44.367], ["M6", 7.320, 49.767], ["M6", 7.320, 55.167], ["M6", 7.320, 60.567],
-    ["M6", 7.320, 65.967], ["M6", 7.320, 71.367], ["M6", 7.320, 76.767], ["M6", 18.120, 1.167],
-    ["M6", 18.120, 6.567], ["M6", 18.120, 11.967], ["M6", 18.120, 17.367], ["M6", 18.120, 22.767],
-    ["M6", 18.120, 28.167], ["M6", 18.120, 33.567], ["M6", 18.120, 38.967], ["M6", 18.120, 44.367],
-    ["M6", 18.120, 49.767], ["M6", 18.120, 55.167], ["M6", 18.120, 60.567], ["M6", 18.120, 65.967],
-    ["M6", 18.120, 71.367], ["M6", 18.120, 76.767], ["M6", 28.920, 1.167], ["M6", 28.920, 6.567],
-    ["M6", 28.920, 11.967], ["M6", 28.920, 17.367], ["M6", 28.920, 22.767], ["M6", 28.920, 28.167],
-    ["M6", 28.920, 33.567], ["M6", 28.920, 38.967], ["M6", 28.920, 44.367], ["M6", 28.920, 49.767],
-    ["M6", 28.920, 55.167], ["M6", 28.920, 60.567], ["M6", 28.920, 65.967], ["M6", 28.920, 71.367],
-    ["M6", 28.920, 76.767], ["M6", 39.720, 1.167], ["M6", 39.720, 6.567], ["M6", 39.720, 11.967],
-    ["M6", 39.720, 17.367], ["M6", 39.720, 22.767], ["M6", 39.720, 28.167], ["M6", 39.720, 33.567],
-    ["M6", 39.720, 38.967], ["M6", 39.720, 44.367], ["M6", 39.720, 49.767], ["M6", 39.720, 55.167],
-    ["M6", 39.720, 60.567], ["M6", 39.720, 65.967], ["M6", 39.720, 71.367], ["M6", 39.720, 76.767],
-    ["M6", 50.520, 1.167], ["M6", 50.520, 6.567], ["M6", 50.520, 11.967], ["M6", 50.520, 17.367],
-    ["M6", 50.520, 22.767], ["M6", 50.520, 28.167], ["M6", 50.520, 33.567], ["M6", 50.520, 38.967],
-    ["M6", 50.520, 44.367], ["M6", 50.520, 49.767], ["M6", 50.520, 55.167], ["M6", 50.520, 60.567],
-    ["M6", 50.520, 65.967], ["M6", 50.520, 71.367], ["M6", 50.520, 76.767], ["M6", 61.320, 1.167],
-    ["M6", 61.320, 6.567], ["M6", 61.320, 11.967], ["M6", 61.320, 17.367], ["M6", 61.320, 22.767],
-    ["M6", 61.320, 28.167], ["M6", 61.320, 33.567], ["M6", 61.320, 38.967], ["M6", 61.320, 44.367],
-    ["M6", 61.320, 49.767], ["M6", 61.320, 55.167], ["M6", 61.320, 60.567], ["M6", 61.320, 65.967],
-    ["M6", 61.320, 71.367], ["M6", 61.320, 76.767], ["M6", 72.120, 1.167], ["M6", 72.120, 6.567],
-    ["M6", 72.120, 11.967], ["M6", 72.120, 17.367], ["M6", 72.120, 22.767], ["M6", 72.120, 28.167],
-    ["M6", 72.120, 33.567], ["M6", 72.120, 38.967], ["M6", 72.120, 44.367], ["M6", 72.120, 49.767],
-    ["M6", 72.120, 55.167], ["M6", 72.120, 60.567], ["M6", 72.120, 65.967], ["M6", 72.120, 71.367],
-    ["M6", 72.120, 76.767], ["M6", 82.920, 1.167], ["M6", 82.920, 6.567], ["M6", 82.920, 11.967],
-    ["M6", 82.920, 17.367], ["M6", 82.920, 22.767], ["M6", 82.920, 28.167], ["M6", 82.920, 33.567],
-    ["M6", 82.920, 38.967], ["M6", 82.920, 44.367], ["M6", 82.920, 49.767], ["M6", 82.920, 55.167],
-    ["M6", 82.920, 60.567], ["M6", 82.920, 65.967], ["M6", 82.920, 71.367], ["M6", 82.920, 76.767],
-    ["M6", 93.720, 1.167], ["M6", 93.720, 6.567], ["M6", 93.720, 11.967], ["M6", 93.720, 17.367],
-    ["M6", 93.720, 22.767], ["M6", 93.720, 28.167], ["M6", 93.720, 33.567], ["M6", 93.720, 38.967],
-    ["M6", 93.720, 44.367], ["M6", 93.720, 49.767], ["M6", 93.720, 55.167], ["M6", 93.720, 60.567],
-    ["M6", 93.720, 65.967], ["M6", 93.720, 71.367], ["M6", 93.720, 76.767], ["M6", 104.520, 1.167],
-    ["M6", 104.520, 6.567], ["M6", 104.520, 11.967], ["M6", 104.520, 17.367], ["M6", 104.520, 22.767],
-    ["M6", 104.520, 28.167], ["M6", 104.520, 33.567], ["M6", 104.520, 38.967], ["M6", 104.520, 44.367],
-    ["M6", 104.520, 49.767], ["M6", 104.520, 55.167], ["M6", 104.520, 60.567], ["M6", 104.520, 65.967],
-    ["M6", 104.520, 71.367], ["M6", 104.520, 76.767], ["M6", 115.320, 1.167], ["M6", 115.320, 6.567],
-    ["M6", 115.320, 11.967], ["M6", 115.320, 17.367], ["M6", 115.320, 22.767], ["M6", 115.320, 28.167],
-    ["M6", 115.320, 33.567], ["M6", 115.320, 38.967], ["M6", 115.320, 44.367], ["M6", 115.320, 49.767],
-    ["M6", 115.320, 55.167], ["M6", 115.320, 60.567], ["M6", 115.320, 65.967], ["M6", 115.320, 71.367],
-    ["M6", 115.320, 76.767],
+    ["M6", 10.464, 1.167], ["M6", 10.464, 6.567], ["M6", 10.464, 11.967], ["M6", 10.464, 17.367],
+    ["M6", 10.464, 22.767], ["M6", 10.464, 28.167], ["M6", 10.464, 33.567], ["M6", 10.464, 38.967],
+    ["M6", 10.464, 44.367], ["M6", 10.464, 49.767], ["M6", 10.464, 55.167], ["M6", 10.464, 60.567],
+    ["M6", 10.464, 65.967], ["M6", 10.464, 71.367], ["M6", 10.464, 76.767], ["M6", 21.264, 1.167],
+    ["M6", 21.264, 6.567], ["M6", 21.264, 11.967], ["M6", 21.264, 17.367], ["M6", 21.264, 22.767],
+    ["M6", 21.264, 28.167], ["M6", 21.264, 33.567], ["M6", 21.264, 38.967], ["M6", 21.264, 44.367],
+    ["M6", 21.264, 49.767], ["M6", 21.264, 55.167], ["M6", 21.264, 60.567], ["M6", 21.264, 65.967],
+    ["M6", 21.264, 71.367], ["M6", 21.264, 76.767], ["M6", 32.064, 1.167], ["M6", 32.064, 6.567],
+    ["M6", 32.064, 11.967], ["M6", 32.064, 17.367], ["M6", 32.064, 22.767], ["M6", 32.064, 28.167],
+    ["M6", 32.064, 33.567], ["M6", 32.064, 38.967], ["M6", 32.064, 44.367], ["M6", 32.064, 49.767],
+    ["M6", 32.064, 55.167], ["M6", 32.064, 60.567], ["M6", 32.064, 65.967], ["M6", 32.064, 71.367],
+    ["M6", 32.064, 76.767], ["M6", 42.864, 1.167], ["M6", 42.864, 6.567], ["M6", 42.864, 11.967],
+    ["M6", 42.864, 17.367], ["M6", 42.864, 22.767], ["M6", 42.864, 28.167], ["M6", 42.864, 33.567],
+    ["M6", 42.864, 38.967], ["M6", 42.864, 44.367], ["M6", 42.864, 49.767], ["M6", 42.864, 55.167],
+    ["M6", 42.864, 60.567], ["M6", 42.864, 65.967], ["M6", 42.864, 71.367], ["M6", 42.864, 76.767],
+    ["M6", 53.664, 1.167], ["M6", 53.664, 6.567], ["M6", 53.664, 11.967], ["M6", 53.664, 17.367],
+    ["M6", 53.664, 22.767], ["M6", 53.664, 28.167], ["M6", 53.664, 33.567], ["M6", 53.664, 38.967],
+    ["M6", 53.664, 44.367], ["M6", 53.664, 49.767], ["M6", 53.664, 55.167], ["M6", 53.664, 60.567],
+    ["M6", 53.664, 65.967], ["M6", 53.664, 71.367], ["M6", 53.664, 76.767], ["M6", 64.464, 1.167],
+    ["M6", 64.464, 6.567], ["M6", 64.464, 11.967], ["M6", 64.464, 17.367], ["M6", 64.464, 22.767],
+    ["M6", 64.464, 28.167], ["M6", 64.464, 33.567], ["M6", 64.464, 38.967], ["M6", 64.464, 44.367],
+    ["M6", 64.464, 49.767], ["M6", 64.464, 55.167], ["M6", 64.464, 60.567], ["M6", 64.464, 65.967],
+    ["M6", 64.464, 71.367], ["M6", 64.464, 76.767], ["M6", 75.264, 1.167], ["M6", 75.264, 6.567],
+    ["M6", 75.264, 11.967], ["M6", 75.264, 17.367], ["M6", 75.264, 22.767], ["M6", 75.264, 28.167],
+    ["M6", 75.264, 33.567], ["M6", 75.264, 38.967], ["M6", 75.264, 44.367], ["M6", 75.264, 49.767],
+    ["M6", 75.264, 55.167], ["M6", 75.264, 60.567], ["M6", 75.264, 65.967], ["M6", 75.264, 71.367],
+    ["M6", 75.264, 76.767], ["M6", 86.064, 1.167], ["M6", 86.064, 6.567], ["M6", 86.064, 11.967],
+    ["M6", 86.064, 17.367], ["M6", 86.064, 22.767], ["M6", 86.064, 28.167], ["M6", 86.064, 33.567],
+    ["M6", 86.064, 38.967], ["M6", 86.064, 44.367], ["M6", 86.064, 49.767], ["M6", 86.064, 55.167],
+    ["M6", 86.064, 60.567], ["M6", 86.064, 65.967], ["M6", 86.064, 71.367], ["M6", 86.064, 76.767],
+    ["M6", 96.864, 1.167], ["M6", 96.864, 6.567], ["M6", 96.864, 11.967], ["M6", 96.864, 17.367],
+    ["M6", 96.864, 22.767], ["M6", 96.864, 28.167], ["M6", 96.864, 33.567], ["M6", 96.864, 38.967],
+    ["M6", 96.864, 44.367], ["M6", 96.864, 49.767], ["M6", 96.864, 55.167], ["M6", 96.864, 60.567],
+    ["M6", 96.864, 65.967], ["M6", 96.864, 71.367], ["M6", 96.864, 76.767], ["M6", 107.664, 1.167],
+    ["M6", 107.664, 6.567], ["M6", 107.664, 11.967], ["M6", 107.664, 17.367], ["M6", 107.664, 22.767],
+    ["M6", 107.664, 28.167], ["M6", 107.664, 33.567], ["M6", 107.664, 38.967], ["M6", 107.664, 44.367],
+    ["M6", 107.664, 49.767], ["M6", 107.664, 55.167], ["M6", 107.664, 60.567], ["M6", 107.664, 65.967],
+    ["M6", 107.664, 71.367], ["M6", 107.664, 76.767], ["M6", 118.464, 1.167], ["M6", 118.464, 6.567],
+    ["M6", 118.464, 11.967], ["M6", 118.464, 17.367], ["M6", 118.464, 22.767], ["M6", 118.464, 28.167],
+    ["M6", 118.464, 33.567], ["M6", 118.464, 38.967], ["M6", 118.464, 44.367], ["M6", 118.464, 49.767],
+    ["M6", 118.464, 55.167], ["M6", 118.464, 60.567], ["M6", 118.464, 65.967], ["M6", 118.464, 71.367],
+    ["M6", 118.464, 76.767],
 ]
-# VSS: u_cg0 u_cg2 see 165 crossings, no pin further than 5.40 um from one
-# VSS: u_cg1 u_cg3 see 165 crossings, no pin further than 5.40 um from one
-# VSS: u_cg5 u_cg7 see 165 crossings, no pin further than 6.21 um from one
-# VSS: u_cg4 u_cg6 see 165 crossings, no pin further than 6.23 um from one
-# u_cg4 u_cg6
+# VSS: u_cg4 u_cg6 see 180 crossings, no pin further than 5.40 um from one
+# VSS: u_cg5 u_cg7 see 180 crossings, no pin further than 5.40 um from one
+# VSS: u_cg1 u_cg3 see 165 crossings, no pin further than 9.15 um from one
+# VSS: u_cg0 u_cg2 see 165 crossings, no pin further than 9.19 um from one
+# u_cg0 u_cg2
 sources.VSS = [
-    ["M6", 6.232, 0.783], ["M6", 6.232, 6.183], ["M6", 6.232, 11.583], ["M6", 6.232, 16.983],
-    ["M6", 6.232, 22.383], ["M6", 6.232, 27.783], ["M6", 6.232, 33.183], ["M6", 6.232, 38.583],
-    ["M6", 6.232, 43.983], ["M6", 6.232, 49.383], ["M6", 6.232, 54.783], ["M6", 6.232, 60.183],
-    ["M6", 6.232, 65.583], ["M6", 6.232, 70.983], ["M6", 6.232, 76.383], ["M6", 17.032, 0.783],
-    ["M6", 17.032, 6.183], ["M6", 17.032, 11.583], ["M6", 17.032, 16.983], ["M6", 17.032, 22.383],
-    ["M6", 17.032, 27.783], ["M6", 17.032, 33.183], ["M6", 17.032, 38.583], ["M6", 17.032, 43.983],
-    ["M6", 17.032, 49.383], ["M6", 17.032, 54.783], ["M6", 17.032, 60.183], ["M6", 17.032, 65.583],
-    ["M6", 17.032, 70.983], ["M6", 17.032, 76.383], ["M6", 27.832, 0.783], ["M6", 27.832, 6.183],
-    ["M6", 27.832, 11.583], ["M6", 27.832, 16.983], ["M6", 27.832, 22.383], ["M6", 27.832, 27.783],
-    ["M6", 27.832, 33.183], ["M6", 27.832, 38.583], ["M6", 27.832, 43.983], ["M6", 27.832, 49.383],
-    ["M6", 27.832, 54.783], ["M6", 27.832, 60.183], ["M6", 27.832, 65.583], ["M6", 27.832, 70.983],
-    ["M6", 27.832, 76.383], ["M6", 38.632, 0.783], ["M6", 38.632, 6.183], ["M6", 38.632, 11.583],
-    ["M6", 38.632, 16.983], ["M6", 38.632, 22.383], ["M6", 38.632, 27.783], ["M6", 38.632, 33.183],
-    ["M6", 38.632, 38.583], ["M6", 38.632, 43.983], ["M6", 38.632, 49.383], ["M6", 38.632, 54.783],
-    ["M6", 38.632, 60.183], ["M6", 38.632, 65.583], ["M6", 38.632, 70.983], ["M6", 38.632, 76.383],
-    ["M6", 49.432, 0.783], ["M6", 49.432, 6.183], ["M6", 49.432, 11.583], ["M6", 49.432, 16.983],
-    ["M6", 49.432, 22.383], ["M6", 49.432, 27.783], ["M6", 49.432, 33.183], ["M6", 49.432, 38.583],
-    ["M6", 49.432, 43.983], ["M6", 49.432, 49.383], ["M6", 49.432, 54.783], ["M6", 49.432, 60.183],
-    ["M6", 49.432, 65.583], ["M6", 49.432, 70.983], ["M6", 49.432, 76.383], ["M6", 60.232, 0.783],
-    ["M6", 60.232, 6.183], ["M6", 60.232, 11.583], ["M6", 60.232, 16.983], ["M6", 60.232, 22.383],
-    ["M6", 60.232, 27.783], ["M6", 60.232, 33.183], ["M6", 60.232, 38.583], ["M6", 60.232, 43.983],
-    ["M6", 60.232, 49.383], ["M6", 60.232, 54.783], ["M6", 60.232, 60.183], ["M6", 60.232, 65.583],
-    ["M6", 60.232, 70.983], ["M6", 60.232, 76.383], ["M6", 71.032, 0.783], ["M6", 71.032, 6.183],
-    ["M6", 71.032, 11.583], ["M6", 71.032, 16.983], ["M6", 71.032, 22.383], ["M6", 71.032, 27.783],
-    ["M6", 71.032, 33.183], ["M6", 71.032, 38.583], ["M6", 71.032, 43.983], ["M6", 71.032, 49.383],
-    ["M6", 71.032, 54.783], ["M6", 71.032, 60.183], ["M6", 71.032, 65.583], ["M6", 71.032, 70.983],
-    ["M6", 71.032, 76.383], ["M6", 81.832, 0.783], ["M6", 81.832, 6.183], ["M6", 81.832, 11.583],
-    ["M6", 81.832, 16.983], ["M6", 81.832, 22.383], ["M6", 81.832, 27.783], ["M6", 81.832, 33.183],
-    ["M6", 81.832, 38.583], ["M6", 81.832, 43.983], ["M6", 81.832, 49.383], ["M6", 81.832, 54.783],
-    ["M6", 81.832, 60.183], ["M6", 81.832, 65.583], ["M6", 81.832, 70.983], ["M6", 81.832, 76.383],
-    ["M6", 92.632, 0.783], ["M6", 92.632, 6.183], ["M6", 92.632, 11.583], ["M6", 92.632, 16.983],
-    ["M6", 92.632, 22.383], ["M6", 92.632, 27.783], ["M6", 92.632, 33.183], ["M6", 92.632, 38.583],
-    ["M6", 92.632, 43.983], ["M6", 92.632, 49.383], ["M6", 92.632, 54.783], ["M6", 92.632, 60.183],
-    ["M6", 92.632, 65.583], ["M6", 92.632, 70.983], ["M6", 92.632, 76.383], ["M6", 103.432, 0.783],
-    ["M6", 103.432, 6.183], ["M6", 103.432, 11.583], ["M6", 103.432, 16.983], ["M6", 103.432, 22.383],
-    ["M6", 103.432, 27.783], ["M6", 103.432, 33.183], ["M6", 103.432, 38.583], ["M6", 103.432, 43.983],
-    ["M6", 103.432, 49.383], ["M6", 103.432, 54.783], ["M6", 103.432, 60.183], ["M6", 103.432, 65.583],
-    ["M6", 103.432, 70.983], ["M6", 103.432, 76.383], ["M6", 114.232, 0.783], ["M6", 114.232, 6.183],
-    ["M6", 114.232, 11.583], ["M6", 114.232, 16.983], ["M6", 114.232, 22.383], ["M6", 114.232, 27.783],
-    ["M6", 114.232, 33.183], ["M6", 114.232, 38.583], ["M6", 114.232, 43.983], ["M6", 114.232, 49.383],
-    ["M6", 114.232, 54.783], ["M6", 114.232, 60.183], ["M6", 114.232, 65.583], ["M6", 114.232, 70.983],
-    ["M6", 114.232, 76.383],
+    ["M6", 3.496, 0.783], ["M6", 3.496, 6.183], ["M6", 3.496, 11.583], ["M6", 3.496, 16.983],
+    ["M6", 3.496, 22.383], ["M6", 3.496, 27.783], ["M6", 3.496, 33.183], ["M6", 3.496, 38.583],
+    ["M6", 3.496, 43.983], ["M6", 3.496, 49.383], ["M6", 3.496, 54.783], ["M6", 3.496, 60.183],
+    ["M6", 3.496, 65.583], ["M6", 3.496, 70.983], ["M6", 3.496, 76.383], ["M6", 14.296, 0.783],
+    ["M6", 14.296, 6.183], ["M6", 14.296, 11.583], ["M6", 14.296, 16.983], ["M6", 14.296, 22.383],
+    ["M6", 14.296, 27.783], ["M6", 14.296, 33.183], ["M6", 14.296, 38.583], ["M6", 14.296, 43.983],
+    ["M6", 14.296, 49.383], ["M6", 14.296, 54.783], ["M6", 14.296, 60.183], ["M6", 14.296, 65.583],
+    ["M6", 14.296, 70.983], ["M6", 14.296, 76.383], ["M6", 25.096, 0.783], ["M6", 25.096, 6.183],
+    ["M6", 25.096, 11.583], ["M6", 25.096, 16.983], ["M6", 25.096, 22.383], ["M6", 25.096, 27.783],
+    ["M6", 25.096, 33.183], ["M6", 25.096, 38.583], ["M6", 25.096, 43.983], ["M6", 25.096, 49.383],
+    ["M6", 25.096, 54.783], ["M6", 25.096, 60.183], ["M6", 25.096, 65.583], ["M6", 25.096, 70.983],
+    ["M6", 25.096, 76.383], ["M6", 35.896, 0.783], ["M6", 35.896, 6.183], ["M6", 35.896, 11.583],
+    ["M6", 35.896, 16.983], ["M6", 35.896, 22.383], ["M6", 35.896, 27.783], ["M6", 35.896, 33.183],
+    ["M6", 35.896, 38.583], ["M6", 35.896, 43.983], ["M6", 35.896, 49.383], ["M6", 35.896, 54.783],
+    ["M6", 35.896, 60.183], ["M6", 35.896, 65.583], ["M6", 35.896, 70.983], ["M6", 35.896, 76.383],
+    ["M6", 46.696, 0.783], ["M6", 46.696, 6.183], ["M6", 46.696, 11.583], ["M6", 46.696, 16.983],
+    ["M6", 46.696, 22.383], ["M6", 46.696, 27.783], ["M6", 46.696, 33.183], ["M6", 46.696, 38.583],
+    ["M6", 46.696, 43.983], ["M6", 46.696, 49.383], ["M6", 46.696, 54.783], ["M6", 46.696, 60.183],
+    ["M6", 46.696, 65.583], ["M6", 46.696, 70.983], ["M6", 46.696, 76.383], ["M6", 57.496, 0.783],
+    ["M6", 57.496, 6.183], ["M6", 57.496, 11.583], ["M6", 57.496, 16.983], ["M6", 57.496, 22.383],
+    ["M6", 57.496, 27.783], ["M6", 57.496, 33.183], ["M6", 57.496, 38.583], ["M6", 57.496, 43.983],
+    ["M6", 57.496, 49.383], ["M6", 57.496, 54.783], ["M6", 57.496, 60.183], ["M6", 57.496, 65.583],
+    ["M6", 57.496, 70.983], ["M6", 57.496, 76.383], ["M6", 68.296, 0.783], ["M6", 68.296, 6.183],
+    ["M6", 68.296, 11.583], ["M6", 68.296, 16.983], ["M6", 68.296, 22.383], ["M6", 68.296, 27.783],
+    ["M6", 68.296, 33.183], ["M6", 68.296, 38.583], ["M6", 68.296, 43.983], ["M6", 68.296, 49.383],
+    ["M6", 68.296, 54.783], ["M6", 68.296, 60.183], ["M6", 68.296, 65.583], ["M6", 68.296, 70.983],
+    ["M6", 68.296, 76.383], ["M6", 79.096, 0.783], ["M6", 79.096, 6.183], ["M6", 79.096, 11.583],
+    ["M6", 79.096, 16.983], ["M6", 79.096, 22.383], ["M6", 79.096, 27.783], ["M6", 79.096, 33.183],
+    ["M6", 79.096, 38.583], ["M6", 79.096, 43.983], ["M6", 79.096, 49.383], ["M6", 79.096, 54.783],
+    ["M6", 79.096, 60.183], ["M6", 79.096, 65.583], ["M6", 79.096, 70.983], ["M6", 79.096, 76.383],
+    ["M6", 89.896, 0.783], ["M6", 89.896, 6.183], ["M6", 89.896, 11.583], ["M6", 89.896, 16.983],
+    ["M6", 89.896, 22.383], ["M6", 89.896, 27.783], ["M6", 89.896, 33.183], ["M6", 89.896, 38.583],
+    ["M6", 89.896, 43.983], ["M6", 89.896, 49.383], ["M6", 89.896, 54.783], ["M6", 89.896, 60.183],
+    ["M6", 89.896, 65.583], ["M6", 89.896, 70.983], ["M6", 89.896, 76.383], ["M6", 100.696, 0.783],
+    ["M6", 100.696, 6.183], ["M6", 100.696, 11.583], ["M6", 100.696, 16.983], ["M6", 100.696, 22.383],
+    ["M6", 100.696, 27.783], ["M6", 100.696, 33.183], ["M6", 100.696, 38.583], ["M6", 100.696, 43.983],
+    ["M6", 100.696, 49.383], ["M6", 100.696, 54.783], ["M6", 100.696, 60.183], ["M6", 100.696, 65.583],
+    ["M6", 100.696, 70.983], ["M6", 100.696, 76.383], ["M6", 111.496, 0.783], ["M6", 111.496, 6.183],
+    ["M6", 111.496, 11.583], ["M6", 111.496, 16.983], ["M6", 111.496, 22.383], ["M6", 111.496, 27.783],
+    ["M6", 111.496, 33.183], ["M6", 111.496, 38.583], ["M6", 111.496, 43.983], ["M6", 111.496, 49.383],
+    ["M6", 111.496, 54.783], ["M6", 111.496, 60.183], ["M6", 111.496, 65.583], ["M6", 111.496, 70.983],
+    ["M6", 111.496, 76.383],
 ]
 
 
