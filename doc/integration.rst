@@ -1,7 +1,7 @@
 Ripollet-DSYNC integration notes
 ================================
 
-``dsync_top`` is delivered as a hard macro, 447.12 um square, with its eight ``dsync_cg``
+``dsync_top`` is delivered as a hard macro, 457.11 um square, with its eight ``dsync_cg``
 partitions and sixteen flow buffer SRAMs inside. These notes give what chip integration needs to
 place it, feed it, clock it and time it. The ports and registers are specified in the
 Ripollet-DSYNC interface, and the structure behind them in the Ripollet-DSYNC specification
@@ -67,29 +67,29 @@ east, west                       none
 =================== ============ ===================================================================
 
 Inside, the die is split into a west half (groups 0 to 3) and an east half (groups 4 to 7) under a
-99.1 um band of the top's own logic along the north edge. Each half holds one column of four
+95.3 um band of the top's own logic along the north edge. Each half holds one column of four
 partitions, lying flat, between two rows of SRAM pairs. Positions are the lower left corners of
 the placed blocks in um (final DEF).
 
 ============== ================ =========== ======================================================
 block          position         orientation note
 ============== ================ =========== ======================================================
-``u_cg0``      53.664, 267.840  R0          west column, north; ``buf_`` pins face west
-``u_cg1``      53.628, 179.280  MY          ``buf_`` pins face east
-``u_cg2``      53.664, 90.720   R0
-``u_cg3``      53.628, 2.160    MY          west column, south
-``u_cg4``      277.152, 267.840 R0          east column, north
-``u_cg5``      277.164, 179.280 MY
-``u_cg6``      277.152, 90.720  R0
-``u_cg7``      277.164, 2.160   MY          east column, south
-``u_ramK_J``   2.160 to 423.276 R180 or R0  two rows of eight macros (20.33 x 166.6 um), pins
+``u_cg0``      53.664, 279.216  R0          west column, north; ``buf_`` pins face west
+``u_cg1``      53.622, 186.864  MY          ``buf_`` pins face east
+``u_cg2``      53.664, 94.512   R0
+``u_cg3``      53.622, 2.160    MY          west column, south
+``u_cg4``      282.816, 279.216 R0          east column, north
+``u_cg5``      282.822, 186.864 MY
+``u_cg6``      282.816, 94.512  R0
+``u_cg7``      282.822, 2.160   MY          east column, south
+``u_ramK_J``   2.160 to 434.616 R180 or R0  two rows of eight macros (20.33 x 166.6 um), pins
                                             facing the partition of group K; west pairs R180,
                                             east pairs R0
 ============== ================ =========== ======================================================
 
-Every gap between two hard blocks is at most 12 um (11.88 um at the widest). The rows of standard
-cells stop 1.08 um beside a block and 6 um above and below one, so the gaps between stacked blocks
-carry only wires.
+Every gap between two hard blocks is at most 12 um (11.89 um at the widest by the own outline
+check). The rows of standard cells stop 1.08 um beside a block and 6 um above and below one, so
+the gaps between stacked blocks carry only wires.
 
 Supplies
 --------
@@ -121,21 +121,21 @@ Clocks
 Every clock enters at a pin of its own, and its tree is inside the macro. The chip's clock source
 must treat each pin as a sink with the insertion below, which is counted at SS from the pin to
 the mean arrival at the registers of both levels, the partitions' own trees included. The figures
-of this section come from the own clock check on the layouts of commit 6fcbdf4 (run
-``line_cases_top_signoff``, run record Restamp on the line: four more cases).
+of this section come from the own clock check on the layouts of the RTL of commit eabf5e0 with the
+flow of commit 9a0110d (run ``stretch_flat``, run record Stretch after a loss).
 
 ============ ============ ============ ====================== =====================================
 clock        period       target       final layout (SS)      reaches
 ============ ============ ============ ====================== =====================================
-core_clk     888.9 ps     595 ps       640.7 ps, skew 58.4    every register of the top and the
+core_clk     888.9 ps     595 ps       674.4 ps, skew 75.0    every register of the top and the
                                                               partitions, skew at most 100 ps
-eth_clk      2,560 ps                  599.6 ps               the ingress side, asynchronous
-apb_clk      10 ns                     610.8 ps               the register port, asynchronous
-mod_clkK     4,882.8 ps   315 to 350   314.0 to 344.9 ps      partition K only, asynchronous, skew
+eth_clk      2,560 ps                  629.7 ps               the ingress side, asynchronous
+apb_clk      10 ns                     634.2 ps               the register port, asynchronous
+mod_clkK     4,882.8 ps   315 to 350   316.1 to 335.5 ps      partition K only, asynchronous, skew
                           ps                                  at most 80 ps in the partition
 ============ ============ ============ ====================== =====================================
 
-The partition's own share at SS is 248.8 to 255.6 ps of core_clk and 142.3 to 152.6 ps of mod_clk,
+The partition's own share at SS is 281.2 to 288.1 ps of core_clk and 136.7 to 140.1 ps of mod_clk,
 the latter depending on the edge that the top brings to the pin. The partition's
 Liberty views carry that latency. Every pin of every tree is held to 100 ps of slew at every
 corner in both modes.
@@ -183,16 +183,16 @@ Scan chains
 There are 72 chains, ``scan_in[n]`` to ``scan_out[n]``. Partition ``u_cgK`` holds chains 8K to
 8K + 7, and the top's own flip-flops chains 64 to 71. The chain lengths are those that the
 outline check reads from the final layouts, and the lockup latches those of the final netlists,
-both on the layouts of commit 6fcbdf4 (run record Restamp on the line: four more cases).
+both on the layouts of the RTL of commit eabf5e0 (run record Stretch after a loss).
 
 ============ ======== ========================= ================ =====================================
 level        chains   flip-flops a chain        lockup latches   clock order along the chains
 ============ ======== ========================= ================ =====================================
-dsync_cg     8        788 (783 in the last)     17               core_clk, then mod_clk
+dsync_cg     8        840 (835 in the last)     17               core_clk, then mod_clk
 dsync_top    8        938 (937 in the last)     24               eth_clk, core_clk, apb_clk
 ============ ======== ========================= ================ =====================================
 
-A chain holds at most 1,000 flip-flops, 57,895 in all. The scan flip-flops (SDFH) have an
+A chain holds at most 1,000 flip-flops, 61,223 in all. The scan flip-flops (SDFH) have an
 inverting output only, so a chain's output is its input delayed by the chain's length and
 inverted when that length is odd. A DLLx1 lockup latch, clocked by the launching tree, stands
 wherever a chain passes to another tree. Every chain starts on the core side, and the partition's

@@ -52,23 +52,24 @@ Sizes and margins
 The partition is 3:2 lying flat, its outline (core and margins) within a site. Its core area is the
 cell area of the netlist as it will stand after the scan swap (every DFFHQN counted as its SDFH
 twin, every asynchronous flip-flop with its scan multiplexer), grown by what the clock tree,
-repair and taps added in an earlier layout, at 58% utilization. The top's square must stay within
-200,000 um2, and its width is two halves of four macros, four pin channels and one partition, so
-the partition is at most 115.776 um wide. A core that needs more takes height instead, down to a
-width over height of 1.49, and then stands above 58%, up to 59%.
+repair and taps added in an earlier layout, at 58% utilization. The top's width is two halves of
+four macros, four pin channels and one partition, so its square stays within 200,000 um2 only
+while the partition is at most 115.776 um wide. The restamp's stretch after a loss needs more, so
+the cap is 122.04 um, and a core that needs more still takes height instead, down to a width over
+height of 1.49, and then stands above 58%, up to 59%.
 
 .. code-block:: text
 
    core area   = scan-inserted cell area x 1.075 / 0.58
-   die height  = h with (1.5 h - 1.08 um) (h - 1.08 um) = core area,
+   die height  = h with (1.5 h - 0.54 um) (h - 0.54 um) = core area,
                  rounded up to the 0.27 um row
    die width   = 1.5 x die height, to the nearest 0.054 um site
-   if wider than 115.776 um: width 115.776 um, height for the core area, at most
-                 115.776 / 1.49 rounded down to the row (77.49 um)
-   core        = die less 0.54 um on every side
+   if wider than 122.04 um: width 122.04 um, height for the core area, at most
+                 122.04 / 1.49 rounded down to the row
+   core        = die less 0.27 um on every side
 
-The restamp on the line has 4,734.6 um2 of cells after the scan swap, so the partition is
-115.776 x 77.49 um and stands at 58.3% when finished (run record Restamp on the line).
+The restamp with the stretch after a loss has 5,176.0 um2 of cells after the scan swap, so the
+partition is 120.69 x 80.46 um (run record Stretch after a loss).
 
 The top is sized from the partition's outline and the macro (20.33 x 166.6 um):
 
@@ -99,22 +100,22 @@ channel crosses those gaps, and the router detoured a net of ``ts_now`` into par
 ``outline_top_noslew``). The partitions' own trees and their drivers then stand in the pin
 channels and the band, which makes the top's core_clk tree later (section Clock trees).
 
-The column is then 3.7 um taller than the two rows and reaches 1.85 um past each end. The
+The column is then 18.88 um taller than the two rows and reaches 9.44 um past each end. The
 placement check in CI holds the placed partition to at most 58%, since the tree and repair are
 still to come, and ``make check-targets`` holds the final layout to within a point of 58%. With
-the partition of the restamp on the line and the top built on it (run record Restamp on the
-line), these rules give the figures below. The scan-inserted area is the one that the
-partition's floorplan stage reports.
+the partition of the stretch after a loss and the top built on it (run record Stretch after a
+loss), these rules give the figures below. The scan-inserted area is the one that the
+partition's floorplan stage reports. The top's square misses its goal by 4.5%.
 
 =============================== ================== ==================
 figure                          dsync_cg           dsync_top
 =============================== ================== ==================
-scan-inserted cell area         4,734.6 um2
-die                             115.776 x 77.49 um 447.12 um square
-core                            114.696 x 76.41 um 442.80 um square
-die area (goal)                 8,971.5 um2        199,916 um2 (200,000)
-stack gap, middle gap                              11.88 um, 5.40 um
-band over the macro rows                           97.2 um
+scan-inserted cell area         5,176.0 um2
+die                             120.69 x 80.46 um  457.11 um square
+core                            120.15 x 79.92 um  452.79 um square
+die area (goal)                 9,710.7 um2        208,950 um2 (200,000)
+stack gap, middle gap                              11.88 um, 5.56 um
+band over the macro rows                           95.31 um
 =============================== ================== ==================
 
 Port budgets of the partition

@@ -1,20 +1,20 @@
 name,figure,value
 dsync_cg,bench_pcr_ac_ns,35.2
 dsync_cg,bench_pcr_fo_ppm,22.1
-dsync_cg,cell_area_um2,5160.8
-dsync_cg,core_area_um2,8867.41
-dsync_cg,die_area_um2,8971.48
-dsync_cg,die_aspect,1.49408
+dsync_cg,cell_area_um2,5561.73
+dsync_cg,core_area_um2,9602.39
+dsync_cg,die_area_um2,9710.72
+dsync_cg,die_aspect,1.5
 dsync_cg,excepted_endpoints,256
 dsync_cg,exceptions,11
-dsync_cg,hold_slack_ns,0.01642
+dsync_cg,hold_slack_ns,0.016751
 dsync_cg,max_delays_ns,10.8889
 dsync_cg,period_ns,0.888888
-dsync_cg,power_mw,8.53975
-dsync_cg,setup_slack_ns,0.026067
-dsync_cg,synth_cells,30804
-dsync_cg,timed_endpoints,25447
-dsync_cg,wire_length_um,183749
+dsync_cg,power_mw,9.29292
+dsync_cg,setup_slack_ns,0.02295
+dsync_cg,synth_cells,33013
+dsync_cg,timed_endpoints,27111
+dsync_cg,wire_length_um,202070
 dsync_top,bench_idle_from_ns,736.7
 dsync_top,bench_idle_to_ns,20736.7
 dsync_top,bench_ingress_gbps,25
