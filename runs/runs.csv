@@ -81,3 +81,9 @@ line_cases_own,both,10_final,,,,,,,"own checks on line_cases_cg and line_cases_t
 line_cases_top_eco,dsync_top,10_final,0.0,0.0,12.5,,0,7099,"top on the partition of line_cases_cg with the ECO stage of 6fcbdf4 (input ports whose nets reach logic buffered, weak modulator trunk buffers made BUFx12f, one slow macro clock buffer's driver made BUFx16f), built from a clean checkout at eight threads: flow final report with no setup or hold fault, hold buffers 4516 cells 375.5 um2 5.29% of 7098.9 um2, router DRC report empty; partition's ECO database byte-identical"
 line_cases_cg_signoff2,dsync_cg,10_final,26.1,0.0,16.4,0,0,5161,"whole sign-off of line_cases_cg rebuilt from a clean checkout, at 8a886ae with --record at twelve threads, 65 min: SIGNOFF PASS, 27 checks, figures of line_cases_cg_signoff again (hold +35.1 / +25.4 / +16.4 ps, drop 0.28%, 8.54 mW, mutants 27 of 30 and 17 of 20, coverage 99.5% and 98.1%); bench runs 60 s"
 line_cases_top_signoff,dsync_top,10_final,0.0,0.0,12.5,0,0,7099,"whole sign-off of line_cases_top_eco at 6fcbdf4, --record at eleven threads, 1 h 31 min: SIGNOFF PASS, 29 checks, levels reading line_cases_cg_signoff2; hold +34.8 / +20.5 / +12.5 ps SS/TT/FF both modes; drop 0.51% VDD 0.75% VSS; 166.04 mW; mutants 26 of 30 and 15 of 20; bench runs 34 s. Own checks on both final layouts: flat timing passes in func and shift at SS/TT/FF (hold +35.1 / +20.8 / +13.4 ps); core_clk insertion 640.7 ps against 595 (fail, pending), mod_clkK 314.0 to 344.9 ps, clock-path slew 93.5 ps at most; outline, hold buffers 2.0% and 5.3%, SLVT 10.3% and 14.4%, idle power 4.8% and 6.9%, scan shift through 8 and 72 chains and the four-state reset check pass"
+stretch_cg_first,dsync_cg,2_floorplan,,,,,not run,4656,"RTL of 04b0447 (stretch after a loss, 32-bit offsets): synthesis 4656.4 um2 against 4369.4, scan-inserted 5143.9 um2 would stand at 62.4% in the 115.776 um outline; the floorplan stage stops, so the width cap goes to 122.04 um"
+stretch_cg_layout,dsync_cg,10_final,0.0,0.0,16.8,0,0,5562,"RTL of eabf5e0 with the flow of 9a0110d at eight threads, 7 min: 120.69 x 80.46 um at 58%, 33,013 synthesized cells, hold buffers 1440 cells 116.5 um2 2.10%, flow final report with no setup or hold fault, router DRC report empty"
+stretch_top_layout,dsync_top,10_final,0.0,0.0,,0,0,7045,"top on stretch_cg_layout, about 28 min: 457.11 um square (208,950 um2, goal 200,000), hold buffers 5310 cells 437.0 um2 6.20%, flow final report with no setup or hold fault, router DRC report empty; the scan stitch of 9a0110d leaves a lockup latch that feeds a partition in place"
+stretch_cg_signoff,dsync_cg,10_final,23.0,0.0,16.8,0,0,5562,"whole sign-off of stretch_cg_layout at 9c64b8c with the testbench before the stretch cases and the previous outline's power sources, six threads, 2 h 12 min: SIGNOFF FAIL on mutants alone (22 of 30), 26 checks passed; hold +38.4 / +25.5 / +16.8 ps SS/TT/FF both modes; utilization 58.28%, aspect 1.500; 9.29 mW; coverage 99.49% and 97.81%"
+stretch_cg_final,dsync_cg,10_final,,,,,,5562,"lock, design, bench, coverage, mutants and ir of stretch_cg_layout at a5a36df with the testbench of 49b4049 and the power sources of the new outline, five threads: bench 25 items (12 runs 80 s), coverage 99.49% and 97.81%, drop 0.32% VDD and 0.29% VSS, mutants 22 of 30 (FAIL, pending)"
+stretch_flat,both,10_final,0.0,0.0,14.3,,,,"own checks on stretch_cg_layout and stretch_top_layout: flat timing passes in func and shift at SS/TT/FF (func hold +34.9 / +22.9 / +14.3 ps, shift FF +4.7 ps); core_clk insertion 674.4 ps against 595 (fail, pending), skew 75.0 ps; mod_clkK 316.1 to 335.5 ps; clock-path slew 82.1 ps at most; outline, hold buffers 2.1% and 6.2%, SLVT 12.2% and 13.9%, idle power 4.7% and 6.7%, scan shift through 8 and 72 chains and the four-state reset check at seeds 1 and 2 pass"
