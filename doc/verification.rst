@@ -769,6 +769,17 @@ tells a count only when its PCR is restamped, and a PID whose entry was taken in
 (specification, Limits of the restamp), and we have not traced each failing PCR to one of the two.
 It is a listed miss.
 
+The sign-off command's run of bench, coverage and mutants on these RTL and testbench (run
+``stretch_cg_final``) passes all twelve runs, 80 s together, and their gate simulation, with
+99.49% of lines and 97.81% of branches covered, and catches 22 of 30 mutants of the full draw,
+against 85%. Six survivors lie in ``pcr_offset``: four in the offset table's lookup and turn
+(``next_victim``, ``hit_index``, ``free_index`` and the clear of an entry at its flow's
+restart), where a PID that misses its entry now takes the stretch's told count, the drop check
+in the stretch's correction cycle, and bit 4 of the sampled PID, as before. ``ev_reject`` and
+``lim_add`` survived before. The control draw leaves ``head_gap``, ``filling``, a bit of
+``gear_cnt`` and the drop check before the fallback. None of them has a run that sees it yet
+(``signoff/pending``).
+
 We ran the stretch cases on the RTL of commit d301468, as it stands at commit e20a415, in the
 simulator built as the sign-off command builds it. Each of the three fails alone at seeds 1 to
 3, on every flow, and ``restamp_cases`` fails at seeds 1 to 3 on these cases only (seven failures
