@@ -87,3 +87,4 @@ stretch_top_layout,dsync_top,10_final,0.0,0.0,,0,0,7045,"top on stretch_cg_layou
 stretch_cg_signoff,dsync_cg,10_final,23.0,0.0,16.8,0,0,5562,"whole sign-off of stretch_cg_layout at 9c64b8c with the testbench before the stretch cases and the previous outline's power sources, six threads, 2 h 12 min: SIGNOFF FAIL on mutants alone (22 of 30), 26 checks passed; hold +38.4 / +25.5 / +16.8 ps SS/TT/FF both modes; utilization 58.28%, aspect 1.500; 9.29 mW; coverage 99.49% and 97.81%"
 stretch_cg_final,dsync_cg,10_final,,,,,,5562,"lock, design, bench, coverage, mutants and ir of stretch_cg_layout at a5a36df with the testbench of 49b4049 and the power sources of the new outline, five threads: bench 25 items (12 runs 80 s), coverage 99.49% and 97.81%, drop 0.32% VDD and 0.29% VSS, mutants 22 of 30 (FAIL, pending)"
 stretch_flat,both,10_final,0.0,0.0,14.3,,,,"own checks on stretch_cg_layout and stretch_top_layout: flat timing passes in func and shift at SS/TT/FF (func hold +34.9 / +22.9 / +14.3 ps, shift FF +4.7 ps); core_clk insertion 674.4 ps against 595 (fail, pending), skew 75.0 ps; mod_clkK 316.1 to 335.5 ps; clock-path slew 82.1 ps at most; outline, hold buffers 2.1% and 6.2%, SLVT 12.2% and 13.9%, idle power 4.7% and 6.7%, scan shift through 8 and 72 chains and the four-state reset check at seeds 1 and 2 pass"
+stretch_top_signoff,dsync_top,10_final,0.0,0.0,12.6,0,0,7045,"whole sign-off of stretch_top_layout at a5a36df, --record at ten threads, 1 h 46 min: SIGNOFF FAIL on mutants (25 of 30) and levels (the partition's run failed), goals open (die area 208,950 um2, pending); 26 checks passed, bench 25.000 Gb/s and 33.3 ns in 55 s, 172.04 mW"

@@ -21,16 +21,16 @@ dsync_top,bench_ingress_gbps,25
 dsync_top,bench_pcr_ac_ns,33.3
 dsync_top,bench_workload_from_ns,18396.7
 dsync_top,bench_workload_to_ns,100621
-dsync_top,cell_area_um2,7098.91
-dsync_top,core_area_um2,196072
-dsync_top,die_area_um2,199916
+dsync_top,cell_area_um2,7044.87
+dsync_top,core_area_um2,205019
+dsync_top,die_area_um2,208950
 dsync_top,excepted_endpoints,3082
 dsync_top,exceptions,19
-dsync_top,hold_slack_ns,0.012549
+dsync_top,hold_slack_ns,0.012609
 dsync_top,max_delays_ns,10.8889
 dsync_top,period_ns,0.888888
-dsync_top,power_mw,166.042
+dsync_top,power_mw,172.041
 dsync_top,setup_slack_ns,0
-dsync_top,synth_cells,28309
+dsync_top,synth_cells,28351
 dsync_top,timed_endpoints,36960
-dsync_top,wire_length_um,877396
+dsync_top,wire_length_um,884577

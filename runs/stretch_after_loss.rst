@@ -120,3 +120,25 @@ power sources were regenerated from the top's power grid (commit a5a36df). Bench
 mutants and drop were run again at that commit with the testbench of the stretch cases (run
 ``stretch_cg_final``).
 
+
+
+Top sign-off
+------------
+
+The top's whole run on these layouts at commit a5a36df, ten threads, 1 h 46 min (run
+``stretch_top_signoff``):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2987 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail dsync_cg: build/signoff/dsync_cg/report.json says FAIL
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 2.0895e+05 (at most 2e+05)
+   SIGNOFF FAIL dsync_top (not signed off): 26 passed; failed: mutants, levels; open: goals
+
+Setup is 0.0 ps at SS into a lockup latch and hold +12.6 ps at worst; the bench gives 25.000
+Gb/s and 33.3 ns, 55 s for its runs; 172.04 mW. A new survivor lies in a bit of
+``pcr_offset``'s upper loss bound, which no top run drives to a count that bound refuses.
+
