@@ -120,8 +120,6 @@ power sources were regenerated from the top's power grid (commit a5a36df). Bench
 mutants and drop were run again at that commit with the testbench of the stretch cases (run
 ``stretch_cg_final``).
 
-
-
 Top sign-off
 ------------
 
@@ -141,4 +139,3 @@ The top's whole run on these layouts at commit a5a36df, ten threads, 1 h 46 min 
 Setup is 0.0 ps at SS into a lockup latch and hold +12.6 ps at worst; the bench gives 25.000
 Gb/s and 33.3 ns, 55 s for its runs; 172.04 mW. A new survivor lies in a bit of
 ``pcr_offset``'s upper loss bound, which no top run drives to a count that bound refuses.
-
