@@ -286,6 +286,9 @@ module dsync_cg #(
   logic [7:0]          line_lost;
   logic [2:0]          line_size;
   logic                line_anchor;
+  logic [4:0]          line_ahead;
+  logic                line_carry;
+  logic [4:0]          line_owed;
   logic [N-1:0][41:0]  rc_int;
   logic [N-1:0]        rc_tick;
   logic [N-1:0][25:0]  st_ref;
@@ -333,6 +336,9 @@ module dsync_cg #(
     .line_lost        (line_lost),
     .line_size        (line_size),
     .line_anchor      (line_anchor),
+    .line_ahead       (line_ahead),
+    .line_carry       (line_carry),
+    .line_owed        (line_owed),
     .rc_int           (rc_int),
     .rc_tick          (rc_tick),
     .st_rate          (st_rate),
@@ -370,8 +376,17 @@ module dsync_cg #(
     .clk              (core_gclk),
     .rst_n            (core_rst_sync_n),
     .scan_en          (scan_en),
+    .desc_valid       (desc_valid_q),
+    .desc_flow        (desc_flow_q),
+    .desc_slot        (desc_slot_q),
+    .desc_pid         (desc_pid_q),
+    .desc_pcr_valid   (desc_pcr_valid_q),
+    .desc_pcr         (desc_pcr_q),
+    .desc_disc        (desc_disc_q),
+    .desc_lost        (desc_lost_q),
     .take             (rel_take && !rel_drop),
     .take_flow        (rel_flow),
+    .take_slot        (rel_slot),
     .hdr_row0         (hdr_row0),
     .hdr_row1         (hdr_row1),
     .hdr_even         (hdr_even),
@@ -387,6 +402,9 @@ module dsync_cg #(
     .line_lost        (line_lost),
     .line_size        (line_size),
     .line_anchor      (line_anchor),
+    .line_ahead       (line_ahead),
+    .line_carry       (line_carry),
+    .line_owed        (line_owed),
     .rc_int           (rc_int),
     .rc_tick          (rc_tick),
     .st_ref           (st_ref),

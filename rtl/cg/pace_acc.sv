@@ -46,6 +46,9 @@ module pace_acc #(
   output logic [7:0]                 line_lost,
   output logic [2:0]                 line_size,
   output logic                       line_anchor,
+  output logic [4:0]                 line_ahead,
+  output logic                       line_carry,
+  output logic [4:0]                 line_owed,
 
   output logic [N-1:0]               ev_underflow,
   output logic [N-1:0]               st_running,
@@ -74,6 +77,9 @@ module pace_acc #(
   logic [N-1:0][7:0]  head_lost;
   logic [N-1:0][2:0]  head_size;
   logic [N-1:0]       head_under;
+  logic [N-1:0][4:0]  head_ahead;
+  logic [N-1:0]       head_carry;
+  logic [N-1:0][4:0]  head_owed;
   logic [N-1:0]       due_anchor;
   logic [N-1:0]       ref_queued;
   logic [N-1:0][4:0]  ref_slot;
@@ -333,6 +339,36 @@ module pace_acc #(
         head_under[f] <= 1'b1;
       end else if (take_f) begin
         head_under[f] <= 1'b0;
+      end
+    end
+
+    // Packets after the head up to the first that follows a loss share its stretch: 31 for no such
+    // packet, 0 when three or more losses are queued and the first is no longer known.
+    assign head_ahead[f] = (gap_n[f] == 2'd3) ? 5'd0 : first_valid ? to_first : 5'd31;
+
+    // An anchor that falls due resets pacc, so the carries after its due time come whole packet
+    // times after it. Each head that the overdue anchor then releases would have fallen due on the
+    // next of them not yet owed to a head or to lost packets ahead of it, and that carry, counted
+    // from the anchor's due time, goes to the restamp.
+    logic       owed_valid;
+    logic [5:0] owed;
+    logic [8:0] owed_sum;
+
+    assign owed_sum = 9'(owed) + 9'(lost_h) + 9'd1;
+    assign head_carry[f] = owed_valid && owed_sum < 9'd32;
+    assign head_owed[f] = owed_sum[4:0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush[f]) begin
+        owed_valid <= 1'b0;
+        owed <= '0;
+      end else if (rt && az) begin
+        owed_valid <= 1'b1;
+        owed <= '0;
+      end else if (pop || !k0v) begin
+        owed_valid <= 1'b0;
+      end else if (take_f && due_anchor[f]) begin
+        owed <= (owed_sum > 9'd63) ? 6'd63 : owed_sum[5:0];
       end
     end
 
@@ -617,7 +653,13 @@ module pace_acc #(
       line_lost <= '0;
       line_size <= '0;
       line_anchor <= 1'b0;
+      line_ahead <= '0;
+      line_carry <= 1'b0;
+      line_owed <= '0;
     end else if (take && !rel_drop) begin
+      line_ahead <= head_ahead[rel_flow];
+      line_carry <= due_anchor[rel_flow] && head_carry[rel_flow];
+      line_owed <= head_owed[rel_flow];
       line_gap <= head_gap_f[rel_flow] || head_under[rel_flow];
       line_lost <= head_lost[rel_flow];
       line_size <= head_under[rel_flow] ? 3'd0 : head_size[rel_flow];

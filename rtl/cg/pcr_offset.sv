@@ -2,15 +2,26 @@
 module pcr_offset #(
   parameter int N = 4,
   parameter int FW = (N > 1) ? $clog2(N) : 1,
-  parameter int ENTRIES = 8
+  parameter int ENTRIES = 16
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
 
+  // DESCRIPTORS
+  input  logic                desc_valid,
+  input  logic [FW-1:0]       desc_flow,
+  input  logic [4:0]          desc_slot,
+  input  logic [12:0]         desc_pid,
+  input  logic                desc_pcr_valid,
+  input  logic [41:0]         desc_pcr,
+  input  logic                desc_disc,
+  input  logic [7:0]          desc_lost,
+
   // PACKET IN SERVICE
   input  logic                take,
   input  logic [FW-1:0]       take_flow,
+  input  logic [4:0]          take_slot,
   input  logic                hdr_row0,
   input  logic                hdr_row1,
   input  logic [31:0]         hdr_even,
@@ -28,6 +39,9 @@ module pcr_offset #(
   input  logic [7:0]          line_lost,
   input  logic [2:0]          line_size,
   input  logic                line_anchor,
+  input  logic [4:0]          line_ahead,
+  input  logic                line_carry,
+  input  logic [4:0]          line_owed,
   input  logic [N-1:0][41:0]  rc_int,
   input  logic [N-1:0]        rc_tick,
   input  logic [N-1:0][25:0]  st_ref,
@@ -86,6 +100,65 @@ module pcr_offset #(
     end
   end
 
+  // TELLER QUEUED BEHIND
+  // The first PCR of a flow that arrives with a known offset (the flow's PCR PID, or a PID with an
+  // entry) is kept until its packet is taken. A packet of an open stretch that cannot find its
+  // count itself searches with that PCR instead, when no packet between them follows a loss, so
+  // the count is told once such a PCR has arrived and not only when it is restamped.
+  logic [N-1:0]       tel_valid;
+  logic [N-1:0][4:0]  tel_slot;
+  logic [N-1:0][12:0] tel_pid;
+  logic [N-1:0][29:0] tel_base;
+  logic [N-1:0][8:0]  tel_ext;
+  logic               arrival_known;
+  logic               tel_record;
+  logic [4:0]         slot;
+  logic               tel_seen;
+  logic [4:0]         owed;
+
+  // A head that an overdue anchor released is counted from the carry it would have fallen due on,
+  // owed packet times after the anchor's due time, which its lateness is measured from.
+  assign owed = (line_anchor && line_carry) ? line_owed : 5'd0;
+
+  always_comb begin
+    arrival_known = desc_pid == cfg_pcr_pid[desc_flow];
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (ent_valid[e] && (ent_flow[e] == desc_flow) && (ent_pid[e] == desc_pid)) begin
+        arrival_known = 1'b1;
+      end
+    end
+  end
+
+  assign tel_record = desc_valid && desc_pcr_valid && !desc_disc && (desc_pcr[8:0] < 9'd300)
+                      && (desc_lost == 8'd0) && arrival_known;
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < N; f++) begin
+      if (!rst_n || ev_restart[f] || flush[f] || !flow_active[f]) begin
+        tel_valid[f] <= 1'b0;
+      end else if (take && take_flow == FW'(f) && take_slot == tel_slot[f]) begin
+        tel_valid[f] <= 1'b0;
+      end else if (tel_record && desc_flow == FW'(f)) begin
+        tel_valid[f] <= 1'b1;
+      end
+      if (tel_record && desc_flow == FW'(f) && !tel_valid[f]) begin
+        tel_slot[f] <= desc_slot;
+        tel_pid[f] <= desc_pid;
+        tel_base[f] <= desc_pcr[38:9];
+        tel_ext[f] <= desc_pcr[8:0];
+      end
+    end
+  end
+
+  // A teller recorded after the take may lie behind a loss that the take's line_ahead does not
+  // count, so only one held at the take is used.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      slot <= take_slot;
+      tel_seen <= tel_valid[take_flow] && tel_slot[take_flow] != take_slot;
+    end
+  end
+
   // CLOCK AGAINST PCR
   // late shows the rc ticks up to two cycles ago, so the ticks of this cycle and the last are
   // taken off the clock sampled now. The result is invariant while the packet waits, since the
@@ -106,6 +179,14 @@ module pcr_offset #(
   logic               hit;
   logic [IW-1:0]      hit_index;
   logic               step1;
+  logic [4:0]         tel_gap;
+  logic [29:0]        tel_span;
+  logic [29:0]        tel_base_diff;
+  logic signed [17:0] tel_ext_late;
+  logic               tel_ok;
+  logic               tel_own;
+  logic               tel_hit;
+  logic [IW-1:0]      tel_index;
 
   assign pcr_base = {base_high, hdr_even[7:0], hdr_even[15:8], hdr_even[23]};
   assign pcr_ext = {hdr_even[16], hdr_even[31:24]};
@@ -135,10 +216,31 @@ module pcr_offset #(
           hit_index <= IW'(e);
         end
       end
+
+      // the teller, as far behind the packet as it stands in the queue
+      tel_span <= 30'(6'(tel_gap) + 6'(owed)) * 30'(period);
+      tel_base_diff <= rc_int[flow][38:9] - tel_base[flow];
+      tel_ext_late <= $signed({9'd0, rc_int[flow][8:0]}) - $signed({9'd0, tel_ext[flow]})
+                      - $signed({2'd0, late[25:10]}) - $signed({16'd0, recent});
+      tel_ok <= tel_seen && tel_valid[flow] && !pending_drop;
+      tel_own <= st_aligned[flow] && tel_pid[flow] == cfg_pcr_pid[flow];
+      tel_hit <= 1'b0;
+      tel_index <= '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (ent_valid[e] && (ent_flow[e] == flow) && (ent_pid[e] == tel_pid[flow])) begin
+          tel_hit <= 1'b1;
+          tel_index <= IW'(e);
+        end
+      end
+    end
+    if (hdr_row0) begin
+      tel_gap <= (tel_slot[flow] >= slot) ? tel_slot[flow] - slot : tel_slot[flow] + 5'd21 - slot;
     end
   end
 
   logic [31:0] distance;
+  logic [31:0] tel_distance;
+  logic        tel_near;
   logic        step2;
 
   always_ff @(posedge clk) begin
@@ -150,6 +252,9 @@ module pcr_offset #(
     if (step1) begin
       distance <= (32'(base_diff) << 8) + (32'(base_diff) << 5) + (32'(base_diff) << 3)
                   + (32'(base_diff) << 2) + 32'(ext_late);
+      tel_distance <= (32'(tel_base_diff) << 8) + (32'(tel_base_diff) << 5) + (32'(tel_base_diff) << 3)
+                      + (32'(tel_base_diff) << 2) + 32'(tel_ext_late) + 32'(tel_span[29:10]) + 32'(tel_span[9]);
+      tel_near <= tel_ok && tel_gap < line_ahead;
     end
   end
 
@@ -179,11 +284,17 @@ module pcr_offset #(
   logic               near;
   logic [14:0]        rem_used;
 
+  logic [31:0]        tel_sum;
+  logic               teller;
+  logic               by_teller;
+
   assign own_pid = aligned && loop_pid;
   assign sum = distance + (own_pid ? own_off : ent_off[hit_index]);
   assign in_range = (sum[31:16] == 16'h0000) || (sum[31:16] == 16'hFFFF);
   assign candidate = valid_pcr && !disc && in_range && (hit || own_pid) && !exact;
   assign near = stride[26:14] == 13'h0000 || stride[26:14] == 13'h1FFF;
+  assign tel_sum = tel_distance + (tel_own ? own_off : ent_off[tel_index]);
+  assign teller = tel_near && (tel_hit || tel_own) && ((tel_sum[31:16] == 16'h0000) || (tel_sum[31:16] == 16'hFFFF));
 
   // A restart, flush or stop of the flow from the header sample on drops the learning, since the
   // clock it was measured on is gone.
@@ -228,6 +339,11 @@ module pcr_offset #(
   logic                      in_stretch;
   logic                      told_now;
   logic signed [6:0]         found;
+  logic signed [7:0]         found_line;
+  logic signed [6:0]         told_place;
+  logic signed [6:0]         fallback_place;
+  logic signed [6:0]         kept_place;
+  logic signed [6:0]         teller_place;
   logic                      allowed;
   logic                      bounded_search;
 
@@ -262,12 +378,19 @@ module pcr_offset #(
 
   // the state that the packet in service sees, with its own loss. A restart, flush or stop of the
   // flow since the header sample leaves the packet outside any stretch.
-  assign in_stretch = (line_gap || stretch[flow]) && !line_anchor && short_period && !drop_seen && !pending_drop;
+  assign in_stretch = (line_gap || stretch[flow]) && (!line_anchor || line_carry) && short_period && !drop_seen
+                      && !pending_drop;
   assign fallback_now = (line_gap && told[flow]) ? count[flow] : fallback[flow];
+  assign told_place = 7'($signed(count[flow])) - $signed({2'b00, owed});
+  assign fallback_place = 7'($signed(fallback_now)) - $signed({2'b00, owed});
+  assign kept_place = 7'($signed(fallback[flow])) - $signed({2'b00, owed});
+  assign teller_place = found - $signed({2'b00, owed});
   assign told_now = !line_gap && told[flow];
 
   assign found = toward ? 7'(6'd31 - steps) : -7'(6'd31 - steps);
-  assign allowed = 8'(found) >= $signed(low[flow]) && 8'(found) <= $signed(high[flow]);
+  assign found_line = by_teller ? 8'(found) : 8'(found) + $signed({3'b000, owed});
+  assign allowed = found_line >= $signed(low[flow]) && found_line <= $signed(high[flow])
+                   && found_line >= -8'sd32 && found_line <= 8'sd31;
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < N; f++) begin
@@ -284,7 +407,7 @@ module pcr_offset #(
           told[f] <= 1'b1;
           count[f] <= line_count;
           fallback[f] <= line_count;
-        end else if (line_gap && !line_anchor && short_period) begin
+        end else if (line_gap && (!line_anchor || line_carry) && short_period) begin
           stretch[f] <= 1'b1;
           told[f] <= 1'b0;
           fallback[f] <= fallback_now;
@@ -293,7 +416,7 @@ module pcr_offset #(
         end
       end else if (search && near && bounded_search && allowed && !drop_seen && FW'(f) == flow) begin
         told[f] <= 1'b1;
-        count[f] <= found[5:0];
+        count[f] <= found_line[5:0];
       end
     end
   end
@@ -309,9 +432,12 @@ module pcr_offset #(
       toward <= 1'b0;
       rem_used <= '0;
       bounded_search <= 1'b0;
+      by_teller <= 1'b0;
     end else if (step2) begin
       correction <= '0;
-      learn <= valid_pcr && exact && !loop_pid && !drop_seen && !pending_drop;
+      // A PCR placed on the line, exactly or by the stretch's told count, teaches its PID's offset.
+      learn <= valid_pcr && (exact || (in_stretch && told_now)) && !loop_pid && !drop_seen && !pending_drop;
+      by_teller <= 1'b0;
       if (exact) begin
         search <= 1'b0;
         place <= 1'b1;
@@ -322,16 +448,24 @@ module pcr_offset #(
       end else if (in_stretch && told_now) begin
         search <= 1'b0;
         place <= 1'b1;
-        steps <= count[flow][5] ? 6'd0 - count[flow] : count[flow];
+        steps <= told_place[6] ? 6'(-told_place) : 6'(told_place);
         stride <= '0;
-        toward <= count[flow][5];
+        toward <= told_place[6];
+        rem_used <= '0;
+      end else if (in_stretch && !candidate && teller) begin
+        search <= 1'b1;
+        by_teller <= 1'b1;
+        place <= 1'b0;
+        steps <= 6'd31;
+        stride <= $signed({tel_sum[16:0], 10'd0});
+        toward <= !tel_sum[16];
         rem_used <= '0;
       end else if (in_stretch && !candidate) begin
         search <= 1'b0;
         place <= 1'b1;
-        steps <= fallback_now[5] ? 6'd0 - fallback_now : fallback_now;
+        steps <= fallback_place[6] ? 6'(-fallback_place) : 6'(fallback_place);
         stride <= '0;
-        toward <= fallback_now[5];
+        toward <= fallback_place[6];
         rem_used <= '0;
       end else begin
         search <= candidate;
@@ -350,7 +484,7 @@ module pcr_offset #(
         if (near) begin
           // In a stretch, a restart, flush or stop of the flow before the count is found refuses it,
           // since the bounds it was held to are gone.
-          if (!bounded_search || (allowed && !drop_seen && !pending_drop)) begin
+          if (!by_teller && (!bounded_search || (allowed && !drop_seen && !pending_drop))) begin
             correction <= $signed(sum[16:0]) - $signed(stride[26:10] + 17'(stride[9]));
           end
           search <= 1'b0;
@@ -363,9 +497,20 @@ module pcr_offset #(
         // count from before its losses
         if (bounded_search && !drop_seen && !pending_drop && (near ? !allowed : steps == 6'd0)) begin
           place <= 1'b1;
-          steps <= fallback[flow][5] ? 6'd0 - fallback[flow] : fallback[flow];
+          steps <= kept_place[6] ? 6'(-kept_place) : 6'(kept_place);
           stride <= '0;
-          toward <= fallback[flow][5];
+          toward <= kept_place[6];
+        end
+        // an allowed count places the packet, by the teller's count when the teller searched, and
+        // its PID learns from that place
+        if (bounded_search && near && allowed && !drop_seen && !pending_drop) begin
+          learn <= valid_pcr && !loop_pid;
+          if (by_teller) begin
+            place <= 1'b1;
+            steps <= teller_place[6] ? 6'(-teller_place) : 6'(teller_place);
+            stride <= '0;
+            toward <= teller_place[6];
+          end
         end
       end
       if (place) begin
@@ -404,7 +549,7 @@ module pcr_offset #(
   end
 
   assign write_index = hit ? hit_index : free_found ? free_index : next_victim;
-  assign write = start && learn && !place && !start_error && !pending_drop;
+  assign write = start && learn && !search && !place && !start_error && !pending_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
