@@ -448,9 +448,11 @@ lateness advance together at each rc tick. ``C`` is then, in this order:
   takes ``off = C - D``, so that ``K`` would give this same correction;
 * any packet of a stretch after a loss (below) whose count ``c`` has been told:
   ``C = round(c * PKT_TICKS * 135 / 1024)``, formed in the same way, whatever the PID, with or
-  without ``discontinuity_indicator``. Nothing is learned from it;
-* any other packet of a stretch, without a PCR that searches as below, is placed in the same way
-  by the count from before the stretch's losses;
+  without ``discontinuity_indicator``. A PCR of a PID other than the PCR_PID then writes its
+  PID's entry as from an exact place;
+* any other packet of a stretch without a PCR that searches as below is placed by the count that
+  the stretch's held PCR finds (below), and else in the same way by the count from before the
+  stretch's losses;
 * a PCR without ``discontinuity_indicator``, with ``K`` in [-2^16, 2^16), where the place is not
   exact, of the flow's PCR_PID while the flow is aligned (``off = -(ref + TARGET_DELAY)``, the
   anchors' line) or of another PID with an entry: if ``K * 1024`` lies within 16 ticks of
@@ -458,8 +460,8 @@ lateness advance together at each rc tick. ``C`` is then, in this order:
   sign of ``K``), ``C`` is that whole number of packet times, rounded to a tick. In a stretch
   whose count has not been told, ``m`` (with the sign of ``K``) must also lie within the
   stretch's bounds, or the packet is placed by the count from before the losses; the first PCR of
-  the stretch that finds such an ``m`` tells the count. A loss whose size the writer assumed leaves the schedule whole packet times off the
-  line, which the PCR's offset shows, and the drift of a program on a clock of its own since the
+  the stretch that finds such an ``m`` tells the count and writes its PID's entry. A loss whose
+  size the writer assumed leaves the schedule whole packet times off the line, which the PCR's offset shows, and the drift of a program on a clock of its own since the
   offset was learned stays out of ``C``. A jump of the PID's own time base leaves ``K``
   elsewhere, and the schedule's lateness stands;
 * otherwise ``C = 0``, the schedule's lateness.
@@ -499,9 +501,30 @@ signed, saturating at -128 and 127, which stand for no bound). In the packet's c
 A packet of an open stretch whose count is not told, and that finds no allowed ``m``, is placed
 by the count before the stretch's losses, which the bounds always hold and which is the writer's
 own count. A PCR that searches is placed so after its search, up to 63 cycles after the check,
-and a packet that starts before then keeps the schedule's lateness. A head that fell due on an
-overdue anchor without an exact place, and any packet of a flow with PKT_TICKS of 2^16 or more,
-stands outside any stretch and is corrected as before the loss.
+and a packet that starts before then keeps the schedule's lateness. Any packet of a flow with
+PKT_TICKS of 2^16 or more stands outside any stretch.
+
+The count is told as soon as a PCR that can show it has arrived, not only when that PCR leaves.
+``pcr_offset`` holds per flow the first PCR to arrive whose offset is known at its arrival (one of
+the PCR_PID, or of a PID with an entry of the flow) and that does not itself follow a loss, until
+its packet is taken or the flow restarts, flushes or stops. A packet of an open stretch whose
+count is not told, and that cannot search itself, searches with the held PCR when that was held
+at the packet's take and no packet between the two follows a loss. At each take ``pace_acc``
+hands over the distance from the head to the first packet behind it that follows a loss (31 for
+none, 0 while three are queued). The held PCR's schedule lies ``g`` packet times after the
+packet's, ``g`` being its distance behind the packet in the queue, so ``K`` is formed with
+``round(g * PKT_TICKS * 135 / 1024)`` added to ``D``. An ``m`` within the bounds tells the count,
+and the packet is placed by it.
+
+An anchor that falls due sets the packet accumulator to 0, so the carries after it come whole
+packet times after its due time. The heads that the overdue anchor then releases are measured
+from that due time. Each would have fallen due on the carry ``w`` packet times later, where ``w``
+is one more than the heads already released since the anchor fell due and the lost packets ahead
+of them and of this head. ``pace_acc`` hands ``w`` over (valid below 32, and only while the
+anchor that fell due is the oldest). Such a head stands in its stretch like a head that fell due
+on its carry: it is placed by ``c - w``, its own search's ``m`` counts as ``m + w`` against the
+bounds and as the told count, and a held PCR is ``g + w`` packet times after it. A head released
+by an anchor without ``w`` stands outside any stretch and keeps the schedule's lateness.
 
 A restart, flush or stop of the flow clears its stretch, counts and bounds. One that comes
 between the packet's header check and its correction cycle leaves the packet outside any stretch,
@@ -513,14 +536,19 @@ Limits of the restamp
 * After a lost frame whose packet count the writer had to assume, a packet has no exact place
   until the next anchor that falls due is taken, unless an anchor is queued behind it with no
   loss between them when it is taken. Its PCR takes the stretch's count once a PCR of the stretch
-  has told it. A count is told only when its PCR is restamped, so a PCR that leaves before the
-  first PCR of its stretch that can tell, although that one may already be queued behind it,
-  takes its own search's count within the bounds or the count from before the losses, and may be
-  off by any count that the losses allow: up to six packet times (232.5 us at 38.75 us a packet)
-  for each frame that was counted wrong. Only the PCR_PID's line and PIDs with an entry can tell.
-  A PID that had a place before the loss but whose entry was taken in turn by another (more than
-  eight PIDs with PCRs in a group), or that has had no PCR with an exact place since the flow's
-  last restart, cannot tell, although it is placed by a count that another PID told.
+  has told it, or the count that the held PCR finds. Only the PCR_PID's line and PIDs with an
+  entry can tell. The table holds 16 entries a group, taken in turn when all are valid, so with
+  more than 16 PIDs besides the PCR_PIDs carrying PCRs in a group, a PID whose entry was taken
+  cannot tell although it had a place, and neither can a PID that has had no PCR placed on the
+  line since the flow's last restart. A PCR that leaves before any PCR of its stretch that can
+  tell has arrived takes its own search's count within the bounds or the count from before the
+  losses, and may be off by any count that the losses allow: up to six packet times (232.5 us at
+  38.75 us a packet) for each frame that was counted wrong.
+* One PCR is held per flow, and while it is held no later one is. A held PCR whose search finds
+  no allowed count (its time base jumped, or its entry was taken) leaves the packets ahead of it
+  to their own searches, although a later PCR of the stretch that could tell may already have
+  arrived. A PCR that follows a loss is not held, and one held after a packet's take does not
+  serve that packet.
 * A PCR of the PCR_PID that the filter rejects tells like an accepted one, since ``pcr_offset``
   does not see the filter's decision.
 * A restart inside a stretch clears its count, so the PCRs of other PIDs return to the schedule's
