@@ -441,28 +441,29 @@ number of packet times. ``D`` does not change while the packet waits, since ``rc
 lateness advance together at each rc tick. ``C`` is then, in this order:
 
 * any packet with an exact place: ``C = round(n * PKT_TICKS * 135 / 1024) - line_rem``, the first
-  term formed by adding ``PKT_TICKS * 135`` (the packet time in Q.10 ticks at the nominal rate)
-  once a cycle, ``|n|`` times. A flow with ``PKT_TICKS`` of 2^16 or more (packets over 320 us
+  term formed as one product of ``n`` and ``PKT_TICKS * 135`` (the packet time in Q.10 ticks at
+  the nominal rate) ahead of the correction cycle. A flow with ``PKT_TICKS`` of 2^16 or more (packets over 320 us
   apart) has no exact place, and a place more than 2^15 ticks (1.2 ms) from the schedule's is not
   taken. For a PCR of a PID other than the PCR_PID, the PID's entry in the offset table then
   takes ``off = C - D``, so that ``K`` would give this same correction;
 * any packet of a stretch after a loss (below) whose count ``c`` has been told:
   ``C = round(c * PKT_TICKS * 135 / 1024)``, formed in the same way, whatever the PID, with or
-  without ``discontinuity_indicator``. A PCR of a PID other than the PCR_PID then writes its
-  PID's entry as from an exact place;
-* any other packet of a stretch without a PCR that searches as below is placed by the count that
-  the stretch's held PCR finds (below), and else in the same way by the count from before the
-  stretch's losses;
+  without ``discontinuity_indicator``. A PCR of a PID other than the PCR_PID that has no entry
+  then gets one, as from an exact place. An entry that exists is left as it is, so that a wrong
+  count cannot move an offset learned on the line;
+* any other packet of a stretch is placed by the count that its own search below or the search
+  of a held PCR (below) finds within the stretch's bounds, whichever is found first, and else in
+  the same way by the count from before the stretch's losses;
 * a PCR without ``discontinuity_indicator``, with ``K`` in [-2^16, 2^16), where the place is not
   exact, of the flow's PCR_PID while the flow is aligned (``off = -(ref + TARGET_DELAY)``, the
   anchors' line) or of another PID with an entry: if ``K * 1024`` lies within 16 ticks of
   ``m * PKT_TICKS * 135`` for some ``m`` from 0 to 31 (tried one a cycle, from 0 up, with the
   sign of ``K``), ``C`` is that whole number of packet times, rounded to a tick. In a stretch
   whose count has not been told, ``m`` (with the sign of ``K``) must also lie within the
-  stretch's bounds, or the packet is placed by the count from before the losses; the first PCR of
-  the stretch that finds such an ``m`` tells the count and writes its PID's entry. A loss whose
-  size the writer assumed leaves the schedule whole packet times off the line, which the PCR's offset shows, and the drift of a program on a clock of its own since the
-  offset was learned stays out of ``C``. A jump of the PID's own time base leaves ``K``
+  stretch's bounds; the first PCR of the stretch that finds such an ``m`` tells the count and
+  writes its PID's entry again. A loss whose size the writer assumed leaves the schedule whole
+  packet times off the line, which the PCR's offset shows, and the drift of a program on a clock
+  of its own since the offset was learned stays out of ``C``. A jump of the PID's own time base leaves ``K``
   elsewhere, and the schedule's lateness stands;
 * otherwise ``C = 0``, the schedule's lateness.
 
@@ -498,33 +499,39 @@ signed, saturating at -128 and 127, which stand for no bound). In the packet's c
   losses is the told count, or else the one kept;
 * a search in an open stretch that finds an ``m`` within the bounds tells the count ``m``.
 
-A packet of an open stretch whose count is not told, and that finds no allowed ``m``, is placed
-by the count before the stretch's losses, which the bounds always hold and which is the writer's
-own count. A PCR that searches is placed so after its search, up to 63 cycles after the check,
-and a packet that starts before then keeps the schedule's lateness. Any packet of a flow with
-PKT_TICKS of 2^16 or more stands outside any stretch.
+A packet of an open stretch whose count is not told, and whose searches find no allowed ``m``,
+is placed by the count before the stretch's losses, which the bounds always hold and which is the
+writer's own count. A packet that searches is placed when its search ends, up to 32 cycles after
+the correction cycle, and a packet that starts before then keeps the schedule's lateness. Any
+packet of a flow with PKT_TICKS of 2^16 or more stands outside any stretch.
 
 The count is told as soon as a PCR that can show it has arrived, not only when that PCR leaves.
-``pcr_offset`` holds per flow the first PCR to arrive whose offset is known at its arrival (one of
-the PCR_PID, or of a PID with an entry of the flow) and that does not itself follow a loss, until
-its packet is taken or the flow restarts, flushes or stops. A packet of an open stretch whose
-count is not told, and that cannot search itself, searches with the held PCR when that was held
-at the packet's take and no packet between the two follows a loss. At each take ``pace_acc``
-hands over the distance from the head to the first packet behind it that follows a loss (31 for
-none, 0 while three are queued). The held PCR's schedule lies ``g`` packet times after the
-packet's, ``g`` being its distance behind the packet in the queue, so ``K`` is formed with
-``round(g * PKT_TICKS * 135 / 1024)`` added to ``D``. An ``m`` within the bounds tells the count,
-and the packet is placed by it.
+``pcr_offset`` holds up to two PCRs per flow, each until its packet is taken or the flow
+restarts, flushes or stops. A PCR is held when its offset is known at its arrival (one of the
+PCR_PID, or of a PID with an entry of the flow), when it does not itself follow a loss, and when
+no PCR is held or a loss has arrived since the newest one held and a place is free. Each run of
+packets between losses so holds its first such PCR, as long as no more than two runs are
+waiting. A packet of an open stretch whose count is not told searches with the nearer of the
+PCRs held at its take, beside its own search if it has one, when no packet between the two
+follows a loss. At each take ``pace_acc`` hands over the distance from the head to the first
+packet behind it that follows a loss (31 for none, 0 while three are queued). The held PCR's
+schedule lies ``g`` packet times after the packet's, ``g`` being its distance behind the packet
+in the queue, so its ``K`` is formed with ``round(g * PKT_TICKS * 135 / 1024)`` added to ``D``.
+Both searches try one more packet time a cycle, and the first ``m`` within the bounds tells the
+count and places the packet, its own search first when both find one in the same cycle. A
+packet placed by the held PCR's count gets an entry for its PID when it has none, as for a told
+count.
 
 An anchor that falls due sets the packet accumulator to 0, so the carries after it come whole
 packet times after its due time. The heads that the overdue anchor then releases are measured
 from that due time. Each would have fallen due on the carry ``w`` packet times later, where ``w``
-is one more than the heads already released since the anchor fell due and the lost packets ahead
-of them and of this head. ``pace_acc`` hands ``w`` over (valid below 32, and only while the
+counts the heads already released since the anchor fell due and the lost packets ahead of them
+and of this head, plus one unless pacc stood at half a packet or more when the anchor fell due,
+since the due time then stands for the carry that pacc was about to make (as on the line). ``pace_acc`` hands ``w`` over (valid below 32, and only while the
 anchor that fell due is the oldest). Such a head stands in its stretch like a head that fell due
-on its carry: it is placed by ``c - w``, its own search's ``m`` counts as ``m + w`` against the
-bounds and as the told count, and a held PCR is ``g + w`` packet times after it. A head released
-by an anchor without ``w`` stands outside any stretch and keeps the schedule's lateness.
+on its carry: it is placed by ``c - w``, and the ``m`` of its own search and of a held PCR's
+search counts as ``m + w`` against the bounds and as the told count. A head released by an
+anchor without ``w`` stands outside any stretch and keeps the schedule's lateness.
 
 A restart, flush or stop of the flow clears its stretch, counts and bounds. One that comes
 between the packet's header check and its correction cycle leaves the packet outside any stretch,
@@ -544,11 +551,12 @@ Limits of the restamp
   tell has arrived takes its own search's count within the bounds or the count from before the
   losses, and may be off by any count that the losses allow: up to six packet times (232.5 us at
   38.75 us a packet) for each frame that was counted wrong.
-* One PCR is held per flow, and while it is held no later one is. A held PCR whose search finds
-  no allowed count (its time base jumped, or its entry was taken) leaves the packets ahead of it
-  to their own searches, although a later PCR of the stretch that could tell may already have
-  arrived. A PCR that follows a loss is not held, and one held after a packet's take does not
-  serve that packet.
+* Up to two PCRs are held per flow, the first of each run between losses while no more than two
+  runs wait. A later PCR of a run whose held PCR finds no allowed count (its time base jumped,
+  or its entry was taken) is not used, nor is the first PCR of a third run, although either may
+  have arrived before the packets ahead of it leave. A PCR that follows a loss is not held, and
+  one held after a packet's take does not serve that packet. A head that an anchor written
+  already overdue releases has no ``w`` and keeps the schedule's lateness.
 * A PCR of the PCR_PID that the filter rejects tells like an accepted one, since ``pcr_offset``
   does not see the filter's decision.
 * A restart inside a stretch clears its count, so the PCRs of other PIDs return to the schedule's

@@ -347,27 +347,32 @@ module pace_acc #(
     assign head_ahead[f] = (gap_n[f] == 2'd3) ? 5'd0 : first_valid ? to_first : 5'd31;
 
     // An anchor that falls due resets pacc, so the carries after its due time come whole packet
-    // times after it. Each head that the overdue anchor then releases would have fallen due on the
-    // next of them not yet owed to a head or to lost packets ahead of it, and that carry, counted
-    // from the anchor's due time, goes to the restamp.
+    // times after it, and the due time itself stands for the carry that pacc would have made
+    // within half a packet time (as on the line). Each head that the overdue anchor then releases
+    // would have fallen due on the next of these carries not yet owed to a head or to lost packets
+    // ahead of it, and that carry, counted from the anchor's due time, goes to the restamp.
     logic       owed_valid;
+    logic       owed_half;
     logic [5:0] owed;
     logic [8:0] owed_sum;
 
-    assign owed_sum = 9'(owed) + 9'(lost_h) + 9'd1;
+    assign owed_sum = 9'(owed) + 9'(lost_h) + (owed_half ? 9'd0 : 9'd1);
     assign head_carry[f] = owed_valid && owed_sum < 9'd32;
     assign head_owed[f] = owed_sum[4:0];
 
     always_ff @(posedge clk) begin
       if (!rst_n || flush[f]) begin
         owed_valid <= 1'b0;
+        owed_half <= 1'b0;
         owed <= '0;
       end else if (rt && az) begin
         owed_valid <= 1'b1;
+        owed_half <= pacc[31];
         owed <= '0;
       end else if (pop || !k0v) begin
         owed_valid <= 1'b0;
       end else if (take_f && due_anchor[f]) begin
+        owed_half <= 1'b0;
         owed <= (owed_sum > 9'd63) ? 6'd63 : owed_sum[5:0];
       end
     end

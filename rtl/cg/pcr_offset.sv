@@ -92,6 +92,7 @@ module pcr_offset #(
     end
   end
 
+
   always_ff @(posedge clk) begin
     if (!rst_n || take) begin
       corrupt <= 1'b0;
@@ -100,21 +101,24 @@ module pcr_offset #(
     end
   end
 
-  // TELLER QUEUED BEHIND
-  // The first PCR of a flow that arrives with a known offset (the flow's PCR PID, or a PID with an
-  // entry) is kept until its packet is taken. A packet of an open stretch that cannot find its
-  // count itself searches with that PCR instead, when no packet between them follows a loss, so
-  // the count is told once such a PCR has arrived and not only when it is restamped.
-  logic [N-1:0]       tel_valid;
-  logic [N-1:0][4:0]  tel_slot;
-  logic [N-1:0][12:0] tel_pid;
-  logic [N-1:0][29:0] tel_base;
-  logic [N-1:0][8:0]  tel_ext;
-  logic               arrival_known;
-  logic               tel_record;
-  logic [4:0]         slot;
-  logic               tel_seen;
-  logic [4:0]         owed;
+  // HELD PCRS
+  // A count is told as soon as a PCR that can show it has arrived. Each flow holds, until its
+  // packet is taken, the first PCR whose offset is known at its arrival (the flow's PCR PID, or a
+  // PID with an entry of the flow), and one more that arrives after a later loss. A PCR that
+  // follows a loss itself starts its run and is not held.
+  logic [N-1:0][1:0]       held_valid;
+  logic [N-1:0][1:0][4:0]  held_slot;
+  logic [N-1:0][1:0][12:0] held_pid;
+  logic [N-1:0][1:0][29:0] held_base;
+  logic [N-1:0][1:0][8:0]  held_ext;
+  logic [N-1:0]            held_open;                 // a loss arrived after the newest held PCR
+  logic                    arrival_known;
+  logic                    arrival_pcr;
+  logic [4:0]              slot;
+  logic [1:0]              held_seen;
+  logic [N-1:0]            record;
+  logic [N-1:0]            target;
+  logic [4:0]              owed;
 
   // A head that an overdue anchor released is counted from the carry it would have fallen due on,
   // owed packet times after the anchor's due time, which its lateness is measured from.
@@ -129,33 +133,77 @@ module pcr_offset #(
     end
   end
 
-  assign tel_record = desc_valid && desc_pcr_valid && !desc_disc && (desc_pcr[8:0] < 9'd300)
-                      && (desc_lost == 8'd0) && arrival_known;
+  assign arrival_pcr = desc_valid && desc_pcr_valid && !desc_disc && (desc_pcr[8:0] < 9'd300)
+                       && (desc_lost == 8'd0) && arrival_known;
+
+  for (genvar f = 0; f < N; f++) begin : g_record
+    assign record[f] = arrival_pcr && desc_flow == FW'(f)
+                       && (held_valid[f] == 2'b00 || (held_open[f] && held_valid[f] != 2'b11));
+    assign target[f] = held_valid[f][0];
+  end
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < N; f++) begin
       if (!rst_n || ev_restart[f] || flush[f] || !flow_active[f]) begin
-        tel_valid[f] <= 1'b0;
-      end else if (take && take_flow == FW'(f) && take_slot == tel_slot[f]) begin
-        tel_valid[f] <= 1'b0;
-      end else if (tel_record && desc_flow == FW'(f)) begin
-        tel_valid[f] <= 1'b1;
+        held_valid[f] <= '0;
+        held_open[f] <= 1'b0;
+      end else begin
+        for (int h = 0; h < 2; h++) begin
+          if (take && take_flow == FW'(f) && take_slot == held_slot[f][h]) begin
+            held_valid[f][h] <= 1'b0;
+          end
+        end
+        if (desc_valid && desc_flow == FW'(f) && desc_lost != 8'd0) begin
+          held_open[f] <= 1'b1;
+        end else if (record[f]) begin
+          held_valid[f][target[f]] <= 1'b1;
+          held_open[f] <= 1'b0;
+        end
       end
-      if (tel_record && desc_flow == FW'(f) && !tel_valid[f]) begin
-        tel_slot[f] <= desc_slot;
-        tel_pid[f] <= desc_pid;
-        tel_base[f] <= desc_pcr[38:9];
-        tel_ext[f] <= desc_pcr[8:0];
+      if (record[f]) begin
+        held_slot[f][target[f]] <= desc_slot;
+        held_pid[f][target[f]] <= desc_pid;
+        held_base[f][target[f]] <= desc_pcr[38:9];
+        held_ext[f][target[f]] <= desc_pcr[8:0];
       end
     end
   end
 
-  // A teller recorded after the take may lie behind a loss that the take's line_ahead does not
-  // count, so only one held at the take is used.
+  // A PCR held after the take may lie behind a loss that the take's line_ahead does not count, so
+  // only those held at the take serve the packet. Of two, the nearer shares the packet's run if
+  // either does.
+  logic         take_seen;
+  logic [23:0]  period;
+  logic [4:0]   gap0;
+  logic [4:0]   gap1;
+  logic         use0;
+  logic         held_sel;
+  logic [4:0]   tel_gap;
+  logic [29:0]  tel_span;
+
+  assign gap0 = (held_slot[flow][0] >= slot) ? held_slot[flow][0] - slot : held_slot[flow][0] + 5'd21 - slot;
+  assign gap1 = (held_slot[flow][1] >= slot) ? held_slot[flow][1] - slot : held_slot[flow][1] + 5'd21 - slot;
+  assign use0 = held_seen[0] && (!held_seen[1] || gap0 < gap1);
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_seen <= 1'b0;
+    end else begin
+      take_seen <= take;
+    end
     if (take) begin
       slot <= take_slot;
-      tel_seen <= tel_valid[take_flow] && tel_slot[take_flow] != take_slot;
+      for (int h = 0; h < 2; h++) begin
+        held_seen[h] <= held_valid[take_flow][h] && held_slot[take_flow][h] != take_slot;
+      end
+    end
+    if (take_seen) begin
+      period <= 24'(cfg_pkt_ticks[flow][15:0]) * 24'd135;
+      held_sel <= !use0;
+      tel_gap <= use0 ? gap0 : gap1;
+    end
+    if (hdr_row0) begin
+      tel_span <= 30'(tel_gap) * 30'(period);
     end
   end
 
@@ -170,17 +218,13 @@ module pcr_offset #(
   logic signed [17:0] ext_late;
   logic               valid_pcr;
   logic               exact;
-  logic [23:0]        period;
-
-  assign period = 24'(cfg_pkt_ticks[flow][15:0]) * 24'd135;
+  logic               short_period;
   logic               aligned;
   logic               loop_pid;
   logic [31:0]        own_off;
   logic               hit;
   logic [IW-1:0]      hit_index;
   logic               step1;
-  logic [4:0]         tel_gap;
-  logic [29:0]        tel_span;
   logic [29:0]        tel_base_diff;
   logic signed [17:0] tel_ext_late;
   logic               tel_ok;
@@ -217,92 +261,20 @@ module pcr_offset #(
         end
       end
 
-      // the teller, as far behind the packet as it stands in the queue
-      tel_span <= 30'(6'(tel_gap) + 6'(owed)) * 30'(period);
-      tel_base_diff <= rc_int[flow][38:9] - tel_base[flow];
-      tel_ext_late <= $signed({9'd0, rc_int[flow][8:0]}) - $signed({9'd0, tel_ext[flow]})
+      // the held PCR, as many packet times behind the packet as it stands in the queue
+      tel_base_diff <= rc_int[flow][38:9] - held_base[flow][held_sel];
+      tel_ext_late <= $signed({9'd0, rc_int[flow][8:0]}) - $signed({9'd0, held_ext[flow][held_sel]})
                       - $signed({2'd0, late[25:10]}) - $signed({16'd0, recent});
-      tel_ok <= tel_seen && tel_valid[flow] && !pending_drop;
-      tel_own <= st_aligned[flow] && tel_pid[flow] == cfg_pcr_pid[flow];
+      tel_ok <= held_seen[held_sel] && held_valid[flow][held_sel] && !pending_drop;
+      tel_own <= st_aligned[flow] && held_pid[flow][held_sel] == cfg_pcr_pid[flow];
       tel_hit <= 1'b0;
       tel_index <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        if (ent_valid[e] && (ent_flow[e] == flow) && (ent_pid[e] == tel_pid[flow])) begin
+        if (ent_valid[e] && (ent_flow[e] == flow) && (ent_pid[e] == held_pid[flow][held_sel])) begin
           tel_hit <= 1'b1;
           tel_index <= IW'(e);
         end
       end
-    end
-    if (hdr_row0) begin
-      tel_gap <= (tel_slot[flow] >= slot) ? tel_slot[flow] - slot : tel_slot[flow] + 5'd21 - slot;
-    end
-  end
-
-  logic [31:0] distance;
-  logic [31:0] tel_distance;
-  logic        tel_near;
-  logic        step2;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      step2 <= 1'b0;
-    end else begin
-      step2 <= step1;
-    end
-    if (step1) begin
-      distance <= (32'(base_diff) << 8) + (32'(base_diff) << 5) + (32'(base_diff) << 3)
-                  + (32'(base_diff) << 2) + 32'(ext_late);
-      tel_distance <= (32'(tel_base_diff) << 8) + (32'(tel_base_diff) << 5) + (32'(tel_base_diff) << 3)
-                      + (32'(tel_base_diff) << 2) + 32'(tel_ext_late) + 32'(tel_span[29:10]) + 32'(tel_span[9]);
-      tel_near <= tel_ok && tel_gap < line_ahead;
-    end
-  end
-
-  // CORRECTION
-  // A packet with an exact place on the line takes it, as whole packet times added to its
-  // lateness one a cycle and rounded to a tick, less the time to the anchor that gave the place,
-  // and a PCR's PID learns its offset again from it. Off the line, a PCR whose offset differs
-  // from the schedule by up to 31 packet times, within 16 ticks, takes those whole packet times:
-  // that is what a loss of an assumed size leaves, and the drift of a clock of its own and a jump
-  // of the time base stay out. The flow's own PCR PID has the anchors' line as its offset once the
-  // flow is aligned, and other PIDs the offset they learned. line_exact, line_count, line_rem and
-  // the loss fields hold from the take to the next one.
-  localparam logic [26:0] CORRECTION_MAX = 27'h2000000;
-
-  logic               own_pid;
-  logic [31:0]        sum;
-  logic               in_range;
-  logic               candidate;
-  logic signed [16:0] correction;
-  logic               learn;
-  logic               drop_seen;
-  logic               search;
-  logic               place;
-  logic [5:0]         steps;
-  logic signed [26:0] stride;
-  logic               toward;
-  logic               near;
-  logic [14:0]        rem_used;
-
-  logic [31:0]        tel_sum;
-  logic               teller;
-  logic               by_teller;
-
-  assign own_pid = aligned && loop_pid;
-  assign sum = distance + (own_pid ? own_off : ent_off[hit_index]);
-  assign in_range = (sum[31:16] == 16'h0000) || (sum[31:16] == 16'hFFFF);
-  assign candidate = valid_pcr && !disc && in_range && (hit || own_pid) && !exact;
-  assign near = stride[26:14] == 13'h0000 || stride[26:14] == 13'h1FFF;
-  assign tel_sum = tel_distance + (tel_own ? own_off : ent_off[tel_index]);
-  assign teller = tel_near && (tel_hit || tel_own) && ((tel_sum[31:16] == 16'h0000) || (tel_sum[31:16] == 16'hFFFF));
-
-  // A restart, flush or stop of the flow from the header sample on drops the learning, since the
-  // clock it was measured on is gone.
-  always_ff @(posedge clk) begin
-    if (hdr_row1) begin
-      drop_seen <= pending_drop;
-    end else if (pending_drop) begin
-      drop_seen <= 1'b1;
     end
   end
 
@@ -315,8 +287,7 @@ module pcr_offset #(
   // packets counted by frames of s is g = ceil(L / s) frames of 1 to 7 packets, so the count lies
   // from L - 7g to L - g packet times. An unknown frame size or a saturated count leaves the loss
   // unbounded. A packet that the stretch cannot place takes the count from before its losses,
-  // which the bounds always hold. A head that an overdue anchor released without a place stands
-  // outside the stretch, since it left on that anchor and not on the carries.
+  // which the bounds always hold.
   logic [N-1:0]              stretch;
   logic [N-1:0]              told;
   logic [N-1:0][5:0]         count;
@@ -324,8 +295,6 @@ module pcr_offset #(
   logic [N-1:0][7:0]         high;
   logic [N-1:0][5:0]         fallback;
   logic [5:0]                fallback_now;
-  logic                      short_period;
-  logic                      take_seen;
   logic [7:0]                frames;
   logic                      unbounded;
   logic signed [11:0]        loss_low;
@@ -336,23 +305,12 @@ module pcr_offset #(
   logic signed [7:0]         bound_high;
   logic signed [8:0]         new_low;
   logic signed [8:0]         new_high;
+  logic                      stretch_head;
   logic                      in_stretch;
   logic                      told_now;
-  logic signed [6:0]         found;
-  logic signed [7:0]         found_line;
-  logic signed [6:0]         told_place;
-  logic signed [6:0]         fallback_place;
-  logic signed [6:0]         kept_place;
-  logic signed [6:0]         teller_place;
-  logic                      allowed;
-  logic                      bounded_search;
+  logic signed [6:0]         plan;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      take_seen <= 1'b0;
-    end else begin
-      take_seen <= take;
-    end
     if (take_seen) begin
       unbounded <= line_size == 3'd0 || line_lost == 8'hFF;
       case (line_size)
@@ -376,21 +334,130 @@ module pcr_offset #(
   assign new_low = 9'(bound_low) + 9'(range_low);
   assign new_high = 9'(bound_high) + 9'(range_high);
 
-  // the state that the packet in service sees, with its own loss. A restart, flush or stop of the
-  // flow since the header sample leaves the packet outside any stretch.
-  assign in_stretch = (line_gap || stretch[flow]) && (!line_anchor || line_carry) && short_period && !drop_seen
-                      && !pending_drop;
-  assign fallback_now = (line_gap && told[flow]) ? count[flow] : fallback[flow];
-  assign told_place = 7'($signed(count[flow])) - $signed({2'b00, owed});
-  assign fallback_place = 7'($signed(fallback_now)) - $signed({2'b00, owed});
-  assign kept_place = 7'($signed(fallback[flow])) - $signed({2'b00, owed});
-  assign teller_place = found - $signed({2'b00, owed});
+  // the state that the packet in service sees, with its own loss
+  assign stretch_head = (!line_anchor || line_carry) && short_period;
   assign told_now = !line_gap && told[flow];
+  assign fallback_now = (line_gap && told[flow]) ? count[flow] : fallback[flow];
 
+  // Places are whole packet times from the packet's carry, less the carries owed after an overdue
+  // anchor, formed as one product ahead of the correction cycle.
+  always_ff @(posedge clk) begin
+    if (hdr_row1) begin
+      if (line_exact) begin
+        plan <= 7'($signed(line_count));
+      end else if (!line_gap && told[flow]) begin
+        plan <= 7'($signed(count[flow])) - $signed({2'b00, owed});
+      end else begin
+        plan <= 7'($signed(fallback_now)) - $signed({2'b00, owed});
+      end
+    end
+  end
+
+  logic [31:0]        distance;
+  logic [31:0]        tel_distance;
+  logic               tel_near;
+  logic signed [30:0] plan_q10;
+  logic               step2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step2 <= 1'b0;
+    end else begin
+      step2 <= step1;
+    end
+    if (step1) begin
+      distance <= (32'(base_diff) << 8) + (32'(base_diff) << 5) + (32'(base_diff) << 3)
+                  + (32'(base_diff) << 2) + 32'(ext_late);
+      tel_distance <= (32'(tel_base_diff) << 8) + (32'(tel_base_diff) << 5) + (32'(tel_base_diff) << 3)
+                      + (32'(tel_base_diff) << 2) + 32'(tel_ext_late) + 32'(tel_span[29:10]) + 32'(tel_span[9]);
+      tel_near <= tel_ok && tel_gap < line_ahead;
+      plan_q10 <= 31'(plan) * $signed({7'd0, period});
+    end
+  end
+
+  // CORRECTION
+  // A packet with an exact place on the line takes it, as whole packet times added to its
+  // lateness and rounded to a tick, less the time to the anchor that gave the place, and a PCR's
+  // PID learns its offset again from it. Off the line, a PCR whose offset differs from the
+  // schedule by up to 31 packet times, within 16 ticks, takes those whole packet times: that is
+  // what a loss of an assumed size leaves, and the drift of a clock of its own and a jump of the
+  // time base stay out. The flow's own PCR PID has the anchors' line as its offset once the flow
+  // is aligned, and other PIDs the offset they learned. A packet of a stretch searches with the
+  // held PCR too, one packet time a cycle beside its own search, and the first count within the
+  // bounds places it. line_exact, line_count, line_rem and the loss fields hold from the take to
+  // the next one.
+  localparam logic signed [30:0] PLACE_MAX = 31'sh2000000;
+
+  logic               own_pid;
+  logic [31:0]        sum;
+  logic               in_range;
+  logic               candidate;
+  logic [31:0]        tel_sum;
+  logic               teller;
+  logic signed [16:0] correction;
+  logic               learn;
+  logic               drop_seen;
+  logic               bounded;
+  logic               search;
+  logic [5:0]         steps;
+  logic signed [26:0] stride;
+  logic               toward;
+  logic               near;
+  logic               tsearch;
+  logic [5:0]         tsteps;
+  logic signed [26:0] tstride;
+  logic               ttoward;
+  logic               tnear;
+  logic               plan_fits;
+  logic signed [16:0] plan_ticks;
+  logic signed [6:0]  found;
+  logic signed [6:0]  tfound;
+  logic signed [7:0]  found_line;
+  logic signed [7:0]  tfound_line;
+  logic               allowed;
+  logic               tallowed;
+  logic               own_end;
+  logic               tel_end;
+  logic               own_takes;
+  logic               tel_takes;
+
+  assign own_pid = aligned && loop_pid;
+  assign sum = distance + (own_pid ? own_off : ent_off[hit_index]);
+  assign in_range = (sum[31:16] == 16'h0000) || (sum[31:16] == 16'hFFFF);
+  assign candidate = valid_pcr && !disc && in_range && (hit || own_pid) && !exact;
+  assign tel_sum = tel_distance + (tel_own ? own_off : ent_off[tel_index]);
+  assign teller = tel_near && (tel_hit || tel_own) && ((tel_sum[31:16] == 16'h0000) || (tel_sum[31:16] == 16'hFFFF));
+  assign in_stretch = (line_gap || stretch[flow]) && stretch_head && !drop_seen && !pending_drop;
+
+  assign plan_fits = plan_q10 <= PLACE_MAX && plan_q10 >= -PLACE_MAX;
+  assign plan_ticks = 17'(plan_q10[30:10] + 21'(plan_q10[9])) - $signed({2'b00, exact ? line_rem : 15'd0});
+
+  // the engines' counts, the own one taken from the carry
+  assign near = stride[26:14] == 13'h0000 || stride[26:14] == 13'h1FFF;
+  assign tnear = tstride[26:14] == 13'h0000 || tstride[26:14] == 13'h1FFF;
   assign found = toward ? 7'(6'd31 - steps) : -7'(6'd31 - steps);
-  assign found_line = by_teller ? 8'(found) : 8'(found) + $signed({3'b000, owed});
+  assign tfound = ttoward ? 7'(6'd31 - tsteps) : -7'(6'd31 - tsteps);
+  assign found_line = 8'(found) + $signed({3'b000, owed});
   assign allowed = found_line >= $signed(low[flow]) && found_line <= $signed(high[flow])
                    && found_line >= -8'sd32 && found_line <= 8'sd31;
+  assign tfound_line = 8'(tfound) + $signed({3'b000, owed});
+  assign tallowed = tfound_line >= $signed(low[flow]) && tfound_line <= $signed(high[flow])
+                    && tfound_line >= -8'sd32 && tfound_line <= 8'sd31;
+
+  // A restart, flush or stop of the flow from the header sample on drops the learning and the
+  // stretch's count, since the clock they were measured on is gone.
+  assign own_takes = search && near && (!bounded || (allowed && !drop_seen && !pending_drop));
+  assign tel_takes = tsearch && tnear && tallowed && !own_takes && !drop_seen && !pending_drop;
+  assign own_end = !search || near || steps == 6'd0;
+  assign tel_end = !tsearch || tnear || tsteps == 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (hdr_row1) begin
+      drop_seen <= pending_drop;
+    end else if (pending_drop) begin
+      drop_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < N; f++) begin
@@ -407,16 +474,19 @@ module pcr_offset #(
           told[f] <= 1'b1;
           count[f] <= line_count;
           fallback[f] <= line_count;
-        end else if (line_gap && (!line_anchor || line_carry) && short_period) begin
+        end else if (line_gap && stretch_head) begin
           stretch[f] <= 1'b1;
           told[f] <= 1'b0;
           fallback[f] <= fallback_now;
           low[f] <= (new_low < -9'sd128) ? -8'sd128 : new_low[7:0];
           high[f] <= (new_high > 9'sd127) ? 8'sd127 : new_high[7:0];
         end
-      end else if (search && near && bounded_search && allowed && !drop_seen && FW'(f) == flow) begin
+      end else if (bounded && own_takes && FW'(f) == flow) begin
         told[f] <= 1'b1;
         count[f] <= found_line[5:0];
+      end else if (tel_takes && FW'(f) == flow) begin
+        told[f] <= 1'b1;
+        count[f] <= tfound_line[5:0];
       end
     end
   end
@@ -425,104 +495,70 @@ module pcr_offset #(
     if (!rst_n || take) begin
       correction <= '0;
       learn <= 1'b0;
+      bounded <= 1'b0;
       search <= 1'b0;
-      place <= 1'b0;
       steps <= '0;
       stride <= '0;
       toward <= 1'b0;
-      rem_used <= '0;
-      bounded_search <= 1'b0;
-      by_teller <= 1'b0;
+      tsearch <= 1'b0;
+      tsteps <= '0;
+      tstride <= '0;
+      ttoward <= 1'b0;
     end else if (step2) begin
+      // A PCR placed on the line teaches its PID's offset: an exact place rewrites it, and the
+      // stretch's told count only writes one that is missing, so that a wrong count cannot move an
+      // offset learned on the line.
       correction <= '0;
-      // A PCR placed on the line, exactly or by the stretch's told count, teaches its PID's offset.
-      learn <= valid_pcr && (exact || (in_stretch && told_now)) && !loop_pid && !drop_seen && !pending_drop;
-      by_teller <= 1'b0;
-      if (exact) begin
-        search <= 1'b0;
-        place <= 1'b1;
-        steps <= line_count[5] ? 6'd0 - line_count : line_count;
-        stride <= '0;
-        toward <= line_count[5];
-        rem_used <= line_rem;
-      end else if (in_stretch && told_now) begin
-        search <= 1'b0;
-        place <= 1'b1;
-        steps <= told_place[6] ? 6'(-told_place) : 6'(told_place);
-        stride <= '0;
-        toward <= told_place[6];
-        rem_used <= '0;
-      end else if (in_stretch && !candidate && teller) begin
-        search <= 1'b1;
-        by_teller <= 1'b1;
-        place <= 1'b0;
-        steps <= 6'd31;
-        stride <= $signed({tel_sum[16:0], 10'd0});
-        toward <= !tel_sum[16];
-        rem_used <= '0;
-      end else if (in_stretch && !candidate) begin
-        search <= 1'b0;
-        place <= 1'b1;
-        steps <= fallback_place[6] ? 6'(-fallback_place) : 6'(fallback_place);
-        stride <= '0;
-        toward <= fallback_place[6];
-        rem_used <= '0;
+      learn <= valid_pcr && !loop_pid && plan_fits && !drop_seen && !pending_drop
+               && (exact || (in_stretch && told_now && !hit));
+      bounded <= in_stretch;
+      search <= 1'b0;
+      tsearch <= 1'b0;
+      if (exact || (in_stretch && told_now)) begin
+        correction <= plan_fits ? plan_ticks : 17'sd0;
       end else begin
         search <= candidate;
-        place <= 1'b0;
         steps <= 6'd31;
         stride <= $signed({sum[16:0], 10'd0});
         toward <= !sum[16];
-        rem_used <= '0;
+        tsearch <= in_stretch && teller;
+        tsteps <= 6'd31;
+        tstride <= $signed({tel_sum[16:0], 10'd0});
+        ttoward <= !tel_sum[16];
+        if (in_stretch && !candidate && !teller && plan_fits) begin
+          correction <= plan_ticks;
+        end
       end
-      bounded_search <= in_stretch;
     end else begin
       if (pending_drop) begin
         learn <= 1'b0;
       end
-      if (search) begin
-        if (near) begin
-          // In a stretch, a restart, flush or stop of the flow before the count is found refuses it,
-          // since the bounds it was held to are gone.
-          if (!by_teller && (!bounded_search || (allowed && !drop_seen && !pending_drop))) begin
-            correction <= $signed(sum[16:0]) - $signed(stride[26:10] + 17'(stride[9]));
-          end
-          search <= 1'b0;
-        end else if (steps == 6'd0) begin
-          search <= 1'b0;
-        end
-        stride <= toward ? stride - $signed({3'd0, period}) : stride + $signed({3'd0, period});
-        steps <= steps - 6'd1;
-        // a search of the stretch that ends without an allowed count places the packet by the
-        // count from before its losses
-        if (bounded_search && !drop_seen && !pending_drop && (near ? !allowed : steps == 6'd0)) begin
-          place <= 1'b1;
-          steps <= kept_place[6] ? 6'(-kept_place) : 6'(kept_place);
-          stride <= '0;
-          toward <= kept_place[6];
-        end
-        // an allowed count places the packet, by the teller's count when the teller searched, and
-        // its PID learns from that place
-        if (bounded_search && near && allowed && !drop_seen && !pending_drop) begin
-          learn <= valid_pcr && !loop_pid;
-          if (by_teller) begin
-            place <= 1'b1;
-            steps <= teller_place[6] ? 6'(-teller_place) : 6'(teller_place);
-            stride <= '0;
-            toward <= teller_place[6];
-          end
-        end
-      end
-      if (place) begin
-        if (stride > $signed(CORRECTION_MAX) || stride < -$signed(CORRECTION_MAX)) begin
-          place <= 1'b0;
-          learn <= 1'b0;
-        end else if (steps == 6'd0) begin
-          correction <= stride[26:10] + 17'(stride[9]) - $signed({2'b00, rem_used});
-          place <= 1'b0;
-        end else begin
+      if (own_takes) begin
+        correction <= $signed(sum[16:0]) - $signed(stride[26:10] + 17'(stride[9]));
+        learn <= bounded && valid_pcr && !loop_pid && !pending_drop;
+        search <= 1'b0;
+        tsearch <= 1'b0;
+      end else if (tel_takes) begin
+        correction <= $signed(tel_sum[16:0]) - $signed(tstride[26:10] + 17'(tstride[9]));
+        learn <= valid_pcr && !loop_pid && !hit && !pending_drop;
+        search <= 1'b0;
+        tsearch <= 1'b0;
+      end else begin
+        // each engine tries one packet time more a cycle until it is near whole packet times
+        if (search) begin
+          search <= !own_end;
           stride <= toward ? stride - $signed({3'd0, period}) : stride + $signed({3'd0, period});
           steps <= steps - 6'd1;
+        end
+        if (tsearch) begin
+          tsearch <= !tel_end;
+          tstride <= ttoward ? tstride - $signed({3'd0, period}) : tstride + $signed({3'd0, period});
+          tsteps <= tsteps - 6'd1;
+        end
+        // a stretch whose searches end without an allowed count places the packet by the count
+        // from before its losses
+        if (bounded && (search || tsearch) && own_end && tel_end && !drop_seen && !pending_drop && plan_fits) begin
+          correction <= plan_ticks;
         end
       end
     end
@@ -549,7 +585,7 @@ module pcr_offset #(
   end
 
   assign write_index = hit ? hit_index : free_found ? free_index : next_victim;
-  assign write = start && learn && !search && !place && !start_error && !pending_drop;
+  assign write = start && learn && !search && !tsearch && !start_error && !pending_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
