@@ -1670,6 +1670,15 @@
   localparam real TELL_NS = 2000.0;
   localparam int MISSES_SHOWN = 12;
 
+  // What check_stretch_delay found, for the directed cases that ask about single PCRs: for each
+  // PCR it judged, by its index in pcr_samples, whether its place was known when it left, its
+  // distance from the nearest count allowed and its offset from the flow's delay (ns); and for
+  // each stretch, keyed by flow * 65536 + stretch, the index of its first teller (-1 for none).
+  bit  judged_known[int];
+  real judged_miss[int];
+  real judged_offset[int];
+  int  stretch_teller[int];
+
   function automatic void check_stretch_delay(string name, int flow, real from_ns, real to_ns, int least,
                                               int reference_pid = -1);
     int order[$];
@@ -1781,6 +1790,7 @@
     end
     foreach (stretches[flow][k]) begin
       string teller;
+      stretch_teller[flow * 65536 + k + 1] = teller_of[k + 1];
       teller = "never told";
       if (teller_of[k + 1] >= 0) begin
         teller = $sformatf("told by PID 0x%03h of source packet %0d, which arrived at %.3f us",
@@ -1846,6 +1856,9 @@
           if (distance < miss) miss = distance;
         end
         offset = delay - (low + high) / 2.0;
+        judged_known[order[j]] = fewest[j] == 0 && most[j] == 0;
+        judged_miss[order[j]] = miss;
+        judged_offset[order[j]] = offset;
         count++;
         if (fewest[j] != 0 || most[j] != 0) untold++;
         if (miss > worst) worst = miss;
@@ -2064,6 +2077,292 @@
       table_overflow_flow(2);
       table_overflow_flow(3);
     join
+  endtask
+
+  // STRETCH CAUSES
+  // Short directed cases, one a flow, each for one way in which the restamp has been seen to miss
+  // the rule that check_stretch_delay applies, on the input of table_overflow. Each flow runs as
+  // set_loss_flow sets it up, at a fixed packet time and with a fixed 2 us of network delay, in
+  // frames of four packets with a PCR of the PCR PID opening one in four, and a steady program
+  // (CAUSE_STEADY) with a PCR in one packet of three, whose PID learns its offset from the places
+  // on the line. 40 us after lock, the frames that follow a PCR of the PCR PID follow a plan of
+  // sizes (negative for a frame lost in the network, which the writer counts at the size of the
+  // frame before it) and of the PCR of each packet (pid_plan), which may use a fresh program
+  // (CAUSE_FRESH) on a PID of its own. Frames of four follow the plan. Every PCR output after lock
+  // is judged by check_stretch_delay. Each case also names the PCRs it aims at, by their packets
+  // at the source: each must have left with a known place (else the case fails as not exercised),
+  // and the case prints how far each lies from its place.
+  //   - stretch_queued (flow 0, 2.3 us a packet): a frame of one packet lost after a frame of
+  //     five (count 4 over); the next frame holds a PCR of the fresh PID (no place before) and then
+  //     one of the steady PID, which has its entry and can tell. The fresh PCR leaves first, after
+  //     the steady one arrived, so it has a known place (a count is told only when its PCR is
+  //     restamped). The next PCR of the PCR PID comes 16 packets later, after it has left.
+  //   - stretch_learn (flow 1, 2.5 us a packet): a frame of one lost after a frame of three (count
+  //     2 over), told by the steady PID; the fresh PID's PCRs that follow are placed by that count
+  //     and have no exact place. Five frames later a frame of one is lost after a frame of four
+  //     (count 3 over, 5 in all), and the first PCR after it is the fresh PID's, which had PCRs
+  //     leave with their places and so tells (an entry is learned only from an exact place). The
+  //     next PCR of the PCR PID comes 16 packets later, so that no anchor is queued behind that
+  //     PCR when it is taken, which would give it an exact place.
+  //   - stretch_burst (flow 2, 2.9 us a packet): a frame of one lost after a frame of five (count
+  //     4 over), told by the steady PID in the next frame of three, whose last packet holds a PCR
+  //     of the fresh PID that leaves on its carry; then a frame of three with PCRs of the fresh,
+  //     steady and fresh PIDs, a frame of one lost (count 2 over) and a frame opened by a PCR of
+  //     the PCR PID. Its anchor falls due with the frame of three still queued, four packet times
+  //     late on their carries, and releases them at once with a loss between them and the anchor
+  //     (a head released by an overdue anchor stands outside the stretch).
+  //   - stretch_underflow (flow 3, 2.2 us a packet): a frame of seven lost after a frame of one
+  //     (count 6 under), told by the steady PID in the next frame of three; the next frame, of
+  //     seven, comes 8 us late, the carries run out of packets and the flow underflows; it starts
+  //     again with the next frame. The fresh PID's PCRs then leave first, and a steady one after
+  //     them (the count a PCR falls back on after an underflow is the one told before it).
+  localparam int CAUSE_STEADY = 0;
+  localparam int CAUSE_FRESH = 1;
+  localparam real CAUSE_MARGIN_US = 12.0;
+  localparam int CAUSE_LEAST = 1;
+  localparam int NP = PLAN_NONE;
+  localparam int LP = PLAN_LOOP;
+  localparam int SP = CAUSE_STEADY;
+  localparam int FP = CAUSE_FRESH;
+
+  task automatic set_cause_flow(int flow, real period_us);
+    fast_flow(flow, period_us);
+    start_fill[flow] = 5'd8;
+    target_delay[flow] = 24'(longint'(6.0 * src_period[flow] + 27.0 * CAUSE_MARGIN_US + 0.5));
+    loop_gain[flow] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
+    pdv_ns[flow] = 0.0;
+    frame_min[flow] = 4;
+    frame_max[flow] = 4;
+    pcr_every[flow] = 0;
+    pcr_frame_every[flow] = 4;
+    program_every[flow][CAUSE_STEADY] = 3;
+    program_phase[flow][CAUSE_STEADY] = 1;
+    program_offset[flow][CAUSE_STEADY] = {$urandom, $urandom} % PCR_MOD;
+    program_offset[flow][CAUSE_FRESH] = {$urandom, $urandom} % PCR_MOD;
+    program_flow(flow);
+    enable_flow(flow, 1);
+    start_source(flow);
+  endtask
+
+  // Once the source has made a frame opened by a PCR of the PCR PID, the next frames take the
+  // plan. first is the source packet of the plan's first packet, first_frame its frame number.
+  task automatic start_plan(string name, int flow, int sizes[$], int pcrs[$], output longint first,
+                            output longint first_frame);
+    int total;
+    total = 0;
+    foreach (sizes[k]) total += sizes[k] < 0 ? -sizes[k] : sizes[k];
+    if (total != pcrs.size()) fail($sformatf("%s: plan of %0d packets with %0d PCR entries", name, total, pcrs.size()));
+    while (frame_number[flow] % pcr_frame_every[flow] != 1) #100;
+    first = src_index[flow];
+    first_frame = frame_number[flow];
+    size_plan[flow] = sizes;
+    pid_plan[flow] = pcrs;
+    $display("%s: flow %0d at %.1f us a packet, TARGET_DELAY %0d ticks, plan of %0d frames from source packet %0d at %.3f us",
+             name, flow, src_period[flow] / 27.0, target_delay[flow], sizes.size(), first, $realtime / 1000.0);
+  endtask
+
+  // After the plan, frames of four for 60 us, then the source stops and the queue drains.
+  task automatic end_plan(int flow);
+    while (size_plan[flow].size() != 0) #100;
+    #60000;
+    src_on[flow] = 0;
+    wait_queue_empty(flow, 100000.0);
+  endtask
+
+  function automatic int sample_of(int flow, longint source_index);
+    foreach (pcr_samples[i]) if (pcr_samples[i].flow == flow && pcr_samples[i].source_index == source_index) return i;
+    return -1;
+  endfunction
+
+  // The PCRs aimed at, by source packet: each must have left after lock with a known place.
+  // Prints each one's offset from the flow's delay, and how many lie off their place.
+  function automatic void check_aimed(string name, int flow, longint aimed[$]);
+    int missed;
+    real packet_ns;
+    packet_ns = src_period[flow] / 0.027;
+    missed = 0;
+    foreach (aimed[k]) begin
+      int i;
+      i = sample_of(flow, aimed[k]);
+      if (i < 0 || !judged_known.exists(i)) begin
+        fail($sformatf("%s: not exercised: flow %0d no PCR of source packet %0d judged", name, flow, aimed[k]));
+        continue;
+      end
+      $display("%s: flow %0d aimed PCR of source packet %0d, PID 0x%03h, arrived %.3f us, out %.3f us: %.3f us off the flow's delay (%.2f packet times)%s",
+               name, flow, aimed[k], pcr_samples[i].pid, pcr_samples[i].arrival_ns / 1000.0, pcr_samples[i].out_ns / 1000.0,
+               judged_offset[i] / 1000.0, judged_offset[i] / packet_ns, judged_miss[i] > SPEC_NS ? ", MISSED" : "");
+      if (!judged_known[i]) fail($sformatf("%s: not exercised: flow %0d PCR of source packet %0d left before its stretch was told",
+                                           name, flow, aimed[k]));
+      if (judged_miss[i] > SPEC_NS) missed++;
+    end
+    $display("%s: flow %0d VERDICT %s: %0d of %0d aimed PCRs with a known place lie more than %.0f ns off it", name, flow,
+             missed == 0 ? "on place" : "OFF PLACE", missed, aimed.size(), SPEC_NS);
+  endfunction
+
+  // Index in pcr_samples of the first teller of a PCR's stretch, -1 for none.
+  function automatic int teller_of_sample(int flow, int i);
+    int key;
+    key = flow * 65536 + pcr_samples[i].stretch;
+    return stretch_teller.exists(key) ? stretch_teller[key] : -1;
+  endfunction
+
+  task automatic stretch_queued_case(int flow);
+    real lock_ns;
+    longint f, frame;
+    int x, y;
+    set_cause_flow(flow, 2.3);
+    wait_flow_locked(flow, 400000.0, lock_ns);
+    #40000;
+    // 5 | lost 1 | F S - - | 4 x 4 | anchor
+    start_plan("stretch_queued", flow, '{5, -1, 4, 4, 4, 4, 4, 4},
+               '{NP, NP, NP, NP, NP,  NP,  FP, SP, NP, NP,  NP, NP, NP, NP,  NP, NP, NP, NP,  NP, NP, NP, NP,
+                 NP, NP, NP, NP,  LP, NP, NP, NP}, f, frame);
+    end_plan(flow);
+    check_stretch_delay("stretch_queued", flow, lock_ns, $realtime, CAUSE_LEAST);
+    check_aimed("stretch_queued", flow, '{f + 6});
+    x = sample_of(flow, f + 6);
+    y = sample_of(flow, f + 7);
+    if (x < 0 || y < 0 || teller_of_sample(flow, x) != y || pcr_samples[x].out_ns >= pcr_samples[y].out_ns) begin
+      fail($sformatf("stretch_queued: not exercised: flow %0d the steady PID's PCR of source packet %0d is not the first teller queued behind the fresh one",
+                     flow, f + 7));
+    end
+  endtask
+
+  task automatic stretch_learn_case(int flow);
+    real lock_ns;
+    longint f, frame;
+    int x;
+    set_cause_flow(flow, 2.5);
+    wait_flow_locked(flow, 400000.0, lock_ns);
+    #40000;
+    // 3 | lost 1 | S F - F | 4 x 4 | lost 1 | F - S | 4 x 4 | anchor
+    start_plan("stretch_learn", flow, '{3, -1, 4, 4, 4, 4, 4, -1, 3, 4, 4, 4, 4, 4},
+               '{NP, NP, NP,  NP,  SP, FP, NP, FP,  NP, NP, NP, NP,  NP, NP, NP, NP,  NP, NP, NP, NP,  NP, NP, NP, NP,
+                 NP,  FP, NP, SP,  NP, NP, NP, NP,  NP, NP, NP, NP,  NP, NP, NP, NP,  NP, NP, NP, NP,  LP, NP, NP, NP}, f, frame);
+    end_plan(flow);
+    check_stretch_delay("stretch_learn", flow, lock_ns, $realtime, CAUSE_LEAST);
+    check_aimed("stretch_learn", flow, '{f + 5, f + 7, f + 25});
+    x = sample_of(flow, f + 25);
+    if (x < 0 || teller_of_sample(flow, x) != x) begin
+      fail($sformatf("stretch_learn: not exercised: flow %0d the fresh PID's PCR of source packet %0d is not the first teller of its stretch",
+                     flow, f + 25));
+    end
+  endtask
+
+  task automatic stretch_burst_case(int flow);
+    real lock_ns, packet_ns;
+    longint f, frame;
+    int a, b;
+    set_cause_flow(flow, 2.9);
+    packet_ns = src_period[flow] / 0.027;
+    wait_flow_locked(flow, 400000.0, lock_ns);
+    #40000;
+    // 5 | lost 1 | S - F | F S F | lost 1 | anchor - - -
+    start_plan("stretch_burst", flow, '{5, -1, 3, 3, -1, 4},
+               '{NP, NP, NP, NP, NP,  NP,  SP, NP, FP,  FP, SP, FP,  NP,  LP, NP, NP, NP}, f, frame);
+    end_plan(flow);
+    check_stretch_delay("stretch_burst", flow, lock_ns, $realtime, CAUSE_LEAST);
+    check_aimed("stretch_burst", flow, '{f + 8, f + 9, f + 10, f + 11});
+    a = sample_of(flow, f + 10);
+    b = sample_of(flow, f + 11);
+    if (a < 0 || b < 0 || pcr_samples[b].out_ns - pcr_samples[a].out_ns > packet_ns / 2.0) begin
+      fail($sformatf("stretch_burst: not exercised: flow %0d source packets %0d and %0d did not leave in one burst", flow, f + 10,
+                     f + 11));
+    end else begin
+      $display("stretch_burst: flow %0d source packets %0d and %0d left %.3f us apart, a packet time is %.3f us", flow, f + 10,
+               f + 11, (pcr_samples[b].out_ns - pcr_samples[a].out_ns) / 1000.0, packet_ns / 1000.0);
+    end
+  endtask
+
+  task automatic stretch_underflow_case(int flow);
+    real lock_ns, stop_ns, start_ns;
+    longint f, frame;
+    logic [31:0] status, underflows;
+    set_cause_flow(flow, 2.2);
+    wait_flow_locked(flow, 400000.0, lock_ns);
+    #40000;
+    // 1 | lost 7 | S - - | 7, 8 us late | F - F S | F - - - | 4 | 4 | anchor
+    start_plan("stretch_underflow", flow, '{1, -7, 3, 7, 4, 4, 4, 4, 4},
+               '{NP,  NP, NP, NP, NP, NP, NP, NP,  SP, NP, NP,  NP, NP, NP, NP, NP, NP, NP,
+                 FP, NP, FP, SP,  FP, NP, NP, NP,  NP, NP, NP, NP,  NP, NP, NP, NP,  LP, NP, NP, NP}, f, frame);
+    while (frame_number[flow] < frame + 3) #100;
+    hold_until_ns[flow] = src_time_ns(flow, f + 17) + net_delay_ns + 8000.0;
+    stop_ns = -1.0;
+    start_ns = -1.0;
+    while (size_plan[flow].size() != 0 || (start_ns < 0.0 && $realtime < hold_until_ns[flow] + 100000.0)) begin
+      cfg_read(flow_reg(flow, FLOW_STATUS), status);
+      if (status[2] !== 1'b1 && stop_ns < 0.0) stop_ns = $realtime;
+      if (status[2] === 1'b1 && stop_ns >= 0.0 && start_ns < 0.0) start_ns = $realtime;
+      #500;
+    end
+    cfg_read(flow_reg(flow, CNT_UNDERFLOW), underflows);
+    $display("stretch_underflow: flow %0d output stopped at %.3f us and ran again at %.3f us, CNT_UNDERFLOW %0d", flow,
+             stop_ns / 1000.0, start_ns / 1000.0, underflows);
+    end_plan(flow);
+    check_stretch_delay("stretch_underflow", flow, lock_ns, $realtime, CAUSE_LEAST);
+    check_aimed("stretch_underflow", flow, '{f + 18, f + 20, f + 21, f + 22});
+    if (start_ns < 0.0 || underflows == 0) begin
+      fail($sformatf("stretch_underflow: not exercised: flow %0d did not underflow and start again", flow));
+    end else begin
+      foreach (pcr_samples[i]) begin
+        if (pcr_samples[i].flow == flow && pcr_samples[i].source_index >= f + 18 && pcr_samples[i].source_index <= f + 22
+            && pcr_samples[i].out_ns < start_ns - 1000.0) begin
+          fail($sformatf("stretch_underflow: not exercised: flow %0d PCR of source packet %0d out at %.3f us, before the flow ran again",
+                         flow, pcr_samples[i].source_index, pcr_samples[i].out_ns / 1000.0));
+        end
+      end
+    end
+  endtask
+
+  // STRETCH TURN
+  // Flow 0 alone, as set_cause_flow sets it up at 2.6 us a packet, with nine programs besides the
+  // PCR PID's, on PIDs of their own, each with a PCR in one packet of 27 in turn: a PCR in one
+  // packet of three, nine PIDs taking the eight entries of the offset table in turn, so that
+  // each PID's entry has been taken by another when its next PCR comes. Every PID has PCRs leave
+  // with their places on the line. 110 us after lock, right after a frame opened by a PCR of the
+  // PCR PID, a frame of one is lost after a frame of five (count 4 over) and six frames of four
+  // follow with the programs' PCRs and none of the PCR PID. The first PCR after the loss shows the
+  // place (its PID had PCRs leave with their places), so it and every PCR after it must take the
+  // count; the PCRs aimed at are those of the first 16 packets after the loss, taken before
+  // the next anchor arrives (a PID without an entry cannot tell the count).
+  localparam int TURN_PROGRAMS = 9;
+
+  task automatic stretch_turn_case(int flow);
+    real lock_ns;
+    longint f;
+    longint aimed[$];
+    int first;
+    set_cause_flow(flow, 2.6);
+    for (int p = 0; p < TURN_PROGRAMS; p++) begin
+      program_every[flow][p] = 3 * TURN_PROGRAMS;
+      program_phase[flow][p] = 1 + 3 * p;
+      program_offset[flow][p] = {$urandom, $urandom} % PCR_MOD;
+    end
+    wait_flow_locked(flow, 400000.0, lock_ns);
+    #110000;
+    while (frame_number[flow] % pcr_frame_every[flow] != 1) #100;
+    f = src_index[flow];
+    pcr_frame_every[flow] = 0;
+    size_plan[flow] = '{5, -1, 4, 4, 4, 4, 4, 4};
+    $display("stretch_turn: flow %0d at %.1f us a packet, TARGET_DELAY %0d ticks, %0d PIDs with PCRs, a frame of one lost after a frame of five from source packet %0d at %.3f us",
+             flow, src_period[flow] / 27.0, target_delay[flow], TURN_PROGRAMS, f, $realtime / 1000.0);
+    while (size_plan[flow].size() != 0) #100;
+    pcr_frame_every[flow] = 4;
+    #60000;
+    src_on[flow] = 0;
+    wait_queue_empty(flow, 100000.0);
+    check_stretch_delay("stretch_turn", flow, lock_ns, $realtime, CAUSE_LEAST);
+    first = -1;
+    foreach (pcr_samples[i]) begin
+      if (pcr_samples[i].flow != flow || pcr_samples[i].source_index < f + 6 || pcr_samples[i].source_index >= f + 22) continue;
+      aimed.push_back(pcr_samples[i].source_index);
+      if (first < 0) first = i;
+    end
+    aimed.sort();
+    check_aimed("stretch_turn", flow, aimed);
+    if (aimed.size() < 2 || first < 0 || teller_of_sample(flow, first) != first) begin
+      fail($sformatf("stretch_turn: not exercised: flow %0d the first PCR after the loss is not the first teller of its stretch", flow));
+    end
   endtask
 
   // LOST JUMPS
@@ -2629,7 +2928,10 @@
   // The offset table case runs first, since it counts the table's turn from power-up. The jumps
   // of the PCR PID and the losses in total then share the group, table_overflow takes it whole,
   // the near packet jump and the lost jumps follow, and the others run side by side, a flow each.
-  // restamp_cases leaves out table_overflow, which fails on the design as a listed miss.
+  // restamp_cases leaves out table_overflow, which fails on the design as a listed miss, and the
+  // stretch causes (stretch_queued, stretch_learn, stretch_burst and stretch_underflow, one flow
+  // each, side by side, then stretch_turn alone, +test=stretch_causes for the five), which fail
+  // on it too.
   task automatic run_restamp_cases(int case_mask);
     if (case_mask[4]) begin
       offset_table_case(2);
@@ -2646,6 +2948,19 @@
     end
     if (case_mask[2]) begin
       table_overflow_case();
+      reset_group();
+    end
+    if (case_mask[10] || case_mask[11] || case_mask[12] || case_mask[13]) begin
+      fork
+        if (case_mask[10]) stretch_queued_case(0);
+        if (case_mask[11]) stretch_learn_case(1);
+        if (case_mask[12]) stretch_burst_case(2);
+        if (case_mask[13]) stretch_underflow_case(3);
+      join
+      reset_group();
+    end
+    if (case_mask[14]) begin
+      stretch_turn_case(0);
       reset_group();
     end
     if (case_mask[6] || case_mask[8] || case_mask[9]) begin

@@ -374,7 +374,9 @@ module dsync_cg_tb;
   // reach the node after a fixed delay plus up to pdv_ns of delay variation, in order. Besides
   // the PCR PID's program, up to PROGRAMS others put PCRs on PIDs of their own. A packet that two
   // programs claim goes to the first.
-  localparam int PROGRAMS = 8;
+  localparam int PROGRAMS = 10;
+  localparam int PLAN_NONE = -2;       // pid_plan: a packet without PCR
+  localparam int PLAN_LOOP = -1;       // pid_plan: a PCR of the PCR PID
   bit          src_on[N];
   bit          src_running[N];
   real         src_ppm[N];
@@ -424,6 +426,7 @@ module dsync_cg_tb;
   real         hold_until_ns[N];       // frames due before then arrive together then
   logic [38:0] flip_plan[N][48];       // bits inverted in the next frame's first packet
   int          size_plan[N][$];        // sizes of the next frames, negative for a frame lost in the network
+  int          pid_plan[N][$];         // PCRs of the next packets, lost ones too: PLAN_NONE, PLAN_LOOP or a program
   int          shift_pcr_number[N];    // this loop PCR (from 1) is moved off its timeline, 0 for none
   longint      shift_pcr_ticks[N];
   real         delay_write_ns[N];      // last TARGET_DELAY write of the run, -1 for none
@@ -486,6 +489,7 @@ module dsync_cg_tb;
     hold_until_ns[flow] = 0.0;
     for (int w = 0; w < 48; w++) flip_plan[flow][w] = '0;
     size_plan[flow].delete();
+    pid_plan[flow].delete();
     shift_pcr_number[flow] = 0;
     shift_pcr_ticks[flow] = 0;
     delay_write_ns[flow] = -1.0;
@@ -568,6 +572,13 @@ module dsync_cg_tb;
         if (program_percent[flow][p] > 0) begin
           if ($urandom % 100 < program_percent[flow][p]) on_program = p;
         end
+      end
+      // a planned packet takes the plan's PCR, whatever the rules above drew
+      if (pid_plan[flow].size() != 0) begin
+        int planned;
+        planned = pid_plan[flow].pop_front();
+        on_loop = planned == PLAN_LOOP;
+        on_program = planned >= 0 ? planned : -1;
       end
       disc = 0;
       outlier = 0;
@@ -1061,17 +1072,23 @@ module dsync_cg_tb;
       "recovery_cases": recovery_mask = 6'b111111;
       "gap_release": recovery_mask = 6'b010000;
       "gear_lock": recovery_mask = 6'b100000;
-      "early_offsets": restamp_mask = 10'b0000000001;
-      "own_clock": restamp_mask = 10'b0000000010;
-      "table_overflow": restamp_mask = 10'b0000000100;
-      "lost_splice": restamp_mask = 10'b0000001000;
-      "restamp_cases": restamp_mask = 10'b1111111011;
-      "offset_table": restamp_mask = 10'b0000010000;
-      "pcr_pid_splice": restamp_mask = 10'b0000100000;
-      "near_packet_jump": restamp_mask = 10'b0001000000;
-      "loss_total": restamp_mask = 10'b0010000000;
-      "base_jump_lost": restamp_mask = 10'b0100000000;
-      "pcr_pid_jump_lost": restamp_mask = 10'b1000000000;
+      "early_offsets": restamp_mask = 15'b000000000000001;
+      "own_clock": restamp_mask = 15'b000000000000010;
+      "table_overflow": restamp_mask = 15'b000000000000100;
+      "lost_splice": restamp_mask = 15'b000000000001000;
+      "restamp_cases": restamp_mask = 15'b000001111111011;
+      "offset_table": restamp_mask = 15'b000000000010000;
+      "pcr_pid_splice": restamp_mask = 15'b000000000100000;
+      "near_packet_jump": restamp_mask = 15'b000000001000000;
+      "loss_total": restamp_mask = 15'b000000010000000;
+      "base_jump_lost": restamp_mask = 15'b000000100000000;
+      "pcr_pid_jump_lost": restamp_mask = 15'b000001000000000;
+      "stretch_causes": restamp_mask = 15'b111110000000000;
+      "stretch_queued": restamp_mask = 15'b000010000000000;
+      "stretch_learn": restamp_mask = 15'b000100000000000;
+      "stretch_burst": restamp_mask = 15'b001000000000000;
+      "stretch_underflow": restamp_mask = 15'b010000000000000;
+      "stretch_turn": restamp_mask = 15'b100000000000000;
       default: ;
     endcase
     power_up();
