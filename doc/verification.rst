@@ -495,6 +495,49 @@ the previous bench (median 18.7 and 21.2 s). The lost jumps share the 0.5 ms of
 ``near_packet_jump``, so ``table_overflow``, which no longer runs there, accounted for most of
 that. ``recovery_cases`` is unchanged and prints the same lines as before at seed 1.
 
+Five short directed runs take the causes seen in ``table_overflow`` one at a time, each judged by
+``check_stretch_delay`` on every PCR output after lock, as above. Each flow runs at a fixed packet
+time with START_FILL 8, the LOOP_GAIN and TARGET_DELAY of ``table_overflow`` (six packet times
+plus 12 us), 2 us of network delay, frames of four with a PCR of the PCR PID opening one in four
+and a steady program with a PCR in one packet of three. 40 us after lock the source follows a
+plan of frame sizes and of the PCR of each packet (``pid_plan`` in the bench), with a fresh
+program on a PID of its own. Each run names the PCRs it aims at: each must leave with a known
+place, else the run fails as not exercised, and the run prints how far each lies from it
+(``VERDICT``). They are not part of ``restamp_cases`` nor of the sign-off command's runs, since
+they fail on the design (section Status); ``+test=stretch_causes`` runs the first four side by
+side, one flow each, then ``stretch_turn`` alone.
+
+======================= ======================================================= =========
+run                     input                                                   time
+======================= ======================================================= =========
+``stretch_queued``      flow 0, 2.3 us a packet: a frame of one lost after one  4.0 s
+                        of five (count 4 over); the next frame holds a PCR of
+                        the fresh PID and then one of the steady PID, which
+                        can tell; the fresh one leaves first
+``stretch_learn``       flow 1, 2.5 us: a frame of one lost after one of three  5.3 s
+                        (2 over), told by the steady PID; two PCRs of the fresh
+                        PID placed by that count; five frames later a frame of
+                        one lost after one of four (5 over in all), and the
+                        fresh PID's PCR comes first
+``stretch_burst``       flow 2, 2.9 us: a frame of one lost after one of five   4.3 s
+                        (4 over), told by the steady PID; a frame of three PCRs
+                        (fresh, steady, fresh), a frame of one lost (6 over)
+                        and a frame opened by a PCR of the PCR PID, whose
+                        anchor releases the frame of three at once
+``stretch_underflow``   flow 3, 2.2 us: a frame of seven lost after one of one  3.9 s
+                        (6 under), told by the steady PID; the next frame of
+                        seven comes 8 us late and the flow underflows; after
+                        its start two PCRs of the fresh PID, then the steady
+``stretch_turn``        flow 0, 2.6 us: nine programs in turn, a PCR in one     5.3 s
+                        packet of three, on eight entries; a frame of one lost
+                        after one of five (4 over), the first PCR after it is
+                        of the PID whose entry was taken last
+======================= ======================================================= =========
+
+The times are the simulator's wall time at seed 1 with another run beside it, 0.26 to 0.37 ms
+simulated each; ``stretch_causes`` took 8.6 s for 0.69 ms. On the RTL of commit 52038d9 each
+fails alone and in ``stretch_causes`` at seeds 1 to 3 with the same lines (section Status).
+
 Four cases cover the restamp on the line. ``gear_lock`` runs in ``recovery_cases`` and the others
 in ``restamp_cases``:
 
@@ -768,6 +811,28 @@ Every failing PCR leaves after a teller of its stretch has arrived at the partit
 tells a count only when its PCR is restamped, and a PID whose entry was taken in turn cannot tell
 (specification, Limits of the restamp), and we have not traced each failing PCR to one of the two.
 It is a listed miss.
+
+The five stretch runs (section Stretches after a loss) take its causes one at a time, and each
+fails on the RTL of commit 52038d9 at seeds 1 to 3, alone and in ``+test=stretch_causes``. Each
+failing PCR left with a known place:
+
+.. code-block:: text
+
+   stretch_queued: flow 0 PID 0x300 PCR of source packet 58 out at 170.848 us is 9.234 us off the
+     flow's delay (4.01 packet times), 0 to 0 allowed      (fresh PID, the teller queued behind)
+   stretch_learn: flow 1 PID 0x301 PCR of source packet 77 out at 234.305 us is 7.494 us off the
+     flow's delay (3.00 packet times), 0 to 0 allowed      (its PCRs were placed by a told count)
+   stretch_burst: flow 2 PID 0x302 PCR of source packet 61 out at 220.248 us is 11.580 us off the
+     flow's delay (3.99 packet times), 0 to 0 allowed      (released at once by an overdue anchor;
+                                                            packet 63 of the burst 2.00 packet times
+                                                            off, packet 60 on its carry on place)
+   stretch_underflow: flow 3 PID 0x303 PCR of source packet 70 out at 179.539 us is 11.068 us off
+     the flow's delay (5.03 packet times), 0 to 0 allowed  (after the underflow; packet 72 too)
+   stretch_turn: flow 0 PID 0x600 PCR of source packet 91 out at 604.743 us is 10.392 us off the
+     flow's delay (4.00 packet times), 0 to 0 allowed      (its entry taken in turn)
+
+(times of ``stretch_causes`` at seed 1). In ``stretch_burst`` and ``stretch_underflow`` the steady
+PID's PCRs in the same places lie on place; the fresh PID's miss.
 
 The sign-off command's run of bench, coverage and mutants on these RTL and testbench (run
 ``stretch_cg_final``) passes all twelve runs, 80 s together, and their gate simulation, with
