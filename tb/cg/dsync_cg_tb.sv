@@ -1076,7 +1076,7 @@ module dsync_cg_tb;
       "own_clock": restamp_mask = 15'b000000000000010;
       "table_overflow": restamp_mask = 15'b000000000000100;
       "lost_splice": restamp_mask = 15'b000000000001000;
-      "restamp_cases": restamp_mask = 15'b000001111111011;
+      "restamp_cases": restamp_mask = 15'b111111111111111;
       "offset_table": restamp_mask = 15'b000000000010000;
       "pcr_pid_splice": restamp_mask = 15'b000000000100000;
       "near_packet_jump": restamp_mask = 15'b000000001000000;
