@@ -397,14 +397,16 @@ before any layout, and row R8 from a run of a first start at GEARS 1.
      - serious
      - Every PCR with a place on the line takes it, whatever its PID, and the interface no longer
        limits the number of PIDs. Between a loss of an assumed size and the next anchor taken, a
-       PID without an entry takes the count that another PCR of the stretch told (row S1).
+       PID without an entry takes the count that another PCR of the stretch told (row S1). The
+       table holds 16 entries a group (row H1).
      - ``cg:restamp_cases`` (eight PIDs taking the table's entries in a known order, across a
        restart and losses counted wrong), ``cg:table_overflow`` (16 PIDs in a group)
    * - P2
      - A restart cleared the other PIDs' entries, and they learned again wherever the schedule
        stood, so their lines stepped.
      - serious
-     - Entries learn only at exact places, so a restart moves no other PID's line. A restart
+     - Entries learn only where a packet's place on the line is known (an exact place, and a
+       stretch's count for a PID without an entry), so a restart moves no other PID's line. A restart
        while the schedule is off the line (after an underflow or a wrong count, until the next
        anchor taken) moves the line of every PID, which the specification lists.
      - ``cg:restamp_cases`` (restart with losses)
@@ -534,10 +536,8 @@ after the first layout of it.
      - A teller queued behind a PCR does not place it: a count is told only when its PCR is
        restamped, although the requirement counts it from its arrival.
      - serious
-     - None in this change. Placing from a teller at its arrival needs an entry lookup at the
-       descriptor and a countdown per flow, like an anchor's, in a partition that already
-       outgrew its outline (row S12). Listed in the specification.
-     - the partition bench's stretch judgement, a listed miss where it applies
+     - The first PCR with a known offset of each run is held from its arrival (row H3).
+     - ``cg:stretch_queued``, ``cg:table_overflow``
    * - S4
      - An underflow inside a told stretch: the next start puts the schedule elsewhere, and the
        told count leaves PCRs six packet times off (the stream model's case a, 232.4 us).
@@ -555,8 +555,10 @@ after the first layout of it.
      - Heads that an overdue anchor releases at once left on that anchor, not on the carries, so
        the told count does not fit them.
      - serious
-     - ``pace_acc`` flags such heads, and they stand outside any stretch.
-     - ``python3 tests/recovery/run.py``, ``python3 tests/recovery/run_tag.py``
+     - Such a head is counted from the carry it was owed after the anchor's due time and stands
+       in its stretch (rows H4 and H5). One without that count stands outside any stretch.
+     - ``cg:stretch_burst``, ``python3 tests/recovery/run.py``, ``python3
+       tests/recovery/run_tag.py``
    * - S7
      - A restart inside a told stretch clears the count, so other PIDs step back to the schedule
        and the probe aligns the new line on it.
@@ -609,3 +611,127 @@ after the first layout of it.
      - Every packet passes its check with the loss fields, as in the RTL.
      - ``python3 -m model.stream``
 
+Review of the held PCRs
+-----------------------
+
+After a lost frame whose size the writer assumed, PCRs whose place the stream had already shown
+still left 2 to 26 us off. A count was told only when its PCR was restamped, only by a PID with
+an entry, and entries were learned only at exact places, eight a group. The restamp now holds the
+first PCR with a known offset of each run between losses from its arrival, searches with it beside
+the packet's own search, learns entries from told counts, and places the heads that an overdue
+anchor releases from the carries they were owed (specification, sections Correction, Stretch
+after a loss and Limits of the restamp). Rows H1 to H4 are the faults that the change mends. Rows
+H5 to H14 come from a review of the first version of the change made from the requirements, the
+specification and the RTL alone, without simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Sixteen PIDs with PCRs in a group take the eight entries in turn. A PID whose entry was
+       taken cannot tell, even where its own PCR shows the place, and the stretch's PCRs leave
+       six packet times off.
+     - serious
+     - The table holds 16 entries a group. More than 16 PIDs besides the PCR_PIDs stay a listed
+       limit.
+     - ``cg:table_overflow`` (16 PIDs), ``cg:stretch_turn`` (nine PIDs, which turned on eight
+       entries)
+   * - H2
+     - A PID whose PCRs were placed only by told counts has no entry, so it cannot tell in the
+       next stretch (a +5 stretch, then a loss that makes +9: 10 us off).
+     - serious
+     - A PCR placed by a told count, or by the count of a held PCR, writes an entry for its PID
+       when it has none.
+     - ``cg:stretch_learn``
+   * - H3
+     - A PCR leaves ahead of a PCR of its stretch that can tell and is already queued behind it,
+       and takes the count from before the loss (13.8 us off).
+     - serious
+     - The first PCR with a known offset of each run is held from its arrival, and a packet of an
+       untold stretch searches with it.
+     - ``cg:stretch_queued``
+   * - H4
+     - Heads that an overdue anchor releases at once stand outside the told stretch (26.1 us off).
+       After an underflow the PCRs of PIDs without an entry take the count told before it
+       (15.4 us off).
+     - serious
+     - Such a head is counted from the carry it was owed, ``w`` packet times after the anchor's
+       due time, and stands in its stretch. After an underflow a held PCR or an entry tells the
+       new stretch.
+     - ``cg:stretch_burst``, ``cg:stretch_underflow``
+   * - H5
+     - An anchor falls due with pacc at half a packet or more. The due time stands for the next
+       carry, but ``w`` counted one more, so the burst's heads were one packet time off and could
+       tell a wrong count.
+     - serious
+     - ``w`` leaves out that carry, as the line's backlog does.
+     - ``python3 tests/recovery/run.py``, ``python3 tests/recovery/run_tag.py``
+   * - H6
+     - One PCR held a flow: a PCR of a later run that arrives while an earlier run's is held is
+       dropped, and the later run's packets fall back (six packet times).
+     - serious
+     - Two are held a flow, one for each of the two newest runs. A third run waiting holds none,
+       which is listed.
+     - ``python3 tests/recovery/run_tag.py``
+   * - H7
+     - A packet that can search itself but whose entry drifted or jumped never used a held PCR
+       that could tell.
+     - moderate
+     - The held PCR searches in an engine of its own beside the packet's search, and the first
+       allowed count places the packet.
+     - ``python3 tests/recovery/run_tag.py``
+   * - H8
+     - A count found after a search and then placed one packet time a cycle lands after the
+       packet's first word for counts above 20 (24 packet times: 930 us off).
+     - moderate
+     - Every place is one product formed ahead of the correction cycle, so a packet is placed at
+       most 32 cycles after it.
+     - ``python3 tests/recovery/run_tag.py``
+   * - H9
+     - With three losses queued, ``line_ahead`` is 0 and no held PCR serves.
+     - moderate
+     - None; the middle loss is not told apart (row S8). Listed.
+     - no run
+   * - H10
+     - A wrong told count (a PID whose time base jumped within the bounds) rewrites a good entry,
+       which then tells a wrong count in the next stretch.
+     - moderate
+     - Told and held counts only create missing entries. A packet's own search within the bounds
+       rewrites its entry, which it found within 16 ticks.
+     - ``python3 tests/recovery/run_tag.py``
+   * - H11
+     - An anchor written already overdue never counts down, so the heads it releases have no
+       ``w`` and stand outside the stretch.
+     - minor
+     - None; it needs a packet delay above TARGET_DELAY. Listed.
+     - no run
+   * - H12
+     - A PCR that arrives between a packet's take and its first word is not used for it.
+     - minor
+     - None; the take's ``line_ahead`` does not cover it. Listed.
+     - no run
+   * - H13
+     - A program on a clock of its own drifts past 16 ticks between its PCRs and cannot tell.
+     - moderate
+     - None in this change; the entry's age would have to widen the tolerance. Listed.
+     - no run
+   * - H14
+     - The product of the held PCR's distance and the packet time followed the flow multiplexer
+       and the product by 135 in one cycle.
+     - minor
+     - The packet time is registered one cycle after the take, and the distance product is formed
+       at the first header row.
+     - the partition's sign-off slack
+   * - H15
+     - The change adds about 1,100 registers and 860 um2 of synthesized cells (4,686 to 5,547
+       um2), so the partition is 131.22 x 87.48 um at 3:2 and 58%, and the top's square grows
+       with it.
+     - serious
+     - The top floorplan has to take the larger partition (row S12).
+     - ``signoff/pending``, the top's sign-off run
