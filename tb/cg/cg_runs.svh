@@ -2425,6 +2425,7 @@
 
   task automatic lost_jump_case(string name, int flow, int jumping, bit allowed);
     real start_ns, lock_ns;
+    int lost_frame;
     start_ns = $realtime;
     set_jump_source(flow, jumping < 0 ? 1 : 8);
     program_flow(flow);
@@ -2434,7 +2435,10 @@
     while ($realtime < start_ns + 330000.0) #1000;
     while (frame_number[flow] % 8 != 1) #100;
     lose_jump(name, flow, jumping, allowed);
-    #100000;
+    // three frames with a PCR of the PCR PID after the loss, so that its line is judged too
+    lost_frame = frame_number[flow];
+    while (frame_number[flow] < lost_frame + 25) #1000;
+    #20000;
     src_on[flow] = 0;
     wait_queue_empty(flow, 100000.0);
     check_stretch_delay(name, flow, lock_ns, $realtime, JUMP_LEAST, jumping < 0 ? int'(program_pid[flow][SECOND_PROGRAM]) : -1);
