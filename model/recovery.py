@@ -33,7 +33,9 @@ S32_MIN = -(1 << 31)
 S32_MAX = (1 << 31) - 1
 OFFSET_MOD = 1 << 32
 OFFSET_RANGE = 1 << 16
-OFFSET_ENTRIES = 8
+OFFSET_ENTRIES = 16
+AHEAD_NONE = 31
+OWED_LIMIT = 32
 STRETCH_MIN = -128
 STRETCH_MAX = 127
 COUNTED = ("loop", "gear_step", "lock", "lock_at_take", "align_first", "align_wait", "wait_dropped", "wait_loop_lock",
@@ -148,6 +150,11 @@ class PcrOffset:
         self.low = [STRETCH_MIN] * n
         self.high = [STRETCH_MAX] * n
         self.fallback = [0] * n
+        self.tel_valid = [False] * n
+        self.tel_slot = [0] * n
+        self.tel_pid = [0] * n
+        self.tel_pcr = [0] * n
+        self.tel_gap = 0
         self.tell = None
         self.found_at = None
         self.now = None
@@ -155,11 +162,17 @@ class PcrOffset:
         self.refused = 0
         self.take(0)
         self.learned = 0
+        self.learned_told = 0
         self.corrected = 0
         self.placed = 0
         self.place_far = 0
         self.searched = 0
         self.found = [0] * (SEARCH_COUNT + 1)
+        self.teller_searched = 0
+        self.teller_told = 0
+        self.teller_refused = 0
+        self.teller_behind = 0
+        self.carried = 0
 
     def clear(self, flow):
         """Entries and stretch of a flow, in a cycle with its restart pulse, flush or stop. A count that the search
@@ -184,10 +197,11 @@ class PcrOffset:
     def _told(self):
         """A count that a finished search told, applied once nothing can drop it any more."""
         if self.tell is not None:
-            flow, count = self.tell
+            flow, count, by_teller = self.tell
             self.told[flow] = True
             self.count[flow] = count
             self.told_count += 1
+            self.teller_told += by_teller
             self.tell = None
 
     def drop(self, flow):
@@ -199,9 +213,49 @@ class PcrOffset:
             self.blocked = True
             self.learn = False
 
-    def take(self, flow):
+    # TELLER QUEUED BEHIND
+    def arrive(self, flow, slot, pid, pcr, disc, lost, pcr_pid):
+        """Descriptor of a cycle, looked up in the table as registered at the start of that cycle, so it must come
+        before the cycle's other events. Returns the record that hold() takes at the end of the cycle, or None when
+        the PCR is not a teller. pcr is None for a descriptor without a PCR."""
+        known = pid == pcr_pid
+        for e in range(len(self.valid)):
+            if self.valid[e] and self.flow[e] == flow and self.pid[e] == pid:
+                known = True
+        if pcr is None or disc or (pcr & 0x1FF) >= 300 or lost or not known:
+            return None
+        return flow, slot, pid, pcr
+
+    def hold(self, record, taken, dropping=()):
+        """Tellers at the end of a cycle, with its record, its take as (flow, slot) or None, and the flows with a
+        restart pulse, flush or inactive cycle. A take of the teller's own slot clears it before a record of that
+        cycle can set it, and only a record that finds no teller held writes the fields."""
+        for flow in range(len(self.tel_valid)):
+            held = self.tel_valid[flow]
+            recorded = record is not None and record[0] == flow
+            if flow in dropping:
+                self.tel_valid[flow] = False
+            elif taken is not None and taken[0] == flow and taken[1] == self.tel_slot[flow]:
+                self.tel_valid[flow] = False
+            elif recorded:
+                self.tel_valid[flow] = True
+            if recorded and not held:
+                _, self.tel_slot[flow], self.tel_pid[flow], self.tel_pcr[flow] = record
+
+    def header(self):
+        """First header row: the teller's distance behind the packet in the queue, modulo 21."""
+        tel_slot = self.tel_slot[self.service]
+        if tel_slot >= self.slot:
+            self.tel_gap = (tel_slot - self.slot) & 31
+        else:
+            self.tel_gap = (tel_slot + SLOTS - self.slot) & 31
+
+    def take(self, flow, slot=0):
         self._told()
         self.found_at = None
+        # only a teller held at the take, and not the packet itself, may search for it
+        self.tel_seen = self.tel_valid[flow] and self.tel_slot[flow] != slot
+        self.slot = slot
         self.service = flow
         self.correction = 0
         self.settle = 0
@@ -211,21 +265,34 @@ class PcrOffset:
 
     def check(self, pid, pcr, disc, rc_int, late, recent, aligned, pcr_pid, ref, target_delay, line_exact=False,
               line_count=0, pkt_ticks=PKT_TICKS_RESET, corrupt=False, dropping=(), line_rem=0, line_gap=False,
-              line_lost=0, line_size=0, line_anchor=False):
+              line_lost=0, line_size=0, line_anchor=False, line_ahead=0, line_carry=False, line_owed=0):
         """Distance, table lookup and the flow's own line at the second header row, with the lateness, the place
         of the packet on the line (line_exact, and line_count as its 6-bit field), the alignment, ref,
         TARGET_DELAY and PKT_TICKS of that cycle. pcr is None for a packet without a PCR. dropping holds the flows
         with a restart pulse, flush or inactive cycle in this cycle: their entries go after the lookup, and for the
-        flow in service the lookup misses and nothing is learned."""
+        flow in service the lookup misses and nothing is learned. The teller's lookup misses no entry of a flow
+        that drops, but a drop of the flow in service keeps the teller out."""
+        service = self.service
         hit = None
-        if self.service in dropping:
+        if service in dropping:
             self.blocked = True
         else:
             for e in range(len(self.valid)):
-                if self.valid[e] and self.flow[e] == self.service and self.pid[e] == pid:
+                if self.valid[e] and self.flow[e] == service and self.pid[e] == pid:
                     hit = e
+        tel_hit = None
+        for e in range(len(self.valid)):
+            if self.valid[e] and self.flow[e] == service and self.pid[e] == self.tel_pid[service]:
+                tel_hit = e
         for flow in dropping:
             self.clear(flow)
+
+        # the teller, placed as far behind the packet as it stands in the queue, and for a head that an overdue
+        # anchor released, the carries owed after the anchor's due time besides
+        period = (pkt_ticks & (LINE_PKT_TICKS - 1)) * 135
+        owed = line_owed if line_anchor and line_carry else 0
+        span = ((self.tel_gap + owed) * period) & ((1 << 30) - 1)
+        tel_distance = pcr_distance(rc_int, self.tel_pcr[service], late >> 10, recent) + (span >> 10) + ((span >> 9) & 1)
 
         self.checked = {
             "distance": pcr_distance(rc_int, pcr, late >> 10, recent) if pcr is not None else 0,
@@ -235,7 +302,7 @@ class PcrOffset:
             "hit": hit,
             "exact": line_exact and pkt_ticks < LINE_PKT_TICKS,
             "count": wrap(line_count, 6),
-            "period": (pkt_ticks & (LINE_PKT_TICKS - 1)) * 135,
+            "period": period,
             "own": aligned and pid == pcr_pid,
             "loop": pid == pcr_pid,
             "own_off": -(ref + target_delay),
@@ -244,7 +311,14 @@ class PcrOffset:
             "lost": line_lost,
             "size": line_size,
             "anchor": line_anchor,
+            "carry": line_carry,
+            "owed": owed,
             "short": pkt_ticks < LINE_PKT_TICKS,
+            "tel_ok": self.tel_seen and self.tel_valid[service] and service not in dropping,
+            "tel_near": self.tel_gap < line_ahead,
+            "tel_distance": tel_distance % OFFSET_MOD,
+            "tel_own": aligned and self.tel_pid[service] == pcr_pid,
+            "tel_hit": tel_hit,
         }
 
     def correct(self):
@@ -256,7 +330,10 @@ class PcrOffset:
         self._told()
         flow = self.service
         short = ck["short"]
-        in_stretch = (ck["gap"] or self.stretch[flow]) and not ck["anchor"] and short and not self.blocked
+        owed = ck["owed"]
+        # a head that an overdue anchor released stands in its stretch when its own carry is known
+        opens = (not ck["anchor"] or ck["carry"]) and short
+        in_stretch = (ck["gap"] or self.stretch[flow]) and opens and not self.blocked
         told = in_stretch and not ck["gap"] and self.told[flow]
         count = self.count[flow]
         fallback = count if ck["gap"] and self.told[flow] else self.fallback[flow]
@@ -266,7 +343,7 @@ class PcrOffset:
                 self.told[flow] = True
                 self.count[flow] = wrap(ck["count"], 6)
                 self.fallback[flow] = wrap(ck["count"], 6)
-            elif ck["gap"] and not ck["anchor"] and short:
+            elif ck["gap"] and opens:
                 low, high = loss_bounds(ck["lost"], ck["size"])
                 base_low = count if self.told[flow] else self.low[flow]
                 base_high = count if self.told[flow] else self.high[flow]
@@ -282,10 +359,22 @@ class PcrOffset:
         k = offset_signed(ck["distance"] + off)
         usable = ck["valid"] and not ck["disc"] and -OFFSET_RANGE <= k < OFFSET_RANGE
         candidate = usable and not ck["exact"] and (ck["own"] or ck["hit"] is not None)
+        if ck["tel_own"]:
+            tel_off = ck["own_off"]
+        else:
+            tel_off = self.off[ck["tel_hit"] if ck["tel_hit"] is not None else 0]
+        tel_k = offset_signed(ck["tel_distance"] + tel_off)
+        teller = (ck["tel_ok"] and ck["tel_near"] and (ck["tel_own"] or ck["tel_hit"] is not None)
+                  and -OFFSET_RANGE <= tel_k < OFFSET_RANGE)
         self.correction = 0
         self.settle = 1
-        self.learn = ck["valid"] and ck["exact"] and not ck["loop"] and not self.blocked
+        # a PCR placed on the line, exactly or by the stretch's told count, teaches its PID's offset
+        self.learn = ck["valid"] and (ck["exact"] or told) and not ck["loop"] and not self.blocked
         period = ck["period"]
+        if in_stretch and owed:
+            self.carried += 1
+        if in_stretch and not candidate and ck["tel_ok"] and not ck["tel_near"]:
+            self.teller_behind += 1
 
         # place on the line, n packet times from the head's carry, less the time to the anchor that gave it, the
         # count that the stretch was told, or in a stretch that cannot tell, the count from before its losses
@@ -303,33 +392,32 @@ class PcrOffset:
                     return
                 stride = wrap(stride - period if place < 0 else stride + period, 27)
 
-        if ck["exact"]:
-            self.placed += ck["valid"]
-            place_by(ck["count"], ck["rem"], 0)
-        elif told:
-            place_by(wrap(count, 6), 0, 0)
-        elif in_stretch and not candidate:
-            place_by(fallback, 0, 0)
-        elif candidate:
-            # search over m packet times from the PID's offset, or from the anchors' line for the PCR PID. In a
-            # stretch after a loss, only a count that the losses allow is taken, and the first one tells the
-            # stretch; a search that ends without one places the packet by the count from before the losses.
-            self.searched += 1
+        # search over m packet times from the PID's offset, or from the anchors' line for the PCR PID. In a stretch
+        # after a loss, only a count that the losses allow is taken, and the first one tells the stretch; a search
+        # that ends without one places the packet by the count from before the losses. A search with the teller
+        # places the packet by the count it finds, and its own search by its own offset. A head owed carries after
+        # an overdue anchor finds its count that many packet times short, where the teller was put them behind.
+        def search(k, by_teller):
             stride = k << 10
             end = SEARCH_COUNT + 1
             taken = False
             for m in range(SEARCH_COUNT + 1):
                 if -SEARCH_TOLERANCE <= stride < SEARCH_TOLERANCE:
                     found = m if k >= 0 else -m
-                    self.settle = m + 2
+                    line = found if by_teller else found + owed
                     end = m + 1
-                    if not in_stretch or self.low[flow] <= found <= self.high[flow]:
-                        self.correction = wrap(k - (stride >> 10) - ((stride >> 9) & 1), 17)
-                        self.found[m] += 1
-                        self.corrected += 1
+                    if not in_stretch or self.low[flow] <= line <= self.high[flow] and -32 <= line <= 31:
                         taken = True
                         if in_stretch:
-                            self.tell = (flow, wrap(found, 6))
+                            self.tell = (flow, wrap(line, 6), by_teller)
+                            self.learn = ck["valid"] and not ck["loop"]
+                        if by_teller:
+                            place_by(found - owed, 0, end)
+                        else:
+                            self.correction = wrap(k - (stride >> 10) - ((stride >> 9) & 1), 17)
+                            self.settle = m + 2
+                            self.found[m] += 1
+                            self.corrected += 1
                     else:
                         self.refused += 1
                     break
@@ -337,7 +425,22 @@ class PcrOffset:
             if in_stretch:
                 self.found_at = None if self.now is None else self.now + end
                 if not taken:
-                    place_by(fallback, 0, end)
+                    self.teller_refused += by_teller
+                    place_by(fallback - owed, 0, end)
+
+        if ck["exact"]:
+            self.placed += ck["valid"]
+            place_by(ck["count"], ck["rem"], 0)
+        elif told:
+            place_by(wrap(count, 6) - owed, 0, 0)
+        elif in_stretch and not candidate and teller:
+            self.teller_searched += 1
+            search(tel_k, True)
+        elif in_stretch and not candidate:
+            place_by(fallback - owed, 0, 0)
+        elif candidate:
+            self.searched += 1
+            search(k, False)
 
     def start(self, late, error=False, dropping=(), waited=None):
         """First FIFO write: returns the tag and learns the PID. dropping holds the flows with a restart pulse,
@@ -364,6 +467,7 @@ class PcrOffset:
             self.pid[index] = ck["pid"]
             self.off[index] = (correction - ck["distance"]) % OFFSET_MOD
             self.learned += 1
+            self.learned_told += not ck["exact"]
         return wrap(late + (correction << 10), TAG_BITS)
 
 
@@ -1275,9 +1379,10 @@ def _known_answers():
     check("correction out of range", packet(2, 0x300, 0, pcr_form(90000 + (1 << 16)), 0), 0)
     check("discontinuity learns", (packet(2, 0x300, 0, (300 << 9) | 10, 0, disc=True, exact=True), unit.off[0]),
           (0, (1 << 32) - 90010))
-    for pid in range(8):
+    for pid in range(OFFSET_ENTRIES):
         packet(3, pid, 0, pid << 9, 0, exact=True)
-    check("round-robin replacement", (unit.pid, unit.flow, unit.victim), ([7, 0, 1, 2, 3, 4, 5, 6], [3] * 8, 1))
+    check("round-robin replacement", (unit.pid, unit.flow, unit.victim),
+          ([OFFSET_ENTRIES - 1] + list(range(OFFSET_ENTRIES - 1)), [3] * OFFSET_ENTRIES, 1))
     # stretch after a loss: one frame of one packet counted, a place 0 to 6 packet times before the schedule's
     check("bounds of one frame of one", loss_bounds(1, 1), (-6, 0))
     check("bounds of one frame of five", loss_bounds(5, 5), (-2, 4))
@@ -1300,13 +1405,16 @@ def _known_answers():
                                                                gap=True, lost=1, size=1), -2093 << 10)
     check("a PID without an entry takes the told count", stretch_packet(0x333, 77, (5003 << 9) | 8, 0),
           -2092 << 10)
+    check("the told count teaches its PID", (unit.pid[1], unit.off[1]), (0x333, (-2092 - 1500831) % (1 << 32)))
     check("a PID whose offset jumped takes the told count", stretch_packet(0x200, (5000 << 9) | 100,
                                                                            (5010 << 9) | 0, 0), -2092 << 10)
     check("a count the losses do not allow is refused for the count before them",
           stretch_packet(0x200, (5000 << 9) | 100, (5016 << 9) | 292, 0, gap=True, lost=1, size=1), -2092 << 10)
     check("the refused count tells nothing", (unit.told[0], unit.low[0], unit.high[0]), (False, -8, -2))
-    check("a PID without an entry takes the count before the losses", stretch_packet(0x333, 77, (5003 << 9) | 8,
+    check("a PID without an entry takes the count before the losses", stretch_packet(0x334, 77, (5003 << 9) | 8,
                                                                                      0), -2092 << 10)
+    check("a PID that learned from the told count finds it again", stretch_packet(0x333, 77, (5003 << 9) | 8, 0),
+          -2093 << 10)
     check("a place on the line ends the stretch", (stretch_packet(0x333, 77, (5003 << 9) | 8, 0, exact=True),
                                                    unit.stretch[0]), (0, False))
     o, d, q, age = offset((1000 << 9) | 5, 512, (1000 << 9) | 0, 2000, 1900, 2, 40, 0)

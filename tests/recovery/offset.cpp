@@ -3,6 +3,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
+#include <deque>
 #include <random>
 #include <string>
 #include <vector>
@@ -12,7 +13,8 @@
 #include "verilated.h"
 
 static const int N = 4;
-static const int ENTRIES = 8;
+static const int ENTRIES = 16;
+static const int SLOTS = 21;
 static const uint64_t PCR_MOD = 300ULL << 33;
 
 // BIT FIELDS OF WIDE PORTS
@@ -47,6 +49,12 @@ static int64_t place_ticks(int n, uint32_t pkt_ticks) {
     return (stride >> 10) + ((stride >> 9) & 1);
 }
 
+// Packet queued in a flow's buffer, and whether it follows a loss
+struct Queued {
+    int slot;
+    bool lost;
+};
+
 struct Packet {
     int flow, index, pid;
     bool present, disc, af, pcr_flag;
@@ -54,6 +62,10 @@ struct Packet {
     uint64_t pcr;
     uint32_t words[4];
 };
+
+static int64_t signed_bits(uint64_t v, int width) {
+    return (v >> (width - 1)) & 1 ? (int64_t)v - ((int64_t)1 << width) : (int64_t)v;
+}
 
 // TS header: bytes 0 to 15 in words of four, byte 0 in bits 7:0
 static void encode(Packet& p, std::mt19937_64& rng) {
@@ -149,6 +161,17 @@ int main(int argc, char** argv) {
     int packets = 0, with_pcr = 0, drops = 0;
     std::vector<std::string> prev_fields;
 
+    // queues of the flows, and what pace_acc hands over besides at each take
+    std::deque<Queued> queue[N];
+    int next_slot[N] = {0, 0, 0, 0};
+    int take_slot = 0;
+    int line_ahead = 0, line_owed = 0;
+    bool line_carry = false;
+    bool desc_valid = false, desc_pcr_valid = false, desc_disc = false;
+    int desc_flow = 0, desc_slot = 0, desc_pid = 0, desc_lost = 0;
+    uint64_t desc_pcr = 0;
+    int arrivals = 0, steered = 0;
+
     for (uint64_t c = 0; c < cycles; c++) {
         // recovery state: rc ticks, restarts with a reload, references, lateness
         for (int f = 0; f < N; f++) {
@@ -178,7 +201,31 @@ int main(int argc, char** argv) {
         flush = 0;
         for (int f = 0; f < N; f++) {
             if (inactive_left[f] == 0) active |= 1 << f;
-            if (flush_left[f] > 0) flush |= 1 << f;
+            if (flush_left[f] > 0) {
+                flush |= 1 << f;
+                queue[f].clear();
+            }
+        }
+
+        // descriptor of this cycle, queued in its flow's next slot: PIDs with and without an entry, PCRs flagged,
+        // out of range or after a loss
+        desc_valid = false;
+        if (chance(0.012)) {
+            int f = irand(0, N - 1);
+            if ((int)queue[f].size() < SLOTS && !((flush >> f) & 1)) {
+                desc_valid = true;
+                desc_flow = f;
+                desc_slot = next_slot[f];
+                next_slot[f] = (next_slot[f] + 1) % SLOTS;
+                desc_pid = pids[f][chance(0.8) ? irand(0, 3) : irand(4, 7)];
+                desc_pcr_valid = chance(0.6);
+                desc_pcr = (uint64_t)rng() & ((1ULL << 42) - 1);
+                if (!chance(0.03)) desc_pcr = (desc_pcr & ~0x1FFULL) | irand(0, 299);
+                desc_disc = chance(0.05);
+                desc_lost = chance(0.03) ? irand(1, 9) : 0;
+                queue[f].push_back(Queued{desc_slot, desc_lost != 0});
+                arrivals++;
+            }
         }
         // The lateness holds from the take to the second header row, as the clock's ticks would move it.
         bool late_moves = reader == 0 || c > row0_at + 2;
@@ -194,8 +241,10 @@ int main(int argc, char** argv) {
         top->hdr_even = (uint32_t)rng();
         top->hdr_odd = (uint32_t)rng();
         top->hdr_double = chance(0.01);
-        if (reader == 0 && c >= take_at) {
-            int f = irand(0, N - 1);
+        int queued_flow = irand(0, N - 1);
+        for (int i = 0; i < N && queue[queued_flow].empty(); i++) queued_flow = (queued_flow + 1) % N;
+        if (reader == 0 && c >= take_at && !queue[queued_flow].empty()) {
+            int f = queued_flow;
             int k = chance(0.9) ? irand(0, 2) : irand(3, 7);
             pk = Packet{};
             pk.flow = f;
@@ -203,19 +252,36 @@ int main(int argc, char** argv) {
             pk.pid = pids[f][k];
             pk.af = !chance(0.05);
             pk.af_length = chance(0.05) ? 0 : irand(7, 183);
-            pk.pcr_flag = !chance(0.2);
+            pk.pcr_flag = !chance(0.35);
             pk.disc = chance(0.03);
             pk.present = pk.af && pk.af_length != 0 && pk.pcr_flag;
-            line_exact = chance(0.5);
+            line_exact = chance(0.35);
             line_count = chance(0.8) ? irand(-3, 4) : chance(0.5) ? irand(-32, 31) : irand(-64, 63);
             line_rem = chance(0.6) ? 0 : chance(0.5) ? irand(0, 3000) : irand(0, 32767);
+            // The head leaves its queue. Packets behind it up to the first that follows a loss share its stretch,
+            // none from three losses on.
+            Queued head = queue[f].front();
+            queue[f].pop_front();
+            take_slot = head.slot;
+            int losses = head.lost, first = -1;
+            for (size_t i = 0; i < queue[f].size(); i++) {
+                if (!queue[f][i].lost) continue;
+                losses++;
+                if (first < 0) first = (int)i + 1;
+            }
+            line_ahead = losses >= 3 ? 0 : first >= 0 ? first : 31;
+            if (chance(0.1)) line_ahead = irand(0, 31);
+
             // Losses of one frame counted as the frame before, of several, and of unknown size or saturated
-            line_gap = chance(0.15);
+            line_gap = head.lost || chance(0.15);
             line_size = chance(0.1) ? 0 : irand(1, 7);
             line_lost = chance(0.7) ? line_size : chance(0.8) ? line_size * irand(1, 12) : irand(1, 255);
             if (chance(0.02)) line_lost = 255;
             if (line_gap) stretch_count[f] = irand(-7, 7);
-            line_anchor = chance(0.1);
+            // a head that an overdue anchor released, with the carries owed after the anchor's due time
+            line_anchor = chance(0.15);
+            line_carry = chance(line_anchor ? 0.6 : 0.1);
+            line_owed = chance(0.7) ? irand(1, 6) : irand(0, 31);
             top->take = 1;
             top->take_flow = f;
             reader = 1;
@@ -232,6 +298,48 @@ int main(int argc, char** argv) {
             // or whole packet times beside the PID's offset, for the search
             if (c == row0_at) {
                 int f = pk.flow, k = pk.index;
+
+                // Now and then, in a stretch that has not been told its count, the flow's clock is set so that the
+                // teller held behind the packet finds a count that the stretch allows, one beyond its bounds, or
+                // none between whole packet times. The packet's own PCR then mostly cannot search.
+                bool open = line_gap || (((r->pcr_offset__DOT__stretch & ~r->pcr_offset__DOT__told) >> f) & 1);
+                if (((r->pcr_offset__DOT__tel_valid >> f) & 1) && r->pcr_offset__DOT__tel_seen && open && chance(0.7)) {
+                    int tel_slot = (r->pcr_offset__DOT__tel_slot >> (5 * f)) & 31;
+                    uint32_t tel_pid = (r->pcr_offset__DOT__tel_pid >> (13 * f)) & 0x1FFF;
+                    uint64_t tel_base = get(r->pcr_offset__DOT__tel_base.data(), 30 * f, 30);
+                    uint64_t tel_ext = (r->pcr_offset__DOT__tel_ext >> (9 * f)) & 0x1FF;
+                    int gap = (tel_slot >= take_slot ? tel_slot - take_slot : tel_slot + SLOTS - take_slot) & 31;
+                    int owed = line_anchor && line_carry ? line_owed : 0;
+                    uint64_t span = ((uint64_t)(gap + owed) * ((pkt_ticks[f] & 0xFFFF) * 135)) & ((1ULL << 30) - 1);
+                    int64_t span_ticks = (int64_t)((span >> 10) + ((span >> 9) & 1));
+                    bool have = tel_pid == pcr_pid[f] && aligned[f];
+                    uint32_t off = (uint32_t)(-(ref[f] + (int64_t)target_delay[f]));
+                    for (int e = 0; e < ENTRIES && !have; e++) {
+                        if (!((r->pcr_offset__DOT__ent_valid >> e) & 1)) continue;
+                        if (((r->pcr_offset__DOT__ent_flow >> (2 * e)) & 3) != (uint32_t)f) continue;
+                        if (get(r->pcr_offset__DOT__ent_pid.data(), 13 * e, 13) != tel_pid) continue;
+                        off = (uint32_t)get(r->pcr_offset__DOT__ent_off.data(), 32 * e, 32);
+                        have = true;
+                    }
+                    if (have) {
+                        int low = (int)signed_bits((r->pcr_offset__DOT__low >> (8 * f)) & 0xFF, 8);
+                        int high = (int)signed_bits((r->pcr_offset__DOT__high >> (8 * f)) & 0xFF, 8);
+                        low = std::max(low, -31);
+                        high = std::min(high, 31);
+                        int m = (low <= high && chance(0.7)) ? irand(low, high) : irand(-12, 12);
+                        int64_t want = place_ticks(m, pkt_ticks[f]) + irand(-12, 12);
+                        if (chance(0.15)) want += place_ticks(1, pkt_ticks[f]) / 2;
+                        uint64_t teller_ticks = tel_base * 300 + tel_ext;
+                        uint32_t clock = (uint32_t)(want - (int64_t)off + (int64_t)teller_ticks + (late >> 10) - span_ticks);
+                        rc[f] = pcr_form(clock);
+                        steered++;
+                        if (chance(0.6)) {
+                            pk.pcr_flag = false;
+                            pk.present = false;
+                        }
+                    }
+                }
+
                 int64_t target = (int64_t)pcr_ticks(rc[f]) - (late >> 10);
                 if (k == 0 && aligned[f]) {
                     target -= ref[f] + target_delay[f];
@@ -294,6 +402,18 @@ int main(int argc, char** argv) {
         top->line_lost = line_lost;
         top->line_size = line_size;
         top->line_anchor = line_anchor;
+        top->line_ahead = line_ahead;
+        top->line_carry = line_carry;
+        top->line_owed = line_owed;
+        top->take_slot = take_slot;
+        top->desc_valid = desc_valid;
+        top->desc_flow = desc_flow;
+        top->desc_slot = desc_slot;
+        top->desc_pid = desc_pid;
+        top->desc_pcr_valid = desc_pcr_valid;
+        top->desc_pcr = desc_pcr;
+        top->desc_disc = desc_disc;
+        top->desc_lost = desc_lost;
         top->flow_active = active;
         top->flush = flush;
         top->ev_restart = restart;
@@ -309,6 +429,17 @@ int main(int argc, char** argv) {
         };
         add("tk", top->take);
         add("tf", top->take_flow);
+        add("tks", take_slot);
+        add("dv", desc_valid);
+        if (desc_valid) {
+            add("df", desc_flow);
+            add("ds", desc_slot);
+            add("dp", desc_pid);
+            add("dq", desc_pcr_valid);
+            add("dr", desc_pcr);
+            add("dd", desc_disc);
+            add("dl", desc_lost);
+        }
         add("r0", top->hdr_row0);
         add("r1", top->hdr_row1);
         add("dbl", top->hdr_double);
@@ -326,6 +457,9 @@ int main(int argc, char** argv) {
         add("llo", line_lost);
         add("lsz", line_size);
         add("lan", line_anchor);
+        add("lah", line_ahead);
+        add("lcy", line_carry);
+        add("lod", line_owed);
         add("act", active);
         add("fl", flush);
         add("rs", restart);
@@ -339,6 +473,14 @@ int main(int argc, char** argv) {
         add("tag", (uint32_t)top->tag & 0xFFFFFFF);
         add("ev", r->pcr_offset__DOT__ent_valid);
         add("vic", r->pcr_offset__DOT__next_victim);
+        add("tv", r->pcr_offset__DOT__tel_valid);
+        for (int f = 0; f < N; f++) {
+            std::string s = std::to_string(f);
+            uint64_t base = get(r->pcr_offset__DOT__tel_base.data(), 30 * f, 30);
+            add(("tsl" + s).c_str(), (r->pcr_offset__DOT__tel_slot >> (5 * f)) & 31);
+            add(("tpd" + s).c_str(), (r->pcr_offset__DOT__tel_pid >> (13 * f)) & 0x1FFF);
+            add(("tpc" + s).c_str(), (base << 9) | ((r->pcr_offset__DOT__tel_ext >> (9 * f)) & 0x1FF));
+        }
         for (int e = 0; e < ENTRIES; e++) {
             std::string s = std::to_string(e);
             add(("ef" + s).c_str(), (r->pcr_offset__DOT__ent_flow >> (2 * e)) & 3);
@@ -359,8 +501,9 @@ int main(int argc, char** argv) {
         top->eval();
     }
     fclose(out);
-    printf("offset seed %llu: %llu cycles, %d packets, %d with a PCR, %d flow-cycles of restart, flush or stop\n",
-           (unsigned long long)seed, (unsigned long long)cycles, packets, with_pcr, drops);
+    printf("offset seed %llu: %llu cycles, %d packets, %d with a PCR, %d descriptors queued, %d clocks set for a "
+           "teller, %d flow-cycles of restart, flush or stop\n",
+           (unsigned long long)seed, (unsigned long long)cycles, packets, with_pcr, arrivals, steered, drops);
     top->final();
     delete top;
     return 0;

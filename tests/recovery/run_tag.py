@@ -65,11 +65,27 @@ def compare_offset(trace, limit=10):
                 for key, want in (("ef", unit.flow[e]), ("ep", unit.pid[e]), ("eo", unit.off[e])):
                     if cur["%s%d" % (key, e)] != want:
                         mismatch(c, "%s%d" % (key, e), cur["%s%d" % (key, e)], want)
+            held = sum(int(v) << f for f, v in enumerate(unit.tel_valid))
+            if cur["tv"] != held:
+                mismatch(c, "teller valid", cur["tv"], held)
+            for f in range(N):
+                if not unit.tel_valid[f]:
+                    continue
+                pcr = unit.tel_pcr[f] & ((1 << 39) - 1)
+                for key, want in (("tsl", unit.tel_slot[f]), ("tpd", unit.tel_pid[f]), ("tpc", pcr)):
+                    if cur["%s%d" % (key, f)] != want:
+                        mismatch(c, "%s%d" % (key, f), cur["%s%d" % (key, f)], want)
+
+            # a descriptor looks the table up before the cycle's take, learn or drop changes it
+            record = None
+            if cur["dv"]:
+                record = unit.arrive(cur["df"], cur["ds"], cur["dp"], cur["dr"] if cur["dq"] else None,
+                                     bool(cur["dd"]), cur["dl"], pcr_pid[cur["df"]])
 
             # events of the cycle, in the order the unit sees them
             flow = unit.service
             if cur["tk"]:
-                unit.take(cur["tf"])
+                unit.take(cur["tf"], cur["tks"])
                 corrupt = False
                 late_drop = False
                 flow = cur["tf"]
@@ -81,7 +97,7 @@ def compare_offset(trace, limit=10):
                            cur["late"], tick + tick_prev, bool((cur["al"] >> flow) & 1), pcr_pid[flow],
                            signed(cur["ref%d" % flow], 26), target_delay[flow], bool(cur["lx"]), cur["lcn"],
                            pkt_ticks[flow], corrupt or bool(cur["dbl"]), dropping, cur["lrm"], bool(cur["lg"]),
-                           cur["llo"], cur["lsz"], bool(cur["lan"]))
+                           cur["llo"], cur["lsz"], bool(cur["lan"]), cur["lah"], bool(cur["lcy"]), cur["lod"])
                 row1_at = c
             elif cur["st"]:
                 learned = unit.learned
@@ -95,6 +111,8 @@ def compare_offset(trace, limit=10):
             else:
                 for f in dropping:
                     unit.drop(f)
+            if cur["r0"]:
+                unit.header()
             if cur["r0"] or cur["r1"]:
                 corrupt = corrupt or bool(cur["dbl"])
             if row1_at is not None and c - row1_at in (1, 2) and unit.service in dropping:
@@ -104,6 +122,7 @@ def compare_offset(trace, limit=10):
                 unit.correct()
                 if late_drop and learnable and not unit.checked["loop"]:
                     counts["late restarts"].append(c)
+            unit.hold(record, (cur["tf"], cur["tks"]) if cur["tk"] else None, dropping)
             tick_prev = tick
             cycles += 1
             if bad > limit:
@@ -154,18 +173,26 @@ def main():
         for key, value in (("placed", unit.placed), ("placed beyond the limit", unit.place_far),
                            ("found", sum(unit.found)), ("not found", unit.searched - sum(unit.found)),
                            ("learned", unit.learned), ("started early", counts["early starts"]),
-                           ("counts told in a stretch", unit.told_count), ("counts refused", unit.refused)):
+                           ("counts told in a stretch", unit.told_count), ("counts refused", unit.refused),
+                           ("teller searches", unit.teller_searched), ("counts told by a teller", unit.teller_told),
+                           ("teller searches without an allowed count", unit.teller_refused),
+                           ("tellers behind a loss", unit.teller_behind),
+                           ("heads placed from an overdue anchor's carry", unit.carried),
+                           ("offsets learned from a stretch's count", unit.learned_told)):
             if value == 0:
                 print("offset seed %d: FAIL never reached: %s" % (seed, key))
                 bad += 1
         print("offset seed %d: %d cycles compared, %d tags (%d started before their correction settled), "
               "%d PCRs placed on the line (%d beyond the limit), %d searched (found at m = %s, %d not found), "
               "%d corrected in all, %d offsets learned, %d learns dropped at word 0, %d learns dropped by a restart "
-              "in the two cycles after the check, %d counts told in a stretch and %d refused, %s"
+              "in the two cycles after the check, %d counts told in a stretch and %d refused, %d teller searches "
+              "(%d told, %d without an allowed count), %d tellers behind a loss, %d heads placed from an overdue "
+              "anchor's carry, %d offsets learned from a stretch's count, %s"
               % (seed, cycles, counts["tags"], counts["early starts"], unit.placed, unit.place_far, unit.searched,
                  ", ".join(str(v) for v in unit.found), unit.searched - sum(unit.found), unit.corrected,
                  unit.learned, counts["not learned"], len(counts["late restarts"]), unit.told_count, unit.refused,
-                 "PASS" if bad == 0 else "FAIL"))
+                 unit.teller_searched, unit.teller_told, unit.teller_refused, unit.teller_behind, unit.carried,
+                 unit.learned_told, "PASS" if bad == 0 else "FAIL"))
         failed += bad != 0
 
     # SIGNED CORRECTION
