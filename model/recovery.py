@@ -43,7 +43,7 @@ COUNTED = ("loop", "gear_step", "lock", "lock_at_take", "align_first", "align_wa
            "anchor", "probe", "anchor_take", "lost_carry",
            "due_exact", "due_no_line", "due_ref_queued", "due_unclean", "due_gap", "due_far", "due_anchor",
            "due_anchor_gap", "due_anchor_line", "place_own", "place_behind", "place_ahead", "take_exact",
-           "take_schedule", "take_behind", "gap_many", "line_ref", "line_saturated")
+           "take_schedule", "take_behind", "take_carry", "take_uncarried", "gap_many", "line_ref", "line_saturated")
 
 
 # LOOP_GAIN
@@ -532,7 +532,7 @@ class Flow:
         # line of the packets
         "gap_n", "gap_old", "gap_new", "gap_old_lost", "gap_old_size", "gap_new_lost", "gap_new_size",
         "frame_open", "frame_size", "head_under", "due_anchor", "ref_queued", "ref_slot", "fresh", "line_valid", "line_clean", "backlog",
-        "due_line", "due_count",
+        "due_line", "due_count", "owed", "owed_valid",
     )
 
     def __init__(self):
@@ -595,6 +595,8 @@ class Flow:
         self.due_line = False
         self.due_count = 0
         self.due_anchor = False
+        self.owed = 0
+        self.owed_valid = False
 
 
 class Inputs:
@@ -639,6 +641,9 @@ class Recovery:
         self.line_lost = 0
         self.line_size = 0
         self.line_anchor = False
+        self.line_ahead = 0
+        self.line_carry = False
+        self.line_owed = 0
         self.ev_underflow = [False] * n
         self.ev_reject = [False] * n
         self.ev_restart = [False] * n
@@ -738,14 +743,20 @@ class Recovery:
 
     # LINE OF THE PACKETS
     @staticmethod
+    def _first_loss(fl):
+        """The first packet after the head that follows a loss, and whether there is one, from the registered
+        state. From three on, the newest stands for all."""
+        old_head = fl.gap_old == fl.head
+        first = fl.gap_new if fl.gap_n == 3 or old_head else fl.gap_old
+        first_valid = fl.gap_n > 0 and not (fl.gap_n == 1 and old_head) and first != fl.head
+        return first, first_valid
+
+    @staticmethod
     def _anchor_clear(fl):
         """Distance from the head to the oldest anchor, and whether no packet after the head up to it follows a
         loss, from the registered state."""
-        old_head = fl.gap_old == fl.head
         to_anchor = (fl.anchors[0][0] - fl.head) % SLOTS
-        # the first packet after the head that follows a loss; from three on, the newest stands for all
-        first = fl.gap_new if fl.gap_n == 3 or old_head else fl.gap_old
-        first_valid = fl.gap_n > 0 and not (fl.gap_n == 1 and old_head) and first != fl.head
+        first, first_valid = Recovery._first_loss(fl)
         if fl.gap_n == 3:
             clear = not first_valid or to_anchor == 0
         else:
@@ -922,6 +933,11 @@ class Recovery:
             running = fl.running
             lost_dec = False
             debt = fl.debt
+            due_anchor = fl.due_anchor
+            # the carry that a head released by an overdue anchor would have fallen due on, counted from the
+            # anchor's due time past the heads and lost packets owed before it
+            lost_head = fl.lost[0][1] if fl.lost and fl.lost[0][0] == head else 0
+            owed_sum = fl.owed + lost_head + 1
             probe = fl.probe
             align = None
             az = False
@@ -969,10 +985,16 @@ class Recovery:
                 old_head = fl.gap_old == fl.head
                 head_gap = fl.gap_n == 3 or (fl.gap_n > 0 and (old_head or fl.gap_new == fl.head))
                 # an underflow leaves the next take on a loss of unknown size
+                first, first_valid = self._first_loss(fl)
                 gap_next = (head_gap or fl.head_under,
                             fl.gap_old_lost if old_head and fl.gap_n != 3 else fl.gap_new_lost,
                             0 if fl.gap_n == 3 or fl.head_under else fl.gap_old_size if old_head else fl.gap_new_size,
-                            fl.due_anchor)
+                            fl.due_anchor,
+                            0 if fl.gap_n == 3 else (first - head) % SLOTS if first_valid else AHEAD_NONE,
+                            fl.due_anchor and fl.owed_valid and owed_sum < OWED_LIMIT,
+                            owed_sum & (OWED_LIMIT - 1))
+                if gap_next[3]:
+                    counts["take_carry" if gap_next[5] else "take_uncarried"] += 1
                 line_next = (fl.due_line, fl.due_count, 0)
                 if not fl.due_line and fl.anchors and not fl.probe:
                     to_anchor, clear = self._anchor_clear(fl)
@@ -1006,8 +1028,10 @@ class Recovery:
                 probe = False
                 align = None
             restart_f = wb is not None and wb["flow"] == f and wb["kind"] == "restart"
+            an_popped = False
             if take_flow == f:
                 if anchors and anchors[0][0] == head:
+                    an_popped = True
                     an_taken[f] = not fl.probe and not restart_f
                     anchors = anchors[1:]
                     probe = False
@@ -1017,6 +1041,18 @@ class Recovery:
                 anchors = []
                 probe = False
                 align = None
+
+            # owed carries, from an anchor falling due to its take or removal
+            if flush[f]:
+                fl.owed_valid = False
+                fl.owed = 0
+            elif az:
+                fl.owed_valid = True
+                fl.owed = 0
+            elif an_popped or not anchors:
+                fl.owed_valid = False
+            elif take_flow == f and due_anchor:
+                fl.owed = min(owed_sum, 63)
             if wb is not None and wb["flow"] == f and not flush[f] and wb["rem"] is not None:
                 pos = (wb["slot"] - head) % SLOTS
                 queued = pos < cnt and not (take_flow == f and pos == 0)
@@ -1182,7 +1218,8 @@ class Recovery:
             if srv_count:
                 self.srv_late = min(self.srv_late + 1, LATE_MAX)
         if gap_next is not None:
-            self.line_gap, self.line_lost, self.line_size, self.line_anchor = gap_next
+            (self.line_gap, self.line_lost, self.line_size, self.line_anchor, self.line_ahead, self.line_carry,
+             self.line_owed) = gap_next
         if line_next is not None:
             self.line_exact, self.line_count, self.line_rem = line_next
             counts["take_exact" if self.line_exact else "take_schedule"] += 1
@@ -1245,6 +1282,8 @@ class Recovery:
         g = (t1 >> 26) - (t0 >> 26)
         for f, fl in enumerate(self.flows):
             cf = self.cfg[f]
+            if not fl.anchors:
+                fl.owed_valid = False
             if not (fl.started and active[f]):
                 fl.frq = fl.frac >> 22
                 continue

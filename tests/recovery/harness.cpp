@@ -349,6 +349,9 @@ int main(int argc, char** argv) {
         add("llo", top->line_lost);
         add("lsz", top->line_size);
         add("lan", top->line_anchor);
+        add("lah", top->line_ahead);
+        add("lcy", top->line_carry);
+        add("lod", top->line_owed);
         add("busy", top->busy);
         add("fd", top->flush_done);
         add("eu", top->ev_underflow);
@@ -372,7 +375,9 @@ int main(int argc, char** argv) {
     add("a1v" #G, r->cg_recovery__DOT__u_pace__DOT__g_flow__BRA__##G##__KET____DOT__a1v); \
     add("a1s" #G, r->cg_recovery__DOT__u_pace__DOT__g_flow__BRA__##G##__KET____DOT__a1s); \
     add("a1r" #G, r->cg_recovery__DOT__u_pace__DOT__g_flow__BRA__##G##__KET____DOT__a1r); \
-    add("pb" #G, r->cg_recovery__DOT__u_pace__DOT__g_flow__BRA__##G##__KET____DOT__probe);
+    add("pb" #G, r->cg_recovery__DOT__u_pace__DOT__g_flow__BRA__##G##__KET____DOT__probe); \
+    add("ow" #G, r->cg_recovery__DOT__u_pace__DOT__g_flow__BRA__##G##__KET____DOT__owed); \
+    add("owv" #G, r->cg_recovery__DOT__u_pace__DOT__g_flow__BRA__##G##__KET____DOT__owed_valid);
         ANCHORS(0)
         ANCHORS(1)
         ANCHORS(2)

@@ -28,7 +28,7 @@ def expected(model):
         "rv": int(model.req_valid), "late": model.late, "busy": int(model.busy),
         "lx": int(model.line_exact), "lcn": model.line_count, "lrm": model.line_rem,
         "lg": int(model.line_gap), "llo": model.line_lost, "lsz": model.line_size,
-        "lan": int(model.line_anchor),
+        "lan": int(model.line_anchor), "lah": model.line_ahead, "lcy": int(model.line_carry), "lod": model.line_owed,
         "fd": sum(int(v) << f for f, v in enumerate(model.flush_done)),
         "eu": sum(int(v) << f for f, v in enumerate(model.ev_underflow)),
         "ej": sum(int(v) << f for f, v in enumerate(model.ev_reject)),
@@ -46,6 +46,8 @@ def expected(model):
         e["ref%d" % f] = fl.ref & ((1 << 26) - 1)
         e["rc%d" % f] = fl.rc
         e["pb%d" % f] = int(fl.probe)
+        e["ow%d" % f] = fl.owed
+        e["owv%d" % f] = int(fl.owed_valid)
         e["gn%d" % f] = fl.gap_n
         e["go%d" % f] = fl.gap_old
         e["gw%d" % f] = fl.gap_new
@@ -124,7 +126,8 @@ def describe(c):
             "loss, %(due_far)d too far from their carry; places %(place_own)d on the carry, %(place_behind)d "
             "behind, %(place_ahead)d ahead; heads due ahead of an overdue anchor %(due_anchor)d on the line, "
             "%(due_anchor_line)d with a loss between and on the last line, %(due_anchor_gap)d with neither; %(take_exact)d takes with an exact place, "
-            "%(take_schedule)d without; %(line_ref)d anchors taken as the line's start, %(gap_many)d second losses "
+            "%(take_schedule)d without, %(take_carry)d released by an overdue anchor with their own carry and "
+            "%(take_uncarried)d without; %(line_ref)d anchors taken as the line's start, %(gap_many)d second losses "
             "queued, %(line_saturated)d lines lost at the backlog's limit" % c)
 
 
@@ -156,7 +159,8 @@ def main():
     # The gear-0 first start must lock at an anchor take at least once, and every way of placing a head on the line
     # must occur, or the rule went unchecked.
     for key in ("lock_at_take", "due_exact", "due_no_line", "due_ref_queued", "due_unclean", "due_gap", "due_far",
-                "due_anchor", "due_anchor_line", "due_anchor_gap", "place_behind", "place_ahead", "gap_many", "line_saturated"):
+                "due_anchor", "due_anchor_line", "due_anchor_gap", "place_behind", "place_ahead", "take_carry",
+                "take_uncarried", "gap_many", "line_saturated"):
         if total.get(key, 0) == 0:
             print("FAIL never reached: %s" % key)
             failed += 1
