@@ -292,7 +292,8 @@ class PcrOffset:
         period = (pkt_ticks & (LINE_PKT_TICKS - 1)) * 135
         owed = line_owed if line_anchor and line_carry else 0
         span = ((self.tel_gap + owed) * period) & ((1 << 30) - 1)
-        tel_distance = pcr_distance(rc_int, self.tel_pcr[service], late >> 10, recent) + (span >> 10) + ((span >> 9) & 1)
+        tel_distance = (pcr_distance(rc_int, self.tel_pcr[service], late >> 10, recent) + (span >> 10)
+                        + ((span >> 9) & 1))
 
         self.checked = {
             "distance": pcr_distance(rc_int, pcr, late >> 10, recent) if pcr is not None else 0,
@@ -1516,7 +1517,8 @@ def selftest():
     fast0 = _compressed(True, gears=0)
     slow0 = _compressed(False, gears=0)
     for key in ("outputs", "outputs_old", "log", "underflows", "restarts", "rejects", "rate", "lock_ns",
-                "align_lock_ns", "offsets_learned", "offsets_used", "offsets_placed"):
+                "align_lock_ns", "offsets_learned", "offsets_used", "offsets_placed", "teller_searches",
+                "teller_tells"):
         if fast[key] != slow[key]:
             fails.append("jumped and stepped runs differ in %s" % key)
         if fast0[key] != slow0[key]:

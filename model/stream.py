@@ -194,6 +194,7 @@ def run(sc, jump=True):
     offsets = rec.PcrOffset()
     seen_restarts = 0
     prev_at = None
+    hdr_at = None
     row_at = None
     corr_at = None
     tick_prev = 0
@@ -208,6 +209,7 @@ def run(sc, jump=True):
     def sync_restarts():
         for flow in new_restarts():
             offsets.drop(flow)
+            offsets.hold(None, None, [flow])
 
     c = 0
     while c < c_end:
@@ -243,7 +245,7 @@ def run(sc, jump=True):
             nxt = min(nxt, pending[0][0])
         if take_at is not None:
             nxt = min(nxt, take_at)
-        for at in (start_at, prev_at, row_at, corr_at):
+        for at in (start_at, hdr_at, prev_at, row_at, corr_at):
             if at is not None:
                 nxt = min(nxt, at)
         if nxt > c:
@@ -264,7 +266,15 @@ def run(sc, jump=True):
         start = start_at == c
         fl = model.flows[0]
 
+        # a descriptor looks the offset table up before the cycle's learn changes it
+        record = None
+        if desc is not None:
+            record = offsets.arrive(0, desc[1], desc[4], desc[6] if desc[5] else None, desc[7], desc[8], cfg.pcr_pid)
+
         # check pass of the packet in service
+        if hdr_at == c:
+            offsets.header()
+            hdr_at = None
         if prev_at == c:
             sync_restarts()
             tick_prev = fl.rct
@@ -274,13 +284,15 @@ def run(sc, jump=True):
             offsets.check(pid, pcr, disc, fl.rc, model.late, fl.rct + tick_prev, fl.aligned, cfg.pcr_pid, fl.ref,
                           cfg.target_delay, model.line_exact, model.line_count, cfg.pkt_ticks, dropping=new_restarts(),
                           line_rem=model.line_rem, line_gap=model.line_gap, line_lost=model.line_lost,
-                          line_size=model.line_size, line_anchor=model.line_anchor)
+                          line_size=model.line_size, line_anchor=model.line_anchor, line_ahead=model.line_ahead,
+                          line_carry=model.line_carry, line_owed=model.line_owed)
             row_at = None
         if corr_at == c:
             sync_restarts()
             offsets.correct()
             corr_at = None
 
+        taken = None
         if take:
             drop = model.req_drop
             slot = model.req_slot
@@ -291,16 +303,20 @@ def run(sc, jump=True):
             else:
                 start_at = c + TAKE_TO_START
                 start_info = slot_info[slot]
-                offsets.take(0)
+                offsets.take(0, slot)
+                taken = (0, slot)
                 # every packet passes the check, since one without a PCR can open a stretch after a loss
                 row_at = c + TAKE_TO_ROW1
+                hdr_at = row_at - 2
                 prev_at = row_at - 1
                 corr_at = row_at + ROW1_TO_CORRECTION
                 extra = 258 * rng.choice((0, 0, 0, 1, 2, 3))
                 reader_free = start_at + 258 + extra
+        dropped = []
         if start:
             late = model.late
-            tag = offsets.start(late, dropping=new_restarts())
+            dropped = new_restarts()
+            tag = offsets.start(late, dropping=dropped)
             start_at = None
             j, pid, pcr, disc = start_info
             if pcr is not None:
@@ -316,6 +332,7 @@ def run(sc, jump=True):
             t_x = clock.ns(c)
             t_vis = mod_phase + math.ceil((t_x + 2 * MOD_PERIOD_NS - mod_phase) / MOD_PERIOD_NS) * MOD_PERIOD_NS
             mod_free = max(t_vis, mod_free) + 47 * MOD_PERIOD_NS
+        offsets.hold(record, taken, dropped)
         model.step(rec.Inputs(clock.ts(c) & rec.MASK32, desc, active, flush, take, start))
         c += 1
         if lock_ns is None and fl.locked:
@@ -332,6 +349,8 @@ def run(sc, jump=True):
         "offsets_learned": offsets.learned,
         "offsets_used": offsets.corrected,
         "offsets_placed": offsets.placed,
+        "teller_searches": offsets.teller_searched,
+        "teller_tells": offsets.teller_told,
         "underflows": model.count_underflow[0],
         "restarts": model.count_restart[0],
         "rejects": model.count_reject[0],
