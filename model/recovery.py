@@ -163,6 +163,7 @@ class PcrOffset:
         self.take(0)
         self.learned = 0
         self.learned_told = 0
+        self.replaced = 0
         self.corrected = 0
         self.placed = 0
         self.place_far = 0
@@ -172,6 +173,8 @@ class PcrOffset:
         self.teller_told = 0
         self.teller_refused = 0
         self.teller_behind = 0
+        self.teller_late = 0
+        self.teller_carried = 0
         self.carried = 0
 
     def clear(self, flow):
@@ -316,6 +319,7 @@ class PcrOffset:
             "owed": owed,
             "short": pkt_ticks < LINE_PKT_TICKS,
             "tel_ok": self.tel_seen and self.tel_valid[service] and service not in dropping,
+            "tel_late": not self.tel_seen and self.tel_valid[service] and service not in dropping,
             "tel_near": self.tel_gap < line_ahead,
             "tel_distance": tel_distance % OFFSET_MOD,
             "tel_own": aligned and self.tel_pid[service] == pcr_pid,
@@ -374,8 +378,9 @@ class PcrOffset:
         period = ck["period"]
         if in_stretch and owed:
             self.carried += 1
-        if in_stretch and not candidate and ck["tel_ok"] and not ck["tel_near"]:
-            self.teller_behind += 1
+        if in_stretch and not told and not candidate:
+            self.teller_behind += ck["tel_ok"] and not ck["tel_near"]
+            self.teller_late += ck["tel_late"]
 
         # place on the line, n packet times from the head's carry, less the time to the anchor that gave it, the
         # count that the stretch was told, or in a stretch that cannot tell, the count from before its losses
@@ -436,6 +441,7 @@ class PcrOffset:
             place_by(wrap(count, 6) - owed, 0, 0)
         elif in_stretch and not candidate and teller:
             self.teller_searched += 1
+            self.teller_carried += owed != 0
             search(tel_k, True)
         elif in_stretch and not candidate:
             place_by(fallback - owed, 0, 0)
@@ -460,6 +466,7 @@ class PcrOffset:
             else:
                 index = self.victim
                 self.victim = (self.victim + 1) % len(self.valid)
+                self.replaced += 1
         for flow in dropping:
             self.clear(flow)
         if write:

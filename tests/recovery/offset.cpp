@@ -15,6 +15,7 @@
 static const int N = 4;
 static const int ENTRIES = 16;
 static const int SLOTS = 21;
+static const int PIDS = 16;
 static const uint64_t PCR_MOD = 300ULL << 33;
 
 // BIT FIELDS OF WIDE PORTS
@@ -107,9 +108,9 @@ int main(int argc, char** argv) {
     int64_t ref[N];
     bool aligned[N];
     uint32_t pcr_pid[N], target_delay[N], pkt_ticks[N];
-    int64_t pid_off[N][8], shift[N][8];
-    bool known[N][8];
-    int pids[N][8];
+    int64_t pid_off[N][PIDS], shift[N][PIDS];
+    bool known[N][PIDS];
+    int pids[N][PIDS];
     for (int f = 0; f < N; f++) {
         rc[f] = ((uint64_t)rng()) % PCR_MOD;
         if (f == 1) rc[f] = PCR_MOD - 300 * 50;
@@ -121,7 +122,7 @@ int main(int argc, char** argv) {
         // too long for one
         pkt_ticks[f] = f == 0 ? irand(140, 165) : f == 1 ? irand(7800, 8100) : f == 2 ? irand(60000, 65535)
                                                                                       : irand(65536, 1048575);
-        for (int k = 0; k < 8; k++) {
+        for (int k = 0; k < PIDS; k++) {
             pids[f][k] = (k == 0) ? (int)pcr_pid[f] : (k < 4) ? 0x200 + 0x10 * f + k : irand(0, 0x1FFF);
             pid_off[f][k] = irand(-400000, 400000);
             shift[f][k] = 0;
@@ -171,6 +172,9 @@ int main(int argc, char** argv) {
     int desc_flow = 0, desc_slot = 0, desc_pid = 0, desc_lost = 0;
     uint64_t desc_pcr = 0;
     int arrivals = 0, steered = 0;
+    uint64_t late_teller_at = ~0ULL;
+    uint64_t calm_until = 0;
+    int late_teller_flow = 0;
 
     for (uint64_t c = 0; c < cycles; c++) {
         // recovery state: rc ticks, restarts with a reload, references, lateness
@@ -179,9 +183,14 @@ int main(int argc, char** argv) {
         }
         tick = 0;
         restart = 0;
+
+        // A calm time without restarts, stops or flushes, with many PIDs and more exact places, fills the offset
+        // table so that its entries are replaced in turn.
+        bool calm = c < calm_until;
+        if (!calm && (c == 50000 || chance(1.0 / 200000.0))) calm_until = c + irand(40000, 60000);
         for (int f = 0; f < N; f++) {
             if (chance(0.2)) tick |= 1 << f;
-            bool pulse = chance(1.0 / 30000.0) || (reader == 1 && f == pk.flow && c == restart_at);
+            bool pulse = (!calm && chance(1.0 / 30000.0)) || (reader == 1 && f == pk.flow && c == restart_at);
             if (pulse) {
                 restart |= 1 << f;
                 rc[f] = pcr_form(pcr_ticks(rc[f]) + (chance(0.5) ? irand(1, 20) : irand(70000, 900000)));
@@ -193,9 +202,9 @@ int main(int argc, char** argv) {
                 ref[f] = irand(-3000, 3000);
             }
             if (inactive_left[f] > 0) inactive_left[f]--;
-            else if (chance(1.0 / 40000.0)) inactive_left[f] = irand(1, 80);
+            else if (!calm && chance(1.0 / 40000.0)) inactive_left[f] = irand(1, 80);
             if (flush_left[f] > 0) flush_left[f]--;
-            else if (chance(1.0 / 40000.0)) flush_left[f] = irand(1, 40);
+            else if (!calm && chance(1.0 / 40000.0)) flush_left[f] = irand(1, 40);
         }
         active = 0;
         flush = 0;
@@ -210,8 +219,9 @@ int main(int argc, char** argv) {
         // descriptor of this cycle, queued in its flow's next slot: PIDs with and without an entry, PCRs flagged,
         // out of range or after a loss
         desc_valid = false;
-        if (chance(0.012)) {
-            int f = irand(0, N - 1);
+        bool late_teller = c == late_teller_at;
+        if (late_teller || chance(0.012)) {
+            int f = late_teller ? late_teller_flow : irand(0, N - 1);
             if ((int)queue[f].size() < SLOTS && !((flush >> f) & 1)) {
                 desc_valid = true;
                 desc_flow = f;
@@ -223,6 +233,13 @@ int main(int argc, char** argv) {
                 if (!chance(0.03)) desc_pcr = (desc_pcr & ~0x1FFULL) | irand(0, 299);
                 desc_disc = chance(0.05);
                 desc_lost = chance(0.03) ? irand(1, 9) : 0;
+                // a PCR of the flow's PID, now and then flagged, out of range, after a loss or of an unknown PID
+                if (late_teller) {
+                    desc_pid = chance(0.85) ? pcr_pid[f] : pids[f][irand(4, 7)];
+                    desc_pcr_valid = true;
+                    desc_disc = chance(0.1);
+                    desc_lost = chance(0.2) ? irand(1, 9) : 0;
+                }
                 queue[f].push_back(Queued{desc_slot, desc_lost != 0});
                 arrivals++;
             }
@@ -245,17 +262,17 @@ int main(int argc, char** argv) {
         for (int i = 0; i < N && queue[queued_flow].empty(); i++) queued_flow = (queued_flow + 1) % N;
         if (reader == 0 && c >= take_at && !queue[queued_flow].empty()) {
             int f = queued_flow;
-            int k = chance(0.9) ? irand(0, 2) : irand(3, 7);
+            int k = calm ? irand(0, PIDS - 1) : chance(0.9) ? irand(0, 2) : irand(3, 7);
             pk = Packet{};
             pk.flow = f;
             pk.index = k;
             pk.pid = pids[f][k];
             pk.af = !chance(0.05);
             pk.af_length = chance(0.05) ? 0 : irand(7, 183);
-            pk.pcr_flag = !chance(0.35);
+            pk.pcr_flag = !chance(calm ? 0.05 : 0.35);
             pk.disc = chance(0.03);
             pk.present = pk.af && pk.af_length != 0 && pk.pcr_flag;
-            line_exact = chance(0.35);
+            line_exact = chance(calm ? 0.8 : 0.35);
             line_count = chance(0.8) ? irand(-3, 4) : chance(0.5) ? irand(-32, 31) : irand(-64, 63);
             line_rem = chance(0.6) ? 0 : chance(0.5) ? irand(0, 3000) : irand(0, 32767);
             // The head leaves its queue. Packets behind it up to the first that follows a loss share its stretch,
@@ -272,6 +289,13 @@ int main(int argc, char** argv) {
             line_ahead = losses >= 3 ? 0 : first >= 0 ? first : 31;
             if (chance(0.1)) line_ahead = irand(0, 31);
 
+            // the held teller's distance, and now and then a line_ahead on either side of it
+            bool held = ((r->pcr_offset__DOT__tel_valid >> f) & 1) != 0;
+            int tel_slot = (r->pcr_offset__DOT__tel_slot >> (5 * f)) & 31;
+            int tel_gap = (tel_slot >= take_slot ? tel_slot - take_slot : tel_slot + SLOTS - take_slot) & 31;
+            if (held && chance(0.2)) line_ahead = std::min(tel_gap + irand(0, 1), 31);
+            held = held && tel_slot != take_slot;
+
             // Losses of one frame counted as the frame before, of several, and of unknown size or saturated
             line_gap = head.lost || chance(0.15);
             line_size = chance(0.1) ? 0 : irand(1, 7);
@@ -279,9 +303,16 @@ int main(int argc, char** argv) {
             if (chance(0.02)) line_lost = 255;
             if (line_gap) stretch_count[f] = irand(-7, 7);
             // a head that an overdue anchor released, with the carries owed after the anchor's due time
-            line_anchor = chance(0.15);
+            line_anchor = chance(held ? 0.35 : 0.15);
             line_carry = chance(line_anchor ? 0.6 : 0.1);
-            line_owed = chance(0.7) ? irand(1, 6) : irand(0, 31);
+            line_owed = chance(0.7) ? irand(1, 6) : chance(0.6) ? irand(0, 31) : irand(24, 31);
+
+            // With no teller held, a PCR now and then arrives before the header rows. It may become the teller
+            // but must not search for this packet.
+            if (!held && chance(0.3)) {
+                late_teller_at = c + irand(1, 6);
+                late_teller_flow = f;
+            }
             top->take = 1;
             top->take_flow = f;
             reader = 1;
@@ -290,7 +321,7 @@ int main(int argc, char** argv) {
             start_at = chance(0.1) ? row0_at + irand(5, 25) : c + irand(55, 70);
             // Some restarts come in the two cycles after the second header row, where the unit has measured the
             // packet's distance but not yet decided to learn it.
-            restart_at = !chance(0.05) ? 0 : chance(0.5) ? row0_at + irand(3, 4) : c + irand(1, start_at - c);
+            restart_at = calm || !chance(0.05) ? 0 : chance(0.5) ? row0_at + irand(3, 4) : c + irand(1, start_at - c);
             packets++;
             with_pcr += pk.present;
         } else if (reader == 1) {
@@ -300,10 +331,10 @@ int main(int argc, char** argv) {
                 int f = pk.flow, k = pk.index;
 
                 // Now and then, in a stretch that has not been told its count, the flow's clock is set so that the
-                // teller held behind the packet finds a count that the stretch allows, one beyond its bounds, or
-                // none between whole packet times. The packet's own PCR then mostly cannot search.
+                // flow's teller finds a count that the stretch allows, one beyond its bounds, or none between whole
+                // packet times. The packet's own PCR then mostly cannot search.
                 bool open = line_gap || (((r->pcr_offset__DOT__stretch & ~r->pcr_offset__DOT__told) >> f) & 1);
-                if (((r->pcr_offset__DOT__tel_valid >> f) & 1) && r->pcr_offset__DOT__tel_seen && open && chance(0.7)) {
+                if (((r->pcr_offset__DOT__tel_valid >> f) & 1) && open && chance(0.7)) {
                     int tel_slot = (r->pcr_offset__DOT__tel_slot >> (5 * f)) & 31;
                     uint32_t tel_pid = (r->pcr_offset__DOT__tel_pid >> (13 * f)) & 0x1FFF;
                     uint64_t tel_base = get(r->pcr_offset__DOT__tel_base.data(), 30 * f, 30);
@@ -319,6 +350,12 @@ int main(int argc, char** argv) {
                         if (((r->pcr_offset__DOT__ent_flow >> (2 * e)) & 3) != (uint32_t)f) continue;
                         if (get(r->pcr_offset__DOT__ent_pid.data(), 13 * e, 13) != tel_pid) continue;
                         off = (uint32_t)get(r->pcr_offset__DOT__ent_off.data(), 32 * e, 32);
+                        have = true;
+                    }
+                    // A teller whose PID has no entry, or whose flow is not aligned, is steered by entry 0, which the
+                    // unit reads for it, so that only the missing entry keeps it from searching.
+                    if (!have && chance(0.5)) {
+                        off = (uint32_t)get(r->pcr_offset__DOT__ent_off.data(), 0, 32);
                         have = true;
                     }
                     if (have) {

@@ -172,11 +172,14 @@ def main():
         unit = counts["unit"]
         for key, value in (("placed", unit.placed), ("placed beyond the limit", unit.place_far),
                            ("found", sum(unit.found)), ("not found", unit.searched - sum(unit.found)),
-                           ("learned", unit.learned), ("started early", counts["early starts"]),
+                           ("learned", unit.learned), ("entries replaced in turn", unit.replaced),
+                           ("started early", counts["early starts"]),
                            ("counts told in a stretch", unit.told_count), ("counts refused", unit.refused),
                            ("teller searches", unit.teller_searched), ("counts told by a teller", unit.teller_told),
                            ("teller searches without an allowed count", unit.teller_refused),
                            ("tellers behind a loss", unit.teller_behind),
+                           ("tellers recorded after the take", unit.teller_late),
+                           ("teller searches for a head owed carries", unit.teller_carried),
                            ("heads placed from an overdue anchor's carry", unit.carried),
                            ("offsets learned from a stretch's count", unit.learned_told)):
             if value == 0:
@@ -184,15 +187,18 @@ def main():
                 bad += 1
         print("offset seed %d: %d cycles compared, %d tags (%d started before their correction settled), "
               "%d PCRs placed on the line (%d beyond the limit), %d searched (found at m = %s, %d not found), "
-              "%d corrected in all, %d offsets learned, %d learns dropped at word 0, %d learns dropped by a restart "
+              "%d corrected in all, %d offsets learned (%d replacing an entry in turn), %d learns dropped at word 0, "
+              "%d learns dropped by a restart "
               "in the two cycles after the check, %d counts told in a stretch and %d refused, %d teller searches "
-              "(%d told, %d without an allowed count), %d tellers behind a loss, %d heads placed from an overdue "
-              "anchor's carry, %d offsets learned from a stretch's count, %s"
+              "(%d told, %d without an allowed count, %d for a head owed carries), %d tellers behind a loss and %d "
+              "recorded after the take, %d heads placed from an overdue anchor's carry, %d offsets learned from a "
+              "stretch's count, %s"
               % (seed, cycles, counts["tags"], counts["early starts"], unit.placed, unit.place_far, unit.searched,
                  ", ".join(str(v) for v in unit.found), unit.searched - sum(unit.found), unit.corrected,
-                 unit.learned, counts["not learned"], len(counts["late restarts"]), unit.told_count, unit.refused,
-                 unit.teller_searched, unit.teller_told, unit.teller_refused, unit.teller_behind, unit.carried,
-                 unit.learned_told, "PASS" if bad == 0 else "FAIL"))
+                 unit.learned, unit.replaced, counts["not learned"], len(counts["late restarts"]), unit.told_count, unit.refused,
+                 unit.teller_searched, unit.teller_told, unit.teller_refused, unit.teller_carried,
+                 unit.teller_behind, unit.teller_late, unit.carried, unit.learned_told,
+                 "PASS" if bad == 0 else "FAIL"))
         failed += bad != 0
 
     # SIGNED CORRECTION
