@@ -43,7 +43,8 @@ COUNTED = ("loop", "gear_step", "lock", "lock_at_take", "align_first", "align_wa
            "anchor", "probe", "anchor_take", "lost_carry",
            "due_exact", "due_no_line", "due_ref_queued", "due_unclean", "due_gap", "due_far", "due_anchor",
            "due_anchor_gap", "due_anchor_line", "place_own", "place_behind", "place_ahead", "take_exact",
-           "take_schedule", "take_behind", "take_carry", "take_uncarried", "gap_many", "line_ref", "line_saturated")
+           "take_schedule", "take_behind", "take_carry", "take_uncarried", "take_owed_far",
+           "gap_many", "line_ref", "line_saturated")
 
 
 # LOOP_GAIN
@@ -1003,6 +1004,7 @@ class Recovery:
                             owed_sum & (OWED_LIMIT - 1))
                 if gap_next[3]:
                     counts["take_carry" if gap_next[5] else "take_uncarried"] += 1
+                    counts["take_owed_far"] += fl.owed_valid and owed_sum >= OWED_LIMIT
                 line_next = (fl.due_line, fl.due_count, 0)
                 if not fl.due_line and fl.anchors and not fl.probe:
                     to_anchor, clear = self._anchor_clear(fl)
@@ -1464,6 +1466,29 @@ def _known_answers():
           -2093 << 10)
     check("a place on the line ends the stretch", (stretch_packet(0x333, 77, (5003 << 9) | 8, 0, exact=True),
                                                    unit.stretch[0]), (0, False))
+
+    # teller of the PCR PID two slots behind a packet without a PCR: K = -4185 + 2093 (two packet times behind,
+    # rounded half up) lies two packet times before the line, which the loss allows
+    unit = PcrOffset()
+
+    def teller_packet(slot, rc_int, gap=False, ahead=AHEAD_NONE, anchor=False, carry=False, owed=0):
+        unit.take(0, slot)
+        unit.header()
+        unit.check(0x333, None, False, rc_int, 0, 0, True, 0x100, 0, 0, line_gap=gap, line_lost=1, line_size=1,
+                   line_anchor=anchor, line_ahead=ahead, line_carry=carry, line_owed=owed)
+        unit.correct()
+        return unit.start(0)
+
+    record = unit.arrive(0, 3, 0x100, (5000 << 9) | 100, False, 0, 0x100)
+    unit.hold(record, None)
+    check("a PCR of the PCR PID is the teller", (unit.tel_valid[0], unit.tel_slot[0]), (True, 3))
+    check("a teller behind a loss is not used", teller_packet(1, (4986 << 9) | 115, gap=True, ahead=2), 0)
+    check("the teller places the packet by its count", teller_packet(1, (4986 << 9) | 115, gap=True), -2092 << 10)
+    check("the teller tells the stretch", unit.tell, (0, -2, True))
+    check("a head owed one carry takes the told count less one", teller_packet(2, 0, anchor=True, carry=True,
+                                                                                owed=1), -3139 << 10)
+    unit.hold(None, (0, 3))
+    check("the teller's own take clears it", unit.tel_valid[0], False)
     o, d, q, age = offset((1000 << 9) | 5, 512, (1000 << 9) | 0, 2000, 1900, 2, 40, 0)
     check("offset age", age, 180)
     check("offset o", o, 5 * 1024 + 512 - 180 * 135)

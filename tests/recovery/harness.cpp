@@ -69,6 +69,8 @@ int main(int argc, char** argv) {
     uint64_t cycles = argc > 2 ? strtoull(argv[2], nullptr, 0) : 300000;
     const char* path = argc > 3 ? argv[3] : "trace.txt";
     std::mt19937_64 rng(seed);
+    // Draws of their own, so that the rest of the stimulus stays as before up to the first long loss.
+    std::mt19937_64 rng_loss(seed * 7919 + 17);
     auto uni = [&](double a, double b) { return std::uniform_real_distribution<double>(a, b)(rng); };
     auto irand = [&](int a, int b) { return std::uniform_int_distribution<int>(a, b)(rng); };
     auto chance = [&](double p) { return uni(0.0, 1.0) < p; };
@@ -141,7 +143,13 @@ int main(int argc, char** argv) {
     int hold_flow = -1;
     uint8_t ref_seen = 0;
     uint64_t stall_until = 0;    // reader slower than a packet time
-    int pauses = 0, holds = 0, stalls = 0;
+    int pauses = 0, holds = 0, stalls = 0, long_losses = 0;
+
+    // Two frames of flows 0 and 1 arrive after a loss of 32 to 55 packets, so that the heads that an overdue
+    // anchor releases after them are owed more carries than the restamp takes.
+    uint64_t long_loss_at[2];
+    for (int i = 0; i < 2; i++) long_loss_at[i] = cycles / 3 + rng_loss() % (cycles / 2);
+    bool long_loss[N] = {false, false, false, false};
     int burst = 0;
     std::vector<std::string> prev_fields;
     int rejects = 0, restarts = 0, underflows = 0, takes = 0, drops = 0;
@@ -157,6 +165,9 @@ int main(int argc, char** argv) {
         }
         if (chance(1.0 / 40000.0)) burst = irand(20, 300);
         if (chance(1.0 / 150000.0)) ts += 1ULL << 26;
+        for (int i = 0; i < 2; i++) {
+            if (c == long_loss_at[i]) long_loss[i] = true;
+        }
         double now = (double)(ts - 0xFFFFF000u);
 
         // flows: enable sequence and sources
@@ -226,6 +237,11 @@ int main(int argc, char** argv) {
                     }
                     d.disc = d.disc || chance(0.002);
                     d.lost = (k == 0) ? std::min(x.lost_acc + (chance(0.02) ? irand(1, 9) : 0), 255) : 0;
+                    if (k == 0 && long_loss[f]) {
+                        d.lost = std::min(d.lost + 32 + (int)(rng_loss() % 24), 255);
+                        long_loss[f] = false;
+                        long_losses++;
+                    }
                     if (k == 0) x.lost_acc = 0;
                     double at = std::max((double)c, (double)c + (arrive - now) * 5.49 + 200.0 + k);
                     d.cycle = std::max((uint64_t)at, x.last_cycle + 1);
@@ -414,9 +430,9 @@ int main(int argc, char** argv) {
     }
     fclose(out);
     printf("seed %llu: %llu cycles, %d takes (%d drops), %d restarts, %d rejects, %d underflows, %d source pauses, "
-           "%d reader stalls, %d reader holds for a restart\n",
+           "%d long losses, %d reader stalls, %d reader holds for a restart\n",
            (unsigned long long)seed, (unsigned long long)cycles, takes, drops, restarts, rejects, underflows, pauses,
-           stalls, holds);
+           long_losses, stalls, holds);
     top->final();
     delete top;
     return 0;
