@@ -402,8 +402,9 @@ class PcrOffset:
         # search over m packet times from the PID's offset, or from the anchors' line for the PCR PID. In a stretch
         # after a loss, only a count that the losses allow is taken, and the first one tells the stretch; a search
         # that ends without one places the packet by the count from before the losses. A search with the teller
-        # places the packet by the count it finds, and its own search by its own offset. A head owed carries after
-        # an overdue anchor finds its count that many packet times short, where the teller was put them behind.
+        # places the packet by the count it finds, and its own search by its own offset. The own search of a head
+        # owed carries after an overdue anchor finds the count less those packet times, which the teller's
+        # reference already stands behind.
         def search(k, by_teller):
             stride = k << 10
             end = SEARCH_COUNT + 1
