@@ -43,7 +43,7 @@ COUNTED = ("loop", "gear_step", "lock", "lock_at_take", "align_first", "align_wa
            "anchor", "probe", "anchor_take", "lost_carry",
            "due_exact", "due_no_line", "due_ref_queued", "due_unclean", "due_gap", "due_far", "due_anchor",
            "due_anchor_gap", "due_anchor_line", "place_own", "place_behind", "place_ahead", "take_exact",
-           "take_schedule", "take_behind", "take_carry", "take_uncarried", "take_owed_far",
+           "take_schedule", "take_behind", "take_carry", "take_uncarried", "take_owed_far", "take_owed_half",
            "gap_many", "line_ref", "line_saturated")
 
 
@@ -151,11 +151,12 @@ class PcrOffset:
         self.low = [STRETCH_MIN] * n
         self.high = [STRETCH_MAX] * n
         self.fallback = [0] * n
-        self.tel_valid = [False] * n
-        self.tel_slot = [0] * n
-        self.tel_pid = [0] * n
-        self.tel_pcr = [0] * n
-        self.tel_gap = 0
+        self.held_valid = [[False, False] for _ in range(n)]
+        self.held_slot = [[0, 0] for _ in range(n)]
+        self.held_pid = [[0, 0] for _ in range(n)]
+        self.held_pcr = [[0, 0] for _ in range(n)]
+        self.held_second = [[False, False] for _ in range(n)]
+        self.held_open = [False] * n
         self.tell = None
         self.found_at = None
         self.now = None
@@ -170,8 +171,13 @@ class PcrOffset:
         self.place_far = 0
         self.searched = 0
         self.found = [0] * (SEARCH_COUNT + 1)
+        self.told_kept = 0
+        self.held_seconds = 0
         self.teller_searched = 0
+        self.teller_second = 0
         self.teller_told = 0
+        self.teller_beside = 0
+        self.own_first = 0
         self.teller_refused = 0
         self.teller_behind = 0
         self.teller_late = 0
@@ -179,8 +185,9 @@ class PcrOffset:
         self.carried = 0
 
     def clear(self, flow):
-        """Entries and stretch of a flow, in a cycle with its restart pulse, flush or stop. A count that the search
-        of the flow's packet has not yet told is dropped with them."""
+        """Entries and stretch of a flow, in a cycle with its restart pulse, flush or stop. A count that the
+        searches of the flow's packet have not yet told, or a place that they have not yet given, is dropped with
+        them."""
         for e in range(len(self.valid)):
             if self.flow[e] == flow:
                 self.valid[e] = False
@@ -192,7 +199,6 @@ class PcrOffset:
         self.fallback[flow] = 0
         if self.tell is not None and self.tell[0] == flow:
             self.tell = None
-        # a count of the stretch that the search has yet to find is refused
         if flow == self.service and self.found_at is not None and self.now is not None and self.now <= self.found_at:
             self.correction = 0
             self.refused += 1
@@ -217,48 +223,60 @@ class PcrOffset:
             self.blocked = True
             self.learn = False
 
-    # TELLER QUEUED BEHIND
+    # HELD PCRS
     def arrive(self, flow, slot, pid, pcr, disc, lost, pcr_pid):
         """Descriptor of a cycle, looked up in the table as registered at the start of that cycle, so it must come
-        before the cycle's other events. Returns the record that hold() takes at the end of the cycle, or None when
-        the PCR is not a teller. pcr is None for a descriptor without a PCR."""
+        before the cycle's other events. Returns what hold() takes at the end of the cycle. pcr is None for a
+        descriptor without a PCR."""
         known = pid == pcr_pid
         for e in range(len(self.valid)):
             if self.valid[e] and self.flow[e] == flow and self.pid[e] == pid:
                 known = True
-        if pcr is None or disc or (pcr & 0x1FF) >= 300 or lost or not known:
-            return None
-        return flow, slot, pid, pcr
+        usable = pcr is not None and not disc and (pcr & 0x1FF) < 300 and not lost and known
+        return flow, slot, pid, pcr, lost, usable
 
-    def hold(self, record, taken, dropping=()):
-        """Tellers at the end of a cycle, with its record, its take as (flow, slot) or None, and the flows with a
-        restart pulse, flush or inactive cycle. A take of the teller's own slot clears it before a record of that
-        cycle can set it, and only a record that finds no teller held writes the fields."""
-        for flow in range(len(self.tel_valid)):
-            held = self.tel_valid[flow]
-            recorded = record is not None and record[0] == flow
+    def hold(self, arrival, taken, dropping=()):
+        """Held PCRs at the end of a cycle, with its arrival, its take as (flow, slot) or None, and the flows with a
+        restart pulse, flush or inactive cycle. A PCR is held in the first free place when none is held, or when a
+        loss has arrived since the newest one held. A take clears the place of its own slot, and a drop all of
+        them, but the record still writes its fields."""
+        for flow in range(len(self.held_valid)):
+            valid = list(self.held_valid[flow])
+            mine = arrival is not None and arrival[0] == flow
+            record = (mine and arrival[5]
+                      and (valid == [False, False] or (self.held_open[flow] and valid != [True, True])))
+            target = 1 if valid[0] else 0
             if flow in dropping:
-                self.tel_valid[flow] = False
-            elif taken is not None and taken[0] == flow and taken[1] == self.tel_slot[flow]:
-                self.tel_valid[flow] = False
-            elif recorded:
-                self.tel_valid[flow] = True
-            if recorded and not held:
-                _, self.tel_slot[flow], self.tel_pid[flow], self.tel_pcr[flow] = record
-
-    def header(self):
-        """First header row: the teller's distance behind the packet in the queue, modulo 21."""
-        tel_slot = self.tel_slot[self.service]
-        if tel_slot >= self.slot:
-            self.tel_gap = (tel_slot - self.slot) & 31
-        else:
-            self.tel_gap = (tel_slot + SLOTS - self.slot) & 31
+                self.held_valid[flow] = [False, False]
+                self.held_open[flow] = False
+            else:
+                for h in range(2):
+                    if taken is not None and taken[0] == flow and taken[1] == self.held_slot[flow][h]:
+                        self.held_valid[flow][h] = False
+                if mine and arrival[4]:
+                    self.held_open[flow] = True
+                elif record:
+                    self.held_valid[flow][target] = True
+                    self.held_open[flow] = False
+            if record:
+                _, self.held_slot[flow][target], self.held_pid[flow][target], self.held_pcr[flow][target] = \
+                    arrival[:4]
+                self.held_second[flow][target] = valid[1 - target]
+                self.held_seconds += valid[1 - target]
 
     def take(self, flow, slot=0):
+        """Take of a packet: the held PCRs that it sees, and of two the nearer behind it, modulo 21."""
         self._told()
         self.found_at = None
-        # only a teller held at the take, and not the packet itself, may search for it
-        self.tel_seen = self.tel_valid[flow] and self.tel_slot[flow] != slot
+        seen = [self.held_valid[flow][h] and self.held_slot[flow][h] != slot for h in range(2)]
+        gaps = []
+        for h in range(2):
+            held = self.held_slot[flow][h]
+            gaps.append((held - slot if held >= slot else held + SLOTS - slot) & 31)
+        use0 = seen[0] and (not seen[1] or gaps[0] < gaps[1])
+        self.held_seen = seen
+        self.held_sel = 0 if use0 else 1
+        self.tel_gap = gaps[self.held_sel]
         self.slot = slot
         self.service = flow
         self.correction = 0
@@ -270,13 +288,14 @@ class PcrOffset:
     def check(self, pid, pcr, disc, rc_int, late, recent, aligned, pcr_pid, ref, target_delay, line_exact=False,
               line_count=0, pkt_ticks=PKT_TICKS_RESET, corrupt=False, dropping=(), line_rem=0, line_gap=False,
               line_lost=0, line_size=0, line_anchor=False, line_ahead=0, line_carry=False, line_owed=0):
-        """Distance, table lookup and the flow's own line at the second header row, with the lateness, the place
-        of the packet on the line (line_exact, and line_count as its 6-bit field), the alignment, ref,
-        TARGET_DELAY and PKT_TICKS of that cycle. pcr is None for a packet without a PCR. dropping holds the flows
-        with a restart pulse, flush or inactive cycle in this cycle: their entries go after the lookup, and for the
-        flow in service the lookup misses and nothing is learned. The teller's lookup misses no entry of a flow
-        that drops, but a drop of the flow in service keeps the teller out."""
+        """Distance, table lookup, the held PCR's distance and the plan of the place at the second header row,
+        with the lateness, the place of the packet on the line (line_exact, and line_count as its 6-bit field),
+        the alignment, ref, TARGET_DELAY and PKT_TICKS of that cycle. pcr is None for a packet without a PCR.
+        dropping holds the flows with a restart pulse, flush or inactive cycle in this cycle: their entries go
+        after the lookup, and for the flow in service the lookup misses and nothing is learned. The held PCR's
+        lookup misses no entry of a flow that drops, but a drop of the flow in service keeps it out."""
         service = self.service
+        sel = self.held_sel
         hit = None
         if service in dropping:
             self.blocked = True
@@ -284,21 +303,31 @@ class PcrOffset:
             for e in range(len(self.valid)):
                 if self.valid[e] and self.flow[e] == service and self.pid[e] == pid:
                     hit = e
+        tel_pid = self.held_pid[service][sel]
         tel_hit = None
         for e in range(len(self.valid)):
-            if self.valid[e] and self.flow[e] == service and self.pid[e] == self.tel_pid[service]:
+            if self.valid[e] and self.flow[e] == service and self.pid[e] == tel_pid:
                 tel_hit = e
+
+        # the place planned from the count told, or kept from before the losses, less the carries owed after an
+        # overdue anchor
+        owed = line_owed if line_anchor and line_carry else 0
+        if line_exact:
+            plan = wrap(line_count, 6)
+        elif not line_gap and self.told[service]:
+            plan = self.count[service] - owed
+        else:
+            fallback = self.count[service] if line_gap and self.told[service] else self.fallback[service]
+            plan = fallback - owed
         for flow in dropping:
             self.clear(flow)
 
-        # the teller, placed as far behind the packet as it stands in the queue, and for a head that an overdue
-        # anchor released, the carries owed after the anchor's due time besides
+        # the held PCR, as many packet times behind the packet as it stands in the queue
         period = (pkt_ticks & (LINE_PKT_TICKS - 1)) * 135
-        owed = line_owed if line_anchor and line_carry else 0
-        span = ((self.tel_gap + owed) * period) & ((1 << 30) - 1)
-        tel_distance = (pcr_distance(rc_int, self.tel_pcr[service], late >> 10, recent) + (span >> 10)
+        span = (self.tel_gap * period) & ((1 << 30) - 1)
+        tel_distance = (pcr_distance(rc_int, self.held_pcr[service][sel], late >> 10, recent) + (span >> 10)
                         + ((span >> 9) & 1))
-
+        valid = self.held_valid[service]
         self.checked = {
             "distance": pcr_distance(rc_int, pcr, late >> 10, recent) if pcr is not None else 0,
             "valid": pcr is not None and (pcr & 0x1FF) < 300 and not corrupt,
@@ -308,6 +337,7 @@ class PcrOffset:
             "exact": line_exact and pkt_ticks < LINE_PKT_TICKS,
             "count": wrap(line_count, 6),
             "period": period,
+            "plan": wrap(plan, 7),
             "own": aligned and pid == pcr_pid,
             "loop": pid == pcr_pid,
             "own_off": -(ref + target_delay),
@@ -319,17 +349,18 @@ class PcrOffset:
             "carry": line_carry,
             "owed": owed,
             "short": pkt_ticks < LINE_PKT_TICKS,
-            "tel_ok": self.tel_seen and self.tel_valid[service] and service not in dropping,
-            "tel_late": not self.tel_seen and self.tel_valid[service] and service not in dropping,
+            "tel_ok": self.held_seen[sel] and valid[sel] and service not in dropping,
+            "tel_late": any(valid[h] and not self.held_seen[h] for h in range(2)) and service not in dropping,
+            "tel_second": self.held_second[service][sel],
             "tel_near": self.tel_gap < line_ahead,
             "tel_distance": tel_distance % OFFSET_MOD,
-            "tel_own": aligned and self.tel_pid[service] == pcr_pid,
+            "tel_own": aligned and tel_pid == pcr_pid,
             "tel_hit": tel_hit,
         }
 
     def correct(self):
-        """Correction two cycles after the check, then the search or the placing, one packet time a cycle. settle is
-        the number of cycles after this one from which the correction shows in the tag and a learn may be written."""
+        """Correction two cycles after the check, then the searches, one packet time a cycle. settle is the number
+        of cycles after this one from which the correction shows in the tag and a learn may be written."""
         ck = self.checked
         if ck is None:
             return
@@ -372,89 +403,104 @@ class PcrOffset:
         tel_k = offset_signed(ck["tel_distance"] + tel_off)
         teller = (ck["tel_ok"] and ck["tel_near"] and (ck["tel_own"] or ck["tel_hit"] is not None)
                   and -OFFSET_RANGE <= tel_k < OFFSET_RANGE)
+        period = ck["period"]
+
+        # every place is one product of the planned count and the packet time, rounded to a tick
+        plan_q10 = ck["plan"] * period
+        plan_fits = -PLACE_LIMIT <= plan_q10 <= PLACE_LIMIT
+        rem = ck["rem"] if ck["exact"] else 0
+        plan_ticks = wrap((plan_q10 >> 10) + ((plan_q10 >> 9) & 1) - rem, 17)
+
+        # A PCR placed on the line teaches its PID's offset: an exact place rewrites it, and a told count only
+        # writes one that is missing.
+        learnable = ck["valid"] and not ck["loop"] and plan_fits and not self.blocked
         self.correction = 0
         self.settle = 1
-        # a PCR placed on the line, exactly or by the stretch's told count, teaches its PID's offset
-        self.learn = ck["valid"] and (ck["exact"] or told) and not ck["loop"] and not self.blocked
-        period = ck["period"]
+        self.learn = learnable and (ck["exact"] or (told and ck["hit"] is None))
+        self.told_kept += learnable and told and not ck["exact"] and ck["hit"] is not None
         if in_stretch and owed:
             self.carried += 1
         if in_stretch and not told and not candidate:
             self.teller_behind += ck["tel_ok"] and not ck["tel_near"]
             self.teller_late += ck["tel_late"]
 
-        # place on the line, n packet times from the head's carry, less the time to the anchor that gave it, the
-        # count that the stretch was told, or in a stretch that cannot tell, the count from before its losses
-        def place_by(place, rem, after):
-            stride = 0
-            for j in range(abs(place) + 1):
-                if not -PLACE_LIMIT <= stride <= PLACE_LIMIT:
-                    self.learn = False
-                    self.settle = after + j + 2
-                    self.place_far += 1
-                    return
-                if j == abs(place):
-                    self.correction = wrap((stride >> 10) + ((stride >> 9) & 1) - rem, 17)
-                    self.settle = after + j + 2
-                    return
-                stride = wrap(stride - period if place < 0 else stride + period, 27)
+        if ck["exact"] or told:
+            self.placed += ck["exact"] and ck["valid"]
+            self.place_far += not plan_fits
+            self.correction = plan_ticks if plan_fits else 0
+            return
+        tel_search = in_stretch and teller
+        if not candidate and not tel_search:
+            if in_stretch:
+                self.place_far += not plan_fits
+                self.correction = plan_ticks if plan_fits else 0
+            return
 
-        # search over m packet times from the PID's offset, or from the anchors' line for the PCR PID. In a stretch
-        # after a loss, only a count that the losses allow is taken, and the first one tells the stretch; a search
-        # that ends without one places the packet by the count from before the losses. A search with the teller
-        # places the packet by the count it finds, and its own search by its own offset. The own search of a head
-        # owed carries after an overdue anchor finds the count less those packet times, which the teller's
-        # reference already stands behind.
-        def search(k, by_teller):
-            stride = k << 10
-            end = SEARCH_COUNT + 1
-            taken = False
+        # Each engine tries one packet time more a cycle, from the packet's own K and from the held PCR's, and
+        # ends when near whole packet times or after 31. In a stretch, the first count that the losses allow
+        # places the packet and tells the stretch, the packet's own first in one cycle. Searches that end without
+        # one place the packet by the plan.
+        def engine(start):
+            stride = start << 10
             for m in range(SEARCH_COUNT + 1):
                 if -SEARCH_TOLERANCE <= stride < SEARCH_TOLERANCE:
-                    found = m if k >= 0 else -m
-                    line = found if by_teller else found + owed
-                    end = m + 1
-                    if not in_stretch or self.low[flow] <= line <= self.high[flow] and -32 <= line <= 31:
-                        taken = True
-                        if in_stretch:
-                            self.tell = (flow, wrap(line, 6), by_teller)
-                            self.learn = ck["valid"] and not ck["loop"]
-                        if by_teller:
-                            place_by(found - owed, 0, end)
-                        else:
-                            self.correction = wrap(k - (stride >> 10) - ((stride >> 9) & 1), 17)
-                            self.settle = m + 2
-                            self.found[m] += 1
-                            self.corrected += 1
-                    else:
-                        self.refused += 1
-                    break
-                stride = wrap(stride - period if k >= 0 else stride + period, 27)
-            if in_stretch:
-                self.found_at = None if self.now is None else self.now + end
-                if not taken:
-                    self.teller_refused += by_teller
-                    place_by(fallback - owed, 0, end)
+                    found = m if start >= 0 else -m
+                    line = found + owed
+                    allowed = self.low[flow] <= line <= self.high[flow] and -32 <= line <= 31
+                    return m, wrap(start - (stride >> 10) - ((stride >> 9) & 1), 17), line, allowed
+                if m < SEARCH_COUNT:
+                    stride = wrap(stride - period if start >= 0 else stride + period, 27)
+            return SEARCH_COUNT, None, None, False
 
-        if ck["exact"]:
-            self.placed += ck["valid"]
-            place_by(ck["count"], ck["rem"], 0)
-        elif told:
-            place_by(wrap(count, 6) - owed, 0, 0)
-        elif in_stretch and not candidate and teller:
+        never = SEARCH_COUNT + 1
+        own_end = own_at = tel_end = tel_at = -1
+        if candidate:
+            self.searched += 1
+            own_end, own_corr, own_line, own_allowed = engine(k)
+            own_at = own_end if own_corr is not None and (own_allowed or not in_stretch) else never
+            if in_stretch and own_corr is not None and not own_allowed:
+                self.refused += 1
+        else:
+            own_at = never
+        if tel_search:
             self.teller_searched += 1
             self.teller_carried += owed != 0
-            search(tel_k, True)
-        elif in_stretch and not candidate:
-            place_by(fallback - owed, 0, 0)
-        elif candidate:
-            self.searched += 1
-            search(k, False)
+            self.teller_second += ck["tel_second"]
+            tel_end, tel_corr, tel_line, tel_allowed = engine(tel_k)
+            tel_at = tel_end if tel_corr is not None and tel_allowed else never
+        else:
+            tel_at = never
+
+        if own_at < never and own_at <= tel_at:
+            at = own_at
+            self.correction = own_corr
+            self.found[at] += 1
+            self.corrected += 1
+            self.own_first += own_at == tel_at
+            if in_stretch:
+                self.tell = (flow, wrap(own_line, 6), False)
+                self.learn = ck["valid"] and not ck["loop"]
+        elif tel_at < never:
+            at = tel_at
+            self.correction = tel_corr
+            self.tell = (flow, wrap(tel_line, 6), True)
+            self.learn = ck["valid"] and not ck["loop"] and ck["hit"] is None
+            self.teller_beside += candidate
+        else:
+            at = max(own_end, tel_end)
+            self.teller_refused += tel_search
+            if in_stretch:
+                self.place_far += not plan_fits
+                if plan_fits:
+                    self.correction = plan_ticks
+        self.settle = at + 2
+        if in_stretch:
+            self.found_at = None if self.now is None else self.now + at + 1
 
     def start(self, late, error=False, dropping=(), waited=None):
         """First FIFO write: returns the tag and learns the PID. dropping holds the flows with a restart pulse,
         flush or inactive cycle in this cycle. waited is the number of cycles since the correction, for a packet
-        that may start before its search or placing has ended."""
+        that may start before its searches have ended."""
         ck = self.checked
         settled = waited is None or waited >= self.settle
         correction = self.correction if settled else 0
@@ -542,7 +588,7 @@ class Flow:
         # line of the packets
         "gap_n", "gap_old", "gap_new", "gap_old_lost", "gap_old_size", "gap_new_lost", "gap_new_size",
         "frame_open", "frame_size", "head_under", "due_anchor", "ref_queued", "ref_slot", "fresh", "line_valid", "line_clean", "backlog",
-        "due_line", "due_count", "owed", "owed_valid",
+        "due_line", "due_count", "owed", "owed_half", "owed_valid",
     )
 
     def __init__(self):
@@ -607,6 +653,7 @@ class Flow:
         self.due_anchor = False
         self.owed = 0
         self.owed_valid = False
+        self.owed_half = False
 
 
 class Inputs:
@@ -947,7 +994,7 @@ class Recovery:
             # the carry that a head released by an overdue anchor would have fallen due on, counted from the
             # anchor's due time past the heads and lost packets owed before it
             lost_head = fl.lost[0][1] if fl.lost and fl.lost[0][0] == head else 0
-            owed_sum = fl.owed + lost_head + 1
+            owed_sum = fl.owed + lost_head + (0 if fl.owed_half else 1)
             probe = fl.probe
             align = None
             az = False
@@ -1006,6 +1053,7 @@ class Recovery:
                 if gap_next[3]:
                     counts["take_carry" if gap_next[5] else "take_uncarried"] += 1
                     counts["take_owed_far"] += fl.owed_valid and owed_sum >= OWED_LIMIT
+                    counts["take_owed_half"] += fl.owed_valid and fl.owed_half
                 line_next = (fl.due_line, fl.due_count, 0)
                 if not fl.due_line and fl.anchors and not fl.probe:
                     to_anchor, clear = self._anchor_clear(fl)
@@ -1054,15 +1102,20 @@ class Recovery:
                 align = None
 
             # owed carries, from an anchor falling due to its take or removal
+            # The due time stands for the carry that pacc was about to make when it stood at half a packet time
+            # or more, as on the line, so the first head released is owed one carry less.
             if flush[f]:
                 fl.owed_valid = False
+                fl.owed_half = False
                 fl.owed = 0
             elif az:
                 fl.owed_valid = True
+                fl.owed_half = fl.pacc >> 31 == 1
                 fl.owed = 0
             elif an_popped or not anchors:
                 fl.owed_valid = False
             elif take_flow == f and due_anchor:
+                fl.owed_half = False
                 fl.owed = min(owed_sum, 63)
             if wb is not None and wb["flow"] == f and not flush[f] and wb["rem"] is not None:
                 pos = (wb["slot"] - head) % SLOTS
@@ -1414,9 +1467,8 @@ def _known_answers():
     check("place behind", packet(2, 0x300, 0, (300 << 9) | 0, 5 << 10, exact=True, count=3), (5 + 3139) << 10)
     check("place behind learns", unit.off[0], (3139 - 90000 + 5) % (1 << 32))
     check("place ahead", packet(2, 0x301, 0, (300 << 9) | 0, 5 << 10, exact=True, count=-2), (5 - 2092) << 10)
-    check("place not ready", packet(2, 0x302, 0, (300 << 9) | 0, 5 << 10, exact=True, count=3, waited=4), 5 << 10)
-    check("place ready", packet(2, 0x302, 0, (300 << 9) | 0, 5 << 10, exact=True, count=3, waited=5),
-          (5 + 3139) << 10)
+    check("place ready in the cycle after the correction", packet(2, 0x302, 0, (300 << 9) | 0, 5 << 10, exact=True,
+                                                                  count=3, waited=1), (5 + 3139) << 10)
     check("place beyond 2^25", packet(2, 0x303, 0, (300 << 9) | 0, 0, exact=True, count=31, pkt_ticks=65535), 0)
     check("no place from 2^16 node ticks a packet", packet(2, 0x303, 0, (300 << 9) | 0, 0, exact=True, count=1,
                                                            pkt_ticks=1 << 16), 0)
@@ -1474,7 +1526,6 @@ def _known_answers():
 
     def teller_packet(slot, rc_int, gap=False, ahead=AHEAD_NONE, anchor=False, carry=False, owed=0):
         unit.take(0, slot)
-        unit.header()
         unit.check(0x333, None, False, rc_int, 0, 0, True, 0x100, 0, 0, line_gap=gap, line_lost=1, line_size=1,
                    line_anchor=anchor, line_ahead=ahead, line_carry=carry, line_owed=owed)
         unit.correct()
@@ -1482,14 +1533,15 @@ def _known_answers():
 
     record = unit.arrive(0, 3, 0x100, (5000 << 9) | 100, False, 0, 0x100)
     unit.hold(record, None)
-    check("a PCR of the PCR PID is the teller", (unit.tel_valid[0], unit.tel_slot[0]), (True, 3))
+    check("a PCR of the PCR PID is held", (unit.held_valid[0], unit.held_slot[0][0]), ([True, False], 3))
     check("a teller behind a loss is not used", teller_packet(1, (4986 << 9) | 115, gap=True, ahead=2), 0)
-    check("the teller places the packet by its count", teller_packet(1, (4986 << 9) | 115, gap=True), -2092 << 10)
+    check("the held PCR places the packet as its own search would", teller_packet(1, (4986 << 9) | 115, gap=True),
+          -2093 << 10)
     check("the teller tells the stretch", unit.tell, (0, -2, True))
     check("a head owed one carry takes the told count less one", teller_packet(2, 0, anchor=True, carry=True,
                                                                                 owed=1), -3139 << 10)
     unit.hold(None, (0, 3))
-    check("the teller's own take clears it", unit.tel_valid[0], False)
+    check("the held PCR's own take clears it", unit.held_valid[0], [False, False])
     o, d, q, age = offset((1000 << 9) | 5, 512, (1000 << 9) | 0, 2000, 1900, 2, 40, 0)
     check("offset age", age, 180)
     check("offset o", o, 5 * 1024 + 512 - 180 * 135)

@@ -194,7 +194,6 @@ def run(sc, jump=True):
     offsets = rec.PcrOffset()
     seen_restarts = 0
     prev_at = None
-    hdr_at = None
     row_at = None
     corr_at = None
     tick_prev = 0
@@ -245,7 +244,7 @@ def run(sc, jump=True):
             nxt = min(nxt, pending[0][0])
         if take_at is not None:
             nxt = min(nxt, take_at)
-        for at in (start_at, hdr_at, prev_at, row_at, corr_at):
+        for at in (start_at, prev_at, row_at, corr_at):
             if at is not None:
                 nxt = min(nxt, at)
         if nxt > c:
@@ -272,9 +271,6 @@ def run(sc, jump=True):
             record = offsets.arrive(0, desc[1], desc[4], desc[6] if desc[5] else None, desc[7], desc[8], cfg.pcr_pid)
 
         # check pass of the packet in service
-        if hdr_at == c:
-            offsets.header()
-            hdr_at = None
         if prev_at == c:
             sync_restarts()
             tick_prev = fl.rct
@@ -307,7 +303,6 @@ def run(sc, jump=True):
                 taken = (0, slot)
                 # every packet passes the check, since one without a PCR can open a stretch after a loss
                 row_at = c + TAKE_TO_ROW1
-                hdr_at = row_at - 2
                 prev_at = row_at - 1
                 corr_at = row_at + ROW1_TO_CORRECTION
                 extra = 258 * rng.choice((0, 0, 0, 1, 2, 3))

@@ -393,7 +393,8 @@ int main(int argc, char** argv) {
     add("a1r" #G, r->cg_recovery__DOT__u_pace__DOT__g_flow__BRA__##G##__KET____DOT__a1r); \
     add("pb" #G, r->cg_recovery__DOT__u_pace__DOT__g_flow__BRA__##G##__KET____DOT__probe); \
     add("ow" #G, r->cg_recovery__DOT__u_pace__DOT__g_flow__BRA__##G##__KET____DOT__owed); \
-    add("owv" #G, r->cg_recovery__DOT__u_pace__DOT__g_flow__BRA__##G##__KET____DOT__owed_valid);
+    add("owv" #G, r->cg_recovery__DOT__u_pace__DOT__g_flow__BRA__##G##__KET____DOT__owed_valid); \
+    add("owh" #G, r->cg_recovery__DOT__u_pace__DOT__g_flow__BRA__##G##__KET____DOT__owed_half);
         ANCHORS(0)
         ANCHORS(1)
         ANCHORS(2)

@@ -37,6 +37,13 @@ static uint64_t get(const uint32_t* w, int lsb, int width) {
     return v;
 }
 
+template <std::size_t W>
+static uint64_t field(const VlWide<W>& w, int lsb, int width) {
+    return get(w.data(), lsb, width);
+}
+
+static uint64_t field(uint64_t v, int lsb, int width) { return (v >> lsb) & ((1ULL << width) - 1); }
+
 static uint64_t pcr_form(uint64_t ticks) {
     ticks %= PCR_MOD;
     return ((ticks / 300) << 9) | (ticks % 300);
@@ -172,9 +179,25 @@ int main(int argc, char** argv) {
     int desc_flow = 0, desc_slot = 0, desc_pid = 0, desc_lost = 0;
     uint64_t desc_pcr = 0;
     int arrivals = 0, steered = 0;
-    uint64_t late_teller_at = ~0ULL;
+    uint64_t late_held_at = ~0ULL;
     uint64_t calm_until = 0;
-    int late_teller_flow = 0;
+    int late_held_flow = 0;
+
+    // offset that the unit holds for a PID of a flow: the anchors' line for the aligned PCR PID, else its entry
+    auto lookup = [&](int f, uint32_t pid, uint32_t& off) {
+        if (pid == pcr_pid[f] && aligned[f]) {
+            off = (uint32_t)(-(ref[f] + (int64_t)target_delay[f]));
+            return true;
+        }
+        for (int e = 0; e < ENTRIES; e++) {
+            if (!((r->pcr_offset__DOT__ent_valid >> e) & 1)) continue;
+            if (((r->pcr_offset__DOT__ent_flow >> (2 * e)) & 3) != (uint32_t)f) continue;
+            if (field(r->pcr_offset__DOT__ent_pid, 13 * e, 13) != pid) continue;
+            off = (uint32_t)field(r->pcr_offset__DOT__ent_off, 32 * e, 32);
+            return true;
+        }
+        return false;
+    };
 
     for (uint64_t c = 0; c < cycles; c++) {
         // recovery state: rc ticks, restarts with a reload, references, lateness
@@ -219,9 +242,9 @@ int main(int argc, char** argv) {
         // descriptor of this cycle, queued in its flow's next slot: PIDs with and without an entry, PCRs flagged,
         // out of range or after a loss
         desc_valid = false;
-        bool late_teller = c == late_teller_at;
-        if (late_teller || chance(0.012)) {
-            int f = late_teller ? late_teller_flow : irand(0, N - 1);
+        bool late_held = c == late_held_at;
+        if (late_held || chance(0.012)) {
+            int f = late_held ? late_held_flow : irand(0, N - 1);
             if ((int)queue[f].size() < SLOTS && !((flush >> f) & 1)) {
                 desc_valid = true;
                 desc_flow = f;
@@ -234,7 +257,7 @@ int main(int argc, char** argv) {
                 desc_disc = chance(0.05);
                 desc_lost = chance(0.03) ? irand(1, 9) : 0;
                 // a PCR of the flow's PID, now and then flagged, out of range, after a loss or of an unknown PID
-                if (late_teller) {
+                if (late_held) {
                     desc_pid = chance(0.85) ? pcr_pid[f] : pids[f][irand(4, 7)];
                     desc_pcr_valid = true;
                     desc_disc = chance(0.1);
@@ -289,12 +312,17 @@ int main(int argc, char** argv) {
             line_ahead = losses >= 3 ? 0 : first >= 0 ? first : 31;
             if (chance(0.1)) line_ahead = irand(0, 31);
 
-            // the held teller's distance, and now and then a line_ahead on either side of it
-            bool held = ((r->pcr_offset__DOT__tel_valid >> f) & 1) != 0;
-            int tel_slot = (r->pcr_offset__DOT__tel_slot >> (5 * f)) & 31;
-            int tel_gap = (tel_slot >= take_slot ? tel_slot - take_slot : tel_slot + SLOTS - take_slot) & 31;
+            // the nearer held PCR that the packet sees, and now and then a line_ahead on either side of it
+            bool seen[2];
+            int gap[2];
+            for (int h = 0; h < 2; h++) {
+                int held_slot = (int)field(r->pcr_offset__DOT__held_slot, 5 * (2 * f + h), 5);
+                seen[h] = ((r->pcr_offset__DOT__held_valid >> (2 * f + h)) & 1) && held_slot != take_slot;
+                gap[h] = (held_slot >= take_slot ? held_slot - take_slot : held_slot + SLOTS - take_slot) & 31;
+            }
+            bool held = seen[0] || seen[1];
+            int tel_gap = seen[0] && (!seen[1] || gap[0] < gap[1]) ? gap[0] : gap[1];
             if (held && chance(0.2)) line_ahead = std::min(tel_gap + irand(0, 1), 31);
-            held = held && tel_slot != take_slot;
 
             // Losses of one frame counted as the frame before, of several, and of unknown size or saturated
             line_gap = head.lost || chance(0.15);
@@ -307,11 +335,11 @@ int main(int argc, char** argv) {
             line_carry = chance(line_anchor ? 0.6 : 0.1);
             line_owed = chance(0.7) ? irand(1, 6) : chance(0.6) ? irand(0, 31) : irand(24, 31);
 
-            // With no teller held, a PCR now and then arrives before the header rows. It may become the teller
-            // but must not search for this packet.
+            // With no PCR held, one now and then arrives before the header rows. It may be held but must not
+            // search for this packet.
             if (!held && chance(0.3)) {
-                late_teller_at = c + irand(1, 6);
-                late_teller_flow = f;
+                late_held_at = c + irand(1, 6);
+                late_held_flow = f;
             }
             top->take = 1;
             top->take_flow = f;
@@ -331,46 +359,59 @@ int main(int argc, char** argv) {
                 int f = pk.flow, k = pk.index;
 
                 // Now and then, in a stretch that has not been told its count, the flow's clock is set so that the
-                // flow's teller finds a count that the stretch allows, one beyond its bounds, or none between whole
-                // packet times. The packet's own PCR then mostly cannot search.
+                // held PCR finds a count that the stretch allows, one beyond its bounds, or none between whole
+                // packet times. The packet's own PCR then mostly cannot search, or is set to find the same count,
+                // a later one, or one that the bounds refuse.
                 bool open = line_gap || (((r->pcr_offset__DOT__stretch & ~r->pcr_offset__DOT__told) >> f) & 1);
-                if (((r->pcr_offset__DOT__tel_valid >> f) & 1) && open && chance(0.7)) {
-                    int tel_slot = (r->pcr_offset__DOT__tel_slot >> (5 * f)) & 31;
-                    uint32_t tel_pid = (r->pcr_offset__DOT__tel_pid >> (13 * f)) & 0x1FFF;
-                    uint64_t tel_base = get(r->pcr_offset__DOT__tel_base.data(), 30 * f, 30);
-                    uint64_t tel_ext = (r->pcr_offset__DOT__tel_ext >> (9 * f)) & 0x1FF;
-                    int gap = (tel_slot >= take_slot ? tel_slot - take_slot : tel_slot + SLOTS - take_slot) & 31;
+                int sel = r->pcr_offset__DOT__held_sel;
+                bool usable = ((r->pcr_offset__DOT__held_seen >> sel) & 1)
+                              && ((r->pcr_offset__DOT__held_valid >> (2 * f + sel)) & 1);
+                bool own_steered = false;
+                int64_t own_want = 0;
+                uint32_t own_off = 0;
+                if (usable && open && chance(0.7)) {
+                    int place = 2 * f + sel;
+                    uint32_t tel_pid = (uint32_t)field(r->pcr_offset__DOT__held_pid, 13 * place, 13);
+                    uint64_t tel_base = field(r->pcr_offset__DOT__held_base, 30 * place, 30);
+                    uint64_t tel_ext = field(r->pcr_offset__DOT__held_ext, 9 * place, 9);
+                    int gap = r->pcr_offset__DOT__tel_gap;
                     int owed = line_anchor && line_carry ? line_owed : 0;
-                    uint64_t span = ((uint64_t)(gap + owed) * ((pkt_ticks[f] & 0xFFFF) * 135)) & ((1ULL << 30) - 1);
+                    uint64_t span = ((uint64_t)gap * ((pkt_ticks[f] & 0xFFFF) * 135)) & ((1ULL << 30) - 1);
                     int64_t span_ticks = (int64_t)((span >> 10) + ((span >> 9) & 1));
-                    bool have = tel_pid == pcr_pid[f] && aligned[f];
-                    uint32_t off = (uint32_t)(-(ref[f] + (int64_t)target_delay[f]));
-                    for (int e = 0; e < ENTRIES && !have; e++) {
-                        if (!((r->pcr_offset__DOT__ent_valid >> e) & 1)) continue;
-                        if (((r->pcr_offset__DOT__ent_flow >> (2 * e)) & 3) != (uint32_t)f) continue;
-                        if (get(r->pcr_offset__DOT__ent_pid.data(), 13 * e, 13) != tel_pid) continue;
-                        off = (uint32_t)get(r->pcr_offset__DOT__ent_off.data(), 32 * e, 32);
-                        have = true;
-                    }
-                    // A teller whose PID has no entry, or whose flow is not aligned, is steered by entry 0, which the
-                    // unit reads for it, so that only the missing entry keeps it from searching.
+                    uint32_t off = 0;
+                    bool have = lookup(f, tel_pid, off);
+                    // A held PCR whose PID has no entry, or whose flow is not aligned, is steered by entry 0, which
+                    // the unit reads for it, so that only the missing entry keeps it from searching.
                     if (!have && chance(0.5)) {
-                        off = (uint32_t)get(r->pcr_offset__DOT__ent_off.data(), 0, 32);
+                        off = (uint32_t)field(r->pcr_offset__DOT__ent_off, 0, 32);
                         have = true;
                     }
                     if (have) {
                         int low = (int)signed_bits((r->pcr_offset__DOT__low >> (8 * f)) & 0xFF, 8);
                         int high = (int)signed_bits((r->pcr_offset__DOT__high >> (8 * f)) & 0xFF, 8);
-                        low = std::max(low, -31);
+                        low = std::max(low, -32);
                         high = std::min(high, 31);
-                        int m = (low <= high && chance(0.7)) ? irand(low, high) : irand(-12, 12);
+                        // the count on the line less the carries owed, within the bounds
+                        int m = irand(-12, 12);
+                        if (low <= high && chance(0.7)) {
+                            int line = irand(low, high);
+                            if (std::abs(line - owed) <= 31) m = line - owed;
+                        }
                         int64_t want = place_ticks(m, pkt_ticks[f]) + irand(-12, 12);
                         if (chance(0.15)) want += place_ticks(1, pkt_ticks[f]) / 2;
-                        uint64_t teller_ticks = tel_base * 300 + tel_ext;
-                        uint32_t clock = (uint32_t)(want - (int64_t)off + (int64_t)teller_ticks + (late >> 10) - span_ticks);
+                        uint64_t held_ticks = tel_base * 300 + tel_ext;
+                        uint32_t clock = (uint32_t)(want - (int64_t)off + (int64_t)held_ticks + (late >> 10) - span_ticks);
                         rc[f] = pcr_form(clock);
                         steered++;
-                        if (chance(0.6)) {
+                        if (pk.present && lookup(f, pk.pid, own_off) && chance(0.75)) {
+                            int pick = chance(0.5) ? 0 : irand(1, 2);
+                            int own_m = pick == 0 ? m : pick == 1 ? m + (m >= 0 ? 1 : -1) * irand(1, 3)
+                                                                  : high - owed + irand(1, 3);
+                            if (std::abs(own_m) <= 31) {
+                                own_steered = true;
+                                own_want = place_ticks(own_m, pkt_ticks[f]) + irand(-12, 12);
+                            }
+                        } else if (chance(0.6)) {
                             pk.pcr_flag = false;
                             pk.present = false;
                         }
@@ -407,6 +448,10 @@ int main(int argc, char** argv) {
                 if (chance(0.03)) target += irand(-200000, 200000);
                 pk.pcr = pcr_form((uint64_t)((target % (int64_t)PCR_MOD + (int64_t)PCR_MOD) % (int64_t)PCR_MOD));
                 if (chance(0.02)) pk.pcr = (pk.pcr & ~0x1FFULL) | irand(300, 511);
+                if (own_steered) {
+                    int64_t ticks = (int64_t)pcr_ticks(rc[f]) - (late >> 10) + (int64_t)own_off - own_want;
+                    pk.pcr = pcr_form((uint64_t)((ticks % (int64_t)PCR_MOD + (int64_t)PCR_MOD) % (int64_t)PCR_MOD));
+                }
                 encode(pk, rng);
                 top->hdr_row0 = 1;
                 top->hdr_even = pk.words[0];
@@ -510,19 +555,20 @@ int main(int argc, char** argv) {
         add("tag", (uint32_t)top->tag & 0xFFFFFFF);
         add("ev", r->pcr_offset__DOT__ent_valid);
         add("vic", r->pcr_offset__DOT__next_victim);
-        add("tv", r->pcr_offset__DOT__tel_valid);
-        for (int f = 0; f < N; f++) {
-            std::string s = std::to_string(f);
-            uint64_t base = get(r->pcr_offset__DOT__tel_base.data(), 30 * f, 30);
-            add(("tsl" + s).c_str(), (r->pcr_offset__DOT__tel_slot >> (5 * f)) & 31);
-            add(("tpd" + s).c_str(), (r->pcr_offset__DOT__tel_pid >> (13 * f)) & 0x1FFF);
-            add(("tpc" + s).c_str(), (base << 9) | ((r->pcr_offset__DOT__tel_ext >> (9 * f)) & 0x1FF));
+        add("hv", r->pcr_offset__DOT__held_valid);
+        add("ho", r->pcr_offset__DOT__held_open);
+        for (int place = 0; place < 2 * N; place++) {
+            std::string s = std::to_string(place);
+            uint64_t base = field(r->pcr_offset__DOT__held_base, 30 * place, 30);
+            add(("hsl" + s).c_str(), field(r->pcr_offset__DOT__held_slot, 5 * place, 5));
+            add(("hpd" + s).c_str(), field(r->pcr_offset__DOT__held_pid, 13 * place, 13));
+            add(("hpc" + s).c_str(), (base << 9) | field(r->pcr_offset__DOT__held_ext, 9 * place, 9));
         }
         for (int e = 0; e < ENTRIES; e++) {
             std::string s = std::to_string(e);
             add(("ef" + s).c_str(), (r->pcr_offset__DOT__ent_flow >> (2 * e)) & 3);
-            add(("ep" + s).c_str(), get(r->pcr_offset__DOT__ent_pid.data(), 13 * e, 13));
-            add(("eo" + s).c_str(), get(r->pcr_offset__DOT__ent_off.data(), 32 * e, 32));
+            add(("ep" + s).c_str(), field(r->pcr_offset__DOT__ent_pid, 13 * e, 13));
+            add(("eo" + s).c_str(), field(r->pcr_offset__DOT__ent_off, 32 * e, 32));
         }
         std::string line;
         for (size_t i = 0; i < fields.size(); i++) {
@@ -539,7 +585,7 @@ int main(int argc, char** argv) {
     }
     fclose(out);
     printf("offset seed %llu: %llu cycles, %d packets, %d with a PCR, %d descriptors queued, %d clocks set for a "
-           "teller, %d flow-cycles of restart, flush or stop\n",
+           "held PCR, %d flow-cycles of restart, flush or stop\n",
            (unsigned long long)seed, (unsigned long long)cycles, packets, with_pcr, arrivals, steered, drops);
     top->final();
     delete top;

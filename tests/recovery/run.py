@@ -48,6 +48,7 @@ def expected(model):
         e["pb%d" % f] = int(fl.probe)
         e["ow%d" % f] = fl.owed
         e["owv%d" % f] = int(fl.owed_valid)
+        e["owh%d" % f] = int(fl.owed_half)
         e["gn%d" % f] = fl.gap_n
         e["go%d" % f] = fl.gap_old
         e["gw%d" % f] = fl.gap_new
@@ -127,7 +128,8 @@ def describe(c):
             "behind, %(place_ahead)d ahead; heads due ahead of an overdue anchor %(due_anchor)d on the line, "
             "%(due_anchor_line)d with a loss between and on the last line, %(due_anchor_gap)d with neither; %(take_exact)d takes with an exact place, "
             "%(take_schedule)d without, %(take_carry)d released by an overdue anchor with their own carry and "
-            "%(take_uncarried)d without (%(take_owed_far)d owed 32 carries or more); %(line_ref)d anchors taken as the line's start, %(gap_many)d second losses "
+            "%(take_uncarried)d without (%(take_owed_far)d owed 32 carries or more, %(take_owed_half)d after an anchor "
+            "that fell due with pacc at half a packet time or more); %(line_ref)d anchors taken as the line's start, %(gap_many)d second losses "
             "queued, %(line_saturated)d lines lost at the backlog's limit" % c)
 
 
@@ -160,7 +162,7 @@ def main():
     # must occur, or the rule went unchecked.
     for key in ("lock_at_take", "due_exact", "due_no_line", "due_ref_queued", "due_unclean", "due_gap", "due_far",
                 "due_anchor", "due_anchor_line", "due_anchor_gap", "place_behind", "place_ahead", "take_carry",
-                "take_uncarried", "take_owed_far", "gap_many", "line_saturated"):
+                "take_uncarried", "take_owed_far", "take_owed_half", "gap_many", "line_saturated"):
         if total.get(key, 0) == 0:
             print("FAIL never reached: %s" % key)
             failed += 1

@@ -65,21 +65,26 @@ def compare_offset(trace, limit=10):
                 for key, want in (("ef", unit.flow[e]), ("ep", unit.pid[e]), ("eo", unit.off[e])):
                     if cur["%s%d" % (key, e)] != want:
                         mismatch(c, "%s%d" % (key, e), cur["%s%d" % (key, e)], want)
-            held = sum(int(v) << f for f, v in enumerate(unit.tel_valid))
-            if cur["tv"] != held:
-                mismatch(c, "teller valid", cur["tv"], held)
+            held = sum(int(v) << (2 * f + h) for f in range(N) for h, v in enumerate(unit.held_valid[f]))
+            if cur["hv"] != held:
+                mismatch(c, "held valid", cur["hv"], held)
+            held_open = sum(int(v) << f for f, v in enumerate(unit.held_open))
+            if cur["ho"] != held_open:
+                mismatch(c, "held open", cur["ho"], held_open)
             for f in range(N):
-                if not unit.tel_valid[f]:
-                    continue
-                pcr = unit.tel_pcr[f] & ((1 << 39) - 1)
-                for key, want in (("tsl", unit.tel_slot[f]), ("tpd", unit.tel_pid[f]), ("tpc", pcr)):
-                    if cur["%s%d" % (key, f)] != want:
-                        mismatch(c, "%s%d" % (key, f), cur["%s%d" % (key, f)], want)
+                for h in range(2):
+                    if not unit.held_valid[f][h]:
+                        continue
+                    place = 2 * f + h
+                    pcr = unit.held_pcr[f][h] & ((1 << 39) - 1)
+                    for key, want in (("hsl", unit.held_slot[f][h]), ("hpd", unit.held_pid[f][h]), ("hpc", pcr)):
+                        if cur["%s%d" % (key, place)] != want:
+                            mismatch(c, "%s%d" % (key, place), cur["%s%d" % (key, place)], want)
 
             # a descriptor looks the table up before the cycle's take, learn or drop changes it
-            record = None
+            arrival = None
             if cur["dv"]:
-                record = unit.arrive(cur["df"], cur["ds"], cur["dp"], cur["dr"] if cur["dq"] else None,
+                arrival = unit.arrive(cur["df"], cur["ds"], cur["dp"], cur["dr"] if cur["dq"] else None,
                                      bool(cur["dd"]), cur["dl"], pcr_pid[cur["df"]])
 
             # events of the cycle, in the order the unit sees them
@@ -111,8 +116,6 @@ def compare_offset(trace, limit=10):
             else:
                 for f in dropping:
                     unit.drop(f)
-            if cur["r0"]:
-                unit.header()
             if cur["r0"] or cur["r1"]:
                 corrupt = corrupt or bool(cur["dbl"])
             if row1_at is not None and c - row1_at in (1, 2) and unit.service in dropping:
@@ -122,7 +125,7 @@ def compare_offset(trace, limit=10):
                 unit.correct()
                 if late_drop and learnable and not unit.checked["loop"]:
                     counts["late restarts"].append(c)
-            unit.hold(record, (cur["tf"], cur["tks"]) if cur["tk"] else None, dropping)
+            unit.hold(arrival, (cur["tf"], cur["tks"]) if cur["tk"] else None, dropping)
             tick_prev = tick
             cycles += 1
             if bad > limit:
@@ -175,28 +178,36 @@ def main():
                            ("learned", unit.learned), ("entries replaced in turn", unit.replaced),
                            ("started early", counts["early starts"]),
                            ("counts told in a stretch", unit.told_count), ("counts refused", unit.refused),
-                           ("teller searches", unit.teller_searched), ("counts told by a teller", unit.teller_told),
-                           ("teller searches without an allowed count", unit.teller_refused),
-                           ("tellers behind a loss", unit.teller_behind),
-                           ("tellers recorded after the take", unit.teller_late),
-                           ("teller searches for a head owed carries", unit.teller_carried),
+                           ("told counts not learned over an entry", unit.told_kept),
+                           ("PCRs held while another waited", unit.held_seconds),
+                           ("held PCR searches", unit.teller_searched),
+                           ("held PCR searches with the second held", unit.teller_second),
+                           ("counts told by a held PCR", unit.teller_told),
+                           ("held PCR counts taken while the packet searched", unit.teller_beside),
+                           ("own counts taken in the cycle of the held PCR's", unit.own_first),
+                           ("held PCR searches without an allowed count", unit.teller_refused),
+                           ("held PCRs behind a loss", unit.teller_behind),
+                           ("PCRs held after the take", unit.teller_late),
+                           ("held PCR searches for a head owed carries", unit.teller_carried),
                            ("heads placed from an overdue anchor's carry", unit.carried),
                            ("offsets learned from a stretch's count", unit.learned_told)):
             if value == 0:
                 print("offset seed %d: FAIL never reached: %s" % (seed, key))
                 bad += 1
         print("offset seed %d: %d cycles compared, %d tags (%d started before their correction settled), "
-              "%d PCRs placed on the line (%d beyond the limit), %d searched (found at m = %s, %d not found), "
+              "%d PCRs placed on the line, %d places beyond the limit, %d searched (found at m = %s, %d not found), "
               "%d corrected in all, %d offsets learned (%d replacing an entry in turn), %d learns dropped at word 0, "
-              "%d learns dropped by a restart "
-              "in the two cycles after the check, %d counts told in a stretch and %d refused, %d teller searches "
-              "(%d told, %d without an allowed count, %d for a head owed carries), %d tellers behind a loss and %d "
-              "recorded after the take, %d heads placed from an overdue anchor's carry, %d offsets learned from a "
-              "stretch's count, %s"
+              "%d learns dropped by a restart in the two cycles after the check, %d counts told in a stretch and %d "
+              "refused, %d told counts not learned over an entry, %d PCRs held while another waited, %d held PCR "
+              "searches (%d with the second held, %d told, %d taken while the packet searched, %d lost to the "
+              "packet's own count in the same cycle, %d without an allowed count, %d for a head owed carries), %d "
+              "held PCRs behind a loss and %d held after the take, %d heads placed from an overdue anchor's carry, "
+              "%d offsets learned from a stretch's count, %s"
               % (seed, cycles, counts["tags"], counts["early starts"], unit.placed, unit.place_far, unit.searched,
                  ", ".join(str(v) for v in unit.found), unit.searched - sum(unit.found), unit.corrected,
-                 unit.learned, unit.replaced, counts["not learned"], len(counts["late restarts"]), unit.told_count, unit.refused,
-                 unit.teller_searched, unit.teller_told, unit.teller_refused, unit.teller_carried,
+                 unit.learned, unit.replaced, counts["not learned"], len(counts["late restarts"]), unit.told_count,
+                 unit.refused, unit.told_kept, unit.held_seconds, unit.teller_searched, unit.teller_second,
+                 unit.teller_told, unit.teller_beside, unit.own_first, unit.teller_refused, unit.teller_carried,
                  unit.teller_behind, unit.teller_late, unit.carried, unit.learned_told,
                  "PASS" if bad == 0 else "FAIL"))
         failed += bad != 0
