@@ -1508,8 +1508,10 @@ def _known_answers():
     check("a PID without an entry takes the told count", stretch_packet(0x333, 77, (5003 << 9) | 8, 0),
           -2092 << 10)
     check("the told count teaches its PID", (unit.pid[1], unit.off[1]), (0x333, (-2092 - 1500831) % (1 << 32)))
+    learned = unit.off[0]
     check("a PID whose offset jumped takes the told count", stretch_packet(0x200, (5000 << 9) | 100,
                                                                            (5010 << 9) | 0, 0), -2092 << 10)
+    check("the told count leaves an entry that exists", unit.off[0], learned)
     check("a count the losses do not allow is refused for the count before them",
           stretch_packet(0x200, (5000 << 9) | 100, (5016 << 9) | 292, 0, gap=True, lost=1, size=1), -2092 << 10)
     check("the refused count tells nothing", (unit.told[0], unit.low[0], unit.high[0]), (False, -8, -2))
@@ -1542,6 +1544,18 @@ def _known_answers():
                                                                                 owed=1), -3139 << 10)
     unit.hold(None, (0, 3))
     check("the held PCR's own take clears it", unit.held_valid[0], [False, False])
+
+    # a second PCR is held only after a loss, and serves the packets of its run once the first has left
+    unit.hold(unit.arrive(0, 5, 0x100, (6000 << 9) | 0, False, 0, 0x100), None)
+    unit.hold(unit.arrive(0, 6, 0x100, (6001 << 9) | 0, False, 0, 0x100), None)
+    check("no second PCR without a loss", unit.held_valid[0], [True, False])
+    unit.hold(unit.arrive(0, 7, 0x555, None, False, 2, 0x100), None)
+    unit.hold(unit.arrive(0, 8, 0x100, (6002 << 9) | 0, False, 0, 0x100), None)
+    check("a PCR after a loss takes the second place", (unit.held_valid[0], unit.held_slot[0][1]), ([True, True], 8))
+    unit.take(0, 5)
+    unit.hold(None, (0, 5))
+    unit.take(0, 7)
+    check("the second PCR serves the packet after the first left", (unit.held_sel, unit.tel_gap), (1, 1))
     o, d, q, age = offset((1000 << 9) | 5, 512, (1000 << 9) | 0, 2000, 1900, 2, 40, 0)
     check("offset age", age, 180)
     check("offset o", o, 5 * 1024 + 512 - 180 * 135)
