@@ -330,6 +330,10 @@ int main(int argc, char** argv) {
             line_lost = chance(0.7) ? line_size : chance(0.8) ? line_size * irand(1, 12) : irand(1, 255);
             if (chance(0.02)) line_lost = 255;
             if (line_gap) stretch_count[f] = irand(-7, 7);
+            // A packet of an open stretch with a held PCR behind it mostly has no exact place, so that its own
+            // search and the held PCR's run side by side.
+            bool open = line_gap || (((r->pcr_offset__DOT__stretch & ~r->pcr_offset__DOT__told) >> f) & 1);
+            if (held && open && chance(0.6)) line_exact = false;
             // a head that an overdue anchor released, with the carries owed after the anchor's due time
             line_anchor = chance(held ? 0.35 : 0.15);
             line_carry = chance(line_anchor ? 0.6 : 0.1);
@@ -403,10 +407,20 @@ int main(int argc, char** argv) {
                         uint32_t clock = (uint32_t)(want - (int64_t)off + (int64_t)held_ticks + (late >> 10) - span_ticks);
                         rc[f] = pcr_form(clock);
                         steered++;
-                        if (pk.present && lookup(f, pk.pid, own_off) && chance(0.75)) {
-                            int pick = chance(0.5) ? 0 : irand(1, 2);
-                            int own_m = pick == 0 ? m : pick == 1 ? m + (m >= 0 ? 1 : -1) * irand(1, 3)
-                                                                  : high - owed + irand(1, 3);
+                        // The packet's own PID is now and then swapped for one with an entry, whose learning
+                        // shows which search placed it.
+                        for (int e = 0; e < ENTRIES && pk.present && chance(0.5); e++) {
+                            if (!((r->pcr_offset__DOT__ent_valid >> e) & 1)) continue;
+                            if (((r->pcr_offset__DOT__ent_flow >> (2 * e)) & 3) != (uint32_t)f) continue;
+                            uint32_t entry_pid = (uint32_t)field(r->pcr_offset__DOT__ent_pid, 13 * e, 13);
+                            if (entry_pid == pcr_pid[f]) continue;
+                            pk.pid = (int)entry_pid;
+                            break;
+                        }
+                        if (pk.present && lookup(f, pk.pid, own_off) && chance(0.8)) {
+                            int later = m + (m >= 0 ? 1 : -1) * irand(1, 3);
+                            int refused = high - owed + irand(1, 3);
+                            int own_m = chance(0.4) ? m : chance(0.7) || std::abs(refused) > 31 ? later : refused;
                             if (std::abs(own_m) <= 31) {
                                 own_steered = true;
                                 own_want = place_ticks(own_m, pkt_ticks[f]) + irand(-12, 12);

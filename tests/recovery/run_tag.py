@@ -14,6 +14,9 @@ from model import recovery as rec  # noqa: E402
 from run import build  # noqa: E402
 
 N = 4
+# A few hundred packets per seed meet these only a few times, so they are required once over the seeds run.
+RARE = ("held PCR searches with the second held", "held PCR counts taken while the packet searched",
+        "own counts taken in the cycle of the held PCR's")
 
 
 def signed(value, bits):
@@ -167,6 +170,7 @@ def main():
     exe = build(os.path.join(a.build, "offset"), "pcr_offset", "offset.cpp",
                 ["rtl/cg/pcr_offset.sv", "rtl/lib/clk_gate.sv", "tests/ingress/icg_cell.sv"])
     failed = 0
+    reached = {}
     for seed in a.seeds:
         trace = os.path.join(a.build, "offset_%d.txt" % seed)
         run = subprocess.run([exe, str(seed), str(a.cycles), trace], check=True, capture_output=True, text=True)
@@ -191,7 +195,8 @@ def main():
                            ("held PCR searches for a head owed carries", unit.teller_carried),
                            ("heads placed from an overdue anchor's carry", unit.carried),
                            ("offsets learned from a stretch's count", unit.learned_told)):
-            if value == 0:
+            reached[key] = reached.get(key, 0) + value
+            if value == 0 and key not in RARE:
                 print("offset seed %d: FAIL never reached: %s" % (seed, key))
                 bad += 1
         print("offset seed %d: %d cycles compared, %d tags (%d started before their correction settled), "
@@ -212,6 +217,11 @@ def main():
                  "PASS" if bad == 0 else "FAIL"))
         failed += bad != 0
 
+    # The rarest ways of placing must occur in one of the seeds run, or their rule went unchecked.
+    unreached = [key for key in RARE if reached.get(key, 0) == 0]
+    for key in unreached:
+        print("offset: FAIL never reached in any seed: %s" % key)
+
     # SIGNED CORRECTION
     exe = build(os.path.join(a.build, "restamp"), "pcr_restamp", "restamp.cpp", ["rtl/cg/pcr_restamp.sv"])
     for seed in a.seeds:
@@ -223,8 +233,9 @@ def main():
         print("restamp seed %d: %d packets compared, %d restamped, %d with a negative correction, %s"
               % (seed, counts["packets"], counts["restamped"], counts["negative"], "PASS" if ok else "FAIL"))
         failed += not ok
-    print("%d of %d checks passed" % (3 * len(a.seeds) - failed, 3 * len(a.seeds)))
-    return 1 if failed else 0
+    print("%d of %d checks passed, %d rare ways of placing never reached"
+          % (3 * len(a.seeds) - failed, 3 * len(a.seeds), len(unreached)))
+    return 1 if failed or unreached else 0
 
 
 if __name__ == "__main__":
