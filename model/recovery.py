@@ -33,7 +33,9 @@ S32_MIN = -(1 << 31)
 S32_MAX = (1 << 31) - 1
 OFFSET_MOD = 1 << 32
 OFFSET_RANGE = 1 << 16
-OFFSET_ENTRIES = 8
+OFFSET_ENTRIES = 16
+AHEAD_NONE = 31
+OWED_LIMIT = 32
 STRETCH_MIN = -128
 STRETCH_MAX = 127
 COUNTED = ("loop", "gear_step", "lock", "lock_at_take", "align_first", "align_wait", "wait_dropped", "wait_loop_lock",
@@ -41,7 +43,8 @@ COUNTED = ("loop", "gear_step", "lock", "lock_at_take", "align_first", "align_wa
            "anchor", "probe", "anchor_take", "lost_carry",
            "due_exact", "due_no_line", "due_ref_queued", "due_unclean", "due_gap", "due_far", "due_anchor",
            "due_anchor_gap", "due_anchor_line", "place_own", "place_behind", "place_ahead", "take_exact",
-           "take_schedule", "take_behind", "gap_many", "line_ref", "line_saturated")
+           "take_schedule", "take_behind", "take_carry", "take_uncarried", "take_owed_far", "take_owed_half",
+           "gap_many", "line_ref", "line_saturated")
 
 
 # LOOP_GAIN
@@ -148,6 +151,12 @@ class PcrOffset:
         self.low = [STRETCH_MIN] * n
         self.high = [STRETCH_MAX] * n
         self.fallback = [0] * n
+        self.held_valid = [[False, False] for _ in range(n)]
+        self.held_slot = [[0, 0] for _ in range(n)]
+        self.held_pid = [[0, 0] for _ in range(n)]
+        self.held_pcr = [[0, 0] for _ in range(n)]
+        self.held_second = [[False, False] for _ in range(n)]
+        self.held_open = [False] * n
         self.tell = None
         self.found_at = None
         self.now = None
@@ -155,15 +164,30 @@ class PcrOffset:
         self.refused = 0
         self.take(0)
         self.learned = 0
+        self.learned_told = 0
+        self.replaced = 0
         self.corrected = 0
         self.placed = 0
         self.place_far = 0
         self.searched = 0
         self.found = [0] * (SEARCH_COUNT + 1)
+        self.told_kept = 0
+        self.held_seconds = 0
+        self.teller_searched = 0
+        self.teller_second = 0
+        self.teller_told = 0
+        self.teller_beside = 0
+        self.own_first = 0
+        self.teller_refused = 0
+        self.teller_behind = 0
+        self.teller_late = 0
+        self.teller_carried = 0
+        self.carried = 0
 
     def clear(self, flow):
-        """Entries and stretch of a flow, in a cycle with its restart pulse, flush or stop. A count that the search
-        of the flow's packet has not yet told is dropped with them."""
+        """Entries and stretch of a flow, in a cycle with its restart pulse, flush or stop. A count that the
+        searches of the flow's packet have not yet told, or a place that they have not yet given, is dropped with
+        them."""
         for e in range(len(self.valid)):
             if self.flow[e] == flow:
                 self.valid[e] = False
@@ -175,7 +199,6 @@ class PcrOffset:
         self.fallback[flow] = 0
         if self.tell is not None and self.tell[0] == flow:
             self.tell = None
-        # a count of the stretch that the search has yet to find is refused
         if flow == self.service and self.found_at is not None and self.now is not None and self.now <= self.found_at:
             self.correction = 0
             self.refused += 1
@@ -184,10 +207,11 @@ class PcrOffset:
     def _told(self):
         """A count that a finished search told, applied once nothing can drop it any more."""
         if self.tell is not None:
-            flow, count = self.tell
+            flow, count, by_teller = self.tell
             self.told[flow] = True
             self.count[flow] = count
             self.told_count += 1
+            self.teller_told += by_teller
             self.tell = None
 
     def drop(self, flow):
@@ -199,9 +223,61 @@ class PcrOffset:
             self.blocked = True
             self.learn = False
 
-    def take(self, flow):
+    # HELD PCRS
+    def arrive(self, flow, slot, pid, pcr, disc, lost, pcr_pid):
+        """Descriptor of a cycle, looked up in the table as registered at the start of that cycle, so it must come
+        before the cycle's other events. Returns what hold() takes at the end of the cycle. pcr is None for a
+        descriptor without a PCR."""
+        known = pid == pcr_pid
+        for e in range(len(self.valid)):
+            if self.valid[e] and self.flow[e] == flow and self.pid[e] == pid:
+                known = True
+        usable = pcr is not None and not disc and (pcr & 0x1FF) < 300 and not lost and known
+        return flow, slot, pid, pcr, lost, usable
+
+    def hold(self, arrival, taken, dropping=()):
+        """Held PCRs at the end of a cycle, with its arrival, its take as (flow, slot) or None, and the flows with a
+        restart pulse, flush or inactive cycle. A PCR is held in the first free place when none is held, or when a
+        loss has arrived since the newest one held. A take clears the place of its own slot, and a drop all of
+        them, but the record still writes its fields."""
+        for flow in range(len(self.held_valid)):
+            valid = list(self.held_valid[flow])
+            mine = arrival is not None and arrival[0] == flow
+            record = (mine and arrival[5]
+                      and (valid == [False, False] or (self.held_open[flow] and valid != [True, True])))
+            target = 1 if valid[0] else 0
+            if flow in dropping:
+                self.held_valid[flow] = [False, False]
+                self.held_open[flow] = False
+            else:
+                for h in range(2):
+                    if taken is not None and taken[0] == flow and taken[1] == self.held_slot[flow][h]:
+                        self.held_valid[flow][h] = False
+                if mine and arrival[4]:
+                    self.held_open[flow] = True
+                elif record:
+                    self.held_valid[flow][target] = True
+                    self.held_open[flow] = False
+            if record:
+                _, self.held_slot[flow][target], self.held_pid[flow][target], self.held_pcr[flow][target] = \
+                    arrival[:4]
+                self.held_second[flow][target] = valid[1 - target]
+                self.held_seconds += valid[1 - target]
+
+    def take(self, flow, slot=0):
+        """Take of a packet: the held PCRs that it sees, and of two the nearer behind it, modulo 21."""
         self._told()
         self.found_at = None
+        seen = [self.held_valid[flow][h] and self.held_slot[flow][h] != slot for h in range(2)]
+        gaps = []
+        for h in range(2):
+            held = self.held_slot[flow][h]
+            gaps.append((held - slot if held >= slot else held + SLOTS - slot) & 31)
+        use0 = seen[0] and (not seen[1] or gaps[0] < gaps[1])
+        self.held_seen = seen
+        self.held_sel = 0 if use0 else 1
+        self.tel_gap = gaps[self.held_sel]
+        self.slot = slot
         self.service = flow
         self.correction = 0
         self.settle = 0
@@ -211,22 +287,47 @@ class PcrOffset:
 
     def check(self, pid, pcr, disc, rc_int, late, recent, aligned, pcr_pid, ref, target_delay, line_exact=False,
               line_count=0, pkt_ticks=PKT_TICKS_RESET, corrupt=False, dropping=(), line_rem=0, line_gap=False,
-              line_lost=0, line_size=0, line_anchor=False):
-        """Distance, table lookup and the flow's own line at the second header row, with the lateness, the place
-        of the packet on the line (line_exact, and line_count as its 6-bit field), the alignment, ref,
-        TARGET_DELAY and PKT_TICKS of that cycle. pcr is None for a packet without a PCR. dropping holds the flows
-        with a restart pulse, flush or inactive cycle in this cycle: their entries go after the lookup, and for the
-        flow in service the lookup misses and nothing is learned."""
+              line_lost=0, line_size=0, line_anchor=False, line_ahead=0, line_carry=False, line_owed=0):
+        """Distance, table lookup, the held PCR's distance and the plan of the place at the second header row,
+        with the lateness, the place of the packet on the line (line_exact, and line_count as its 6-bit field),
+        the alignment, ref, TARGET_DELAY and PKT_TICKS of that cycle. pcr is None for a packet without a PCR.
+        dropping holds the flows with a restart pulse, flush or inactive cycle in this cycle: their entries go
+        after the lookup, and for the flow in service the lookup misses and nothing is learned. The held PCR's
+        lookup misses no entry of a flow that drops, but a drop of the flow in service keeps it out."""
+        service = self.service
+        sel = self.held_sel
         hit = None
-        if self.service in dropping:
+        if service in dropping:
             self.blocked = True
         else:
             for e in range(len(self.valid)):
-                if self.valid[e] and self.flow[e] == self.service and self.pid[e] == pid:
+                if self.valid[e] and self.flow[e] == service and self.pid[e] == pid:
                     hit = e
+        tel_pid = self.held_pid[service][sel]
+        tel_hit = None
+        for e in range(len(self.valid)):
+            if self.valid[e] and self.flow[e] == service and self.pid[e] == tel_pid:
+                tel_hit = e
+
+        # the place planned from the count told, or kept from before the losses, less the carries owed after an
+        # overdue anchor
+        owed = line_owed if line_anchor and line_carry else 0
+        if line_exact:
+            plan = wrap(line_count, 6)
+        elif not line_gap and self.told[service]:
+            plan = self.count[service] - owed
+        else:
+            fallback = self.count[service] if line_gap and self.told[service] else self.fallback[service]
+            plan = fallback - owed
         for flow in dropping:
             self.clear(flow)
 
+        # the held PCR, as many packet times behind the packet as it stands in the queue
+        period = (pkt_ticks & (LINE_PKT_TICKS - 1)) * 135
+        span = (self.tel_gap * period) & ((1 << 30) - 1)
+        tel_distance = (pcr_distance(rc_int, self.held_pcr[service][sel], late >> 10, recent) + (span >> 10)
+                        + ((span >> 9) & 1))
+        valid = self.held_valid[service]
         self.checked = {
             "distance": pcr_distance(rc_int, pcr, late >> 10, recent) if pcr is not None else 0,
             "valid": pcr is not None and (pcr & 0x1FF) < 300 and not corrupt,
@@ -235,7 +336,8 @@ class PcrOffset:
             "hit": hit,
             "exact": line_exact and pkt_ticks < LINE_PKT_TICKS,
             "count": wrap(line_count, 6),
-            "period": (pkt_ticks & (LINE_PKT_TICKS - 1)) * 135,
+            "period": period,
+            "plan": wrap(plan, 7),
             "own": aligned and pid == pcr_pid,
             "loop": pid == pcr_pid,
             "own_off": -(ref + target_delay),
@@ -244,19 +346,31 @@ class PcrOffset:
             "lost": line_lost,
             "size": line_size,
             "anchor": line_anchor,
+            "carry": line_carry,
+            "owed": owed,
             "short": pkt_ticks < LINE_PKT_TICKS,
+            "tel_ok": self.held_seen[sel] and valid[sel] and service not in dropping,
+            "tel_late": any(valid[h] and not self.held_seen[h] for h in range(2)) and service not in dropping,
+            "tel_second": self.held_second[service][sel],
+            "tel_near": self.tel_gap < line_ahead,
+            "tel_distance": tel_distance % OFFSET_MOD,
+            "tel_own": aligned and tel_pid == pcr_pid,
+            "tel_hit": tel_hit,
         }
 
     def correct(self):
-        """Correction two cycles after the check, then the search or the placing, one packet time a cycle. settle is
-        the number of cycles after this one from which the correction shows in the tag and a learn may be written."""
+        """Correction two cycles after the check, then the searches, one packet time a cycle. settle is the number
+        of cycles after this one from which the correction shows in the tag and a learn may be written."""
         ck = self.checked
         if ck is None:
             return
         self._told()
         flow = self.service
         short = ck["short"]
-        in_stretch = (ck["gap"] or self.stretch[flow]) and not ck["anchor"] and short and not self.blocked
+        owed = ck["owed"]
+        # a head that an overdue anchor released stands in its stretch when its own carry is known
+        opens = (not ck["anchor"] or ck["carry"]) and short
+        in_stretch = (ck["gap"] or self.stretch[flow]) and opens and not self.blocked
         told = in_stretch and not ck["gap"] and self.told[flow]
         count = self.count[flow]
         fallback = count if ck["gap"] and self.told[flow] else self.fallback[flow]
@@ -266,7 +380,7 @@ class PcrOffset:
                 self.told[flow] = True
                 self.count[flow] = wrap(ck["count"], 6)
                 self.fallback[flow] = wrap(ck["count"], 6)
-            elif ck["gap"] and not ck["anchor"] and short:
+            elif ck["gap"] and opens:
                 low, high = loss_bounds(ck["lost"], ck["size"])
                 base_low = count if self.told[flow] else self.low[flow]
                 base_high = count if self.told[flow] else self.high[flow]
@@ -282,67 +396,111 @@ class PcrOffset:
         k = offset_signed(ck["distance"] + off)
         usable = ck["valid"] and not ck["disc"] and -OFFSET_RANGE <= k < OFFSET_RANGE
         candidate = usable and not ck["exact"] and (ck["own"] or ck["hit"] is not None)
-        self.correction = 0
-        self.settle = 1
-        self.learn = ck["valid"] and ck["exact"] and not ck["loop"] and not self.blocked
+        if ck["tel_own"]:
+            tel_off = ck["own_off"]
+        else:
+            tel_off = self.off[ck["tel_hit"] if ck["tel_hit"] is not None else 0]
+        tel_k = offset_signed(ck["tel_distance"] + tel_off)
+        teller = (ck["tel_ok"] and ck["tel_near"] and (ck["tel_own"] or ck["tel_hit"] is not None)
+                  and -OFFSET_RANGE <= tel_k < OFFSET_RANGE)
         period = ck["period"]
 
-        # place on the line, n packet times from the head's carry, less the time to the anchor that gave it, the
-        # count that the stretch was told, or in a stretch that cannot tell, the count from before its losses
-        def place_by(place, rem, after):
-            stride = 0
-            for j in range(abs(place) + 1):
-                if not -PLACE_LIMIT <= stride <= PLACE_LIMIT:
-                    self.learn = False
-                    self.settle = after + j + 2
-                    self.place_far += 1
-                    return
-                if j == abs(place):
-                    self.correction = wrap((stride >> 10) + ((stride >> 9) & 1) - rem, 17)
-                    self.settle = after + j + 2
-                    return
-                stride = wrap(stride - period if place < 0 else stride + period, 27)
+        # every place is one product of the planned count and the packet time, rounded to a tick
+        plan_q10 = ck["plan"] * period
+        plan_fits = -PLACE_LIMIT <= plan_q10 <= PLACE_LIMIT
+        rem = ck["rem"] if ck["exact"] else 0
+        plan_ticks = wrap((plan_q10 >> 10) + ((plan_q10 >> 9) & 1) - rem, 17)
 
-        if ck["exact"]:
-            self.placed += ck["valid"]
-            place_by(ck["count"], ck["rem"], 0)
-        elif told:
-            place_by(wrap(count, 6), 0, 0)
-        elif in_stretch and not candidate:
-            place_by(fallback, 0, 0)
-        elif candidate:
-            # search over m packet times from the PID's offset, or from the anchors' line for the PCR PID. In a
-            # stretch after a loss, only a count that the losses allow is taken, and the first one tells the
-            # stretch; a search that ends without one places the packet by the count from before the losses.
-            self.searched += 1
-            stride = k << 10
-            end = SEARCH_COUNT + 1
-            taken = False
+        # A PCR placed on the line teaches its PID's offset: an exact place rewrites it, and a told count only
+        # writes one that is missing.
+        learnable = ck["valid"] and not ck["loop"] and plan_fits and not self.blocked
+        self.correction = 0
+        self.settle = 1
+        self.learn = learnable and (ck["exact"] or (told and ck["hit"] is None))
+        self.told_kept += learnable and told and not ck["exact"] and ck["hit"] is not None
+        if in_stretch and owed:
+            self.carried += 1
+        if in_stretch and not told and not candidate:
+            self.teller_behind += ck["tel_ok"] and not ck["tel_near"]
+            self.teller_late += ck["tel_late"]
+
+        if ck["exact"] or told:
+            self.placed += ck["exact"] and ck["valid"]
+            self.place_far += not plan_fits
+            self.correction = plan_ticks if plan_fits else 0
+            return
+        tel_search = in_stretch and teller
+        if not candidate and not tel_search:
+            if in_stretch:
+                self.place_far += not plan_fits
+                self.correction = plan_ticks if plan_fits else 0
+            return
+
+        # Each engine tries one packet time more a cycle, from the packet's own K and from the held PCR's, and
+        # ends when near whole packet times or after 31. In a stretch, the first count that the losses allow
+        # places the packet and tells the stretch, the packet's own first in one cycle. Searches that end without
+        # one place the packet by the plan.
+        def engine(start):
+            stride = start << 10
             for m in range(SEARCH_COUNT + 1):
                 if -SEARCH_TOLERANCE <= stride < SEARCH_TOLERANCE:
-                    found = m if k >= 0 else -m
-                    self.settle = m + 2
-                    end = m + 1
-                    if not in_stretch or self.low[flow] <= found <= self.high[flow]:
-                        self.correction = wrap(k - (stride >> 10) - ((stride >> 9) & 1), 17)
-                        self.found[m] += 1
-                        self.corrected += 1
-                        taken = True
-                        if in_stretch:
-                            self.tell = (flow, wrap(found, 6))
-                    else:
-                        self.refused += 1
-                    break
-                stride = wrap(stride - period if k >= 0 else stride + period, 27)
+                    found = m if start >= 0 else -m
+                    line = found + owed
+                    allowed = self.low[flow] <= line <= self.high[flow] and -32 <= line <= 31
+                    return m, wrap(start - (stride >> 10) - ((stride >> 9) & 1), 17), line, allowed
+                if m < SEARCH_COUNT:
+                    stride = wrap(stride - period if start >= 0 else stride + period, 27)
+            return SEARCH_COUNT, None, None, False
+
+        never = SEARCH_COUNT + 1
+        own_end = own_at = tel_end = tel_at = -1
+        if candidate:
+            self.searched += 1
+            own_end, own_corr, own_line, own_allowed = engine(k)
+            own_at = own_end if own_corr is not None and (own_allowed or not in_stretch) else never
+            if in_stretch and own_corr is not None and not own_allowed:
+                self.refused += 1
+        else:
+            own_at = never
+        if tel_search:
+            self.teller_searched += 1
+            self.teller_carried += owed != 0
+            self.teller_second += ck["tel_second"]
+            tel_end, tel_corr, tel_line, tel_allowed = engine(tel_k)
+            tel_at = tel_end if tel_corr is not None and tel_allowed else never
+        else:
+            tel_at = never
+
+        if own_at < never and own_at <= tel_at:
+            at = own_at
+            self.correction = own_corr
+            self.found[at] += 1
+            self.corrected += 1
+            self.own_first += own_at == tel_at
             if in_stretch:
-                self.found_at = None if self.now is None else self.now + end
-                if not taken:
-                    place_by(fallback, 0, end)
+                self.tell = (flow, wrap(own_line, 6), False)
+                self.learn = ck["valid"] and not ck["loop"]
+        elif tel_at < never:
+            at = tel_at
+            self.correction = tel_corr
+            self.tell = (flow, wrap(tel_line, 6), True)
+            self.learn = ck["valid"] and not ck["loop"] and ck["hit"] is None
+            self.teller_beside += candidate
+        else:
+            at = max(own_end, tel_end)
+            self.teller_refused += tel_search
+            if in_stretch:
+                self.place_far += not plan_fits
+                if plan_fits:
+                    self.correction = plan_ticks
+        self.settle = at + 2
+        if in_stretch:
+            self.found_at = None if self.now is None else self.now + at + 1
 
     def start(self, late, error=False, dropping=(), waited=None):
         """First FIFO write: returns the tag and learns the PID. dropping holds the flows with a restart pulse,
         flush or inactive cycle in this cycle. waited is the number of cycles since the correction, for a packet
-        that may start before its search or placing has ended."""
+        that may start before its searches have ended."""
         ck = self.checked
         settled = waited is None or waited >= self.settle
         correction = self.correction if settled else 0
@@ -356,6 +514,7 @@ class PcrOffset:
             else:
                 index = self.victim
                 self.victim = (self.victim + 1) % len(self.valid)
+                self.replaced += 1
         for flow in dropping:
             self.clear(flow)
         if write:
@@ -364,6 +523,7 @@ class PcrOffset:
             self.pid[index] = ck["pid"]
             self.off[index] = (correction - ck["distance"]) % OFFSET_MOD
             self.learned += 1
+            self.learned_told += not ck["exact"]
         return wrap(late + (correction << 10), TAG_BITS)
 
 
@@ -428,7 +588,7 @@ class Flow:
         # line of the packets
         "gap_n", "gap_old", "gap_new", "gap_old_lost", "gap_old_size", "gap_new_lost", "gap_new_size",
         "frame_open", "frame_size", "head_under", "due_anchor", "ref_queued", "ref_slot", "fresh", "line_valid", "line_clean", "backlog",
-        "due_line", "due_count",
+        "due_line", "due_count", "owed", "owed_half", "owed_valid",
     )
 
     def __init__(self):
@@ -491,6 +651,9 @@ class Flow:
         self.due_line = False
         self.due_count = 0
         self.due_anchor = False
+        self.owed = 0
+        self.owed_valid = False
+        self.owed_half = False
 
 
 class Inputs:
@@ -535,6 +698,9 @@ class Recovery:
         self.line_lost = 0
         self.line_size = 0
         self.line_anchor = False
+        self.line_ahead = 0
+        self.line_carry = False
+        self.line_owed = 0
         self.ev_underflow = [False] * n
         self.ev_reject = [False] * n
         self.ev_restart = [False] * n
@@ -634,14 +800,20 @@ class Recovery:
 
     # LINE OF THE PACKETS
     @staticmethod
+    def _first_loss(fl):
+        """The first packet after the head that follows a loss, and whether there is one, from the registered
+        state. From three on, the newest stands for all."""
+        old_head = fl.gap_old == fl.head
+        first = fl.gap_new if fl.gap_n == 3 or old_head else fl.gap_old
+        first_valid = fl.gap_n > 0 and not (fl.gap_n == 1 and old_head) and first != fl.head
+        return first, first_valid
+
+    @staticmethod
     def _anchor_clear(fl):
         """Distance from the head to the oldest anchor, and whether no packet after the head up to it follows a
         loss, from the registered state."""
-        old_head = fl.gap_old == fl.head
         to_anchor = (fl.anchors[0][0] - fl.head) % SLOTS
-        # the first packet after the head that follows a loss; from three on, the newest stands for all
-        first = fl.gap_new if fl.gap_n == 3 or old_head else fl.gap_old
-        first_valid = fl.gap_n > 0 and not (fl.gap_n == 1 and old_head) and first != fl.head
+        first, first_valid = Recovery._first_loss(fl)
         if fl.gap_n == 3:
             clear = not first_valid or to_anchor == 0
         else:
@@ -818,6 +990,11 @@ class Recovery:
             running = fl.running
             lost_dec = False
             debt = fl.debt
+            due_anchor = fl.due_anchor
+            # the carry that a head released by an overdue anchor would have fallen due on, counted from the
+            # anchor's due time past the heads and lost packets owed before it
+            lost_head = fl.lost[0][1] if fl.lost and fl.lost[0][0] == head else 0
+            owed_sum = fl.owed + lost_head + (0 if fl.owed_half else 1)
             probe = fl.probe
             align = None
             az = False
@@ -865,10 +1042,18 @@ class Recovery:
                 old_head = fl.gap_old == fl.head
                 head_gap = fl.gap_n == 3 or (fl.gap_n > 0 and (old_head or fl.gap_new == fl.head))
                 # an underflow leaves the next take on a loss of unknown size
+                first, first_valid = self._first_loss(fl)
                 gap_next = (head_gap or fl.head_under,
                             fl.gap_old_lost if old_head and fl.gap_n != 3 else fl.gap_new_lost,
                             0 if fl.gap_n == 3 or fl.head_under else fl.gap_old_size if old_head else fl.gap_new_size,
-                            fl.due_anchor)
+                            fl.due_anchor,
+                            0 if fl.gap_n == 3 else (first - head) % SLOTS if first_valid else AHEAD_NONE,
+                            fl.due_anchor and fl.owed_valid and owed_sum < OWED_LIMIT,
+                            owed_sum & (OWED_LIMIT - 1))
+                if gap_next[3]:
+                    counts["take_carry" if gap_next[5] else "take_uncarried"] += 1
+                    counts["take_owed_far"] += fl.owed_valid and owed_sum >= OWED_LIMIT
+                    counts["take_owed_half"] += fl.owed_valid and fl.owed_half
                 line_next = (fl.due_line, fl.due_count, 0)
                 if not fl.due_line and fl.anchors and not fl.probe:
                     to_anchor, clear = self._anchor_clear(fl)
@@ -902,8 +1087,10 @@ class Recovery:
                 probe = False
                 align = None
             restart_f = wb is not None and wb["flow"] == f and wb["kind"] == "restart"
+            an_popped = False
             if take_flow == f:
                 if anchors and anchors[0][0] == head:
+                    an_popped = True
                     an_taken[f] = not fl.probe and not restart_f
                     anchors = anchors[1:]
                     probe = False
@@ -913,6 +1100,23 @@ class Recovery:
                 anchors = []
                 probe = False
                 align = None
+
+            # owed carries, from an anchor falling due to its take or removal
+            # The due time stands for the carry that pacc was about to make when it stood at half a packet time
+            # or more, as on the line, so the first head released is owed one carry less.
+            if flush[f]:
+                fl.owed_valid = False
+                fl.owed_half = False
+                fl.owed = 0
+            elif az:
+                fl.owed_valid = True
+                fl.owed_half = fl.pacc >> 31 == 1
+                fl.owed = 0
+            elif an_popped or not anchors:
+                fl.owed_valid = False
+            elif take_flow == f and due_anchor:
+                fl.owed_half = False
+                fl.owed = min(owed_sum, 63)
             if wb is not None and wb["flow"] == f and not flush[f] and wb["rem"] is not None:
                 pos = (wb["slot"] - head) % SLOTS
                 queued = pos < cnt and not (take_flow == f and pos == 0)
@@ -1078,7 +1282,8 @@ class Recovery:
             if srv_count:
                 self.srv_late = min(self.srv_late + 1, LATE_MAX)
         if gap_next is not None:
-            self.line_gap, self.line_lost, self.line_size, self.line_anchor = gap_next
+            (self.line_gap, self.line_lost, self.line_size, self.line_anchor, self.line_ahead, self.line_carry,
+             self.line_owed) = gap_next
         if line_next is not None:
             self.line_exact, self.line_count, self.line_rem = line_next
             counts["take_exact" if self.line_exact else "take_schedule"] += 1
@@ -1141,6 +1346,8 @@ class Recovery:
         g = (t1 >> 26) - (t0 >> 26)
         for f, fl in enumerate(self.flows):
             cf = self.cfg[f]
+            if not fl.anchors:
+                fl.owed_valid = False
             if not (fl.started and active[f]):
                 fl.frq = fl.frac >> 22
                 continue
@@ -1260,9 +1467,8 @@ def _known_answers():
     check("place behind", packet(2, 0x300, 0, (300 << 9) | 0, 5 << 10, exact=True, count=3), (5 + 3139) << 10)
     check("place behind learns", unit.off[0], (3139 - 90000 + 5) % (1 << 32))
     check("place ahead", packet(2, 0x301, 0, (300 << 9) | 0, 5 << 10, exact=True, count=-2), (5 - 2092) << 10)
-    check("place not ready", packet(2, 0x302, 0, (300 << 9) | 0, 5 << 10, exact=True, count=3, waited=4), 5 << 10)
-    check("place ready", packet(2, 0x302, 0, (300 << 9) | 0, 5 << 10, exact=True, count=3, waited=5),
-          (5 + 3139) << 10)
+    check("place ready in the cycle after the correction", packet(2, 0x302, 0, (300 << 9) | 0, 5 << 10, exact=True,
+                                                                  count=3, waited=1), (5 + 3139) << 10)
     check("place beyond 2^25", packet(2, 0x303, 0, (300 << 9) | 0, 0, exact=True, count=31, pkt_ticks=65535), 0)
     check("no place from 2^16 node ticks a packet", packet(2, 0x303, 0, (300 << 9) | 0, 0, exact=True, count=1,
                                                            pkt_ticks=1 << 16), 0)
@@ -1275,9 +1481,10 @@ def _known_answers():
     check("correction out of range", packet(2, 0x300, 0, pcr_form(90000 + (1 << 16)), 0), 0)
     check("discontinuity learns", (packet(2, 0x300, 0, (300 << 9) | 10, 0, disc=True, exact=True), unit.off[0]),
           (0, (1 << 32) - 90010))
-    for pid in range(8):
+    for pid in range(OFFSET_ENTRIES):
         packet(3, pid, 0, pid << 9, 0, exact=True)
-    check("round-robin replacement", (unit.pid, unit.flow, unit.victim), ([7, 0, 1, 2, 3, 4, 5, 6], [3] * 8, 1))
+    check("round-robin replacement", (unit.pid, unit.flow, unit.victim),
+          ([OFFSET_ENTRIES - 1] + list(range(OFFSET_ENTRIES - 1)), [3] * OFFSET_ENTRIES, 1))
     # stretch after a loss: one frame of one packet counted, a place 0 to 6 packet times before the schedule's
     check("bounds of one frame of one", loss_bounds(1, 1), (-6, 0))
     check("bounds of one frame of five", loss_bounds(5, 5), (-2, 4))
@@ -1300,15 +1507,55 @@ def _known_answers():
                                                                gap=True, lost=1, size=1), -2093 << 10)
     check("a PID without an entry takes the told count", stretch_packet(0x333, 77, (5003 << 9) | 8, 0),
           -2092 << 10)
+    check("the told count teaches its PID", (unit.pid[1], unit.off[1]), (0x333, (-2092 - 1500831) % (1 << 32)))
+    learned = unit.off[0]
     check("a PID whose offset jumped takes the told count", stretch_packet(0x200, (5000 << 9) | 100,
                                                                            (5010 << 9) | 0, 0), -2092 << 10)
+    check("the told count leaves an entry that exists", unit.off[0], learned)
     check("a count the losses do not allow is refused for the count before them",
           stretch_packet(0x200, (5000 << 9) | 100, (5016 << 9) | 292, 0, gap=True, lost=1, size=1), -2092 << 10)
     check("the refused count tells nothing", (unit.told[0], unit.low[0], unit.high[0]), (False, -8, -2))
-    check("a PID without an entry takes the count before the losses", stretch_packet(0x333, 77, (5003 << 9) | 8,
+    check("a PID without an entry takes the count before the losses", stretch_packet(0x334, 77, (5003 << 9) | 8,
                                                                                      0), -2092 << 10)
+    check("a PID that learned from the told count finds it again", stretch_packet(0x333, 77, (5003 << 9) | 8, 0),
+          -2093 << 10)
     check("a place on the line ends the stretch", (stretch_packet(0x333, 77, (5003 << 9) | 8, 0, exact=True),
                                                    unit.stretch[0]), (0, False))
+
+    # teller of the PCR PID two slots behind a packet without a PCR: K = -4185 + 2093 (two packet times behind,
+    # rounded half up) lies two packet times before the line, which the loss allows
+    unit = PcrOffset()
+
+    def teller_packet(slot, rc_int, gap=False, ahead=AHEAD_NONE, anchor=False, carry=False, owed=0):
+        unit.take(0, slot)
+        unit.check(0x333, None, False, rc_int, 0, 0, True, 0x100, 0, 0, line_gap=gap, line_lost=1, line_size=1,
+                   line_anchor=anchor, line_ahead=ahead, line_carry=carry, line_owed=owed)
+        unit.correct()
+        return unit.start(0)
+
+    record = unit.arrive(0, 3, 0x100, (5000 << 9) | 100, False, 0, 0x100)
+    unit.hold(record, None)
+    check("a PCR of the PCR PID is held", (unit.held_valid[0], unit.held_slot[0][0]), ([True, False], 3))
+    check("a teller behind a loss is not used", teller_packet(1, (4986 << 9) | 115, gap=True, ahead=2), 0)
+    check("the held PCR places the packet as its own search would", teller_packet(1, (4986 << 9) | 115, gap=True),
+          -2093 << 10)
+    check("the teller tells the stretch", unit.tell, (0, -2, True))
+    check("a head owed one carry takes the told count less one", teller_packet(2, 0, anchor=True, carry=True,
+                                                                                owed=1), -3139 << 10)
+    unit.hold(None, (0, 3))
+    check("the held PCR's own take clears it", unit.held_valid[0], [False, False])
+
+    # a second PCR is held only after a loss, and serves the packets of its run once the first has left
+    unit.hold(unit.arrive(0, 5, 0x100, (6000 << 9) | 0, False, 0, 0x100), None)
+    unit.hold(unit.arrive(0, 6, 0x100, (6001 << 9) | 0, False, 0, 0x100), None)
+    check("no second PCR without a loss", unit.held_valid[0], [True, False])
+    unit.hold(unit.arrive(0, 7, 0x555, None, False, 2, 0x100), None)
+    unit.hold(unit.arrive(0, 8, 0x100, (6002 << 9) | 0, False, 0, 0x100), None)
+    check("a PCR after a loss takes the second place", (unit.held_valid[0], unit.held_slot[0][1]), ([True, True], 8))
+    unit.take(0, 5)
+    unit.hold(None, (0, 5))
+    unit.take(0, 7)
+    check("the second PCR serves the packet after the first left", (unit.held_sel, unit.tel_gap), (1, 1))
     o, d, q, age = offset((1000 << 9) | 5, 512, (1000 << 9) | 0, 2000, 1900, 2, 40, 0)
     check("offset age", age, 180)
     check("offset o", o, 5 * 1024 + 512 - 180 * 135)
@@ -1369,7 +1616,8 @@ def selftest():
     fast0 = _compressed(True, gears=0)
     slow0 = _compressed(False, gears=0)
     for key in ("outputs", "outputs_old", "log", "underflows", "restarts", "rejects", "rate", "lock_ns",
-                "align_lock_ns", "offsets_learned", "offsets_used", "offsets_placed"):
+                "align_lock_ns", "offsets_learned", "offsets_used", "offsets_placed", "teller_searches",
+                "teller_tells"):
         if fast[key] != slow[key]:
             fails.append("jumped and stepped runs differ in %s" % key)
         if fast0[key] != slow0[key]:

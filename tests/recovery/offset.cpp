@@ -3,6 +3,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
+#include <deque>
 #include <random>
 #include <string>
 #include <vector>
@@ -12,7 +13,9 @@
 #include "verilated.h"
 
 static const int N = 4;
-static const int ENTRIES = 8;
+static const int ENTRIES = 16;
+static const int SLOTS = 21;
+static const int PIDS = 16;
 static const uint64_t PCR_MOD = 300ULL << 33;
 
 // BIT FIELDS OF WIDE PORTS
@@ -34,6 +37,13 @@ static uint64_t get(const uint32_t* w, int lsb, int width) {
     return v;
 }
 
+template <std::size_t W>
+static uint64_t field(const VlWide<W>& w, int lsb, int width) {
+    return get(w.data(), lsb, width);
+}
+
+static uint64_t field(uint64_t v, int lsb, int width) { return (v >> lsb) & ((1ULL << width) - 1); }
+
 static uint64_t pcr_form(uint64_t ticks) {
     ticks %= PCR_MOD;
     return ((ticks / 300) << 9) | (ticks % 300);
@@ -47,6 +57,12 @@ static int64_t place_ticks(int n, uint32_t pkt_ticks) {
     return (stride >> 10) + ((stride >> 9) & 1);
 }
 
+// Packet queued in a flow's buffer, and whether it follows a loss
+struct Queued {
+    int slot;
+    bool lost;
+};
+
 struct Packet {
     int flow, index, pid;
     bool present, disc, af, pcr_flag;
@@ -54,6 +70,10 @@ struct Packet {
     uint64_t pcr;
     uint32_t words[4];
 };
+
+static int64_t signed_bits(uint64_t v, int width) {
+    return (v >> (width - 1)) & 1 ? (int64_t)v - ((int64_t)1 << width) : (int64_t)v;
+}
 
 // TS header: bytes 0 to 15 in words of four, byte 0 in bits 7:0
 static void encode(Packet& p, std::mt19937_64& rng) {
@@ -95,9 +115,9 @@ int main(int argc, char** argv) {
     int64_t ref[N];
     bool aligned[N];
     uint32_t pcr_pid[N], target_delay[N], pkt_ticks[N];
-    int64_t pid_off[N][8], shift[N][8];
-    bool known[N][8];
-    int pids[N][8];
+    int64_t pid_off[N][PIDS], shift[N][PIDS];
+    bool known[N][PIDS];
+    int pids[N][PIDS];
     for (int f = 0; f < N; f++) {
         rc[f] = ((uint64_t)rng()) % PCR_MOD;
         if (f == 1) rc[f] = PCR_MOD - 300 * 50;
@@ -109,7 +129,7 @@ int main(int argc, char** argv) {
         // too long for one
         pkt_ticks[f] = f == 0 ? irand(140, 165) : f == 1 ? irand(7800, 8100) : f == 2 ? irand(60000, 65535)
                                                                                       : irand(65536, 1048575);
-        for (int k = 0; k < 8; k++) {
+        for (int k = 0; k < PIDS; k++) {
             pids[f][k] = (k == 0) ? (int)pcr_pid[f] : (k < 4) ? 0x200 + 0x10 * f + k : irand(0, 0x1FFF);
             pid_off[f][k] = irand(-400000, 400000);
             shift[f][k] = 0;
@@ -149,6 +169,36 @@ int main(int argc, char** argv) {
     int packets = 0, with_pcr = 0, drops = 0;
     std::vector<std::string> prev_fields;
 
+    // queues of the flows, and what pace_acc hands over besides at each take
+    std::deque<Queued> queue[N];
+    int next_slot[N] = {0, 0, 0, 0};
+    int take_slot = 0;
+    int line_ahead = 0, line_owed = 0;
+    bool line_carry = false;
+    bool desc_valid = false, desc_pcr_valid = false, desc_disc = false;
+    int desc_flow = 0, desc_slot = 0, desc_pid = 0, desc_lost = 0;
+    uint64_t desc_pcr = 0;
+    int arrivals = 0, steered = 0;
+    uint64_t late_held_at = ~0ULL;
+    uint64_t calm_until = 0;
+    int late_held_flow = 0;
+
+    // offset that the unit holds for a PID of a flow: the anchors' line for the aligned PCR PID, else its entry
+    auto lookup = [&](int f, uint32_t pid, uint32_t& off) {
+        if (pid == pcr_pid[f] && aligned[f]) {
+            off = (uint32_t)(-(ref[f] + (int64_t)target_delay[f]));
+            return true;
+        }
+        for (int e = 0; e < ENTRIES; e++) {
+            if (!((r->pcr_offset__DOT__ent_valid >> e) & 1)) continue;
+            if (((r->pcr_offset__DOT__ent_flow >> (2 * e)) & 3) != (uint32_t)f) continue;
+            if (field(r->pcr_offset__DOT__ent_pid, 13 * e, 13) != pid) continue;
+            off = (uint32_t)field(r->pcr_offset__DOT__ent_off, 32 * e, 32);
+            return true;
+        }
+        return false;
+    };
+
     for (uint64_t c = 0; c < cycles; c++) {
         // recovery state: rc ticks, restarts with a reload, references, lateness
         for (int f = 0; f < N; f++) {
@@ -156,9 +206,14 @@ int main(int argc, char** argv) {
         }
         tick = 0;
         restart = 0;
+
+        // A calm time without restarts, stops or flushes, with many PIDs and more exact places, fills the offset
+        // table so that its entries are replaced in turn.
+        bool calm = c < calm_until;
+        if (!calm && (c == 50000 || chance(1.0 / 200000.0))) calm_until = c + irand(40000, 60000);
         for (int f = 0; f < N; f++) {
             if (chance(0.2)) tick |= 1 << f;
-            bool pulse = chance(1.0 / 30000.0) || (reader == 1 && f == pk.flow && c == restart_at);
+            bool pulse = (!calm && chance(1.0 / 30000.0)) || (reader == 1 && f == pk.flow && c == restart_at);
             if (pulse) {
                 restart |= 1 << f;
                 rc[f] = pcr_form(pcr_ticks(rc[f]) + (chance(0.5) ? irand(1, 20) : irand(70000, 900000)));
@@ -170,15 +225,47 @@ int main(int argc, char** argv) {
                 ref[f] = irand(-3000, 3000);
             }
             if (inactive_left[f] > 0) inactive_left[f]--;
-            else if (chance(1.0 / 40000.0)) inactive_left[f] = irand(1, 80);
+            else if (!calm && chance(1.0 / 40000.0)) inactive_left[f] = irand(1, 80);
             if (flush_left[f] > 0) flush_left[f]--;
-            else if (chance(1.0 / 40000.0)) flush_left[f] = irand(1, 40);
+            else if (!calm && chance(1.0 / 40000.0)) flush_left[f] = irand(1, 40);
         }
         active = 0;
         flush = 0;
         for (int f = 0; f < N; f++) {
             if (inactive_left[f] == 0) active |= 1 << f;
-            if (flush_left[f] > 0) flush |= 1 << f;
+            if (flush_left[f] > 0) {
+                flush |= 1 << f;
+                queue[f].clear();
+            }
+        }
+
+        // descriptor of this cycle, queued in its flow's next slot: PIDs with and without an entry, PCRs flagged,
+        // out of range or after a loss
+        desc_valid = false;
+        bool late_held = c == late_held_at;
+        if (late_held || chance(0.012)) {
+            int f = late_held ? late_held_flow : irand(0, N - 1);
+            if ((int)queue[f].size() < SLOTS && !((flush >> f) & 1)) {
+                desc_valid = true;
+                desc_flow = f;
+                desc_slot = next_slot[f];
+                next_slot[f] = (next_slot[f] + 1) % SLOTS;
+                desc_pid = pids[f][chance(0.8) ? irand(0, 3) : irand(4, 7)];
+                desc_pcr_valid = chance(0.6);
+                desc_pcr = (uint64_t)rng() & ((1ULL << 42) - 1);
+                if (!chance(0.03)) desc_pcr = (desc_pcr & ~0x1FFULL) | irand(0, 299);
+                desc_disc = chance(0.05);
+                desc_lost = chance(0.03) ? irand(1, 9) : 0;
+                // a PCR of the flow's PID, now and then flagged, out of range, after a loss or of an unknown PID
+                if (late_held) {
+                    desc_pid = chance(0.85) ? pcr_pid[f] : pids[f][irand(4, 7)];
+                    desc_pcr_valid = true;
+                    desc_disc = chance(0.1);
+                    desc_lost = chance(0.2) ? irand(1, 9) : 0;
+                }
+                queue[f].push_back(Queued{desc_slot, desc_lost != 0});
+                arrivals++;
+            }
         }
         // The lateness holds from the take to the second header row, as the clock's ticks would move it.
         bool late_moves = reader == 0 || c > row0_at + 2;
@@ -194,28 +281,70 @@ int main(int argc, char** argv) {
         top->hdr_even = (uint32_t)rng();
         top->hdr_odd = (uint32_t)rng();
         top->hdr_double = chance(0.01);
-        if (reader == 0 && c >= take_at) {
-            int f = irand(0, N - 1);
-            int k = chance(0.9) ? irand(0, 2) : irand(3, 7);
+        int queued_flow = irand(0, N - 1);
+        for (int i = 0; i < N && queue[queued_flow].empty(); i++) queued_flow = (queued_flow + 1) % N;
+        if (reader == 0 && c >= take_at && !queue[queued_flow].empty()) {
+            int f = queued_flow;
+            int k = calm ? irand(0, PIDS - 1) : chance(0.9) ? irand(0, 2) : irand(3, 7);
             pk = Packet{};
             pk.flow = f;
             pk.index = k;
             pk.pid = pids[f][k];
             pk.af = !chance(0.05);
             pk.af_length = chance(0.05) ? 0 : irand(7, 183);
-            pk.pcr_flag = !chance(0.2);
+            pk.pcr_flag = !chance(calm ? 0.05 : 0.35);
             pk.disc = chance(0.03);
             pk.present = pk.af && pk.af_length != 0 && pk.pcr_flag;
-            line_exact = chance(0.5);
+            line_exact = chance(calm ? 0.8 : 0.35);
             line_count = chance(0.8) ? irand(-3, 4) : chance(0.5) ? irand(-32, 31) : irand(-64, 63);
             line_rem = chance(0.6) ? 0 : chance(0.5) ? irand(0, 3000) : irand(0, 32767);
+            // The head leaves its queue. Packets behind it up to the first that follows a loss share its stretch,
+            // none from three losses on.
+            Queued head = queue[f].front();
+            queue[f].pop_front();
+            take_slot = head.slot;
+            int losses = head.lost, first = -1;
+            for (size_t i = 0; i < queue[f].size(); i++) {
+                if (!queue[f][i].lost) continue;
+                losses++;
+                if (first < 0) first = (int)i + 1;
+            }
+            line_ahead = losses >= 3 ? 0 : first >= 0 ? first : 31;
+            if (chance(0.1)) line_ahead = irand(0, 31);
+
+            // the nearer held PCR that the packet sees, and now and then a line_ahead on either side of it
+            bool seen[2];
+            int gap[2];
+            for (int h = 0; h < 2; h++) {
+                int held_slot = (int)field(r->pcr_offset__DOT__held_slot, 5 * (2 * f + h), 5);
+                seen[h] = ((r->pcr_offset__DOT__held_valid >> (2 * f + h)) & 1) && held_slot != take_slot;
+                gap[h] = (held_slot >= take_slot ? held_slot - take_slot : held_slot + SLOTS - take_slot) & 31;
+            }
+            bool held = seen[0] || seen[1];
+            int tel_gap = seen[0] && (!seen[1] || gap[0] < gap[1]) ? gap[0] : gap[1];
+            if (held && chance(0.2)) line_ahead = std::min(tel_gap + irand(0, 1), 31);
+
             // Losses of one frame counted as the frame before, of several, and of unknown size or saturated
-            line_gap = chance(0.15);
+            line_gap = head.lost || chance(0.15);
             line_size = chance(0.1) ? 0 : irand(1, 7);
             line_lost = chance(0.7) ? line_size : chance(0.8) ? line_size * irand(1, 12) : irand(1, 255);
             if (chance(0.02)) line_lost = 255;
             if (line_gap) stretch_count[f] = irand(-7, 7);
-            line_anchor = chance(0.1);
+            // A packet of an open stretch with a held PCR behind it mostly has no exact place, so that its own
+            // search and the held PCR's run side by side.
+            bool open = line_gap || (((r->pcr_offset__DOT__stretch & ~r->pcr_offset__DOT__told) >> f) & 1);
+            if (held && open && chance(0.6)) line_exact = false;
+            // a head that an overdue anchor released, with the carries owed after the anchor's due time
+            line_anchor = chance(held ? 0.35 : 0.15);
+            line_carry = chance(line_anchor ? 0.6 : 0.1);
+            line_owed = chance(0.7) ? irand(1, 6) : chance(0.6) ? irand(0, 31) : irand(24, 31);
+
+            // With no PCR held, one now and then arrives before the header rows. It may be held but must not
+            // search for this packet.
+            if (!held && chance(0.3)) {
+                late_held_at = c + irand(1, 6);
+                late_held_flow = f;
+            }
             top->take = 1;
             top->take_flow = f;
             reader = 1;
@@ -224,7 +353,7 @@ int main(int argc, char** argv) {
             start_at = chance(0.1) ? row0_at + irand(5, 25) : c + irand(55, 70);
             // Some restarts come in the two cycles after the second header row, where the unit has measured the
             // packet's distance but not yet decided to learn it.
-            restart_at = !chance(0.05) ? 0 : chance(0.5) ? row0_at + irand(3, 4) : c + irand(1, start_at - c);
+            restart_at = calm || !chance(0.05) ? 0 : chance(0.5) ? row0_at + irand(3, 4) : c + irand(1, start_at - c);
             packets++;
             with_pcr += pk.present;
         } else if (reader == 1) {
@@ -232,6 +361,77 @@ int main(int argc, char** argv) {
             // or whole packet times beside the PID's offset, for the search
             if (c == row0_at) {
                 int f = pk.flow, k = pk.index;
+
+                // Now and then, in a stretch that has not been told its count, the flow's clock is set so that the
+                // held PCR finds a count that the stretch allows, one beyond its bounds, or none between whole
+                // packet times. The packet's own PCR then mostly cannot search, or is set to find the same count,
+                // a later one, or one that the bounds refuse.
+                bool open = line_gap || (((r->pcr_offset__DOT__stretch & ~r->pcr_offset__DOT__told) >> f) & 1);
+                int sel = r->pcr_offset__DOT__held_sel;
+                bool usable = ((r->pcr_offset__DOT__held_seen >> sel) & 1)
+                              && ((r->pcr_offset__DOT__held_valid >> (2 * f + sel)) & 1);
+                bool own_steered = false;
+                int64_t own_want = 0;
+                uint32_t own_off = 0;
+                if (usable && open && chance(0.7)) {
+                    int place = 2 * f + sel;
+                    uint32_t tel_pid = (uint32_t)field(r->pcr_offset__DOT__held_pid, 13 * place, 13);
+                    uint64_t tel_base = field(r->pcr_offset__DOT__held_base, 30 * place, 30);
+                    uint64_t tel_ext = field(r->pcr_offset__DOT__held_ext, 9 * place, 9);
+                    int gap = r->pcr_offset__DOT__tel_gap;
+                    int owed = line_anchor && line_carry ? line_owed : 0;
+                    uint64_t span = ((uint64_t)gap * ((pkt_ticks[f] & 0xFFFF) * 135)) & ((1ULL << 30) - 1);
+                    int64_t span_ticks = (int64_t)((span >> 10) + ((span >> 9) & 1));
+                    uint32_t off = 0;
+                    bool have = lookup(f, tel_pid, off);
+                    // A held PCR whose PID has no entry, or whose flow is not aligned, is steered by entry 0, which
+                    // the unit reads for it, so that only the missing entry keeps it from searching.
+                    if (!have && chance(0.5)) {
+                        off = (uint32_t)field(r->pcr_offset__DOT__ent_off, 0, 32);
+                        have = true;
+                    }
+                    if (have) {
+                        int low = (int)signed_bits((r->pcr_offset__DOT__low >> (8 * f)) & 0xFF, 8);
+                        int high = (int)signed_bits((r->pcr_offset__DOT__high >> (8 * f)) & 0xFF, 8);
+                        low = std::max(low, -32);
+                        high = std::min(high, 31);
+                        // the count on the line less the carries owed, within the bounds
+                        int m = irand(-12, 12);
+                        if (low <= high && chance(0.7)) {
+                            int line = irand(low, high);
+                            if (std::abs(line - owed) <= 31) m = line - owed;
+                        }
+                        int64_t want = place_ticks(m, pkt_ticks[f]) + irand(-12, 12);
+                        if (chance(0.15)) want += place_ticks(1, pkt_ticks[f]) / 2;
+                        uint64_t held_ticks = tel_base * 300 + tel_ext;
+                        uint32_t clock = (uint32_t)(want - (int64_t)off + (int64_t)held_ticks + (late >> 10) - span_ticks);
+                        rc[f] = pcr_form(clock);
+                        steered++;
+                        // The packet's own PID is now and then swapped for one with an entry, whose learning
+                        // shows which search placed it.
+                        for (int e = 0; e < ENTRIES && pk.present && chance(0.5); e++) {
+                            if (!((r->pcr_offset__DOT__ent_valid >> e) & 1)) continue;
+                            if (((r->pcr_offset__DOT__ent_flow >> (2 * e)) & 3) != (uint32_t)f) continue;
+                            uint32_t entry_pid = (uint32_t)field(r->pcr_offset__DOT__ent_pid, 13 * e, 13);
+                            if (entry_pid == pcr_pid[f]) continue;
+                            pk.pid = (int)entry_pid;
+                            break;
+                        }
+                        if (pk.present && lookup(f, pk.pid, own_off) && chance(0.8)) {
+                            int later = m + (m >= 0 ? 1 : -1) * irand(1, 3);
+                            int refused = high - owed + irand(1, 3);
+                            int own_m = chance(0.4) ? m : chance(0.7) || std::abs(refused) > 31 ? later : refused;
+                            if (std::abs(own_m) <= 31) {
+                                own_steered = true;
+                                own_want = place_ticks(own_m, pkt_ticks[f]) + irand(-12, 12);
+                            }
+                        } else if (chance(0.6)) {
+                            pk.pcr_flag = false;
+                            pk.present = false;
+                        }
+                    }
+                }
+
                 int64_t target = (int64_t)pcr_ticks(rc[f]) - (late >> 10);
                 if (k == 0 && aligned[f]) {
                     target -= ref[f] + target_delay[f];
@@ -262,6 +462,10 @@ int main(int argc, char** argv) {
                 if (chance(0.03)) target += irand(-200000, 200000);
                 pk.pcr = pcr_form((uint64_t)((target % (int64_t)PCR_MOD + (int64_t)PCR_MOD) % (int64_t)PCR_MOD));
                 if (chance(0.02)) pk.pcr = (pk.pcr & ~0x1FFULL) | irand(300, 511);
+                if (own_steered) {
+                    int64_t ticks = (int64_t)pcr_ticks(rc[f]) - (late >> 10) + (int64_t)own_off - own_want;
+                    pk.pcr = pcr_form((uint64_t)((ticks % (int64_t)PCR_MOD + (int64_t)PCR_MOD) % (int64_t)PCR_MOD));
+                }
                 encode(pk, rng);
                 top->hdr_row0 = 1;
                 top->hdr_even = pk.words[0];
@@ -294,6 +498,18 @@ int main(int argc, char** argv) {
         top->line_lost = line_lost;
         top->line_size = line_size;
         top->line_anchor = line_anchor;
+        top->line_ahead = line_ahead;
+        top->line_carry = line_carry;
+        top->line_owed = line_owed;
+        top->take_slot = take_slot;
+        top->desc_valid = desc_valid;
+        top->desc_flow = desc_flow;
+        top->desc_slot = desc_slot;
+        top->desc_pid = desc_pid;
+        top->desc_pcr_valid = desc_pcr_valid;
+        top->desc_pcr = desc_pcr;
+        top->desc_disc = desc_disc;
+        top->desc_lost = desc_lost;
         top->flow_active = active;
         top->flush = flush;
         top->ev_restart = restart;
@@ -309,6 +525,17 @@ int main(int argc, char** argv) {
         };
         add("tk", top->take);
         add("tf", top->take_flow);
+        add("tks", take_slot);
+        add("dv", desc_valid);
+        if (desc_valid) {
+            add("df", desc_flow);
+            add("ds", desc_slot);
+            add("dp", desc_pid);
+            add("dq", desc_pcr_valid);
+            add("dr", desc_pcr);
+            add("dd", desc_disc);
+            add("dl", desc_lost);
+        }
         add("r0", top->hdr_row0);
         add("r1", top->hdr_row1);
         add("dbl", top->hdr_double);
@@ -326,6 +553,9 @@ int main(int argc, char** argv) {
         add("llo", line_lost);
         add("lsz", line_size);
         add("lan", line_anchor);
+        add("lah", line_ahead);
+        add("lcy", line_carry);
+        add("lod", line_owed);
         add("act", active);
         add("fl", flush);
         add("rs", restart);
@@ -339,11 +569,20 @@ int main(int argc, char** argv) {
         add("tag", (uint32_t)top->tag & 0xFFFFFFF);
         add("ev", r->pcr_offset__DOT__ent_valid);
         add("vic", r->pcr_offset__DOT__next_victim);
+        add("hv", r->pcr_offset__DOT__held_valid);
+        add("ho", r->pcr_offset__DOT__held_open);
+        for (int place = 0; place < 2 * N; place++) {
+            std::string s = std::to_string(place);
+            uint64_t base = field(r->pcr_offset__DOT__held_base, 30 * place, 30);
+            add(("hsl" + s).c_str(), field(r->pcr_offset__DOT__held_slot, 5 * place, 5));
+            add(("hpd" + s).c_str(), field(r->pcr_offset__DOT__held_pid, 13 * place, 13));
+            add(("hpc" + s).c_str(), (base << 9) | field(r->pcr_offset__DOT__held_ext, 9 * place, 9));
+        }
         for (int e = 0; e < ENTRIES; e++) {
             std::string s = std::to_string(e);
             add(("ef" + s).c_str(), (r->pcr_offset__DOT__ent_flow >> (2 * e)) & 3);
-            add(("ep" + s).c_str(), get(r->pcr_offset__DOT__ent_pid.data(), 13 * e, 13));
-            add(("eo" + s).c_str(), get(r->pcr_offset__DOT__ent_off.data(), 32 * e, 32));
+            add(("ep" + s).c_str(), field(r->pcr_offset__DOT__ent_pid, 13 * e, 13));
+            add(("eo" + s).c_str(), field(r->pcr_offset__DOT__ent_off, 32 * e, 32));
         }
         std::string line;
         for (size_t i = 0; i < fields.size(); i++) {
@@ -359,8 +598,9 @@ int main(int argc, char** argv) {
         top->eval();
     }
     fclose(out);
-    printf("offset seed %llu: %llu cycles, %d packets, %d with a PCR, %d flow-cycles of restart, flush or stop\n",
-           (unsigned long long)seed, (unsigned long long)cycles, packets, with_pcr, drops);
+    printf("offset seed %llu: %llu cycles, %d packets, %d with a PCR, %d descriptors queued, %d clocks set for a "
+           "held PCR, %d flow-cycles of restart, flush or stop\n",
+           (unsigned long long)seed, (unsigned long long)cycles, packets, with_pcr, arrivals, steered, drops);
     top->final();
     delete top;
     return 0;

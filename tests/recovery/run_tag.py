@@ -14,6 +14,9 @@ from model import recovery as rec  # noqa: E402
 from run import build  # noqa: E402
 
 N = 4
+# A few hundred packets per seed meet these only a few times, so they are required once over the seeds run.
+RARE = ("held PCR searches with the second held", "held PCR counts taken while the packet searched",
+        "own counts taken in the cycle of the held PCR's")
 
 
 def signed(value, bits):
@@ -65,11 +68,32 @@ def compare_offset(trace, limit=10):
                 for key, want in (("ef", unit.flow[e]), ("ep", unit.pid[e]), ("eo", unit.off[e])):
                     if cur["%s%d" % (key, e)] != want:
                         mismatch(c, "%s%d" % (key, e), cur["%s%d" % (key, e)], want)
+            held = sum(int(v) << (2 * f + h) for f in range(N) for h, v in enumerate(unit.held_valid[f]))
+            if cur["hv"] != held:
+                mismatch(c, "held valid", cur["hv"], held)
+            held_open = sum(int(v) << f for f, v in enumerate(unit.held_open))
+            if cur["ho"] != held_open:
+                mismatch(c, "held open", cur["ho"], held_open)
+            for f in range(N):
+                for h in range(2):
+                    if not unit.held_valid[f][h]:
+                        continue
+                    place = 2 * f + h
+                    pcr = unit.held_pcr[f][h] & ((1 << 39) - 1)
+                    for key, want in (("hsl", unit.held_slot[f][h]), ("hpd", unit.held_pid[f][h]), ("hpc", pcr)):
+                        if cur["%s%d" % (key, place)] != want:
+                            mismatch(c, "%s%d" % (key, place), cur["%s%d" % (key, place)], want)
+
+            # a descriptor looks the table up before the cycle's take, learn or drop changes it
+            arrival = None
+            if cur["dv"]:
+                arrival = unit.arrive(cur["df"], cur["ds"], cur["dp"], cur["dr"] if cur["dq"] else None,
+                                     bool(cur["dd"]), cur["dl"], pcr_pid[cur["df"]])
 
             # events of the cycle, in the order the unit sees them
             flow = unit.service
             if cur["tk"]:
-                unit.take(cur["tf"])
+                unit.take(cur["tf"], cur["tks"])
                 corrupt = False
                 late_drop = False
                 flow = cur["tf"]
@@ -81,7 +105,7 @@ def compare_offset(trace, limit=10):
                            cur["late"], tick + tick_prev, bool((cur["al"] >> flow) & 1), pcr_pid[flow],
                            signed(cur["ref%d" % flow], 26), target_delay[flow], bool(cur["lx"]), cur["lcn"],
                            pkt_ticks[flow], corrupt or bool(cur["dbl"]), dropping, cur["lrm"], bool(cur["lg"]),
-                           cur["llo"], cur["lsz"], bool(cur["lan"]))
+                           cur["llo"], cur["lsz"], bool(cur["lan"]), cur["lah"], bool(cur["lcy"]), cur["lod"])
                 row1_at = c
             elif cur["st"]:
                 learned = unit.learned
@@ -104,6 +128,7 @@ def compare_offset(trace, limit=10):
                 unit.correct()
                 if late_drop and learnable and not unit.checked["loop"]:
                     counts["late restarts"].append(c)
+            unit.hold(arrival, (cur["tf"], cur["tks"]) if cur["tk"] else None, dropping)
             tick_prev = tick
             cycles += 1
             if bad > limit:
@@ -145,6 +170,7 @@ def main():
     exe = build(os.path.join(a.build, "offset"), "pcr_offset", "offset.cpp",
                 ["rtl/cg/pcr_offset.sv", "rtl/lib/clk_gate.sv", "tests/ingress/icg_cell.sv"])
     failed = 0
+    reached = {}
     for seed in a.seeds:
         trace = os.path.join(a.build, "offset_%d.txt" % seed)
         run = subprocess.run([exe, str(seed), str(a.cycles), trace], check=True, capture_output=True, text=True)
@@ -153,20 +179,48 @@ def main():
         unit = counts["unit"]
         for key, value in (("placed", unit.placed), ("placed beyond the limit", unit.place_far),
                            ("found", sum(unit.found)), ("not found", unit.searched - sum(unit.found)),
-                           ("learned", unit.learned), ("started early", counts["early starts"]),
-                           ("counts told in a stretch", unit.told_count), ("counts refused", unit.refused)):
-            if value == 0:
+                           ("learned", unit.learned), ("entries replaced in turn", unit.replaced),
+                           ("started early", counts["early starts"]),
+                           ("counts told in a stretch", unit.told_count), ("counts refused", unit.refused),
+                           ("told counts not learned over an entry", unit.told_kept),
+                           ("PCRs held while another waited", unit.held_seconds),
+                           ("held PCR searches", unit.teller_searched),
+                           ("held PCR searches with the second held", unit.teller_second),
+                           ("counts told by a held PCR", unit.teller_told),
+                           ("held PCR counts taken while the packet searched", unit.teller_beside),
+                           ("own counts taken in the cycle of the held PCR's", unit.own_first),
+                           ("held PCR searches without an allowed count", unit.teller_refused),
+                           ("held PCRs behind a loss", unit.teller_behind),
+                           ("PCRs held after the take", unit.teller_late),
+                           ("held PCR searches for a head owed carries", unit.teller_carried),
+                           ("heads placed from an overdue anchor's carry", unit.carried),
+                           ("offsets learned from a stretch's count", unit.learned_told)):
+            reached[key] = reached.get(key, 0) + value
+            if value == 0 and key not in RARE:
                 print("offset seed %d: FAIL never reached: %s" % (seed, key))
                 bad += 1
         print("offset seed %d: %d cycles compared, %d tags (%d started before their correction settled), "
-              "%d PCRs placed on the line (%d beyond the limit), %d searched (found at m = %s, %d not found), "
-              "%d corrected in all, %d offsets learned, %d learns dropped at word 0, %d learns dropped by a restart "
-              "in the two cycles after the check, %d counts told in a stretch and %d refused, %s"
+              "%d PCRs placed on the line, %d places beyond the limit, %d searched (found at m = %s, %d not found), "
+              "%d corrected in all, %d offsets learned (%d replacing an entry in turn), %d learns dropped at word 0, "
+              "%d learns dropped by a restart in the two cycles after the check, %d counts told in a stretch and %d "
+              "refused, %d told counts not learned over an entry, %d PCRs held while another waited, %d held PCR "
+              "searches (%d with the second held, %d told, %d taken while the packet searched, %d lost to the "
+              "packet's own count in the same cycle, %d without an allowed count, %d for a head owed carries), %d "
+              "held PCRs behind a loss and %d held after the take, %d heads placed from an overdue anchor's carry, "
+              "%d offsets learned from a stretch's count, %s"
               % (seed, cycles, counts["tags"], counts["early starts"], unit.placed, unit.place_far, unit.searched,
                  ", ".join(str(v) for v in unit.found), unit.searched - sum(unit.found), unit.corrected,
-                 unit.learned, counts["not learned"], len(counts["late restarts"]), unit.told_count, unit.refused,
+                 unit.learned, unit.replaced, counts["not learned"], len(counts["late restarts"]), unit.told_count,
+                 unit.refused, unit.told_kept, unit.held_seconds, unit.teller_searched, unit.teller_second,
+                 unit.teller_told, unit.teller_beside, unit.own_first, unit.teller_refused, unit.teller_carried,
+                 unit.teller_behind, unit.teller_late, unit.carried, unit.learned_told,
                  "PASS" if bad == 0 else "FAIL"))
         failed += bad != 0
+
+    # The rarest ways of placing must occur in one of the seeds run, or their rule went unchecked.
+    unreached = [key for key in RARE if reached.get(key, 0) == 0]
+    for key in unreached:
+        print("offset: FAIL never reached in any seed: %s" % key)
 
     # SIGNED CORRECTION
     exe = build(os.path.join(a.build, "restamp"), "pcr_restamp", "restamp.cpp", ["rtl/cg/pcr_restamp.sv"])
@@ -179,8 +233,9 @@ def main():
         print("restamp seed %d: %d packets compared, %d restamped, %d with a negative correction, %s"
               % (seed, counts["packets"], counts["restamped"], counts["negative"], "PASS" if ok else "FAIL"))
         failed += not ok
-    print("%d of %d checks passed" % (3 * len(a.seeds) - failed, 3 * len(a.seeds)))
-    return 1 if failed else 0
+    print("%d of %d checks passed, %d rare ways of placing never reached"
+          % (3 * len(a.seeds) - failed, 3 * len(a.seeds), len(unreached)))
+    return 1 if failed or unreached else 0
 
 
 if __name__ == "__main__":
