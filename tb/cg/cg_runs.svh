@@ -2445,122 +2445,184 @@
   endtask
 
   // OFFSET TABLE
-  // Flow 2 with eight programs besides the PCR PID's, each with a PCR in one packet of eight, in
-  // frames of 1 to 7 packets with a PCR of the PCR PID opening one frame in eight. The table
-  // learns a PID into its lowest free entry, with none free into the entry next in turn, and a
-  // restart of the flow frees the flow's entries (specification, Restamp). The programs start
-  // and change PIDs one at a time, each once the source has made the last one's first PCR, so
-  // that the PIDs reach the table in a known order:
-  //   - programs 0 to 7 start and fill entries 0 to 7;
-  //   - programs 0 to 2 take new PIDs, which replace entries 0 to 2: the turn stands at entry 3;
-  //   - the programs stop and the PCR PID alone jumps, so that the flow restarts and frees every
-  //     entry;
-  //   - programs 7 down to 0 start again on new PIDs and fill entries 0 to 7 in that order, the
-  //     turn still at entry 3;
-  //   - program 4, in entry 3, takes a new PID, and the frame after its first PCR is lost at a
-  //     size that the writer gets wrong;
-  //   - programs 3, 2, 1 and 0, which hold entries 4 to 7, take new PIDs in that order, which
-  //     replace those entries. Program 0's new PID differs from the PCR PID in bit 4 alone, and
-  //     its time base lies 5,000 to 55,000 ticks from the PCR PID's, within the range of a
-  //     correction, so that a PID compared wrongly with the PCR PID is restamped onto the PCR
-  //     PID's time base, about a millisecond off.
-  // The PIDs that carry PCRs then hold the table, if each of those rules holds. After the lost
-  // frame and four more like it, as in the table_overflow case, the PCRs lie off the schedule
-  // until the next anchor, and only a PID with its entry is restamped right. Nothing is learned
-  // there, so a PID that a wrong turn put out of the table stays out. Every PCR of the flow, on
-  // any PID, must imply the PCR PID's delay within PLACE_NS.
-  localparam int TABLE_PROGRAMS = 8;
+  // Flow 2 alone at 1.9 us a packet, in frames of one or two packets with a PCR of the PCR PID in
+  // one packet of eight, and TABLE_PROGRAMS programs besides, each with a PCR in one packet of
+  // TABLE_EVERY while it runs. The table writes a PID's offset at an exact place into the PID's
+  // own entry, else into the lowest free entry, else into the entry next in turn, and a restart
+  // of the flow frees the flow's entries (specification, Correction). Each step starts programs
+  // or gives them new PIDs on the next packets that no loop PCR or running program uses, in the
+  // order listed, and waits until the source has made their first PCRs, so that the PIDs reach
+  // the table in a known order:
+  //   - programs 0 to 15 start on PIDs 0xA00 to 0xA0F and fill entries 0 to 15;
+  //   - programs 0 to 2 take PIDs 0xB00 to 0xB02, which replace entries 0 to 2: the turn stands
+  //     at entry 3;
+  //   - the programs stop, and once their PCRs are out the PCR PID alone jumps, so that the flow
+  //     restarts and frees every entry;
+  //   - programs 15 down to 0 start again on PIDs 0xD0F down to 0xD00 and fill entries 0 to 15 in
+  //     that order, the turn still at entry 3;
+  //   - programs 12 down to 0, in entries 3 to 15, take new PIDs in that order, which replace
+  //     those entries and bring the turn past entry 15 back to entry 0. Program 0's new PID
+  //     differs from the PCR PID in bit 4 alone, and its time base lies 5,000 to 55,000 ticks from
+  //     the PCR PID's, within the range of a correction, so that a PID compared wrongly with the
+  //     PCR PID is restamped onto the PCR PID's time base, about a millisecond off.
+  // The 16 PIDs that carry PCRs then hold the table, if each of those rules holds. Each is then
+  // tried in turn: after a frame of two packets a frame of one or three is lost in the network,
+  // which the writer counts one packet wrong either way, and the next frame, of two, opens with
+  // the PID's PCR. No other PCR comes until the last of them. A PCR that follows a loss is never
+  // held, so nothing else can tell the count, and only the PID's own entry finds it; a PID
+  // without one falls back on the count before the loss, a packet time off. Every PCR of the
+  // flow, on any PID, must imply the PCR PID's delay within PLACE_NS.
+  localparam int TABLE_PROGRAMS = 16;
+  localparam int TABLE_EVERY = 32;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
-  // Called as the source has just made a frame: the next frame is lost in the network, with a
-  // size other than that one's, at which the writer counts it.
-  task automatic lose_next_miscounted(int flow);
-    int made;
-    made = int'(src_index[flow] - waiting_index[flow]);
-    size_plan[flow].push_back(made == 7 ? -1 : -7);
-    size_plan[flow].push_back(3);
+  // The programs start or take the new PIDs in the order given, each on the first free packet
+  // after the last one's, from the next frame that the source makes.
+  task automatic table_programs(int flow, int programs[$], logic [12:0] pids[$]);
+    longint index;
+    int sent[$];
+    bit waiting;
+    index = src_index[flow];
+    foreach (programs[k]) begin
+      int p;
+      bit taken;
+      p = programs[k];
+      do begin
+        taken = index % pcr_every[flow] == 0;
+        for (int q = 0; q < TABLE_PROGRAMS; q++) begin
+          if (q != p && program_from[flow][q] != NEVER && int'(index % TABLE_EVERY) == program_phase[flow][q]) taken = 1;
+        end
+        if (taken) index++;
+      end while (taken);
+      sent.push_back(program_sent[flow][p]);
+      program_pid[flow][p] = pids[k];
+      program_phase[flow][p] = int'(index % TABLE_EVERY);
+      program_from[flow][p] = index;
+      index++;
+    end
+    do begin
+      #100;
+      waiting = 0;
+      foreach (programs[k]) if (program_sent[flow][programs[k]] == sent[k]) waiting = 1;
+    end while (waiting);
   endtask
 
-  // Program p starts or takes a new PID at the next frame that the source makes, and the task
-  // returns once the source has made the program's first PCR there.
-  task automatic table_program(int flow, int p, logic [12:0] pid);
-    int sent;
-    sent = program_sent[flow][p];
-    program_pid[flow][p] = pid;
-    program_from[flow][p] = src_index[flow];
-    while (program_sent[flow][p] == sent) #100;
+  // Waits until a PCR of the flow made from the given source packet on has left.
+  task automatic wait_out_from(int flow, longint index);
+    bit seen;
+    seen = 0;
+    while (!seen) begin
+      #500;
+      for (int i = pcr_samples.size() - 1; i >= 0; i--) begin
+        if (pcr_samples[i].flow != flow) continue;
+        seen = pcr_samples[i].source_index >= index;
+        break;
+      end
+    end
   endtask
 
   task automatic offset_table_case(int flow);
-    real lock_ns, loss_ns;
+    real lock_ns, relock_ns;
+    int programs[$];
+    logic [12:0] pids[$];
+    int sizes[$], pcrs[$];
+    longint tried[$];
+    longint index;
     fast_flow(flow, 1.9);
-    frame_max[flow] = 7;
+    frame_max[flow] = 2;
     loop_gain[flow] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
-    pcr_every[flow] = 0;
-    pcr_frame_every[flow] = 8;
+    pcr_every[flow] = 8;
     for (int p = 0; p < TABLE_PROGRAMS; p++) begin
-      program_every[flow][p] = TABLE_PROGRAMS;
-      program_phase[flow][p] = p;
+      program_every[flow][p] = TABLE_EVERY;
       program_offset[flow][p] = {$urandom, $urandom} % PCR_MOD;
-      program_from[flow][p] = 64'h7FFF_FFFF_FFFF_FFFF;
+      program_from[flow][p] = NEVER;
     end
     program_flow(flow);
     enable_flow(flow, 1);
     start_source(flow);
     wait_flow_locked(flow, 400000.0, lock_ns);
-    #40000;
 
-    for (int p = 0; p < TABLE_PROGRAMS; p++) table_program(flow, p, 13'h0A00 + 13'(p));
-    #40000;
-    for (int p = 0; p < 3; p++) table_program(flow, p, 13'h0B00 + 13'(p));
-    #40000;
+    // fill, then the first replacements
+    for (int p = 0; p < TABLE_PROGRAMS; p++) begin
+      programs.push_back(p);
+      pids.push_back(13'h0A00 + 13'(p));
+    end
+    table_programs(flow, programs, pids);
+    table_programs(flow, '{0, 1, 2}, '{13'h0B00, 13'h0B01, 13'h0B02});
 
-    for (int p = 0; p < TABLE_PROGRAMS; p++) program_from[flow][p] = 64'h7FFF_FFFF_FFFF_FFFF;
-    #60000;
+    // restart
+    for (int p = 0; p < TABLE_PROGRAMS; p++) program_from[flow][p] = NEVER;
+    wait_out_from(flow, src_index[flow]);
     disc_alone[flow] = 1;
     disc_jump[flow] = RESTART_JUMP;
     while (disc_jump[flow] != 0) #100;
-    #60000;
-    wait_flow_locked(flow, 400000.0, loss_ns);
-    #40000;
-    for (int p = TABLE_PROGRAMS - 1; p >= 0; p--) table_program(flow, p, 13'h0D00 + 13'(p));
-    #40000;
-    loss_ns = $realtime;
-    while (frame_number[flow] % 8 != 1) #100;
-    table_program(flow, 4, 13'h0C04);
-    lose_next_miscounted(flow);
-    #100000;
-    for (int p = 3; p >= 1; p--) table_program(flow, p, 13'h0C00 + 13'(p));
+    wait_out_from(flow, src_index[flow]);
+    wait_flow_locked(flow, 400000.0, relock_ns);
+
+    // fill in the other order, then replace up to the turn's wrap
+    programs.delete();
+    pids.delete();
+    for (int p = TABLE_PROGRAMS - 1; p >= 0; p--) begin
+      programs.push_back(p);
+      pids.push_back(13'h0D00 + 13'(p));
+    end
+    table_programs(flow, programs, pids);
+    programs.delete();
+    pids.delete();
+    for (int p = 12; p >= 1; p--) begin
+      programs.push_back(p);
+      pids.push_back(13'h0C00 + 13'(p));
+    end
+    programs.push_back(0);
+    pids.push_back(pcr_pid[flow] ^ 13'h0010);
     program_offset[flow][0] = longint'(5000 + $urandom % 50001);
     if ($urandom % 2) program_offset[flow][0] = PCR_MOD - program_offset[flow][0];
-    table_program(flow, 0, pcr_pid[flow] ^ 13'h0010);
-    #40000;
+    table_programs(flow, programs, pids);
 
-    for (int k = 0; k < 4; k++) begin
-      while (frame_number[flow] % 8 != 3) #100;
-      if (k % 2 == 0) lose_short_counted(flow, 2 + k);
-      else lose_long_counted(flow, 2 + k);
-      #100000;
+    // one PCR of each PID after a loss
+    sizes = '{2};
+    pcrs = '{NP, NP};
+    index = src_index[flow] + 2;
+    for (int p = 0; p < TABLE_PROGRAMS; p++) begin
+      int lost;
+      lost = p % 2 == 0 ? 1 : 3;
+      sizes.push_back(-lost);
+      sizes.push_back(2);
+      repeat (lost) pcrs.push_back(NP);
+      pcrs.push_back(p);
+      pcrs.push_back(NP);
+      index += lost;
+      tried.push_back(index);
+      index += 2;
     end
+    size_plan[flow] = sizes;
+    pid_plan[flow] = pcrs;
+    $display("offset_table: flow %0d tries the %0d PIDs from source packet %0d at %.3f us", flow, TABLE_PROGRAMS,
+             tried[0], $realtime / 1000.0);
+    while (size_plan[flow].size() != 0) #100;
+    wait_out_from(flow, src_index[flow] + 2 * pcr_every[flow]);
+
     if ($test$plusargs("table_restart_loss")) begin
       real restart_ns;
-      while (frame_number[flow] % 8 != 5) #100;
       disc_alone[flow] = 1;
       disc_jump[flow] = (64'd51 << 20) + longint'(3.0 * real'(pkt_ticks[flow]) * 135.0 / 1024.0 + 0.5);
-      size_plan[flow].push_back(3);
-      size_plan[flow].push_back(-3);
-      size_plan[flow].push_back(3);
+      size_plan[flow] = '{3, -3, 3};
       while (disc_jump[flow] != 0) #100;
       restart_ns = $realtime;
       #100000;
       check_implied_delay("offset_table after the restart", flow, restart_ns, $realtime, 0);
     end
     src_on[flow] = 0;
+    wait_queue_empty(flow, 100000.0);
     check_implied_delay("offset_table", flow, lock_ns, $realtime, 0);
-    check_implied_delay("offset_table across the losses", flow, loss_ns, $realtime, 0);
-    for (int p = 0; p < TABLE_PROGRAMS; p++) begin
-      if (pcrs_out_since(flow, program_pid[flow][p], loss_ns) < DELAY_PCRS) begin
-        fail($sformatf("offset_table: flow %0d PID 0x%03h has %0d PCRs out across the losses, fewer than %0d", flow,
-                       program_pid[flow][p], pcrs_out_since(flow, program_pid[flow][p], loss_ns), DELAY_PCRS));
+    foreach (tried[k]) begin
+      int i;
+      i = sample_of(flow, tried[k]);
+      if (i < 0) begin
+        fail($sformatf("offset_table: not exercised: flow %0d no PCR of source packet %0d out", flow, tried[k]));
+      end else begin
+        $display("offset_table: flow %0d PID 0x%03h tried with the PCR of source packet %0d, out at %.3f us", flow, pcr_samples[i].pid,
+                 tried[k], pcr_samples[i].out_ns / 1000.0);
       end
     end
     check_accuracy("offset_table", flow, lock_ns, $realtime);

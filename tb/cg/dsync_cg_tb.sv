@@ -374,7 +374,7 @@ module dsync_cg_tb;
   // reach the node after a fixed delay plus up to pdv_ns of delay variation, in order. Besides
   // the PCR PID's program, up to PROGRAMS others put PCRs on PIDs of their own. A packet that two
   // programs claim goes to the first.
-  localparam int PROGRAMS = 10;
+  localparam int PROGRAMS = 16;
   localparam int PLAN_NONE = -2;       // pid_plan: a packet without PCR
   localparam int PLAN_LOOP = -1;       // pid_plan: a PCR of the PCR PID
   bit          src_on[N];
