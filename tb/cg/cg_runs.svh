@@ -1441,25 +1441,29 @@
     src_on[flow] = 0;
   endtask
 
-  // The gap and gear cases share the group after the first four, on flows 0 and 2.
+  // The gap and gear cases follow lost_other_pids on flow 0 and align_saturate on flow 3, each as
+  // soon as the flow has drained, while first_lock, the longest case, runs on.
   task automatic run_recovery_case(int flow_mask);
     fork
-      if (flow_mask[0]) lost_other_pids_case(0);
+      begin
+        if (flow_mask[0]) begin
+          lost_other_pids_case(0);
+          reset_flow(0);
+        end
+        if (flow_mask[4]) gap_release_case(0);
+      end
       if (flow_mask[1]) anchor_queue_case(1);
       if (flow_mask[2]) first_lock_case(2);
-      if (flow_mask[3]) align_saturate_case(3);
+      begin
+        if (flow_mask[3]) begin
+          align_saturate_case(3);
+          reset_flow(3);
+        end
+        if (flow_mask[5]) gear_lock_case(3);
+      end
     join
     drain_and_check(0);
-    check_sent(flow_mask & 'hF);
-    if (flow_mask[4] || flow_mask[5]) begin
-      reset_group();
-      fork
-        if (flow_mask[4]) gap_release_case(0);
-        if (flow_mask[5]) gear_lock_case(2);
-      join
-      drain_and_check(0);
-      check_sent({flow_mask[5], 1'b0, flow_mask[4]});
-    end
+    check_sent({flow_mask[3] || flow_mask[5], flow_mask[2:1], flow_mask[0] || flow_mask[4]});
   endtask
 
   // RESTAMP CASES
@@ -1475,6 +1479,10 @@
   localparam real SLOW_PPM = -24.0;
   localparam real FAST_PPM = 24.0;
   localparam int OVERFLOW_PROGRAMS = 4;
+
+  // The cases of a jump or splice let the flow run this long after lock first, so that every PID
+  // has left PCRs with their places on the line and the PCR PID's line stands on both sides.
+  localparam real SETTLE_NS = 100000.0;
 
   function automatic real implied_delay_ns(pcr_sample_t sample);
     return sample.out_ns - real'(pcr_diff(sample.pcr_out, sample.pcr_in)) * (1000.0 / 27.0) - sample.emitted_ns;
@@ -2033,7 +2041,7 @@
   // TABLE OVERFLOW
   // All four flows lose frames as set_loss_flow sets them up, with a PCR of the PCR PID opening
   // one frame in eight and four other programs a flow on the PCR PID's clock, each in one packet
-  // of twelve on a PID of its own: 16 PIDs with PCRs in the group, twice what the offset table
+  // of twelve on a PID of its own: 16 PIDs with PCRs in the group, as many as the offset table
   // holds. Each flow loses OVERFLOW_LOSSES frames in the middle of the eight frames between two
   // PCRs of the PCR PID, each of a size other than the frame before it: seven after a frame of
   // three or fewer, one after a frame of four or more. Every PCR is judged by its stretch.
@@ -2080,8 +2088,8 @@
   endtask
 
   // STRETCH CAUSES
-  // Short directed cases, one a flow, each for one way in which the restamp has been seen to miss
-  // the rule that check_stretch_delay applies, on the input of table_overflow. Each flow runs as
+  // Short directed cases, each on one flow and for one way in which the restamp has been seen to
+  // miss the rule that check_stretch_delay applies, on the input of table_overflow. Each flow runs as
   // set_loss_flow sets it up, at a fixed packet time and with a fixed 2 us of network delay, in
   // frames of four packets with a PCR of the PCR PID opening one in four, and a steady program
   // (CAUSE_STEADY) with a PCR in one packet of three, whose PID learns its offset from the places
@@ -2104,7 +2112,7 @@
   //     leave with their places and so tells (an entry is learned only from an exact place). The
   //     next PCR of the PCR PID comes 16 packets later, so that no anchor is queued behind that
   //     PCR when it is taken, which would give it an exact place.
-  //   - stretch_burst (flow 2, 2.9 us a packet): a frame of one lost after a frame of five (count
+  //   - stretch_burst (flow 1, 2.9 us a packet): a frame of one lost after a frame of five (count
   //     4 over), told by the steady PID in the next frame of three, whose last packet holds a PCR
   //     of the fresh PID that leaves on its carry; then a frame of three with PCRs of the fresh,
   //     steady and fresh PIDs, a frame of one lost (count 2 over) and a frame opened by a PCR of
@@ -2315,11 +2323,11 @@
   endtask
 
   // STRETCH TURN
-  // Flow 0 alone, as set_cause_flow sets it up at 2.6 us a packet, with nine programs besides the
-  // PCR PID's, on PIDs of their own, each with a PCR in one packet of 27 in turn: a PCR in one
-  // packet of three, nine PIDs taking the eight entries of the offset table in turn, so that
-  // each PID's entry has been taken by another when its next PCR comes. Every PID has PCRs leave
-  // with their places on the line. 110 us after lock, right after a frame opened by a PCR of the
+  // Flow 3, as set_cause_flow sets it up at 2.6 us a packet, with nine programs besides the PCR
+  // PID's, on PIDs of their own, each with a PCR in one packet of 27 in turn: a PCR in one packet
+  // of three. The nine PIDs keep their entries, since the offset table holds 16 and the other
+  // lanes never hold more than seven beside them, so the table does not turn here (the offset
+  // table case covers the turn). Every PID has PCRs leave with their places on the line. 110 us after lock, right after a frame opened by a PCR of the
   // PCR PID, a frame of one is lost after a frame of five (count 4 over) and six frames of four
   // follow with the programs' PCRs and none of the PCR PID. The first PCR after the loss shows the
   // place (its PID had PCRs leave with their places), so it and every PCR after it must take the
@@ -2368,10 +2376,10 @@
   // LOST JUMPS
   // One flow set up by set_loss_flow, with a second program on a time base of its own and a PCR
   // in every one of its packets (every second packet), and another PID of the PCR PID's program
-  // with a PCR in 30% of the other packets. About 330 us after the start a program's time base
-  // jumps by n x 2^20 ticks (n from 1) plus m packet times and 1 to 6 ticks. The frame with its
-  // first PCR after the jump, the one with discontinuity_indicator, is lost after a frame of the
-  // same size s, so the writer counts it right. That count allows 1 - s to 7 - s packet times,
+  // with a PCR in 30% of the other packets. SETTLE_NS after lock a program's time base jumps by
+  // n x 2^20 ticks (n from 1) plus m packet times and 1 to 6 ticks. The frame with its first PCR
+  // after the jump, the one with discontinuity_indicator, is lost after a frame of the same size
+  // s, so the writer counts it right. That count allows 1 - s to 7 - s packet times,
   // and m is drawn from -7 to 7, never 0, inside that range or outside it. The frame before the
   // loss follows the one with a PCR of the PCR PID, and the three after it hold seven packets, so
   // that with one such PCR in eight frames a PCR of the other PID is all but sure to arrive before
@@ -2424,15 +2432,14 @@
   endtask
 
   task automatic lost_jump_case(string name, int flow, int jumping, bit allowed);
-    real start_ns, lock_ns;
+    real lock_ns;
     int lost_frame;
-    start_ns = $realtime;
     set_jump_source(flow, jumping < 0 ? 1 : 8);
     program_flow(flow);
     enable_flow(flow, 1);
     start_source(flow);
     wait_flow_locked(flow, 400000.0, lock_ns);
-    while ($realtime < start_ns + 330000.0) #1000;
+    #(lock_ns + SETTLE_NS - $realtime);
     while (frame_number[flow] % 8 != 1) #100;
     lose_jump(name, flow, jumping, allowed);
     // three frames with a PCR of the PCR PID after the loss, so that its line is judged too
@@ -2674,23 +2681,22 @@
     check_accuracy("gap_release", flow, lock_ns, $realtime);
   endtask
 
-  // Flow 3: as flow 2 with every program on the slow clock. About 330 us after the flow starts,
-  // the second program splices: its time base jumps by a whole number of 2^20 ticks plus 2,000 to
+  // Flow 3: as flow 2 with every program on the slow clock. SETTLE_NS after lock the second
+  // program splices: its time base jumps by a whole number of 2^20 ticks plus 2,000 to
   // 30,000 ticks either way, and the frame with its first PCR after the jump, the one with
   // discontinuity_indicator, is lost in the network. That frame has the size of the frame before
   // it, so the writer counts the loss right, and the program's later PCRs come jumped and
   // unflagged.
   task automatic lost_splice_case(int flow);
-    real start_ns, lock_ns, splice_ns;
+    real lock_ns, splice_ns;
     longint jump;
-    start_ns = $realtime;
     set_slow_source(flow);
     program_flow(flow);
     enable_flow(flow, 1);
     start_source(flow);
     wait_flow_locked(flow, 300000.0, lock_ns);
     start_slow_programs(flow, lock_ns);
-    while ($realtime < start_ns + 330000.0) #1000;
+    #(lock_ns + SETTLE_NS - $realtime);
 
     jump = (longint'(1 + $urandom % 64) << 20) + 2000 + $urandom % 28001;
     if ($urandom % 2) jump = -jump;
@@ -2720,7 +2726,7 @@
   endtask
 
   // GEAR LOCK
-  // Flow 2 at one packet every 2.7 us with START_FILL 8, BLOCK 0 and one gear of one block, in
+  // Flow 3 at one packet every 2.7 us with START_FILL 8, BLOCK 0 and one gear of one block, in
   // frames of one to three packets that each open with a PCR of the PCR PID, and two other
   // programs in two packets of seven, with 2 to 6 us of network delay. The first PCR restarts the
   // flow, the second ends the alignment block and is the first anchor, the third ends the block of
@@ -2779,23 +2785,22 @@
   endtask
 
   // PCR PID SPLICE
-  // Flows 2 and 3 at one packet every 2.9 us, in frames of 1 to 7 packets that each open with a
-  // PCR of the PCR PID, and a second program on the same clock in one packet of three. About
-  // 330 us after the start the PCR PID's time base alone jumps, and the frame with its first PCR
+  // Flows 1 and 3 at one packet every 2.9 us, in frames of 1 to 7 packets that each open with a
+  // PCR of the PCR PID, and a second program on the same clock in one packet of three. SETTLE_NS
+  // after lock the PCR PID's time base alone jumps, and the frame with its first PCR
   // after the jump, the one with discontinuity_indicator, is lost at the size of the frame before
   // it, so the writer counts it right. The PCR PID's next PCRs come jumped and unflagged until
   // the filter restarts at the fourth of them. The three frames after the lost one hold seven
   // packets each, so that the first of those PCRs leave before that restart, while the flow is
-  // still aligned. Flow 2 jumps by a whole number of 2^20 ticks plus SPLICE_TICKS, flow 3 by
+  // still aligned. Flow 1 jumps by a whole number of 2^20 ticks plus SPLICE_TICKS, flow 3 by
   // 2,000 to 30,000 ticks either way beyond one. Every PCR must read its program's new time
   // base at its packet's place, so each must imply the delay of the second program's PCRs around
   // it, which do not jump, as well as that of the PCR PID's.
   localparam longint SPLICE_TICKS = 29201;
 
   task automatic pcr_pid_splice_case(int flow, bit drawn);
-    real start_ns, lock_ns, splice_ns;
+    real lock_ns, splice_ns;
     longint jump;
-    start_ns = $realtime;
     fast_flow(flow, 2.9);
     frame_max[flow] = 7;
     loop_gain[flow] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
@@ -2808,7 +2813,7 @@
     enable_flow(flow, 1);
     start_source(flow);
     wait_flow_locked(flow, 300000.0, lock_ns);
-    while ($realtime < start_ns + 330000.0) #1000;
+    #(lock_ns + SETTLE_NS - $realtime);
 
     jump = (longint'(1 + $urandom % 64) << 20) + (drawn ? 2000 + $urandom % 28001 : SPLICE_TICKS);
     if (drawn && $urandom % 2) jump = -jump;
@@ -2833,10 +2838,10 @@
   endtask
 
   // NEAR PACKET JUMP
-  // Flow 0 at one packet every 2.0 us (54 ticks), in frames of 1 to 7 packets that each open with a
+  // Flow 1 at one packet every 2.0 us (54 ticks), in frames of 1 to 7 packets that each open with a
   // PCR of the PCR PID, a target delay of 14 packet times, and a second program on the same clock
-  // in one packet of three. About 330 us after the start the second program's time base jumps by a
-  // whole number of 2^20 ticks plus six packet times less 8 ticks (316). The frame of four that
+  // in one packet of three. SETTLE_NS after lock the second program's time base jumps by a whole
+  // number of 2^20 ticks plus six packet times less 8 ticks (316). The frame of four that
   // carries its first PCR after the jump, with discontinuity_indicator, is lost after a frame of
   // four, so the writer counts it right. The program's next PCRs come jumped and unflagged, 8
   // ticks from six packet times off its entry's offset, although no packet has moved, and they
@@ -2851,9 +2856,8 @@
   localparam int NEAR_LEAD[8] = '{7, 7, 7, 4, 7, 3, 2, 4};
 
   task automatic near_packet_jump_case(int flow);
-    real start_ns, lock_ns;
+    real lock_ns;
     longint jump;
-    start_ns = $realtime;
     fast_flow(flow, 2.0);
     frame_max[flow] = 7;
     target_delay[flow] = 24'(longint'(14.0 * src_period[flow] + 0.5));
@@ -2867,7 +2871,7 @@
     enable_flow(flow, 1);
     start_source(flow);
     wait_flow_locked(flow, 300000.0, lock_ns);
-    while ($realtime < start_ns + 330000.0) #1000;
+    #(lock_ns + SETTLE_NS - $realtime);
 
     foreach (NEAR_LEAD[k]) size_plan[flow].push_back(NEAR_LEAD[k]);
     while (size_plan[flow].size() != 0) #100;
@@ -2886,11 +2890,11 @@
   endtask
 
   // LOSS TOTAL
-  // Flows 0 and 1 in frames of 1 to 7 packets, a PCR of the PCR PID opening one frame in eight,
+  // Flows 3 and 1 in frames of 1 to 7 packets, a PCR of the PCR PID opening one frame in eight,
   // and two other programs in a third of the packets. Once their PIDs have learned, the nine
   // frames from one PCR of the PCR PID to the next follow a plan with frames lost in the network,
   // each counted at the size of the frame taken before it, which differs from its own:
-  //   - flow 0, a packet every 2.1 us: counts 6 over, 4 under and 6 over, 8 packets in all;
+  //   - flow 3, a packet every 2.1 us: counts 6 over, 4 under and 6 over, 8 packets in all;
   //   - flow 1, a packet every 2.4 us: counts 5 over and 5 over, 10 packets in all.
   // Each loss alone lies within seven packet times of the line, the sum does not. The frames
   // after the last loss hold 14 and 28 packets, so that the first of them leave on the carries,
@@ -2898,12 +2902,13 @@
   // schedule late, so the overs come first and the sum stays at 10 or less, to keep the queue
   // within the 21 slots. Every PCR of the flow, on any PID, must imply the PCR PID's delay.
   //
-  // The PIDs of flow 0's first program and its PCR PID differ in bit 4 alone, and so do those of
-  // flow 1's two programs, on unrelated time bases. Across the losses their PCRs have no place and
-  // take whole packet times from their own entries, which only an exact PID match finds.
+  // The PIDs of flow 3's first program and its PCR PID differ in bit 4 alone (beside_pcr_pid), and
+  // so do those of flow 1's two programs, on unrelated time bases. Across the losses their PCRs
+  // have no place and take whole packet times from their own entries, which only an exact PID
+  // match finds.
   localparam real EARLY_PACKETS = 3.0;
 
-  task automatic loss_total_case(int flow, real period_us, int plan[9]);
+  task automatic loss_total_case(int flow, real period_us, int plan[9], bit beside_pcr_pid);
     real lock_ns, early_ns;
     int taken, total;
     string counts;
@@ -2918,7 +2923,7 @@
       program_phase[flow][p] = 1 + 3 * p;
       program_offset[flow][p] = {$urandom, $urandom} % PCR_MOD;
     end
-    if (flow % 2 == 0) program_pid[flow][0] = pcr_pid[flow] ^ 13'h0010;
+    if (beside_pcr_pid) program_pid[flow][0] = pcr_pid[flow] ^ 13'h0010;
     else program_pid[flow][1] = program_pid[flow][0] ^ 13'h0010;
     program_flow(flow);
     enable_flow(flow, 1);
@@ -2991,58 +2996,130 @@
     clear_stretches();
   endtask
 
-  // The offset table case runs first, since it counts the table's turn from power-up. The jumps
-  // of the PCR PID and the losses in total then share the group, table_overflow takes it whole,
-  // the near packet jump and the lost jumps follow, and the others run side by side, a flow each.
-  // restamp_cases leaves out table_overflow, which fails on the design as a listed miss, and the
-  // stretch causes (stretch_queued, stretch_learn, stretch_burst and stretch_underflow, one flow
-  // each, side by side, then stretch_turn alone, +test=stretch_causes for the five), which fail
-  // on it too.
+  // Stops one flow's traffic and brings it back to its defaults, disabled, with every slot
+  // credited, while the other flows run on. Its PCRs and stretches are forgotten, and its
+  // entries of the offset table are freed by the disable.
+  task automatic reset_flow(int flow);
+    bit idle;
+    pcr_sample_t kept[$];
+    src_on[flow] = 0;
+    while (src_running[flow] || top.open_frames[flow] != 0) #100;
+    drop_allowed[flow] = 1;
+    enable_flow(flow, 0);
+    wait_flow_idle(flow, 200000.0, idle);
+    if (!idle) fail($sformatf("flow %0d not idle 200 us after its disable", flow));
+    repeat (200) @(posedge core_clk);
+    if (top.held[flow] != 0) fail($sformatf("flow %0d: %0d slots not credited after its disable", flow, top.held[flow]));
+    dropped_count[flow] += expected[flow].size();
+    expected[flow].delete();
+    $display("flow %0d: %0d descriptors, %0d packets out, %0d dropped, %0d credits, %0d frames refused", flow,
+             sent_count[flow], out_count[flow], dropped_count[flow], credit_count[flow], top.refused[flow]);
+    drop_allowed[flow] = 0;
+    default_flow(flow);
+    foreach (pcr_samples[i]) if (pcr_samples[i].flow != flow) kept.push_back(pcr_samples[i]);
+    pcr_samples = kept;
+    stretches[flow].delete();
+    net_lost_frames[flow] = 0;
+    net_lost_packets[flow] = 0;
+    judged_known.delete();
+    judged_miss.delete();
+    judged_offset.delete();
+    stretch_teller.delete();
+  endtask
+
+  // The offset table case runs first, since it counts the table's turn from power-up, and
+  // table_overflow then takes the whole group. The other cases run in four lanes, one a flow,
+  // each case starting as soon as the one before it on its flow has drained. early_offsets and
+  // own_clock, the two long ones, take flows 0 and 2, and the others share flows 1 and 3 so that
+  // the lanes end together. The cases of a lane never hold more than 16 PIDs with PCRs in the
+  // group at once (stretch_turn's nine, and at most three on each other flow), so the table does
+  // not turn under them.
   task automatic run_restamp_cases(int case_mask);
     if (case_mask[4]) begin
       offset_table_case(2);
-      reset_group();
-    end
-    if (case_mask[5] || case_mask[7]) begin
-      fork
-        if (case_mask[5]) pcr_pid_splice_case(2, 0);
-        if (case_mask[5]) pcr_pid_splice_case(3, 1);
-        if (case_mask[7]) loss_total_case(0, 2.1, '{7, -1, 1, -5, 7, -1, 7, 7, 4});
-        if (case_mask[7]) loss_total_case(1, 2.4, '{6, -1, 6, -1, 7, 7, 7, 7, 4});
-      join
       reset_group();
     end
     if (case_mask[2]) begin
       table_overflow_case();
       reset_group();
     end
-    if (case_mask[10] || case_mask[11] || case_mask[12] || case_mask[13]) begin
-      fork
-        if (case_mask[10]) stretch_queued_case(0);
-        if (case_mask[11]) stretch_learn_case(1);
-        if (case_mask[12]) stretch_burst_case(2);
-        if (case_mask[13]) stretch_underflow_case(3);
-      join
-      reset_group();
-    end
-    if (case_mask[14]) begin
-      stretch_turn_case(0);
-      reset_group();
-    end
-    if (case_mask[6] || case_mask[8] || case_mask[9]) begin
-      fork
-        if (case_mask[6]) near_packet_jump_case(0);
-        if (case_mask[8]) lost_jump_case("base_jump_lost", 1, SECOND_PROGRAM, 1);
-        if (case_mask[8]) lost_jump_case("base_jump_lost", 3, SECOND_PROGRAM, 0);
-        if (case_mask[9]) lost_jump_case("pcr_pid_jump_lost", 2, -1, $urandom % 2);
-      join
-      reset_group();
-    end
     fork
-      if (case_mask[0]) early_offsets_case(0);
-      if (case_mask[0]) early_offsets_fast_case(1);
-      if (case_mask[1]) own_clock_case(2);
-      if (case_mask[3]) lost_splice_case(3);
+      begin
+        if (case_mask[0]) begin
+          early_offsets_case(0);
+          reset_flow(0);
+        end
+        if (case_mask[10]) begin
+          stretch_queued_case(0);
+          reset_flow(0);
+        end
+      end
+      begin
+        if (case_mask[1]) begin
+          own_clock_case(2);
+          reset_flow(2);
+        end
+      end
+      begin
+        if (case_mask[0]) begin
+          early_offsets_fast_case(1);
+          reset_flow(1);
+        end
+        if (case_mask[7]) begin
+          loss_total_case(1, 2.4, '{6, -1, 6, -1, 7, 7, 7, 7, 4}, 0);
+          reset_flow(1);
+        end
+        if (case_mask[11]) begin
+          stretch_learn_case(1);
+          reset_flow(1);
+        end
+        if (case_mask[8]) begin
+          lost_jump_case("base_jump_lost", 1, SECOND_PROGRAM, 1);
+          reset_flow(1);
+        end
+        if (case_mask[12]) begin
+          stretch_burst_case(1);
+          reset_flow(1);
+        end
+        if (case_mask[5]) begin
+          pcr_pid_splice_case(1, 0);
+          reset_flow(1);
+        end
+        if (case_mask[6]) begin
+          near_packet_jump_case(1);
+          reset_flow(1);
+        end
+      end
+      begin
+        if (case_mask[3]) begin
+          lost_splice_case(3);
+          reset_flow(3);
+        end
+        if (case_mask[5]) begin
+          pcr_pid_splice_case(3, 1);
+          reset_flow(3);
+        end
+        if (case_mask[13]) begin
+          stretch_underflow_case(3);
+          reset_flow(3);
+        end
+        if (case_mask[8]) begin
+          lost_jump_case("base_jump_lost", 3, SECOND_PROGRAM, 0);
+          reset_flow(3);
+        end
+        if (case_mask[7]) begin
+          loss_total_case(3, 2.1, '{7, -1, 1, -5, 7, -1, 7, 7, 4}, 1);
+          reset_flow(3);
+        end
+        if (case_mask[9]) begin
+          lost_jump_case("pcr_pid_jump_lost", 3, -1, $urandom % 2);
+          reset_flow(3);
+        end
+        if (case_mask[14]) begin
+          stretch_turn_case(3);
+          reset_flow(3);
+        end
+      end
     join
     drain_and_check(0);
     check_sent(4'hF);
