@@ -333,7 +333,8 @@ Runs
 
 Times are for the frozen RTL (commit 306c0a1), built with the sign-off command's options and run one at a
 time on one core with ``+verilator+seed+1`` ahead of the plusargs, as it runs them. The machine
-was shared, so each time is the least of four to eight passes.
+was shared, so each time is the least of four to eight passes. The rows of ``recovery_cases`` and
+``restamp_cases`` give the testbench of commit 4802def on the RTL of commit 161ef29 (below).
 
 ================== ============================================================ ======== ========= =====
 run                checks                                                       covers   simulated wall
@@ -398,7 +399,7 @@ random start       (``+verilator+rand+reset+2``)
                    stamp words, double errors in PCR, header, payload and check
                    bits: output words, marks, ECC_CORR, ECC_DOUBLE, the
                    interrupt and its clearing
-``recovery_cases`` one case a flow, GEARS 0: on flow 0, PCRs on two other PIDs  S3, P2,  2.3 ms    11 s
+``recovery_cases`` one case a flow, GEARS 0: on flow 0, PCRs on two other PIDs  S3, P2,  1.6 ms    13 s
                    across lost 7-packet frames that the writer counts as one    R3
                    packet; on flow 1, a PCR of the PCR PID in every frame of 1
                    to 3 packets with TARGET_DELAY of 14 packet times and the
@@ -406,32 +407,31 @@ random start       (``+verilator+rand+reset+2``)
                    configuration with BLOCK 1 and 0 to 100 us of delay
                    variation; PCR_AC of each PID within 500 ns; on flow 3, a
                    saturated alignment, ENVELOPE -1 and then as the
-                   specification's arithmetic gives it, RATE at its limit; then
-                   side by side gap_release on flow 0 (four times a loss
-                   counted six packets long and two more losses queued around
-                   the next anchor, which falls due with packets still queued
-                   ahead of the older loss) and gear_lock on flow 2: every
-                   PCR's implied delay, on any PID, within 205 ns of the PCR
-                   PID's
-``restamp_cases``  the implied delay of every PCR: first on flow 2 alone, eight S3, P1,  6.2 ms    21 s
-                   programs at 1.9 us a packet that start and change PIDs in an P2, P3,
-                   order that puts each PID into a known entry of the offset    P6, R3
-                   table, across a restart that frees the flow's entries and
-                   five losses counted wrong, the last PID one bit away from
-                   the PCR PID on a time base near the PCR PID's; then
-                   pcr_pid_splice on flows 2 and 3 beside loss_total on flows 0
-                   and 1; then
-                   near_packet_jump on flow 0 beside base_jump_lost on flows 1
-                   and 3 and pcr_pid_jump_lost on flow 2; then side by side:
-                   on flow 0 the reset configuration at 38.81 Mb/s with GEARS 0
-                   and BLOCK 1, frames of seven packets or one to six with a
-                   PCR of the PCR PID in each, PCRs on two other PIDs in half
-                   of the rest, 0 to 100 us of delay variation; on flow 1 the
-                   same at 2.2 us a packet, START_FILL 8 and BLOCK 0, three
-                   losses counted right and a restart of the PCR PID; on flow 2
-                   a PCR PID at -24 ppm and another program at +24 ppm for 3
-                   ms; on flow 3 a program whose time base jumps in a lost
-                   frame
+                   specification's arithmetic gives it, RATE at its limit;
+                   while first_lock runs, gap_release follows on flow 0 (four
+                   times a loss counted six packets long and two more losses
+                   queued around the next anchor, which falls due with packets
+                   still queued ahead of the older loss) and gear_lock on flow
+                   3: every PCR's implied delay, on any PID, within 205 ns of
+                   the PCR PID's
+``restamp_cases``  the implied delay of every PCR: first the offset table case  S3, P1,  4.3 ms    22 s
+                   on flow 2 alone (below), then table_overflow on all four     P2, P3,
+                   flows, then the other cases in four lanes, one a flow, each  P6, R3
+                   case starting once the one before it on its flow has
+                   drained: early_offsets (the reset configuration at 38.81
+                   Mb/s with GEARS 0 and BLOCK 1, frames of seven packets or
+                   one to six with a PCR of the PCR PID in each, PCRs on two
+                   other PIDs in half of the rest, 0 to 100 us of delay
+                   variation) and stretch_queued on flow 0; own_clock (a PCR
+                   PID at -24 ppm and another program at +24 ppm for 3 ms) on
+                   flow 2; early_offsets_fast (the same at 2.2 us a packet,
+                   START_FILL 8 and BLOCK 0, three losses counted right and a
+                   restart of the PCR PID), loss_total, stretch_learn,
+                   base_jump_lost, stretch_burst, pcr_pid_splice and
+                   near_packet_jump on flow 1; lost_splice (a program whose
+                   time base jumps in a lost frame), pcr_pid_splice,
+                   stretch_underflow, base_jump_lost, loss_total,
+                   pcr_pid_jump_lost and stretch_turn on flow 3
 ================== ============================================================ ======== ========= =====
 
 The first eleven runs took 16.8 s together on the frozen RTL of release 1.0; ``recovery_cases``
@@ -445,15 +445,76 @@ Each case of both runs also runs alone (``+test=lost_other_pids``, ``anchor_queu
 ``lost_splice``, ``table_overflow``, ``base_jump_lost`` and ``pcr_pid_jump_lost``). The sign-off
 command takes twelve runs at most, so the idle run is part of ``provision`` and the cases of the
 restamp on the line and after lost frames are part of ``recovery_cases`` and ``restamp_cases``.
-Cases that fit beside each other in the offset table share the group, which keeps the two runs at
-2.3 to 2.6 and 6.2 to 6.3 ms simulated on seeds 1 to 3.
+The offset table case and ``table_overflow`` need the whole group, since the first counts the
+table's turn from power-up and the second fills its 16 entries. The other restamp cases run in
+lanes, one a flow: ``reset_flow`` stops a flow's source, disables the flow, checks that every slot
+came back and forgets the flow's PCRs and stretches, and the next case on that flow starts while
+the other flows run on. The disable frees the flow's entries, and the lanes never hold more than
+16 PIDs with PCRs together, so the table does not turn under them. The jump and splice cases let
+their flow run 100 us after lock (``SETTLE_NS``) before the event, where they waited until 330 us
+after their start. In ``recovery_cases`` ``gap_release`` and ``gear_lock`` follow
+``lost_other_pids`` and ``align_saturate`` on flows 0 and 3 while ``first_lock`` runs. ``own_clock``
+(3 ms from its second program's first PCR) and ``early_offsets`` (eight PCRs of each PID after a
+lock at the reset rate) now bound ``restamp_cases``, and ``first_lock`` bounds ``recovery_cases``.
+
+The twelve runs at seed 1 before and after that change (commits c29dc5a and 4802def), each alone,
+built by plain Verilator at -O1 and run on a machine shared with other builds, so the wall times
+vary by about 20%:
+
+====================== ============ ============ ========== ==========
+run                    simulated    simulated    wall       wall
+                       before (ms)  after (ms)   before (s) after (s)
+====================== ============ ============ ========== ==========
+``workload``           1.75         1.75         11.6       12.7
+``provision``          0.33         0.33         2.0        2.2
+``disable``            0.65         0.65         4.0        4.0
+``loss``               1.18         1.18         7.0        6.9
+``wrap``               0.54         0.54         3.6        3.1
+``clock_offset``       0.64         0.64         5.2        3.8
+``programs``           0.56         0.56         4.2        3.7
+``resets``             0.70         0.70         4.6        3.8
+``resets``, random     0.68         0.68         5.6        3.9
+``ecc``                0.32         0.32         2.0        1.9
+``recovery_cases``     2.25         1.57         15.5       12.5
+``restamp_cases``      7.03         4.29         38.4       21.9
+all twelve             16.62        13.20        103.6      80.4
+====================== ============ ============ ========== ==========
+
+The other ten runs print the same lines as before. ``restamp_cases`` takes 4.09, 4.29 and 4.20 ms
+at seeds 1 to 3 (21.6 to 30.3 s), and ``recovery_cases`` 1.57, 1.55 and 1.54 ms (8.5 to 12.5 s),
+all passing.
+
+Offset table case
+~~~~~~~~~~~~~~~~~
+
+The table holds 16 entries a group. A PID's offset learned at an exact place goes into the PID's
+entry, else into the lowest free entry, else into the entry next in turn, and a restart of a flow
+frees the flow's entries (specification, Correction). The case runs on flow 2 alone at 1.9 us a
+packet, in frames of one or two packets with a PCR of the PCR PID in one packet of eight, and 16
+programs, each with a PCR in one packet of 32 while it runs. Programs start or take new PIDs on
+the next packets that no other PCR uses, in a fixed order, so their PIDs reach the table in that
+order:
+
+* programs 0 to 15 fill entries 0 to 15 (PIDs 0xA00 to 0xA0F), then programs 0 to 2 replace
+  entries 0 to 2, which leaves the turn at entry 3;
+* the programs stop, and the PCR PID alone jumps, so the flow restarts and frees every entry;
+* programs 15 down to 0 fill entries 0 to 15 again (0xD0F down to 0xD00), the turn still at 3;
+* programs 12 down to 0 replace entries 3 to 15, so the turn wraps back to entry 0. Program 0's
+  new PID differs from the PCR PID in bit 4 alone, on a time base 5,000 to 55,000 ticks from the
+  PCR PID's.
+
+Each of the 16 PIDs is then tried once: after a frame of two packets a frame of one or three is
+lost, which the writer counts one packet wrong, and the next frame opens with the PID's PCR. A
+PCR that follows a loss is never held and no other PCR comes until the last try, so only the
+PID's own entry can find the count. A PID without an entry falls back on the count before the
+loss and lies a packet time (1.9 us) off. Every PCR of the flow must imply the PCR PID's delay
+within 205 ns. The case takes 0.41 ms simulated. Its former plan was written for eight entries:
+with 16 and entries created from told counts it no longer turned the table, and it took 1.33 ms.
 
 Three cases cover the restamp after a frame lost at a size that the writer had to assume. They
 are judged by stretch (section Stretches after a loss). ``base_jump_lost`` and
-``pcr_pid_jump_lost`` run in ``restamp_cases`` beside ``near_packet_jump``, which leaves the
-offset table seven PIDs with PCRs. ``table_overflow`` takes the whole group and runs alone,
-outside the sign-off command's runs, since it fails on the design (section Status) and a run that
-fails there would also stop its gate-level and mutant checks. Each flow runs at a packet time drawn from
+``pcr_pid_jump_lost`` run in the lanes of ``restamp_cases``, and ``table_overflow`` takes the
+whole group ahead of the lanes. Each flow runs at a packet time drawn from
 1.8 to 3.0 us, with PKT_STEP and PKT_TICKS to match, START_FILL 8, LOOP_GAIN with BLOCK 0, KP 10,
 KI 15, GEARS 0, GEAR_LEN 2, KF 12 and LIMIT 14, TARGET_DELAY of six packet times plus a drawn 10
 to 14 us, frames of one to seven packets and 2 to 6 us of network delay.
@@ -471,16 +532,16 @@ run                     input                                                   
 ``base_jump_lost``      flows 1 and 3, a PCR of the PCR PID in one frame of     1.7 s
                         eight, a second program on its own PID and time base
                         with a PCR in every second packet, the PCR PID's other
-                        PID with PCRs in 30% of the other packets; at 330 us
-                        the second program's time base jumps by n x 2^20 ticks
-                        (n from 1 to 64) plus m packet times and 1 to 6 ticks
-                        either way, in a lost frame of s packets after a frame
-                        of s, which the writer counts right; m from -7 to 7,
-                        never 0, drawn inside 1 - s to 7 - s on flow 1 and
-                        outside on flow 3; the frame before the loss follows
+                        PID with PCRs in 30% of the other packets; 100 us
+                        after lock the second program's time base jumps by
+                        n x 2^20 ticks (n from 1 to 64) plus m packet times
+                        and 1 to 6 ticks either way, in a lost frame of s
+                        packets after a frame of s, which the writer counts
+                        right; m from -7 to 7, never 0, drawn inside 1 - s to
+                        7 - s on flow 1 and outside on flow 3; the frame before the loss follows
                         the one with a PCR of the PCR PID, and the three after
                         it hold seven packets
-``pcr_pid_jump_lost``   flow 2 as above with a PCR of the PCR PID in every      1.7 s
+``pcr_pid_jump_lost``   flow 3 as above with a PCR of the PCR PID in every      1.7 s
                         frame; the PCR PID's program jumps, its other PID
                         flagging its own first PCR after the jump, m drawn
                         inside or outside; the filter rejects the next three
@@ -503,9 +564,8 @@ and a steady program with a PCR in one packet of three. 40 us after lock the sou
 plan of frame sizes and of the PCR of each packet (``pid_plan`` in the bench), with a fresh
 program on a PID of its own. Each run names the PCRs it aims at: each must leave with a known
 place, else the run fails as not exercised, and the run prints how far each lies from it
-(``VERDICT``). They are not part of ``restamp_cases`` nor of the sign-off command's runs, since
-they fail on the design (section Status); ``+test=stretch_causes`` runs the first four side by
-side, one flow each, then ``stretch_turn`` alone.
+(``VERDICT``). They run in the lanes of ``restamp_cases``, and ``+test=stretch_causes`` runs the
+five in the same lanes.
 
 ======================= ======================================================= =========
 run                     input                                                   time
@@ -519,7 +579,7 @@ run                     input                                                   
                         PID placed by that count; five frames later a frame of
                         one lost after one of four (5 over in all), and the
                         fresh PID's PCR comes first
-``stretch_burst``       flow 2, 2.9 us: a frame of one lost after one of five   4.3 s
+``stretch_burst``       flow 1, 2.9 us: a frame of one lost after one of five   4.3 s
                         (4 over), told by the steady PID; a frame of three PCRs
                         (fresh, steady, fresh), a frame of one lost (6 over)
                         and a frame opened by a PCR of the PCR PID, whose
@@ -528,10 +588,11 @@ run                     input                                                   
                         (6 under), told by the steady PID; the next frame of
                         seven comes 8 us late and the flow underflows; after
                         its start two PCRs of the fresh PID, then the steady
-``stretch_turn``        flow 0, 2.6 us: nine programs in turn, a PCR in one     5.3 s
-                        packet of three, on eight entries; a frame of one lost
-                        after one of five (4 over), the first PCR after it is
-                        of the PID whose entry was taken last
+``stretch_turn``        flow 3, 2.6 us: nine programs in turn, a PCR in one     5.3 s
+                        packet of three, which keep their entries in the 16 of
+                        the table (the offset table case covers the turn); a
+                        frame of one lost after one of five (4 over), and the
+                        first PCR after it tells
 ======================= ======================================================= =========
 
 The times are the simulator's wall time at seed 1 with another run beside it, 0.26 to 0.37 ms
@@ -544,20 +605,20 @@ in ``restamp_cases``:
 ==================== ========================================================== =========
 run                  input                                                      time
 ==================== ========================================================== =========
-``gear_lock``        flow 2 at 2.7 us a packet, START_FILL 8, BLOCK 0, GEARS    3.5 s
+``gear_lock``        flow 3 at 2.7 us a packet, START_FILL 8, BLOCK 0, GEARS    3.5 s
                      1, GEAR_LEN 0, frames of one to three packets with a PCR
                      of the PCR PID in each; FLOW_STATUS.locked must not rise
                      before word 2 of the first anchored packet leaves
-``pcr_pid_splice``   flows 2 and 3 at 2.9 us a packet; at 330 us the PCR PID's  4.7 s
-                     time base jumps by n x 2^20 + 29,201 ticks (flow 2) or a
-                     drawn 2,000 to 30,000 ticks (flow 3) in a lost frame that
-                     the writer counts right; a second program that does not
-                     jump gives the reference line
-``near_packet_jump`` flow 0 at 2.0 us a packet; a second program's time base    3.6 s
+``pcr_pid_splice``   flows 1 and 3 at 2.9 us a packet; 100 us after lock the    4.7 s
+                     PCR PID's time base jumps by n x 2^20 + 29,201 ticks
+                     (flow 1) or a drawn 2,000 to 30,000 ticks (flow 3) in a
+                     lost frame that the writer counts right; a second program
+                     that does not jump gives the reference line
+``near_packet_jump`` flow 1 at 2.0 us a packet; a second program's time base    3.6 s
                      jumps by n x 2^20 + 316 ticks (six packet times less 8)
                      in a lost frame of four after a frame of four
 ``loss_total``       losses of assumed size whose count errors add up to eight  1.9 s
-                     packets (flow 0, 2.1 us a packet) and ten (flow 1, 2.4
+                     packets (flow 3, 2.1 us a packet) and ten (flow 1, 2.4
                      us) before the next anchor, with PCRs of the PCR PID in
                      one frame of eight, then an early anchor with a loss
                      ahead of it
@@ -571,7 +632,7 @@ lock by polling FLOW_STATUS, so a lock less than about 1 us before the anchor's 
 
 ``loss_total`` also covers two rules that its losses would otherwise leave unseen:
 
-* The PID of flow 0's first program differs from its PCR PID in bit 4 alone, and the PIDs of
+* The PID of flow 3's first program differs from its PCR PID in bit 4 alone, and the PIDs of
   flow 1's two programs differ from each other in bit 4 alone. Across the losses their PCRs have
   no place and must take whole packet times from their own entries in the offset table.
 * Once the losses are over, the programs stop and the frames before the next PCR of the PCR PID
@@ -617,8 +678,13 @@ offsets learned at the first PCR of a PID  ``restamp_cases``, on seeds 1 to 6: 1
 (commit c5579b3)                           ``table_overflow`` 6.9 to 8.5 us on flow 1, a drift of 47.5
                                                               to 48.3 ppm on flow 2, 80 us to 1.08 ms
                                                               on flow 3, 11.4 to 16.9 us with 16 PIDs
-table turn wrapping after entry 3          ``offset_table``   PID 0xC00 11.42 us off the PCR PID's
-                                                              delay
+offset table of eight entries              ``offset_table``   seed 1: PIDs 0xC05, 0xC07, 0xC09 and
+(ENTRIES 8)                                                   0xC0B 1.86 to 1.88 us off the PCR PID's
+                                                              delay; seeds 2 and 3 alike
+table turn wrapping after entry 11         ``offset_table``   seeds 1 to 3: PID 0xC0B or 0xC09 1.86 to
+                                                              1.89 us off
+table turn running backwards               ``offset_table``   seeds 1 to 3: PID 0xD0E 1.89 to 1.91 us
+                                                              off
 flow match of a lookup inverted            ``offset_table``   PID 0xC00 11.42 us off
 restart of flow 2 freeing none of its      ``offset_table``   PIDs 0xD04 and 0xD03 with 2 and 7 PCRs
 entries                                                       out across the losses, 8 needed
@@ -639,6 +705,10 @@ counts that its lost frames allow          with               packet 103) 2.111 
 (``+stretch_move``)                        ``+stretch_move``  delay, 0 to 0 allowed, and PID 0x201 of
                                                               flow 1 2.420 us off
 ========================================== ================== ========================================
+
+The first three ``offset_table`` rows were seen with the case for 16 entries (commit 83ff46e) on
+the RTL of commit 161ef29, each with ``next_victim`` or ENTRIES changed in a scratch copy. The
+other ``offset_table`` rows were seen with its former plan for eight entries.
 
 Checks of unknown values cannot fail in two-state runs; the four-state reset check covers those
 outputs.
@@ -794,6 +864,11 @@ Limits
 
 Status
 ~~~~~~
+
+On the RTL of commit 161ef29 with the testbench of commit 4802def, in a plain Verilator build,
+``restamp_cases`` (with ``table_overflow`` and the five stretch runs) and ``recovery_cases`` pass
+at seeds 1 to 3, and the other ten runs pass at seed 1 (section Runs). The sign-off command has
+not been run on that testbench.
 
 On the RTL of commit eabf5e0, in the simulator built as the sign-off command builds it,
 ``restamp_cases`` (with both lost jumps) and ``recovery_cases`` pass at seeds 1 to 3, and
