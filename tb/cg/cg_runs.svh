@@ -882,7 +882,8 @@
   // and one on flow 2's PCR PID alone while its programs go on. Its restart clears the flow's
   // entries, and the jump is also a multiple of 2^20 ticks plus 20,000, so that an offset kept
   // from the old clock would land in range. Last, every TARGET_DELAY is lowered by 1 us, and one
-  // PCR on a new PID of flow 3 makes the full table turn over.
+  // PCR on a new PID of flow 3 takes an entry of its own (the table turns over only in the offset
+  // table case, since it holds 16 entries).
   localparam longint PROGRAM_SPACING = 4000;
   localparam logic [23:0] DELAY_STEP = 24'd27;
   localparam longint RESTART_JUMP = (64'd51 << 20) + 64'd20000;
@@ -2103,13 +2104,13 @@
   //   - stretch_queued (flow 0, 2.3 us a packet): a frame of one packet lost after a frame of
   //     five (count 4 over); the next frame holds a PCR of the fresh PID (no place before) and then
   //     one of the steady PID, which has its entry and can tell. The fresh PCR leaves first, after
-  //     the steady one arrived, so it has a known place (a count is told only when its PCR is
-  //     restamped). The next PCR of the PCR PID comes 16 packets later, after it has left.
+  //     the steady one arrived, so it has a known place that only a PCR held from its arrival
+  //     gives. The next PCR of the PCR PID comes 16 packets later, after it has left.
   //   - stretch_learn (flow 1, 2.5 us a packet): a frame of one lost after a frame of three (count
   //     2 over), told by the steady PID; the fresh PID's PCRs that follow are placed by that count
   //     and have no exact place. Five frames later a frame of one is lost after a frame of four
   //     (count 3 over, 5 in all), and the first PCR after it is the fresh PID's, which had PCRs
-  //     leave with their places and so tells (an entry is learned only from an exact place). The
+  //     leave with their places and so tells once it has learned from a told count. The
   //     next PCR of the PCR PID comes 16 packets later, so that no anchor is queued behind that
   //     PCR when it is taken, which would give it an exact place.
   //   - stretch_burst (flow 1, 2.9 us a packet): a frame of one lost after a frame of five (count
@@ -2117,13 +2118,13 @@
   //     of the fresh PID that leaves on its carry; then a frame of three with PCRs of the fresh,
   //     steady and fresh PIDs, a frame of one lost (count 2 over) and a frame opened by a PCR of
   //     the PCR PID. Its anchor falls due with the frame of three still queued, four packet times
-  //     late on their carries, and releases them at once with a loss between them and the anchor
-  //     (a head released by an overdue anchor stands outside the stretch).
+  //     late on their carries, and releases them at once with a loss between them and the anchor,
+  //     so that each is placed from the carry it was owed after the anchor's due time.
   //   - stretch_underflow (flow 3, 2.2 us a packet): a frame of seven lost after a frame of one
   //     (count 6 under), told by the steady PID in the next frame of three; the next frame, of
   //     seven, comes 8 us late, the carries run out of packets and the flow underflows; it starts
   //     again with the next frame. The fresh PID's PCRs then leave first, and a steady one after
-  //     them (the count a PCR falls back on after an underflow is the one told before it).
+  //     them, so that the count told before the underflow must not place them.
   localparam int CAUSE_STEADY = 0;
   localparam int CAUSE_FRESH = 1;
   localparam real CAUSE_MARGIN_US = 12.0;
