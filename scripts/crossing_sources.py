@@ -131,10 +131,12 @@ def main():
         groups = {}
         for place in places:
             found = crossings(straps.get(net, []), pins[net], size, place, units)
-            # A crossing without its via would feed nothing.
+            # A crossing without its via feeds nothing, so it is no source. The top's grid check
+            # judges whether the block is fed enough without it.
             if missing := [point for point, at in found if at not in placed_vias.get(net, set())]:
-                sys.exit(f"{place[0]}: no via between {args.pin_layer} and {args.strap_layer} at {len(missing)} "
-                         f"crossings of {net}, such as {missing[0]}")
+                print(f"{place[0]}: no via between {args.pin_layer} and {args.strap_layer} at {len(missing)} "
+                      f"crossings of {net}, such as {missing[0]}, which are left out", file=sys.stderr)
+            found = [(point, at) for point, at in found if at in placed_vias.get(net, set())]
             groups.setdefault(tuple(point for point, _ in found), []).append(place[0])
         ranked = sorted(groups.items(), key=lambda item: (longest_reach(item[0], pins[net]), -len(item[0])))
         for points, names in ranked:

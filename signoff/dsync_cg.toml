@@ -136,107 +136,121 @@ model = ["tb/models/fakeram7_2048x39.v"]
 # POWER
 # In the chip the partition is fed through its M6 pins where the top's M7 straps cross them, every
 # 10.8 um on each rail. The eight copies see four patterns of crossings. These are the ones whose
-# pins lie furthest from a crossing, u_cg5 and u_cg7 on VDD (10.46 um) and u_cg0 and u_cg2 on VSS
-# (9.19 um), as scripts/crossing_sources.py gives them from the top's DEF after its power grid and
-# the partition's LEF with --block dsync_cg --strap-layer M7 --pin-layer M6 (generated).
+# pins lie furthest from a crossing, u_cg5 and u_cg7 on VDD (9.94 um) and on VSS (11.02 um), as
+# scripts/crossing_sources.py gives them from the top's DEF after its power grid and the
+# partition's LEF with --block dsync_cg --strap-layer M7 --pin-layer M6 (generated). The 17 VSS
+# crossings at the east or west end of u_cg4 to u_cg7 have no via in the top and are left out.
 [power]
-# VDD: u_cg1 u_cg3 see 165 crossings, no pin further than 8.06 um from one
-# VDD: u_cg0 u_cg2 see 165 crossings, no pin further than 8.11 um from one
-# VDD: u_cg4 u_cg6 see 165 crossings, no pin further than 10.46 um from one
-# VDD: u_cg5 u_cg7 see 165 crossings, no pin further than 10.46 um from one
+# VDD: u_cg1 u_cg3 see 192 crossings, no pin further than 7.82 um from one
+# VDD: u_cg0 u_cg2 see 192 crossings, no pin further than 7.84 um from one
+# VDD: u_cg4 u_cg6 see 192 crossings, no pin further than 9.90 um from one
+# VDD: u_cg5 u_cg7 see 192 crossings, no pin further than 9.94 um from one
+# VSS: u_cg1 u_cg3 see 204 crossings, no pin further than 8.91 um from one
+# VSS: u_cg0 u_cg2 see 204 crossings, no pin further than 8.92 um from one
+# VSS: u_cg4 u_cg6 see 204 crossings, no pin further than 10.99 um from one
+# VSS: u_cg5 u_cg7 see 204 crossings, no pin further than 11.02 um from one
 # u_cg5 u_cg7
 sources.VDD = [
-    ["M6", 10.464, 1.167], ["M6", 10.464, 6.567], ["M6", 10.464, 11.967], ["M6", 10.464, 17.367],
-    ["M6", 10.464, 22.767], ["M6", 10.464, 28.167], ["M6", 10.464, 33.567], ["M6", 10.464, 38.967],
-    ["M6", 10.464, 44.367], ["M6", 10.464, 49.767], ["M6", 10.464, 55.167], ["M6", 10.464, 60.567],
-    ["M6", 10.464, 65.967], ["M6", 10.464, 71.367], ["M6", 10.464, 76.767], ["M6", 21.264, 1.167],
-    ["M6", 21.264, 6.567], ["M6", 21.264, 11.967], ["M6", 21.264, 17.367], ["M6", 21.264, 22.767],
-    ["M6", 21.264, 28.167], ["M6", 21.264, 33.567], ["M6", 21.264, 38.967], ["M6", 21.264, 44.367],
-    ["M6", 21.264, 49.767], ["M6", 21.264, 55.167], ["M6", 21.264, 60.567], ["M6", 21.264, 65.967],
-    ["M6", 21.264, 71.367], ["M6", 21.264, 76.767], ["M6", 32.064, 1.167], ["M6", 32.064, 6.567],
-    ["M6", 32.064, 11.967], ["M6", 32.064, 17.367], ["M6", 32.064, 22.767], ["M6", 32.064, 28.167],
-    ["M6", 32.064, 33.567], ["M6", 32.064, 38.967], ["M6", 32.064, 44.367], ["M6", 32.064, 49.767],
-    ["M6", 32.064, 55.167], ["M6", 32.064, 60.567], ["M6", 32.064, 65.967], ["M6", 32.064, 71.367],
-    ["M6", 32.064, 76.767], ["M6", 42.864, 1.167], ["M6", 42.864, 6.567], ["M6", 42.864, 11.967],
-    ["M6", 42.864, 17.367], ["M6", 42.864, 22.767], ["M6", 42.864, 28.167], ["M6", 42.864, 33.567],
-    ["M6", 42.864, 38.967], ["M6", 42.864, 44.367], ["M6", 42.864, 49.767], ["M6", 42.864, 55.167],
-    ["M6", 42.864, 60.567], ["M6", 42.864, 65.967], ["M6", 42.864, 71.367], ["M6", 42.864, 76.767],
-    ["M6", 53.664, 1.167], ["M6", 53.664, 6.567], ["M6", 53.664, 11.967], ["M6", 53.664, 17.367],
-    ["M6", 53.664, 22.767], ["M6", 53.664, 28.167], ["M6", 53.664, 33.567], ["M6", 53.664, 38.967],
-    ["M6", 53.664, 44.367], ["M6", 53.664, 49.767], ["M6", 53.664, 55.167], ["M6", 53.664, 60.567],
-    ["M6", 53.664, 65.967], ["M6", 53.664, 71.367], ["M6", 53.664, 76.767], ["M6", 64.464, 1.167],
-    ["M6", 64.464, 6.567], ["M6", 64.464, 11.967], ["M6", 64.464, 17.367], ["M6", 64.464, 22.767],
-    ["M6", 64.464, 28.167], ["M6", 64.464, 33.567], ["M6", 64.464, 38.967], ["M6", 64.464, 44.367],
-    ["M6", 64.464, 49.767], ["M6", 64.464, 55.167], ["M6", 64.464, 60.567], ["M6", 64.464, 65.967],
-    ["M6", 64.464, 71.367], ["M6", 64.464, 76.767], ["M6", 75.264, 1.167], ["M6", 75.264, 6.567],
-    ["M6", 75.264, 11.967], ["M6", 75.264, 17.367], ["M6", 75.264, 22.767], ["M6", 75.264, 28.167],
-    ["M6", 75.264, 33.567], ["M6", 75.264, 38.967], ["M6", 75.264, 44.367], ["M6", 75.264, 49.767],
-    ["M6", 75.264, 55.167], ["M6", 75.264, 60.567], ["M6", 75.264, 65.967], ["M6", 75.264, 71.367],
-    ["M6", 75.264, 76.767], ["M6", 86.064, 1.167], ["M6", 86.064, 6.567], ["M6", 86.064, 11.967],
-    ["M6", 86.064, 17.367], ["M6", 86.064, 22.767], ["M6", 86.064, 28.167], ["M6", 86.064, 33.567],
-    ["M6", 86.064, 38.967], ["M6", 86.064, 44.367], ["M6", 86.064, 49.767], ["M6", 86.064, 55.167],
-    ["M6", 86.064, 60.567], ["M6", 86.064, 65.967], ["M6", 86.064, 71.367], ["M6", 86.064, 76.767],
-    ["M6", 96.864, 1.167], ["M6", 96.864, 6.567], ["M6", 96.864, 11.967], ["M6", 96.864, 17.367],
-    ["M6", 96.864, 22.767], ["M6", 96.864, 28.167], ["M6", 96.864, 33.567], ["M6", 96.864, 38.967],
-    ["M6", 96.864, 44.367], ["M6", 96.864, 49.767], ["M6", 96.864, 55.167], ["M6", 96.864, 60.567],
-    ["M6", 96.864, 65.967], ["M6", 96.864, 71.367], ["M6", 96.864, 76.767], ["M6", 107.664, 1.167],
-    ["M6", 107.664, 6.567], ["M6", 107.664, 11.967], ["M6", 107.664, 17.367], ["M6", 107.664, 22.767],
-    ["M6", 107.664, 28.167], ["M6", 107.664, 33.567], ["M6", 107.664, 38.967], ["M6", 107.664, 44.367],
-    ["M6", 107.664, 49.767], ["M6", 107.664, 55.167], ["M6", 107.664, 60.567], ["M6", 107.664, 65.967],
-    ["M6", 107.664, 71.367], ["M6", 107.664, 76.767], ["M6", 118.464, 1.167], ["M6", 118.464, 6.567],
-    ["M6", 118.464, 11.967], ["M6", 118.464, 17.367], ["M6", 118.464, 22.767], ["M6", 118.464, 28.167],
-    ["M6", 118.464, 33.567], ["M6", 118.464, 38.967], ["M6", 118.464, 44.367], ["M6", 118.464, 49.767],
-    ["M6", 118.464, 55.167], ["M6", 118.464, 60.567], ["M6", 118.464, 65.967], ["M6", 118.464, 71.367],
-    ["M6", 118.464, 76.767],
+    ["M6", 9.936, 1.167], ["M6", 9.936, 6.567], ["M6", 9.936, 11.967], ["M6", 9.936, 17.367],
+    ["M6", 9.936, 22.767], ["M6", 9.936, 28.167], ["M6", 9.936, 33.567], ["M6", 9.936, 38.967],
+    ["M6", 9.936, 44.367], ["M6", 9.936, 49.767], ["M6", 9.936, 55.167], ["M6", 9.936, 60.567],
+    ["M6", 9.936, 65.967], ["M6", 9.936, 71.367], ["M6", 9.936, 76.767], ["M6", 9.936, 82.167],
+    ["M6", 20.736, 1.167], ["M6", 20.736, 6.567], ["M6", 20.736, 11.967], ["M6", 20.736, 17.367],
+    ["M6", 20.736, 22.767], ["M6", 20.736, 28.167], ["M6", 20.736, 33.567], ["M6", 20.736, 38.967],
+    ["M6", 20.736, 44.367], ["M6", 20.736, 49.767], ["M6", 20.736, 55.167], ["M6", 20.736, 60.567],
+    ["M6", 20.736, 65.967], ["M6", 20.736, 71.367], ["M6", 20.736, 76.767], ["M6", 20.736, 82.167],
+    ["M6", 31.536, 1.167], ["M6", 31.536, 6.567], ["M6", 31.536, 11.967], ["M6", 31.536, 17.367],
+    ["M6", 31.536, 22.767], ["M6", 31.536, 28.167], ["M6", 31.536, 33.567], ["M6", 31.536, 38.967],
+    ["M6", 31.536, 44.367], ["M6", 31.536, 49.767], ["M6", 31.536, 55.167], ["M6", 31.536, 60.567],
+    ["M6", 31.536, 65.967], ["M6", 31.536, 71.367], ["M6", 31.536, 76.767], ["M6", 31.536, 82.167],
+    ["M6", 42.336, 1.167], ["M6", 42.336, 6.567], ["M6", 42.336, 11.967], ["M6", 42.336, 17.367],
+    ["M6", 42.336, 22.767], ["M6", 42.336, 28.167], ["M6", 42.336, 33.567], ["M6", 42.336, 38.967],
+    ["M6", 42.336, 44.367], ["M6", 42.336, 49.767], ["M6", 42.336, 55.167], ["M6", 42.336, 60.567],
+    ["M6", 42.336, 65.967], ["M6", 42.336, 71.367], ["M6", 42.336, 76.767], ["M6", 42.336, 82.167],
+    ["M6", 53.136, 1.167], ["M6", 53.136, 6.567], ["M6", 53.136, 11.967], ["M6", 53.136, 17.367],
+    ["M6", 53.136, 22.767], ["M6", 53.136, 28.167], ["M6", 53.136, 33.567], ["M6", 53.136, 38.967],
+    ["M6", 53.136, 44.367], ["M6", 53.136, 49.767], ["M6", 53.136, 55.167], ["M6", 53.136, 60.567],
+    ["M6", 53.136, 65.967], ["M6", 53.136, 71.367], ["M6", 53.136, 76.767], ["M6", 53.136, 82.167],
+    ["M6", 63.936, 1.167], ["M6", 63.936, 6.567], ["M6", 63.936, 11.967], ["M6", 63.936, 17.367],
+    ["M6", 63.936, 22.767], ["M6", 63.936, 28.167], ["M6", 63.936, 33.567], ["M6", 63.936, 38.967],
+    ["M6", 63.936, 44.367], ["M6", 63.936, 49.767], ["M6", 63.936, 55.167], ["M6", 63.936, 60.567],
+    ["M6", 63.936, 65.967], ["M6", 63.936, 71.367], ["M6", 63.936, 76.767], ["M6", 63.936, 82.167],
+    ["M6", 74.736, 1.167], ["M6", 74.736, 6.567], ["M6", 74.736, 11.967], ["M6", 74.736, 17.367],
+    ["M6", 74.736, 22.767], ["M6", 74.736, 28.167], ["M6", 74.736, 33.567], ["M6", 74.736, 38.967],
+    ["M6", 74.736, 44.367], ["M6", 74.736, 49.767], ["M6", 74.736, 55.167], ["M6", 74.736, 60.567],
+    ["M6", 74.736, 65.967], ["M6", 74.736, 71.367], ["M6", 74.736, 76.767], ["M6", 74.736, 82.167],
+    ["M6", 85.536, 1.167], ["M6", 85.536, 6.567], ["M6", 85.536, 11.967], ["M6", 85.536, 17.367],
+    ["M6", 85.536, 22.767], ["M6", 85.536, 28.167], ["M6", 85.536, 33.567], ["M6", 85.536, 38.967],
+    ["M6", 85.536, 44.367], ["M6", 85.536, 49.767], ["M6", 85.536, 55.167], ["M6", 85.536, 60.567],
+    ["M6", 85.536, 65.967], ["M6", 85.536, 71.367], ["M6", 85.536, 76.767], ["M6", 85.536, 82.167],
+    ["M6", 96.336, 1.167], ["M6", 96.336, 6.567], ["M6", 96.336, 11.967], ["M6", 96.336, 17.367],
+    ["M6", 96.336, 22.767], ["M6", 96.336, 28.167], ["M6", 96.336, 33.567], ["M6", 96.336, 38.967],
+    ["M6", 96.336, 44.367], ["M6", 96.336, 49.767], ["M6", 96.336, 55.167], ["M6", 96.336, 60.567],
+    ["M6", 96.336, 65.967], ["M6", 96.336, 71.367], ["M6", 96.336, 76.767], ["M6", 96.336, 82.167],
+    ["M6", 107.136, 1.167], ["M6", 107.136, 6.567], ["M6", 107.136, 11.967], ["M6", 107.136, 17.367],
+    ["M6", 107.136, 22.767], ["M6", 107.136, 28.167], ["M6", 107.136, 33.567], ["M6", 107.136, 38.967],
+    ["M6", 107.136, 44.367], ["M6", 107.136, 49.767], ["M6", 107.136, 55.167], ["M6", 107.136, 60.567],
+    ["M6", 107.136, 65.967], ["M6", 107.136, 71.367], ["M6", 107.136, 76.767], ["M6", 107.136, 82.167],
+    ["M6", 117.936, 1.167], ["M6", 117.936, 6.567], ["M6", 117.936, 11.967], ["M6", 117.936, 17.367],
+    ["M6", 117.936, 22.767], ["M6", 117.936, 28.167], ["M6", 117.936, 33.567], ["M6", 117.936, 38.967],
+    ["M6", 117.936, 44.367], ["M6", 117.936, 49.767], ["M6", 117.936, 55.167], ["M6", 117.936, 60.567],
+    ["M6", 117.936, 65.967], ["M6", 117.936, 71.367], ["M6", 117.936, 76.767], ["M6", 117.936, 82.167],
+    ["M6", 128.736, 1.167], ["M6", 128.736, 6.567], ["M6", 128.736, 11.967], ["M6", 128.736, 17.367],
+    ["M6", 128.736, 22.767], ["M6", 128.736, 28.167], ["M6", 128.736, 33.567], ["M6", 128.736, 38.967],
+    ["M6", 128.736, 44.367], ["M6", 128.736, 49.767], ["M6", 128.736, 55.167], ["M6", 128.736, 60.567],
+    ["M6", 128.736, 65.967], ["M6", 128.736, 71.367], ["M6", 128.736, 76.767], ["M6", 128.736, 82.167],
 ]
-# VSS: u_cg4 u_cg6 see 180 crossings, no pin further than 5.40 um from one
-# VSS: u_cg5 u_cg7 see 180 crossings, no pin further than 5.40 um from one
-# VSS: u_cg1 u_cg3 see 165 crossings, no pin further than 9.15 um from one
-# VSS: u_cg0 u_cg2 see 165 crossings, no pin further than 9.19 um from one
-# u_cg0 u_cg2
+# u_cg5 u_cg7
 sources.VSS = [
-    ["M6", 3.496, 0.783], ["M6", 3.496, 6.183], ["M6", 3.496, 11.583], ["M6", 3.496, 16.983],
-    ["M6", 3.496, 22.383], ["M6", 3.496, 27.783], ["M6", 3.496, 33.183], ["M6", 3.496, 38.583],
-    ["M6", 3.496, 43.983], ["M6", 3.496, 49.383], ["M6", 3.496, 54.783], ["M6", 3.496, 60.183],
-    ["M6", 3.496, 65.583], ["M6", 3.496, 70.983], ["M6", 3.496, 76.383], ["M6", 14.296, 0.783],
-    ["M6", 14.296, 6.183], ["M6", 14.296, 11.583], ["M6", 14.296, 16.983], ["M6", 14.296, 22.383],
-    ["M6", 14.296, 27.783], ["M6", 14.296, 33.183], ["M6", 14.296, 38.583], ["M6", 14.296, 43.983],
-    ["M6", 14.296, 49.383], ["M6", 14.296, 54.783], ["M6", 14.296, 60.183], ["M6", 14.296, 65.583],
-    ["M6", 14.296, 70.983], ["M6", 14.296, 76.383], ["M6", 25.096, 0.783], ["M6", 25.096, 6.183],
-    ["M6", 25.096, 11.583], ["M6", 25.096, 16.983], ["M6", 25.096, 22.383], ["M6", 25.096, 27.783],
-    ["M6", 25.096, 33.183], ["M6", 25.096, 38.583], ["M6", 25.096, 43.983], ["M6", 25.096, 49.383],
-    ["M6", 25.096, 54.783], ["M6", 25.096, 60.183], ["M6", 25.096, 65.583], ["M6", 25.096, 70.983],
-    ["M6", 25.096, 76.383], ["M6", 35.896, 0.783], ["M6", 35.896, 6.183], ["M6", 35.896, 11.583],
-    ["M6", 35.896, 16.983], ["M6", 35.896, 22.383], ["M6", 35.896, 27.783], ["M6", 35.896, 33.183],
-    ["M6", 35.896, 38.583], ["M6", 35.896, 43.983], ["M6", 35.896, 49.383], ["M6", 35.896, 54.783],
-    ["M6", 35.896, 60.183], ["M6", 35.896, 65.583], ["M6", 35.896, 70.983], ["M6", 35.896, 76.383],
-    ["M6", 46.696, 0.783], ["M6", 46.696, 6.183], ["M6", 46.696, 11.583], ["M6", 46.696, 16.983],
-    ["M6", 46.696, 22.383], ["M6", 46.696, 27.783], ["M6", 46.696, 33.183], ["M6", 46.696, 38.583],
-    ["M6", 46.696, 43.983], ["M6", 46.696, 49.383], ["M6", 46.696, 54.783], ["M6", 46.696, 60.183],
-    ["M6", 46.696, 65.583], ["M6", 46.696, 70.983], ["M6", 46.696, 76.383], ["M6", 57.496, 0.783],
-    ["M6", 57.496, 6.183], ["M6", 57.496, 11.583], ["M6", 57.496, 16.983], ["M6", 57.496, 22.383],
-    ["M6", 57.496, 27.783], ["M6", 57.496, 33.183], ["M6", 57.496, 38.583], ["M6", 57.496, 43.983],
-    ["M6", 57.496, 49.383], ["M6", 57.496, 54.783], ["M6", 57.496, 60.183], ["M6", 57.496, 65.583],
-    ["M6", 57.496, 70.983], ["M6", 57.496, 76.383], ["M6", 68.296, 0.783], ["M6", 68.296, 6.183],
-    ["M6", 68.296, 11.583], ["M6", 68.296, 16.983], ["M6", 68.296, 22.383], ["M6", 68.296, 27.783],
-    ["M6", 68.296, 33.183], ["M6", 68.296, 38.583], ["M6", 68.296, 43.983], ["M6", 68.296, 49.383],
-    ["M6", 68.296, 54.783], ["M6", 68.296, 60.183], ["M6", 68.296, 65.583], ["M6", 68.296, 70.983],
-    ["M6", 68.296, 76.383], ["M6", 79.096, 0.783], ["M6", 79.096, 6.183], ["M6", 79.096, 11.583],
-    ["M6", 79.096, 16.983], ["M6", 79.096, 22.383], ["M6", 79.096, 27.783], ["M6", 79.096, 33.183],
-    ["M6", 79.096, 38.583], ["M6", 79.096, 43.983], ["M6", 79.096, 49.383], ["M6", 79.096, 54.783],
-    ["M6", 79.096, 60.183], ["M6", 79.096, 65.583], ["M6", 79.096, 70.983], ["M6", 79.096, 76.383],
-    ["M6", 89.896, 0.783], ["M6", 89.896, 6.183], ["M6", 89.896, 11.583], ["M6", 89.896, 16.983],
-    ["M6", 89.896, 22.383], ["M6", 89.896, 27.783], ["M6", 89.896, 33.183], ["M6", 89.896, 38.583],
-    ["M6", 89.896, 43.983], ["M6", 89.896, 49.383], ["M6", 89.896, 54.783], ["M6", 89.896, 60.183],
-    ["M6", 89.896, 65.583], ["M6", 89.896, 70.983], ["M6", 89.896, 76.383], ["M6", 100.696, 0.783],
-    ["M6", 100.696, 6.183], ["M6", 100.696, 11.583], ["M6", 100.696, 16.983], ["M6", 100.696, 22.383],
-    ["M6", 100.696, 27.783], ["M6", 100.696, 33.183], ["M6", 100.696, 38.583], ["M6", 100.696, 43.983],
-    ["M6", 100.696, 49.383], ["M6", 100.696, 54.783], ["M6", 100.696, 60.183], ["M6", 100.696, 65.583],
-    ["M6", 100.696, 70.983], ["M6", 100.696, 76.383], ["M6", 111.496, 0.783], ["M6", 111.496, 6.183],
-    ["M6", 111.496, 11.583], ["M6", 111.496, 16.983], ["M6", 111.496, 22.383], ["M6", 111.496, 27.783],
-    ["M6", 111.496, 33.183], ["M6", 111.496, 38.583], ["M6", 111.496, 43.983], ["M6", 111.496, 49.383],
-    ["M6", 111.496, 54.783], ["M6", 111.496, 60.183], ["M6", 111.496, 65.583], ["M6", 111.496, 70.983],
-    ["M6", 111.496, 76.383],
+    ["M6", 11.024, 0.783], ["M6", 11.024, 6.183], ["M6", 11.024, 11.583], ["M6", 11.024, 16.983],
+    ["M6", 11.024, 22.383], ["M6", 11.024, 27.783], ["M6", 11.024, 33.183], ["M6", 11.024, 38.583],
+    ["M6", 11.024, 43.983], ["M6", 11.024, 49.383], ["M6", 11.024, 54.783], ["M6", 11.024, 60.183],
+    ["M6", 11.024, 65.583], ["M6", 11.024, 70.983], ["M6", 11.024, 76.383], ["M6", 11.024, 81.783],
+    ["M6", 11.024, 87.183], ["M6", 21.824, 0.783], ["M6", 21.824, 6.183], ["M6", 21.824, 11.583],
+    ["M6", 21.824, 16.983], ["M6", 21.824, 22.383], ["M6", 21.824, 27.783], ["M6", 21.824, 33.183],
+    ["M6", 21.824, 38.583], ["M6", 21.824, 43.983], ["M6", 21.824, 49.383], ["M6", 21.824, 54.783],
+    ["M6", 21.824, 60.183], ["M6", 21.824, 65.583], ["M6", 21.824, 70.983], ["M6", 21.824, 76.383],
+    ["M6", 21.824, 81.783], ["M6", 21.824, 87.183], ["M6", 32.624, 0.783], ["M6", 32.624, 6.183],
+    ["M6", 32.624, 11.583], ["M6", 32.624, 16.983], ["M6", 32.624, 22.383], ["M6", 32.624, 27.783],
+    ["M6", 32.624, 33.183], ["M6", 32.624, 38.583], ["M6", 32.624, 43.983], ["M6", 32.624, 49.383],
+    ["M6", 32.624, 54.783], ["M6", 32.624, 60.183], ["M6", 32.624, 65.583], ["M6", 32.624, 70.983],
+    ["M6", 32.624, 76.383], ["M6", 32.624, 81.783], ["M6", 32.624, 87.183], ["M6", 43.424, 0.783],
+    ["M6", 43.424, 6.183], ["M6", 43.424, 11.583], ["M6", 43.424, 16.983], ["M6", 43.424, 22.383],
+    ["M6", 43.424, 27.783], ["M6", 43.424, 33.183], ["M6", 43.424, 38.583], ["M6", 43.424, 43.983],
+    ["M6", 43.424, 49.383], ["M6", 43.424, 54.783], ["M6", 43.424, 60.183], ["M6", 43.424, 65.583],
+    ["M6", 43.424, 70.983], ["M6", 43.424, 76.383], ["M6", 43.424, 81.783], ["M6", 43.424, 87.183],
+    ["M6", 54.224, 0.783], ["M6", 54.224, 6.183], ["M6", 54.224, 11.583], ["M6", 54.224, 16.983],
+    ["M6", 54.224, 22.383], ["M6", 54.224, 27.783], ["M6", 54.224, 33.183], ["M6", 54.224, 38.583],
+    ["M6", 54.224, 43.983], ["M6", 54.224, 49.383], ["M6", 54.224, 54.783], ["M6", 54.224, 60.183],
+    ["M6", 54.224, 65.583], ["M6", 54.224, 70.983], ["M6", 54.224, 76.383], ["M6", 54.224, 81.783],
+    ["M6", 54.224, 87.183], ["M6", 65.024, 0.783], ["M6", 65.024, 6.183], ["M6", 65.024, 11.583],
+    ["M6", 65.024, 16.983], ["M6", 65.024, 22.383], ["M6", 65.024, 27.783], ["M6", 65.024, 33.183],
+    ["M6", 65.024, 38.583], ["M6", 65.024, 43.983], ["M6", 65.024, 49.383], ["M6", 65.024, 54.783],
+    ["M6", 65.024, 60.183], ["M6", 65.024, 65.583], ["M6", 65.024, 70.983], ["M6", 65.024, 76.383],
+    ["M6", 65.024, 81.783], ["M6", 65.024, 87.183], ["M6", 75.824, 0.783], ["M6", 75.824, 6.183],
+    ["M6", 75.824, 11.583], ["M6", 75.824, 16.983], ["M6", 75.824, 22.383], ["M6", 75.824, 27.783],
+    ["M6", 75.824, 33.183], ["M6", 75.824, 38.583], ["M6", 75.824, 43.983], ["M6", 75.824, 49.383],
+    ["M6", 75.824, 54.783], ["M6", 75.824, 60.183], ["M6", 75.824, 65.583], ["M6", 75.824, 70.983],
+    ["M6", 75.824, 76.383], ["M6", 75.824, 81.783], ["M6", 75.824, 87.183], ["M6", 86.624, 0.783],
+    ["M6", 86.624, 6.183], ["M6", 86.624, 11.583], ["M6", 86.624, 16.983], ["M6", 86.624, 22.383],
+    ["M6", 86.624, 27.783], ["M6", 86.624, 33.183], ["M6", 86.624, 38.583], ["M6", 86.624, 43.983],
+    ["M6", 86.624, 49.383], ["M6", 86.624, 54.783], ["M6", 86.624, 60.183], ["M6", 86.624, 65.583],
+    ["M6", 86.624, 70.983], ["M6", 86.624, 76.383], ["M6", 86.624, 81.783], ["M6", 86.624, 87.183],
+    ["M6", 97.424, 0.783], ["M6", 97.424, 6.183], ["M6", 97.424, 11.583], ["M6", 97.424, 16.983],
+    ["M6", 97.424, 22.383], ["M6", 97.424, 27.783], ["M6", 97.424, 33.183], ["M6", 97.424, 38.583],
+    ["M6", 97.424, 43.983], ["M6", 97.424, 49.383], ["M6", 97.424, 54.783], ["M6", 97.424, 60.183],
+    ["M6", 97.424, 65.583], ["M6", 97.424, 70.983], ["M6", 97.424, 76.383], ["M6", 97.424, 81.783],
+    ["M6", 97.424, 87.183], ["M6", 108.224, 0.783], ["M6", 108.224, 6.183], ["M6", 108.224, 11.583],
+    ["M6", 108.224, 16.983], ["M6", 108.224, 22.383], ["M6", 108.224, 27.783], ["M6", 108.224, 33.183],
+    ["M6", 108.224, 38.583], ["M6", 108.224, 43.983], ["M6", 108.224, 49.383], ["M6", 108.224, 54.783],
+    ["M6", 108.224, 60.183], ["M6", 108.224, 65.583], ["M6", 108.224, 70.983], ["M6", 108.224, 76.383],
+    ["M6", 108.224, 81.783], ["M6", 108.224, 87.183], ["M6", 119.024, 0.783], ["M6", 119.024, 6.183],
+    ["M6", 119.024, 11.583], ["M6", 119.024, 16.983], ["M6", 119.024, 22.383], ["M6", 119.024, 27.783],
+    ["M6", 119.024, 33.183], ["M6", 119.024, 38.583], ["M6", 119.024, 43.983], ["M6", 119.024, 49.383],
+    ["M6", 119.024, 54.783], ["M6", 119.024, 60.183], ["M6", 119.024, 65.583], ["M6", 119.024, 70.983],
+    ["M6", 119.024, 76.383], ["M6", 119.024, 81.783], ["M6", 119.024, 87.183], ["M6", 129.824, 0.783],
+    ["M6", 129.824, 6.183], ["M6", 129.824, 11.583], ["M6", 129.824, 16.983], ["M6", 129.824, 22.383],
+    ["M6", 129.824, 27.783], ["M6", 129.824, 33.183], ["M6", 129.824, 38.583], ["M6", 129.824, 43.983],
+    ["M6", 129.824, 49.383], ["M6", 129.824, 54.783], ["M6", 129.824, 60.183], ["M6", 129.824, 65.583],
+    ["M6", 129.824, 70.983], ["M6", 129.824, 76.383], ["M6", 129.824, 81.783], ["M6", 129.824, 87.183],
 ]
-
-
