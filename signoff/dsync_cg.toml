@@ -14,6 +14,15 @@ synth = "$build/dsync_cg/1_synth.v"
 def = "$build/dsync_cg/$layout.def"
 gds = "$build/dsync_cg/final.gds"
 
+# DIRECTED RUNS
+# Short runs of the partition testbench that the twelve runs of the design file leave out.
+[[extra_bench]]
+top = "dsync_cg_tb"
+files = ["tb/cg/cg_tb_pkg.sv", "tb/cg/cg_top_model.sv", "tb/cg/cg_out_monitor.sv", "tb/cg/dsync_cg_tb.sv"]
+inc = ["tb/cg"]
+timescale = "1ns/1ps"
+plusargs = ["+test=gear_steps"]
+
 # MODES
 [[mode]]
 name = "func"

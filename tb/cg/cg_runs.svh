@@ -791,6 +791,50 @@
     check_sent(4'hF);
   endtask
 
+  // GEAR STEPS
+  // Every flow at one packet every 1.2 us in frames of one packet, each with a PCR of the PCR
+  // PID, BLOCK 0 and GEAR_LEN 3, so that each gear takes eight blocks, with GEARS 7, 5, 3 and 2.
+  // The first anchor is taken after about 11 PCRs, before any flow reaches gear 0, so each flow
+  // locks on the PCR that ends its block at gear 0, the last of lock_pcrs. FLOW_STATUS is polled
+  // without a pause, and the lock must be seen before two more PCRs of the flow have come.
+  task automatic run_gear_steps();
+    int gears[N] = '{7, 5, 3, 2};
+    int pending;
+    real until_ns;
+    logic [31:0] status;
+    for (int f = 0; f < N; f++) begin
+      fast_flow(f, 1.2);
+      frame_min[f] = 1;
+      frame_max[f] = 1;
+      loop_gain[f] = loop_gain_word(0, 10, 15, gears[f], 3, 12, 14);
+      src_on[f] = 1;
+      program_flow(f);
+      enable_flow(f, 1);
+    end
+    start_sources();
+
+    pending = 4'hF;
+    until_ns = $realtime + 400000.0;
+    while (pending != 0 && $realtime < until_ns) begin
+      for (int f = 0; f < N; f++) begin
+        if (!pending[f]) continue;
+        cfg_read(flow_reg(f, FLOW_STATUS), status);
+        if (status[1] !== 1'b1) continue;
+        pending[f] = 0;
+        $display("gear_steps: flow %0d locked after %0d PCRs, GEARS %0d needs %0d", f, loop_pcrs[f], gears[f], lock_pcrs(f));
+        if (loop_pcrs[f] < lock_pcrs(f) || loop_pcrs[f] > lock_pcrs(f) + 1) begin
+          fail($sformatf("gear_steps: flow %0d locked after %0d PCRs of its PCR PID, LOOP_GAIN %08h locks at %0d", f,
+                         loop_pcrs[f], loop_gain[f], lock_pcrs(f)));
+        end
+      end
+    end
+    if (pending != 0) fail($sformatf("gear_steps: flows %b not locked within 400 us", 4'(pending)));
+    #20000;
+    check_counters(4'hF, 1, 0);
+    drain_and_check(0);
+    check_sent(4'hF);
+  endtask
+
   // A PCR base wrap, discontinuities forward and back with older PCRs of the flow queued, and
   // one rejected outlier followed by a discontinuity on the same flow; no flow may stall, and
   // every flow that restarted must align on its probe and lock again.

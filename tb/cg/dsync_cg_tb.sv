@@ -1092,6 +1092,7 @@ module dsync_cg_tb;
         "wrap": run_wrap();
         "clock_offset": run_clock_offset();
         "programs": run_programs();
+        "gear_steps": run_gear_steps();
         default: fail($sformatf("unknown test %s", test));
       endcase
     end
