@@ -548,11 +548,14 @@
   // line and every offset repeats within a fraction of a tick. The first PCR lies 200 ticks
   // behind the stream, which leaves the recovered clock behind every later PCR. After the
   // lock come a quiet spell for the status reads, loop updates, a splice that restarts each
-  // flow with its target delay lowered, and loop updates under a window of one tick.
+  // flow with its target delay lowered, and loop updates under a window of one tick. One loop
+  // PCR in that window lies REC_OUTLIER ticks off the line, and the filter must reject it.
   localparam int REC_PACKETS = 24;
   localparam int REC_DELAY = 500;                      // TARGET_DELAY, ticks
   localparam int REC_STEP = 4;                         // lowered before the splice, ticks
   localparam int REC_SPLICE = 11;                      // packet that carries the splice
+  localparam int REC_REJECT = 20;                      // first frame from here carries the outlier
+  localparam longint REC_OUTLIER = 40;                 // ticks
   localparam int REC_PKT_TICKS = 971;                  // node ticks in 128 ticks
   localparam longint REC_BEHIND = 200;                 // first PCR behind the stream, ticks
   localparam logic [31:0] REC_GAIN = 32'h0380_1FF8;    // BLOCK 0, KP and KI 31, GEARS 0, KF 0, LIMIT 14
@@ -579,6 +582,7 @@
     realtime     start_at [FLOWS];
     int          next_first [FLOWS];
     int          size;
+    bit          outlier_sent [FLOWS];
     frame_desc   frame;
     ts_packet    p;
     realtime     t0;
@@ -609,6 +613,7 @@
     for (int f = 0; f < FLOWS; f++) begin
       start_at[f] = t0 + real'(f) * REC_PACKET_NS / 32.0;
       next_first[f] = 0;
+      outlier_sent[f] = 0;
     end
     for (int n = 0; n < REC_PACKETS; n++) begin
       for (int flow = 0; flow < FLOWS; flow++) begin
@@ -624,7 +629,9 @@
         frame.trailing = (frame.id % 5 == 3) ? 4 : 0;
         for (int i = 0; i < size; i++) begin
           bit loop = (i == 0) && rec_loop_pcr(first);
-          p = flow_packet(flow, loop, (first == 0) ? -REC_BEHIND : 0, loop && first == REC_SPLICE);
+          bit outlier = loop && first >= REC_REJECT && !outlier_sent[flow];
+          p = flow_packet(flow, loop, (first == 0) ? -REC_BEHIND : outlier ? REC_OUTLIER : 0, loop && first == REC_SPLICE);
+          if (outlier) outlier_sent[flow] = 1;
           p.emitted = start_at[flow] + real'(first + i) * REC_PACKET_NS;
           frame.packets.push_back(p);
         end
@@ -705,7 +712,7 @@
     for (int f = 0; f < FLOWS; f++) begin
       sched_from[f] = -1;
       apb_check(flow_addr(f, CNT_RESTART), restarts_before[f] + 2, 32'hFFFF_FFFF, $sformatf("flow %0d restarts", f));
-      apb_check(flow_addr(f, CNT_REJECT), 0, 32'hFFFF_FFFF, $sformatf("flow %0d rejects", f));
+      apb_check(flow_addr(f, CNT_REJECT), 1, 32'hFFFF_FFFF, $sformatf("flow %0d rejects", f));
       apb_check(flow_addr(f, CNT_UNDERFLOW), 0, 32'hFFFF_FFFF, $sformatf("flow %0d underflows", f));
     end
     for (int g = 0; g < GROUPS; g++) check_restart_irq(g);
