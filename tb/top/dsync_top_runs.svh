@@ -727,8 +727,19 @@
     list_flows(flows, 0, FLOWS - 1);
     send_round(flows, 1);
     wait_drained(30000.0, "lock, enabled again");
+
+    // One more packet a flow once its queue has run dry. Every carry since the last packet left
+    // found the flow empty, so the packet's lost count of 0 is below the debt and each flow
+    // underflows exactly once.
+    #(4.0 * REC_PACKET_NS);
+    send_round(flows, 1);
+    wait_drained(30000.0, "lock, after the queues ran dry");
     for (int f = 0; f < FLOWS; f++) begin
+      apb_check(flow_addr(f, CNT_UNDERFLOW), 1, 32'hFFFF_FFFF, $sformatf("flow %0d underflows after its queue ran dry", f));
       apb_check(flow_addr(f, CNT_SENT), delivered[f], 32'hFFFF_FFFF, $sformatf("flow %0d packets sent", f));
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      apb_check(group_addr(g, CG_IRQ_STATUS), 32'hF, 32'hF, $sformatf("group %0d underflow interrupts", g));
     end
     check_ecc_counters("lock");
     check_all_counters("lock");
