@@ -542,6 +542,27 @@ lock by polling FLOW_STATUS, so a lock less than about 1 us before the anchor's 
   number of packet times because the earlier line gives the place in whole packet times from the
   early anchor's due time.
 
+Directed runs
+~~~~~~~~~~~~~
+
+The sign-off command takes twelve runs of the design file's bench, and those already take about
+80 s together. Short directed runs therefore go into a second bench of the same testbench, listed
+under ``[[extra_bench]]`` in ``signoff/dsync_cg.toml`` with one plusargs entry a run. Its runs
+count in the mutant and coverage checks like the others, though not at a release.
+
+================ =============================================================== ========= =====
+run              checks                                                          simulated wall
+================ =============================================================== ========= =====
+``gear_steps``   four flows at one packet every 1.2 us in frames of one packet,  93 us     0.7 s
+                 BLOCK 0, GEAR_LEN 3 and GEARS 7, 5, 3 and 2: each flow locks on
+                 exactly the 59th, 43rd, 27th and 19th PCR of its PCR PID, with
+                 FLOW_STATUS polled without a pause; then no underflow or
+                 reject, one restart a flow and CNT_SENT
+================ =============================================================== ========= =====
+
+The runs of the main bench use two or four blocks a gear, so bit 2 of the count of blocks in a
+gear was never set. A copy of the RTL with that bit held at 0 never locks in ``gear_steps``.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -780,6 +801,22 @@ in the stretch's correction cycle, and bit 4 of the sampled PID, as before. ``ev
 ``gear_cnt`` and the drop check before the fallback. None of them has a run that sees it yet
 (``signoff/pending``).
 
+The mutant check run again on the same RTL with the bench of commit 52038d9 caught the same 22 of
+30 and 16 of 20, with the same twelve survivors. We then ran ``gear_steps`` on the mutated design
+of that check with each survivor switched in, and each passed, so the directed run adds no catch
+to this draw. The control draw's bit of ``gear_cnt`` is set only by a loop end at gear 0, and the
+count is read only at a gear above 0, which a flow reaches only through its first restart, which
+clears the count, so that mutant is equivalent. Of the full draw's eight, only the four of the
+offset table can be reached from the ports: the clear of ``ev_reject`` matters only for a reset
+of one cycle, ``lim_add[3]`` feeds a comparison that bit 5 alone decides, and bit 4 of the
+sampled PID is read only an even number of cycles after its load (section Checks for the mutant
+survivors). The table mutants change a restamp only where a PCR has neither an exact place nor a
+told count and searches with its entry. In ``gap_release`` the released heads now take their
+places from the anchor queued behind them, and with the lookup's flow match inverted every PCR
+still implied the PCR PID's delay within 80 ns. A trial run that put PCRs of PIDs never seen
+before behind the teller of six stretches also passed with the stretch's count held off (survivor
+22), since those packets had exact places, and we did not keep it.
+
 We ran the stretch cases on the RTL of commit d301468, as it stands at commit e20a415, in the
 simulator built as the sign-off command builds it. Each of the three fails alone at seeds 1 to
 3, on every flow, and ``restamp_cases`` fails at seeds 1 to 3 on these cases only (seven failures
@@ -974,13 +1011,17 @@ a splice after TARGET_DELAY was lowered by  the same schedule for every PID, the
                                             the splice's probe takes the step into ``ref``; WINDOW
                                             then goes from 8 ticks to 1, so that an offset error of a
                                             tick is rejected
+the first loop PCR of each flow from packet rejected and counted in CNT_REJECT, since it lies 40
+20 on                                       ticks off the line under the window of one tick
 end of the traffic                          RATE within 64 of RATE_NOM, ENVELOPE within 2 ticks of -4
-                                            ticks, two restarts, no reject and no underflow
+                                            ticks, two restarts, one reject and no underflow
 every flow disabled with packets queued     no flushed packet leaves once the flows are idle; each
                                             restart interrupt alone raises ``apb_irq``, and each
                                             IRQ_STATUS bit clears by its own write of 1
 enabled again, one frame each               CNT_SENT equals the packets delivered, ECC_CORR and
                                             ECC_DOUBLE are 0
+one more packet a flow, four packet times   exactly one underflow counted on every flow, the four
+after its queue ran dry                     underflow bits of every group's IRQ_STATUS set
 =========================================== ==========================================================
 
 The largest error against the schedule is 0.75 ticks over 410 PCRs, in the ``loss`` run of the
@@ -1180,8 +1221,9 @@ Limits
 ~~~~~~
 
 * Flows align only at the end of ``loss`` and in ``restamp``, with blocks of one PCR and no
-  gears, and they meet no outlier. Gear steps, longer blocks, rejects, stale flows and PCR_FO
-  are left to the partition testbench and the model runs.
+  gears, and only the lock section at the end of ``loss`` gives each flow one outlier. Gear
+  steps, longer blocks, restarts after rejects, stale flows and PCR_FO are left to the partition
+  testbench and the model runs.
 * Restamped PCRs are checked for their range in every run, for their line in the first part of
   ``loss`` and against their schedule in the locked part and in ``restamp``. In the other runs an
   error that is the same for every packet of a flow does not show.
@@ -1260,6 +1302,27 @@ of partition 0's loop and ``busy`` of partition 7's filter survived as before, a
 uncorrectable flag of a header row inverted where partition 6's ``pcr_offset`` takes it. With no
 error in the buffer that flag blocks only the match against whole packet times and the learning
 of offset entries, which no top run reaches (section Limits). ``restamp`` passes with it.
+
+On the RTL of commit eabf5e0 with the bench of commit e4645d8, the top's mutant check caught 25 of
+30 again, with two mutants proved equivalent and one set aside, and 15 of 20 in its control draw,
+whose five survivors are those of the paragraph above. The survivors of the full draw:
+
+* ``|ev_sent`` stuck at 1 in the event bank gate of partition 1, as before.
+* Bit 2 of ``loss_high`` stuck at 1 in partition 4's ``pcr_offset``, as in run
+  ``stretch_top_signoff``.
+* The arm of ``|ack_in`` in the register crossing, as before.
+* The write of 1 to IRQ_STATUS bit 16 of partition 7 taken in every cycle, so that the bit follows
+  ``ev_double`` alone. Only an uncorrectable word sets the bit, and the bench cannot make one.
+* Bit 22 of ``ref`` stuck at 1 where partition 0's ``pcr_offset`` forms the offset of its own
+  line. It changes the offset only while ``ref`` is 0 or above, and a restamp only where the PCR
+  PID's search decides it. A trial of ``restamp`` whose restarting PCR lay 20 ticks ahead of its
+  stream, meant to align every flow with ``ref`` above 0, also passed on a copy of the RTL with
+  that bit set in every partition. We did not keep it.
+
+The rejected PCR and the underflow that the lock section now makes on every flow (section Locked
+flows) answer the reject and underflow terms of the event bank gate, which this draw did not pick.
+A copy of the RTL without either term in the gate enable of every partition fails ``loss`` on
+CNT_REJECT or CNT_UNDERFLOW of all 32 flows.
 
 Reset and scan checks
 ---------------------
