@@ -106,16 +106,16 @@ proc shorten_trunks {} {
     }
 }
 
-# A trunk that ends on one partition pin runs up the pin channel beside the partition's column,
-# the one of its two channels that gives the shorter way from the port to the pin, with its
+# A trunk that ends on one partition pin runs up the pin channel of a bank pair beside the
+# partition, the one of the two that gives the shorter way from the port to the pin, with its
 # buffers spaced evenly from the channel's foot and none more than the settings' stretch from the
 # next. The tree builder had put the first buffer in the channel nearest the port and the next in
 # the partition's other channel: 110 um more wire to u_cg1 and u_cg5, and a last stretch of 140 um
 # to u_cg4. The buffers keep their order; a trunk buffer is added where they would stand too far
 # apart. The partition's pins stand on its south and north edges, so the last stretch leaves the
-# channel at the pin's height.
+# channel at the pin's height and crosses the inner macro.
 proc place_trunks {} {
-    global trunk_layers trunk_buffer trunk_stretch pin_channel
+    global trunk_layers trunk_buffer trunk_stretch
     if {$trunk_layers eq ""} return
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -133,16 +133,17 @@ proc place_trunks {} {
 
         lassign [box_center [$sink getBBox] $dbu] pin_x pin_y
         lassign [box_center [[$block findBTerm [get_name $clock]] getBBox] $dbu] port_x port_y
-        set outline [$partition getBBox]
         set channel_x {}
         set way {}
-        foreach x [list [expr {double([$outline xMin]) / $dbu - $pin_channel / 2}] \
-                        [expr {double([$outline xMax]) / $dbu + $pin_channel / 2}]] {
+        foreach x [pair_channels $partition] {
             set length [expr {abs($port_x - $x) + abs($x - $pin_x)}]
             if {$way eq "" || $length < $way} {
                 set way $length
                 set channel_x $x
             }
+        }
+        if {$channel_x eq ""} {
+            error "[get_name $clock]: no bank pair beside [$partition getName]"
         }
         # The channel's foot is its lowest row.
         set foot {}
@@ -178,6 +179,36 @@ proc place_trunks {} {
         puts [format "%s: %d trunk buffers in the channel at x %.2f um, %.0f um from its foot to %s, %.0f um apart" \
             [get_name $clock] $count $channel_x $length [$partition getName] [expr {$length / $count}]]
     }
+}
+
+# The middle of the gap between the two nearest macros on each side of a partition that stand
+# beside it
+proc pair_channels {partition} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set outline [$partition getBBox]
+    set sides {west {} east {}}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || $inst eq $partition} continue
+        set box [$inst getBBox]
+        if {[$box yMax] <= [$outline yMin] || [$box yMin] >= [$outline yMax]} continue
+        if {[$box xMax] <= [$outline xMin]} {
+            dict lappend sides west [list [expr {[$outline xMin] - [$box xMax]}] [$box xMin] [$box xMax]]
+        } elseif {[$box xMin] >= [$outline xMax]} {
+            dict lappend sides east [list [expr {[$box xMin] - [$outline xMax]}] [$box xMin] [$box xMax]]
+        }
+    }
+    set channels {}
+    dict for {side boxes} $sides {
+        if {[llength $boxes] < 2} continue
+        lassign [lsort -real -index 0 $boxes] inner outer
+        if {$side eq "west"} {
+            lappend channels [expr {([lindex $inner 1] + [lindex $outer 2]) / 2.0 / $dbu}]
+        } else {
+            lappend channels [expr {([lindex $inner 2] + [lindex $outer 1]) / 2.0 / $dbu}]
+        }
+    }
+    return $channels
 }
 
 proc box_center {box dbu} {

@@ -13,10 +13,14 @@ foreach corner {ss ff tt} {
 set block_masters {fakeram7_2048x39 dsync_cg}
 set partition_pattern {^u_cg(\d+)$}
 set macro_pattern {^u_ram(\d+)_(\d)\.}
-# Between the macros of a pair and beside the column. Two halves of four macros, four channels
-# and one partition each make the die 436 um square; channels of 10.8 um would make it 475 um.
+# The two macros of a pair face each other across one pin channel, and the inner one's back
+# stands this gap from its partition's bank pins, which the top reaches over that macro on M6.
+# Two halves of four macros, two channels, two gaps and one partition then make the die 447 um
+# square with a partition up to 125.7 um wide.
 set pin_channel 5.4
-set tile_gap 5.4                         ;# between the halves and between the macro rows
+set block_gap 1.62
+set half_gap 0.54                        ;# least gap between the backs of the two halves' outer macros
+set tile_gap 5.4                         ;# between the macro rows
 # The descriptor and register pins of a partition face the modulator pins of the one above it,
 # and the top reaches both only through the gap between them. At 10.8 um the router left shorts
 # where a pin channel enters such a gap, so the gap takes the widest row multiple under 12 um.
@@ -44,9 +48,10 @@ set pin_order {
 }
 set pin_layers {hor M4 ver M5}
 
-# Each macro's pins face its partition, and each partition's bank pins face its pair.
+# The macros of a pair face each other, and each partition's bank pins face its pair.
 set facing_pins {
-    {u_ram(\d)_\d\..*} {addr_in[0]} {u_cg\1}
+    {u_ram(\d)_0\..*} {addr_in[0]} {u_ram\1_1.u_macro}
+    {u_ram(\d)_1\..*} {addr_in[0]} {u_ram\1_0.u_macro}
     {u_cg(\d)} {buf_rd_en} {u_ram\1_0.u_macro}
 }
 
