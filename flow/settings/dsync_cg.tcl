@@ -48,6 +48,7 @@ set hold_margin 15
 set eco_setup_margin 0
 set clock_sink_buffer {}
 set macro_clock_pins {}
+set partition_clock_pins {}
 set delayed_clocks {}                    ;# mod_clk keeps its own insertion target
 set clock_insertion_targets {}
 set trunk_layers {}

@@ -76,6 +76,10 @@ set eco_setup_margin 15
 # through a BUFx2 of its own, and core_clk came out about 70 ps later at every register.
 set clock_sink_buffer BUFx6f_ASAP7_75t_R
 
+# core_clk reaches each partition's pin by a trunk of its own from the port, and the partitions
+# are balanced against the top's registers by delay in front of those trunks.
+set partition_clock_pins {dsync_cg core_clk}
+
 # The macros' clock pins leave the net while the tree is built. Each then hangs on the register
 # tree two buffers above the leaf of its own bank port registers (u_ramG_B beside u_portG_B), or
 # just below the group's port gate where the gated tree is shallower, through a buffer at its
