@@ -12,12 +12,11 @@ set growth 1.075
 # One row between the die edge and the core: the outline is held by the top's width, and the
 # margin holds no ring, only the pin stubs.
 set core_margin 0.27
-# The top's square stays within 200,000 um2 up to a width of 115.776 um (two halves of four
-# macros, four pin channels and one partition, with the gap between them). The restamp's stretch
-# state after a loss needs a wider core at 58%, so the width follows the area up to this limit,
-# and the top's square grows past its goal with it. A larger core takes height instead, down to
-# an aspect of 1.49, and then the utilization rises, up to a point above 58%.
-set die_width_max 122.04
+# The top's square stays within 200,000 um2 up to a width of 125.658 um (two halves of four
+# macros, two pin channels, two gaps and one partition), so the width follows the area up to this
+# limit. A larger core takes height instead, down to an aspect of 1.49, and then the utilization
+# rises, up to a point above 58%.
+set die_width_max 125.658
 set aspect_min 1.49
 set utilization_max 0.59
 
