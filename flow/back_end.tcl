@@ -379,10 +379,15 @@ proc view_tree_latency {lib pin slew} {
     expr {([lindex $paths 0] + [lindex $paths 1]) / 2}
 }
 
+# The pin's arrival is taken midway between early and late at SS alone, as the top's registers'
+# mean is: the pin's own early arrival is that of FF, which put the partitions about 60 ps late.
 proc partition_insertion {iterm lib} {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-    expr {$arrival + [view_tree_latency $lib [[$iterm getMTerm] getName] [get_property $pin slew_max]]}
+    with_output_to_variable text [list report_arrival -scene ss -digits 6 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "[get_full_name $pin]: no rising arrival at SS"
+    }
+    expr {($early + $late) / 2 + [view_tree_latency $lib [[$iterm getMTerm] getName] [get_property $pin slew_max]]}
 }
 
 # BUFx2 cells in front of a buffer, at its place
