@@ -609,3 +609,78 @@ after the first layout of it.
      - Every packet passes its check with the loss fields, as in the RTL.
      - ``python3 -m model.stream``
 
+
+Review of the facing pairs
+--------------------------
+
+The stretch after a loss made the partition 120.69 um wide, and the partition's offset table is
+still growing it, so the top's square passed its 200,000 um2 goal with every macro facing its
+partition (row S12). The top floorplan now faces the two macros of each pair across one pin
+channel, with the inner macro's back 1.62 um from the partition's ``buf_`` pins, which fits a
+partition of up to 125.66 um wide (physical plan, section Top floorplan). The partition's core_clk
+pin is reached by a trunk of its own (physical plan, section Clock trees). The changed plan was
+reviewed as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - One 5.4 um channel now takes the pins, port registers and writer's wires of two macros,
+       about 260 macro pins where a channel used to have 130.
+     - serious
+     - The channel keeps 3.24 um of rows, and the 106 port registers of a pair fill about a
+       tenth of them. The macros close only M1 to M4, so the writer's wires can come down over
+       them on M5 and M7.
+     - global route overflow and router DRC of ``pairs_top``
+   * - T2
+     - The partition's 91 ``buf_`` pins face a gap of 1.62 um with no rows, and are reached only
+       over the inner macro. A narrow gap like the 10.8 um stack gap once left router shorts.
+     - serious
+     - The wires cross the macro on M6 and turn down on M5 within the gap, which has 33 M5 tracks.
+       No cell can stand there, so no repair buffer gathers in it.
+     - router DRC of ``pairs_top``
+   * - T3
+     - Routes to the lower partitions' north pins and from the upper partitions' south pins
+       passed down the pin channels beside the column, which are gone.
+     - moderate
+     - They pass over the inner macros on M5 and M7, and along the stack gaps on M4 and M6 as
+       before. The partitions close M1 to M6, so only M7 crosses them.
+     - global route congestion report of ``pairs_top``
+   * - T4
+     - ``buf_rd_data`` now leaves the inner macro on the side away from its partition and comes
+       back over it, and ``buf_rd_row`` crosses it to the port registers.
+     - minor
+     - The way is about 30 um, within the 60 um that the port budgets assume for the outer
+       macro.
+     - the partition's budgets in flat timing of ``pairs_flat``
+   * - T5
+     - Hold into the macros: both macros' clock buffers now stand in one channel, and their port
+       registers share the leaves there.
+     - moderate
+     - Each macro still hangs two levels above the leaf of its own port registers, with a
+       BUFx6f at its pin, so it is clocked ahead of the registers that feed it.
+     - flat hold at FF of ``pairs_flat``
+   * - T6
+     - Tree reach: no row stands beside a partition, so the top's buffers for a partition's
+       clock pins stand in the pair channels, 23 um and more from the partition's edge. The
+       modulator trunks' last stretch crosses the inner macro.
+     - serious
+     - The modulator trunks run up the channel of a pair beside the partition, found by query
+       of the blocks beside it. core_clk reaches each partition by a trunk of its own from the
+       port, down the pair channel nearest the port, balanced against the top's registers.
+       Open: flat timing found the partitions 80 to 113 ps behind the top's registers and
+       mod_clk4 at 356.2 ps before the ECO stage's move of the trunks.
+     - own clock check of ``pairs_flat``
+   * - T7
+     - The partitions stand at other offsets against the top's M7 straps, so the crossings that
+       feed the partition's drop analysis move.
+     - moderate
+     - The partition's power sources must be taken again from the new top
+       (``scripts/crossing_sources.py``) before its sign-off run.
+     - not run; the partition's ir check

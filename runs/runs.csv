@@ -88,3 +88,6 @@ stretch_cg_signoff,dsync_cg,10_final,23.0,0.0,16.8,0,0,5562,"whole sign-off of s
 stretch_cg_final,dsync_cg,10_final,,,,,,5562,"lock, design, bench, coverage, mutants and ir of stretch_cg_layout at a5a36df with the testbench of 49b4049 and the power sources of the new outline, five threads: bench 25 items (12 runs 80 s), coverage 99.49% and 97.81%, drop 0.32% VDD and 0.29% VSS, mutants 22 of 30 (FAIL, pending)"
 stretch_flat,both,10_final,0.0,0.0,14.3,,,,"own checks on stretch_cg_layout and stretch_top_layout: flat timing passes in func and shift at SS/TT/FF (func hold +34.9 / +22.9 / +14.3 ps, shift FF +4.7 ps); core_clk insertion 674.4 ps against 595 (fail, pending), skew 75.0 ps; mod_clkK 316.1 to 335.5 ps; clock-path slew 82.1 ps at most; outline, hold buffers 2.1% and 6.2%, SLVT 12.2% and 13.9%, idle power 4.7% and 6.7%, scan shift through 8 and 72 chains and the four-state reset check at seeds 1 and 2 pass"
 stretch_top_signoff,dsync_top,10_final,0.0,0.0,12.6,0,0,7045,"whole sign-off of stretch_top_layout at a5a36df, --record at ten threads, 1 h 46 min: SIGNOFF FAIL on mutants (25 of 30) and levels (the partition's run failed), goals open (die area 208,950 um2, pending); 26 checks passed, bench 25.000 Gb/s and 33.3 ns in 55 s, 172.04 mW"
+pairs_top,dsync_top,10_final,-26.2,-26.2,15.5,0,0,6267,"top with the facing pairs (commit a2caf19) and core_clk trunks to the partitions (commit 6a73943) on the partition of stretch_cg_layout (rebuilt, same figures), eight threads: 437.40 um square (191,319 um2); global route without overflow, router DRC and antenna reports empty, 822,178 um of wire; hold buffers 3415 cells 280.4 um2 4.47%; flow final report setup -26.2 ps at SS from each partition's cfg_ack to u_apb_regs.u_gate_access, hold +15.5 ps at FF"
+pairs_flat,both,10_final,-24.0,,38.4,,,,"flat timing of pairs_top in mode func at SS only (TT, FF and mode shift cut off for time): setup -24.0 ps at u_apb_regs.u_gate_access.u_icg/ENA, hold +38.4 ps; core_clk 629.5 ps (674.4 before) with skew 136.4 ps (limit 100), top registers mean 507.7 max 545.1, partitions 596.0 to 629.5 with 287 to 294 ps inside; mod_clk4 356.2 ps (limit 350), other mod_clkK 327.7 to 343.4 ps"
+pairs_top_eco,dsync_top,10_final,5.4,0.0,15.5,0,0,6278,"pairs_top with the ECO stage's move of the partitions' core_clk trunks (commit 6871508), four threads: each trunk one delay cell earlier (28.7 ps), u_cg6's two; flow final report setup +5.4 ps at SS, hold +38.4 / +24.6 / +15.5 ps SS/TT/FF in both modes; hold buffers 3395 cells 278.8 um2 4.44%; router DRC and antenna reports empty; floorplan check passes on the routed top (437.40 um, channels 11.89 um); flat timing and own clock checks not finished"
