@@ -393,7 +393,9 @@ mod_clkK    315 to 350 ps          150 ps               165 to 200 ps
   layouts of commit eabf5e0 (run ``stretch_flat``). With the partitions' own trunks, before the
   ECO stage's move, the top's registers stand at a mean of 507.7 ps and at most 545.1 ps, and the
   partitions' registers at 596.0 to 629.5 ps, about 290 ps of it inside the partition (run
-  ``pairs_flat``).
+  ``pairs_flat``). After the move the partitions reach 571.7 to 601.0 ps, so core_clk misses
+  595 ps by 6.0 ps and its skew of 100 ps by 7.9 ps at ``u_cg2``, and mod_clk4 reaches 356.2 ps
+  (run ``pairs_flat_eco``, SS only).
 
 In mode ``shift`` a partition sees the one shift clock arrive at its two clock ports at different
 times: by the budgets above, core_clk comes up to 145 ps after mod_clk at SS. The partition's

@@ -147,12 +147,22 @@ router DRC, antennas                     empty                   empty
 Open and unchecked
 ------------------
 
-* Flat timing and ``make check-clocks`` on the layouts after the move were not finished within
-  this work, and the runs before it covered mode func at SS only. core_clk's insertion and skew
-  after the move, and mod_clk4 (356.2 ps before it, against 350 ps), are therefore not known.
-  mod_clk4's trunk runs 331 um from its foot with no delay cell left at its root, and its last
-  stretch now crosses the inner macro, 54 um from the channel to the pin where the pin channel
-  beside the column gave 32 um.
+* Flat timing after the move was run in mode func at SS only (TT, FF and mode shift cut off for
+  time), so ``make check-clocks``, which reads all three corners, was not run. From its SS files:
+
+  .. code-block:: text
+
+     FLAT TIMING PASS: func ss, 0 faults     (setup +7.6 ps at the access gate, hold +38.4 ps)
+     core_clk max 601.0 min 493.0 skew 107.9 (674.4 and 75.0 on the layouts of eabf5e0)
+     top core_clk registers: mean 507.7, latest 545.0
+     u_cg2 core_clk  latest 601.0  entry 310.8  inside 290.2
+     u_cg4 mod_clk4  latest 356.2  entry 214.9  inside 141.3
+
+  core_clk misses 595 ps by 6.0 ps and its 100 ps skew by 7.9 ps, at ``u_cg2``, whose trunk kept
+  no delay cell to give up. mod_clk4 misses 350 ps by 6.2 ps; the other modulator clocks stand
+  at 327.6 to 343.4 ps. mod_clk4's trunk runs 331 um from its foot with no delay cell left at its
+  root, and its last stretch now crosses the inner macro, 54 um from the channel to the pin where
+  the pin channel beside the column gave 32 um.
 * The tree stage's balance and the ECO stage's move with the SS-only arrival (commit 40378bd)
   have not been through a layout. With them the partitions should stand about 60 ps earlier
   against the top's registers than in these layouts.

@@ -91,3 +91,4 @@ stretch_top_signoff,dsync_top,10_final,0.0,0.0,12.6,0,0,7045,"whole sign-off of 
 pairs_top,dsync_top,10_final,-26.2,-26.2,15.5,0,0,6267,"top with the facing pairs (commit a2caf19) and core_clk trunks to the partitions (commit 6a73943) on the partition of stretch_cg_layout (rebuilt, same figures), eight threads: 437.40 um square (191,319 um2); global route without overflow, router DRC and antenna reports empty, 822,178 um of wire; hold buffers 3415 cells 280.4 um2 4.47%; flow final report setup -26.2 ps at SS from each partition's cfg_ack to u_apb_regs.u_gate_access, hold +15.5 ps at FF"
 pairs_flat,both,10_final,-24.0,,38.4,,,,"flat timing of pairs_top in mode func at SS only (TT, FF and mode shift cut off for time): setup -24.0 ps at u_apb_regs.u_gate_access.u_icg/ENA, hold +38.4 ps; core_clk 629.5 ps (674.4 before) with skew 136.4 ps (limit 100), top registers mean 507.7 max 545.1, partitions 596.0 to 629.5 with 287 to 294 ps inside; mod_clk4 356.2 ps (limit 350), other mod_clkK 327.7 to 343.4 ps"
 pairs_top_eco,dsync_top,10_final,5.4,0.0,15.5,0,0,6278,"pairs_top with the ECO stage's move of the partitions' core_clk trunks (commit 6871508), four threads: each trunk one delay cell earlier (28.7 ps), u_cg6's two; flow final report setup +5.4 ps at SS, hold +38.4 / +24.6 / +15.5 ps SS/TT/FF in both modes; hold buffers 3395 cells 278.8 um2 4.44%; router DRC and antenna reports empty; floorplan check passes on the routed top (437.40 um, channels 11.89 um); flat timing and own clock checks not finished"
+pairs_flat_eco,both,10_final,7.6,,38.4,,,,"flat timing of pairs_top_eco in mode func at SS only (TT, FF and shift cut off for time): FLAT TIMING PASS, setup +7.6 ps at u_apb_regs.u_gate_access.u_icg/ENA, hold +38.4 ps; core_clk 601.0 ps against 595 (674.4 on eabf5e0) with skew 107.9 ps against 100, latest u_cg2; top registers mean 507.7 max 545.0; mod_clk4 356.2 ps against 350, other mod_clkK 327.6 to 343.4 ps; check-clocks not run"
