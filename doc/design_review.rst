@@ -593,9 +593,9 @@ after the first layout of it.
      - The change adds 382 registers and 287 um2 of synthesized area, so the partition no longer
        fits 115.776 um at 58%, and the top's square passes 200,000 um2.
      - serious
-     - The partition keeps 3:2 at 58% (120.69 x 80.46 um), and the top's square grows with it
-       to 457.11 um (208,950 um2). The die-area goal is missed; the area has to be found in the
-       partition or the top floorplan, which needs its own review.
+     - The partition keeps 3:2 at 58%, and the top's square grows with it. The facing pairs
+       (rows T1 to T7) hold a partition of up to 125.66 um within the goal, which the held PCRs
+       pass (row H15). The die-area goal is missed.
      - ``signoff/pending``, the top's sign-off run
    * - S13
      - The specification put the place, not the count, at ``L - 7g`` to ``L - g``, the stretch's
@@ -733,7 +733,9 @@ specification and the RTL alone, without simulation.
        um2), so the partition is 131.22 x 87.48 um at 3:2 and 58%, and the top's square grows
        with it.
      - serious
-     - The top floorplan has to take the larger partition (row S12).
+     - Not met. The layouts of this change keep the floorplan of row S12, at 478.17 um square
+       (228,647 um2). The facing pairs (rows T1 to T7) hold a partition of up to 125.66 um within
+       the goal, and give 458.46 um square (210,186 um2) with this one at their floorplan stage.
      - ``signoff/pending``, the top's sign-off run
 
 Review of the facing pairs

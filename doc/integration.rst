@@ -1,8 +1,8 @@
 Ripollet-DSYNC integration notes
 ================================
 
-``dsync_top`` is delivered as a hard macro, 457.11 um square, with its eight ``dsync_cg``
-partitions and sixteen flow buffer SRAMs inside. These notes give what chip integration needs to
+``dsync_top`` is delivered as a hard macro, 478.17 um square in the layouts of the RTL of commit
+161ef29, with its eight ``dsync_cg`` partitions and sixteen flow buffer SRAMs inside. These notes give what chip integration needs to
 place it, feed it, clock it and time it. The ports and registers are specified in the
 Ripollet-DSYNC interface, and the structure behind them in the Ripollet-DSYNC specification
 (chapter Physical plan for the sizes and budgets derived here).
@@ -67,27 +67,27 @@ east, west                       none
 =================== ============ ===================================================================
 
 Inside, the die is split into a west half (groups 0 to 3) and an east half (groups 4 to 7) under a
-95.3 um band of the top's own logic along the north edge. Each half holds one column of four
+88.3 um band of the top's own logic along the north edge. Each half holds one column of four
 partitions, lying flat, between two rows of SRAM pairs. Positions are the lower left corners of
 the placed blocks in um (final DEF).
 
 ============== ================ =========== ======================================================
 block          position         orientation note
 ============== ================ =========== ======================================================
-``u_cg0``      53.664, 279.216  R0          west column, north; ``buf_`` pins face west
-``u_cg1``      53.622, 186.864  MY          ``buf_`` pins face east
-``u_cg2``      53.664, 94.512   R0
-``u_cg3``      53.622, 2.160    MY          west column, south
-``u_cg4``      282.816, 279.216 R0          east column, north
-``u_cg5``      282.822, 186.864 MY
-``u_cg6``      282.816, 94.512  R0
-``u_cg7``      282.822, 2.160   MY          east column, south
-``u_ramK_J``   2.160 to 434.616 R180 or R0  two rows of eight macros (20.33 x 166.6 um), pins
+``u_cg0``      53.664, 300.240  R0          west column, north; ``buf_`` pins face west
+``u_cg1``      53.652, 200.880  MY          ``buf_`` pins face east
+``u_cg2``      53.664, 101.520  R0
+``u_cg3``      53.652, 2.160    MY          west column, south
+``u_cg4``      293.328, 300.240 R0          east column, north
+``u_cg5``      293.364, 200.880 MY
+``u_cg6``      293.328, 101.520 R0
+``u_cg7``      293.364, 2.160   MY          east column, south
+``u_ramK_J``   2.160 to 455.676 R180 or R0  two rows of eight macros (20.33 x 166.6 um), pins
                                             facing the partition of group K; west pairs R180,
                                             east pairs R0
 ============== ================ =========== ======================================================
 
-Every gap between two hard blocks is at most 12 um (11.89 um at the widest by the own outline
+Every gap between two hard blocks is at most 12 um (11.88 um at the widest by the own outline
 check). The rows of standard cells stop 1.08 um beside a block and 6 um above and below one, so
 the gaps between stacked blocks carry only wires.
 

@@ -34,8 +34,9 @@ south edge, group 0 at the west end. The outputs of the upper partitions run sou
 ones on M7.
 
 Eight macro columns and two partition columns set the die's side, and the band takes the height
-that the column of partitions leaves. The partition is growing (the offset table of
-``pcr_offset``), so the floorplan is sized for a partition of up to 125.5 x 83.7 um.
+that the column of partitions leaves. The square stays within its goal for a partition of up to
+125.66 um wide. The restamp's held PCRs make the present partition 131.22 um wide, which these
+rules put at 458.46 um square.
 
 ================================== ========= ====================== ==================================
 arrangement                        pin       side at 125.5 um       limit
@@ -69,9 +70,10 @@ cell area of the netlist as it will stand after the scan swap (every DFFHQN coun
 twin, every asynchronous flip-flop with its scan multiplexer), grown by what the clock tree,
 repair and taps added in an earlier layout, at 58% utilization. The top's width is two halves of
 four macros, two pin channels, two gaps and one partition, so its square stays within 200,000 um2
-while the partition is at most 125.658 um wide (section Top floorplan). That is the cap on its
-width, and a core that needs more still takes height instead, down to a width over height of
-1.49, and then stands above 58%, up to 59%.
+while the partition is at most 125.658 um wide (section Top floorplan). The restamp's held PCRs
+need a core of about 131 um, so the cap on the width is 132 um, and the top's square grows past
+its goal with it. A core that needs more still takes height instead, down to a width over height
+of 1.49, and then stands above 58%, up to 59%.
 
 .. code-block:: text
 
@@ -79,12 +81,12 @@ width, and a core that needs more still takes height instead, down to a width ov
    die height  = h with (1.5 h - 0.54 um) (h - 0.54 um) = core area,
                  rounded up to the 0.27 um row
    die width   = 1.5 x die height, to the nearest 0.054 um site
-   if wider than 125.658 um: width 125.658 um, height for the core area, at most
-                 125.658 / 1.49 rounded down to the row
+   if wider than 132 um: width 132 um, height for the core area, at most
+                 132 / 1.49 rounded down to the row
    core        = die less 0.27 um on every side
 
-The restamp with the stretch after a loss has 5,176.0 um2 of cells after the scan swap, so the
-partition is 120.69 x 80.46 um (run record Stretch after a loss).
+The restamp with the held PCRs has 6,117.1 um2 of cells after the scan swap, so the partition is
+131.22 x 87.48 um (run record Held PCRs).
 
 The top is sized from the partition's outline and the macro (20.33 x 166.6 um):
 
@@ -131,18 +133,23 @@ placement check in CI holds the placed partition to at most 58%, since the tree 
 still to come, and ``make check-targets`` holds the final layout to within a point of 58%. With
 the partition of the stretch after a loss (run record Stretch after a loss) and the facing pairs
 (run record Facing pairs and partition clock trunks), these rules give the figures below. The
-scan-inserted area is the one that the partition's floorplan stage reports.
+scan-inserted area is the one that the partition's floorplan stage reports. The last column is
+the top's floorplan stage with the partition of the held PCRs (run record Held PCRs), which was
+not laid out further.
 
-=============================== ================== ==================
-figure                          dsync_cg           dsync_top
-=============================== ================== ==================
-scan-inserted cell area         5,176.0 um2
-die                             120.69 x 80.46 um  437.40 um square
-core                            120.15 x 79.92 um  433.08 um square
-die area (goal)                 9,710.7 um2        191,319 um2 (200,000)
-stack gap, middle gap                              11.88 um, 0.76 um
-band over the column                               75.60 um
-=============================== ================== ==================
+=============================== ================== ================== ==================
+figure                          dsync_cg           dsync_top          dsync_top, held
+                                                                      PCRs
+=============================== ================== ================== ==================
+scan-inserted cell area         5,176.0 um2                           6,117.1 um2 in the
+                                                                      partition
+die                             120.69 x 80.46 um  437.40 um square   458.46 um square
+core                            120.15 x 79.92 um  433.08 um square   454.14 um square
+die area (goal)                 9,710.7 um2        191,319 um2        210,186 um2
+                                                   (200,000)          (200,000)
+stack gap, middle gap                              11.88 um, 0.76 um  11.88 um, 0.76 um
+band over the column                               75.60 um           68.58 um
+=============================== ================== ================== ==================
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
