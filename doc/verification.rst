@@ -886,63 +886,43 @@ Limits
 Status
 ~~~~~~
 
-On the RTL of commit 161ef29 with the testbench of commit 4802def, in a plain Verilator build,
+On the RTL of commit 161ef29, in the simulator built as the sign-off command builds it,
 ``restamp_cases`` (with ``table_overflow`` and the five stretch runs) and ``recovery_cases`` pass
-at seeds 1 to 3, and the other ten runs pass at seed 1 (section Runs). The sign-off command has
-not been run on that testbench.
+at seeds 1 to 3, ``table_overflow`` alone at seeds 1 to 8 and ``stretch_causes`` at seeds 1 to
+3, and the other ten runs pass at seed 1. The aimed PCRs of the stretch runs lie within 0.032 us of
+their flow's delay at seed 1. In the partition's whole sign-off run at commit 954ccc2 (run
+``held_cg_signoff``) all twelve runs pass in 94 s together, and their gate simulation, with
+99.84% of lines and 98.22% of branches covered, and the mutant check catches 19 of 30 of the full
+draw and 16 of 20 of the control draw. That run's bench is from before the lanes of commit
+4802def and the offset table case of commit 83ff46e. Eight survivors of the full draw lie in the
+new restamp logic (the offset table's turn and lookup, a held PCR's field, the stretch's opening
+and drop check, and one flow's owed-carry limit). The stretch runs each run on one flow, so a
+mutant of another flow's copy of ``pace_acc`` passes them (``signoff/pending``).
 
-On the RTL of commit eabf5e0, in the simulator built as the sign-off command builds it,
-``restamp_cases`` (with both lost jumps) and ``recovery_cases`` pass at seeds 1 to 3, and
-``base_jump_lost`` and ``pcr_pid_jump_lost`` pass alone at seeds 1 to 3. The other ten runs pass
-at seed 1. ``table_overflow`` fails at seeds 1 to 3, on 2, 4 and 4 flows:
+On the RTL of commit eabf5e0, in the same simulator, ``table_overflow`` failed at seeds 1 to 3 on
+2, 4 and 4 flows, and each of the five stretch runs at seeds 1 to 3, alone and in
+``+test=stretch_causes``, with a PCR that left with a known place:
 
 .. code-block:: text
 
    table_overflow: flow 3 PID 0x503 PCR of source packet 139 out at 396.055 us is -10.810 us off
      the flow's delay (-4.00 packet times), 0 to 0 allowed                        (seed 1)
-   table_overflow: flow 0 PID 0x600 PCR of source packet 142 out at 434.729 us is 16.200 us off
-     the flow's delay (6.00 packet times), 0 to 0 allowed                         (seed 2)
-
-Every failing PCR leaves after a teller of its stretch has arrived at the partition. The design
-tells a count only when its PCR is restamped, and a PID whose entry was taken in turn cannot tell
-(specification, Limits of the restamp), and we have not traced each failing PCR to one of the two.
-It is a listed miss.
-
-The five stretch runs (section Stretches after a loss) take its causes one at a time, and each
-fails on the RTL of commit 52038d9 at seeds 1 to 3, alone and in ``+test=stretch_causes``. Each
-failing PCR left with a known place:
-
-.. code-block:: text
-
    stretch_queued: flow 0 PID 0x300 PCR of source packet 58 out at 170.848 us is 9.234 us off the
      flow's delay (4.01 packet times), 0 to 0 allowed      (fresh PID, the teller queued behind)
    stretch_learn: flow 1 PID 0x301 PCR of source packet 77 out at 234.305 us is 7.494 us off the
      flow's delay (3.00 packet times), 0 to 0 allowed      (its PCRs were placed by a told count)
    stretch_burst: flow 2 PID 0x302 PCR of source packet 61 out at 220.248 us is 11.580 us off the
-     flow's delay (3.99 packet times), 0 to 0 allowed      (released at once by an overdue anchor;
-                                                            packet 63 of the burst 2.00 packet times
-                                                            off, packet 60 on its carry on place)
+     flow's delay (3.99 packet times), 0 to 0 allowed      (released at once by an overdue anchor)
    stretch_underflow: flow 3 PID 0x303 PCR of source packet 70 out at 179.539 us is 11.068 us off
      the flow's delay (5.03 packet times), 0 to 0 allowed  (after the underflow; packet 72 too)
    stretch_turn: flow 0 PID 0x600 PCR of source packet 91 out at 604.743 us is 10.392 us off the
      flow's delay (4.00 packet times), 0 to 0 allowed      (its entry taken in turn)
 
-(times of ``stretch_causes`` at seed 1). In ``stretch_burst`` and ``stretch_underflow`` the steady
-PID's PCRs in the same places lie on place; the fresh PID's miss.
+(times of ``stretch_causes`` at seed 1, and of ``table_overflow`` alone). With 16 entries
+``stretch_turn`` no longer turns the table, and the offset table case does.
 
-The sign-off command's run of bench, coverage and mutants on these RTL and testbench (run
-``stretch_cg_final``) passes all twelve runs, 80 s together, and their gate simulation, with
-99.49% of lines and 97.81% of branches covered, and catches 22 of 30 mutants of the full draw,
-against 85%. Six survivors lie in ``pcr_offset``: four in the offset table's lookup and turn
-(``next_victim``, ``hit_index``, ``free_index`` and the clear of an entry at its flow's
-restart), where a PID that misses its entry now takes the stretch's told count, the drop check
-in the stretch's correction cycle, and bit 4 of the sampled PID, as before. ``ev_reject`` and
-``lim_add`` survived before. The control draw leaves ``head_gap``, ``filling``, a bit of
-``gear_cnt`` and the drop check before the fallback. None of them has a run that sees it yet
-(``signoff/pending``).
-
-The mutant check run again on the same RTL with the bench of commit 52038d9 caught the same 22 of
-30 and 16 of 20, with the same twelve survivors. We then ran ``gear_steps`` on the mutated design
+On the RTL of commit eabf5e0 the mutant check, run again with the bench of commit 52038d9, caught
+22 of 30 and 16 of 20, with twelve survivors. We then ran ``gear_steps`` on the mutated design
 of that check with each survivor switched in, and each passed, so the directed run adds no catch
 to this draw. The control draw's bit of ``gear_cnt`` is set only by a loop end at gear 0, and the
 count is read only at a gear above 0, which a flow reaches only through its first restart, which

@@ -92,3 +92,7 @@ pairs_top,dsync_top,10_final,-26.2,-26.2,15.5,0,0,6267,"top with the facing pair
 pairs_flat,both,10_final,-24.0,,38.4,,,,"flat timing of pairs_top in mode func at SS only (TT, FF and mode shift cut off for time): setup -24.0 ps at u_apb_regs.u_gate_access.u_icg/ENA, hold +38.4 ps; core_clk 629.5 ps (674.4 before) with skew 136.4 ps (limit 100), top registers mean 507.7 max 545.1, partitions 596.0 to 629.5 with 287 to 294 ps inside; mod_clk4 356.2 ps (limit 350), other mod_clkK 327.7 to 343.4 ps"
 pairs_top_eco,dsync_top,10_final,5.4,0.0,15.5,0,0,6278,"pairs_top with the ECO stage's move of the partitions' core_clk trunks (commit 6871508), four threads: each trunk one delay cell earlier (28.7 ps), u_cg6's two; flow final report setup +5.4 ps at SS, hold +38.4 / +24.6 / +15.5 ps SS/TT/FF in both modes; hold buffers 3395 cells 278.8 um2 4.44%; router DRC and antenna reports empty; floorplan check passes on the routed top (437.40 um, channels 11.89 um); flat timing and own clock checks not finished"
 pairs_flat_eco,both,10_final,7.6,,38.4,,,,"flat timing of pairs_top_eco in mode func at SS only (TT, FF and shift cut off for time): FLAT TIMING PASS, setup +7.6 ps at u_apb_regs.u_gate_access.u_icg/ENA, hold +38.4 ps; core_clk 601.0 ps against 595 (674.4 on eabf5e0) with skew 107.9 ps against 100, latest u_cg2; top registers mean 507.7 max 545.0; mod_clk4 356.2 ps against 350, other mod_clkK 327.6 to 343.4 ps; check-clocks not run"
+held_cg_signoff,dsync_cg,10_final,23.7,0.0,16.2,0,0,6594,"whole sign-off of the partition of the RTL and flow of 161ef29 at 954ccc2, --record at eight threads, 2 h 37 min: SIGNOFF OPEN with mutants open (19 of 30, pending), 26 checks passed; hold +35.2 / +26.1 / +16.2 ps SS/TT/FF both modes; utilization 58.42%, aspect 1.500 (131.22 x 87.48 um); 10.86 mW; coverage 99.84% and 98.22%; drop 0.55% with the power sources of the previous outline; bench 94 s"
+held_top_layout,dsync_top,10_final,0.0,0.0,12.7,0,0,6911,"top of the RTL and flow of 161ef29 on the partition of held_cg_signoff, eight threads, 50 min on a loaded machine: 478.17 um square (228,647 um2), hold buffers 5,028 cells, 6.07%; flow final report hold +12.7 ps (func FF and shift FF)"
+held_flat,both,10_final,17.5,0.0,12.7,,,,"own checks on held_cg_signoff and held_top_layout: flat timing passes in func and shift at SS/TT/FF (func setup +17.5 ps, hold +31.5 / +20.8 / +12.7 ps, shift +15.7 / +19.8 / +12.7 ps); core_clk insertion 730.0 ps against 595 (fail, pending), skew 48.5 ps; mod_clk1 353.7 and mod_clk4 362.7 ps against 350 (fail), the others 317.0 to 347.4 ps; clock-path slew 95.3 ps at most; outline, hold buffers 2.0% and 6.1%, SLVT 12.3% and 12.5%, partition idle power 5.4% pass"
+pairs_held_floorplan,dsync_top,2_floorplan,,,,,,,"floorplan stage of the flow of ed92893 (facing pairs) with the partition of 161ef29: 458.46 um square (210,186 um2), band 68.58 um; not laid out further"
