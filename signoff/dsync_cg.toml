@@ -21,7 +21,7 @@ top = "dsync_cg_tb"
 files = ["tb/cg/cg_tb_pkg.sv", "tb/cg/cg_top_model.sv", "tb/cg/cg_out_monitor.sv", "tb/cg/dsync_cg_tb.sv"]
 inc = ["tb/cg"]
 timescale = "1ns/1ps"
-plusargs = ["+test=gear_steps"]
+plusargs = ["+test=gear_steps", "+test=stretch_flows"]
 
 # MODES
 [[mode]]

@@ -3072,6 +3072,41 @@
     stretch_teller.delete();
   endtask
 
+  // STRETCH FLOWS
+  // The four stretch cases of restamp_cases again, each on flows it does not run on there, in two
+  // rounds of four lanes. Every flow holds a case in each round, and the lanes start together, so
+  // the losses of the four flows fall within a few packet times of each other and the stretches of
+  // flows 0 and 2, and of 1 and 3, are open at once. Flows 0 and 1 share their programs' PIDs, as
+  // do 2 and 3, so an entry matched on its PID alone is taken by the wrong flow.
+  localparam int STRETCH_QUEUED = 0;
+  localparam int STRETCH_LEARN = 1;
+  localparam int STRETCH_BURST = 2;
+  localparam int STRETCH_UNDERFLOW = 3;
+
+  task automatic stretch_case(int which, int flow);
+    case (which)
+      STRETCH_QUEUED: stretch_queued_case(flow);
+      STRETCH_LEARN: stretch_learn_case(flow);
+      STRETCH_BURST: stretch_burst_case(flow);
+      default: stretch_underflow_case(flow);
+    endcase
+    reset_flow(flow);
+  endtask
+
+  task automatic stretch_lane(int flow, int first, int second);
+    stretch_case(first, flow);
+    stretch_case(second, flow);
+  endtask
+
+  task automatic run_stretch_flows();
+    fork
+      stretch_lane(0, STRETCH_UNDERFLOW, STRETCH_LEARN);
+      stretch_lane(1, STRETCH_QUEUED, STRETCH_UNDERFLOW);
+      stretch_lane(2, STRETCH_BURST, STRETCH_QUEUED);
+      stretch_lane(3, STRETCH_LEARN, STRETCH_BURST);
+    join
+  endtask
+
   // The offset table case runs first, since it counts the table's turn from power-up, and
   // table_overflow then takes the whole group. The other cases run in four lanes, one a flow,
   // each case starting as soon as the one before it on its flow has drained. early_offsets and
@@ -3166,6 +3201,7 @@
         end
       end
     join
+    if (case_mask[15]) run_stretch_flows();
     drain_and_check(0);
     check_sent(4'hF);
   endtask

@@ -1089,6 +1089,7 @@ module dsync_cg_tb;
       "stretch_burst": restamp_mask = 15'b001000000000000;
       "stretch_underflow": restamp_mask = 15'b010000000000000;
       "stretch_turn": restamp_mask = 15'b100000000000000;
+      "stretch_flows": restamp_mask = 16'h8000;
       default: ;
     endcase
     power_up();
