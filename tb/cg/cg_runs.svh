@@ -3074,10 +3074,8 @@
 
   // STRETCH FLOWS
   // The four stretch cases of restamp_cases again, each on flows it does not run on there, in two
-  // rounds of four lanes. Every flow holds a case in each round, and the lanes start together, so
-  // the losses of the four flows fall within a few packet times of each other and the stretches of
-  // flows 0 and 2, and of 1 and 3, are open at once. Flows 0 and 1 share their programs' PIDs, as
-  // do 2 and 3, so an entry matched on its PID alone is taken by the wrong flow.
+  // rounds of four lanes. The lanes start together, so in the first round the stretches of all
+  // four flows are open at once, with entries of every flow in the offset table.
   localparam int STRETCH_QUEUED = 0;
   localparam int STRETCH_LEARN = 1;
   localparam int STRETCH_BURST = 2;
