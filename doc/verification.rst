@@ -654,18 +654,66 @@ The sign-off command takes twelve runs of the design file's bench, and those alr
 under ``[[extra_bench]]`` in ``signoff/dsync_cg.toml`` with one plusargs entry a run. Its runs
 count in the mutant and coverage checks like the others, though not at a release.
 
-================ =============================================================== ========= =====
-run              checks                                                          simulated wall
-================ =============================================================== ========= =====
-``gear_steps``   four flows at one packet every 1.2 us in frames of one packet,  93 us     0.7 s
-                 BLOCK 0, GEAR_LEN 3 and GEARS 7, 5, 3 and 2: each flow locks on
-                 exactly the 59th, 43rd, 27th and 19th PCR of its PCR PID, with
-                 FLOW_STATUS polled without a pause; then no underflow or
-                 reject, one restart a flow and CNT_SENT
-================ =============================================================== ========= =====
+================= =============================================================== ========= =====
+run               checks                                                          simulated wall
+================= =============================================================== ========= =====
+``gear_steps``    four flows at one packet every 1.2 us in frames of one packet,  93 us     0.7 s
+                  BLOCK 0, GEAR_LEN 3 and GEARS 7, 5, 3 and 2: each flow locks on
+                  exactly the 59th, 43rd, 27th and 19th PCR of its PCR PID, with
+                  FLOW_STATUS polled without a pause; then no underflow or
+                  reject, one restart a flow and CNT_SENT
+``stretch_flows`` the four stretch cases of ``restamp_cases`` (section Stretches  604 us    3.1 s
+                  after a loss) on the flows that they miss there, in two rounds
+                  of four lanes: stretch_underflow then stretch_learn on flow 0,
+                  stretch_queued then stretch_underflow on flow 1,
+                  stretch_burst then stretch_queued on flow 2, and
+                  stretch_learn then stretch_burst on flow 3; every PCR judged
+                  by its stretch and every aimed PCR on its place
+================= =============================================================== ========= =====
 
 The runs of the main bench use two or four blocks a gear, so bit 2 of the count of blocks in a
 gear was never set. A copy of the RTL with that bit held at 0 never locks in ``gear_steps``.
+
+In ``restamp_cases`` each stretch case runs on one flow and flow 2 runs none, so a fault in one
+flow's copy of the pacing, or in the offset table's choice between flows, can pass there.
+``stretch_flows`` runs each case on two other flows. The four lanes start together, and at seed
+1 the first losses of flows 0, 1, 3 and 2 fall at 138.8, 142.7, 150.0 and 176.4 us, so the
+stretches of all four flows are open at once and the table holds entries of every flow. Between
+its two cases each lane disables its flow (``reset_flow``) while the other flows run on, which
+frees that flow's entries under the others. The run passes at seeds 1 to 3 on the RTL of commit
+28db7b4, in 2.8 to 3.6 s of wall time in a plain Verilator build at -O1.
+
+We built the bench against a copy of the RTL in which each survivor of the last mutant check can
+be switched in alone by a plusarg (the copy is not kept), and ran ``stretch_flows`` at seeds 1 to
+3. The results were the same at every seed:
+
+=========================================================== ============================================
+survivor                                                    ``stretch_flows``
+=========================================================== ============================================
+``pace_acc`` line 360, ``head_carry`` held at 0, on flow    passes on each flow, though ``head_carry``
+0, 1, 2 or 3                                                is set on every flow in the run
+``pace_acc`` line 247, ``head_gap`` of flow 2 held at 1     passes
+``pcr_offset`` line 477, a stretch opens told               passes
+``pcr_offset`` line 471, the count's drop check held at 0   passes
+``pcr_offset`` line 339, bit 1 of the flow of ``told``      passes
+inverted
+``pcr_offset`` line 163, bit 7 of the second held PCR's     passes
+extension held at 0
+``pcr_offset`` line 603, the turn wraps after entry 11      passes
+``pcr_offset`` line 596, flow 2's restart clears none of    passes
+its entries
+``pcr_offset`` line 597, entry 4 toggles where its clear    fails in stretch_underflow on flow 1, PID
+is due                                                      0x301 5.03 packet times off its place
+``pcr_offset`` line 258, the flow match of the lookup       fails in stretch_underflow on flows 0 and 1
+inverted for ``hit_index``                                  and stretch_learn on flows 0 and 3, 2.01 to
+                                                            5.99 packet times off
+=========================================================== ============================================
+
+Two of these are our reading of the mutant's text and may not be the mutant itself. The entry's
+clear was also tried as an entry 4 that toggles whenever it is not cleared, and that passes. The
+flow match as we wrote it also fails ``stretch_causes``, which the survivor passed, so we do not
+count it as caught. ``head_carry`` and ``head_gap`` change the stretch state of a released head
+only, and in these cases the offset table still gives each PCR its place. Neither is seen yet.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
