@@ -945,7 +945,9 @@ draw and 16 of 20 of the control draw. That run's bench is from before the lanes
 4802def and the offset table case of commit 83ff46e. Eight survivors of the full draw lie in the
 new restamp logic (the offset table's turn and lookup, a held PCR's field, the stretch's opening
 and drop check, and one flow's owed-carry limit). The stretch runs each run on one flow, so a
-mutant of another flow's copy of ``pace_acc`` passes them (``signoff/pending``).
+mutant of another flow's copy of ``pace_acc`` passes them (``signoff/pending``). With the final testbench (lanes,
+the offset table case for 16 entries and ``gear_steps``) the mutant check catches 23 of 30 and 17
+of 20 (run ``held_cg_final``).
 
 On the RTL of commit eabf5e0, in the same simulator, ``table_overflow`` failed at seeds 1 to 3 on
 2, 4 and 4 flows, and each of the five stretch runs at seeds 1 to 3, alone and in

@@ -143,8 +143,9 @@ run is open, and the die-area goal is missed.
 
 The partition's run of bench, coverage, mutants and drop with the final testbench and the power
 sources of the new outline (``held_cg_final``, four threads) passes bench (twelve runs in 77 s),
-coverage (99.8% and 98.2%) and drop (0.31% VDD, 0.29% VSS against 1%). Its mutant check had not
-ended when this record was written.
+coverage (99.8% and 98.2%) and drop (0.31% VDD, 0.29% VSS against 1%), and its mutant check
+catches 23 of 30 and 17 of 20: the offset table case that turns the 16 entries catches the table's
+turn and clears.
 
 Not run or not finished: the own checks' flat timing ran on these layouts, but the partition's
 stages 2 to 7 were rebuilt in the shared build folder after the facing pairs were merged, until

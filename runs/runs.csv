@@ -97,4 +97,4 @@ held_top_layout,dsync_top,10_final,0.0,0.0,12.7,0,0,6911,"top of the RTL and flo
 held_flat,both,10_final,17.5,0.0,12.7,,,,"own checks on held_cg_signoff and held_top_layout: flat timing passes in func and shift at SS/TT/FF (func setup +17.5 ps, hold +31.5 / +20.8 / +12.7 ps, shift +15.7 / +19.8 / +12.7 ps); core_clk insertion 730.0 ps against 595 (fail, pending), skew 48.5 ps; mod_clk1 353.7 and mod_clk4 362.7 ps against 350 (fail), the others 317.0 to 347.4 ps; clock-path slew 95.3 ps at most; outline, hold buffers 2.0% and 6.1%, SLVT 12.3% and 12.5%, partition idle power 5.4% pass"
 pairs_held_floorplan,dsync_top,2_floorplan,,,,,,,"floorplan stage of the flow of ed92893 (facing pairs) with the partition of 161ef29: 458.46 um square (210,186 um2), band 68.58 um; not laid out further"
 held_top_signoff,dsync_top,10_final,,,,0,0,6911,"whole sign-off of held_top_layout at fe8cce9, --record at ten threads: bench 25.000 Gb/s and 33.3 ns in 95 s, slack 39 of 39 in both modes at SS/TT/FF, gatesim, crossings, LVS, DRC, grid, power and drop (0.59% VDD, 0.79% VSS) pass; electrical FAIL (slew 0.402 ns against 0.32 at four output-port buffers of mod2_tdata, pending); mutants 22 of 30 and 14 of 20 (open); its last checks had not reported when the runs table was written"
-held_cg_final,dsync_cg,10_final,,,,,,6594,"bench, coverage, mutants and drop of held_cg_signoff's layout at fe8cce9 with the final testbench (lanes, 16-entry offset table case, gear_steps) and the power sources of the new outline, four threads: bench 12 runs in 77 s, coverage 99.8% and 98.2%, drop 0.31% VDD and 0.29% VSS; the mutant check had not ended when the runs table was written"
+held_cg_final,dsync_cg,10_final,,,,,,6594,"bench, coverage, mutants and drop of held_cg_signoff's layout at fe8cce9 with the final testbench (lanes, 16-entry offset table case, gear_steps) and the power sources of the new outline, four threads: bench 12 runs in 77 s, coverage 99.8% and 98.2%, drop 0.31% VDD and 0.29% VSS; mutants 23 of 30 and 17 of 20 (open)"
