@@ -304,7 +304,7 @@ proc build_partition_trunks {clock pins} {
             lassign [point_on_path $corners [expr {$k * $length / $count}]] x y
             set name ${clock}_partitions_[$partition getName]_$k
             set buffer [place_buffer $trunk_buffer $name $net $x $y]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_y]
             [$buffer findITerm Y] connect $net
         }
         $iterm connect $net
@@ -403,7 +403,7 @@ proc delay_in_front {inst count} {
         }
         set buffer [place_buffer $clock_delay_buffer $name$index [$input getNet] 0 0]
         $buffer setLocation {*}[$inst getLocation]
-        set net [odb::dbNet_create $block $name$index]
+        set net [odb::dbNet_create $block $name${index}_y]
         $input disconnect
         $input connect $net
         [$buffer findITerm Y] connect $net

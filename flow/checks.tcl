@@ -52,6 +52,22 @@ proc check_stage {legal} {
     if {$open} {
         lappend faults "$open supply pins without a net"
     }
+    # A Verilog module can't hold a cell and a wire of one name, so the netlist that the stage
+    # writes would not read back.
+    set inst_names {}
+    foreach inst [$block getInsts] {
+        dict set inst_names [$inst getName] 1
+    }
+    set shared {}
+    foreach net [$block getNets] {
+        if {[dict exists $inst_names [$net getName]]} {
+            lappend shared [$net getName]
+        }
+    }
+    if {[llength $shared]} {
+        lappend faults "[llength $shared] nets named as a cell: [join [lrange $shared 0 4] {, }]"
+    }
+
     set grid_options [expr {$legal ? {} : {-floorplanning}}]
     foreach net {VDD VSS} {
         if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
