@@ -594,8 +594,8 @@ after the first layout of it.
        fits 115.776 um at 58%, and the top's square passes 200,000 um2.
      - serious
      - The partition keeps 3:2 at 58%, and the top's square grows with it. The facing pairs
-       (rows T1 to T7) hold a partition of up to 125.66 um within the goal, which the held PCRs
-       pass (row H15). The die-area goal is missed.
+       (rows T1 to T7) would hold a partition of up to 125.66 um within the goal, which the held
+       PCRs pass (row H15), and are not the flow's floorplan. The die-area goal is missed.
      - ``signoff/pending``, the top's sign-off run
    * - S13
      - The specification put the place, not the count, at ``L - 7g`` to ``L - g``, the stretch's
@@ -734,8 +734,8 @@ specification and the RTL alone, without simulation.
        with it.
      - serious
      - Not met. The layouts of this change keep the floorplan of row S12, at 478.17 um square
-       (228,647 um2). The facing pairs (rows T1 to T7) hold a partition of up to 125.66 um within
-       the goal, and give 458.46 um square (210,186 um2) with this one at their floorplan stage.
+       (228,647 um2). The facing pairs (rows T1 to T7) gave 458.46 um square (210,186 um2) with
+       this partition, but missed setup and slew there, and are not the flow's floorplan.
      - ``signoff/pending``, the top's sign-off run
 
 Review of the facing pairs
@@ -746,8 +746,11 @@ still growing it, so the top's square passed its 200,000 um2 goal with every mac
 partition (row S12). The top floorplan now faces the two macros of each pair across one pin
 channel, with the inner macro's back 1.62 um from the partition's ``buf_`` pins, which fits a
 partition of up to 125.66 um wide (physical plan, section Top floorplan). The partition's core_clk
-pin is reached by a trunk of its own (physical plan, section Clock trees). The changed plan was
-reviewed as before.
+pin is reached by a trunk of its own. The changed plan was reviewed as before. Laid out with the
+partition of the held PCRs, it missed setup by 42.8 ps from the latest partition's outputs and
+left 54 pins over the slew limit (run record Facing pairs and partition clock trunks, section
+With the partition of the held PCRs), so the flow keeps every macro facing its partition (physical
+plan, section Top floorplan), and these rows stand for the facing pairs alone.
 
 .. list-table::
    :header-rows: 1

@@ -20,47 +20,39 @@ and an east half, each holding four channel groups:
   each lying flat (3:2, wider than tall), two beside each macro row, so that each partition
   stands beside its own pair.
 
-Every macro stands upright, and the two macros of a pair face each other across one pin channel,
-which holds the port registers (``fbuf_port``) of both. The inner macro (bank 0) turns its back to
-the partition, 1.62 um from the partition's ``buf_`` pins, and the top reaches those pins over it
-on M6 and down through that gap. The west pair serves the upper partition of its row and keeps
-its read data at the top (outer macro R180, inner MX), the east pair serves the lower one with its
-read data at the bottom (inner MY, outer R0). The partitions of groups 0, 2, 4 and 6 stand as drawn
-with their ``buf_`` pins west, and those of groups 1, 3, 5 and 7 are mirrored (MY) so that their
-``buf_`` pins face east. The two halves stand back to back, the outer macros 0.54 um apart.
+Every macro stands upright with its pin edge towards its partition. The west pairs are turned
+(R180), so that their pins face east and their read data pins lie at the top, nearest the upper
+partition of the row. The east pairs stand as drawn (R0), with their read data at the bottom,
+nearest the lower one. The partitions of groups 0, 2, 4 and 6 stand as drawn with their ``buf_``
+pins west, and those of groups 1, 3, 5 and 7 are mirrored (MY) so that their ``buf_`` pins face
+east. The bank port registers (``fbuf_port``) are placed in the pin channel beside each macro. The
+outer macro of a pair reaches its partition over the inner one, on M5 and above.
 
 The modulator ports of group K, with ``mod_clkK`` and ``mod_rst_nK``, take the K-th eighth of the
-south edge, group 0 at the west end. The outputs of the upper partitions run south over the lower
-ones on M7.
+south edge, group 0 at the west end. The middle two eighths of each half lie under its column,
+and the outer two mostly under the macros beside it, where the pins are placed at the end nearest
+the column. The outputs of the upper partitions run south over the lower ones on M7.
 
-Eight macro columns and two partition columns set the die's side, and the band takes the height
-that the column of partitions leaves. The square stays within its goal for a partition of up to
-125.66 um wide. The restamp's held PCRs make the present partition 131.22 um wide, which these
-rules put at 458.46 um square.
-
-================================== ========= ====================== ==================================
-arrangement                        pin       side at 125.5 um       limit
-                                   channels                          
-================================== ========= ====================== ==================================
-macros facing their partition      8         466.7 um               the partition at most 115.8 um
-(commit eabf5e0)
-pairs facing each other            4         447.1 um               the partition at most 125.66 um
-sixteen macros in one row, two     8         over 510 um            four partitions side by side
-rows of partitions below
-================================== ========= ====================== ==================================
-
-With each macro facing its partition, a half holds four pin channels, and the two halves need
-eight. The square stays within 200,000 um2 only up to a partition of 115.8 um, or with channels
-of 3.6 um, which leave 1.44 um of rows between the halos, about one register's width. Facing the macros of a pair shares one channel
-between them and leaves a narrow gap without rows beside the partition. A channel of 5.4 um
-keeps 3.24 um of rows for the 106 port registers of a pair, 1.35 um each, so they
-fill about a tenth of its rows. The single row of macros needs four partitions side by side in
-each of its two partition rows.
+The two halves side by side set the die's side. The column of flat partitions (342 um) is about
+as tall as the two macro rows (339 um), so the band takes the rest of the height, 97.2 um. That is
+more than the top's own cells need (7,131 um2 of standard cells in run ``trunk_top``, the
+bank ports among them in the pin channels), but it is not a margin added to square the die: it
+is what a square of the halves' width leaves above the tiles. The other arrangement that follows
+the data flow, sixteen macros in one row under the band with two rows of flat partitions south of
+it, is set by four partitions side by side with a pin channel between each pair of facing
+``buf_`` edges, at least 456 um square, with a band of over 100 um.
 
 The first layouts stood the partitions upright (76.7 x 113.9 um). Four of them made a column of
 473 um against 339 um of macro rows, which set the die at 512.73 um square with empty margins at
-its west and east edges. The layouts of commit eabf5e0 faced every macro towards its partition
-and gave 457.11 um square for a partition of 120.69 um.
+its west and east edges.
+
+A floorplan whose two macros of a pair face each other across one pin channel, with the inner
+macro's back 1.62 um from its partition's ``buf_`` pins, needs two pin channels and two narrow gaps
+a half where this one needs four channels, and would hold a partition of up to 125.66 um within
+200,000 um2. With a core_clk trunk of its own to each partition it was laid out on the partition
+of the RTL of commit eabf5e0 and on the present one (run record Facing pairs and partition clock
+trunks). On the present one it gave 458.46 um square, but missed setup by 42.8 ps from the latest
+partition's outputs and left 54 pins over the slew limit, so it is not the flow's floorplan.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
@@ -69,11 +61,11 @@ The partition is 3:2 lying flat, its outline (core and margins) within a site. I
 cell area of the netlist as it will stand after the scan swap (every DFFHQN counted as its SDFH
 twin, every asynchronous flip-flop with its scan multiplexer), grown by what the clock tree,
 repair and taps added in an earlier layout, at 58% utilization. The top's width is two halves of
-four macros, two pin channels, two gaps and one partition, so its square stays within 200,000 um2
-while the partition is at most 125.658 um wide (section Top floorplan). The restamp's held PCRs
-need a core of about 131 um, so the cap on the width is 132 um, and the top's square grows past
-its goal with it. A core that needs more still takes height instead, down to a width over height
-of 1.49, and then stands above 58%, up to 59%.
+four macros, four pin channels and one partition, so its square stays within 200,000 um2 only
+while the partition is at most 115.776 um wide. The restamp's held PCRs need a core of about
+131 um at 58%, so the cap is 132 um, and the top's square grows past its goal with the partition.
+A core that needs more still takes height instead, down to a width over height of 1.49, and then
+stands above 58%, up to 59%.
 
 .. code-block:: text
 
@@ -92,64 +84,47 @@ The top is sized from the partition's outline and the macro (20.33 x 166.6 um):
 
 .. code-block:: text
 
-   pair step    = 20.33 + 5.4 (pin channel), rounded up to the site = 25.758 um
-   gap step     = 20.33 + 1.62 (gap beside the partition), rounded up = 21.978 um
-   column step  = partition width + 1.62, rounded up to the site
-   half width   = 2 x pair step + gap step + column step + 20.33, rounded up to the site
-                = partition width + 95.44 um, within a site
+   half width   = 4 x 20.33 + 4 x 5.4 (pin channels) + partition width
    rows height  = 2 x 166.6 + 5.4 (gap between the rows)
    stack gap    = (rows height - 4 x partition height) / 3, held to 11.88 to 12 um, rounded down
                   to the row
    column       = 4 x partition height + 3 x stack gap, centred on the seam of the rows
    blocks height = max(rows height, column)
-   core side    = max(2 x half width + 0.54, blocks height + 20 um band), rounded up to the row
+   core side    = max(2 x half width + 5.4, blocks height + 20 um band)
    middle gap   = core side - 2 x half width, at most 12 um
-   die side     = core side + 2 x 2.16 um
-
-The die stays within 200,000 um2 (447.21 um) while the core side is at most 442.89 um, which the
-row rounds down to 442.80 um. That holds a half width of up to 221.13 um, so a partition of up to
-125.658 um wide (2,327 sites). The height is then never binding: a partition of 83.7 um makes a
-column of 370.44 um, which leaves a band of 72.36 um.
+   side margins = (core side - 2 x half width - middle gap) / 2
 
 The stack gap is at least 11.88 um, the widest row multiple under 12 um, because the north-edge
 pins of each partition face the south-edge pins of the one above it, and the top reaches both
 only through that gap. With 0.54 um the top's global route overflowed there (run
 ``top_stack_gap_054``), and with 10.8 um the router left 82 shorts where a pin channel enters such
-a gap (run record PCR restamp from the recovered clock). The pin channels are 5.4 um, which
-leaves 3.24 um of rows between the halos for the port registers of both macros of a pair. The gap
-beside a partition holds no rows. It is 1.62 um, which gives the router 33 M5 tracks to turn
-down from M6 onto the ``buf_`` pins on M4.
+a gap (run record PCR restamp from the recovered clock). The pin channels are 5.4 um,
+which leaves 3.2 um of rows between the halos for the port registers of a macro.
 
 Rows stop 1.08 um beside a hard block and 6 um above and below one, so the stack gaps and the
 gap between the macro rows hold no cells and keep their tracks for the wires to the partitions'
 north and south pins and across the halves. With rows there, repair buffers gathered where a pin
 channel crosses those gaps, and the router detoured a net of ``ts_now`` into partition 6 to
 41.6 fF between two buffers 28 um apart, 500 ps of slew and 121 ps of negative setup slack (run
-``outline_top_noslew``). The top's clock buffers for the partitions then stand in the pair
-channels and the band (section Clock trees).
+``outline_top_noslew``). The partitions' own trees and their drivers then stand in the pin
+channels and the band, which makes the top's core_clk tree later (section Clock trees).
 
 The column is then 18.88 um taller than the two rows and reaches 9.44 um past each end. The
 placement check in CI holds the placed partition to at most 58%, since the tree and repair are
 still to come, and ``make check-targets`` holds the final layout to within a point of 58%. With
-the partition of the stretch after a loss (run record Stretch after a loss) and the facing pairs
-(run record Facing pairs and partition clock trunks), these rules give the figures below. The
-scan-inserted area is the one that the partition's floorplan stage reports. The last column is
-the top's floorplan stage with the partition of the held PCRs (run record Held PCRs), which was
-not laid out further.
+the partition of the held PCRs and the top built on it (run record Held PCRs), these rules give
+the figures below, as the floorplan stages report them. The top's square misses its goal by 14.3%.
 
-=============================== ================== ================== ==================
-figure                          dsync_cg           dsync_top          dsync_top, held
-                                                                      PCRs
-=============================== ================== ================== ==================
-scan-inserted cell area         5,176.0 um2                           6,117.1 um2 in the
-                                                                      partition
-die                             120.69 x 80.46 um  437.40 um square   458.46 um square
-core                            120.15 x 79.92 um  433.08 um square   454.14 um square
-die area (goal)                 9,710.7 um2        191,319 um2        210,186 um2
-                                                   (200,000)          (200,000)
-stack gap, middle gap                              11.88 um, 0.76 um  11.88 um, 0.76 um
-band over the column                               75.60 um           68.58 um
-=============================== ================== ================== ==================
+=============================== ================== ==================
+figure                          dsync_cg           dsync_top
+=============================== ================== ==================
+scan-inserted cell area         6,117.1 um2
+die                             131.22 x 87.48 um  478.17 um square
+core                            130.68 x 86.94 um  473.85 um square
+die area (goal)                 11,479.1 um2       228,647 um2 (200,000)
+stack gap, middle gap                              11.88 um, 5.56 um
+band                                               88.29 um
+=============================== ================== ==================
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,19 +321,6 @@ mod_clkK    315 to 350 ps          150 ps               165 to 200 ps
 * At the top every sink cluster is driven by a BUFx6f. Left to choose, the tree builder drove
   each partition's clock pin through a BUFx2 of its own, and core_clk reached 613 ps (run record
   Clock insertion budgets and shift hold across the hierarchy).
-* The partitions' core_clk pins leave the net while the tree is built, so the tree balances the
-  top's own registers alone, and its first buffer is moved to the port. Each partition pin then
-  gets a trunk of its own from a BUFx12f at the port: BUFx12f cells at most 100 um apart along
-  the band, down the pin channel of a bank pair beside the partition that is nearest the port,
-  and over the inner macro to the pin, held to M6 and M7 at twice the width like the modulator
-  trunks. BUFx2 cells in front of each trunk bring every partition, by its pin's arrival midway
-  between early and late at SS and its view at the pin's slew, to the latest of the partitions
-  and the mean of the top's registers, and the top's tree
-  waits behind such cells where a partition is later. On the extracted routes the ECO stage moves
-  each trunk once more, by whole cells, since the estimates put the trunks about 90 ps earlier
-  than extraction did. Balanced by the tree builder, the pins hung nine levels deep behind weak
-  buffers that wandered up and down the channels, and the top's registers waited for them (run
-  record Facing pairs and partition clock trunks).
 * Each SRAM's clock pin leaves its net while the tree is built, since the tree builder would
   otherwise give the macros a branch of their own. It then hangs on the net two buffers above the
   leaf that clocks most of its ``fbuf_port`` registers, through a BUFx6f at the pin. The macro is
@@ -377,9 +339,9 @@ mod_clkK    315 to 350 ps          150 ps               165 to 200 ps
   The tree builder puts a buffer in front of the lone partition pin at the end of each trunk,
   where it only adds its own delay. It goes where the buffer before it is a BUFx12 or stronger,
   which then drives the rest of the way. The trunk's buffers are then placed up the pin channel
-  of the bank pair beside the partition that gives the shorter way from the port to the pin,
-  evenly from the channel's foot and at most 100 um apart, and a BUFx12f is added where the tree
-  builder's would stand further apart. The last stretch crosses the inner macro. The root chain stands beside the trunk's first buffer. Where the
+  beside the partition's column that gives the shorter way from the port to the pin, evenly from
+  the channel's foot and at most 100 um apart, and a BUFx12f is added where the tree builder's
+  would stand further apart. The root chain stands beside the trunk's first buffer. Where the
   tree builder and the legalizer had put them, the first buffer stood in the channel nearest the
   port and the next in the partition's other channel, which cost the trunks to u_cg1 and u_cg5
   about 110 um of wire each, and the last stretch to u_cg4 was 140 um long. A chain of BUFx2 at
@@ -396,13 +358,13 @@ mod_clkK    315 to 350 ps          150 ps               165 to 200 ps
   589 ps after extraction (run record Clock insertion budgets and shift hold across the
   hierarchy).
 * The port budgets are taken again from the mean arrival of the built tree before any repair.
-* With the tree builder balancing the partitions, core_clk reached 674.4 ps flat at SS on the
-  layouts of commit eabf5e0 (run ``stretch_flat``). With the partitions' own trunks, before the
-  ECO stage's move, the top's registers stand at a mean of 507.7 ps and at most 545.1 ps, and the
-  partitions' registers at 596.0 to 629.5 ps, about 290 ps of it inside the partition (run
-  ``pairs_flat``). After the move the partitions reach 571.7 to 601.0 ps, so core_clk misses
-  595 ps by 6.0 ps and its skew of 100 ps by 7.9 ps at ``u_cg2``, and mod_clk4 reaches 356.2 ps
-  (run ``pairs_flat_eco``, SS only).
+* The top's share misses its budget. On the layouts of the held PCRs (478.17 um square) the own
+  clock check reads core_clk's insertion at 730.0 ps flat at SS, with 48.5 ps of skew and 337 to
+  339 ps of it inside the partition (run ``held_flat``); at the outline of commit eabf5e0 it was
+  674.4 ps, and a mean of 627.7 ps at the smaller outline before (run ``trunk_flat``). No row
+  stands in the gaps between stacked blocks, so the tree's buffers for the partitions'
+  north-edge pins and the south row's port gates stand in the pin channels, and every trunk grows
+  with the die.
 
 In mode ``shift`` a partition sees the one shift clock arrive at its two clock ports at different
 times: by the budgets above, core_clk comes up to 145 ps after mod_clk at SS. The partition's

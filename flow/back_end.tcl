@@ -106,16 +106,16 @@ proc shorten_trunks {} {
     }
 }
 
-# A trunk that ends on one partition pin runs up the pin channel of a bank pair beside the
-# partition, the one of the two that gives the shorter way from the port to the pin, with its
+# A trunk that ends on one partition pin runs up the pin channel beside the partition's column,
+# the one of its two channels that gives the shorter way from the port to the pin, with its
 # buffers spaced evenly from the channel's foot and none more than the settings' stretch from the
 # next. The tree builder had put the first buffer in the channel nearest the port and the next in
 # the partition's other channel: 110 um more wire to u_cg1 and u_cg5, and a last stretch of 140 um
 # to u_cg4. The buffers keep their order; a trunk buffer is added where they would stand too far
 # apart. The partition's pins stand on its south and north edges, so the last stretch leaves the
-# channel at the pin's height and crosses the inner macro.
+# channel at the pin's height.
 proc place_trunks {} {
-    global trunk_layers trunk_buffer trunk_stretch
+    global trunk_layers trunk_buffer trunk_stretch pin_channel
     if {$trunk_layers eq ""} return
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -133,17 +133,16 @@ proc place_trunks {} {
 
         lassign [box_center [$sink getBBox] $dbu] pin_x pin_y
         lassign [box_center [[$block findBTerm [get_name $clock]] getBBox] $dbu] port_x port_y
+        set outline [$partition getBBox]
         set channel_x {}
         set way {}
-        foreach x [pair_channels $partition] {
+        foreach x [list [expr {double([$outline xMin]) / $dbu - $pin_channel / 2}] \
+                        [expr {double([$outline xMax]) / $dbu + $pin_channel / 2}]] {
             set length [expr {abs($port_x - $x) + abs($x - $pin_x)}]
             if {$way eq "" || $length < $way} {
                 set way $length
                 set channel_x $x
             }
-        }
-        if {$channel_x eq ""} {
-            error "[get_name $clock]: no bank pair beside [$partition getName]"
         }
         # The channel's foot is its lowest row.
         set foot {}
@@ -179,36 +178,6 @@ proc place_trunks {} {
         puts [format "%s: %d trunk buffers in the channel at x %.2f um, %.0f um from its foot to %s, %.0f um apart" \
             [get_name $clock] $count $channel_x $length [$partition getName] [expr {$length / $count}]]
     }
-}
-
-# The middle of the gap between the two nearest macros on each side of a partition that stand
-# beside it
-proc pair_channels {partition} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set outline [$partition getBBox]
-    set sides {west {} east {}}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] || $inst eq $partition} continue
-        set box [$inst getBBox]
-        if {[$box yMax] <= [$outline yMin] || [$box yMin] >= [$outline yMax]} continue
-        if {[$box xMax] <= [$outline xMin]} {
-            dict lappend sides west [list [expr {[$outline xMin] - [$box xMax]}] [$box xMin] [$box xMax]]
-        } elseif {[$box xMin] >= [$outline xMax]} {
-            dict lappend sides east [list [expr {[$box xMin] - [$outline xMax]}] [$box xMin] [$box xMax]]
-        }
-    }
-    set channels {}
-    dict for {side boxes} $sides {
-        if {[llength $boxes] < 2} continue
-        lassign [lsort -real -index 0 $boxes] inner outer
-        if {$side eq "west"} {
-            lappend channels [expr {([lindex $inner 1] + [lindex $outer 2]) / 2.0 / $dbu}]
-        } else {
-            lappend channels [expr {([lindex $inner 2] + [lindex $outer 1]) / 2.0 / $dbu}]
-        }
-    }
-    return $channels
 }
 
 proc box_center {box dbu} {
@@ -251,7 +220,7 @@ proc keep_trunks_on_layers {} {
         create_ndr -name clock_trunk -width [list [string map {- :} $trunk_layers] *$trunk_width] -spacing *2
     }
     foreach clock [all_clocks] {
-        set nets [concat [trunk_nets [get_name $clock]] [partition_trunk_nets [get_name $clock]]]
+        set nets [trunk_nets [get_name $clock]]
         if {[llength $nets]} {
             keep_on_layers [lmap net $nets {get_nets [$net getName]}] $trunk_layers
             foreach net $nets {
@@ -259,205 +228,6 @@ proc keep_trunks_on_layers {} {
             }
         }
     }
-}
-
-# PARTITION TRUNKS
-# A partition pin of a clock that also clocks the top's own registers leaves the net while the
-# tree is built, and then gets a trunk of its own from a driver at the port. Its buffers follow the
-# band to the pin channel of a bank pair beside the partition, the one that gives the shorter way,
-# run down that channel and cross the inner macro to the pin, none more than the settings' stretch
-# from the next. Balanced by the tree builder, the pins had hung nine levels deep, behind weak
-# buffers that wandered up and down the channel, at 449 to 487 ps at SS on the estimates.
-proc build_partition_trunks {clock pins} {
-    global trunk_buffer trunk_stretch clock_drive_buffer
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set port [$block findBTerm $clock]
-    lassign [box_center [$port getBBox] $dbu] port_x port_y
-    set core [$block getCoreArea]
-    set band_y [expr {min($port_y, double([$core yMax]) / $dbu - 1.0)}]
-    set band_y [expr {max($band_y, double([$core yMin]) / $dbu + 1.0)}]
-
-    set drive [place_buffer $clock_drive_buffer ${clock}_partitions_drive [$port getNet] $port_x $band_y]
-    set feed [odb::dbNet_create $block ${clock}_partitions]
-    [$drive findITerm Y] connect $feed
-    foreach iterm $pins {
-        set partition [$iterm getInst]
-        lassign [box_center [$iterm getBBox] $dbu] pin_x pin_y
-        set channel_x {}
-        set way {}
-        foreach x [pair_channels $partition] {
-            set length [expr {abs($port_x - $x) + abs($x - $pin_x)}]
-            if {$way eq "" || $length < $way} {
-                set way $length
-                set channel_x $x
-            }
-        }
-        if {$channel_x eq ""} {
-            error "$clock: no bank pair beside [$partition getName]"
-        }
-        set corners [list $port_x $band_y $channel_x $band_y $channel_x $pin_y $pin_x $pin_y]
-        set length [expr {abs($port_x - $channel_x) + abs($band_y - $pin_y) + abs($channel_x - $pin_x)}]
-        set count [expr {max(1, int(ceil($length / $trunk_stretch)))}]
-        set net $feed
-        for {set k 0} {$k < $count} {incr k} {
-            lassign [point_on_path $corners [expr {$k * $length / $count}]] x y
-            set name ${clock}_partitions_[$partition getName]_$k
-            set buffer [place_buffer $trunk_buffer $name $net $x $y]
-            set net [odb::dbNet_create $block ${name}_y]
-            [$buffer findITerm Y] connect $net
-        }
-        $iterm connect $net
-        puts [format "%s: %d trunk buffers to %s, %.0f um by the channel at x %.2f um" \
-            $clock $count [$partition getName] $length $channel_x]
-    }
-}
-
-proc place_buffer {master_name name input x y} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster $master_name]
-    set inst [odb::dbInst_create $block $master $name]
-    [$inst findITerm A] connect $input
-    $inst setLocation [expr {round(($x - double([$master getWidth]) / $dbu / 2) * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-# The point at a distance along a path of straight stretches, given by its corners
-proc point_on_path {corners distance} {
-    set left $distance
-    for {set i 0} {$i + 3 < [llength $corners]} {incr i 2} {
-        lassign [lrange $corners $i [expr {$i + 3}]] x0 y0 x1 y1
-        set stretch [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        if {$left <= $stretch || $i + 5 >= [llength $corners]} {
-            set share [expr {$stretch > 0 ? min(1.0, double($left) / $stretch) : 0.0}]
-            return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
-        }
-        set left [expr {$left - $stretch}]
-    }
-}
-
-proc partition_trunk_nets {clock} {
-    set nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match ${clock}_partitions_* [$inst getName]]} {
-            lappend nets [[$inst findITerm Y] getNet]
-        }
-    }
-    return $nets
-}
-
-# The partitions' insertion by their timing view: the mean of the tree's shortest and longest
-# path behind the pin, at the pin's slew, added to the pin's arrival at SS.
-proc view_tree_latency {lib pin slew} {
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} {
-        error "$lib: no pin $pin"
-    }
-    set paths {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set pattern {timing_type : TYPE;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}
-        if {![regexp -start $start [string map [list TYPE $type] $pattern] $text -> template values]} {
-            error "$lib: $pin has no $type"
-        }
-        set pattern {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]+)"\)}
-        regexp [string map [list TEMPLATE $template] $pattern] $text -> index
-        set slews [split $index ,]
-        set delays [split $values ,]
-        set i 1
-        while {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {
-            incr i
-        }
-        lassign [lrange $slews [expr {$i - 1}] $i] s0 s1
-        lassign [lrange $delays [expr {$i - 1}] $i] d0 d1
-        lappend paths [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
-    }
-    expr {([lindex $paths 0] + [lindex $paths 1]) / 2}
-}
-
-# The pin's arrival is taken midway between early and late at SS alone, as the top's registers'
-# mean is: the pin's own early arrival is that of FF, which put the partitions about 60 ps late.
-proc partition_insertion {iterm lib} {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    with_output_to_variable text [list report_arrival -scene ss -digits 6 $pin]
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "[get_full_name $pin]: no rising arrival at SS"
-    }
-    expr {($early + $late) / 2 + [view_tree_latency $lib [[$iterm getMTerm] getName] [get_property $pin slew_max]]}
-}
-
-# BUFx2 cells in front of a buffer, at its place
-proc delay_in_front {inst count} {
-    global clock_delay_buffer
-    set block [ord::get_db_block]
-    for {set k 0} {$k < $count} {incr k} {
-        set input [$inst findITerm A]
-        set name [$inst getName]_delay
-        set index 0
-        while {[$block findInst $name$index] ne "NULL"} {
-            incr index
-        }
-        set buffer [place_buffer $clock_delay_buffer $name$index [$input getNet] 0 0]
-        $buffer setLocation {*}[$inst getLocation]
-        set net [odb::dbNet_create $block $name${index}_y]
-        $input disconnect
-        $input connect $net
-        [$buffer findITerm Y] connect $net
-        set inst $buffer
-    }
-}
-
-# Each partition's trunk gets BUFx2 cells in front of its first buffer, so that every partition's
-# insertion by its view comes within half a cell of the latest of them and the mean of the top's
-# own registers. Where a partition is later than the top's registers, the top's tree waits for
-# it behind cells in front of its first buffer.
-proc balance_partition_trunks {clock pins lib} {
-    set block [ord::get_db_block]
-    set port_net [[$block findBTerm $clock] getNet]
-    set firsts {}
-    foreach iterm $pins {
-        dict set firsts $iterm [$block findInst ${clock}_partitions_[[$iterm getInst] getName]_0]
-    }
-    foreach iterm [$port_net getITerms] {
-        if {[[$iterm getInst] getName] ne "${clock}_partitions_drive"} {
-            set root [$iterm getInst]
-        }
-    }
-
-    # One cell's delay, taken where the trunk is earliest
-    set earliest {}
-    foreach iterm $pins {
-        set insertion [partition_insertion $iterm $lib]
-        if {$earliest eq "" || $insertion < [lindex $earliest 1]} {
-            set earliest [list $iterm $insertion]
-        }
-    }
-    lassign $earliest iterm before
-    delay_in_front [dict get $firsts $iterm] 1
-    estimate_parasitics -placement
-    set step [expr {[partition_insertion $iterm $lib] - $before}]
-    if {$step < 1.0} {
-        error [format "%s: a cell in front of a partition trunk moves it by %.1f ps" $clock $step]
-    }
-
-    for {set round 0} {$round < 2} {incr round} {
-        set top [mean_clock_arrival $clock ss]
-        set insertions [lmap iterm $pins {partition_insertion $iterm $lib}]
-        set target [tcl::mathfunc::max $top {*}$insertions]
-        delay_in_front $root [expr {int(round(($target - $top) / $step))}]
-        foreach iterm $pins insertion $insertions {
-            delay_in_front [dict get $firsts $iterm] [expr {int(round(($target - $insertion) / $step))}]
-        }
-        estimate_parasitics -placement
-    }
-    foreach iterm $pins {
-        puts [format "%s: %s at %.1f ps at SS by its view" $clock [[$iterm getInst] getName] [partition_insertion $iterm $lib]]
-    }
-    puts [format "%s: the top's registers at %.1f ps at SS, one cell %.1f ps" $clock [mean_clock_arrival $clock ss] $step]
 }
 
 # DELAY AT THE ROOTS

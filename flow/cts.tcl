@@ -20,18 +20,6 @@ if {[llength $macro_clock_pins]} {
     }
 }
 
-# PARTITION CLOCK PINS
-set partition_pins {}
-if {[llength $partition_clock_pins]} {
-    lassign $partition_clock_pins partition_master partition_clock
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $partition_master} continue
-        set iterm [$inst findITerm $partition_clock]
-        $iterm disconnect
-        lappend partition_pins $iterm
-    }
-}
-
 # CLOCK TREE
 # The root clock gates stay where the RTL puts them, and the skew limit keeps the tree builder
 # from spending skew on timing. A partition's sink at the top counts with the clock tree delay
@@ -90,40 +78,12 @@ foreach inst $macros {
         [tcl::mathop::+ {*}[dict values $leaves]] port registers"
 }
 
-# ROOT BUFFER
-# The tree's first buffer stands at the port, so that the port's own driver sees no wire. The
-# tree builder put core_clk's at the middle of its loads, 70 um from the port, and that first
-# stage took 93 ps at SS.
-if {[llength $partition_pins]} {
-    set port [$block findBTerm $partition_clock]
-    set loads [[$port getNet] getITerms]
-    if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        error "$partition_clock: the port drives more than the tree's first buffer"
-    }
-    set root [[lindex $loads 0] getInst]
-    set core [$block getCoreArea]
-    lassign [box_center [$port getBBox] $dbu] port_x port_y
-    set width [[$root getMaster] getWidth]
-    set height [[$root getMaster] getHeight]
-    set x [expr {min(max(round($port_x * $dbu) - $width / 2, [$core xMin]), [$core xMax] - $width)}]
-    set y [expr {min(max(round($port_y * $dbu), [$core yMin]), [$core yMax] - $height)}]
-    $root setLocation $x $y
-}
-
 # CLOCK TRUNKS AND ROOTS
 set ::clock_tree_built 1
-if {[llength $partition_pins]} {
-    build_partition_trunks $partition_clock $partition_pins
-}
 shorten_trunks
 place_trunks
 keep_trunks_on_layers
 estimate_parasitics -placement
-if {[llength $partition_pins]} {
-    set view [lsearch -inline -glob [dict get $extra_libs ss] */${partition_master}_ss.lib]
-    balance_partition_trunks $partition_clock $partition_pins $view
-    global_connect
-}
 tune_roots 0
 
 # PORT BUDGETS

@@ -71,58 +71,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 tune_roots 1
-
-# On a routed layout each partition's trunk gets one move, by the mean delay of the BUFx2 cells in
-# front of the trunks, towards the mean of the top's registers; the nets that change are timed
-# only after the next extraction. The estimates had put the trunks about 90 ps earlier than the
-# extracted routes did.
-proc trim_partition_trunks {clock pins lib} {
-    set block [ord::get_db_block]
-    set chains {}
-    set delays {}
-    foreach iterm $pins {
-        set first [$block findInst ${clock}_partitions_[[$iterm getInst] getName]_0]
-        set chain {}
-        set driver [[[$first findITerm A] getNet] getFirstOutput]
-        while {$driver ne "NULL" && [string match *_delay* [[$driver getInst] getName]]} {
-            set inst [$driver getInst]
-            lappend chain [$inst getName]
-            lappend delays [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] - \
-                [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
-            set driver [[[$inst findITerm A] getNet] getFirstOutput]
-        }
-        dict set chains $iterm $chain
-    }
-    if {![llength $delays]} {
-        error "$clock: no delay cells in front of the partitions' trunks to take the delay of one from"
-    }
-    set step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
-    set target [mean_clock_arrival $clock ss]
-    foreach iterm $pins {
-        set insertion [partition_insertion $iterm $lib]
-        set chain [dict get $chains $iterm]
-        set count [expr {max(int(round(($target - $insertion) / $step)), -[llength $chain])}]
-        if {$count < 0} {
-            remove_buffers [lrange $chain 0 [expr {-$count - 1}]]
-        } elseif {$count > 0} {
-            delay_in_front [$block findInst ${clock}_partitions_[[$iterm getInst] getName]_0] $count
-        }
-        puts [format "%s: %s at %.1f ps at SS, %+d cells, for %.1f ps against %.1f ps of the top's registers" \
-            $clock [[$iterm getInst] getName] $insertion $count [expr {$insertion + $count * $step}] $target]
-    }
-}
-
-if {[llength $partition_clock_pins]} {
-    lassign $partition_clock_pins partition_master partition_clock
-    set partition_pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $partition_master} {
-            lappend partition_pins [$inst findITerm $partition_clock]
-        }
-    }
-    set view [lsearch -inline -glob [dict get $extra_libs ss] */${partition_master}_ss.lib]
-    trim_partition_trunks $partition_clock $partition_pins $view
-}
 set_mode shift
 
 # PORT BUFFERS

@@ -199,3 +199,47 @@ clock-to-output in the SS view           354.4 to 869.5 ps
 
 So the views stay one corner a session, as the Makefile writes them, and nothing was changed but
 the removal of the unused script.
+
+With the partition of the held PCRs
+-----------------------------------
+
+The facing pairs and the partition trunks were merged into the flow before a layout had been
+made with the partition of the held PCRs (131.22 x 87.48 um, run record Held PCRs). Run
+``facing_held`` built that top at eight threads from a clean build folder at commit 030f1fd, the
+first commit whose trunk and delay nets no longer share their cell's name. Before it, the
+netlist that the flow wrote held a cell and a wire named ``core_clk_partitions_u_cg0_0`` (and
+the like), which the sign-off command's netlist reader refuses.
+
+=============================== ===============================================
+figure, top (``facing_held``)   flow's reports
+=============================== ===============================================
+die                             458.46 um square (210,186 um2)
+core_clk trunks                 2 to 5 BUFx12f, 161 to 500 um (u_cg3 the longest)
+partitions by their views, CTS  594.8 to 621.9 ps against 611.4 ps of the top's
+                                registers (estimates)
+partitions by their views, ECO  622.3 to 670.8 ps against 602.7 ps of the top's
+                                registers (extracted); u_cg3 had no delay cell
+                                to take out
+setup at SS, ECO before repair  -141.1 ps (core_clk)
+setup at SS, final              -42.8 ps, TNS -129.0 ps, five paths, all from
+                                ``u_cg3`` into ``u_fbuf_wr`` and the register
+                                port's access gate
+hold, final, SS / TT / FF       +40.2 / +25.2 / +15.0 ps
+slew, final                     54 pins over 320 ps, up to 699.6 ps at an
+                                output-port buffer's input
+hold buffers                    5,379 cells, 448.5 um2, 6.86% (2,051 of them
+                                added by the ECO stage)
+router DRC and antennas         empty
+=============================== ===============================================
+
+The extracted trunks put ``u_cg3`` and ``u_cg7`` about 67 ps behind the top's registers, and the
+longest trunk, to ``u_cg3``, had no delay cell in front of it to give up, so the launch from that
+partition was late. The modulator clocks stood at 339 to 402 ps at SS in the flow's report of
+the trees, five of them over 350 ps. The top was not run through the sign-off command or the own checks.
+
+The flow of main therefore went back to the floorplan and trees of commit 161ef29, with which the
+layouts of run record Held PCRs were made, and keeps the stage check that refuses a net named as
+a cell. The facing pairs and the partition trunks, with the naming fix, are the flow of commit
+030f1fd. To close there, the latest trunk needs to come earlier on the
+extracted routes (or the top's tree to wait for it), and the output-port nets under the pairs need
+their slew repaired.

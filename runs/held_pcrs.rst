@@ -75,10 +75,10 @@ Layouts
 Both levels were laid out on the RTL and flow of commit 161ef29, the partition at four to six
 threads and the top at eight, on a machine shared with other runs. The floorplan of the top is
 that of the layouts of eabf5e0, which follows the partition's width, so the top grew to 478.17 um
-square (228,647 um2, 14.3% over its goal). The facing pairs of the flow at the head of main
-(run record Facing pairs and partition clock trunks) were merged after these layouts; with this
-partition their floorplan stage gives 458.46 um square (210,186 um2), and they were not laid out
-further.
+square (228,647 um2, 14.3% over its goal). The facing pairs (run record Facing pairs and
+partition clock trunks) were merged into the flow after these layouts and taken out again once a
+layout with this partition had missed setup and slew there (same record, section With the
+partition of the held PCRs); that layout was 458.46 um square (210,186 um2).
 
 The partition's whole sign-off run at commit 954ccc2 (eight threads, 2 h 37 min) ends in SIGNOFF
 OPEN: 26 checks pass and mutants is open.

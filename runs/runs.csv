@@ -98,3 +98,4 @@ held_flat,both,10_final,17.5,0.0,12.7,,,,"own checks on held_cg_signoff and held
 pairs_held_floorplan,dsync_top,2_floorplan,,,,,,,"floorplan stage of the flow of ed92893 (facing pairs) with the partition of 161ef29: 458.46 um square (210,186 um2), band 68.58 um; not laid out further"
 held_top_signoff,dsync_top,10_final,,,,0,0,6911,"whole sign-off of held_top_layout at fe8cce9, --record at ten threads: bench 25.000 Gb/s and 33.3 ns in 95 s, slack 39 of 39 in both modes at SS/TT/FF, gatesim, crossings, LVS, DRC, grid, power and drop (0.59% VDD, 0.79% VSS) pass; electrical FAIL (slew 0.402 ns against 0.32 at four output-port buffers of mod2_tdata, pending); mutants 22 of 30 and 14 of 20 (open); its last checks had not reported when the runs table was written"
 held_cg_final,dsync_cg,10_final,,,,,,6594,"bench, coverage, mutants and drop of held_cg_signoff's layout at fe8cce9 with the final testbench (lanes, 16-entry offset table case, gear_steps) and the power sources of the new outline, four threads: bench 12 runs in 77 s, coverage 99.8% and 98.2%, drop 0.31% VDD and 0.29% VSS; mutants 23 of 30 and 17 of 20 (open)"
+facing_held,dsync_top,10_final,-42.8,-129.0,15.0,,0,6538,"top with the facing pairs and partition core_clk trunks (commit 030f1fd) on the partition of the held PCRs (rebuilt at the same outline, 131.22 x 87.48 um), eight threads: 458.46 um square (210,186 um2); setup -42.8 ps at SS from u_cg3 (trunk 67 ps late, no delay cell to remove), hold +40.2 / +25.2 / +15.0 ps SS/TT/FF; 54 slew violations up to 699.6 ps; hold buffers 5379 cells 448.5 um2 6.86%; router DRC and antenna reports empty; mod_clk 339 to 402 ps in the flow report; not run through sign-off"

@@ -39,15 +39,11 @@ set site_width 0.054
 set row_height 0.27
 
 # TILES
-# One half is [pair][column][pair] in each of two macro rows. The two macros of a pair face each
-# other across one pin channel, which holds the port registers of both, and the inner macro's back
-# stands a narrow gap from the bank pins of its partition. The column holds the four partitions of
-# the half with equal gaps, as close as the tiles allow, centred on the seam between the two macro
-# rows. The halves stand back to back, the outer macros' backs facing across the middle gap.
-set pair_step [snap [expr {$macro_width + $pin_channel}] $site_width]
-set gap_step [snap [expr {$macro_width + $block_gap}] $site_width]
-set column_step [snap [expr {$partition_width + $block_gap}] $site_width]
-set half_width [snap [expr {2 * $pair_step + $gap_step + $column_step + $macro_width}] $site_width]
+# One half is [pair][column][pair], the pairs of its two groups in each row. The column holds the
+# four partitions of the half with equal gaps, as close as the tiles allow, centred on the seam
+# between the two macro rows. A column taller than the rows reaches into the logic band, and a
+# die taller than the two halves are wide would be squared by margins at its west and east edges.
+set half_width [snap [expr {4 * $macro_width + 4 * $pin_channel + $partition_width}] $site_width]
 set rows_height [expr {2 * $macro_height + $tile_gap}]
 set stack_gap [expr {($rows_height - 4 * $partition_height) / 3}]
 set stack_gap [expr {min($max_channel, max($min_stack_gap, $stack_gap))}]
@@ -56,10 +52,10 @@ set column_height [expr {4 * $partition_height + 3 * $stack_gap}]
 set below [expr {max(0.0, ($column_height - $rows_height) / 2)}]
 set blocks_height [expr {max($rows_height, $column_height)}]
 
-# The core is square, with the logic band over the tiles. The two halves set the side, and the
-# band takes the height that the tiles leave. Width to spare would first widen the gap between the
-# halves, up to the limit, and then go to both edges of the core.
-set side [snap [expr {max(2 * $half_width + $half_gap, $blocks_height + $band_height)}] $row_height]
+# The core is square, with the logic band over the tiles. With flat partitions the two halves set
+# the side, and the band takes the height that the tiles leave. Width to spare would first widen
+# the gap between the halves, up to the limit, and then go to both edges of the core.
+set side [snap [expr {max(2 * $half_width + $tile_gap, $blocks_height + $band_height)}] $row_height]
 set middle_gap [expr {min($max_channel, $side - 2 * $half_width)}]
 set middle_gap [expr {floor($middle_gap / $site_width) * $site_width}]
 set die [expr {$side + 2 * $core_margin}]
@@ -75,26 +71,25 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
 # PLACEMENT OF THE BLOCKS
-# The upper partition of each macro row stands as drawn with its bank pins west, the lower one is
-# mirrored (MY) so that they face east. The west pair serves the upper partition and turns its read
-# data to the top (R180 outside, MX inside), the east pair serves the lower one and keeps them at
-# the bottom (MY inside, R0 outside).
+# West pairs are turned (R180) so that their pins face east with the read data at the top, east
+# pairs stand as drawn with their pins west. The upper partition of each tile is as drawn with
+# its bank pins west; the lower one is mirrored (MY) so that they face east.
 set macro_rows [list [expr {$bottom + $below + $macro_height + $tile_gap}] [expr {$bottom + $below}]]
 set seam [expr {$bottom + $below + $macro_height + $tile_gap / 2}]
 for {set half 0} {$half < 2} {incr half} {
     set x0 [expr {$left + $half * ($half_width + $middle_gap)}]
-    set inner_west [expr {$x0 + $pair_step}]
-    set column_x [expr {$inner_west + $gap_step}]
-    set inner_east [expr {$column_x + $column_step}]
-    set outer_east [expr {$inner_east + $pair_step}]
+    set column_x [expr {$x0 + 2 * $macro_width + 2 * $pin_channel}]
+    set east_x [expr {$column_x + $partition_width + $pin_channel}]
     for {set row 0} {$row < 2} {incr row} {
         set west_group [expr {4 * $half + 2 * $row}]
         set east_group [expr {$west_group + 1}]
         set y [lindex $macro_rows $row]
         place_macro -macro_name [dict get $macros $west_group 1] -location [list $x0 $y] -orientation R180
-        place_macro -macro_name [dict get $macros $west_group 0] -location [list $inner_west $y] -orientation MX
-        place_macro -macro_name [dict get $macros $east_group 0] -location [list $inner_east $y] -orientation MY
-        place_macro -macro_name [dict get $macros $east_group 1] -location [list $outer_east $y] -orientation R0
+        place_macro -macro_name [dict get $macros $west_group 0] \
+            -location [list [expr {$x0 + $macro_width + $pin_channel}] $y] -orientation R180
+        place_macro -macro_name [dict get $macros $east_group 0] -location [list $east_x $y] -orientation R0
+        place_macro -macro_name [dict get $macros $east_group 1] \
+            -location [list [expr {$east_x + $macro_width + $pin_channel}] $y] -orientation R0
     }
     set column_top [snap [expr {$seam + $column_height / 2 - $bottom}] $row_height]
     for {set slot 0} {$slot < 4} {incr slot} {

@@ -12,12 +12,10 @@ set growth 1.075
 # One row between the die edge and the core: the outline is held by the top's width, and the
 # margin holds no ring, only the pin stubs.
 set core_margin 0.27
-# The top's square stays within 200,000 um2 up to a partition width of 125.658 um (two halves of
-# four macros, two pin channels, two gaps and one partition). The restamp's state after a loss
-# (stretch counts, two held PCRs per flow and 16 offset entries) needs a core of about 131 um at
-# 58%, so the width follows the area up to this limit, and the top's square grows past its goal
-# with it. A larger core takes height instead, down to an aspect of 1.49, and then the
-# utilization rises, up to a point above 58%.
+# The top's square follows the partition's width. The restamp's state after a loss (stretch
+# counts, two held PCRs per flow and 16 offset entries) needs a core of about 131 um at 58%, so
+# the width follows the area up to this limit. A larger core takes height instead, down to an
+# aspect of 1.49, and then the utilization rises, up to a point above 58%.
 set die_width_max 132.0
 set aspect_min 1.49
 set utilization_max 0.59
@@ -49,7 +47,6 @@ set hold_margin 15
 set eco_setup_margin 0
 set clock_sink_buffer {}
 set macro_clock_pins {}
-set partition_clock_pins {}
 set delayed_clocks {}                    ;# mod_clk keeps its own insertion target
 set clock_insertion_targets {}
 set trunk_layers {}

@@ -13,14 +13,10 @@ foreach corner {ss ff tt} {
 set block_masters {fakeram7_2048x39 dsync_cg}
 set partition_pattern {^u_cg(\d+)$}
 set macro_pattern {^u_ram(\d+)_(\d)\.}
-# The two macros of a pair face each other across one pin channel, and the inner one's back
-# stands this gap from its partition's bank pins, which the top reaches over that macro on M6.
-# Two halves of four macros, two channels, two gaps and one partition then make the die 447 um
-# square with a partition up to 125.7 um wide.
+# Between the macros of a pair and beside the column. Two halves of four macros, four channels
+# and one partition each make the die 436 um square; channels of 10.8 um would make it 475 um.
 set pin_channel 5.4
-set block_gap 1.62
-set half_gap 0.54                        ;# least gap between the backs of the two halves' outer macros
-set tile_gap 5.4                         ;# between the macro rows
+set tile_gap 5.4                         ;# between the halves and between the macro rows
 # The descriptor and register pins of a partition face the modulator pins of the one above it,
 # and the top reaches both only through the gap between them. At 10.8 um the router left shorts
 # where a pin channel enters such a gap, so the gap takes the widest row multiple under 12 um.
@@ -48,10 +44,9 @@ set pin_order {
 }
 set pin_layers {hor M4 ver M5}
 
-# The macros of a pair face each other, and each partition's bank pins face its pair.
+# Each macro's pins face its partition, and each partition's bank pins face its pair.
 set facing_pins {
-    {u_ram(\d)_0\..*} {addr_in[0]} {u_ram\1_1.u_macro}
-    {u_ram(\d)_1\..*} {addr_in[0]} {u_ram\1_0.u_macro}
+    {u_ram(\d)_\d\..*} {addr_in[0]} {u_cg\1}
     {u_cg(\d)} {buf_rd_en} {u_ram\1_0.u_macro}
 }
 
@@ -75,10 +70,6 @@ set eco_setup_margin 15
 # Each sink cluster gets a BUFx6f. The tree builder otherwise drives each partition's clock pin
 # through a BUFx2 of its own, and core_clk came out about 70 ps later at every register.
 set clock_sink_buffer BUFx6f_ASAP7_75t_R
-
-# core_clk reaches each partition's pin by a trunk of its own from the port, and the partitions
-# are balanced against the top's registers by delay in front of those trunks.
-set partition_clock_pins {dsync_cg core_clk}
 
 # The macros' clock pins leave the net while the tree is built. Each then hangs on the register
 # tree two buffers above the leaf of its own bank port registers (u_ramG_B beside u_portG_B), or
