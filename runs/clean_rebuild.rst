@@ -20,8 +20,9 @@ layouts of run record Held PCRs (commit 2404089).
 Layouts
 -------
 
-Both levels were built at eight threads in an empty build folder on one machine. The partition
-(commit 030f1fd; its settings then differed from those of 2404089 in comments and one variable
+Both levels were built at eight threads on one machine: the partition and the top's synthesis in
+an empty build folder, the top's stages from the floorplan on again after run ``facing_held``. The
+partition (commit 030f1fd; its settings then differed from those of 2404089 in comments and one variable
 that no partition stage reads) came out 131.22 x 87.48 um. The top (commit 2404089, against
 that partition's views) came out 478.17 um square with 5,028 hold buffers (6.07%), as in run
 record Held PCRs; its flow final report misses the slew limit at the same three output-port
