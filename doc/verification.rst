@@ -715,6 +715,11 @@ flow match as we wrote it also fails ``stretch_causes``, which the survivor pass
 count it as caught. ``head_carry`` and ``head_gap`` change the stretch state of a released head
 only, and in these cases the offset table still gives each PCR its place. Neither is seen yet.
 
+In the partition's whole sign-off run at commit 030f1fd (run ``rebuilt_cg_signoff``), the mutant
+check's draw of line 471 held the whole term ``!drop_seen`` of the count's condition at 0, and
+``stretch_flows`` caught it where the design's own bench did not: 24 of 30 caught, 23 by the
+bench alone.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 

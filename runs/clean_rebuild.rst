@@ -52,3 +52,41 @@ which the design's own bench leaves: 23 of 30 by the bench alone. The survivors 
 owed-carry limit (``pace_acc``), the lookup's flow match and a held PCR's field (``pcr_offset``),
 ``dv_filter``'s ``ev_reject``, ``rec_loop``'s ``lim_add`` and bit 4 of the sampled PID, and in the
 control draw the told-count flow bit, ``axis_out``'s ``filling`` and ``gear_cnt``.
+
+Top sign-off
+------------
+
+A run of the checks that had failed (``rebuilt_top_quick``: rtl, structure, parasitics, slack and
+electrical, six cores, 49 min) passed rtl, structure, parasitics and slack (39 items) on the
+rebuilt top, and left electrical open on its pending row. The top's whole run
+(``rebuilt_top_signoff``, twelve cores, with ``--record``) then gave:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  bench        25 of 25 items passed        (the runs took 69 s in all)
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  crossings    12 of 12 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  mutants      1 of 2 items passed          (22 of 30; the same draw and survivors as
+                                                    run held_top_signoff)
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   7 of 13 items passed         (slew 0.4019 ns at output11280/A at SS,
+                                                    four mod2_tdata port buffers, pending)
+   PASS  slack        39 of 39 items passed        (setup +8.7 ps, hold +12.3 ps in rebuilt_top_quick)
+   PASS  power        13 of 13 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          30 of 30 items passed
+   PASS  ir           2 of 2 items passed          (0.59% VDD, 0.79% VSS)
+
+Its routing check was still going over one tile of the top (tile 21, with markers of net
+``net12113`` on M5 that it checks again in smaller pieces) after 2 h 14 min, and its levels,
+goals and record checks had not reported when this record was written, so the top's figures in
+``runs/signoff.csv`` are still those of the layouts of commit eabf5e0, and a run of ``make
+signoff`` fails the top's record check on them until a whole run of the top with ``--record``
+has ended.

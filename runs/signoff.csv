@@ -21,16 +21,16 @@ dsync_top,bench_ingress_gbps,25
 dsync_top,bench_pcr_ac_ns,33.3
 dsync_top,bench_workload_from_ns,18396.7
 dsync_top,bench_workload_to_ns,100621
-dsync_top,cell_area_um2,7044.87
-dsync_top,core_area_um2,205019
-dsync_top,die_area_um2,208950
+dsync_top,cell_area_um2,6910.95
+dsync_top,core_area_um2,224534
+dsync_top,die_area_um2,228647
 dsync_top,excepted_endpoints,3082
 dsync_top,exceptions,19
-dsync_top,hold_slack_ns,0.012609
+dsync_top,hold_slack_ns,0.012271
 dsync_top,max_delays_ns,10.8889
 dsync_top,period_ns,0.888888
-dsync_top,power_mw,172.041
-dsync_top,setup_slack_ns,0
-dsync_top,synth_cells,28351
+dsync_top,power_mw,185.045
+dsync_top,setup_slack_ns,0.008672
+dsync_top,synth_cells,28947
 dsync_top,timed_endpoints,36960
-dsync_top,wire_length_um,884577
+dsync_top,wire_length_um,918178
