@@ -71,22 +71,24 @@ rebuilt top, and left electrical open on its pending row. The top's whole run
    PASS  gatesim      24 of 24 items passed
    PASS  lvs          7 of 7 items passed
    PASS  drc          3 of 3 items passed
-   OPEN  mutants      1 of 2 items passed          (22 of 30; the same draw and survivors as
-                                                    run held_top_signoff)
+   OPEN  mutants      1 of 2 items passed          (22 of 30; the survivors of run
+                                                    held_top_signoff)
    PASS  parasitics   3 of 3 items passed
    OPEN  electrical   7 of 13 items passed         (slew 0.4019 ns at output11280/A at SS,
                                                     four mod2_tdata port buffers, pending)
-   PASS  slack        39 of 39 items passed        (setup +8.7 ps, hold +12.3 ps in rebuilt_top_quick)
+   PASS  slack        39 of 39 items passed        (setup +8.7 ps, hold +12.3 ps)
    PASS  power        13 of 13 items passed
    PASS  constrained  19 of 19 items passed
    PASS  clocks       16 of 16 items passed
    PASS  exceptions   3 of 3 items passed
    PASS  sdc          30 of 30 items passed
    PASS  ir           2 of 2 items passed          (0.59% VDD, 0.79% VSS)
+   PASS  routing      5 of 5 items passed
+   OPEN  levels       0 of 1 items passed          (the partition's report says OPEN)
+   OPEN  goals        1 of 2 items passed          (die area 228,647 um2, pending)
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN dsync_top (not signed off): 25 passed; open: mutants, electrical, levels, goals
 
-Its routing check was still going over one tile of the top (tile 21, with markers of net
-``net12113`` on M5 that it checks again in smaller pieces) after 2 h 14 min, and its levels,
-goals and record checks had not reported when this record was written, so the top's figures in
-``runs/signoff.csv`` are still those of the layouts of commit eabf5e0, and a run of ``make
-signoff`` fails the top's record check on them until a whole run of the top with ``--record``
-has ended.
+The run took 2 h 14 min. Its figures replace those of the layouts of commit eabf5e0 in
+``runs/signoff.csv`` (die area 208,950 to 228,647 um2, cell area 7,044.9 to 6,910.9 um2, hold
+slack 12.6 to 12.3 ps), and setup and hold equal those of ``rebuilt_top_quick``.

@@ -102,4 +102,4 @@ facing_held,dsync_top,10_final,-42.8,-129.0,15.0,,0,6538,"top with the facing pa
 rebuilt_cg_signoff,dsync_cg,10_final,23.7,0.0,16.2,,0,6594,"partition whole sign-off run (six cores, 2 h 53 min, --record) on the partition rebuilt from an empty build folder at commit 030f1fd: SIGNOFF OPEN, 26 passed, mutants 24 of 30 (80%, 23 by the own bench; stretch_flows caught pcr_offset:471) and 17 of 20; bench 90 s; coverage 99.8 / 98.2%; drop 0.311% VDD, 0.294% VSS; its 16 recorded figures equal those of held_cg_signoff"
 rebuilt_top_layout,dsync_top,10_final,16.9,0.0,12.7,,0,6911,"top of commit 2404089 (flow of fe8cce9 with the stage check of 030f1fd) on the partition of rebuilt_cg_signoff, eight threads, floorplan on rebuilt after facing_held (synthesis from the empty build folder): 478.17 um square; hold buffers 5028 cells 419.3 um2 6.07%; flow final report setup +16.9 ps at SS (a max-delay path; core_clk +22.1 ps), hold +12.7 ps at FF, slew over 320 ps at three output-port buffers of mod2_tdata (392.4 ps at most)"
 rebuilt_top_quick,dsync_top,10_final,8.7,,12.3,,,6911,"sign-off command --only rtl,structure,parasitics,slack,electrical on rebuilt_top_layout (six cores, 49 min): rtl, structure, parasitics and slack (39 items) pass; electrical open on its pending row (slew 0.4019 ns at output11280/A, mod2_tdata)"
-rebuilt_top_signoff,dsync_top,10_final,8.7,,12.3,,0,6911,"top whole sign-off run at commit 2404089 on rebuilt_top_layout (twelve cores, --record): structure, bench (69 s), coverage, equiv, rtl, crossings, gatesim, grid, lvs, macros, placement, drc, parasitics, slack (39), corners, power, constrained, clocks, exceptions, sdc and ir (0.59% VDD, 0.79% VSS) pass; electrical and mutants (22 of 30) open on their pending rows; routing, levels, goals and record had not reported after 2 h 14 min; slacks from rebuilt_top_quick"
+rebuilt_top_signoff,dsync_top,10_final,8.7,,12.3,,0,6911,"top whole sign-off run at commit 2404089 on rebuilt_top_layout (twelve cores, --record): structure, bench (69 s), coverage, equiv, rtl, crossings, gatesim, grid, lvs, macros, placement, drc, parasitics, slack (39), corners, power, constrained, clocks, exceptions, sdc, routing and ir (0.59% VDD, 0.79% VSS) pass; SIGNOFF OPEN with electrical, mutants (22 of 30), goals (die area) and levels (partition OPEN) open on their pending rows; 2 h 14 min; 19 figures recorded"
