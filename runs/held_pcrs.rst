@@ -138,7 +138,7 @@ The four pins are the inputs of output-port buffers of ``mod2_tdata`` at the sou
 nets from ``u_cg2`` grew with the die. The flow's own slew repair left them, and no ECO stage
 was run for them (``signoff/pending``).
 Its last checks (exceptions, constraints, clocks, routing, levels and goals) had not reported
-when this record was written, so it has no verdict here. The whole run of the same layouts built
+when this record was written, so it has no verdict here. The whole run of this RTL and flow built
 again (run record Clean rebuild) reported them: they pass, but for levels, open since the
 partition's run is open, and the die-area goal, and that run ends in SIGNOFF OPEN.
 
