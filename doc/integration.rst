@@ -180,8 +180,8 @@ gates at the top, 250 to 360 ps for the bank ports and 2,700 ps for the modulato
 Scan chains
 -----------
 
-There are 72 chains, ``scan_in[n]`` to ``scan_out[n]``. Partition ``u_cgK`` holds chains 8K to
-8K + 7, and the top's own flip-flops chains 64 to 71. The chain lengths are those that the
+There are 80 chains, ``scan_in[n]`` to ``scan_out[n]``. Partition ``u_cgK`` holds chains 9K to
+9K + 8, and the top's own flip-flops chains 72 to 79. The chain lengths are those that the
 outline check reads from the final layouts, and the lockup latches those of the final netlists,
 both on the layouts of the RTL of commit eabf5e0 (run record Stretch after a loss).
 

@@ -17,8 +17,8 @@ NUM_CG         8       channel groups
 FLOW_BITS      2       width of a flow number inside a group, clog2(N)
 SLOTS          21      packet slots per flow, floor(2048 / N / 24)
 SLOT_BITS      5       width of a slot number
-CG_CHAINS      8       scan chains of one partition
-TOP_CHAINS     72      scan chains at the top ports (64 partition chains, 8 own)
+CG_CHAINS      9       scan chains of one partition
+TOP_CHAINS     80      scan chains at the top ports (72 partition chains, 8 own)
 ============== ======= ======================================================
 
 A global flow number is ``group * N + flow``, so flows 0 to 3 are served by ``u_cg0``.
@@ -65,8 +65,8 @@ port                       dir   width   clock      function
 ``modK_tdest``             out   2       mod_clkK   flow within the group
 ``test_mode``              in    1                  test mode: reset synchronizers bypassed
 ``scan_en``                in    1                  scan shift enable
-``scan_in``                in    72      scan_clk   scan chain inputs
-``scan_out``               out   72      scan_clk   scan chain outputs
+``scan_in``                in    80      scan_clk   scan chain inputs
+``scan_out``               out   80      scan_clk   scan chain outputs
 ========================== ===== ======= ========== =================================================
 
 ``ts_count`` must advance by 0 or 1 in each core_clk cycle. The top registers it and hands its

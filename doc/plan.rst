@@ -186,8 +186,8 @@ Test
 In mode ``shift`` every clock port carries scan_clk at 100 MHz, so chains may cross domains. Every
 flip-flop is on a chain of at most 1,000, stitched by location inside its level. A lockup latch
 sits wherever a chain passes between clock trees of different insertion delay. The partition's
-eight chains reach its ``scan_`` ports, and the top stitches its own flip-flops into eight chains
-and routes the 64 partition chains to its ports (``scan_in`` and ``scan_out``, 72 bits).
+nine chains reach its ``scan_`` ports, and the top stitches its own flip-flops into eight chains
+and routes the 72 partition chains to its ports (``scan_in`` and ``scan_out``, 80 bits).
 
 ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` opens every clock gate through its
 test enable. The flow's constraints leave both free, since an ICG whose test enable is held at 1

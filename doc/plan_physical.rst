@@ -273,9 +273,10 @@ Scan chains
 
 Every DFFHQN becomes its SDFH twin after the floorplan. The reset synchronizers' asynchronous
 flip-flops keep their cell and get an AO22 multiplexer on ``scan_en`` in front of D. After global
-placement the flip-flops are stitched into eight chains at each level, the partition's from
-``scan_in[7:0]`` to ``scan_out[7:0]`` and the top's own from ``scan_in[71:64]`` to
-``scan_out[71:64]``. The partition chains reach the other 64 top ports through the RTL.
+placement the flip-flops are stitched into nine chains in the partition, from ``scan_in[8:0]``
+to ``scan_out[8:0]``, and eight at the top, from ``scan_in[79:72]`` to ``scan_out[79:72]``. The
+partition chains reach the other 72 top ports through the RTL. The partition took a ninth chain
+with the 32-entry offset table, whose 8,586 flip-flops would have needed chains of 1,074 in eight.
 
 * Flip-flops are ordered tree by tree (the clock net at their pins before the tree is built), and
   within a tree along 5 um columns, down one and up the next. The order is cut into equal chains,

@@ -445,7 +445,10 @@ lateness advance together at each rc tick. ``C`` is then, in this order:
   the nominal rate) ahead of the correction cycle. A flow with ``PKT_TICKS`` of 2^16 or more (packets over 320 us
   apart) has no exact place, and a place more than 2^15 ticks (1.2 ms) from the schedule's is not
   taken. For a PCR of a PID other than the PCR_PID, the PID's entry in the offset table then
-  takes ``off = C - D``, so that ``K`` would give this same correction;
+  takes ``off = C - D``, so that ``K`` would give this same correction. The table holds 32
+  entries a group. A PID's offset goes into the PID's own entry, else into the lowest free entry,
+  else into the entry next in turn, and a restart, flush or stop of a flow frees the flow's
+  entries;
 * any packet of a stretch after a loss (below) whose count ``c`` has been told:
   ``C = round(c * PKT_TICKS * 135 / 1024)``, formed in the same way, whatever the PID, with or
   without ``discontinuity_indicator``. A PCR of a PID other than the PCR_PID that has no entry
@@ -544,13 +547,15 @@ Limits of the restamp
   until the next anchor that falls due is taken, unless an anchor is queued behind it with no
   loss between them when it is taken. Its PCR takes the stretch's count once a PCR of the stretch
   has told it, or the count that the held PCR finds. Only the PCR_PID's line and PIDs with an
-  entry can tell. The table holds 16 entries a group, taken in turn when all are valid, so with
-  more than 16 PIDs besides the PCR_PIDs carrying PCRs in a group, a PID whose entry was taken
-  cannot tell although it had a place, and neither can a PID that has had no PCR placed on the
-  line since the flow's last restart. A PCR that leaves before any PCR of its stretch that can
-  tell has arrived takes its own search's count within the bounds or the count from before the
-  losses, and may be off by any count that the losses allow: up to six packet times (232.5 us at
-  38.75 us a packet) for each frame that was counted wrong.
+  entry can tell. A PID can only tell with the offset that it learned, so every PID that had a
+  place needs an entry of its own. The table's 32 entries a group hold every PID when no more
+  than 32 PIDs besides the PCR_PIDs carry PCRs in the group (eight programs a flow besides the
+  one that the filter follows, or any other split). With more, entries are taken in turn when all
+  are valid, and a PID whose entry was taken cannot tell although it had a place. Neither can a
+  PID that has had no PCR placed on the line since the flow's last restart. A PCR that leaves
+  before any PCR of its stretch that can tell has arrived takes its own search's count within the
+  bounds or the count from before the losses, and may be off by any count that the losses allow:
+  up to six packet times (232.5 us at 38.75 us a packet) for each frame that was counted wrong.
 * Up to two PCRs are held per flow, the first of each run between losses while no more than two
   runs wait. A later PCR of a run whose held PCR finds no allowed count (its time base jumped,
   or its entry was taken) is not used, nor is the first PCR of a third run, although either may

@@ -333,8 +333,8 @@ the top's core_clk registers).
 Unread inputs
 ~~~~~~~~~~~~~
 
-``ts_count[63:32]``, ``apb_pprot``, ``apb_paddr[1:0]`` and ``scan_in[71:64]`` reach no logic in the
-RTL. The top's own chains use ``scan_in[71:64]`` once scan is inserted. Of ``eth_tkeep`` only bits
+``ts_count[63:32]``, ``apb_pprot``, ``apb_paddr[1:0]`` and ``scan_in[79:72]`` reach no logic in the
+RTL. The top's own chains use ``scan_in[79:72]`` once scan is inserted. Of ``eth_tkeep`` only bits
 1 and 5 are read: the keep bits are contiguous from bit 0, so these two tell whether each 32-bit
 word of a last beat is whole, and synthesis removes the other six. The sign-off configuration
 lists all of these but ``scan_in`` as unread inputs.

@@ -120,7 +120,7 @@ reason = "raw resets, each synchronized by rst_sync in every domain that it clea
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops, their multiplexers and the top's own chains are added after synthesis, which leaves scan_out[71:64] tied low"
+reason = "scan flip-flops, their multiplexers and the top's own chains are added after synthesis, which leaves scan_out[79:72] tied low"
 
 [[allow]]
 what = "latch"

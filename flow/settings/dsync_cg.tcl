@@ -13,10 +13,10 @@ set growth 1.075
 # margin holds no ring, only the pin stubs.
 set core_margin 0.27
 # The top's square follows the partition's width. The restamp's state after a loss (stretch
-# counts, two held PCRs per flow and 16 offset entries) needs a core of about 131 um at 58%, so
+# counts, two held PCRs per flow and 32 offset entries) needs a core of about 136 um at 58%, so
 # the width follows the area up to this limit. A larger core takes height instead, down to an
 # aspect of 1.49, and then the utilization rises, up to a point above 58%.
-set die_width_max 132.0
+set die_width_max 137.0
 set aspect_min 1.49
 set utilization_max 0.59
 
@@ -60,7 +60,7 @@ set fill_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}   
 
 # SCAN
 # Chains run from scan_in[n] to scan_out[n], n counted from chain_first.
-set chain_count 8
+set chain_count 9
 set chain_first 0
 set chain_limit 1000
 set chain_clock_order {core_clk mod_clk}

@@ -111,7 +111,7 @@ set fill_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}   
 
 # SCAN
 set chain_count 8
-set chain_first 64
+set chain_first 72
 set chain_limit 1000
 set chain_clock_order {eth_clk core_clk apb_clk}
 set sync_inner_stages {*.meta?* *.sync?* *.retime?0?*}   ;# synchronizer stages before the last, never the end of a chain

@@ -1,7 +1,7 @@
 // Channel-group partition: four flows from the bank pair to one modulator stream.
 module dsync_cg #(
   parameter int FLOWS_PER_CG = 4,
-  parameter int CG_CHAINS = 8,
+  parameter int CG_CHAINS = 9,
   localparam int N = FLOWS_PER_CG,
   localparam int FW = (N > 1) ? $clog2(N) : 1
 ) (

@@ -2,7 +2,7 @@
 module pcr_offset #(
   parameter int N = 4,
   parameter int FW = (N > 1) ? $clog2(N) : 1,
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = 32
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -82,8 +82,8 @@ module dsync_top (
   // TEST
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [71:0] scan_in,
-  output logic [71:0] scan_out
+  input  logic [79:0] scan_in,
+  output logic [79:0] scan_out
 );
 
   localparam int N = 4;                    // FLOWS_PER_CG of the partition
@@ -960,8 +960,8 @@ module dsync_top (
     .m_tdest        (mod0_tdest),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:0]),
-    .scan_out       (scan_out[7:0])
+    .scan_in        (scan_in[8:0]),
+    .scan_out       (scan_out[8:0])
   );
 
   dsync_cg u_cg1 (
@@ -1001,8 +1001,8 @@ module dsync_top (
     .m_tdest        (mod1_tdest),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:8]),
-    .scan_out       (scan_out[15:8])
+    .scan_in        (scan_in[17:9]),
+    .scan_out       (scan_out[17:9])
   );
 
   dsync_cg u_cg2 (
@@ -1042,8 +1042,8 @@ module dsync_top (
     .m_tdest        (mod2_tdest),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:16]),
-    .scan_out       (scan_out[23:16])
+    .scan_in        (scan_in[26:18]),
+    .scan_out       (scan_out[26:18])
   );
 
   dsync_cg u_cg3 (
@@ -1083,8 +1083,8 @@ module dsync_top (
     .m_tdest        (mod3_tdest),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[31:24]),
-    .scan_out       (scan_out[31:24])
+    .scan_in        (scan_in[35:27]),
+    .scan_out       (scan_out[35:27])
   );
 
   dsync_cg u_cg4 (
@@ -1124,8 +1124,8 @@ module dsync_top (
     .m_tdest        (mod4_tdest),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[39:32]),
-    .scan_out       (scan_out[39:32])
+    .scan_in        (scan_in[44:36]),
+    .scan_out       (scan_out[44:36])
   );
 
   dsync_cg u_cg5 (
@@ -1165,8 +1165,8 @@ module dsync_top (
     .m_tdest        (mod5_tdest),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[47:40]),
-    .scan_out       (scan_out[47:40])
+    .scan_in        (scan_in[53:45]),
+    .scan_out       (scan_out[53:45])
   );
 
   dsync_cg u_cg6 (
@@ -1206,8 +1206,8 @@ module dsync_top (
     .m_tdest        (mod6_tdest),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[55:48]),
-    .scan_out       (scan_out[55:48])
+    .scan_in        (scan_in[62:54]),
+    .scan_out       (scan_out[62:54])
   );
 
   dsync_cg u_cg7 (
@@ -1247,17 +1247,17 @@ module dsync_top (
     .m_tdest        (mod7_tdest),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[63:56]),
-    .scan_out       (scan_out[63:56])
+    .scan_in        (scan_in[71:63]),
+    .scan_out       (scan_out[71:63])
   );
 
   // TEST
   // The top's own chains are stitched after synthesis.
-  assign scan_out[71:64] = 8'd0;
+  assign scan_out[79:72] = 8'd0;
 
   // Inputs that the function does not read: node time above bit 31, the APB byte offset and
   // protection, the top's chain inputs, and the phase copy of each odd bank's port.
   logic unused;
-  assign unused = ^{ts_count[63:32], apb_paddr[1:0], apb_pprot, scan_in[71:64], odd_phase};
+  assign unused = ^{ts_count[63:32], apb_paddr[1:0], apb_pprot, scan_in[79:72], odd_phase};
 
 endmodule

@@ -55,7 +55,7 @@ module ingress_harness;
   logic [7:0][31:0] mod_tdata;
   logic [7:0]       mod_tlast;
   logic [7:0][1:0]  mod_tdest;
-  logic [71:0]      scan_out;
+  logic [79:0]      scan_out;
 
   dsync_top dut (
     .eth_clk      (eth_clk),
@@ -131,7 +131,7 @@ module ingress_harness;
     .mod7_tdest   (mod_tdest[7]),
     .test_mode    (1'b0),
     .scan_en      (1'b0),
-    .scan_in      (72'b0),
+    .scan_in      (80'b0),
     .scan_out     (scan_out)
   );
 

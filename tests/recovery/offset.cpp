@@ -13,7 +13,7 @@
 #include "verilated.h"
 
 static const int N = 4;
-static const int ENTRIES = 16;
+static const int ENTRIES = 32;
 static const int SLOTS = 21;
 static const int PIDS = 16;
 static const uint64_t PCR_MOD = 300ULL << 33;

@@ -3,7 +3,7 @@
 // Scan shift through the stitched partition netlist.
 module scan_cg_tb;
 
-  localparam int CHAINS = 8;
+  localparam int CHAINS = 9;
 
   logic              scan_clk;
   logic [CHAINS-1:0] scan_in;

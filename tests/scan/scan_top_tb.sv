@@ -3,7 +3,7 @@
 // Scan shift through the stitched top netlist and its partitions.
 module scan_top_tb;
 
-  localparam int CHAINS = 72;
+  localparam int CHAINS = 80;
 
   logic              scan_clk;
   logic [CHAINS-1:0] scan_in;

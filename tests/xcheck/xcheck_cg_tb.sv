@@ -5,7 +5,7 @@ module xcheck_cg_tb;
 
   localparam int N = 4;
   localparam int FW = 2;
-  localparam int CHAINS = 8;
+  localparam int CHAINS = 9;
   localparam real CORE_PERIOD = 0.888888;
   localparam real MOD_PERIOD = 4.8828125;
   localparam real RESET_NS = 40.0;

@@ -62,7 +62,7 @@ module xcheck_top_tb;
   logic [GROUPS-1:0][31:0] mod_tdata;
   logic [GROUPS-1:0]       mod_tlast;
   logic [GROUPS-1:0][1:0]  mod_tdest;
-  logic [71:0]             scan_out;
+  logic [79:0]             scan_out;
 
   dsync_top dut (
     .eth_clk      (eth_clk),
