@@ -447,8 +447,10 @@ lateness advance together at each rc tick. ``C`` is then, in this order:
   taken. For a PCR of a PID other than the PCR_PID, the PID's entry in the offset table then
   takes ``off = C - D``, so that ``K`` would give this same correction. The table holds 32
   entries a group. A PID's offset goes into the PID's own entry, else into the lowest free entry,
-  else into the entry next in turn, and a restart, flush or stop of a flow frees the flow's
-  entries;
+  else into the lowest entry not in use, and with every entry in use it is not kept. An entry is
+  in use when its PID has carried a PCR, or the entry was written, in the current or the last
+  sweep, a sweep being 512 PCR arrivals of the group. A restart, flush or stop of a flow frees
+  the flow's entries;
 * any packet of a stretch after a loss (below) whose count ``c`` has been told:
   ``C = round(c * PKT_TICKS * 135 / 1024)``, formed in the same way, whatever the PID, with or
   without ``discontinuity_indicator``. A PCR of a PID other than the PCR_PID that has no entry
@@ -548,11 +550,14 @@ Limits of the restamp
   loss between them when it is taken. Its PCR takes the stretch's count once a PCR of the stretch
   has told it, or the count that the held PCR finds. Only the PCR_PID's line and PIDs with an
   entry can tell. A PID can only tell with the offset that it learned, so every PID that had a
-  place needs an entry of its own. The table's 32 entries a group hold every PID when no more
-  than 32 PIDs besides the PCR_PIDs carry PCRs in the group (eight programs a flow besides the
-  one that the filter follows, or any other split). With more, entries are taken in turn when all
-  are valid, and a PID whose entry was taken cannot tell although it had a place. Neither can a
-  PID that has had no PCR placed on the line since the flow's last restart. A PCR that leaves
+  place needs an entry of its own. An entry in use is never taken, so a PID keeps its entry as
+  long as it carries a PCR at least once in every 512 PCR arrivals of the group (100 ms at
+  5,120 PCRs a second in the group, MPEG's longest time between PCRs). The 32 entries a group
+  hold every PID when no more than 32 PIDs besides the PCR_PIDs carry PCRs in the group (eight
+  programs a flow besides the one that the filter follows, or any other split). With more, the
+  PIDs past the 32 that hold entries get none and cannot tell although they had a place. Neither
+  can a PID that has had no PCR placed on the line since the flow's last restart, nor one whose
+  PCRs came more than a whole sweep apart and whose entry another PID took meanwhile. A PCR that leaves
   before any PCR of its stretch that can tell has arrived takes its own search's count within the
   bounds or the count from before the losses, and may be off by any count that the losses allow:
   up to six packet times (232.5 us at 38.75 us a packet) for each frame that was counted wrong.

@@ -34,6 +34,7 @@ S32_MAX = (1 << 31) - 1
 OFFSET_MOD = 1 << 32
 OFFSET_RANGE = 1 << 16
 OFFSET_ENTRIES = 32
+OFFSET_SWEEP = 512                 # PCR arrivals of the group in a sweep of the entries in use
 AHEAD_NONE = 31
 OWED_LIMIT = 32
 STRETCH_MIN = -128
@@ -139,12 +140,16 @@ class PcrOffset:
     in service. The methods follow the unit's steps: take, the second header row of the check pass, two cycles
     later the correction, and the packet's first FIFO write."""
 
-    def __init__(self, entries=OFFSET_ENTRIES, n=4):
+    def __init__(self, entries=OFFSET_ENTRIES, n=4, sweep=OFFSET_SWEEP):
+        self.sweep = sweep
         self.valid = [False] * entries
         self.flow = [0] * entries
         self.pid = [0] * entries
         self.off = [0] * entries
-        self.victim = 0
+        self.used_now = [False] * entries
+        self.used_last = [False] * entries
+        self.sweep_count = 0
+        self.arrival_use = None
         self.stretch = [False] * n
         self.told = [False] * n
         self.count = [0] * n
@@ -166,6 +171,8 @@ class PcrOffset:
         self.learned = 0
         self.learned_told = 0
         self.replaced = 0
+        self.not_kept = 0
+        self.sweeps = 0
         self.corrected = 0
         self.placed = 0
         self.place_far = 0
@@ -223,15 +230,33 @@ class PcrOffset:
             self.blocked = True
             self.learn = False
 
+    def _use(self):
+        """Entries in use at the end of a cycle: a PCR arrival marks the entry of its PID, and every sweep'th
+        arrival of the group starts a new sweep. A write marked its entry already in start()."""
+        if self.arrival_use is None:
+            return
+        for e in self.arrival_use:
+            self.used_now[e] = True
+        self.arrival_use = None
+        if self.sweep_count == self.sweep - 1:
+            self.used_last = list(self.used_now)
+            self.used_now = [False] * len(self.valid)
+            self.sweeps += 1
+        self.sweep_count = (self.sweep_count + 1) % self.sweep
+
     # HELD PCRS
     def arrive(self, flow, slot, pid, pcr, disc, lost, pcr_pid):
         """Descriptor of a cycle, looked up in the table as registered at the start of that cycle, so it must come
         before the cycle's other events. Returns what hold() takes at the end of the cycle. pcr is None for a
         descriptor without a PCR."""
         known = pid == pcr_pid
+        matches = []
         for e in range(len(self.valid)):
             if self.valid[e] and self.flow[e] == flow and self.pid[e] == pid:
                 known = True
+                matches.append(e)
+        if pcr is not None:
+            self.arrival_use = matches
         usable = pcr is not None and not disc and (pcr & 0x1FF) < 300 and not lost and known
         return flow, slot, pid, pcr, lost, usable
 
@@ -240,6 +265,7 @@ class PcrOffset:
         restart pulse, flush or inactive cycle. A PCR is held in the first free place when none is held, or when a
         loss has arrived since the newest one held. A take clears the place of its own slot, and a drop all of
         them, but the record still writes its fields."""
+        self._use()
         for flow in range(len(self.held_valid)):
             valid = list(self.held_valid[flow])
             mine = arrival is not None and arrival[0] == flow
@@ -507,14 +533,20 @@ class PcrOffset:
         write = self.learn and settled and not error and self.service not in dropping
         if write:
             free = [e for e in range(len(self.valid)) if not self.valid[e]]
+            spare = [e for e in range(len(self.valid))
+                     if self.valid[e] and not self.used_now[e] and not self.used_last[e]]
             if ck["hit"] is not None:
                 index = ck["hit"]
             elif free:
                 index = free[0]
-            else:
-                index = self.victim
-                self.victim = (self.victim + 1) % len(self.valid)
+            elif spare:
+                index = spare[0]
                 self.replaced += 1
+            else:
+                write = False
+                self.not_kept += 1
+        if write:
+            self.used_now[index] = True
         for flow in dropping:
             self.clear(flow)
         if write:
@@ -1481,10 +1513,20 @@ def _known_answers():
     check("correction out of range", packet(2, 0x300, 0, pcr_form(90000 + (1 << 16)), 0), 0)
     check("discontinuity learns", (packet(2, 0x300, 0, (300 << 9) | 10, 0, disc=True, exact=True), unit.off[0]),
           (0, (1 << 32) - 90010))
+    before = sum(unit.valid)
     for pid in range(OFFSET_ENTRIES):
         packet(3, pid, 0, pid << 9, 0, exact=True)
-    check("round-robin replacement", (unit.pid, unit.flow, unit.victim),
-          ([OFFSET_ENTRIES - 1] + list(range(OFFSET_ENTRIES - 1)), [3] * OFFSET_ENTRIES, 1))
+    check("a full table keeps every entry in use", (sum(unit.valid), unit.not_kept, unit.replaced),
+          (OFFSET_ENTRIES, before, 0))
+    # two sweeps of PCRs of flow 3's PID 5 alone leave every other entry out of use
+    for _ in range(2 * OFFSET_SWEEP):
+        unit.hold(unit.arrive(3, 0, 5, 0, False, 0, 0x100), None)
+    spare = min(e for e in range(OFFSET_ENTRIES) if (unit.flow[e], unit.pid[e]) != (3, 5))
+    packet(3, 0x400, 0, 0, 0, exact=True)
+    check("the lowest entry out of use is replaced", (unit.pid[spare], unit.flow[spare], unit.replaced, unit.sweeps),
+          (0x400, 3, 1, 2))
+    check("an entry in use stays", sum(unit.valid[e] and unit.flow[e] == 3 and unit.pid[e] == 5
+                                       for e in range(OFFSET_ENTRIES)), 1)
     # stretch after a loss: one frame of one packet counted, a place 0 to 6 packet times before the schedule's
     check("bounds of one frame of one", loss_bounds(1, 1), (-6, 0))
     check("bounds of one frame of five", loss_bounds(5, 5), (-2, 4))

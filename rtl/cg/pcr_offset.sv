@@ -2,7 +2,8 @@
 module pcr_offset #(
   parameter int N = 4,
   parameter int FW = (N > 1) ? $clog2(N) : 1,
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 32,
+  parameter int SWEEP = 512
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -62,7 +63,6 @@ module pcr_offset #(
   logic [ENTRIES-1:0][FW-1:0] ent_flow;
   logic [ENTRIES-1:0][12:0]   ent_pid;
   logic [ENTRIES-1:0][31:0]   ent_off;
-  logic [IW-1:0]              next_victim;
 
   // HEADER FIELDS
   // Offsets are kept modulo 2^32 ticks, which divides the PCR period of 300 * 2^33 ticks, so the
@@ -124,14 +124,13 @@ module pcr_offset #(
   // owed packet times after the anchor's due time, which its lateness is measured from.
   assign owed = (line_anchor && line_carry) ? line_owed : 5'd0;
 
-  always_comb begin
-    arrival_known = desc_pid == cfg_pcr_pid[desc_flow];
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (ent_valid[e] && (ent_flow[e] == desc_flow) && (ent_pid[e] == desc_pid)) begin
-        arrival_known = 1'b1;
-      end
-    end
+  logic [ENTRIES-1:0]      arrival_match;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_arrival
+    assign arrival_match[e] = ent_valid[e] && (ent_flow[e] == desc_flow) && (ent_pid[e] == desc_pid);
   end
+
+  assign arrival_known = (desc_pid == cfg_pcr_pid[desc_flow]) || (|arrival_match);
 
   assign arrival_pcr = desc_valid && desc_pcr_valid && !desc_disc && (desc_pcr[8:0] < 9'd300)
                        && (desc_lost == 8'd0) && arrival_known;
@@ -566,31 +565,82 @@ module pcr_offset #(
 
   assign tag = $signed({2'b00, late}) + $signed({correction, 10'd0});
 
+  // ENTRIES IN USE
+  // An entry is in use while its PID has carried a PCR in the current or the last sweep, a sweep
+  // being SWEEP PCR arrivals of the group, and an entry in use is never replaced. A program keeps
+  // its entry as long as its PCRs come at least once a sweep, which at MPEG's 100 ms at most
+  // between PCRs holds up to about 5,000 PCRs a second in the group.
+  logic [ENTRIES-1:0]             used_now;
+  logic [ENTRIES-1:0]             used_last;
+  logic [ENTRIES-1:0]             used_next;
+  logic [$clog2(SWEEP)-1:0]       sweep_count;
+  logic                           pcr_arrival;
+  logic [IW-1:0]                  write_index;
+  logic                           write;
+
+  assign pcr_arrival = desc_valid && desc_pcr_valid;
+
+  always_comb begin
+    used_next = used_now;
+    if (pcr_arrival) begin
+      used_next = used_next | arrival_match;
+    end
+    if (write) begin
+      used_next[write_index] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_count <= '0;
+      used_now <= '0;
+      used_last <= '0;
+    end else begin
+      if (pcr_arrival) begin
+        sweep_count <= sweep_count + 1'b1;
+      end
+      if (pcr_arrival && sweep_count == '1) begin
+        used_now <= '0;
+        used_last <= used_next;
+      end else begin
+        used_now <= used_next;
+      end
+    end
+  end
+
   // LEARNING
-  // The entry is written when the packet's first word goes out without an error mark.
+  // The entry is written when the packet's first word goes out without an error mark: the PID's
+  // own entry, else the lowest free one, else the lowest not in use. With every entry in use the
+  // offset is not kept.
   logic [IW-1:0] free_index;
   logic          free_found;
-  logic [IW-1:0] write_index;
-  logic          write;
+  logic [IW-1:0] spare_index;
+  logic          spare_found;
 
   always_comb begin
     free_found = 1'b0;
     free_index = '0;
+    spare_found = 1'b0;
+    spare_index = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (!ent_valid[e]) begin
         free_found = 1'b1;
         free_index = IW'(e);
       end
+      if (ent_valid[e] && !used_now[e] && !used_last[e]) begin
+        spare_found = 1'b1;
+        spare_index = IW'(e);
+      end
     end
   end
 
-  assign write_index = hit ? hit_index : free_found ? free_index : next_victim;
-  assign write = start && learn && !search && !tsearch && !start_error && !pending_drop;
+  assign write_index = hit ? hit_index : free_found ? free_index : spare_index;
+  assign write = start && learn && !search && !tsearch && !start_error && !pending_drop
+                 && (hit || free_found || spare_found);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ent_valid <= '0;
-      next_victim <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (ev_restart[ent_flow[e]] || flush[ent_flow[e]] || !flow_active[ent_flow[e]]) begin
@@ -599,9 +649,6 @@ module pcr_offset #(
       end
       if (write) begin
         ent_valid[write_index] <= 1'b1;
-        if (!hit && !free_found) begin
-          next_victim <= (next_victim == IW'(ENTRIES - 1)) ? '0 : next_victim + 1'b1;
-        end
       end
     end
   end

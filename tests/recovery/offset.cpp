@@ -208,7 +208,8 @@ int main(int argc, char** argv) {
         restart = 0;
 
         // A calm time without restarts, stops or flushes, with many PIDs and more exact places, fills the offset
-        // table so that its entries are replaced in turn.
+        // table, so that offsets are not kept while every entry is in use and are kept again once one falls out
+        // of use.
         bool calm = c < calm_until;
         if (!calm && (c == 50000 || chance(1.0 / 200000.0))) calm_until = c + irand(40000, 60000);
         for (int f = 0; f < N; f++) {
@@ -568,7 +569,9 @@ int main(int argc, char** argv) {
         }
         add("tag", (uint32_t)top->tag & 0xFFFFFFF);
         add("ev", r->pcr_offset__DOT__ent_valid);
-        add("vic", r->pcr_offset__DOT__next_victim);
+        add("un", r->pcr_offset__DOT__used_now);
+        add("ul", r->pcr_offset__DOT__used_last);
+        add("sw", r->pcr_offset__DOT__sweep_count);
         add("hv", r->pcr_offset__DOT__held_valid);
         add("ho", r->pcr_offset__DOT__held_open);
         for (int place = 0; place < 2 * N; place++) {

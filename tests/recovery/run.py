@@ -14,10 +14,11 @@ RTL = ["rtl/cg/cg_recovery.sv", "rtl/cg/dv_filter.sv", "rtl/cg/rec_loop.sv", "rt
 N = 4
 
 
-def build(out, top="cg_recovery", source="harness.cpp", rtl=RTL):
+def build(out, top="cg_recovery", source="harness.cpp", rtl=RTL, params=()):
     cmd = ["verilator", "--cc", "--exe", "--build", "-j", "2", "-O2", "--public-flat-rw", "-Wno-fatal",
            "-Wno-lint", "--top-module", top, "-Mdir", out, "-o", "harness",
            os.path.join(ROOT, "tests/recovery", source)] + [os.path.join(ROOT, f) for f in rtl]
+    cmd += ["-G%s" % p for p in params]
     os.makedirs(out, exist_ok=True)
     subprocess.run(cmd, check=True, stdout=subprocess.DEVNULL)
     return os.path.join(out, "harness")

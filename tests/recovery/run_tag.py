@@ -14,9 +14,11 @@ from model import recovery as rec  # noqa: E402
 from run import build  # noqa: E402
 
 N = 4
+# A sweep of 32 PCR arrivals, in place of the design's 512, lets entries fall out of use within a run.
+SWEEP = 32
 # A few hundred packets per seed meet these only a few times, so they are required once over the seeds run.
 RARE = ("held PCR searches with the second held", "held PCR counts taken while the packet searched",
-        "own counts taken in the cycle of the held PCR's")
+        "own counts taken in the cycle of the held PCR's", "offsets not kept with every entry in use")
 
 
 def signed(value, bits):
@@ -27,7 +29,7 @@ def compare_offset(trace, limit=10):
     pcr_pid = [0] * N
     target_delay = [0] * N
     pkt_ticks = [0] * N
-    unit = rec.PcrOffset()
+    unit = rec.PcrOffset(sweep=SWEEP)
     cur = {}
     bad = 0
     cycles = 0
@@ -60,8 +62,12 @@ def compare_offset(trace, limit=10):
             valid = sum(int(v) << e for e, v in enumerate(unit.valid))
             if cur["ev"] != valid:
                 mismatch(c, "valid", cur["ev"], valid)
-            if cur["vic"] != unit.victim:
-                mismatch(c, "victim", cur["vic"], unit.victim)
+            for key, want in (("un", unit.used_now), ("ul", unit.used_last)):
+                used = sum(int(v) << e for e, v in enumerate(want))
+                if cur[key] != used:
+                    mismatch(c, key, cur[key], used)
+            if cur["sw"] != unit.sweep_count:
+                mismatch(c, "sweep", cur["sw"], unit.sweep_count)
             for e in range(len(unit.valid)):
                 if not unit.valid[e]:
                     continue
@@ -168,7 +174,7 @@ def main():
 
     # PCR OFFSETS
     exe = build(os.path.join(a.build, "offset"), "pcr_offset", "offset.cpp",
-                ["rtl/cg/pcr_offset.sv", "rtl/lib/clk_gate.sv", "tests/ingress/icg_cell.sv"])
+                ["rtl/cg/pcr_offset.sv", "rtl/lib/clk_gate.sv", "tests/ingress/icg_cell.sv"], ["SWEEP=%d" % SWEEP])
     failed = 0
     reached = {}
     for seed in a.seeds:
@@ -179,7 +185,9 @@ def main():
         unit = counts["unit"]
         for key, value in (("placed", unit.placed), ("placed beyond the limit", unit.place_far),
                            ("found", sum(unit.found)), ("not found", unit.searched - sum(unit.found)),
-                           ("learned", unit.learned), ("entries replaced in turn", unit.replaced),
+                           ("learned", unit.learned), ("entries replaced out of use", unit.replaced),
+                           ("offsets not kept with every entry in use", unit.not_kept),
+                           ("sweeps of the entries in use", unit.sweeps),
                            ("started early", counts["early starts"]),
                            ("counts told in a stretch", unit.told_count), ("counts refused", unit.refused),
                            ("told counts not learned over an entry", unit.told_kept),
@@ -201,7 +209,8 @@ def main():
                 bad += 1
         print("offset seed %d: %d cycles compared, %d tags (%d started before their correction settled), "
               "%d PCRs placed on the line, %d places beyond the limit, %d searched (found at m = %s, %d not found), "
-              "%d corrected in all, %d offsets learned (%d replacing an entry in turn), %d learns dropped at word 0, "
+              "%d corrected in all, %d offsets learned (%d replacing an entry out of use, %d not kept), %d sweeps, "
+              "%d learns dropped at word 0, "
               "%d learns dropped by a restart in the two cycles after the check, %d counts told in a stretch and %d "
               "refused, %d told counts not learned over an entry, %d PCRs held while another waited, %d held PCR "
               "searches (%d with the second held, %d told, %d taken while the packet searched, %d lost to the "
@@ -210,7 +219,7 @@ def main():
               "%d offsets learned from a stretch's count, %s"
               % (seed, cycles, counts["tags"], counts["early starts"], unit.placed, unit.place_far, unit.searched,
                  ", ".join(str(v) for v in unit.found), unit.searched - sum(unit.found), unit.corrected,
-                 unit.learned, unit.replaced, counts["not learned"], len(counts["late restarts"]), unit.told_count,
+                 unit.learned, unit.replaced, unit.not_kept, unit.sweeps, counts["not learned"], len(counts["late restarts"]), unit.told_count,
                  unit.refused, unit.told_kept, unit.held_seconds, unit.teller_searched, unit.teller_second,
                  unit.teller_told, unit.teller_beside, unit.own_first, unit.teller_refused, unit.teller_carried,
                  unit.teller_behind, unit.teller_late, unit.carried, unit.learned_told,
