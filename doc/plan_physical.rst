@@ -62,8 +62,9 @@ cell area of the netlist as it will stand after the scan swap (every DFFHQN coun
 twin, every asynchronous flip-flop with its scan multiplexer), grown by what the clock tree,
 repair and taps added in an earlier layout, at 58% utilization. The top's width is two halves of
 four macros, four pin channels and one partition, so its square stays within 200,000 um2 only
-while the partition is at most 115.776 um wide. The restamp's held PCRs need a core of about
-131 um at 58%, so the cap is 132 um, and the top's square grows past its goal with the partition.
+while the partition is at most 115.776 um wide. The restamp's held PCRs and its 32 offset
+entries need a core of about 137.5 um at 58%, so the cap is 138 um, and the top's square grows
+past its goal with the partition.
 A core that needs more still takes height instead, down to a width over height of 1.49, and then
 stands above 58%, up to 59%.
 
@@ -73,12 +74,13 @@ stands above 58%, up to 59%.
    die height  = h with (1.5 h - 0.54 um) (h - 0.54 um) = core area,
                  rounded up to the 0.27 um row
    die width   = 1.5 x die height, to the nearest 0.054 um site
-   if wider than 132 um: width 132 um, height for the core area, at most
-                 132 / 1.49 rounded down to the row
+   if wider than 138 um: width 138 um, height for the core area, at most
+                 138 / 1.49 rounded down to the row
    core        = die less 0.27 um on every side
 
-The restamp with the held PCRs has 6,117.1 um2 of cells after the scan swap, so the partition is
-131.22 x 87.48 um (run record Held PCRs).
+The restamp with the held PCRs and the 32-entry offset table has 6,791.4 um2 of cells after the
+scan swap, so the partition is 138.00 x 92.34 um (run record Offset table for eight programs a
+flow).
 
 The top is sized from the partition's outline and the macro (20.33 x 166.6 um):
 
@@ -109,21 +111,22 @@ channel crosses those gaps, and the router detoured a net of ``ts_now`` into par
 ``outline_top_noslew``). The partitions' own trees and their drivers then stand in the pin
 channels and the band, which makes the top's core_clk tree later (section Clock trees).
 
-The column is then 18.88 um taller than the two rows and reaches 9.44 um past each end. The
+The column is then 65.40 um taller than the two rows and reaches 32.70 um past each end. The
 placement check in CI holds the placed partition to at most 58%, since the tree and repair are
 still to come, and ``make check-targets`` holds the final layout to within a point of 58%. With
-the partition of the held PCRs and the top built on it (run record Held PCRs), these rules give
-the figures below, as the floorplan stages report them. The top's square misses its goal by 14.3%.
+the partition of the 32-entry offset table and the top built on it (run record Offset table for
+eight programs a flow), these rules give the figures below, as the floorplan stages report them.
+The top's square misses its goal by 20.9%.
 
 =============================== ================== ==================
 figure                          dsync_cg           dsync_top
 =============================== ================== ==================
-scan-inserted cell area         6,117.1 um2
-die                             131.22 x 87.48 um  478.17 um square
-core                            130.68 x 86.94 um  473.85 um square
-die area (goal)                 11,479.1 um2       228,647 um2 (200,000)
-stack gap, middle gap                              11.88 um, 5.56 um
-band                                               88.29 um
+scan-inserted cell area         6,791.4 um2
+die                             138.00 x 92.34 um  491.67 um square
+core                            137.46 x 91.80 um  487.35 um square
+die area (goal)                 12,742.9 um2       241,739 um2 (200,000)
+stack gap, middle gap                              11.88 um, 5.45 um
+band                                               82.35 um
 =============================== ================== ==================
 
 Port budgets of the partition

@@ -21,7 +21,7 @@ top = "dsync_cg_tb"
 files = ["tb/cg/cg_tb_pkg.sv", "tb/cg/cg_top_model.sv", "tb/cg/cg_out_monitor.sv", "tb/cg/dsync_cg_tb.sv"]
 inc = ["tb/cg"]
 timescale = "1ns/1ps"
-plusargs = ["+test=gear_steps", "+test=stretch_flows"]
+plusargs = ["+test=gear_steps", "+test=stretch_flows", "+test=program_table"]
 
 # MODES
 [[mode]]
@@ -145,121 +145,133 @@ model = ["tb/models/fakeram7_2048x39.v"]
 # POWER
 # In the chip the partition is fed through its M6 pins where the top's M7 straps cross them, every
 # 10.8 um on each rail. The eight copies see four patterns of crossings. These are the ones whose
-# pins lie furthest from a crossing, u_cg5 and u_cg7 on VDD (9.94 um) and on VSS (11.02 um), as
+# pins lie furthest from a crossing, u_cg5 and u_cg7 on VDD (6.62 um) and on VSS (5.54 um), as
 # scripts/crossing_sources.py gives them from the top's DEF after its power grid and the
-# partition's LEF with --block dsync_cg --strap-layer M7 --pin-layer M6 (generated). The 17 VSS
-# crossings at the east or west end of u_cg4 to u_cg7 have no via in the top and are left out.
+# partition's LEF with --block dsync_cg --strap-layer M7 --pin-layer M6 (generated).
 [power]
-# VDD: u_cg1 u_cg3 see 192 crossings, no pin further than 7.82 um from one
-# VDD: u_cg0 u_cg2 see 192 crossings, no pin further than 7.84 um from one
-# VDD: u_cg4 u_cg6 see 192 crossings, no pin further than 9.90 um from one
-# VDD: u_cg5 u_cg7 see 192 crossings, no pin further than 9.94 um from one
-# VSS: u_cg1 u_cg3 see 204 crossings, no pin further than 8.91 um from one
-# VSS: u_cg0 u_cg2 see 204 crossings, no pin further than 8.92 um from one
-# VSS: u_cg4 u_cg6 see 204 crossings, no pin further than 10.99 um from one
-# VSS: u_cg5 u_cg7 see 204 crossings, no pin further than 11.02 um from one
+# VDD: u_cg0 u_cg2 see 221 crossings, no pin further than 5.40 um from one
+# VDD: u_cg1 u_cg3 see 221 crossings, no pin further than 5.40 um from one
+# VDD: u_cg4 u_cg6 see 221 crossings, no pin further than 6.60 um from one
+# VDD: u_cg5 u_cg7 see 221 crossings, no pin further than 6.62 um from one
+# VSS: u_cg0 u_cg2 see 221 crossings, no pin further than 5.40 um from one
+# VSS: u_cg1 u_cg3 see 221 crossings, no pin further than 5.40 um from one
+# VSS: u_cg4 u_cg6 see 221 crossings, no pin further than 5.51 um from one
+# VSS: u_cg5 u_cg7 see 221 crossings, no pin further than 5.54 um from one
 # u_cg5 u_cg7
 sources.VDD = [
-    ["M6", 9.936, 1.167], ["M6", 9.936, 6.567], ["M6", 9.936, 11.967], ["M6", 9.936, 17.367],
-    ["M6", 9.936, 22.767], ["M6", 9.936, 28.167], ["M6", 9.936, 33.567], ["M6", 9.936, 38.967],
-    ["M6", 9.936, 44.367], ["M6", 9.936, 49.767], ["M6", 9.936, 55.167], ["M6", 9.936, 60.567],
-    ["M6", 9.936, 65.967], ["M6", 9.936, 71.367], ["M6", 9.936, 76.767], ["M6", 9.936, 82.167],
-    ["M6", 20.736, 1.167], ["M6", 20.736, 6.567], ["M6", 20.736, 11.967], ["M6", 20.736, 17.367],
-    ["M6", 20.736, 22.767], ["M6", 20.736, 28.167], ["M6", 20.736, 33.567], ["M6", 20.736, 38.967],
-    ["M6", 20.736, 44.367], ["M6", 20.736, 49.767], ["M6", 20.736, 55.167], ["M6", 20.736, 60.567],
-    ["M6", 20.736, 65.967], ["M6", 20.736, 71.367], ["M6", 20.736, 76.767], ["M6", 20.736, 82.167],
-    ["M6", 31.536, 1.167], ["M6", 31.536, 6.567], ["M6", 31.536, 11.967], ["M6", 31.536, 17.367],
-    ["M6", 31.536, 22.767], ["M6", 31.536, 28.167], ["M6", 31.536, 33.567], ["M6", 31.536, 38.967],
-    ["M6", 31.536, 44.367], ["M6", 31.536, 49.767], ["M6", 31.536, 55.167], ["M6", 31.536, 60.567],
-    ["M6", 31.536, 65.967], ["M6", 31.536, 71.367], ["M6", 31.536, 76.767], ["M6", 31.536, 82.167],
-    ["M6", 42.336, 1.167], ["M6", 42.336, 6.567], ["M6", 42.336, 11.967], ["M6", 42.336, 17.367],
-    ["M6", 42.336, 22.767], ["M6", 42.336, 28.167], ["M6", 42.336, 33.567], ["M6", 42.336, 38.967],
-    ["M6", 42.336, 44.367], ["M6", 42.336, 49.767], ["M6", 42.336, 55.167], ["M6", 42.336, 60.567],
-    ["M6", 42.336, 65.967], ["M6", 42.336, 71.367], ["M6", 42.336, 76.767], ["M6", 42.336, 82.167],
-    ["M6", 53.136, 1.167], ["M6", 53.136, 6.567], ["M6", 53.136, 11.967], ["M6", 53.136, 17.367],
-    ["M6", 53.136, 22.767], ["M6", 53.136, 28.167], ["M6", 53.136, 33.567], ["M6", 53.136, 38.967],
-    ["M6", 53.136, 44.367], ["M6", 53.136, 49.767], ["M6", 53.136, 55.167], ["M6", 53.136, 60.567],
-    ["M6", 53.136, 65.967], ["M6", 53.136, 71.367], ["M6", 53.136, 76.767], ["M6", 53.136, 82.167],
-    ["M6", 63.936, 1.167], ["M6", 63.936, 6.567], ["M6", 63.936, 11.967], ["M6", 63.936, 17.367],
-    ["M6", 63.936, 22.767], ["M6", 63.936, 28.167], ["M6", 63.936, 33.567], ["M6", 63.936, 38.967],
-    ["M6", 63.936, 44.367], ["M6", 63.936, 49.767], ["M6", 63.936, 55.167], ["M6", 63.936, 60.567],
-    ["M6", 63.936, 65.967], ["M6", 63.936, 71.367], ["M6", 63.936, 76.767], ["M6", 63.936, 82.167],
-    ["M6", 74.736, 1.167], ["M6", 74.736, 6.567], ["M6", 74.736, 11.967], ["M6", 74.736, 17.367],
-    ["M6", 74.736, 22.767], ["M6", 74.736, 28.167], ["M6", 74.736, 33.567], ["M6", 74.736, 38.967],
-    ["M6", 74.736, 44.367], ["M6", 74.736, 49.767], ["M6", 74.736, 55.167], ["M6", 74.736, 60.567],
-    ["M6", 74.736, 65.967], ["M6", 74.736, 71.367], ["M6", 74.736, 76.767], ["M6", 74.736, 82.167],
-    ["M6", 85.536, 1.167], ["M6", 85.536, 6.567], ["M6", 85.536, 11.967], ["M6", 85.536, 17.367],
-    ["M6", 85.536, 22.767], ["M6", 85.536, 28.167], ["M6", 85.536, 33.567], ["M6", 85.536, 38.967],
-    ["M6", 85.536, 44.367], ["M6", 85.536, 49.767], ["M6", 85.536, 55.167], ["M6", 85.536, 60.567],
-    ["M6", 85.536, 65.967], ["M6", 85.536, 71.367], ["M6", 85.536, 76.767], ["M6", 85.536, 82.167],
-    ["M6", 96.336, 1.167], ["M6", 96.336, 6.567], ["M6", 96.336, 11.967], ["M6", 96.336, 17.367],
-    ["M6", 96.336, 22.767], ["M6", 96.336, 28.167], ["M6", 96.336, 33.567], ["M6", 96.336, 38.967],
-    ["M6", 96.336, 44.367], ["M6", 96.336, 49.767], ["M6", 96.336, 55.167], ["M6", 96.336, 60.567],
-    ["M6", 96.336, 65.967], ["M6", 96.336, 71.367], ["M6", 96.336, 76.767], ["M6", 96.336, 82.167],
-    ["M6", 107.136, 1.167], ["M6", 107.136, 6.567], ["M6", 107.136, 11.967], ["M6", 107.136, 17.367],
-    ["M6", 107.136, 22.767], ["M6", 107.136, 28.167], ["M6", 107.136, 33.567], ["M6", 107.136, 38.967],
-    ["M6", 107.136, 44.367], ["M6", 107.136, 49.767], ["M6", 107.136, 55.167], ["M6", 107.136, 60.567],
-    ["M6", 107.136, 65.967], ["M6", 107.136, 71.367], ["M6", 107.136, 76.767], ["M6", 107.136, 82.167],
-    ["M6", 117.936, 1.167], ["M6", 117.936, 6.567], ["M6", 117.936, 11.967], ["M6", 117.936, 17.367],
-    ["M6", 117.936, 22.767], ["M6", 117.936, 28.167], ["M6", 117.936, 33.567], ["M6", 117.936, 38.967],
-    ["M6", 117.936, 44.367], ["M6", 117.936, 49.767], ["M6", 117.936, 55.167], ["M6", 117.936, 60.567],
-    ["M6", 117.936, 65.967], ["M6", 117.936, 71.367], ["M6", 117.936, 76.767], ["M6", 117.936, 82.167],
-    ["M6", 128.736, 1.167], ["M6", 128.736, 6.567], ["M6", 128.736, 11.967], ["M6", 128.736, 17.367],
-    ["M6", 128.736, 22.767], ["M6", 128.736, 28.167], ["M6", 128.736, 33.567], ["M6", 128.736, 38.967],
-    ["M6", 128.736, 44.367], ["M6", 128.736, 49.767], ["M6", 128.736, 55.167], ["M6", 128.736, 60.567],
-    ["M6", 128.736, 65.967], ["M6", 128.736, 71.367], ["M6", 128.736, 76.767], ["M6", 128.736, 82.167],
+    ["M6", 1.776, 1.167], ["M6", 1.776, 6.567], ["M6", 1.776, 11.967], ["M6", 1.776, 17.367],
+    ["M6", 1.776, 22.767], ["M6", 1.776, 28.167], ["M6", 1.776, 33.567], ["M6", 1.776, 38.967],
+    ["M6", 1.776, 44.367], ["M6", 1.776, 49.767], ["M6", 1.776, 55.167], ["M6", 1.776, 60.567],
+    ["M6", 1.776, 65.967], ["M6", 1.776, 71.367], ["M6", 1.776, 76.767], ["M6", 1.776, 82.167],
+    ["M6", 1.776, 87.567], ["M6", 12.576, 1.167], ["M6", 12.576, 6.567], ["M6", 12.576, 11.967],
+    ["M6", 12.576, 17.367], ["M6", 12.576, 22.767], ["M6", 12.576, 28.167], ["M6", 12.576, 33.567],
+    ["M6", 12.576, 38.967], ["M6", 12.576, 44.367], ["M6", 12.576, 49.767], ["M6", 12.576, 55.167],
+    ["M6", 12.576, 60.567], ["M6", 12.576, 65.967], ["M6", 12.576, 71.367], ["M6", 12.576, 76.767],
+    ["M6", 12.576, 82.167], ["M6", 12.576, 87.567], ["M6", 23.376, 1.167], ["M6", 23.376, 6.567],
+    ["M6", 23.376, 11.967], ["M6", 23.376, 17.367], ["M6", 23.376, 22.767], ["M6", 23.376, 28.167],
+    ["M6", 23.376, 33.567], ["M6", 23.376, 38.967], ["M6", 23.376, 44.367], ["M6", 23.376, 49.767],
+    ["M6", 23.376, 55.167], ["M6", 23.376, 60.567], ["M6", 23.376, 65.967], ["M6", 23.376, 71.367],
+    ["M6", 23.376, 76.767], ["M6", 23.376, 82.167], ["M6", 23.376, 87.567], ["M6", 34.176, 1.167],
+    ["M6", 34.176, 6.567], ["M6", 34.176, 11.967], ["M6", 34.176, 17.367], ["M6", 34.176, 22.767],
+    ["M6", 34.176, 28.167], ["M6", 34.176, 33.567], ["M6", 34.176, 38.967], ["M6", 34.176, 44.367],
+    ["M6", 34.176, 49.767], ["M6", 34.176, 55.167], ["M6", 34.176, 60.567], ["M6", 34.176, 65.967],
+    ["M6", 34.176, 71.367], ["M6", 34.176, 76.767], ["M6", 34.176, 82.167], ["M6", 34.176, 87.567],
+    ["M6", 44.976, 1.167], ["M6", 44.976, 6.567], ["M6", 44.976, 11.967], ["M6", 44.976, 17.367],
+    ["M6", 44.976, 22.767], ["M6", 44.976, 28.167], ["M6", 44.976, 33.567], ["M6", 44.976, 38.967],
+    ["M6", 44.976, 44.367], ["M6", 44.976, 49.767], ["M6", 44.976, 55.167], ["M6", 44.976, 60.567],
+    ["M6", 44.976, 65.967], ["M6", 44.976, 71.367], ["M6", 44.976, 76.767], ["M6", 44.976, 82.167],
+    ["M6", 44.976, 87.567], ["M6", 55.776, 1.167], ["M6", 55.776, 6.567], ["M6", 55.776, 11.967],
+    ["M6", 55.776, 17.367], ["M6", 55.776, 22.767], ["M6", 55.776, 28.167], ["M6", 55.776, 33.567],
+    ["M6", 55.776, 38.967], ["M6", 55.776, 44.367], ["M6", 55.776, 49.767], ["M6", 55.776, 55.167],
+    ["M6", 55.776, 60.567], ["M6", 55.776, 65.967], ["M6", 55.776, 71.367], ["M6", 55.776, 76.767],
+    ["M6", 55.776, 82.167], ["M6", 55.776, 87.567], ["M6", 66.576, 1.167], ["M6", 66.576, 6.567],
+    ["M6", 66.576, 11.967], ["M6", 66.576, 17.367], ["M6", 66.576, 22.767], ["M6", 66.576, 28.167],
+    ["M6", 66.576, 33.567], ["M6", 66.576, 38.967], ["M6", 66.576, 44.367], ["M6", 66.576, 49.767],
+    ["M6", 66.576, 55.167], ["M6", 66.576, 60.567], ["M6", 66.576, 65.967], ["M6", 66.576, 71.367],
+    ["M6", 66.576, 76.767], ["M6", 66.576, 82.167], ["M6", 66.576, 87.567], ["M6", 77.376, 1.167],
+    ["M6", 77.376, 6.567], ["M6", 77.376, 11.967], ["M6", 77.376, 17.367], ["M6", 77.376, 22.767],
+    ["M6", 77.376, 28.167], ["M6", 77.376, 33.567], ["M6", 77.376, 38.967], ["M6", 77.376, 44.367],
+    ["M6", 77.376, 49.767], ["M6", 77.376, 55.167], ["M6", 77.376, 60.567], ["M6", 77.376, 65.967],
+    ["M6", 77.376, 71.367], ["M6", 77.376, 76.767], ["M6", 77.376, 82.167], ["M6", 77.376, 87.567],
+    ["M6", 88.176, 1.167], ["M6", 88.176, 6.567], ["M6", 88.176, 11.967], ["M6", 88.176, 17.367],
+    ["M6", 88.176, 22.767], ["M6", 88.176, 28.167], ["M6", 88.176, 33.567], ["M6", 88.176, 38.967],
+    ["M6", 88.176, 44.367], ["M6", 88.176, 49.767], ["M6", 88.176, 55.167], ["M6", 88.176, 60.567],
+    ["M6", 88.176, 65.967], ["M6", 88.176, 71.367], ["M6", 88.176, 76.767], ["M6", 88.176, 82.167],
+    ["M6", 88.176, 87.567], ["M6", 98.976, 1.167], ["M6", 98.976, 6.567], ["M6", 98.976, 11.967],
+    ["M6", 98.976, 17.367], ["M6", 98.976, 22.767], ["M6", 98.976, 28.167], ["M6", 98.976, 33.567],
+    ["M6", 98.976, 38.967], ["M6", 98.976, 44.367], ["M6", 98.976, 49.767], ["M6", 98.976, 55.167],
+    ["M6", 98.976, 60.567], ["M6", 98.976, 65.967], ["M6", 98.976, 71.367], ["M6", 98.976, 76.767],
+    ["M6", 98.976, 82.167], ["M6", 98.976, 87.567], ["M6", 109.776, 1.167], ["M6", 109.776, 6.567],
+    ["M6", 109.776, 11.967], ["M6", 109.776, 17.367], ["M6", 109.776, 22.767], ["M6", 109.776, 28.167],
+    ["M6", 109.776, 33.567], ["M6", 109.776, 38.967], ["M6", 109.776, 44.367], ["M6", 109.776, 49.767],
+    ["M6", 109.776, 55.167], ["M6", 109.776, 60.567], ["M6", 109.776, 65.967], ["M6", 109.776, 71.367],
+    ["M6", 109.776, 76.767], ["M6", 109.776, 82.167], ["M6", 109.776, 87.567], ["M6", 120.576, 1.167],
+    ["M6", 120.576, 6.567], ["M6", 120.576, 11.967], ["M6", 120.576, 17.367], ["M6", 120.576, 22.767],
+    ["M6", 120.576, 28.167], ["M6", 120.576, 33.567], ["M6", 120.576, 38.967], ["M6", 120.576, 44.367],
+    ["M6", 120.576, 49.767], ["M6", 120.576, 55.167], ["M6", 120.576, 60.567], ["M6", 120.576, 65.967],
+    ["M6", 120.576, 71.367], ["M6", 120.576, 76.767], ["M6", 120.576, 82.167], ["M6", 120.576, 87.567],
+    ["M6", 131.376, 1.167], ["M6", 131.376, 6.567], ["M6", 131.376, 11.967], ["M6", 131.376, 17.367],
+    ["M6", 131.376, 22.767], ["M6", 131.376, 28.167], ["M6", 131.376, 33.567], ["M6", 131.376, 38.967],
+    ["M6", 131.376, 44.367], ["M6", 131.376, 49.767], ["M6", 131.376, 55.167], ["M6", 131.376, 60.567],
+    ["M6", 131.376, 65.967], ["M6", 131.376, 71.367], ["M6", 131.376, 76.767], ["M6", 131.376, 82.167],
+    ["M6", 131.376, 87.567],
 ]
 # u_cg5 u_cg7
 sources.VSS = [
-    ["M6", 11.024, 0.783], ["M6", 11.024, 6.183], ["M6", 11.024, 11.583], ["M6", 11.024, 16.983],
-    ["M6", 11.024, 22.383], ["M6", 11.024, 27.783], ["M6", 11.024, 33.183], ["M6", 11.024, 38.583],
-    ["M6", 11.024, 43.983], ["M6", 11.024, 49.383], ["M6", 11.024, 54.783], ["M6", 11.024, 60.183],
-    ["M6", 11.024, 65.583], ["M6", 11.024, 70.983], ["M6", 11.024, 76.383], ["M6", 11.024, 81.783],
-    ["M6", 11.024, 87.183], ["M6", 21.824, 0.783], ["M6", 21.824, 6.183], ["M6", 21.824, 11.583],
-    ["M6", 21.824, 16.983], ["M6", 21.824, 22.383], ["M6", 21.824, 27.783], ["M6", 21.824, 33.183],
-    ["M6", 21.824, 38.583], ["M6", 21.824, 43.983], ["M6", 21.824, 49.383], ["M6", 21.824, 54.783],
-    ["M6", 21.824, 60.183], ["M6", 21.824, 65.583], ["M6", 21.824, 70.983], ["M6", 21.824, 76.383],
-    ["M6", 21.824, 81.783], ["M6", 21.824, 87.183], ["M6", 32.624, 0.783], ["M6", 32.624, 6.183],
-    ["M6", 32.624, 11.583], ["M6", 32.624, 16.983], ["M6", 32.624, 22.383], ["M6", 32.624, 27.783],
-    ["M6", 32.624, 33.183], ["M6", 32.624, 38.583], ["M6", 32.624, 43.983], ["M6", 32.624, 49.383],
-    ["M6", 32.624, 54.783], ["M6", 32.624, 60.183], ["M6", 32.624, 65.583], ["M6", 32.624, 70.983],
-    ["M6", 32.624, 76.383], ["M6", 32.624, 81.783], ["M6", 32.624, 87.183], ["M6", 43.424, 0.783],
-    ["M6", 43.424, 6.183], ["M6", 43.424, 11.583], ["M6", 43.424, 16.983], ["M6", 43.424, 22.383],
-    ["M6", 43.424, 27.783], ["M6", 43.424, 33.183], ["M6", 43.424, 38.583], ["M6", 43.424, 43.983],
-    ["M6", 43.424, 49.383], ["M6", 43.424, 54.783], ["M6", 43.424, 60.183], ["M6", 43.424, 65.583],
-    ["M6", 43.424, 70.983], ["M6", 43.424, 76.383], ["M6", 43.424, 81.783], ["M6", 43.424, 87.183],
-    ["M6", 54.224, 0.783], ["M6", 54.224, 6.183], ["M6", 54.224, 11.583], ["M6", 54.224, 16.983],
-    ["M6", 54.224, 22.383], ["M6", 54.224, 27.783], ["M6", 54.224, 33.183], ["M6", 54.224, 38.583],
-    ["M6", 54.224, 43.983], ["M6", 54.224, 49.383], ["M6", 54.224, 54.783], ["M6", 54.224, 60.183],
-    ["M6", 54.224, 65.583], ["M6", 54.224, 70.983], ["M6", 54.224, 76.383], ["M6", 54.224, 81.783],
-    ["M6", 54.224, 87.183], ["M6", 65.024, 0.783], ["M6", 65.024, 6.183], ["M6", 65.024, 11.583],
-    ["M6", 65.024, 16.983], ["M6", 65.024, 22.383], ["M6", 65.024, 27.783], ["M6", 65.024, 33.183],
-    ["M6", 65.024, 38.583], ["M6", 65.024, 43.983], ["M6", 65.024, 49.383], ["M6", 65.024, 54.783],
-    ["M6", 65.024, 60.183], ["M6", 65.024, 65.583], ["M6", 65.024, 70.983], ["M6", 65.024, 76.383],
-    ["M6", 65.024, 81.783], ["M6", 65.024, 87.183], ["M6", 75.824, 0.783], ["M6", 75.824, 6.183],
-    ["M6", 75.824, 11.583], ["M6", 75.824, 16.983], ["M6", 75.824, 22.383], ["M6", 75.824, 27.783],
-    ["M6", 75.824, 33.183], ["M6", 75.824, 38.583], ["M6", 75.824, 43.983], ["M6", 75.824, 49.383],
-    ["M6", 75.824, 54.783], ["M6", 75.824, 60.183], ["M6", 75.824, 65.583], ["M6", 75.824, 70.983],
-    ["M6", 75.824, 76.383], ["M6", 75.824, 81.783], ["M6", 75.824, 87.183], ["M6", 86.624, 0.783],
-    ["M6", 86.624, 6.183], ["M6", 86.624, 11.583], ["M6", 86.624, 16.983], ["M6", 86.624, 22.383],
-    ["M6", 86.624, 27.783], ["M6", 86.624, 33.183], ["M6", 86.624, 38.583], ["M6", 86.624, 43.983],
-    ["M6", 86.624, 49.383], ["M6", 86.624, 54.783], ["M6", 86.624, 60.183], ["M6", 86.624, 65.583],
-    ["M6", 86.624, 70.983], ["M6", 86.624, 76.383], ["M6", 86.624, 81.783], ["M6", 86.624, 87.183],
-    ["M6", 97.424, 0.783], ["M6", 97.424, 6.183], ["M6", 97.424, 11.583], ["M6", 97.424, 16.983],
-    ["M6", 97.424, 22.383], ["M6", 97.424, 27.783], ["M6", 97.424, 33.183], ["M6", 97.424, 38.583],
-    ["M6", 97.424, 43.983], ["M6", 97.424, 49.383], ["M6", 97.424, 54.783], ["M6", 97.424, 60.183],
-    ["M6", 97.424, 65.583], ["M6", 97.424, 70.983], ["M6", 97.424, 76.383], ["M6", 97.424, 81.783],
-    ["M6", 97.424, 87.183], ["M6", 108.224, 0.783], ["M6", 108.224, 6.183], ["M6", 108.224, 11.583],
-    ["M6", 108.224, 16.983], ["M6", 108.224, 22.383], ["M6", 108.224, 27.783], ["M6", 108.224, 33.183],
-    ["M6", 108.224, 38.583], ["M6", 108.224, 43.983], ["M6", 108.224, 49.383], ["M6", 108.224, 54.783],
-    ["M6", 108.224, 60.183], ["M6", 108.224, 65.583], ["M6", 108.224, 70.983], ["M6", 108.224, 76.383],
-    ["M6", 108.224, 81.783], ["M6", 108.224, 87.183], ["M6", 119.024, 0.783], ["M6", 119.024, 6.183],
-    ["M6", 119.024, 11.583], ["M6", 119.024, 16.983], ["M6", 119.024, 22.383], ["M6", 119.024, 27.783],
-    ["M6", 119.024, 33.183], ["M6", 119.024, 38.583], ["M6", 119.024, 43.983], ["M6", 119.024, 49.383],
-    ["M6", 119.024, 54.783], ["M6", 119.024, 60.183], ["M6", 119.024, 65.583], ["M6", 119.024, 70.983],
-    ["M6", 119.024, 76.383], ["M6", 119.024, 81.783], ["M6", 119.024, 87.183], ["M6", 129.824, 0.783],
-    ["M6", 129.824, 6.183], ["M6", 129.824, 11.583], ["M6", 129.824, 16.983], ["M6", 129.824, 22.383],
-    ["M6", 129.824, 27.783], ["M6", 129.824, 33.183], ["M6", 129.824, 38.583], ["M6", 129.824, 43.983],
-    ["M6", 129.824, 49.383], ["M6", 129.824, 54.783], ["M6", 129.824, 60.183], ["M6", 129.824, 65.583],
-    ["M6", 129.824, 70.983], ["M6", 129.824, 76.383], ["M6", 129.824, 81.783], ["M6", 129.824, 87.183],
+    ["M6", 2.864, 0.783], ["M6", 2.864, 6.183], ["M6", 2.864, 11.583], ["M6", 2.864, 16.983],
+    ["M6", 2.864, 22.383], ["M6", 2.864, 27.783], ["M6", 2.864, 33.183], ["M6", 2.864, 38.583],
+    ["M6", 2.864, 43.983], ["M6", 2.864, 49.383], ["M6", 2.864, 54.783], ["M6", 2.864, 60.183],
+    ["M6", 2.864, 65.583], ["M6", 2.864, 70.983], ["M6", 2.864, 76.383], ["M6", 2.864, 81.783],
+    ["M6", 2.864, 87.183], ["M6", 13.664, 0.783], ["M6", 13.664, 6.183], ["M6", 13.664, 11.583],
+    ["M6", 13.664, 16.983], ["M6", 13.664, 22.383], ["M6", 13.664, 27.783], ["M6", 13.664, 33.183],
+    ["M6", 13.664, 38.583], ["M6", 13.664, 43.983], ["M6", 13.664, 49.383], ["M6", 13.664, 54.783],
+    ["M6", 13.664, 60.183], ["M6", 13.664, 65.583], ["M6", 13.664, 70.983], ["M6", 13.664, 76.383],
+    ["M6", 13.664, 81.783], ["M6", 13.664, 87.183], ["M6", 24.464, 0.783], ["M6", 24.464, 6.183],
+    ["M6", 24.464, 11.583], ["M6", 24.464, 16.983], ["M6", 24.464, 22.383], ["M6", 24.464, 27.783],
+    ["M6", 24.464, 33.183], ["M6", 24.464, 38.583], ["M6", 24.464, 43.983], ["M6", 24.464, 49.383],
+    ["M6", 24.464, 54.783], ["M6", 24.464, 60.183], ["M6", 24.464, 65.583], ["M6", 24.464, 70.983],
+    ["M6", 24.464, 76.383], ["M6", 24.464, 81.783], ["M6", 24.464, 87.183], ["M6", 35.264, 0.783],
+    ["M6", 35.264, 6.183], ["M6", 35.264, 11.583], ["M6", 35.264, 16.983], ["M6", 35.264, 22.383],
+    ["M6", 35.264, 27.783], ["M6", 35.264, 33.183], ["M6", 35.264, 38.583], ["M6", 35.264, 43.983],
+    ["M6", 35.264, 49.383], ["M6", 35.264, 54.783], ["M6", 35.264, 60.183], ["M6", 35.264, 65.583],
+    ["M6", 35.264, 70.983], ["M6", 35.264, 76.383], ["M6", 35.264, 81.783], ["M6", 35.264, 87.183],
+    ["M6", 46.064, 0.783], ["M6", 46.064, 6.183], ["M6", 46.064, 11.583], ["M6", 46.064, 16.983],
+    ["M6", 46.064, 22.383], ["M6", 46.064, 27.783], ["M6", 46.064, 33.183], ["M6", 46.064, 38.583],
+    ["M6", 46.064, 43.983], ["M6", 46.064, 49.383], ["M6", 46.064, 54.783], ["M6", 46.064, 60.183],
+    ["M6", 46.064, 65.583], ["M6", 46.064, 70.983], ["M6", 46.064, 76.383], ["M6", 46.064, 81.783],
+    ["M6", 46.064, 87.183], ["M6", 56.864, 0.783], ["M6", 56.864, 6.183], ["M6", 56.864, 11.583],
+    ["M6", 56.864, 16.983], ["M6", 56.864, 22.383], ["M6", 56.864, 27.783], ["M6", 56.864, 33.183],
+    ["M6", 56.864, 38.583], ["M6", 56.864, 43.983], ["M6", 56.864, 49.383], ["M6", 56.864, 54.783],
+    ["M6", 56.864, 60.183], ["M6", 56.864, 65.583], ["M6", 56.864, 70.983], ["M6", 56.864, 76.383],
+    ["M6", 56.864, 81.783], ["M6", 56.864, 87.183], ["M6", 67.664, 0.783], ["M6", 67.664, 6.183],
+    ["M6", 67.664, 11.583], ["M6", 67.664, 16.983], ["M6", 67.664, 22.383], ["M6", 67.664, 27.783],
+    ["M6", 67.664, 33.183], ["M6", 67.664, 38.583], ["M6", 67.664, 43.983], ["M6", 67.664, 49.383],
+    ["M6", 67.664, 54.783], ["M6", 67.664, 60.183], ["M6", 67.664, 65.583], ["M6", 67.664, 70.983],
+    ["M6", 67.664, 76.383], ["M6", 67.664, 81.783], ["M6", 67.664, 87.183], ["M6", 78.464, 0.783],
+    ["M6", 78.464, 6.183], ["M6", 78.464, 11.583], ["M6", 78.464, 16.983], ["M6", 78.464, 22.383],
+    ["M6", 78.464, 27.783], ["M6", 78.464, 33.183], ["M6", 78.464, 38.583], ["M6", 78.464, 43.983],
+    ["M6", 78.464, 49.383], ["M6", 78.464, 54.783], ["M6", 78.464, 60.183], ["M6", 78.464, 65.583],
+    ["M6", 78.464, 70.983], ["M6", 78.464, 76.383], ["M6", 78.464, 81.783], ["M6", 78.464, 87.183],
+    ["M6", 89.264, 0.783], ["M6", 89.264, 6.183], ["M6", 89.264, 11.583], ["M6", 89.264, 16.983],
+    ["M6", 89.264, 22.383], ["M6", 89.264, 27.783], ["M6", 89.264, 33.183], ["M6", 89.264, 38.583],
+    ["M6", 89.264, 43.983], ["M6", 89.264, 49.383], ["M6", 89.264, 54.783], ["M6", 89.264, 60.183],
+    ["M6", 89.264, 65.583], ["M6", 89.264, 70.983], ["M6", 89.264, 76.383], ["M6", 89.264, 81.783],
+    ["M6", 89.264, 87.183], ["M6", 100.064, 0.783], ["M6", 100.064, 6.183], ["M6", 100.064, 11.583],
+    ["M6", 100.064, 16.983], ["M6", 100.064, 22.383], ["M6", 100.064, 27.783], ["M6", 100.064, 33.183],
+    ["M6", 100.064, 38.583], ["M6", 100.064, 43.983], ["M6", 100.064, 49.383], ["M6", 100.064, 54.783],
+    ["M6", 100.064, 60.183], ["M6", 100.064, 65.583], ["M6", 100.064, 70.983], ["M6", 100.064, 76.383],
+    ["M6", 100.064, 81.783], ["M6", 100.064, 87.183], ["M6", 110.864, 0.783], ["M6", 110.864, 6.183],
+    ["M6", 110.864, 11.583], ["M6", 110.864, 16.983], ["M6", 110.864, 22.383], ["M6", 110.864, 27.783],
+    ["M6", 110.864, 33.183], ["M6", 110.864, 38.583], ["M6", 110.864, 43.983], ["M6", 110.864, 49.383],
+    ["M6", 110.864, 54.783], ["M6", 110.864, 60.183], ["M6", 110.864, 65.583], ["M6", 110.864, 70.983],
+    ["M6", 110.864, 76.383], ["M6", 110.864, 81.783], ["M6", 110.864, 87.183], ["M6", 121.664, 0.783],
+    ["M6", 121.664, 6.183], ["M6", 121.664, 11.583], ["M6", 121.664, 16.983], ["M6", 121.664, 22.383],
+    ["M6", 121.664, 27.783], ["M6", 121.664, 33.183], ["M6", 121.664, 38.583], ["M6", 121.664, 43.983],
+    ["M6", 121.664, 49.383], ["M6", 121.664, 54.783], ["M6", 121.664, 60.183], ["M6", 121.664, 65.583],
+    ["M6", 121.664, 70.983], ["M6", 121.664, 76.383], ["M6", 121.664, 81.783], ["M6", 121.664, 87.183],
+    ["M6", 132.464, 0.783], ["M6", 132.464, 6.183], ["M6", 132.464, 11.583], ["M6", 132.464, 16.983],
+    ["M6", 132.464, 22.383], ["M6", 132.464, 27.783], ["M6", 132.464, 33.183], ["M6", 132.464, 38.583],
+    ["M6", 132.464, 43.983], ["M6", 132.464, 49.383], ["M6", 132.464, 54.783], ["M6", 132.464, 60.183],
+    ["M6", 132.464, 65.583], ["M6", 132.464, 70.983], ["M6", 132.464, 76.383], ["M6", 132.464, 81.783],
+    ["M6", 132.464, 87.183],
 ]

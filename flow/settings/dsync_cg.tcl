@@ -13,10 +13,10 @@ set growth 1.075
 # margin holds no ring, only the pin stubs.
 set core_margin 0.27
 # The top's square follows the partition's width. The restamp's state after a loss (stretch
-# counts, two held PCRs per flow and 32 offset entries) needs a core of about 136 um at 58%, so
-# the width follows the area up to this limit. A larger core takes height instead, down to an
+# counts, two held PCRs per flow and 32 offset entries) needs a core of about 137.5 um at 58%,
+# so the width follows the area up to this limit. A larger core takes height instead, down to an
 # aspect of 1.49, and then the utilization rises, up to a point above 58%.
-set die_width_max 137.0
+set die_width_max 138.0
 set aspect_min 1.49
 set utilization_max 0.59
 
