@@ -926,8 +926,8 @@
   // and one on flow 2's PCR PID alone while its programs go on. Its restart clears the flow's
   // entries, and the jump is also a multiple of 2^20 ticks plus 20,000, so that an offset kept
   // from the old clock would land in range. Last, every TARGET_DELAY is lowered by 1 us, and one
-  // PCR on a new PID of flow 3 takes an entry of its own (the table turns over only in the offset
-  // table case, since it holds 16 entries).
+  // PCR on a new PID of flow 3 takes an entry of its own (the table of 32 entries is full only in
+  // the offset table case).
   localparam longint PROGRAM_SPACING = 4000;
   localparam logic [23:0] DELAY_STEP = 24'd27;
   localparam longint RESTART_JUMP = (64'd51 << 20) + 64'd20000;
@@ -2085,37 +2085,47 @@
 
   // TABLE OVERFLOW
   // All four flows lose frames as set_loss_flow sets them up, with a PCR of the PCR PID opening
-  // one frame in eight and four other programs a flow on the PCR PID's clock, each in one packet
-  // of twelve on a PID of its own: 16 PIDs with PCRs in the group, as many as the offset table
-  // holds. Each flow loses OVERFLOW_LOSSES frames in the middle of the eight frames between two
-  // PCRs of the PCR PID, each of a size other than the frame before it: seven after a frame of
-  // three or fewer, one after a frame of four or more. Every PCR is judged by its stretch.
+  // one frame in eight and other programs on the PCR PID's clock, each on a PID of its own and
+  // together with PCRs in a third of the other packets. Each flow loses a frame in the middle of
+  // the eight frames between two PCRs of the PCR PID, now and then, each of a size other than the
+  // frame before it: seven after a frame of three or fewer, one after a frame of four or more.
+  // Every PCR is judged by its stretch.
+  //   - table_overflow: four programs a flow, each in one packet of twelve, and three losses a
+  //     flow (16 PIDs with PCRs in the group, half the offset table);
+  //   - program_table: eight programs a flow, each in one packet of 24, and four losses a flow.
+  //     The 32 PIDs with PCRs fill the offset table exactly, so no PID may lose its entry to
+  //     another, and a PID that has had PCRs leave on their places must tell its stretch's count.
   localparam int OVERFLOW_LOSSES = 3;
   localparam int OVERFLOW_LEAST = 3;
+  localparam int FULL_PROGRAMS = 8;
+  localparam int FULL_LOSSES = 4;
 
-  task automatic table_overflow_flow(int flow);
+  task automatic table_overflow_flow(string name, int flow, int losses);
     real lock_ns;
-    $display("table_overflow: flow %0d at %.1f us a packet, TARGET_DELAY %0d ticks", flow, src_period[flow] / 27.0,
+    $display("%s: flow %0d at %.1f us a packet, TARGET_DELAY %0d ticks", name, flow, src_period[flow] / 27.0,
              target_delay[flow]);
     wait_flow_locked(flow, 400000.0, lock_ns);
     #40000;
-    for (int k = 0; k < OVERFLOW_LOSSES; k++) begin
+    for (int k = 0; k < losses; k++) begin
       while (frame_number[flow] % 8 != 3) #100;
       size_plan[flow].push_back(src_index[flow] - waiting_index[flow] <= 3 ? -7 : -1);
       #80000;
     end
     src_on[flow] = 0;
     wait_queue_empty(flow, 100000.0);
-    check_stretch_delay("table_overflow", flow, lock_ns, $realtime, OVERFLOW_LEAST);
+    check_stretch_delay(name, flow, lock_ns, $realtime, OVERFLOW_LEAST);
   endtask
 
-  task automatic table_overflow_case();
+  task automatic table_overflow_case(string name, int programs, int losses);
+    judged_known.delete();
+    judged_miss.delete();
+    judged_offset.delete();
     for (int f = 0; f < N; f++) begin
       set_loss_flow(f);
       pcr_every[f] = 0;
       pcr_frame_every[f] = 8;
-      for (int p = 0; p < OVERFLOW_PROGRAMS; p++) begin
-        program_every[f][p] = 12;
+      for (int p = 0; p < programs; p++) begin
+        program_every[f][p] = 3 * programs;
         program_phase[f][p] = 1 + 3 * p;
         program_offset[f][p] = {$urandom, $urandom} % PCR_MOD;
       end
@@ -2125,12 +2135,43 @@
     end
     start_sources();
     fork
-      table_overflow_flow(0);
-      table_overflow_flow(1);
-      table_overflow_flow(2);
-      table_overflow_flow(3);
+      table_overflow_flow(name, 0, losses);
+      table_overflow_flow(name, 1, losses);
+      table_overflow_flow(name, 2, losses);
+      table_overflow_flow(name, 3, losses);
     join
+    stretch_summary(name);
   endtask
+
+  // Totals of check_stretch_delay over the group. A run whose stretches left no PCR of another
+  // PID with a known place has not tried what it is for, and fails.
+  function automatic void stretch_summary(string name);
+    int judged, untold, known_after_loss;
+    real worst_miss, worst_known;
+    judged = 0;
+    untold = 0;
+    known_after_loss = 0;
+    worst_miss = 0.0;
+    worst_known = 0.0;
+    foreach (judged_miss[i]) begin
+      pcr_sample_t y;
+      real offset;
+      y = pcr_samples[i];
+      offset = judged_offset[i] < 0 ? -judged_offset[i] : judged_offset[i];
+      judged++;
+      if (!judged_known[i]) untold++;
+      if (judged_miss[i] > worst_miss) worst_miss = judged_miss[i];
+      if (judged_known[i] && offset > worst_known) worst_known = offset;
+      if (judged_known[i] && y.stretch > 0 && y.pid != pcr_pid[y.flow] && stretches[y.flow][y.stretch - 1].assumed > 0) begin
+        known_after_loss++;
+      end
+    end
+    $display("%s: %0d PCRs judged, %0d before their stretch was told, %0d of other PIDs with a known place after a lost frame",
+             name, judged, untold, known_after_loss);
+    $display("%s: largest miss %.3f us, largest offset of a PCR with a known place %.3f us", name, worst_miss / 1000.0,
+             worst_known / 1000.0);
+    if (known_after_loss == 0) fail($sformatf("%s: not exercised: no PCR of another PID left with a known place after a lost frame", name));
+  endfunction
 
   // STRETCH CAUSES
   // Short directed cases, each on one flow and for one way in which the restamp has been seen to
@@ -2370,9 +2411,9 @@
   // STRETCH TURN
   // Flow 3, as set_cause_flow sets it up at 2.6 us a packet, with nine programs besides the PCR
   // PID's, on PIDs of their own, each with a PCR in one packet of 27 in turn: a PCR in one packet
-  // of three. The nine PIDs keep their entries, since the offset table holds 16 and the other
-  // lanes never hold more than seven beside them, so the table does not turn here (the offset
-  // table case covers the turn). Every PID has PCRs leave with their places on the line. 110 us after lock, right after a frame opened by a PCR of the
+  // of three. The nine PIDs keep their entries, since the offset table holds 32 and the other
+  // lanes never hold more than seven beside them, so the table is never full here (the offset
+  // table case covers a full table). Every PID has PCRs leave with their places on the line. 110 us after lock, right after a frame opened by a PCR of the
   // PCR PID, a frame of one is lost after a frame of five (count 4 over) and six frames of four
   // follow with the programs' PCRs and none of the PCR PID. The first PCR after the loss shows the
   // place (its PID had PCRs leave with their places), so it and every PCR after it must take the
@@ -2497,35 +2538,46 @@
   endtask
 
   // OFFSET TABLE
-  // Flow 2 alone at 1.9 us a packet, in frames of one or two packets with a PCR of the PCR PID in
-  // one packet of eight, and TABLE_PROGRAMS programs besides, each with a PCR in one packet of
-  // TABLE_EVERY while it runs. The table writes a PID's offset at an exact place into the PID's
-  // own entry, else into the lowest free entry, else into the entry next in turn, and a restart
-  // of the flow frees the flow's entries (specification, Correction). Each step starts programs
-  // or gives them new PIDs on the next packets that no loop PCR or running program uses, in the
-  // order listed, and waits until the source has made their first PCRs, so that the PIDs reach
-  // the table in a known order:
-  //   - programs 0 to 15 start on PIDs 0xA00 to 0xA0F and fill entries 0 to 15;
-  //   - programs 0 to 2 take PIDs 0xB00 to 0xB02, which replace entries 0 to 2: the turn stands
-  //     at entry 3;
+  // Flow 2 at 1.9 us a packet, in frames of one or two packets with a PCR of the PCR PID in one
+  // packet of eight, and TABLE_PROGRAMS programs besides, one for each entry of the offset table,
+  // each with a PCR in one packet of TABLE_EVERY while it runs. The table writes a PID's offset at
+  // an exact place into the PID's own entry, else into the lowest free entry, else into the lowest
+  // entry not in use, and with every entry in use it is not kept. An entry is in use when its PID
+  // has carried a PCR, or the entry was written, in the current or the last sweep of 512 PCR
+  // arrivals of the group, and a restart of the flow frees the flow's entries (specification,
+  // Correction). Each step starts programs or gives them new PIDs on the next packets that no loop
+  // PCR or running program uses, in the order listed, and waits until the source has made their
+  // first PCRs, so that the PIDs reach the table in a known order:
+  //   - programs 0 to 31 start on PIDs 0xA00 to 0xA1F and fill entries 0 to 31;
   //   - the programs stop, and once their PCRs are out the PCR PID alone jumps, so that the flow
   //     restarts and frees every entry;
-  //   - programs 15 down to 0 start again on PIDs 0xD0F down to 0xD00 and fill entries 0 to 15 in
-  //     that order, the turn still at entry 3;
-  //   - programs 12 down to 0, in entries 3 to 15, take new PIDs in that order, which replace
-  //     those entries and bring the turn past entry 15 back to entry 0. Program 0's new PID
-  //     differs from the PCR PID in bit 4 alone, and its time base lies 5,000 to 55,000 ticks from
-  //     the PCR PID's, within the range of a correction, so that a PID compared wrongly with the
-  //     PCR PID is restamped onto the PCR PID's time base, about a millisecond off.
-  // The 16 PIDs that carry PCRs then hold the table, if each of those rules holds. Each is then
-  // tried in turn: after a frame of two packets a frame of one or three is lost in the network,
-  // which the writer counts one packet wrong either way, and the next frame, of two, opens with
-  // the PID's PCR. No other PCR comes until the last of them. A PCR that follows a loss is never
-  // held, so nothing else can tell the count, and only the PID's own entry finds it; a PID
-  // without one falls back on the count before the loss, a packet time off. Every PCR of the
-  // flow, on any PID, must imply the PCR PID's delay within PLACE_NS.
-  localparam int TABLE_PROGRAMS = 16;
-  localparam int TABLE_EVERY = 32;
+  //   - programs 31 down to 0 start again on PIDs 0xD1F down to 0xD00 and fill entries 0 to 31 in
+  //     that order;
+  //   - one PCR of PID 0xE00 leaves on its place while every entry is in use, and takes none;
+  //   - programs 0 to 2, in entries 31 to 29, stop. Flows 0, 1 and 3 then put a PCR of their PCR
+  //     PIDs in every packet, at 1.2 us a packet, until AGING_ARRIVALS PCRs have arrived, more
+  //     than two sweeps, so that these three entries fall out of use while the other programs,
+  //     whose PCRs come every 240 arrivals or so, keep theirs;
+  //   - program 2 and then program 1 take new PIDs, which replace entries 29 and 30, and leave
+  //     program 0's entry 31 as it is. Program 1's new PID differs from the PCR PID in bit 4
+  //     alone, and its time base lies 5,000 to 55,000 ticks from the PCR PID's, within the range
+  //     of a correction, so that a PID compared wrongly with the PCR PID is restamped onto the PCR
+  //     PID's time base, about a millisecond off.
+  // The 32 PIDs that carry PCRs then hold the table, if each of those rules holds: a restart that
+  // frees nothing, a fill from the top, a new PID that takes an entry in use, or new PIDs that
+  // take entry 31 first each leave a tried PID without its entry. Each is then tried in turn,
+  // program 0 first, whose PID has carried no PCR since it stopped: after a frame of two packets a
+  // frame of one or three is lost in the network, which the writer counts one packet wrong either
+  // way, and the next frame, of two, opens with the PID's PCR. No other PCR comes until the last
+  // of them. A PCR that follows a loss is never held, so nothing else can tell the count, and only
+  // the PID's own entry finds it; a PID without one falls back on the count before the loss, a
+  // packet time off. Every PCR of the flow, on any PID, must imply the PCR PID's delay within
+  // PLACE_NS.
+  localparam int TABLE_PROGRAMS = 32;
+  localparam int TABLE_EVERY = 40;
+  localparam int TABLE_STOPPED = 3;
+  localparam int AGING_ARRIVALS = 1100;
+  localparam real HELPER_PERIOD_US = 1.2;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // The programs start or take the new PIDs in the order given, each on the first free packet
@@ -2580,6 +2632,7 @@
     int sizes[$], pcrs[$];
     longint tried[$];
     longint index;
+    longint arrivals;
     fast_flow(flow, 1.9);
     frame_max[flow] = 2;
     loop_gain[flow] = loop_gain_word(0, 10, 15, 0, 2, 12, 14);
@@ -2594,13 +2647,12 @@
     start_source(flow);
     wait_flow_locked(flow, 400000.0, lock_ns);
 
-    // fill, then the first replacements
+    // first fill
     for (int p = 0; p < TABLE_PROGRAMS; p++) begin
       programs.push_back(p);
       pids.push_back(13'h0A00 + 13'(p));
     end
     table_programs(flow, programs, pids);
-    table_programs(flow, '{0, 1, 2}, '{13'h0B00, 13'h0B01, 13'h0B02});
 
     // restart
     for (int p = 0; p < TABLE_PROGRAMS; p++) program_from[flow][p] = NEVER;
@@ -2611,7 +2663,7 @@
     wait_out_from(flow, src_index[flow]);
     wait_flow_locked(flow, 400000.0, relock_ns);
 
-    // fill in the other order, then replace up to the turn's wrap
+    // fill in the other order, then a PID with every entry in use
     programs.delete();
     pids.delete();
     for (int p = TABLE_PROGRAMS - 1; p >= 0; p--) begin
@@ -2619,17 +2671,34 @@
       pids.push_back(13'h0D00 + 13'(p));
     end
     table_programs(flow, programs, pids);
-    programs.delete();
-    pids.delete();
-    for (int p = 12; p >= 1; p--) begin
-      programs.push_back(p);
-      pids.push_back(13'h0C00 + 13'(p));
+    single_offset[flow] = {$urandom, $urandom} % PCR_MOD;
+    single_pid[flow] = 13'h0E00;
+    while (single_pid[flow] != 0) #100;
+
+    // three entries fall out of use
+    for (int p = 0; p < TABLE_STOPPED; p++) program_from[flow][p] = NEVER;
+    wait_out_from(flow, src_index[flow]);
+    arrivals = pcr_arrivals;
+    for (int f = 0; f < N; f++) begin
+      if (f == flow) continue;
+      fast_flow(f, HELPER_PERIOD_US);
+      program_flow(f);
+      enable_flow(f, 1);
+      start_source(f);
     end
-    programs.push_back(0);
-    pids.push_back(pcr_pid[flow] ^ 13'h0010);
-    program_offset[flow][0] = longint'(5000 + $urandom % 50001);
-    if ($urandom % 2) program_offset[flow][0] = PCR_MOD - program_offset[flow][0];
-    table_programs(flow, programs, pids);
+    while (pcr_arrivals < arrivals + AGING_ARRIVALS) #1000;
+    for (int f = 0; f < N; f++) if (f != flow) src_on[f] = 0;
+    $display("offset_table: %0d PCR arrivals in the group since programs 0 to %0d stopped, at %.3f us", pcr_arrivals - arrivals,
+             TABLE_STOPPED - 1, $realtime / 1000.0);
+
+    // new PIDs replace the lowest entries not in use
+    program_offset[flow][1] = longint'(5000 + $urandom % 50001);
+    if ($urandom % 2) program_offset[flow][1] = PCR_MOD - program_offset[flow][1];
+    table_programs(flow, '{2, 1}, '{13'h0B02, pcr_pid[flow] ^ 13'h0010});
+
+    // The tries start once the new PIDs have their entries, since the arrival of program 0's PCR
+    // puts its entry back in use.
+    wait_out_from(flow, src_index[flow]);
 
     // one PCR of each PID after a loss
     sizes = '{2};
@@ -3105,20 +3174,23 @@
     join
   endtask
 
-  // The offset table case runs first, since it counts the table's turn from power-up, and
-  // table_overflow then takes the whole group. The other cases run in four lanes, one a flow,
+  // The offset table case runs first, with the other flows driving its sweeps, and table_overflow
+  // or program_table then takes the whole group. The other cases run in four lanes, one a flow,
   // each case starting as soon as the one before it on its flow has drained. early_offsets and
   // own_clock, the two long ones, take flows 0 and 2, and the others share flows 1 and 3 so that
-  // the lanes end together. The cases of a lane never hold more than 16 PIDs with PCRs in the
-  // group at once (stretch_turn's nine, and at most three on each other flow), so the table does
-  // not turn under them.
+  // the lanes end together. The cases of a lane never hold more than 32 PIDs with PCRs in the
+  // group at once (stretch_turn's nine, and at most three on each other flow), so every PID that
+  // learns gets an entry.
   task automatic run_restamp_cases(int case_mask);
     if (case_mask[4]) begin
       offset_table_case(2);
       reset_group();
     end
-    if (case_mask[2]) begin
-      table_overflow_case();
+    // one call for both, since the simulator expands a task at each place that calls it
+    if (case_mask[2] || case_mask[16]) begin
+      table_overflow_case(case_mask[16] ? "program_table" : "table_overflow",
+                          case_mask[16] ? FULL_PROGRAMS : OVERFLOW_PROGRAMS,
+                          case_mask[16] ? FULL_LOSSES : OVERFLOW_LOSSES);
       reset_group();
     end
     fork

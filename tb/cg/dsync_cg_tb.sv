@@ -95,7 +95,7 @@ module dsync_cg_tb;
   logic [31:0]          m_tdata;
   logic                 m_tlast;
   logic [FLOW_BITS-1:0] m_tdest;
-  logic [7:0]           scan_out;
+  logic [8:0]           scan_out;
 
   dsync_cg dut (
     .core_clk       (core_clk),
@@ -134,7 +134,7 @@ module dsync_cg_tb;
     .m_tdest        (m_tdest),
     .test_mode      (test_mode),
     .scan_en        (1'b0),
-    .scan_in        (8'h00),
+    .scan_in        ('0),
     .scan_out       (scan_out)
   );
 
@@ -341,6 +341,14 @@ module dsync_cg_tb;
     end
   end
 
+  // PCR ARRIVALS
+  // Every descriptor with a PCR, of any flow and PID, as the offset table counts its sweeps.
+  longint pcr_arrivals = 0;
+
+  always @(posedge core_clk) begin
+    if (desc_valid === 1'b1 && desc_pcr_valid === 1'b1) pcr_arrivals++;
+  end
+
   // Fewest PCR events from the first restart to lock: the restart, the alignment block, then
   // 2^GEAR_LEN blocks in each gear above 0 and the block at gear 0 that locks. With GEARS at 0
   // the alignment block locks.
@@ -374,7 +382,7 @@ module dsync_cg_tb;
   // reach the node after a fixed delay plus up to pdv_ns of delay variation, in order. Besides
   // the PCR PID's program, up to PROGRAMS others put PCRs on PIDs of their own. A packet that two
   // programs claim goes to the first.
-  localparam int PROGRAMS = 16;
+  localparam int PROGRAMS = 32;
   localparam int PLAN_NONE = -2;       // pid_plan: a packet without PCR
   localparam int PLAN_LOOP = -1;       // pid_plan: a PCR of the PCR PID
   bit          src_on[N];
@@ -452,7 +460,8 @@ module dsync_cg_tb;
     pcr_every[flow] = 1;
     pcr_frame_every[flow] = 0;
     for (int p = 0; p < PROGRAMS; p++) begin
-      program_pid[flow][p] = 13'h200 + 13'h100 * 13'(p < 2 ? p : p + 1) + 13'(flow);
+      program_pid[flow][p] = p < 16 ? 13'h200 + 13'h100 * 13'(p < 2 ? p : p + 1) + 13'(flow)
+                                    : 13'h1300 + 13'h10 * 13'(p - 16) + 13'(flow);
       program_every[flow][p] = 0;
       program_percent[flow][p] = 0;
       program_phase[flow][p] = 1;
@@ -1090,6 +1099,7 @@ module dsync_cg_tb;
       "stretch_underflow": restamp_mask = 15'b010000000000000;
       "stretch_turn": restamp_mask = 15'b100000000000000;
       "stretch_flows": restamp_mask = 16'h8000;
+      "program_table": restamp_mask = 17'h10000;
       default: ;
     endcase
     power_up();
