@@ -398,7 +398,7 @@ before any layout, and row R8 from a run of a first start at GEARS 1.
      - Every PCR with a place on the line takes it, whatever its PID, and the interface no longer
        limits the number of PIDs. Between a loss of an assumed size and the next anchor taken, a
        PID without an entry takes the count that another PCR of the stretch told (row S1). The
-       table holds 16 entries a group (row H1).
+       table holds 32 entries a group, and an entry in use is never replaced (rows O1 and O3).
      - ``cg:restamp_cases`` (eight PIDs taking the table's entries in a known order, across a
        restart and losses counted wrong), ``cg:table_overflow`` (16 PIDs in a group)
    * - P2
@@ -638,8 +638,9 @@ specification and the RTL alone, without simulation.
        taken cannot tell, even where its own PCR shows the place, and the stretch's PCRs leave
        six packet times off.
      - serious
-     - The table holds 16 entries a group. More than 16 PIDs besides the PCR_PIDs stay a listed
-       limit.
+     - The table holds 16 entries a group. More than 16 PIDs besides the PCR_PIDs stayed a
+       listed limit, mended since by 32 entries that are never replaced while in use (rows O1
+       and O3).
      - ``cg:table_overflow`` (16 PIDs), ``cg:stretch_turn`` (nine PIDs, which turned on eight
        entries)
    * - H2
@@ -815,3 +816,67 @@ plan, section Top floorplan), and these rows stand for the facing pairs alone.
      - The partition's power sources must be taken again from the new top
        (``scripts/crossing_sources.py``) before its sign-off run.
      - not run; the partition's ir check
+
+Review of the offset table for eight programs a flow
+----------------------------------------------------
+
+With eight programs a flow besides the one that the filter follows (32 PIDs with PCRs in a
+group), the 16-entry offset table turned between a PID's PCRs, so after a lost frame a PID that
+had a place could not tell the stretch's count, and the stretch's PCRs left 2.1 to 31.9 us off.
+The table now holds 32 entries a group, an entry in use is never replaced, and the partition takes
+a ninth scan chain (specification, sections Correction and Limits of the restamp). Rows O1 and O2
+are the faults that the change mends. Rows O3 to O6 come from a review of the first version of the
+change (32 entries taken in turn) made from the requirements, the specification and the RTL, with
+the reference model and the partition bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - 32 PIDs with PCRs in a group take the 16 entries in turn. A PID whose entry was taken
+       cannot tell, even where its PCR shows the place, and the stretch's PCRs leave four packet
+       times (12.0 us) off until the next PCR of the PCR_PID.
+     - serious
+     - The table holds 32 entries a group.
+     - ``cg:program_table`` (fails on the 16-entry table at seeds 1 to 8)
+   * - O2
+     - The partition holds 8,586 flip-flops with 32 entries, which need chains of 1,074 in eight,
+       over the plan's 1,000.
+     - serious
+     - Nine chains in the partition, its ``scan_`` ports 9 bits and the top's 80.
+     - outline check in CI, ``make scan-sim``
+   * - O3
+     - With more than 32 PIDs, entries taken in turn are each replaced before their PID's next
+       PCR: in the model no lookup hit its entry at 36 or 48 PIDs, and ``program_table`` with nine
+       and twelve programs a flow left PCRs 7.2 to 15.6 us off.
+     - serious
+     - An entry whose PID has carried a PCR in the current or the last sweep of 512 PCR arrivals
+       of the group is in use and never replaced, so the 32 PIDs that hold entries keep telling.
+       The PIDs past 32 get no entry, which is listed.
+     - ``python3 tests/recovery/run_tag.py`` (offsets not kept, entries replaced out of use),
+       ``cg:restamp_cases`` (offset-table case)
+   * - O4
+     - A PID that stops carrying PCRs keeps its entry until its flow restarts, and a new PID takes
+       a live PID's entry instead (up to 31 replacements before the turn reaches the dead one).
+     - minor
+     - An entry falls out of use after a whole sweep without a PCR of its PID, and the lowest
+       entry out of use is taken first.
+     - model self-test, ``cg:restamp_cases`` (offset-table case)
+   * - O5
+     - The partition grows to 138.00 x 92.34 um, and the top to 491.67 um square, 20.9% over the
+       die-area goal (was 14.3%).
+     - moderate
+     - None within this change; the die area stays a listed miss.
+     - sign-off goals of the top
+   * - O6
+     - The physical plan's sizes, the integration notes' chain table, the verification notes and
+       the pending list still gave 16 entries, eight partition chains and the 478.17 um top.
+     - minor
+     - Updated with the figures of the new layouts.
+     - review of the text

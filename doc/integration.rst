@@ -181,18 +181,18 @@ Scan chains
 -----------
 
 There are 80 chains, ``scan_in[n]`` to ``scan_out[n]``. Partition ``u_cgK`` holds chains 9K to
-9K + 8, and the top's own flip-flops chains 72 to 79. The chain lengths are those that the
-outline check reads from the final layouts, and the lockup latches those of the final netlists,
-both on the layouts of the RTL of commit eabf5e0 (run record Stretch after a loss).
+9K + 8, and the top's own flip-flops chains 72 to 79. The chain lengths and lockup latches are
+those that the scan shift check reads from the final netlists of the layouts of the 32-entry
+offset table (run record Offset table for eight programs a flow).
 
 ============ ======== ========================= ================ =====================================
 level        chains   flip-flops a chain        lockup latches   clock order along the chains
 ============ ======== ========================= ================ =====================================
-dsync_cg     8        840 (835 in the last)     17               core_clk, then mod_clk
+dsync_cg     9        962 (958 in the last)     41               core_clk, then mod_clk
 dsync_top    8        938 (937 in the last)     24               eth_clk, core_clk, apb_clk
 ============ ======== ========================= ================ =====================================
 
-A chain holds at most 1,000 flip-flops, 61,223 in all. The scan flip-flops (SDFH) have an
+A chain holds at most 1,000 flip-flops, 76,735 in all. The scan flip-flops (SDFH) have an
 inverting output only, so a chain's output is its input delayed by the chain's length and
 inverted when that length is odd. A DLLx1 lockup latch, clocked by the launching tree, stands
 wherever a chain passes to another tree. Every chain starts on the core side, and the partition's
