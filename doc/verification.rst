@@ -269,12 +269,12 @@ further than 91 ns from its range.
 Stretches after a loss
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The writer counts a frame lost in the network at the size of the frame it took before, and a
-frame holds one to seven packets, so from one lost count to the next (a stretch) the count can be
-wrong by the same number of packets for every packet. ``table_overflow``, ``base_jump_lost`` and
-``pcr_pid_jump_lost`` judge every PCR output after lock by what can be known when it leaves
-(``check_stretch_delay`` in ``cg_runs.svh``). The writer model keeps, for each lost count, the
-number of frames lost in the network and how many packets they held.
+The writer counts a frame lost in the network at the size of the frame it took before, and a frame
+holds one to seven packets, so from one lost count to the next (a stretch) the count can be wrong
+by the same number of packets for every packet. ``table_overflow``, ``program_table``,
+``base_jump_lost`` and ``pcr_pid_jump_lost`` judge every PCR output after lock by what can be
+known when it leaves (``check_stretch_delay`` in ``cg_runs.svh``). The writer model keeps, for
+each lost count, the number of frames lost in the network and how many packets they held.
 
 * A PCR can tell the count of its stretch (a teller) if it is of the PCR PID and the filter
   accepts it, or if it is of a PID whose offset was shown by a PCR with a known place that left
@@ -445,12 +445,12 @@ Each case of both runs also runs alone (``+test=lost_other_pids``, ``anchor_queu
 ``lost_splice``, ``table_overflow``, ``base_jump_lost`` and ``pcr_pid_jump_lost``). The sign-off
 command takes twelve runs at most, so the idle run is part of ``provision`` and the cases of the
 restamp on the line and after lost frames are part of ``recovery_cases`` and ``restamp_cases``.
-The offset table case and ``table_overflow`` need the whole group, since the first counts the
-table's turn from power-up and the second fills its 16 entries. The other restamp cases run in
+The offset table case and ``table_overflow`` need the whole group, since the first drives the
+sweeps with the other flows and the second loses frames on all four. The other restamp cases run in
 lanes, one a flow: ``reset_flow`` stops a flow's source, disables the flow, checks that every slot
 came back and forgets the flow's PCRs and stretches, and the next case on that flow starts while
 the other flows run on. The disable frees the flow's entries, and the lanes never hold more than
-16 PIDs with PCRs together, so the table does not turn under them. The jump and splice cases let
+32 PIDs with PCRs together, so every PID that learns gets an entry. The jump and splice cases let
 their flow run 100 us after lock (``SETTLE_NS``) before the event, where they waited until 330 us
 after their start. In ``recovery_cases`` ``gap_release`` and ``gear_lock`` follow
 ``lost_other_pids`` and ``align_saturate`` on flows 0 and 3 while ``first_lock`` runs. ``own_clock``
@@ -487,34 +487,67 @@ all passing.
 Offset table case
 ~~~~~~~~~~~~~~~~~
 
-The table holds 16 entries a group. A PID's offset learned at an exact place goes into the PID's
-entry, else into the lowest free entry, else into the entry next in turn, and a restart of a flow
-frees the flow's entries (specification, Correction). The case runs on flow 2 alone at 1.9 us a
-packet, in frames of one or two packets with a PCR of the PCR PID in one packet of eight, and 16
-programs, each with a PCR in one packet of 32 while it runs. Programs start or take new PIDs on
-the next packets that no other PCR uses, in a fixed order, so their PIDs reach the table in that
-order:
+The table holds 32 entries a group. A PID's offset learned at an exact place goes into the PID's
+entry, else into the lowest free entry, else into the lowest entry not in use, and with every
+entry in use it is not kept. An entry is in use when its PID has carried a PCR, or the entry was
+written, in the current or the last sweep of 512 PCR arrivals of the group, and a restart of a
+flow frees the flow's entries (specification, Correction). The case runs on flow 2 at 1.9 us a
+packet, in frames of one or two packets with a PCR of the PCR PID in one packet of eight, and 32
+programs, one for each entry, each with a PCR in one packet of 40 while it runs. Programs start or
+take new PIDs on the next packets that no other PCR uses, in a fixed order, so their PIDs reach
+the table in that order:
 
-* programs 0 to 15 fill entries 0 to 15 (PIDs 0xA00 to 0xA0F), then programs 0 to 2 replace
-  entries 0 to 2, which leaves the turn at entry 3;
+* programs 0 to 31 fill entries 0 to 31 (PIDs 0xA00 to 0xA1F);
 * the programs stop, and the PCR PID alone jumps, so the flow restarts and frees every entry;
-* programs 15 down to 0 fill entries 0 to 15 again (0xD0F down to 0xD00), the turn still at 3;
-* programs 12 down to 0 replace entries 3 to 15, so the turn wraps back to entry 0. Program 0's
-  new PID differs from the PCR PID in bit 4 alone, on a time base 5,000 to 55,000 ticks from the
-  PCR PID's.
+* programs 31 down to 0 fill entries 0 to 31 again (0xD1F down to 0xD00);
+* one PCR of PID 0xE00 leaves on its place while every entry is in use, and must take none;
+* programs 0 to 2 (entries 31 to 29) stop, and flows 0, 1 and 3 carry a PCR of their PCR PIDs in
+  every packet, at 1.2 us a packet, until 1,100 PCRs have arrived in the group. That is more than
+  two sweeps, so these three entries fall out of use, while the other programs carry a PCR about
+  every 240 arrivals and stay in use;
+* program 2 and then program 1 take new PIDs, which replace entries 29 and 30, and program 0's
+  entry 31 stays as it is. Program 1's new PID differs from the PCR PID in bit 4 alone, on a time
+  base 5,000 to 55,000 ticks from the PCR PID's.
 
-Each of the 16 PIDs is then tried once: after a frame of two packets a frame of one or three is
-lost, which the writer counts one packet wrong, and the next frame opens with the PID's PCR. A
-PCR that follows a loss is never held and no other PCR comes until the last try, so only the
-PID's own entry can find the count. A PID without an entry falls back on the count before the
-loss and lies a packet time (1.9 us) off. Every PCR of the flow must imply the PCR PID's delay
-within 205 ns. The case takes 0.41 ms simulated. Its former plan was written for eight entries:
-with 16 and entries created from told counts it no longer turned the table, and it took 1.33 ms.
+Each of the 32 PIDs is then tried once, program 0 first: after a frame of two packets a frame of
+one or three is lost, which the writer counts one packet wrong, and the next frame opens with the
+PID's PCR. A PCR that follows a loss is never held and no other PCR comes until the last try, so
+only the PID's own entry can find the count. A PID without an entry falls back on the count
+before the loss and lies a packet time (1.9 us) off. Every PCR of the flow must imply the PCR
+PID's delay within 205 ns. The tries start only once the new PIDs' PCRs have left, because the
+arrival of program 0's PCR puts its entry back in use and would hide a new PID that took it.
+
+The case takes 1.04 ms simulated (7.5 s of wall time at seed 1), against 0.41 ms for the case of
+the 16-entry table, whose turn the table no longer has. The sweeps take about 0.4 ms of it. A
+program has a PCR in one packet of 40 rather than 32, since 32 programs and the PCR PID need more
+than 32 phases. We switched faults of the table into a scratch copy of the RTL one at a time (the
+copy is not kept) and ran the case at seed 1:
+
+============================================ ==========================================
+fault                                        failure
+============================================ ==========================================
+a restart of flow 2 frees none of its        PID 0xD00 1.92 us off the PCR PID's delay
+entries
+entries filled from the highest free one     PID 0xD00 1.92 us off
+a new PID takes the lowest entry, in use or  PID 0x112 1.88 us off
+not
+new PIDs take the highest entry not in use   PID 0xD00 1.92 us off
+entries never fall out of use                PID 0x112 1.88 us off
+``pcr_offset`` of commit 4919452 (16         nine PIDs 1.86 to 1.92 us off, 0xD00 the
+entries taken in turn)                       farthest
+============================================ ==========================================
+
+The case passes at seeds 1 to 3 on the RTL of commit 232dc29. Its draws move those of the cases
+after it, and ``restamp_cases`` now fails at seed 3 in ``loss_total``: flow 1's PCR PID has two
+PCRs output between lock and the early anchor, where three are required, although every PCR of
+the flow lies within 38 ns of its place. The run passes at seeds 1 and 2 (4.64 and 4.70 ms
+simulated), and the sign-off command runs it at seed 1.
 
 Three cases cover the restamp after a frame lost at a size that the writer had to assume. They
 are judged by stretch (section Stretches after a loss). ``base_jump_lost`` and
 ``pcr_pid_jump_lost`` run in the lanes of ``restamp_cases``, and ``table_overflow`` takes the
-whole group ahead of the lanes. Each flow runs at a packet time drawn from
+whole group ahead of the lanes. ``program_table`` (section Full offset table) runs the input of
+``table_overflow`` with eight programs a flow. Each flow runs at a packet time drawn from
 1.8 to 3.0 us, with PKT_STEP and PKT_TICKS to match, START_FILL 8, LOOP_GAIN with BLOCK 0, KP 10,
 KI 15, GEARS 0, GEAR_LEN 2, KF 12 and LIMIT 14, TARGET_DELAY of six packet times plus a drawn 10
 to 14 us, frames of one to seven packets and 2 to 6 us of network delay.
@@ -525,7 +558,8 @@ run                     input                                                   
 ``table_overflow``      all four flows, a PCR of the PCR PID in one frame of    1.5 s
                         eight and four more programs a flow on the same clock,
                         each on its own PID, with PCRs in a third of the other
-                        packets (16 PIDs with PCRs in the group); three times a
+                        packets (16 PIDs with PCRs in the group, half the
+                        table); three times a
                         flow, a frame lost in the middle of the eight frames
                         between two PCRs of the PCR PID, seven packets after a
                         frame of three or fewer, one after four or more
@@ -589,8 +623,8 @@ run                     input                                                   
                         seven comes 8 us late and the flow underflows; after
                         its start two PCRs of the fresh PID, then the steady
 ``stretch_turn``        flow 3, 2.6 us: nine programs in turn, a PCR in one     5.3 s
-                        packet of three, which keep their entries in the 16 of
-                        the table (the offset table case covers the turn); a
+                        packet of three, which keep their entries in the 32 of
+                        the table (the offset table case fills it); a
                         frame of one lost after one of five (4 over), and the
                         first PCR after it tells
 ======================= ======================================================= =========
@@ -669,6 +703,9 @@ run               checks                                                        
                   stretch_burst then stretch_queued on flow 2, and
                   stretch_learn then stretch_burst on flow 3; every PCR judged
                   by its stretch and every aimed PCR on its place
+``program_table`` ``table_overflow`` with eight programs a flow, 32 PIDs with     605 us    4.3 s
+                  PCRs in the group besides the PCR PIDs, and four losses a flow
+                  (section Full offset table); every PCR judged by its stretch
 ================= =============================================================== ========= =====
 
 The runs of the main bench use two or four blocks a gear, so bit 2 of the count of blocks in a
@@ -719,6 +756,55 @@ In the partition's whole sign-off run at commit 030f1fd (run ``rebuilt_cg_signof
 check's draw of line 471 held the whole term ``!drop_seen`` of the count's condition at 0, and
 ``stretch_flows`` caught it where the design's own bench did not: 24 of 30 caught, 23 by the
 bench alone.
+
+Full offset table
+~~~~~~~~~~~~~~~~~
+
+``program_table`` takes the whole group, as ``table_overflow`` does, with eight programs a flow
+instead of four. Each flow runs as in the lost-frame cases above: a drawn 1.8 to 3.0 us a packet,
+TARGET_DELAY of six packet times plus a drawn 10 to 14 us, START_FILL 8, LOOP_GAIN with BLOCK 0,
+KP 10, KI 15, GEARS 0, GEAR_LEN 2, KF 12 and LIMIT 14, frames of one to seven packets, 2 to 6 us
+of network delay and a PCR of the PCR PID opening one frame in eight. The eight programs run on
+the PCR PID's clock, each on its own PID with a PCR in one packet of 24, so together they put
+PCRs in a third of the other packets. 32 PIDs besides the four PCR PIDs then carry PCRs in the
+group, as many as the offset table holds. From 40 us after lock each flow loses a frame four
+times, 80 us apart, in the middle of the eight frames between two PCRs of the PCR PID: seven
+packets after a frame of three or fewer, one after a frame of four or more.
+
+Every PCR output after lock is judged by its stretch (section Stretches after a loss). Since a
+PID that has had a PCR leave on its place can tell the count, every PID needs an entry of its
+own for as long as it carries PCRs. The run prints how many PCRs it judged and the largest miss,
+and it fails as not exercised if no PCR of a PID other than the PCR PIDs leaves with a known
+place after a lost frame.
+
+It fails on the RTL of commit 161ef29, passes on the RTL with the 32-entry table. We ran it on
+the RTL of commit 232dc29 and on the same RTL with ``pcr_offset`` of commit 4919452 (16 entries
+taken in turn, as at commit 161ef29, from which that RTL then differs only in the partition's
+ninth scan chain), each built as the sign-off command builds the bench and run three side by side
+on a shared machine:
+
+==== ====== =============== ============== ================ ========= =====
+seed PCRs   PCRs of other   largest miss,  farthest PCR,    simulated wall
+     judged PIDs placed     32 entries     16 entries (us)  (us)      (s)
+            after a loss    (ns)
+==== ====== =============== ============== ================ ========= =====
+1    271    182             75             17.43            605       5.1
+2    310    229             92             15.00            643       6.0
+3    291    207             72             18.01            641       4.8
+4    269    184             61             16.19            662       5.4
+5    272    185             73             17.39            620       4.2
+6    269    190             84             18.00            615       4.0
+7    320    229             68             18.00            644       5.0
+8    263    185             55             16.22            653       5.3
+==== ====== =============== ============== ================ ========= =====
+
+The PCRs judged are the same on both, since the sources draw alike. The wall times are those of
+the 32-entry runs. With 16 entries every flow failed at seeds 1 to 7, and three flows at seed 8.
+The PIDs took entries in turn between their PCRs, so the first PCR after a loss was often of a PID
+that had left PCRs on their places but had lost its entry to another PID. It could not tell the
+count, and it and the PCRs after it took the count from before the loss, one to six packet times
+(3.0 to 18.0 us) off. With 32 entries every PID kept its entry, and no PCR lay more than 92 ns
+from the delays that its stretch allows.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -1236,6 +1322,32 @@ does not hold. The run also requires for each flow:
 * CNT_SENT equal to the packets delivered, both ECC counters at 0 and the drop counters as
   predicted
 
+Those PCRs all take their places from anchors. A second flow in each of groups 4 to 7 (flows 19,
+20, 25 and 30) therefore runs beside them with a target delay of six packet times. After each of
+its losses the first PCR has no anchor behind it and no other PCR ahead of its take, because
+eight packets without a PCR follow it, so only a search of the offset table can place it
+(specification, section Stretch after a loss). PCRs of the PCR PID then close the stretch.
+
+* A program X learns its entry from PCRs at exact places. A frame of one packet is then lost
+  behind a frame of two (count 1), and the next frame holds only a PCR of X, which must find the
+  count by its own entry.
+* In groups 5 to 7 a frame of one is then lost behind a frame of three (count 2). The next frame
+  holds a PCR of a program Y without an entry and then one of X, and Y must take the count that
+  the held PCR of X finds.
+* In group 4 sixteen programs take entries one after another before the first loss, X the tenth
+  and W the sixteenth, while the first fifteen entries are valid. A frame of two is then
+  lost behind a frame of one (count -1, bounds -6 to 0), and the next frame holds a PCR of X
+  whose time base has jumped back by three packet times. Its search finds 2, which the bounds
+  refuse, so the specification leaves its place open and the bench does not judge it. A PCR of
+  W eight packets later must find -1 by its entry.
+
+Every other PCR of these flows gets the schedule check, and each flow must have at least two PCRs
+of other PIDs that left whole packet times off their places (three a flow at seed 1). The ingress
+link has room for four more flows at this packet rate, which is why only four groups have a second
+flow. The second flows start at odd eighths of a packet time, none just ahead of its group's first
+flow, since reading its packet just ahead of the first flow's changed which of the first flow's
+PCRs left late.
+
 Runs
 ~~~~
 
@@ -1307,11 +1419,12 @@ a random start   (``+verilator+rand+reset+2``)
                  accesses at 0x9000 and above and while the core domain is in
                  reset, none with an effect; a partition address without a
                  register reads 0 and ignores writes; ``pprot`` has no effect
-``restamp``      one flow of each group locked with ten packet times queued, a    R3       75 us     7.2 s
+``restamp``      one flow of each group locked with ten packet times queued, a    R3       91 us     8.4 s
                  frame of one packet lost after one of two and a frame of two
                  after one of one: every PCR against its schedule, PCRs of the
-                 PCR PID left late and early, locked, no reject or underflow
-                 (section Restamp after losses)
+                 PCR PID left late and early, locked, no reject or underflow; a
+                 second flow in groups 4 to 7 whose first PCR after a loss only
+                 the offset table can place (section Restamp after losses)
 ================ ================================================================ ======== ========= =====
 
 The first eleven runs take 26.8 s together (``rtl_simulation_s``), and up to 31 s on a busy
@@ -1320,6 +1433,11 @@ machine. The time of ``restamp`` was taken later, on a machine with a load avera
 runs took 79 s together, ``loss`` 23.7 s and ``restamp`` 7.7 s of it, so the command noted them
 as over its 40 s. Scaled by ``loss`` and ``idle``, ``restamp`` should take 2 to 4 s on an idle
 machine and all twelve about 30 s, an estimate that a run on an idle machine has yet to confirm.
+The second flows of ``restamp`` take it from 75 to 91 us of simulated time. Built with the sign-off
+command's options and run alone one after the other, the bench before and after them took 7.5 and
+8.4 s for ``restamp`` (8.2 and 9.5 s in a second pass), so all twelve runs take about a second
+more. The sign-off bench check of the new bench passed all twelve runs in 103 s on a machine with
+a load average of 15 to 20 on 15 cores, where ``loss`` took 34 s against 23 s in the last whole run.
 ``FIGURE ingress_gbps`` is the line rate of the two bursts, counting only frames whose every packet
 left: 64 bits in each eth_clk cycle between the first and the last beat of a burst, 25.000 Gb/s
 when every frame of both bursts is taken.
@@ -1392,6 +1510,39 @@ packet's first word is written. Each of the nine PCRs of flow 21 that left off i
 the first with ``flow 21 packet 126: PCR corrected by 3 ticks, 34.8 expected from its schedule``.
 With no mutant on, the same build passes the run.
 
+Since the held PCRs, every PCR of the first flows takes its place from an anchor, and that mutant
+passed ``restamp`` in the whole sign-off run of commit 4919452, with seven others in the offset
+table and its searches. We applied each of them by hand to a copy of the RTL of commit 232dc29, in
+the one partition that the mutant names. The second flows of ``restamp`` fail on each, while the
+unchanged RTL passes all twelve runs:
+
+=============================================== ========= ========================================
+mutant                                          partition first failure in ``restamp``
+=============================================== ========= ========================================
+reader's header tag for row 1 inverted          5         flow 20 packet 384: PCR corrected by 7
+                                                          ticks, 38.9 expected from its schedule
+held PCR's extension never written for flow 1   6         flow 25 packet 433: 3 ticks, 66.9
+                                                          expected
+lookup never hits entry 9                       4         flow 19 packet 342: 3 ticks, 34.8
+                                                          expected
+bit 2 of the upper loss bound stuck at 1        4         flow 19 packet 362: 67 ticks, -29.1
+                                                          expected
+free entries above a valid entry 14 not found   4         flow 19 packet 362: 3 ticks, -29.1
+                                                          expected
+entry write stuck at 0                          6         flow 25 packet 420: 3 ticks, 34.9
+                                                          expected
+bit 4 of the held search's step count inverted  7         flow 30 packet 469: 3 ticks, 66.7
+                                                          expected
+uncorrectable flag of a header row inverted     6         flow 25 packet 420: 3 ticks, 34.9
+                                                          expected
+upper bound never met by the own search's count 6         flow 25 packet 420: 3 ticks, 34.9
+                                                          expected
+=============================================== ========= ========================================
+
+With bit 4 of the step count inverted, the held search still reads a count of 1 correctly, so
+only the count of 2 in groups 5 to 7 shows it. The free-entry mutant leaves W of group 4 without
+an entry, since every valid entry is in use.
+
 Limits
 ~~~~~~
 
@@ -1402,9 +1553,9 @@ Limits
 * Restamped PCRs are checked for their range in every run, for their line in the first part of
   ``loss`` and against their schedule in the locked part and in ``restamp``. In the other runs an
   error that is the same for every packet of a flow does not show.
-* The packets that ``restamp`` moves off their places carry PCRs of the PCR PID only, and each
-  of them takes its place from an anchor. The match of a PCR's offset against whole packet times
-  and the offset entries of other PIDs are therefore not reached at the top.
+* The match of a PCR's offset against whole packet times, the held PCRs, the order of the offset
+  entries and the stretch's bounds are reached only by the second flows of ``restamp``, in groups
+  4 to 7. No run makes a lookup meet another flow's entry for the same PID.
 * No bit error reaches the buffer, since the bench may not reach the macros. The ECC counters
   must read 0, and the uncorrectable path (ECC_DOUBLE, IRQ_STATUS bit 16 and the
   ``transport_error_indicator``, R9) is left to the partition testbench.
@@ -1498,6 +1649,29 @@ The rejected PCR and the underflow that the lock section now makes on every flow
 flows) answer the reject and underflow terms of the event bank gate, which this draw did not pick.
 A copy of the RTL without either term in the gate enable of every partition fails ``loss`` on
 CNT_REJECT or CNT_UNDERFLOW of all 32 flows.
+
+On the RTL of commit 4919452 the top's whole sign-off run caught 22 of 30 and 14 of 20. Five
+survivors of the full draw and four of the control draw lay in the offset table and the searches
+of the restamp, and the second flows of ``restamp`` answer all nine (section Checks seen to fail).
+The other three of the full draw were the event bank gate, IRQ_STATUS bit 16 and the acknowledge
+arm, as above, and the other two of the control draw the flow match of a lookup in partition 2
+and the rate load of partition 0's loop.
+
+With this bench the sign-off mutant check on the RTL of commit a6475a4 caught 26 of 30 (two more
+proved equivalent, one set aside) and 16 of 20, which meets both bars. It took 1 h 57 min on
+three cores. Its draw moved with the entries in use that this RTL adds to the offset table, and
+the second flows catch the free-entry search, the upper loss bound, the held PCR's extension and
+the row-1 tag in its full draw, and four more in its control draw. The survivors of the full draw:
+
+* the event bank gate of partition 1, IRQ_STATUS bit 16 of partition 7 and the acknowledge arm of
+  the register crossing, as above;
+* the end of a sweep inverted where partition 6 keeps the entries used in the last sweep. It
+  changes which entries are in use, and that matters only when all 32 entries of a group are
+  valid, which no top run reaches.
+
+Three survivors of the control draw also lie in the in-use flags and the free-entry search of
+partitions 0, 5 and 6, which likewise need a full table, and the fourth is the flow match of a
+lookup in partition 2, as before.
 
 Reset and scan checks
 ---------------------

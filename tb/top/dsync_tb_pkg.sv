@@ -104,6 +104,7 @@ package dsync_tb_pkg;
     bit optional;        // its frame may be refused, whole
     bit droppable;       // may be flushed on its own
     realtime emitted;    // when the source sent it, in runs that send in real time
+    bit unplaced;        // its PCR may take any count that its stretch allows
 
     function bit has_pcr();
       return data[3][5] && data[4] != 0 && data[5][4];
@@ -172,6 +173,7 @@ package dsync_tb_pkg;
     p.optional = 0;
     p.droppable = 0;
     p.emitted = 0;
+    p.unplaced = 0;
 
     p.data[0] = t.bad_sync ? 8'h46 : 8'h47;
     p.data[1] = {1'b0, t.pusi, 1'b0, t.pid[12:8]};

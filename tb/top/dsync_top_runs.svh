@@ -802,23 +802,94 @@
     return (first == PLACE_LATE - 2 || first == PLACE_EARLY) ? 2 : 1;
   endfunction
 
+  // A second flow in each of groups 4 to 7 runs a plan of frames in which the first PCR after a
+  // loss has no anchor behind it and no other PCR ahead of its take, so that only a search of
+  // the offset table can place it. Its target delay is six packet times, so that a spell of
+  // eight packets without a PCR covers a take. Each letter is a packet: L a PCR of the PCR PID,
+  // W, X and a to n PCRs of programs that learn their offset entries first, Y a PCR of a program
+  // without an entry, Z a PCR of X whose time base has jumped back by three packet times, and a
+  // dot no PCR. Frames are separated by spaces, and a frame that starts with a minus is lost.
+  // * After a frame of one packet lost behind one of two (count 1) the PCR of X can tell the
+  //   count only by its own entry.
+  // * In groups 5 to 7, after a frame of one lost behind one of three (count 2), the PCR of Y is
+  //   placed by the count that the held PCR of X finds one packet behind it.
+  // * In group 4 the programs take entries in the order of the plan, X the tenth and W the
+  //   sixteenth, while the first fifteen are valid. Then a frame of two is lost behind one of
+  //   one (count -1, bounds -6 to 0). The PCR of Z finds two packet times, which the bounds
+  //   refuse, so its place is left open, and the PCR of W after it must tell -1 by its entry.
+  // The four groups are those that the ingress link has room for at this packet rate.
+  localparam int STRETCH_GROUP = 4;                    // first group with a second flow
+  localparam int STRETCH_DELAY = 192;                  // TARGET_DELAY, ticks
+  localparam longint STRETCH_JUMP = -3;                // packet times
+  localparam string STRETCH_HELD = {"L L LX LX L. -. X . . . . . . . . ",
+                                    "L.. -. YX . . . . . . . . L L L L"};
+  localparam string STRETCH_TABLE = {"L L ab cd ef gh iX jk lm nW L. -. X . . . . . . . . ",
+                                     "L -.. Z . . . . . . . W . . . . . . . . L L L L"};
+
+  function automatic ts_packet plan_packet(int flow, byte code);
+    ts_fields_t t;
+    ts_packet p;
+    int n;
+    int pid;
+    if (code == "L") return flow_packet(flow, 1);
+    n = packet_count[flow]++;
+    case (code)
+      "X", "Z": pid = 13'h0A00 + flow;
+      "Y": pid = 13'h0B00 + flow;
+      "W": pid = 13'h0C00 + flow;
+      ".": pid = 13'h0100 + flow;
+      default: pid = 13'h0D00 + 32 * (code - "a") + flow;
+    endcase
+    t = plain_fields(pid, n % 16);
+    if (code != ".") begin
+      t.afc = 3;
+      t.pcr_valid = 1;
+      t.pcr = pcr_field(pcr_origin[flow] + (n + ((code == "Z") ? STRETCH_JUMP : 0)) * ticks_per_packet());
+    end
+    p = make_packet(t, next_packet_id++, flow);
+    p.unplaced = (code == "Z");
+    return p;
+  endfunction
+
+  // Enters a frame into a plan kept in the order of sending.
+  function automatic void plan_insert(ref frame_desc plan [$], ref realtime plan_at [$], input frame_desc frame,
+                                      input realtime at);
+    int i = plan.size();
+    while (i > 0 && plan_at[i - 1] > at) i--;
+    plan.insert(i, frame);
+    plan_at.insert(i, at);
+  endfunction
+
+  function automatic void schedule_from(int flow, frame_desc frame, int delay);
+    sched_from[flow] = frame.packets[0].id;
+    sched_frame[flow] = frame.id;
+    sched_delay[flow] = delay;
+    sched_packet[flow] = real'(ticks_per_packet());
+    sched_pid[flow] = run_loop_pid;
+  endfunction
+
   task automatic run_restamp();
     int        flows [$];
+    int        stretch_flows [$];
     frame_desc plan [$];
     realtime   plan_at [$];
     realtime   start_at [FLOWS];
     frame_desc frame;
     int        flow;
     int        size;
+    int        packet;
+    bit        lost;
     realtime   t0;
     power_up(60.0);
     wait_ready();
     run_pkt_step = 32'h0800_0000;
     run_loop_gain = REC_GAIN;
     for (int g = 0; g < GROUPS; g++) flows.push_back(FLOWS_PER_CG * g + g % FLOWS_PER_CG);
+    for (int g = STRETCH_GROUP; g < GROUPS; g++) stretch_flows.push_back(FLOWS_PER_CG * g + (g + 3) % FLOWS_PER_CG);
+    flows = {flows, stretch_flows};
     foreach (flows[i]) begin
       flow_write(flows[i], RATE_NOM, rec_rate_nom(flows[i]));
-      flow_write(flows[i], TARGET_DELAY, PLACE_DELAY);
+      flow_write(flows[i], TARGET_DELAY, (i < GROUPS) ? PLACE_DELAY : STRETCH_DELAY);
       flow_write(flows[i], WINDOW, 8);
       flow_write(flows[i], PKT_TICKS, PLACE_PKT_TICKS);
     end
@@ -826,23 +897,41 @@
 
     // Frames in the order they leave the sources. The aligning PCR opens packet 1.
     t0 = $realtime + 1000.0;
-    foreach (flows[i]) start_at[flows[i]] = t0 + real'(i) * PLACE_PACKET_NS / real'(flows.size());
+    for (int i = 0; i < GROUPS; i++) start_at[flows[i]] = t0 + real'(i) * PLACE_PACKET_NS / real'(GROUPS);
+    // A packet of a second flow read just ahead of its group's first flow changes which of the first
+    // flow's PCRs leave late, so the second flows start in the gaps before other groups' first flows.
+    foreach (stretch_flows[i]) start_at[stretch_flows[i]] = t0 + (7.5 - 2.0 * real'(i)) * PLACE_PACKET_NS / real'(GROUPS);
     for (int first = 0; first < PLACE_PACKETS; first += size) begin
       size = place_frame_size(first);
-      foreach (flows[i]) begin
+      for (int i = 0; i < GROUPS; i++) begin
         flow = flows[i];
         frame = flow_frame(flow, size);
         foreach (frame.packets[j]) frame.packets[j].emitted = start_at[flow] + real'(first + j) * PLACE_PACKET_NS;
-        if (first == 1) begin
-          sched_from[flow] = frame.packets[0].id;
-          sched_frame[flow] = frame.id;
-          sched_delay[flow] = PLACE_DELAY;
-          sched_packet[flow] = real'(ticks_per_packet());
-          sched_pid[flow] = run_loop_pid;
-        end
+        if (first == 1) schedule_from(flow, frame, PLACE_DELAY);
         if (first == PLACE_LATE || first == PLACE_EARLY) continue;
-        plan.push_back(frame);
-        plan_at.push_back(frame.packets[size - 1].emitted);
+        plan_insert(plan, plan_at, frame, frame.packets[size - 1].emitted);
+      end
+    end
+    foreach (stretch_flows[i]) begin
+      string source;
+      flow = stretch_flows[i];
+      source = (i == 0) ? STRETCH_TABLE : STRETCH_HELD;
+      packet = 0;
+      for (int c = 0; c < source.len(); c++) begin
+        if (c == 0 || source[c - 1] == " ") begin
+          frame = flow_frame(flow, 0);
+          lost = 0;
+        end
+        if (source[c] == "-") lost = 1;
+        if (source[c] != " " && source[c] != "-") begin
+          frame.packets.push_back(plan_packet(flow, source[c]));
+          frame.packets[$].emitted = start_at[flow] + real'(packet) * PLACE_PACKET_NS;
+          packet++;
+        end
+        if (c + 1 == source.len() || source[c + 1] == " ") begin
+          if (packet == 2) schedule_from(flow, frame, STRETCH_DELAY);
+          if (!lost) plan_insert(plan, plan_at, frame, frame.packets[$].emitted);
+        end
       end
     end
     foreach (plan[i]) begin
@@ -854,10 +943,16 @@
 
     foreach (flows[i]) begin
       flow = flows[i];
-      $display("restamp: flow %0d, %0d PCRs of the PCR PID left whole packet times late and %0d early", flow,
-               sched_late[flow], sched_early[flow]);
-      if (sched_late[flow] == 0 || sched_early[flow] == 0) begin
-        fail($sformatf("restamp: the lost frames of flow %0d moved no PCR of its PCR PID both ways off its place", flow));
+      if (i < GROUPS) begin
+        $display("restamp: flow %0d, %0d PCRs of the PCR PID left whole packet times late and %0d early", flow,
+                 sched_late[flow], sched_early[flow]);
+        if (sched_late[flow] == 0 || sched_early[flow] == 0) begin
+          fail($sformatf("restamp: the lost frames of flow %0d moved no PCR of its PCR PID both ways off its place", flow));
+        end
+      end else begin
+        $display("restamp: flow %0d, %0d PCRs of other PIDs left whole packet times off their places", flow,
+                 sched_moved[flow]);
+        if (sched_moved[flow] < 2) fail($sformatf("restamp: the lost frames of flow %0d moved too few PCRs of other PIDs", flow));
       end
       apb_check(flow_addr(flow, FLOW_STATUS), 32'h7, 32'hF, $sformatf("restamp: flow %0d locked", flow));
       apb_check(flow_addr(flow, CNT_RESTART), 1, 32'hFFFF_FFFF, $sformatf("restamp: flow %0d restarts", flow));

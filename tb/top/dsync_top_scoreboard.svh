@@ -42,6 +42,7 @@
   int        sched_pid [FLOWS];            // PCR_PID of the flow
   int        sched_late [FLOWS];           // PCRs of the PCR PID that left packet times late
   int        sched_early [FLOWS];          // or early
+  int        sched_moved [FLOWS];          // PCRs of other PIDs that left whole packet times off
   real       sched_error;                  // largest PCR error against the schedule, ticks
   int        sched_checked;
 
@@ -86,6 +87,7 @@
       sched_from[f] = -1;
       sched_late[f] = 0;
       sched_early[f] = 0;
+      sched_moved[f] = 0;
     end
     pcr_group_pid.delete();
     pcr_open_group.delete();
@@ -363,7 +365,9 @@
     sched_checked++;
     if (e.pid() == sched_pid[e.flow] && displaced > 0) sched_late[e.flow]++;
     if (e.pid() == sched_pid[e.flow] && displaced < 0) sched_early[e.flow]++;
+    if (e.pid() != sched_pid[e.flow] && displaced != 0) sched_moved[e.flow]++;
     if (error < 0) error = -error;
+    if (e.unplaced) return;
     if (error > sched_error) sched_error = error;
     if (error > SCHEDULE_TICKS) begin
       fail($sformatf("flow %0d packet %0d: PCR corrected by %0d ticks, %0.1f expected from its schedule", e.flow,

@@ -77,8 +77,8 @@ module dsync_top_tb;
 
   logic        test_mode;
   logic        scan_en;
-  logic [71:0] scan_in;
-  logic [71:0] scan_out;
+  logic [79:0] scan_in;
+  logic [79:0] scan_out;
 
   dsync_top dut (
     .eth_clk      (eth_clk),
