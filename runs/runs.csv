@@ -103,3 +103,7 @@ rebuilt_cg_signoff,dsync_cg,10_final,23.7,0.0,16.2,,0,6594,"partition whole sign
 rebuilt_top_layout,dsync_top,10_final,16.9,0.0,12.7,,0,6911,"top of commit 2404089 (flow of fe8cce9 with the stage check of 030f1fd) on the partition of rebuilt_cg_signoff, eight threads, floorplan on rebuilt after facing_held (synthesis from the empty build folder): 478.17 um square; hold buffers 5028 cells 419.3 um2 6.07%; flow final report setup +16.9 ps at SS (a max-delay path; core_clk +22.1 ps), hold +12.7 ps at FF, slew over 320 ps at three output-port buffers of mod2_tdata (392.4 ps at most)"
 rebuilt_top_quick,dsync_top,10_final,8.7,,12.3,,,6911,"sign-off command --only rtl,structure,parasitics,slack,electrical on rebuilt_top_layout (six cores, 49 min): rtl, structure, parasitics and slack (39 items) pass; electrical open on its pending row (slew 0.4019 ns at output11280/A, mod2_tdata)"
 rebuilt_top_signoff,dsync_top,10_final,8.7,,12.3,,0,6911,"top whole sign-off run at commit 2404089 on rebuilt_top_layout (twelve cores, --record): structure, bench (69 s), coverage, equiv, rtl, crossings, gatesim, grid, lvs, macros, placement, drc, parasitics, slack (39), corners, power, constrained, clocks, exceptions, sdc, routing and ir (0.59% VDD, 0.79% VSS) pass; SIGNOFF OPEN with electrical, mutants (22 of 30), goals (die area) and levels (partition OPEN) open on their pending rows; 2 h 14 min; 19 figures recorded"
+offset_layouts,dsync_cg,10_final,17.3,0.0,,,0,7316,"partition of the RTL of commit 232dc29 (32 offset entries, entries in use never replaced, nine scan chains) with the flow of commit a6475a4, eight threads: 138.00 x 92.34 um, 58.0% in the flow's report; 8,654 flip-flops on 9 chains with 41 lockup latches; hold buffers 1726 cells 140.7 um2 1.92%; flow final report setup +17.3 ps at SS"
+offset_layouts,dsync_top,10_final,0.0,0.0,13.9,,0,7095,"top of the RTL of commit 232dc29 on that partition, eight threads: 491.67 um square (241,739 um2); hold buffers 6007 cells 520.2 um2 7.33%; flow final report core_clk setup 0.0 ps at SS and TT at the lockup latches' borrowing, 34.0 ps otherwise; the ECO stage of commit 2035d70 split no net and left the database unchanged"
+offset_cg_signoff,dsync_cg,10_final,25.8,,16.2,,0,7316,"partition whole sign-off run at commit a6475a4 with the bench of commit ded278b (ten cores, 2 h 36 min, --record): SIGNOFF FAIL, 25 passed; gatesim fails on restamp_cases from the third random start (loss_total finds 2 PCRs of flow 1's PCR PID where it needs 3; a fault of the case's window); mutants 24 of 30 and 16 of 20 open; hold +39.7 / +26.7 / +16.2 ps SS/TT/FF; drop 0.28%; coverage 99.8 / 98.2%; bench 94 s; 43,441 cells"
+offset_top_quick,dsync_top,10_final,0.0,,13.9,,,7095,"sign-off command --only electrical,slack on the top of offset_layouts (four cores, 1 h): electrical passes (no slew, capacitance or fanout miss; its pending row removed) and slack passes (39 items; hold +31.9 / +21.6 / +13.9 ps SS/TT/FF; setup 0.0 ps at the lockup latches)"

@@ -1,20 +1,20 @@
 name,figure,value
 dsync_cg,bench_pcr_ac_ns,35.2
 dsync_cg,bench_pcr_fo_ppm,22.1
-dsync_cg,cell_area_um2,6594.48
-dsync_cg,core_area_um2,11361.3
-dsync_cg,die_area_um2,11479.1
-dsync_cg,die_aspect,1.5
+dsync_cg,cell_area_um2,7316.46
+dsync_cg,core_area_um2,12616.1
+dsync_cg,die_area_um2,12742.9
+dsync_cg,die_aspect,1.49448
 dsync_cg,excepted_endpoints,256
 dsync_cg,exceptions,11
-dsync_cg,hold_slack_ns,0.016159
+dsync_cg,hold_slack_ns,0.016226
 dsync_cg,max_delays_ns,10.8889
 dsync_cg,period_ns,0.888888
-dsync_cg,power_mw,10.8607
-dsync_cg,setup_slack_ns,0.023658
-dsync_cg,synth_cells,39060
-dsync_cg,timed_endpoints,31543
-dsync_cg,wire_length_um,240992
+dsync_cg,power_mw,11.0638
+dsync_cg,setup_slack_ns,0.025791
+dsync_cg,synth_cells,43535
+dsync_cg,timed_endpoints,34965
+dsync_cg,wire_length_um,278587
 dsync_top,bench_idle_from_ns,736.7
 dsync_top,bench_idle_to_ns,20736.7
 dsync_top,bench_ingress_gbps,25
