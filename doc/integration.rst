@@ -110,7 +110,7 @@ crossings of the top's M7 straps over its M6 pins.
 level      budget           drop      run
 ========== ================ ========= =========================================================
 dsync_top  2%               0.57%     Top: whole sign-off run after the trunk placement
-dsync_cg   1%               0.26%     Partition: whole sign-off run at the final outline
+dsync_cg   1%               0.28%     ``offset_cg_signoff`` (run record Offset table for eight programs a flow)
 ========== ================ ========= =========================================================
 
 Each SRAM counts at 5 mW in the top's power and drop, as the specification's limits set it.
@@ -121,21 +121,22 @@ Clocks
 Every clock enters at a pin of its own, and its tree is inside the macro. The chip's clock source
 must treat each pin as a sink with the insertion below, which is counted at SS from the pin to
 the mean arrival at the registers of both levels, the partitions' own trees included. The figures
-of this section come from the own clock check on the layouts of the RTL of commit eabf5e0 with the
-flow of commit 9a0110d (run ``stretch_flat``, run record Stretch after a loss).
+of this section come from the own clock check on the layouts of the RTL of commit 232dc29 with
+the flow of commit a6475a4 (run ``offset_flat``, run record Offset table for eight programs a
+flow). The targets of core_clk and of six modulator clocks are missed.
 
 ============ ============ ============ ====================== =====================================
 clock        period       target       final layout (SS)      reaches
 ============ ============ ============ ====================== =====================================
-core_clk     888.9 ps     595 ps       674.4 ps, skew 75.0    every register of the top and the
+core_clk     888.9 ps     595 ps       769.4 ps, skew 44.6    every register of the top and the
                                                               partitions, skew at most 100 ps
-eth_clk      2,560 ps                  629.7 ps               the ingress side, asynchronous
-apb_clk      10 ns                     634.2 ps               the register port, asynchronous
-mod_clkK     4,882.8 ps   315 to 350   316.1 to 335.5 ps      partition K only, asynchronous, skew
+eth_clk      2,560 ps                  745.7 ps               the ingress side, asynchronous
+apb_clk      10 ns                     756.0 ps               the register port, asynchronous
+mod_clkK     4,882.8 ps   315 to 350   328.0 to 471.6 ps      partition K only, asynchronous, skew
                           ps                                  at most 80 ps in the partition
 ============ ============ ============ ====================== =====================================
 
-The partition's own share at SS is 281.2 to 288.1 ps of core_clk and 136.7 to 140.1 ps of mod_clk,
+The partition's own share at SS is 354.1 to 356.7 ps of core_clk and 212.2 to 217.6 ps of mod_clk,
 the latter depending on the edge that the top brings to the pin. The partition's
 Liberty views carry that latency. Every pin of every tree is held to 100 ps of slew at every
 corner in both modes.
@@ -212,17 +213,18 @@ flat-timing``).
 =============== ========================== ============= ========= ========= =========
 level           hold buffers               mode          SS        TT        FF
 =============== ========================== ============= ========= ========= =========
-dsync_cg        1,203 cells, 2.0%          func          +35.1 ps  +25.4 ps  +16.4 ps
-                                           shift         +35.1 ps  +25.4 ps  +16.4 ps
-dsync_top       4,516 cells, 5.3%          func          +34.8 ps  +20.5 ps  +12.5 ps
-                                           shift         +34.8 ps  +20.5 ps  +12.5 ps
-both, flat                                 func          +35.1 ps  +20.8 ps  +13.4 ps
-                                           shift         +35.1 ps  +20.8 ps  +13.4 ps
+dsync_cg        1,726 cells, 1.9%          func          +39.7 ps  +26.7 ps  +16.2 ps
+                                           shift         +39.7 ps  +26.7 ps  +16.2 ps
+dsync_top       6,007 cells, 7.3%          func          +31.9 ps  +21.6 ps  +13.9 ps
+                                           shift         +31.9 ps  +21.6 ps  +13.9 ps
+both, flat                                 func          +34.0 ps  +21.9 ps  +14.1 ps
+                                           shift         +12.5 ps  +2.7 ps   -4.4 ps
 =============== ========================== ============= ========= ========= =========
 
-Every figure of the table comes from the layouts of the RTL of commit d301468 with the flow of
-commit 6fcbdf4 and their sign-off runs (runs ``line_cases_cg_signoff2`` and
-``line_cases_top_signoff``, run record Restamp on the line: four more cases), whose reports give
-each level's hold slack by mode and corner. Both levels pass the sign-off command, but the design
-is not signed off as a whole while core_clk insertion misses its target; the open items are
-listed in section Open of the repository's front page.
+Every figure of the table comes from the layouts of the RTL of commit 232dc29 with the flow of
+commit a6475a4, the macros handed over: the partition's whole sign-off run
+(``offset_cg_signoff``), the top's electrical and slack checks with the partition's views
+(``offset_top_quick``), and flat timing (``offset_flat``), in the run record Offset table for eight
+programs a flow. Flat timing misses hold at ``scan_out[62]``, the port of ``u_cg6``'s last chain,
+in mode shift at FF, which the top's timing with the partition's views does not see. The design
+is not signed off; the open items are listed in section Open of the repository's front page.

@@ -119,11 +119,36 @@ the ``mod2_tdata`` slew was removed, and 39 slack items with hold +31.9 / +21.6 
 TT / FF. Setup reads 0.0 ps at SS and TT, the lockup latches' borrowing, as the flow's report
 shows too.
 
-The own scan shift passes through the 9 chains of the partition and the 80 of the top (76,735
-flip-flops) on the final netlists, the four-state reset check passes on RTL and final netlists of
-both levels at seeds 1 and 2 (no unknown output), and flat timing passes in mode func at SS and
-TT.
+The own checks on these layouts (run ``offset_flat``): the scan shift passes through the 9
+chains of the partition and the 80 of the top (76,735 flip-flops) on the final netlists, and the
+four-state reset check on RTL and final netlists of both levels at seeds 1 and 2. Flat timing
+passes in mode func at SS, TT and FF (hold +34.0 / +21.9 / +14.1 ps) and in mode shift at SS and
+TT, and fails in mode shift at FF:
 
-Not run or not finished when this record was written: the top's whole sign-off run, flat timing
-at FF and in mode shift, the clock and target checks, the idle power check, and the model's long
-stream runs.
+::
+
+  FAULT hold slack -4.4 ps at scan_out[62]
+  FLAT TIMING FAIL: shift ff, 1 faults
+
+``scan_out[62]`` is the port of ``u_cg6``'s last chain, whose flip-flops are on mod_clk6. The
+top's own timing with the partition's views reads every hold at +13.9 ps or more, and its hold
+repair keeps 10 ps over the views, so the flat reading is about 18 ps worse on this path. An ECO
+stage that adds delay on the net has not been run. The clock check fails:
+
+::
+
+  ss core_clk insertion: 769.4 (limit 595, over)
+  ss mod_clk0 in u_cg0 insertion: 452.0 (limit 350, over)
+  ss mod_clk4 in u_cg4 insertion: 471.6 (limit 350, over)
+  CLOCK TREES FAIL: 7 faults
+
+core_clk is 39 ps later than on the layouts of 161ef29 (730.0 ps), of which 16 to 18 ps lie in the
+larger partition. The partition's own share of mod_clk is 212 to 218 ps, against 137 to 140 ps on
+the layouts of eabf5e0; its tree report gives 196 to 243 ps at SS, with lockup latches of the
+ninth chain among its earliest sinks. The top's modulator trunks, from the south ports to each
+partition, range from 116 to 259 ps (mod_clk6 328.0 ps in all, mod_clk4 471.6 ps). Their cause on
+this top was not found in this session. Every clock-tree pin is within 100 ps of slew (97.9 ps at
+most), the SLVT share is 12.2% and 13.7%, and the outline and hold-buffer checks pass.
+
+Not run or not finished when this record was written: the top's whole sign-off run, the idle
+power check, and the model's long stream runs.
