@@ -379,13 +379,15 @@ run                checks                                                       
                    us, restarts and rejects counted, every flow locked again
 ``clock_offset``   core_clk 20 ppm slow against node time: accuracy, PCR_FO,    R5       0.64 ms   1.5 s
                    slots held steady, no frame refused
-``programs``       two programs with unrelated bases on two PIDs of each flow,  R6, P1,  0.56 ms   2.4 s
-                   eight in all filling the offset table, two PIDs shared by    P2
-                   two flows each; a discontinuity on the other PID of two
-                   flows; flow 2 restarted on its PCR PID alone while its
-                   programs go on; TARGET_DELAY lowered by 27 ticks; a ninth
-                   PID that turns the table over: accuracy on every PID, the
-                   schedule check, one restart a flow besides flow 2's
+``programs``       two programs with unrelated bases on two PIDs of each flow,  R6, P1,  0.46 ms   2.4 s
+                   each in an offset table entry of its own flow, two PIDs      P2
+                   shared by two flows each; a discontinuity on the other PID
+                   of two flows; flow 2 restarted on its PCR PID alone while
+                   its programs go on; TARGET_DELAY lowered by 27 ticks; a
+                   ninth PID on flow 3 that takes an entry of its own and
+                   leaves the others theirs: accuracy on every PID, the
+                   schedule check on every PCR, one restart a flow besides
+                   flow 2's
 ``resets``         mid-traffic: a modulator reset at each of beats 0 to 19 of a R7, S5   0.70 ms   1.7 s
                    packet and while each flow's enable crosses after a disable,
                    a core reset at six core-cycle offsets in beat 1 and two in
@@ -437,8 +439,11 @@ random start       (``+verilator+rand+reset+2``)
 The first eleven runs took 16.8 s together on the frozen RTL of release 1.0; ``recovery_cases``
 took 5.2 s and ``programs`` 2.4 s on the RTL of the restamp from the recovered clock, the least of
 three passes on a loaded machine, where the sign-off command counted 48 s for all twelve.
-``restamp_cases`` took 16.2 s on an idle machine on the design of commit c5579b3, before its
-offset-table case was added; with it, the simulator took 2 min 46 s on seed 1 on a loaded machine.
+``programs`` no longer skips the other PIDs for 100 us after the ninth PID's PCR, which takes an
+entry of its own, and so ends 100 us sooner (0.46 ms, 6.6 s of wall time at seed 1 with two other
+runs beside it on a loaded machine). ``restamp_cases`` took 16.2 s on an idle machine on the
+design of commit c5579b3, before its offset-table case was added; with it, the simulator took
+2 min 46 s on seed 1 on a loaded machine.
 Each case of both runs also runs alone (``+test=lost_other_pids``, ``anchor_queue``,
 ``first_lock``, ``align_saturate``, ``gap_release``, ``gear_lock``, ``offset_table``,
 ``pcr_pid_splice``, ``near_packet_jump``, ``loss_total``, ``early_offsets``, ``own_clock``,
@@ -538,10 +543,12 @@ entries taken in turn)                       farthest
 ============================================ ==========================================
 
 The case passes at seeds 1 to 3 on the RTL of commit 232dc29. Its draws move those of the cases
-after it, and ``restamp_cases`` now fails at seed 3 in ``loss_total``: flow 1's PCR PID has two
+after it, and ``restamp_cases`` then failed at seed 3 in ``loss_total``: flow 1's PCR PID had two
 PCRs output between lock and the early anchor, where three are required, although every PCR of
-the flow lies within 38 ns of its place. The run passes at seeds 1 and 2 (4.64 and 4.70 ms
-simulated), and the sign-off command runs it at seed 1.
+the flow lay within 38 ns of its place, and the gate simulation of run ``offset_cg_signoff``
+failed on the same window from its third random start. The plan of losses brings two PCRs of the
+PCR PID, so the case now waits before the plan until one more has left after the lock.
+``restamp_cases`` passes at seeds 1 to 3.
 
 Three cases cover the restamp after a frame lost at a size that the writer had to assume. They
 are judged by stretch (section Stretches after a loss). ``base_jump_lost`` and
@@ -604,10 +611,14 @@ five in the same lanes.
 ======================= ======================================================= =========
 run                     input                                                   time
 ======================= ======================================================= =========
-``stretch_queued``      flow 0, 2.3 us a packet: a frame of one lost after one  4.0 s
-                        of five (count 4 over); the next frame holds a PCR of
-                        the fresh PID and then one of the steady PID, which
-                        can tell; the fresh one leaves first
+``stretch_queued``      flow 0, 2.3 us a packet: two frames without PCRs, then  4.0 s
+                        a frame of five that ends in a steady PCR, held while
+                        it waits; a frame of one lost (count 4 over); the next
+                        frame opens with a PCR of the fresh PID, and a PCR of
+                        the steady PID follows it, which can tell and takes
+                        the flow's second held place, on the first of seven
+                        packets whose extension lies from 128 to 255; the
+                        fresh one leaves first
 ``stretch_learn``       flow 1, 2.5 us: a frame of one lost after one of three  5.3 s
                         (2 over), told by the steady PID; two PCRs of the fresh
                         PID placed by that count; five frames later a frame of
@@ -615,13 +626,17 @@ run                     input                                                   
                         fresh PID's PCR comes first
 ``stretch_burst``       flow 1, 2.9 us: a frame of one lost after one of five   4.3 s
                         (4 over), told by the steady PID; a frame of three PCRs
-                        (fresh, steady, fresh), a frame of one lost (6 over)
-                        and a frame opened by a PCR of the PCR PID, whose
-                        anchor releases the frame of three at once
+                        (an unseen PID, steady, fresh), a frame of one lost (6
+                        over) and a frame opened by a PCR of the PCR PID, whose
+                        anchor releases the frame of three at once; the unseen
+                        PID has no entry, so only the stretch's count less the
+                        carries owed since the anchor fell due places it
 ``stretch_underflow``   flow 3, 2.2 us: a frame of seven lost after one of one  3.9 s
                         (6 under), told by the steady PID; the next frame of
-                        seven comes 8 us late and the flow underflows; after
-                        its start two PCRs of the fresh PID, then the steady
+                        seven comes 8 us late and the flow underflows; it
+                        starts with a frame of four without PCRs, whose first
+                        take opens a stretch that nothing can tell yet; then
+                        two PCRs of the fresh PID, then the steady
 ``stretch_turn``        flow 3, 2.6 us: nine programs in turn, a PCR in one     5.3 s
                         packet of three, which keep their entries in the 32 of
                         the table (the offset table case fills it); a
@@ -696,13 +711,14 @@ run               checks                                                        
                   exactly the 59th, 43rd, 27th and 19th PCR of its PCR PID, with
                   FLOW_STATUS polled without a pause; then no underflow or
                   reject, one restart a flow and CNT_SENT
-``stretch_flows`` the four stretch cases of ``restamp_cases`` (section Stretches  604 us    3.1 s
-                  after a loss) on the flows that they miss there, in two rounds
-                  of four lanes: stretch_underflow then stretch_learn on flow 0,
-                  stretch_queued then stretch_underflow on flow 1,
-                  stretch_burst then stretch_queued on flow 2, and
-                  stretch_learn then stretch_burst on flow 3; every PCR judged
-                  by its stretch and every aimed PCR on its place
+``stretch_flows`` the four stretch cases of ``restamp_cases`` (section Stretches  884 us    8.3 s
+                  after a loss) on the flows that they miss there, in three
+                  rounds of lanes: stretch_underflow, stretch_learn and
+                  stretch_burst on flow 0, stretch_queued then
+                  stretch_underflow on flow 1, stretch_burst, stretch_queued
+                  and stretch_learn on flow 2, and stretch_learn,
+                  stretch_burst and stretch_queued on flow 3; every PCR
+                  judged by its stretch and every aimed PCR on its place
 ``program_table`` ``table_overflow`` with eight programs a flow, 32 PIDs with     605 us    4.3 s
                   PCRs in the group besides the PCR PIDs, and four losses a flow
                   (section Full offset table); every PCR judged by its stretch
@@ -713,12 +729,16 @@ gear was never set. A copy of the RTL with that bit held at 0 never locks in ``g
 
 In ``restamp_cases`` each stretch case runs on one flow and flow 2 runs none, so a fault in one
 flow's copy of the pacing, or in the offset table's choice between flows, can pass there.
-``stretch_flows`` runs each case on two other flows. The four lanes start together, and at seed
-1 the first losses of flows 0, 1, 3 and 2 fall at 138.8, 142.7, 150.0 and 176.4 us, so the
-stretches of all four flows are open at once and the table holds entries of every flow. Between
-its two cases each lane disables its flow (``reset_flow``) while the other flows run on, which
-frees that flow's entries under the others. The run passes at seeds 1 to 3 on the RTL of commit
-28db7b4, in 2.8 to 3.6 s of wall time in a plain Verilator build at -O1.
+``stretch_flows`` runs each case on two or three other flows, so that ``stretch_queued``,
+``stretch_burst`` and ``stretch_learn`` run on every flow and ``stretch_underflow`` on three. The
+four lanes start together, and at seed 1 the first losses of flows 0, 1, 3 and 2 fall at 138.8,
+142.7, 150.0 and 176.4 us, so the stretches of all four flows are open at once and the table
+holds entries of every flow. Between its cases each lane disables its flow (``reset_flow``) while
+the other flows run on, which frees that flow's entries under the others. The run passed at seeds
+1 to 3 on the RTL of commit 28db7b4, in 2.8 to 3.6 s of wall time in a plain Verilator build at
+-O1. The third round, which flow 1 sits out, was added for a survivor in flow 0's copy of the
+pacing (section Checks for the mutant survivors). On the RTL of commit a6475a4 the run passes at
+seeds 1 to 3, in 8.3 to 10.3 s of wall time with three runs side by side on a loaded machine.
 
 We built the bench against a copy of the RTL in which each survivor of the last mutant check can
 be switched in alone by a plusarg (the copy is not kept), and ran ``stretch_flows`` at seeds 1 to
@@ -750,7 +770,9 @@ Two of these are our reading of the mutant's text and may not be the mutant itse
 clear was also tried as an entry 4 that toggles whenever it is not cleared, and that passes. The
 flow match as we wrote it also fails ``stretch_causes``, which the survivor passed, so we do not
 count it as caught. ``head_carry`` and ``head_gap`` change the stretch state of a released head
-only, and in these cases the offset table still gives each PCR its place. Neither is seen yet.
+only, and in these cases the offset table still gave each PCR its place. The unseen PID that
+``stretch_burst`` now puts in the released frame shows ``head_carry`` on every flow that the case
+runs on (section Checks for the mutant survivors).
 
 In the partition's whole sign-off run at commit 030f1fd (run ``rebuilt_cg_signoff``), the mutant
 check's draw of line 471 held the whole term ``!drop_seen`` of the count's condition at 0, and
@@ -914,9 +936,56 @@ the implied delay to the 205 ns of a placed PCR and added the early anchor to ``
 ``restamp_cases`` now fails on both (section Checks seen to fail). The other three survivors are
 the first three below.
 
+The offset table of 32 entries moved the draw again. The partition's whole sign-off run on that
+RTL (run ``offset_cg_signoff``, with the testbench of commit ded278b) caught 24 of 30 and 16 of
+20. Three of the six survivors of its full draw are the first three in the list after the table
+of checks below. The other three lay where no stretch case reached them:
+
+* ``head_carry`` of flow 0 held at 0 in ``pace_acc``, so a head that an overdue anchor releases
+  is never counted from the carry it was owed. ``stretch_burst``, which releases such heads, never
+  ran on flow 0, and each PCR it released had an entry that placed it anyway.
+* A stretch of flow 3 opened with its count told, so the count from before a loss places the
+  packets after it. The first packet of every stretch in the stretch cases could tell at once,
+  from its own entry or a held PCR, and so set the count right.
+* Bit 7 of the extension of flow 2's second held PCR held at 0. Every teller of the stretch cases
+  took the first held place.
+
+The first three checks of that table answer them. The control draw's survivor that reads the
+stretch's count of the other flow of a pair (flow bit 1 inverted for ``told``) fails with them,
+in ``stretch_underflow`` on flow 0 of ``stretch_flows``. We built the testbench against that
+run's mutated design and ran the new cases with each of these mutants switched in and with none:
+
+=============================== ================= =====================================================
+mutant                          run               failure
+=============================== ================= =====================================================
+``head_carry`` of flow 0 held   ``stretch_flows`` ``stretch_burst`` on flow 0: the unseen PID's PCR 4.01
+at 0                                              packet times (11.6 us) off the flow's delay
+a stretch of flow 3 opened told ``restamp_cases`` ``stretch_underflow`` on flow 3: the four aimed PCRs
+                                                  5.01 to 5.02 packet times off
+bit 7 of flow 2's second held   ``stretch_flows`` ``stretch_queued`` on flow 2: the fresh PCR 4.01
+extension held at 0                               packet times (9.2 us) off
+``told`` of the other flow of   ``stretch_flows`` ``stretch_underflow`` on flow 0: an aimed PCR 5.02
+the pair (control draw)                           packet times (11.1 us) off
+=============================== ================= =====================================================
+
+With none switched in, every run passed. The control draw's survivor that holds flow 2's
+``head_gap`` at 1 makes every take of flow 2 count as following a loss. It passes the changed
+runs too, and we have not found a case that shows it at the ports, so it stays a weakness of the
+bench.
+
 =================================================== ================= ===================================
 check                                               run               covers
 =================================================== ================= ===================================
+in ``stretch_burst``, the first packet that the     ``stretch_flows`` the carries owed to a head that an
+overdue anchor releases carries the only PCR of an  (flow 0),         overdue anchor releases
+unseen PID, which has no entry: on its place        ``restamp_cases``
+in ``stretch_underflow``, the flow starts again     ``restamp_cases`` a stretch that opens with its count
+with a frame without PCRs, so the stretch opens     (flow 3),         not told
+before its teller arrives: the fresh PID's PCRs on  ``stretch_flows``
+their places
+in ``stretch_queued``, the teller takes the second  ``stretch_flows`` every bit of the second held PCR
+held place, with an extension from 128 to 255: the  (flow 2),
+fresh PCR ahead of it on its place                  ``restamp_cases``
 every flow register read again once all are         ``provision``     a write that also reaches another
 written, and RATE_NOM, LOOP_GAIN and WINDOW after   ``workload``      register of the flow
 programming
@@ -954,8 +1023,9 @@ this spike, the second one's lateness has bit 7 set while it waits. With the que
 mutant of flow 1's second lost count let its packet out 3 carries after the one ahead instead of
 131, and the mutant of flow 2's saturation let the third out after 44.5 instead of 256. Four
 survivors of the release's draw remained. Of the current draw's survivors, the first three below
-are in its full draw, and the fourth and the last in its control draw. The fifth is a survivor of
-the release's draw, and the sixth of the draw of the restamp on the line:
+are in its full draw, and the fourth in its control draw. The fifth is a survivor of the release's
+draw, the sixth of the draw of the restamp on the line, and the last of the draw before the
+current one:
 
 * Bit 4 of the PID that ``pcr_offset`` samples with the header, inverted at the register's output.
   The register holds between its two reads, and its inverted output feeds its own hold path, so
@@ -996,8 +1066,8 @@ the release's draw, and the sixth of the draw of the restamp on the line:
 * In ``pace_acc``, bit 4 of flow 1's ``fresh`` set whenever the count steps, so a head released
   from the earlier line after an overdue anchor takes a place 16 carries or more off. No
   PCR of the bench's runs moved. The clock-recovery unit check catches it at cycle 36,814 of seed
-  1, in a copy of the RTL with that change, but the mutant check runs only the bench. This is a
-  weakness of the bench.
+  1, in a copy of the RTL with that change, but the mutant check runs only the bench. The draw of
+  the 32-entry table holds it in its control draw, and ``restamp_cases`` caught it there.
 
 Limits
 ~~~~~~
@@ -1024,6 +1094,14 @@ Limits
 
 Status
 ~~~~~~
+
+On the RTL of commit a6475a4, with the testbench as changed for the survivors of run
+``offset_cg_signoff`` (section Checks for the mutant survivors), in the simulator built as the
+sign-off command builds it, the twelve runs of the design file pass at seed 1, ``restamp_cases``
+(4.64 to 4.69 ms simulated) and ``recovery_cases`` at seeds 1 to 3, ``gear_steps`` and
+``program_table`` at seed 1, and ``stretch_flows`` at seeds 1 to 3. The sign-off command's bench
+check passes all twelve (``PASS bench 16 of 16 items passed``) and counts 90 s for the runs,
+against 94 s in run ``offset_cg_signoff``. MUTANTS_STATUS
 
 On the RTL of commit 161ef29, in the simulator built as the sign-off command builds it,
 ``restamp_cases`` (with ``table_overflow`` and the five stretch runs) and ``recovery_cases`` pass

@@ -916,18 +916,18 @@
   endtask
 
   // Two programs besides the PCR PID on every flow, on PIDs that flows 0 and 1 share and flows 2
-  // and 3 share, so that eight PIDs fill the offset table. They start once every flow is locked,
-  // with their first PCRs 2 us apart in a set order, so the table fills the same way each time.
-  // Their bases lie whole multiples of 2^20 ticks apart plus 4,000 ticks a program. An offset
-  // read from the wrong entry then lands in the K range and moves the PCR by thousands of ticks
-  // instead of making the PID learn again.
+  // and 3 share, so that eight entries of the offset table hold them, each with its own flow and
+  // PID. They start once every flow is locked, with their first PCRs 2 us apart in a set order,
+  // so the table fills the same way each time. Their bases lie whole multiples of 2^20 ticks apart
+  // plus 4,000 ticks a program. An offset read from the wrong entry then lands in the K range and
+  // moves the PCR by thousands of ticks instead of making the PID learn again.
   //
   // Then a discontinuity on the second program of flows 0 and 2, which must not restart the flow,
   // and one on flow 2's PCR PID alone while its programs go on. Its restart clears the flow's
   // entries, and the jump is also a multiple of 2^20 ticks plus 20,000, so that an offset kept
   // from the old clock would land in range. Last, every TARGET_DELAY is lowered by 1 us, and one
-  // PCR on a new PID of flow 3 takes an entry of its own (the table of 32 entries is full only in
-  // the offset table case).
+  // PCR on a new PID of flow 3 takes a ninth entry of its own, while the other PIDs keep theirs
+  // and stay on the schedule (the table of 32 entries is full only in the offset table case).
   localparam longint PROGRAM_SPACING = 4000;
   localparam logic [23:0] DELAY_STEP = 24'd27;
   localparam longint RESTART_JUMP = (64'd51 << 20) + 64'd20000;
@@ -988,7 +988,7 @@
     disc_jump[2] = RESTART_JUMP;
     restart_ns = $realtime;
 
-    // a lower target delay, then the table in turn
+    // a lower target delay, then a ninth PID
     #60000;
     write_ns = $realtime;
     for (int f = 0; f < N; f++) write_target_delay(f, target_delay[f] - DELAY_STEP);
@@ -998,8 +998,7 @@
     until_ns = $realtime + 100000.0;
     while (pcrs_out_since(3, 13'h1FF, write_ns) == 0 && $realtime < until_ns) #500;
     if (pcrs_out_since(3, 13'h1FF, write_ns) == 0) fail("no PCR of PID 0x1FF out on flow 3");
-    foreach (pcr_samples[i]) if (pcr_samples[i].pid == 13'h1FF) table_turn_ns = pcr_samples[i].out_ns;
-    #(TABLE_TURN_NS + 40000.0);
+    #40000;
 
     for (int f = 0; f < N; f++) begin
       pids = '{pcr_pid[f], program_pid[f][0], program_pid[f][1]};
@@ -2187,10 +2186,15 @@
   // at the source: each must have left with a known place (else the case fails as not exercised),
   // and the case prints how far each lies from its place.
   //   - stretch_queued (flow 0, 2.3 us a packet): a frame of one packet lost after a frame of
-  //     five (count 4 over); the next frame holds a PCR of the fresh PID (no place before) and then
-  //     one of the steady PID, which has its entry and can tell. The fresh PCR leaves first, after
-  //     the steady one arrived, so it has a known place that only a PCR held from its arrival
-  //     gives. The next PCR of the PCR PID comes 16 packets later, after it has left.
+  //     five (count 4 over); the next frame opens with a PCR of the fresh PID (no place before),
+  //     and one of the steady PID follows it, which has its entry and can tell. The fresh PCR
+  //     leaves first, after the steady one arrived, so it has a known place that only a PCR held
+  //     from its arrival gives. The next PCR of the PCR PID comes 20 packets after the fresh one,
+  //     after it has left. The frame of five ends with a steady PCR, which is held until it
+  //     leaves, so the teller takes the flow's second held place. Two frames without PCRs ahead
+  //     of it let every PCR held before leave first. The teller sits on the first of the seven
+  //     packets after the fresh one whose extension lies from 128 to 255, so that a held
+  //     extension is used in all its bits.
   //   - stretch_learn (flow 1, 2.5 us a packet): a frame of one lost after a frame of three (count
   //     2 over), told by the steady PID; the fresh PID's PCRs that follow are placed by that count
   //     and have no exact place. Five frames later a frame of one is lost after a frame of four
@@ -2200,24 +2204,40 @@
   //     PCR when it is taken, which would give it an exact place.
   //   - stretch_burst (flow 1, 2.9 us a packet): a frame of one lost after a frame of five (count
   //     4 over), told by the steady PID in the next frame of three, whose last packet holds a PCR
-  //     of the fresh PID that leaves on its carry; then a frame of three with PCRs of the fresh,
-  //     steady and fresh PIDs, a frame of one lost (count 2 over) and a frame opened by a PCR of
-  //     the PCR PID. Its anchor falls due with the frame of three still queued, four packet times
-  //     late on their carries, and releases them at once with a loss between them and the anchor,
-  //     so that each is placed from the carry it was owed after the anchor's due time.
+  //     of the fresh PID that leaves on its carry; then a frame of three with PCRs of an unseen PID
+  //     (CAUSE_UNSEEN, no PCR before), the steady PID and the fresh PID, a frame of one lost (count 2
+  //     over) and a frame opened by a PCR of the PCR PID. Its anchor falls due with the frame of
+  //     three still queued, four packet times late on their carries, and releases them at once
+  //     with a loss between them and the anchor, so that each is placed from the carry it was
+  //     owed after the anchor's due time. The unseen PID has no entry to search with, so only the
+  //     stretch's count less those owed carries gives its PCR the place.
   //   - stretch_underflow (flow 3, 2.2 us a packet): a frame of seven lost after a frame of one
   //     (count 6 under), told by the steady PID in the next frame of three; the next frame, of
   //     seven, comes 8 us late, the carries run out of packets and the flow underflows; it starts
-  //     again with the next frame. The fresh PID's PCRs then leave first, and a steady one after
-  //     them, so that the count told before the underflow must not place them.
+  //     again with the next frame, of four packets without PCRs. Its first take opens a stretch
+  //     that nothing can tell yet. The fresh PID's PCRs come in the frame after and leave first,
+  //     and a steady one after them, so that the count told before the underflow must not place
+  //     them.
   localparam int CAUSE_STEADY = 0;
   localparam int CAUSE_FRESH = 1;
+  localparam int CAUSE_UNSEEN = 2;
   localparam real CAUSE_MARGIN_US = 12.0;
   localparam int CAUSE_LEAST = 1;
   localparam int NP = PLAN_NONE;
   localparam int LP = PLAN_LOOP;
   localparam int SP = CAUSE_STEADY;
   localparam int FP = CAUSE_FRESH;
+  localparam int UP = CAUSE_UNSEEN;
+
+  // stretch_queued: packets of its plan, and where the held steady PCR and the fresh one lie
+  localparam int QUEUED_PACKETS = 38;
+  localparam int QUEUED_HELD = 12;
+  localparam int QUEUED_FRESH = 14;
+
+  // The PCR of a program at a source packet, as next_frame makes it.
+  function automatic logic [41:0] program_pcr(int flow, int p, longint index);
+    return ticks_to_pcr(pcr_base[flow] + program_offset[flow][p] + program_ticks(flow, p, index));
+  endfunction
 
   task automatic set_cause_flow(int flow, real period_us);
     fast_flow(flow, period_us);
@@ -2303,22 +2323,35 @@
   task automatic stretch_queued_case(int flow);
     real lock_ns;
     longint f, frame;
-    int x, y;
+    int x, y, teller;
+    int pcrs[$];
+    logic [41:0] extension;
     set_cause_flow(flow, 2.3);
     wait_flow_locked(flow, 400000.0, lock_ns);
     #40000;
-    // 5 | lost 1 | F S - - | 4 x 4 | anchor
-    start_plan("stretch_queued", flow, '{5, -1, 4, 4, 4, 4, 4, 4},
-               '{NP, NP, NP, NP, NP,  NP,  FP, SP, NP, NP,  NP, NP, NP, NP,  NP, NP, NP, NP,  NP, NP, NP, NP,
-                 NP, NP, NP, NP,  LP, NP, NP, NP}, f, frame);
+
+    // 4 | 4 | 5 ending in S | lost 1 | F, then S in one of the next seven | 4 x 4 | anchor
+    while (frame_number[flow] % pcr_frame_every[flow] != 1) #100;
+    for (teller = QUEUED_FRESH + 1; teller < QUEUED_FRESH + 8; teller++) begin
+      extension = program_pcr(flow, CAUSE_STEADY, src_index[flow] + teller);
+      if (extension[7]) break;
+    end
+    if (!extension[7]) fail($sformatf("stretch_queued: not exercised: flow %0d no steady extension from 128 to 255", flow));
+    repeat (QUEUED_PACKETS) pcrs.push_back(NP);
+    pcrs[QUEUED_HELD] = SP;
+    pcrs[QUEUED_FRESH] = FP;
+    pcrs[teller] = SP;
+    pcrs[QUEUED_PACKETS - 4] = LP;
+    start_plan("stretch_queued", flow, '{4, 4, 5, -1, 4, 4, 4, 4, 4, 4}, pcrs, f, frame);
+    $display("stretch_queued: flow %0d steady PCR of source packet %0d, extension %0d", flow, f + teller, extension[8:0]);
     end_plan(flow);
     check_stretch_delay("stretch_queued", flow, lock_ns, $realtime, CAUSE_LEAST);
-    check_aimed("stretch_queued", flow, '{f + 6});
-    x = sample_of(flow, f + 6);
-    y = sample_of(flow, f + 7);
+    check_aimed("stretch_queued", flow, '{f + QUEUED_FRESH});
+    x = sample_of(flow, f + QUEUED_FRESH);
+    y = sample_of(flow, f + teller);
     if (x < 0 || y < 0 || teller_of_sample(flow, x) != y || pcr_samples[x].out_ns >= pcr_samples[y].out_ns) begin
       fail($sformatf("stretch_queued: not exercised: flow %0d the steady PID's PCR of source packet %0d is not the first teller queued behind the fresh one",
-                     flow, f + 7));
+                     flow, f + teller));
     end
   endtask
 
@@ -2348,12 +2381,13 @@
     longint f, frame;
     int a, b;
     set_cause_flow(flow, 2.9);
+    program_offset[flow][CAUSE_UNSEEN] = (program_offset[flow][CAUSE_FRESH] + PCR_MOD / 3) % PCR_MOD;
     packet_ns = src_period[flow] / 0.027;
     wait_flow_locked(flow, 400000.0, lock_ns);
     #40000;
-    // 5 | lost 1 | S - F | F S F | lost 1 | anchor - - -
+    // 5 | lost 1 | S - F | U S F | lost 1 | anchor - - -
     start_plan("stretch_burst", flow, '{5, -1, 3, 3, -1, 4},
-               '{NP, NP, NP, NP, NP,  NP,  SP, NP, FP,  FP, SP, FP,  NP,  LP, NP, NP, NP}, f, frame);
+               '{NP, NP, NP, NP, NP,  NP,  SP, NP, FP,  UP, SP, FP,  NP,  LP, NP, NP, NP}, f, frame);
     end_plan(flow);
     check_stretch_delay("stretch_burst", flow, lock_ns, $realtime, CAUSE_LEAST);
     check_aimed("stretch_burst", flow, '{f + 8, f + 9, f + 10, f + 11});
@@ -2371,13 +2405,14 @@
   task automatic stretch_underflow_case(int flow);
     real lock_ns, stop_ns, start_ns;
     longint f, frame;
+    int teller;
     logic [31:0] status, underflows;
     set_cause_flow(flow, 2.2);
     wait_flow_locked(flow, 400000.0, lock_ns);
     #40000;
-    // 1 | lost 7 | S - - | 7, 8 us late | F - F S | F - - - | 4 | 4 | anchor
-    start_plan("stretch_underflow", flow, '{1, -7, 3, 7, 4, 4, 4, 4, 4},
-               '{NP,  NP, NP, NP, NP, NP, NP, NP,  SP, NP, NP,  NP, NP, NP, NP, NP, NP, NP,
+    // 1 | lost 7 | S - - | 7, 8 us late | 4 | F - F S | F - - - | 4 | 4 | anchor
+    start_plan("stretch_underflow", flow, '{1, -7, 3, 7, 4, 4, 4, 4, 4, 4},
+               '{NP,  NP, NP, NP, NP, NP, NP, NP,  SP, NP, NP,  NP, NP, NP, NP, NP, NP, NP,  NP, NP, NP, NP,
                  FP, NP, FP, SP,  FP, NP, NP, NP,  NP, NP, NP, NP,  NP, NP, NP, NP,  LP, NP, NP, NP}, f, frame);
     while (frame_number[flow] < frame + 3) #100;
     hold_until_ns[flow] = src_time_ns(flow, f + 17) + net_delay_ns + 8000.0;
@@ -2394,16 +2429,22 @@
              stop_ns / 1000.0, start_ns / 1000.0, underflows);
     end_plan(flow);
     check_stretch_delay("stretch_underflow", flow, lock_ns, $realtime, CAUSE_LEAST);
-    check_aimed("stretch_underflow", flow, '{f + 18, f + 20, f + 21, f + 22});
+    check_aimed("stretch_underflow", flow, '{f + 22, f + 24, f + 25, f + 26});
     if (start_ns < 0.0 || underflows == 0) begin
       fail($sformatf("stretch_underflow: not exercised: flow %0d did not underflow and start again", flow));
     end else begin
       foreach (pcr_samples[i]) begin
-        if (pcr_samples[i].flow == flow && pcr_samples[i].source_index >= f + 18 && pcr_samples[i].source_index <= f + 22
+        if (pcr_samples[i].flow == flow && pcr_samples[i].source_index >= f + 22 && pcr_samples[i].source_index <= f + 26
             && pcr_samples[i].out_ns < start_ns - 1000.0) begin
           fail($sformatf("stretch_underflow: not exercised: flow %0d PCR of source packet %0d out at %.3f us, before the flow ran again",
                          flow, pcr_samples[i].source_index, pcr_samples[i].out_ns / 1000.0));
         end
+      end
+      // the stretch opens before its teller arrives
+      teller = sample_of(flow, f + 25);
+      if (teller < 0 || pcr_samples[teller].arrival_ns < start_ns + src_period[flow] / 0.027) begin
+        fail($sformatf("stretch_underflow: not exercised: flow %0d steady PCR of source packet %0d arrived before the first take after the start",
+                       flow, f + 25));
       end
     end
   endtask
@@ -3045,6 +3086,9 @@
     wait_flow_locked(flow, 400000.0, lock_ns);
     #60000;
 
+    // The plan brings two PCRs of the PCR PID and the judgement needs three, so one must have
+    // left after the lock before the plan starts.
+    while (pcrs_out_since(flow, pcr_pid[flow], lock_ns) == 0) #1000;
     while (frame_number[flow] % 8 != 0) #100;
     taken = 0;
     total = 0;
@@ -3142,9 +3186,11 @@
   endtask
 
   // STRETCH FLOWS
-  // The four stretch cases of restamp_cases again, each on flows it does not run on there, in two
-  // rounds of four lanes. The lanes start together, so in the first round the stretches of all
-  // four flows are open at once, with entries of every flow in the offset table.
+  // The four stretch cases of restamp_cases again, each on flows it does not run on there, in three
+  // rounds of lanes. The lanes start together, so in the first round the stretches of all four
+  // flows are open at once, with entries of every flow in the offset table. The third round gives
+  // stretch_burst and stretch_queued the flows that the first two leave out, so that each of them
+  // runs on every flow, and stretch_learn its fourth flow.
   localparam int STRETCH_QUEUED = 0;
   localparam int STRETCH_LEARN = 1;
   localparam int STRETCH_BURST = 2;
@@ -3160,17 +3206,16 @@
     reset_flow(flow);
   endtask
 
-  task automatic stretch_lane(int flow, int first, int second);
-    stretch_case(first, flow);
-    stretch_case(second, flow);
+  task automatic stretch_lane(int flow, int cases[$]);
+    foreach (cases[k]) stretch_case(cases[k], flow);
   endtask
 
   task automatic run_stretch_flows();
     fork
-      stretch_lane(0, STRETCH_UNDERFLOW, STRETCH_LEARN);
-      stretch_lane(1, STRETCH_QUEUED, STRETCH_UNDERFLOW);
-      stretch_lane(2, STRETCH_BURST, STRETCH_QUEUED);
-      stretch_lane(3, STRETCH_LEARN, STRETCH_BURST);
+      stretch_lane(0, '{STRETCH_UNDERFLOW, STRETCH_LEARN, STRETCH_BURST});
+      stretch_lane(1, '{STRETCH_QUEUED, STRETCH_UNDERFLOW});
+      stretch_lane(2, '{STRETCH_BURST, STRETCH_QUEUED, STRETCH_LEARN});
+      stretch_lane(3, '{STRETCH_LEARN, STRETCH_BURST, STRETCH_QUEUED});
     join
   endtask
 

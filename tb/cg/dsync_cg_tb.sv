@@ -885,13 +885,9 @@ module dsync_cg_tb;
   //
   // After a TARGET_DELAY write every PID, the PCR PID too, follows the new line once the first
   // anchor written after the write has been taken, so PCRs within LINE_SWITCH_NS of the write are
-  // skipped. One PCR on a new PID with
-  // the table full makes the PIDs take entries in turn, so other PIDs are skipped for TABLE_TURN_NS
-  // from table_turn_ns, the output of that PCR.
+  // skipped.
   localparam real SCHEDULE_TICKS = 3.0;
   localparam real LINE_SWITCH_NS = 40000.0;
-  localparam real TABLE_TURN_NS = 100000.0;
-  real table_turn_ns = -1.0;
 
   task automatic write_target_delay(int flow, logic [23:0] value);
     delay_before[flow] = target_delay[flow];
@@ -936,9 +932,7 @@ module dsync_cg_tb;
           if (pcr_samples[i].flow != f || pcr_samples[i].pid != pids[j] || pcr_samples[i].outlier) continue;
           if (pcr_samples[i].out_ns < from_ns) continue;
           delay = target_delay[f];
-          if (pids[j] != pcr_pid[f] && table_turn_ns >= 0.0 && pcr_samples[i].out_ns >= table_turn_ns) begin
-            if (pcr_samples[i].out_ns < table_turn_ns + TABLE_TURN_NS) continue;
-          end else if (delay_write_ns[f] >= 0.0) begin
+          if (delay_write_ns[f] >= 0.0) begin
             if (pcr_samples[i].out_ns < delay_write_ns[f] - 2000.0) begin
               delay = delay_before[f];
             end else if (pcr_samples[i].out_ns < delay_write_ns[f] + LINE_SWITCH_NS) begin
