@@ -150,5 +150,18 @@ partition, range from 116 to 259 ps (mod_clk6 328.0 ps in all, mod_clk4 471.6 ps
 this top was not found in this session. Every clock-tree pin is within 100 ps of slew (97.9 ps at
 most), the SLVT share is 12.2% and 13.7%, and the outline and hold-buffer checks pass.
 
-Not run or not finished when this record was written: the top's whole sign-off run, the idle
-power check, and the model's long stream runs.
+The top's whole run (``offset_top_signoff``, ten cores, ``--record``) had passed lock, design,
+structure, bench, coverage, RTL, equivalence, placement, gate simulation, crossings, grid, LVS,
+macros, mutants and DRC after 1 h 52 min:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 6296 s
+  PASS  drc          3 of 3 items passed, 6704 s
+
+The partition's bench with the mended ``loss_total`` went to a run of the sign-off command's
+gatesim and bench checks of its own, beside the top's run.
+
+Not finished when this record was written: the rest of the top's whole run and its verdict, that
+partition run, the top's idle power check, and the model's long stream runs. The partition's idle
+power is 4.7% of its workload's.
