@@ -968,10 +968,11 @@ extension held at 0                               packet times (9.2 us) off
 the pair (control draw)                           packet times (11.1 us) off
 =============================== ================= =====================================================
 
-With none switched in, every run passed. The control draw's survivor that holds flow 2's
-``head_gap`` at 1 makes every take of flow 2 count as following a loss. It passes the changed
-runs too, and we have not found a case that shows it at the ports, so it stays a weakness of the
-bench.
+With none switched in, every run passed, and the sign-off command's mutant check on the same
+draw then caught 27 of 30 and 17 of 20 (section Status). The control draw's survivor that holds
+flow 2's ``head_gap`` at 1 makes every take of flow 2 count as following a loss. It passes the
+changed runs too, and we have not found a case that shows it at the ports, so it stays a weakness
+of the bench.
 
 =================================================== ================= ===================================
 check                                               run               covers
@@ -1101,7 +1102,12 @@ sign-off command builds it, the twelve runs of the design file pass at seed 1, `
 (4.64 to 4.69 ms simulated) and ``recovery_cases`` at seeds 1 to 3, ``gear_steps`` and
 ``program_table`` at seed 1, and ``stretch_flows`` at seeds 1 to 3. The sign-off command's bench
 check passes all twelve (``PASS bench 16 of 16 items passed``) and counts 90 s for the runs,
-against 94 s in run ``offset_cg_signoff``. MUTANTS_STATUS
+against 94 s in run ``offset_cg_signoff``. Its mutant check, run alone with four runs side by
+side (86 minutes), draws the same mutants as that run and catches 27 of 30 of the full draw (24
+by the design file's runs alone) and 17 of 20 of the control draw. The survivors are the clear of
+``ev_reject``, bit 4 of the sampled PID and bit 3 of ``LIMIT + gear`` in the full draw, and flow
+2's ``head_gap``, ``filling`` of ``axis_out`` and bit 2 of the gear count in the control draw
+(section Checks for the mutant survivors).
 
 On the RTL of commit 161ef29, in the simulator built as the sign-off command builds it,
 ``restamp_cases`` (with ``table_overflow`` and the five stretch runs) and ``recovery_cases`` pass

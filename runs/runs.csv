@@ -110,3 +110,4 @@ offset_top_quick,dsync_top,10_final,0.0,,13.9,,,7095,"sign-off command --only el
 offset_flat,dsync_top,10_final,0.0,,-4.4,,,,"own checks on the layouts of offset_layouts (make flat-timing check-targets scan-sim xcheck, three threads): flat timing passes in func at SS/TT/FF (hold +34.0 / +21.9 / +14.1 ps, setup 0.0 ps at the lockup latches) and in shift at SS/TT (+12.5 / +2.7 ps) and fails in shift at FF (hold -4.4 ps at scan_out[62], u_cg6's last chain); clock check fails: core_clk 769.4 ps at SS, mod_clk 328.0 to 471.6 ps (six of eight over 350), partition share 354.1 to 356.7 ps of core_clk and 212.2 to 217.6 ps of mod_clk; clock-path slew 97.9 ps at most; SLVT 12.2% / 13.7%; hold buffers 1.9% / 7.3%; outline checks pass (widest channel 11.92 um); scan shift through 9 and 80 chains and the four-state reset check at seeds 1 and 2 pass"
 offset_top_signoff,dsync_top,10_final,,,,,0,7095,"top whole sign-off run on the layouts of offset_layouts (ten cores, --record, started 15:21 UTC beside the own checks): lock, design, structure, bench (25 items), coverage, rtl, equiv, placement, gatesim (24 items), crossings, grid, lvs, macros, mutants (26 of 30 and the control draw) and drc (0 violations) passed within 1 h 52 min; the rest had not finished when this row was written"
 offset_idle,dsync_top,10_final,,,,,,,"own idle power check (make check-idle-power, three threads) on the layouts of offset_layouts: idle power 4.7% of the workload's in the partition and 6.6% at the top, within 15%"
+offset_cg_mutants,dsync_cg,10_final,,,,,,,"sign-off command --only mutants (four cores, 5189 s) with the bench of commit 0165ed6 on the RTL of 232dc29, same draw as offset_cg_signoff: 27 of 30 in the full draw (24 by the design file's runs) and 17 of 20 in the control draw; FAIL only on the pending row, since removed"
